@@ -6,7 +6,9 @@
 module compression_lane
   import dbf_pkg::*;
   import lane_pkg::*;
-(
+#(
+  parameter bit OWN_TWIDDLES = 1'b1
+) (
   input  logic                       clk,
   input  logic                       reset,
 
@@ -29,7 +31,11 @@ module compression_lane
   output logic                       out_last,
   output lane_out_t                  out,
   output logic [EXPONENT_BITS-1:0]   out_exponent,
-  output logic [FLAG_BITS-1:0]       out_flags
+  output logic [FLAG_BITS-1:0]       out_flags,
+
+  // Lanes run in lockstep, so one lane's twiddle tables can serve both.
+  output twiddle_bus_t               twiddle_out,
+  input  twiddle_bus_t               twiddle_in
 );
 
   localparam int LANE_LATENCY = INPUT_LATENCY + fft_total_latency() + REPLICA_LATENCY
@@ -150,15 +156,34 @@ module compression_lane
 
   for (genvar stage = 2; stage <= 12; stage += 2) begin : g_twiddle
     localparam int LOG2M = STAGES + 2 - stage;
+    localparam int PAIR = stage / 2 - 1;
 
-    lane_twiddle_rom #(.LOG2M(LOG2M)) rom (
-      .clk,
-      .exponent({ifft_twiddle_exponent[STAGES + 1 - stage][LOG2M-1:0],
-                 fft_twiddle_exponent[stage][LOG2M-1:0]}),
-      .cosine({ifft_cosine[STAGES + 1 - stage], fft_cosine[stage]}),
-      .sine({ifft_sine[STAGES + 1 - stage], fft_sine[stage]}),
-      .uncorrectable({ifft_uncorrectable[STAGES + 1 - stage], fft_uncorrectable[stage]})
-    );
+    logic [1:0][TWIDDLE_WIDTH-1:0] cosine, sine;
+    logic [1:0] uncorrectable;
+
+    if (OWN_TWIDDLES) begin : g_own
+      lane_twiddle_rom #(.LOG2M(LOG2M)) rom (
+        .clk,
+        .exponent({ifft_twiddle_exponent[STAGES + 1 - stage][LOG2M-1:0],
+                   fft_twiddle_exponent[stage][LOG2M-1:0]}),
+        .cosine, .sine, .uncorrectable
+      );
+    end else begin : g_shared
+      assign cosine = {twiddle_in.ifft_cosine[PAIR], twiddle_in.fft_cosine[PAIR]};
+      assign sine = {twiddle_in.ifft_sine[PAIR], twiddle_in.fft_sine[PAIR]};
+      assign uncorrectable = {twiddle_in.ifft_uncorrectable[PAIR], twiddle_in.fft_uncorrectable[PAIR]};
+    end
+
+    assign {ifft_cosine[STAGES + 1 - stage], fft_cosine[stage]} = cosine;
+    assign {ifft_sine[STAGES + 1 - stage], fft_sine[stage]} = sine;
+    assign {ifft_uncorrectable[STAGES + 1 - stage], fft_uncorrectable[stage]} = uncorrectable;
+
+    assign twiddle_out.fft_cosine[PAIR] = cosine[0];
+    assign twiddle_out.ifft_cosine[PAIR] = cosine[1];
+    assign twiddle_out.fft_sine[PAIR] = sine[0];
+    assign twiddle_out.ifft_sine[PAIR] = sine[1];
+    assign twiddle_out.fft_uncorrectable[PAIR] = uncorrectable[0];
+    assign twiddle_out.ifft_uncorrectable[PAIR] = uncorrectable[1];
   end
 
   assign fft_ctrl[0] = ctrl_input;

@@ -14,6 +14,18 @@ package lane_pkg;
     logic [3:0]          log2n;
   } lane_ctrl_t;
 
+  // twiddle table outputs of the six stage pairs, for a lane that shares them
+  localparam int TWIDDLE_PAIRS = 6;
+
+  typedef struct packed {
+    logic [TWIDDLE_PAIRS-1:0][TWIDDLE_WIDTH-1:0] fft_cosine;
+    logic [TWIDDLE_PAIRS-1:0][TWIDDLE_WIDTH-1:0] fft_sine;
+    logic [TWIDDLE_PAIRS-1:0]                    fft_uncorrectable;
+    logic [TWIDDLE_PAIRS-1:0][TWIDDLE_WIDTH-1:0] ifft_cosine;
+    logic [TWIDDLE_PAIRS-1:0][TWIDDLE_WIDTH-1:0] ifft_sine;
+    logic [TWIDDLE_PAIRS-1:0]                    ifft_uncorrectable;
+  } twiddle_bus_t;
+
   // Rounding bias added before an arithmetic right shift by shift bits.
   // Half-up adds half an LSB. Ties to even add one less, a run of ones, and
   // leave the half for an odd result. Both are plain decodes of the shift, so

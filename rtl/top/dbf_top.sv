@@ -230,6 +230,9 @@ module dbf_top
   );
 
   // compression lanes
+  // lane 0 reads the twiddle tables for both
+  lane_pkg::twiddle_bus_t lane_twiddles [LANES];
+
   for (genvar lane = 0; lane < LANES; lane++) begin : compression
     // The lane reads only while the FIFO holds a word and takes the sample a cycle
     // later. A parity error in the FIFO's own storage is passed on as a sample parity
@@ -286,7 +289,7 @@ module dbf_top
         lane_sample_parity[lane] <= prefetch_word[lane].parity ^ {2{|prefetch_error[lane]}};
       end
 
-    compression_lane lane_unit (
+    compression_lane #(.OWN_TWIDDLES(lane == 0)) lane_unit (
       .clk (processing_clock), .reset (processing_reset),
       .pass_start (lane_pass_start), .log2n (lane_log2n), .window (lane_window),
       .sample_read (lane_sample_read[lane]), .sample (lane_sample[lane]),
@@ -294,7 +297,8 @@ module dbf_top
       .replica_address (lane_replica_address[lane]), .replica_read (lane_replica_read[lane]),
       .replica_data, .replica_error,
       .out_valid (lane_valid[lane]), .out_first (lane_first[lane]), .out_last (lane_last[lane]),
-      .out (lane_data[lane]), .out_exponent (lane_exponent[lane]), .out_flags (lane_flags[lane])
+      .out (lane_data[lane]), .out_exponent (lane_exponent[lane]), .out_flags (lane_flags[lane]),
+      .twiddle_out (lane_twiddles[lane]), .twiddle_in (lane == 0 ? '0 : lane_twiddles[0])
     );
   end
 

@@ -24,6 +24,8 @@ module tb_compression_lane;
   lane_out_t out;
   logic [EXPONENT_BITS-1:0] out_exponent;
   logic [FLAG_BITS-1:0] out_flags;
+  lane_pkg::twiddle_bus_t twiddle_out;
+  lane_pkg::twiddle_bus_t twiddle_in = '0;
 
   always #5 clk = !clk;
 
@@ -184,8 +186,8 @@ module tb_compression_lane;
   initial begin
     wait (passes > 0 && !reset);
     for (int flip = 0; flip < twiddle_flips; flip++)
-      dut.g_twiddle[2].rom.g_block.table_memory[5][3 + 11 * flip] =
-          !dut.g_twiddle[2].rom.g_block.table_memory[5][3 + 11 * flip];
+      dut.g_twiddle[2].g_own.rom.g_block.table_memory[5][3 + 11 * flip] =
+          !dut.g_twiddle[2].g_own.rom.g_block.table_memory[5][3 + 11 * flip];
   end
 
   always @(posedge clk)
