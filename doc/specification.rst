@@ -416,7 +416,7 @@ lanes that passed the CRC and carry identical header bytes meets three rules:
 * the set is more than half of the lanes that passed the CRC, and
 * its start is at least ``MIN_START_SPACING`` (49,500 processing cycles) after the
   previous accepted start, or no start has been accepted since the timebase began,
-  or the last one is more than 2.4 s old.
+  or the last one was accepted more than 32,767 control cycles (596 us) ago.
 
 A lane counts while it is trained and its side is neither lost nor held in reset.
 The count is registered, so it follows the supervisor one control cycle late, and
@@ -434,7 +434,7 @@ when some lane delivers two different good headers in one window, and only then 
 the outcome differ from a compare of every lane with every other.
 
 The decision then runs in steps of one control cycle, so no step holds more than
-one compare or one 32-bit addition:
+one compare or one 17-bit addition:
 
 =============  ======  ==========================================================
 Phase          Cycles  Work
@@ -444,7 +444,7 @@ Phase          Cycles  Work
 ``SETTLE``     1       start from the two earliest stamps and the side offset
 ``SPACING``    1       start minus the last start against ``MIN_START_SPACING``
 ``DECIDE``     1       majority and spacing verdict, lane disagreement flag
-``COMMIT``     1       descriptor, last start, offset, half, lane records cleared
+``COMMIT``     1       descriptor with the full start, offset, half, lane records cleared
 =============  ======  ==========================================================
 
 If a lane leaves the set between ``SEARCH`` and ``DECIDE`` (a new stamp, a lost
@@ -456,6 +456,22 @@ For example, a bit error that makes a start of header on lane 2 in the gap opens
 window with one header, whose CRC fails. Nothing is accepted, and the real start
 500 us later goes through. If the false header had a good CRC it would still be one
 lane against the four needed.
+
+The copies keep only the low 17 bits of each stamp (``SHORT_STAMP_BITS``), which
+wrap every 131,072 processing cycles (1.31 ms). That is enough for every interval
+they measure. The stamps of one set lie within the 20 us collection window, the side
+offset is a fraction of it, and a start is compared with the last one only while
+the last was accepted less than 596 us ago, which keeps the difference below 0.65 ms.
+The descriptor still carries the full 32-bit start stamp, which the schedule and the
+staging sequencer compare with the timebase. The schedule therefore sends the upper
+17 bits of the timebase (``EPOCH_BITS``, bits 31 to 15) once for every start of header,
+and the copies keep the latest. Those bits were taken within a few microseconds of
+the start, so bits 16 and 15 of the two values differ by at most one step, and
+``COMMIT`` takes the upper bits of the start from the epoch, one below it when the
+epoch has just passed a multiple of 2\ :sup:`17` (epoch bits 16 and 15 at 0, the
+start's at 3) and one above it in the reverse case. For example, a start stamped at
+``0x0005_FFFC`` with the latest epoch taken at ``0x0006_0006`` has the short stamp
+``0x1FFFC`` and the epoch ``0x0000C``, and ``COMMIT`` rebuilds ``0x0005_FFFC``.
 
 The start is the earliest stamp of the agreeing set. While both sides agree we
 keep the offset ``left - right`` between their earliest stamps. When only one side
@@ -482,7 +498,8 @@ Schedule
 ~~~~~~~~
 
 The schedule counts processing cycles in a free-running 32-bit timebase that wraps
-every 42.9 s. It keeps two interval slots, one for each SRAM half, because
+every 42.9 s. A start of header sends the low 17 bits of the timebase as the lane's
+stamp and the upper 17 bits as the epoch, each through its own crossing. It keeps two interval slots, one for each SRAM half, because
 interval ``k + 2`` starts at least 99,000 cycles after interval ``k``, later than
 its departure at 95,000. From the start stamp it fires the pass starts at
 ``START_COMPRESS + p x PASS_SPACING`` (42,500, 51,500, 60,500, 69,500) and the
@@ -549,6 +566,7 @@ SPI SCLK, CS#, MOSI             pins                 control              two-fl
 header and CRC result (8)       side word clock      control              request/acknowledge on held data
 ``soh_toggle`` (8)              side word clock      processing           two-flop, toggle edge
 start-of-header stamp (8)       processing           control              request/acknowledge on held data
+stamp epoch                     processing           control              request/acknowledge on held data
 timebase restart flag           processing           control              two-flop, level
 interval descriptor             control              processing           request/acknowledge on held data
 SRAM upset counts               SRAM                 control              request/acknowledge on held data
@@ -604,6 +622,10 @@ Scenario        Good input, must pass                                         Ba
 ``false_soh``   false starts of header on lane 2 (bad CRC) and on lane 5      four lanes agree on a false header and the
                 (good CRC, 4 us before a start), only the four real starts    real start comes 34 us later
                 accepted, their stamps unchanged
+``wrap``        a start whose lanes straddle a wrap of the 17-bit stamps,     the start on the wrap comes 494 us after
+                500 us after the previous one, and a third 1.61 ms later,     the previous one
+                all accepted with their full start stamps, every pass and
+                departure at its offset
 ``side_loss``   right side leading by 400 ns stops 100 ns into a header,      a left lane misses the same header, three
                 the start is accepted with A-D live and the right-lost        agree
                 flag, spacing unchanged, side back within one interval
@@ -625,8 +647,8 @@ Triplicated control
 
 The control state that the specification protects is held three times. Each
 ``control_copy`` holds the register bank and the start acceptance as the packed
-vectors ``bank_state_t`` (348 bits) and ``accept_state_t`` (987 bits), so a copy has
-exactly 1,335 flip-flops. ``control_tmr`` instantiates three copies and three voters.
+vectors ``bank_state_t`` (349 bits) and ``accept_state_t`` (780 bits), so a copy has
+exactly 1,129 flip-flops. ``control_tmr`` instantiates three copies and two voters.
 Every copy computes its next state from the voted vectors, so an upset in one copy is
 outvoted in the cycle it happens and overwritten with the majority value at the next
 clock edge. Nothing else is needed to repair a copy.
@@ -654,22 +676,24 @@ A voter is a bitwise majority ``(a & b) | (b & c) | (a & c)``, one LUT4 per bit.
 ================  ======  ===================================================
 Voter             Bits    Feeds
 ================  ======  ===================================================
-``bank_voter``    348     ``bank_voted`` into all three copies
-``accept_voter``  987     ``accept_voted`` into all three copies
-``output_voter``  208     every output of the copies
+``bank_voter``    349     ``bank_voted`` into all three copies and the outputs
+``accept_voter``  780     ``accept_voted`` into all three copies and the outputs
 ================  ======  ===================================================
 
-The voted outputs are ``soft_reset``, the library request with its address and data,
-``host_response_ready``, ``header_seen``, the accepted interval (``accepted_t``, the
-110 descriptor bits that start acceptance fills) and its two valid bits. They go
-straight to their users without another register. ``control_tmr`` widens the
-accepted interval to ``interval_t`` with the replica and weight fields at zero. The
-descriptor and the library request enter request/acknowledge crossings whose source
-registers load them only while valid is asserted. SPI reads decode ``bank_voted``
-in ``control_tmr``, outside the copies, because the decoder holds no state. A voted output register would be a single unprotected copy of
-every output bit, so we left it out. Note that ``soft_reset`` leaves the domain as an
-asynchronous reset assertion straight from a voter LUT. A single upset does not change
-that LUT's output, but the path has no glitch filter.
+Every output of the control is a bit of the voted state: ``soft_reset``, the library
+request with its address and data, ``header_seen``, the accepted interval
+(``accepted_t``, the 110 descriptor bits that start acceptance fills) and its two
+valid bits. A copy therefore has no output of its own to vote. ``host_response_ready``
+is constant. The outputs go straight to their users without another register.
+``control_tmr`` widens the accepted interval to ``interval_t`` with the replica and
+weight fields at zero. The descriptor and the library request enter
+request/acknowledge crossings whose source registers load them only while valid is
+asserted. SPI reads decode ``bank_voted`` in ``control_tmr``, outside the copies,
+because the decoder holds no state. A voted output register would be a single
+unprotected copy of every output bit, so we left it out. Note that ``soft_reset``
+leaves the domain as an asynchronous reset assertion straight from a voter LUT,
+because the bank registers it beside the count. A single upset does not change that
+LUT's output, but the path has no glitch filter.
 
 Synthesis
 ~~~~~~~~~
@@ -690,19 +714,38 @@ control_unit, synth_ecp5 -nowidelut          LUT4     CCU2C   FF     copies in t
 single copy, before triplication             3,593    560     3,705  one
 three copies, a header per lane              15,979   1,200   7,429  three, 1,612 FF each
 three copies, header slots                   11,209   1,034   6,417  three, 1,335 FF each
+same, 17-bit stamps, outputs from the state  9,787    914     5,600  three, 1,129 FF each
 same, keeps removed (planted fault)          5,496    528     6,417  none, logic shared
 ===========================================  =======  ======  =====  ==========================
 
-A kept copy takes 2,657 LUT4 and 253 CCU2C. Most of it is the hold path. A single copy
-holds a register with its clock enable, but a triplicated copy must load the voted
-value, which costs a LUT per bit. Area therefore follows the state, and we cut it in
-three places. The lanes share four header slots instead of holding a header each (640
-bits down to 348), the descriptor state keeps only the 110 bits that start acceptance
-fills instead of the whole ``interval_t``, and the SPI read data register gave way to
-a decoder on the voted state. The three copies and their voters now take 9,514 LUT4,
-still well above the 5,400 of the specification's unit table. The 1,695 LUT4 and
-2,412 flip-flops outside them are the SPI port, the supervisor, the crossings, the
-header arrival multiplexer, the read decoder and the schedule.
+A kept copy takes 2,344 LUT4 and 217 CCU2C (``synth_ecp5 -noflatten``). Most of it
+is the hold path. A single copy holds a register with its clock enable, but a
+triplicated copy must load the voted value, which costs a LUT per bit. Area therefore
+follows the state, and we cut it in five places. The lanes share four header slots
+instead of holding a header each (640 bits down to 348), the descriptor state keeps
+only the 110 bits that start acceptance fills instead of the whole ``interval_t``,
+and the SPI read data register gave way to a decoder on the voted state. The copies
+then kept 17-bit stamps and a 17-bit epoch instead of 32-bit stamps, and read the last
+start from the descriptor, which took 207 bits out of ``accept_state_t``. Finally
+every output was taken from the voted state, which removed a 208-bit output voter
+whose result equalled state bits already voted.
+
+=============================  ======  ======  ======  ================================
+Module, ``-noflatten``         LUT4    CCU2C   FF      Before
+=============================  ======  ======  ======  ================================
+``start_accept``, each copy    1,753   105     780     2,055 LUT4, 145 CCU2C, 987 FF
+``register_bank``, each copy   591     112     349     598 LUT4, 112 CCU2C, 348 FF
+voters                         1,129   0       0       1,543 LUT4
+``control_tmr`` decoders       515     0       0       515 LUT4
+``schedule``                   336     230     1,086   328 LUT4, 230 CCU2C, 1,188 FF
+``control_unit``               10,099  926     6,054   11,421 LUT4, 1,046 CCU2C, 6,867 FF
+=============================  ======  ======  ======  ================================
+
+The three copies and their voters now take 8,161 LUT4, still above the 5,400 of the
+specification's unit table. The header slots hold 320 of a copy's 780 acceptance
+bits, and their compares with the arriving header take about 375 LUT4 a copy. The
+LUT4 and flip-flops outside the copies are the SPI port, the supervisor, the
+crossings, the header arrival multiplexer, the read decoder and the schedule.
 
 Placement
 ~~~~~~~~~
@@ -751,7 +794,7 @@ refusing one request in eight, random upset events, a soft reset and a processin
 reset. In the second unit it flips one flip-flop at a time, with a force that is
 released just before the next clock edge. The sweep takes every bit of both state
 vectors in every copy and the three flip-flops of every copy's reset synchronizer,
-4,014 targets in a shuffled order and at least ten cycles apart. Cycles in which the
+3,396 targets in a shuffled order and at least ten cycles apart. Cycles in which the
 acceptance evaluates or a register is read or written get an extra upset of a random
 target. Every output of the two units is compared twice in each control cycle and once
 in each processing cycle, and six cycles after each upset all three copies of the
@@ -767,14 +810,14 @@ rectangles at least three tiles apart.
 =========================================================  =====================================
 Run                                                        Result
 =========================================================  =====================================
-injection, good design                                     PASS, 4,042 upsets (4,014 sweep, 28
-                                                           extra), 661,828 output samples,
-                                                           149,073 state checks
+injection, good design                                     PASS, 3,422 upsets (3,396 sweep, 26
+                                                           extra), 660,828 output samples,
+                                                           152,531 state checks
 injection, copy 0's library address fed back unvoted       FAIL, host_address differs from
-                                                           177.0 us on (copy 0 bank_state bit
+                                                           176.7 us on (copy 0 bank_state bit
                                                            335), as it must
-netlist check, good design                                 PASS, 1,335 FF per copy, 1,543 voted
-                                                           bits, 1,335 voted feedback bits
+netlist check, good design                                 PASS, 1,129 FF per copy, 1,129 voted
+                                                           bits, 1,129 voted feedback bits
 netlist check, keep attributes removed                     FAIL, no kept copy, as it must
 netlist check, library address fed back unvoted (1)        FAIL, bank_state[379:360] of copy 0
                                                            bypass the voters, as it must
@@ -789,7 +832,9 @@ placement check, placed without regions (1)                FAIL, 18,750 cells ou
 =========================================================  =====================================
 
 Rows marked (1) were run on the design with a header per lane and have not been
-repeated since.
+repeated since. The placement rows, the voter cell counts under Placement and the
+timing below come from the design before the stamps were shortened and the output
+voter removed, and ``tb/tmr/place.sh`` has not been run on the present one.
 
 Timing
 ~~~~~~

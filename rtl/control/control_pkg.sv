@@ -51,7 +51,14 @@ package control_pkg;
   localparam int COLLECT_CYCLES      = 1_100;     // 20 us for every lane's header
   localparam int LOSS_CYCLES         = 64;        // 1.16 us without a clock toggle
   localparam int RETURN_CYCLES       = 5_500;     // 100 us of clean clock before release
-  localparam int SINCE_START_BITS    = 27;        // 2.4 s, well inside the stamp wrap
+
+  // The copies keep the low 17 bits of a stamp, which wrap every 1.31 ms. A start is
+  // compared with the last one only while since_start has not saturated (596 us), and
+  // the full start stamp is rebuilt from the epoch, the upper timebase bits sent with
+  // every start of header.
+  localparam int SHORT_STAMP_BITS    = 17;
+  localparam int EPOCH_BITS          = STAMP_BITS - SHORT_STAMP_BITS + 2;
+  localparam int SINCE_START_BITS    = 15;
 
   // state of the register bank, one copy
   typedef struct packed {
@@ -65,6 +72,7 @@ package control_pkg;
     logic                       request;
     logic                       request_write;
     logic [3:0]                 soft_reset_count;
+    logic                       soft_reset;
     logic [COUNTERS-1:0][31:0]  counters;
   } bank_state_t;
 
@@ -132,41 +140,41 @@ package control_pkg;
   localparam int HEADER_SLOTS = 4;
 
   typedef struct packed {
-    header_t [HEADER_SLOTS-1:0]  slot_header;
-    logic [HEADER_SLOTS-1:0]     slot_used;
-    logic [7:0][1:0]             lane_slot;
-    logic [7:0]                  slotted;
-    logic                        filing;
-    logic [1:0]                  filing_slot;
-    logic                        filing_fresh;
-    logic                        filing_found;
-    logic [7:0][STAMP_BITS-1:0]  stamps;
-    logic [7:0]                  header_valid;
-    logic [7:0]                  crc_ok;
-    logic [7:0]                  seen;
-    accept_phase_e               phase;
-    logic [10:0]                 window_count;
-    logic [2:0]                  candidate;
-    logic [7:0]                  candidate_mask;
-    logic [7:0]                  best_mask;
-    logic [3:0]                  best_count;
-    logic [1:0]                  best_slot;
-    logic [7:0]                  searched_mask;
-    logic [1:0]                  found;
-    logic [STAMP_BITS-1:0]       left_start;
-    logic [STAMP_BITS-1:0]       right_start;
-    logic [STAMP_BITS-1:0]       start;
-    logic                        spacing_ok;
-    logic                        commit_accept;
-    logic                        commit_disagree;
-    logic [STAMP_BITS-1:0]       last_start;
-    logic                        have_last;
-    logic [SINCE_START_BITS-1:0] since_start;
-    logic [STAMP_BITS-1:0]       offset;
-    logic                        offset_valid;
-    logic                        half;
-    accepted_t                   accepted;
-    logic [1:0]                  pending;
+    header_t [HEADER_SLOTS-1:0]        slot_header;
+    logic [HEADER_SLOTS-1:0]           slot_used;
+    logic [7:0][1:0]                   lane_slot;
+    logic [7:0]                        slotted;
+    logic                              filing;
+    logic [1:0]                        filing_slot;
+    logic                              filing_fresh;
+    logic                              filing_found;
+    logic [7:0][SHORT_STAMP_BITS-1:0]  stamps;
+    logic [EPOCH_BITS-1:0]             epoch;
+    logic [7:0]                        header_valid;
+    logic [7:0]                        crc_ok;
+    logic [7:0]                        seen;
+    accept_phase_e                     phase;
+    logic [10:0]                       window_count;
+    logic [2:0]                        candidate;
+    logic [7:0]                        candidate_mask;
+    logic [7:0]                        best_mask;
+    logic [3:0]                        best_count;
+    logic [1:0]                        best_slot;
+    logic [7:0]                        searched_mask;
+    logic [1:0]                        found;
+    logic [SHORT_STAMP_BITS-1:0]       left_start;
+    logic [SHORT_STAMP_BITS-1:0]       right_start;
+    logic [SHORT_STAMP_BITS-1:0]       start;
+    logic                              spacing_ok;
+    logic                              commit_accept;
+    logic                              commit_disagree;
+    logic                              have_last;
+    logic [SINCE_START_BITS-1:0]       since_start;
+    logic [SHORT_STAMP_BITS-1:0]       offset;
+    logic                              offset_valid;
+    logic                              half;
+    accepted_t                         accepted;
+    logic [1:0]                        pending;
   } accept_state_t;
 
 endpackage

@@ -1,10 +1,11 @@
-// Three control copies with majority voters on their state and outputs
+// Three control copies with majority voters on their state
 //
 // Every copy computes its next state from the voted state, so an upset in one copy
 // is outvoted at once and overwritten by the majority at the next clock edge. The
 // copies and the voters stay separate hierarchy through synthesis, and each copy
-// has its own reset synchronizer. Voted outputs go straight to the crossings and
-// ports, because a register behind the voters would be a single unprotected copy.
+// has its own reset synchronizer. Every output is a bit of the voted state, or a
+// decode of it, and goes straight to the crossings and ports, because a register
+// behind the voters would be a single unprotected copy.
 module control_tmr
   import dbf_pkg::*;
   import control_pkg::*;
@@ -46,7 +47,9 @@ module control_tmr
   input  header_t                              header,
   input  logic                                 header_crc_ok,
   input  logic [7:0]                           stamp_event,
-  input  logic [7:0][STAMP_BITS-1:0]           stamp,
+  input  logic [7:0][SHORT_STAMP_BITS-1:0]     stamp,
+  input  logic                                 epoch_event,
+  input  logic [EPOCH_BITS-1:0]                epoch,
   input  logic                                 timebase_restart,
   output logic [7:0]                           header_seen,
 
@@ -58,26 +61,11 @@ module control_tmr
   input  logic                                 sram_ready
 );
 
-  typedef struct packed {
-    logic        soft_reset;
-    logic        host_valid;
-    logic        host_write;
-    logic [19:0] host_address;
-    logic [63:0] host_data;
-    logic        host_response_ready;
-    logic [7:0]  header_seen;
-    accepted_t   accepted;
-    logic        processing_valid;
-    logic        sram_valid;
-  } outputs_t;
-
   bank_state_t   bank_voted;
   accept_state_t accept_voted;
-  outputs_t      outputs_voted;
 
   (* keep *) bank_state_t   [2:0] bank_state;
   (* keep *) accept_state_t [2:0] accept_state;
-  (* keep *) outputs_t      [2:0] outputs;
 
   // copies
   for (genvar index = 0; index < 3; index++) begin : copies
@@ -87,20 +75,10 @@ module control_tmr
       .bank_voted, .bank_state (bank_state[index]),
       .accept_voted, .accept_state (accept_state[index]),
       .write_valid, .write_address, .write_data, .events,
-      .soft_reset          (outputs[index].soft_reset),
-      .host_valid          (outputs[index].host_valid),
-      .host_write          (outputs[index].host_write),
-      .host_address        (outputs[index].host_address),
-      .host_data           (outputs[index].host_data),
       .host_ready, .host_response_valid, .host_response_data, .host_response_double,
-      .host_response_ready (outputs[index].host_response_ready),
-      .counted, .header_event, .header_lane, .header, .header_crc_ok, .stamp_event, .stamp, .timebase_restart,
-      .header_seen         (outputs[index].header_seen),
-      .accepted            (outputs[index].accepted),
-      .processing_valid    (outputs[index].processing_valid),
-      .processing_ready,
-      .sram_valid          (outputs[index].sram_valid),
-      .sram_ready
+      .counted, .header_event, .header_lane, .header, .header_crc_ok,
+      .stamp_event, .stamp, .epoch_event, .epoch, .timebase_restart,
+      .processing_ready, .sram_ready
     );
   end
 
@@ -112,16 +90,16 @@ module control_tmr
   voter #(.WIDTH($bits(accept_state_t))) accept_voter (.copies (accept_state), .voted (accept_voted));
 
   // outputs
-  (* keep_hierarchy *)
-  voter #(.WIDTH($bits(outputs_t))) output_voter (.copies (outputs), .voted (outputs_voted));
+  assign soft_reset          = bank_voted.soft_reset;
+  assign host_valid          = bank_voted.request;
+  assign host_write          = bank_voted.request_write;
+  assign host_address        = bank_voted.library_address;
+  assign host_data           = {bank_voted.library_high, bank_voted.library_low};
+  assign host_response_ready = 1'b1;
+  assign header_seen         = accept_voted.seen;
+  assign processing_valid    = accept_voted.pending[0];
+  assign sram_valid          = accept_voted.pending[1];
 
-  assign soft_reset          = outputs_voted.soft_reset;
-  assign host_valid          = outputs_voted.host_valid;
-  assign host_write          = outputs_voted.host_write;
-  assign host_address        = outputs_voted.host_address;
-  assign host_data           = outputs_voted.host_data;
-  assign host_response_ready = outputs_voted.host_response_ready;
-  assign header_seen         = outputs_voted.header_seen;
   // Register reads decode the voted state. The decoder holds no state, so one
   // instance serves all three copies.
   assign read_data = read_register(bank_voted, read_address, side_lost, training, golden_image,
@@ -130,20 +108,18 @@ module control_tmr
   // The replica and weight fields stay zero until the staging unit fills them.
   always_comb begin
     descriptor                            = '0;
-    descriptor.pulse_count                = outputs_voted.accepted.pulse_count;
-    descriptor.window                     = outputs_voted.accepted.window;
-    descriptor.log2n                      = outputs_voted.accepted.log2n;
-    descriptor.replica                    = outputs_voted.accepted.replica;
-    descriptor.weight_set                 = outputs_voted.accepted.weight_set;
-    descriptor.channel_live               = outputs_voted.accepted.channel_live;
-    descriptor.flags[FLAG_LEFT_LOST]      = outputs_voted.accepted.left_lost;
-    descriptor.flags[FLAG_RIGHT_LOST]     = outputs_voted.accepted.right_lost;
-    descriptor.flags[FLAG_LANE_DISAGREE]  = outputs_voted.accepted.lane_disagree;
-    descriptor.flags[FLAG_HEADER_INVALID] = outputs_voted.accepted.header_invalid;
-    descriptor.half                       = outputs_voted.accepted.half;
-    descriptor.start_stamp                = outputs_voted.accepted.start_stamp;
+    descriptor.pulse_count                = accept_voted.accepted.pulse_count;
+    descriptor.window                     = accept_voted.accepted.window;
+    descriptor.log2n                      = accept_voted.accepted.log2n;
+    descriptor.replica                    = accept_voted.accepted.replica;
+    descriptor.weight_set                 = accept_voted.accepted.weight_set;
+    descriptor.channel_live               = accept_voted.accepted.channel_live;
+    descriptor.flags[FLAG_LEFT_LOST]      = accept_voted.accepted.left_lost;
+    descriptor.flags[FLAG_RIGHT_LOST]     = accept_voted.accepted.right_lost;
+    descriptor.flags[FLAG_LANE_DISAGREE]  = accept_voted.accepted.lane_disagree;
+    descriptor.flags[FLAG_HEADER_INVALID] = accept_voted.accepted.header_invalid;
+    descriptor.half                       = accept_voted.accepted.half;
+    descriptor.start_stamp                = accept_voted.accepted.start_stamp;
   end
-  assign processing_valid    = outputs_voted.processing_valid;
-  assign sram_valid          = outputs_voted.sram_valid;
 
 endmodule

@@ -165,12 +165,12 @@ module control_unit
     );
   end
 
-  // stamps from the processing domain
-  logic [7:0]                  stamp_valid, stamp_ready, stamp_event;
-  logic [7:0][STAMP_BITS-1:0]  stamp, stamp_control;
+  // stamps from the processing domain, the low bits per lane and the upper bits once
+  logic [7:0]                        stamp_valid, stamp_ready, stamp_event;
+  logic [7:0][SHORT_STAMP_BITS-1:0]  stamp, stamp_control;
 
   for (genvar lane = 0; lane < 8; lane++) begin : stamp_crossings
-    handshake #(.WIDTH(STAMP_BITS)) crossing (
+    handshake #(.WIDTH(SHORT_STAMP_BITS)) crossing (
       .source_clock      (processing_clock),
       .source_reset      (processing_reset),
       .source_valid      (stamp_valid[lane]),
@@ -183,6 +183,22 @@ module control_unit
       .destination_ready (1'b1)
     );
   end
+
+  logic                   epoch_valid, epoch_ready, epoch_event;
+  logic [EPOCH_BITS-1:0]  epoch, epoch_control;
+
+  handshake #(.WIDTH(EPOCH_BITS)) epoch_crossing (
+    .source_clock      (processing_clock),
+    .source_reset      (processing_reset),
+    .source_valid      (epoch_valid),
+    .source_data       (epoch),
+    .source_ready      (epoch_ready),
+    .destination_clock (control_clock),
+    .destination_reset (control_reset),
+    .destination_valid (epoch_event),
+    .destination_data  (epoch_control),
+    .destination_ready (1'b1)
+  );
 
   logic timebase_restarting, timebase_restart;
 
@@ -220,7 +236,8 @@ module control_unit
     .host_valid, .host_write, .host_address, .host_data, .host_ready,
     .host_response_valid, .host_response_data, .host_response_double, .host_response_ready,
     .counted, .header_event, .header_lane, .header (header_arriving), .header_crc_ok (header_ok),
-    .stamp_event, .stamp (stamp_control), .timebase_restart, .header_seen,
+    .stamp_event, .stamp (stamp_control), .epoch_event, .epoch (epoch_control), .timebase_restart,
+    .header_seen,
     .descriptor, .processing_valid, .processing_ready,
     .sram_valid (interval_valid), .sram_ready (interval_ready)
   );
@@ -247,6 +264,7 @@ module control_unit
   schedule timing (
     .clock (processing_clock), .reset (processing_reset),
     .timebase, .restarting (timebase_restarting), .soh_toggle, .stamp_valid, .stamp, .stamp_ready,
+    .epoch_valid, .epoch, .epoch_ready,
     .interval_valid (schedule_valid), .interval (schedule_interval), .interval_ready (schedule_ready),
     .pass_start, .pass_index, .pass_interval, .depart, .depart_interval
   );

@@ -1,10 +1,10 @@
 // Register bank of one control copy
 //
 // Every register lives in the state vector. The next state is computed from the
-// voted state, so three copies with majority voters on their state and outputs
-// repair an upset within one cycle. Reads decode the voted state outside the
-// copies (read_register). A library strobe raises a request for one cycle, and the
-// SRAM side either takes it or it is dropped and counted in LIBRARY_STATUS.
+// voted state, so three copies with a majority voter on their state repair an upset
+// within one cycle. Reads and the library request are taken from the voted state
+// outside the copies. A library strobe raises a request for one cycle, and the SRAM
+// side either takes it or it is dropped and counted in LIBRARY_STATUS.
 module register_bank
   import control_pkg::*;
 (
@@ -21,18 +21,12 @@ module register_bank
 
   // counted events
   input  logic [COUNTERS-1:0][EVENT_BITS-1:0] events,
-  output logic                               soft_reset,
 
   // library window to the SRAM domain
-  output logic                               host_valid,
-  output logic                               host_write,
-  output logic [19:0]                        host_address,
-  output logic [63:0]                        host_data,
   input  logic                               host_ready,
   input  logic                               host_response_valid,
   input  logic [63:0]                        host_response_data,
-  input  logic                               host_response_double,
-  output logic                               host_response_ready
+  input  logic                               host_response_double
 );
 
   bank_state_t next;
@@ -89,18 +83,14 @@ module register_bank
           next.dropped = 1'b0;
         default: ;
       endcase
+
+    // Registered, so the soft reset leaves the domain from one voter bit and no
+    // decoding of the count can glitch it.
+    next.soft_reset = next.soft_reset_count != '0;
   end
 
   always_ff @(posedge clock or posedge reset)
     if (reset) state <= '0;
     else       state <= next;
-
-  // outputs from the copy's own state, voted outside
-  assign soft_reset          = state.soft_reset_count != '0;
-  assign host_valid          = state.request;
-  assign host_write          = state.request_write;
-  assign host_address        = state.library_address;
-  assign host_data           = {state.library_high, state.library_low};
-  assign host_response_ready = 1'b1;
 
 endmodule

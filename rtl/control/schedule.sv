@@ -1,12 +1,14 @@
 // Interval timebase and fixed schedule, processing domain
 //
 // A free-running counter stamps every lane's start of header, seen through a toggle
-// synchronizer, and offers the stamp to the control domain. An accepted descriptor
+// synchronizer, and offers the stamp's low bits to the control domain, with the
+// upper bits of the timebase sent once for every start of header. An accepted descriptor
 // lands in the slot of its SRAM half, and from its start stamp we fire the four pass
 // starts and the departure. Two slots suffice because interval k + 2 starts after
 // interval k has departed.
 module schedule
   import dbf_pkg::*;
+  import control_pkg::*;
 (
   input  logic                        clock,
   input  logic                        reset,
@@ -16,9 +18,12 @@ module schedule
 
   // start-of-header stamps
   input  logic [7:0]                  soh_toggle,
-  output logic [7:0]                  stamp_valid,
-  output logic [7:0][STAMP_BITS-1:0]  stamp,
-  input  logic [7:0]                  stamp_ready,
+  output logic [7:0]                        stamp_valid,
+  output logic [7:0][SHORT_STAMP_BITS-1:0]  stamp,
+  input  logic [7:0]                        stamp_ready,
+  output logic                              epoch_valid,
+  output logic [EPOCH_BITS-1:0]             epoch,
+  input  logic                              epoch_ready,
 
   // accepted intervals
   input  logic                        interval_valid,
@@ -60,16 +65,25 @@ module schedule
       soh_last    <= '0;
       stamp_valid <= '0;
       stamp       <= '0;
+      epoch_valid <= 1'b0;
+      epoch       <= '0;
     end else begin
       soh_last <= soh;
       if (prime_count != 2'(PRIME_CYCLES))
         prime_count <= prime_count + 2'd1;
 
+      if (epoch_valid && epoch_ready)
+        epoch_valid <= 1'b0;
+      if (prime_count == 2'(PRIME_CYCLES) && soh != soh_last) begin
+        epoch       <= timebase[STAMP_BITS-1 -: EPOCH_BITS];
+        epoch_valid <= 1'b1;
+      end
+
       for (int lane = 0; lane < 8; lane++) begin
         if (stamp_valid[lane] && stamp_ready[lane])
           stamp_valid[lane] <= 1'b0;
         if (prime_count == 2'(PRIME_CYCLES) && soh[lane] != soh_last[lane]) begin
-          stamp[lane]       <= timebase;
+          stamp[lane]       <= timebase[SHORT_STAMP_BITS-1:0];
           stamp_valid[lane] <= 1'b1;
         end
       end

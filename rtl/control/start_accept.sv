@@ -4,7 +4,10 @@
 // next, in the slot that holds the same bytes or in a free one. When the collection
 // window closes we weigh one slot a cycle, walk the largest set one lane a cycle for
 // the earliest stamp of each side, register the start and its spacing check, decide,
-// and load the descriptor a cycle later. The next state comes from the voted state.
+// and load the descriptor a cycle later. Stamps are held as their low bits, and the
+// descriptor's full start stamp is rebuilt from the upper timebase bits that come
+// with every start of header. The next state comes from the voted state, and the
+// outputs are read from the voted state outside the copies.
 module start_accept
   import dbf_pkg::*;
   import control_pkg::*;
@@ -21,18 +24,15 @@ module start_accept
   input  logic [2:0]                   header_lane,
   input  header_t                      header,
   input  logic                         header_crc_ok,
-  input  logic [7:0]                   stamp_event,
-  input  logic [7:0][STAMP_BITS-1:0]   stamp,
-  input  logic                         timebase_restart,
+  input  logic [7:0]                         stamp_event,
+  input  logic [7:0][SHORT_STAMP_BITS-1:0]   stamp,
+  input  logic                               epoch_event,
+  input  logic [EPOCH_BITS-1:0]              epoch,
+  input  logic                               timebase_restart,
 
-  // accepted interval to the processing and SRAM domains
-  output accepted_t                    accepted,
-  output logic                         processing_valid,
-  input  logic                         processing_ready,
-  output logic                         sram_valid,
-  input  logic                         sram_ready,
-
-  output logic [7:0]                   header_seen
+  // accepted interval taken by the processing and SRAM domains
+  input  logic                               processing_ready,
+  input  logic                               sram_ready
 );
 
   accept_state_t next;
@@ -45,10 +45,10 @@ module start_accept
     return total;
   endfunction
 
-  function automatic logic earlier(input logic [STAMP_BITS-1:0] a, input logic [STAMP_BITS-1:0] b);
-    logic [STAMP_BITS-1:0] difference;
+  function automatic logic earlier(input logic [SHORT_STAMP_BITS-1:0] a, input logic [SHORT_STAMP_BITS-1:0] b);
+    logic [SHORT_STAMP_BITS-1:0] difference;
     difference = a - b;
-    return difference[STAMP_BITS-1];
+    return difference[SHORT_STAMP_BITS-1];
   endfunction
 
   wire [7:0] eligible = counted & voted.header_valid & voted.crc_ok;
@@ -89,23 +89,42 @@ module start_accept
 
   // earliest stamp walk, one lane of each side a cycle
   wire [1:0] walk_lane = voted.candidate[1:0];
-  wire [STAMP_BITS-1:0] left_stamp  = voted.stamps[{1'b0, walk_lane}];
-  wire [STAMP_BITS-1:0] right_stamp = voted.stamps[{1'b1, walk_lane}];
+  wire [SHORT_STAMP_BITS-1:0] left_stamp  = voted.stamps[{1'b0, walk_lane}];
+  wire [SHORT_STAMP_BITS-1:0] right_stamp = voted.stamps[{1'b1, walk_lane}];
   wire left_member  = agree[{1'b0, walk_lane}];
   wire right_member = agree[{1'b1, walk_lane}];
 
   // start, corrected by the side offset when one side is missing
-  logic [STAMP_BITS-1:0] start;
+  localparam int SIGN = SHORT_STAMP_BITS - 1;
+
+  logic [SHORT_STAMP_BITS-1:0] start;
 
   always_comb
     if (voted.found == 2'b11)
       start = earlier(voted.left_start, voted.right_start) ? voted.left_start : voted.right_start;
     else if (voted.found[0])
-      start = voted.left_start - ((voted.offset_valid && !voted.offset[STAMP_BITS-1]) ? voted.offset : '0);
+      start = voted.left_start - ((voted.offset_valid && !voted.offset[SIGN]) ? voted.offset : '0);
     else
-      start = voted.right_start + ((voted.offset_valid && voted.offset[STAMP_BITS-1]) ? voted.offset : '0);
+      start = voted.right_start + ((voted.offset_valid && voted.offset[SIGN]) ? voted.offset : '0);
 
-  wire [STAMP_BITS-1:0] since_last = voted.start - voted.last_start;
+  // the descriptor keeps the last start, so no separate copy is held
+  wire [SHORT_STAMP_BITS-1:0] since_last = voted.start - voted.accepted.start_stamp[SIGN:0];
+
+  // Full start stamp. The latest epoch was taken within a quarter wrap of the start,
+  // so the two bits above the quarter tell whether the start sits in the epoch below,
+  // the same one or the one above.
+  logic [1:0]                       latest_quarter, start_quarter;
+  logic [STAMP_BITS-1:0]            full_start;
+
+  always_comb begin
+    latest_quarter = voted.epoch[1:0];
+    start_quarter  = voted.start[SIGN -: 2];
+    full_start     = {voted.epoch[EPOCH_BITS-1:2], voted.start};
+    if (latest_quarter == 2'd0 && start_quarter == 2'd3)
+      full_start[STAMP_BITS-1:SHORT_STAMP_BITS] = voted.epoch[EPOCH_BITS-1:2] - 1'b1;
+    else if (latest_quarter == 2'd3 && start_quarter == 2'd0)
+      full_start[STAMP_BITS-1:SHORT_STAMP_BITS] = voted.epoch[EPOCH_BITS-1:2] + 1'b1;
+  end
 
   // decision
   logic [3:0] agree_count, ok_count;
@@ -131,7 +150,7 @@ module start_accept
     built.weight_set     = chosen.weight_set;
     built.channel_live   = voted.searched_mask;
     built.half           = voted.half;
-    built.start_stamp    = voted.start;
+    built.start_stamp    = full_start;
     built.left_lost      = !voted.found[0];
     built.right_lost     = !voted.found[1];
     built.lane_disagree  = voted.commit_disagree;
@@ -155,6 +174,8 @@ module start_accept
         next.stamps[lane]       = stamp[lane];
         next.header_valid[lane] = 1'b0;
       end
+    if (epoch_event)
+      next.epoch = epoch;
 
     // header compare, then filing in the next cycle
     next.filing       = header_event && (voted.phase == WAIT_HEADER || voted.phase == COLLECT);
@@ -238,7 +259,7 @@ module start_accept
       end
 
       SPACING: begin
-        next.spacing_ok = since_last >= STAMP_BITS'(MIN_START_SPACING);
+        next.spacing_ok = since_last >= SHORT_STAMP_BITS'(MIN_START_SPACING);
         next.phase      = DECIDE;
       end
 
@@ -258,7 +279,6 @@ module start_accept
         if (voted.commit_accept) begin
           next.accepted    = built;
           next.pending     = 2'b11;
-          next.last_start  = voted.start;
           next.have_last   = 1'b1;
           next.since_start = '0;
           next.half        = !voted.half;
@@ -291,10 +311,5 @@ module start_accept
   always_ff @(posedge clock or posedge reset)
     if (reset) state <= '0;
     else       state <= next;
-
-  assign accepted         = state.accepted;
-  assign processing_valid = state.pending[0];
-  assign sram_valid       = state.pending[1];
-  assign header_seen      = state.seen;
 
 endmodule

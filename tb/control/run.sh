@@ -35,11 +35,13 @@ run() {
 run pass +scenario=drift +ppm=20
 run pass +scenario=drift +ppm=-20
 run pass +scenario=false_soh
+run pass +scenario=wrap
 run pass +scenario=side_loss
 run pass +scenario=spi
 run pass +scenario=resets
 run fail +scenario=drift +ppm=20 +bad
 run fail +scenario=false_soh +bad
+run fail +scenario=wrap +bad
 run fail +scenario=side_loss +bad
 run fail +scenario=spi +bad
 

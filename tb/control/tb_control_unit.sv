@@ -337,6 +337,34 @@ module tb_control_unit;
           fail("right side has not rejoined");
       end
 
+      "wrap": begin
+        // The second start falls on a wrap of the copies' short stamps, with lane 0
+        // just before it and lane 7 just after, and the third comes 1.61 ms later,
+        // when the short stamps alone would alias. bad: the second start is 494 us
+        // after the first.
+        localparam int WRAP = 1 << SHORT_STAMP_BITS;
+        if (bad) period = 494_000.0;
+        do @(posedge processing_clock);
+        while (timebase[SHORT_STAMP_BITS-1:0] != SHORT_STAMP_BITS'(WRAP - 50_000 - 8));
+        send_interval(0, skew, 8'hFF);
+        #(period);
+        send_interval(1, skew, 8'hFF);
+        #1_610_000;
+        send_interval(2, skew, 8'hFF);
+        #1_000_000;
+        if (accepted.size() != 3) fail($sformatf("%0d of 3 starts accepted", accepted.size()));
+        check_spacing(0, 1, 2);
+        if (accepted.size() > 1) begin
+          logic [SHORT_STAMP_BITS-1:0] distance;
+          distance = accepted[1].start_stamp[SHORT_STAMP_BITS-1:0] + SHORT_STAMP_BITS'(20);
+          if (distance > SHORT_STAMP_BITS'(40))
+            fail($sformatf("second start %0d is not at a short stamp wrap", accepted[1].start_stamp));
+        end
+        if (passes_seen != 4 * accepted.size() || departures_seen != accepted.size())
+          fail($sformatf("%0d passes and %0d departures for %0d intervals", passes_seen, departures_seen,
+                         accepted.size()));
+      end
+
       "spi": begin
         if (bad) sck_half = 25.0;   // 20 MHz, beyond the port
         expect_register(REG_IDENTIFICATION, IDENTIFICATION);
