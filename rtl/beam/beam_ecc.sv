@@ -1,8 +1,9 @@
 // SECDED encoder and decoder of the beam unit's RAM words
 //
-// Codes that secded_pkg provides are taken from it. Any other data width, which a
-// change of BEAM_WIDTH can ask for, is built here by the same Hsiao column rule:
-// the r-bit vectors of odd weight 3 or more, ordered by weight and then by value.
+// The encoder takes the codes that secded_pkg provides. Any other data width,
+// which a change of BEAM_WIDTH can ask for, and every correction are built here
+// by the same Hsiao column rule: the r-bit vectors of odd weight 3 or more,
+// ordered by weight and then by value.
 package beam_ecc_pkg;
 
   function automatic int check_bits(int data_bits);
@@ -64,6 +65,57 @@ module beam_ecc_encode #(
 
 endmodule
 
+// Correction from a syndrome: flips the data bit whose column it matches and
+// classifies it. The syndrome is decoded in two halves, so each data bit costs
+// one LUT on top of a shared one-hot decode, and the classes come from a table.
+module beam_ecc_correct #(
+  parameter int DATA_BITS = 36,
+  localparam int CHECK_BITS = beam_ecc_pkg::check_bits(DATA_BITS)
+) (
+  input  logic [CHECK_BITS-1:0] syndrome,
+  input  logic [DATA_BITS-1:0]  data_in,
+  output logic [DATA_BITS-1:0]  data,
+  output logic                  corrected,
+  output logic                  uncorrectable
+);
+
+  localparam int LOW_BITS  = CHECK_BITS / 2 + 1;
+  localparam int HIGH_BITS = CHECK_BITS - LOW_BITS;
+  localparam int SYNDROMES = 1 << CHECK_BITS;
+
+  // A syndrome is correctable when it is a data column or a single check bit.
+  function automatic logic [SYNDROMES-1:0] correctable_table();
+    logic [SYNDROMES-1:0] table_bits = '0;
+    for (int index = 0; index < DATA_BITS; index++)
+      table_bits[CHECK_BITS'(beam_ecc_pkg::column(CHECK_BITS, index))] = 1'b1;
+    for (int index = 0; index < CHECK_BITS; index++)
+      table_bits[1 << index] = 1'b1;
+    return table_bits;
+  endfunction
+
+  localparam logic [SYNDROMES-1:0] CORRECTABLE = correctable_table();
+
+  logic [(1 << LOW_BITS)-1:0]  low_match;
+  logic [(1 << HIGH_BITS)-1:0] high_match;
+
+  always_comb begin
+    low_match  = '0;
+    high_match = '0;
+    low_match[syndrome[LOW_BITS-1:0]]           = 1'b1;
+    high_match[syndrome[CHECK_BITS-1:LOW_BITS]] = 1'b1;
+  end
+
+  for (genvar index = 0; index < DATA_BITS; index++) begin : g_bit
+    localparam logic [7:0] COLUMN = beam_ecc_pkg::column(CHECK_BITS, index);
+    assign data[index] = data_in[index]
+                       ^ (low_match[COLUMN[LOW_BITS-1:0]] & high_match[COLUMN[CHECK_BITS-1:LOW_BITS]]);
+  end
+
+  assign corrected     = CORRECTABLE[syndrome];
+  assign uncorrectable = syndrome != '0 && !CORRECTABLE[syndrome];
+
+endmodule
+
 module beam_ecc_decode #(
   parameter int DATA_BITS = 36,
   parameter bit  RULE_ONLY = 1'b0,
@@ -76,47 +128,27 @@ module beam_ecc_decode #(
   output logic                 uncorrectable
 );
 
-  if (DATA_BITS == 36 && !RULE_ONLY) begin : g_43_36
-    /* verilator lint_off UNUSEDSIGNAL */
-    secded_pkg::secded_43_36_result_t result;
-    /* verilator lint_on UNUSEDSIGNAL */
-    assign result = secded_pkg::secded_43_36_correct(code);
-    assign data          = result.data;
-    assign corrected     = result.corrected;
-    assign uncorrectable = result.uncorrectable;
-  end else if (DATA_BITS == 50 && !RULE_ONLY) begin : g_57_50
-    /* verilator lint_off UNUSEDSIGNAL */
-    secded_pkg::secded_57_50_result_t result;
-    /* verilator lint_on UNUSEDSIGNAL */
-    assign result = secded_pkg::secded_57_50_correct(code);
-    assign data          = result.data;
-    assign corrected     = result.corrected;
-    assign uncorrectable = result.uncorrectable;
-  end else begin : g_rule
-    logic [CHECK_BITS-1:0] columns [DATA_BITS];
-    logic [CHECK_BITS-1:0] syndrome;
-    logic [DATA_BITS-1:0]  flip;
+  /* verilator lint_off UNUSEDSIGNAL */
+  logic [CODE_BITS-1:0] recoded;
+  /* verilator lint_on UNUSEDSIGNAL */
 
-    for (genvar index = 0; index < DATA_BITS; index++) begin : g_column
-      assign columns[index] = CHECK_BITS'(beam_ecc_pkg::column(CHECK_BITS, index));
-    end
-    always_comb begin
-      syndrome = code[DATA_BITS +: CHECK_BITS];
-      for (int index = 0; index < DATA_BITS; index++)
-        syndrome ^= code[index] ? columns[index] : '0;
-      for (int index = 0; index < DATA_BITS; index++)
-        flip[index] = syndrome == columns[index];
-    end
-    assign data          = code[DATA_BITS-1:0] ^ flip;
-    assign corrected     = flip != '0 || (syndrome != '0 && (syndrome & (syndrome - 1'b1)) == '0);
-    assign uncorrectable = syndrome != '0 && !corrected;
-  end
+  beam_ecc_encode #(.DATA_BITS(DATA_BITS), .RULE_ONLY(RULE_ONLY)) recoder (
+    .data (code[DATA_BITS-1:0]),
+    .code (recoded)
+  );
+
+  beam_ecc_correct #(.DATA_BITS(DATA_BITS)) correct (
+    .syndrome      (recoded[CODE_BITS-1:DATA_BITS] ^ code[CODE_BITS-1:DATA_BITS]),
+    .data_in       (code[DATA_BITS-1:0]),
+    .data          (data),
+    .corrected     (corrected),
+    .uncorrectable (uncorrectable)
+  );
 
 endmodule
 
-// Decoder in two register stages for a fast clock: the syndrome comes from
-// re-encoding the data, and decoding that syndrome against zero data gives the
-// mask of the bit to correct. The result leaves two cycles after the code.
+// Decoder with a register between the syndrome and the correction, for a fast
+// clock. The result leaves two cycles after the code.
 module beam_ecc_check #(
   parameter int DATA_BITS = 36,
   localparam int CHECK_BITS = beam_ecc_pkg::check_bits(DATA_BITS),
@@ -132,15 +164,16 @@ module beam_ecc_check #(
   /* verilator lint_off UNUSEDSIGNAL */
   logic [CODE_BITS-1:0]  recoded;
   /* verilator lint_on UNUSEDSIGNAL */
-  logic [DATA_BITS-1:0]  held, mask;
+  logic [DATA_BITS-1:0]  held, fixed;
   logic [CHECK_BITS-1:0] syndrome;
   logic                  single, double;
 
   beam_ecc_encode #(.DATA_BITS(DATA_BITS)) recoder (.data(code[DATA_BITS-1:0]), .code(recoded));
 
-  beam_ecc_decode #(.DATA_BITS(DATA_BITS)) decoder (
-    .code          ({syndrome, {DATA_BITS{1'b0}}}),
-    .data          (mask),
+  beam_ecc_correct #(.DATA_BITS(DATA_BITS)) correct (
+    .syndrome      (syndrome),
+    .data_in       (held),
+    .data          (fixed),
     .corrected     (single),
     .uncorrectable (double)
   );
@@ -148,7 +181,7 @@ module beam_ecc_check #(
   always_ff @(posedge clock) begin
     held          <= code[DATA_BITS-1:0];
     syndrome      <= recoded[CODE_BITS-1:DATA_BITS] ^ code[CODE_BITS-1:DATA_BITS];
-    data          <= held ^ mask;
+    data          <= fixed;
     corrected     <= single;
     uncorrectable <= double;
   end

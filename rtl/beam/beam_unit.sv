@@ -270,8 +270,16 @@ module beam_unit
   logic signed [SUM_BITS:0]   next_re, next_im;
   logic                       total_saturated;
 
-  localparam logic signed [SUM_BITS:0] BEAM_HIGH = (SUM_BITS+1)'((64'sd1 <<< (BEAM_WIDTH-1)) - 1);
-  localparam logic signed [SUM_BITS:0] BEAM_LOW  = -BEAM_HIGH - 1;
+  // A sum fits BEAM_WIDTH when every bit above its sign bit repeats it.
+  function automatic logic fits_beam(input logic [SUM_BITS:BEAM_WIDTH-1] high);
+    return high == '0 || high == '1;
+  endfunction
+
+  function automatic beam_t clip_beam(input logic signed [SUM_BITS:0] value);
+    if (fits_beam(value[SUM_BITS:BEAM_WIDTH-1]))
+      return value[BEAM_WIDTH-1:0];
+    return value[SUM_BITS] ? {1'b1, {(BEAM_WIDTH-1){1'b0}}} : {1'b0, {(BEAM_WIDTH-1){1'b1}}};
+  endfunction
 
   assign lookup  = valid[LOOKUP_STAGE] && stage_pass[LOOKUP_STAGE] != 2'd0;
   assign next_re = (SUM_BITS+1)'(sum_re) + (SUM_BITS+1)'(previous_re);
@@ -285,12 +293,9 @@ module beam_unit
     else
       {previous_re, previous_im} <= '0;
 
-    total_re <= next_re > BEAM_HIGH ? BEAM_WIDTH'(BEAM_HIGH)
-              : next_re < BEAM_LOW  ? BEAM_WIDTH'(BEAM_LOW) : BEAM_WIDTH'(next_re);
-    total_im <= next_im > BEAM_HIGH ? BEAM_WIDTH'(BEAM_HIGH)
-              : next_im < BEAM_LOW  ? BEAM_WIDTH'(BEAM_LOW) : BEAM_WIDTH'(next_im);
-    total_saturated <= next_re > BEAM_HIGH || next_re < BEAM_LOW
-                    || next_im > BEAM_HIGH || next_im < BEAM_LOW;
+    total_re        <= clip_beam(next_re);
+    total_im        <= clip_beam(next_im);
+    total_saturated <= !fits_beam(next_re[SUM_BITS:BEAM_WIDTH-1]) || !fits_beam(next_im[SUM_BITS:BEAM_WIDTH-1]);
   end
 
   // reader

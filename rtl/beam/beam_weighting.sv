@@ -38,29 +38,20 @@ module beam_weighting
 
   logic signed [9:0]              left_shift;
   logic [SHIFT_BITS-1:0]          right_shift;
-  logic [SHIFT_BITS-1:0]          shift_1;
+  logic [SHIFT_BITS-1:0]          raw_shift, shift_1;
+  logic                           left_far, right_far;
   logic [2:0]                     shift_2;
   logic signed [SHIFTED_BITS-1:0] extended_re, extended_im;
   logic signed [SHIFTED_BITS-1:0] coarse_re, coarse_im;
   logic signed [SHIFTED_BITS-1:0] fine_re, fine_im;
-  logic signed [SHIFTED_BITS-1:0] rounded_re, rounded_im;
-  logic signed [SHIFTED_BITS-1:0] rounded_held_re, rounded_held_im;
+  logic [NORM_WIDTH:0]            rounded_re, rounded_im;
+  logic [NORM_WIDTH-1:0]          even_re, even_im;
+  logic [NORM_WIDTH-1:0]          rounded_held_re, rounded_held_im;
   logic signed [NORM_WIDTH-1:0]   normal_re, normal_im;
   logic                           normal_saturated;
-
-  // A value fits NORM_WIDTH when every bit above its sign bit repeats it. The
-  // check is a reduction rather than a compare to keep carry chains out of it.
-  function automatic logic fits(input logic [SHIFTED_BITS-NORM_WIDTH:0] high);
-    return high == '0 || high == '1;
-  endfunction
-
-  function automatic logic signed [NORM_WIDTH-1:0] clip(input logic signed [SHIFTED_BITS-1:0] value);
-    if (fits(value[SHIFTED_BITS-1:NORM_WIDTH-1]))
-      return value[NORM_WIDTH-1:0];
-    return value[SHIFTED_BITS-1] ? {1'b1, {(NORM_WIDTH-1){1'b0}}} : {1'b0, {(NORM_WIDTH-1){1'b1}}};
-  endfunction
   logic                           tie_re [3], tie_im [3];
-  logic signed [SHIFTED_BITS-1:0] even_re, even_im;
+  logic                           sign_re [3], sign_im [3];
+  logic                           overflow_re [3], overflow_im [3];
 
   // A tie is a mantissa whose lowest one is the last bit shifted out. Ties
   // round to even when HALF_EVEN is set, which clears the LSB after rounding.
@@ -72,28 +63,47 @@ module beam_weighting
     return position;
   endfunction
 
+  // We form only the low bits of the shifted value, so overflow is found from
+  // the mantissa. It overflows when m << t leaves IFFT_OUT_WIDTH bits, with
+  // t = SHIFT_ZERO - shift, or when t is 0 and m is the largest positive
+  // mantissa, which rounds up past the top.
+  function automatic logic overflows(input logic [IFFT_OUT_WIDTH-1:0] mantissa,
+                                     input logic [SHIFT_BITS-1:0] shift);
+    logic [IFFT_OUT_WIDTH:0] lost;
+    lost[0] = 1'b0;
+    for (int index = 1; index < IFFT_OUT_WIDTH; index++)
+      lost[index] = lost[index-1] || mantissa[IFFT_OUT_WIDTH-1-index] != mantissa[IFFT_OUT_WIDTH-1];
+    lost[IFFT_OUT_WIDTH] = mantissa != '0;
+    if (shift == SHIFT_BITS'(SHIFT_ZERO))
+      return mantissa == {1'b0, {(IFFT_OUT_WIDTH-1){1'b1}}};
+    if (shift > SHIFT_BITS'(SHIFT_ZERO))
+      return 1'b0;
+    return lost[SHIFT_ZERO - int'(shift)];
+  endfunction
+
+  if (IFFT_OUT_WIDTH != NORM_WIDTH + 1) begin : g_width_check
+    $error("the overflow rule of the normalizer needs IFFT_OUT_WIDTH = NORM_WIDTH + 1");
+  end
+
   assign left_shift = 10'(signed'({1'b0, exponent})) - 10'(norm_exponent);
 
   // A right shift past the mantissa leaves zero after rounding, and a left
-  // shift past NORM_WIDTH saturates every nonzero value, so clamp both.
-  always_comb begin
-    if (left_shift > 10'(NORM_WIDTH))
-      right_shift = '0;
-    else if (left_shift < -10'(IFFT_OUT_WIDTH))
-      right_shift = SHIFT_BITS'(SHIFT_MAX);
-    else
-      right_shift = SHIFT_BITS'(10'(NORM_WIDTH) - left_shift);
-  end
+  // shift past NORM_WIDTH saturates every nonzero value, so clamp both. The
+  // clamp is applied after the register to keep it off the subtractor path.
+  assign right_shift = SHIFT_BITS'(10'(NORM_WIDTH) - left_shift);
+  assign shift_1     = left_far ? '0 : right_far ? SHIFT_BITS'(SHIFT_MAX) : raw_shift;
 
-  assign rounded_re = (fine_re + 1) >>> 1;
-  assign rounded_im = (fine_im + 1) >>> 1;
-  assign even_re    = tie_re[2] ? rounded_re & ~SHIFTED_BITS'(1) : rounded_re;
-  assign even_im    = tie_im[2] ? rounded_im & ~SHIFTED_BITS'(1) : rounded_im;
+  assign rounded_re = (NORM_WIDTH+1)'(fine_re) + 1'b1;
+  assign rounded_im = (NORM_WIDTH+1)'(fine_im) + 1'b1;
+  assign even_re    = rounded_re[NORM_WIDTH:1] & ~NORM_WIDTH'(tie_re[2]);
+  assign even_im    = rounded_im[NORM_WIDTH:1] & ~NORM_WIDTH'(tie_im[2]);
 
   always_ff @(posedge clock) begin
     extended_re <= {sample_re, {SHIFT_ZERO{1'b0}}};
     extended_im <= {sample_im, {SHIFT_ZERO{1'b0}}};
-    shift_1     <= right_shift;
+    raw_shift   <= right_shift;
+    left_far    <= left_shift > 10'(NORM_WIDTH);
+    right_far   <= left_shift < -10'(IFFT_OUT_WIDTH);
     tie_re[0]   <= HALF_EVEN && sample_re != '0 && left_shift < 0
                 && 10'(lowest_one(sample_re)) == -left_shift - 1;
     tie_im[0]   <= HALF_EVEN && sample_im != '0 && left_shift < 0
@@ -101,9 +111,13 @@ module beam_weighting
     tie_re[1:2] <= tie_re[0:1];
     tie_im[1:2] <= tie_im[0:1];
 
-    coarse_re <= extended_re >>> {shift_1[SHIFT_BITS-1:3], 3'b000};
-    coarse_im <= extended_im >>> {shift_1[SHIFT_BITS-1:3], 3'b000};
-    shift_2   <= shift_1[2:0];
+    coarse_re      <= extended_re >>> {shift_1[SHIFT_BITS-1:3], 3'b000};
+    coarse_im      <= extended_im >>> {shift_1[SHIFT_BITS-1:3], 3'b000};
+    shift_2        <= shift_1[2:0];
+    sign_re[0]     <= extended_re[SHIFTED_BITS-1];
+    sign_im[0]     <= extended_im[SHIFTED_BITS-1];
+    overflow_re[0] <= overflows(extended_re[SHIFTED_BITS-1:SHIFT_ZERO], shift_1);
+    overflow_im[0] <= overflows(extended_im[SHIFTED_BITS-1:SHIFT_ZERO], shift_1);
 
     fine_re <= coarse_re >>> shift_2[2:0];
     fine_im <= coarse_im >>> shift_2[2:0];
@@ -111,65 +125,79 @@ module beam_weighting
     rounded_held_re <= even_re;
     rounded_held_im <= even_im;
 
-    normal_re        <= clip(rounded_held_re);
-    normal_im        <= clip(rounded_held_im);
-    normal_saturated <= !fits(rounded_held_re[SHIFTED_BITS-1:NORM_WIDTH-1])
-                     || !fits(rounded_held_im[SHIFTED_BITS-1:NORM_WIDTH-1]);
+    normal_re        <= overflow_re[2] ? {sign_re[2], {(NORM_WIDTH-1){!sign_re[2]}}} : rounded_held_re;
+    normal_im        <= overflow_im[2] ? {sign_im[2], {(NORM_WIDTH-1){!sign_im[2]}}} : rounded_held_im;
+    normal_saturated <= overflow_re[2] || overflow_im[2];
   end
 
-  // weight interpolation, w = round(w[i] * 2^P + (w[i+1] - w[i]) * f, P), with
-  // the 19-bit difference split at SPLIT like the products below
+  always_ff @(posedge clock) begin
+    sign_re[1:2]     <= sign_re[0:1];
+    sign_im[1:2]     <= sign_im[0:1];
+    overflow_re[1:2] <= overflow_re[0:1];
+    overflow_im[1:2] <= overflow_im[0:1];
+  end
+
+  // weight interpolation, w = round(w[i] * 2^P + (w[i+1] - w[i]) * f, P),
+  // formed as w[i] + round(w[i+1] * f - w[i] * f, P) because w[i] * 2^P has no
+  // bits below the rounding point. The shift keeps one bit below the result,
+  // which the final add rounds with.
   logic signed [WW-1:0]    low_re, low_im, high_re, high_im;
-  logic signed [WW+14:0]   base_re [3], base_im [3];
-  logic signed [WW:0]      difference_re, difference_im;
+  logic signed [WW-1:0]    base_re [4], base_im [4];
+  logic signed [WW-1:0]    upper_re, upper_im;
   logic signed [15:0]      step;
-  logic [3:0]              spacing [4];
+  logic [3:0]              spacing [3];
+  logic signed [WW+15:0]   slope_high_re, slope_high_im, slope_low_re, slope_low_im;
   logic signed [WW+15:0]   slope_re, slope_im;
-  logic signed [SPLIT+16:0] slope_low_re, slope_low_im;
-  logic signed [WW-SPLIT+16:0] slope_high_re, slope_high_im;
-  logic signed [WW+16:0]   total_re, total_im;
-  logic signed [WW+17:0]   scaled_re, scaled_im;
+  logic [3:0]              slope_shift;
+  logic signed [WW:0]      offset_re, offset_im;
   logic signed [WW-1:0]    weight_re, weight_im;
+  logic [14:0]             fraction_mask, fraction_half;
+  logic                    weight_tie_re, weight_tie_im;
+  logic                    tie_held_re, tie_held_im;
+  logic signed [WW+1:0]    sum_re, sum_im;
 
   assign {low_re, low_im}   = weight_low;
   assign {high_re, high_im} = weight_high;
-  logic [14:0] fraction_mask, fraction_half;
-  logic        weight_tie_re, weight_tie_im;
 
-  assign scaled_re = (signed'({total_re, 1'b0}) >>> spacing[3]) + 1;
-  assign scaled_im = (signed'({total_im, 1'b0}) >>> spacing[3]) + 1;
-  assign fraction_mask = 15'((16'd1 << spacing[3]) - 1'b1);
-  assign fraction_half = 15'((16'd1 << spacing[3]) >> 1);
-  assign weight_tie_re = HALF_EVEN && spacing[3] != '0 && (total_re[14:0] & fraction_mask) == fraction_half;
-  assign weight_tie_im = HALF_EVEN && spacing[3] != '0 && (total_im[14:0] & fraction_mask) == fraction_half;
+  assign slope_shift   = spacing[2] == '0 ? '0 : spacing[2] - 1'b1;
+  assign fraction_mask = 15'((16'd1 << spacing[2]) - 1'b1);
+  assign fraction_half = 15'((16'd1 << spacing[2]) >> 1);
+  assign weight_tie_re = HALF_EVEN && spacing[2] != '0 && (slope_re[14:0] & fraction_mask) == fraction_half;
+  assign weight_tie_im = HALF_EVEN && spacing[2] != '0 && (slope_im[14:0] & fraction_mask) == fraction_half;
+  assign sum_re        = {base_re[3], 1'b1} + (WW+2)'(offset_re);
+  assign sum_im        = {base_im[3], 1'b1} + (WW+2)'(offset_im);
 
   always_ff @(posedge clock) begin
-    base_re[0]    <= (WW+15)'(low_re) <<< spacing_log2;
-    base_im[0]    <= (WW+15)'(low_im) <<< spacing_log2;
-    difference_re <= (WW+1)'(high_re) - (WW+1)'(low_re);
-    difference_im <= (WW+1)'(high_im) - (WW+1)'(low_im);
-    step          <= signed'({1'b0, fraction});
-    spacing[0]    <= spacing_log2;
+    base_re[0] <= low_re;
+    base_im[0] <= low_im;
+    upper_re   <= high_re;
+    upper_im   <= high_im;
+    step       <= signed'({1'b0, fraction});
+    spacing[0] <= spacing_log2;
 
-    slope_low_re  <= $signed({1'b0, difference_re[SPLIT-1:0]}) * step;
-    slope_low_im  <= $signed({1'b0, difference_im[SPLIT-1:0]}) * step;
-    slope_high_re <= $signed(difference_re[WW:SPLIT]) * step;
-    slope_high_im <= $signed(difference_im[WW:SPLIT]) * step;
-    slope_re      <= ((WW+16)'(slope_high_re) <<< SPLIT) + (WW+16)'(slope_low_re);
-    slope_im      <= ((WW+16)'(slope_high_im) <<< SPLIT) + (WW+16)'(slope_low_im);
-    base_re[1]  <= base_re[0];
-    base_im[1]  <= base_im[0];
-    base_re[2]  <= base_re[1];
-    base_im[2]  <= base_im[1];
-    spacing[1]  <= spacing[0];
-    spacing[2]  <= spacing[1];
+    slope_high_re <= upper_re * step;
+    slope_high_im <= upper_im * step;
+    slope_low_re  <= base_re[0] * step;
+    slope_low_im  <= base_im[0] * step;
+    base_re[1]    <= base_re[0];
+    base_im[1]    <= base_im[0];
+    spacing[1]    <= spacing[0];
 
-    total_re   <= (WW+17)'(base_re[2]) + (WW+17)'(slope_re);
-    total_im   <= (WW+17)'(base_im[2]) + (WW+17)'(slope_im);
-    spacing[3] <= spacing[2];
+    slope_re   <= slope_high_re - slope_low_re;
+    slope_im   <= slope_high_im - slope_low_im;
+    base_re[2] <= base_re[1];
+    base_im[2] <= base_im[1];
+    spacing[2] <= spacing[1];
 
-    weight_re <= WW'(scaled_re >>> 1) & ~WW'(weight_tie_re);
-    weight_im <= WW'(scaled_im >>> 1) & ~WW'(weight_tie_im);
+    offset_re     <= (WW+1)'(slope_re >>> slope_shift);
+    offset_im     <= (WW+1)'(slope_im >>> slope_shift);
+    tie_held_re <= weight_tie_re;
+    tie_held_im <= weight_tie_im;
+    base_re[3]  <= base_re[2];
+    base_im[3]  <= base_im[2];
+
+    weight_re <= WW'(sum_re >>> 1) & ~WW'(tie_held_re);
+    weight_im <= WW'(sum_im >>> 1) & ~WW'(tie_held_im);
   end
 
   // complex product, round(v * w, WEIGHT_FRAC)
@@ -208,16 +236,17 @@ module beam_weighting
     product_saturated[1] <= product_saturated[0];
 
     for (int index = 0; index < 4; index++)
-      product[index] <= ((FULL_BITS-1)'(part_high[index]) <<< SPLIT) + (FULL_BITS-1)'(part_low[index]);
+      product[index] <= {part_high[index] + (FULL_BITS-1-SPLIT)'($signed(part_low[index][SPLIT+WW:SPLIT])),
+                         part_low[index][SPLIT-1:0]};
     product_saturated[2] <= product_saturated[1];
 
     full_re              <= FULL_BITS'(product[0]) - FULL_BITS'(product[1]);
     full_im              <= FULL_BITS'(product[2]) + FULL_BITS'(product[3]);
     product_saturated[3] <= product_saturated[2];
 
-    weighted_re <= PRODUCT_BITS'((full_re + (FULL_BITS'(1) <<< (WEIGHT_FRAC-1))) >>> WEIGHT_FRAC)
+    weighted_re <= (full_re[FULL_BITS-1:WEIGHT_FRAC] + PRODUCT_BITS'(full_re[WEIGHT_FRAC-1]))
                  & ~PRODUCT_BITS'(HALF_EVEN && full_re[WEIGHT_FRAC-1:0] == PRODUCT_TIE);
-    weighted_im <= PRODUCT_BITS'((full_im + (FULL_BITS'(1) <<< (WEIGHT_FRAC-1))) >>> WEIGHT_FRAC)
+    weighted_im <= (full_im[FULL_BITS-1:WEIGHT_FRAC] + PRODUCT_BITS'(full_im[WEIGHT_FRAC-1]))
                  & ~PRODUCT_BITS'(HALF_EVEN && full_im[WEIGHT_FRAC-1:0] == PRODUCT_TIE);
     saturated   <= product_saturated[3];
   end

@@ -23,9 +23,11 @@ module line_buffer #(
   localparam int LAST_DEPTH  = 1 << $clog2(DEPTH - BANK_DEPTH * (BANKS - 1));
   localparam int SELECT_BITS = BANKS > 1 ? $clog2(BANKS) : 1;
 
+  logic [WIDTH-1:0] read_data_next;
+
   logic [WIDTH-1:0]       bank_data [BANKS];
   logic [WIDTH-1:0]       bank_held [BANKS];
-  logic [SELECT_BITS-1:0] select [2];
+  logic [BANKS-1:0]       selected;
 
   for (genvar bank = 0; bank < BANKS; bank++) begin : g_bank
     localparam int SIZE = bank == BANKS - 1 ? LAST_DEPTH : BANK_DEPTH;
@@ -43,12 +45,22 @@ module line_buffer #(
       .address_b    (read_address[BITS-1:0]),
       .read_data_b  (bank_data[bank])
     );
+
+    // Only the addressed bank keeps its word in the hold register and the
+    // others clear theirs, so the banks are merged by an OR and not a mux.
+    always_ff @(posedge clock) begin
+      selected[bank]  <= SELECT_BITS'(read_address >> BANK_BITS) == SELECT_BITS'(bank);
+      bank_held[bank] <= selected[bank] ? bank_data[bank] : '0;
+    end
   end
 
-  always_ff @(posedge clock) begin
-    bank_held <= bank_data;
-    select    <= '{SELECT_BITS'(read_address >> BANK_BITS), select[0]};
-    read_data <= bank_held[select[1]];
+  always_comb begin
+    read_data_next = '0;
+    for (int bank = 0; bank < BANKS; bank++)
+      read_data_next |= bank_held[bank];
   end
+
+  always_ff @(posedge clock)
+    read_data <= read_data_next;
 
 endmodule

@@ -77,7 +77,7 @@ module weight_store
   logic                             scrub_repair;
   logic [CODE_BITS-1:0]             scrub_raw [BANKS];
   logic [CODE_BITS-1:0]             scrub_code;
-  logic [WORD_BITS-1:0]             scrub_data, scrub_mask, scrub_fixed;
+  logic [WORD_BITS-1:0]             scrub_data, scrub_repaired, scrub_fixed;
   logic [CODE_BITS-WORD_BITS-1:0]   scrub_syndrome;
   logic                             scrub_single, scrub_double;
   logic                             found_single, found_double;
@@ -141,17 +141,17 @@ module weight_store
     );
   end
 
-  // The scrubber decodes in two steps to meet the SRAM clock. The syndrome
-  // comes from re-encoding the data, and decoding that syndrome against zero
-  // data gives the mask of the bit to correct.
+  // The scrubber decodes in two steps to meet the SRAM clock, a syndrome and
+  // then the correction.
   beam_ecc_encode #(.DATA_BITS(WORD_BITS)) scrub_recoder (
     .data (scrub_code[WORD_BITS-1:0]),
     .code (recoded)
   );
 
-  beam_ecc_decode #(.DATA_BITS(WORD_BITS)) scrub_decoder (
-    .code          ({scrub_syndrome, {WORD_BITS{1'b0}}}),
-    .data          (scrub_mask),
+  beam_ecc_correct #(.DATA_BITS(WORD_BITS)) scrub_decoder (
+    .syndrome      (scrub_syndrome),
+    .data_in       (scrub_data),
+    .data          (scrub_repaired),
     .corrected     (scrub_single),
     .uncorrectable (scrub_double)
   );
@@ -234,7 +234,7 @@ module weight_store
       scrub_syndrome <= recoded[CODE_BITS-1:WORD_BITS] ^ scrub_code[CODE_BITS-1:WORD_BITS];
     end
     if (scrub_state == SCRUB_CHECK) begin
-      scrub_fixed  <= scrub_data ^ scrub_mask;
+      scrub_fixed  <= scrub_repaired;
       found_single <= scrub_single;
       found_double <= scrub_double;
     end

@@ -88,7 +88,7 @@ module lane_capture
 
   train_state_e train_state;
   logic [6:0] tap;
-  logic [6:0] centre_tap;
+  logic [5:0] centre_steps;
   logic [2:0] settle_count;
   logic [1:0] clean_count;
   logic       reference_phase;
@@ -106,7 +106,7 @@ module lane_capture
       delay_move <= 1'b0;
       delay_direction <= 1'b0;
       tap <= '0;
-      centre_tap <= '0;
+      centre_steps <= '0;
       settle_count <= '0;
       clean_count <= '0;
       reference_phase <= 1'b0;
@@ -149,7 +149,7 @@ module lane_capture
           end else if (word[3] == reference_phase)
             train_state <= TRAIN_STEP;
           else begin
-            centre_tap <= (tap >= 7'(HALF_BIT_TAPS)) ? tap - 7'(HALF_BIT_TAPS) : tap + 7'(HALF_BIT_TAPS - 1);
+            centre_steps <= (tap >= 7'(HALF_BIT_TAPS)) ? 6'(HALF_BIT_TAPS) : 6'(HALF_BIT_TAPS - 1);
             delay_direction <= (tap >= 7'(HALF_BIT_TAPS));
             train_state <= TRAIN_CENTRE;
           end
@@ -164,11 +164,12 @@ module lane_capture
 
         // one tap every second cycle, the step is taken as MOVE falls
         TRAIN_CENTRE:
-          if (tap == centre_tap)
+          if (centre_steps == '0)
             train_state <= TRAIN_LOCKED;
           else if (!delay_move) begin
             delay_move <= 1'b1;
             tap <= delay_direction ? tap - 7'd1 : tap + 7'd1;
+            centre_steps <= centre_steps - 6'd1;
           end
 
         TRAIN_LOCKED: ;
@@ -212,6 +213,22 @@ module lane_capture
       comma_at[position] = (candidate == 7'b1111100) || (candidate == 7'b0000011);
     end
 
+  // one symbol select serves both the realignment and the running gearbox
+  logic       realign;
+  logic       symbol_ready;
+  logic [1:0] symbol_at;
+
+  assign realign      = realign_allowed && comma_at != 4'b0000;
+  assign symbol_ready = realign || fill_next >= 5'd10;
+
+  always_comb begin
+    symbol_at = 2'(fill_next - 5'd10);
+    if (realign)
+      for (int position = 3; position >= 0; position--)
+        if (comma_at[position])
+          symbol_at = 2'(position);
+  end
+
   always_ff @(posedge word_clock)
     if (reset || !trained) begin
       history <= '0;
@@ -222,22 +239,16 @@ module lane_capture
       symbol_realigned <= 1'b0;
     end else begin
       history <= history_next[8:0];
-      symbol_valid <= 1'b0;
-      symbol_realigned <= 1'b0;
-      if (realign_allowed && comma_at != 4'b0000) begin
-        for (int position = 3; position >= 0; position--)
-          if (comma_at[position]) begin
-            symbol_code <= code_at(history_next, position);
-            fill <= 4'(position);
-          end
-        symbol_valid <= 1'b1;
-        symbol_realigned <= 1'b1;
+      symbol_valid <= symbol_ready && (realign || aligned);
+      symbol_realigned <= realign;
+      if (symbol_ready)
+        symbol_code <= code_at(history_next, int'(symbol_at));
+      if (realign) begin
+        fill <= 4'(symbol_at);
         aligned <= 1'b1;
-      end else if (fill_next >= 5'd10) begin
-        symbol_code <= code_at(history_next, int'(fill_next) - 10);
-        symbol_valid <= aligned;
+      end else if (fill_next >= 5'd10)
         fill <= 4'(fill_next - 5'd10);
-      end else
+      else
         fill <= 4'(fill_next);
     end
 
