@@ -918,7 +918,10 @@ others are stated against it.
 
 We do not depend on the parts forwarding write data to a read of the same word in
 the following cycles. H1 makes the order on the bus the order of effect, whatever
-the parts do, and it costs two 20-bit comparators. The cancel in S3 needs only one
+the parts do, and it costs two 20-bit comparators for each read that can be held.
+Only staging and scrub reads can be. Capture and the lanes stay below the library,
+host and scrub writes stay in it, and O1 and O2 keep capture out of the half that
+the lanes read, so a lane read never matches a pending write. The cancel in S3 needs only one
 comparator between the scrubber's address register and the address of each issued
 host write. The scrubber does not reread a word after a cancel, because the host
 write has just given it new check bits.

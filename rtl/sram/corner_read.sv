@@ -32,8 +32,6 @@ module corner_read
   output logic                       read_request,
   input  logic                       read_grant,
   output logic [SRAM_ADDR_BITS-1:0]  read_address,
-  output logic [SRAM_ADDR_BITS-1:0]  read_next_address [LANES],
-  output logic                       read_next_lane,
   input  logic                       response_valid,
   input  logic [SRAM_DATA_BITS-1:0]  response_data,
   input  logic                       response_double,
@@ -121,12 +119,12 @@ module corner_read
   // one read port for both lanes, lane 0 first unless it went last time. The
   // request is registered, and a word counts as issued when it enters the register.
   logic issue_lane, last_lane, load, request_lane;
+  logic [SRAM_ADDR_BITS-1:0] next_address [LANES];
 
   assign issue_lane = ready_to_issue[0] ? (ready_to_issue[1] ? !last_lane : 1'b0) : 1'b1;
   assign load = |ready_to_issue && (!read_request || read_grant);
-  assign read_next_lane = issue_lane;
   for (genvar lane = 0; lane < LANES; lane++) begin : next_addresses
-    assign read_next_address[lane] = {4'd0, half, lane_channel[lane], next_word[lane]};
+    assign next_address[lane] = {4'd0, half, lane_channel[lane], next_word[lane]};
   end
 
   always_ff @(posedge clock or posedge reset)
@@ -136,7 +134,7 @@ module corner_read
       request_lane <= 1'b0;
     end else if (!read_request || read_grant) begin
       read_request <= |ready_to_issue;
-      read_address <= read_next_address[issue_lane];
+      read_address <= next_address[issue_lane];
       request_lane <= issue_lane;
     end
 

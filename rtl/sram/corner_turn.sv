@@ -141,8 +141,7 @@ module corner_turn
   logic [SRAM_DATA_BITS-1:0] response_data;
   logic response_double;
   logic lane_request, lane_grant, lane_response;
-  logic [SRAM_ADDR_BITS-1:0] lane_address, lane_next_address [LANES];
-  logic lane_next_lane;
+  logic [SRAM_ADDR_BITS-1:0] lane_address;
   logic stage_request, stage_grant, stage_response;
   logic [SRAM_ADDR_BITS-1:0] stage_address, stage_next_address;
   logic read_double;
@@ -170,7 +169,6 @@ module corner_turn
     .double_error(read_double),
     .channel_open, .channel_interval, .channel_done,
     .read_request(lane_request), .read_grant(lane_grant), .read_address(lane_address),
-    .read_next_address(lane_next_address), .read_next_lane(lane_next_lane),
     .response_valid(lane_response), .response_data, .response_double,
     .lane_clock(processing_clock), .lane_reset(processing_reset),
     .prefetch_valid, .prefetch_word, .prefetch_error, .prefetch_ready);
@@ -263,8 +261,7 @@ module corner_turn
   sram_arbiter #(.SCRUB_FIRST(SCRUB_FIRST), .SCRUB_LAST(SCRUB_LAST)) arbiter (
     .clock(sram_clock), .reset(sram_reset),
     .capture_request, .capture_grant, .capture_address, .capture_word(capture_word_coded),
-    .lane_request, .lane_grant, .lane_address, .lane_next_address, .lane_next_lane,
-    .lane_response,
+    .lane_request, .lane_grant, .lane_address, .lane_response,
     .stage_request, .stage_grant, .stage_address, .stage_next_address, .stage_response,
     .host_valid(host_arrived), .host_ready(host_take),
     .host_address(host_held[SRAM_ADDR_BITS+SRAM_DATA_BITS-1:SRAM_DATA_BITS]),

@@ -49,27 +49,59 @@ module corner_write
 
   localparam int CHANNEL_BITS = $clog2(CHANNELS);
 
+  // a side in reset closes its channels, and they reopen at their next first sample
+  logic [1:0] side_reset;
+
+  for (genvar side = 0; side < 2; side++) begin : side_resets
+    sync_bit #(.RESET_VALUE(1'b1)) side_sync (
+      .clock, .reset(capture_reset[side]), .in(1'b0), .out(side_reset[side]));
+  end
+
   // capture FIFOs
-  logic [CHANNELS-1:0] head_valid, head_pop;
+  logic [CHANNELS-1:0] head_valid, head_pop, head_error;
   capture_word_t       head [CHANNELS];
-  logic [1:0]          head_error [CHANNELS];
 
   for (genvar channel = 0; channel < CHANNELS; channel++) begin : capture
     localparam int SIDE = channel / (CHANNELS / 2);
+    logic          fifo_valid, fifo_ready, fifo_flags;
+    capture_word_t fifo_word;
+
+    // The block RAM's own output delay fills most of an SRAM cycle, so its word goes
+    // straight into the head register below and the FIFO's parity check is not used.
+    // The sample's own parity bits cover the sample, and one more bit covers the flags.
     /* verilator lint_off PINCONNECTEMPTY */
-    async_fifo #(.WIDTH($bits(capture_word_t)), .DEPTH(CAPTURE_DEPTH), .FIELDS(2)) fifo (
+    async_fifo #(.WIDTH($bits(capture_word_t) + 1), .DEPTH(CAPTURE_DEPTH)) fifo (
       .write_clock(capture_clock[SIDE]), .write_reset(capture_reset[SIDE]),
-      .write_valid(capture_valid[channel]), .write_data(capture_word[channel]),
+      .write_valid(capture_valid[channel]),
+      .write_data({capture_word[channel].first ^ capture_word[channel].last, capture_word[channel]}),
       .write_ready(capture_ready[channel]), .write_count(),
       .read_clock(clock), .read_reset(reset),
-      .read_valid(head_valid[channel]), .read_data(head[channel]),
-      .read_error(head_error[channel]), .read_ready(head_pop[channel]), .read_count());
+      .read_valid(fifo_valid), .read_data({fifo_flags, fifo_word}),
+      .read_error(), .read_ready(fifo_ready), .read_count());
     /* verilator lint_on PINCONNECTEMPTY */
+
+    // head register, emptied with the FIFO's read side when the side is reset
+    logic head_held, head_flags;
+    assign head_valid[channel] = head_held && !side_reset[SIDE];
+    assign fifo_ready = !head_valid[channel] || head_pop[channel];
+    assign head_error[channel] = head_flags != (head[channel].first ^ head[channel].last);
+
+    always_ff @(posedge clock or posedge reset)
+      if (reset) begin
+        head_held     <= 1'b0;
+        head[channel] <= '0;
+        head_flags    <= 1'b0;
+      end else if (fifo_ready) begin
+        head_held     <= fifo_valid;
+        head[channel] <= fifo_word;
+        head_flags    <= fifo_flags;
+      end
   end
 
   // capture FIFO overflows, counted against the interval being written or, while a
   // channel waits at its first sample, against the one that is waiting
   logic [CHANNELS-1:0] overflow_toggle, overflow_seen, overflow_last, overflow_pending;
+  logic [2:0]          overflow_settled;
 
   for (genvar channel = 0; channel < CHANNELS; channel++) begin : overflows
     localparam int SIDE = channel / (CHANNELS / 2);
@@ -117,7 +149,7 @@ module corner_write
   logic                    placing, placing_flush;
   logic [CHANNEL_BITS-1:0] placing_channel;
   capture_word_t           placing_word;
-  logic [1:0]              placing_error;
+  logic                    placing_error;
 
   // the chosen channel's state travels with its sample, so the placing stage needs no
   // wide channel multiplexers
@@ -301,14 +333,6 @@ module corner_write
       flush_word[placing_channel]   <= flush_store;
     end
 
-  // a side in reset closes its channels, and they reopen at their next first sample
-  logic [1:0] side_reset;
-
-  for (genvar side = 0; side < 2; side++) begin : side_resets
-    sync_bit #(.RESET_VALUE(1'b1)) side_sync (
-      .clock, .reset(capture_reset[side]), .in(1'b0), .out(side_reset[side]));
-  end
-
   // word of a group not yet written, from the samples placed so far
   function automatic logic [1:0] open_word(input logic [2:0] placed);
     return (placed < 3'd3) ? 2'd0 : (placed < 3'd6) ? 2'd1 : 2'd2;
@@ -351,6 +375,7 @@ module corner_write
       previous_overflow <= '0;
       overflow_pending <= '0;
       overflow_last    <= '0;
+      overflow_settled <= '0;
       emit_valid     <= 1'b0;
       emit_address   <= '0;
       emit_data      <= '0;
@@ -361,10 +386,14 @@ module corner_write
     end else begin
       emit_valid <= 1'b0;
 
-      // the toggle's own reset is no overflow, so a side in reset is ignored
-      overflow_last <= overflow_seen;
+      // The toggle's own reset is no overflow, so a side in reset is ignored. After our
+      // own reset the synchronizers first show the toggles' current state, which is
+      // no overflow of the interval to come either, so edges are ignored for three
+      // cycles.
+      overflow_last    <= overflow_seen;
+      overflow_settled <= {overflow_settled[1:0], 1'b1};
       for (int channel = 0; channel < CHANNELS; channel++)
-        if (overflow_seen[channel] != overflow_last[channel]
+        if (overflow_seen[channel] != overflow_last[channel] && overflow_settled[2]
             && !side_reset[channel / (CHANNELS / 2)]) begin
           if (channel_open[channel] && !channel_done[channel]) channel_overflow[channel] <= 1'b1;
           else                                                 overflow_pending[channel] <= 1'b1;
@@ -402,7 +431,7 @@ module corner_write
             previous_overflow[placing_channel] <= channel_overflow[placing_channel];
             overflow_pending[placing_channel] <= 1'b0;
           end
-          if (placing_error != 0
+          if (placing_error
               || word_in.parity != {^word_in.sample.i, ^word_in.sample.q})
             channel_parity[placing_channel] <= 1'b1;
           if (word_in.last) begin

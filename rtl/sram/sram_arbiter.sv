@@ -1,9 +1,9 @@
 // SRAM port arbiter, host write queue and library scrubber
 //
 // One command a cycle goes to the first request in the priority list that is not
-// held. A read of a word written in the last two cycles is held, because the write
-// data reach the parts two cycles after the address and we do not rely on the parts
-// forwarding them. The scrubber owns one library word from its read to its
+// held. A library read of a word written in the last two cycles is held, because the
+// write data reach the parts two cycles after the address and we do not rely on the
+// parts forwarding them. The scrubber owns one library word from its read to its
 // write-back, and a host write to that word in between cancels the write-back.
 // Every input of the priority list is a register, so the hold and promotion flags
 // are worked out a cycle ahead from the requesters' next addresses.
@@ -20,8 +20,7 @@ module sram_arbiter
   input  logic                       reset,
 
   // Read requesters hold request and address in registers that load when idle or
-  // granted, and show the address they would load next on *_next_address. The lanes
-  // show one such address for each lane and which of them is loaded.
+  // granted. Staging also shows the address it would load next on stage_next_address.
   input  logic                       capture_request,
   output logic                       capture_grant,
   input  logic [SRAM_ADDR_BITS-1:0]  capture_address,
@@ -30,8 +29,6 @@ module sram_arbiter
   input  logic                       lane_request,
   output logic                       lane_grant,
   input  logic [SRAM_ADDR_BITS-1:0]  lane_address,
-  input  logic [SRAM_ADDR_BITS-1:0]  lane_next_address [LANES],
-  input  logic                       lane_next_lane,
   output logic                       lane_response,
 
   input  logic                       stage_request,
@@ -107,10 +104,9 @@ module sram_arbiter
 
   // flags for the priority list, each a flip-flop or a mux of two
   logic stage_promoted, host_promoted;
-  logic lane_held, stage_held, scrub_held, scrub_settled;
+  logic stage_held, scrub_held, scrub_settled;
 
   wire stage_free = stage_request && !stage_held;
-  wire lane_free  = lane_request  && !lane_held;
   wire scrub_free = scrub_state == SCRUB_REQUEST && scrub_settled && !scrub_held;
   wire scrub_due  = scrub_state == SCRUB_HOLD && !scrub_cancel;
 
@@ -122,7 +118,7 @@ module sram_arbiter
     if (stage_free && stage_promoted)        choice = STAGE;
     else if (host_pending && host_promoted)  choice = HOST;
     else if (capture_request)                choice = CAPTURE;
-    else if (lane_free)                      choice = LANE;
+    else if (lane_request)                   choice = LANE;
     else if (stage_free)                     choice = STAGE;
     else if (host_pending)                   choice = HOST;
     else if (scrub_due)                      choice = SCRUB_WRITE;
@@ -166,32 +162,27 @@ module sram_arbiter
   // issued now and the one in the issue register, so the older entry needs no
   // register of its own. We compare every address that a read register can hold
   // in the next cycle and pick the flag once it is known which one it holds.
+  // Only library reads are compared, and only with host and scrub writes. Capture
+  // writes and lane reads stay below the library, and the lanes read the half that
+  // capture does not write (O1, O2), so a lane read never matches a pending write.
+  // A staging read outside the library comes only from a bad index entry, and H1 is
+  // not kept for it.
   function automatic logic hits(input logic [SRAM_ADDR_BITS-1:0] address);
-    return (capture_grant && capture_address == address)
-        || (host_issue && host_head_address == address)
+    return (host_issue && host_head_address == address)
         || (scrub_write && scrub_address == address)
         || (command_write && command_address == address);
   endfunction
 
-  logic             lane_hit, stage_hit, stage_next_hit, lane_loads, stage_loads, lane_picked;
-  logic [LANES-1:0] lane_next_hit;
+  logic stage_hit, stage_next_hit, stage_loads;
 
   always_ff @(posedge clock or posedge reset)
     if (reset) begin
-      lane_hit       <= 1'b0;
-      lane_next_hit  <= '0;
-      lane_loads     <= 1'b0;
-      lane_picked    <= 1'b0;
       stage_hit      <= 1'b0;
       stage_next_hit <= 1'b0;
       stage_loads    <= 1'b0;
       scrub_held     <= 1'b0;
       scrub_settled  <= 1'b0;
     end else begin
-      lane_hit       <= hits(lane_address);
-      for (int lane = 0; lane < LANES; lane++) lane_next_hit[lane] <= hits(lane_next_address[lane]);
-      lane_loads     <= !lane_request || lane_grant;
-      lane_picked    <= lane_next_lane;
       stage_hit      <= hits(stage_address);
       stage_next_hit <= hits(stage_next_address);
       stage_loads    <= !stage_request || stage_grant;
@@ -200,7 +191,6 @@ module sram_arbiter
       scrub_settled  <= !scrub_move;
     end
 
-  assign lane_held  = lane_loads  ? lane_next_hit[lane_picked] : lane_hit;
   assign stage_held = stage_loads ? stage_next_hit : stage_hit;
 
   // promotion: grants to others while waiting

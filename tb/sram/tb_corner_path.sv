@@ -43,8 +43,6 @@ module tb_corner_path;
   logic double_error;
   logic read_request, read_grant;
   logic [19:0] read_address;
-  logic [19:0] read_next_address [LANES];
-  logic        read_next_lane;
   logic response_valid, response_double;
   logic [63:0] response_data;
   logic [LANES-1:0] prefetch_valid, prefetch_ready = '0;

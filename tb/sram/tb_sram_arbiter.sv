@@ -26,10 +26,6 @@ module tb_sram_arbiter;
   // the requester wants whenever they are idle or granted
   logic lane_want = 0, stage_want = 0;
   logic [19:0] lane_want_address = '0, stage_next_address = '0;
-  logic [19:0] lane_next_address [2];
-  logic        lane_next_lane = 0;
-  assign lane_next_address[0] = lane_want_address;
-  assign lane_next_address[1] = lane_want_address;
   logic lane_request, stage_request;
   logic [19:0] lane_address, stage_address;
 

@@ -105,3 +105,95 @@ which changes their request registers and was not done in this run.
 The latency 2 check-to-lane path is timed only in the scratch wrapper, not in the
 top level. Hold was not reported by these out-of-context runs. The Murphi models
 were not rerun, since no rule changed.
+
+# Second pass: capture FIFO heads and library-only holds
+
+The tree had moved on since the run above. A fresh `tb/sram/synth.sh 2` on the
+unchanged sources gave 98.3 and 100.2 MHz, with the capture FIFOs now in block RAM
+(36 DP16KD instead of 28). Both seeds failed on a path that starts at a capture FIFO's
+block RAM and runs through the FIFO's parity check, the packer's eligibility and its
+round robin:
+
+```
+Info:   clk-to-q  4.26  4.26 Source writer.capture[7].fifo.memory.0.0.DOB9
+Info: 5.88 ns logic, 4.30 ns routing
+ERROR: Max frequency for clock       'sram_clock': 98.26 MHz (FAIL at 200.00 MHz)
+```
+
+nextpnr models the DP16KD without its output register at 4.26 ns from clock to data.
+In a scratch design of one DP16KD and one LUT in front of a flip-flop, the read path
+alone reached 181.7 MHz, and 650 MHz with `REGMODE` set to `OUTREG`. yosys maps every
+inferred block RAM with `NOREG`, so nothing may follow a block RAM read in the SRAM
+domain but a flip-flop.
+
+## Fixes
+
+| Step | SRAM clock s1 / s2 | Worst path after the step |
+| --- | --- | --- |
+| start, unchanged sources | 98.3 / 100.2 | capture FIFO block RAM into the packer's eligibility |
+| head register behind each capture FIFO, FIFO parity check replaced | 119.3 / 118.0 | choice into the stager's load and the hold flags |
+| lane hold compares removed | 130.8 / 124.9 | capture queue address into the staging hold compare |
+| capture writes dropped from the hold compares (final) | 133.9 / 135.5 | packer choice into the FIFO's fetch, and the check stage into the choice |
+
+Each capture FIFO's word now goes straight into a head register, and the packer
+looks only at that register. The FIFO's own parity check sat between the RAM and that
+register, so it is no longer used. The sample keeps its own per-mantissa parity, and
+one extra bit stored with the word covers `first` and `last`.
+
+The lanes and capture stay below the library, and host and scrub writes stay in it,
+so a lane read can never match a pending write. The arbiter compared the lanes'
+current address and both next addresses with four writes each, and every hold flag
+also compared capture's address. They are gone, and the holds are computed for staging and
+scrub reads against host and scrub writes only. A staging read sent below the
+library by a bad index entry is no longer held behind a capture write being issued.
+
+Adding the head registers shifted the number of refused capture samples, and with it
+a bug showed in the SRAM reset case of `tb_corner_turn`: the read report of the
+interval after the reset carried the count flag. The overflow toggles are only reset
+by a capture reset, so after an SRAM reset the synchronizers showed an odd toggle
+count as a new overflow. Edges are now ignored for the three cycles in which the
+synchronizers settle after an SRAM reset, and a planted fault (`overflow_settle`)
+removes that guard.
+
+## Results
+
+| Run | LUT4 | CCU2C | TRELLIS_COMB | FF | DPR16X4 | DP16KD | SRAM s1 / s2 | processing s1 / s2 | capture 0 s1 / s2 | capture 1 s1 / s2 |
+| --- | --- | --- | --- | --- | --- | --- | --- | --- | --- | --- |
+| before | 4,903 | 397 | 6,651 | 4,068 | 114 | 36 | 98.3 / 100.2 | 165.2 / 152.4 | 160.5 / 155.8 | 175.0 / 172.8 |
+| after | 4,605 | 398 | 6,355 | 4,305 | 114 | 36 | 133.9 / 135.5 | 155.1 / 158.3 | 184.4 / 166.2 | 172.8 / 172.6 |
+
+Fmax in MHz against 200, 133.3 and 160, latency 2, seeds 1 and 2 side by side. The
+control clock passes on every run (264.1 / 233.2 MHz after). LUT4, CCU2C, FF and
+DPR16X4 are yosys's counts, TRELLIS_COMB is nextpnr's. Most of the 237 new flip-flops
+are the eight head registers of 28 bits.
+
+## Still failing
+
+The SRAM clock misses 200 MHz on both seeds. The two worst paths after the last step:
+
+```
+Info:   clk-to-q  0.40  0.40 Source writer.chosen_TRELLIS_FF_Q.Q
+Info: 2.26 ns logic, 5.20 ns routing
+ERROR: Max frequency for clock       'sram_clock': 133.94 MHz (FAIL at 200.00 MHz)
+Info:   clk-to-q  0.40  0.40 Source arbiter.repair_TRELLIS_FF_DI_Q_TRELLIS_FF_Q_2.Q
+Info: 1.85 ns logic, 5.53 ns routing
+ERROR: Max frequency for clock       'sram_clock': 135.52 MHz (FAIL at 200.00 MHz)
+```
+
+On seed 1 the packer's registered choice drives the head pops, which reach the
+capture FIFO's fetch and its pointer compare in `async_fifo`. Loading the head
+register only while it is empty would cut that path at no cost in rate, because a
+channel sits out two cycles after it is taken. On seed 2 the arbiter's choice still
+fans out to the command register and, through the grants, to every requester. The
+grants were not registered in this pass: every requester would then need a second
+request register, and the hold flags a lookahead over both, which changes the issue
+timing and the pipeline model. Even with both done, the replica store's port A and
+the capture FIFOs read block RAM in the SRAM domain at 4.26 ns clock to data, so
+200 MHz needs the RAMs' output registers, which yosys does not infer.
+
+## Not checked
+
+Hold was not reported. No directed test upsets a capture FIFO word, so the new flag
+bit is covered only by the parity check on samples that the testbenches send clean.
+The Murphi models were rerun unchanged, since no pipeline timing changed (capture and
+lanes are one requester there and are never held).
