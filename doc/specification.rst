@@ -57,12 +57,18 @@ Departure latency
 The requirement that a beam line leave within two intervals of its pulse is read as
 the start of departure. Its end cannot meet two intervals on any schedule, and we
 record the arithmetic here. The window ends at about 413 us. The last pass starts
-three passes later and its first bin is final one lane latency after that, so the
-earliest possible first bin of a complete beam is about 413 + 3 x 82 + 171 = 830 us.
-The link then needs 6,600 x 32 bits / 640 Mb/s = 330 us for the samples. The last
-symbol therefore leaves after 1,160 us, later than the 1,000 us of two intervals at
-the highest PRF. We keep the start of departure constant at 950 us, and every line
-ends by 950 + 331 = 1,281 us, before the next line starts at 1,445 us.
+three passes later and its first bin is final one lane latency (18,369 cycles) after
+that, so the earliest possible first bin of a complete beam is about
+413 + 3 x 82 + 184 = 843 us. The link then needs 6,600 x 32 bits / 640 Mb/s = 330 us
+for the samples. The last symbol therefore leaves after 1,173 us, later than the
+1,000 us of two intervals at the highest PRF. We keep the start of departure constant
+at 950 us, and every line ends by 950 + 331 = 1,281 us, before the next line starts at
+1,445 us.
+
+On the fixed schedule the last pass starts at 69,500 cycles and its first bin leaves
+the lane at about 87,870, so the departure at 95,000 comes about 7,100 cycles (71 us)
+after it. The reader then sends one bin every five cycles while the pass writes one a
+cycle, so the reader stays behind the pass to the end of the line.
 
 Modes and valid bins
 --------------------
@@ -282,6 +288,14 @@ exponent of ``F``.
 IFFT arithmetic
 ~~~~~~~~~~~~~~~
 
+The IFFT input first passes a look-ahead alignment over blocks of ``ALIGN_BLOCK`` =
+1,024 stream samples. For each block the largest exponent ``e_max`` is found, and
+every sample ``x`` with exponent ``e`` becomes ``round(x, e_max - e)`` with exponent
+``e_max``. For example, a block whose samples carry exponents 4 and 6 leaves with
+exponent 6, and the sample 37 with exponent 4 becomes ``round(37, 2) = 9``. The
+hardware finds ``e_max`` as the block enters a buffer one block deep and applies the
+shifts as it leaves, which takes ``ALIGN_BLOCK`` + 5 cycles.
+
 Inside stage ``s`` the order is: the twiddle or ``+j`` on the input stream, the
 alignment of the two blocks, the exact butterfly, and the output shift. When stage
 ``s`` merges two blocks of ``D`` samples with exponents ``eA`` and ``eB``, the block
@@ -289,6 +303,12 @@ with the smaller exponent is first rounded by the difference, the stage works at
 larger exponent, and its output is ``round(y, IFFT_SHIFT[s])`` with exponent
 ``max(eA, eB) + IFFT_SHIFT[s]``. Twiddle products are rounded by 16 bits as in the FFT.
 After the last stage that runs, the line carries one exponent ``E``.
+
+Stages 1 to 10 merge blocks inside one look-ahead block, so ``eA = eB`` there and
+only stages 11 to 13 align in hardware. Every exponent is the sum of five block
+floating point shifts of at most ``FFT_WIDTH - 1 - BFP_TARGET`` = 3 and of shifts that
+the whole line shares, so no difference ``e_max - e`` or ``|eA - eB|`` exceeds 15. The
+aligners are built for that distance, and the model refuses any larger one.
 
 =================  ==  ==  ==  ==  ==  ==  ==  ==  ==  ==  ==  ==  ==
 Stage              1   2   3   4   5   6   7   8   9   10  11  12  13
@@ -373,6 +393,7 @@ FFT mantissa                  19 bits    18 bits lose up to 0.32 dB
 FFT input fraction bits       3          twiddle rounding at the input LSB
 Replica product shift         14         one more IFFT bit at no block RAM cost
 IFFT stages                   21 to 25   bound arithmetic on the shift schedule
+IFFT look-ahead block         1,024      9 of 12 aligners removed, worst loss 0.200 dB
 Line buffer fraction bits     8          beam noise is 0.07 output LSB rms at 108 dB
 Line buffer word              25 bits    16 + 1 + ``BEAM_FRAC``
 ============================  =========  =============================================

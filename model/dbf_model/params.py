@@ -24,6 +24,9 @@ REPLICA_SHIFT = 14
 EXPONENT_BITS = 6
 IFFT_IN_WIDTH = 20
 
+# IFFT input: samples aligned to one exponent per block of this many
+ALIGN_BLOCK = 1024
+
 # FFT stage k (1..13): right shift after the butterfly, 8,192-point mode only
 FFT_SHIFT_8192 = (0, 0, 0, 1, 0, 0, 0, 0, 0, 0, 0, 0, 0)
 
@@ -50,6 +53,7 @@ class Arithmetic:
     fft_input_frac: int = FFT_INPUT_FRAC
     fft_shift: tuple = ((0,) * 13, (0,) * 13, FFT_SHIFT_8192)
     ifft_in_width: int = IFFT_IN_WIDTH
+    align_block: int = ALIGN_BLOCK
     ifft_width: tuple = field(default=IFFT_WIDTH)
     ifft_shift: tuple = field(default=IFFT_SHIFT)
     norm_width: int = NORM_WIDTH

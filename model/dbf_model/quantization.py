@@ -13,7 +13,7 @@ from dataclasses import dataclass
 
 import numpy as np
 
-from . import beam, compress, fixed, ideal, params, replica
+from . import beam, compress, fixed, ideal, params, replica, transform
 
 AMPLITUDE = (1 << (params.SAMPLE_BITS - 1)) - 1
 NOISE_RMS = 1.0
@@ -208,7 +208,6 @@ def _fft18():
 
 
 def _with_bounds(arithmetic):
-    from . import transform
     widths = transform.required_widths(arithmetic)
     return arithmetic.with_changes(ifft_in_width=widths["ifft_in"], ifft_width=widths["ifft"])
 
@@ -225,6 +224,8 @@ VARIANTS = (
     ("chosen, BEAM_FRAC 4", params.DEFAULT.with_changes(beam_frac=4, norm_width=20), True),
     ("chosen, BEAM_FRAC 6", params.DEFAULT.with_changes(beam_frac=6, norm_width=22), True),
     ("chosen, BEAM_FRAC 7", params.DEFAULT.with_changes(beam_frac=7, norm_width=23), True),
+    ("chosen, no look-ahead, every IFFT stage aligns", params.DEFAULT.with_changes(align_block=0), True),
+    ("chosen, look-ahead over 512 samples", params.DEFAULT.with_changes(align_block=512), True),
     ("chosen", params.DEFAULT, True),
 )
 
@@ -316,6 +317,9 @@ def write_report(path, results, variants, describe, quick, elapsed):
         ("FFT fixed shift", "stage 4, 8,192 points", "none", "keeps 19 bits with 3 fraction bits"),
         ("Replica product shift", f"{a.replica_shift}", "15", "one more bit into the IFFT, no more block RAM"),
         ("IFFT input", f"{a.ifft_in_width} bits", "17 bits", "product of a 19-bit FFT output"),
+        ("IFFT look-ahead block", f"{a.align_block} samples", "none",
+         f"only IFFT stages {a.align_block.bit_length()} to 13 align, by at most "
+         f"{transform.align_distance_max(a)} bits"),
         ("IFFT stages 1 to 13", " ".join(str(w) for w in a.ifft_width), "17 to stage 10, then 18 19 20",
          "proven by bound arithmetic for the shifts " + "".join(str(s) for s in a.ifft_shift)),
         ("NORM_WIDTH", f"{a.norm_width} bits", "20 bits", "one channel can reach full output scale"),

@@ -150,6 +150,25 @@ def fft_fixed(re, im, log2n, arithmetic=params.DEFAULT, trace=None):
     return re, im, exponent
 
 
+def align_distance_max(arithmetic=params.DEFAULT):
+    """Largest exponent difference in the IFFT: every BFP step shifts by at most its headroom."""
+    return len(BFP_STAGES) * (arithmetic.fft_width - 1 - arithmetic.bfp_target)
+
+
+def _round_to(re, im, exponent, target, bound, where):
+    difference = target - exponent
+    if difference.min() < 0 or difference.max() > bound:
+        raise ValueError(f"{where}: exponent difference {int(difference.max())} exceeds {bound}")
+    return fixed.round_shift(re, difference), fixed.round_shift(im, difference)
+
+
+def look_ahead(re, im, exponent, block, bound):
+    """Rounds every sample to the largest exponent of its block of the given length."""
+    largest = np.repeat(exponent.reshape(-1, block).max(axis=1), block)
+    re, im = _round_to(re, im, exponent, largest, bound, "IFFT look-ahead")
+    return re, im, largest
+
+
 def ifft_fixed(re, im, exponent, log2n, arithmetic=params.DEFAULT, trace=None):
     """Block floating point IFFT with alignment and the fixed shift schedule."""
     size = 1 << log2n
@@ -159,6 +178,14 @@ def ifft_fixed(re, im, exponent, log2n, arithmetic=params.DEFAULT, trace=None):
     assert re.shape == (size,) and exponent.shape == (size,)
     input_width = arithmetic.ifft_in_width
     _check(re, im, input_width, "IFFT input")
+    bound = align_distance_max(arithmetic)
+
+    # Blocks up to align_block samples share one exponent from the start, so
+    # the stages that merge them need no alignment.
+    aligned = min(arithmetic.align_block, size)
+    if aligned > 1:
+        re, im, exponent = look_ahead(re, im, exponent, aligned, bound)
+        _check(re, im, input_width, "IFFT look-ahead")
 
     for stage, span, operation in ifft_plan(log2n):
         if operation in ("pair", "lone"):
@@ -167,15 +194,15 @@ def ifft_fixed(re, im, exponent, log2n, arithmetic=params.DEFAULT, trace=None):
         elif operation == "plus_j":
             re, im = _rotate_quarter(re, im, span, +1)
 
-        # align the two blocks to the larger exponent
         blocks = exponent.reshape(-1, 2, span)
         if np.any(blocks != blocks[:, :, :1]):
             raise ValueError(f"IFFT stage {stage}: exponent varies inside a block")
         larger = blocks[:, :, 0].max(axis=1)
-        difference = (larger[:, None] - blocks[:, :, 0])[:, :, None]
-        difference = np.broadcast_to(difference, blocks.shape).reshape(-1)
-        re = fixed.round_shift(re, difference)
-        im = fixed.round_shift(im, difference)
+        if 2 * span <= aligned or span == 1:
+            if np.any(blocks[:, 0, 0] != blocks[:, 1, 0]):
+                raise ValueError(f"IFFT stage {stage}: merged blocks differ in exponent")
+        else:
+            re, im = _round_to(re, im, exponent, np.repeat(larger, 2 * span), bound, f"IFFT stage {stage}")
 
         re, im = _butterfly(re, im, span)
         shift = arithmetic.ifft_shift[stage - 1]

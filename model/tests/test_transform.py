@@ -87,6 +87,76 @@ def test_fixed_ifft_snr(log2n):
     assert snr_db(size * np.fft.ifft(natural), (out_re + 1j * out_im) * 2.0 ** line_exponent) > 80.0
 
 
+# look-ahead alignment
+
+def test_look_ahead_rounds_to_the_block_exponent():
+    rng = np.random.default_rng(6)
+    size = 4096
+    real, imag = random_samples(rng, size, params.IFFT_IN_WIDTH)
+    exponent = np.repeat(rng.integers(0, 16, size // 2), 2)
+    out_re, out_im, out_exponent = transform.look_ahead(real, imag, exponent, 1024, 15)
+    largest = np.repeat(exponent.reshape(-1, 1024).max(axis=1), 1024)
+    assert np.array_equal(out_exponent, largest)
+    assert np.array_equal(out_re, fixed.round_shift(real, largest - exponent))
+    assert np.array_equal(out_im, fixed.round_shift(imag, largest - exponent))
+
+
+@pytest.mark.parametrize("log2n", MODES)
+def test_look_ahead_changes_nothing_when_blocks_agree(log2n):
+    size = 1 << log2n
+    rng = np.random.default_rng(7)
+    real, imag = random_samples(rng, size, params.IFFT_IN_WIDTH - 2)
+    exponent = np.repeat(rng.integers(0, 16, size // params.ALIGN_BLOCK), params.ALIGN_BLOCK)
+    every_stage = params.DEFAULT.with_changes(align_block=0)
+    expected = transform.ifft_fixed(real, imag, exponent, log2n, every_stage)
+    result = transform.ifft_fixed(real, imag, exponent, log2n)
+    assert all(np.array_equal(a, b) for a, b in zip(expected, result))
+
+
+def test_stages_inside_the_block_see_one_exponent():
+    size = 1 << 13
+    rng = np.random.default_rng(9)
+    real, imag = random_samples(rng, size, params.IFFT_IN_WIDTH - 2)
+    exponent = np.repeat(rng.integers(0, 16, size // 2), 2)
+    trace = []
+    transform.ifft_fixed(real, imag, exponent, 13, trace=trace)
+    for _, stage, _, _, stage_exponent in trace:
+        block = max(params.ALIGN_BLOCK, 1 << stage)
+        assert np.all(stage_exponent.reshape(-1, block) == stage_exponent.reshape(-1, block)[:, :1])
+
+
+def test_exponent_spread_is_bounded():
+    assert transform.align_distance_max() == 15
+    size = 1 << 13
+    exponent = np.zeros(size, dtype=np.int64)
+    exponent[:2] = 15
+    transform.ifft_fixed(np.ones(size), np.zeros(size), exponent, 13)
+    exponent[:2] = 16
+    with pytest.raises(ValueError, match="exceeds 15"):
+        transform.ifft_fixed(np.ones(size), np.zeros(size), exponent, 13)
+
+
+def test_unequal_exponents_in_a_merge_are_refused(monkeypatch):
+    size = 1 << 11
+    with pytest.raises(ValueError, match="IFFT stage 1"):
+        transform.ifft_fixed(np.ones(size), np.zeros(size), np.arange(size) % 2, 11,
+                             params.DEFAULT.with_changes(align_block=0))
+    monkeypatch.setattr(transform, "look_ahead", lambda re, im, exponent, block, bound: (re, im, exponent))
+    with pytest.raises(ValueError, match="IFFT stage 2: merged blocks differ"):
+        transform.ifft_fixed(np.ones(size), np.zeros(size), np.repeat(np.arange(size // 2) % 2, 2), 11)
+
+
+@pytest.mark.parametrize("log2n", MODES)
+def test_tone_spreads_exponents_within_the_bound(log2n):
+    """A full-scale tone concentrates the spectrum and gives the widest spread of BFP shifts."""
+    size = 1 << log2n
+    k = np.arange(size)
+    tone = 2047 * np.exp(2j * np.pi * 101 * k / size)
+    _, _, exponent = transform.fft_fixed(np.round(tone.real), np.round(tone.imag), log2n)
+    spread = int(exponent.max() - exponent.min())
+    assert 8 <= spread <= transform.align_distance_max()
+
+
 def test_fft_impulse_is_exact():
     size = 1 << 13
     real = np.zeros(size, dtype=np.int64)

@@ -262,16 +262,32 @@ module compression_lane
     .store_error(replica_event), .error_tag(replica_tag)
   );
 
+  // look-ahead alignment
+  lane_ctrl_t align_ctrl;
+  logic signed [IFFT_IN_WIDTH-1:0] align_re, align_im;
+  exponent_t align_exponent;
+  logic align_event;
+  logic [TAG_BITS-1:0] align_tag;
+
+  lane_align align (
+    .clk, .reset,
+    .ctrl_in(replica_ctrl),
+    .re_in(replica_re), .im_in(replica_im), .exponent_in(replica_exponent),
+    .ctrl_out(align_ctrl),
+    .re_out(align_re), .im_out(align_im), .exponent_out(align_exponent),
+    .parity_error(align_event), .error_tag(align_tag)
+  );
+
   // IFFT
   lane_ctrl_t ifft_ctrl [STAGES + 1];
   bus_t ifft_re [STAGES + 1];
   bus_t ifft_im [STAGES + 1];
   exponent_t ifft_exponent [STAGES + 1];
 
-  assign ifft_ctrl[0] = replica_ctrl;
-  assign ifft_re[0] = BUS'(replica_re);
-  assign ifft_im[0] = BUS'(replica_im);
-  assign ifft_exponent[0] = replica_exponent;
+  assign ifft_ctrl[0] = align_ctrl;
+  assign ifft_re[0] = BUS'(align_re);
+  assign ifft_im[0] = BUS'(align_im);
+  assign ifft_exponent[0] = align_exponent;
 
   for (genvar stage = 1; stage <= STAGES; stage++) begin : g_ifft
     localparam int IN = ifft_in(stage);
@@ -337,7 +353,7 @@ module compression_lane
   end
 
   // line flags by pass tag
-  localparam int EVENTS = 2 * STAGES + 5 + 1;
+  localparam int EVENTS = 2 * STAGES + 5 + 2;
   localparam int STORE_EVENTS = 2 * STAGES + 1;
 
   logic [EVENTS-1:0] parity_seen;
@@ -357,8 +373,8 @@ module compression_lane
       store_seen_tag <= '0;
       count_seen_tag <= '0;
     end else begin
-      parity_seen <= {input_parity_error, bfp_events, parity_events};
-      parity_seen_tag <= {ctrl_read.tag, bfp_tags, parity_tags};
+      parity_seen <= {align_event, input_parity_error, bfp_events, parity_events};
+      parity_seen_tag <= {align_tag, ctrl_read.tag, bfp_tags, parity_tags};
       store_seen <= {replica_event, twiddle_events};
       store_seen_tag <= {replica_tag, twiddle_tags};
       count_seen <= input_count_error;

@@ -11,4 +11,5 @@ rtl/lane/lane_rotator.sv
 rtl/lane/lane_sdf_stage.sv
 rtl/lane/lane_bfp.sv
 rtl/lane/lane_replica.sv
+rtl/lane/lane_align.sv
 rtl/lane/compression_lane.sv

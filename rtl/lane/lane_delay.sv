@@ -39,14 +39,14 @@ module lane_delay #(
       if (reset) write_address <= '0;
       else write_address <= write_address + 1'b1;
 
-    if (BLOCK) begin : g_block
-      // The read address is registered for the fan-out to every block RAM.
-      // It is derived from the write address each cycle, so it keeps no
-      // state of its own.
-      always_ff @(posedge clk or posedge reset)
-        if (reset) read_address <= -OFFSET;
-        else read_address <= write_address + 1'b1 - OFFSET;
+    // The read address is registered, which keeps its subtraction out of the
+    // RAM read and the LUT RAM output multiplexer. It is derived from the
+    // write address each cycle, so it keeps no state of its own.
+    always_ff @(posedge clk or posedge reset)
+      if (reset) read_address <= -OFFSET;
+      else read_address <= write_address + 1'b1 - OFFSET;
 
+    if (BLOCK) begin : g_block
       (* ram_style = "block" *) logic [WIDTH-1:0] memory [1 << ADDRESS_BITS];
 
       always_ff @(posedge clk) begin
@@ -55,8 +55,6 @@ module lane_delay #(
         data_out <= read_data;
       end
     end else begin : g_distributed
-      assign read_address = write_address - OFFSET;
-
       (* ram_style = "distributed" *) logic [WIDTH-1:0] memory [1 << ADDRESS_BITS];
 
       always_ff @(posedge clk) begin

@@ -35,8 +35,37 @@ package lane_pkg;
   localparam int REPLICA_LATENCY = 4 + CMULT_LATENCY + 1;
   localparam int OUTPUT_LATENCY  = 3;
 
+  localparam int ALIGN_LATENCY   = ALIGN_BLOCK + 5;
+
+  // IFFT stages that merge inside one look-ahead block see equal exponents
   function automatic int sdf_align(input bit inverse, input int stage);
-    return (inverse && stage > 1) ? 3 : 0;
+    return (inverse && stage > 1 && (1 << stage) > ALIGN_BLOCK) ? 3 : 0;
+  endfunction
+
+  // Every exponent is a sum of five BFP shifts of at most FFT_WIDTH - 1 -
+  // BFP_TARGET each, plus shifts that every sample of the line shares, so
+  // no alignment ever moves a block further than this.
+  localparam int BFP_LEVELS         = 5;
+  localparam int ALIGN_DISTANCE_MAX = BFP_LEVELS * (FFT_WIDTH - 1 - BFP_TARGET);
+  localparam int DISTANCE_BITS      = $clog2(ALIGN_DISTANCE_MAX + 1);
+
+  // Round-up decision of a right shift by at most ALIGN_DISTANCE_MAX, from
+  // the low bits of the value and the shift as a thermometer code (bit i set
+  // for i < shift). Only AND-OR trees remain once the code is registered.
+  function automatic logic align_round_up(input logic [ALIGN_DISTANCE_MAX:0] low,
+                                          input logic [ALIGN_DISTANCE_MAX-1:0] below);
+    logic [ALIGN_DISTANCE_MAX:0] code;
+    logic half, sticky, lsb;
+    code = {1'b0, below};
+    half = 1'b0;
+    lsb = 1'b0;
+    sticky = 1'b0;
+    for (int bit_index = 0; bit_index < ALIGN_DISTANCE_MAX; bit_index++) begin
+      half = half | (low[bit_index] && code[bit_index] && !code[bit_index + 1]);
+      lsb = lsb | (low[bit_index + 1] && code[bit_index] && !code[bit_index + 1]);
+      sticky = sticky | (low[bit_index] && code[bit_index + 1]);
+    end
+    return half && (!ROUND_HALF_EVEN || sticky || lsb);
   endfunction
 
   // FFT butterfly shifts, used in the 8,192-point mode only
@@ -86,7 +115,7 @@ package lane_pkg;
   endfunction
 
   function automatic int ifft_total_latency();
-    int total = 0;
+    int total = ALIGN_LATENCY;
     for (int stage = 1; stage <= STAGES; stage++) begin
       total += sdf_latency(1'b1, stage);
       if (stage > 1) total += (stage % 2 == 0) ? ROTATE_LATENCY : QUARTER_LATENCY;

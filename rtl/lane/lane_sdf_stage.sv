@@ -2,8 +2,9 @@
 // The first SPAN samples of each block of 2 SPAN wait in the delay memory.
 // The next SPAN meet them in the butterfly: the sum leaves at once and the
 // difference takes their place in the memory, leaving during the next block.
-// IFFT stages first align the two blocks to the larger exponent. A stage
-// that the mode bypasses writes every sample and so acts as a plain delay.
+// IFFT stages whose blocks exceed ALIGN_BLOCK first align the two blocks to
+// the larger exponent. A stage that the mode bypasses writes every sample and
+// so acts as a plain delay.
 module lane_sdf_stage
   import dbf_pkg::*;
   import lane_pkg::*;
@@ -45,6 +46,7 @@ module lane_sdf_stage
   typedef logic signed [SUM_WIDTH-1:0] sum_t;
   typedef logic signed [STORE_WIDTH-1:0] store_t;
   typedef logic [EXPONENT_BITS-1:0] exponent_t;
+  typedef logic [DISTANCE_BITS-1:0] distance_t;
 
   // input registers
   lane_ctrl_t ctrl_a;
@@ -103,8 +105,10 @@ module lane_sdf_stage
 
   // The two exponents are compared one cycle ahead, against the value that
   // exponent_first takes at this edge, so the butterfly cycle starts from
-  // registers.
-  exponent_t first_next, distance_next, distance_a;
+  // registers. The distance never exceeds ALIGN_DISTANCE_MAX, so only its
+  // low bits are kept.
+  exponent_t first_next, distance_next;
+  distance_t distance_a;
   logic partner_moves_next, partner_moves_a;
 
   assign first_next = combine_a ? exponent_first : exponent_a;
@@ -113,10 +117,11 @@ module lane_sdf_stage
 
   always_ff @(posedge clk) begin
     partner_moves_a <= partner_moves_next;
-    distance_a <= distance_next;
+    distance_a <= DISTANCE_BITS'(distance_next);
   end
 
-  assign exponent_larger_a = partner_moves_a ? exponent_a : exponent_first;
+  // Without an aligner both blocks carry the same exponent.
+  assign exponent_larger_a = (ALIGN > 0 && partner_moves_a) ? exponent_a : exponent_first;
 
   // The outgoing sample can still belong to the previous pass while the next
   // one enters, so its exponent follows the mode of the pass that leaves.
@@ -165,39 +170,18 @@ module lane_sdf_stage
     // are swapped onto one shifter and back. The rounding is split into an
     // arithmetic shift with the round-up decision beside it, then an
     // increment, which keeps the carry chain out of the shifter's cycle.
-    typedef logic signed [WIDE:0] extended_t;
-
     wide_t kept_re_1, kept_im_1, kept_re_2, kept_im_2;
-    extended_t moved_re_1, moved_im_1, shifted_re_2, shifted_im_2;
-    exponent_t amount_1;
+    wide_t moved_re_1, moved_im_1, shifted_re_2, shifted_im_2;
+    distance_t amount_1;
     logic swap_1, swap_2;
     logic round_re_2, round_im_2;
     wide_t moved_re_3, moved_im_3;
 
-    // Round-up decision of round(value, shift) from the bits shifted out,
-    // with the value sign-extended beyond its top bit. The shift arrives as
-    // a thermometer code (bit i set for i < shift), decoded a cycle earlier,
-    // so only AND-OR trees remain here.
-    function automatic logic round_up(input extended_t value, input logic [WIDE+1:0] below);
-      logic half, sticky, lsb;
-      half = value[WIDE] && below[WIDE];
-      lsb = (value[0] && !below[0]) || (value[WIDE] && below[WIDE]);
-      sticky = 1'b0;
-      for (int bit_index = 0; bit_index < WIDE; bit_index++) begin
-        half = half | (value[bit_index] && below[bit_index] && !below[bit_index + 1]);
-        lsb = lsb | (value[bit_index + 1] && below[bit_index] && !below[bit_index + 1]);
-      end
-      for (int bit_index = 0; bit_index <= WIDE; bit_index++)
-        sticky = sticky | (value[bit_index] && below[bit_index + 1]);
-      return half && (!ROUND_HALF_EVEN || sticky || lsb);
-    endfunction
-
     // Thermometer decode as a shift of a constant, which maps to LUTs
     // rather than to a comparator per bit.
-    logic [63:0] below_mask;
-    logic [WIDE+1:0] below_1;
+    logic [ALIGN_DISTANCE_MAX-1:0] below_mask, below_1;
 
-    assign below_mask = ~(64'hffff_ffff_ffff_ffff << distance_a);
+    assign below_mask = ~({ALIGN_DISTANCE_MAX{1'b1}} << distance_a);
 
     // the stored partner moves when the arriving block has the larger exponent
     logic partner_moves;
@@ -207,17 +191,17 @@ module lane_sdf_stage
     always_ff @(posedge clk) begin
       swap_1 <= partner_moves;
       amount_1 <= distance_a;
-      below_1 <= below_mask[WIDE+1:0];
-      moved_re_1 <= partner_moves ? extended_t'(partner_re_a) : extended_t'(x_re_a);
-      moved_im_1 <= partner_moves ? extended_t'(partner_im_a) : extended_t'(x_im_a);
+      below_1 <= below_mask;
+      moved_re_1 <= partner_moves ? partner_re_a : x_re_a;
+      moved_im_1 <= partner_moves ? partner_im_a : x_im_a;
       kept_re_1 <= partner_moves ? x_re_a : partner_re_a;
       kept_im_1 <= partner_moves ? x_im_a : partner_im_a;
 
       swap_2 <= swap_1;
       shifted_re_2 <= moved_re_1 >>> amount_1;
       shifted_im_2 <= moved_im_1 >>> amount_1;
-      round_re_2 <= round_up(moved_re_1, below_1);
-      round_im_2 <= round_up(moved_im_1, below_1);
+      round_re_2 <= align_round_up(moved_re_1[ALIGN_DISTANCE_MAX:0], below_1);
+      round_im_2 <= align_round_up(moved_im_1[ALIGN_DISTANCE_MAX:0], below_1);
       kept_re_2 <= kept_re_1;
       kept_im_2 <= kept_im_1;
 
@@ -227,8 +211,8 @@ module lane_sdf_stage
       b_im_c <= swap_2 ? kept_im_2 : moved_im_3;
     end
 
-    assign moved_re_3 = WIDE'(shifted_re_2 + extended_t'(round_re_2));
-    assign moved_im_3 = WIDE'(shifted_im_2 + extended_t'(round_im_2));
+    assign moved_re_3 = shifted_re_2 + wide_t'(round_re_2);
+    assign moved_im_3 = shifted_im_2 + wide_t'(round_im_2);
 
   end else begin : g_direct
     assign a_re_c = partner_re_a;

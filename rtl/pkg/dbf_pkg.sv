@@ -95,6 +95,9 @@ package dbf_pkg;
   localparam int EXPONENT_BITS       = 6;
   localparam int IFFT_IN_WIDTH       = 20;
 
+  // IFFT input: samples aligned to one exponent per block of this many
+  localparam int ALIGN_BLOCK         = 1024;
+
   // FFT stage k (1..13): right shift after the butterfly, 8,192-point mode only
   localparam int FFT_SHIFT_8192 [1:13] = '{0, 0, 0, 1, 0, 0, 0, 0, 0, 0, 0, 0, 0};
 

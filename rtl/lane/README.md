@@ -3,7 +3,7 @@
 `compression_lane` range-compresses one channel per pass. It reads the W window
 samples from its prefetch FIFO, appends N - W zeros of its own, and streams the N
 points through a block floating point FFT, the replica product and an IFFT. The line
-leaves in natural bin order with one exponent, `LANE_LATENCY` = 17,367 cycles after
+leaves in natural bin order with one exponent, `LANE_LATENCY` = 18,369 cycles after
 `pass_start`, in every mode. Two instances run in lockstep on the processing clock
 and share the replica store's read port, because they present the same address in
 the same cycle.
@@ -26,8 +26,18 @@ mode FFT stage 2 and IFFT stage 12 run as lone radix-2 stages with their own
 twiddles.
 
 Every sample carries its exponent beside it. Inside an FFT sub-block the exponent is
-constant, and each IFFT stage aligns its two blocks to the larger exponent before the
-butterfly, so after the last stage the line has exactly one exponent.
+constant. Between the replica product and IFFT stage 1, `lane_align` holds one block
+of `ALIGN_BLOCK` (1,024) samples in block RAM, finds the block's largest exponent as it
+enters and rounds every sample to that exponent as it leaves. IFFT stages 1 to 10
+then merge blocks of equal exponent and have no aligner. Stages 11 to 13 still align
+their two blocks to the larger exponent before the butterfly, so after the last stage
+the line has exactly one exponent.
+
+The exponent of any sample is the sum of five BFP shifts of at most 3 plus shifts that
+the whole line shares, so no alignment moves a block by more than 15 bits
+(`ALIGN_DISTANCE_MAX` in `lane_pkg`). The shifters and round-up windows of
+`lane_align` and of the three remaining aligners are built for 15 bits only. The model
+raises an error if a larger distance ever occurs.
 
 Each module carries a small control word (`lane_ctrl_t`) beside the data: the first
 sample of a pass, the valid span, the pass tag and log2n. The long delays regenerate
@@ -42,6 +52,7 @@ it from a counter that restarts with every pass (`lane_token`).
 | Other delays, sub-block buffers of 128 to 2 | 8 to 128 | as above | LUT RAM or registers | parity per mantissa |
 | Delays of FFT stages 11 to 13 and IFFT stages 1 to 3 | 1 to 4 | as above | registers or LUT RAM | none, like pipeline registers |
 | Sub-block buffer after stage 4 | 512 | 2 `FFT_WIDTH` + 2 | block RAM | parity per mantissa |
+| Look-ahead buffer at the IFFT input | 1,024 | 2 `IFFT_IN_WIDTH` + `EXPONENT_BITS` + 3 | block RAM | parity per mantissa and on the exponent |
 | Twiddles of 8,192 and 2,048 points | 1,024 and 256 | 36 + 7 | block RAM | (43,36) SECDED, corrected at the read |
 | Twiddles of 512 points and less | 64 and less | 36 | LUT ROM | configuration memory |
 
@@ -66,7 +77,7 @@ cleared when the tag is handed out again. `out_flags` is the word of the line at
 
 | Flag | Set by |
 | --- | --- |
-| `FLAG_PARITY` | a sample with bad parity from the FIFO, or a parity error in a delay memory or sub-block buffer word that feeds the line |
+| `FLAG_PARITY` | a sample with bad parity from the FIFO, or a parity error in a delay memory, sub-block buffer or look-ahead buffer word that feeds the line |
 | `FLAG_COUNT` | the FIFO was empty when a window sample was due (a zero is used), or the pass did not consume exactly W samples |
 | `FLAG_STORE_DOUBLE` | `replica_error` for one of the line's bins, or an uncorrectable twiddle word |
 
@@ -76,12 +87,13 @@ The sample parity is even parity with `sample_parity[1]` over I and
 
 ## Resources
 
-One lane out of context takes about 21,900 LUT4, 5,900 CCU2C, 960 LUT RAM cells,
-27,400 flip-flops, 57 DP16KD and 55 MULT18X18D with the widths of `dbf_pkg` today.
-It reaches 140 MHz on two seeds against a 133 MHz target (`runs/lane-ooc`). Two
-lanes of this size do not fit the device next to the other units. Each of the
-twelve aligning IFFT stages takes about 950 LUT4, most of it in the block
-alignment.
+One lane out of context takes about 16,000 LUT4, 5,600 CCU2C, 770 LUT RAM cells,
+25,400 flip-flops, 60 DP16KD and 55 MULT18X18D with the widths of `dbf_pkg` today,
+which nextpnr packs into 34,292 TRELLIS_COMB cells. It reaches 138.9 and 142.2 MHz
+on seeds 1 and 2 against a 133 MHz target (`bash flow/ooc.sh compression_lane 133`).
+The look-ahead alignment took the lane down from 42,008 TRELLIS_COMB cells, 21,900
+LUT4 and 27,400 flip-flops, at the cost of three block RAMs. Two lanes still fill
+82 % of the device's logic cells, so they do not yet fit next to the other units.
 
 ## Timing of a pass
 
@@ -89,8 +101,8 @@ alignment.
 | --- | --- |
 | first `sample_read` | 1 |
 | first `replica_read` | 9,004 |
-| `out_first` | 17,367 |
-| `out_last` | 17,366 + N |
+| `out_first` | 18,369 |
+| `out_last` | 18,368 + N |
 
 Passes must start more than the earlier pass's N plus a few cycles apart, so at
 least 8,200 cycles in the 8,192-point mode. The schedule's 9,000 cycles meet this.

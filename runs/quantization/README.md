@@ -2,9 +2,18 @@
 
 `make quantization` (`python3 -m dbf_model.quantization --out DIR`) compares the
 bit-exact chain with double precision over 1,040 cases (52 scenarios with 20 noise
-seeds each) on two cores in about three minutes. `quantization.md` beside this note is
-the output of the run that fixed the widths now in `rtl/pkg/dbf_pkg.sv` and in the
-specification. Its key lines:
+seeds each) on two cores in about four minutes. `quantization.md` beside this note is
+the output of the latest run, with the widths now in `rtl/pkg/dbf_pkg.sv` and in the
+specification and the IFFT look-ahead alignment over 1,024 samples. Its key lines:
+
+    Result: worst loss 0.200 dB (N=4096 W=2049 L=2048 steep, seed 7), worst per-channel
+    loss before the weights 0.185 dB, 0 cases over the target or saturated.
+    | 8192 | 400 | 0.075 | 0.067 | 13.95 | 0.0002 | 0.0001 |
+    | 4096 | 320 | 0.200 | 0.185 | 17.15 | 0.0002 | 0.0001 |
+    | 2048 | 320 | 0.169 | 0.174 | 12.07 | 0.0002 | 0.0001 |
+
+The run before it fixed the widths, with every IFFT stage from 2 on aligning its own
+two blocks:
 
     Result: worst loss 0.196 dB (N=4096 W=2049 L=2048 uniform, seed 15), worst per-channel
     loss before the weights 0.190 dB, 0 cases over the target or saturated.
@@ -44,6 +53,30 @@ bits lose up to 4.5 dB, 6 lose 0.45 dB and 7 lose 0.21 dB.
 | Plan: FFT 17, IFFT 17 to stage 10 then 20, BEAM_FRAC 4, half up | 31.4 dB | not run |
 | Draft package: FFT 17, IFFT 17 to 22, BEAM_FRAC 6, half up | 13.5 dB | not run |
 | Chosen: FFT 19, IFFT 21 to 25, BEAM_FRAC 8, ties to even | 0.134 dB | 0.196 dB |
+| Chosen, look-ahead over 512 samples | 0.149 dB | 0.200 dB |
+| Chosen, look-ahead over 1,024 samples (current) | 0.149 dB | 0.200 dB |
+
+## Look-ahead alignment at the IFFT input
+
+The aligners of IFFT stages 2 to 13 took about 970 LUT4 each and made a lane too large
+for two to fit the device. We now align the IFFT input once, over blocks of
+`ALIGN_BLOCK` samples, to the largest exponent of each block, and the stages that merge
+inside a block lose their aligners. The rounding moves from the merging stage to the
+input, before the twiddles and butterflies of that block, so the model and the RTL
+changed together.
+
+A block of 1,024 removes 9 of the 12 aligners and costs 0.004 dB on the worst case of
+the sweep (0.196 to 0.200 dB), against the 0.3 dB target. A block of 512 was run over
+the same sweep from a copy of the model with `ALIGN_BLOCK = 512`, and every one of the
+1,040 figures came out the same as with 1,024. A chirp spreads its energy evenly, so
+the two halves of a 1,024 block reach the same largest exponent. We keep 1,024, which
+removes one aligner more. The alternatives table shows both block lengths and the old
+arithmetic on the six hardest cases, where the worst figure rises from 0.134 to
+0.149 dB.
+
+The sweep holds only chirps. A narrow-band echo spreads the exponents much further
+(a full-scale tone reaches distances of 9 to 10 inside a block), and its loss with the
+look-ahead was not measured.
 
 ## Not checked
 
@@ -59,7 +92,8 @@ bits lose up to 4.5 dB, 6 lose 0.45 dB and 7 lose 0.21 dB.
 - One point target, one chirp bandwidth (0.8 of the sample rate) and unit-magnitude
   weights were swept. Echoes cut by the window edge, several targets, amplitude tapers
   and weights above 1.0 were not.
-- The hardest scenario averages 0.12 dB over its 20 noise seeds and reaches 0.196 dB
+- The hardest scenario averages 0.14 dB over its 20 noise seeds and reaches 0.200 dB
   in its worst seed, so a single noise draw can move the loss by several hundredths of
-  a dB.
+  a dB. The change of the worst case from 0.196 to 0.200 dB with the look-ahead is
+  inside that spread (the same scenarios moved between 0.180 and 0.200 dB).
 - No RTL result is compared here. The RTL must match the model bit for bit.
