@@ -1,3 +1,4 @@
+sim/prim/MULT18X18D.v
 rtl/pkg/dbf_pkg.sv
 rtl/pkg/secded_pkg.sv
 rtl/lane/lane_pkg.sv

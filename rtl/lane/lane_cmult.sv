@@ -1,4 +1,9 @@
-// Complex product (a + jb)(c + jd) with three multipliers, rounded by FRAC bits
+// Complex product (a + jb)(c + jd) with three multipliers, rounded by FRAC bits.
+// The pre-adders feed the MULT18X18D cells, which hold the first three cycles in
+// their own registers. An operand wider than 18 bits is split at bit 18, the
+// unsigned low part going to one cell and the signed high part to a second cell
+// or, when it has at most SMALL_HIGH bits, to gated adds. The high products only
+// reach bits above FRAC, so they join the result in the rounding adder.
 module lane_cmult
   import dbf_pkg::*;
 #(
@@ -17,56 +22,147 @@ module lane_cmult
 );
 
   // A unit twiddle keeps |c + d| and |d - c| below 2^17, so 18 bits hold
-  // them and each product still fits one multiplier.
+  // them and each product still fits one multiplier port.
   localparam int COEF_SUM = (COEF_WIDTH >= 18) ? 18 : COEF_WIDTH + 1;
   localparam int DATA_SUM = DATA_WIDTH + 1;
-  localparam int K_WIDTH = DATA_SUM + COEF_SUM + 1;
+  localparam int SPLIT = 18;
+  localparam int SMALL_HIGH = 2;
+  localparam int LOW_BITS = FRAC + OUT_WIDTH;
+  localparam int HIGH_SHIFT = SPLIT - FRAC;
+  localparam int HIGH_BITS = OUT_WIDTH - HIGH_SHIFT;
+  localparam int HIGH_1 = DATA_SUM - SPLIT;
+  localparam int HIGH_23 = DATA_WIDTH - SPLIT;
+  localparam bit SPLIT_1 = HIGH_1 > 0;
+  localparam bit SPLIT_23 = HIGH_23 > 0;
+  localparam bit HIGH_IN_DSP = HIGH_1 > SMALL_HIGH;
 
-  // pre-adders
-  logic signed [DATA_WIDTH-1:0] a_1, b_1;
-  logic signed [COEF_WIDTH-1:0] c_1;
-  logic signed [DATA_SUM-1:0] sum_ab_1;
-  logic signed [COEF_SUM-1:0] difference_dc_1, sum_cd_1;
-
-  always_ff @(posedge clk) begin
-    a_1 <= a;
-    b_1 <= b;
-    c_1 <= c;
-    sum_ab_1 <= DATA_SUM'(a) + DATA_SUM'(b);
-    difference_dc_1 <= COEF_SUM'((COEF_WIDTH + 1)'(d) - (COEF_WIDTH + 1)'(c));
-    sum_cd_1 <= COEF_SUM'((COEF_WIDTH + 1)'(c) + (COEF_WIDTH + 1)'(d));
+  if (FRAC < 2 || FRAC >= SPLIT || HIGH_BITS < 1 || COEF_SUM > 18 || HIGH_1 > 18) begin : g_unsupported
+    $error("lane_cmult: widths %0d, %0d, %0d and FRAC %0d do not fit the split at bit %0d",
+           DATA_WIDTH, COEF_WIDTH, OUT_WIDTH, FRAC, SPLIT);
   end
 
-  // k1 = c (a + b), k2 = a (d - c), k3 = b (c + d)
-  logic signed [DATA_SUM+COEF_WIDTH-1:0] k1_3;
-  logic signed [DATA_WIDTH+COEF_SUM-1:0] k2_3, k3_3;
+  // pre-adders
+  logic signed [DATA_SUM-1:0] sum_ab;
+  logic signed [COEF_SUM-1:0] difference_dc, sum_cd;
 
-  lane_product #(.X_WIDTH(DATA_SUM), .Y_WIDTH(COEF_WIDTH)) product_1 (
-    .clk, .x(sum_ab_1), .y(c_1), .product(k1_3)
+  assign sum_ab = DATA_SUM'(a) + DATA_SUM'(b);
+  assign difference_dc = COEF_SUM'((COEF_WIDTH + 1)'(d) - (COEF_WIDTH + 1)'(c));
+  assign sum_cd = COEF_SUM'((COEF_WIDTH + 1)'(c) + (COEF_WIDTH + 1)'(d));
+
+  // k1 = c (a + b), k2 = a (d - c), k3 = b (c + d), low parts
+  logic [35:0] low_1_3, low_2_3, low_3_3;
+
+  lane_product #(
+    .X_WIDTH(SPLIT_1 ? SPLIT : DATA_SUM), .Y_WIDTH(COEF_WIDTH), .X_SIGNED(!SPLIT_1)
+  ) product_1 (
+    .clk, .x(sum_ab[(SPLIT_1 ? SPLIT : DATA_SUM)-1:0]), .y(c), .product(low_1_3)
   );
 
-  lane_product #(.X_WIDTH(DATA_WIDTH), .Y_WIDTH(COEF_SUM)) product_2 (
-    .clk, .x(a_1), .y(difference_dc_1), .product(k2_3)
+  lane_product #(
+    .X_WIDTH(SPLIT_23 ? SPLIT : DATA_WIDTH), .Y_WIDTH(COEF_SUM), .X_SIGNED(!SPLIT_23)
+  ) product_2 (
+    .clk, .x(a[(SPLIT_23 ? SPLIT : DATA_WIDTH)-1:0]), .y(difference_dc), .product(low_2_3)
   );
 
-  lane_product #(.X_WIDTH(DATA_WIDTH), .Y_WIDTH(COEF_SUM)) product_3 (
-    .clk, .x(b_1), .y(sum_cd_1), .product(k3_3)
+  lane_product #(
+    .X_WIDTH(SPLIT_23 ? SPLIT : DATA_WIDTH), .Y_WIDTH(COEF_SUM), .X_SIGNED(!SPLIT_23)
+  ) product_3 (
+    .clk, .x(b[(SPLIT_23 ? SPLIT : DATA_WIDTH)-1:0]), .y(sum_cd), .product(low_3_3)
   );
 
-  // post-adders and rounding
-  logic signed [K_WIDTH-1:0] real_4, imag_4;
+  // high parts, summed as k1 - k3 and k1 + k2 modulo 2^HIGH_BITS
+  typedef logic [HIGH_BITS-1:0] high_t;
+  high_t high_real_4, high_imag_4;
 
-  // Rounding as an increment of the kept bits, which only needs an adder as
-  // wide as the result.
-  function automatic logic round_up(input logic signed [K_WIDTH-1:0] value);
+  if (!SPLIT_1) begin : g_no_high
+    assign high_real_4 = '0;
+    assign high_imag_4 = '0;
+
+  end else if (HIGH_IN_DSP) begin : g_high_dsp
+    logic [35:0] high_1_3, high_2_3, high_3_3;
+
+    lane_product #(.X_WIDTH(HIGH_1), .Y_WIDTH(COEF_WIDTH)) high_product_1 (
+      .clk, .x(sum_ab[DATA_SUM-1:SPLIT]), .y(c), .product(high_1_3)
+    );
+
+    if (SPLIT_23) begin : g_split_23
+      lane_product #(.X_WIDTH(HIGH_23), .Y_WIDTH(COEF_SUM)) high_product_2 (
+        .clk, .x(a[DATA_WIDTH-1:SPLIT]), .y(difference_dc), .product(high_2_3)
+      );
+
+      lane_product #(.X_WIDTH(HIGH_23), .Y_WIDTH(COEF_SUM)) high_product_3 (
+        .clk, .x(b[DATA_WIDTH-1:SPLIT]), .y(sum_cd), .product(high_3_3)
+      );
+    end else begin : g_whole_23
+      assign high_2_3 = '0;
+      assign high_3_3 = '0;
+    end
+
+    always_ff @(posedge clk) begin
+      high_real_4 <= high_t'(high_1_3) - high_t'(high_3_3);
+      high_imag_4 <= high_t'(high_1_3) + high_t'(high_2_3);
+    end
+
+  end else begin : g_high_fabric
+    // A high part of one or two bits weights y by 1 and by -2 (or by -1 alone),
+    // so each product is a positive and a negative gated term.
+    logic [HIGH_1-1:0] factor_1;
+    logic [1:0] factor_23;
+    typedef logic signed [COEF_WIDTH:0] term_t;
+    term_t coef_1, difference_1, sum_1;
+    high_t high_real_2, high_imag_2, high_real_3, high_imag_3;
+
+    function automatic high_t gated(input logic enable, input term_t value, input int shift);
+      return enable ? high_t'(value) << shift : '0;
+    endfunction
+
+    function automatic high_t positive(input logic [1:0] factor, input int width, input term_t value);
+      return (width == 2) ? gated(factor[0], value, 0) : '0;
+    endfunction
+
+    function automatic high_t negative(input logic [1:0] factor, input int width, input term_t value);
+      return gated(factor[width - 1], value, width - 1);
+    endfunction
+
+    always_ff @(posedge clk) begin
+      factor_1 <= sum_ab[DATA_SUM-1:SPLIT];
+      factor_23 <= SPLIT_23 ? {b[DATA_WIDTH-1], a[DATA_WIDTH-1]} : 2'b00;
+      coef_1 <= term_t'(c);
+      difference_1 <= term_t'(difference_dc);
+      sum_1 <= term_t'(sum_cd);
+    end
+
+    high_t product_1_2;
+
+    assign product_1_2 = positive(2'(factor_1), HIGH_1, coef_1) - negative(2'(factor_1), HIGH_1, coef_1);
+
+    always_ff @(posedge clk) begin
+      high_real_2 <= product_1_2 + (SPLIT_23 ? gated(factor_23[1], sum_1, 0) : '0);
+      high_imag_2 <= product_1_2 - (SPLIT_23 ? gated(factor_23[0], difference_1, 0) : '0);
+      high_real_3 <= high_real_2;
+      high_imag_3 <= high_imag_2;
+      high_real_4 <= high_real_3;
+      high_imag_4 <= high_imag_3;
+    end
+  end
+
+  // post-adders of the low parts, kept to the bits the result uses
+  logic [LOW_BITS-1:0] real_4, imag_4;
+
+  always_ff @(posedge clk) begin
+    real_4 <= LOW_BITS'(signed'(low_1_3)) - LOW_BITS'(signed'(low_3_3));
+    imag_4 <= LOW_BITS'(signed'(low_1_3)) + LOW_BITS'(signed'(low_2_3));
+  end
+
+  // Rounding as an increment of the kept bits. The high sum has no bits below
+  // HIGH_SHIFT there, so the increment rides in its lowest bit.
+  function automatic logic round_up(input logic [LOW_BITS-1:0] value);
     return value[FRAC-1] && (!ROUND_HALF_EVEN || value[FRAC] || (|value[FRAC-2:0]));
   endfunction
 
   always_ff @(posedge clk) begin
-    real_4 <= K_WIDTH'(k1_3) - K_WIDTH'(k3_3);
-    imag_4 <= K_WIDTH'(k1_3) + K_WIDTH'(k2_3);
-    real_out <= OUT_WIDTH'(real_4 >>> FRAC) + OUT_WIDTH'(round_up(real_4));
-    imag_out <= OUT_WIDTH'(imag_4 >>> FRAC) + OUT_WIDTH'(round_up(imag_4));
+    real_out <= real_4[LOW_BITS-1:FRAC] + {high_real_4, HIGH_SHIFT'(round_up(real_4))};
+    imag_out <= imag_4[LOW_BITS-1:FRAC] + {high_imag_4, HIGH_SHIFT'(round_up(imag_4))};
   end
 
 endmodule

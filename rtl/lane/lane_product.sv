@@ -1,67 +1,44 @@
-// Signed product in two cycles. An operand wider than 18 bits is split at
-// bit 17: the low part goes to one MULT18X18D, and the high part to a second
-// one, or to a few LUT adders when it has no more than SMALL_HIGH bits.
+// Product of up to 18 by 18 bits on one MULT18X18D, three cycles through its
+// input, pipeline and output registers. X_SIGNED clear takes x as unsigned.
 module lane_product #(
-  parameter int X_WIDTH = 18,
-  parameter int Y_WIDTH = 18
+  parameter int X_WIDTH  = 18,
+  parameter int Y_WIDTH  = 18,
+  parameter bit X_SIGNED = 1'b1
 ) (
-  input  logic                                clk,
-  input  logic signed [X_WIDTH-1:0]           x,
-  input  logic signed [Y_WIDTH-1:0]           y,
-  output logic signed [X_WIDTH+Y_WIDTH-1:0]   product
+  input  logic                      clk,
+  input  logic [X_WIDTH-1:0]        x,
+  input  logic signed [Y_WIDTH-1:0] y,
+  output logic [35:0]               product
 );
 
-  localparam int P_WIDTH = X_WIDTH + Y_WIDTH;
-  localparam int SMALL_HIGH = 4;
+  logic [17:0] a, b;
 
-  if (X_WIDTH <= 18) begin : g_single
-    logic signed [P_WIDTH-1:0] partial;
+  assign a = X_SIGNED ? 18'(signed'(x)) : 18'(x);
+  assign b = 18'(y);
 
-    always_ff @(posedge clk) begin
-      partial <= x * y;
-      product <= partial;
-    end
-
-  end else begin : g_split
-    localparam int HIGH_WIDTH = X_WIDTH - 17;
-    localparam int HIGH_PRODUCT = HIGH_WIDTH + Y_WIDTH;
-
-    logic signed [17:0] low;
-    logic signed [HIGH_WIDTH-1:0] high;
-    logic signed [Y_WIDTH+17:0] partial_low;
-    logic signed [HIGH_PRODUCT-1:0] partial_high;
-
-    assign low = {1'b0, x[16:0]};
-    assign high = x[X_WIDTH-1:17];
-
-    // Shift and add over the bits of a short signed factor, as a balanced
-    // tree of at most two adder levels.
-    typedef logic signed [HIGH_PRODUCT-1:0] term_t;
-
-    function automatic term_t term(input logic signed [HIGH_WIDTH-1:0] factor,
-                                   input logic signed [Y_WIDTH-1:0] value, input int bit_index);
-      if (bit_index >= HIGH_WIDTH || !factor[bit_index]) return '0;
-      if (bit_index == HIGH_WIDTH - 1) return -(term_t'(value) <<< bit_index);
-      return term_t'(value) <<< bit_index;
-    endfunction
-
-    function automatic term_t small_product(input logic signed [HIGH_WIDTH-1:0] factor,
-                                            input logic signed [Y_WIDTH-1:0] value);
-      return (term(factor, value, 0) + term(factor, value, 1))
-           + (term(factor, value, 2) + term(factor, value, 3));
-    endfunction
-
-    if (HIGH_WIDTH <= SMALL_HIGH) begin : g_adders
-      always_ff @(posedge clk) partial_high <= small_product(high, y);
-    end else begin : g_multiplier
-      always_ff @(posedge clk) partial_high <= high * y;
-    end
-
-    // The low 17 bits of the low part pass straight through.
-    always_ff @(posedge clk) begin
-      partial_low <= low * y;
-      product <= {(P_WIDTH - 17)'(partial_high) + (P_WIDTH - 17)'(partial_low >>> 17), partial_low[16:0]};
-    end
-  end
+  // The C, shift and cascade pins stay open. The shift inputs only reach the
+  // neighbouring cell, so a constant on them cannot be routed.
+  MULT18X18D #(
+    .REG_INPUTA_CLK("CLK0"), .REG_INPUTB_CLK("CLK0"),
+    .REG_PIPELINE_CLK("CLK0"), .REG_OUTPUT_CLK("CLK0"),
+    .GSR("DISABLED"), .RESETMODE("SYNC")
+  ) multiplier (
+    .A0(a[0]), .A1(a[1]), .A2(a[2]), .A3(a[3]), .A4(a[4]), .A5(a[5]), .A6(a[6]), .A7(a[7]), .A8(a[8]), .A9(a[9]), .A10(a[10]), .A11(a[11]), .A12(a[12]), .A13(a[13]), .A14(a[14]), .A15(a[15]), .A16(a[16]), .A17(a[17]),
+    .B0(b[0]), .B1(b[1]), .B2(b[2]), .B3(b[3]), .B4(b[4]), .B5(b[5]), .B6(b[6]), .B7(b[7]), .B8(b[8]), .B9(b[9]), .B10(b[10]), .B11(b[11]), .B12(b[12]), .B13(b[13]), .B14(b[14]), .B15(b[15]), .B16(b[16]), .B17(b[17]),
+    .C0(), .C1(), .C2(), .C3(), .C4(), .C5(), .C6(), .C7(), .C8(), .C9(), .C10(), .C11(), .C12(), .C13(), .C14(), .C15(), .C16(), .C17(),
+    .SRIA0(), .SRIA1(), .SRIA2(), .SRIA3(), .SRIA4(), .SRIA5(), .SRIA6(), .SRIA7(), .SRIA8(), .SRIA9(), .SRIA10(), .SRIA11(), .SRIA12(), .SRIA13(), .SRIA14(), .SRIA15(), .SRIA16(), .SRIA17(),
+    .SRIB0(), .SRIB1(), .SRIB2(), .SRIB3(), .SRIB4(), .SRIB5(), .SRIB6(), .SRIB7(), .SRIB8(), .SRIB9(), .SRIB10(), .SRIB11(), .SRIB12(), .SRIB13(), .SRIB14(), .SRIB15(), .SRIB16(), .SRIB17(),
+    .SIGNEDA(X_SIGNED), .SIGNEDB(1'b1), .SOURCEA(1'b0), .SOURCEB(1'b0),
+    .CLK0(clk), .CLK1(1'b0), .CLK2(1'b0), .CLK3(1'b0),
+    .CE0(1'b1), .CE1(1'b0), .CE2(1'b0), .CE3(1'b0),
+    .RST0(1'b0), .RST1(1'b0), .RST2(1'b0), .RST3(1'b0),
+    .P0(product[0]), .P1(product[1]), .P2(product[2]), .P3(product[3]), .P4(product[4]), .P5(product[5]), .P6(product[6]), .P7(product[7]), .P8(product[8]), .P9(product[9]), .P10(product[10]), .P11(product[11]), .P12(product[12]), .P13(product[13]), .P14(product[14]), .P15(product[15]), .P16(product[16]), .P17(product[17]), .P18(product[18]), .P19(product[19]), .P20(product[20]), .P21(product[21]), .P22(product[22]), .P23(product[23]), .P24(product[24]), .P25(product[25]), .P26(product[26]), .P27(product[27]), .P28(product[28]), .P29(product[29]), .P30(product[30]), .P31(product[31]), .P32(product[32]), .P33(product[33]), .P34(product[34]), .P35(product[35]),
+    .ROA0(), .ROA1(), .ROA2(), .ROA3(), .ROA4(), .ROA5(), .ROA6(), .ROA7(), .ROA8(), .ROA9(), .ROA10(), .ROA11(), .ROA12(), .ROA13(), .ROA14(), .ROA15(), .ROA16(), .ROA17(),
+    .ROB0(), .ROB1(), .ROB2(), .ROB3(), .ROB4(), .ROB5(), .ROB6(), .ROB7(), .ROB8(), .ROB9(), .ROB10(), .ROB11(), .ROB12(), .ROB13(), .ROB14(), .ROB15(), .ROB16(), .ROB17(),
+    .ROC0(), .ROC1(), .ROC2(), .ROC3(), .ROC4(), .ROC5(), .ROC6(), .ROC7(), .ROC8(), .ROC9(), .ROC10(), .ROC11(), .ROC12(), .ROC13(), .ROC14(), .ROC15(), .ROC16(), .ROC17(),
+    .SROA0(), .SROA1(), .SROA2(), .SROA3(), .SROA4(), .SROA5(), .SROA6(), .SROA7(), .SROA8(), .SROA9(), .SROA10(), .SROA11(), .SROA12(), .SROA13(), .SROA14(), .SROA15(), .SROA16(), .SROA17(),
+    .SROB0(), .SROB1(), .SROB2(), .SROB3(), .SROB4(), .SROB5(), .SROB6(), .SROB7(), .SROB8(), .SROB9(), .SROB10(), .SROB11(), .SROB12(), .SROB13(), .SROB14(), .SROB15(), .SROB16(), .SROB17(),
+    .SIGNEDP()
+  );
 
 endmodule

@@ -1,4 +1,8 @@
-// Delays the pass control of a stream by LATENCY cycles
+// Delays the pass control of a stream by LATENCY cycles.
+// Short delays are a register chain. Longer ones hold the tag and log2n of the
+// pending pass, time its first sample with an LFSR loaded at the input's first,
+// and end valid when bit log2n of a cycle count sets. Passes must start more
+// than LATENCY cycles and more than a pass length apart.
 module lane_token
   import dbf_pkg::*;
   import lane_pkg::*;
@@ -10,6 +14,47 @@ module lane_token
   input  lane_ctrl_t ctrl_in,
   output lane_ctrl_t ctrl_out
 );
+
+  // The LFSR of the timer runs from PRESET, loaded one cycle after the
+  // input's first, and meets TERMINAL LATENCY - 2 steps later. Its period is
+  // at least LATENCY - 1, so it cannot meet TERMINAL early.
+  localparam int LFSR_BITS = ($clog2(LATENCY) < 3) ? 3 : $clog2(LATENCY);
+
+  typedef logic [LFSR_BITS-1:0] lfsr_t;
+
+  function automatic lfsr_t taps();
+    case (LFSR_BITS)
+      3: return lfsr_t'(3'b110);
+      4: return lfsr_t'(4'b1100);
+      5: return lfsr_t'(5'b10100);
+      6: return lfsr_t'(6'b110000);
+      7: return lfsr_t'(7'b1100000);
+      8: return lfsr_t'(8'b10111000);
+      9: return lfsr_t'(9'b100010000);
+      10: return lfsr_t'(10'b1001000000);
+      11: return lfsr_t'(11'b10100000000);
+      12: return lfsr_t'(12'b100000101001);
+      13: return lfsr_t'(13'b1000000001101);
+      14: return lfsr_t'(14'b10000000010101);
+      15: return lfsr_t'(15'b110000000000000);
+      default: return lfsr_t'(16'b1101000000001000);
+    endcase
+  endfunction
+
+  localparam lfsr_t TAPS = taps();
+  localparam lfsr_t PRESET = '1;
+
+  function automatic lfsr_t step(input lfsr_t state);
+    return {state[LFSR_BITS-2:0], ^(state & TAPS)};
+  endfunction
+
+  function automatic lfsr_t terminal();
+    lfsr_t state = PRESET;
+    for (int count = 0; count < LATENCY - 2; count++) state = step(state);
+    return state;
+  endfunction
+
+  localparam lfsr_t TERMINAL = terminal();
 
   if (LATENCY <= 4) begin : g_chain
     lane_ctrl_t chain [LATENCY];
@@ -24,48 +69,55 @@ module lane_token
 
     assign ctrl_out = chain[LATENCY - 1];
 
-  end else begin : g_counter
-    // Passes start more than LATENCY cycles apart, so one pending pass at a
-    // time is enough. Both counters restart with every pass.
-    localparam int COUNT_BITS = $clog2(LATENCY + 1) + 1;
-    localparam logic [COUNT_BITS-1:0] COUNT_IDLE = '1;
+  end else begin : g_timer
+    localparam int COUNT_BITS = LOG2N_MAX + 2;
+    localparam int END_BITS = $clog2(COUNT_BITS);
 
-    logic [COUNT_BITS-1:0] count;
+    lfsr_t lfsr;
+    logic armed;
+    logic fire;
     logic [TAG_BITS-1:0] tag_pending;
     logic [3:0] log2n_pending;
-    logic [LOG2N_MAX:0] remaining;
-    logic fire;
+    logic [COUNT_BITS-1:0] count;
+    logic [END_BITS-1:0] end_bit;
 
-    assign fire = count == COUNT_BITS'(LATENCY - 1);
+    assign fire = armed && lfsr == TERMINAL;
+
+    // The LFSR and the count need no reset, because armed and valid gate them.
+    always_ff @(posedge clk)
+      if (ctrl_in.first) lfsr <= PRESET;
+      else lfsr <= step(lfsr);
+
+    always_ff @(posedge clk)
+      if (fire) count <= COUNT_BITS'(1);
+      else count <= count + 1'b1;
 
     always_ff @(posedge clk or posedge reset)
       if (reset) begin
-        count <= COUNT_IDLE;
+        armed <= 1'b0;
         tag_pending <= '0;
         log2n_pending <= '0;
       end else if (ctrl_in.first) begin
-        count <= COUNT_BITS'(1);
+        armed <= 1'b1;
         tag_pending <= ctrl_in.tag;
         log2n_pending <= ctrl_in.log2n;
-      end else if (count != COUNT_IDLE) begin
-        count <= count + 1'b1;
+      end else if (fire) begin
+        armed <= 1'b0;
       end
+
+    // valid ends after 2^log2n samples, 2^(COUNT_BITS - 1) at most
+    assign end_bit = (int'(ctrl_out.log2n) >= COUNT_BITS) ? END_BITS'(COUNT_BITS - 1)
+                                                         : END_BITS'(ctrl_out.log2n);
 
     always_ff @(posedge clk or posedge reset)
       if (reset) begin
         ctrl_out <= '0;
-        remaining <= '0;
       end else begin
         ctrl_out.first <= fire;
+        ctrl_out.valid <= fire || (ctrl_out.valid && !count[end_bit]);
         if (fire) begin
-          ctrl_out.valid <= 1'b1;
           ctrl_out.tag <= tag_pending;
           ctrl_out.log2n <= log2n_pending;
-          remaining <= (LOG2N_MAX + 1)'((1 << log2n_pending) - 1);
-        end else if (remaining != '0) begin
-          remaining <= remaining - 1'b1;
-        end else begin
-          ctrl_out.valid <= 1'b0;
         end
       end
   end

@@ -10,6 +10,10 @@ lint_off -rule UNUSEDSIGNAL -file "*rtl/lane/compression_lane.sv" -match "*_sine
 lint_off -rule UNUSEDSIGNAL -file "*rtl/lane/compression_lane.sv" -match "*_uncorrectable*"
 lint_off -rule UNUSEDSIGNAL -file "*rtl/lane/compression_lane.sv" -match "*_2'*"
 lint_off -rule CMPCONST -file "*rtl/lane/lane_twiddle_rom.sv"
+// The multiplier cells are wider than the bits that the rounded result keeps,
+// and their unused pins stay open
+lint_off -rule UNUSEDSIGNAL -file "*rtl/lane/lane_cmult.sv"
+lint_off -rule PINCONNECTEMPTY -file "*rtl/lane/lane_product.sv"
 // LANE_LATENCY is read by the testbench and the integration
 lint_off -rule UNUSEDPARAM -file "*rtl/lane/compression_lane.sv" -match "*LANE_LATENCY*"
 // A unit lint uses only part of the shared package

@@ -9,3 +9,4 @@ sim/prim/IDDRX1F.v
 sim/prim/IDDRX2F.v
 sim/prim/ODDRX1F.v
 sim/prim/ODDRX2F.v
+sim/prim/MULT18X18D.v
