@@ -70,6 +70,68 @@ the lane at about 87,870, so the departure at 95,000 comes about 7,100 cycles (7
 after it. The reader then sends one bin every five cycles while the pass writes one a
 cycle, so the reader stays behind the pass to the end of the line.
 
+Staging
+~~~~~~~
+
+The replica store and the weight store each hold the words of one interval, so the
+next interval's replica and weights are copied from the SRAM library between the
+last read of one interval and the first read of the next. ``interval_sequencer``
+sends interval ``k + 1`` for staging ``REPLICA_RELEASE`` (17,300) cycles after the
+last pass of interval ``k`` starts, once that pass has read its last replica bin.
+The corner turn then reads the two index entries, starts the read-back of the
+interval and writes the replica at once. The weight words wait in the SRAM while
+``weight_hold`` is high. The sequencer holds it until ``WEIGHT_RELEASE`` cycles
+after the same pass start, and the level reaches the SRAM domain through two flops,
+so the weights land after the release and never before it.
+
+The beam reads two breakpoints of each lane's channel for every bin below the
+window, starting as the pass's first bin leaves the lanes one lane latency after
+the pass starts. The release is therefore set past the last bin of the longest
+transform:
+
+``WEIGHT_RELEASE = LANE_LATENCY + N_MAX + WEIGHT_SLACK = 18,369 + 8,192 + 64 = 26,625``
+
+``LANE_LATENCY`` is built from the stage latencies in ``lane_pkg`` the same way that
+``compression_lane`` builds it, and the top-level testbench stops if the two differ.
+``WEIGHT_SLACK`` covers the registers between the schedule's pass start and the
+weight store's read port. In cycles after the start of interval ``k``:
+
+=================================  ==============  ====================================================
+Event                              Cycles          Derivation
+=================================  ==============  ====================================================
+Last pass of ``k`` starts          69,500          ``START_COMPRESS + 3 x PASS_SPACING``
+Replica release, staging starts    86,800          + ``REPLICA_RELEASE``
+Last weight read of ``k``          96,060 at most  + ``LANE_LATENCY`` + ``N_MAX`` - 1, plus the pipeline
+Weight release                     96,125          + ``WEIGHT_RELEASE``
+First weight read of ``k + 1``     110,369 or      ``MIN_START_SPACING`` + ``START_COMPRESS`` +
+                                   later           ``LANE_LATENCY``
+=================================  ==============  ====================================================
+
+Behind the release the margin is ``WEIGHT_SLACK`` less a pipeline of about ten
+cycles, which matters only for a window of 8,192 bins. A valid window has at most
+6,600 bins, so its last read comes 1,592 cycles earlier still. Ahead of the release
+the next interval leaves 110,369 - 96,125 = 14,244 cycles (142 us) at the shortest
+start spacing, and more at any lower PRF. In that time the stager must write at most
+8 x 512 = 4,096 weight words and return the descriptor. The weights share the bus
+with capture of interval ``k + 2`` and the lane reads of interval ``k + 1``, which
+take at most 103 M words/s on average and leave 47 M words/s, so the words take at
+most 87 us and about 55 us remain. The replica timing is unchanged. In the
+``weights`` case of the top-level testbench at 2 kHz, every weight write came at
+least 16.6 us after the last weight read of the line before (W = 6,600) and at least
+103.7 us before the first read of its own line, with a 4,096-word set written in
+30.7 to 43.7 us.
+
+The descriptor goes back once its last weight is written. A replica that is not
+complete ``STAGE_DEADLINE`` SRAM cycles (22,200, 148 us) after staging starts sets
+the not-staged flag, and its words still land. The weights have no deadline of their
+own, because the sequencer applies the usual rule: a line whose descriptor has not
+come back staged when its first bin leaves the lanes carries the not-staged flag,
+and weights that are late by that much spoil only their own line.
+
+``weight_hold`` is low while the processing domain is in reset, so a stager that
+holds weights when the sequencer restarts writes them at once, and the lines in
+flight do not leave in any case. It reads as high while the SRAM domain is in reset.
+
 Modes and valid bins
 --------------------
 
@@ -1006,9 +1068,13 @@ The figure of 16 in P2 follows from the bus load. Staging and the host can each 
 promoted at most once in 17 grants, so capture and the lanes keep at least 15 of
 every 17 grants (88 %), above their peak need of 103 M words/s, which is 69 % of
 150 M. A staging read then waits at most 16 grants, one promoted host write and the
-two held cycles of H1, which is 19 cycles or 127 ns. Staging runs while the lanes are idle between
-intervals, when capture takes 48 M words/s and leaves about 100 M words/s, so a
-4,096-word replica spectrum is staged in about 41 us of the 148 us available.
+two held cycles of H1, which is 19 cycles or 127 ns. The replica is staged while the
+lanes are idle between intervals, when capture takes 48 M words/s and leaves about
+100 M words/s, so a 4,096-word replica spectrum is staged in about 41 us of the
+148 us available. The weights follow at the weight release, while the lanes read the
+next interval (see "Staging" under the interval schedule). That moves staging reads
+in time but changes none of the rules above, and the models already let staging
+requests meet capture and lane requests in any cycle.
 
 The scrubber gets at least the 31 % of the bus that capture and the lanes leave at
 their peak, less staging and host writes. Even at 1 % of the cycles (1.5 M words/s)

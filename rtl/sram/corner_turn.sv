@@ -50,6 +50,7 @@ module corner_turn
   input  logic                       stage_valid,
   input  interval_t                  stage_interval,
   output logic                       stage_ready,
+  input  logic                       weight_hold,
   output logic                       staged_valid,
   output interval_t                  staged_interval,
   input  logic                       staged_ready,
@@ -151,9 +152,17 @@ module corner_turn
 
   assign stage_take = !stager_busy && !read_busy;
 
+  // The hold is a slow level from a register, so two flops are enough. It reads as
+  // high while this domain is in reset.
+  logic weight_hold_held;
+
+  sync_bit #(.RESET_VALUE(1'b1)) weight_hold_sync (
+    .clock(sram_clock), .reset(sram_reset), .in(weight_hold), .out(weight_hold_held));
+
   stager #(.DEADLINE(STAGE_DEADLINE)) staging (
     .clock(sram_clock), .reset(sram_reset),
     .start(stage_arrived && stage_take), .start_interval(stage_held),
+    .weight_hold(weight_hold_held),
     .busy(stager_busy), .done(stage_done), .done_interval(stage_result),
     .read_request(stage_request), .read_grant(stage_grant), .read_address(stage_address),
     .read_next_address(stage_next_address),

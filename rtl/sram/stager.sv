@@ -3,9 +3,11 @@
 // For each interval we read the replica index entry and the weight set entry, then
 // stream the replica spectrum into the replica store (two bins a word, one bin a
 // cycle) and the weight trajectory into the weight store (one breakpoint a word).
-// The descriptor goes back completed with the index fields and its flags once the
-// last word is written, or at the deadline with the not-staged flag if staging is
-// late, in which case the words still land so that the next interval is unharmed.
+// The weight words wait while weight_hold is high, because the previous interval's
+// last pass may still read the weight store. The descriptor goes back completed with
+// the index fields and its flags once the last weight is written. If the replica is
+// not complete by the deadline the descriptor carries the not-staged flag, and the
+// words still land so that the next interval is unharmed.
 module stager
   import dbf_pkg::*;
 #(
@@ -17,6 +19,7 @@ module stager
 
   input  logic                       start,
   input  interval_t                  start_interval,
+  input  logic                       weight_hold,
   output logic                       busy,
 
   output logic                       done,
@@ -50,7 +53,7 @@ module stager
   logic [11:0]    weight_index, weight_count;
   logic [13:0]    replica_words, total_words, issued, consumed;
   logic [19:0]    weight_base;
-  logic           reported, consume_odd;
+  logic           reported, consume_odd, weights_next;
   logic [15:0]    elapsed;
 
   // replica words first, then the weight words, the address kept one step ahead
@@ -58,7 +61,8 @@ module stager
 
   logic [BUFFER_BITS:0] in_flight;
   wire stream_issue = state == STREAM && issued != total_words
-                      && in_flight < (BUFFER_BITS+1)'(BUFFER_WORDS);
+                      && in_flight < (BUFFER_BITS+1)'(BUFFER_WORDS)
+                      && !(weights_next && weight_hold);
 
   // registered request, a word counts as issued when it enters the register
   logic        want, load;
@@ -154,6 +158,7 @@ module stager
       issued         <= '0;
       consumed       <= '0;
       consume_odd    <= 1'b0;
+      weights_next   <= 1'b0;
       in_flight      <= '0;
       write_pointer  <= '0;
       read_pointer   <= '0;
@@ -206,10 +211,11 @@ module stager
             weight_channel <= '0;
             weight_index   <= '0;
             stream_address <= (replica_words == 0) ? weight_entry.address : descriptor.replica_address;
-            issued      <= '0;
-            consumed    <= '0;
-            consume_odd <= 1'b0;
-            state       <= STREAM;
+            issued       <= '0;
+            consumed     <= '0;
+            consume_odd  <= 1'b0;
+            weights_next <= replica_words == 0;
+            state        <= STREAM;
           end
         end
       end
@@ -218,6 +224,7 @@ module stager
         if (load) begin
           issued         <= issued + 1'b1;
           stream_address <= (issued + 1'b1 == replica_words) ? weight_base : stream_address + 1'b1;
+          if (issued + 1'b1 == replica_words) weights_next <= 1'b1;
         end
         if (stream_response) begin
           write_pointer <= write_pointer + 1'b1;
@@ -245,18 +252,16 @@ module stager
         if (consumed == total_words && !start) state <= IDLE;
       end
 
-      // report once, at the end of staging or at the deadline
-      if (!reported && !start) begin
-        if (state == STREAM && consumed == total_words) begin
-          reported      <= 1'b1;
-          done          <= 1'b1;
-          done_interval <= descriptor;
-        end else if (32'(elapsed) >= DEADLINE) begin
-          reported      <= 1'b1;
-          done          <= 1'b1;
-          done_interval <= descriptor;
-          done_interval.flags[FLAG_NOT_STAGED] <= 1'b1;
-        end
+      // The deadline covers the replica alone, since the weights wait for the hold.
+      if (!reported && !start && 32'(elapsed) >= DEADLINE
+          && !(state == STREAM && consumed >= replica_words))
+        descriptor.flags[FLAG_NOT_STAGED] <= 1'b1;
+
+      // report once, at the end of staging
+      if (!reported && !start && state == STREAM && consumed == total_words) begin
+        reported      <= 1'b1;
+        done          <= 1'b1;
+        done_interval <= descriptor;
       end
     end
 

@@ -158,7 +158,7 @@ module dbf_top
   );
 
   // SRAM corner turn
-  logic                   stage_valid, stage_ready, staged_valid;
+  logic                   stage_valid, stage_ready, staged_valid, weight_hold;
   interval_t              stage_interval, staged_interval;
   logic [LANES-1:0]       prefetch_valid, prefetch_ready;
   capture_word_t          prefetch_word [LANES];
@@ -184,7 +184,7 @@ module dbf_top
     .host_valid (host_valid && host_write), .host_address, .host_data, .host_ready,
     .host_busy (), .host_refused (),
     .processing_clock, .processing_reset,
-    .stage_valid, .stage_interval, .stage_ready,
+    .stage_valid, .stage_interval, .stage_ready, .weight_hold,
     .staged_valid, .staged_interval, .staged_ready (1'b1),
     .read_report_valid, .read_report, .read_report_ready (1'b1),
     .prefetch_valid, .prefetch_word, .prefetch_error, .prefetch_ready,
@@ -224,7 +224,7 @@ module dbf_top
     .clock (processing_clock), .reset (processing_reset), .timebase,
     .accepted_valid, .accepted,
     .pass_start, .pass_index, .pass_interval,
-    .stage_valid, .stage_interval, .stage_ready, .staged_valid, .staged_interval,
+    .stage_valid, .stage_interval, .stage_ready, .staged_valid, .staged_interval, .weight_hold,
     .lane_pass_start, .lane_pass_index, .lane_log2n, .lane_window, .lane_first (lane_first[0]),
     .beam_pass, .beam_line_start, .beam_interval
   );

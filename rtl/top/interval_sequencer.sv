@@ -2,21 +2,19 @@
 //
 // Accepted intervals are queued as they arrive from the control domain. Each one is
 // sent for staging once the previous interval's last pass has finished with the
-// replica store, which is REPLICA_RELEASE cycles after that pass starts. The lanes
-// take mode and window from the schedule's pass descriptor. The beam takes the staged
-// descriptor, which carries the normalization exponent and weight set, when the
-// first bin of pass 0 leaves the lanes. A descriptor that has not come back staged by
-// then is used with the not-staged flag set.
-//
-// Note that the same staging run rewrites the weight store, which the previous
-// interval's last pass reads until about 17,400 + W cycles after it starts. The
-// weights follow the replica words, so they land about 700 (2,048 points) to 2,700
-// (8,192 points) cycles after the release, and a longer window than that sees the
-// next interval's weights in its last bins.
+// replica store, REPLICA_RELEASE cycles after that pass starts, and the corner turn
+// writes its replica at once. The weight store is single-buffered, so weight_hold
+// keeps the new weights in the SRAM until the last pass has weighted its last
+// possible bin, WEIGHT_RELEASE cycles after it starts. The lanes take mode and
+// window from the schedule's pass descriptor, and the beam takes the staged
+// descriptor when the first bin of pass 0 leaves the lanes. A descriptor that has
+// not come back staged by then is used with the not-staged flag set.
 module interval_sequencer
   import dbf_pkg::*;
+  import lane_pkg::*;
 #(
-  parameter int REPLICA_RELEASE = 17_300
+  parameter int REPLICA_RELEASE = 17_300,
+  parameter int WEIGHT_SLACK    = 64
 ) (
   input  logic                       clock,
   input  logic                       reset,
@@ -38,6 +36,7 @@ module interval_sequencer
   input  logic                       stage_ready,
   input  logic                       staged_valid,
   input  interval_t                  staged_interval,
+  output logic                       weight_hold,
 
   // lanes
   output logic                       lane_pass_start,
@@ -74,6 +73,14 @@ module interval_sequencer
                                  - (queue_pop ? 2'd1 : 2'd0);
     end
 
+  // The lane latency is built as compression_lane builds its own, and the top-level
+  // testbench checks that the two agree. WEIGHT_SLACK covers the registers between
+  // the schedule's pass start and the weight store's read, about ten cycles.
+  localparam int LANE_LATENCY   = INPUT_LATENCY + fft_total_latency() + REPLICA_LATENCY
+                                + ifft_total_latency() + OUTPUT_LATENCY;
+  localparam int LAST_PASS      = START_COMPRESS + (PASSES - 1) * PASS_SPACING;
+  localparam int WEIGHT_RELEASE = LANE_LATENCY + N_MAX + WEIGHT_SLACK;
+
   // Staging request once the previous interval's last pass is done with the replica
   // store. The release is counted from that interval's own start stamp, because the
   // next interval is often accepted while the previous one is still in its passes.
@@ -91,8 +98,7 @@ module interval_sequencer
       stage_interval <= '0;
     end else begin
       if (queue_pop) begin
-        release_time  <= queue[0].start_stamp
-                       + STAMP_BITS'(START_COMPRESS + (PASSES - 1) * PASS_SPACING + REPLICA_RELEASE);
+        release_time  <= queue[0].start_stamp + STAMP_BITS'(LAST_PASS + REPLICA_RELEASE);
         release_armed <= 1'b1;
       end else if (!replica_busy) begin
         release_armed <= 1'b0;
@@ -104,6 +110,31 @@ module interval_sequencer
         stage_valid    <= 1'b1;
         stage_interval <= queue[0];
       end
+    end
+
+  // Weight hold for the interval being staged, from the release time of the one
+  // sent before it. Each time is disarmed once it has passed, so that a timebase
+  // wrap after a long pause cannot bring it back.
+  logic [STAMP_BITS-1:0] weight_next, weight_time;
+  logic                  weight_next_armed, weight_next_busy, weight_busy;
+
+  assign weight_next_busy = weight_next_armed && $signed(timebase - weight_next) < 0;
+  assign weight_busy      = weight_hold && $signed(timebase - weight_time) < 0;
+
+  always_ff @(posedge clock or posedge reset)
+    if (reset) begin
+      weight_next       <= '0;
+      weight_next_armed <= 1'b0;
+      weight_time       <= '0;
+      weight_hold       <= 1'b0;
+    end else if (queue_pop) begin
+      weight_next       <= queue[0].start_stamp + STAMP_BITS'(LAST_PASS + WEIGHT_RELEASE);
+      weight_next_armed <= 1'b1;
+      weight_time       <= weight_next;
+      weight_hold       <= weight_next_busy;
+    end else begin
+      if (!weight_next_busy) weight_next_armed <= 1'b0;
+      if (!weight_busy)      weight_hold       <= 1'b0;
     end
 
   // lanes run from the schedule's descriptor

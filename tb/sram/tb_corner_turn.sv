@@ -40,7 +40,7 @@ module tb_corner_turn;
   logic host_valid = 0, host_ready, host_busy, host_refused;
   logic [19:0] host_address = '0;
   logic [63:0] host_data = '0;
-  logic stage_valid = 0, stage_ready;
+  logic stage_valid = 0, stage_ready, weight_hold = 0;
   interval_t stage_interval = '0;
   logic staged_valid, staged_ready = 1;
   interval_t staged_interval;
@@ -219,6 +219,11 @@ module tb_corner_turn;
       weights_seen[weight_address] = weight_data;
       weight_writes++;
     end
+
+  // replica store writes
+  int replica_writes = 0;
+  always @(negedge sram_clock)
+    if (dut.stage_write) replica_writes++;
 
   // capture must never write the half that the lanes are reading
   int half_violations = 0;
@@ -540,6 +545,35 @@ module tb_corner_turn;
     run_interval(13, 64, 8'hFF);
     $display("reset: control domain alone, host write and next interval");
     overflow_allowed = 0;
+
+    // The weights wait for the hold and the replica does not. The hold outlasts the
+    // deadline, which covers the replica alone, so the report must come unflagged.
+    begin
+      int weights_before, replicas_before, staged_held;
+      weights_before = weight_writes;
+      replicas_before = replica_writes;
+      staged_held = staged_count;
+      weight_hold = 1'b1;
+      start_capture(14, 1000);
+      #(1000 * 70);
+      fork read_back(14, 1000, 8'hFF, 0); join_none
+      // polled, because a disable fork would also end the read-back
+      for (int waited = 0; replica_writes < replicas_before + (1 << LOG2N) && waited < 100; waited++)
+        #(1_000);
+      if (replica_writes < replicas_before + (1 << LOG2N))
+        fail("the replica was not staged while the weights were held");
+      #(300_000);
+      if (weight_writes != weights_before)
+        fail($sformatf("%0d weight writes while the weights were held", weight_writes - weights_before));
+      if (staged_count != staged_held) fail("staged report before the weights were written");
+      weight_hold = 1'b0;
+      wait fork;
+      if (weight_writes != weights_before + CHANNELS * BREAKPOINTS)
+        fail($sformatf("%0d weight writes after the hold, expected %0d", weight_writes - weights_before,
+                       CHANNELS * BREAKPOINTS));
+      $display("weight hold: replica staged at once, %0d weights written after the hold",
+               weight_writes - weights_before);
+    end
 
     if (errors == 0) $display("PASS tb_corner_turn");
     else             $display("FAIL tb_corner_turn: %0d errors", errors);

@@ -73,10 +73,11 @@ fail_all() {
 }
 
 case $mode in
-  short) cases="short resets" ;;
+  short) cases="short resets weights" ;;
+  weights) cases="weights" ;;
   full) cases="full" ;;
   planted) cases="smoke" ;;
-  *) fail_all "unknown mode $mode (short, full or planted)" run ;;
+  *) fail_all "unknown mode $mode (short, weights, full or planted)" run ;;
 esac
 
 for tool in python3 verilator timeout; do
@@ -104,9 +105,11 @@ fi
 prims=$(ls sim/prim/*.v) || fail_all "sim/prim models not found" build
 
 # Domain resets that the testbench forces in dbf_top: the synchronizer flops of
-# one domain, or for the control domain the reset input of its four synchronizers
+# one domain, or for the control domain the reset input of its four synchronizers.
+# TB_PROBES times the weight store's writes and reads inside the RTL.
 resets="+define+TB_RESET_PROCESSING=dut.clocks.proc_sync.chain +define+TB_RESET_SRAM=dut.clocks.sram_sync.chain"
 resets="$resets +define+TB_RESET_CONTROL=dut.clocks.control_down +define+TB_RESET_OUTPUT=dut.clocks.out_sync.chain"
+resets="$resets +define+TB_PROBES"
 [ -n "${DBF_TOP_FILES:-}" ] && resets=
 
 start=$(date +%s)
@@ -152,7 +155,7 @@ if [ "$mode" = planted ]; then
   python3 tb/top/make_case.py --plant "$out/smoke/expected.txt" || fail_all "planting" planted_corrupt_line
 fi
 
-# the cases of a mode run side by side, two at most
+# the cases of a mode run side by side
 limit=900
 [ "$mode" = full ] && limit=14400
 start=$(date +%s)
@@ -164,7 +167,7 @@ wall=$(( $(date +%s) - start ))
 
 for name in $cases; do
   code=$(cat "$out/$name.status")
-  grep -E "^(line|departure|SRAM|MISS|upset|side|[a-z]+ reset)" "$out/$name.log"
+  grep -E "^(line|departure|SRAM|weights|MISS|upset|side|[a-z]+ reset)" "$out/$name.log"
   [ "$code" -eq 0 ] || { echo "FAIL top: simulation of $name exited with $code"; tail -5 "$out/$name.log"; }
   collect "$out/$name" "$out/$name.log" "$code"
   echo "$name: $(grep -h "^simulated" "$out/$name.log"), $(grep -ho "speed [0-9.]* [mu]s/s" "$out/$name.log")"

@@ -215,6 +215,53 @@ module tb_top;
     end
   end
 
+`ifdef TB_PROBES
+  // The sequencer builds the lane latency on its own, so a change in the lane must
+  // reach it. Weight store writes and the beam's weight reads are timed for the report.
+  initial
+    if (dut.sequencer.LANE_LATENCY != dut.compression[0].lane_unit.LANE_LATENCY)
+      $fatal(1, "tb_top: sequencer LANE_LATENCY %0d, lane %0d", dut.sequencer.LANE_LATENCY,
+             dut.compression[0].lane_unit.LANE_LATENCY);
+
+  localparam real BURST_GAP_PS = 5.0e6;
+  real weight_write_first [$], weight_write_last [$], weight_read_before [$], weight_read_after [$];
+  int  weight_reads_inside [$];
+  real weight_read_latest = -1.0;
+
+  always @(posedge dut.sram_clock)
+    if (dut.weight_write) begin
+      if (weight_write_last.size() == 0 || $realtime - weight_write_last[$] > BURST_GAP_PS) begin
+        weight_write_first.push_back($realtime);
+        weight_write_last.push_back($realtime);
+        weight_read_before.push_back(weight_read_latest);
+        weight_read_after.push_back(-1.0);
+        weight_reads_inside.push_back(0);
+      end
+      weight_write_last[$] = $realtime;
+    end
+
+  always @(posedge dut.processing_clock)
+    if (dut.beam.valid[0]) begin
+      weight_read_latest = $realtime;
+      if (weight_write_last.size() != 0 && weight_read_after[$] < 0.0) begin
+        if ($realtime - weight_write_last[$] > BURST_GAP_PS) weight_read_after[$] = $realtime;
+        else weight_reads_inside[$]++;
+      end
+    end
+
+  function automatic void report_weights();
+    foreach (weight_write_first[k])
+      $display("weights %0d written %0.3f to %0.3f us, %0.3f us after the last read, %0.3f us before the next, %0d reads between",
+               k, weight_write_first[k] / 1.0e6, weight_write_last[k] / 1.0e6,
+               weight_read_before[k] < 0.0 ? -1.0 : (weight_write_first[k] - weight_read_before[k]) / 1.0e6,
+               weight_read_after[k] < 0.0 ? -1.0 : (weight_read_after[k] - weight_write_last[k]) / 1.0e6,
+               weight_reads_inside[k]);
+  endfunction
+`else
+  function automatic void report_weights();
+  endfunction
+`endif
+
   // events: SRAM upsets after the write lands, side clock stops
   int pending_upsets [string];
 
@@ -802,6 +849,7 @@ module tb_top;
                  100.0 * slot_data[slot] / slot_cycles[slot], slot_writes[slot], slot_data[slot] - slot_writes[slot],
                  100.0 * slot_any[slot] / slot_cycles[slot]);
     $display("SRAM writes changed halves %0d times", half_changes);
+    report_weights();
     $display("SRAM peak over 10 us: %0.1f %% data halves, %0.1f %% all", 100.0 * peak_data / WINDOW_CYCLES,
              100.0 * peak_any / WINDOW_CYCLES);
     if (sram_peak_limit > 0.0)

@@ -122,9 +122,15 @@ These are open, each with its cause. A failing test stays in its testbench as a 
 7. In the reset cases the lines cut by a reset leave with the count flag and differ
    from the model, which the testbench allows; whether every such line is flagged has
    not been checked line by line.
-8. The weight store is single-buffered, so staging the next interval's weights rewrites
-   it while the previous interval's last pass may still read it. The cases in the
-   testbench reuse weight sets and so do not show it.
+8. Fixed: the weight store is single-buffered, and staging used to write the next
+   interval's weights right after its replica, under the previous interval's last pass.
+   The sequencer now holds the weight words until that pass has weighted its last
+   possible bin (`WEIGHT_RELEASE`, derived in the specification under "Staging"), and
+   the replica timing is unchanged. The `weights` case of `tb/top/run.sh short`
+   changes weight set at every interval with W = 6,600 at 8,192 points and W = 2,048 at
+   2,048 points. Before the hold two of its five lines differed from the model (4,968
+   and 1,144 bytes), and with it all five match. `tb/sram/run.sh --mutants` checks the
+   hold and the replica-only deadline, with a planted fault for each.
 9. After a control reset the SRAM half restarts at 0; if the interval in flight also
    used half 0, its slot is overwritten while its passes are pending.
 10. A lane whose data edge falls on its clock edge at delay tap 0 never leaves training
