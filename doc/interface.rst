@@ -197,7 +197,10 @@ the counters alone.
 
 The counters (R/C) saturate at 0xFFFFFFFF, and any write clears one. When an event
 and the clear meet in one cycle, the clear goes first and the event is counted, so
-the counter reads 1.
+the counter reads 1. The counters and the read-back registers (LIBRARY_READ_LOW,
+LIBRARY_READ_HIGH and LIBRARY_STATUS bit 2) are held once, not in the triplicated
+control, so an upset in one of them changes the value read until the next event,
+clear or read-back. The writable registers are triplicated.
 
 Writing LIBRARY_DATA_HIGH writes ``{LIBRARY_DATA_HIGH, LIBRARY_DATA_LOW}`` to the
 SRAM word at LIBRARY_ADDRESS, with its check bits, and then increments

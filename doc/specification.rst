@@ -126,6 +126,9 @@ Upsets and error flags
    * - Sequencer, start acceptance, register bank
      - three copies with majority voters and one reset synchronizer per copy
      - single masked and repaired
+   * - Upset counters, library read-back word
+     - none, held once
+     - the value that the host reads changes until the next count, clear or read-back
    * - Line buffers, output FIFO
      - SECDED, no scrub (rewritten within about 690 us)
      - single masked, double flags the line in its trailer
@@ -436,11 +439,11 @@ Start of an interval
 Every lane delivers two events for an interval: its start-of-header stamp, taken in
 the processing domain from the lane's ``soh_toggle``, and about 250 ns later its
 header with the CRC result. A stamp clears the lane's header, so a header always
-pairs with the stamp of its own start of header. Headers enter the copies at most
-every other cycle, lowest lane first, and the others wait in their crossings. A
-header is compared with the slots (below) in one cycle and filed in the next. The first header
-opens a collection window, which closes when every counted lane has delivered or
-after 20 us (``COLLECT_CYCLES``). The start is accepted when the largest set of
+pairs with the stamp of its own start of header. Headers enter the copies one byte
+a cycle, one header every ten cycles, lowest lane first, and the others wait in
+their crossings (see the turning slots below). The first header opens a collection
+window, which closes when every counted lane has delivered or after 20 us
+(``COLLECT_CYCLES``). The start is accepted when the largest set of
 lanes that passed the CRC and carry identical header bytes meets three rules:
 
 * the set has at least four lanes,
@@ -451,9 +454,9 @@ lanes that passed the CRC and carry identical header bytes meets three rules:
 
 A lane counts while it is trained and its side is neither lost nor held in reset.
 The count is registered, so it follows the supervisor one control cycle late, and
-the arriving header is registered once more before the copies.
-Headers that arrive during the thirteen evaluation cycles are discarded, and so are
-all lane headers once the decision is made. A late header therefore opens a window
+each arriving header byte is registered once more before the copies. Headers that
+arrive while the decision runs (26 to 35 cycles, table below) are discarded, and so
+are all lane headers once the decision is made. A late header therefore opens a window
 of its own, which the spacing rule rejects.
 
 We do not keep a header per lane. A good header is filed in the slot that already
@@ -467,26 +470,52 @@ the outcome differ from a compare of every lane with every other.
 The decision then runs in steps of one control cycle, so no step holds more than
 one compare or one 17-bit addition:
 
-=============  ======  ==========================================================
-Phase          Cycles  Work
-=============  ======  ==========================================================
-``EVALUATE``   5       members of slot c found in step c, weighed in step c + 1
-``SEARCH``     4       lanes c and c + 4 against the earliest stamp of their side
-``SETTLE``     1       start from the two earliest stamps and the side offset
-``SPACING``    1       start minus the last start against ``MIN_START_SPACING``
-``DECIDE``     1       majority and spacing verdict, lane disagreement flag
-``COMMIT``     1       descriptor with the full start, offset, half, lane records cleared
-=============  ======  ==========================================================
+=============  =======  ==============================================================
+Phase          Cycles   Work
+=============  =======  ==============================================================
+``EVALUATE``   5        members of slot c found in step c, weighed in step c + 1
+``SEARCH``     8        the lane in ``stamps[0]`` against the earliest stamp of its side
+``SETTLE``     1        start from the two earliest stamps and the side offset
+``SPACING``    1        start minus the last start against ``MIN_START_SPACING``
+``DECIDE``     1 to 10  majority and spacing verdict, lane disagreement flag, held
+                        until the slots turn back to byte 0
+``COMMIT``     10       chosen slot copied into the descriptor a byte a cycle, then
+                        the full start, offset, half, lane records cleared
+=============  =======  ==============================================================
 
 If a lane leaves the set between ``SEARCH`` and ``DECIDE`` (a new stamp, a lost
 side or a processing reset), ``DECIDE`` sends the walk back to ``SEARCH`` with the
 smaller set, so the start always belongs to the set that is accepted. A processing
-reset seen in ``DECIDE`` cancels the acceptance in ``COMMIT``.
+reset seen in ``DECIDE`` or ``COMMIT`` cancels the acceptance. ``COMMIT`` holds both
+valid bits low while it rewrites the descriptor, so a descriptor that was still not
+taken when the next one is accepted is dropped, as it was overwritten before.
 
 For example, a bit error that makes a start of header on lane 2 in the gap opens a
 window with one header, whose CRC fails. Nothing is accepted, and the real start
 500 us later goes through. If the false header had a good CRC it would still be one
 lane against the four needed.
+
+Each header slot is a ring of ten bytes that moves by one byte every cycle, so when
+the copies' turn counter (``rotation``) reads r, byte r of every slot is in the
+slot's low byte. Byte 0 is the reserved byte and byte 9 the top byte of the pulse
+count. In a copy a slot bit then loads the voted value of the bit eight places up,
+which needs no logic, whereas a slot that held still would need a hold multiplexer
+on every bit. The header feeder in ``control_unit`` picks the lowest waiting lane in
+the cycle before byte 0 comes round and sends its header one byte a cycle, so the
+copies compare byte r with the low byte of every used slot while the first free slot
+takes the byte in at the top. At byte 9 the header is filed in the slot whose ten
+bytes all matched, or in the free slot, which counts as used from then on. The
+feeder acknowledges the lane's crossing with byte 9, which the crossing holds until
+then. With all eight lanes waiting, lane 0 is compared in the first turn and lane 7
+is filed 80 cycles (1.5 us) later, well inside the 20 us window.
+
+The lane stamps turn in the same way, one lane a cycle (``stamp_turn``), and a
+lane's stamp crossing is acknowledged only while that lane is at the front. A stamp
+therefore waits at most seven cycles and lands about 12 cycles (0.2 us) after its
+start of header, while the earliest its header can be filed is about 27 cycles
+after it, so a stamp is always in place before the header that pairs with it.
+``SEARCH`` reads ``stamps[0]`` for eight cycles and so sees every lane once,
+whatever the turn is when it begins.
 
 The copies keep only the low 17 bits of each stamp (``SHORT_STAMP_BITS``), which
 wrap every 131,072 processing cycles (1.31 ms). That is enough for every interval
@@ -521,7 +550,8 @@ Flag                     Set when
 ``FLAG_HEADER_INVALID``  W is 0 or above 6,600, or log2 N is not 11, 12 or 13
 =======================  ==============================================================
 
-The replica and weight fields stay zero, because the staging unit in the SRAM domain
+``FLAG_HEADER_INVALID`` is worked out while ``COMMIT`` copies bytes 3 and 5. The
+replica and weight fields stay zero, because the staging unit in the SRAM domain
 fills them from the index tables. The descriptor goes to the SRAM domain and, through
 a handshake, to the schedule.
 
@@ -537,7 +567,9 @@ its departure at 95,000. From the start stamp it fires the pass starts at
 departure at ``START_DEPART`` (95,000). The ``pass_start`` and ``depart`` pulses
 come one cycle after the timebase reaches the event, and their interval travels
 with them. Each slot counts its age (timebase minus start stamp) and registers the
-compares of that age against the five offsets two cycles ahead. The chosen event is
+compares of that age against the five offsets two cycles ahead. Every offset is
+below 2\ :sup:`17`, so only the low 17 bits of the age are compared and any higher
+bit counts as past. The chosen event is
 registered one cycle ahead, and only that register enables the 188-bit pass or
 departure interval, so no compare and no wide enable share a cycle at 100 MHz. A slot
 loads one cycle after the descriptor crossing offers it. A descriptor that arrives
@@ -573,17 +605,20 @@ read zero, because the SRAM side reports only uncorrectable read-backs.
 
 A read decodes the voted register state in the cycle after the port's read strobe,
 when the port loads its shift register. The decoder holds no state, so one instance
-outside the copies serves all three.
+outside the copies serves all three. The six upset counters and the read-back word
+with its uncorrectable bit are held once in ``control_unit`` (``host_status_t``),
+beside the event crossings and the response input that feed them.
 
 Triplication
 ~~~~~~~~~~~~
 
 All state of a copy sits in ``control_copy``, as two packed state vectors
 (``bank_state_t`` and ``accept_state_t``). Each copy computes its next state from
-the voted vectors, so three instances with a bitwise majority on each vector and on
-the outputs mask and repair a single upset (``control_tmr``, described in the
-triplicated control document). The SPI port, the supervisor, the schedule, the
-crossings and the register read decoder stay single.
+the voted vectors, so three instances with a bitwise majority on each vector mask
+and repair a single upset (``control_tmr``, described under "Triplicated control"
+below). The SPI port, the supervisor, the schedule, the crossings, the header
+feeder, the upset counters, the read-back word and the register read decoder stay
+single.
 
 Clock crossings
 ~~~~~~~~~~~~~~~
@@ -678,16 +713,26 @@ Triplicated control
 
 The control state that the specification protects is held three times. Each
 ``control_copy`` holds the register bank and the start acceptance as the packed
-vectors ``bank_state_t`` (349 bits) and ``accept_state_t`` (780 bits), so a copy has
-exactly 1,129 flip-flops. ``control_tmr`` instantiates three copies and two voters.
+vectors ``bank_state_t`` (92 bits) and ``accept_state_t`` (790 bits), so a copy has
+exactly 882 flip-flops. ``control_tmr`` instantiates three copies and two voters.
 Every copy computes its next state from the voted vectors, so an upset in one copy is
 outvoted in the cycle it happens and overwritten with the majority value at the next
 clock edge. Nothing else is needed to repair a copy.
 
-The SPI port, the clock supervisor, the clock crossings and the schedule stay single.
-Their upsets fall in the class of counters and state machines that can spoil one frame
-or one interval. An upset in the SPI port's shift register garbles one frame, for
-example, and one in the schedule's slots can move or drop the events of one interval.
+The SPI port, the clock supervisor, the clock crossings, the header feeder and the
+schedule stay single. Their upsets fall in the class of counters and state machines
+that can spoil one frame or one interval. An upset in the SPI port's shift register
+garbles one frame, for example, and one in the schedule's slots can move or drop the
+events of one interval.
+
+The upset counters and the library read-back word are held once as well, in
+``control_unit``. The specification's unit table puts the upset counters with the
+clock supervision and the SPI port, outside the triplicated sequencer, header parser
+and register bank. Neither reaches the beam, the schedule or an SRAM write. An upset
+in one changes only the value that the host reads, until the next event, clear or
+read-back, much as an upset in the SPI port's shift register spoils the word on its
+way out. They took 257 bits of each copy, and when they left, the three register
+banks with their voter fell from 2,122 LUT4 and 336 CCU2C to 494 LUT4 and 30 CCU2C.
 
 Each copy has its own reset, ``control_copy_reset[k]``, from its own synchronizer in
 ``clock_reset``. An upset in one synchronizer resets its copy for a cycle or two,
@@ -707,15 +752,16 @@ A voter is a bitwise majority ``(a & b) | (b & c) | (a & c)``, one LUT4 per bit.
 ================  ======  ===================================================
 Voter             Bits    Feeds
 ================  ======  ===================================================
-``bank_voter``    349     ``bank_voted`` into all three copies and the outputs
-``accept_voter``  780     ``accept_voted`` into all three copies and the outputs
+``bank_voter``    92      ``bank_voted`` into all three copies and the outputs
+``accept_voter``  790     ``accept_voted`` into all three copies and the outputs
 ================  ======  ===================================================
 
 Every output of the control is a bit of the voted state: ``soft_reset``, the library
 request with its address and data, ``header_seen``, the accepted interval
-(``accepted_t``, the 110 descriptor bits that start acceptance fills) and its two
-valid bits. A copy therefore has no output of its own to vote. ``host_response_ready``
-is constant. The outputs go straight to their users without another register.
+(``accepted_t``, the 110 descriptor bits that start acceptance fills), its two
+valid bits and the two turn counters (``header_rotation`` and ``stamp_turn``) that
+pace the header feeder and the stamp crossings. A copy therefore has no output of
+its own to vote. ``host_response_ready`` is constant. The outputs go straight to their users without another register.
 ``control_tmr`` widens the accepted interval to ``interval_t`` with the replica and
 weight fields at zero. The descriptor and the library request enter
 request/acknowledge crossings whose source registers load them only while valid is
@@ -746,37 +792,52 @@ single copy, before triplication             3,593    560     3,705  one
 three copies, a header per lane              15,979   1,200   7,429  three, 1,612 FF each
 three copies, header slots                   11,209   1,034   6,417  three, 1,335 FF each
 same, 17-bit stamps, outputs from the state  9,787    914     5,600  three, 1,129 FF each
-same, keeps removed (planted fault)          5,496    528     6,417  none, logic shared
+same, turning slots and stamps, counters     5,747    613     5,044  three, 882 FF each
+and read-back word held once
+same, keeps removed (planted fault)          3,830    413     5,044  none, logic shared
 ===========================================  =======  ======  =====  ==========================
 
-A kept copy takes 2,344 LUT4 and 217 CCU2C (``synth_ecp5 -noflatten``). Most of it
-is the hold path. A single copy holds a register with its clock enable, but a
-triplicated copy must load the voted value, which costs a LUT per bit. Area therefore
-follows the state, and we cut it in five places. The lanes share four header slots
-instead of holding a header each (640 bits down to 348), the descriptor state keeps
-only the 110 bits that start acceptance fills instead of the whole ``interval_t``,
-and the SPI read data register gave way to a decoder on the voted state. The copies
-then kept 17-bit stamps and a 17-bit epoch instead of 32-bit stamps, and read the last
-start from the descriptor, which took 207 bits out of ``accept_state_t``. Finally
-every output was taken from the voted state, which removed a 208-bit output voter
-whose result equalled state bits already voted.
+A kept copy takes 936 LUT4 and 106 CCU2C (``synth_ecp5 -noflatten``). Most of a
+copy's logic is the hold path. A single copy holds a register with its clock enable,
+but a triplicated copy must load the voted value, which costs a LUT per bit. Area
+therefore follows the state, and the first rework cut it in five places. The lanes
+share four header slots instead of holding a header each (640 bits down to 348), the
+descriptor state keeps only the 110 bits that start acceptance fills instead of the
+whole ``interval_t``, and the SPI read data register gave way to a decoder on the
+voted state. The copies then kept 17-bit stamps and a 17-bit epoch instead of 32-bit
+stamps, and read the last start from the descriptor, which took 207 bits out of
+``accept_state_t``. Finally every output was taken from the voted state, which
+removed a 208-bit output voter whose result equalled state bits already voted.
+
+The second rework took away bits that need no triplication and the hold path of the
+bits that remain. The upset counters and the read-back word left the copies (257
+bits, see above). The header slots and the lane stamps now turn (see "Start of an
+interval"),
+so 288 of the 320 slot bits and 119 of the 136 stamp bits load a neighbour's voted
+value without any logic. Comparing one byte a cycle replaced the four 80-bit
+compares, about 375 LUT4 a copy, with four 8-bit ones, and the descriptor takes the
+chosen slot a byte at a time, which replaced a 4:1 multiplexer of about 150 LUT4 a
+copy with an 8-bit one. Reading ``stamps[0]`` only replaced the two 4:1 stamp
+multiplexers of the search. Outside the copies the schedule compares 17 bits of each
+slot's age instead of 32.
 
 =============================  ======  ======  ======  ================================
 Module, ``-noflatten``         LUT4    CCU2C   FF      Before
 =============================  ======  ======  ======  ================================
-``start_accept``, each copy    1,753   105     780     2,055 LUT4, 145 CCU2C, 987 FF
-``register_bank``, each copy   591     112     349     598 LUT4, 112 CCU2C, 348 FF
-voters                         1,129   0       0       1,543 LUT4
+``start_accept``, each copy    802     96      790     1,753 LUT4, 105 CCU2C, 780 FF
+``register_bank``, each copy   134     10      92      591 LUT4, 112 CCU2C, 349 FF
+voters                         882     0       0       1,129 LUT4
 ``control_tmr`` decoders       515     0       0       515 LUT4
-``schedule``                   336     230     1,086   328 LUT4, 230 CCU2C, 1,188 FF
-``control_unit``               10,099  926     6,054   11,421 LUT4, 1,046 CCU2C, 6,867 FF
+``schedule``                   347     160     1,086   336 LUT4, 230 CCU2C, 1,086 FF
+``control_unit`` own logic     1,144   102     279     698 LUT4, 0 CCU2C, 94 FF
+``control_unit``               6,085   625     5,498   10,099 LUT4, 926 CCU2C, 6,054 FF
 =============================  ======  ======  ======  ================================
 
-The three copies and their voters now take 8,161 LUT4, still above the 5,400 of the
-specification's unit table. The header slots hold 320 of a copy's 780 acceptance
-bits, and their compares with the arriving header take about 375 LUT4 a copy. The
-LUT4 and flip-flops outside the copies are the SPI port, the supervisor, the
-crossings, the header arrival multiplexer, the read decoder and the schedule.
+The three copies and their voters now take 3,690 LUT4 and 318 CCU2C, inside the
+5,400 of the specification's unit table. The own logic of ``control_unit`` grew by the
+six single counters, the byte multiplexer of the header feeder (eight lanes of ten
+bytes) and the stamp multiplexer. The rest outside the copies is the SPI port, the
+supervisor, the crossings, the read decoder and the schedule.
 
 Placement
 ~~~~~~~~~
@@ -810,7 +871,7 @@ stopped after six router passes with 16,398 wires still overused.
 Checks
 ~~~~~~
 
-``tb/tmr/run.sh`` runs in CI in about three and a half minutes. It lints the unit,
+``tb/tmr/run.sh`` runs in CI in about three minutes. It lints the unit,
 runs the injection testbench and the netlist check, and runs each again on a copy of
 ``control_tmr`` with a planted fault, where it must fail. ``tb/tmr/place.sh`` places
 and routes ``control_unit`` out of context with the regions on every seed given
@@ -825,9 +886,9 @@ refusing one request in eight, random upset events, a soft reset and a processin
 reset. In the second unit it flips one flip-flop at a time, with a force that is
 released just before the next clock edge. The sweep takes every bit of both state
 vectors in every copy and the three flip-flops of every copy's reset synchronizer,
-3,396 targets in a shuffled order and at least ten cycles apart. Cycles in which the
-acceptance evaluates or a register is read or written get an extra upset of a random
-target. Every output of the two units is compared twice in each control cycle and once
+2,655 targets in a shuffled order and at least ten cycles apart. Cycles in which a
+header is compared, the acceptance decides or a register is read or written get an
+extra upset of a random target. Every output of the two units is compared twice in each control cycle and once
 in each processing cycle, and six cycles after each upset all three copies of the
 upset unit must equal the golden state.
 
@@ -841,14 +902,14 @@ rectangles at least three tiles apart.
 =========================================================  =====================================
 Run                                                        Result
 =========================================================  =====================================
-injection, good design                                     PASS, 3,422 upsets (3,396 sweep, 26
-                                                           extra), 660,828 output samples,
-                                                           152,531 state checks
+injection, good design                                     PASS, 2,685 upsets (2,655 sweep, 30
+                                                           extra), 662,300 output samples,
+                                                           157,339 state checks
 injection, copy 0's library address fed back unvoted       FAIL, host_address differs from
-                                                           176.7 us on (copy 0 bank_state bit
-                                                           335), as it must
-netlist check, good design                                 PASS, 1,129 FF per copy, 1,129 voted
-                                                           bits, 1,129 voted feedback bits
+                                                           132.7 us on (copy 0 bank_state bit
+                                                           80), as it must
+netlist check, good design                                 PASS, 882 FF per copy, 882 voted
+                                                           bits, 882 voted feedback bits
 netlist check, keep attributes removed                     FAIL, no kept copy, as it must
 netlist check, library address fed back unvoted (1)        FAIL, bank_state[379:360] of copy 0
                                                            bypass the voters, as it must
@@ -864,8 +925,10 @@ placement check, placed without regions (1)                FAIL, 18,750 cells ou
 
 Rows marked (1) were run on the design with a header per lane and have not been
 repeated since. The placement rows, the voter cell counts under Placement and the
-timing below come from the design before the stamps were shortened and the output
-voter removed, and ``tb/tmr/place.sh`` has not been run on the present one.
+timing table below come from the design before the stamps were shortened, the output
+voter removed and the slots made to turn. ``tb/tmr/place.sh 1 2`` was started on the
+present one and stopped after 13 minutes with both seeds still in the static placer's
+strict legalisation, so it has no placement or routed figure yet.
 
 Timing
 ~~~~~~
@@ -883,8 +946,13 @@ header slots, stepped decision, filing step    1     66.3 MHz         149.0 MHz
 header slots, stepped decision, filing step    2     81.3 MHz         142.4 MHz
 =============================================  ====  ===============  ==================
 
-The decision now takes one compare a cycle (see the control unit document), and an
-arriving header is compared in one cycle and filed in the next. Seed 1 misses by
+``flow/ooc.sh``, which reads the sources without ``--keep-hierarchy`` and so merges
+the copies, shows whether the logic itself has slack. With turning slots and stamps it
+gives the control clock 101.3 and 95.6 MHz on seeds 1 and 2, against 108.5 and
+108.6 MHz just before, and the processing clock 153.1 and 163.5 MHz.
+
+In the runs of the table the decision took one compare a cycle and an arriving header
+was compared in one cycle and filed in the next. Seed 1 misses by
 1.4 ns on a path from copy 2 through the accept voter into copy 0, of which 10 ns is
 the two routes to and from the voter band (15.1 ns, 13.1 ns of it routing). Each
 region spans the whole width of the fabric, and nothing keeps a voter bit in the

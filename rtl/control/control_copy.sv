@@ -21,23 +21,17 @@ module control_copy
   input  logic [15:0]                          write_address,
   input  logic [31:0]                          write_data,
 
-  // events
-  input  logic [COUNTERS-1:0][EVENT_BITS-1:0]  events,
-
   // library window
   input  logic                                 host_ready,
-  input  logic                                 host_response_valid,
-  input  logic [63:0]                          host_response_data,
-  input  logic                                 host_response_double,
 
   // lane events
   input  logic [7:0]                           counted,
-  input  logic                                 header_event,
+  input  logic                                 header_active,
   input  logic [2:0]                           header_lane,
-  input  header_t                              header,
+  input  logic [7:0]                           header_byte,
   input  logic                                 header_crc_ok,
-  input  logic [7:0]                           stamp_event,
-  input  logic [7:0][SHORT_STAMP_BITS-1:0]     stamp,
+  input  logic                                 stamp_event,
+  input  logic [SHORT_STAMP_BITS-1:0]          stamp,
   input  logic                                 epoch_event,
   input  logic [EPOCH_BITS-1:0]                epoch,
   input  logic                                 timebase_restart,
@@ -50,14 +44,13 @@ module control_copy
   register_bank bank (
     .clock, .reset,
     .voted (bank_voted), .state (bank_state),
-    .write_valid, .write_address, .write_data, .events,
-    .host_ready, .host_response_valid, .host_response_data, .host_response_double
+    .write_valid, .write_address, .write_data, .host_ready
   );
 
   start_accept accept (
     .clock, .reset,
     .voted (accept_voted), .state (accept_state),
-    .counted, .header_event, .header_lane, .header, .header_crc_ok,
+    .counted, .header_active, .header_lane, .header_byte, .header_crc_ok,
     .stamp_event, .stamp, .epoch_event, .epoch, .timebase_restart,
     .processing_ready, .sram_ready
   );

@@ -60,25 +60,31 @@ package control_pkg;
   localparam int EPOCH_BITS          = STAMP_BITS - SHORT_STAMP_BITS + 2;
   localparam int SINCE_START_BITS    = 15;
 
-  // state of the register bank, one copy
+  // State of the register bank, one copy. The upset counters and the library
+  // read-back word are held once outside the copies, because an upset there changes
+  // only the value that the host reads.
   typedef struct packed {
     logic [19:0]                library_address;
     logic [31:0]                library_low;
     logic [31:0]                library_high;
-    logic [31:0]                read_low;
-    logic [31:0]                read_high;
-    logic                       read_uncorrectable;
     logic                       dropped;
     logic                       request;
     logic                       request_write;
     logic [3:0]                 soft_reset_count;
     logic                       soft_reset;
-    logic [COUNTERS-1:0][31:0]  counters;
   } bank_state_t;
+
+  // registers held once, outside the copies
+  typedef struct packed {
+    logic [COUNTERS-1:0][31:0]  counters;
+    logic [63:0]                read_word;
+    logic                       read_uncorrectable;
+  } host_status_t;
 
   // register read from the voted bank state
   /* verilator lint_off UNUSEDSIGNAL */
-  function automatic logic [31:0] read_register(input bank_state_t bank, input logic [15:0] address,
+  function automatic logic [31:0] read_register(input bank_state_t bank, input host_status_t host,
+                                                input logic [15:0] address,
                                                 input logic [1:0] side_lost, input logic [7:0][1:0] training,
                                                 input logic golden_image, input logic [19:0] scrub_address,
                                                 input logic [31:0] scrub_passes);
@@ -88,7 +94,7 @@ package control_pkg;
     for (int lane = 0; lane < 8; lane++)
       status[16 + 2*lane +: 2] = training[lane];
     library_status = '0;
-    library_status[LIBRARY_UNCORRECTABLE] = bank.read_uncorrectable;
+    library_status[LIBRARY_UNCORRECTABLE] = host.read_uncorrectable;
     library_status[LIBRARY_DROPPED]       = bank.dropped;
 
     case (address)
@@ -96,17 +102,17 @@ package control_pkg;
       REG_VERSION:            return VERSION;
       REG_CONTROL:            return {23'd0, golden_image, 8'd0};
       REG_STATUS:             return status;
-      REG_SRAM_CORRECTED:     return bank.counters[COUNT_SRAM_CORRECTED];
-      REG_SRAM_UNCORRECTABLE: return bank.counters[COUNT_SRAM_UNCORRECTABLE];
-      REG_RAM_CORRECTED:      return bank.counters[COUNT_RAM_CORRECTED];
-      REG_RAM_UNCORRECTABLE:  return bank.counters[COUNT_RAM_UNCORRECTABLE];
-      REG_VOTER_REPAIRS:      return bank.counters[COUNT_VOTER_REPAIRS];
-      REG_FLAGGED_LINES:      return bank.counters[COUNT_FLAGGED_LINES];
+      REG_SRAM_CORRECTED:     return host.counters[COUNT_SRAM_CORRECTED];
+      REG_SRAM_UNCORRECTABLE: return host.counters[COUNT_SRAM_UNCORRECTABLE];
+      REG_RAM_CORRECTED:      return host.counters[COUNT_RAM_CORRECTED];
+      REG_RAM_UNCORRECTABLE:  return host.counters[COUNT_RAM_UNCORRECTABLE];
+      REG_VOTER_REPAIRS:      return host.counters[COUNT_VOTER_REPAIRS];
+      REG_FLAGGED_LINES:      return host.counters[COUNT_FLAGGED_LINES];
       REG_LIBRARY_ADDRESS:    return {12'd0, bank.library_address};
       REG_LIBRARY_DATA_LOW:   return bank.library_low;
       REG_LIBRARY_DATA_HIGH:  return bank.library_high;
-      REG_LIBRARY_READ_LOW:   return bank.read_low;
-      REG_LIBRARY_READ_HIGH:  return bank.read_high;
+      REG_LIBRARY_READ_LOW:   return host.read_word[31:0];
+      REG_LIBRARY_READ_HIGH:  return host.read_word[63:32];
       REG_LIBRARY_STATUS:     return library_status;
       REG_SCRUB_ADDRESS:      return {12'd0, scrub_address};
       REG_SCRUB_PASSES:       return scrub_passes;
@@ -139,16 +145,24 @@ package control_pkg;
   // four slots always hold it.
   localparam int HEADER_SLOTS = 4;
 
+  // Every slot turns by one header byte a cycle, so byte `rotation` of each slot sits
+  // in its low byte. An arriving header is compared and filed one byte a cycle in
+  // step with the turn, and the slots need no hold multiplexer. The lane stamps turn
+  // the same way, one lane a cycle, with lane `stamp_turn` in stamps[0].
+  localparam int SLOT_BYTES = $bits(header_t) / 8;
+
   typedef struct packed {
     header_t [HEADER_SLOTS-1:0]        slot_header;
     logic [HEADER_SLOTS-1:0]           slot_used;
+    logic [3:0]                        rotation;
+    logic                              comparing;
+    logic [HEADER_SLOTS-1:0]           matching;
+    logic [1:0]                        fill_slot;
+    logic                              fill_free;
     logic [7:0][1:0]                   lane_slot;
     logic [7:0]                        slotted;
-    logic                              filing;
-    logic [1:0]                        filing_slot;
-    logic                              filing_fresh;
-    logic                              filing_found;
     logic [7:0][SHORT_STAMP_BITS-1:0]  stamps;
+    logic [2:0]                        stamp_turn;
     logic [EPOCH_BITS-1:0]             epoch;
     logic [7:0]                        header_valid;
     logic [7:0]                        crc_ok;

@@ -20,8 +20,8 @@ module control_tmr
   input  logic [15:0]                          read_address,
   output logic [31:0]                          read_data,
 
-  // events and status
-  input  logic [COUNTERS-1:0][EVENT_BITS-1:0]  events,
+  // status
+  input  host_status_t                         host_status,
   input  logic [1:0]                           side_lost,
   input  logic [7:0][1:0]                      training,
   input  logic                                 golden_image,
@@ -35,19 +35,17 @@ module control_tmr
   output logic [19:0]                          host_address,
   output logic [63:0]                          host_data,
   input  logic                                 host_ready,
-  input  logic                                 host_response_valid,
-  input  logic [63:0]                          host_response_data,
-  input  logic                                 host_response_double,
-  output logic                                 host_response_ready,
 
   // lane events
   input  logic [7:0]                           counted,
-  input  logic                                 header_event,
+  output logic [3:0]                           header_rotation,
+  output logic [2:0]                           stamp_turn,
+  input  logic                                 header_active,
   input  logic [2:0]                           header_lane,
-  input  header_t                              header,
+  input  logic [7:0]                           header_byte,
   input  logic                                 header_crc_ok,
-  input  logic [7:0]                           stamp_event,
-  input  logic [7:0][SHORT_STAMP_BITS-1:0]     stamp,
+  input  logic                                 stamp_event,
+  input  logic [SHORT_STAMP_BITS-1:0]          stamp,
   input  logic                                 epoch_event,
   input  logic [EPOCH_BITS-1:0]                epoch,
   input  logic                                 timebase_restart,
@@ -74,9 +72,8 @@ module control_tmr
       .clock, .reset (reset[index]),
       .bank_voted, .bank_state (bank_state[index]),
       .accept_voted, .accept_state (accept_state[index]),
-      .write_valid, .write_address, .write_data, .events,
-      .host_ready, .host_response_valid, .host_response_data, .host_response_double,
-      .counted, .header_event, .header_lane, .header, .header_crc_ok,
+      .write_valid, .write_address, .write_data, .host_ready,
+      .counted, .header_active, .header_lane, .header_byte, .header_crc_ok,
       .stamp_event, .stamp, .epoch_event, .epoch, .timebase_restart,
       .processing_ready, .sram_ready
     );
@@ -95,15 +92,16 @@ module control_tmr
   assign host_write          = bank_voted.request_write;
   assign host_address        = bank_voted.library_address;
   assign host_data           = {bank_voted.library_high, bank_voted.library_low};
-  assign host_response_ready = 1'b1;
   assign header_seen         = accept_voted.seen;
+  assign header_rotation     = accept_voted.rotation;
+  assign stamp_turn          = accept_voted.stamp_turn;
   assign processing_valid    = accept_voted.pending[0];
   assign sram_valid          = accept_voted.pending[1];
 
   // Register reads decode the voted state. The decoder holds no state, so one
   // instance serves all three copies.
-  assign read_data = read_register(bank_voted, read_address, side_lost, training, golden_image,
-                                   scrub_address, scrub_passes);
+  assign read_data = read_register(bank_voted, host_status, read_address, side_lost, training,
+                                   golden_image, scrub_address, scrub_passes);
 
   // The replica and weight fields stay zero until the staging unit fills them.
   always_comb begin

@@ -1,5 +1,5 @@
-// Control unit: SPI port, clock supervision, the triplicated control, the schedule
-// and every clock crossing between them and the capture, SRAM and processing domains
+// Control unit: SPI port, clock supervision, upset counters, the triplicated control,
+// the schedule and every clock crossing between them and the other domains
 module control_unit
   import dbf_pkg::*;
   import control_pkg::*;
@@ -106,44 +106,47 @@ module control_unit
       else                             training[lane] = 2'd3;
   end
 
-  // headers from the capture domains, one a cycle, lowest lane first
+  // Headers from the capture domains, lowest lane first, one byte a cycle in step
+  // with the copies' header slots. A lane is picked when its byte 0 is due next and
+  // acknowledged once its last byte is on its way, and the crossing holds the header
+  // until then. The byte register is input data and not protected state, like the
+  // crossings' held words. Headers of lanes that do not count are taken and dropped.
   logic [7:0]           header_pending, header_ok_control, header_taken;
   header_t [7:0]        header_control;
-  logic                 header_any, header_took;
   logic [2:0]           header_next;
+  logic [3:0]           header_rotation;
 
-  // A header is taken at most every other cycle, because the copies compare it in
-  // one cycle and file it in the next, and it must stay in place for both.
   always_comb begin
-    header_any  = header_pending != '0 && !header_took;
     header_next = '0;
     for (int lane = 7; lane >= 0; lane--)
       if (header_pending[lane]) header_next = 3'(lane);
-    header_taken = header_any ? 8'(1) << header_next : '0;
   end
 
-  // The arriving header is registered once before the three copies, because the
-  // lane multiplexer and the copies' slot compares do not fit one control cycle
-  // together. Like the crossing's held word, this register is input data and not
-  // protected state. Headers of lanes that do not count are taken and dropped here.
-  logic                 header_event, header_ok;
+  logic                 header_busy, header_active, header_ok;
   logic [2:0]           header_lane;
-  header_t              header_arriving;
+  logic [7:0]           header_byte;
+
+  wire       header_turn     = header_rotation == 4'(SLOT_BYTES - 1);
+  wire [2:0] byte_lane       = header_turn ? header_next : header_lane;
+  wire [3:0] byte_index      = header_turn ? 4'd0 : header_rotation + 4'd1;
+  wire [$bits(header_t)-1:0] byte_source = header_control[byte_lane];
+
+  assign header_taken = (header_busy && header_rotation == 4'(SLOT_BYTES - 2)) ? 8'(1) << header_lane : '0;
 
   always_ff @(posedge control_clock or posedge control_reset)
     if (control_reset) begin
-      header_took     <= 1'b0;
-      header_event    <= 1'b0;
-      header_ok       <= 1'b0;
-      header_lane     <= '0;
-      header_arriving <= '0;
+      header_busy   <= 1'b0;
+      header_active <= 1'b0;
+      header_ok     <= 1'b0;
+      header_lane   <= '0;
+      header_byte   <= '0;
     end else begin
-      header_took  <= header_any;
-      header_event <= header_any && counted[header_next];
-      if (header_any) begin
-        header_ok       <= header_ok_control[header_next];
-        header_lane     <= header_next;
-        header_arriving <= header_control[header_next];
+      header_byte <= byte_source[8 * byte_index +: 8];
+      if (header_turn) begin
+        header_busy   <= header_pending != '0;
+        header_active <= header_pending != '0 && counted[header_next];
+        header_ok     <= header_ok_control[header_next];
+        header_lane   <= header_next;
       end
     end
 
@@ -165,9 +168,16 @@ module control_unit
     );
   end
 
-  // stamps from the processing domain, the low bits per lane and the upper bits once
-  logic [7:0]                        stamp_valid, stamp_ready, stamp_event;
+  // Stamps from the processing domain, the low bits per lane and the upper bits once.
+  // A lane's stamp is taken while the copies' stamp turn is at that lane, so it waits
+  // at most seven cycles in its crossing.
+  logic [7:0]                        stamp_valid, stamp_ready, stamp_pending, stamp_taken;
   logic [7:0][SHORT_STAMP_BITS-1:0]  stamp, stamp_control;
+  logic [2:0]                        stamp_turn;
+  logic                              stamp_event;
+
+  assign stamp_taken = 8'(1) << stamp_turn;
+  assign stamp_event = stamp_pending[stamp_turn];
 
   for (genvar lane = 0; lane < 8; lane++) begin : stamp_crossings
     handshake #(.WIDTH(SHORT_STAMP_BITS)) crossing (
@@ -178,9 +188,9 @@ module control_unit
       .source_ready      (stamp_ready[lane]),
       .destination_clock (control_clock),
       .destination_reset (control_reset),
-      .destination_valid (stamp_event[lane]),
+      .destination_valid (stamp_pending[lane]),
       .destination_data  (stamp_control[lane]),
-      .destination_ready (1'b1)
+      .destination_ready (stamp_taken[lane])
     );
   end
 
@@ -225,6 +235,30 @@ module control_unit
   assign events[COUNT_FLAGGED_LINES]      = processing_counts[2];
   assign events[COUNT_VOTER_REPAIRS]      = voter_repairs;
 
+  // Upset counters and the library read-back word, held once. They only report to
+  // the host, so an upset changes the value read and nothing else.
+  host_status_t host_status;
+
+  always_ff @(posedge control_clock or posedge control_reset)
+    if (control_reset) host_status <= '0;
+    else begin
+      // counters, cleared by any write with the same cycle's events counted
+      for (int counter = 0; counter < COUNTERS; counter++) begin
+        logic [32:0] sum;
+        logic        clear;
+        clear = write_valid && write_address == REG_SRAM_CORRECTED + 16'(counter);
+        sum   = (clear ? 33'd0 : {1'b0, host_status.counters[counter]}) + 33'(events[counter]);
+        host_status.counters[counter] <= sum[32] ? '1 : sum[31:0];
+      end
+
+      if (host_response_valid) begin
+        host_status.read_word          <= host_response_data;
+        host_status.read_uncorrectable <= host_response_double;
+      end
+    end
+
+  assign host_response_ready = 1'b1;
+
   // triplicated control, one reset synchronizer per copy
   logic          processing_valid, processing_ready;
   interval_t     descriptor;
@@ -232,11 +266,10 @@ module control_unit
   control_tmr control (
     .clock (control_clock), .reset (control_copy_reset),
     .write_valid, .write_address, .write_data, .read_address, .read_data,
-    .events, .side_lost, .training, .golden_image, .scrub_address, .scrub_passes, .soft_reset,
+    .host_status, .side_lost, .training, .golden_image, .scrub_address, .scrub_passes, .soft_reset,
     .host_valid, .host_write, .host_address, .host_data, .host_ready,
-    .host_response_valid, .host_response_data, .host_response_double, .host_response_ready,
-    .counted, .header_event, .header_lane, .header (header_arriving), .header_crc_ok (header_ok),
-    .stamp_event, .stamp (stamp_control), .epoch_event, .epoch (epoch_control), .timebase_restart,
+    .counted, .header_rotation, .stamp_turn, .header_active, .header_lane, .header_byte, .header_crc_ok (header_ok),
+    .stamp_event, .stamp (stamp_control[stamp_turn]), .epoch_event, .epoch (epoch_control), .timebase_restart,
     .header_seen,
     .descriptor, .processing_valid, .processing_ready,
     .sram_valid (interval_valid), .sram_ready (interval_ready)

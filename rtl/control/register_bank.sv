@@ -1,10 +1,10 @@
 // Register bank of one control copy
 //
-// Every register lives in the state vector. The next state is computed from the
-// voted state, so three copies with a majority voter on their state repair an upset
-// within one cycle. Reads and the library request are taken from the voted state
-// outside the copies. A library strobe raises a request for one cycle, and the SRAM
-// side either takes it or it is dropped and counted in LIBRARY_STATUS.
+// Every writable register lives in the state vector. The next state is computed from
+// the voted state, so three copies with a majority voter on their state repair an
+// upset within one cycle. Reads and the library request are taken from the voted
+// state outside the copies. A library strobe raises a request for one cycle, and the
+// SRAM side either takes it or it is dropped and flagged in LIBRARY_STATUS.
 module register_bank
   import control_pkg::*;
 (
@@ -19,14 +19,8 @@ module register_bank
   input  logic [15:0]                        write_address,
   input  logic [31:0]                        write_data,
 
-  // counted events
-  input  logic [COUNTERS-1:0][EVENT_BITS-1:0] events,
-
   // library window to the SRAM domain
-  input  logic                               host_ready,
-  input  logic                               host_response_valid,
-  input  logic [63:0]                        host_response_data,
-  input  logic                               host_response_double
+  input  logic                               host_ready
 );
 
   bank_state_t next;
@@ -45,21 +39,6 @@ module register_bank
         next.dropped = 1'b1;
       else if (voted.request_write)
         next.library_address = voted.library_address + 20'd1;
-    end
-
-    if (host_response_valid) begin
-      next.read_low           = host_response_data[31:0];
-      next.read_high          = host_response_data[63:32];
-      next.read_uncorrectable = host_response_double;
-    end
-
-    // counters, cleared by any write with the same cycle's events counted
-    for (int counter = 0; counter < COUNTERS; counter++) begin
-      logic [32:0] sum;
-      logic        clear;
-      clear = write_valid && write_address == REG_SRAM_CORRECTED + 16'(counter);
-      sum = (clear ? 33'd0 : {1'b0, voted.counters[counter]}) + 33'(events[counter]);
-      next.counters[counter] = sum[32] ? '1 : sum[31:0];
     end
 
     if (write_valid)

@@ -108,6 +108,13 @@ module schedule
                             : STAMP_BITS'(START_DEPART);
   endfunction
 
+  localparam int OFFSET_BITS = 17;
+
+  if (START_DEPART >= 2 ** OFFSET_BITS || START_COMPRESS + (PASSES - 1) * PASS_SPACING >= START_DEPART)
+  begin : offsets_too_wide
+    $error("schedule offsets must be below 2^OFFSET_BITS with the departure last");
+  end
+
   assign interval_ready = !reset;
 
   wire chosen = !fire[0];
@@ -152,13 +159,17 @@ module schedule
       depart         <= 1'b0;
       timebase_ahead <= timebase_ahead + 1'b1;
 
-      // due flags for the next cycle, age minus the event offset not negative
+      // Due flags for the next cycle, age minus the event offset not negative. Every
+      // offset is below 2^OFFSET_BITS, so an age with any higher bit set is past all
+      // of them and only the low bits are compared.
       for (int slot = 0; slot < 2; slot++) begin
         slot_age[slot]   <= slot_age[slot] + 1'b1;
         slot_fresh[slot] <= 1'b0;
         for (int index = 0; index < EVENTS; index++)
           slot_due[slot][index] <= !slot_age[slot][STAMP_BITS-1]
-                                   && slot_age[slot] >= event_time(index) - 2;
+                                   && (slot_age[slot][STAMP_BITS-2:OFFSET_BITS] != '0
+                                       || slot_age[slot][OFFSET_BITS-1:0]
+                                          >= OFFSET_BITS'(event_time(index) - 2));
       end
 
       // one event a cycle, slot 0 first, the other slot fires a cycle later

@@ -1,13 +1,11 @@
 // Header majority rule and interval descriptor, one control copy
 //
-// Each good header is compared with the header slots in one cycle and filed in the
-// next, in the slot that holds the same bytes or in a free one. When the collection
-// window closes we weigh one slot a cycle, walk the largest set one lane a cycle for
-// the earliest stamp of each side, register the start and its spacing check, decide,
-// and load the descriptor a cycle later. Stamps are held as their low bits, and the
-// descriptor's full start stamp is rebuilt from the upper timebase bits that come
-// with every start of header. The next state comes from the voted state, and the
-// outputs are read from the voted state outside the copies.
+// The header slots turn by one byte a cycle and the lane stamps by one lane, so an
+// arriving header is compared with every slot a byte at a time and filed after one
+// turn, and a stamp is taken as its lane passes the front. When the collection window
+// closes we weigh one slot a cycle, take each side's earliest stamp as the stamps
+// turn past, check the spacing, decide, and copy the chosen slot into the descriptor
+// during the next turn. The next state comes from the voted state.
 module start_accept
   import dbf_pkg::*;
   import control_pkg::*;
@@ -20,12 +18,12 @@ module start_accept
 
   // lane events, control domain
   input  logic [7:0]                   counted,
-  input  logic                         header_event,
+  input  logic                         header_active,
   input  logic [2:0]                   header_lane,
-  input  header_t                      header,
+  input  logic [7:0]                   header_byte,
   input  logic                         header_crc_ok,
-  input  logic [7:0]                         stamp_event,
-  input  logic [7:0][SHORT_STAMP_BITS-1:0]   stamp,
+  input  logic                               stamp_event,
+  input  logic [SHORT_STAMP_BITS-1:0]        stamp,
   input  logic                               epoch_event,
   input  logic [EPOCH_BITS-1:0]              epoch,
   input  logic                               timebase_restart,
@@ -62,37 +60,49 @@ module start_accept
     for (int lane = 0; lane < 8; lane++)
       members[lane] = eligible[lane] && voted.slotted[lane] && voted.lane_slot[lane] == candidate_slot;
 
-  // slot for an arriving header, the matching one or else the first free one
-  logic [HEADER_SLOTS-1:0] matching;
-  logic [1:0]              filed_slot;
-  logic                    filed, fresh_slot;
+  // turn of the header slots
+  wire first_byte = voted.rotation == 4'd0;
+  wire last_byte  = voted.rotation == 4'(SLOT_BYTES - 1);
+  wire collecting = voted.phase == WAIT_HEADER || voted.phase == COLLECT;
+
+  // arriving header against the slots, byte 0 at rotation 0
+  logic [HEADER_SLOTS-1:0] byte_equal, matching;
+  logic [1:0]              free_slot, fill_slot, matched_slot;
+  logic                    any_free, fill_free, starting, filing, found;
 
   always_comb begin
     for (int slot = 0; slot < HEADER_SLOTS; slot++)
-      matching[slot] = voted.slot_used[slot] && voted.slot_header[slot] == header;
-    filed      = 1'b0;
-    fresh_slot = 1'b0;
-    filed_slot = '0;
+      byte_equal[slot] = voted.slot_header[slot][7:0] == header_byte;
+
+    any_free  = 1'b0;
+    free_slot = '0;
     for (int slot = HEADER_SLOTS - 1; slot >= 0; slot--)
       if (!voted.slot_used[slot]) begin
-        filed      = 1'b1;
-        fresh_slot = 1'b1;
-        filed_slot = 2'(slot);
+        any_free  = 1'b1;
+        free_slot = 2'(slot);
       end
+
+    starting  = first_byte && header_active && collecting;
+    matching  = (first_byte ? voted.slot_used : voted.matching) & byte_equal;
+    fill_slot = first_byte ? free_slot : voted.fill_slot;
+    fill_free = first_byte ? any_free : voted.fill_free;
+
+    found        = matching != '0;
+    matched_slot = '0;
     for (int slot = HEADER_SLOTS - 1; slot >= 0; slot--)
-      if (matching[slot]) begin
-        filed      = 1'b1;
-        fresh_slot = 1'b0;
-        filed_slot = 2'(slot);
-      end
+      if (matching[slot]) matched_slot = 2'(slot);
+
+    filing = last_byte && voted.comparing && collecting && counted[header_lane];
   end
 
-  // earliest stamp walk, one lane of each side a cycle
-  wire [1:0] walk_lane = voted.candidate[1:0];
-  wire [SHORT_STAMP_BITS-1:0] left_stamp  = voted.stamps[{1'b0, walk_lane}];
-  wire [SHORT_STAMP_BITS-1:0] right_stamp = voted.stamps[{1'b1, walk_lane}];
-  wire left_member  = agree[{1'b0, walk_lane}];
-  wire right_member = agree[{1'b1, walk_lane}];
+  // byte of the chosen slot for the descriptor
+  wire [7:0] chosen_byte = voted.slot_header[voted.best_slot][7:0];
+
+  // earliest stamp walk, one lane a cycle as the stamps turn
+  wire [2:0]                  walk_lane   = voted.stamp_turn;
+  wire                        walk_side   = walk_lane[2];
+  wire                        walk_member = agree[walk_lane];
+  wire [SHORT_STAMP_BITS-1:0] side_start  = walk_side ? voted.right_start : voted.left_start;
 
   // start, corrected by the side offset when one side is missing
   localparam int SIGN = SHORT_STAMP_BITS - 1;
@@ -129,33 +139,12 @@ module start_accept
   // decision
   logic [3:0] agree_count, ok_count;
   logic       majority, spaced;
-  /* verilator lint_off UNUSEDSIGNAL */
-  header_t    chosen;
-  /* verilator lint_on UNUSEDSIGNAL */
-  accepted_t  built;
 
   always_comb begin
     agree_count = count_ones(agree);
     ok_count    = count_ones(eligible);
     majority    = agree_count >= 4'd4 && {agree_count, 1'b0} > {1'b0, ok_count};
     spaced      = !voted.have_last || voted.since_start == '1 || voted.spacing_ok;
-
-    chosen = voted.slot_header[voted.best_slot];
-
-    built = '0;
-    built.pulse_count    = chosen.pulse_count;
-    built.window         = chosen.window[12:0];
-    built.log2n          = chosen.log2n[3:0];
-    built.replica        = chosen.replica;
-    built.weight_set     = chosen.weight_set;
-    built.channel_live   = voted.searched_mask;
-    built.half           = voted.half;
-    built.start_stamp    = full_start;
-    built.left_lost      = !voted.found[0];
-    built.right_lost     = !voted.found[1];
-    built.lane_disagree  = voted.commit_disagree;
-    built.header_invalid = chosen.window == '0 || chosen.window > 16'(WINDOW_MAX)
-                           || chosen.log2n < 8'd11 || chosen.log2n > 8'(LOG2N_MAX);
   end
 
   // next state
@@ -168,32 +157,40 @@ module start_accept
     if (processing_ready) next.pending[0] = 1'b0;
     if (sram_ready)       next.pending[1] = 1'b0;
 
-    // lane records
-    for (int lane = 0; lane < 8; lane++)
-      if (stamp_event[lane]) begin
-        next.stamps[lane]       = stamp[lane];
-        next.header_valid[lane] = 1'b0;
-      end
+    // Lane stamps turn by one lane. A stamp is taken only while its lane passes
+    // stamps[0], and it clears the lane's header.
+    next.stamp_turn = voted.stamp_turn + 3'd1;
+    next.stamps     = {stamp_event ? stamp : voted.stamps[0], voted.stamps[7:1]};
+    if (stamp_event)
+      next.header_valid[voted.stamp_turn] = 1'b0;
+
     if (epoch_event)
       next.epoch = epoch;
 
-    // header compare, then filing in the next cycle
-    next.filing       = header_event && (voted.phase == WAIT_HEADER || voted.phase == COLLECT);
-    next.filing_slot  = filed_slot;
-    next.filing_fresh = fresh_slot;
-    next.filing_found = filed;
+    // Every slot turns by one byte. The free slot takes each byte that passes, which
+    // is harmless because it counts only once a header is filed in it.
+    next.rotation = last_byte ? 4'd0 : voted.rotation + 4'd1;
+    for (int slot = 0; slot < HEADER_SLOTS; slot++)
+      next.slot_header[slot] = {(fill_free && fill_slot == 2'(slot)) ? header_byte
+                                                                     : voted.slot_header[slot][7:0],
+                                voted.slot_header[slot][$bits(header_t)-1:8]};
+
+    next.matching = matching;
+    if (first_byte) begin
+      next.comparing = starting;
+      next.fill_slot = free_slot;
+      next.fill_free = any_free;
+    end
 
     // A good header that finds no slot agrees with no other lane.
-    if (voted.filing && (voted.phase == WAIT_HEADER || voted.phase == COLLECT)) begin
+    if (filing) begin
       next.crc_ok[header_lane]       = header_crc_ok;
       next.header_valid[header_lane] = 1'b1;
       next.seen[header_lane]         = 1'b1;
-      next.slotted[header_lane]      = header_crc_ok && voted.filing_found;
-      next.lane_slot[header_lane]    = voted.filing_slot;
-      if (header_crc_ok && voted.filing_fresh) begin
-        next.slot_header[voted.filing_slot] = header;
-        next.slot_used[voted.filing_slot]   = 1'b1;
-      end
+      next.slotted[header_lane]      = header_crc_ok && (found || voted.fill_free);
+      next.lane_slot[header_lane]    = found ? matched_slot : voted.fill_slot;
+      if (header_crc_ok && !found && voted.fill_free)
+        next.slot_used[voted.fill_slot] = 1'b1;
     end
 
     for (int lane = 0; lane < 8; lane++)
@@ -204,7 +201,7 @@ module start_accept
 
     case (voted.phase)
       WAIT_HEADER:
-        if (voted.filing) begin
+        if (filing) begin
           next.phase        = COLLECT;
           next.window_count = '0;
         end
@@ -236,20 +233,15 @@ module start_accept
         end
       end
 
-      // lanes c and c + 4 in step c
       SEARCH: begin
-        if (left_member && (!voted.found[0] || earlier(left_stamp, voted.left_start))) begin
-          next.left_start = left_stamp;
-          next.found[0]   = 1'b1;
+        if (walk_member && (!voted.found[walk_side] || earlier(voted.stamps[0], side_start))) begin
+          if (walk_side) next.right_start = voted.stamps[0];
+          else           next.left_start  = voted.stamps[0];
+          next.found[walk_side] = 1'b1;
         end
-        if (right_member && (!voted.found[1] || earlier(right_stamp, voted.right_start))) begin
-          next.right_start = right_stamp;
-          next.found[1]    = 1'b1;
-        end
-        next.searched_mask[{1'b0, walk_lane}] = left_member;
-        next.searched_mask[{1'b1, walk_lane}] = right_member;
+        next.searched_mask[walk_lane] = walk_member;
         next.candidate = voted.candidate + 3'd1;
-        if (voted.candidate == 3'd3)
+        if (voted.candidate == 3'd7)
           next.phase = SETTLE;
       end
 
@@ -263,6 +255,7 @@ module start_accept
         next.phase      = DECIDE;
       end
 
+      // The verdict is kept up to date until the slots turn back to byte 0.
       DECIDE:
         if (agree != voted.searched_mask) begin
           next.phase         = SEARCH;
@@ -272,24 +265,57 @@ module start_accept
         end else begin
           next.commit_accept   = majority && spaced;
           next.commit_disagree = (counted & voted.header_valid & ~agree) != '0;
-          next.phase           = COMMIT;
+          if (last_byte)
+            next.phase = COMMIT;
         end
 
+      // One turn of the slots copies the chosen header into the descriptor, with
+      // both valid bits low, and the last byte commits it.
       COMMIT: begin
-        if (voted.commit_accept) begin
-          next.accepted    = built;
-          next.pending     = 2'b11;
-          next.have_last   = 1'b1;
-          next.since_start = '0;
-          next.half        = !voted.half;
-          if (voted.found == 2'b11) begin
-            next.offset       = voted.left_start - voted.right_start;
-            next.offset_valid = 1'b1;
+        if (voted.commit_accept)
+          case (voted.rotation)
+            4'd0: next.pending = '0;
+            4'd1: next.accepted.weight_set = chosen_byte;
+            4'd2: next.accepted.replica    = chosen_byte;
+            4'd3: begin
+              next.accepted.log2n          = chosen_byte[3:0];
+              next.accepted.header_invalid = chosen_byte < 8'd11 || chosen_byte > 8'(LOG2N_MAX);
+            end
+            4'd4: next.accepted.window[7:0] = chosen_byte;
+            4'd5: begin
+              next.accepted.window[12:8]   = chosen_byte[4:0];
+              next.accepted.header_invalid = voted.accepted.header_invalid
+                                             || {chosen_byte, voted.accepted.window[7:0]} == '0
+                                             || {chosen_byte, voted.accepted.window[7:0]} > 16'(WINDOW_MAX);
+            end
+            4'd6: next.accepted.pulse_count[7:0]   = chosen_byte;
+            4'd7: next.accepted.pulse_count[15:8]  = chosen_byte;
+            4'd8: next.accepted.pulse_count[23:16] = chosen_byte;
+            4'd9: next.accepted.pulse_count[31:24] = chosen_byte;
+            default: ;
+          endcase
+
+        if (last_byte) begin
+          if (voted.commit_accept) begin
+            next.accepted.channel_live  = voted.searched_mask;
+            next.accepted.half          = voted.half;
+            next.accepted.start_stamp   = full_start;
+            next.accepted.left_lost     = !voted.found[0];
+            next.accepted.right_lost    = !voted.found[1];
+            next.accepted.lane_disagree = voted.commit_disagree;
+            next.pending                = 2'b11;
+            next.have_last              = 1'b1;
+            next.since_start            = '0;
+            next.half                   = !voted.half;
+            if (voted.found == 2'b11) begin
+              next.offset       = voted.left_start - voted.right_start;
+              next.offset_valid = 1'b1;
+            end
           end
+          next.header_valid = '0;
+          next.slot_used    = '0;
+          next.phase        = WAIT_HEADER;
         end
-        next.header_valid = '0;
-        next.slot_used    = '0;
-        next.phase        = WAIT_HEADER;
       end
 
       default: next.phase = WAIT_HEADER;
@@ -304,7 +330,7 @@ module start_accept
       next.slot_used     = '0;
       next.pending[0]    = 1'b0;
       next.commit_accept = 1'b0;
-      next.filing        = 1'b0;
+      next.comparing     = 1'b0;
     end
   end
 

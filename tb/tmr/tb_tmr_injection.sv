@@ -301,8 +301,9 @@ module tb_tmr_injection;
   endtask
 
   // One process checks the repair of the last upset and places the next: the sweep
-  // takes every target once in a shuffled order, and cycles in which the acceptance
-  // evaluates or a register is accessed get an extra upset of a random target.
+  // takes every target once in a shuffled order, and cycles in which a header is
+  // compared, the acceptance decides or a register is accessed get an extra upset of
+  // a random target.
   localparam int SETTLE_CYCLES = 6;
   localparam int SPACING       = 10;
 
@@ -333,8 +334,8 @@ module tb_tmr_injection;
 
     // next upset
     quiet++;
-    busy_cycle = golden.control.accept_voted.phase inside {EVALUATE, SEARCH, SETTLE, SPACING, DECIDE}
-                 || golden.write_valid || golden.read_valid;
+    busy_cycle = golden.control.accept_voted.phase inside {EVALUATE, SEARCH, SETTLE, SPACING, DECIDE, COMMIT}
+                 || golden.control.accept_voted.comparing || golden.write_valid || golden.read_valid;
     if (injecting && settle == 0 && sweep_index < TARGETS && (busy_cycle || quiet >= SPACING)) begin
       if (busy_cycle) begin
         injected_target = int'($urandom % TARGETS);
