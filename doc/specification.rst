@@ -26,8 +26,11 @@ Round, frame, CRC-32, 8b/10b, serialize       output framer         output word,
 ============================================  ====================  ==========================
 
 Pass ``p`` (0 to 3) sends channel ``p`` to lane 0 and channel ``p + 4`` to lane 1,
-so the passes are A and E, B and F, C and G, D and H. The two lanes run in
-lockstep and share one read port of the replica store.
+so the passes are A and E, B and F, C and G, D and H. The two lanes are one unit,
+``compression_lane``, with one pass control and two data paths in lockstep. They
+share one read port of the replica store, the twiddle tables and the addressing of
+every delay memory. Each lane reads its own prefetch FIFO and gives its own line,
+exponent and flags.
 
 Interval schedule
 -----------------
@@ -326,6 +329,31 @@ bounds, a twiddle turns the magnitude bound into the component bound, and each
 rounding adds half an LSB per component. The widths are the largest over the three
 modes. A constant IFFT input of the largest product, ``2^18``, reaches every width,
 so no width can lose a bit. ``E`` is at most 24, which fits ``EXPONENT_BITS``.
+
+Lane pair
+~~~~~~~~~
+
+Both lanes start every pass in the same cycle with the same ``N`` and ``W``, so
+every counter, mode flag and address that depends only on the pass timing is built
+once and serves both. Everything that depends on the data is built per lane: the
+block exponents and shifts of the FFT, the alignment distances of the IFFT, the
+complex products, the parity checks and the line flags. A lane whose FIFO runs empty
+pads its own window with a zero and flags its own line, while the other lane goes
+on reading.
+
+Each delay memory, sub-block buffer and the look-ahead buffer holds both lanes in one
+word, lane 1 above lane 0, and each lane's half keeps its own parity bit per
+mantissa. An upset in one half flags only that lane's line. An uncorrectable twiddle
+word or a replica store double error reaches both lanes and flags both lines of the
+pass. Because the counters are shared, an upset in one of them can spoil both lines
+of the pass it falls in.
+
+The merged words fill block RAM better than two narrow ones. For example the FFT
+stage 2 delay of 2,048 words of 80 bits takes 9 DP16KD in the 2K x 9 mode, where two
+separate words of 40 bits would take 2 x 5. The block RAM saved in this way holds the
+128-word delays (FFT stage 6, its sub-block buffer and IFFT stage 8), which would
+otherwise be LUT RAM. Out of context the pair takes 112 DP16KD, no more than two
+separate lanes that keep those delays in LUT RAM.
 
 Normalizer, weights and beam
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~

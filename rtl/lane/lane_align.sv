@@ -1,7 +1,9 @@
-// Look-ahead alignment at the IFFT input. Each block of ALIGN_BLOCK samples waits
-// in a buffer one block deep while its largest exponent is found, and leaves rounded
-// to that exponent. The IFFT stages that merge inside one block then see equal
-// exponents and need no aligner of their own.
+// Look-ahead alignment at the IFFT input, for both lanes in lockstep. Each
+// block of ALIGN_BLOCK samples waits in a buffer one block deep while its largest
+// exponent is found, and leaves rounded to that exponent. The IFFT stages that
+// merge inside one block then see equal exponents and need no aligner of their
+// own. The block count and the buffer are shared, and every lane finds its own
+// block exponent.
 module lane_align
   import dbf_pkg::*;
   import lane_pkg::*;
@@ -9,14 +11,14 @@ module lane_align
   input  logic                              clk,
   input  logic                              reset,
   input  lane_ctrl_t                        ctrl_in,
-  input  logic signed [IFFT_IN_WIDTH-1:0]   re_in,
-  input  logic signed [IFFT_IN_WIDTH-1:0]   im_in,
-  input  logic [EXPONENT_BITS-1:0]          exponent_in,
+  input  logic signed [IFFT_IN_WIDTH-1:0]   re_in [LANES],
+  input  logic signed [IFFT_IN_WIDTH-1:0]   im_in [LANES],
+  input  logic [EXPONENT_BITS-1:0]          exponent_in [LANES],
   output lane_ctrl_t                        ctrl_out,
-  output logic signed [IFFT_IN_WIDTH-1:0]   re_out,
-  output logic signed [IFFT_IN_WIDTH-1:0]   im_out,
-  output logic [EXPONENT_BITS-1:0]          exponent_out,
-  output logic                              parity_error,
+  output logic signed [IFFT_IN_WIDTH-1:0]   re_out [LANES],
+  output logic signed [IFFT_IN_WIDTH-1:0]   im_out [LANES],
+  output logic [EXPONENT_BITS-1:0]          exponent_out [LANES],
+  output logic [LANES-1:0]               parity_error,
   output logic [TAG_BITS-1:0]               error_tag
 );
 
@@ -27,19 +29,11 @@ module lane_align
   typedef logic [EXPONENT_BITS-1:0] exponent_t;
   typedef logic [DISTANCE_BITS-1:0] distance_t;
 
-  // input registers
-  sample_t re_1, im_1;
-  exponent_t exponent_1;
+  // block offset
   logic [LOG2BLOCK-1:0] offset_1, offset_next;
   logic start_1, last_1;
 
   assign offset_next = ctrl_in.first ? '0 : offset_1 + 1'b1;
-
-  always_ff @(posedge clk) begin
-    re_1 <= re_in;
-    im_1 <= im_in;
-    exponent_1 <= exponent_in;
-  end
 
   always_ff @(posedge clk or posedge reset)
     if (reset) begin
@@ -52,86 +46,102 @@ module lane_align
       last_1 <= offset_next == '1;
     end
 
-  // largest exponent of the entering block
-  exponent_t running, largest, block_largest;
-
-  assign largest = (start_1 || exponent_1 > running) ? exponent_1 : running;
-
-  always_ff @(posedge clk or posedge reset)
-    if (reset) begin
-      running <= '0;
-      block_largest <= '0;
-    end else begin
-      running <= largest;
-      if (last_1) block_largest <= largest;
-    end
-
-  // block buffer
+  // block buffer, the lanes side by side
   // The first sample of a block reaches the output of the buffer in the cycle
   // after the block's last sample set block_largest, and the last sample
   // leaves before the next block sets it again.
-  logic [WORD-1:0] write_word, read_word;
-  sample_t re_read, im_read;
-  exponent_t exponent_read;
-  logic parity_read;
+  logic [LANES-1:0][WORD-1:0] write_word, read_word;
 
-  assign write_word = {^re_1, ^im_1, ^exponent_1, exponent_1, re_1, im_1};
-
-  lane_delay #(.WIDTH(WORD), .DEPTH(ALIGN_BLOCK)) buffer (
+  lane_delay #(.WIDTH(LANES * WORD), .DEPTH(ALIGN_BLOCK)) buffer (
     .clk, .reset,
     .data_in(write_word),
     .data_out(read_word)
   );
 
-  assign re_read = read_word[2*IFFT_IN_WIDTH-1:IFFT_IN_WIDTH];
-  assign im_read = read_word[IFFT_IN_WIDTH-1:0];
-  assign exponent_read = read_word[WORD-4:2*IFFT_IN_WIDTH];
-  assign parity_read = (read_word[WORD-1] ^ (^re_read)) | (read_word[WORD-2] ^ (^im_read))
-                     | (read_word[WORD-3] ^ (^exponent_read));
+  for (genvar lane = 0; lane < LANES; lane++) begin : g_lane
+    // input registers
+    sample_t re_1, im_1;
+    exponent_t exponent_1;
 
-  // distance to the block exponent, then its thermometer code
-  sample_t re_2, im_2, re_3, im_3;
-  exponent_t exponent_2, exponent_3, exponent_4;
-  distance_t distance_2, amount_3;
-  logic [ALIGN_DISTANCE_MAX-1:0] below_3;
-  logic parity_2, parity_3, parity_4, parity_5;
+    always_ff @(posedge clk) begin
+      re_1 <= re_in[lane];
+      im_1 <= im_in[lane];
+      exponent_1 <= exponent_in[lane];
+    end
 
-  always_ff @(posedge clk) begin
-    re_2 <= re_read;
-    im_2 <= im_read;
-    exponent_2 <= block_largest;
-    distance_2 <= DISTANCE_BITS'(block_largest - exponent_read);
-    parity_2 <= parity_read;
+    // largest exponent of the entering block
+    exponent_t running, largest, block_largest;
 
-    re_3 <= re_2;
-    im_3 <= im_2;
-    exponent_3 <= exponent_2;
-    amount_3 <= distance_2;
-    below_3 <= ~({ALIGN_DISTANCE_MAX{1'b1}} << distance_2);
-    parity_3 <= parity_2;
-  end
+    assign largest = (start_1 || exponent_1 > running) ? exponent_1 : running;
 
-  // shift with the round-up decision beside it, then the increment
-  sample_t shifted_re_4, shifted_im_4;
-  logic round_re_4, round_im_4;
+    always_ff @(posedge clk or posedge reset)
+      if (reset) begin
+        running <= '0;
+        block_largest <= '0;
+      end else begin
+        running <= largest;
+        if (last_1) block_largest <= largest;
+      end
 
-  always_ff @(posedge clk) begin
-    shifted_re_4 <= re_3 >>> amount_3;
-    shifted_im_4 <= im_3 >>> amount_3;
-    round_re_4 <= align_round_up(re_3[ALIGN_DISTANCE_MAX:0], below_3);
-    round_im_4 <= align_round_up(im_3[ALIGN_DISTANCE_MAX:0], below_3);
-    exponent_4 <= exponent_3;
-    parity_4 <= parity_3;
+    // buffer word
+    sample_t re_read, im_read;
+    exponent_t exponent_read;
+    logic parity_read;
 
-    re_out <= shifted_re_4 + sample_t'(round_re_4);
-    im_out <= shifted_im_4 + sample_t'(round_im_4);
-    exponent_out <= exponent_4;
-    parity_5 <= parity_4;
+    assign write_word[lane] = {^re_1, ^im_1, ^exponent_1, exponent_1, re_1, im_1};
+
+    assign re_read = read_word[lane][2*IFFT_IN_WIDTH-1:IFFT_IN_WIDTH];
+    assign im_read = read_word[lane][IFFT_IN_WIDTH-1:0];
+    assign exponent_read = read_word[lane][WORD-4:2*IFFT_IN_WIDTH];
+    assign parity_read = (read_word[lane][WORD-1] ^ (^re_read))
+                       | (read_word[lane][WORD-2] ^ (^im_read))
+                       | (read_word[lane][WORD-3] ^ (^exponent_read));
+
+    // distance to the block exponent, then its thermometer code
+    sample_t re_2, im_2, re_3, im_3;
+    exponent_t exponent_2, exponent_3, exponent_4;
+    distance_t distance_2, amount_3;
+    logic [ALIGN_DISTANCE_MAX-1:0] below_3;
+    logic parity_2, parity_3, parity_4, parity_5;
+
+    always_ff @(posedge clk) begin
+      re_2 <= re_read;
+      im_2 <= im_read;
+      exponent_2 <= block_largest;
+      distance_2 <= DISTANCE_BITS'(block_largest - exponent_read);
+      parity_2 <= parity_read;
+
+      re_3 <= re_2;
+      im_3 <= im_2;
+      exponent_3 <= exponent_2;
+      amount_3 <= distance_2;
+      below_3 <= ~({ALIGN_DISTANCE_MAX{1'b1}} << distance_2);
+      parity_3 <= parity_2;
+    end
+
+    // shift with the round-up decision beside it, then the increment
+    sample_t shifted_re_4, shifted_im_4;
+    logic round_re_4, round_im_4;
+
+    always_ff @(posedge clk) begin
+      shifted_re_4 <= re_3 >>> amount_3;
+      shifted_im_4 <= im_3 >>> amount_3;
+      round_re_4 <= align_round_up(re_3[ALIGN_DISTANCE_MAX:0], below_3);
+      round_im_4 <= align_round_up(im_3[ALIGN_DISTANCE_MAX:0], below_3);
+      exponent_4 <= exponent_3;
+      parity_4 <= parity_3;
+
+      re_out[lane] <= shifted_re_4 + sample_t'(round_re_4);
+      im_out[lane] <= shifted_im_4 + sample_t'(round_im_4);
+      exponent_out[lane] <= exponent_4;
+      parity_5 <= parity_4;
+    end
+
+    assign parity_error[lane] = parity_5 && ctrl_out.valid;
   end
 
   lane_token #(.LATENCY(ALIGN_LATENCY)) token (.clk, .reset, .ctrl_in, .ctrl_out);
 
-  assign parity_error = parity_5 && ctrl_out.valid;
   assign error_tag = ctrl_out.tag;
 
 endmodule

@@ -1,29 +1,32 @@
 // Complex product (a + jb)(c + jd) with three multipliers, rounded by FRAC bits.
-// The pre-adders feed the MULT18X18D cells, which hold the first three cycles in
-// their own registers. An operand wider than 18 bits is split at bit 18, the
-// unsigned low part going to one cell and the signed high part to a second cell
-// or, when it has at most SMALL_HIGH bits, to gated adds. The high products only
-// reach bits above FRAC, so they join the result in the rounding adder.
+// The coefficient arrives with its sums d - c and c + d already formed and
+// registered, because one coefficient serves both lanes and its route to the
+// far lane's multipliers takes most of a cycle. The data pre-adder feeds the
+// MULT18X18D cells, which hold the first three cycles in their own registers.
+// An operand wider than 18 bits is split at bit 18, the unsigned low part going
+// to one cell and the signed high part to a second cell or, when it has at most
+// SMALL_HIGH bits, to gated adds. The high products only reach bits above FRAC,
+// so they join the result in the rounding adder.
 module lane_cmult
   import dbf_pkg::*;
+  import lane_pkg::*;
 #(
   parameter int DATA_WIDTH = 17,
   parameter int COEF_WIDTH = 18,
   parameter int OUT_WIDTH  = 18,
   parameter int FRAC       = 16
 ) (
-  input  logic                          clk,
-  input  logic signed [DATA_WIDTH-1:0]  a,
-  input  logic signed [DATA_WIDTH-1:0]  b,
-  input  logic signed [COEF_WIDTH-1:0]  c,
-  input  logic signed [COEF_WIDTH-1:0]  d,
-  output logic signed [OUT_WIDTH-1:0]   real_out,
-  output logic signed [OUT_WIDTH-1:0]   imag_out
+  input  logic                                          clk,
+  input  logic signed [DATA_WIDTH-1:0]                  a,
+  input  logic signed [DATA_WIDTH-1:0]                  b,
+  input  logic signed [COEF_WIDTH-1:0]                  c,
+  input  logic signed [coef_sum_width(COEF_WIDTH)-1:0]  difference_dc,
+  input  logic signed [coef_sum_width(COEF_WIDTH)-1:0]  sum_cd,
+  output logic signed [OUT_WIDTH-1:0]                   real_out,
+  output logic signed [OUT_WIDTH-1:0]                   imag_out
 );
 
-  // A unit twiddle keeps |c + d| and |d - c| below 2^17, so 18 bits hold
-  // them and each product still fits one multiplier port.
-  localparam int COEF_SUM = (COEF_WIDTH >= 18) ? 18 : COEF_WIDTH + 1;
+  localparam int COEF_SUM = coef_sum_width(COEF_WIDTH);
   localparam int DATA_SUM = DATA_WIDTH + 1;
   localparam int SPLIT = 18;
   localparam int SMALL_HIGH = 2;
@@ -41,13 +44,10 @@ module lane_cmult
            DATA_WIDTH, COEF_WIDTH, OUT_WIDTH, FRAC, SPLIT);
   end
 
-  // pre-adders
+  // data pre-adder
   logic signed [DATA_SUM-1:0] sum_ab;
-  logic signed [COEF_SUM-1:0] difference_dc, sum_cd;
 
   assign sum_ab = DATA_SUM'(a) + DATA_SUM'(b);
-  assign difference_dc = COEF_SUM'((COEF_WIDTH + 1)'(d) - (COEF_WIDTH + 1)'(c));
-  assign sum_cd = COEF_SUM'((COEF_WIDTH + 1)'(c) + (COEF_WIDTH + 1)'(d));
 
   // k1 = c (a + b), k2 = a (d - c), k3 = b (c + d), low parts
   logic [35:0] low_1_3, low_2_3, low_3_3;

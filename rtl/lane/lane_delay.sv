@@ -1,7 +1,8 @@
 // Fixed delay line, written every cycle: data_out is data_in of DEPTH cycles before
 module lane_delay #(
   parameter int WIDTH = 36,
-  parameter int DEPTH = 16
+  parameter int DEPTH = 16,
+  parameter int BLOCK_ABOVE = 64
 ) (
   input  logic             clk,
   input  logic             reset,
@@ -26,7 +27,11 @@ module lane_delay #(
     // pointer only disturbs the words in flight at that moment. Block RAM
     // reads through its own register and one more in the fabric, LUT RAM
     // through one register.
-    localparam bit BLOCK = DEPTH > 128;
+    //
+    // Delays of 65 to 128 words go to block RAM as well. A 128-word delay of
+    // both lanes takes three DP16KD there, against about 160 TRELLIS_DPR16X4
+    // cells and a wide read multiplexer in LUT RAM.
+    localparam bit BLOCK = DEPTH > BLOCK_ABOVE;
     localparam int ADDRESS_BITS = $clog2(DEPTH);
     localparam int READ_LEAD = BLOCK ? 2 : 1;
     localparam logic [ADDRESS_BITS-1:0] OFFSET = ADDRESS_BITS'(DEPTH - READ_LEAD);

@@ -38,13 +38,22 @@ package lane_pkg;
     return bias;
   endfunction
 
+  // Width of the coefficient sums d - c and c + d of lane_cmult. A unit
+  // twiddle keeps both below 2^17, so 18 bits hold them and each product
+  // still fits one multiplier port.
+  function automatic int coef_sum_width(input int coef_width);
+    return (coef_width >= 18) ? 18 : coef_width + 1;
+  endfunction
+
   // pipeline depths
+  // TWIDDLE_LATENCY runs from the twiddle exponent to the registered
+  // coefficient sums, six cycles in the table and one in the sums.
   localparam int TWIDDLE_LATENCY = 7;
   localparam int CMULT_LATENCY   = 5;
   localparam int ROTATE_LATENCY  = 2 + TWIDDLE_LATENCY + CMULT_LATENCY;
   localparam int QUARTER_LATENCY = 1;
   localparam int INPUT_LATENCY   = 3;
-  localparam int REPLICA_LATENCY = 4 + CMULT_LATENCY + 1;
+  localparam int REPLICA_LATENCY = 5 + CMULT_LATENCY;
   localparam int OUTPUT_LATENCY  = 3;
 
   localparam int ALIGN_LATENCY   = ALIGN_BLOCK + 5;

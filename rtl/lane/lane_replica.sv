@@ -1,5 +1,6 @@
 // Replica product. FFT bin m, which leaves the FFT in bit-reversed order, meets
 // replica bin bitrev(m), read two cycles ahead from the shared replica store.
+// Every lane multiplies the same replica word.
 module lane_replica
   import dbf_pkg::*;
   import lane_pkg::*;
@@ -7,13 +8,13 @@ module lane_replica
   input  logic                              clk,
   input  logic                              reset,
   input  lane_ctrl_t                        ctrl_in,
-  input  logic signed [FFT_WIDTH-1:0]       re_in,
-  input  logic signed [FFT_WIDTH-1:0]       im_in,
-  input  logic [EXPONENT_BITS-1:0]          exponent_in,
+  input  logic signed [FFT_WIDTH-1:0]       re_in [LANES],
+  input  logic signed [FFT_WIDTH-1:0]       im_in [LANES],
+  input  logic [EXPONENT_BITS-1:0]          exponent_in [LANES],
   output lane_ctrl_t                        ctrl_out,
-  output logic signed [IFFT_IN_WIDTH-1:0]   re_out,
-  output logic signed [IFFT_IN_WIDTH-1:0]   im_out,
-  output logic [EXPONENT_BITS-1:0]          exponent_out,
+  output logic signed [IFFT_IN_WIDTH-1:0]   re_out [LANES],
+  output logic signed [IFFT_IN_WIDTH-1:0]   im_out [LANES],
+  output logic [EXPONENT_BITS-1:0]          exponent_out [LANES],
 
   output logic [BIN_BITS-1:0]               replica_address,
   output logic                              replica_read,
@@ -23,8 +24,9 @@ module lane_replica
   output logic [TAG_BITS-1:0]               error_tag
 );
 
-  localparam int WAIT = 4;
+  localparam int WAIT = 5;
   localparam int TAIL = CMULT_LATENCY + 1;
+  localparam int COEF_SUM = coef_sum_width(REPLICA_WIDTH);
 
   // bit-reversed read address
   logic [LOG2N_MAX-1:0] position_next, position;
@@ -51,44 +53,57 @@ module lane_replica
   // spectrum waits for the replica bin
   logic [2*REPLICA_WIDTH-1:0] replica_word;
   logic replica_word_error;
-  logic signed [FFT_WIDTH-1:0] re_waiting, im_waiting;
-  logic [EXPONENT_BITS-1:0] exponent_waiting;
   logic [TAIL-1:0] error_delay;
+  logic [LANES-1:0][2*FFT_WIDTH-1:0] data_in, data_waiting;
+  logic [LANES-1:0][EXPONENT_BITS-1:0] exponent_entering, exponent_waiting;
 
-  lane_delay #(.WIDTH(2 * FFT_WIDTH), .DEPTH(WAIT)) data_delay (
-    .clk, .reset, .data_in({re_in, im_in}), .data_out({re_waiting, im_waiting})
+  for (genvar lane = 0; lane < LANES; lane++) begin : g_data
+    assign data_in[lane] = {re_in[lane], im_in[lane]};
+    assign exponent_entering[lane] = exponent_in[lane];
+  end
+
+  lane_delay #(.WIDTH(LANES * 2 * FFT_WIDTH), .DEPTH(WAIT)) data_delay (
+    .clk, .reset, .data_in, .data_out(data_waiting)
   );
 
-  lane_delay #(.WIDTH(EXPONENT_BITS), .DEPTH(WAIT + TAIL - 1)) exponent_delay (
-    .clk, .reset, .data_in(exponent_in), .data_out(exponent_waiting)
+  lane_delay #(.WIDTH(LANES * EXPONENT_BITS), .DEPTH(REPLICA_LATENCY - 1)) exponent_delay (
+    .clk, .reset, .data_in(exponent_entering), .data_out(exponent_waiting)
   );
 
   always_ff @(posedge clk) error_delay <= {error_delay[TAIL-2:0], replica_word_error};
 
-  // The replica word is registered first, so no port drives the pre-adders.
+  // The replica word is registered first, so no port drives the adders, and
+  // its sums are formed once for both lanes.
+  logic signed [REPLICA_WIDTH-1:0] replica_re, replica_im, coef;
+  logic signed [COEF_SUM-1:0] coef_difference, coef_sum;
+
+  assign {replica_re, replica_im} = replica_word;
+
   always_ff @(posedge clk) begin
     replica_word <= replica_data;
     replica_word_error <= replica_error;
+    coef <= replica_re;
+    coef_difference <= COEF_SUM'(replica_im) - COEF_SUM'(replica_re);
+    coef_sum <= COEF_SUM'(replica_re) + COEF_SUM'(replica_im);
   end
 
-  // product
-  logic signed [IFFT_IN_WIDTH-1:0] product_re, product_im;
+  // products, registered in the multiplier
+  for (genvar lane = 0; lane < LANES; lane++) begin : g_product
+    logic signed [FFT_WIDTH-1:0] re_waiting, im_waiting;
 
-  lane_cmult #(
-    .DATA_WIDTH(FFT_WIDTH), .COEF_WIDTH(REPLICA_WIDTH),
-    .OUT_WIDTH(IFFT_IN_WIDTH), .FRAC(REPLICA_SHIFT)
-  ) multiplier (
-    .clk,
-    .a(re_waiting), .b(im_waiting),
-    .c(replica_word[2*REPLICA_WIDTH-1:REPLICA_WIDTH]),
-    .d(replica_word[REPLICA_WIDTH-1:0]),
-    .real_out(product_re), .imag_out(product_im)
-  );
+    assign {re_waiting, im_waiting} = data_waiting[lane];
 
-  always_ff @(posedge clk) begin
-    re_out <= product_re;
-    im_out <= product_im;
-    exponent_out <= exponent_waiting;
+    lane_cmult #(
+      .DATA_WIDTH(FFT_WIDTH), .COEF_WIDTH(REPLICA_WIDTH),
+      .OUT_WIDTH(IFFT_IN_WIDTH), .FRAC(REPLICA_SHIFT)
+    ) multiplier (
+      .clk,
+      .a(re_waiting), .b(im_waiting),
+      .c(coef), .difference_dc(coef_difference), .sum_cd(coef_sum),
+      .real_out(re_out[lane]), .imag_out(im_out[lane])
+    );
+
+    always_ff @(posedge clk) exponent_out[lane] <= exponent_waiting[lane];
   end
 
   lane_token #(.LATENCY(REPLICA_LATENCY)) token (.clk, .reset, .ctrl_in, .ctrl_out);

@@ -1,6 +1,8 @@
-// Rotation between butterflies: -j or +j on the last quarter of each block for
-// odd stages, and the twiddle factor of the stage pair for even ones. The
-// FFT rotates after its stage and the IFFT before it, with conjugate twiddles.
+// Rotation between butterflies for both lanes in lockstep: -j or +j on
+// the last quarter of each block for odd stages, and the twiddle factor of the
+// stage pair for even ones. The FFT rotates after its stage and the IFFT before
+// it, with conjugate twiddles. The position, mode and twiddle read are shared,
+// and each lane has its own complex multiplier.
 module lane_rotator
   import dbf_pkg::*;
   import lane_pkg::*;
@@ -14,13 +16,13 @@ module lane_rotator
   input  logic                            clk,
   input  logic                            reset,
   input  lane_ctrl_t                      ctrl_in,
-  input  logic signed [IN_WIDTH-1:0]      re_in,
-  input  logic signed [IN_WIDTH-1:0]      im_in,
-  input  logic [EXPONENT_BITS-1:0]        exponent_in,
+  input  logic signed [IN_WIDTH-1:0]      re_in [LANES],
+  input  logic signed [IN_WIDTH-1:0]      im_in [LANES],
+  input  logic [EXPONENT_BITS-1:0]        exponent_in [LANES],
   output lane_ctrl_t                      ctrl_out,
-  output logic signed [OUT_WIDTH-1:0]     re_out,
-  output logic signed [OUT_WIDTH-1:0]     im_out,
-  output logic [EXPONENT_BITS-1:0]        exponent_out,
+  output logic signed [OUT_WIDTH-1:0]     re_out [LANES],
+  output logic signed [OUT_WIDTH-1:0]     im_out [LANES],
+  output logic [EXPONENT_BITS-1:0]        exponent_out [LANES],
 
   output logic [LOG2M-1:0]                twiddle_exponent,
   input  logic [TWIDDLE_WIDTH-1:0]        twiddle_cosine,
@@ -68,19 +70,20 @@ module lane_rotator
 
     assign rotate = runs && position[LOG2SPAN] && position[LOG2SPAN - 1];
 
-    always_ff @(posedge clk) begin
-      exponent_out <= exponent_in;
-      if (!rotate) begin
-        re_out <= OUT_WIDTH'(re_in);
-        im_out <= OUT_WIDTH'(im_in);
-      end else if (INVERSE) begin
-        re_out <= -OUT_WIDTH'(im_in);
-        im_out <= OUT_WIDTH'(re_in);
-      end else begin
-        re_out <= OUT_WIDTH'(im_in);
-        im_out <= -OUT_WIDTH'(re_in);
+    always_ff @(posedge clk)
+      for (int lane = 0; lane < LANES; lane++) begin
+        exponent_out[lane] <= exponent_in[lane];
+        if (!rotate) begin
+          re_out[lane] <= OUT_WIDTH'(re_in[lane]);
+          im_out[lane] <= OUT_WIDTH'(im_in[lane]);
+        end else if (INVERSE) begin
+          re_out[lane] <= -OUT_WIDTH'(im_in[lane]);
+          im_out[lane] <= OUT_WIDTH'(re_in[lane]);
+        end else begin
+          re_out[lane] <= OUT_WIDTH'(im_in[lane]);
+          im_out[lane] <= -OUT_WIDTH'(re_in[lane]);
+        end
       end
-    end
 
     assign twiddle_exponent = '0;
     assign store_error = 1'b0;
@@ -122,49 +125,65 @@ module lane_rotator
 
     // data waits for the table
     localparam int DATA_BITS = 2 * IN_WIDTH;
-    localparam int SIDE_BITS = EXPONENT_BITS + 1;
 
-    logic [DATA_BITS-1:0] data_waiting;
-    logic [SIDE_BITS-1:0] side_waiting;
-    logic signed [IN_WIDTH-1:0] re_waiting, im_waiting;
-    logic [EXPONENT_BITS-1:0] exponent_waiting;
+    logic [LANES-1:0][DATA_BITS-1:0] data_in, data_waiting;
+    logic [LANES-1:0][EXPONENT_BITS-1:0] exponent_entering, exponent_waiting;
     logic runs_waiting;
 
-    lane_delay #(.WIDTH(DATA_BITS), .DEPTH(DELAY)) data_delay (
-      .clk, .reset, .data_in({re_in, im_in}), .data_out(data_waiting)
+    for (genvar lane = 0; lane < LANES; lane++) begin : g_data
+      assign data_in[lane] = {re_in[lane], im_in[lane]};
+      assign exponent_entering[lane] = exponent_in[lane];
+    end
+
+    lane_delay #(.WIDTH(LANES * DATA_BITS), .DEPTH(DELAY)) data_delay (
+      .clk, .reset, .data_in, .data_out(data_waiting)
     );
 
-    lane_delay #(.WIDTH(SIDE_BITS), .DEPTH(LATENCY)) side_delay (
-      .clk, .reset, .data_in({exponent_in, runs}), .data_out(side_waiting)
+    lane_delay #(.WIDTH(LANES * EXPONENT_BITS + 1), .DEPTH(LATENCY)) side_delay (
+      .clk, .reset,
+      .data_in({exponent_entering, runs}),
+      .data_out({exponent_waiting, runs_waiting})
     );
 
-    assign {re_waiting, im_waiting} = data_waiting;
-    assign {exponent_waiting, runs_waiting} = side_waiting;
+    // coefficient and its sums, formed once for both lanes
+    localparam int COEF_SUM = coef_sum_width(TWIDDLE_WIDTH);
 
-    // product
-    logic signed [TWIDDLE_WIDTH-1:0] sine_signed;
-    logic signed [OUT_WIDTH-1:0] product_re, product_im;
-    logic [CMULT_LATENCY-1:0] error_delay;
+    logic signed [TWIDDLE_WIDTH-1:0] sine_signed, coef;
+    logic signed [COEF_SUM-1:0] coef_difference, coef_sum;
+    logic [CMULT_LATENCY:0] error_delay;
 
     assign sine_signed = INVERSE ? twiddle_sine : -twiddle_sine;
 
-    lane_cmult #(
-      .DATA_WIDTH(IN_WIDTH), .COEF_WIDTH(TWIDDLE_WIDTH),
-      .OUT_WIDTH(OUT_WIDTH), .FRAC(TWIDDLE_FRAC)
-    ) multiplier (
-      .clk,
-      .a(re_waiting), .b(im_waiting),
-      .c(twiddle_cosine), .d(sine_signed),
-      .real_out(product_re), .imag_out(product_im)
-    );
+    always_ff @(posedge clk) begin
+      coef <= twiddle_cosine;
+      coef_difference <= COEF_SUM'((TWIDDLE_WIDTH + 1)'(sine_signed) - (TWIDDLE_WIDTH + 1)'(twiddle_cosine));
+      coef_sum <= COEF_SUM'((TWIDDLE_WIDTH + 1)'(twiddle_cosine) + (TWIDDLE_WIDTH + 1)'(sine_signed));
+    end
 
-    always_ff @(posedge clk) error_delay <= {error_delay[CMULT_LATENCY-2:0], twiddle_uncorrectable};
+    // products
 
-    assign exponent_out = exponent_waiting;
-    assign re_out = product_re;
-    assign im_out = product_im;
+    for (genvar lane = 0; lane < LANES; lane++) begin : g_product
+      logic signed [IN_WIDTH-1:0] re_waiting, im_waiting;
 
-    assign store_error = error_delay[CMULT_LATENCY - 1] && runs_waiting && ctrl_out.valid;
+      assign {re_waiting, im_waiting} = data_waiting[lane];
+
+      lane_cmult #(
+        .DATA_WIDTH(IN_WIDTH), .COEF_WIDTH(TWIDDLE_WIDTH),
+        .OUT_WIDTH(OUT_WIDTH), .FRAC(TWIDDLE_FRAC)
+      ) multiplier (
+        .clk,
+        .a(re_waiting), .b(im_waiting),
+        .c(coef), .difference_dc(coef_difference), .sum_cd(coef_sum),
+        .real_out(re_out[lane]), .imag_out(im_out[lane])
+      );
+
+      assign exponent_out[lane] = exponent_waiting[lane];
+    end
+
+    always_ff @(posedge clk) error_delay <= {error_delay[CMULT_LATENCY-1:0], twiddle_uncorrectable};
+
+    // The table is shared, so an uncorrectable word spoils both lanes.
+    assign store_error = error_delay[CMULT_LATENCY] && runs_waiting && ctrl_out.valid;
   end
 
 endmodule

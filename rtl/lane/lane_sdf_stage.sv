@@ -1,10 +1,12 @@
-// One radix-2 single-path delay feedback stage of the FFT or the IFFT.
-// The first SPAN samples of each block of 2 SPAN wait in the delay memory.
-// The next SPAN meet them in the butterfly: the sum leaves at once and the
-// difference takes their place in the memory, leaving during the next block.
-// IFFT stages whose blocks exceed ALIGN_BLOCK first align the two blocks to
-// the larger exponent. A stage that the mode bypasses writes every sample and
-// so acts as a plain delay.
+// One radix-2 single-path delay feedback stage of the FFT or the IFFT, for
+// both lanes in lockstep. The first SPAN samples of each block of 2 SPAN
+// wait in the delay memory. The next SPAN meet them in the butterfly: the sum
+// leaves at once and the difference takes their place in the memory, leaving
+// during the next block. The position, mode and memory addressing are shared,
+// and the lanes sit side by side in one memory word. IFFT stages whose blocks
+// exceed ALIGN_BLOCK first align the two blocks of each lane to the larger
+// exponent. A stage that the mode bypasses writes every sample and so acts as a
+// plain delay.
 module lane_sdf_stage
   import dbf_pkg::*;
   import lane_pkg::*;
@@ -21,14 +23,14 @@ module lane_sdf_stage
   input  logic                               clk,
   input  logic                               reset,
   input  lane_ctrl_t                         ctrl_in,
-  input  logic signed [DATA_WIDTH-1:0]       re_in,
-  input  logic signed [DATA_WIDTH-1:0]       im_in,
-  input  logic [EXPONENT_BITS-1:0]           exponent_in,
+  input  logic signed [DATA_WIDTH-1:0]       re_in [LANES],
+  input  logic signed [DATA_WIDTH-1:0]       im_in [LANES],
+  input  logic [EXPONENT_BITS-1:0]           exponent_in [LANES],
   output lane_ctrl_t                         ctrl_out,
-  output logic signed [OUT_WIDTH-1:0]        re_out,
-  output logic signed [OUT_WIDTH-1:0]        im_out,
-  output logic [EXPONENT_BITS-1:0]           exponent_out,
-  output logic                               parity_error,
+  output logic signed [OUT_WIDTH-1:0]        re_out [LANES],
+  output logic signed [OUT_WIDTH-1:0]        im_out [LANES],
+  output logic [EXPONENT_BITS-1:0]           exponent_out [LANES],
+  output logic [LANES-1:0]                parity_error,
   output logic [TAG_BITS-1:0]                error_tag
 );
 
@@ -48,10 +50,8 @@ module lane_sdf_stage
   typedef logic [EXPONENT_BITS-1:0] exponent_t;
   typedef logic [DISTANCE_BITS-1:0] distance_t;
 
-  // input registers
+  // shared position and mode
   lane_ctrl_t ctrl_a;
-  wide_t x_re_a, x_im_a;
-  exponent_t exponent_a;
   logic [POSITION_BITS-1:0] position_a;
   logic bypass_a;
   logic combine_a;
@@ -64,12 +64,6 @@ module lane_sdf_stage
       default: return 2'(SHIFT_13);
     endcase
   endfunction
-
-  always_ff @(posedge clk) begin
-    x_re_a <= WIDE'(re_in);
-    x_im_a <= WIDE'(im_in);
-    exponent_a <= exponent_in;
-  end
 
   // Whether the sample meets its stored partner is registered with it,
   // because this signal fans out across the whole stage.
@@ -94,35 +88,6 @@ module lane_sdf_stage
       if (ctrl_in.first) shift_a <= mode_shift(ctrl_in.log2n);
     end
 
-  // stored partner
-  wide_t partner_re_a, partner_im_a;
-  store_t memory_re_a, memory_im_a;
-  logic parity_error_a;
-
-  // exponents of the two blocks and of the outgoing sample
-  exponent_t exponent_first, exponent_difference, exponent_bypass;
-  exponent_t exponent_larger_a, exponent_out_a;
-
-  // The two exponents are compared one cycle ahead, against the value that
-  // exponent_first takes at this edge, so the butterfly cycle starts from
-  // registers. The distance never exceeds ALIGN_DISTANCE_MAX, so only its
-  // low bits are kept.
-  exponent_t first_next, distance_next;
-  distance_t distance_a;
-  logic partner_moves_next, partner_moves_a;
-
-  assign first_next = combine_a ? exponent_first : exponent_a;
-  assign partner_moves_next = exponent_in > first_next;
-  assign distance_next = partner_moves_next ? exponent_in - first_next : first_next - exponent_in;
-
-  always_ff @(posedge clk) begin
-    partner_moves_a <= partner_moves_next;
-    distance_a <= DISTANCE_BITS'(distance_next);
-  end
-
-  // Without an aligner both blocks carry the same exponent.
-  assign exponent_larger_a = (ALIGN > 0 && partner_moves_a) ? exponent_a : exponent_first;
-
   // The outgoing sample can still belong to the previous pass while the next
   // one enters, so its exponent follows the mode of the pass that leaves.
   logic bypass_leaving;
@@ -131,104 +96,52 @@ module lane_sdf_stage
     if (reset) bypass_leaving <= 1'b0;
     else if (position_a == POSITION_BITS'(SPAN - 1)) bypass_leaving <= bypass_a;
 
-  always_comb
-    if (combine_a) exponent_out_a = exponent_larger_a + EXPONENT_BITS'(shift_a);
-    else if (bypass_leaving) exponent_out_a = exponent_bypass;
-    else exponent_out_a = exponent_difference;
-
-  always_ff @(posedge clk or posedge reset)
-    if (reset) begin
-      exponent_first <= '0;
-      exponent_difference <= '0;
-      exponent_bypass <= '0;
-    end else begin
-      if (!combine_a) exponent_first <= exponent_a;
-      if (combine_a) exponent_difference <= exponent_larger_a + EXPONENT_BITS'(shift_a);
-      if (ctrl_a.valid) exponent_bypass <= exponent_a;
-    end
-
   // The sample, its stored partner and their side information wait for the
   // butterfly in a delay line, which is LUT RAM from three cycles on.
-  localparam int SIDE_BITS = 1 + EXPONENT_BITS + 1 + 2 * STORE_WIDTH + 2 * WIDE;
+  localparam int SIDE_BITS = EXPONENT_BITS + 1 + 2 * STORE_WIDTH + 2 * WIDE;
 
-  logic combine_e, parity_error_e;
-  exponent_t exponent_e;
-  store_t memory_re_e, memory_im_e;
-  wide_t x_re_e, x_im_e;
+  logic [LANES-1:0][SIDE_BITS-1:0] side_a, side_e;
+  logic combine_e;
 
-  lane_delay #(.WIDTH(SIDE_BITS), .DEPTH(PIPE - 1)) side_delay (
+  lane_delay #(.WIDTH(1 + LANES * SIDE_BITS), .DEPTH(PIPE - 1)) side_delay (
     .clk, .reset,
-    .data_in({combine_a, exponent_out_a, parity_error_a, memory_re_a, memory_im_a, x_re_a, x_im_a}),
-    .data_out({combine_e, exponent_e, parity_error_e, memory_re_e, memory_im_e, x_re_e, x_im_e})
+    .data_in({combine_a, side_a}),
+    .data_out({combine_e, side_e})
   );
 
-  // block alignment
-  wide_t a_re_c, a_im_c, b_re_c, b_im_c;
+  // delay memory, the lanes side by side in one word
+  logic [LANES-1:0][WORD-1:0] write_word, read_word;
+  logic [LANES-1:0][2*WIDE-1:0] partner_in, partner;
+  logic [LANES-1:0][2*OUT_WIDTH-1:0] difference_in, difference;
 
-  if (ALIGN > 0) begin : g_align
-    // Only the block with the smaller exponent moves, so the two operands
-    // are swapped onto one shifter and back. The rounding is split into an
-    // arithmetic shift with the round-up decision beside it, then an
-    // increment, which keeps the carry chain out of the shifter's cycle.
-    wide_t kept_re_1, kept_im_1, kept_re_2, kept_im_2;
-    wide_t moved_re_1, moved_im_1, shifted_re_2, shifted_im_2;
-    distance_t amount_1;
-    logic swap_1, swap_2;
-    logic round_re_2, round_im_2;
-    wide_t moved_re_3, moved_im_3;
+  if (SMALL) begin : g_registers
+    // Short spans keep the partner and the difference in two register
+    // chains, so no loop runs through the butterfly.
+    lane_delay #(.WIDTH(LANES * 2 * WIDE), .DEPTH(SPAN)) partner_delay (
+      .clk, .reset,
+      .data_in(partner_in),
+      .data_out(partner)
+    );
 
-    // Thermometer decode as a shift of a constant, which maps to LUTs
-    // rather than to a comparator per bit.
-    logic [ALIGN_DISTANCE_MAX-1:0] below_mask, below_1;
+    lane_delay #(.WIDTH(LANES * 2 * OUT_WIDTH), .DEPTH(SPAN)) difference_delay (
+      .clk, .reset,
+      .data_in(difference_in),
+      .data_out(difference)
+    );
 
-    assign below_mask = ~({ALIGN_DISTANCE_MAX{1'b1}} << distance_a);
+    assign read_word = '0;
 
-    // the stored partner moves when the arriving block has the larger exponent
-    logic partner_moves;
+  end else begin : g_memory
+    localparam int DEPTH = SPAN + 1 - PIPE;
 
-    assign partner_moves = partner_moves_a;
+    lane_delay #(.WIDTH(LANES * WORD), .DEPTH(DEPTH)) delay_memory (
+      .clk, .reset,
+      .data_in(write_word),
+      .data_out(read_word)
+    );
 
-    always_ff @(posedge clk) begin
-      swap_1 <= partner_moves;
-      amount_1 <= distance_a;
-      below_1 <= below_mask;
-      moved_re_1 <= partner_moves ? partner_re_a : x_re_a;
-      moved_im_1 <= partner_moves ? partner_im_a : x_im_a;
-      kept_re_1 <= partner_moves ? x_re_a : partner_re_a;
-      kept_im_1 <= partner_moves ? x_im_a : partner_im_a;
-
-      swap_2 <= swap_1;
-      shifted_re_2 <= moved_re_1 >>> amount_1;
-      shifted_im_2 <= moved_im_1 >>> amount_1;
-      round_re_2 <= align_round_up(moved_re_1[ALIGN_DISTANCE_MAX:0], below_1);
-      round_im_2 <= align_round_up(moved_im_1[ALIGN_DISTANCE_MAX:0], below_1);
-      kept_re_2 <= kept_re_1;
-      kept_im_2 <= kept_im_1;
-
-      a_re_c <= swap_2 ? moved_re_3 : kept_re_2;
-      a_im_c <= swap_2 ? moved_im_3 : kept_im_2;
-      b_re_c <= swap_2 ? kept_re_2 : moved_re_3;
-      b_im_c <= swap_2 ? kept_im_2 : moved_im_3;
-    end
-
-    assign moved_re_3 = shifted_re_2 + wide_t'(round_re_2);
-    assign moved_im_3 = shifted_im_2 + wide_t'(round_im_2);
-
-  end else begin : g_direct
-    assign a_re_c = partner_re_a;
-    assign a_im_c = partner_im_a;
-    assign b_re_c = x_re_a;
-    assign b_im_c = x_im_a;
-  end
-
-  // butterfly
-  sum_t sum_re_d, sum_im_d, difference_re_d, difference_im_d;
-
-  always_ff @(posedge clk) begin
-    sum_re_d <= SUM_WIDTH'(a_re_c) + SUM_WIDTH'(b_re_c);
-    sum_im_d <= SUM_WIDTH'(a_im_c) + SUM_WIDTH'(b_im_c);
-    difference_re_d <= SUM_WIDTH'(a_re_c) - SUM_WIDTH'(b_re_c);
-    difference_im_d <= SUM_WIDTH'(a_im_c) - SUM_WIDTH'(b_im_c);
+    assign partner = '0;
+    assign difference = '0;
   end
 
   // output rounding
@@ -240,93 +153,210 @@ module lane_sdf_stage
     return OUT_WIDTH'(rounded);
   endfunction
 
-  logic signed [OUT_WIDTH-1:0] sum_re_e, sum_im_e, difference_re_e, difference_im_e;
+  for (genvar lane = 0; lane < LANES; lane++) begin : g_lane
+    // input registers
+    wide_t x_re_a, x_im_a;
+    exponent_t exponent_a;
 
-  if (ROUNDS) begin : g_round
     always_ff @(posedge clk) begin
-      sum_re_e <= round_out(sum_re_d, shift_a);
-      sum_im_e <= round_out(sum_im_d, shift_a);
-      difference_re_e <= round_out(difference_re_d, shift_a);
-      difference_im_e <= round_out(difference_im_d, shift_a);
+      x_re_a <= WIDE'(re_in[lane]);
+      x_im_a <= WIDE'(im_in[lane]);
+      exponent_a <= exponent_in[lane];
     end
-  end else begin : g_exact
-    assign sum_re_e = OUT_WIDTH'(sum_re_d);
-    assign sum_im_e = OUT_WIDTH'(sum_im_d);
-    assign difference_re_e = OUT_WIDTH'(difference_re_d);
-    assign difference_im_e = OUT_WIDTH'(difference_im_d);
-  end
 
-  // delay memory and output select
-  logic signed [OUT_WIDTH-1:0] held_re_e, held_im_e;
+    // stored partner
+    wide_t partner_re_a, partner_im_a;
+    store_t memory_re_a, memory_im_a;
+    logic parity_error_a;
 
-  if (SMALL) begin : g_registers
-    // Short spans keep the partner and the difference in two register
-    // chains, so no loop runs through the butterfly.
-    logic [2*WIDE-1:0] partner;
-    logic [2*OUT_WIDTH-1:0] difference;
+    // exponents of the two blocks and of the outgoing sample
+    exponent_t exponent_first, exponent_difference, exponent_bypass;
+    exponent_t exponent_larger_a, exponent_out_a;
 
-    lane_delay #(.WIDTH(2 * WIDE), .DEPTH(SPAN)) partner_delay (
-      .clk, .reset,
-      .data_in({x_re_a, x_im_a}),
-      .data_out(partner)
-    );
+    // The two exponents are compared one cycle ahead, against the value that
+    // exponent_first takes at this edge, so the butterfly cycle starts from
+    // registers. The distance never exceeds ALIGN_DISTANCE_MAX, so only its
+    // low bits are kept.
+    exponent_t first_next, distance_next;
+    distance_t distance_a;
+    logic partner_moves_next, partner_moves_a;
 
-    lane_delay #(.WIDTH(2 * OUT_WIDTH), .DEPTH(SPAN)) difference_delay (
-      .clk, .reset,
-      .data_in({difference_re_e, difference_im_e}),
-      .data_out(difference)
-    );
+    assign first_next = combine_a ? exponent_first : exponent_a;
+    assign partner_moves_next = exponent_in[lane] > first_next;
+    assign distance_next = partner_moves_next ? exponent_in[lane] - first_next
+                                              : first_next - exponent_in[lane];
 
-    assign partner_re_a = partner[2*WIDE-1:WIDE];
-    assign partner_im_a = partner[WIDE-1:0];
-    assign memory_re_a = '0;
-    assign memory_im_a = '0;
-    assign parity_error_a = 1'b0;
-    assign held_re_e = difference[2*OUT_WIDTH-1:OUT_WIDTH];
-    assign held_im_e = difference[OUT_WIDTH-1:0];
+    always_ff @(posedge clk) begin
+      partner_moves_a <= partner_moves_next;
+      distance_a <= DISTANCE_BITS'(distance_next);
+    end
 
-  end else begin : g_memory
-    localparam int DEPTH = SPAN + 1 - PIPE;
-
-    store_t write_re, write_im;
-    logic [WORD-1:0] write_word, read_word;
+    // Without an aligner both blocks carry the same exponent.
+    assign exponent_larger_a = (ALIGN > 0 && partner_moves_a) ? exponent_a : exponent_first;
 
     always_comb
-      if (combine_e) begin
-        write_re = STORE_WIDTH'(difference_re_e);
-        write_im = STORE_WIDTH'(difference_im_e);
+      if (combine_a) exponent_out_a = exponent_larger_a + EXPONENT_BITS'(shift_a);
+      else if (bypass_leaving) exponent_out_a = exponent_bypass;
+      else exponent_out_a = exponent_difference;
+
+    always_ff @(posedge clk or posedge reset)
+      if (reset) begin
+        exponent_first <= '0;
+        exponent_difference <= '0;
+        exponent_bypass <= '0;
       end else begin
-        write_re = STORE_WIDTH'(x_re_e);
-        write_im = STORE_WIDTH'(x_im_e);
+        if (!combine_a) exponent_first <= exponent_a;
+        if (combine_a) exponent_difference <= exponent_larger_a + EXPONENT_BITS'(shift_a);
+        if (ctrl_a.valid) exponent_bypass <= exponent_a;
       end
 
-    assign write_word = {^write_re, ^write_im, write_re, write_im};
+    // side information
+    logic parity_error_e;
+    exponent_t exponent_e;
+    store_t memory_re_e, memory_im_e;
+    wide_t x_re_e, x_im_e;
 
-    lane_delay #(.WIDTH(WORD), .DEPTH(DEPTH)) delay_memory (
-      .clk, .reset,
-      .data_in(write_word),
-      .data_out(read_word)
-    );
+    assign side_a[lane] = {exponent_out_a, parity_error_a, memory_re_a, memory_im_a, x_re_a, x_im_a};
+    assign {exponent_e, parity_error_e, memory_re_e, memory_im_e, x_re_e, x_im_e} = side_e[lane];
 
-    assign memory_re_a = read_word[2*STORE_WIDTH-1:STORE_WIDTH];
-    assign memory_im_a = read_word[STORE_WIDTH-1:0];
-    assign partner_re_a = WIDE'(memory_re_a);
-    assign partner_im_a = WIDE'(memory_im_a);
-    assign parity_error_a = (read_word[WORD-1] ^ (^memory_re_a))
-                          | (read_word[WORD-2] ^ (^memory_im_a));
-    assign held_re_e = OUT_WIDTH'(memory_re_e);
-    assign held_im_e = OUT_WIDTH'(memory_im_e);
+    // block alignment
+    wide_t a_re_c, a_im_c, b_re_c, b_im_c;
+
+    if (ALIGN > 0) begin : g_align
+      // Only the block with the smaller exponent moves, so the two operands
+      // are swapped onto one shifter and back. The rounding is split into an
+      // arithmetic shift with the round-up decision beside it, then an
+      // increment, which keeps the carry chain out of the shifter's cycle.
+      wide_t kept_re_1, kept_im_1, kept_re_2, kept_im_2;
+      wide_t moved_re_1, moved_im_1, shifted_re_2, shifted_im_2;
+      distance_t amount_1;
+      logic swap_1, swap_2;
+      logic round_re_2, round_im_2;
+      wide_t moved_re_3, moved_im_3;
+
+      // Thermometer decode as a shift of a constant, which maps to LUTs
+      // rather than to a comparator per bit.
+      logic [ALIGN_DISTANCE_MAX-1:0] below_mask, below_1;
+
+      assign below_mask = ~({ALIGN_DISTANCE_MAX{1'b1}} << distance_a);
+
+      // the stored partner moves when the arriving block has the larger exponent
+      logic partner_moves;
+
+      assign partner_moves = partner_moves_a;
+
+      always_ff @(posedge clk) begin
+        swap_1 <= partner_moves;
+        amount_1 <= distance_a;
+        below_1 <= below_mask;
+        moved_re_1 <= partner_moves ? partner_re_a : x_re_a;
+        moved_im_1 <= partner_moves ? partner_im_a : x_im_a;
+        kept_re_1 <= partner_moves ? x_re_a : partner_re_a;
+        kept_im_1 <= partner_moves ? x_im_a : partner_im_a;
+
+        swap_2 <= swap_1;
+        shifted_re_2 <= moved_re_1 >>> amount_1;
+        shifted_im_2 <= moved_im_1 >>> amount_1;
+        round_re_2 <= align_round_up(moved_re_1[ALIGN_DISTANCE_MAX:0], below_1);
+        round_im_2 <= align_round_up(moved_im_1[ALIGN_DISTANCE_MAX:0], below_1);
+        kept_re_2 <= kept_re_1;
+        kept_im_2 <= kept_im_1;
+
+        a_re_c <= swap_2 ? moved_re_3 : kept_re_2;
+        a_im_c <= swap_2 ? moved_im_3 : kept_im_2;
+        b_re_c <= swap_2 ? kept_re_2 : moved_re_3;
+        b_im_c <= swap_2 ? kept_im_2 : moved_im_3;
+      end
+
+      assign moved_re_3 = shifted_re_2 + wide_t'(round_re_2);
+      assign moved_im_3 = shifted_im_2 + wide_t'(round_im_2);
+
+    end else begin : g_direct
+      assign a_re_c = partner_re_a;
+      assign a_im_c = partner_im_a;
+      assign b_re_c = x_re_a;
+      assign b_im_c = x_im_a;
+    end
+
+    // butterfly
+    sum_t sum_re_d, sum_im_d, difference_re_d, difference_im_d;
+
+    always_ff @(posedge clk) begin
+      sum_re_d <= SUM_WIDTH'(a_re_c) + SUM_WIDTH'(b_re_c);
+      sum_im_d <= SUM_WIDTH'(a_im_c) + SUM_WIDTH'(b_im_c);
+      difference_re_d <= SUM_WIDTH'(a_re_c) - SUM_WIDTH'(b_re_c);
+      difference_im_d <= SUM_WIDTH'(a_im_c) - SUM_WIDTH'(b_im_c);
+    end
+
+    logic signed [OUT_WIDTH-1:0] sum_re_e, sum_im_e, difference_re_e, difference_im_e;
+
+    if (ROUNDS) begin : g_round
+      always_ff @(posedge clk) begin
+        sum_re_e <= round_out(sum_re_d, shift_a);
+        sum_im_e <= round_out(sum_im_d, shift_a);
+        difference_re_e <= round_out(difference_re_d, shift_a);
+        difference_im_e <= round_out(difference_im_d, shift_a);
+      end
+    end else begin : g_exact
+      assign sum_re_e = OUT_WIDTH'(sum_re_d);
+      assign sum_im_e = OUT_WIDTH'(sum_im_d);
+      assign difference_re_e = OUT_WIDTH'(difference_re_d);
+      assign difference_im_e = OUT_WIDTH'(difference_im_d);
+    end
+
+    // memory word and output select
+    logic signed [OUT_WIDTH-1:0] held_re_e, held_im_e;
+
+    if (SMALL) begin : g_registers
+      assign partner_in[lane] = {x_re_a, x_im_a};
+      assign difference_in[lane] = {difference_re_e, difference_im_e};
+      assign write_word[lane] = '0;
+
+      assign partner_re_a = partner[lane][2*WIDE-1:WIDE];
+      assign partner_im_a = partner[lane][WIDE-1:0];
+      assign memory_re_a = '0;
+      assign memory_im_a = '0;
+      assign parity_error_a = 1'b0;
+      assign held_re_e = difference[lane][2*OUT_WIDTH-1:OUT_WIDTH];
+      assign held_im_e = difference[lane][OUT_WIDTH-1:0];
+
+    end else begin : g_memory
+      store_t write_re, write_im;
+
+      always_comb
+        if (combine_e) begin
+          write_re = STORE_WIDTH'(difference_re_e);
+          write_im = STORE_WIDTH'(difference_im_e);
+        end else begin
+          write_re = STORE_WIDTH'(x_re_e);
+          write_im = STORE_WIDTH'(x_im_e);
+        end
+
+      assign partner_in[lane] = '0;
+      assign difference_in[lane] = '0;
+      assign write_word[lane] = {^write_re, ^write_im, write_re, write_im};
+
+      assign memory_re_a = read_word[lane][2*STORE_WIDTH-1:STORE_WIDTH];
+      assign memory_im_a = read_word[lane][STORE_WIDTH-1:0];
+      assign partner_re_a = WIDE'(memory_re_a);
+      assign partner_im_a = WIDE'(memory_im_a);
+      assign parity_error_a = (read_word[lane][WORD-1] ^ (^memory_re_a))
+                            | (read_word[lane][WORD-2] ^ (^memory_im_a));
+      assign held_re_e = OUT_WIDTH'(memory_re_e);
+      assign held_im_e = OUT_WIDTH'(memory_im_e);
+    end
+
+    assign re_out[lane] = combine_e ? sum_re_e : held_re_e;
+    assign im_out[lane] = combine_e ? sum_im_e : held_im_e;
+    assign exponent_out[lane] = exponent_e;
+    assign parity_error[lane] = parity_error_e && ctrl_out.valid;
   end
 
-  // output
+  // output control
   lane_token #(.LATENCY(SPAN + PIPE)) token (
     .clk, .reset, .ctrl_in, .ctrl_out
   );
 
-  assign re_out = combine_e ? sum_re_e : held_re_e;
-  assign im_out = combine_e ? sum_im_e : held_im_e;
-  assign exponent_out = exponent_e;
-  assign parity_error = parity_error_e && ctrl_out.valid;
   assign error_tag = ctrl_out.tag;
 
 endmodule

@@ -1,4 +1,5 @@
-// Twiddle table of M = 2^LOG2M points with two read ports.
+// Twiddle table of M = 2^LOG2M points with two read ports, six cycles from
+// exponent to twiddle.
 // Only the first octant is stored and the rest of the circle is unfolded by
 // symmetry. Tables of 2,048 points and more sit in block RAM with a (43,36)
 // SECDED code, corrected at the read. Smaller ones are LUT ROM.
@@ -91,30 +92,31 @@ module lane_twiddle_rom
       end
 
   end else begin : g_logic
-    // The index waits instead of the word, and the LUT ROM is read last.
-    logic [1:0][INDEX_BITS-1:0] index_2, index_3, index_4;
+    // The index waits instead of the word. The table is read a cycle early and
+    // its word registered again, because yosys may turn the 512-point table
+    // into block RAM, whose slow output must not feed the unfold directly.
+    logic [1:0][INDEX_BITS-1:0] index_2, index_3;
+    logic [1:0][DATA-1:0] data_4;
 
     always_ff @(posedge clk)
       for (int port = 0; port < 2; port++) begin
         index_2[port] <= index_1[port];
         index_3[port] <= index_2[port];
-        index_4[port] <= index_3[port];
-        data_5[port] <= TABLE[WORD*index_4[port] +: DATA];
+        data_4[port] <= TABLE[WORD*index_3[port] +: DATA];
+        data_5[port] <= data_4[port];
       end
 
     assign uncorrectable_5 = '0;
   end
 
-  logic [1:0][1:0] quadrant_5, quadrant_6;
+  logic [1:0][1:0] quadrant_5;
   logic [1:0] swap_5, middle_5;
-  logic [1:0] uncorrectable_6;
 
   always_ff @(posedge clk) begin
     quadrant_2 <= quadrant_1;
     quadrant_3 <= quadrant_2;
     quadrant_4 <= quadrant_3;
     quadrant_5 <= quadrant_4;
-    quadrant_6 <= quadrant_5;
     swap_2 <= swap_1;
     swap_3 <= swap_2;
     swap_4 <= swap_3;
@@ -123,39 +125,31 @@ module lane_twiddle_rom
     middle_3 <= middle_2;
     middle_4 <= middle_3;
     middle_5 <= middle_4;
-    uncorrectable_6 <= uncorrectable_5;
   end
 
-  // octant unfold
-  twiddle_t [1:0] c_6, s_6;
-
+  // octant and quadrant unfold
   always_ff @(posedge clk)
     for (int port = 0; port < 2; port++) begin
-      twiddle_t near, far;
+      twiddle_t near, far, c_5, s_5;
       near = twiddle_t'(data_5[port][32:16]);
       far = twiddle_t'(data_5[port][15:0]);
       if (middle_5[port]) begin
-        c_6[port] <= twiddle_t'(MIDDLE);
-        s_6[port] <= twiddle_t'(MIDDLE);
+        c_5 = twiddle_t'(MIDDLE);
+        s_5 = twiddle_t'(MIDDLE);
       end else if (swap_5[port]) begin
-        c_6[port] <= far;
-        s_6[port] <= near;
+        c_5 = far;
+        s_5 = near;
       end else begin
-        c_6[port] <= near;
-        s_6[port] <= far;
+        c_5 = near;
+        s_5 = far;
       end
-    end
-
-  // quadrant unfold
-  always_ff @(posedge clk)
-    for (int port = 0; port < 2; port++) begin
-      case (quadrant_6[port])
-        2'd0: begin cosine[port] <= c_6[port];  sine[port] <= s_6[port];  end
-        2'd1: begin cosine[port] <= -s_6[port]; sine[port] <= c_6[port];  end
-        2'd2: begin cosine[port] <= -c_6[port]; sine[port] <= -s_6[port]; end
-        default: begin cosine[port] <= s_6[port]; sine[port] <= -c_6[port]; end
+      case (quadrant_5[port])
+        2'd0: begin cosine[port] <= c_5;  sine[port] <= s_5;  end
+        2'd1: begin cosine[port] <= -s_5; sine[port] <= c_5;  end
+        2'd2: begin cosine[port] <= -c_5; sine[port] <= -s_5; end
+        default: begin cosine[port] <= s_5; sine[port] <= -c_5; end
       endcase
-      uncorrectable[port] <= uncorrectable_6[port];
+      uncorrectable[port] <= uncorrectable_5[port];
     end
 
 endmodule

@@ -5,7 +5,6 @@ lint_off -rule UNUSEDSIGNAL -file "*rtl/lane/lane_rotator.sv" -match "*twiddle_*
 lint_off -rule UNUSEDSIGNAL -file "*rtl/lane/lane_token.sv" -match "*ctrl_in*"
 lint_off -rule UNUSEDSIGNAL -file "*rtl/lane/lane_delay.sv" -match "*reset*"
 lint_off -rule UNUSEDSIGNAL -file "*rtl/lane/compression_lane.sv" -match "*twiddle_exponent*"
-lint_off -rule UNUSEDSIGNAL -file "*rtl/lane/compression_lane.sv" -match "*twiddle_in*"
 lint_off -rule UNUSEDSIGNAL -file "*rtl/lane/compression_lane.sv" -match "*_cosine*"
 lint_off -rule UNUSEDSIGNAL -file "*rtl/lane/compression_lane.sv" -match "*_sine*"
 lint_off -rule UNUSEDSIGNAL -file "*rtl/lane/compression_lane.sv" -match "*_uncorrectable*"

@@ -215,8 +215,6 @@ module dbf_top
   lane_out_t                lane_data [LANES];
   logic [EXPONENT_BITS-1:0] lane_exponent [LANES];
   logic [FLAG_BITS-1:0]     lane_flags [LANES];
-  logic [12:0]              lane_replica_address [LANES];
-  logic [LANES-1:0]         lane_replica_read;
   iq12_t                    lane_sample [LANES];
   logic [1:0]               lane_sample_parity [LANES];
 
@@ -229,10 +227,7 @@ module dbf_top
     .beam_pass, .beam_line_start, .beam_interval
   );
 
-  // compression lanes
-  // lane 0 reads the twiddle tables for both
-  lane_pkg::twiddle_bus_t lane_twiddles [LANES];
-
+  // compression lanes, each with its own FIFO reader
   for (genvar lane = 0; lane < LANES; lane++) begin : compression
     // The lane reads only while the FIFO holds a word and takes the sample a cycle
     // later. A parity error in the FIFO's own storage is passed on as a sample parity
@@ -288,23 +283,19 @@ module dbf_top
         lane_sample[lane]        <= prefetch_word[lane].sample;
         lane_sample_parity[lane] <= prefetch_word[lane].parity ^ {2{|prefetch_error[lane]}};
       end
-
-    compression_lane #(.OWN_TWIDDLES(lane == 0)) lane_unit (
-      .clk (processing_clock), .reset (processing_reset),
-      .pass_start (lane_pass_start), .log2n (lane_log2n), .window (lane_window),
-      .sample_read (lane_sample_read[lane]), .sample (lane_sample[lane]),
-      .sample_parity (lane_sample_parity[lane]), .sample_empty (lane_sample_empty[lane]),
-      .replica_address (lane_replica_address[lane]), .replica_read (lane_replica_read[lane]),
-      .replica_data, .replica_error,
-      .out_valid (lane_valid[lane]), .out_first (lane_first[lane]), .out_last (lane_last[lane]),
-      .out (lane_data[lane]), .out_exponent (lane_exponent[lane]), .out_flags (lane_flags[lane]),
-      .twiddle_out (lane_twiddles[lane]), .twiddle_in (lane == 0 ? '0 : lane_twiddles[0])
-    );
   end
 
-  // both lanes read the same replica bin in the same cycle
-  assign replica_read    = lane_replica_read[0];
-  assign replica_address = lane_replica_address[0];
+  // Both lanes run in one unit with one pass control, so they read the same
+  // replica bin in the same cycle and share the twiddle tables.
+  compression_lane compression_unit (
+    .clk (processing_clock), .reset (processing_reset),
+    .pass_start (lane_pass_start), .log2n (lane_log2n), .window (lane_window),
+    .sample_read (lane_sample_read), .sample (lane_sample),
+    .sample_parity (lane_sample_parity), .sample_empty (lane_sample_empty),
+    .replica_address, .replica_read, .replica_data, .replica_error,
+    .out_valid (lane_valid), .out_first (lane_first), .out_last (lane_last),
+    .out (lane_data), .out_exponent (lane_exponent), .out_flags (lane_flags)
+  );
 
   // lane outputs wait one cycle for the sequencer's registered pass and line start
   logic [LANES-1:0]         beam_lane_valid;

@@ -3,8 +3,9 @@
 
 The files follow the model's lane vectors (input.hex, replica.hex, ifft_out.hex,
 exponent.hex), with the arithmetic sizes read from rtl/pkg/dbf_pkg.sv. The
-options cover a full-scale window, a window of any length and a FIFO that runs
-empty once, which the lane answers with a zero sample.
+options cover a full-scale window, a window of any length, a FIFO that runs
+empty once, which the lane answers with a zero sample, and a second lane's
+echoes against the same replica.
 """
 
 import argparse
@@ -80,6 +81,8 @@ def main():
     parser.add_argument("--window", type=int, required=True)
     parser.add_argument("--replica-length", type=int, required=True)
     parser.add_argument("--seed", type=int, default=1)
+    parser.add_argument("--echo-seed", type=int,
+                        help="draw the echoes from this seed, keeping the replica of --seed")
     parser.add_argument("--full-scale", action="store_true")
     parser.add_argument("--empty-at", type=int, default=-1,
                         help="the FIFO runs empty once at this sample, so the lane pads a zero there")
@@ -94,6 +97,8 @@ def main():
 
     pulse = chirp(args.replica_length, rng)
     bins = replica.replica_spectrum(pulse, args.log2n)
+    if args.echo_seed is not None:
+        rng = np.random.default_rng(args.echo_seed)
     samples = echo_window(pulse, args.window, rng, args.full_scale)
     seen = samples
     if args.empty_at >= 0:

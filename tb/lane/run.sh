@@ -39,6 +39,8 @@ verilator --binary -j "${JOBS:-2}" --timing -Wno-fatal -Wno-lint -Wno-style \
   -Mdir "$out/obj" -o tb_lane -CFLAGS -O1 > "$out/build.log" 2>&1 \
   || { tail -20 "$out/build.log"; exit 1; }
 
+# A run line lists its passes, each as one case a lane joined by "+", then
+# plus-arguments for the testbench.
 failed=0
 runs=0
 while read -r kind names; do
@@ -49,10 +51,17 @@ while read -r kind names; do
   for word in $names; do
     if [[ $word == +* ]]; then
       plusargs+=("$word")
-    else
-      plusargs+=("+case$pass=$cases/$word")
-      pass=$((pass + 1))
+      continue
     fi
+    IFS=+ read -r -a lanes <<< "$word"
+    if [ "${#lanes[@]}" -ne 2 ]; then
+      echo "pass $word of run $runs does not name one case for each of the two lanes"
+      exit 1
+    fi
+    for lane in 0 1; do
+      plusargs+=("+case$pass.$lane=$cases/${lanes[$lane]}")
+    done
+    pass=$((pass + 1))
   done
   log="$out/run$runs.log"
   if "$out/obj/tb_lane" "+passes=$pass" "${plusargs[@]}" > "$log" 2>&1 && grep -q '^PASS' "$log"; then

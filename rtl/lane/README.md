@@ -1,12 +1,17 @@
-# Compression lane
+# Compression lanes
 
-`compression_lane` range-compresses one channel per pass. It reads the W window
-samples from its prefetch FIFO, appends N - W zeros of its own, and streams the N
-points through a block floating point FFT, the replica product and an IFFT. The line
-leaves in natural bin order with one exponent, `LANE_LATENCY` = 18,369 cycles after
-`pass_start`, in every mode. Two instances run in lockstep on the processing clock
-and share the replica store's read port, because they present the same address in
-the same cycle.
+`compression_lane` range-compresses two channels per pass, one in each of its two
+lanes (`LANES` in `dbf_pkg`). Each lane reads the W window samples from its own
+prefetch FIFO, appends N - W zeros, and streams the N points through a block
+floating point FFT, the replica product and an IFFT. Both lines leave in natural bin
+order with one exponent each, `LANE_LATENCY` = 18,369 cycles after `pass_start`, in
+every mode.
+
+The two lanes start every pass together with the same mode and window, so all that
+depends only on the pass timing is built once: the pass control, the control tokens,
+every position, offset and address counter, the mode flags of each stage, the twiddle
+exponents and tables, and the replica address. The data paths are built twice and run
+in lockstep beside that control.
 
 ## Structure
 
@@ -41,59 +46,118 @@ raises an error if a larger distance ever occurs.
 
 Each module carries a small control word (`lane_ctrl_t`) beside the data: the first
 sample of a pass, the valid span, the pass tag and log2n. The long delays regenerate
-it from a counter that restarts with every pass (`lane_token`).
+it from a counter that restarts with every pass (`lane_token`). There is one control
+word for both lanes.
+
+## Shared and per-lane logic
+
+| Shared by both lanes | Per lane |
+| --- | --- |
+| pass start, position, window and tag | sample input, `sample_read`, sample count and its check |
+| `lane_token` of every module | input parity check |
+| position, bypass, combine and shift of each SDF stage | block exponents of each SDF stage and their alignment |
+| position, mode and twiddle exponent of each rotator | complex multiplier of each twiddle rotator (`lane_cmult`) |
+| sub-block offset of each `lane_bfp` | sub-block scan, shift and rounding of each `lane_bfp` |
+| block offset of `lane_align` | block exponent, distances and shifts of `lane_align` |
+| replica address and registered replica word | replica product |
+| coefficient sums d - c and c + d of each twiddle and of the replica word | data pre-adder a + b of each complex multiplier |
+| addresses of every delay memory and buffer | the lane's half of every memory word, with its own parity bits |
+| twiddle tables | parity checks and the line flags by tag |
+| bin count, `out_valid`, `out_first`, `out_last` | `out`, `out_exponent`, `out_flags` |
+
+A memory word holds lane 1's fields above lane 0's, each with the parity bits it had
+as a word of its own. A parity error therefore flags only the line of the lane whose
+half is spoiled. The outputs are given per lane. `out_valid`, `out_first`,
+`out_last` and `out.bin` are the same in both lanes, exactly as two separate lanes in
+lockstep gave them.
+
+The coefficient of a complex product is shared, but its multipliers sit in both
+lanes' data paths, often far apart. Its sums d - c and c + d are therefore formed
+once and registered, so that the long route to the far lane's MULT18X18D starts from
+a register. The twiddle table spends one cycle less on its unfold to make room for
+that register, and the replica product drops its output register, so neither
+latency changed.
+
+Note that an upset in a shared counter or control token now reaches both lanes, so
+it can spoil the two lines of one pass rather than one.
 
 ## Memories
 
-| Store | Span or size | Word | Placed in | Protection |
+Every memory below holds both lanes side by side, so the word widths are twice those
+of one lane.
+
+| Store | Span or size | Word, both lanes | Placed in | Protection |
 | --- | --- | --- | --- | --- |
-| FFT delay, stages 1 to 5 | 4,096 to 256 | 2 `FFT_WIDTH` + 2 | block RAM | parity per mantissa |
-| IFFT delay, stages 9 to 13 | 256 to 4,096 | 2 `IFFT_WIDTH` + 2 | block RAM | parity per mantissa |
-| Other delays, sub-block buffers of 128 to 2 | 8 to 128 | as above | LUT RAM or registers | parity per mantissa |
+| FFT delay, stages 1 to 6 | 4,096 to 128 | 4 `FFT_WIDTH` + 4 | block RAM | parity per lane and mantissa |
+| IFFT delay, stages 8 to 13 | 128 to 4,096 | 4 `IFFT_WIDTH` + 4 | block RAM | parity per lane and mantissa |
+| Sub-block buffers after stages 4 and 6 | 512 and 128 | 4 `FFT_WIDTH` + 4 | block RAM | parity per lane and mantissa |
+| Look-ahead buffer at the IFFT input | 1,024 | 2 (2 `IFFT_IN_WIDTH` + `EXPONENT_BITS` + 3) | block RAM | parity per lane, mantissa and exponent |
+| Other delays, sub-block buffers of 32 to 2 | 8 to 64 | as above | LUT RAM or registers | parity per lane and mantissa |
 | Delays of FFT stages 11 to 13 and IFFT stages 1 to 3 | 1 to 4 | as above | registers or LUT RAM | none, like pipeline registers |
-| Sub-block buffer after stage 4 | 512 | 2 `FFT_WIDTH` + 2 | block RAM | parity per mantissa |
-| Look-ahead buffer at the IFFT input | 1,024 | 2 `IFFT_IN_WIDTH` + `EXPONENT_BITS` + 3 | block RAM | parity per mantissa and on the exponent |
 | Twiddles of 8,192 and 2,048 points | 1,024 and 256 | 36 + 7 | block RAM | (43,36) SECDED, corrected at the read |
 | Twiddles of 512 points and less | 64 and less | 36 | LUT ROM | configuration memory |
 
-Only the first octant of each twiddle table is stored, as `c` and `s`, and the read
-unfolds it by symmetry. `tools/gen_twiddles.py` writes the tables into
-`lane_twiddle_pkg.sv` and checks every point of every table against the direct
-formula. FFT stage s and IFFT stage 14 - s use the same table through its two ports.
-Scrubbing the twiddle tables through a spare port is not built yet, so a single upset
-stays in a table until reconfiguration. It is still corrected at every read.
+`lane_delay` puts a delay of more than 64 words in block RAM (`BLOCK_ABOVE`). The
+128-word delays moved there when the lanes were merged. As LUT RAM each took 80 to
+104 TRELLIS_DPR16X4 cells and a read multiplexer of about 300 LUT4 per lane, and in
+block RAM the pair takes three DP16KD. The wider words also fill the block RAM better,
+for example FFT stage 2 (2,048 x 80 bits) takes 9 DP16KD in the 2K x 9 mode against
+2 x 5 for two lanes, and the unit takes 112 DP16KD, the same as two lanes did with
+their 128-word delays in LUT RAM.
+
+These delays stay in LUT RAM:
+
+| Delay | Words | Bits | TRELLIS_DPR16X4 | Why it stays |
+| --- | --- | --- | --- | --- |
+| FFT stage 7, IFFT stage 7 | 63 | 80, 100 | 80, 100 | three DP16KD each, and the device has two to spare |
+| FFT stage 8 and its sub-block buffer | 31, 32 | 80 | 40, 40 | as above |
+| IFFT stages 4 to 6, FFT stages 9 and 10, sub-block buffer after stage 10 | 6 to 30 | 80 to 96 | 20 to 48 | one or two LUT RAM rows, no multiplexer to speak of |
+| side delays of IFFT stages 11 to 13 | 5 | 219 | 55 each | 1,095 flip-flops each as registers |
+| data delays of the twelve twiddle rotators and the replica product | 9 and 4 | 76 to 100 | 19 to 25 | one LUT RAM row |
+| partner and difference delays of FFT stage 11 and IFFT stage 3 | 4 | 76 to 88 | 19 to 22 | as above |
+
+The twiddle tables are shared by the two lanes. Only the first octant of each table is
+stored, as `c` and `s`, and the read unfolds it by symmetry.
+`tools/gen_twiddles.py` writes the tables into `lane_twiddle_pkg.sv` and checks every
+point of every table against the direct formula. FFT stage s and IFFT stage 14 - s
+use the same table through its two ports. Scrubbing the twiddle tables through a
+spare port is not built yet, so a single upset stays in a table until
+reconfiguration. It is still corrected at every read.
 
 A delay memory is a few words shorter than its span, by the pipeline depth of its
 stage. It is written every cycle and its read address trails the write address by
 a constant. An upset in the address counter therefore disturbs only the
-words in flight at that moment.
+words in flight at that moment, in both lanes.
 
 ## Errors and flags
 
 Every pass gets a two-bit tag at `pass_start`. Each module reports its errors with
-the tag of the pass it is sending out, and the lane keeps one flag word per tag,
-cleared when the tag is handed out again. `out_flags` is the word of the line at
-`out_last`.
+the tag of the pass it is sending out, and each lane keeps one flag word per tag,
+cleared when the tag is handed out again. `out_flags` of a lane is its word of the
+line at `out_last`.
 
 | Flag | Set by |
 | --- | --- |
-| `FLAG_PARITY` | a sample with bad parity from the FIFO, or a parity error in a delay memory, sub-block buffer or look-ahead buffer word that feeds the line |
-| `FLAG_COUNT` | the FIFO was empty when a window sample was due (a zero is used), or the pass did not consume exactly W samples |
-| `FLAG_STORE_DOUBLE` | `replica_error` for one of the line's bins, or an uncorrectable twiddle word |
+| `FLAG_PARITY` | a sample with bad parity from the lane's FIFO, or a parity error in the lane's half of a delay memory, sub-block buffer or look-ahead buffer word that feeds the line |
+| `FLAG_COUNT` | the lane's FIFO was empty when a window sample was due (a zero is used), or the lane did not consume exactly W samples in the pass |
+| `FLAG_STORE_DOUBLE` | `replica_error` for one of the line's bins, or an uncorrectable twiddle word, in both lanes |
 
-The sample parity is even parity with `sample_parity[1]` over I and
-`sample_parity[0]` over Q. A window longer than N reads N samples and sets
+The replica store and the twiddle tables feed both lanes, so their errors flag both
+lines of the pass. The sample parity is even parity with `sample_parity[1]` over I
+and `sample_parity[0]` over Q. A window longer than N reads N samples and sets
 `FLAG_COUNT`.
 
 ## Resources
 
-One lane out of context takes about 16,000 LUT4, 5,600 CCU2C, 770 LUT RAM cells,
-25,400 flip-flops, 60 DP16KD and 55 MULT18X18D with the widths of `dbf_pkg` today,
-which nextpnr packs into 34,292 TRELLIS_COMB cells. It reaches 138.9 and 142.2 MHz
-on seeds 1 and 2 against a 133 MHz target (`bash flow/ooc.sh compression_lane 133`).
-The look-ahead alignment took the lane down from 42,008 TRELLIS_COMB cells, 21,900
-LUT4 and 27,400 flip-flops, at the cost of three block RAMs. Two lanes still fill
-82 % of the device's logic cells, so they do not yet fit next to the other units.
+Out of context the unit (run v12) takes 22,448 LUT4, 7,904 CCU2C, 986 LUT RAM cells, 38,202
+flip-flops, 112 DP16KD and 114 MULT18X18D, which nextpnr packs into 47,314
+TRELLIS_COMB cells (`bash flow/ooc.sh compression_lane 133 "1 2"`). The two separate
+lanes took 57,128 TRELLIS_COMB cells, 41,186 flip-flops and 1,536 LUT RAM cells with
+the same block RAM and multipliers. In the whole design the logic cells fell from
+85,700 to 76,787 of the device's 83,640. The unit does not yet meet the 133 MHz
+target out of context (100.3 MHz on the one seed that finished routing), and the
+fix of its worst path has not been placed and routed yet. `runs/lane-ooc` has the
+record.
 
 ## Timing of a pass
 

@@ -109,3 +109,75 @@ Fmax figure. We did not identify them. They may be paths from and to the unplace
 ports of the out-of-context run, such as `sample_empty` to `sample_read`. Hold
 is met in every run. The placement picture (`placement.png`, v10 seed 1) was drawn
 with `tools/placement_png.py` from the routed netlist, not with `--placed-svg`.
+
+## Two lanes in one unit
+
+The two lanes now share one pass control and one set of delay-memory addresses,
+with their data side by side in each memory word (see `rtl/lane/README.md`). The
+128-word delays moved from LUT RAM to block RAM at the same time. This run used
+`bash flow/ooc.sh compression_lane 133 "1 2"`, which synthesizes from
+`flow/rtl.f` and places with `--placer static`, two seeds side by side.
+
+"Before" is the tree that still had two separate lanes. Lane 0, which holds the
+twiddle tables, was placed and routed. Lane 1 (`-G OWN_TWIDDLES=0`) was only
+synthesized and packed, so the pair's figures are the sum of the two and it has no
+Fmax of its own. Fmax is nextpnr's routed figure for `clk`.
+
+| Run | TRELLIS_COMB | FF | DPR16X4 | DP16KD | MULT18X18D | Fmax seed 1 | Fmax seed 2 |
+| --- | --- | --- | --- | --- | --- | --- | --- |
+| before, lane 0 | 30,192 | 21,563 | 768 | 60 | 57 | 142.1 MHz | 133.3 MHz |
+| before, lane 1, packed only | 26,936 | 19,623 | 768 | 52 | 57 | | |
+| before, both lanes | 57,128 | 41,186 | 1,536 | 112 | 114 | | |
+| v11, one unit | 47,239 | 37,940 | 986 | 112 | 114 | stopped in routing | 117.4 MHz |
+| v12, coefficient sums registered | 47,314 | 38,202 | 986 | 112 | 114 | stopped in routing | 100.3 MHz |
+| v13, 512-point table re-registered | | 38,326 | 986 | 112 | 114 | stopped in routing | stopped in routing |
+
+In the whole design (`make synth pack`, v12) TRELLIS_COMB fell from 85,700 to
+76,787 of 83,640, flip-flops from 61,605 to 59,210, and block RAM stayed at 206 of
+208 DP16KD.
+
+v11 failed on seed 2 in a twiddle product. The twiddle now serves the complex
+multipliers of both lanes, so yosys builds one pre-adder (`c + d`, behind the
+negation of the sine) and routes its sum to both lanes' MULT18X18D cells, which the
+placer puts far apart:
+
+```
+v11 Warning: Max frequency for clock 'clk': 117.43 MHz (FAIL at 133.00 MHz)
+v11 worst path posedge clk -> posedge clk: 8.52 ns, 35 steps
+v11   routing   4.69 ns  g_fft[6].g_rotate.rotator.g_twiddle.g_product[0].multiplier.product_3.multiplier
+```
+
+Seed 1 of v11 had not finished routing after 33 minutes and was stopped. For v12
+the coefficient sums `d - c` and `c + d` are formed once in the rotator and in the
+replica product and registered, so the long route starts from a register. To keep
+`LANE_LATENCY`, the twiddle table unfolds its octant and quadrant in one cycle
+instead of two, and the replica product lost its output register, which the
+multiplier's own output register replaces.
+
+v12 moved the failure into the twiddle table. The 512-point table is LUT ROM in the
+source, but yosys turned it into a DP16KD, whose output has no register of its own.
+With the octant and quadrant unfold now in one cycle, the block RAM's 4.1 ns
+clock-to-output, the select and the negation no longer fit:
+
+```
+v12 Warning: Max frequency for clock 'clk': 100.33 MHz (FAIL at 133.00 MHz)
+v12 worst path posedge clk -> posedge clk: 9.97 ns, 21 steps
+v12   clk-to-q 4.10 ns  g_twiddle[6].rom.data_5_DP16KD_DOB9
+v12   setup    0.00 ns  g_twiddle[6].rom.sine_TRELLIS_FF_Q_5
+```
+
+For v13 the LUT ROM branch of the table reads its word one cycle earlier and
+registers it again in the fabric, so the unfold starts from a flip-flop whatever
+yosys makes of the table. The index waits one cycle less, so the latency is the same.
+
+## What failed or was not checked in the merged run
+
+The merged unit has not met 133 MHz on any seed. Both seeds of v13 were stopped in
+routing after about 25 minutes, so its effect on the table path is not known and it
+has no packed TRELLIS_COMB figure in the table (its flip-flops are yosys's count). Seed 1 of v11 and of v12 did not finish routing within 33 and 44 minutes
+and was stopped, and seed 2 took about 26 and 38 minutes. Both are over the 25 minutes
+that one tool run may take. The unit is about 60 % larger than one lane, and the
+router spends most of its time on the last few hundred congested wires.
+
+The pair's "before" figures add a routed lane 0 to a lane 1 that was only packed.
+`runs/lane-ooc/run.sh` was not used for this run and still describes one lane.
