@@ -35,8 +35,7 @@ module compression_lane
   output logic [FLAG_BITS-1:0]       out_flags [LANES]
 );
 
-  localparam int LANE_LATENCY = INPUT_LATENCY + fft_total_latency() + REPLICA_LATENCY
-                              + ifft_total_latency() + OUTPUT_LATENCY;
+  localparam int LANE_LATENCY = lane_latency();
 
   localparam int BUS = IFFT_OUT_WIDTH + 2;
 

@@ -144,6 +144,12 @@ package lane_pkg;
     return total;
   endfunction
 
+  // first output bin after pass_start, in every mode
+  function automatic int lane_latency();
+    return INPUT_LATENCY + fft_total_latency() + REPLICA_LATENCY + ifft_total_latency()
+         + OUTPUT_LATENCY;
+  endfunction
+
   function automatic logic [LOG2N_MAX-1:0] bit_reverse(input logic [LOG2N_MAX-1:0] index,
                                                        input logic [3:0] log2n);
     logic [LOG2N_MAX-1:0] reversed;

@@ -73,11 +73,9 @@ module interval_sequencer
                                  - (queue_pop ? 2'd1 : 2'd0);
     end
 
-  // The lane latency is built as compression_lane builds its own, and the top-level
-  // testbench checks that the two agree. WEIGHT_SLACK covers the registers between
-  // the schedule's pass start and the weight store's read, about ten cycles.
-  localparam int LANE_LATENCY   = INPUT_LATENCY + fft_total_latency() + REPLICA_LATENCY
-                                + ifft_total_latency() + OUTPUT_LATENCY;
+  // WEIGHT_SLACK covers the registers between the schedule's pass start and the
+  // weight store's read, about ten cycles.
+  localparam int LANE_LATENCY   = lane_latency();
   localparam int LAST_PASS      = START_COMPRESS + (PASSES - 1) * PASS_SPACING;
   localparam int WEIGHT_RELEASE = LANE_LATENCY + N_MAX + WEIGHT_SLACK;
 

@@ -216,12 +216,12 @@ module tb_top;
   end
 
 `ifdef TB_PROBES
-  // The sequencer builds the lane latency on its own, so a change in the lane must
-  // reach it. Weight store writes and the beam's weight reads are timed for the report.
+  // The sequencer takes the lane latency from the lane package, so the two must agree.
+  // Weight store writes and the beam's weight reads are timed for the report.
   initial
-    if (dut.sequencer.LANE_LATENCY != dut.compression[0].lane_unit.LANE_LATENCY)
+    if (dut.sequencer.LANE_LATENCY != dut.compression_unit.LANE_LATENCY)
       $fatal(1, "tb_top: sequencer LANE_LATENCY %0d, lane %0d", dut.sequencer.LANE_LATENCY,
-             dut.compression[0].lane_unit.LANE_LATENCY);
+             dut.compression_unit.LANE_LATENCY);
 
   localparam real BURST_GAP_PS = 5.0e6;
   real weight_write_first [$], weight_write_last [$], weight_read_before [$], weight_read_after [$];
