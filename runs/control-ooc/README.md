@@ -123,3 +123,30 @@ routed design without the regions", status 1).
 The figures are for `control_unit` alone. Cross-domain paths are not timed by nextpnr
 here, and the routed delays of the crossings were not checked. The triplicated logic
 still takes 9,514 LUT4 against the 5,400 of the specification's unit table.
+
+## Two area passes, commits 9c50de0 and e88ed6e
+
+The whole design did not fit the device, so the control was cut twice. The first
+pass kept 17-bit stamps in the copies and rebuilt the full start stamp from an epoch
+that the schedule sends with every start of header, took every output from the voted
+state and dropped the output voter. The second pass turned the four header slots, the
+lane stamps and the descriptor copy through byte rings, so that an arriving header is
+compared with every slot one byte a cycle instead of in four 80-bit compares, and
+moved the six upset counters and the library read-back word out of the copies. An
+upset there changes only what the host reads. Figures are from `synth_ecp5 -nowidelut
+-noflatten` on `control_unit` with `read_slang --keep-hierarchy`.
+
+| Tree | LUT4 | CCU2C | FF | FF per copy | Voted bits |
+| --- | --- | --- | --- | --- | --- |
+| before, 9c127da | 11,421 | 1,046 | 6,867 | 1,335 | 1,543 |
+| 9c50de0 | 10,099 | 926 | 6,054 | 1,129 | 1,129 |
+| e88ed6e | 6,085 | 625 | 5,498 | 882 | 882 |
+
+`flow/ooc.sh control_unit 73.3 "1 2"` then gave 113.2 / 107.6 MHz on the control
+clock for an intermediate tree of the first pass and 101.3 / 95.6 MHz for e88ed6e,
+against 73.3 MHz. That script reads the design without `--keep-hierarchy`, so the
+three copies were merged there, and these figures say nothing about the regions.
+`tb/tmr/run.sh` passed on e88ed6e with 2,685 upsets, every output bit-identical, and
+the netlist check found 882 flip-flops in each copy. The region placement check
+`tb/tmr/place.sh` sat in the static placer's strict legalisation for 13 minutes on
+e88ed6e and was stopped, so the regions have no placed figure for the new copies.
