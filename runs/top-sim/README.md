@@ -17,6 +17,32 @@ matched: a library read reached the SRAM as a write, staging wrote the weights a
 wrong addresses, and the 16-word capture FIFOs overflowed while the first sample
 waited for its descriptor.
 
+## After the area work, commit a27e4b7
+
+The lanes now run as one unit with a look-ahead alignment at the IFFT input
+(LANE_LATENCY 18,369 instead of 17,367), the weights are staged after the last pass,
+and the control, beam, capture and corner turn were cut. `bash tb/top/run.sh short`
+ended `43 passed, 4 failed`, the four being the listed library read-back misses. It
+now also runs the `weights` case, five intervals at 2 kHz that change weight set at
+every interval with W = 6,600 at 8,192 points and W = 2,048 at 2,048 points. Before
+the weight hold two of its lines differed from the model (4,968 and 1,144 bytes); now
+all five match.
+
+`bash tb/top/run.sh full` ended `13 passed, 2 failed` (the read-back and SRAM peak
+misses) in 288 s of simulation:
+
+```
+departure offset 950.3429 to 950.3626 us, spread 19.7 ns
+SRAM interval 1: 48.0 % data halves (18000 writes, 18000 reads), 63.2 % all
+SRAM interval 5: 52.8 % data halves (19800 writes, 19800 reads), 67.5 % all
+SRAM peak over 10 us: 84.0 % data halves, 100.0 % all
+```
+
+The six full-size lines match the model and the departure offset has not moved,
+because the departure is fixed by the schedule and the lines now reach the line
+buffer about 1,000 cycles later, still 71 us before it. The SRAM peak stays over 70 %
+for the same reason as before.
+
 ## Full-size sequence, commit de300dd
 
 `bash tb/top/run.sh full` ran four intervals of 6,000 samples and two of 6,600 at
