@@ -100,7 +100,7 @@ the SRAM port (``formal/murphi``), which were checked before that RTL was writte
        wider IFFT stages 4 per lane).
      - low
      - The count is now about 166 of 208, and the floorplan is made for it.
-     - ``runs/whole-design``: 200 of 208 DP16KD at the word widths of R8. The logic does not fit (146 % of TRELLIS_COMB).
+     - ``runs/whole-design``: 206 of 208 DP16KD and 86 % of TRELLIS_COMB at the word widths of R8, after the area cuts recorded there.
    * - R11
      - A right-side edge clock can only come from a right-corner PLL or a PCLKT2 or
        PCLKT3 pin, so a left-corner PLL cannot drive the output edge clock.

@@ -202,7 +202,8 @@ Upsets and error flags
      - line flagged
    * - Pointers, counters, state machines of the data domains
      - re-initialized between intervals and checked at pass end
-     - at most one line spoiled, flagged by the count check
+     - at most one line spoiled, or both lanes' lines of one pass where the lanes
+       share the counter; the count check flags an input count that goes wrong
    * - Data path pipeline registers
      - none
      - can spoil samples of one line without a flag
