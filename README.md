@@ -3,9 +3,10 @@
 A radiation-tolerant image of an eight-channel SAR elevation beamformer for the
 Lattice ECP5 LFE5U-85F, speed grade 8, CABGA554. Eight LVDS lanes of 12-bit I/Q
 are deframed and written to an external 72-bit SECDED SRAM while the previous
-pulse interval is read back channel by channel. Two compression lanes range-compress
-each channel by fast convolution (block floating point FFT, replica product, IFFT at
-2,048, 4,096 or 8,192 points), and the beam unit normalizes, weights and sums the
+pulse interval is read back channel by channel. Two compression lanes, built as one
+unit with a shared control, range-compress each channel by fast convolution (block
+floating point FFT, replica product, IFFT at 2,048, 4,096 or 8,192 points), and the
+beam unit normalizes, weights and sums the
 eight lines into one beam line, which leaves as 16-bit I/Q on two 400 Mb/s pairs.
 The sequencer, header vote and register bank are triplicated.
 
@@ -66,54 +67,59 @@ record in `runs/` gives the detail.
 
 | Requirement or check | State | Figure | Commit, run |
 | --- | --- | --- | --- |
-| Quantization loss at most 0.5 dB below floating point, with 0.2 dB in hand | met in the bit-exact model | worst 0.196 dB over 1,040 cases (all three lengths, replica lengths up to the longest valid, spread of weight phases); per channel 0.190 dB | 9db9983, `make quantization`, `runs/quantization` |
+| Quantization loss at most 0.5 dB below floating point, with 0.2 dB in hand | met in the bit-exact model | worst 0.200 dB over 1,040 cases (all three lengths, replica lengths up to the longest valid, spread of weight phases); per channel 0.185 dB | c7d8cc5, `make quantization`, `runs/quantization` |
 | SRAM port protocol model-checked before its RTL | met | both Murphi models pass; four planted rule faults each caught | 9db9983, `make model`, `make model-faults` |
-| Compression lane bit-exact against the model | met | every bin and exponent at 2,048, 4,096 and 8,192 points and across a mode change | 52a07d9, `tb/lane/run.sh` |
-| Compression lane out of context, a third above 100 MHz | met | 140.1 and 140.4 MHz at 133 MHz (two seeds) | 52a07d9, `runs/lane-ooc` |
-| Beam unit out of context | met | processing 146.3 / 150.4 MHz, SRAM 176.3 / 169.2 MHz, output 245.6 / 222.3 MHz | f6e3260, `tb/beam/synth.sh` |
-| Capture side | met | word clock 136.4 MHz against 120 MHz, forwarded clock logic 290.2 MHz against 240 MHz, placed on the board's pins | 24159d9, `tb/capture/synth.sh` |
-| SRAM clock domain at 150 MHz with a third in hand | not met | 123.0 MHz against 200 MHz out of context | 0052c74, `runs/sram-ooc` |
-| Control clock at 55 MHz with a third in hand | met on one of two seeds, out of context | 81.3 MHz on seed 2 and 66.3 MHz on seed 1 against 73.3 MHz; processing clock of the schedule 149.0 / 142.4 MHz against 133.3 MHz | 9c127da, `runs/control-ooc` |
-| Three control copies kept apart through synthesis | met | three copies of 1,335 registers, 1,543 voted bits, every voter fed by three drivers | de300dd, `tools/check_tmr_netlist.py` in CI |
-| A single upset in the triplicated control leaves the outputs bit-identical | met at RTL | 4,042 upsets over every state bit and reset-synchronizer flip-flop of each copy | 9c127da, `tb/tmr/run.sh` |
-| Copies placed in separate regions | met for the control unit alone | every cell inside its region, seeds 1 and 2 | 9c127da, `tb/tmr/place.sh` |
-| Whole design fits the LFE5U-85F | not met | TRELLIS_COMB 140 %, FF 92 %, DP16KD 100 %, MULT18X18D 86 % | de300dd, `runs/whole-design` |
-| Every clock met after place and route, on four seeds | not run | the design does not fit | |
-| Every beam line bit-exact at the top level | met in simulation, not on a placed netlist | every line of the short cases (three lengths, a mode change, W + L - 1 = N and N + 1, a false start, SRAM upsets, side loss) and six full-size lines at 6,000 and 6,600 samples; 32 checks pass, 3 listed misses | de300dd, `tb/top/run.sh short` in CI and `full`, `runs/top-sim` |
-| Departure at constant latency | met in simulation | 950.34 to 950.36 us after the interval start, spread 19.7 ns | de300dd, `tb/top/run.sh full`, `runs/top-sim` |
-| SRAM bus load at most 70 % | not met | 48.0 % a 6,000-sample interval, but 83.8 % over the worst 10 us | de300dd, `tb/top/run.sh full`, `runs/top-sim` |
-| Later change: 6,600-sample window | sized and simulated, not closed | sizes, schedule and model cover 6,600 samples; two 6,600-sample lines bit-exact in the full top-level run | de300dd, `runs/top-sim` |
+| Compression lanes bit-exact against the model | met | both lanes with different data, every bin and exponent at 2,048, 4,096 and 8,192 points and across a mode change; a fault on one lane leaves the other's line clean | 0fc6db5, `tb/lane/run.sh` |
+| Compression lanes out of context, a third above 100 MHz | not met | the merged two-lane unit reached 117.4 and 100.3 MHz on seed 2 of two earlier versions against 133 MHz; the final version has not been routed alone; one lane before the merge reached 142.1 / 133.3 MHz | 0fc6db5, `runs/lane-ooc` |
+| Beam unit out of context | met | processing 136.6 / 136.5 MHz against 133 MHz | 9aa295c, `flow/ooc.sh beam_unit 133` |
+| Capture side | met at 120 MHz, not with a third in hand | word clock 142.7 / 138.0 MHz against 160 MHz, on the board's pins | 9aa295c, `tb/capture/synth.sh` |
+| SRAM clock domain at 150 MHz with a third in hand | not met | 133.9 / 135.5 MHz against 200 MHz out of context | 383f97d, `runs/sram-ooc` |
+| Control clock at 55 MHz with a third in hand | met out of context, copies merged | 101.3 / 95.6 MHz against 73.3 MHz | e88ed6e, `runs/control-ooc` |
+| Three control copies kept apart through synthesis | met | three copies of 882 registers, 882 voted bits, every voter fed by three drivers | e88ed6e, `tools/check_tmr_netlist.py` in CI |
+| A single upset in the triplicated control leaves the outputs bit-identical | met at RTL | 2,685 upsets over every state bit and reset-synchronizer flip-flop of each copy, and during header compares and commits | e88ed6e, `tb/tmr/run.sh` |
+| Copies placed in separate regions | not checked for the current copies | the region placement of `control_unit` alone did not finish | e88ed6e, `tb/tmr/place.sh` |
+| Whole design fits the LFE5U-85F | met | TRELLIS_COMB 72,127 (86 %), FF 58,750 (70 %), DP16KD 206 (99 %), MULT18X18D 138 (88 %) | 8fa8daf, `make synth pack`, `runs/whole-design` |
+| Every clock met after place and route, on four seeds | not met; placed, not yet routed | placed on four seeds; after placement nextpnr estimates the processing clock at 55.6 to 60.9 MHz against 100, the SRAM clock at 52.7 to 72.7 against 150, control 49.1 to 56.5 against 55; router2 left 43,022 overused wires after five iterations | 8fa8daf, `make pnr`, `runs/whole-design` |
+| Every beam line bit-exact at the top level | met in simulation, not on a placed netlist | every line of the short cases (three lengths, a mode change, W + L - 1 = N and N + 1, a false start, SRAM upsets, side loss, a weight set change at every interval) and six full-size lines at 6,000 and 6,600 samples; 43 checks pass, 4 listed misses | a27e4b7, `tb/top/run.sh short` in CI and `full`, `runs/top-sim` |
+| Departure at constant latency | met in simulation | 950.34 to 950.36 us after the interval start, spread 19.7 ns | a27e4b7, `tb/top/run.sh full`, `runs/top-sim` |
+| SRAM bus load at most 70 % | not met | 48.0 % a 6,000-sample interval, but 84.0 % over the worst 10 us | a27e4b7, `tb/top/run.sh full`, `runs/top-sim` |
+| Later change: 6,600-sample window | sized and simulated, not closed | sizes, schedule and model cover 6,600 samples; two 6,600-sample lines bit-exact in the full top-level run | a27e4b7, `runs/top-sim` |
 | Every port has its pin and I/O standard | met | 114 port bits on 126 pins, checked against the Trellis database | de300dd, `tools/check_pins.py` in CI |
 | Golden image and dual-boot flash | built, not tried on a board | golden image meets its clocks; the boot chain read back by `ecpunpack` | 72ea4cd, `flow/multiboot.sh` |
-| CI from a clean clone with an empty HOME | passes | 18 checks passed, 0 failed, in about 19 minutes | de300dd, `.ci/run` |
-| Planted faults caught by CI | met | 5 of 5 run faults caught (four in the capture, lane, framer and beam RTL, one in the pin constraints); two more shown equivalent and listed | de300dd, `make mutants` in CI |
+| CI from a clean clone with an empty HOME | passes | 18 checks passed, 0 failed, in 14 m 50 s | 1cbd47d, `.ci/run` |
+| Planted faults caught by CI | met | 5 of 5 run faults caught (four in the capture, lane, framer and beam RTL, one in the pin constraints); two more shown equivalent and listed | 1cbd47d, `make mutants` in CI |
 | 90 % line coverage, netlist smoke test, four-state Icarus run, clock crossing list with routed delays | not built | | |
 
 ## Known issues
 
 These are open, each with its cause. A failing test stays in its testbench as a listed miss.
 
-1. The whole design does not fit the device (TRELLIS_COMB 140 % after packing and
-   every block RAM in use, commit de300dd). The two compression lanes take almost two thirds of the logic, because
-   the quantization target needs 19-bit FFT and 21- to 25-bit IFFT words and each of
-   the twelve aligning IFFT stages costs about 950 LUT4 at those widths. The triplicated
-   control was about 18,400 LUT4 against an estimate of 6,600 before its rework
-   (11,209 LUT4 and 1,034 CCU2C after it). Nothing has been placed and routed at full
-   size, so no clock of the whole design has a routed figure. One attempt outside this
-   tree aligned the FFT's nested block exponents over 512-sample blocks at the IFFT
-   input, which removes 8 of the 12 aligners: one lane fell from 42,015 to 36,392
-   TRELLIS_COMB cells with the worst quantization loss at 0.200 dB, but its second
-   seed reached 129.9 MHz against 133 MHz, so it has not landed.
-2. The SRAM domain reaches 123.0 MHz out of context against the 200 MHz that leaves a
-   third in hand over 150 MHz. The arbiter's choice fans out to requesters across the
-   die; registering the grants is the next step.
-3. The control clock meets 73.3 MHz out of context on seed 2 only (66.3 MHz on seed 1),
-   because each copy's region spans the whole width of the fabric and the voter paths
-   cross it; narrower, taller regions are the next step.
+1. The whole design fits (TRELLIS_COMB 86 %, DP16KD 206 of 208, commit 8fa8daf) only
+   after five cuts, each in its own commit: lane 1 takes lane 0's twiddle tables, the
+   IFFT input is aligned over 1,024-sample blocks so that 9 of the 12 aligning IFFT
+   stages went, tokens and multipliers were made cheaper, the two lanes became one unit
+   with one control and shared delay memories, and the control, beam, capture and
+   corner turn were cut. The lanes still hold about 60 % of the logic, because the
+   quantization target needs 19-bit FFT and 21- to 25-bit IFFT words. The design has
+   been placed on four seeds (PLLs in their corners) but not routed: router2 was still
+   reducing about 43,000 overused wires after five iterations when this was written,
+   and the placement estimate puts every fabric clock far below its target, the
+   processing clock near 60 MHz against 100. No clock of the whole design has a routed
+   figure and no bitstream has been made (`runs/whole-design`).
+2. The SRAM domain reaches 133.9 / 135.5 MHz out of context against the 200 MHz that
+   leaves a third in hand over 150 MHz. The capture FIFOs and the replica store read
+   block RAM on the SRAM clock without the RAM's output register, which costs 4.1 ns;
+   the packer's head pop and the arbiter's grant fan-out are the worst paths.
+3. The compression lanes, now one unit, have not met 133 MHz out of context (117.4 and
+   100.3 MHz on seed 2 of two versions, the last fix not routed alone). The shared
+   twiddle and coefficient logic drives both lanes' multipliers across the unit, and a
+   512-point twiddle table that yosys put in block RAM fed its unfold logic straight
+   from the RAM output. The control copies' region placement has not been run since
+   the copies were cut to 882 registers each.
 4. The replica store's lane read port closes at read latency 2 only because the lanes
    register the word at once. That cross-unit path has been timed only in a scratch
    wrapper (168.6 MHz), not in a placed top level.
-5. The SRAM peak load is 83.8 % over 10 us against 70 %, because both 2,048-sample
+5. The SRAM peak load is 84.0 % over 10 us against 70 %, because both 2,048-sample
    prefetch FIFOs fill back to back when a read starts. The corner turn's readers
    need pacing.
 6. A library word cannot be read back over SPI: the SRAM side has only a write path.
@@ -137,7 +143,8 @@ These are open, each with its cause. A failing test stays in its testbench as a 
     in simulation; the training search should start from the first clean tap of a
     coarse sweep.
 11. The twiddle tables are corrected at every read but not scrubbed, so a single upset
-    stays until reconfiguration.
+    stays until reconfiguration. Both lanes read the same tables, so an uncorrectable
+    twiddle word flags both lanes' lines of that pass.
 12. An upset in a data-domain pointer is only partly bounded. The captures return to
     idle between windows and the lanes re-initialize their counters at every pass and
     check that they consumed W samples, but the corner turn's FIFO pointers are not
@@ -145,12 +152,20 @@ These are open, each with its cause. A failing test stays in its testbench as a 
     cannot see a prefetch FIFO that is not empty at pass end, because the FIFO may
     already hold the next channel.
     Pipeline registers of the data path carry no protection, and an upset there can
-    spoil samples of one line without a flag.
+    spoil samples of one line without a flag. The lanes share their counters and
+    tokens, so an upset in one of those can spoil both lines of a pass.
 13. `dbf_pkg` uses unpacked array parameters, which Icarus 13 cannot read, so the
     four-state run of the top level has not been done.
 14. Line coverage has not been measured, the synthesized netlist has not been
     simulated, and the clock crossings have no routed-delay check yet.
 15. The golden image's fallback has not been tried on a board; no board is available.
 16. The VOTER_REPAIRS counter has no source; detecting a disagreement would cost about
-    one LUT4 per voted bit.
+    one LUT4 per voted bit. The upset counters and the library read-back word are held
+    once, outside the control copies, so an upset there changes what the host reads.
+17. The requirements' unit estimates are not met: the two lanes take about 44,000 LUT4
+    equivalent against 27,000, the control about 6,100 LUT4 and 625 CCU2C against 6,600,
+    the beam unit about 5,600 against 3,000 and the corner turn about 6,500 against
+    4,300, mostly because of the word widths and the pipelining for 133 MHz.
+18. The capture word clock reaches 142.7 / 138.0 MHz against the 160 MHz that leaves a
+    third in hand over 120 MHz.
 

@@ -75,10 +75,84 @@ An earlier netlist of the working tree, before the control copies were kept apar
 After 20 minutes the analytic placer's overlap stayed at `COMB=24.3%` and the run was
 stopped. No placement picture exists for the whole design yet.
 
+## Third synthesis, commit 8fa8daf
+
+The design lost about 45,000 cells in the commits between de300dd and 8fa8daf. Each
+line below is `make synth pack` of main after the named commits were merged.
+
+| Tree | Cut | TRELLIS_COMB | FF | DPR16X4 | DP16KD | MULT18X18D |
+| --- | --- | --- | --- | --- | --- | --- |
+| de300dd | before | 117,417 (140 %) | 76,633 | 2,071 | 208 | 134 |
+| 05e05b4 | lane 1 reads lane 0's twiddle tables; first control pass; beam and capture cuts | 109,179 (130 %) | 72,746 | 2,057 | 200 | 134 |
+| dfdb03d | look-ahead IFFT alignment over 1,024 samples; cheaper tokens; multiplier registers in the DSP; SRAM domain paths | 85,700 (102 %) | 61,605 | 1,681 | 206 | 138 |
+| 8fa8daf | both lanes as one unit with one control and shared delay memories; second control pass; weight hold | 72,127 (86 %) | 58,750 | 1,131 | 206 | 138 |
+
+```
+Info: 	          TRELLIS_FF:   58750/  83640    70%
+Info: 	        TRELLIS_COMB:   72127/  83640    86%
+Info: 	              DP16KD:     206/    208    99%
+Info: 	          MULT18X18D:     138/    156    88%
+```
+
+Note that nextpnr counts six LUT places for every TRELLIS_DPR16X4 (four for the
+RAM, two for its write port) and adds four for every carry chain, so TRELLIS_COMB
+runs ahead of yosys's LUT4 + 2 CCU2C. The look-ahead alignment and the merged lanes
+each took more than 10,000 cells. The first keeps the worst quantization loss at
+0.200 dB (`runs/quantization`). The second stores both lanes in each delay word,
+which fills block RAM better, and the freed blocks took the three 128-word delays
+out of LUT RAM.
+
+## Placement, commit 8fa8daf
+
+The netlist of 8fa8daf was given to `flow/pnr.sh` on three seeds side by side with
+`--timing-allow-fail`, seeds 1 and 2 with `--parallel-refine --threads 4 --router
+router2`, seed 3 with the committed settings alone (static placer, router1). A
+fourth run, seed 5, placed without routing (`--no-route --write`) to give the
+placement picture. Every seed placed the design in 24 to 27 minutes (SA placement
+time 1,499 s, 1,439 s and 1,603 s). The PLLs sit where the clock plan puts them,
+`clocks.main_pll` at `X125/Y4/EHXPLL_UR` and `clocks.control_pll` at
+`X1/Y4/EHXPLL_UL`, and every clock enters a global buffer.
+
+nextpnr's timing estimate after placement, before routing, in MHz:
+
+| Clock | Target | Seed 1 | Seed 2 | Seed 3 | Seed 5 |
+| --- | --- | --- | --- | --- | --- |
+| processing_clock | 100 | 56.9 | 59.7 | 55.6 | 60.9 |
+| sram_clock | 150 | 72.7 | 52.7 | 53.7 | 67.5 |
+| capture_clock[0] | 120 | 67.0 | 79.9 | 77.0 | 74.1 |
+| capture_clock[1] | 120 | 81.5 | 55.7 | 95.6 | 67.6 |
+| out_word_clock | 100 | 61.4 | 73.6 | 57.6 | 77.1 |
+| control_clock | 55 | 49.1 | 53.7 | 54.6 | 56.5 |
+| left_clk (edge) | 240 | 211.7 | 287.1 | 334.8 | 247.5 |
+| right_clk (edge) | 240 | 238.2 | 277.2 | 233.2 | 321.4 |
+| out_edge_clock | 200 | 1,303.8 | 1,303.8 | 1,303.8 | 1,303.8 |
+
+![placement](placement.png)
+
+The picture is seed 5's placement by top-level unit: the compression lanes (red)
+fill most of the die, the beam unit (green) sits in the middle, the control (blue)
+and the corner turn (orange) at the top by the SRAM banks, the captures (cyan,
+magenta) at the bottom corners.
+
+## What failed
+
+Routing had not converged when this record was written. router2 on seeds 1 and 2
+went from 108,966 overused wires after its first iteration to 43,022 after its fifth
+on seed 2 and 52,248 after its fourth on seed 1, about four minutes an iteration.
+router1 on seed 3 still had 257,560 arcs to route after 790 s. So there is no routed
+design, no hold figure, no routed worst path and no bitstream yet.
+
+Every clock of the fabric misses its target by a wide margin in the placement
+estimate, the processing clock at 56 to 61 MHz against 100. Out of context the
+units met 133 MHz (except the merged lanes), so the loss is in the spread of a
+design that fills 86 % of the die: the lanes alone span it. The control copies were
+placed without their regions, since the regions of `tools/tmr_regions.py` are only
+applied by `tb/tmr/place.sh`.
+
+
 ## What follows
 
-The design must lose about a third of its logic before placement is worth running.
-The candidates, largest first, are a look-ahead alignment of the FFT's nested block
-exponents at the IFFT input, which would remove most of the per-stage aligners, a
-smaller triplicated state (the stored headers and stamps), and the beam unit's
-decoders and shifters. Each must keep the quantization report within its target.
+Routing needs less congestion: a floorplan that keeps each unit in its area, the
+control regions, and fewer cells. The merged lanes' worst out-of-context paths (the
+shared twiddle and coefficient logic and a block RAM twiddle read) come first, then
+the SRAM domain's block RAM reads without output registers.
