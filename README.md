@@ -70,7 +70,7 @@ record in `runs/` gives the detail.
 | Quantization loss at most 0.5 dB below floating point, with 0.2 dB in hand | met in the bit-exact model | worst 0.200 dB over 1,040 cases (all three lengths, replica lengths up to the longest valid, spread of weight phases); per channel 0.185 dB | c7d8cc5, `make quantization`, `runs/quantization` |
 | SRAM port protocol model-checked before its RTL | met | both Murphi models pass; four planted rule faults each caught | 9db9983, `make model`, `make model-faults` |
 | Compression lanes bit-exact against the model | met | both lanes with different data, every bin and exponent at 2,048, 4,096 and 8,192 points and across a mode change; a fault on one lane leaves the other's line clean | 0fc6db5, `tb/lane/run.sh` |
-| Compression lanes out of context, a third above 100 MHz | not met | the merged two-lane unit reached 117.4 and 100.3 MHz on seed 2 of two earlier versions against 133 MHz; the final version has not been routed alone; one lane before the merge reached 142.1 / 133.3 MHz | 0fc6db5, `runs/lane-ooc` |
+| Compression lanes out of context, a third above 100 MHz | not met | the merged two-lane unit reached 117.4 and 100.3 MHz routed on seed 2 of two earlier versions against 133 MHz; the committed version is estimated at 97.2 / 76.8 MHz after placement and was not routed; one lane before the merge reached 142.1 / 133.3 MHz | 0fc6db5, `runs/lane-ooc` |
 | Beam unit out of context | met | processing 136.6 / 136.5 MHz against 133 MHz | 9aa295c, `flow/ooc.sh beam_unit 133` |
 | Capture side | met at 120 MHz, not with a third in hand | word clock 142.7 / 138.0 MHz against 160 MHz, on the board's pins | 9aa295c, `tb/capture/synth.sh` |
 | SRAM clock domain at 150 MHz with a third in hand | not met | 133.9 / 135.5 MHz against 200 MHz out of context | 383f97d, `runs/sram-ooc` |
@@ -111,7 +111,8 @@ These are open, each with its cause. A failing test stays in its testbench as a 
    block RAM on the SRAM clock without the RAM's output register, which costs 4.1 ns;
    the packer's head pop and the arbiter's grant fan-out are the worst paths.
 3. The compression lanes, now one unit, have not met 133 MHz out of context (117.4 and
-   100.3 MHz on seed 2 of two versions, the last fix not routed alone). The shared
+   100.3 MHz routed on seed 2 of two earlier versions; the committed version is
+   estimated at 97.2 and 76.8 MHz after placement and was not routed). The shared
    twiddle and coefficient logic drives both lanes' multipliers across the unit, and a
    512-point twiddle table that yosys put in block RAM fed its unfold logic straight
    from the RAM output. The control copies' region placement has not been run since

@@ -181,3 +181,12 @@ router spends most of its time on the last few hundred congested wires.
 
 The pair's "before" figures add a routed lane 0 to a lane 1 that was only packed.
 `runs/lane-ooc/run.sh` was not used for this run and still describes one lane.
+
+## The committed version, 0fc6db5
+
+v13 as committed was placed again by `bash flow/ooc.sh compression_lane 133 "1 2"`
+on the tree of a27e4b7 (the same lane logic). After placement nextpnr estimated
+97.2 MHz on seed 1 and 76.8 MHz on seed 2 against 133 MHz, and both seeds were still
+routing when this was written, so the unit has no routed figure and misses its
+target by the estimate.
+
