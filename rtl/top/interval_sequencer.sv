@@ -79,13 +79,18 @@ module interval_sequencer
   localparam int LAST_PASS      = START_COMPRESS + (PASSES - 1) * PASS_SPACING;
   localparam int WEIGHT_RELEASE = LANE_LATENCY + N_MAX + WEIGHT_SLACK;
 
+  // whether the timebase has yet to reach a stamp, wrap-safe over half the stamp range
+  function automatic logic not_reached(input logic [STAMP_BITS-1:0] stamp);
+    return $signed(timebase - stamp) < 0;
+  endfunction
+
   // Staging request once the previous interval's last pass is done with the replica
   // store. The release is counted from that interval's own start stamp, because the
   // next interval is often accepted while the previous one is still in its passes.
   logic [STAMP_BITS-1:0] release_time;
   logic                  release_armed, replica_busy;
 
-  assign replica_busy = release_armed && $signed(timebase - release_time) < 0;
+  assign replica_busy = release_armed && not_reached(release_time);
   assign queue_pop    = !stage_valid && queue_count != 2'd0 && !replica_busy;
 
   always_ff @(posedge clock or posedge reset)
@@ -116,8 +121,8 @@ module interval_sequencer
   logic [STAMP_BITS-1:0] weight_next, weight_time;
   logic                  weight_next_armed, weight_next_busy, weight_busy;
 
-  assign weight_next_busy = weight_next_armed && $signed(timebase - weight_next) < 0;
-  assign weight_busy      = weight_hold && $signed(timebase - weight_time) < 0;
+  assign weight_next_busy = weight_next_armed && not_reached(weight_next);
+  assign weight_busy      = weight_hold && not_reached(weight_time);
 
   always_ff @(posedge clock or posedge reset)
     if (reset) begin
