@@ -79,15 +79,15 @@ record in `runs/` gives the detail.
 | A single upset in the triplicated control leaves the outputs bit-identical | met at RTL | 2,685 upsets over every state bit and reset-synchronizer flip-flop of each copy, and during header compares and commits | e88ed6e, `tb/tmr/run.sh` |
 | Copies placed in separate regions | not checked for the current copies | the region placement of `control_unit` alone did not finish | e88ed6e, `tb/tmr/place.sh` |
 | Whole design fits the LFE5U-85F | met | TRELLIS_COMB 72,127 (86 %), FF 58,750 (70 %), DP16KD 206 (99 %), MULT18X18D 138 (88 %) | 8fa8daf, `make synth pack`, `runs/whole-design` |
-| Every clock met after place and route, on four seeds | not met; placed, not yet routed | placed on four seeds; after placement nextpnr estimates the processing clock at 55.6 to 60.9 MHz against 100, the SRAM clock at 52.7 to 72.7 against 150, control 49.1 to 56.5 against 55; router2 left 43,022 overused wires after five iterations | 8fa8daf, `make pnr`, `runs/whole-design` |
+| Every clock met after place and route, on four seeds | not met; placed, not yet routed | placed on four seeds; after placement nextpnr estimates the processing clock at 55.6 to 60.9 MHz against 100, the SRAM clock at 52.7 to 72.7 against 150, control 49.1 to 56.5 against 55; router2 stalled near 43,000 overused wires after seven iterations and the runs were stopped | 8fa8daf, `make pnr`, `runs/whole-design` |
 | Every beam line bit-exact at the top level | met in simulation, not on a placed netlist | every line of the short cases (three lengths, a mode change, W + L - 1 = N and N + 1, a false start, SRAM upsets, side loss, a weight set change at every interval) and six full-size lines at 6,000 and 6,600 samples; 43 checks pass, 4 listed misses | a27e4b7, `tb/top/run.sh short` in CI and `full`, `runs/top-sim` |
 | Departure at constant latency | met in simulation | 950.34 to 950.36 us after the interval start, spread 19.7 ns | a27e4b7, `tb/top/run.sh full`, `runs/top-sim` |
 | SRAM bus load at most 70 % | not met | 48.0 % a 6,000-sample interval, but 84.0 % over the worst 10 us | a27e4b7, `tb/top/run.sh full`, `runs/top-sim` |
 | Later change: 6,600-sample window | sized and simulated, not closed | sizes, schedule and model cover 6,600 samples; two 6,600-sample lines bit-exact in the full top-level run | a27e4b7, `runs/top-sim` |
 | Every port has its pin and I/O standard | met | 114 port bits on 126 pins, checked against the Trellis database | de300dd, `tools/check_pins.py` in CI |
 | Golden image and dual-boot flash | built, not tried on a board | golden image meets its clocks; the boot chain read back by `ecpunpack` | 72ea4cd, `flow/multiboot.sh` |
-| CI from a clean clone with an empty HOME | passes | 18 checks passed, 0 failed, in 14 m 50 s | 1cbd47d, `.ci/run` |
-| Planted faults caught by CI | met | 5 of 5 run faults caught (four in the capture, lane, framer and beam RTL, one in the pin constraints); two more shown equivalent and listed | 1cbd47d, `make mutants` in CI |
+| CI from a clean clone with an empty HOME | passes | 18 checks passed, 0 failed, in 13 m 50 s | 334449b, `.ci/run` |
+| Planted faults caught by CI | met | 5 of 5 run faults caught (four in the capture, lane, framer and beam RTL, one in the pin constraints); two more shown equivalent and listed | 334449b, `make mutants` in CI |
 | 90 % line coverage, netlist smoke test, four-state Icarus run, clock crossing list with routed delays | not built | | |
 
 ## Known issues
@@ -101,8 +101,8 @@ These are open, each with its cause. A failing test stays in its testbench as a 
    with one control and shared delay memories, and the control, beam, capture and
    corner turn were cut. The lanes still hold about 60 % of the logic, because the
    quantization target needs 19-bit FFT and 21- to 25-bit IFFT words. The design has
-   been placed on four seeds (PLLs in their corners) but not routed: router2 was still
-   reducing about 43,000 overused wires after five iterations when this was written,
+   been placed on four seeds (PLLs in their corners) but not routed: router2 stalled
+   near 43,000 overused wires after seven iterations and the runs were stopped,
    and the placement estimate puts every fabric clock far below its target, the
    processing clock near 60 MHz against 100. No clock of the whole design has a routed
    figure and no bitstream has been made (`runs/whole-design`).

@@ -186,7 +186,7 @@ The pair's "before" figures add a routed lane 0 to a lane 1 that was only packed
 
 v13 as committed was placed again by `bash flow/ooc.sh compression_lane 133 "1 2"`
 on the tree of a27e4b7 (the same lane logic). After placement nextpnr estimated
-97.2 MHz on seed 1 and 76.8 MHz on seed 2 against 133 MHz, and both seeds were still
-routing when this was written, so the unit has no routed figure and misses its
+97.2 MHz on seed 1 and 76.8 MHz on seed 2 against 133 MHz, and both seeds were
+stopped in routing, so the unit has no routed figure and misses its
 target by the estimate.
 

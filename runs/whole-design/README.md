@@ -136,11 +136,12 @@ magenta) at the bottom corners.
 
 ## What failed
 
-Routing had not converged when this record was written. router2 on seeds 1 and 2
-went from 108,966 overused wires after its first iteration to 43,022 after its fifth
-on seed 2 and 52,248 after its fourth on seed 1, about four minutes an iteration.
-router1 on seed 3 still had 257,560 arcs to route after 790 s. So there is no routed
-design, no hold figure, no routed worst path and no bitstream yet.
+Routing did not converge, and every run was stopped. router2 on seed 2 went from
+108,966 overused wires after its first iteration to 42,375 after its sixth and
+43,662 after its seventh, about four minutes an iteration, and seed 1 stood at
+50,801 after its sixth. router1 on seed 3 still had 213,018 arcs to route after
+2,224 s. So there is no routed design, no hold figure, no routed worst path and no
+bitstream.
 
 Every clock of the fabric misses its target by a wide margin in the placement
 estimate, the processing clock at 56 to 61 MHz against 100. Out of context the
