@@ -395,8 +395,10 @@ SRAM timing budget
 ------------------
 
 The SRAM runs at 150 MHz (T = 6.667 ns) on one address and control bus for both
-parts. Address, control and write data leave from I/O output registers on the
-rising edge of the SRAM clock. ``sram_clk`` leaves from an output DDR register with
+parts. Address and control leave from I/O output registers on the rising edge of
+the SRAM clock. Write data and their drive enable leave from fabric registers on the
+same edge, because the I/O logic of a data pin has one clock and its input register
+runs on the capture clock. ``sram_clk`` leaves from an output DDR register with
 D0 = 0 and D1 = 1 on the same clock, so its rising edge reaches the pins half a
 cycle after the signals it samples and the same kind of output path carries both.
 A clock in phase with the signals would leave a hold margin of -0.7 ns (tH plus the

@@ -27,18 +27,27 @@ module sram_phy (
   input  logic [71:0] sram_dq_in
 );
 
-  // address and control registers, packed into the I/O cells
+  // Address and control registers. syn_useioff asks the packer to place each
+  // one in the I/O logic of its pin.
+  (* syn_useioff *) logic [19:0] address_register;
+  (* syn_useioff *) logic        chip_enable_register, write_enable_register, advance_load_register;
+
+  assign sram_address        = address_register;
+  assign sram_chip_enable_n  = chip_enable_register;
+  assign sram_write_enable_n = write_enable_register;
+  assign sram_advance_load_n = advance_load_register;
+
   always_ff @(posedge clock or posedge reset)
     if (reset) begin
-      sram_chip_enable_n  <= 1'b1;
-      sram_write_enable_n <= 1'b1;
-      sram_advance_load_n <= 1'b0;
-      sram_address        <= '0;
+      chip_enable_register  <= 1'b1;
+      write_enable_register <= 1'b1;
+      advance_load_register <= 1'b0;
+      address_register      <= '0;
     end else begin
-      sram_chip_enable_n  <= !command_valid;
-      sram_write_enable_n <= !(command_valid && command_write);
-      sram_advance_load_n <= 1'b0;
-      sram_address        <= command_address;
+      chip_enable_register  <= !command_valid;
+      write_enable_register <= !(command_valid && command_write);
+      advance_load_register <= 1'b0;
+      address_register      <= command_address;
     end
 
   // write data, two cycles behind the address
@@ -60,8 +69,11 @@ module sram_phy (
     sram_dq_out   <= write_word[1];
   end
 
-  // read capture and retiming
-  logic [71:0] captured;
+  // Read capture and retiming. The capture registers sit in the I/O logic of the
+  // data pins. That cell has one clock for its input, output and tristate
+  // registers, so the write data and the drive enable, on the SRAM clock, stay
+  // in fabric registers.
+  (* syn_useioff *) logic [71:0] captured;
   logic [2:0]  read_pending;
 
   always_ff @(posedge capture_clock)
