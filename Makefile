@@ -47,8 +47,12 @@ pack: $(BUILD)/synth/dbf_top.json
 	grep -q "Info: Packing" $(BUILD)/pack/nextpnr.log
 
 # full-size runs, outside CI
+# Timing may still fail at this stage, so nextpnr runs on to the end and
+# tools/pnr_report.py marks every miss; a release run leaves ALLOW_FAIL empty.
+ALLOW_FAIL ?= --timing-allow-fail
+
 pnr: $(BUILD)/synth/dbf_top.json
-	flow/pnr.sh $< "$(SEEDS)"
+	PLACE_EXTRA="$(ALLOW_FAIL)" ROUTE_EXTRA="$(ALLOW_FAIL)" flow/pnr.sh $< "$(SEEDS)"
 
 bitstream:
 	ecppack --compress --input $(BUILD)/pnr/seed1/dbf_top.config --bit $(BUILD)/pnr/dbf_top.bit

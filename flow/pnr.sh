@@ -3,27 +3,47 @@
 set -euo pipefail
 netlist=$1
 seeds=${2:-"1 2 3 4"}
-out=build/pnr
+out=${PNR_OUT:-build/pnr}
+device="--85k --package CABGA554 --speed 8"
 mkdir -p "$out"
 
+# Placement and routing run as two nextpnr processes, so that a placement survives
+# a routing run that does not finish and the router gets settings of its own.
+# Settings of a loaded netlist override the command line, so they go into its JSON.
+# With router2's defaults the overuse of this design turned back up after about ten
+# iterations, so its search box is wider, the present-congestion cost grows more
+# slowly and the history cost weighs more (runs/whole-design).
+route_settings=${ROUTE_SETTINGS:-"router=router2 threads=2 router2/bbMargin/x=8 router2/bbMargin/y=8 router2/currCongWeightMult=1.0 router2/histCongWeight=2.0"}
+
+place_and_route() {
+  local seed=$1 dir=$out/seed$1
+  mkdir -p "$dir"
+
+  nextpnr-ecp5 $device --json "$netlist" --lpf constraints/dbf.lpf \
+    --placer "${PLACER:-static}" --seed "$seed" ${PLACE_EXTRA:-} --no-route \
+    --write "$dir/placed.json" --report "$dir/placed.json.report" \
+    --log "$dir/place.log" --quiet
+  python3 tools/placement_png.py "$dir/placed.json" "$dir/placement.png" > "$dir/placement.txt"
+
+  python3 tools/route_settings.py "$dir/placed.json" "$dir/route_input.json" $route_settings
+  nextpnr-ecp5 $device --json "$dir/route_input.json" --lpf constraints/dbf.lpf \
+    --no-pack --no-place ${ROUTE_EXTRA:-} \
+    --textcfg "$dir/dbf_top.config" \
+    --report "$dir/report.json" --detailed-timing-report \
+    --write "$dir/routed.json" \
+    --log "$dir/nextpnr.log" --quiet
+}
+
 for seed in $seeds; do
-  mkdir -p "$out/seed$seed"
-  nextpnr-ecp5 --85k --package CABGA554 --speed 8 \
-    --json "$netlist" --lpf constraints/dbf.lpf \
-    --placer static --seed "$seed" ${PNR_EXTRA:-} \
-    --textcfg "$out/seed$seed/dbf_top.config" \
-    --report "$out/seed$seed/report.json" --detailed-timing-report \
-    --write "$out/seed$seed/routed.json" \
-    --log "$out/seed$seed/nextpnr.log" --quiet &
+  place_and_route "$seed" &
 done
 status=0
 for job in $(jobs -p); do wait "$job" || status=1; done
 
 for seed in $seeds; do
+  echo "== seed $seed"
   python3 tools/pnr_report.py "$out/seed$seed/report.json" "$out/seed$seed/nextpnr.log" \
     > "$out/seed$seed/summary.txt" || status=1
-  python3 tools/placement_png.py "$out/seed$seed/routed.json" "$out/seed$seed/placement.png" \
-    > "$out/seed$seed/placement.txt" || status=1
-  echo "== seed $seed"; cat "$out/seed$seed/summary.txt"
+  cat "$out/seed$seed/summary.txt"
 done
 exit $status
