@@ -10,7 +10,7 @@ module lane_delay #(
   output logic [WIDTH-1:0] data_out
 );
 
-  localparam int SHORT = 2;
+  localparam int SHORT = 5;
 
   if (DEPTH <= SHORT) begin : g_registers
     logic [WIDTH-1:0] chain [DEPTH];

@@ -97,7 +97,7 @@ module lane_sdf_stage
     else if (position_a == POSITION_BITS'(SPAN - 1)) bypass_leaving <= bypass_a;
 
   // The sample, its stored partner and their side information wait for the
-  // butterfly in a delay line, which is LUT RAM from three cycles on.
+  // butterfly in a delay line, which is LUT RAM from six cycles on.
   localparam int SIDE_BITS = EXPONENT_BITS + 1 + 2 * STORE_WIDTH + 2 * WIDE;
 
   logic [LANES-1:0][SIDE_BITS-1:0] side_a, side_e;

@@ -93,11 +93,16 @@ of one lane.
 | Sub-block buffers after stages 4 and 6 | 512 and 128 | 4 `FFT_WIDTH` + 4 | block RAM | parity per lane and mantissa |
 | Look-ahead buffer at the IFFT input | 1,024 | 2 (2 `IFFT_IN_WIDTH` + `EXPONENT_BITS` + 3) | block RAM | parity per lane, mantissa and exponent |
 | Other delays, sub-block buffers of 32 to 2 | 8 to 64 | as above | LUT RAM or registers | parity per lane and mantissa |
-| Delays of FFT stages 11 to 13 and IFFT stages 1 to 3 | 1 to 4 | as above | registers or LUT RAM | none, like pipeline registers |
+| Delays of FFT stages 11 to 13 and IFFT stages 1 to 3 | 1 to 4 | as above | registers | none, like pipeline registers |
 | Twiddles of 8,192 and 2,048 points | 1,024 and 256 | 36 + 7 | block RAM | (43,36) SECDED, corrected at the read |
 | Twiddles of 512 points and less | 64 and less | 36 | LUT ROM | configuration memory |
 
-`lane_delay` puts a delay of more than 64 words in block RAM (`BLOCK_ABOVE`). The
+`lane_delay` keeps a delay of up to five words in registers and puts one of more
+than 64 words in block RAM (`BLOCK_ABOVE`). The five-word side delays of IFFT stages
+11 to 13, the four-word partner and difference delays of FFT stage 11 and IFFT stage
+3 and the replica product's data delay used to be LUT RAM. In the whole design the
+logic cells, not the flip-flops, are the scarce resource, and a TRELLIS_DPR16X4 takes
+six of them for 64 bits. The
 128-word delays moved there when the lanes were merged. As LUT RAM each took 80 to
 104 TRELLIS_DPR16X4 cells and a read multiplexer of about 300 LUT4 per lane, and in
 block RAM the pair takes three DP16KD. The wider words also fill the block RAM better,
@@ -112,9 +117,7 @@ These delays stay in LUT RAM:
 | FFT stage 7, IFFT stage 7 | 63 | 80, 100 | 80, 100 | three DP16KD each, and the device has two to spare |
 | FFT stage 8 and its sub-block buffer | 31, 32 | 80 | 40, 40 | as above |
 | IFFT stages 4 to 6, FFT stages 9 and 10, sub-block buffer after stage 10 | 6 to 30 | 80 to 96 | 20 to 48 | one or two LUT RAM rows, no multiplexer to speak of |
-| side delays of IFFT stages 11 to 13 | 5 | 219 | 55 each | 1,095 flip-flops each as registers |
-| data delays of the twelve twiddle rotators and the replica product | 9 and 4 | 76 to 100 | 19 to 25 | one LUT RAM row |
-| partner and difference delays of FFT stage 11 and IFFT stage 3 | 4 | 76 to 88 | 19 to 22 | as above |
+| data delays of the twelve twiddle rotators | 9 | 76 to 100 | 19 to 25 | one LUT RAM row |
 
 The twiddle tables are shared by the two lanes. Only the first octant of each table is
 stored, as `c` and `s`, and the read unfolds it by symmetry.
