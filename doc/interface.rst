@@ -198,9 +198,9 @@ the counters alone.
 The counters (R/C) saturate at 0xFFFFFFFF, and any write clears one. When an event
 and the clear meet in one cycle, the clear goes first and the event is counted, so
 the counter reads 1. The counters and the read-back registers (LIBRARY_READ_LOW,
-LIBRARY_READ_HIGH and LIBRARY_STATUS bit 2) are held once, not in the triplicated
-control, so an upset in one of them changes the value read until the next event,
-clear or read-back. The writable registers are triplicated.
+LIBRARY_READ_HIGH and LIBRARY_STATUS bits 1, 2 and 15-8) are held once, not in the
+triplicated control, so an upset in one of them changes the value read until the
+next event, clear or read-back. The writable registers are triplicated.
 
 Writing LIBRARY_DATA_HIGH writes ``{LIBRARY_DATA_HIGH, LIBRARY_DATA_LOW}`` to the
 SRAM word at LIBRARY_ADDRESS, with its check bits, and then increments
@@ -208,12 +208,17 @@ LIBRARY_ADDRESS. A run of consecutive words therefore needs one address write an
 two data writes a word. A write to LIBRARY_READ reads the word at LIBRARY_ADDRESS
 through the SECDED decoder, leaves the address alone, and fills the read-back
 registers and the status bits. The corrected data are returned, and the word in SRAM
-is not rewritten by the read. A strobe that arrives while the SRAM domain is in
-reset is dropped and sets the dropped bit, which stays set until LIBRARY_STATUS is
-written. When a library write and a scrubber write-back meet on one word, the
-library data are what the word holds afterwards. The library window does not guard
-a replica or weight set that a header in flight names. The host must rewrite only
-entries that no interval uses until the rewrite is complete.
+is not rewritten by the read. A word with an uncorrectable error is returned as
+stored, with bit 2 set and its syndrome in bits 15-8. The registers hold the result
+less than 1 us after the strobe, so a read of them in the next frame returns it. The
+library window covers 0x10000 to 0xFFFFF. A write or read below it is refused by the
+SRAM side, so it changes no word and leaves the read-back registers as they were. A
+strobe that arrives while the SRAM domain is in reset is dropped and sets the
+dropped bit, which stays set until LIBRARY_STATUS is written. When a library write
+and a scrubber write-back meet on one word, the library data are what the word holds
+afterwards. The library window does not guard a replica or weight set that a header
+in flight names. The host must rewrite only entries that no interval uses until the
+rewrite is complete.
 
 Library image
 -------------
@@ -467,6 +472,12 @@ returns the word with every host write issued before it applied (D1, H1), and a
 host write issued after it is not seen. Which of the two is issued first is free,
 so staging gets the old or the new word, never a mix of the two. The host must not
 rewrite an entry that an interval in flight uses.
+
+**A host read and a host write on one SRAM word.** Library reads and writes leave
+the host FIFO in the order of their strobes (D3), so a read returns every library
+write strobed before it and none strobed after it. A read issued between the
+scrubber's read of a word and its write-back returns the same corrected data as a
+read after it, and it does not cancel the write-back, because only a write does.
 
 **A library strobe while the previous one is pending.** The register bank holds one
 library request at a time. A write to LIBRARY_DATA_HIGH or LIBRARY_READ while a

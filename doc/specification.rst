@@ -690,14 +690,15 @@ until it has seen CS# high.
 
 The register bank holds one library request at a time and raises it for exactly one
 cycle. If the SRAM side is not ready in that cycle, the request is dropped and
-LIBRARY_STATUS bit 3 is set. LIBRARY_ADDRESS steps on when a write request is
-taken. The corrected bit (bit 1) and the syndrome (bits 15-8) of LIBRARY_STATUS
-read zero, because the SRAM side reports only uncorrectable read-backs.
+LIBRARY_STATUS bit 3 is set. LIBRARY_ADDRESS steps on when a write request is taken.
+A read request carries the address alone, and the SRAM side answers it with the
+checked word, its syndrome and its corrected and uncorrectable bits, which cross
+back and are loaded together into the read-back registers.
 
 A read decodes the voted register state in the cycle after the port's read strobe,
 when the port loads its shift register. The decoder holds no state, so one instance
 outside the copies serves all three. The six upset counters and the read-back word
-with its uncorrectable bit are held once in ``control_unit`` (``host_status_t``),
+with its status bits are held once in ``control_unit`` (``host_status_t``),
 beside the event crossings and the response input that feed them.
 
 Triplication
@@ -727,6 +728,7 @@ stamp epoch                     processing           control              reques
 timebase restart flag           processing           control              two-flop, level
 interval descriptor             control              processing           request/acknowledge on held data
 SRAM upset counts               SRAM                 control              request/acknowledge on held data
+library read-back word          SRAM                 control              request/acknowledge on held data
 processing upset counts         processing           control              request/acknowledge on held data
 ``side_reset_request`` (2)      control              side word clock      asynchronous assertion, released by the
                                                                           top level's reset synchronizer
@@ -789,6 +791,11 @@ Scenario        Good input, must pass                                         Ba
 ``spi``         identification, library address and data read back,           SCLK at 20 MHz
                 a library write with its address step, a frame cut short,
                 a dropped library write, SRAM events counted and cleared
+``library``     LIBRARY_READ of a clean word, of the same word right after    the SRAM side answers from the next
+                a write to it, of a data bit, a check bit and a double        address
+                error, with the status bits and the address left alone, and
+                a read strobe while the previous read is pending, dropped
+                with bit 3 until LIBRARY_STATUS is written
 ``resets``      control reset in an SPI frame, a frame right after it,        none
                 processing reset in mid-interval, later starts accepted
 ==============  ============================================================  ============================================
@@ -1142,9 +1149,10 @@ others are stated against it.
        finds the FIFO full is dropped by the register port and reported in its
        library status.
    * - D3
-     - A host read of a library word, where the register port offers one, goes
-       through the same FIFO as the host writes, in order with them, and H1 and D1
-       apply to it as to a staging read.
+     - A host read of a library word goes through the same FIFO as the host
+       writes, in order with them, and H1 and D1 apply to it as to a staging read.
+       A host read below 0x10000 is refused like a write. A host read never
+       cancels a scrub write-back.
    * - X1
      - While the SRAM domain is in reset, no requester is granted and the host FIFO
        is not ready. A reset empties the host FIFO, whose writes were never reported
@@ -1154,12 +1162,17 @@ others are stated against it.
 We do not depend on the parts forwarding write data to a read of the same word in
 the following cycles. H1 makes the order on the bus the order of effect, whatever
 the parts do, and it costs two 20-bit comparators for each read that can be held.
-Only staging and scrub reads can be. Capture and the lanes stay below the library,
-host and scrub writes stay in it, and O1 and O2 keep capture out of the half that
-the lanes read, so a lane read never matches a pending write. The cancel in S3 needs only one
-comparator between the scrubber's address register and the address of each issued
-host write. The scrubber does not reread a word after a cancel, because the host
-write has just given it new check bits.
+Only staging, scrub and host reads can be. The host FIFO keeps no register of the
+address that will reach its head next, so a host read sits out the cycle after it
+reaches the head, as the scrubber does after it moves on, and its hold flag is
+worked out in that cycle. A read right behind a host write to the same word is
+therefore issued three cycles after the write, as H1 requires, and one behind a
+write to another word two cycles after it instead of one. Capture and the lanes stay
+below the library, host and scrub writes stay in it, and O1 and O2 keep capture out
+of the half that the lanes read, so a lane read never matches a pending write. The
+cancel in S3 needs only one comparator between the scrubber's address register and
+the address of each issued host write. The scrubber does not reread a word after a
+cancel, because the host write has just given it new check bits.
 
 The figure of 16 in P2 follows from the bus load. Staging and the host can each be
 promoted at most once in 17 grants, so capture and the lanes keep at least 15 of

@@ -41,10 +41,11 @@ package control_pkg;
   localparam int COUNT_FLAGGED_LINES      = 5;
   localparam int EVENT_BITS          = 8;
 
-  // LIBRARY_STATUS bits, bit 1 (corrected) stays 0 because the SRAM side
-  // reports only uncorrectable read-backs
+  // LIBRARY_STATUS bits
+  localparam int LIBRARY_CORRECTED     = 1;
   localparam int LIBRARY_UNCORRECTABLE = 2;
   localparam int LIBRARY_DROPPED       = 3;
+  localparam int LIBRARY_SYNDROME      = 8;
 
   // control clock cycles, 55 MHz
   localparam int SOFT_RESET_CYCLES   = 16;
@@ -78,6 +79,8 @@ package control_pkg;
   typedef struct packed {
     logic [COUNTERS-1:0][31:0]  counters;
     logic [63:0]                read_word;
+    logic [7:0]                 read_syndrome;
+    logic                       read_corrected;
     logic                       read_uncorrectable;
   } host_status_t;
 
@@ -94,8 +97,10 @@ package control_pkg;
     for (int lane = 0; lane < 8; lane++)
       status[16 + 2*lane +: 2] = training[lane];
     library_status = '0;
+    library_status[LIBRARY_CORRECTED]     = host.read_corrected;
     library_status[LIBRARY_UNCORRECTABLE] = host.read_uncorrectable;
     library_status[LIBRARY_DROPPED]       = bank.dropped;
+    library_status[LIBRARY_SYNDROME +: 8] = host.read_syndrome;
 
     case (address)
       REG_IDENTIFICATION:     return IDENTIFICATION;

@@ -33,7 +33,9 @@ module control_unit
   input  logic                          host_ready,
   input  logic                          host_response_valid,
   input  logic [SRAM_DATA_BITS-1:0]     host_response_data,
+  input  logic                          host_response_corrected,
   input  logic                          host_response_double,
+  input  logic [SRAM_CHECK_BITS-1:0]    host_response_syndrome,
   output logic                          host_response_ready,
 
   // capture sides, lanes 0-3 on the left word clock and 4-7 on the right
@@ -253,6 +255,8 @@ module control_unit
 
       if (host_response_valid) begin
         host_status.read_word          <= host_response_data;
+        host_status.read_syndrome      <= host_response_syndrome;
+        host_status.read_corrected     <= host_response_corrected;
         host_status.read_uncorrectable <= host_response_double;
       end
     end

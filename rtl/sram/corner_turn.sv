@@ -39,10 +39,17 @@ module corner_turn
   input  interval_t                  interval,
   output logic                       interval_ready,
   input  logic                       host_valid,
+  input  logic                       host_write,
   input  logic [SRAM_ADDR_BITS-1:0]  host_address,
   input  logic [SRAM_DATA_BITS-1:0]  host_data,
   output logic                       host_ready,
   output logic                       host_busy,
+  output logic                       host_response_valid,
+  output logic [SRAM_DATA_BITS-1:0]  host_response_data,
+  output logic                       host_response_corrected,
+  output logic                       host_response_double,
+  output logic [SRAM_CHECK_BITS-1:0] host_response_syndrome,
+  input  logic                       host_response_ready,
 
   // processing domain
   input  logic                       processing_clock,
@@ -99,16 +106,17 @@ module corner_turn
     .destination_valid(stage_arrived), .destination_data(stage_held),
     .destination_ready(stage_take));
 
-  // host writes, done once issued
-  logic host_arrived, host_take, host_pending;
-  logic [SRAM_ADDR_BITS+SRAM_DATA_BITS-1:0] host_held;
+  // host requests, a write done once issued, a read once its word is back
+  logic host_arrived, host_take, host_pending, host_held_write;
+  logic [SRAM_ADDR_BITS-1:0] host_held_address;
+  logic [SRAM_DATA_BITS-1:0] host_held_data;
 
-  handshake #(.WIDTH(SRAM_ADDR_BITS+SRAM_DATA_BITS)) host_crossing (
+  handshake #(.WIDTH(1+SRAM_ADDR_BITS+SRAM_DATA_BITS)) host_crossing (
     .source_clock(control_clock), .source_reset(control_reset),
-    .source_valid(host_valid), .source_data({host_address, host_data}),
+    .source_valid(host_valid), .source_data({host_write, host_address, host_data}),
     .source_ready(host_ready),
     .destination_clock(sram_clock), .destination_reset(sram_reset),
-    .destination_valid(host_arrived), .destination_data(host_held),
+    .destination_valid(host_arrived), .destination_data({host_held_write, host_held_address, host_held_data}),
     .destination_ready(host_take));
 
   sync_bit host_busy_sync (
@@ -140,7 +148,8 @@ module corner_turn
   logic stager_busy, stage_done;
   interval_t stage_result;
   logic [SRAM_DATA_BITS-1:0] response_data;
-  logic response_double;
+  logic response_double, response_corrected;
+  logic [SRAM_CHECK_BITS-1:0] response_syndrome;
   logic lane_request, lane_grant, lane_response;
   logic [SRAM_ADDR_BITS-1:0] lane_address;
   logic stage_request, stage_grant, stage_response;
@@ -266,19 +275,33 @@ module corner_turn
   logic [71:0] command_data;
   logic        phy_read_valid;
   logic [71:0] phy_read_data;
+  logic        host_response, unused_response_ready;
 
   sram_arbiter #(.SCRUB_FIRST(SCRUB_FIRST), .SCRUB_LAST(SCRUB_LAST)) arbiter (
     .clock(sram_clock), .reset(sram_reset),
     .capture_request, .capture_grant, .capture_address, .capture_word(capture_word_coded),
     .lane_request, .lane_grant, .lane_address, .lane_response,
     .stage_request, .stage_grant, .stage_address, .stage_next_address, .stage_response,
-    .host_valid(host_arrived), .host_ready(host_take),
-    .host_address(host_held[SRAM_ADDR_BITS+SRAM_DATA_BITS-1:SRAM_DATA_BITS]),
-    .host_data(host_held[SRAM_DATA_BITS-1:0]), .host_pending, .host_refused,
-    .response_data, .response_double,
+    .host_valid(host_arrived), .host_ready(host_take), .host_write(host_held_write),
+    .host_address(host_held_address), .host_data(host_held_data), .host_pending, .host_refused,
+    .host_response, .response_data, .response_double, .response_corrected, .response_syndrome,
     .command_valid, .command_write, .command_address, .command_data,
     .read_valid(phy_read_valid), .read_data(phy_read_data),
     .corrected(sram_corrected), .uncorrectable(sram_uncorrectable));
+
+  // Library read-back to the control domain. The checked word is offered for one
+  // cycle and is lost if the crossing is still busy, which cannot happen while the
+  // register bank sends one request an SPI frame.
+  handshake #(.WIDTH(SRAM_DATA_BITS+SRAM_CHECK_BITS+2)) host_response_crossing (
+    .source_clock(sram_clock), .source_reset(sram_reset),
+    .source_valid(host_response),
+    .source_data({response_data, response_syndrome, response_corrected, response_double}),
+    .source_ready(unused_response_ready),
+    .destination_clock(control_clock), .destination_reset(control_reset),
+    .destination_valid(host_response_valid),
+    .destination_data({host_response_data, host_response_syndrome, host_response_corrected,
+                       host_response_double}),
+    .destination_ready(host_response_ready));
 
   sram_phy phy (
     .clock(sram_clock), .capture_clock(sram_capture_clock), .reset(sram_reset),

@@ -1,12 +1,13 @@
-// SRAM port arbiter, host write queue and library scrubber
+// SRAM port arbiter, host queue and library scrubber
 //
 // One command a cycle goes to the first request in the priority list that is not
 // held. A library read of a word written in the last two cycles is held, because the
 // write data reach the parts two cycles after the address and we do not rely on the
-// parts forwarding them. The scrubber owns one library word from its read to its
-// write-back, and a host write to that word in between cancels the write-back.
-// Every input of the priority list is a register, so the hold and promotion flags
-// are worked out a cycle ahead from the requesters' next addresses.
+// parts forwarding them. Host reads and writes share one queue, so a host read sees
+// every host write that arrived before it. The scrubber owns one library word from
+// its read to its write-back, and a host write to that word in between cancels the
+// write-back. Every input of the priority list is a register, so the hold and
+// promotion flags are worked out a cycle ahead from the requesters' next addresses.
 module sram_arbiter
   import dbf_pkg::*;
   import secded_pkg::*;
@@ -39,13 +40,17 @@ module sram_arbiter
 
   input  logic                       host_valid,
   output logic                       host_ready,
+  input  logic                       host_write,
   input  logic [SRAM_ADDR_BITS-1:0]  host_address,
   input  logic [SRAM_DATA_BITS-1:0]  host_data,
   output logic                       host_pending,
   output logic                       host_refused,
+  output logic                       host_response,
 
   output logic [SRAM_DATA_BITS-1:0]  response_data,
   output logic                       response_double,
+  output logic                       response_corrected,
+  output logic [SRAM_CHECK_BITS-1:0] response_syndrome,
 
   output logic                       command_valid,
   output logic                       command_write,
@@ -62,12 +67,13 @@ module sram_arbiter
     NONE, CAPTURE, LANE, STAGE, HOST, SCRUB_WRITE, SCRUB_READ
   } source_e;
 
-  // host write queue, two entries in arrival order, coded on entry, in LUT RAM
+  // host queue, two entries in arrival order, coded on entry, in LUT RAM
   logic [SRAM_ADDR_BITS+71:0] host_queue [4];
+  logic [3:0]                 host_reads;
   logic [1:0]                 host_head, host_tail, host_count;
   logic [SRAM_ADDR_BITS-1:0]  host_head_address;
   logic [71:0]                host_head_word;
-  logic                       host_issue, host_take;
+  logic                       host_issue, host_take, host_head_read;
 
   assign host_ready   = host_count != 2'd2;
   assign host_take    = host_valid && host_ready && host_address >= 20'(SRAM_LIBRARY_BASE);
@@ -76,20 +82,29 @@ module sram_arbiter
   always_ff @(posedge clock)
     if (host_take) host_queue[host_tail] <= {host_address, secded_72_64_encode(host_data)};
 
+  // The read bits sit in flip-flops, so that the head's bit is a register ready for
+  // the priority list when the head moves.
   always_ff @(posedge clock or posedge reset)
     if (reset) begin
-      host_head    <= '0;
-      host_tail    <= '0;
-      host_count   <= '0;
-      host_pending <= 1'b0;
-      host_refused <= 1'b0;
+      host_head      <= '0;
+      host_tail      <= '0;
+      host_count     <= '0;
+      host_pending   <= 1'b0;
+      host_refused   <= 1'b0;
+      host_reads     <= '0;
+      host_head_read <= 1'b0;
     end else begin
       automatic logic [1:0] count = host_count + 2'(host_take) - 2'(host_issue);
+      automatic logic [1:0] head  = host_head + 2'(host_issue);
       host_refused <= host_valid && host_ready && !host_take;
-      if (host_take)  host_tail <= host_tail + 1'b1;
-      if (host_issue) host_head <= host_head + 1'b1;
-      host_count   <= count;
-      host_pending <= count != 2'd0;
+      if (host_take) begin
+        host_tail             <= host_tail + 1'b1;
+        host_reads[host_tail] <= !host_write;
+      end
+      host_head      <= head;
+      host_head_read <= (host_take && host_tail == head) ? !host_write : host_reads[head];
+      host_count     <= count;
+      host_pending   <= count != 2'd0;
     end
 
   // scrubber state
@@ -104,9 +119,10 @@ module sram_arbiter
 
   // flags for the priority list, each a flip-flop or a mux of two
   logic stage_promoted, host_promoted;
-  logic stage_held, scrub_held, scrub_settled;
+  logic stage_held, scrub_held, scrub_settled, host_held;
 
   wire stage_free = stage_request && !stage_held;
+  wire host_free  = host_pending && !host_held;
   wire scrub_free = scrub_state == SCRUB_REQUEST && scrub_settled && !scrub_held;
   wire scrub_due  = scrub_state == SCRUB_HOLD && !scrub_cancel;
 
@@ -116,11 +132,11 @@ module sram_arbiter
   always_comb begin
     choice = NONE;
     if (stage_free && stage_promoted)        choice = STAGE;
-    else if (host_pending && host_promoted)  choice = HOST;
+    else if (host_free && host_promoted)     choice = HOST;
     else if (capture_request)                choice = CAPTURE;
     else if (lane_request)                   choice = LANE;
     else if (stage_free)                     choice = STAGE;
-    else if (host_pending)                   choice = HOST;
+    else if (host_free)                      choice = HOST;
     else if (scrub_due)                      choice = SCRUB_WRITE;
     else if (scrub_free)                     choice = SCRUB_READ;
   end
@@ -129,12 +145,14 @@ module sram_arbiter
   assign lane_grant    = choice == LANE;
   assign stage_grant   = choice == STAGE;
   assign host_issue    = choice == HOST;
+  wire   host_read     = host_issue && host_head_read;
+  wire   host_store    = host_issue && !host_head_read;
   wire   scrub_write   = choice == SCRUB_WRITE;
   wire   scrub_read    = choice == SCRUB_READ;
-  wire   write_issue   = capture_grant || host_issue || scrub_write;
+  wire   write_issue   = capture_grant || host_store || scrub_write;
 
   // a host write to the scrubber's word, from its read to its write-back
-  wire host_hits_scrub = host_issue && scrub_state != SCRUB_REQUEST
+  wire host_hits_scrub = host_store && scrub_state != SCRUB_REQUEST
                          && host_head_address == scrub_address;
 
   // issue register, which is also the newer entry of the pending write table
@@ -168,12 +186,12 @@ module sram_arbiter
   // A staging read outside the library comes only from a bad index entry, and H1 is
   // not kept for it.
   function automatic logic hits(input logic [SRAM_ADDR_BITS-1:0] address);
-    return (host_issue && host_head_address == address)
+    return (host_store && host_head_address == address)
         || (scrub_write && scrub_address == address)
         || (command_write && command_address == address);
   endfunction
 
-  logic stage_hit, stage_next_hit, stage_loads;
+  logic stage_hit, stage_next_hit, stage_loads, host_hit, host_settled;
 
   always_ff @(posedge clock or posedge reset)
     if (reset) begin
@@ -182,6 +200,8 @@ module sram_arbiter
       stage_loads    <= 1'b0;
       scrub_held     <= 1'b0;
       scrub_settled  <= 1'b0;
+      host_hit       <= 1'b0;
+      host_settled   <= 1'b0;
     end else begin
       stage_hit      <= hits(stage_address);
       stage_next_hit <= hits(stage_next_address);
@@ -189,9 +209,14 @@ module sram_arbiter
       // the scrubber sits out the cycle after it moves on, so its flag is always settled
       scrub_held     <= hits(scrub_address);
       scrub_settled  <= !scrub_move;
+      // The queue has no register of its next head address, so a host read sits
+      // out the cycle after it reaches the head, and its flag is settled after that.
+      host_hit       <= hits(host_head_address);
+      host_settled   <= host_pending && !host_issue;
     end
 
   assign stage_held = stage_loads ? stage_next_hit : stage_hit;
+  assign host_held  = host_head_read && (host_hit || !host_settled);
 
   // promotion: grants to others while waiting
   logic [$clog2(PROMOTE_AFTER+1)-1:0] stage_passed, host_passed;
@@ -222,13 +247,13 @@ module sram_arbiter
 
   // sources of the reads in flight, issue register plus pin pipeline
   localparam int FLIGHT = READ_LATENCY + 1;
-  logic [2:0] flight [FLIGHT];
+  logic [3:0] flight [FLIGHT];
 
   always_ff @(posedge clock or posedge reset)
     if (reset) begin
       for (int stage = 0; stage < FLIGHT; stage++) flight[stage] <= '0;
     end else begin
-      flight[0] <= {scrub_read, stage_grant, lane_grant};
+      flight[0] <= {host_read, scrub_read, stage_grant, lane_grant};
       for (int stage = 1; stage < FLIGHT; stage++) flight[stage] <= flight[stage-1];
     end
 
@@ -238,7 +263,7 @@ module sram_arbiter
   /* verilator lint_off UNUSEDSIGNAL */
   secded_72_64_result_t repair;
   /* verilator lint_on UNUSEDSIGNAL */
-  logic        checked_valid, lane_checked, stage_checked, scrub_checked;
+  logic        checked_valid, lane_checked, stage_checked, scrub_checked, host_checked;
   logic [71:0] checked_word;
   logic [7:0]  syndrome;
   assign repair = secded_72_64_correct({syndrome, 64'd0});
@@ -249,23 +274,27 @@ module sram_arbiter
       lane_checked  <= 1'b0;
       stage_checked <= 1'b0;
       scrub_checked <= 1'b0;
+      host_checked  <= 1'b0;
       checked_word  <= '0;
       syndrome      <= '0;
       corrected     <= 1'b0;
       uncorrectable <= 1'b0;
     end else begin
       checked_valid <= read_valid;
-      {scrub_checked, stage_checked, lane_checked} <= read_valid ? flight[FLIGHT-1] : 3'b000;
+      {host_checked, scrub_checked, stage_checked, lane_checked} <= read_valid ? flight[FLIGHT-1] : 4'b0000;
       checked_word  <= read_data;
       syndrome      <= secded_72_64_syndrome(read_data);
       corrected     <= checked_valid && repair.corrected;
       uncorrectable <= checked_valid && repair.uncorrectable;
     end
 
-  assign response_data   = checked_word[63:0] ^ repair.data;
-  assign response_double = repair.uncorrectable;
-  assign lane_response   = lane_checked;
-  assign stage_response  = stage_checked;
+  assign response_data      = checked_word[63:0] ^ repair.data;
+  assign response_double    = repair.uncorrectable;
+  assign response_corrected = repair.corrected;
+  assign response_syndrome  = syndrome;
+  assign lane_response      = lane_checked;
+  assign stage_response     = stage_checked;
+  assign host_response      = host_checked;
 
   // A data bit error leaves the check bits right and a check bit error is the
   // syndrome itself, so the scrubber writes back without a second encoder.

@@ -110,7 +110,9 @@ module dbf_top
   logic                       host_valid, host_write, host_ready;
   logic [SRAM_ADDR_BITS-1:0]  host_address;
   logic [SRAM_DATA_BITS-1:0]  host_data, host_response_data;
-  logic                       host_response_valid, host_response_double, host_response_ready;
+  logic                       host_response_valid, host_response_ready;
+  logic                       host_response_corrected, host_response_double;
+  logic [SRAM_CHECK_BITS-1:0] host_response_syndrome;
   logic [1:0]                 side_lost;
   logic                       soft_reset;
   logic                       sram_corrected, sram_uncorrectable;
@@ -121,12 +123,6 @@ module dbf_top
   logic [1:0]                 pass_index;
   interval_t                  pass_interval, depart_interval;
 
-  // Library words are written only. The SRAM side has no read-back path, so a read
-  // request is kept off the write port and a library read over SPI never completes.
-  assign host_response_valid  = 1'b0;
-  assign host_response_data   = '0;
-  assign host_response_double = 1'b0;
-
   control_unit control (
     .control_clock, .control_reset, .control_copy_reset,
     .spi_sck, .spi_cs_n, .spi_mosi, .spi_miso,
@@ -134,7 +130,8 @@ module dbf_top
     .golden_image (1'b0), .scrub_address ('0), .scrub_passes ('0), .voter_repairs ('0),
     .interval_valid, .interval, .interval_ready,
     .host_valid, .host_write, .host_address, .host_data, .host_ready,
-    .host_response_valid, .host_response_data, .host_response_double, .host_response_ready,
+    .host_response_valid, .host_response_data, .host_response_corrected, .host_response_double,
+    .host_response_syndrome, .host_response_ready,
     .capture_clock, .capture_reset ({capture_reset[1], capture_reset[0]}),
     .activity_toggle,
     .header (lane_headers), .header_valid (lane_header_valid),
@@ -181,8 +178,10 @@ module dbf_top
     .sram_advance_load_n (sram_adv_ld_n), .sram_dq_out, .sram_dq_enable, .sram_dq_in,
     .control_clock, .control_reset,
     .interval_valid, .interval, .interval_ready,
-    .host_valid (host_valid && host_write), .host_address, .host_data, .host_ready,
+    .host_valid, .host_write, .host_address, .host_data, .host_ready,
     .host_busy (), .host_refused (),
+    .host_response_valid, .host_response_data, .host_response_corrected, .host_response_double,
+    .host_response_syndrome, .host_response_ready,
     .processing_clock, .processing_reset,
     .stage_valid, .stage_interval, .stage_ready, .weight_hold,
     .staged_valid, .staged_interval, .staged_ready (1'b1),

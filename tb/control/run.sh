@@ -16,7 +16,7 @@ verilator --lint-only -Wall --top-module control_unit tb/control/lint.vlt $rtl
 yosys -q -p "read_slang $(echo $rtl) --top control_unit; hierarchy -check -top control_unit"
 
 verilator --binary --timing -j 2 -Wno-fatal -Wno-lint -Wno-style --top-module tb_control_unit \
-  -Mdir $out/obj $rtl tb/control/tb_control_unit.sv > $out/build.log 2>&1
+  -Mdir $out/obj rtl/pkg/secded_pkg.sv $rtl tb/control/tb_control_unit.sv > $out/build.log 2>&1
 
 status=0
 run() {
@@ -38,11 +38,13 @@ run pass +scenario=false_soh
 run pass +scenario=wrap
 run pass +scenario=side_loss
 run pass +scenario=spi
+run pass +scenario=library
 run pass +scenario=resets
 run fail +scenario=drift +ppm=20 +bad
 run fail +scenario=false_soh +bad
 run fail +scenario=wrap +bad
 run fail +scenario=side_loss +bad
 run fail +scenario=spi +bad
+run fail +scenario=library +bad
 
 exit $status

@@ -4,6 +4,7 @@
 module tb_control_unit;
   import dbf_pkg::*;
   import control_pkg::*;
+  import secded_pkg::*;
 
   // clocks
   real   processing_period = 10.0;
@@ -32,12 +33,13 @@ module tb_control_unit;
   logic             soft_reset;
   logic             interval_valid;
   interval_t        interval;
-  logic             host_valid, host_write, host_response_ready;
+  logic             host_valid, host_write, host_response_ready, host_ready;
   logic [19:0]      host_address;
   logic [63:0]      host_data;
-  logic             host_response_valid = 0, host_ready = 1;
+  logic             host_response_valid = 0, host_response_corrected = 0, host_response_double = 0;
   logic [1:0]       sram_events = '0;
   logic [63:0]      host_response_data = '0;
+  logic [7:0]       host_response_syndrome = '0;
   logic [1:0]       activity_toggle;
   header_t [7:0]    header;
   logic [7:0]       header_valid, header_crc_ok, soh_toggle, trained;
@@ -53,7 +55,8 @@ module tb_control_unit;
     .golden_image (1'b0), .scrub_address (20'h01234), .scrub_passes (32'd7), .voter_repairs ('0),
     .interval_valid, .interval, .interval_ready (1'b1),
     .host_valid, .host_write, .host_address, .host_data, .host_ready,
-    .host_response_valid, .host_response_data, .host_response_double (1'b0), .host_response_ready,
+    .host_response_valid, .host_response_data, .host_response_corrected, .host_response_double,
+    .host_response_syndrome, .host_response_ready,
     .capture_clock, .capture_reset, .activity_toggle,
     .header, .header_valid, .header_crc_ok, .soh_toggle, .trained,
     .sram_clock, .sram_reset, .sram_events,
@@ -221,6 +224,69 @@ module tb_control_unit;
       last_library_data    = host_data;
     end
 
+  // SRAM side of the library window. It takes a request when ready and stays busy
+  // until it has answered, like the crossing, and answers a read after read_delay
+  // with the word decoded as the arbiter does. With +bad it answers from the next
+  // address. host_held_off stands for an SRAM domain that takes nothing.
+  logic [71:0] library_words [logic [19:0]];
+  logic        host_held_off = 0, model_busy = 0;
+  int          library_reads = 0;
+  real         read_delay = 200.0;
+
+  assign host_ready = !host_held_off && !model_busy;
+
+  function automatic logic [71:0] stored_word(input logic [19:0] address);
+    return library_words.exists(address) ? library_words[address] : secded_72_64_encode('0);
+  endfunction
+
+  initial forever begin
+    @(posedge control_clock);
+    if (host_valid && host_ready) begin
+      automatic logic [19:0] address = host_address;
+      model_busy <= 1'b1;
+      if (host_write) begin
+        library_words[address] = secded_72_64_encode(host_data);
+        #(100);
+      end else begin
+        automatic secded_72_64_result_t result;
+        library_reads++;
+        #(read_delay);
+        result = secded_72_64_correct(stored_word(bad ? address + 20'd1 : address));
+        @(posedge control_clock);
+        host_response_valid     <= 1'b1;
+        host_response_data      <= result.data;
+        host_response_syndrome  <= result.syndrome;
+        host_response_corrected <= result.corrected;
+        host_response_double    <= result.uncorrectable;
+        @(posedge control_clock);
+        host_response_valid     <= 1'b0;
+      end
+      @(negedge control_clock);
+      model_busy = 1'b0;
+    end
+  end
+
+  // LIBRARY_STATUS as the last read of this stored word leaves it
+  function automatic logic [31:0] read_status(input logic [71:0] stored, input logic dropped);
+    secded_72_64_result_t result;
+    result = secded_72_64_correct(stored);
+    return {16'd0, result.syndrome, 4'd0, dropped, result.uncorrectable, result.corrected, 1'b0};
+  endfunction
+
+  // one LIBRARY_READ of address, checked against the stored word
+  task automatic library_read_check(input logic [19:0] address, input logic dropped);
+    logic [71:0] stored;
+    logic [63:0] data;
+    stored = stored_word(address);
+    data   = secded_72_64_correct(stored).data;
+    spi_write(REG_LIBRARY_ADDRESS, {12'd0, address});
+    spi_write(REG_LIBRARY_READ, 32'h0);
+    expect_register(REG_LIBRARY_READ_LOW, data[31:0]);
+    expect_register(REG_LIBRARY_READ_HIGH, data[63:32]);
+    expect_register(REG_LIBRARY_STATUS, read_status(stored, dropped));
+    expect_register(REG_LIBRARY_ADDRESS, {12'd0, address});
+  endtask
+
   // start spacing and offsets
   task automatic check_spacing(input int first, input int last, input int tolerance);
     for (int index = first + 1; index <= last && index < accepted.size(); index++) begin
@@ -387,9 +453,9 @@ module tb_control_unit;
         expect_register(REG_SCRUB_PASSES, 32'd7);
         expect_register(REG_STATUS, 32'hAAAA_0000);
         // a library write that the SRAM side cannot take is dropped
-        host_ready = 1'b0;
+        host_held_off = 1'b1;
         spi_write(REG_LIBRARY_DATA_HIGH, 32'h0000_0001);
-        host_ready = 1'b1;
+        host_held_off = 1'b0;
         expect_register(REG_LIBRARY_STATUS, 32'h0000_0008);
         expect_register(REG_LIBRARY_ADDRESS, 32'h0001_2346);
         spi_write(REG_LIBRARY_STATUS, 32'h0);
@@ -403,6 +469,49 @@ module tb_control_unit;
         expect_register(REG_SRAM_CORRECTED, 32'd5);
         spi_write(REG_SRAM_CORRECTED, 32'h0);
         expect_register(REG_SRAM_CORRECTED, 32'd0);
+      end
+
+      "library": begin
+        logic [71:0] word;
+        // a clean word, then the same word right after a write to it
+        library_words[20'h10400] = secded_72_64_encode(64'h0123_4567_89AB_CDEF);
+        library_read_check(20'h10400, 1'b0);
+        spi_write(REG_LIBRARY_DATA_LOW, 32'h7654_3210);
+        spi_write(REG_LIBRARY_DATA_HIGH, 32'hFEDC_BA98);
+        expect_register(REG_LIBRARY_ADDRESS, 32'h0001_0401);
+        library_read_check(20'h10400, 1'b0);
+        if (library_reads != 2 || library_writes != 1)
+          fail($sformatf("%0d reads and %0d writes reached the SRAM side", library_reads, library_writes));
+        // planted errors: a data bit, a check bit and two data bits
+        for (int plant = 0; plant < 3; plant++) begin
+          automatic logic [19:0] address = 20'h10500 + 20'(plant);
+          word = secded_72_64_encode(64'hA5A5_0000_0000_0000 + 64'(plant));
+          case (plant)
+            0: word[37] = !word[37];
+            1: word[66] = !word[66];
+            default: word = word ^ ((72'h1 << 4) | (72'h1 << 61));
+          endcase
+          library_words[address] = word;
+          library_read_check(address, 1'b0);
+        end
+        // A strobe while the previous read is pending is dropped and sets bit 3, and
+        // the read-back keeps the word of the read that was taken. The SRAM side
+        // answers 40 us late, so the second strobe comes while it is busy.
+        word = stored_word(20'h10400);
+        read_delay = 40_000.0;
+        spi_write(REG_LIBRARY_ADDRESS, 32'h0001_0400);
+        spi_write(REG_LIBRARY_READ, 32'h0);
+        spi_write(REG_LIBRARY_ADDRESS, 32'h0001_0500);
+        spi_write(REG_LIBRARY_READ, 32'h0);
+        #30_000;
+        read_delay = 200.0;
+        expect_register(REG_LIBRARY_READ_LOW, 32'h7654_3210);
+        expect_register(REG_LIBRARY_READ_HIGH, 32'hFEDC_BA98);
+        expect_register(REG_LIBRARY_STATUS, read_status(word, 1'b1));
+        if (library_reads != 6) fail($sformatf("%0d reads reached the SRAM side, expected 6", library_reads));
+        spi_write(REG_LIBRARY_STATUS, 32'h0);
+        expect_register(REG_LIBRARY_STATUS, read_status(word, 1'b0));
+        library_read_check(20'h10500, 1'b0);
       end
 
       "resets": begin

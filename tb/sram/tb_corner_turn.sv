@@ -37,9 +37,12 @@ module tb_corner_turn;
   logic model_dq_drive;
   logic interval_valid = 0, interval_ready;
   interval_t interval = '0;
-  logic host_valid = 0, host_ready, host_busy, host_refused;
+  logic host_valid = 0, host_write = 1, host_ready, host_busy, host_refused;
   logic [19:0] host_address = '0;
   logic [63:0] host_data = '0;
+  logic host_response_valid, host_response_corrected, host_response_double, host_response_ready = 1;
+  logic [63:0] host_response_data;
+  logic [7:0] host_response_syndrome;
   logic stage_valid = 0, stage_ready, weight_hold = 0;
   interval_t stage_interval = '0;
   logic staged_valid, staged_ready = 1;
@@ -246,13 +249,30 @@ module tb_corner_turn;
   end
   always @(negedge control_clock) begin
     #(1.5);
-    if (control_reset && (interval_ready || host_ready)) fail("control port ready in reset");
+    if (control_reset && (interval_ready || host_ready || host_response_valid))
+      fail("control port active in reset");
   end
   always @(negedge processing_clock) begin
     #(1.5);
     if (processing_reset && (stage_ready || prefetch_valid != 0 || staged_valid || read_report_valid))
       fail("processing port active in reset");
   end
+
+  // library read-back, one word a cycle of valid
+  int host_responses = 0;
+  realtime host_answered;
+  logic [63:0] host_word;
+  logic host_corrected, host_double;
+  logic [7:0] host_syndrome;
+  always @(negedge control_clock)
+    if (host_response_valid && host_response_ready) begin
+      host_responses++;
+      host_answered  = $realtime;
+      host_word      = host_response_data;
+      host_corrected = host_response_corrected;
+      host_double    = host_response_double;
+      host_syndrome  = host_response_syndrome;
+    end
 
   // upset events
   int sram_singles = 0, sram_doubles = 0;
@@ -306,17 +326,104 @@ module tb_corner_turn;
     stage_valid = 1'b0;
   endtask
 
-  task automatic host_write(input int address, input logic [63:0] data);
+  task automatic host_request(input logic write, input int address, input logic [63:0] data);
     @(negedge control_clock);
+    host_write = write;
     host_address = 20'(address);
     host_data = data;
     host_valid = 1'b1;
     while (!host_ready) @(negedge control_clock);
     @(negedge control_clock);
     host_valid = 1'b0;
+    host_write = 1'b1;
+  endtask
+
+  task automatic library_write(input int address, input logic [63:0] data);
+    host_request(1'b1, address, data);
     repeat (4) @(negedge control_clock);
     while (host_busy) @(negedge control_clock);
   endtask
+
+  // A read of one word that must hold stored, before and after the read. A second
+  // strobe in the cycle after the first finds the port busy, which is where the
+  // register bank drops it, and must give no second response.
+  task automatic library_read(input string name, input int address, input logic [71:0] stored);
+    int responses_before;
+    realtime taken;
+    logic [63:0] data;
+    logic [7:0] syndrome;
+    logic double, single;
+    data     = secded_72_64_correct(stored).data;
+    syndrome = secded_72_64_syndrome(stored);
+    double   = syndrome != 0 && !secded_72_64_correct(stored).corrected;
+    single   = syndrome != 0 && !double;
+    responses_before = host_responses;
+    host_request(1'b0, address, '0);
+    taken = $realtime;
+    host_write = 1'b0;
+    host_address = 20'(address + 1);
+    host_valid = 1'b1;
+    #(1.5);
+    if (host_ready) fail($sformatf("%s: host port ready while the read crosses", name));
+    @(negedge control_clock);
+    host_valid = 1'b0;
+    host_write = 1'b1;
+    for (int waited = 0; host_responses == responses_before && waited < 200; waited++) #(50);
+    #(2_000);
+    if (host_responses != responses_before + 1)
+      fail($sformatf("%s: %0d responses, expected one", name, host_responses - responses_before));
+    else begin
+      if (host_word !== data) fail($sformatf("%s: read %h, expected %h", name, host_word, data));
+      if (host_corrected !== single || host_double !== double || host_syndrome !== syndrome)
+        fail($sformatf("%s: corrected %b uncorrectable %b syndrome %h, expected %b %b %h", name,
+                       host_corrected, host_double, host_syndrome, single, double, syndrome));
+    end
+    if (sram.peek(20'(address)) !== stored) fail($sformatf("%s: the SRAM word is %h", name, sram.peek(20'(address))));
+    $display("%s: %h, corrected %b, uncorrectable %b, syndrome %h, answered %0.0f ns after the take",
+             name, host_word, host_corrected, host_double, host_syndrome, host_answered - taken + 9.09);
+  endtask
+
+  // Host reads run in their own process, one step at a time as the main sequence
+  // asks, because Verilator splits the main process wrongly when it grows by this
+  // much. Step 1 reads a clean word, the same word right behind a write to it, and
+  // words with a data bit, a check bit and a double error placed above the
+  // scrubber, so that only the read sees them, then a word below the library, which
+  // gets no answer. Step 2 reads a word just after an SRAM reset.
+  int host_step = 0, host_step_done = 0;
+
+  initial forever begin
+    int singles_before, doubles_before, responses_before;
+    wait (host_step > host_step_done);
+    if (host_step == 1) begin
+      library_read("host read", REPLICA_BASE + 9, secded_72_64_encode({replica_bin(19), replica_bin(18)}));
+      host_request(1'b1, 32'h20030, 64'hFEDC_BA98_7654_3210);
+      library_read("host read after write", 32'h20030, secded_72_64_encode(64'hFEDC_BA98_7654_3210));
+
+      if (dut.arbiter.scrub_address >= 20'hF0000) fail("the scrubber has passed the planted words");
+      for (int word = 0; word < 3; word++)
+        sram.poke(20'hF0000 + 20'(word), secded_72_64_encode(64'h5A5A_0000_0000_0000 + 64'(word)));
+      sram.flip(20'hF0000, 72'h1 << 45);
+      sram.flip(20'hF0001, 72'h1 << 70);
+      sram.flip(20'hF0002, (72'h1 << 12) | (72'h1 << 13));
+      singles_before = sram_singles;
+      doubles_before = sram_doubles;
+      library_read("host read single", 32'hF0000, sram.peek(20'hF0000));
+      library_read("host read check bit", 32'hF0001, sram.peek(20'hF0001));
+      library_read("host read double", 32'hF0002, sram.peek(20'hF0002));
+      if (sram_singles != singles_before + 2 || sram_doubles != doubles_before + 1)
+        fail($sformatf("host reads counted %0d corrected and %0d uncorrectable", sram_singles - singles_before,
+                       sram_doubles - doubles_before));
+
+      responses_before = host_responses;
+      host_request(1'b0, 32'h0FFFF, '0);
+      #(2_000);
+      if (host_responses != responses_before) fail("a host read below the library was answered");
+    end else begin
+      library_read("host read after an SRAM reset", REPLICA_BASE + 7,
+                   secded_72_64_encode({replica_bin(15), replica_bin(14)}));
+    end
+    host_step_done = host_step;
+  end
 
   int staged_before, reports_before;
 
@@ -466,10 +573,13 @@ module tb_corner_turn;
     $display("scrub: %0d corrected, %0d uncorrectable", sram_singles, sram_doubles);
 
     // host write
-    host_write(32'h20000, 64'h0123_4567_89AB_CDEF);
+    library_write(32'h20000, 64'h0123_4567_89AB_CDEF);
     repeat (10) @(posedge sram_clock);
     if (sram.peek(20'h20000) !== secded_72_64_encode(64'h0123_4567_89AB_CDEF))
       fail($sformatf("host write landed as %h", sram.peek(20'h20000)));
+
+    host_step = 1;
+    wait (host_step_done == 1);
 
     // resets, each alone and in mid-traffic
     overflow_allowed = 1;
@@ -496,6 +606,7 @@ module tb_corner_turn;
     #(10_000);
     @(negedge sram_clock) sram_reset = 1;
     #(300);
+    if (host_ready) fail("host port ready while the SRAM domain is in reset");
     wait (!capture_go[0] && !capture_go[1]);
     fork
       send_interval(10, 0);
@@ -504,6 +615,8 @@ module tb_corner_turn;
         @(negedge sram_clock) sram_reset = 0;
       end
     join
+    host_step = 2;
+    wait (host_step_done == 2);
     pulse_number = 10;
     window_length = 200;
     capture_go[0] = 1;
@@ -538,7 +651,7 @@ module tb_corner_turn;
     control_reset = 1;
     #(300);
     @(negedge control_clock) control_reset = 0;
-    host_write(32'h20010, 64'h55AA_55AA_0000_0002);
+    library_write(32'h20010, 64'h55AA_55AA_0000_0002);
     repeat (10) @(posedge sram_clock);
     if (sram.peek(20'h20010) !== secded_72_64_encode(64'h55AA_55AA_0000_0002))
       fail("host write after a control reset did not land");

@@ -16,8 +16,8 @@ module tb_sram_arbiter;
     forever #3.333 capture_clock = !capture_clock;
   end
 
-  logic capture_request = 0, host_valid = 0;
-  logic capture_grant, lane_grant, stage_grant, host_ready, host_pending, host_refused;
+  logic capture_request = 0, host_valid = 0, host_write = 1;
+  logic capture_grant, lane_grant, stage_grant, host_ready, host_pending, host_refused, host_response;
   logic [19:0] capture_address = '0, host_address = '0;
   logic [71:0] capture_word = '0;
   logic [63:0] host_data = '0;
@@ -45,8 +45,9 @@ module tb_sram_arbiter;
         stage_address <= stage_next_address;
       end
     end
-  logic lane_response, stage_response, response_double, corrected, uncorrectable;
+  logic lane_response, stage_response, response_double, response_corrected, corrected, uncorrectable;
   logic [63:0] response_data;
+  logic [7:0] response_syndrome;
   logic command_valid, command_write, read_valid;
   logic [19:0] command_address;
   logic [71:0] command_data, read_data;
@@ -85,25 +86,29 @@ module tb_sram_arbiter;
   } issue_t;
   issue_t issues [$];
   int cycle = 0;
-  int singles = 0, doubles = 0, stage_reads = 0;
-  logic [63:0] stage_word;
-  logic        stage_flag;
+  int singles = 0, doubles = 0, stage_reads = 0, host_reads = 0;
+  logic [63:0] stage_word, host_word;
+  logic        stage_flag, host_corrected, host_double;
+  logic [7:0]  host_syndrome;
 
   always @(posedge clock) cycle <= cycle + 1;
 
   always @(negedge clock) begin
     #1;
-    // choice codes: 1 capture, 2 lane, 3 stage, 4 host, 5 scrub write, 6 scrub read
+    // choice codes: 1 capture, 2 lane, 3 stage, 4 host write, 5 scrub write, 6 scrub
+    // read, and 7 for a host read
     if (int'(dut.choice) != 0) begin
       automatic logic [19:0] address;
-      case (int'(dut.choice))
+      automatic int source = int'(dut.choice);
+      case (source)
         1:       address = capture_address;
         2:       address = lane_address;
         3:       address = stage_address;
         4:       address = dut.host_head_address;
         default: address = dut.scrub_address;
       endcase
-      issues.push_back('{cycle, int'(dut.choice), address});
+      if (source == 4 && dut.host_head_read) source = 7;
+      issues.push_back('{cycle, source, address});
     end
     if (corrected) singles++;
     if (uncorrectable) doubles++;
@@ -111,6 +116,13 @@ module tb_sram_arbiter;
       stage_reads++;
       stage_word = response_data;
       stage_flag = response_double;
+    end
+    if (host_response) begin
+      host_reads++;
+      host_word      = response_data;
+      host_corrected = response_corrected;
+      host_double    = response_double;
+      host_syndrome  = response_syndrome;
     end
   end
 
@@ -122,6 +134,7 @@ module tb_sram_arbiter;
       4: return "host";
       5: return "scrub write";
       6: return "scrub read";
+      7: return "host read";
       default: return "none";
     endcase
   endfunction
@@ -150,7 +163,7 @@ module tb_sram_arbiter;
   task automatic restart(input logic [63:0] a_word, input logic [71:0] a_flip);
     step();
     reset = 1;
-    capture_request = 0; lane_want = 0; stage_want = 0; host_valid = 0;
+    capture_request = 0; lane_want = 0; stage_want = 0; host_valid = 0; host_write = 1;
     sram.poke(A, secded_72_64_encode(a_word) ^ a_flip);
     sram.poke(B, secded_72_64_encode(E0));
     repeat (3) step();
@@ -167,6 +180,7 @@ module tb_sram_arbiter;
     singles = 0;
     doubles = 0;
     stage_reads = 0;
+    host_reads = 0;
   endtask
 
   // the scrubber's read of A is the first free cycle after the lanes stop, which is
@@ -178,6 +192,28 @@ module tb_sram_arbiter;
   endtask
 
   int c, when, last;
+
+  // one host read entered now, with the check of its response after 40 cycles
+  task automatic host_read_check(input string name, input logic [19:0] address, input logic [63:0] data,
+                                 input logic [71:0] stored);
+    logic [7:0] syndrome;
+    logic       single, double;
+    syndrome = secded_72_64_syndrome(stored);
+    double   = syndrome != 0 && !secded_72_64_correct(stored).corrected;
+    single   = syndrome != 0 && !double;
+    host_valid = 1; host_write = 0; host_address = address;
+    step();
+    host_valid = 0; host_write = 1;
+    repeat (40) step();
+    if (host_reads != 1) fail($sformatf("%s: %0d host read responses", name, host_reads));
+    if (!double && host_word !== data) fail($sformatf("%s: host read returned %h", name, host_word));
+    if (host_corrected !== single || host_double !== double || host_syndrome !== syndrome)
+      fail($sformatf("%s: corrected %b double %b syndrome %h, expected %b %b %h", name, host_corrected,
+                     host_double, host_syndrome, single, double, syndrome));
+    if (sram.peek(address) !== stored) fail($sformatf("%s: the read rewrote the word", name));
+    $display("%s: %h, corrected %b, uncorrectable %b, syndrome %h", name, host_word, host_corrected,
+             host_double, host_syndrome);
+  endtask
 
   // one staging read, loaded into the request register at the next edge
   task automatic stage_read(input logic [19:0] address);
@@ -285,6 +321,88 @@ module tb_sram_arbiter;
     if (!host_refused) fail("host write below the library not refused");
     repeat (5) step();
     if (find(c, 4, 20'h0FFFF) >= 0) fail("refused host write issued");
+
+    // host reads: a read right behind a write of the same word is held as a staging
+    // read would be, and one behind a write of another word sits out one cycle
+    for (int variant = 0; variant < 2; variant++) begin
+      automatic logic [19:0] read_address = variant == 0 ? A : B;
+      restart(D0, '0);
+      host_valid = 1; host_write = 1; host_address = A; host_data = D1;
+      lane_want = 0;
+      step();
+      host_write = 0; host_address = read_address;
+      step();
+      host_valid = 0; host_write = 1;
+      repeat (30) step();
+      when = find(0, 4, A);
+      last = find(0, 7, read_address);
+      if (when < 0 || last != when + 3 - variant)
+        fail($sformatf("host read after write, variant %0d: write at %0d, read at %0d", variant, when, last));
+      if (host_reads != 1 || host_word !== (variant == 0 ? D1 : E0) || host_corrected || host_double)
+        fail($sformatf("host read after write, variant %0d: %0d responses, last %h", variant, host_reads,
+                       host_word));
+      $display("host read after write, variant %0d: write c+0, read c+%0d", variant, last - when);
+      show(when, when + 6);
+    end
+
+    // Reads of a clean word and of a single and a double error. The lanes keep the
+    // bus, so every read waits for its promotion and the scrubber never runs.
+    restart(D0, '0);
+    host_read_check("host read", B, E0, secded_72_64_encode(E0));
+    if (find(0, 7, B) < 0) fail("host read: no read of B issued");
+    restart(D0, '0);
+    sram.flip(B, 72'h1 << 21);
+    host_read_check("host read single", B, E0, secded_72_64_encode(E0) ^ (72'h1 << 21));
+    if (singles != 1 || doubles != 0) fail($sformatf("host read single: counts %0d %0d", singles, doubles));
+    restart(D0, '0);
+    sram.flip(B, 72'h1 << 68);
+    host_read_check("host read check bit", B, E0, secded_72_64_encode(E0) ^ (72'h1 << 68));
+    restart(D0, '0);
+    sram.flip(B, (72'h1 << 1) | (72'h1 << 50));
+    host_read_check("host read double", B, E0, secded_72_64_encode(E0) ^ ((72'h1 << 1) | (72'h1 << 50)));
+    if (singles != 0 || doubles != 1) fail($sformatf("host read double: counts %0d %0d", singles, doubles));
+    if (find(0, 5, B) >= 0) fail("host read: scrub write-back of B");
+
+    // a host read is not a write, so it leaves the scrubber's write-back alone (S3)
+    restart(D0, 72'h1 << 30);
+    free_bus_for_scrub(c);
+    host_valid = 1; host_write = 0; host_address = A;
+    step();
+    host_valid = 0; host_write = 1;
+    repeat (40) step();
+    if (find(c, 6, A) != c || find(c, 7, A) < 0)
+      fail($sformatf("host read in flight: scrub read at c+%0d, host read at c+%0d", find(c, 6, A) - c,
+                     find(c, 7, A) - c));
+    if (find(c, 5, A) < 0 || sram.peek(A) !== secded_72_64_encode(D0))
+      fail("host read in flight: scrub write-back of A cancelled");
+    if (host_reads != 1 || host_word !== D0) fail($sformatf("host read in flight: got %h", host_word));
+    $display("host read in flight: scrub read c+0, host read c+%0d, write-back c+%0d", find(c, 7, A) - c,
+             find(c, 5, A) - c);
+
+    // A full queue is not ready, so a third request waits in the crossing and the
+    // register bank drops a fourth. Reads and writes leave it in arrival order.
+    restart(D0, '0);
+    host_valid = 1; host_write = 0; host_address = A;
+    step();
+    host_write = 1; host_address = A; host_data = D1;
+    step();
+    host_valid = 0;
+    #1;
+    if (host_ready) fail("host queue ready with two requests waiting");
+    repeat (50) step();
+    when = find(0, 7, A);
+    last = find(0, 4, A);
+    if (when < 0 || last <= when) fail($sformatf("host queue order: read at %0d, write at %0d", when, last));
+    if (host_reads != 1 || host_word !== D0) fail($sformatf("host queue order: read returned %h", host_word));
+
+    // a host read below the library is refused like a write
+    step();
+    host_valid = 1; host_write = 0; host_address = 20'h0FFFF;
+    step();
+    host_valid = 0; host_write = 1;
+    if (!host_refused) fail("host read below the library not refused");
+    repeat (10) step();
+    if (find(0, 7, 20'h0FFFF) >= 0 || host_reads != 1) fail("refused host read issued");
 
     if (errors == 0) $display("PASS tb_sram_arbiter");
     else             $display("FAIL tb_sram_arbiter: %0d errors", errors);

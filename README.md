@@ -123,9 +123,16 @@ These are open, each with its cause. A failing test stays in its testbench as a 
 5. The SRAM peak load is 84.0 % over 10 us against 70 %, because both 2,048-sample
    prefetch FIFOs fill back to back when a read starts. The corner turn's readers
    need pacing.
-6. A library word cannot be read back over SPI: the SRAM side has only a write path.
-   The top-level testbench lists `spi_library_readback` and `sram_reset_access` as
-   misses.
+6. Fixed: a library word can now be read back over SPI. A LIBRARY_READ request joins
+   the SRAM arbiter's host queue in order with the library writes, is checked by the
+   same SECDED decoder as staging and scrub reads, and returns to the control domain
+   through its own request/acknowledge crossing with its syndrome and corrected and
+   uncorrectable bits. `spi_library_readback` and `sram_reset_access` pass in
+   `tb/top/run.sh short` and are no longer listed as misses. The full-size run has
+   not been repeated, and the Murphi models still leave host reads out, so the order
+   of a read behind a write rests on `tb/sram` and on the `library` scenario of
+   `tb/control`. The corner turn alone grew from 4,401 to 4,524 LUT4 and from 4,308
+   to 4,402 flip-flops.
 7. In the reset cases the lines cut by a reset leave with the count flag and differ
    from the model, which the testbench allows; whether every such line is flagged has
    not been checked line by line.
