@@ -21,6 +21,7 @@ parser = argparse.ArgumentParser()
 parser.add_argument("placed", help="placed or routed JSON from nextpnr --write")
 parser.add_argument("heatmap", help="prefix and iteration given to router2, e.g. build/x/h_12")
 parser.add_argument("--blocks", type=int, default=8, help="hottest 8 x 8 tile blocks to list")
+parser.add_argument("--long", type=int, default=50, help="span in tiles from which a net counts as long")
 args = parser.parse_args()
 
 prefix, _, iteration = args.heatmap.rpartition("_")
@@ -79,3 +80,40 @@ print(f"\nhottest {BLOCK} x {BLOCK} blocks of {sum(heat.values())} overused wire
 for (bx, by), value in heat.most_common(args.blocks):
     units = ", ".join(f"{unit} {count}" for unit, count in block_units[(bx, by)].most_common(3))
     print(f"  X{bx * BLOCK:>3} Y{by * BLOCK:>3}  {value:>5}  {units}")
+
+# placed wirelength (half perimeter) and the share of long nets
+locations = {}
+for name, cell in cells.items():
+    match = re.match(r"X(\d+)/Y(\d+)/", cell["attributes"].get("NEXTPNR_BEL", ""))
+    if match:
+        locations[name] = (int(match[1]), int(match[2]))
+pins = collections.defaultdict(list)
+for name, cell in cells.items():
+    if name in locations:
+        for bits in cell["connections"].values():
+            for bit in bits:
+                if isinstance(bit, int):
+                    pins[bit].append(locations[name])
+netnames = next(module for module in design["modules"].values() if "settings" in module)["netnames"]
+bit_name = {}
+for net, info in netnames.items():
+    for bit in info["bits"]:
+        if isinstance(bit, int) and (bit not in bit_name or len(net) < len(bit_name[bit])):
+            bit_name[bit] = net
+total = 0
+long_groups = collections.Counter()
+for bit, points in pins.items():
+    name = bit_name.get(bit, "")
+    if len(points) < 2 or name.startswith("$glbnet"):
+        continue
+    xs = [x for x, _ in points]
+    ys = [y for _, y in points]
+    span = max(xs) - min(xs) + max(ys) - min(ys)
+    total += span
+    if span >= args.long:
+        long_groups[".".join(re.sub(r"\[\d+\]", "", name).split(".")[:3])] += span
+long_total = sum(long_groups.values())
+print(f"\nplaced wirelength {total}, of which {long_total} ({100 * long_total / total:.0f} %) "
+      f"in nets spanning {args.long} tiles or more")
+for group, span in long_groups.most_common(6):
+    print(f"  {span:>7}  {group}")

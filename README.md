@@ -74,13 +74,14 @@ record in `runs/` gives the detail.
 | Beam unit out of context | met | processing 136.6 / 136.5 MHz against 133 MHz | 9aa295c, `flow/ooc.sh beam_unit 133` |
 | Capture side | met at 120 MHz, not with a third in hand | word clock 142.7 / 138.0 MHz against 160 MHz, on the board's pins | 9aa295c, `tb/capture/synth.sh` |
 | SRAM clock domain at 150 MHz with a third in hand | not met | 133.9 / 135.5 MHz against 200 MHz out of context | 383f97d, `runs/sram-ooc` |
+| SRAM pins on I/O registers | met for address, control and read data | 22 output and 72 capture registers in SIOLOGIC; write data and drive enable stay in fabric, because an I/O logic cell has one clock | 5ff5bbb, `make pack` |
 | Control clock at 55 MHz with a third in hand | met out of context, copies merged | 101.3 / 95.6 MHz against 73.3 MHz | e88ed6e, `runs/control-ooc` |
 | Three control copies kept apart through synthesis | met | three copies of 882 registers, 882 voted bits, every voter fed by three drivers | e88ed6e, `tools/check_tmr_netlist.py` in CI |
 | A single upset in the triplicated control leaves the outputs bit-identical | met at RTL | 2,685 upsets over every state bit and reset-synchronizer flip-flop of each copy, and during header compares and commits | e88ed6e, `tb/tmr/run.sh` |
 | Copies placed in separate regions | not checked for the current copies | the region placement of `control_unit` alone did not finish | e88ed6e, `tb/tmr/place.sh` |
-| Whole design fits the LFE5U-85F | met | TRELLIS_COMB 72,127 (86 %), FF 58,750 (70 %), DP16KD 206 (99 %), MULT18X18D 138 (88 %) | 8fa8daf, `make synth pack`, `runs/whole-design` |
-| Every clock met after place and route, on four seeds | not met; placed, not yet routed | placed on four seeds; after placement nextpnr estimates the processing clock at 55.6 to 60.9 MHz against 100, the SRAM clock at 52.7 to 72.7 against 150, control 49.1 to 56.5 against 55; router2 stalled near 43,000 overused wires after seven iterations and the runs were stopped | 8fa8daf, `make pnr`, `runs/whole-design` |
-| Every beam line bit-exact at the top level | met in simulation, not on a placed netlist | every line of the short cases (three lengths, a mode change, W + L - 1 = N and N + 1, a false start, SRAM upsets, side loss, a weight set change at every interval) and six full-size lines at 6,000 and 6,600 samples; 43 checks pass, 4 listed misses | a27e4b7, `tb/top/run.sh short` in CI and `full`, `runs/top-sim` |
+| Whole design fits the LFE5U-85F | met | TRELLIS_COMB 70,456 (84 %), FF 62,484 (75 %), DP16KD 206 (99 %), MULT18X18D 138 (88 %), SIOLOGIC 95 | ced31a0, `make synth` and the placement step of `flow/pnr.sh`, `runs/whole-design` |
+| Every clock met after place and route, on four seeds | not met; placed, not routed | placed ten times with two placers; after placement nextpnr estimates the processing clock at 45.1 to 70.6 MHz against 100 (the lowest without timing-driven placement), the SRAM clock at 50.9 to 72.7 against 150, control 48.0 to 59.5 against 55; no routing run came near a legal route (router2 bottomed out between 18,106 and 30,615 overused wires and then rose, router1 stalled with 197,928 of 316,759 arcs left), so no routed clock, hold or bitstream exists | 8fa8daf and ced31a0, `make pnr`, `runs/whole-design` |
+| Every beam line bit-exact at the top level | met in simulation, not on a placed netlist | every line of the short cases (three lengths, a mode change, W + L - 1 = N and N + 1, a false start, SRAM upsets, side loss, a weight set change at every interval) and six full-size lines at 6,000 and 6,600 samples; short: 47 checks pass, none listed; full: 14 pass, `sram_peak` listed | 2afa6a3, `tb/top/run.sh short` in CI and `full`, `runs/top-sim` |
 | Departure at constant latency | met in simulation | 950.34 to 950.36 us after the interval start, spread 19.7 ns | a27e4b7, `tb/top/run.sh full`, `runs/top-sim` |
 | SRAM bus load at most 70 % | not met | 48.0 % a 6,000-sample interval, but 84.0 % over the worst 10 us | a27e4b7, `tb/top/run.sh full`, `runs/top-sim` |
 | Later change: 6,600-sample window | sized and simulated, not closed | sizes, schedule and model cover 6,600 samples; two 6,600-sample lines bit-exact in the full top-level run | a27e4b7, `runs/top-sim` |
@@ -94,22 +95,32 @@ record in `runs/` gives the detail.
 
 These are open, each with its cause. A failing test stays in its testbench as a listed miss.
 
-1. The whole design fits (TRELLIS_COMB 86 %, DP16KD 206 of 208, commit 8fa8daf) only
-   after five cuts, each in its own commit: lane 1 takes lane 0's twiddle tables, the
-   IFFT input is aligned over 1,024-sample blocks so that 9 of the 12 aligning IFFT
-   stages went, tokens and multipliers were made cheaper, the two lanes became one unit
-   with one control and shared delay memories, and the control, beam, capture and
-   corner turn were cut. The lanes still hold about 60 % of the logic, because the
-   quantization target needs 19-bit FFT and 21- to 25-bit IFFT words. The design has
-   been placed on four seeds (PLLs in their corners) but not routed: router2 stalled
-   near 43,000 overused wires after seven iterations and the runs were stopped,
-   and the placement estimate puts every fabric clock far below its target, the
-   processing clock near 60 MHz against 100. No clock of the whole design has a routed
-   figure and no bitstream has been made (`runs/whole-design`).
+1. The whole design does not route. It fits (TRELLIS_COMB 84 %, DP16KD 206 of 208,
+   commit ced31a0) after six cuts, each in its own commit: lane 1 takes lane 0's
+   twiddle tables, the IFFT input is aligned over 1,024-sample blocks so that 9 of the
+   12 aligning IFFT stages went, tokens and multipliers were made cheaper, the two
+   lanes became one unit with one control and shared delay memories, the control,
+   beam, capture and corner turn were cut, and the short lane delays moved from LUT RAM
+   to registers. The lanes still hold about 60 % of the logic, because the
+   quantization target needs 19-bit FFT and 21- to 25-bit IFFT words. The static
+   placer spreads the design over 96 % of the slices. Ten placements with two placers,
+   and router2 with four sets of settings and router1, never came near a legal route:
+   router2 bottomed out at 18,000 to 31,000 overused wires after about ten iterations
+   wherever it ran that long, and then rose, and router1 stalled with 197,928 of 316,759 arcs left. The general
+   wires are 70 to 78 % used, the hottest blocks hold the corner turn and the beam unit,
+   and almost a quarter of the wirelength is in nets of 50 tiles or more, about half of it
+   between the lanes and their block RAM and multipliers. We expect the logic to need
+   a cut of about ten percent before the design routes (`runs/whole-design`). No clock
+   of the whole design has a routed figure and no bitstream has been made.
 2. The SRAM domain reaches 133.9 / 135.5 MHz out of context against the 200 MHz that
    leaves a third in hand over 150 MHz. The capture FIFOs and the replica store read
    block RAM on the SRAM clock without the RAM's output register, which costs 4.1 ns;
    the packer's head pop and the arbiter's grant fan-out are the worst paths.
+   The address, control and read capture registers sit in the pins' I/O logic, but the
+   write data and their drive enable leave from fabric registers, because the I/O
+   logic of a data pin has one clock and its capture register takes the phase-shifted
+   one. Their clock-to-pad skew is not yet known, so the write half of the SRAM timing
+   budget in `doc/interface.rst` is open.
 3. The compression lanes, now one unit, have not met 133 MHz out of context (117.4 and
    100.3 MHz routed on seed 2 of two earlier versions; the committed version is
    estimated at 97.2 and 76.8 MHz after placement and was not routed). The shared

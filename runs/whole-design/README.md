@@ -151,9 +151,87 @@ placed without their regions, since the regions of `tools/tmr_regions.py` are on
 applied by `tb/tmr/place.sh`.
 
 
+## Routing attempts, 8fa8daf and ced31a0
+
+Every run below used `--timing-allow-fail`. The runs on 8fa8daf route the placement
+of seed 5 above, loaded from its JSON with `--no-pack --no-place`, so that the router
+settings meet one placement. tools/route_settings.py writes the settings into the
+netlist. router2 prints its overused wire count after each iteration:
+
+| Netlist and placement | Router | Best (iteration) | Last (iteration) |
+| --- | --- | --- | --- |
+| 8fa8daf, static seed 5 | router2, defaults (search box margin 3) | 20,852 (9) | 25,049 (13) |
+| 8fa8daf, static seed 5 | router2, margin 8 | 19,656 (10) | 25,320 (14) |
+| 8fa8daf, static seed 5 | router2, margin 20 | 18,106 (11) | 31,267 (17) |
+| 8fa8daf, static seed 5 | router2, margin 8, present-cost growth 1.0, history weight 2.0 | 23,250 (15) | 24,208 (17) |
+| 8fa8daf, static seed 5 | router1 | 197,928 of 316,759 arcs left after 3,091 s | |
+| 8fa8daf, static seed 1, `--no-tmdriv` | router2, defaults | 46,191 (4) | 46,191 (4) |
+| 8fa8daf, static seed 2, `--no-tmdriv` | router2, defaults | 30,615 (7) | 41,102 (11) |
+| 8fa8daf, heap seed 1 | router2, margin 20 | 26,326 (9) | 28,083 (11) |
+| ced31a0, static seed 2 | router2, margin 20 | 27,174 (7) | 27,460 (9) |
+| ced31a0, static seed 5 | router2, margin 20 | 27,891 (7) | 28,023 (9) |
+
+Every router2 run lowered its overuse for about ten iterations and then raised it
+again, while the nets took longer detours (1.42 million wires in use after the
+first iteration, 1.60 million after the seventeenth with margin 20). A wider search
+box gave a lower minimum and a faster rise, and the slower present cost only a
+flatter curve. router1 ripped up seven of every ten arcs in its last thousand and
+made no headway. No run came near a legal route, and all were stopped.
+
+`--no-tmdriv` cut the annealer's wirelength by about 1 % (783,456 against 793,220 on
+seed 2) and routed worse. The heap placer gave the best placement estimate so far
+(processing clock 69.7 MHz, control 56.5 MHz, which passes) but no better routing.
+ced31a0 keeps the short lane delays in registers, which takes 1,673 logic cells off
+(TRELLIS_COMB 70,456, 84 %, and 62,484 flip-flops), and its two placements routed no
+better than that of 8fa8daf. The spread between placements is larger than the effect
+of the cut.
+
+`tools/congestion.py` on the placement and the last heatmap of the fourth run:
+
+```
+slices holding a cell: 40277
+slices with both LUTs used: 33645
+wire type                wires      used  overused
+WIRE_TYPE_H02           191008    148606      5516
+WIRE_TYPE_V02           192000    149817      5017
+WIRE_TYPE_H06            95504     69055      3797
+WIRE_TYPE_V06            96000     67381      2586
+total                                        24208
+hottest 8 x 8 blocks of 48722 overused wire-tiles
+  X 72 Y 16    722  corner 257, control 64, sequencer 44
+  X 56 Y 24    717  corner 166, lanes.g_ifft 165, lanes.g_fft 67
+  X 80 Y 24    709  corner 270, lanes.g_ifft 180, sequencer 21
+  X 40 Y 56    666  beam 323, corner 18, lanes.g_twiddle 9
+```
+
+The static placer spreads the design over 96 % of the slices, so no region is left
+for a detour. The length-2 and length-6 wires are 70 to 78 % used on average and
+3 to 4 % of them twice, which is a shortage of wire, not of pin access. The hottest
+blocks hold the corner turn by the top SRAM banks and the beam unit in the middle of
+the die, at about twice the average. 23 % of the placed wirelength (174,754 of
+762,191) is in nets that span 50 tiles or more. About half of that runs between the
+lanes' butterflies and rotators and their delay memories and multipliers, which use
+99 % of the block RAM and 88 % of the multipliers and so sit wherever a free block
+is:
+
+```
+placed wirelength 762191, of which 174754 (23 %) in nets spanning 50 tiles or more
+    35079  compression_unit.g_ifft.butterfly
+    18250  compression_unit.g_fft.g_rotate
+    16987  compression_unit.g_ifft.g_rotate
+    12194  compression_unit.g_fft.butterfly
+```
+
 ## What follows
 
-Routing needs less congestion: a floorplan that keeps each unit in its area, the
-control regions, and fewer cells. The merged lanes' worst out-of-context paths (the
-shared twiddle and coefficient logic and a block RAM twiddle read) come first, then
-the SRAM domain's block RAM reads without output registers.
+The design has to lose logic before it can route. Router settings and placers moved
+the overuse between 18,000 and 31,000 wires, and the 2 % cut of ced31a0 was lost in the
+spread between placements. We expect a cut of the order of ten percent of the logic
+cells to be needed. The candidates we see are narrower IFFT words where the quantization margin allows
+(0.200 dB against the 0.3 dB target), freeing block RAM so that the 63-word delays
+of FFT and IFFT stage 7 leave LUT RAM (180 TRELLIS_DPR16X4 cells and the most
+congested address nets of the lanes), and resets left off data path registers (6,053 LSR pins on
+`processing_reset`). After that come the control regions in the whole-design flow,
+the merged lanes' worst out-of-context paths (the shared twiddle and coefficient
+logic and a block RAM twiddle read), and the SRAM domain's block RAM reads without
+output registers.
