@@ -163,7 +163,7 @@ netlist. router2 prints its overused wire count after each iteration:
 | 8fa8daf, static seed 5 | router2, defaults (search box margin 3) | 20,852 (9) | 25,049 (13) |
 | 8fa8daf, static seed 5 | router2, margin 8 | 19,656 (10) | 25,320 (14) |
 | 8fa8daf, static seed 5 | router2, margin 20 | 18,106 (11) | 31,267 (17) |
-| 8fa8daf, static seed 5 | router2, margin 8, present-cost growth 1.0, history weight 2.0 | 23,250 (15) | 24,208 (17) |
+| 8fa8daf, static seed 5 | router2, margin 8, present-cost growth 1.0, history weight 2.0 | 23,250 (15) | 25,431 (18) |
 | 8fa8daf, static seed 5 | router1 | 197,928 of 316,759 arcs left after 3,091 s | |
 | 8fa8daf, static seed 1, `--no-tmdriv` | router2, defaults | 46,191 (4) | 46,191 (4) |
 | 8fa8daf, static seed 2, `--no-tmdriv` | router2, defaults | 30,615 (7) | 41,102 (11) |
@@ -186,7 +186,8 @@ ced31a0 keeps the short lane delays in registers, which takes 1,673 logic cells 
 better than that of 8fa8daf. The spread between placements is larger than the effect
 of the cut.
 
-`tools/congestion.py` on the placement and the last heatmap of the fourth run:
+`tools/congestion.py` on the placement and on the heatmap of the fourth run's
+seventeenth iteration:
 
 ```
 slices holding a cell: 40277
