@@ -43,6 +43,20 @@ because the departure is fixed by the schedule and the lines now reach the line
 buffer about 1,000 cycles later, still 71 us before it. The SRAM peak stays over 70 %
 for the same reason as before.
 
+## Library read-back, commit 2afa6a3
+
+With the SPI read-back path built, `bash tb/top/run.sh short` ended `47 passed, 0
+failed`: `spi_library_readback` in the short, resets and weights cases and
+`sram_reset_access` pass and left the list of misses. `bash tb/top/run.sh full`
+ended `14 passed, 1 failed`, the failure being the listed `sram_peak`. The departure
+offset and the SRAM load did not move:
+
+```
+departure offset 950.3429 to 950.3626 us, spread 19.7 ns
+SRAM interval 1: 48.0 % data halves (18000 writes, 18000 reads), 63.2 % all
+SRAM peak over 10 us: 84.0 % data halves, 100.0 % all
+```
+
 ## Full-size sequence, commit de300dd
 
 `bash tb/top/run.sh full` ran four intervals of 6,000 samples and two of 6,600 at
