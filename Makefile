@@ -34,9 +34,10 @@ top-test:
 # whole design
 synth: $(BUILD)/synth/dbf_top.json
 
-$(BUILD)/synth/dbf_top.json: flow/rtl.f flow/synth.ys $(shell cat flow/rtl.f 2>/dev/null)
+$(BUILD)/synth/dbf_top.json: flow/rtl.f flow/synth.ys tools/strip_carry_out.py $(shell cat flow/rtl.f 2>/dev/null)
 	mkdir -p $(BUILD)/synth
 	yosys -q -l $(BUILD)/synth/yosys.log -s flow/synth.ys
+	$(PYTHON) tools/strip_carry_out.py $@ dbf_top
 	$(PYTHON) tools/utilization.py $(BUILD)/synth/dbf_top.json > $(BUILD)/synth/utilization.txt
 	cat $(BUILD)/synth/utilization.txt
 
