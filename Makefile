@@ -7,7 +7,7 @@ DEVICE  := --85k --package CABGA554 --speed 8
 export PYTHONPATH := $(CURDIR)/model
 
 .PHONY: test lint model-test unit-tests top-test synth pack check-pins \
-        model model-faults mutants multiboot quantization pnr bitstream ooc-lane full-sim clean
+        model model-faults mutants multiboot quantization pnr bitstream ooc-lane full-sim four-state clean
 
 # CI entry point: every check side by side, one log each in build/logs; the
 # single-check targets run one entry of the same list
@@ -73,6 +73,9 @@ ooc-lane:
 
 full-sim:
 	bash tb/top/run.sh full
+
+four-state:
+	bash tb/top/four_state.sh
 
 clean:
 	rm -rf $(BUILD)/*

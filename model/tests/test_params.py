@@ -7,7 +7,9 @@ from dbf_model import params
 
 PACKAGE = Path(__file__).resolve().parents[2] / "rtl" / "pkg" / "dbf_pkg.sv"
 SCALAR = re.compile(r"localparam\s+(?:int|bit)\s+(\w+)\s*=\s*([^;]+);")
-ARRAY = re.compile(r"localparam\s+int\s+(\w+)\s*\[1:13\]\s*=\s*'\{([^}]*)\};")
+TABLE = re.compile(r"function automatic int (\w+)\(input int stage\);\s*case \(stage\)(.*?)endcase\s*endfunction",
+                   re.S)
+CHOICE = re.compile(r"([\w\s,]+):\s*return\s+(\d+);")
 
 
 def arithmetic_block(text):
@@ -23,18 +25,34 @@ def evaluate(expression, known):
     return eval(expression, {"__builtins__": {}}, dict(known))
 
 
+def stage_table(body):
+    """Values of stages 1 to 13 from the case items of a per-stage function."""
+    values, default = {}, None
+    rest = CHOICE.sub("", body)
+    if rest.strip():
+        raise ValueError(f"unparsed case items: {rest.strip()!r}")
+    for labels, value in CHOICE.findall(body):
+        if labels.strip() == "default":
+            default = int(value)
+        else:
+            for label in labels.split(","):
+                values[int(label)] = int(value)
+    if default is None and len(values) < 13:
+        raise ValueError("a stage table without a value for every stage")
+    return tuple(values.get(stage, default) for stage in range(1, 14))
+
+
 def parse_block(block):
-    """Every constant of the block. Any other line that is not a comment fails."""
+    """Every constant and stage table of the block. Any other line that is not a comment fails."""
     constants = {}
-    for line in block.splitlines():
+    for match in TABLE.finditer(block):
+        constants[match.group(1).upper()] = stage_table(match.group(2))
+    for line in TABLE.sub("", block).splitlines():
         code = line.split("//")[0].strip()
         if not code:
             continue
-        array = ARRAY.fullmatch(code)
         scalar = SCALAR.fullmatch(code)
-        if array:
-            constants[array.group(1)] = tuple(int(v) for v in array.group(2).split(","))
-        elif scalar:
+        if scalar:
             constants[scalar.group(1)] = evaluate(scalar.group(2), constants)
         else:
             raise ValueError(f"unparsed line: {line!r}")
@@ -58,7 +76,15 @@ def compare(constants):
 def test_package_matches_model():
     constants = parse_block(arithmetic_block(PACKAGE.read_text()))
     assert len(constants) >= 20
+    assert {"FFT_SHIFT_8192", "IFFT_WIDTH", "IFFT_SHIFT"} <= constants.keys()
     assert compare(constants) == []
+
+
+def test_a_changed_stage_table_is_caught():
+    block = arithmetic_block(PACKAGE.read_text())
+    changed = block.replace("7, 8:    return 24;", "7, 8:    return 23;")
+    assert changed != block
+    assert compare(parse_block(changed)) != []
 
 
 def test_a_changed_constant_is_caught():

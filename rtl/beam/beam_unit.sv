@@ -107,10 +107,36 @@ module beam_unit
   logic [3:0]                 incoming_spacing;
   logic [8:0]                 weight_index;
 
+  // Icarus cannot select a field of an indexed array element, so it reads the
+  // lane words' and the line intervals' fields from copies.
+`ifdef __ICARUS__
+  logic [BIN_BITS-1:0]              lane_bin [LANES];
+  logic signed [IFFT_OUT_WIDTH-1:0] lane_re [LANES], lane_im [LANES];
+  interval_t                        current_interval, weighted_interval;
+
+  for (genvar lane = 0; lane < LANES; lane++) begin : g_lane_fields
+    lane_out_t word;
+    assign word           = lane_data[lane];
+    assign lane_bin[lane] = word.bin;
+    assign lane_re[lane]  = word.re;
+    assign lane_im[lane]  = word.im;
+  end
+
+  assign current_interval  = line_interval[write_buffer];
+  assign weighted_interval = line_interval[buffer[WEIGHT_LATENCY]];
+`define LANE(lane, field) lane_``field[lane]
+`define CURRENT(field) current_interval.field
+`define WEIGHTED(field) weighted_interval.field
+`else
+`define LANE(lane, field) lane_data[lane].field
+`define CURRENT(field) line_interval[write_buffer].field
+`define WEIGHTED(field) line_interval[buffer[WEIGHT_LATENCY]].field
+`endif
+
   // breakpoint index and fraction straight from the lane ports
-  assign incoming_bin     = lane_valid[0] ? lane_data[0].bin : lane_data[LANES-1].bin;
+  assign incoming_bin     = lane_valid[0] ? `LANE(0, bin) : `LANE(LANES-1, bin);
   assign incoming_spacing = line_start ? interval.weight_spacing_log2
-                                       : line_interval[write_buffer].weight_spacing_log2;
+                                       : `CURRENT(weight_spacing_log2);
 
   always_ff @(posedge clock) begin
     weight_index <= 9'(incoming_bin >> incoming_spacing);
@@ -133,15 +159,15 @@ module beam_unit
 
   always_ff @(posedge clock) begin
     for (int lane = 0; lane < LANES; lane++) begin
-      sample_re[0][lane] <= lane_valid[lane] ? lane_data[lane].re : '0;
-      sample_im[0][lane] <= lane_valid[lane] ? lane_data[lane].im : '0;
+      sample_re[0][lane] <= lane_valid[lane] ? `LANE(lane, re) : '0;
+      sample_im[0][lane] <= lane_valid[lane] ? `LANE(lane, im) : '0;
       exponent[0][lane]  <= out_exponent[lane];
     end
     lane_flag_union  <= flags_now;
     largest_exponent <= exponent_now;
     lanes_active     <= lane_valid != '0;
     lanes_disagree <= lane_valid != '0
-                   && (lane_valid != '1 || lane_data[0].bin != lane_data[LANES-1].bin);
+                   && (lane_valid != '1 || `LANE(0, bin) != `LANE(LANES-1, bin));
     bin[0]        <= incoming_bin;
     stage_pass[0] <= pass;
     buffer[0]     <= line_start ? !write_buffer : write_buffer;
@@ -154,7 +180,7 @@ module beam_unit
       valid[0] <= 1'b0;
     else
       valid[0] <= lane_valid != '0
-               && incoming_bin < (line_start ? interval.window : line_interval[write_buffer].window);
+               && incoming_bin < (line_start ? interval.window : `CURRENT(window));
 
   // pipeline bookkeeping
   always_ff @(posedge clock or posedge reset)
@@ -196,11 +222,20 @@ module beam_unit
   );
 
   always_ff @(posedge clock) begin
+`ifdef __ICARUS__
+    for (int stage = 1; stage <= WEIGHT_LATENCY; stage++)
+      for (int lane = 0; lane < LANES; lane++) begin
+        sample_re[stage][lane] <= sample_re[stage-1][lane];
+        sample_im[stage][lane] <= sample_im[stage-1][lane];
+        exponent[stage][lane]  <= exponent[stage-1][lane];
+      end
+`else
     for (int stage = 1; stage <= WEIGHT_LATENCY; stage++) begin
       sample_re[stage] <= sample_re[stage-1];
       sample_im[stage] <= sample_im[stage-1];
       exponent[stage]  <= exponent[stage-1];
     end
+`endif
     for (int stage = 1; stage <= WEIGHT_LATENCY; stage++)
       fraction[stage] <= fraction[stage-1];
   end
@@ -215,11 +250,11 @@ module beam_unit
       .sample_re     (sample_re[WEIGHT_LATENCY][lane]),
       .sample_im     (sample_im[WEIGHT_LATENCY][lane]),
       .exponent      (exponent[WEIGHT_LATENCY][lane]),
-      .norm_exponent (line_interval[buffer[WEIGHT_LATENCY]].norm_exponent),
+      .norm_exponent (`WEIGHTED(norm_exponent)),
       .weight_low    (weight_low[lane]),
       .weight_high   (weight_high[lane]),
       .fraction      (fraction[WEIGHT_LATENCY]),
-      .spacing_log2  (line_interval[buffer[WEIGHT_LATENCY]].weight_spacing_log2),
+      .spacing_log2  (`WEIGHTED(weight_spacing_log2)),
       .weighted_re   (weighted_re[lane]),
       .weighted_im   (weighted_im[lane]),
       .saturated     (weighted_saturated[lane])
@@ -448,7 +483,7 @@ module beam_unit
             reader_bin    <= '0;
             reader_next_bin <= 1;
             word_count    <= '0;
-            header_flags  <= line_interval[write_buffer].flags & DEPARTURE_FLAGS;
+            header_flags  <= `CURRENT(flags) & DEPARTURE_FLAGS;
             reader_flags  <= line_flags[write_buffer] | flag_set[write_buffer];
             reader_owns   <= 1'b1;
             reader_forced <= 1'b0;
@@ -520,11 +555,13 @@ module beam_unit
 
   always_ff @(posedge clock or posedge reset)
     if (reset) begin
-      write_buffer  <= 1'b0;
-      line_interval <= '{default: '0};
-      line_flags    <= '{default: '0};
-      line_exponent <= '{default: '0};
-      line_final    <= '{default: '0};
+      write_buffer <= 1'b0;
+      for (int line = 0; line < 2; line++) begin
+        line_interval[line] <= '0;
+        line_flags[line]    <= '0;
+        line_exponent[line] <= '0;
+        line_final[line]    <= '0;
+      end
     end else begin
       for (int line = 0; line < 2; line++)
         line_flags[line] <= line_flags[line] | flag_set[line];
@@ -631,3 +668,7 @@ module beam_unit
   assign word_data = delivered[31:0];
 
 endmodule
+
+`undef LANE
+`undef CURRENT
+`undef WEIGHTED

@@ -108,8 +108,17 @@ module beam_weighting
                 && 10'(lowest_one(sample_re)) == -left_shift - 1;
     tie_im[0]   <= HALF_EVEN && sample_im != '0 && left_shift < 0
                 && 10'(lowest_one(sample_im)) == -left_shift - 1;
+    // Icarus cannot assign an array slice, so it moves the delay lines an
+    // element at a time.
+`ifdef __ICARUS__
+    for (int step = 1; step < 3; step++) begin
+      tie_re[step] <= tie_re[step-1];
+      tie_im[step] <= tie_im[step-1];
+    end
+`else
     tie_re[1:2] <= tie_re[0:1];
     tie_im[1:2] <= tie_im[0:1];
+`endif
 
     coarse_re      <= extended_re >>> {shift_1[SHIFT_BITS-1:3], 3'b000};
     coarse_im      <= extended_im >>> {shift_1[SHIFT_BITS-1:3], 3'b000};
@@ -131,10 +140,19 @@ module beam_weighting
   end
 
   always_ff @(posedge clock) begin
+`ifdef __ICARUS__
+    for (int step = 1; step < 3; step++) begin
+      sign_re[step]     <= sign_re[step-1];
+      sign_im[step]     <= sign_im[step-1];
+      overflow_re[step] <= overflow_re[step-1];
+      overflow_im[step] <= overflow_im[step-1];
+    end
+`else
     sign_re[1:2]     <= sign_re[0:1];
     sign_im[1:2]     <= sign_im[0:1];
     overflow_re[1:2] <= overflow_re[0:1];
     overflow_im[1:2] <= overflow_im[0:1];
+`endif
   end
 
   // weight interpolation, w = round(w[i] * 2^P + (w[i+1] - w[i]) * f, P),

@@ -163,9 +163,21 @@ module weight_store
 
   // read pipeline: address, RAM, hold register, two correction stages, lane order
   always_ff @(posedge clock) begin
+    // Icarus cannot take a whole array or an array pattern in a nonblocking
+    // assignment, so it moves them an element at a time.
+`ifdef __ICARUS__
+    for (int bank = 0; bank < BANKS; bank++) port_b_held[bank] <= port_b_data[bank];
+    index_odd[0]    <= read_index[0];
+    read_checked[0] <= read_enable;
+    for (int step = 1; step < 5; step++) begin
+      index_odd[step]    <= index_odd[step - 1];
+      read_checked[step] <= read_checked[step - 1];
+    end
+`else
     port_b_held <= port_b_data;
     index_odd    <= '{read_index[0], index_odd[0], index_odd[1], index_odd[2], index_odd[3]};
     read_checked <= '{read_enable, read_checked[0], read_checked[1], read_checked[2], read_checked[3]};
+`endif
 
     for (int lane = 0; lane < LANES; lane++) begin
       weight_low[lane]  <= index_odd[4] ? corrected_word[2*lane+1] : corrected_word[2*lane];
@@ -226,7 +238,11 @@ module weight_store
 
   always_ff @(posedge sram_clock) begin
     if (scrub_state == SCRUB_WAIT)
+`ifdef __ICARUS__
+      for (int bank = 0; bank < BANKS; bank++) scrub_raw[bank] <= port_a_data[bank];
+`else
       scrub_raw <= port_a_data;
+`endif
     if (scrub_state == SCRUB_SELECT)
       scrub_code <= scrub_raw[scrub_bank];
     if (scrub_state == SCRUB_SYNDROME) begin

@@ -7,6 +7,17 @@
 // even parity bit on write, checked as the word leaves, so a transient upset in the
 // memory is reported with that word. A reset of either side empties the FIFO on both
 // sides, the other side's copy asserted asynchronously and released on its own clock.
+
+// Icarus cannot declare an automatic variable in a procedural block, so it gets
+// static ones, which act the same here because each is written before it is read.
+`ifndef AUTOMATIC
+`ifdef __ICARUS__
+`define AUTOMATIC
+`else
+`define AUTOMATIC automatic
+`endif
+`endif
+
 module async_fifo #(
   parameter int WIDTH  = 32,
   parameter int DEPTH  = 16,
@@ -83,9 +94,12 @@ module async_fifo #(
       read_binary_at_write <= '0;
       write_full           <= 1'b0;
     end else begin
-      automatic logic             push = write_valid && write_ready;
-      automatic logic [ABITS:0] next = write_binary + (ABITS+1)'(push);
-      automatic logic [ABITS:0] used = write_binary - read_binary_at_write;
+      `AUTOMATIC logic           push;
+      `AUTOMATIC logic [ABITS:0] next;
+      `AUTOMATIC logic [ABITS:0] used;
+      push = write_valid && write_ready;
+      next = write_binary + (ABITS+1)'(push);
+      used = write_binary - read_binary_at_write;
       read_gray_meta       <= read_gray;
       read_gray_at_write   <= read_gray_meta;
       read_binary_at_write <= from_gray(read_gray_at_write);

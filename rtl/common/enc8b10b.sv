@@ -86,7 +86,8 @@ module enc8b10b (
       symbol   <= '0;
     end else if (enable) begin
       positive <= after;
-      symbol   <= {<<{six, four}};
+      // bit-reversed by hand, because Icarus has no streaming operator
+      symbol   <= {four[0], four[1], four[2], four[3], six[0], six[1], six[2], six[3], six[4], six[5]};
     end
 
 endmodule

@@ -239,10 +239,28 @@ module control_unit
   // the host, so an upset changes the value read and nothing else.
   host_status_t host_status;
 
+  // Icarus cannot index a struct field with a variable, so it counts in an array
+  // of its own and writes the counters back whole.
+`ifdef __ICARUS__
+  logic [COUNTERS-1:0][31:0] counts;
+  assign counts = host_status.counters;
+`endif
+
   always_ff @(posedge control_clock or posedge control_reset)
     if (control_reset) host_status <= '0;
     else begin
       // counters, cleared by any write with the same cycle's events counted
+`ifdef __ICARUS__
+      logic [COUNTERS-1:0][31:0] counted_next;
+      for (int counter = 0; counter < COUNTERS; counter++) begin
+        logic [32:0] sum;
+        logic        clear;
+        clear = write_valid && write_address == REG_SRAM_CORRECTED + 16'(counter);
+        sum   = (clear ? 33'd0 : {1'b0, counts[counter]}) + 33'(events[counter]);
+        counted_next[counter] = sum[32] ? '1 : sum[31:0];
+      end
+      host_status.counters <= counted_next;
+`else
       for (int counter = 0; counter < COUNTERS; counter++) begin
         logic [32:0] sum;
         logic        clear;
@@ -250,6 +268,7 @@ module control_unit
         sum   = (clear ? 33'd0 : {1'b0, host_status.counters[counter]}) + 33'(events[counter]);
         host_status.counters[counter] <= sum[32] ? '1 : sum[31:0];
       end
+`endif
 
       if (host_response_valid) begin
         host_status.read_word          <= host_response_data;

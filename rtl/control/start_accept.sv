@@ -6,6 +6,22 @@
 // closes we weigh one slot a cycle, take each side's earliest stamp as the stamps
 // turn past, check the spacing, decide, and copy the chosen slot into the descriptor
 // during the next turn. The next state comes from the voted state.
+// Icarus cannot index a struct field with a variable, nor index a field twice. It
+// reads such fields of the voted state from the voted_ copies and builds the next
+// state's in the next_ variables, which are written back at the end of the block.
+// Synthesis and Verilator read the fields directly.
+`ifdef __ICARUS__
+`define VOTED(field) voted_``field
+`define NEXT(field) next_``field
+`define SLOT_LOW(slot) voted_low_byte[slot]
+`define SLOT_HIGH(slot) voted_high_bytes[slot]
+`else
+`define VOTED(field) voted.field
+`define NEXT(field) next.field
+`define SLOT_LOW(slot) voted.slot_header[slot][7:0]
+`define SLOT_HIGH(slot) voted.slot_header[slot][$bits(header_t)-1:8]
+`endif
+
 module start_accept
   import dbf_pkg::*;
   import control_pkg::*;
@@ -35,6 +51,30 @@ module start_accept
 
   accept_state_t next;
 
+`ifdef __ICARUS__
+  header_t [HEADER_SLOTS-1:0]                   voted_slots;
+  logic [HEADER_SLOTS-1:0][7:0]                 voted_low_byte;
+  logic [HEADER_SLOTS-1:0][$bits(header_t)-9:0] voted_high_bytes;
+  logic [7:0][1:0]                              voted_lane_slot, next_lane_slot;
+  logic [7:0]                                   voted_slotted, next_slotted;
+  logic [HEADER_SLOTS-1:0]                      voted_slot_used, next_slot_used;
+  logic [1:0]                                   voted_found, next_found;
+  logic [7:0]                                   next_header_valid, next_crc_ok, next_seen;
+  logic [7:0]                                   next_searched_mask;
+  header_t [HEADER_SLOTS-1:0]                   next_slot_header;
+
+  assign voted_slots     = voted.slot_header;
+  assign voted_lane_slot = voted.lane_slot;
+  assign voted_slotted   = voted.slotted;
+  assign voted_slot_used = voted.slot_used;
+  assign voted_found     = voted.found;
+
+  for (genvar slot = 0; slot < HEADER_SLOTS; slot++) begin : g_slot
+    assign voted_low_byte[slot]   = voted_slots[slot][7:0];
+    assign voted_high_bytes[slot] = voted_slots[slot][$bits(header_t)-1:8];
+  end
+`endif
+
   function automatic logic [3:0] count_ones(input logic [7:0] bits);
     logic [3:0] total;
     total = '0;
@@ -58,7 +98,7 @@ module start_accept
 
   always_comb
     for (int lane = 0; lane < 8; lane++)
-      members[lane] = eligible[lane] && voted.slotted[lane] && voted.lane_slot[lane] == candidate_slot;
+      members[lane] = eligible[lane] && `VOTED(slotted)[lane] && `VOTED(lane_slot)[lane] == candidate_slot;
 
   // turn of the header slots
   wire first_byte = voted.rotation == 4'd0;
@@ -72,12 +112,12 @@ module start_accept
 
   always_comb begin
     for (int slot = 0; slot < HEADER_SLOTS; slot++)
-      byte_equal[slot] = voted.slot_header[slot][7:0] == header_byte;
+      byte_equal[slot] = `SLOT_LOW(slot) == header_byte;
 
     any_free  = 1'b0;
     free_slot = '0;
     for (int slot = HEADER_SLOTS - 1; slot >= 0; slot--)
-      if (!voted.slot_used[slot]) begin
+      if (!`VOTED(slot_used)[slot]) begin
         any_free  = 1'b1;
         free_slot = 2'(slot);
       end
@@ -96,7 +136,7 @@ module start_accept
   end
 
   // byte of the chosen slot for the descriptor
-  wire [7:0] chosen_byte = voted.slot_header[voted.best_slot][7:0];
+  wire [7:0] chosen_byte = `SLOT_LOW(voted.best_slot);
 
   // earliest stamp walk, one lane a cycle as the stamps turn
   wire [2:0]                  walk_lane   = voted.stamp_turn;
@@ -128,7 +168,7 @@ module start_accept
 
   always_comb begin
     latest_quarter = voted.epoch[1:0];
-    start_quarter  = voted.start[SIGN -: 2];
+    start_quarter  = voted.start[SIGN:SIGN-1];
     full_start     = {voted.epoch[EPOCH_BITS-1:2], voted.start};
     if (latest_quarter == 2'd0 && start_quarter == 2'd3)
       full_start[STAMP_BITS-1:SHORT_STAMP_BITS] = voted.epoch[EPOCH_BITS-1:2] - 1'b1;
@@ -150,6 +190,17 @@ module start_accept
   // next state
   always_comb begin
     next = voted;
+`ifdef __ICARUS__
+    next_header_valid  = voted.header_valid;
+    next_crc_ok        = voted.crc_ok;
+    next_seen          = voted.seen;
+    next_slotted       = voted.slotted;
+    next_lane_slot     = voted.lane_slot;
+    next_slot_used     = voted.slot_used;
+    next_found         = voted.found;
+    next_searched_mask = voted.searched_mask;
+    next_slot_header   = voted.slot_header;
+`endif
 
     if (voted.since_start != '1)
       next.since_start = voted.since_start + 1'b1;
@@ -162,7 +213,7 @@ module start_accept
     next.stamp_turn = voted.stamp_turn + 3'd1;
     next.stamps     = {stamp_event ? stamp : voted.stamps[0], voted.stamps[7:1]};
     if (stamp_event)
-      next.header_valid[voted.stamp_turn] = 1'b0;
+      `NEXT(header_valid)[voted.stamp_turn] = 1'b0;
 
     if (epoch_event)
       next.epoch = epoch;
@@ -171,9 +222,8 @@ module start_accept
     // is harmless because it counts only once a header is filed in it.
     next.rotation = last_byte ? 4'd0 : voted.rotation + 4'd1;
     for (int slot = 0; slot < HEADER_SLOTS; slot++)
-      next.slot_header[slot] = {(fill_free && fill_slot == 2'(slot)) ? header_byte
-                                                                     : voted.slot_header[slot][7:0],
-                                voted.slot_header[slot][$bits(header_t)-1:8]};
+      `NEXT(slot_header)[slot] = {(fill_free && fill_slot == 2'(slot)) ? header_byte : `SLOT_LOW(slot),
+                                  `SLOT_HIGH(slot)};
 
     next.matching = matching;
     if (first_byte) begin
@@ -184,19 +234,19 @@ module start_accept
 
     // A good header that finds no slot agrees with no other lane.
     if (filing) begin
-      next.crc_ok[header_lane]       = header_crc_ok;
-      next.header_valid[header_lane] = 1'b1;
-      next.seen[header_lane]         = 1'b1;
-      next.slotted[header_lane]      = header_crc_ok && (found || voted.fill_free);
-      next.lane_slot[header_lane]    = found ? matched_slot : voted.fill_slot;
+      `NEXT(crc_ok)[header_lane]       = header_crc_ok;
+      `NEXT(header_valid)[header_lane] = 1'b1;
+      `NEXT(seen)[header_lane]         = 1'b1;
+      `NEXT(slotted)[header_lane]      = header_crc_ok && (found || voted.fill_free);
+      `NEXT(lane_slot)[header_lane]    = found ? matched_slot : voted.fill_slot;
       if (header_crc_ok && !found && voted.fill_free)
-        next.slot_used[voted.fill_slot] = 1'b1;
+        `NEXT(slot_used)[voted.fill_slot] = 1'b1;
     end
 
     for (int lane = 0; lane < 8; lane++)
       if (!counted[lane]) begin
-        next.header_valid[lane] = 1'b0;
-        next.seen[lane]         = 1'b0;
+        `NEXT(header_valid)[lane] = 1'b0;
+        `NEXT(seen)[lane]         = 1'b0;
       end
 
     case (voted.phase)
@@ -208,7 +258,7 @@ module start_accept
 
       COLLECT: begin
         next.window_count = voted.window_count + 11'd1;
-        if ((counted & ~next.header_valid) == '0 || voted.window_count == 11'(COLLECT_CYCLES - 1)) begin
+        if ((counted & ~`NEXT(header_valid)) == '0 || voted.window_count == 11'(COLLECT_CYCLES - 1)) begin
           next.phase      = EVALUATE;
           next.candidate  = '0;
           next.best_mask  = '0;
@@ -228,18 +278,18 @@ module start_accept
         if (voted.candidate == 3'(HEADER_SLOTS)) begin
           next.phase         = SEARCH;
           next.candidate     = '0;
-          next.found         = '0;
-          next.searched_mask = '0;
+          `NEXT(found)         = '0;
+          `NEXT(searched_mask) = '0;
         end
       end
 
       SEARCH: begin
-        if (walk_member && (!voted.found[walk_side] || earlier(voted.stamps[0], side_start))) begin
+        if (walk_member && (!`VOTED(found)[walk_side] || earlier(voted.stamps[0], side_start))) begin
           if (walk_side) next.right_start = voted.stamps[0];
           else           next.left_start  = voted.stamps[0];
-          next.found[walk_side] = 1'b1;
+          `NEXT(found)[walk_side] = 1'b1;
         end
-        next.searched_mask[walk_lane] = walk_member;
+        `NEXT(searched_mask)[walk_lane] = walk_member;
         next.candidate = voted.candidate + 3'd1;
         if (voted.candidate == 3'd7)
           next.phase = SETTLE;
@@ -260,8 +310,8 @@ module start_accept
         if (agree != voted.searched_mask) begin
           next.phase         = SEARCH;
           next.candidate     = '0;
-          next.found         = '0;
-          next.searched_mask = '0;
+          `NEXT(found)         = '0;
+          `NEXT(searched_mask) = '0;
         end else begin
           next.commit_accept   = majority && spaced;
           next.commit_disagree = (counted & voted.header_valid & ~agree) != '0;
@@ -312,8 +362,8 @@ module start_accept
               next.offset_valid = 1'b1;
             end
           end
-          next.header_valid = '0;
-          next.slot_used    = '0;
+          `NEXT(header_valid) = '0;
+          `NEXT(slot_used)    = '0;
           next.phase        = WAIT_HEADER;
         end
       end
@@ -326,12 +376,24 @@ module start_accept
     if (timebase_restart) begin
       next.have_last    = 1'b0;
       next.offset_valid = 1'b0;
-      next.header_valid  = '0;
-      next.slot_used     = '0;
+      `NEXT(header_valid)  = '0;
+      `NEXT(slot_used)     = '0;
       next.pending[0]    = 1'b0;
       next.commit_accept = 1'b0;
       next.comparing     = 1'b0;
     end
+
+`ifdef __ICARUS__
+    next.header_valid  = next_header_valid;
+    next.crc_ok        = next_crc_ok;
+    next.seen          = next_seen;
+    next.slotted       = next_slotted;
+    next.lane_slot     = next_lane_slot;
+    next.slot_used     = next_slot_used;
+    next.found         = next_found;
+    next.searched_mask = next_searched_mask;
+    next.slot_header   = next_slot_header;
+`endif
   end
 
   always_ff @(posedge clock or posedge reset)
@@ -339,3 +401,8 @@ module start_accept
     else       state <= next;
 
 endmodule
+
+`undef VOTED
+`undef NEXT
+`undef SLOT_LOW
+`undef SLOT_HIGH

@@ -109,26 +109,38 @@ module compression_lane
       ctrl_read <= '0;
       ctrl_input <= '0;
     end else begin
-      ctrl_read <= '{first: active && position == '0, valid: active, tag: input_tag,
-                     log2n: pass_log2n};
+      // first, valid, tag, log2n, by position because Icarus cannot read field names
+      ctrl_read <= '{active && position == '0, active, input_tag, pass_log2n};
       ctrl_input <= ctrl_read;
     end
 
   for (genvar lane = 0; lane < LANES; lane++) begin : g_input
     fft_t input_re, input_im;
 
+    // Icarus cannot select a field of an indexed array element, so it reads the
+    // sample's fields from a copy.
+`ifdef __ICARUS__
+    iq12_t taken;
+    assign taken = sample[lane];
+`define SAMPLE(field) taken.field
+`else
+`define SAMPLE(field) sample[lane].field
+`endif
+
     always_ff @(posedge clk) begin
-      input_re <= read_1[lane] ? FFT_WIDTH'(BUS'(sample[lane].i) <<< FFT_INPUT_FRAC) : '0;
-      input_im <= read_1[lane] ? FFT_WIDTH'(BUS'(sample[lane].q) <<< FFT_INPUT_FRAC) : '0;
+      input_re <= read_1[lane] ? FFT_WIDTH'(BUS'(`SAMPLE(i)) <<< FFT_INPUT_FRAC) : '0;
+      input_im <= read_1[lane] ? FFT_WIDTH'(BUS'(`SAMPLE(q)) <<< FFT_INPUT_FRAC) : '0;
     end
 
     assign fft_re[0][lane] = input_re;
     assign fft_im[0][lane] = input_im;
     assign fft_exponent[0][lane] = '0;
     assign input_parity_error[lane] = read_1[lane]
-        && ((^sample[lane].i ^ sample_parity[lane][1]) || (^sample[lane].q ^ sample_parity[lane][0]));
+        && ((^`SAMPLE(i) ^ sample_parity[lane][1]) || (^`SAMPLE(q) ^ sample_parity[lane][0]));
     assign input_count_error[lane] = starved_1[lane]
         || (last_1 && (consumed[lane] + 13'(read_1[lane])) != pass_window);
+
+`undef SAMPLE
   end
 
   // FFT
@@ -177,11 +189,32 @@ module compression_lane
 
   assign fft_ctrl[0] = ctrl_input;
 
+  // Icarus cannot take a slice of a two-dimensional array, so it joins each
+  // stage's lane arrays to the stage arrays an element at a time.
   for (genvar stage = 1; stage <= STAGES; stage++) begin : g_fft
     lane_ctrl_t butterfly_ctrl, rotator_ctrl;
     fft_t butterfly_re [LANES], butterfly_im [LANES];
     fft_t rotator_re [LANES], rotator_im [LANES];
     exponent_t butterfly_exponent [LANES], rotator_exponent [LANES];
+
+`ifdef __ICARUS__
+    fft_t stage_re [LANES], stage_im [LANES], next_re [LANES], next_im [LANES];
+    exponent_t stage_exponent [LANES], next_exponent [LANES];
+
+    for (genvar lane = 0; lane < LANES; lane++) begin : g_join
+      assign stage_re[lane] = fft_re[stage - 1][lane];
+      assign stage_im[lane] = fft_im[stage - 1][lane];
+      assign stage_exponent[lane] = fft_exponent[stage - 1][lane];
+      assign fft_re[stage][lane] = next_re[lane];
+      assign fft_im[stage][lane] = next_im[lane];
+      assign fft_exponent[stage][lane] = next_exponent[lane];
+    end
+`define STAGE_IN(name) stage_``name
+`define STAGE_OUT(name) next_``name
+`else
+`define STAGE_IN(name) fft_``name[stage - 1]
+`define STAGE_OUT(name) fft_``name[stage]
+`endif
 
     lane_sdf_stage #(
       .INVERSE(1'b0), .STAGE(stage),
@@ -190,8 +223,8 @@ module compression_lane
     ) butterfly (
       .clk, .reset,
       .ctrl_in(fft_ctrl[stage - 1]),
-      .re_in(fft_re[stage - 1]), .im_in(fft_im[stage - 1]),
-      .exponent_in(fft_exponent[stage - 1]),
+      .re_in(`STAGE_IN(re)), .im_in(`STAGE_IN(im)),
+      .exponent_in(`STAGE_IN(exponent)),
       .ctrl_out(butterfly_ctrl),
       .re_out(butterfly_re), .im_out(butterfly_im), .exponent_out(butterfly_exponent),
       .parity_error(parity_events[stage - 1]), .error_tag(parity_tags[stage - 1])
@@ -233,15 +266,18 @@ module compression_lane
         .ctrl_in(rotator_ctrl),
         .re_in(rotator_re), .im_in(rotator_im), .exponent_in(rotator_exponent),
         .ctrl_out(fft_ctrl[stage]),
-        .re_out(fft_re[stage]), .im_out(fft_im[stage]), .exponent_out(fft_exponent[stage]),
+        .re_out(`STAGE_OUT(re)), .im_out(`STAGE_OUT(im)), .exponent_out(`STAGE_OUT(exponent)),
         .parity_error(bfp_events[stage / 2 - 2]), .error_tag(bfp_tags[stage / 2 - 2])
       );
     end else begin : g_direct
       assign fft_ctrl[stage] = rotator_ctrl;
-      assign fft_re[stage] = rotator_re;
-      assign fft_im[stage] = rotator_im;
-      assign fft_exponent[stage] = rotator_exponent;
+      assign `STAGE_OUT(re) = rotator_re;
+      assign `STAGE_OUT(im) = rotator_im;
+      assign `STAGE_OUT(exponent) = rotator_exponent;
     end
+
+`undef STAGE_IN
+`undef STAGE_OUT
   end
 
   assign fft_twiddle_exponent[0] = '0;
@@ -256,16 +292,32 @@ module compression_lane
   logic replica_event;
   logic [TAG_BITS-1:0] replica_tag;
 
+`ifdef __ICARUS__
+  fft_t spectrum_re [LANES], spectrum_im [LANES];
+  exponent_t spectrum_exponent [LANES];
+
+  for (genvar lane = 0; lane < LANES; lane++) begin : g_spectrum
+    assign spectrum_re[lane] = fft_re[STAGES][lane];
+    assign spectrum_im[lane] = fft_im[STAGES][lane];
+    assign spectrum_exponent[lane] = fft_exponent[STAGES][lane];
+  end
+`define SPECTRUM(name) spectrum_``name
+`else
+`define SPECTRUM(name) fft_``name[STAGES]
+`endif
+
   lane_replica replica (
     .clk, .reset,
     .ctrl_in(fft_ctrl[STAGES]),
-    .re_in(fft_re[STAGES]), .im_in(fft_im[STAGES]),
-    .exponent_in(fft_exponent[STAGES]),
+    .re_in(`SPECTRUM(re)), .im_in(`SPECTRUM(im)),
+    .exponent_in(`SPECTRUM(exponent)),
     .ctrl_out(replica_ctrl),
     .re_out(replica_re), .im_out(replica_im), .exponent_out(replica_exponent),
     .replica_address, .replica_read, .replica_data, .replica_error,
     .store_error(replica_event), .error_tag(replica_tag)
   );
+
+`undef SPECTRUM
 
   // look-ahead alignment
   lane_ctrl_t align_ctrl;
@@ -316,6 +368,18 @@ module compression_lane
       assign ifft_im[stage][lane] = BUS'(butterfly_im[lane]);
     end
 
+`ifdef __ICARUS__
+    exponent_t stage_exponent [LANES];
+
+    for (genvar lane = 0; lane < LANES; lane++) begin : g_exponent
+      assign stage_exponent[lane] = ifft_exponent[stage - 1][lane];
+      assign ifft_exponent[stage][lane] = butterfly_exponent[lane];
+    end
+`define EXPONENT_IN stage_exponent
+`else
+`define EXPONENT_IN ifft_exponent[stage - 1]
+`endif
+
     if (stage > 1) begin : g_rotate
       localparam int LOG2M = (stage % 2 == 0) ? stage + 1 : 3;
       logic [LOG2M-1:0] twiddle_exponent;
@@ -327,7 +391,7 @@ module compression_lane
         .clk, .reset,
         .ctrl_in(ifft_ctrl[stage - 1]),
         .re_in(stage_re), .im_in(stage_im),
-        .exponent_in(ifft_exponent[stage - 1]),
+        .exponent_in(`EXPONENT_IN),
         .ctrl_out(rotator_ctrl),
         .re_out(rotator_re), .im_out(rotator_im), .exponent_out(rotator_exponent),
         .twiddle_exponent,
@@ -342,7 +406,7 @@ module compression_lane
       assign rotator_ctrl = ifft_ctrl[0];
       assign rotator_re = stage_re;
       assign rotator_im = stage_im;
-      assign rotator_exponent = ifft_exponent[0];
+      assign rotator_exponent = `EXPONENT_IN;
       assign twiddle_events[STAGES] = 1'b0;
       assign twiddle_tags[STAGES] = '0;
       assign ifft_twiddle_exponent[stage] = '0;
@@ -351,7 +415,7 @@ module compression_lane
     lane_sdf_stage #(
       .INVERSE(1'b1), .STAGE(stage),
       .DATA_WIDTH(DATA), .STORE_WIDTH(STORE), .OUT_WIDTH(OUT),
-      .SHIFT_11(IFFT_SHIFT[stage]), .SHIFT_12(IFFT_SHIFT[stage]), .SHIFT_13(IFFT_SHIFT[stage])
+      .SHIFT_11(ifft_shift(stage)), .SHIFT_12(ifft_shift(stage)), .SHIFT_13(ifft_shift(stage))
     ) butterfly (
       .clk, .reset,
       .ctrl_in(rotator_ctrl),
@@ -363,7 +427,11 @@ module compression_lane
     );
 
     assign ifft_ctrl[stage] = butterfly_ctrl;
+`ifndef __ICARUS__
     assign ifft_exponent[stage] = butterfly_exponent;
+`endif
+
+`undef EXPONENT_IN
   end
 
   // line flags by pass tag
@@ -397,8 +465,18 @@ module compression_lane
       count_seen_tag <= ctrl_read.tag;
     end
 
+  // Icarus cannot index a packed array twice with variables, so it holds the hit
+  // vectors unpacked and reads the seen events from a flat copy.
   logic [(1 << TAG_BITS)-1:0] store_hit;
+`ifdef __ICARUS__
+  logic [(1 << TAG_BITS)-1:0] parity_hit [LANES], count_hit [LANES];
+  logic [EVENTS*LANES-1:0] parity_seen_flat;
+  assign parity_seen_flat = parity_seen;
+`define SEEN(event_index, lane) parity_seen_flat[(event_index) * LANES + (lane)]
+`else
   logic [LANES-1:0][(1 << TAG_BITS)-1:0] parity_hit, count_hit;
+`define SEEN(event_index, lane) parity_seen[event_index][lane]
+`endif
 
   always_comb
     for (int tag = 0; tag < (1 << TAG_BITS); tag++) begin
@@ -409,7 +487,7 @@ module compression_lane
       for (int lane = 0; lane < LANES; lane++) begin
         parity_hit[lane][tag] = 1'b0;
         for (int event_index = 0; event_index < EVENTS; event_index++)
-          if (parity_seen[event_index][lane] && parity_seen_tag[event_index] == TAG_BITS'(tag))
+          if (`SEEN(event_index, lane) && parity_seen_tag[event_index] == TAG_BITS'(tag))
             parity_hit[lane][tag] = 1'b1;
         count_hit[lane][tag] = count_seen[lane] && count_seen_tag == TAG_BITS'(tag);
       end
@@ -483,7 +561,10 @@ module compression_lane
       out_exponent[lane] <= exponent_2;
     end
 
-    assign out[lane] = '{bin: bin, re: re_3, im: im_3};
+    // bin, re, im
+    assign out[lane] = '{bin, re_3, im_3};
   end
 
 endmodule
+
+`undef SEEN

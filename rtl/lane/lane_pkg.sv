@@ -91,11 +91,11 @@ package lane_pkg;
 
   // FFT butterfly shifts, used in the 8,192-point mode only
   function automatic int fft_shift(input int log2n, input int stage);
-    return (log2n == 13) ? FFT_SHIFT_8192[stage] : 0;
+    return (log2n == 13) ? fft_shift_8192(stage) : 0;
   endfunction
 
   function automatic bit sdf_rounds(input bit inverse, input int stage);
-    if (inverse) return IFFT_SHIFT[stage] != 0;
+    if (inverse) return ifft_shift(stage) != 0;
     return (fft_shift(11, stage) | fft_shift(12, stage) | fft_shift(13, stage)) != 0;
   endfunction
 
@@ -118,11 +118,11 @@ package lane_pkg;
 
   // IFFT data widths. Stage s takes ifft_in(s) bits and leaves ifft_out(s) bits.
   function automatic int ifft_in(input int stage);
-    return stage == 1 ? IFFT_IN_WIDTH : IFFT_WIDTH[stage - 1];
+    return stage == 1 ? IFFT_IN_WIDTH : ifft_width(stage - 1);
   endfunction
 
   function automatic int ifft_out(input int stage);
-    return IFFT_WIDTH[stage];
+    return ifft_width(stage);
   endfunction
 
   function automatic int fft_total_latency();

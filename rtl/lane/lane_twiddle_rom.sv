@@ -3,6 +3,17 @@
 // Only the first octant is stored and the rest of the circle is unfolded by
 // symmetry. Tables of 2,048 points and more sit in block RAM with a (43,36)
 // SECDED code, corrected at the read. Smaller ones are LUT ROM.
+
+// Icarus cannot declare an automatic variable in a procedural block, so it gets
+// static ones, which act the same here because each is written before it is read.
+`ifndef AUTOMATIC
+`ifdef __ICARUS__
+`define AUTOMATIC
+`else
+`define AUTOMATIC automatic
+`endif
+`endif
+
 module lane_twiddle_rom
   import dbf_pkg::*;
   import lane_pkg::*;
@@ -46,11 +57,15 @@ module lane_twiddle_rom
   logic [1:0] middle_1, middle_2, middle_3, middle_4;
   logic [1:0][INDEX_BITS-1:0] index_1;
 
+  // Each port's word is copied out before bits are taken from it, because Icarus
+  // cannot select within a packed element picked by a loop index.
   always_ff @(posedge clk)
     for (int port = 0; port < 2; port++) begin
+      `AUTOMATIC logic [LOG2M-1:0] angle;
       logic [LOG2M-3:0] rest;
-      rest = exponent[port][LOG2M-3:0];
-      quadrant_1[port] <= exponent[port][LOG2M-1:LOG2M-2];
+      angle = exponent[port];
+      rest = angle[LOG2M-3:0];
+      quadrant_1[port] <= angle[LOG2M-1:LOG2M-2];
       middle_1[port] <= rest == (LOG2M - 2)'(ENTRIES);
       swap_1[port] <= rest > (LOG2M - 2)'(ENTRIES);
       if (rest > (LOG2M - 2)'(ENTRIES)) index_1[port] <= INDEX_BITS'((2 * ENTRIES) - int'(rest));
@@ -80,14 +95,16 @@ module lane_twiddle_rom
     // syndrome, then correction one cycle later
     always_ff @(posedge clk)
       for (int port = 0; port < 2; port++) begin
+        `AUTOMATIC logic [DATA-1:0] stored;
         logic [DATA-1:0] flip;
         logic single_check;
+        stored = DATA'(word_4[port]);
         word_4[port] <= word_3[port];
         syndrome_4[port] <= secded_43_36_syndrome(word_3[port]);
         for (int column = 0; column < DATA; column++)
           flip[column] = syndrome_4[port] == SECDED_43_36_COLUMN[column*7 +: 7];
         single_check = syndrome_4[port] != '0 && (syndrome_4[port] & (syndrome_4[port] - 1'b1)) == '0;
-        data_5[port] <= word_4[port][DATA-1:0] ^ flip;
+        data_5[port] <= stored ^ flip;
         uncorrectable_5[port] <= syndrome_4[port] != '0 && !(|flip) && !single_check;
       end
 
@@ -130,9 +147,11 @@ module lane_twiddle_rom
   // octant and quadrant unfold
   always_ff @(posedge clk)
     for (int port = 0; port < 2; port++) begin
+      `AUTOMATIC logic [32:0] entry;
       twiddle_t near, far, c_5, s_5;
-      near = twiddle_t'(data_5[port][32:16]);
-      far = twiddle_t'(data_5[port][15:0]);
+      entry = 33'(data_5[port]);
+      near = twiddle_t'(entry[32:16]);
+      far = twiddle_t'(entry[15:0]);
       if (middle_5[port]) begin
         c_5 = twiddle_t'(MIDDLE);
         s_5 = twiddle_t'(MIDDLE);

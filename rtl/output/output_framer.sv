@@ -140,7 +140,6 @@ module output_framer
   always_ff @(posedge clock or posedge reset)
     if (reset) begin
       state        <= FRAME_IDLE;
-      header       <= '{default: '0};
       header_count <= '0;
       slot         <= '0;
       samples_left <= '0;
@@ -148,6 +147,7 @@ module output_framer
       owed         <= '0;
       own_flags    <= '0;
       underrun     <= 1'b0;
+      for (int word = 0; word < 4; word++) header[word] <= '0;
     end else begin
       underrun <= 1'b0;
 
@@ -182,7 +182,8 @@ module output_framer
             if (slot == 3'd7) begin
               slot         <= '0;
               samples_left <= window;
-              state        <= window == '0 ? FRAME_TRAILER : FRAME_SAMPLES;
+              // Icarus takes a conditional of two states only through a cast
+              state        <= frame_state_e'(window == '0 ? FRAME_TRAILER : FRAME_SAMPLES);
             end
           end
 

@@ -53,9 +53,11 @@ module output_serializer (
 
   always_ff @(posedge word_clock or posedge word_reset)
     if (word_reset) begin
-      count   <= '0;
-      pending <= '{default: '0};
-      nibble  <= '{default: '0};
+      count <= '0;
+      for (int pair = 0; pair < 2; pair++) begin
+        pending[pair] <= '0;
+        nibble[pair]  <= '0;
+      end
     end else begin
       count <= symbol_take ? count + 4'd6 : count - 4'd4;
       for (int pair = 0; pair < 2; pair++) begin

@@ -98,12 +98,35 @@ package dbf_pkg;
   // IFFT input: samples aligned to one exponent per block of this many
   localparam int ALIGN_BLOCK         = 1024;
 
-  // FFT stage k (1..13): right shift after the butterfly, 8,192-point mode only
-  localparam int FFT_SHIFT_8192 [1:13] = '{0, 0, 0, 1, 0, 0, 0, 0, 0, 0, 0, 0, 0};
+  // The per-stage tables are constant functions of the stage (1..13), not array
+  // parameters, because Icarus cannot read unpacked array parameters.
 
-  // IFFT stage k (1..13): output width and right shift after the butterfly
-  localparam int IFFT_WIDTH [1:13] = '{21, 21, 22, 22, 23, 23, 24, 24, 25, 25, 25, 25, 25};
-  localparam int IFFT_SHIFT [1:13] = '{ 0,  1,  0,  1,  0,  1,  0,  1,  0,  1,  1,  1,  1};
+  // FFT right shift after the butterfly, 8,192-point mode only
+  function automatic int fft_shift_8192(input int stage);
+    case (stage)
+      4:       return 1;
+      default: return 0;
+    endcase
+  endfunction
+
+  // IFFT output width and right shift after the butterfly
+  function automatic int ifft_width(input int stage);
+    case (stage)
+      1, 2:    return 21;
+      3, 4:    return 22;
+      5, 6:    return 23;
+      7, 8:    return 24;
+      default: return 25;
+    endcase
+  endfunction
+
+  function automatic int ifft_shift(input int stage);
+    case (stage)
+      1, 3, 5, 7, 9: return 0;
+      default:       return 1;
+    endcase
+  endfunction
+
   localparam int IFFT_OUT_WIDTH      = 25;
 
   // normalizer, weights and beam

@@ -6,6 +6,17 @@
 // pace through the pass. Reading starts only once capture has issued the last
 // write of the interval on every live channel. Channels that are not live are sent
 // as zeros without touching the SRAM.
+
+// Icarus cannot declare an automatic variable in a procedural block, so it gets
+// static ones, which act the same here because each is written before it is read.
+`ifndef AUTOMATIC
+`ifdef __ICARUS__
+`define AUTOMATIC
+`else
+`define AUTOMATIC automatic
+`endif
+`endif
+
 module corner_read
   import dbf_pkg::*;
 #(
@@ -89,7 +100,8 @@ module corner_read
   always_comb begin
     captured = 1'b1;
     for (int channel = 0; channel < CHANNELS; channel++) begin
-      automatic logic [1:0] ahead = channel_interval[channel] - interval;
+      `AUTOMATIC logic [1:0] ahead;
+      ahead = channel_interval[channel] - interval;
       if (live[channel] && !(channel_open[channel]
           && ((ahead == 2'd0 && channel_done[channel]) || ahead == 2'd1 || ahead == 2'd2)))
         captured = 1'b0;
@@ -98,7 +110,8 @@ module corner_read
 
   always_comb
     for (int lane = 0; lane < LANES; lane++) begin
-      automatic logic [2:0] channel = {1'(lane), pass[lane]};
+      `AUTOMATIC logic [2:0] channel;
+      channel = {1'(lane), pass[lane]};
       lane_channel[lane] = channel;
       ready_to_issue[lane] = active[lane] && lane_live[lane] && !issue_done[lane] && read_allowed
         && room[lane];
@@ -110,8 +123,9 @@ module corner_read
     if (reset) room <= '0;
     else
       for (int lane = 0; lane < LANES; lane++) begin
-        automatic logic [COUNT_BITS+1:0] samples = (COUNT_BITS+2)'(fifo_count[lane])
-          + (COUNT_BITS+2)'({in_flight[lane], 1'b0}) + (COUNT_BITS+2)'(in_flight[lane]) + 6;
+        `AUTOMATIC logic [COUNT_BITS+1:0] samples;
+        samples = (COUNT_BITS+2)'(fifo_count[lane]) + (COUNT_BITS+2)'({in_flight[lane], 1'b0})
+                  + (COUNT_BITS+2)'(in_flight[lane]) + 6;
         room[lane] <= in_flight[lane] < (BUFFER_BITS+1)'(BUFFER_WORDS - 1)
                       && samples <= (COUNT_BITS+2)'(PREFETCH_DEPTH);
       end
@@ -150,8 +164,10 @@ module corner_read
       tag_count <= '0;
       last_lane <= 1'b0;
     end else begin
-      automatic logic [BUFFER_WORDS-1:0] lanes = tag_lane;
-      automatic logic [BUFFER_BITS:0]    count = tag_count;
+      `AUTOMATIC logic [BUFFER_WORDS-1:0] lanes;
+      `AUTOMATIC logic [BUFFER_BITS:0]    count;
+      lanes = tag_lane;
+      count = tag_count;
       if (response_valid) begin
         lanes = lanes >> 1;
         count = count - 1'b1;
@@ -273,8 +289,8 @@ module corner_read
     end
 
     assign push[lane] = active[lane] && (lane_live[lane] ? buffer_valid[lane] : 1'b1);
-    assign push_word[lane] = '{first: pushed == 0, last: last_sample,
-                               parity: {^sample.i, ^sample.q}, sample: sample};
+    // first, last, parity, sample, by position because Icarus cannot read field names
+    assign push_word[lane] = '{pushed == 0, last_sample, {^sample.i, ^sample.q}, sample};
     assign buffer_pop[lane] = lane_live[lane] && push[lane] && push_ready[lane]
                               && (word_used || last_sample);
 

@@ -5,6 +5,17 @@
 // prefetch FIFOs. The interval descriptor from the control domain names the half
 // for capture, and the stage request from the processing domain, sent once the
 // replica store is free, starts staging and the read-back of that interval.
+
+// Icarus cannot declare an automatic variable in a procedural block, so it gets
+// static ones, which act the same here because each is written before it is read.
+`ifndef AUTOMATIC
+`ifdef __ICARUS__
+`define AUTOMATIC
+`else
+`define AUTOMATIC automatic
+`endif
+`endif
+
 module corner_turn
   import dbf_pkg::*;
 #(
@@ -235,7 +246,8 @@ module corner_turn
 
       if (report_pending && report_source_ready) report_pending <= 1'b0;
       if (read_was_busy && !read_busy) begin
-        automatic logic [FLAG_BITS-1:0] flags = '0;
+        `AUTOMATIC logic [FLAG_BITS-1:0] flags;
+        flags = '0;
         flags[FLAG_SRAM_DOUBLE] = read_double;
         flags[FLAG_PARITY]      = |parity_seen;
         flags[FLAG_COUNT]       = |overflow_seen;

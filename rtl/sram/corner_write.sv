@@ -6,6 +6,17 @@
 // end, so every word the read side fetches carries valid check bits. A channel
 // waits at its first sample until its interval's descriptor has arrived and the
 // lanes no longer read an earlier interval from the same half.
+
+// Icarus cannot declare an automatic variable in a procedural block, so it gets
+// static ones, which act the same here because each is written before it is read.
+`ifndef AUTOMATIC
+`ifdef __ICARUS__
+`define AUTOMATIC
+`else
+`define AUTOMATIC automatic
+`endif
+`endif
+
 module corner_write
   import dbf_pkg::*;
   import secded_pkg::*;
@@ -61,10 +72,31 @@ module corner_write
   logic [CHANNELS-1:0] head_valid, head_pop, head_error;
   capture_word_t       head [CHANNELS];
 
+  // Icarus cannot select a field of an indexed array element, so it reads the
+  // capture words' and head words' fields from copies.
+`ifdef __ICARUS__
+  logic [CHANNELS-1:0] head_first;
+`define HEAD_FIRST(channel) head_first[channel]
+`else
+`define HEAD_FIRST(channel) head[channel].first
+`endif
+
   for (genvar channel = 0; channel < CHANNELS; channel++) begin : capture
     localparam int SIDE = channel / (CHANNELS / 2);
     logic          fifo_valid, fifo_ready, fifo_flags;
     capture_word_t fifo_word;
+
+`ifdef __ICARUS__
+    capture_word_t written, held;
+    assign written             = capture_word[channel];
+    assign held                = head[channel];
+    assign head_first[channel] = held.first;
+`define WRITTEN(field) written.field
+`define HELD(field) held.field
+`else
+`define WRITTEN(field) capture_word[channel].field
+`define HELD(field) head[channel].field
+`endif
 
     // The block RAM's own output delay fills most of an SRAM cycle, so its word goes
     // straight into the head register below and the FIFO's parity check is not used.
@@ -73,7 +105,7 @@ module corner_write
     async_fifo #(.WIDTH($bits(capture_word_t) + 1), .DEPTH(CAPTURE_DEPTH)) fifo (
       .write_clock(capture_clock[SIDE]), .write_reset(capture_reset[SIDE]),
       .write_valid(capture_valid[channel]),
-      .write_data({capture_word[channel].first ^ capture_word[channel].last, capture_word[channel]}),
+      .write_data({`WRITTEN(first) ^ `WRITTEN(last), capture_word[channel]}),
       .write_ready(capture_ready[channel]), .write_count(),
       .read_clock(clock), .read_reset(reset),
       .read_valid(fifo_valid), .read_data({fifo_flags, fifo_word}),
@@ -84,7 +116,7 @@ module corner_write
     logic head_held, head_flags;
     assign head_valid[channel] = head_held && !side_reset[SIDE];
     assign fifo_ready = !head_valid[channel] || head_pop[channel];
-    assign head_error[channel] = head_flags != (head[channel].first ^ head[channel].last);
+    assign head_error[channel] = head_flags != (`HELD(first) ^ `HELD(last));
 
     always_ff @(posedge clock or posedge reset)
       if (reset) begin
@@ -96,6 +128,9 @@ module corner_write
         head[channel] <= fifo_word;
         head_flags    <= fifo_flags;
       end
+
+`undef WRITTEN
+`undef HELD
   end
 
   // capture FIFO overflows, counted against the interval being written or, while a
@@ -163,7 +198,7 @@ module corner_write
     for (int channel = 0; channel < CHANNELS; channel++)
       eligible[channel] = flushing[channel]
         || (head_valid[channel] && !dropping[channel]
-            && !(head[channel].first && (!half_free || awaiting[channel])));
+            && !(`HEAD_FIRST(channel) && (!half_free || awaiting[channel])));
 
   // A first sample waits for a descriptor newer than its channel's last interval. One
   // that finds none within STALE_CYCLES belongs to a start that was never accepted (a
@@ -176,23 +211,27 @@ module corner_write
         || ((channel_open[channel] || channel_rejoining[channel])
             && channel_interval[channel] == interval_count);
       drop_pop[channel] = dropping[channel] && head_valid[channel]
-                          && (!head[channel].first || drop_first[channel]);
+                          && (!`HEAD_FIRST(channel) || drop_first[channel]);
     end
 
   always_ff @(posedge clock or posedge reset)
     if (reset) begin
       dropping    <= '0;
       drop_first  <= '0;
+`ifdef __ICARUS__
+      for (int channel = 0; channel < CHANNELS; channel++) stale_count[channel] <= '0;
+`else
       stale_count <= '{default: '0};
+`endif
     end else
       for (int channel = 0; channel < CHANNELS; channel++)
         if (dropping[channel]) begin
           stale_count[channel] <= '0;
           if (drop_pop[channel])
             drop_first[channel] <= 1'b0;
-          else if (head_valid[channel] && head[channel].first)
+          else if (head_valid[channel] && `HEAD_FIRST(channel))
             dropping[channel] <= 1'b0;
-        end else if (head_valid[channel] && head[channel].first && !flushing[channel]
+        end else if (head_valid[channel] && `HEAD_FIRST(channel) && !flushing[channel]
                      && awaiting[channel]) begin
           stale_count[channel] <= stale_count[channel] + 1'b1;
           if (stale_count[channel] == 13'(STALE_CYCLES - 1)) begin
@@ -220,9 +259,10 @@ module corner_write
       chosen_onehot <= '0;
       above_last    <= '1;
     end else begin
-      automatic logic [CHANNELS-1:0] taken = '0;
-      automatic logic [CHANNELS-1:0] ready, above, upper;
-      automatic logic [CHANNEL_BITS-1:0] next;
+      `AUTOMATIC logic [CHANNELS-1:0] taken;
+      `AUTOMATIC logic [CHANNELS-1:0] ready, above, upper;
+      `AUTOMATIC logic [CHANNEL_BITS-1:0] next;
+      taken = '0;
       if (advance) taken = chosen_onehot;
       if (placing) taken[placing_channel] = 1'b1;
       ready = eligible & ~taken;
@@ -466,8 +506,10 @@ module corner_write
       queue_tail    <= '0;
       write_request <= 1'b0;
     end else begin
-      automatic logic pop = write_grant && write_request;
-      automatic logic [1:0] count = queued + 2'(emit_valid) - 2'(pop);
+      `AUTOMATIC logic pop;
+      `AUTOMATIC logic [1:0] count;
+      pop = write_grant && write_request;
+      count = queued + 2'(emit_valid) - 2'(pop);
       if (pop)        queue_head <= queue_head + 1'b1;
       if (emit_valid) queue_tail <= queue_tail + 1'b1;
       queued        <= count;
@@ -475,3 +517,5 @@ module corner_write
     end
 
 endmodule
+
+`undef HEAD_FIRST

@@ -7,6 +7,17 @@
 // write-back, and a host write to that word in between cancels the write-back.
 // Every input of the priority list is a register, so the hold and promotion flags
 // are worked out a cycle ahead from the requesters' next addresses.
+
+// Icarus cannot declare an automatic variable in a procedural block, so it gets
+// static ones, which act the same here because each is written before it is read.
+`ifndef AUTOMATIC
+`ifdef __ICARUS__
+`define AUTOMATIC
+`else
+`define AUTOMATIC automatic
+`endif
+`endif
+
 module sram_arbiter
   import dbf_pkg::*;
   import secded_pkg::*;
@@ -84,7 +95,8 @@ module sram_arbiter
       host_pending <= 1'b0;
       host_refused <= 1'b0;
     end else begin
-      automatic logic [1:0] count = host_count + 2'(host_take) - 2'(host_issue);
+      `AUTOMATIC logic [1:0] count;
+      count = host_count + 2'(host_take) - 2'(host_issue);
       host_refused <= host_valid && host_ready && !host_take;
       if (host_take)  host_tail <= host_tail + 1'b1;
       if (host_issue) host_head <= host_head + 1'b1;

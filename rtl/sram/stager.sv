@@ -8,6 +8,17 @@
 // the index fields and its flags once the last weight is written. If the replica is
 // not complete by the deadline the descriptor carries the not-staged flag, and the
 // words still land so that the next interval is unharmed.
+
+// Icarus cannot declare an automatic variable in a procedural block, so it gets
+// static ones, which act the same here because each is written before it is read.
+`ifndef AUTOMATIC
+`ifdef __ICARUS__
+`define AUTOMATIC
+`else
+`define AUTOMATIC automatic
+`endif
+`endif
+
 module stager
   import dbf_pkg::*;
 #(
@@ -198,7 +209,8 @@ module stager
             if (32'(descriptor.window) + 32'(replica_entry.length) - 1 > (32'd1 << descriptor.log2n))
               descriptor.flags[FLAG_WRAP] <= 1'b1;
           end else begin
-            automatic logic [14:0] weights = {weight_entry.breakpoints, 3'd0};
+            `AUTOMATIC logic [14:0] weights;
+            weights = {weight_entry.breakpoints, 3'd0};
             descriptor.weight_address      <= weight_entry.address;
             descriptor.weight_spacing_log2 <= weight_entry.spacing_log2;
             weight_base <= weight_entry.address;

@@ -5,6 +5,17 @@
 // normalized, weighted and summed into one beam line by the beam unit and sent on
 // two output pairs. The control unit accepts interval starts, runs the fixed
 // schedule and holds the register bank behind the SPI port.
+
+// Icarus cannot declare an automatic variable in a procedural block, so it gets
+// static ones, which act the same here because each is written before it is read.
+`ifndef AUTOMATIC
+`ifdef __ICARUS__
+`define AUTOMATIC
+`else
+`define AUTOMATIC automatic
+`endif
+`endif
+
 module dbf_top
   import dbf_pkg::*;
 (
@@ -243,9 +254,19 @@ module dbf_top
     logic [2:0]  blocks_owed;
     logic        took_last, seek_first, drop, drop_last, skip;
 
-    assign skip      = blocks_owed != 3'd0 || (seek_first && !prefetch_word[lane].first);
+    // Icarus cannot select a field of an indexed array element, so it reads
+    // the FIFO word's fields from a copy.
+`ifdef __ICARUS__
+    capture_word_t head;
+    assign head = prefetch_word[lane];
+`define PREFETCH(field) head.field
+`else
+`define PREFETCH(field) prefetch_word[lane].field
+`endif
+
+    assign skip      = blocks_owed != 3'd0 || (seek_first && !`PREFETCH(first));
     assign drop      = skip && prefetch_valid[lane];
-    assign drop_last = drop && prefetch_word[lane].last;
+    assign drop_last = drop && `PREFETCH(last);
 
     assign lane_sample_empty[lane] = !prefetch_valid[lane] || skip;
     assign prefetch_ready[lane]    = lane_sample_read[lane] || drop;
@@ -257,7 +278,8 @@ module dbf_top
         blocks_owed  <= '0;
         seek_first   <= 1'b0;
       end else begin
-        automatic logic owe = 1'b0;
+        `AUTOMATIC logic owe;
+        owe = 1'b0;
         if (lane_pass_start) begin
           window_count <= 14'(lane_window) + 14'd1;
           took_last    <= 1'b0;
@@ -265,7 +287,7 @@ module dbf_top
           window_count <= window_count - 14'd1;
           owe = window_count == 14'd1 && !took_last;
         end
-        if (lane_sample_read[lane] && prefetch_word[lane].last)
+        if (lane_sample_read[lane] && `PREFETCH(last))
           took_last <= 1'b1;
 
         if (lane_pass_start && lane_pass_index == 2'd0) begin
@@ -273,16 +295,18 @@ module dbf_top
           seek_first  <= 1'b1;
         end else begin
           blocks_owed <= blocks_owed + 3'(owe) - 3'(drop_last && blocks_owed != 3'd0);
-          if (prefetch_valid[lane] && prefetch_word[lane].first && blocks_owed == 3'd0)
+          if (prefetch_valid[lane] && `PREFETCH(first) && blocks_owed == 3'd0)
             seek_first <= 1'b0;
         end
       end
 
     always_ff @(posedge processing_clock)
       if (lane_sample_read[lane]) begin
-        lane_sample[lane]        <= prefetch_word[lane].sample;
-        lane_sample_parity[lane] <= prefetch_word[lane].parity ^ {2{|prefetch_error[lane]}};
+        lane_sample[lane]        <= `PREFETCH(sample);
+        lane_sample_parity[lane] <= `PREFETCH(parity) ^ {2{|prefetch_error[lane]}};
       end
+
+`undef PREFETCH
   end
 
   // Both lanes run in one unit with one pass control, so they read the same
@@ -317,11 +341,21 @@ module dbf_top
       {report_pulse, report_flags} <= read_report;
     end
 
+  // Icarus cannot assign a whole unpacked array in a nonblocking assignment, so it
+  // copies the lane arrays an element at a time.
   always_ff @(posedge processing_clock) begin
     beam_lane_valid    <= lane_valid;
+`ifdef __ICARUS__
+    for (int lane = 0; lane < LANES; lane++) begin
+      beam_lane_data[lane]     <= lane_data[lane];
+      beam_lane_exponent[lane] <= lane_exponent[lane];
+      beam_lane_flags[lane]    <= lane_flags[lane];
+    end
+`else
     beam_lane_data     <= lane_data;
     beam_lane_exponent <= lane_exponent;
     beam_lane_flags    <= lane_flags;
+`endif
     if (report_pulse == beam_interval.pulse_count)
       beam_lane_flags[0] <= lane_flags[0] | report_flags;
   end

@@ -56,6 +56,18 @@ module interval_sequencer
   logic [1:0] queue_count;
   logic       queue_pop;
 
+  // Icarus cannot select a field of an indexed array element, so it reads
+  // the fields of the queue head and the pass head from copies.
+`ifdef __ICARUS__
+  interval_t oldest, head_descriptor;
+  assign oldest = queue[0];
+`define OLDEST(field) oldest.field
+`define PASS_HEAD(field) head_descriptor.field
+`else
+`define OLDEST(field) queue[0].field
+`define PASS_HEAD(field) pass_descriptor[pass_head].field
+`endif
+
   always_ff @(posedge clock or posedge reset)
     if (reset) begin
       queue_count <= '0;
@@ -101,7 +113,7 @@ module interval_sequencer
       stage_interval <= '0;
     end else begin
       if (queue_pop) begin
-        release_time  <= queue[0].start_stamp + STAMP_BITS'(LAST_PASS + REPLICA_RELEASE);
+        release_time  <= `OLDEST(start_stamp) + STAMP_BITS'(LAST_PASS + REPLICA_RELEASE);
         release_armed <= 1'b1;
       end else if (!replica_busy) begin
         release_armed <= 1'b0;
@@ -131,7 +143,7 @@ module interval_sequencer
       weight_time       <= '0;
       weight_hold       <= 1'b0;
     end else if (queue_pop) begin
-      weight_next       <= queue[0].start_stamp + STAMP_BITS'(LAST_PASS + WEIGHT_RELEASE);
+      weight_next       <= `OLDEST(start_stamp) + STAMP_BITS'(LAST_PASS + WEIGHT_RELEASE);
       weight_next_armed <= 1'b1;
       weight_time       <= weight_next;
       weight_hold       <= weight_next_busy;
@@ -176,6 +188,10 @@ module interval_sequencer
   interval_t  staged_last;
   logic       staged_seen;
 
+`ifdef __ICARUS__
+  assign head_descriptor = pass_descriptor[pass_head];
+`endif
+
   always_ff @(posedge clock or posedge reset)
     if (reset) begin
       pass_head   <= '0;
@@ -207,8 +223,8 @@ module interval_sequencer
         beam_pass <= pass_queue[pass_head];
         if (pass_queue[pass_head] == 2'd0) begin
           beam_line_start <= 1'b1;
-          if (staged_seen && staged_last.pulse_count == pass_descriptor[pass_head].pulse_count
-              && staged_last.start_stamp == pass_descriptor[pass_head].start_stamp)
+          if (staged_seen && staged_last.pulse_count == `PASS_HEAD(pulse_count)
+              && staged_last.start_stamp == `PASS_HEAD(start_stamp))
             beam_interval <= staged_last;
           else begin
             beam_interval <= pass_descriptor[pass_head];
@@ -219,3 +235,6 @@ module interval_sequencer
     end
 
 endmodule
+
+`undef OLDEST
+`undef PASS_HEAD

@@ -22,7 +22,10 @@ module zbt_sram #(
   output logic        dq_drive
 );
 
-  logic [71:0] storage [logic [19:0]];
+  // The whole address space is held, with a flag for each word written, because
+  // Icarus cannot read an associative array.
+  logic [71:0] storage [1 << 20];
+  bit          written [1 << 20];
 
   // access pipeline, index 0 is the access registered on the last edge
   logic        stage_active [2];
@@ -43,11 +46,12 @@ module zbt_sram #(
 
   // backdoor access
   function automatic logic [71:0] peek(input logic [19:0] word_address);
-    return storage.exists(word_address) ? storage[word_address] : BLANK;
+    return written[word_address] ? storage[word_address] : BLANK;
   endfunction
 
   task automatic poke(input logic [19:0] word_address, input logic [71:0] word);
     storage[word_address] = word;
+    written[word_address] = 1'b1;
   endtask
 
   task automatic flip(input logic [19:0] word_address, input logic [71:0] mask);
@@ -66,7 +70,7 @@ module zbt_sram #(
       if (line.len() == 0 || line[0] == "#" || line[0] == "\n") continue;
       count = $sscanf(line, "%h %h", word_address, word);
       if (count != 2) $fatal(1, "zbt_sram: bad image line '%s'", line);
-      storage[word_address] = word;
+      poke(word_address, word);
     end
     $fclose(file);
   endtask
@@ -77,7 +81,7 @@ module zbt_sram #(
 
     // write data of the access two edges back
     if (stage_active[1] && stage_write[1]) begin
-      storage[stage_address[1]] = dq_in;
+      poke(stage_address[1], dq_in);
       writes++;
     end
 

@@ -24,11 +24,27 @@ from dbf_model import compress, params, replica  # noqa: E402
 def package_arithmetic():
     text = (ROOT / "rtl" / "pkg" / "dbf_pkg.sv").read_text()
 
-    def array(name):
-        match = re.search(rf"{name}\s*\[1:13\]\s*=\s*'\{{([^}}]*)\}}", text)
+    def table(name):
+        """Stages 1 to 13 of a per-stage function such as ifft_width(stage), or None."""
+        match = re.search(rf"function automatic int {name.lower()}\(input int stage\);\s*case \(stage\)(.*?)endcase",
+                          text, re.S)
         if not match:
+            return None
+        values, default = {}, None
+        for labels, value in re.findall(r"([\w\s,]+):\s*return\s+(\d+);", match.group(1)):
+            if labels.strip() == "default":
+                default = int(value)
+            else:
+                values.update((int(label), int(value)) for label in labels.split(","))
+        if default is None and len(values) < 13:
+            sys.exit(f"dbf_pkg.sv gives {name} for only some stages")
+        return tuple(values.get(stage, default) for stage in range(1, 14))
+
+    def array(name):
+        values = table(name)
+        if values is None:
             sys.exit(f"dbf_pkg.sv has no {name}")
-        return tuple(int(value) for value in match.group(1).split(","))
+        return values
 
     def scalar(name):
         match = re.search(rf"localparam int {name}\s*=\s*(\d+);", text)
@@ -41,8 +57,7 @@ def package_arithmetic():
         return int(match.group(1)) if match else default
 
     def optional_array(name):
-        match = re.search(rf"{name}\s*\[1:13\]\s*=\s*'\{{([^}}]*)\}}", text)
-        return tuple(int(value) for value in match.group(1).split(",")) if match else (0,) * 13
+        return table(name) or (0,) * 13
 
     arithmetic = params.DEFAULT.with_changes(
         fft_input_frac=optional_scalar("FFT_INPUT_FRAC", 0),

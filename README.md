@@ -34,6 +34,7 @@ Other targets, run outside CI:
 | `make model-faults` | shows each planted protocol fault caught by the models |
 | `make quantization` | the full quantization report of the bit-exact model |
 | `make full-sim` | the full-size top-level sequence (6,000 samples, 8,192 points, 2 kHz) |
+| `make four-state` | the four-state run of the top level in Icarus, over the first 150 us of the smoke case |
 | `make ooc-lane` | out-of-context place and route of one compression lane |
 | `make pnr SEEDS="1 2 3 4"` | place and route of the whole design, one seed a core |
 | `make bitstream`, `make multiboot` | the bitstream and the dual-boot flash image with the golden image |
@@ -88,7 +89,8 @@ record in `runs/` gives the detail.
 | Golden image and dual-boot flash | built, not tried on a board | golden image meets its clocks; the boot chain read back by `ecpunpack` | 72ea4cd, `flow/multiboot.sh` |
 | CI from a clean clone with an empty HOME | passes | 18 checks passed, 0 failed, in 13 m 50 s | 334449b, `.ci/run` |
 | Planted faults caught by CI | met | 5 of 5 run faults caught (four in the capture, lane, framer and beam RTL, one in the pin constraints); two more shown equivalent and listed | 334449b, `make mutants` in CI |
-| 90 % line coverage, netlist smoke test, four-state Icarus run, clock crossing list with routed delays | not built | | |
+| A short four-state run (Icarus) shows no unknown control output after reset | met over the first 150 us of the smoke case | 0 of 215 outputs and control registers unknown after their domain's reset, through lane training, the first accepted interval and its staging | `make four-state`, known issue 13 |
+| 90 % line coverage, netlist smoke test, clock crossing list with routed delays | not built | | |
 
 ## Known issues
 
@@ -155,8 +157,31 @@ These are open, each with its cause. A failing test stays in its testbench as a 
     Pipeline registers of the data path carry no protection, and an upset there can
     spoil samples of one line without a flag. The lanes share their counters and
     tokens, so an upset in one of those can spoil both lines of a pass.
-13. `dbf_pkg` uses unpacked array parameters, which Icarus 13 cannot read, so the
-    four-state run of the top level has not been done.
+13. The four-state run (`make four-state`) covers only the first 150 us of the smoke
+    case, because Icarus simulates the whole device at about 0.2 us a second and the
+    full case would take close to two hours. The run takes 9 to 12 minutes, so it is
+    kept outside CI. The window holds the board reset, a reset of the processing, SRAM
+    and control domains alone at 2.5, 3.25 and 4.0 us, the training of all eight lanes
+    (done at 113.0 us), the first header vote (accepted at 127.5 us), the capture
+    writes and the staging of the replica and weights (127.5 to 142.7 us). None of the
+    215 checked outputs and control registers was unknown after its domain's reset.
+    To fit the window the streams skip most of their lead training, and the index
+    entries are put into the SRAM model directly, since only nine SPI frames fit. The
+    first pass starts 425 us after the interval, so the lanes' valid, first and tag
+    bits, the beam unit and the framer were checked only while idle. A copy whose
+    framer state had no reset failed the run (`dut.framer.state` unknown at 1.365 us).
+    Icarus 13 could not read several constructs of the RTL: array parameters, field
+    names and defaults in assignment patterns, automatic variables in procedural
+    blocks, fields of indexed array elements, variable indices into struct fields,
+    array slices, the streaming operator and whole arrays in nonblocking assignments.
+    Where a plain rewrite changed yosys's netlist, Icarus gets its own form under
+    `__ICARUS__`. Synthesis therefore elaborates the same netlist as before, with the
+    same cell counts in every module (61,133 LUT4 equivalent, 58,750 flip-flops). Yosys
+    proved the Icarus forms equal to the originals in `start_accept`, `control_unit`,
+    `corner_write`, `corner_read`, `sram_arbiter`, `stager`, `async_fifo`,
+    `interval_sequencer` and `beam_weighting`. The others hold memories that the proof
+    cannot take. With every Icarus form built into Verilator, `tb/top/run.sh short`
+    sends the same bytes on every line as the original design.
 14. Line coverage has not been measured, the synthesized netlist has not been
     simulated, and the clock crossings have no routed-delay check yet.
 15. The golden image's fallback has not been tried on a board; no board is available.
