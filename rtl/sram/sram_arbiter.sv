@@ -8,6 +8,17 @@
 // its read to its write-back, and a host write to that word in between cancels the
 // write-back. Every input of the priority list is a register, so the hold and
 // promotion flags are worked out a cycle ahead from the requesters' next addresses.
+
+// Icarus cannot declare an automatic variable in a procedural block, so it gets
+// static ones, which act the same here because each is written before it is read.
+`ifndef AUTOMATIC
+`ifdef __ICARUS__
+`define AUTOMATIC
+`else
+`define AUTOMATIC automatic
+`endif
+`endif
+
 module sram_arbiter
   import dbf_pkg::*;
   import secded_pkg::*;
@@ -94,8 +105,10 @@ module sram_arbiter
       host_reads     <= '0;
       host_head_read <= 1'b0;
     end else begin
-      automatic logic [1:0] count = host_count + 2'(host_take) - 2'(host_issue);
-      automatic logic [1:0] head  = host_head + 2'(host_issue);
+      `AUTOMATIC logic [1:0] count;
+      `AUTOMATIC logic [1:0] head;
+      count = host_count + 2'(host_take) - 2'(host_issue);
+      head  = host_head + 2'(host_issue);
       host_refused <= host_valid && host_ready && !host_take;
       if (host_take) begin
         host_tail             <= host_tail + 1'b1;
