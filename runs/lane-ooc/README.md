@@ -190,3 +190,36 @@ on the tree of a27e4b7 (the same lane logic). After placement nextpnr estimated
 stopped in routing, so the unit has no routed figure and misses its
 target by the estimate.
 
+## Short delays in registers, 0cce3d3
+
+With the delays of up to five words in registers (ced31a0) the unit was placed and
+routed again by `bash flow/ooc.sh compression_lane 133 "1 2"` on the tree of 0cce3d3,
+before unread carry outputs were disconnected. yosys gives 22,375 LUT4, 720 LUT RAM
+cells and 42,154 flip-flops, which nextpnr packs into 45,647 TRELLIS_COMB cells.
+
+| Run | TRELLIS_COMB | FF | DPR16X4 | Fmax seed 1 | Fmax seed 2 |
+| --- | --- | --- | --- | --- | --- |
+| v12 | 47,314 | 38,202 | 986 | stopped in routing | 100.3 MHz |
+| 0cce3d3 | 45,647 | 42,154 | 720 | 125.5 MHz | stopped in routing |
+
+Seed 1 placed in about 10 minutes (592 s of annealing) and routed in 811 s, with hold
+met. Its placement estimate was 101.7 MHz
+and the routed figure 125.5 MHz, which is the best of the merged unit so far but still
+short of 133 MHz. The slack histogram has only a few endpoints below zero, the worst
+at -451 ps. The worst path is one long route, from an adder's output register that
+the placer put at (58,21) to the next adder of IFFT stage 12 at (19,74):
+
+```
+Warning: Max frequency for clock 'clk': 125.49 MHz (FAIL at 133.00 MHz)
+worst path posedge clk -> posedge clk: 7.97 ns, 59 steps
+  routing  4.30  4.69 Net g_ifft[12].butterfly.g_lane[0].difference_im_e_..._D[0] (58,21) -> (19,74)
+```
+
+Seed 2 was stopped in router1's end game with 316 arcs left after 1,540 s, the last
+thousand arcs taking 676 s. The picture (`placement.png`) is seed 1, by second-level
+instance.
+
+The paths that fail are few and are single long routes, so the next step is to find
+why the placer spreads IFFT stage 12 across the die (it holds a 2,048-word block RAM
+delay and its own block alignment) rather than to add pipelining.
+
