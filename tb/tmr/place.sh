@@ -20,12 +20,15 @@ python3 tools/check_tmr_netlist.py $out/control_unit.json
 
 # nextpnr exits non-zero when a clock misses its target, but still writes the routed
 # design, so its status is left to the timing summary and the placement check below.
+# The static placer's strict legaliser did not finish in an hour with the copy
+# regions, while the heap placer stops with an error, so both variants use the heap
+# placer.
 place() {
   local variant=$1 seed=$2; shift 2
   mkdir -p $out/$variant
   nextpnr-ecp5 --85k --package CABGA554 --speed 8 --out-of-context \
     --json $out/control_unit.json --pre-pack tb/tmr/clocks.py "$@" \
-    --placer static --router router2 --seed $seed \
+    --placer heap --router router2 --seed $seed \
     --report $out/$variant/report.json --detailed-timing-report --write $out/$variant/routed.json \
     --log $out/$variant/nextpnr.log --quiet || true
 }

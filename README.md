@@ -71,7 +71,7 @@ record in `runs/` gives the detail.
 | Quantization loss at most 0.5 dB below floating point, with 0.2 dB in hand | met in the bit-exact model | worst 0.200 dB over 1,040 cases (all three lengths, replica lengths up to the longest valid, spread of weight phases); per channel 0.185 dB | c7d8cc5, `make quantization`, `runs/quantization` |
 | SRAM port protocol model-checked before its RTL | met | both Murphi models pass; four planted rule faults each caught | 9db9983, `make model`, `make model-faults` |
 | Compression lanes bit-exact against the model | met | both lanes with different data, every bin and exponent at 2,048, 4,096 and 8,192 points and across a mode change; a fault on one lane leaves the other's line clean | 0fc6db5, `tb/lane/run.sh` |
-| Compression lanes out of context, a third above 100 MHz | not met | the merged two-lane unit reached 117.4 and 100.3 MHz routed on seed 2 of two earlier versions against 133 MHz; the committed version is estimated at 97.2 / 76.8 MHz after placement and was not routed; one lane before the merge reached 142.1 / 133.3 MHz | 0fc6db5, `runs/lane-ooc` |
+| Compression lanes out of context, a third above 100 MHz | not met | the merged two-lane unit reached 125.5 MHz routed on seed 1 against 133 MHz, hold met, a few endpoints failing by up to 451 ps; seed 2 was stopped in routing; one lane before the merge reached 142.1 / 133.3 MHz | 0cce3d3, `flow/ooc.sh compression_lane 133`, `runs/lane-ooc` |
 | Beam unit out of context | met | processing 136.6 / 136.5 MHz against 133 MHz | 9aa295c, `flow/ooc.sh beam_unit 133` |
 | Capture side | met at 120 MHz, not with a third in hand | word clock 142.7 / 138.0 MHz against 160 MHz, on the board's pins | 9aa295c, `tb/capture/synth.sh` |
 | SRAM clock domain at 150 MHz with a third in hand | not met | 133.9 / 135.5 MHz against 200 MHz out of context | 383f97d, `runs/sram-ooc` |
@@ -79,7 +79,7 @@ record in `runs/` gives the detail.
 | Control clock at 55 MHz with a third in hand | met out of context, copies merged | 101.3 / 95.6 MHz against 73.3 MHz | e88ed6e, `runs/control-ooc` |
 | Three control copies kept apart through synthesis | met | three copies of 882 registers, 882 voted bits, every voter fed by three drivers | e88ed6e, `tools/check_tmr_netlist.py` in CI |
 | A single upset in the triplicated control leaves the outputs bit-identical | met at RTL | 2,685 upsets over every state bit and reset-synchronizer flip-flop of each copy, and during header compares and commits | e88ed6e, `tb/tmr/run.sh` |
-| Copies placed in separate regions | not checked for the current copies | the region placement of `control_unit` alone did not finish | e88ed6e, `tb/tmr/place.sh` |
+| Copies placed in separate regions | not met | with the copy regions the static placer's legaliser did not finish in an hour, and the heap placer stops because it cannot place a voter LUT inside the voters' region; without the regions the check finds 24 cells outside, as it should | b438760, `tb/tmr/place.sh` |
 | Whole design fits the LFE5U-85F | met | TRELLIS_COMB 70,644 (84 %), FF 62,652 (75 %), DP16KD 206 (99 %), MULT18X18D 138 (88 %), SIOLOGIC 95 | 0cce3d3, `make synth pack` in CI, `runs/whole-design` |
 | Every clock met after place and route, on four seeds | not met; placed, not routed | placed ten times with two placers; after placement nextpnr estimates the processing clock at 45.1 to 70.6 MHz against 100 (the lowest without timing-driven placement), the SRAM clock at 50.9 to 72.7 against 150, control 48.0 to 59.5 against 55; no routing run came near a legal route (router2 bottomed out between 18,106 and 30,615 overused wires and then rose, router1 stalled with 197,928 of 316,759 arcs left), so no routed clock, hold or bitstream exists | 8fa8daf and ced31a0, `make pnr`, `runs/whole-design` |
 | Every beam line bit-exact at the top level | met in simulation, not on a placed netlist | every line of the short cases (three lengths, a mode change, W + L - 1 = N and N + 1, a false start, SRAM upsets, side loss, a weight set change at every interval) and six full-size lines at 6,000 and 6,600 samples; short: 47 checks pass, none listed; full: 14 pass, `sram_peak` listed | 2afa6a3, `tb/top/run.sh short` in CI and `full`, `runs/top-sim` |
@@ -90,7 +90,7 @@ record in `runs/` gives the detail.
 | Golden image and dual-boot flash | built, not tried on a board | golden image meets its clocks; the boot chain read back by `ecpunpack` | 72ea4cd, `flow/multiboot.sh` |
 | CI from a clean clone with an empty HOME | passes | 18 checks passed, 0 failed, in 11 m 13 s | 0cce3d3, `.ci/run` |
 | Planted faults caught by CI | met | 5 of 5 run faults caught (four in the capture, lane, framer and beam RTL, one in the pin constraints); two more shown equivalent and listed | 0cce3d3, `make mutants` in CI |
-| A short four-state run (Icarus) shows no unknown control output after reset | met over the first 150 us of the smoke case | 0 of 215 outputs and control registers unknown after their domain's reset, through lane training, the first accepted interval and its staging | FOURSTATE_COMMIT, `make four-state`, known issue 13 |
+| A short four-state run (Icarus) shows no unknown control output after reset | met over the first 150 us of the smoke case | 0 of 215 outputs and control registers unknown after their domain's reset, through lane training, the first accepted interval and its staging | b438760, `make four-state`, known issue 13 |
 | 90 % line coverage, netlist smoke test, clock crossing list with routed delays | not built | | |
 
 ## Known issues
@@ -123,13 +123,17 @@ These are open, each with its cause. A failing test stays in its testbench as a 
    logic of a data pin has one clock and its capture register takes the phase-shifted
    one. Their clock-to-pad skew is not yet known, so the write half of the SRAM timing
    budget in `doc/interface.rst` is open.
-3. The compression lanes, now one unit, have not met 133 MHz out of context (117.4 and
-   100.3 MHz routed on seed 2 of two earlier versions; the committed version is
-   estimated at 97.2 and 76.8 MHz after placement and was not routed). The shared
-   twiddle and coefficient logic drives both lanes' multipliers across the unit, and a
-   512-point twiddle table that yosys put in block RAM fed its unfold logic straight
-   from the RAM output. The control copies' region placement has not been run since
-   the copies were cut to 882 registers each.
+3. The compression lanes, now one unit, have not met 133 MHz out of context. At
+   0cce3d3 seed 1 routed at 125.5 MHz with a few endpoints failing, the worst on one
+   long route into IFFT stage 12, and seed 2 did not finish routing. Earlier versions
+   failed in the shared twiddle and coefficient logic and in a twiddle table read from
+   block RAM without its output register.
+   The control copies cannot yet be placed in their regions. With the regions of
+   `tools/tmr_regions.py` the static placer's legaliser did not finish in an hour and
+   the heap placer stops because it cannot place a voter LUT inside the voters' region
+   (`control.accept_voter`). We suspect that the packer pairs a voter LUT with the
+   copy flip-flop it feeds, which gives that pair two regions, but this has not been
+   checked.
 4. The replica store's lane read port closes at read latency 2 only because the lanes
    register the word at once. That cross-unit path has been timed only in a scratch
    wrapper (168.6 MHz), not in a placed top level.
@@ -175,31 +179,18 @@ These are open, each with its cause. A failing test stays in its testbench as a 
     Pipeline registers of the data path carry no protection, and an upset there can
     spoil samples of one line without a flag. The lanes share their counters and
     tokens, so an upset in one of those can spoil both lines of a pass.
-13. The four-state run (`make four-state`) covers only the first 150 us of the smoke
-    case, because Icarus simulates the whole device at about 0.2 us a second and the
-    full case would take close to two hours. The run takes 9 to 12 minutes, so it is
-    kept outside CI. The window holds the board reset, a reset of the processing, SRAM
-    and control domains alone at 2.5, 3.25 and 4.0 us, the training of all eight lanes
-    (done at 113.0 us), the first header vote (accepted at 127.5 us), the capture
-    writes and the staging of the replica and weights (127.5 to 142.7 us). None of the
-    215 checked outputs and control registers was unknown after its domain's reset.
-    To fit the window the streams skip most of their lead training, and the index
-    entries are put into the SRAM model directly, since only nine SPI frames fit. The
-    first pass starts 425 us after the interval, so the lanes' valid, first and tag
-    bits, the beam unit and the framer were checked only while idle. A copy whose
-    framer state had no reset failed the run (`dut.framer.state` unknown at 1.365 us).
-    Icarus 13 could not read several constructs of the RTL: array parameters, field
-    names and defaults in assignment patterns, automatic variables in procedural
-    blocks, fields of indexed array elements, variable indices into struct fields,
-    array slices, the streaming operator and whole arrays in nonblocking assignments.
-    Where a plain rewrite changed yosys's netlist, Icarus gets its own form under
-    `__ICARUS__`. Synthesis therefore elaborates the same netlist as before, with the
-    same cell counts in every module (61,133 LUT4 equivalent, 58,750 flip-flops). Yosys
-    proved the Icarus forms equal to the originals in `start_accept`, `control_unit`,
-    `corner_write`, `corner_read`, `sram_arbiter`, `stager`, `async_fifo`,
-    `interval_sequencer` and `beam_weighting`. The others hold memories that the proof
-    cannot take. With every Icarus form built into Verilator, `tb/top/run.sh short`
-    sends the same bytes on every line as the original design.
+13. The four-state run (`make four-state`, about 10 minutes, outside CI) covers only
+    the first 150 us of the smoke case: the board reset, each domain's reset alone,
+    lane training, the first header vote and the staging. The first pass starts 425 us
+    after the interval, so the lanes, the beam unit and the framer were checked only
+    while idle, and the full case would take about two hours in Icarus. To fit the
+    window the streams skip most of their lead training and the index entries are put
+    into the SRAM model directly. Icarus 13 cannot read several constructs of the RTL,
+    and where a plain rewrite changed yosys's netlist about ten modules give Icarus its
+    own form under `__ICARUS__`. yosys proved those forms equal to the originals in
+    nine modules; the others hold memories, and for them the evidence is that
+    Verilator with every Icarus form built in sends the same bytes on every line of
+    `tb/top/run.sh short`.
 14. Line coverage has not been measured, the synthesized netlist has not been
     simulated, and the clock crossings have no routed-delay check yet.
 15. The golden image's fallback has not been tried on a board; no board is available.
