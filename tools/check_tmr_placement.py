@@ -3,6 +3,8 @@
 
 Every cell of each copy and every voter cell must be placed inside its own rectangle
 of tools/tmr_regions.py, and the rectangles must be disjoint and MIN_GAP tiles apart.
+A voter LUT that shares its slice with the copy flip-flop it feeds counts with that
+copy instead.
 """
 import argparse
 import json
@@ -46,7 +48,16 @@ def check(routed_path):
         return [f"expected one placed module with cells, found {len(tops)}"], {}
     cells = tops[0]["cells"]
 
+    # copy flip-flops by slice and data input, for the voter LUTs packed with them
+    copy_registers = {}
+    for cell_name, cell in cells.items():
+        bel = cell.get("attributes", {}).get("NEXTPNR_BEL", "")
+        region = tmr_regions.region_of(cell_name)
+        if cell["type"] == "TRELLIS_FF" and region in COPIES and cell["connections"].get("DI"):
+            copy_registers[(bel.rsplit("/", 1)[0], cell["connections"]["DI"][0])] = region
+
     counts = {name: 0 for name in regions}
+    following = 0
     outside = {name: 0 for name in regions}
     foreign = {name: 0 for name in regions}
     for cell_name, cell in cells.items():
@@ -66,6 +77,13 @@ def check(routed_path):
                 if inside(rectangle, x, y):
                     foreign[name] += 1
             continue
+        if region == "tmr_voters" and not inside(regions[region], x, y) and cell["type"] == "TRELLIS_COMB":
+            # A voter LUT packed with the copy flip-flop it feeds sits in that copy's
+            # slice, which must then lie inside the copy's region.
+            owner = copy_registers.get((bel.rsplit("/", 1)[0], (cell["connections"].get("F") or [None])[0]))
+            if owner is not None and inside(regions[owner], x, y):
+                following += 1
+                continue
         counts[region] += 1
         if not inside(regions[region], x, y):
             outside[region] += 1
@@ -80,6 +98,7 @@ def check(routed_path):
 
     figures = {name: f"{regions[name]}, {counts[name]} cells, {outside[name]} outside, "
                      f"{foreign[name]} cells of other logic inside" for name in names}
+    figures["voter LUTs packed with a copy flip-flop"] = str(following)
     return errors, figures
 
 

@@ -42,18 +42,46 @@ def inside(rectangle, x, y):
     return x0 <= x <= x1 and y0 <= y <= y1
 
 
+def copy_register_inputs(ctx):
+    """Nets that drive the data input of a flip-flop of a copy."""
+    nets = set()
+    for item in list(ctx.cells):
+        cell = item.second
+        if str(cell.type) == "TRELLIS_FF" and COPY_PATTERN.search(str(item.first)) and "DI" in cell.ports:
+            net = cell.ports["DI"].net
+            if net is not None:
+                nets.add(str(net.name))
+    return nets
+
+
+def drives_copy_register(cell, register_inputs):
+    """A voter LUT whose output is the data input of a copy's flip-flop. The packer
+    puts such a LUT in the flip-flop's slice, so it cannot have a region of its own
+    and goes wherever that copy's flip-flop goes."""
+    if str(cell.type) != "TRELLIS_COMB" or "F" not in cell.ports:
+        return False
+    net = cell.ports["F"].net
+    return net is not None and str(net.name) in register_inputs
+
+
 def constrain(ctx):
     for name, (x0, y0, x1, y1) in REGIONS.items():
         ctx.createRectangularRegion(name, x0, y0, x1, y1)
 
     counts = dict.fromkeys(REGIONS, 0)
+    following = 0
+    register_inputs = copy_register_inputs(ctx)
     for item in list(ctx.cells):
         region = region_of(str(item.first))
         if region is None:
             continue
+        if region == "tmr_voters" and drives_copy_register(item.second, register_inputs):
+            following += 1
+            continue
         ctx.constrainCellToRegion(item.first, region)
         counts[region] += 1
 
+    print(f"tmr_regions: {following} voter LUTs follow the copy flip-flops they feed")
     for name, count in counts.items():
         print(f"tmr_regions: {name} {REGIONS[name]} holds {count} cells")
         if count == 0:
@@ -97,8 +125,11 @@ def repair(ctx, placed):
 # region, because the static placer's legalizer does not always honour regions.
 if "ctx" in globals():
     placed = []
+    register_inputs = copy_register_inputs(ctx)
     for item in list(ctx.cells):
         region = region_of(str(item.first))
+        if region == "tmr_voters" and drives_copy_register(item.second, register_inputs):
+            continue
         if region is not None and item.second.bel is not None:
             placed.append((item.second, region))
     if placed:

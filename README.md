@@ -79,7 +79,7 @@ record in `runs/` gives the detail.
 | Control clock at 55 MHz with a third in hand | met out of context, copies merged | 101.3 / 95.6 MHz against 73.3 MHz | e88ed6e, `runs/control-ooc` |
 | Three control copies kept apart through synthesis | met | three copies of 882 registers, 882 voted bits, every voter fed by three drivers | e88ed6e, `tools/check_tmr_netlist.py` in CI |
 | A single upset in the triplicated control leaves the outputs bit-identical | met at RTL | 2,685 upsets over every state bit and reset-synchronizer flip-flop of each copy, and during header compares and commits | e88ed6e, `tb/tmr/run.sh` |
-| Copies placed in separate regions | not met | with the copy regions the static placer's legaliser did not finish in an hour, and the heap placer stops because it cannot place a voter LUT inside the voters' region; without the regions the check finds 24 cells outside, as it should | b438760, `tb/tmr/place.sh` |
+| Copies placed in separate regions | met out of context, one seed | every cell of each copy inside its rectangle, voters in their band or packed with the copy flip-flop they feed (407 LUTs); without the regions the check finds 24 cells outside, as it should; control clock 68.8 MHz with regions against 55 (73.3 with a third in hand, not met) | b438760, `tb/tmr/place.sh 1`, `runs/control-ooc` |
 | Whole design fits the LFE5U-85F | met | TRELLIS_COMB 70,644 (84 %), FF 62,652 (75 %), DP16KD 206 (99 %), MULT18X18D 138 (88 %), SIOLOGIC 95 | 0cce3d3, `make synth pack` in CI, `runs/whole-design` |
 | Every clock met after place and route, on four seeds | not met; placed, not routed | placed ten times with two placers; after placement nextpnr estimates the processing clock at 45.1 to 70.6 MHz against 100 (the lowest without timing-driven placement), the SRAM clock at 50.9 to 72.7 against 150, control 48.0 to 59.5 against 55; no routing run came near a legal route (router2 bottomed out between 18,106 and 30,615 overused wires and then rose, router1 stalled with 197,928 of 316,759 arcs left), so no routed clock, hold or bitstream exists | 8fa8daf and ced31a0, `make pnr`, `runs/whole-design` |
 | Every beam line bit-exact at the top level | met in simulation, not on a placed netlist | every line of the short cases (three lengths, a mode change, W + L - 1 = N and N + 1, a false start, SRAM upsets, side loss, a weight set change at every interval) and six full-size lines at 6,000 and 6,600 samples; short: 47 checks pass, none listed; full: 14 pass, `sram_peak` listed | 2afa6a3, `tb/top/run.sh short` in CI and `full`, `runs/top-sim` |
@@ -128,12 +128,9 @@ These are open, each with its cause. A failing test stays in its testbench as a 
    long route into IFFT stage 12, and seed 2 did not finish routing. Earlier versions
    failed in the shared twiddle and coefficient logic and in a twiddle table read from
    block RAM without its output register.
-   The control copies cannot yet be placed in their regions. With the regions of
-   `tools/tmr_regions.py` the static placer's legaliser did not finish in an hour and
-   the heap placer stops because it cannot place a voter LUT inside the voters' region
-   (`control.accept_voter`). We suspect that the packer pairs a voter LUT with the
-   copy flip-flop it feeds, which gives that pair two regions, but this has not been
-   checked.
+   The control copies now pass the region check out of context (one seed), but
+   the control clock reaches 68.8 MHz there against the 73.3 MHz that leaves a third
+   in hand. The regions are not applied in the whole-design flow.
 4. The replica store's lane read port closes at read latency 2 only because the lanes
    register the word at once. That cross-unit path has been timed only in a scratch
    wrapper (168.6 MHz), not in a placed top level.

@@ -150,3 +150,42 @@ three copies were merged there, and these figures say nothing about the regions.
 the netlist check found 882 flip-flops in each copy. The region placement check
 `tb/tmr/place.sh` sat in the static placer's strict legalisation for 13 minutes on
 e88ed6e and was stopped, so the regions have no placed figure for the new copies.
+
+## Regions, b438760
+
+The hang in strict legalisation had a cause. 407 voter LUTs drive the data input of a
+copy's flip-flop directly, and the packer puts each in that flip-flop's slice, so the
+pair was constrained to two regions at once. The static placer's legaliser then ran
+for an hour without an end, and the heap placer stopped at once:
+
+```
+ERROR: Unable to find legal placement for cell 'control.accept_voter.voted_LUT4_Z_789'
+```
+
+A placement without regions confirmed it, with all 407 of those LUTs in the slice of
+a copy flip-flop they feed. `tools/tmr_regions.py` now leaves such a LUT without a
+region of its own, so it follows its flip-flop, and `tools/check_tmr_placement.py`
+counts it with that copy when it shares the flip-flop's slice inside the copy's
+rectangle. Any other voter cell must still lie in the voters' band. Both variants of
+`tb/tmr/place.sh 1` use the heap placer:
+
+```
+tmr_copy0: (4, 2, 124, 14), 2019 cells, 0 outside, 3469 cells of other logic inside
+tmr_copy1: (4, 33, 124, 45), 2020 cells, 0 outside, 52 cells of other logic inside
+tmr_copy2: (4, 49, 124, 62), 2020 cells, 0 outside, 52 cells of other logic inside
+tmr_voters: (4, 18, 124, 29), 475 cells, 0 outside, 1460 cells of other logic inside
+voter LUTs packed with a copy flip-flop: 407
+PASS build/tmr/place/regions-seed1/routed.json
+placement without the regions: FAIL build/tmr/place/free/routed.json: 24 errors, as expected
+```
+
+| Run | Control clock | Target | Hold |
+| --- | --- | --- | --- |
+| without regions, heap seed 1 | 70.8 MHz | 73.3 MHz | met |
+| with regions, heap seed 1 | 68.8 MHz | 73.3 MHz | met |
+
+The copies are kept apart, and the control clock meets its 55 MHz but not the third in
+hand, with or without the regions. The script exits 1 on that timing miss. A voter LUT
+that sits in a copy's slice is configuration logic of that copy's region, which the
+upset model leaves outside the protected state, while every flip-flop of each copy
+stays in its own rectangle. Only seed 1 was run.
