@@ -81,7 +81,7 @@ record in `runs/` gives the detail.
 | A single upset in the triplicated control leaves the outputs bit-identical | met at RTL | 2,685 upsets over every state bit and reset-synchronizer flip-flop of each copy, and during header compares and commits | e88ed6e, `tb/tmr/run.sh` |
 | Copies placed in separate regions | met out of context, one seed | every cell of each copy inside its rectangle, voters in their band or packed with the copy flip-flop they feed (407 LUTs); without the regions the check finds 24 cells outside, as it should; control clock 68.8 MHz with regions against 55 (73.3 with a third in hand, not met) | b438760, `tb/tmr/place.sh 1`, `runs/control-ooc` |
 | Whole design fits the LFE5U-85F | met | TRELLIS_COMB 70,644 (84 %), FF 62,652 (75 %), DP16KD 206 (99 %), MULT18X18D 138 (88 %), SIOLOGIC 95 | 0cce3d3, `make synth pack` in CI, `runs/whole-design` |
-| Every clock met after place and route, on four seeds | not met; placed, not routed | placed ten times with two placers; after placement nextpnr estimates the processing clock at 45.1 to 70.6 MHz against 100 (the lowest without timing-driven placement), the SRAM clock at 50.9 to 72.7 against 150, control 48.0 to 59.5 against 55; no routing run came near a legal route (router2 bottomed out between 18,106 and 30,615 overused wires and then rose, router1 stalled with 197,928 of 316,759 arcs left), so no routed clock, hold or bitstream exists | 8fa8daf and ced31a0, `make pnr`, `runs/whole-design` |
+| Every clock met after place and route, on four seeds | not met; placed, not routed | placed thirteen times with two placers; after placement nextpnr estimates the processing clock at 45.1 to 70.6 MHz against 100 (the lowest without timing-driven placement), the SRAM clock at 50.9 to 72.7 against 150, control 45.2 to 59.5 against 55; no routing run came near a legal route (router2 never went below 18,106 overused wires, most runs rose again after about ten iterations and the last three were stopped at 30,000 to 45,000 while still falling slowly; router1 stalled with 197,928 of 316,759 arcs left), so no routed clock, hold or bitstream exists | 8fa8daf, ced31a0 and 929c2f3, `make pnr`, `runs/whole-design` |
 | Every beam line bit-exact at the top level | met in simulation, not on a placed netlist | every line of the short cases (three lengths, a mode change, W + L - 1 = N and N + 1, a false start, SRAM upsets, side loss, a weight set change at every interval) and six full-size lines at 6,000 and 6,600 samples; short: 47 checks pass, none listed; full: 14 pass, `sram_peak` listed | 2afa6a3, `tb/top/run.sh short` in CI and `full`, `runs/top-sim` |
 | Departure at constant latency | met in simulation | 950.34 to 950.36 us after the interval start, spread 19.7 ns | a27e4b7, `tb/top/run.sh full`, `runs/top-sim` |
 | SRAM bus load at most 70 % | not met | 48.0 % a 6,000-sample interval, but 84.0 % over the worst 10 us | a27e4b7, `tb/top/run.sh full`, `runs/top-sim` |
@@ -97,15 +97,16 @@ record in `runs/` gives the detail.
 
 These are open, each with its cause. A failing test stays in its testbench as a listed miss.
 
-1. The whole design does not route. It fits (TRELLIS_COMB 84 %, DP16KD 206 of 208,
-   commit ced31a0) after six cuts, each in its own commit: lane 1 takes lane 0's
+1. The whole design does not route. It fits (TRELLIS_COMB 82 %, DP16KD 206 of 208,
+   commit 929c2f3) after seven cuts, each in its own commit: lane 1 takes lane 0's
    twiddle tables, the IFFT input is aligned over 1,024-sample blocks so that 9 of the
    12 aligning IFFT stages went, tokens and multipliers were made cheaper, the two
    lanes became one unit with one control and shared delay memories, the control,
-   beam, capture and corner turn were cut, and the short lane delays moved from LUT RAM
-   to registers. The lanes still hold about 60 % of the logic, because the
+   beam, capture and corner turn were cut, the short lane delays moved from LUT RAM
+   to registers, and carry outputs that nothing reads are left unconnected so that
+   nextpnr adds no feed-out cell for them. The lanes still hold about 60 % of the logic, because the
    quantization target needs 19-bit FFT and 21- to 25-bit IFFT words. The static
-   placer spreads the design over 96 % of the slices. Ten placements with two placers,
+   placer spreads the design over 96 % of the slices. Thirteen placements with two placers,
    and router2 with four sets of settings and router1, never came near a legal route:
    router2 bottomed out at 18,000 to 31,000 overused wires after about ten iterations
    wherever it ran that long, and then rose, and router1 stalled with 197,928 of 316,759 arcs left. The general

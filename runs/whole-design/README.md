@@ -151,7 +151,7 @@ placed without their regions, since the regions of `tools/tmr_regions.py` are on
 applied by `tb/tmr/place.sh`.
 
 
-## Routing attempts, 8fa8daf and ced31a0
+## Routing attempts, 8fa8daf, ced31a0 and 929c2f3
 
 Every run below used `--timing-allow-fail`. The runs on 8fa8daf route the placement
 of seed 5 above, loaded from its JSON with `--no-pack --no-place`, so that the router
@@ -170,6 +170,9 @@ netlist. router2 prints its overused wire count after each iteration:
 | 8fa8daf, heap seed 1 | router2, margin 20 | 26,326 (9) | 28,083 (11) |
 | ced31a0, static seed 2 | router2, margin 20 | 27,174 (7) | 27,460 (9) |
 | ced31a0, static seed 5 | router2, margin 20 | 27,891 (7) | 28,023 (9) |
+| 929c2f3, static seed 1 | router2, margin 8, present-cost growth 1.0, history weight 2.0 | 45,110 (7) | 45,110 (7) |
+| 929c2f3, static seed 2 | same | 38,819 (9) | 38,819 (9) |
+| 929c2f3, static seed 5 | same | 29,977 (11) | 29,977 (11) |
 
 Every router2 run lowered its overuse for about ten iterations and then raised it
 again, while the nets took longer detours (1.42 million wires in use after the
@@ -183,8 +186,11 @@ seed 2) and routed worse. The heap placer gave the best placement estimate so fa
 (processing clock 69.7 MHz, control 56.5 MHz, which passes) but no better routing.
 ced31a0 keeps the short lane delays in registers, which takes 1,673 logic cells off
 (TRELLIS_COMB 70,456, 84 %, and 62,484 flip-flops), and its two placements routed no
-better than that of 8fa8daf. The spread between placements is larger than the effect
-of the cut.
+better than that of 8fa8daf. 929c2f3 also leaves the carry outputs that nothing reads
+unconnected, which spares nextpnr 957 feed-out cells (TRELLIS_COMB 68,730, 82 %), and
+its three placements, routed with the settings now in `flow/pnr.sh`, were still
+falling slowly when they were stopped after 7 to 11 iterations. The spread between
+placements is larger than the effect of either cut.
 
 `tools/congestion.py` on the placement and on the heatmap of the fourth run's
 seventeenth iteration:
@@ -226,8 +232,8 @@ placed wirelength 762191, of which 174754 (23 %) in nets spanning 50 tiles or mo
 ## What follows
 
 The design has to lose logic before it can route. Router settings and placers moved
-the overuse between 18,000 and 31,000 wires, and the 2 % cut of ced31a0 was lost in the
-spread between placements. We expect a cut of the order of ten percent of the logic
+the overuse between 18,000 and 31,000 wires, and the cuts of ced31a0 and 929c2f3
+(together 3,400 logic cells, 4.7 %) were lost in the spread between placements. We expect a cut of the order of ten percent of the logic
 cells to be needed. The candidates we see are narrower IFFT words where the quantization margin allows
 (0.200 dB against the 0.3 dB target), freeing block RAM so that the 63-word delays
 of FFT and IFFT stage 7 leave LUT RAM (180 TRELLIS_DPR16X4 cells and the most
