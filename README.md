@@ -80,7 +80,7 @@ record in `runs/` gives the detail.
 | Three control copies kept apart through synthesis | met | three copies of 882 registers, 882 voted bits, every voter fed by three drivers | e88ed6e, `tools/check_tmr_netlist.py` in CI |
 | A single upset in the triplicated control leaves the outputs bit-identical | met at RTL | 2,685 upsets over every state bit and reset-synchronizer flip-flop of each copy, and during header compares and commits | e88ed6e, `tb/tmr/run.sh` |
 | Copies placed in separate regions | met out of context, one seed | every cell of each copy inside its rectangle, voters in their band or packed with the copy flip-flop they feed (407 LUTs); without the regions the check finds 24 cells outside, as it should; control clock 68.8 MHz with regions against 55 (73.3 with a third in hand, not met) | b438760, `tb/tmr/place.sh 1`, `runs/control-ooc` |
-| Whole design fits the LFE5U-85F | met | TRELLIS_COMB 70,644 (84 %), FF 62,652 (75 %), DP16KD 206 (99 %), MULT18X18D 138 (88 %), SIOLOGIC 95 | 0cce3d3, `make synth pack` in CI, `runs/whole-design` |
+| Whole design fits the LFE5U-85F | met | TRELLIS_COMB 68,730 (82 %), FF 62,652 (75 %), DP16KD 206 (99 %), MULT18X18D 138 (88 %), SIOLOGIC 95 | 1efe388, `make synth pack` in CI, `runs/whole-design` |
 | Every clock met after place and route, on four seeds | not met; placed, not routed | placed thirteen times with two placers; after placement nextpnr estimates the processing clock at 45.1 to 70.6 MHz against 100 (the lowest without timing-driven placement), the SRAM clock at 50.9 to 72.7 against 150, control 45.2 to 59.5 against 55; no routing run came near a legal route (router2 never went below 18,106 overused wires, most runs rose again after about ten iterations and the last three were stopped at 30,000 to 45,000 while still falling slowly; router1 stalled with 197,928 of 316,759 arcs left), so no routed clock, hold or bitstream exists | 8fa8daf, ced31a0 and 929c2f3, `make pnr`, `runs/whole-design` |
 | Every beam line bit-exact at the top level | met in simulation, not on a placed netlist | every line of the short cases (three lengths, a mode change, W + L - 1 = N and N + 1, a false start, SRAM upsets, side loss, a weight set change at every interval) and six full-size lines at 6,000 and 6,600 samples; short: 47 checks pass, none listed; full: 14 pass, `sram_peak` listed | 2afa6a3, `tb/top/run.sh short` in CI and `full`, `runs/top-sim` |
 | Departure at constant latency | met in simulation | 950.34 to 950.36 us after the interval start, spread 19.7 ns | a27e4b7, `tb/top/run.sh full`, `runs/top-sim` |
@@ -88,8 +88,8 @@ record in `runs/` gives the detail.
 | Later change: 6,600-sample window | sized and simulated, not closed | sizes, schedule and model cover 6,600 samples; two 6,600-sample lines bit-exact in the full top-level run | a27e4b7, `runs/top-sim` |
 | Every port has its pin and I/O standard | met | 114 port bits on 126 pins, checked against the Trellis database | de300dd, `tools/check_pins.py` in CI |
 | Golden image and dual-boot flash | built, not tried on a board | golden image meets its clocks; the boot chain read back by `ecpunpack` | 72ea4cd, `flow/multiboot.sh` |
-| CI from a clean clone with an empty HOME | passes | 18 checks passed, 0 failed, in 11 m 13 s | 0cce3d3, `.ci/run` |
-| Planted faults caught by CI | met | 5 of 5 run faults caught (four in the capture, lane, framer and beam RTL, one in the pin constraints); two more shown equivalent and listed | 0cce3d3, `make mutants` in CI |
+| CI from a clean clone with an empty HOME | passes | 18 checks passed, 0 failed, in 10 m 28 s | 1efe388, `.ci/run` |
+| Planted faults caught by CI | met | 5 of 5 run faults caught (four in the capture, lane, framer and beam RTL, one in the pin constraints); two more shown equivalent and listed | 1efe388, `make mutants` in CI |
 | A short four-state run (Icarus) shows no unknown control output after reset | met over the first 150 us of the smoke case | 0 of 215 outputs and control registers unknown after their domain's reset, through lane training, the first accepted interval and its staging | b438760, `make four-state`, known issue 13 |
 | 90 % line coverage, netlist smoke test, clock crossing list with routed delays | not built | | |
 
