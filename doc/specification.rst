@@ -386,6 +386,8 @@ Stage              1   2   3   4   5   6   7   8   9   10  11  12  13
 ``IFFT_WIDTH``     21  21  22  22  23  23  24  24  25  25  25  25  25
 =================  ==  ==  ==  ==  ==  ==  ==  ==  ==  ==  ==  ==  ==
 
+In ``dbf_pkg`` these tables and ``FFT_SHIFT_8192`` are the functions ``ifft_shift``,
+``ifft_width`` and ``fft_shift_8192`` of the stage number.
 ``IFFT_WIDTH[s]`` holds the output of stage ``s`` and the twiddle product formed from
 it for stage ``s + 1``. The widths are the smallest that no input can overflow, so the
 IFFT never saturates. The model proves this by bound arithmetic. It carries a
