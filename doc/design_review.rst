@@ -100,15 +100,17 @@ the SRAM port (``formal/murphi``), which were checked before that RTL was writte
        wider IFFT stages 4 per lane).
      - low
      - The count is now about 166 of 208, and the floorplan is made for it.
-     - ``runs/whole-design``: 206 of 208 DP16KD and 86 % of TRELLIS_COMB at the word widths of R8, after the area cuts recorded there.
+     - ``runs/whole-design``: 206 of 208 DP16KD and 82 % of TRELLIS_COMB at the word widths of R8, after the area cuts recorded there.
    * - R11
      - A right-side edge clock can only come from a right-corner PLL or a PCLKT2 or
        PCLKT3 pin, so a left-corner PLL cannot drive the output edge clock.
      - medium
      - PLL 0 is a right-corner PLL with 200 MHz on CLKOP or CLKOS.
      - ``tb/control/pin_probe.sh`` places the PLLs at ``EHXPLL_UR`` and
-       ``EHXPLL_UL`` and routes both edge clocks on their dedicated paths. The whole
-       top level is not yet placed.
+       ``EHXPLL_UL`` and routes both edge clocks on their dedicated paths. Every
+       placement of the whole top level in ``runs/whole-design`` puts them there
+       too, and its routing runs take the edge clocks on their dedicated paths, but
+       no run has routed the whole design.
    * - R12
      - The last symbol of a 6,600-sample line leaves after 1,100 us on any
        schedule.

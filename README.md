@@ -36,7 +36,7 @@ Other targets, run outside CI:
 | `make full-sim` | the full-size top-level sequence (6,000 samples, 8,192 points, 2 kHz) |
 | `make four-state` | the four-state run of the top level in Icarus, over the first 150 us of the smoke case |
 | `make ooc-lane` | out-of-context place and route of one compression lane |
-| `make pnr SEEDS="1 2 3 4"` | place and route of the whole design, one seed a core |
+| `make pnr SEEDS="1 2 3 4"` | place and route of the whole design, the seeds side by side, each placed and then routed from its placed netlist |
 | `make bitstream`, `make multiboot` | the bitstream and the dual-boot flash image with the golden image |
 | `make mutants` | the planted-fault table in `tests/cases/mutants/` |
 
