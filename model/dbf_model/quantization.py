@@ -367,15 +367,46 @@ def write_report(path, results, variants, describe, quick, elapsed):
     return failed
 
 
+def sweep_variant(index, seeds, jobs, describe, started):
+    cases = sweep_cases(range(1, seeds + 1))
+    work = [(case, index) for case in cases]
+    if jobs > 1:
+        import multiprocessing
+        with multiprocessing.get_context("fork").Pool(jobs) as pool:
+            results = pool.map(_run, work, chunksize=1)
+    else:
+        results = [_run(job) for job in work]
+
+    overflowed = [r for r in results if "error" in r]
+    finished = [r for r in results if "error" not in r]
+    over = [r for r in finished if r["loss_db"] > TARGET_DB or r["saturated"]]
+    label = variant_arithmetic(index)[0]
+    print(f"variant {index} ({label}) on tree {describe}: {len(results)} cases in {time.time() - started:.0f} s")
+    if finished:
+        worst = max(finished, key=lambda r: r["loss_db"])
+        print(f"worst loss {worst['loss_db']:.3f} dB ({worst['case']}), {len(over)} over the target, "
+              f"{len(overflowed)} overflowed")
+    else:
+        print(f"every case overflowed")
+    return 1 if over or overflowed or not finished else 0
+
+
 def main(argv=None):
     parser = argparse.ArgumentParser(prog="python3 -m dbf_model.quantization")
     parser.add_argument("--out", required=True)
     parser.add_argument("--quick", action="store_true")
     parser.add_argument("--seeds", type=int, default=20)
     parser.add_argument("--jobs", type=int, default=2)
+    parser.add_argument("--variant", type=int,
+                        help="run the whole sweep in one of the alternative arithmetics and print its worst loss")
     args = parser.parse_args(argv)
     started = time.time()
     describe = git_describe()
+
+    if args.variant is not None:
+        if not 0 <= args.variant < len(VARIANTS):
+            parser.error(f"--variant must be 0 to {len(VARIANTS) - 1}")
+        return sweep_variant(args.variant, args.seeds, args.jobs, describe, started)
 
     cases = list(QUICK_CASES) if args.quick else sweep_cases(range(1, args.seeds + 1))
     jobs = [(case, None) for case in cases]

@@ -97,3 +97,21 @@ look-ahead was not measured.
   a dB. The change of the worst case from 0.196 to 0.200 dB with the look-ahead is
   inside that spread (the same scenarios moved between 0.180 and 0.200 dB).
 - No RTL result is compared here. The RTL must match the model bit for bit.
+
+## Full sweeps of the narrower IFFT
+
+The area cut that the whole design needs (`runs/whole-design`) could take a bit off
+the IFFT words, so the two "one bit narrower" alternatives were run over the whole
+sweep with `python3 -m dbf_model.quantization --out DIR --variant N --jobs 8`, about
+35 s each, on the tree of 8c9af5c:
+
+| Alternative | Worst loss over 1,040 cases |
+| --- | --- |
+| chosen (variant 12), to check the method | 0.200 dB |
+| IFFT shifts 1,1,0,1,0,1,0,1,0,1,0,1,1, one bit narrower (variant 5) | 0.285 dB |
+| replica product rounded by 15 bits, IFFT one bit narrower (variant 6) | 0.291 dB |
+| chosen widths, half-up rounding (variant 2), to see the run fail | 0.721 dB, 48 cases over the target, exit 1 |
+
+Both narrower alternatives stay inside the 0.3 dB target, but with 0.015 and 0.009 dB
+to spare, so the IFFT can give up at most one bit and the worst case then sits almost
+on the target.

@@ -234,8 +234,8 @@ placed wirelength 762191, of which 174754 (23 %) in nets spanning 50 tiles or mo
 The design has to lose logic before it can route. Router settings and placers moved
 the overuse between 18,000 and 31,000 wires, and the cuts of ced31a0 and 929c2f3
 (together 3,400 logic cells, 4.7 %) were lost in the spread between placements. We expect a cut of the order of ten percent of the logic
-cells to be needed. The candidates we see are narrower IFFT words where the quantization margin allows
-(0.200 dB against the 0.3 dB target), freeing block RAM so that the 63-word delays
+cells to be needed. The candidates we see are narrower IFFT words (one bit less in every stage loses
+0.285 dB over the full sweep against the 0.3 dB target, `runs/quantization`), freeing block RAM so that the 63-word delays
 of FFT and IFFT stage 7 leave LUT RAM (180 TRELLIS_DPR16X4 cells and the most
 congested address nets of the lanes), and resets left off data path registers (6,053 LSR pins on
 `processing_reset`). After that come the control regions in the whole-design flow,
