@@ -76,10 +76,10 @@ record in `runs/` gives the detail.
 | Capture side | met at 120 MHz, not with a third in hand | word clock 142.7 / 138.0 MHz against 160 MHz, on the board's pins | 9aa295c, `tb/capture/synth.sh` |
 | SRAM clock domain at 150 MHz with a third in hand | not met | 133.9 / 135.5 MHz against 200 MHz out of context | 383f97d, `runs/sram-ooc` |
 | SRAM pins on I/O registers | met for address, control and read data | 22 output and 72 capture registers in SIOLOGIC; write data and drive enable stay in fabric, because an I/O logic cell has one clock | 5ff5bbb, `make pack` |
-| Control clock at 55 MHz with a third in hand | met out of context, copies merged | 101.3 / 95.6 MHz against 73.3 MHz | e88ed6e, `runs/control-ooc` |
+| Control clock at 55 MHz with a third in hand | met at 55 MHz, not with a third in hand | with the three copies kept apart, 70.8 MHz without the regions and 68.8 MHz with them against 73.3 MHz (heap placer, seed 1); 101.3 / 95.6 MHz when the copies were merged | b4218c7, `tb/tmr/place.sh 1`, `runs/control-ooc` |
 | Three control copies kept apart through synthesis | met | three copies of 882 registers, 882 voted bits, every voter fed by three drivers | e88ed6e, `tools/check_tmr_netlist.py` in CI |
 | A single upset in the triplicated control leaves the outputs bit-identical | met at RTL | 2,685 upsets over every state bit and reset-synchronizer flip-flop of each copy, and during header compares and commits | e88ed6e, `tb/tmr/run.sh` |
-| Copies placed in separate regions | met out of context, one seed | every cell of each copy inside its rectangle, voters in their band or packed with the copy flip-flop they feed (407 LUTs); without the regions the check finds 24 cells outside, as it should; control clock 68.8 MHz with regions against 55 (73.3 with a third in hand, not met) | b438760, `tb/tmr/place.sh 1`, `runs/control-ooc` |
+| Copies placed in separate regions | met out of context, one seed | every cell of each copy inside its rectangle, voters in their band or packed with the copy flip-flop they feed (407 LUTs); without the regions the check finds 24 cells outside, as it should; control clock 68.8 MHz with regions against 55 (73.3 with a third in hand, not met) | b4218c7, `tb/tmr/place.sh 1`, `runs/control-ooc` |
 | Whole design fits the LFE5U-85F | met | TRELLIS_COMB 68,730 (82 %), FF 62,652 (75 %), DP16KD 206 (99 %), MULT18X18D 138 (88 %), SIOLOGIC 95 | 1efe388, `make synth pack` in CI, `runs/whole-design` |
 | Every clock met after place and route, on four seeds | not met; placed, not routed | placed thirteen times with two placers; after placement nextpnr estimates the processing clock at 45.1 to 70.6 MHz against 100 (the lowest without timing-driven placement), the SRAM clock at 50.9 to 72.7 against 150, control 45.2 to 59.5 against 55; no routing run came near a legal route (router2 never went below 18,106 overused wires, most runs rose again after about ten iterations and the last three were stopped at 30,000 to 45,000 while still falling slowly; router1 stalled with 197,928 of 316,759 arcs left), so no routed clock, hold or bitstream exists | 8fa8daf, ced31a0 and 929c2f3, `make pnr`, `runs/whole-design` |
 | Every beam line bit-exact at the top level | met in simulation, not on a placed netlist | every line of the short cases (three lengths, a mode change, W + L - 1 = N and N + 1, a false start, SRAM upsets, side loss, a weight set change at every interval) and six full-size lines at 6,000 and 6,600 samples; short: 47 checks pass, none listed; full: 14 pass, `sram_peak` listed | 2afa6a3, `tb/top/run.sh short` in CI and `full`, `runs/top-sim` |
