@@ -151,7 +151,7 @@ the netlist check found 882 flip-flops in each copy. The region placement check
 `tb/tmr/place.sh` sat in the static placer's strict legalisation for 13 minutes on
 e88ed6e and was stopped, so the regions have no placed figure for the new copies.
 
-## Regions, b438760
+## Regions, b4218c7
 
 The hang in strict legalisation had a cause. 407 voter LUTs drive the data input of a
 copy's flip-flop directly, and the packer puts each in that flip-flop's slice, so the
