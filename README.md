@@ -142,12 +142,14 @@ These are open, each with its cause. A failing test stays in its testbench as a 
    the SRAM arbiter's host queue in order with the library writes, is checked by the
    same SECDED decoder as staging and scrub reads, and returns to the control domain
    through its own request/acknowledge crossing with its syndrome and corrected and
-   uncorrectable bits. `spi_library_readback` and `sram_reset_access` pass in
-   `tb/top/run.sh short` and are no longer listed as misses. The full-size run has
-   not been repeated, and the Murphi models still leave host reads out, so the order
-   of a read behind a write rests on `tb/sram` and on the `library` scenario of
-   `tb/control`. The corner turn alone grew from 4,401 to 4,524 LUT4 and from 4,308
-   to 4,402 flip-flops.
+   uncorrectable bits. `spi_library_readback` passes in `tb/top/run.sh short` and
+   `full` and `sram_reset_access` in `short`, and neither is listed any more. The Murphi models still
+   leave host reads out, so the order of a read behind a write rests on `tb/sram` and
+   on the `library` scenario of `tb/control`. A read waits one cycle at the head of
+   the queue, because the queue has no register of its next head address. A read lost
+   to an SRAM reset leaves the old word in the read-back registers without a flag, and
+   a read below 0x10000 is refused without a flag. The corner turn alone grew from
+   4,401 to 4,524 LUT4 and from 4,308 to 4,402 flip-flops.
 7. In the reset cases the lines cut by a reset leave with the count flag and differ
    from the model, which the testbench allows; whether every such line is flagged has
    not been checked line by line.
