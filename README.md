@@ -71,7 +71,7 @@ record in `runs/` gives the detail.
 | Quantization loss at most 0.5 dB below floating point, with 0.2 dB in hand | met in the bit-exact model | worst 0.200 dB over 1,040 cases (all three lengths, replica lengths up to the longest valid, spread of weight phases); per channel 0.185 dB | c7d8cc5, `make quantization`, `runs/quantization` |
 | SRAM port protocol model-checked before its RTL | met | both Murphi models pass; four planted rule faults each caught | 9db9983, `make model`, `make model-faults` |
 | Compression lanes bit-exact against the model | met | both lanes with different data, every bin and exponent at 2,048, 4,096 and 8,192 points and across a mode change; a fault on one lane leaves the other's line clean | 0fc6db5, `tb/lane/run.sh` |
-| Compression lanes out of context, a third above 100 MHz | not met | the merged two-lane unit routed at 125.5 MHz (seed 1, 0cce3d3) and 118.2 MHz (seed 3, fff747f) against 133 MHz, hold met; seeds 2 and 4 were stopped in routing; both failing paths are one 202-load control net of an IFFT stage; one lane before the merge reached 142.1 / 133.3 MHz | 0cce3d3 and fff747f, `flow/ooc.sh compression_lane 133`, `runs/lane-ooc` |
+| Compression lanes out of context, a third above 100 MHz | not met | the merged two-lane unit routed at 125.5 MHz (seed 1, 0cce3d3) and 118.2 MHz (seed 3, fff747f) against 133 MHz, hold met; seeds 2 and 4 were stopped in routing; seed 3 fails on one 202-load control net of an IFFT stage and seed 1 on a net of the same name; one lane before the merge reached 142.1 / 133.3 MHz | 0cce3d3 and fff747f, `flow/ooc.sh compression_lane 133`, `runs/lane-ooc` |
 | Beam unit out of context | met | processing 136.6 / 136.5 MHz against 133 MHz | 9aa295c, `flow/ooc.sh beam_unit 133` |
 | Capture side | met at 120 MHz, not with a third in hand | word clock 142.7 / 138.0 MHz against 160 MHz, on the board's pins | 9aa295c, `tb/capture/synth.sh` |
 | SRAM clock domain at 150 MHz with a third in hand | not met | 133.9 / 135.5 MHz against 200 MHz out of context | 383f97d, `runs/sram-ooc` |
@@ -125,9 +125,10 @@ These are open, each with its cause. A failing test stays in its testbench as a 
    one. Their clock-to-pad skew is not yet known, so the write half of the SRAM timing
    budget in `doc/interface.rst` is open.
 3. The compression lanes, now one unit, have not met 133 MHz out of context. At
-   0cce3d3 seed 1 routed at 125.5 MHz and at fff747f seed 3 at 118.2 MHz, each
-   failing on one long route of a 202-load stage-wide control register into the
-   rounding of both lanes, and seeds 2 and 4 did not finish routing. Earlier versions
+   0cce3d3 seed 1 routed at 125.5 MHz and at fff747f seed 3 at 118.2 MHz, and seeds 2
+   and 4 did not finish routing. Seed 3 fails on one long route of a 202-load
+   stage-wide control register into the rounding of both lanes, and seed 1 on a net of
+   the same name in another IFFT stage. Earlier versions
    failed in the shared twiddle and coefficient logic and in a twiddle table read from
    block RAM without its output register.
    The control copies now pass the region check out of context (one seed), but

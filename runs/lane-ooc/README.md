@@ -222,15 +222,15 @@ instance.
 Seeds 3 and 4 were run afterwards on the tree of fff747f, which also leaves unread
 carry outputs unconnected (44,095 TRELLIS_COMB). Seed 3 routed at 118.2 MHz (placement
 estimate 87.1 MHz, router1 1,302 s, hold met), and seed 4 was stopped in router1's end
-game with 302 arcs left after 1,120 s. Seed 3 fails on the same kind of net as seed 1,
-a single route of 5.05 ns into IFFT stage 8:
+game with 302 arcs left after 1,120 s. Seed 3 fails on a net of the same name as
+seed 1's, in IFFT stage 8, a single route of 5.05 ns:
 
 ```
 Warning: Max frequency for clock 'clk': 118.18 MHz (FAIL at 133.00 MHz)
 routing  5.05  5.44 Net g_ifft[8].butterfly.g_lane[0].difference_im_e_..._D[0] (66,86) -> (3,38)
 ```
 
-That net has 202 loads and is driven by one of the stage-wide registers of
+In seed 3 that net has 202 loads and is driven by one of the stage-wide registers of
 `lane_sdf_stage` (the block that holds `shift_a` and `combine_a`), which feeds the
 rounding of both lanes. The placer has to stretch it across the stage's block RAM
 columns, so the next step is a copy of that register per lane and component rather
