@@ -367,15 +367,17 @@ def write_report(path, results, variants, describe, quick, elapsed):
     return failed
 
 
-def sweep_variant(index, seeds, jobs, describe, started):
-    cases = sweep_cases(range(1, seeds + 1))
-    work = [(case, index) for case in cases]
+def run_jobs(work, jobs):
     if jobs > 1:
         import multiprocessing
         with multiprocessing.get_context("fork").Pool(jobs) as pool:
-            results = pool.map(_run, work, chunksize=1)
-    else:
-        results = [_run(job) for job in work]
+            return pool.map(_run, work, chunksize=1)
+    return [_run(job) for job in work]
+
+
+def sweep_variant(index, seeds, jobs, describe, started):
+    cases = sweep_cases(range(1, seeds + 1))
+    results = run_jobs([(case, index) for case in cases], jobs)
 
     overflowed = [r for r in results if "error" in r]
     finished = [r for r in results if "error" not in r]
@@ -387,7 +389,7 @@ def sweep_variant(index, seeds, jobs, describe, started):
         print(f"worst loss {worst['loss_db']:.3f} dB ({worst['case']}), {len(over)} over the target, "
               f"{len(overflowed)} overflowed")
     else:
-        print(f"every case overflowed")
+        print("every case overflowed")
     return 1 if over or overflowed or not finished else 0
 
 
@@ -412,12 +414,7 @@ def main(argv=None):
     jobs = [(case, None) for case in cases]
     if not args.quick:
         jobs += [(case, index) for index in range(len(VARIANTS)) for case in QUICK_CASES]
-    if args.jobs > 1:
-        import multiprocessing
-        with multiprocessing.get_context("fork").Pool(args.jobs) as pool:
-            outcome = pool.map(_run, jobs, chunksize=1)
-    else:
-        outcome = [_run(job) for job in jobs]
+    outcome = run_jobs(jobs, args.jobs)
 
     results = outcome[:len(cases)]
     variants = []
