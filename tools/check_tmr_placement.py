@@ -54,7 +54,7 @@ def check(routed_path):
         bel = cell.get("attributes", {}).get("NEXTPNR_BEL", "")
         region = tmr_regions.region_of(cell_name)
         if cell["type"] == "TRELLIS_FF" and region in COPIES and cell["connections"].get("DI"):
-            copy_registers[(bel.rsplit("/", 1)[0], cell["connections"]["DI"][0])] = region
+            copy_registers[(bel.rsplit(".", 1)[0], cell["connections"]["DI"][0])] = region
 
     counts = {name: 0 for name in regions}
     following = 0
@@ -80,7 +80,7 @@ def check(routed_path):
         if region == "tmr_voters" and not inside(regions[region], x, y) and cell["type"] == "TRELLIS_COMB":
             # A voter LUT packed with the copy flip-flop it feeds sits in that copy's
             # slice, which must then lie inside the copy's region.
-            owner = copy_registers.get((bel.rsplit("/", 1)[0], (cell["connections"].get("F") or [None])[0]))
+            owner = copy_registers.get((bel.rsplit(".", 1)[0], (cell["connections"].get("F") or [None])[0]))
             if owner is not None and inside(regions[owner], x, y):
                 following += 1
                 continue

@@ -54,29 +54,28 @@ def copy_register_inputs(ctx):
     return nets
 
 
-def drives_copy_register(cell, register_inputs):
-    """A voter LUT whose output is the data input of a copy's flip-flop. The packer
-    puts such a LUT in the flip-flop's slice, so it cannot have a region of its own
-    and goes wherever that copy's flip-flop goes."""
-    if str(cell.type) != "TRELLIS_COMB" or "F" not in cell.ports:
-        return False
-    net = cell.ports["F"].net
-    return net is not None and str(net.name) in register_inputs
+def constrained_region(name, cell, register_inputs):
+    """The region of a placed cell, or None. A voter LUT whose output is the data input
+    of a copy's flip-flop gets none: the packer puts it in that flip-flop's slice, so
+    it goes wherever that copy's flip-flop goes."""
+    region = region_of(name)
+    if region == "tmr_voters" and str(cell.type) == "TRELLIS_COMB" and "F" in cell.ports:
+        net = cell.ports["F"].net
+        if net is not None and str(net.name) in register_inputs:
+            return None
+    return region
 
 
-def constrain(ctx):
+def constrain(ctx, register_inputs):
     for name, (x0, y0, x1, y1) in REGIONS.items():
         ctx.createRectangularRegion(name, x0, y0, x1, y1)
 
     counts = dict.fromkeys(REGIONS, 0)
     following = 0
-    register_inputs = copy_register_inputs(ctx)
     for item in list(ctx.cells):
-        region = region_of(str(item.first))
+        region = constrained_region(str(item.first), item.second, register_inputs)
         if region is None:
-            continue
-        if region == "tmr_voters" and drives_copy_register(item.second, register_inputs):
-            following += 1
+            following += region_of(str(item.first)) is not None
             continue
         ctx.constrainCellToRegion(item.first, region)
         counts[region] += 1
@@ -127,12 +126,10 @@ if "ctx" in globals():
     placed = []
     register_inputs = copy_register_inputs(ctx)
     for item in list(ctx.cells):
-        region = region_of(str(item.first))
-        if region == "tmr_voters" and drives_copy_register(item.second, register_inputs):
-            continue
+        region = constrained_region(str(item.first), item.second, register_inputs)
         if region is not None and item.second.bel is not None:
             placed.append((item.second, region))
     if placed:
         repair(ctx, placed)
     else:
-        constrain(ctx)
+        constrain(ctx, register_inputs)
