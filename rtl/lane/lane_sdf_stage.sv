@@ -55,7 +55,13 @@ module lane_sdf_stage
   logic [POSITION_BITS-1:0] position_a;
   logic bypass_a;
   logic combine_a;
+  logic [1:0] shift_register;
   logic [1:0] shift_a;
+
+  // A shift that no mode changes is a constant, so no shifter is built for it.
+  localparam bit FIXED_SHIFT = SHIFT_11 == SHIFT_12 && SHIFT_12 == SHIFT_13;
+
+  assign shift_a = FIXED_SHIFT ? 2'(SHIFT_13) : shift_register;
 
   function automatic logic [1:0] mode_shift(input logic [3:0] mode);
     case (mode)
@@ -78,14 +84,14 @@ module lane_sdf_stage
       ctrl_a <= '0;
       position_a <= '1;
       bypass_a <= 1'b0;
-      shift_a <= '0;
+      shift_register <= '0;
       combine_a <= 1'b0;
     end else begin
       ctrl_a <= ctrl_in;
       position_a <= position_next;
       bypass_a <= bypass_next;
       combine_a <= ctrl_in.valid && position_next[LOG2SPAN] && !bypass_next;
-      if (ctrl_in.first) shift_a <= mode_shift(ctrl_in.log2n);
+      if (ctrl_in.first) shift_register <= mode_shift(ctrl_in.log2n);
     end
 
   // The outgoing sample can still belong to the previous pass while the next
@@ -151,6 +157,19 @@ module lane_sdf_stage
     sum_t rounded;
     rounded = (value + $signed(SUM_WIDTH'(round_bias(int'(shift), value[int'(shift)])))) >>> shift;
     return OUT_WIDTH'(rounded);
+  endfunction
+
+  // A sum halved in every mode is rounded inside the butterfly adder. The carry into
+  // bit 1 of the halves depends on the two low bits of each operand only.
+  localparam bit HALVE_SUM = ROUNDS && FIXED_SHIFT && SHIFT_13 == 1;
+
+  function automatic sum_t halved_sum(input wide_t first, input wide_t second);
+    logic carry;
+    if (ROUND_HALF_EVEN)
+      carry = (first[0] & second[0]) | ((first[0] ^ second[0]) & (first[1] ^ second[1]));
+    else
+      carry = first[0] | second[0];
+    return SUM_WIDTH'(first >>> 1) + SUM_WIDTH'(second >>> 1) + SUM_WIDTH'(carry);
   endfunction
 
   for (genvar lane = 0; lane < LANES; lane++) begin : g_lane
@@ -282,8 +301,8 @@ module lane_sdf_stage
     sum_t sum_re_d, sum_im_d, difference_re_d, difference_im_d;
 
     always_ff @(posedge clk) begin
-      sum_re_d <= SUM_WIDTH'(a_re_c) + SUM_WIDTH'(b_re_c);
-      sum_im_d <= SUM_WIDTH'(a_im_c) + SUM_WIDTH'(b_im_c);
+      sum_re_d <= HALVE_SUM ? halved_sum(a_re_c, b_re_c) : SUM_WIDTH'(a_re_c) + SUM_WIDTH'(b_re_c);
+      sum_im_d <= HALVE_SUM ? halved_sum(a_im_c, b_im_c) : SUM_WIDTH'(a_im_c) + SUM_WIDTH'(b_im_c);
       difference_re_d <= SUM_WIDTH'(a_re_c) - SUM_WIDTH'(b_re_c);
       difference_im_d <= SUM_WIDTH'(a_im_c) - SUM_WIDTH'(b_im_c);
     end
@@ -292,8 +311,8 @@ module lane_sdf_stage
 
     if (ROUNDS) begin : g_round
       always_ff @(posedge clk) begin
-        sum_re_e <= round_out(sum_re_d, shift_a);
-        sum_im_e <= round_out(sum_im_d, shift_a);
+        sum_re_e <= HALVE_SUM ? OUT_WIDTH'(sum_re_d) : round_out(sum_re_d, shift_a);
+        sum_im_e <= HALVE_SUM ? OUT_WIDTH'(sum_im_d) : round_out(sum_im_d, shift_a);
         difference_re_e <= round_out(difference_re_d, shift_a);
         difference_im_e <= round_out(difference_im_d, shift_a);
       end
