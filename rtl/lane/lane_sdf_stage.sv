@@ -52,7 +52,7 @@ module lane_sdf_stage
 
   // shared position and mode
   lane_ctrl_t ctrl_a;
-  logic [POSITION_BITS-1:0] position_a;
+  logic [LOG2SPAN:0] position_a;
   logic bypass_a;
   logic combine_a;
   logic [1:0] shift_register;
@@ -72,11 +72,13 @@ module lane_sdf_stage
   endfunction
 
   // Whether the sample meets its stored partner is registered with it,
-  // because this signal fans out across the whole stage.
-  logic [POSITION_BITS-1:0] position_next;
+  // because this signal fans out across the whole stage. The position wraps
+  // every two spans, because valid bounds the pass and the mode only changes
+  // at first.
+  logic [LOG2SPAN:0] position_next;
   logic bypass_next;
 
-  assign position_next = ctrl_in.first ? '0 : (position_a != '1) ? position_a + 1'b1 : position_a;
+  assign position_next = ctrl_in.first ? '0 : position_a + 1'b1;
   assign bypass_next = ctrl_in.first ? !stage_runs(INVERSE, STAGE, ctrl_in.log2n) : bypass_a;
 
   always_ff @(posedge clk or posedge reset)
@@ -100,7 +102,7 @@ module lane_sdf_stage
 
   always_ff @(posedge clk or posedge reset)
     if (reset) bypass_leaving <= 1'b0;
-    else if (position_a == POSITION_BITS'(SPAN - 1)) bypass_leaving <= bypass_a;
+    else if (position_a == (LOG2SPAN + 1)'(SPAN - 1)) bypass_leaving <= bypass_a;
 
   // The sample, its stored partner and their side information wait for the
   // butterfly in a delay line, which is LUT RAM from six cycles on.
@@ -243,15 +245,21 @@ module lane_sdf_stage
 
     if (ALIGN > 0) begin : g_align
       // Only the block with the smaller exponent moves, so the two operands
-      // are swapped onto one shifter and back. The rounding is split into an
-      // arithmetic shift with the round-up decision beside it, then an
-      // increment, which keeps the carry chain out of the shifter's cycle.
+      // are swapped onto one shifter and back. The shifter keeps one bit below
+      // the result, which is the half for the rounding, and the sticky bit is
+      // formed beside it. The round-up then rides in the increment's carry,
+      // which keeps the carry chain out of the shifter's cycle.
       wide_t kept_re_1, kept_im_1, kept_re_2, kept_im_2;
-      wide_t moved_re_1, moved_im_1, shifted_re_2, shifted_im_2;
+      wide_t moved_re_1, moved_im_1;
+      logic signed [WIDE:0] shifted_re_2, shifted_im_2;
       distance_t amount_1;
       logic swap_1, swap_2;
-      logic round_re_2, round_im_2;
+      logic sticky_re_2, sticky_im_2;
       wide_t moved_re_3, moved_im_3;
+
+      function automatic logic round_up(input logic [WIDE:0] shifted, input logic sticky);
+        return shifted[0] && (!ROUND_HALF_EVEN || sticky || shifted[1]);
+      endfunction
 
       // Thermometer decode as a shift of a constant, which maps to LUTs
       // rather than to a comparator per bit.
@@ -274,10 +282,10 @@ module lane_sdf_stage
         kept_im_1 <= partner_moves ? x_im_a : partner_im_a;
 
         swap_2 <= swap_1;
-        shifted_re_2 <= moved_re_1 >>> amount_1;
-        shifted_im_2 <= moved_im_1 >>> amount_1;
-        round_re_2 <= align_round_up(moved_re_1[ALIGN_DISTANCE_MAX:0], below_1);
-        round_im_2 <= align_round_up(moved_im_1[ALIGN_DISTANCE_MAX:0], below_1);
+        shifted_re_2 <= $signed({moved_re_1, 1'b0}) >>> amount_1;
+        shifted_im_2 <= $signed({moved_im_1, 1'b0}) >>> amount_1;
+        sticky_re_2 <= |(moved_re_1[ALIGN_DISTANCE_MAX-2:0] & below_1[ALIGN_DISTANCE_MAX-1:1]);
+        sticky_im_2 <= |(moved_im_1[ALIGN_DISTANCE_MAX-2:0] & below_1[ALIGN_DISTANCE_MAX-1:1]);
         kept_re_2 <= kept_re_1;
         kept_im_2 <= kept_im_1;
 
@@ -287,8 +295,8 @@ module lane_sdf_stage
         b_im_c <= swap_2 ? kept_im_2 : moved_im_3;
       end
 
-      assign moved_re_3 = shifted_re_2 + wide_t'(round_re_2);
-      assign moved_im_3 = shifted_im_2 + wide_t'(round_im_2);
+      assign moved_re_3 = shifted_re_2[WIDE:1] + wide_t'(round_up(shifted_re_2, sticky_re_2));
+      assign moved_im_3 = shifted_im_2[WIDE:1] + wide_t'(round_up(shifted_im_2, sticky_im_2));
 
     end else begin : g_direct
       assign a_re_c = partner_re_a;

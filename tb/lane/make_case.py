@@ -4,8 +4,9 @@
 The files follow the model's lane vectors (input.hex, replica.hex, ifft_out.hex,
 exponent.hex), with the arithmetic sizes read from rtl/pkg/dbf_pkg.sv. The
 options cover a full-scale window, a window of any length, a FIFO that runs
-empty once, which the lane answers with a zero sample, and a second lane's
-echoes against the same replica.
+empty once, which the lane answers with a zero sample, a second lane's
+echoes against the same replica, and a tone whose spectrum leaves the IFFT
+blocks far apart in exponent.
 """
 
 import argparse
@@ -90,6 +91,16 @@ def echo_window(pulse, window, rng, full_scale):
     return real + 1j * imag
 
 
+def tone_window(window, frequency, size, rng):
+    top = (1 << (params.SAMPLE_BITS - 1)) - 1
+    time = np.arange(window)
+    frame = 0.99 * top * np.exp(2j * np.pi * frequency * time / size)
+    frame += rng.normal(size=window) + 1j * rng.normal(size=window)
+    real = np.clip(np.floor(frame.real + 0.5), -top - 1, top)
+    imag = np.clip(np.floor(frame.imag + 0.5), -top - 1, top)
+    return real + 1j * imag
+
+
 def main():
     parser = argparse.ArgumentParser(description=__doc__.splitlines()[0])
     parser.add_argument("--log2n", type=int, required=True, choices=params.LOG2N_MODES)
@@ -101,6 +112,8 @@ def main():
     parser.add_argument("--full-scale", action="store_true")
     parser.add_argument("--empty-at", type=int, default=-1,
                         help="the FIFO runs empty once at this sample, so the lane pads a zero there")
+    parser.add_argument("--tone", type=float,
+                        help="a full-scale tone at this bin with one LSB of noise instead of echoes")
     parser.add_argument("--out", type=Path, required=True)
     args = parser.parse_args()
 
@@ -114,7 +127,10 @@ def main():
     bins = replica.replica_spectrum(pulse, args.log2n)
     if args.echo_seed is not None:
         rng = np.random.default_rng(args.echo_seed)
-    samples = echo_window(pulse, args.window, rng, args.full_scale)
+    if args.tone is not None:
+        samples = tone_window(args.window, args.tone, size, rng)
+    else:
+        samples = echo_window(pulse, args.window, rng, args.full_scale)
     seen = samples
     if args.empty_at >= 0:
         seen = np.concatenate((samples[:args.empty_at], [0], samples[args.empty_at:-1]))
