@@ -173,6 +173,8 @@ netlist. router2 prints its overused wire count after each iteration:
 | 929c2f3, static seed 1 | router2, margin 8, present-cost growth 1.0, history weight 2.0 | 45,110 (7) | 45,110 (7) |
 | 929c2f3, static seed 2 | same | 38,819 (9) | 38,819 (9) |
 | 929c2f3, static seed 5 | same | 29,977 (11) | 29,977 (11) |
+| 8fa8daf, static seed 5 | router2, margin 20, not timing-driven | 18,914 (9) | 19,627 (10) |
+| 929c2f3, static seed 5 | router2, margin 8, not timing-driven | 24,219 (7) | 25,333 (9) |
 
 Every router2 run lowered its overuse for about ten iterations and then raised it
 again, while the nets took longer detours (1.42 million wires in use after the
@@ -180,6 +182,11 @@ first iteration, 1.60 million after the seventeenth with margin 20). A wider sea
 box gave a lower minimum and a faster rise, and the slower present cost only a
 flatter curve. router1 ripped up seven of every ten arcs in its last thousand and
 made no headway. No run came near a legal route, and all were stopped.
+
+The last two rows set `timing_driven` to 0 in the routing netlist, so router2 weighs
+every arc by congestion alone. With every clock missing its target by a third or more,
+we suspected that arcs of high criticality refused their detours. The curves were the
+same as with timing, so criticality is not what holds the router back.
 
 `--no-tmdriv` cut the annealer's wirelength by about 1 % (783,456 against 793,220 on
 seed 2) and routed worse. The heap placer gave the best placement estimate so far
