@@ -97,11 +97,11 @@ module lane_align
                        | (read_word[lane][WORD-2] ^ (^im_read))
                        | (read_word[lane][WORD-3] ^ (^exponent_read));
 
-    // distance to the block exponent, then its thermometer code
+    // distance to the block exponent, then the mask of the bits below the half
     sample_t re_2, im_2, re_3, im_3;
     exponent_t exponent_2, exponent_3, exponent_4;
     distance_t distance_2, amount_3;
-    logic [ALIGN_DISTANCE_MAX-1:0] below_3;
+    logic [ALIGN_DISTANCE_MAX-2:0] sticky_mask_3;
     logic parity_2, parity_3, parity_4, parity_5;
 
     always_ff @(posedge clk) begin
@@ -115,24 +115,34 @@ module lane_align
       im_3 <= im_2;
       exponent_3 <= exponent_2;
       amount_3 <= distance_2;
-      below_3 <= ~({ALIGN_DISTANCE_MAX{1'b1}} << distance_2);
+      sticky_mask_3 <= (ALIGN_DISTANCE_MAX - 1)'(~({ALIGN_DISTANCE_MAX{1'b1}} << distance_2) >> 1);
       parity_3 <= parity_2;
     end
 
-    // shift with the round-up decision beside it, then the increment
-    sample_t shifted_re_4, shifted_im_4;
-    logic round_re_4, round_im_4;
+    // Shift with one bit kept below the result, which is the half for the
+    // rounding, and the sticky bit beside it. Then the round-up decision and
+    // the increment.
+    typedef logic signed [IFFT_IN_WIDTH:0] extended_t;
+
+    extended_t extended_re_4, extended_im_4;
+    logic sticky_re_4, sticky_im_4;
+
+    function automatic sample_t rounded(input extended_t value, input logic sticky);
+      logic round_up;
+      round_up = value[0] && (!ROUND_HALF_EVEN || sticky || value[1]);
+      return sample_t'(value >>> 1) + sample_t'(round_up);
+    endfunction
 
     always_ff @(posedge clk) begin
-      shifted_re_4 <= re_3 >>> amount_3;
-      shifted_im_4 <= im_3 >>> amount_3;
-      round_re_4 <= align_round_up(re_3[ALIGN_DISTANCE_MAX:0], below_3);
-      round_im_4 <= align_round_up(im_3[ALIGN_DISTANCE_MAX:0], below_3);
+      extended_re_4 <= extended_t'({re_3, 1'b0}) >>> amount_3;
+      extended_im_4 <= extended_t'({im_3, 1'b0}) >>> amount_3;
+      sticky_re_4 <= |(re_3[ALIGN_DISTANCE_MAX-2:0] & sticky_mask_3);
+      sticky_im_4 <= |(im_3[ALIGN_DISTANCE_MAX-2:0] & sticky_mask_3);
       exponent_4 <= exponent_3;
       parity_4 <= parity_3;
 
-      re_out[lane] <= shifted_re_4 + sample_t'(round_re_4);
-      im_out[lane] <= shifted_im_4 + sample_t'(round_im_4);
+      re_out[lane] <= rounded(extended_re_4, sticky_re_4);
+      im_out[lane] <= rounded(extended_im_4, sticky_im_4);
       exponent_out[lane] <= exponent_4;
       parity_5 <= parity_4;
     end

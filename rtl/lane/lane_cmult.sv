@@ -1,5 +1,5 @@
 // Complex product (a + jb)(c + jd) with three multipliers, rounded by FRAC bits.
-// The coefficient arrives with its sums d - c and c + d already formed and
+// The coefficient arrives with its sums c - d and c + d already formed and
 // registered, because one coefficient serves both lanes and its route to the
 // far lane's multipliers takes most of a cycle. The data pre-adder feeds the
 // MULT18X18D cells, which hold the first three cycles in their own registers.
@@ -20,7 +20,7 @@ module lane_cmult
   input  logic signed [DATA_WIDTH-1:0]                  a,
   input  logic signed [DATA_WIDTH-1:0]                  b,
   input  logic signed [COEF_WIDTH-1:0]                  c,
-  input  logic signed [coef_sum_width(COEF_WIDTH)-1:0]  difference_dc,
+  input  logic signed [coef_sum_width(COEF_WIDTH)-1:0]  difference_cd,
   input  logic signed [coef_sum_width(COEF_WIDTH)-1:0]  sum_cd,
   output logic signed [OUT_WIDTH-1:0]                   real_out,
   output logic signed [OUT_WIDTH-1:0]                   imag_out
@@ -49,7 +49,7 @@ module lane_cmult
 
   assign sum_ab = DATA_SUM'(a) + DATA_SUM'(b);
 
-  // k1 = c (a + b), k2 = a (d - c), k3 = b (c + d), low parts
+  // k1 = c (a + b), k2 = a (c - d), k3 = b (c + d), low parts
   logic [35:0] low_1_3, low_2_3, low_3_3;
 
   lane_product #(
@@ -61,7 +61,7 @@ module lane_cmult
   lane_product #(
     .X_WIDTH(SPLIT_23 ? SPLIT : DATA_WIDTH), .Y_WIDTH(COEF_SUM), .X_SIGNED(!SPLIT_23)
   ) product_2 (
-    .clk, .x(a[(SPLIT_23 ? SPLIT : DATA_WIDTH)-1:0]), .y(difference_dc), .product(low_2_3)
+    .clk, .x(a[(SPLIT_23 ? SPLIT : DATA_WIDTH)-1:0]), .y(difference_cd), .product(low_2_3)
   );
 
   lane_product #(
@@ -70,7 +70,7 @@ module lane_cmult
     .clk, .x(b[(SPLIT_23 ? SPLIT : DATA_WIDTH)-1:0]), .y(sum_cd), .product(low_3_3)
   );
 
-  // high parts, summed as k1 - k3 and k1 + k2 modulo 2^HIGH_BITS
+  // high parts, summed as k1 - k3 and k1 - k2 modulo 2^HIGH_BITS
   typedef logic [HIGH_BITS-1:0] high_t;
   high_t high_real_4, high_imag_4;
 
@@ -87,7 +87,7 @@ module lane_cmult
 
     if (SPLIT_23) begin : g_split_23
       lane_product #(.X_WIDTH(HIGH_23), .Y_WIDTH(COEF_SUM)) high_product_2 (
-        .clk, .x(a[DATA_WIDTH-1:SPLIT]), .y(difference_dc), .product(high_2_3)
+        .clk, .x(a[DATA_WIDTH-1:SPLIT]), .y(difference_cd), .product(high_2_3)
       );
 
       lane_product #(.X_WIDTH(HIGH_23), .Y_WIDTH(COEF_SUM)) high_product_3 (
@@ -100,45 +100,40 @@ module lane_cmult
 
     always_ff @(posedge clk) begin
       high_real_4 <= high_t'(high_1_3) - high_t'(high_3_3);
-      high_imag_4 <= high_t'(high_1_3) + high_t'(high_2_3);
+      high_imag_4 <= high_t'(high_1_3) - high_t'(high_2_3);
     end
 
   end else begin : g_high_fabric
-    // A high part of one or two bits weights y by 1 and by -2 (or by -1 alone),
-    // so each product is a positive and a negative gated term.
-    logic [HIGH_1-1:0] factor_1;
-    logic [1:0] factor_23;
-    typedef logic signed [COEF_WIDTH:0] term_t;
-    term_t coef_1, difference_1, sum_1;
+    // A high part f of one or two bits makes f c one of 0, c, -c and -2c,
+    // taken as an inverted selection of c and a carry in. The other terms
+    // are gated by the sign bits in their registers' own resets.
+    logic [1:0] factor_1;
+    high_t coef_1, difference_1, sum_1;
     high_t high_real_2, high_imag_2, high_real_3, high_imag_3;
 
-    function automatic high_t gated(input logic enable, input term_t value, input int shift);
-      return enable ? high_t'(value) << shift : '0;
-    endfunction
-
-    function automatic high_t positive(input logic [1:0] factor, input int width, input term_t value);
-      return (width == 2) ? gated(factor[0], value, 0) : '0;
-    endfunction
-
-    function automatic high_t negative(input logic [1:0] factor, input int width, input term_t value);
-      return gated(factor[width - 1], value, width - 1);
-    endfunction
-
     always_ff @(posedge clk) begin
-      factor_1 <= sum_ab[DATA_SUM-1:SPLIT];
-      factor_23 <= SPLIT_23 ? {b[DATA_WIDTH-1], a[DATA_WIDTH-1]} : 2'b00;
-      coef_1 <= term_t'(c);
-      difference_1 <= term_t'(difference_dc);
-      sum_1 <= term_t'(sum_cd);
+      factor_1 <= 2'(signed'(sum_ab[DATA_SUM-1:SPLIT]));
+      coef_1 <= high_t'(c);
+      difference_1 <= (SPLIT_23 && a[DATA_WIDTH-1]) ? high_t'(difference_cd) : '0;
+      sum_1 <= (SPLIT_23 && b[DATA_WIDTH-1]) ? high_t'(sum_cd) : '0;
     end
+
+    function automatic high_t selected(input logic [1:0] factor, input high_t value);
+      case (factor)
+        2'b01: return value;
+        2'b11: return ~value;
+        2'b10: return ~(value << 1);
+        default: return '0;
+      endcase
+    endfunction
 
     high_t product_1_2;
 
-    assign product_1_2 = positive(2'(factor_1), HIGH_1, coef_1) - negative(2'(factor_1), HIGH_1, coef_1);
+    assign product_1_2 = selected(factor_1, coef_1);
 
     always_ff @(posedge clk) begin
-      high_real_2 <= product_1_2 + (SPLIT_23 ? gated(factor_23[1], sum_1, 0) : '0);
-      high_imag_2 <= product_1_2 - (SPLIT_23 ? gated(factor_23[0], difference_1, 0) : '0);
+      high_real_2 <= product_1_2 + sum_1 + high_t'(factor_1[1]);
+      high_imag_2 <= product_1_2 + difference_1 + high_t'(factor_1[1]);
       high_real_3 <= high_real_2;
       high_imag_3 <= high_imag_2;
       high_real_4 <= high_real_3;
@@ -151,7 +146,7 @@ module lane_cmult
 
   always_ff @(posedge clk) begin
     real_4 <= LOW_BITS'(signed'(low_1_3)) - LOW_BITS'(signed'(low_3_3));
-    imag_4 <= LOW_BITS'(signed'(low_1_3)) + LOW_BITS'(signed'(low_2_3));
+    imag_4 <= LOW_BITS'(signed'(low_1_3)) - LOW_BITS'(signed'(low_2_3));
   end
 
   // Rounding as an increment of the kept bits. The high sum has no bits below

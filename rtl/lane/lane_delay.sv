@@ -11,6 +11,7 @@ module lane_delay #(
 );
 
   localparam int SHORT = 5;
+  localparam int SEGMENT = 17;
 
   if (DEPTH <= SHORT) begin : g_registers
     logic [WIDTH-1:0] chain [DEPTH];
@@ -22,7 +23,7 @@ module lane_delay #(
 
     assign data_out = chain[DEPTH - 1];
 
-  end else begin : g_memory
+  end else if (DEPTH < SEGMENT || DEPTH > BLOCK_ABOVE) begin : g_memory
     // Read and write addresses differ by a constant, so an upset in the
     // pointer only disturbs the words in flight at that moment. Block RAM
     // reads through its own register and one more in the fabric, LUT RAM
@@ -52,7 +53,10 @@ module lane_delay #(
       else read_address <= write_address + 1'b1 - OFFSET;
 
     if (BLOCK) begin : g_block
-      (* ram_style = "block" *) logic [WIDTH-1:0] memory [1 << ADDRESS_BITS];
+      // The addresses never meet, so yosys is told that a collision needs no
+      // bypass. Otherwise it builds read-first behaviour in the fabric, with a
+      // register and a LUT for every bit.
+      (* ram_style = "block", no_rw_check *) logic [WIDTH-1:0] memory [1 << ADDRESS_BITS];
 
       always_ff @(posedge clk) begin
         memory[write_address] <= data_in;
@@ -69,6 +73,52 @@ module lane_delay #(
 
       assign data_out = read_data;
     end
+
+  end else begin : g_segments
+    // A LUT RAM delay longer than one row is a chain of single rows, each read
+    // into its own register, so no row multiplexer is built. That costs a
+    // register per bit and row and saves two or three LUTs per bit. Each row
+    // but the last reads the word that its write replaces, which delays by
+    // SEGMENT cycles, and the last row makes up the rest.
+    localparam int ROWS = (DEPTH + SEGMENT - 1) / SEGMENT;
+    localparam int LAST = DEPTH - (ROWS - 1) * SEGMENT;
+
+    logic [3:0] write_address;
+    logic [WIDTH-1:0] row_data [ROWS + 1];
+
+    always_ff @(posedge clk or posedge reset)
+      if (reset) write_address <= '0;
+      else write_address <= write_address + 1'b1;
+
+    assign row_data[0] = data_in;
+
+    for (genvar row = 0; row < ROWS - 1; row++) begin : g_row
+      (* ram_style = "distributed" *) logic [WIDTH-1:0] memory [16];
+
+      always_ff @(posedge clk) begin
+        memory[write_address] <= row_data[row];
+        row_data[row + 1] <= memory[write_address];
+      end
+    end
+
+    if (LAST == 1) begin : g_last_register
+      always_ff @(posedge clk) row_data[ROWS] <= row_data[ROWS - 1];
+
+    end else begin : g_last_row
+      (* ram_style = "distributed" *) logic [WIDTH-1:0] memory [16];
+      logic [3:0] read_address;
+
+      always_ff @(posedge clk or posedge reset)
+        if (reset) read_address <= 4'(1 - LAST);
+        else read_address <= write_address + 4'(2 - LAST);
+
+      always_ff @(posedge clk) begin
+        memory[write_address] <= row_data[ROWS - 1];
+        row_data[ROWS] <= memory[read_address];
+      end
+    end
+
+    assign data_out = row_data[ROWS];
   end
 
 endmodule

@@ -38,7 +38,7 @@ package lane_pkg;
     return bias;
   endfunction
 
-  // Width of the coefficient sums d - c and c + d of lane_cmult. A unit
+  // Width of the coefficient sums c - d and c + d of lane_cmult. A unit
   // twiddle keeps both below 2^17, so 18 bits hold them and each product
   // still fits one multiplier port.
   function automatic int coef_sum_width(input int coef_width);

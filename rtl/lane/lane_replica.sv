@@ -83,7 +83,7 @@ module lane_replica
     replica_word <= replica_data;
     replica_word_error <= replica_error;
     coef <= replica_re;
-    coef_difference <= COEF_SUM'(replica_im) - COEF_SUM'(replica_re);
+    coef_difference <= COEF_SUM'(replica_re) - COEF_SUM'(replica_im);
     coef_sum <= COEF_SUM'(replica_re) + COEF_SUM'(replica_im);
   end
 
@@ -99,7 +99,7 @@ module lane_replica
     ) multiplier (
       .clk,
       .a(re_waiting), .b(im_waiting),
-      .c(coef), .difference_dc(coef_difference), .sum_cd(coef_sum),
+      .c(coef), .difference_cd(coef_difference), .sum_cd(coef_sum),
       .real_out(re_out[lane]), .imag_out(im_out[lane])
     );
 

@@ -70,18 +70,23 @@ module lane_rotator
 
     assign rotate = runs && position[LOG2SPAN] && position[LOG2SPAN - 1];
 
+    // The negated output is an inverted selection with a carry in, so its
+    // multiplexer and its adder are one LUT and one carry cell per bit.
+    typedef logic signed [OUT_WIDTH-1:0] out_t;
+
+    function automatic out_t negated_if(input logic rotate_now, input out_t rotated, input out_t kept);
+      return (rotate_now ? ~rotated : kept) + out_t'(rotate_now);
+    endfunction
+
     always_ff @(posedge clk)
       for (int lane = 0; lane < LANES; lane++) begin
         exponent_out[lane] <= exponent_in[lane];
-        if (!rotate) begin
-          re_out[lane] <= OUT_WIDTH'(re_in[lane]);
-          im_out[lane] <= OUT_WIDTH'(im_in[lane]);
-        end else if (INVERSE) begin
-          re_out[lane] <= -OUT_WIDTH'(im_in[lane]);
-          im_out[lane] <= OUT_WIDTH'(re_in[lane]);
+        if (INVERSE) begin
+          re_out[lane] <= negated_if(rotate, out_t'(im_in[lane]), out_t'(re_in[lane]));
+          im_out[lane] <= rotate ? out_t'(re_in[lane]) : out_t'(im_in[lane]);
         end else begin
-          re_out[lane] <= OUT_WIDTH'(im_in[lane]);
-          im_out[lane] <= -OUT_WIDTH'(re_in[lane]);
+          re_out[lane] <= rotate ? out_t'(im_in[lane]) : out_t'(re_in[lane]);
+          im_out[lane] <= negated_if(rotate, out_t'(re_in[lane]), out_t'(im_in[lane]));
         end
       end
 
@@ -148,16 +153,21 @@ module lane_rotator
     // coefficient and its sums, formed once for both lanes
     localparam int COEF_SUM = coef_sum_width(TWIDDLE_WIDTH);
 
-    logic signed [TWIDDLE_WIDTH-1:0] sine_signed, coef;
+    // The FFT takes d = -sine, which swaps the sum and the difference.
+    typedef logic signed [TWIDDLE_WIDTH:0] term_t;
+
+    logic signed [TWIDDLE_WIDTH-1:0] coef;
     logic signed [COEF_SUM-1:0] coef_difference, coef_sum;
+    term_t plus, minus;
     logic [CMULT_LATENCY:0] error_delay;
 
-    assign sine_signed = INVERSE ? twiddle_sine : -twiddle_sine;
+    assign plus = term_t'(signed'(twiddle_cosine)) + term_t'(signed'(twiddle_sine));
+    assign minus = term_t'(signed'(twiddle_cosine)) - term_t'(signed'(twiddle_sine));
 
     always_ff @(posedge clk) begin
       coef <= twiddle_cosine;
-      coef_difference <= COEF_SUM'((TWIDDLE_WIDTH + 1)'(sine_signed) - (TWIDDLE_WIDTH + 1)'(twiddle_cosine));
-      coef_sum <= COEF_SUM'((TWIDDLE_WIDTH + 1)'(twiddle_cosine) + (TWIDDLE_WIDTH + 1)'(sine_signed));
+      coef_difference <= COEF_SUM'(INVERSE ? minus : plus);
+      coef_sum <= COEF_SUM'(INVERSE ? plus : minus);
     end
 
     // products
@@ -173,7 +183,7 @@ module lane_rotator
       ) multiplier (
         .clk,
         .a(re_waiting), .b(im_waiting),
-        .c(coef), .difference_dc(coef_difference), .sum_cd(coef_sum),
+        .c(coef), .difference_cd(coef_difference), .sum_cd(coef_sum),
         .real_out(re_out[lane]), .imag_out(im_out[lane])
       );
 

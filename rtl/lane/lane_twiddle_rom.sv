@@ -35,6 +35,7 @@ module lane_twiddle_rom
   localparam int MIDDLE = 46341;   // round(2^16 / sqrt(2))
   localparam int WORD = 43;
   localparam int DATA = 36;
+  localparam logic [DATA-1:0] MIDDLE_WORD = DATA'({17'(MIDDLE), 16'(MIDDLE)});
 
   function automatic logic [WORD*ENTRIES-1:0] octant_table();
     case (LOG2M)
@@ -52,8 +53,11 @@ module lane_twiddle_rom
   typedef logic signed [TWIDDLE_WIDTH-1:0] twiddle_t;
 
   // octant fold
-  logic [1:0][1:0] quadrant_1, quadrant_2, quadrant_3, quadrant_4;
-  logic [1:0] swap_1, swap_2, swap_3, swap_4;
+  // The quadrant and the octant swap are folded into three flags: which
+  // stored value becomes the cosine, and whether each output is negated.
+  logic [1:0] exchange_1, exchange_2, exchange_3, exchange_4, exchange_5;
+  logic [1:0] negate_cosine_1, negate_cosine_2, negate_cosine_3, negate_cosine_4, negate_cosine_5;
+  logic [1:0] negate_sine_1, negate_sine_2, negate_sine_3, negate_sine_4, negate_sine_5;
   logic [1:0] middle_1, middle_2, middle_3, middle_4;
   logic [1:0][INDEX_BITS-1:0] index_1;
 
@@ -65,9 +69,10 @@ module lane_twiddle_rom
       logic [LOG2M-3:0] rest;
       angle = exponent[port];
       rest = angle[LOG2M-3:0];
-      quadrant_1[port] <= angle[LOG2M-1:LOG2M-2];
+      exchange_1[port] <= (rest > (LOG2M - 2)'(ENTRIES)) ^ angle[LOG2M-2];
+      negate_cosine_1[port] <= angle[LOG2M-1] ^ angle[LOG2M-2];
+      negate_sine_1[port] <= angle[LOG2M-1];
       middle_1[port] <= rest == (LOG2M - 2)'(ENTRIES);
-      swap_1[port] <= rest > (LOG2M - 2)'(ENTRIES);
       if (rest > (LOG2M - 2)'(ENTRIES)) index_1[port] <= INDEX_BITS'((2 * ENTRIES) - int'(rest));
       else if (rest == (LOG2M - 2)'(ENTRIES)) index_1[port] <= '0;
       else index_1[port] <= INDEX_BITS'(rest);
@@ -80,6 +85,8 @@ module lane_twiddle_rom
   if (PROTECTED) begin : g_block
     (* ram_style = "block" *) logic [WORD-1:0] table_memory [ENTRIES];
     logic [1:0][WORD-1:0] word_2, word_3, word_4;
+    logic [1:0][15:0] low_match_4;
+    logic [1:0][7:0] high_match_4;
     logic [1:0][6:0] syndrome_4;
 
     initial
@@ -92,20 +99,37 @@ module lane_twiddle_rom
       word_3 <= word_2;
     end
 
-    // syndrome, then correction one cycle later
+    // Syndrome, then correction one cycle later. The syndrome is also kept as
+    // one-hot codes of its low four and high three bits, so that each data bit
+    // is corrected by a single LUT.
     always_ff @(posedge clk)
       for (int port = 0; port < 2; port++) begin
-        `AUTOMATIC logic [DATA-1:0] stored;
+        `AUTOMATIC logic [6:0] syndrome;
+        logic [15:0] low_match;
+        logic [7:0] high_match;
         logic [DATA-1:0] flip;
-        logic single_check;
-        stored = DATA'(word_4[port]);
+        logic [6:0] code;
+        logic matched, single_check;
+        syndrome = secded_43_36_syndrome(word_3[port]);
+        for (int value = 0; value < 16; value++) low_match[value] = syndrome[3:0] == 4'(value);
+        for (int value = 0; value < 8; value++) high_match[value] = syndrome[6:4] == 3'(value);
         word_4[port] <= word_3[port];
-        syndrome_4[port] <= secded_43_36_syndrome(word_3[port]);
-        for (int column = 0; column < DATA; column++)
-          flip[column] = syndrome_4[port] == SECDED_43_36_COLUMN[column*7 +: 7];
-        single_check = syndrome_4[port] != '0 && (syndrome_4[port] & (syndrome_4[port] - 1'b1)) == '0;
-        data_5[port] <= stored ^ flip;
-        uncorrectable_5[port] <= syndrome_4[port] != '0 && !(|flip) && !single_check;
+        syndrome_4[port] <= syndrome;
+        low_match_4[port] <= low_match;
+        high_match_4[port] <= high_match;
+
+        syndrome = syndrome_4[port];
+        low_match = low_match_4[port];
+        high_match = high_match_4[port];
+        matched = 1'b0;
+        for (int column = 0; column < DATA; column++) begin
+          code = SECDED_43_36_COLUMN[column*7 +: 7];
+          flip[column] = low_match[code[3:0]] && high_match[code[6:4]];
+          if (syndrome == code) matched = 1'b1;
+        end
+        single_check = syndrome != '0 && (syndrome & (syndrome - 1'b1)) == '0;
+        data_5[port] <= middle_4[port] ? MIDDLE_WORD : DATA'(word_4[port]) ^ flip;
+        uncorrectable_5[port] <= syndrome != '0 && !matched && !single_check;
       end
 
   end else begin : g_logic
@@ -120,55 +144,72 @@ module lane_twiddle_rom
         index_2[port] <= index_1[port];
         index_3[port] <= index_2[port];
         data_4[port] <= TABLE[WORD*index_3[port] +: DATA];
-        data_5[port] <= data_4[port];
+        data_5[port] <= (ENTRIES > 1 && middle_4[port]) ? MIDDLE_WORD : data_4[port];
       end
 
     assign uncorrectable_5 = '0;
   end
 
-  logic [1:0][1:0] quadrant_5;
-  logic [1:0] swap_5, middle_5;
-
   always_ff @(posedge clk) begin
-    quadrant_2 <= quadrant_1;
-    quadrant_3 <= quadrant_2;
-    quadrant_4 <= quadrant_3;
-    quadrant_5 <= quadrant_4;
-    swap_2 <= swap_1;
-    swap_3 <= swap_2;
-    swap_4 <= swap_3;
-    swap_5 <= swap_4;
+    exchange_2 <= exchange_1;
+    exchange_3 <= exchange_2;
+    exchange_4 <= exchange_3;
+    exchange_5 <= exchange_4;
+    negate_cosine_2 <= negate_cosine_1;
+    negate_cosine_3 <= negate_cosine_2;
+    negate_cosine_4 <= negate_cosine_3;
+    negate_cosine_5 <= negate_cosine_4;
+    negate_sine_2 <= negate_sine_1;
+    negate_sine_3 <= negate_sine_2;
+    negate_sine_4 <= negate_sine_3;
+    negate_sine_5 <= negate_sine_4;
     middle_2 <= middle_1;
     middle_3 <= middle_2;
     middle_4 <= middle_3;
-    middle_5 <= middle_4;
   end
 
   // octant and quadrant unfold
-  always_ff @(posedge clk)
-    for (int port = 0; port < 2; port++) begin
-      `AUTOMATIC logic [32:0] entry;
-      twiddle_t near, far, c_5, s_5;
-      entry = 33'(data_5[port]);
-      near = twiddle_t'(entry[32:16]);
-      far = twiddle_t'(entry[15:0]);
-      if (middle_5[port]) begin
-        c_5 = twiddle_t'(MIDDLE);
-        s_5 = twiddle_t'(MIDDLE);
-      end else if (swap_5[port]) begin
-        c_5 = far;
-        s_5 = near;
-      end else begin
-        c_5 = near;
-        s_5 = far;
+  if (ENTRIES > 1) begin : g_unfold
+    always_ff @(posedge clk)
+      for (int port = 0; port < 2; port++) begin
+        `AUTOMATIC logic [32:0] entry;
+        twiddle_t near, far, cosine_5, sine_5;
+        entry = 33'(data_5[port]);
+        near = twiddle_t'(entry[32:16]);
+        far = twiddle_t'(entry[15:0]);
+        cosine_5 = exchange_5[port] ? far : near;
+        sine_5 = exchange_5[port] ? near : far;
+        cosine[port] <= (cosine_5 ^ {TWIDDLE_WIDTH{negate_cosine_5[port]}}) + TWIDDLE_WIDTH'(negate_cosine_5[port]);
+        sine[port] <= (sine_5 ^ {TWIDDLE_WIDTH{negate_sine_5[port]}}) + TWIDDLE_WIDTH'(negate_sine_5[port]);
+        uncorrectable[port] <= uncorrectable_5[port];
       end
-      case (quadrant_5[port])
-        2'd0: begin cosine[port] <= c_5;  sine[port] <= s_5;  end
-        2'd1: begin cosine[port] <= -s_5; sine[port] <= c_5;  end
-        2'd2: begin cosine[port] <= -c_5; sine[port] <= -s_5; end
-        default: begin cosine[port] <= s_5; sine[port] <= -c_5; end
-      endcase
-      uncorrectable[port] <= uncorrectable_5[port];
-    end
+
+  end else begin : g_constant
+    // The eight-point table has a single entry, so its word is constant and
+    // every twiddle is one of six constants. The middle point is therefore
+    // chosen after the negation, which leaves no adder to build.
+    logic [1:0] middle_5;
+
+    always_ff @(posedge clk) middle_5 <= middle_4;
+
+    function automatic twiddle_t unfolded(input twiddle_t near, input twiddle_t far, input logic middle,
+                                          input logic far_side, input logic negate);
+      if (middle) return negate ? -twiddle_t'(MIDDLE) : twiddle_t'(MIDDLE);
+      if (far_side) return negate ? -far : far;
+      return negate ? -near : near;
+    endfunction
+
+    always_ff @(posedge clk)
+      for (int port = 0; port < 2; port++) begin
+        `AUTOMATIC logic [32:0] entry;
+        twiddle_t near, far;
+        entry = 33'(data_5[port]);
+        near = twiddle_t'(entry[32:16]);
+        far = twiddle_t'(entry[15:0]);
+        cosine[port] <= unfolded(near, far, middle_5[port], exchange_5[port], negate_cosine_5[port]);
+        sine[port] <= unfolded(near, far, middle_5[port], !exchange_5[port], negate_sine_5[port]);
+        uncorrectable[port] <= uncorrectable_5[port];
+      end
+  end
 
 endmodule

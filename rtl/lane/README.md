@@ -60,7 +60,7 @@ word for both lanes.
 | sub-block offset of each `lane_bfp` | sub-block scan, shift and rounding of each `lane_bfp` |
 | block offset of `lane_align` | block exponent, distances and shifts of `lane_align` |
 | replica address and registered replica word | replica product |
-| coefficient sums d - c and c + d of each twiddle and of the replica word | data pre-adder a + b of each complex multiplier |
+| coefficient sums c - d and c + d of each twiddle and of the replica word | data pre-adder a + b of each complex multiplier |
 | addresses of every delay memory and buffer | the lane's half of every memory word, with its own parity bits |
 | twiddle tables | parity checks and the line flags by tag |
 | bin count, `out_valid`, `out_first`, `out_last` | `out`, `out_exponent`, `out_flags` |
@@ -72,7 +72,7 @@ half is spoiled. The outputs are given per lane. `out_valid`, `out_first`,
 lockstep gave them.
 
 The coefficient of a complex product is shared, but its multipliers sit in both
-lanes' data paths, often far apart. Its sums d - c and c + d are therefore formed
+lanes' data paths, often far apart. Its sums c - d and c + d are therefore formed
 once and registered, so that the long route to the far lane's MULT18X18D starts from
 a register. The twiddle table spends one cycle less on its unfold to make room for
 that register, and the replica product drops its output register, so neither
@@ -118,6 +118,13 @@ These delays stay in LUT RAM:
 | FFT stage 8 and its sub-block buffer | 31, 32 | 80 | 40, 40 | as above |
 | IFFT stages 4 to 6, FFT stages 9 and 10, sub-block buffer after stage 10 | 6 to 30 | 80 to 96 | 20 to 48 | one or two LUT RAM rows, no multiplexer to speak of |
 | data delays of the twelve twiddle rotators | 9 | 76 to 100 | 19 to 25 | one LUT RAM row |
+
+A LUT RAM delay of more than 16 words is built as a chain of single rows, each read
+into its own register, so no row multiplexer is needed. A 63-word delay then has four
+registers per bit instead of one, and about three LUT4 per bit fewer. The block RAM
+delays carry the `no_rw_check` attribute, because their read and write addresses never
+meet. Without it yosys emulates read-before-write in the fabric, with a register and
+a LUT4 for every bit.
 
 The twiddle tables are shared by the two lanes. Only the first octant of each table is
 stored, as `c` and `s`, and the read unfolds it by symmetry.
