@@ -442,11 +442,13 @@ saturating at 25 bits (``BEAM_WIDTH``) and flagging. The first pass writes inste
 adding. Passes pair channels A and E, B and F, C and G, D and H on lanes 0 and 1. The
 output sample is ``round(acc, 8)`` saturated to 16 bits.
 
-The unit computes the same values in a cheaper form. Because ``w[i] * 2^P`` has no
-bits below the rounding point, the interpolated weight is formed as
-``w[i] + round(w[i+1] * f - w[i] * f, P)``, with the tie taken from the low ``P``
-bits of the product difference. The normalizer forms only the 25 low bits of the
-shifted mantissa and finds saturation from the mantissa itself. With
+The unit computes the same values in a cheaper form. The interpolated weight is
+formed as ``round(w[i] * (2^P - f) + w[i+1] * f, P)``, which is the same sum. Both
+shares are scaled by ``2^(15 - P)``, so the rounding point is bit 15 for every
+spacing and the tie is found in the low 15 bits of the sum. The even and the odd
+breakpoint banks each get the share of the breakpoint they hold, so ``w[i]`` and
+``w[i+1]`` are not swapped when ``i`` is odd. The normalizer forms only the 25 low
+bits of the shifted mantissa and finds saturation from the mantissa itself. With
 ``t = E - E_norm + 1``, the result saturates when ``t >= 1`` and ``m`` does not fit
 in ``25 - t`` bits, or when ``t = 0`` and ``m = 2^24 - 1``, which rounds up past the
 top. For example, ``E - E_norm = 2`` gives ``t = 3``, so ``m = 2^21`` saturates and

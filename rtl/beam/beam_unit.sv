@@ -97,7 +97,9 @@ module beam_unit
   logic signed [IFFT_OUT_WIDTH-1:0] sample_re [WEIGHT_LATENCY+1][LANES];
   logic signed [IFFT_OUT_WIDTH-1:0] sample_im [WEIGHT_LATENCY+1][LANES];
   logic [EXPONENT_BITS-1:0]   exponent [WEIGHT_LATENCY+1][LANES];
-  logic [14:0]                fraction [WEIGHT_LATENCY+1];
+  logic [14:0]                fraction [WEIGHT_LATENCY];
+  logic                       index_odd [WEIGHT_LATENCY];
+  logic [15:0]                share_even, share_odd;
   logic                       lanes_active;
   logic                       lanes_disagree;
   logic [FLAG_BITS-1:0]       lane_flag_union;
@@ -105,6 +107,7 @@ module beam_unit
 
   logic [BIN_BITS-1:0]        incoming_bin;
   logic [3:0]                 incoming_spacing;
+  logic [23:0]                position;
   logic [8:0]                 weight_index;
 
   // Icarus cannot select a field of an indexed array element, so it reads the
@@ -138,9 +141,13 @@ module beam_unit
   assign incoming_spacing = line_start ? interval.weight_spacing_log2
                                        : `CURRENT(weight_spacing_log2);
 
+  // One shift gives both, with the fraction left-aligned as f * 2^(15 - P).
+  assign position = 24'({incoming_bin, 15'd0} >> incoming_spacing);
+
   always_ff @(posedge clock) begin
-    weight_index <= 9'(incoming_bin >> incoming_spacing);
-    fraction[0]  <= 15'(incoming_bin & BIN_BITS'((15'(1) << incoming_spacing) - 1'b1));
+    weight_index <= position[23:15];
+    index_odd[0] <= position[15];
+    fraction[0]  <= position[14:0];
   end
 
   logic [FLAG_BITS-1:0]       flags_now;
@@ -199,8 +206,8 @@ module beam_unit
     end
 
   // weight lookup
-  logic [2*WEIGHT_WIDTH-1:0]  weight_low [LANES];
-  logic [2*WEIGHT_WIDTH-1:0]  weight_high [LANES];
+  logic [2*WEIGHT_WIDTH-1:0]  weight_even [LANES];
+  logic [2*WEIGHT_WIDTH-1:0]  weight_odd [LANES];
   logic                       store_single, store_double;
 
   weight_store weights (
@@ -215,8 +222,8 @@ module beam_unit
     .read_enable         (valid[0]),
     .read_pass           (stage_pass[0]),
     .read_index          (weight_index),
-    .weight_low          (weight_low),
-    .weight_high         (weight_high),
+    .weight_even         (weight_even),
+    .weight_odd          (weight_odd),
     .read_corrected      (store_single),
     .read_uncorrectable  (store_double)
   );
@@ -236,8 +243,16 @@ module beam_unit
       exponent[stage]  <= exponent[stage-1];
     end
 `endif
-    for (int stage = 1; stage <= WEIGHT_LATENCY; stage++)
-      fraction[stage] <= fraction[stage-1];
+    for (int stage = 1; stage < WEIGHT_LATENCY; stage++) begin
+      fraction[stage]  <= fraction[stage-1];
+      index_odd[stage] <= index_odd[stage-1];
+    end
+
+    // w[i] takes 2^15 - f and w[i+1] takes f, and w[i] is in the odd bank for odd i
+    share_even <= index_odd[WEIGHT_LATENCY-1] ? 16'(fraction[WEIGHT_LATENCY-1])
+                                              : 16'h8000 - 16'(fraction[WEIGHT_LATENCY-1]);
+    share_odd  <= index_odd[WEIGHT_LATENCY-1] ? 16'h8000 - 16'(fraction[WEIGHT_LATENCY-1])
+                                              : 16'(fraction[WEIGHT_LATENCY-1]);
   end
 
   // normalize and weight each lane
@@ -251,10 +266,10 @@ module beam_unit
       .sample_im     (sample_im[WEIGHT_LATENCY][lane]),
       .exponent      (exponent[WEIGHT_LATENCY][lane]),
       .norm_exponent (`WEIGHTED(norm_exponent)),
-      .weight_low    (weight_low[lane]),
-      .weight_high   (weight_high[lane]),
-      .fraction      (fraction[WEIGHT_LATENCY]),
-      .spacing_log2  (`WEIGHTED(weight_spacing_log2)),
+      .weight_even   (weight_even[lane]),
+      .weight_odd    (weight_odd[lane]),
+      .share_even    (share_even),
+      .share_odd     (share_odd),
       .weighted_re   (weighted_re[lane]),
       .weighted_im   (weighted_im[lane]),
       .saturated     (weighted_saturated[lane])
@@ -511,7 +526,7 @@ module beam_unit
             reader_forced            <= 1'b1;
             reader_flags[FLAG_COUNT] <= 1'b1;
           end
-          if (reader_bin >= {1'b0, reader_interval.window} && issued == '0 && !sample_push)
+          if (!same_within && issued == '0 && !sample_push)
             read_state <= READ_TRAILER;
         end
         READ_TRAILER:
@@ -573,11 +588,14 @@ module beam_unit
         line_final[buffer[WRITE_STAGE]] <= {1'b0, bin[WRITE_STAGE]} + 1'b1;
 
       if (line_start) begin
-        write_buffer                 <= !write_buffer;
-        line_interval[!write_buffer] <= interval;
-        line_flags[!write_buffer]    <= interval.flags;
-        line_exponent[!write_buffer] <= '0;
-        line_final[!write_buffer]    <= '0;
+        write_buffer <= !write_buffer;
+        for (int line = 0; line < 2; line++)
+          if (write_buffer != 1'(line)) begin
+            line_interval[line] <= interval;
+            line_flags[line]    <= interval.flags;
+            line_exponent[line] <= '0;
+            line_final[line]    <= '0;
+          end
       end
     end
 

@@ -2,9 +2,10 @@
 //
 // The compressed sample is shifted by its exponent against the waveform's
 // normalization exponent, rounded and saturated to NORM_WIDTH. In parallel the
-// weight between breakpoints w[i] and w[i+1] is interpolated for the bin's
-// fraction f, and the two are multiplied and rounded by WEIGHT_FRAC bits. Every
-// input is taken in the same cycle and the result leaves LATENCY cycles later.
+// weight is interpolated from the even and the odd breakpoint next to the bin,
+// each taken at the share the caller gives it, and the two are multiplied and
+// rounded by WEIGHT_FRAC bits. Every input is taken in the same cycle and the
+// result leaves LATENCY cycles later.
 module beam_weighting
   import dbf_pkg::*;
 #(
@@ -17,10 +18,10 @@ module beam_weighting
   input  logic signed [IFFT_OUT_WIDTH-1:0]  sample_im,
   input  logic [EXPONENT_BITS-1:0]          exponent,
   input  logic signed [7:0]                 norm_exponent,
-  input  logic [2*WEIGHT_WIDTH-1:0]         weight_low,
-  input  logic [2*WEIGHT_WIDTH-1:0]         weight_high,
-  input  logic [14:0]                       fraction,
-  input  logic [3:0]                        spacing_log2,
+  input  logic [2*WEIGHT_WIDTH-1:0]         weight_even,
+  input  logic [2*WEIGHT_WIDTH-1:0]         weight_odd,
+  input  logic [15:0]                       share_even,
+  input  logic [15:0]                       share_odd,
   output logic signed [PRODUCT_BITS-1:0]    weighted_re,
   output logic signed [PRODUCT_BITS-1:0]    weighted_im,
   output logic                              saturated
@@ -156,66 +157,39 @@ module beam_weighting
   end
 
   // weight interpolation, w = round(w[i] * 2^P + (w[i+1] - w[i]) * f, P),
-  // formed as w[i] + round(w[i+1] * f - w[i] * f, P) because w[i] * 2^P has no
-  // bits below the rounding point. The shift keeps one bit below the result,
-  // which the final add rounds with.
-  logic signed [WW-1:0]    low_re, low_im, high_re, high_im;
-  logic signed [WW-1:0]    base_re [4], base_im [4];
-  logic signed [WW-1:0]    upper_re, upper_im;
-  logic signed [15:0]      step;
-  logic [3:0]              spacing [3];
-  logic signed [WW+15:0]   slope_high_re, slope_high_im, slope_low_re, slope_low_im;
-  logic signed [WW+15:0]   slope_re, slope_im;
-  logic [3:0]              slope_shift;
-  logic signed [WW:0]      offset_re, offset_im;
-  logic signed [WW-1:0]    weight_re, weight_im;
-  logic [14:0]             fraction_mask, fraction_half;
+  // formed as round(w[i] * (2^P - f) + w[i+1] * f, P) with both shares scaled by
+  // 2^(15 - P), so the rounding point is bit 15 for every spacing. Each
+  // breakpoint bank gets its own share, so w[i] and w[i+1] need no swap when i
+  // is odd.
+  logic signed [WW-1:0]    even_point_re, even_point_im, odd_point_re, odd_point_im;
+  logic signed [16:0]      even_share, odd_share;
+  logic signed [WW+16:0]   part_even_re, part_even_im, part_odd_re, part_odd_im;
+  logic signed [WW+14:0]   blend_re, blend_im;
+  logic signed [WW-1:0]    blend_rounded_re, blend_rounded_im;
   logic                    weight_tie_re, weight_tie_im;
-  logic                    tie_held_re, tie_held_im;
-  logic signed [WW+1:0]    sum_re, sum_im;
-
-  assign {low_re, low_im}   = weight_low;
-  assign {high_re, high_im} = weight_high;
-
-  assign slope_shift   = spacing[2] == '0 ? '0 : spacing[2] - 1'b1;
-  assign fraction_mask = 15'((16'd1 << spacing[2]) - 1'b1);
-  assign fraction_half = 15'((16'd1 << spacing[2]) >> 1);
-  assign weight_tie_re = HALF_EVEN && spacing[2] != '0 && (slope_re[14:0] & fraction_mask) == fraction_half;
-  assign weight_tie_im = HALF_EVEN && spacing[2] != '0 && (slope_im[14:0] & fraction_mask) == fraction_half;
-  assign sum_re        = {base_re[3], 1'b1} + (WW+2)'(offset_re);
-  assign sum_im        = {base_im[3], 1'b1} + (WW+2)'(offset_im);
+  logic signed [WW-1:0]    weight_re, weight_im;
 
   always_ff @(posedge clock) begin
-    base_re[0] <= low_re;
-    base_im[0] <= low_im;
-    upper_re   <= high_re;
-    upper_im   <= high_im;
-    step       <= signed'({1'b0, fraction});
-    spacing[0] <= spacing_log2;
+    {even_point_re, even_point_im} <= weight_even;
+    {odd_point_re, odd_point_im}   <= weight_odd;
+    even_share <= signed'({1'b0, share_even});
+    odd_share  <= signed'({1'b0, share_odd});
 
-    slope_high_re <= upper_re * step;
-    slope_high_im <= upper_im * step;
-    slope_low_re  <= base_re[0] * step;
-    slope_low_im  <= base_im[0] * step;
-    base_re[1]    <= base_re[0];
-    base_im[1]    <= base_im[0];
-    spacing[1]    <= spacing[0];
+    part_even_re <= even_point_re * even_share;
+    part_even_im <= even_point_im * even_share;
+    part_odd_re  <= odd_point_re * odd_share;
+    part_odd_im  <= odd_point_im * odd_share;
 
-    slope_re   <= slope_high_re - slope_low_re;
-    slope_im   <= slope_high_im - slope_low_im;
-    base_re[2] <= base_re[1];
-    base_im[2] <= base_im[1];
-    spacing[2] <= spacing[1];
+    blend_re <= (WW+15)'(part_even_re) + (WW+15)'(part_odd_re);
+    blend_im <= (WW+15)'(part_even_im) + (WW+15)'(part_odd_im);
 
-    offset_re     <= (WW+1)'(slope_re >>> slope_shift);
-    offset_im     <= (WW+1)'(slope_im >>> slope_shift);
-    tie_held_re <= weight_tie_re;
-    tie_held_im <= weight_tie_im;
-    base_re[3]  <= base_re[2];
-    base_im[3]  <= base_im[2];
+    blend_rounded_re <= blend_re[WW+14:15] + WW'(blend_re[14]);
+    blend_rounded_im <= blend_im[WW+14:15] + WW'(blend_im[14]);
+    weight_tie_re    <= HALF_EVEN && blend_re[14:0] == 15'h4000;
+    weight_tie_im    <= HALF_EVEN && blend_im[14:0] == 15'h4000;
 
-    weight_re <= WW'(sum_re >>> 1) & ~WW'(tie_held_re);
-    weight_im <= WW'(sum_im >>> 1) & ~WW'(tie_held_im);
+    weight_re <= blend_rounded_re & ~WW'(weight_tie_re);
+    weight_im <= blend_rounded_im & ~WW'(weight_tie_im);
   end
 
   // complex product, round(v * w, WEIGHT_FRAC)
@@ -223,8 +197,16 @@ module beam_weighting
   // Each NORM_WIDTH x 18 product is split at bit SPLIT of v into two products
   // that fit a MULT18X18D, and the halves are registered before they are added
   // because the multiplier output is too slow to reach an adder in one cycle.
-  localparam int FULL_BITS = NORM_WIDTH + WW + 1;
+  // The low halves and the high halves of a component are summed apart, and the
+  // rounding add joins them. That saves the carry chains of two full-width sums,
+  // and it needs SPLIT to sit one bit above the rounding point.
+  localparam int LOW_BITS  = SPLIT + WW + 1;
+  localparam int HIGH_BITS = NORM_WIDTH - SPLIT + WW + 1;
   localparam logic [WEIGHT_FRAC-1:0] PRODUCT_TIE = 1 << (WEIGHT_FRAC - 1);
+
+  if (SPLIT != WEIGHT_FRAC + 1) begin : g_split_check
+    $error("the product rounding needs SPLIT = WEIGHT_FRAC + 1");
+  end
 
   logic signed [NORM_WIDTH-1:0]       value_re, value_im;
   logic signed [WW-1:0]               factor_re, factor_im;
@@ -232,8 +214,10 @@ module beam_weighting
   logic signed [WW-1:0]               multiplier [4];
   logic signed [SPLIT+WW:0]           part_low [4];
   logic signed [NORM_WIDTH-SPLIT+WW-1:0] part_high [4];
-  logic signed [FULL_BITS-2:0]        product [4];
-  logic signed [FULL_BITS-1:0]        full_re, full_im;
+  logic signed [LOW_BITS-1:0]         low_sum_re, low_sum_im;
+  logic signed [HIGH_BITS-1:0]        high_sum_re, high_sum_im;
+  logic [PRODUCT_BITS-1:0]            product_re, product_im;
+  logic                               product_tie_re, product_tie_im;
   logic                               product_saturated [4];
 
   // products rr, ii, ri and ir
@@ -253,19 +237,23 @@ module beam_weighting
     end
     product_saturated[1] <= product_saturated[0];
 
-    for (int index = 0; index < 4; index++)
-      product[index] <= {part_high[index] + (FULL_BITS-1-SPLIT)'($signed(part_low[index][SPLIT+WW:SPLIT])),
-                         part_low[index][SPLIT-1:0]};
+    low_sum_re           <= LOW_BITS'(part_low[0]) - LOW_BITS'(part_low[1]);
+    low_sum_im           <= LOW_BITS'(part_low[2]) + LOW_BITS'(part_low[3]);
+    high_sum_re          <= HIGH_BITS'(part_high[0]) - HIGH_BITS'(part_high[1]);
+    high_sum_im          <= HIGH_BITS'(part_high[2]) + HIGH_BITS'(part_high[3]);
     product_saturated[2] <= product_saturated[1];
 
-    full_re              <= FULL_BITS'(product[0]) - FULL_BITS'(product[1]);
-    full_im              <= FULL_BITS'(product[2]) + FULL_BITS'(product[3]);
+    // {high, low[15]} is the high sum at bit 16 plus the rounding bit
+    product_re           <= {high_sum_re, low_sum_re[WEIGHT_FRAC-1]}
+                          + PRODUCT_BITS'($signed(low_sum_re[LOW_BITS-1:WEIGHT_FRAC]));
+    product_im           <= {high_sum_im, low_sum_im[WEIGHT_FRAC-1]}
+                          + PRODUCT_BITS'($signed(low_sum_im[LOW_BITS-1:WEIGHT_FRAC]));
+    product_tie_re       <= HALF_EVEN && low_sum_re[WEIGHT_FRAC-1:0] == PRODUCT_TIE;
+    product_tie_im       <= HALF_EVEN && low_sum_im[WEIGHT_FRAC-1:0] == PRODUCT_TIE;
     product_saturated[3] <= product_saturated[2];
 
-    weighted_re <= (full_re[FULL_BITS-1:WEIGHT_FRAC] + PRODUCT_BITS'(full_re[WEIGHT_FRAC-1]))
-                 & ~PRODUCT_BITS'(HALF_EVEN && full_re[WEIGHT_FRAC-1:0] == PRODUCT_TIE);
-    weighted_im <= (full_im[FULL_BITS-1:WEIGHT_FRAC] + PRODUCT_BITS'(full_im[WEIGHT_FRAC-1]))
-                 & ~PRODUCT_BITS'(HALF_EVEN && full_im[WEIGHT_FRAC-1:0] == PRODUCT_TIE);
+    weighted_re <= product_re & ~PRODUCT_BITS'(product_tie_re);
+    weighted_im <= product_im & ~PRODUCT_BITS'(product_tie_im);
     saturated   <= product_saturated[3];
   end
 

@@ -25,8 +25,8 @@ module weight_store
   input  logic                       read_enable,
   input  logic [1:0]                 read_pass,
   input  logic [8:0]                 read_index,
-  output logic [2*WEIGHT_WIDTH-1:0]  weight_low [LANES],
-  output logic [2*WEIGHT_WIDTH-1:0]  weight_high [LANES],
+  output logic [2*WEIGHT_WIDTH-1:0]  weight_even [LANES],
+  output logic [2*WEIGHT_WIDTH-1:0]  weight_odd [LANES],
   output logic                       read_corrected,
   output logic                       read_uncorrectable
 );
@@ -64,8 +64,6 @@ module weight_store
   assign write_bank         = {staged_address[11], write_index[0]};
   assign write_bank_address = {write_lane_pass, write_index[INDEX_BITS-1:1]};
 
-  beam_ecc_encode #(.DATA_BITS(WORD_BITS)) write_encoder (.data(staged_data), .code(write_code));
-
   // scrubber state, SRAM clock, walking one bank after the other
   typedef enum logic [2:0] {
     SCRUB_READ, SCRUB_WAIT, SCRUB_SELECT, SCRUB_SYNDROME, SCRUB_CHECK, SCRUB_DECIDE, SCRUB_WRITE
@@ -76,19 +74,17 @@ module weight_store
   logic                             scrub_overwritten;
   logic                             scrub_repair;
   logic [CODE_BITS-1:0]             scrub_raw [BANKS];
-  logic [CODE_BITS-1:0]             scrub_code;
+  logic [CODE_BITS-1:0]             scrub_selected, scrub_code;
   logic [WORD_BITS-1:0]             scrub_data, scrub_repaired, scrub_fixed;
   logic [CODE_BITS-WORD_BITS-1:0]   scrub_syndrome;
   logic                             scrub_single, scrub_double;
   logic                             found_single, found_double;
-  logic [CODE_BITS-1:0]             scrub_rewrite;
   /* verilator lint_off UNUSEDSIGNAL */
   logic [CODE_BITS-1:0]             recoded;
   /* verilator lint_on UNUSEDSIGNAL */
 
   // read addresses, processing clock
   logic [BANK_ADDRESS-1:0] even_address, odd_address;
-  logic                    index_odd [5];
   logic                    read_checked [5];
 
   always_ff @(posedge clock) begin
@@ -103,29 +99,27 @@ module weight_store
   logic [WORD_BITS-1:0] corrected_word [BANKS];
   logic [BANKS-1:0]     word_corrected, word_uncorrectable;
 
-  for (genvar bank = 0; bank < BANKS; bank++) begin : g_bank
-    logic                    port_a_write;
-    logic [BANK_ADDRESS-1:0] port_a_address;
-    logic [CODE_BITS-1:0]    port_a_write_data;
+  // Staging has the port whenever it writes, and a scrub repair shares its encoder.
+  logic [BANK_ADDRESS-1:0] port_a_address;
+  logic [WORD_BITS-1:0]    port_a_word;
 
-    // staging has the port whenever it writes
-    always_comb begin
-      port_a_write      = staged_write && write_bank == bank;
-      port_a_address    = write_bank_address;
-      port_a_write_data = write_code;
-      if (!staged_write) begin
-        port_a_address    = scrub_address;
-        port_a_write      = scrub_state == SCRUB_WRITE && scrub_bank == bank
-                         && scrub_repair && !scrub_overwritten;
-        port_a_write_data = scrub_rewrite;
-      end
-    end
+  assign port_a_address = staged_write ? write_bank_address : scrub_address;
+  assign port_a_word    = staged_write ? staged_data : scrub_fixed;
+
+  beam_ecc_encode #(.DATA_BITS(WORD_BITS)) write_encoder (.data(port_a_word), .code(write_code));
+
+  for (genvar bank = 0; bank < BANKS; bank++) begin : g_bank
+    logic port_a_write;
+
+    assign port_a_write = staged_write ? write_bank == bank
+                                       : scrub_state == SCRUB_WRITE && scrub_bank == bank
+                                         && scrub_repair && !scrub_overwritten;
 
     beam_ram #(.WIDTH(CODE_BITS), .DEPTH(BANK_DEPTH)) ram (
       .clock_a      (sram_clock),
       .write_a      (port_a_write),
       .address_a    (port_a_address),
-      .write_data_a (port_a_write_data),
+      .write_data_a (write_code),
       .read_data_a  (port_a_data[bank]),
       .clock_b      (clock),
       .address_b    (bank[0] ? odd_address : even_address),
@@ -156,32 +150,24 @@ module weight_store
     .uncorrectable (scrub_double)
   );
 
-  beam_ecc_encode #(.DATA_BITS(WORD_BITS)) scrub_encoder (
-    .data (scrub_fixed),
-    .code (scrub_rewrite)
-  );
-
-  // read pipeline: address, RAM, hold register, two correction stages, lane order
+  // read pipeline: address, RAM, hold register, two correction stages, output
   always_ff @(posedge clock) begin
     // Icarus cannot take a whole array or an array pattern in a nonblocking
     // assignment, so it moves them an element at a time.
 `ifdef __ICARUS__
     for (int bank = 0; bank < BANKS; bank++) port_b_held[bank] <= port_b_data[bank];
-    index_odd[0]    <= read_index[0];
     read_checked[0] <= read_enable;
     for (int step = 1; step < 5; step++) begin
-      index_odd[step]    <= index_odd[step - 1];
       read_checked[step] <= read_checked[step - 1];
     end
 `else
     port_b_held <= port_b_data;
-    index_odd    <= '{read_index[0], index_odd[0], index_odd[1], index_odd[2], index_odd[3]};
     read_checked <= '{read_enable, read_checked[0], read_checked[1], read_checked[2], read_checked[3]};
 `endif
 
     for (int lane = 0; lane < LANES; lane++) begin
-      weight_low[lane]  <= index_odd[4] ? corrected_word[2*lane+1] : corrected_word[2*lane];
-      weight_high[lane] <= index_odd[4] ? corrected_word[2*lane]   : corrected_word[2*lane+1];
+      weight_even[lane] <= corrected_word[2*lane];
+      weight_odd[lane]  <= corrected_word[2*lane+1];
     end
     read_corrected     <= read_checked[4] && |word_corrected;
     read_uncorrectable <= read_checked[4] && |word_uncorrectable;
@@ -236,15 +222,20 @@ module weight_store
     end
   end
 
+  // Only the bank being scrubbed keeps its word and the others clear theirs, so
+  // the banks are merged by an OR and not a mux.
+  always_comb begin
+    scrub_selected = '0;
+    for (int bank = 0; bank < BANKS; bank++)
+      scrub_selected |= scrub_raw[bank];
+  end
+
   always_ff @(posedge sram_clock) begin
     if (scrub_state == SCRUB_WAIT)
-`ifdef __ICARUS__
-      for (int bank = 0; bank < BANKS; bank++) scrub_raw[bank] <= port_a_data[bank];
-`else
-      scrub_raw <= port_a_data;
-`endif
+      for (int bank = 0; bank < BANKS; bank++)
+        scrub_raw[bank] <= scrub_bank == $clog2(BANKS)'(bank) ? port_a_data[bank] : '0;
     if (scrub_state == SCRUB_SELECT)
-      scrub_code <= scrub_raw[scrub_bank];
+      scrub_code <= scrub_selected;
     if (scrub_state == SCRUB_SYNDROME) begin
       scrub_data     <= scrub_code[WORD_BITS-1:0];
       scrub_syndrome <= recoded[CODE_BITS-1:WORD_BITS] ^ scrub_code[CODE_BITS-1:WORD_BITS];
