@@ -99,6 +99,15 @@ module lane_capture
 
   assign word_clean = (word == 4'b1010 || word == 4'b0101) && (clean_count == 2'd0 || word == word_previous);
 
+  // One adder moves the tap either way. The search steps only upward, and the
+  // direction is low whenever it does, because it is set only on the way to the
+  // centre, which ends in lock.
+  logic [6:0] tap_moved;
+  logic       tap_far;
+
+  assign tap_moved = tap + {{6{delay_direction}}, 1'b1};
+  assign tap_far   = tap >= 7'(HALF_BIT_TAPS);
+
   always_ff @(posedge word_clock)
     if (reset || retrain) begin
       train_state <= TRAIN_LOAD;
@@ -149,15 +158,15 @@ module lane_capture
           end else if (word[3] == reference_phase)
             train_state <= TRAIN_STEP;
           else begin
-            centre_steps <= (tap >= 7'(HALF_BIT_TAPS)) ? 6'(HALF_BIT_TAPS) : 6'(HALF_BIT_TAPS - 1);
-            delay_direction <= (tap >= 7'(HALF_BIT_TAPS));
+            centre_steps <= tap_far ? 6'(HALF_BIT_TAPS) : 6'(HALF_BIT_TAPS - 1);
+            delay_direction <= tap_far;
             train_state <= TRAIN_CENTRE;
           end
 
         TRAIN_STEP: begin
           delay_direction <= 1'b0;
           delay_move <= 1'b1;
-          tap <= tap + 7'd1;
+          tap <= tap_moved;
           settle_count <= '0;
           train_state <= TRAIN_SETTLE;
         end
@@ -168,7 +177,7 @@ module lane_capture
             train_state <= TRAIN_LOCKED;
           else if (!delay_move) begin
             delay_move <= 1'b1;
-            tap <= delay_direction ? tap - 7'd1 : tap + 7'd1;
+            tap <= tap_moved;
             centre_steps <= centre_steps - 6'd1;
           end
 

@@ -179,4 +179,23 @@ package dbf_pkg;
     logic [STAMP_BITS-1:0]   start_stamp;
   } interval_t;
 
+  // XNOR LFSR timers of up to 16 bits, shifting up, with the taps as a mask. A
+  // narrower timer keeps the low bits. Zero is a legal state, so a timer starts there.
+  function automatic logic [15:0] lfsr_step(input logic [15:0] state, input logic [15:0] taps);
+    return {state[14:0], ~^(state & taps)};
+  endfunction
+
+  // The steps run in blocks of 256, because the Verilator constant evaluator gives
+  // up on a loop of more than about 16,000 passes.
+  function automatic logic [15:0] lfsr_state(input logic [15:0] taps, input int steps);
+    logic [15:0] state;
+    state = '0;
+    for (int block = 0; block < steps / 256; block++)
+      for (int step = 0; step < 256; step++)
+        state = lfsr_step(state, taps);
+    for (int step = 0; step < steps % 256; step++)
+      state = lfsr_step(state, taps);
+    return state;
+  endfunction
+
 endpackage

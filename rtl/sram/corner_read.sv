@@ -61,7 +61,7 @@ module corner_read
   // interval being read
   logic [1:0]          interval;
   logic                half;
-  logic [12:0]         window;
+  logic [12:0]         penultimate;   // W - 2, so the last sample is found without an adder
   logic [CHANNELS-1:0] live;
   logic [11:0]         words_needed;
 
@@ -69,13 +69,13 @@ module corner_read
     if (reset) begin
       interval     <= '0;
       half         <= 1'b0;
-      window       <= '0;
+      penultimate  <= '0;
       live         <= '0;
       words_needed <= '0;
     end else if (start) begin
       interval     <= start_interval;
       half         <= start_half;
-      window       <= start_window;
+      penultimate  <= start_window - 13'd2;
       live         <= start_live;
       words_needed <= 12'((({2'b0, start_window, 1'b0} + 16'(start_window)) + 16'd7) >> 3);
     end
@@ -117,17 +117,21 @@ module corner_read
         && room[lane];
     end
 
-  // room for every sample on its way plus one more word, registered, so it counts one
-  // word more to cover the word that may be issued while it settles
+  // Room for every sample on its way plus one more word, registered, so it counts one
+  // word more to cover the word that may be issued while it settles. The FIFO count
+  // is compared with a limit looked up from the words in flight, so that no adder
+  // comes before the compare.
   always_ff @(posedge clock or posedge reset)
     if (reset) room <= '0;
     else
       for (int lane = 0; lane < LANES; lane++) begin
-        `AUTOMATIC logic [COUNT_BITS+1:0] samples;
-        samples = (COUNT_BITS+2)'(fifo_count[lane]) + (COUNT_BITS+2)'({in_flight[lane], 1'b0})
-                  + (COUNT_BITS+2)'(in_flight[lane]) + 6;
+        `AUTOMATIC logic [COUNT_BITS-1:0] limit;
+        limit = '0;
+        for (int words = 0; words < BUFFER_WORDS - 1; words++)
+          if (in_flight[lane] == (BUFFER_BITS+1)'(words))
+            limit = COUNT_BITS'(PREFETCH_DEPTH - 6 - 3 * words);
         room[lane] <= in_flight[lane] < (BUFFER_BITS+1)'(BUFFER_WORDS - 1)
-                      && samples <= (COUNT_BITS+2)'(PREFETCH_DEPTH);
+                      && fifo_count[lane] <= limit;
       end
 
   // one read port for both lanes, lane 0 first unless it went last time. The
@@ -303,12 +307,12 @@ module corner_read
         residual    <= '0;
       end else if (start || pass_end[lane]) begin
         pushed      <= '0;
-        last_sample <= start ? start_window == 13'd1 : window == 13'd1;
+        last_sample <= start ? start_window == 13'd1 : penultimate == 13'h1FFF;
         word_phase  <= '0;
         slot        <= '0;
       end else if (push[lane] && push_ready[lane]) begin
         pushed      <= pushed + 1'b1;
-        last_sample <= pushed + 13'd2 == window;
+        last_sample <= pushed == penultimate;
         if (word_used) begin
           slot       <= '0;
           word_phase <= (word_phase == 2'd2) ? 2'd0 : word_phase + 1'b1;

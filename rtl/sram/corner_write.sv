@@ -214,6 +214,20 @@ module corner_write
                           && (!`HEAD_FIRST(channel) || drop_first[channel]);
     end
 
+  // The wait is timed by a 13-bit XNOR LFSR (x^13 + x^4 + x^3 + x + 1) instead of a
+  // binary counter, which saves a carry chain in each channel. It starts at zero and
+  // repeats after 8,191 states, so STALE_CYCLES must stay below that.
+  localparam logic [15:0] STALE_TAPS = 16'h100D;
+  localparam logic [12:0] STALE_LAST = 13'(lfsr_state(STALE_TAPS, STALE_CYCLES - 1));
+
+  function automatic logic [12:0] stale_step(input logic [12:0] value);
+    return 13'(lfsr_step(16'(value), STALE_TAPS));
+  endfunction
+
+  if (STALE_CYCLES < 2 || STALE_CYCLES >= 8191) begin : g_stale_range
+    $error("STALE_CYCLES must lie within the period of the 13-bit stale timer");
+  end
+
   always_ff @(posedge clock or posedge reset)
     if (reset) begin
       dropping    <= '0;
@@ -233,8 +247,8 @@ module corner_write
             dropping[channel] <= 1'b0;
         end else if (head_valid[channel] && `HEAD_FIRST(channel) && !flushing[channel]
                      && awaiting[channel]) begin
-          stale_count[channel] <= stale_count[channel] + 1'b1;
-          if (stale_count[channel] == 13'(STALE_CYCLES - 1)) begin
+          stale_count[channel] <= stale_step(stale_count[channel]);
+          if (stale_count[channel] == STALE_LAST) begin
             dropping[channel]   <= 1'b1;
             drop_first[channel] <= 1'b1;
           end
@@ -283,6 +297,30 @@ module corner_write
 
   assign head_pop = (advance ? chosen_onehot & ~flushing : '0) | drop_pop;
 
+  // The register-held state is picked with the one-hot copy of the choice, an AND-OR
+  // that is a level shorter and smaller than a multiplexer on the channel number.
+  // The LUT RAM state is read with the channel number as its address.
+  capture_word_t head_chosen;
+  logic          flushing_chosen, error_chosen, half_chosen, open_chosen, done_chosen;
+
+  always_comb begin
+    head_chosen     = '0;
+    flushing_chosen = 1'b0;
+    error_chosen    = 1'b0;
+    half_chosen     = 1'b0;
+    open_chosen     = 1'b0;
+    done_chosen     = 1'b0;
+    for (int channel = 0; channel < CHANNELS; channel++)
+      if (chosen_onehot[channel]) begin
+        head_chosen     = head_chosen | head[channel];
+        flushing_chosen = flushing_chosen | flushing[channel];
+        error_chosen    = error_chosen | head_error[channel];
+        half_chosen     = half_chosen | channel_half[channel];
+        open_chosen     = open_chosen | channel_open[channel];
+        done_chosen     = done_chosen | channel_done[channel];
+      end
+  end
+
   always_ff @(posedge clock or posedge reset)
     if (reset) begin
       placing         <= 1'b0;
@@ -299,17 +337,17 @@ module corner_write
       placing_done       <= 1'b0;
     end else begin
       placing         <= advance;
-      placing_flush   <= flushing[chosen];
+      placing_flush   <= flushing_chosen;
       placing_channel <= chosen;
-      placing_word    <= head[chosen];
-      placing_error   <= head_error[chosen];
+      placing_word    <= head_chosen;
+      placing_error   <= error_chosen;
       placing_index      <= sample_index[chosen];
       placing_partial    <= partial[chosen];
       placing_count      <= word_count[chosen];
       placing_flush_word <= flush_word[chosen];
-      placing_half       <= channel_half[chosen];
-      placing_open       <= channel_open[chosen];
-      placing_done       <= channel_done[chosen];
+      placing_half       <= half_chosen;
+      placing_open       <= open_chosen;
+      placing_done       <= done_chosen;
     end
 
   // place the sample in its group

@@ -78,8 +78,10 @@ module sram_arbiter
     NONE, CAPTURE, LANE, STAGE, HOST, SCRUB_WRITE, SCRUB_READ
   } source_e;
 
-  // host queue, two entries in arrival order, coded on entry, in LUT RAM
-  logic [SRAM_ADDR_BITS+71:0] host_queue [4];
+  // Host queue, two entries in arrival order, coded on entry. The entries are
+  // flip-flops picked by the low pointer bit, which costs fewer logic cells than
+  // LUT RAM. The stale entry read while the queue is empty is never used.
+  logic [1:0][SRAM_ADDR_BITS+71:0] host_queue;
   logic [3:0]                 host_reads;
   logic [1:0]                 host_head, host_tail, host_count;
   logic [SRAM_ADDR_BITS-1:0]  host_head_address;
@@ -88,10 +90,10 @@ module sram_arbiter
 
   assign host_ready   = host_count != 2'd2;
   assign host_take    = host_valid && host_ready && host_address >= 20'(SRAM_LIBRARY_BASE);
-  assign {host_head_address, host_head_word} = host_queue[host_head];
+  assign {host_head_address, host_head_word} = host_queue[host_head[0]];
 
   always_ff @(posedge clock)
-    if (host_take) host_queue[host_tail] <= {host_address, secded_72_64_encode(host_data)};
+    if (host_take) host_queue[host_tail[0]] <= {host_address, secded_72_64_encode(host_data)};
 
   // The read bits sit in flip-flops, so that the head's bit is a register ready for
   // the priority list when the head moves.

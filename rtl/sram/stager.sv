@@ -66,6 +66,19 @@ module stager
   logic [19:0]    weight_base;
   logic           reported, consume_odd, weights_next;
   logic [15:0]    elapsed;
+  logic           late;
+
+  // The deadline is timed by a 16-bit XNOR LFSR (x^16 + x^15 + x^13 + x^4 + 1) that
+  // stops at the state it reaches after DEADLINE steps, so DEADLINE must stay below
+  // its period of 65,535. It replaces a binary counter and its two comparators.
+  localparam logic [15:0] ELAPSED_TAPS = 16'hD008;
+  localparam logic [15:0] ELAPSED_LATE = lfsr_state(ELAPSED_TAPS, DEADLINE);
+
+  if (DEADLINE < 1 || DEADLINE >= 65535) begin : g_deadline_range
+    $error("DEADLINE must lie within the period of the 16-bit deadline timer");
+  end
+
+  assign late = elapsed == ELAPSED_LATE;
 
   // replica words first, then the weight words, the address kept one step ahead
   logic [19:0] stream_address;
@@ -183,7 +196,7 @@ module stager
       done_interval  <= '0;
     end else begin
       done <= 1'b0;
-      if (!reported && elapsed != 16'hFFFF) elapsed <= elapsed + 1'b1;
+      if (!reported && !late) elapsed <= lfsr_step(elapsed, ELAPSED_TAPS);
 
       if (start) begin
         state          <= INDEX;
@@ -247,7 +260,7 @@ module stager
         // The weight store keeps 512 breakpoints a channel, so each channel's run
         // starts on its own 512-word boundary.
         if (weight_write) begin
-          if (weight_index == weight_count - 1'b1) begin
+          if (weight_index + 1'b1 == weight_count) begin
             weight_index   <= '0;
             weight_channel <= weight_channel + 1'b1;
           end else begin
@@ -265,7 +278,7 @@ module stager
       end
 
       // The deadline covers the replica alone, since the weights wait for the hold.
-      if (!reported && !start && 32'(elapsed) >= DEADLINE
+      if (!reported && !start && late
           && !(state == STREAM && consumed >= replica_words))
         descriptor.flags[FLAG_NOT_STAGED] <= 1'b1;
 
