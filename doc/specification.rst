@@ -661,8 +661,9 @@ its departure at 95,000. From the start stamp it fires the pass starts at
 ``START_COMPRESS + p x PASS_SPACING`` (42,500, 51,500, 60,500, 69,500) and the
 departure at ``START_DEPART`` (95,000). The ``pass_start`` and ``depart`` pulses
 come one cycle after the timebase reaches the event, and their interval travels
-with them. Each slot counts its age (timebase minus start stamp) and registers the
-compares of that age against the five offsets two cycles ahead. Every offset is
+with them. Each slot keeps its start stamp, takes its age as the timebase minus
+that stamp, and registers the compares of that age against the five offsets two
+cycles ahead. A slot that was never loaded holds stamp 0. Every offset is
 below 2\ :sup:`17`, so only the low 17 bits of the age are compared and any higher
 bit counts as past. The chosen event is
 registered one cycle ahead, and only that register enables the 188-bit pass or
@@ -896,10 +897,11 @@ three copies, header slots                   11,209   1,034   6,417  three, 1,33
 same, 17-bit stamps, outputs from the state  9,787    914     5,600  three, 1,129 FF each
 same, turning slots and stamps, counters     5,747    613     5,044  three, 882 FF each
 and read-back word held once
+same, arithmetic and multiplexers cut        5,476    372     4,957  three, 882 FF each
 same, keeps removed (planted fault)          3,830    413     5,044  none, logic shared
 ===========================================  =======  ======  =====  ==========================
 
-A kept copy takes 936 LUT4 and 106 CCU2C (``synth_ecp5 -noflatten``). Most of a
+A kept copy takes 913 LUT4 and 59 CCU2C (``synth_ecp5 -noflatten``). Most of a
 copy's logic is the hold path. A single copy holds a register with its clock enable,
 but a triplicated copy must load the voted value, which costs a LUT per bit. Area
 therefore follows the state, and the first rework cut it in five places. The lanes
@@ -923,19 +925,30 @@ copy with an 8-bit one. Reading ``stamps[0]`` only replaced the two 4:1 stamp
 multiplexers of the search. Outside the copies the schedule compares 17 bits of each
 slot's age instead of 32.
 
+A third rework left the state as it was and cut arithmetic and multiplexers. In
+``SETTLE`` one adder now forms the start for every case of found sides, and
+``COMMIT`` takes the side offset from the same adder, which forms left minus right
+when both sides were found. The epoch step of -1, 0 or +1 enters one adder, and the
+compares with a constant (the spacing rule and the header checks) are built bit by
+bit with ``at_least`` of ``control_pkg``, because synthesis makes a carry chain of
+every relational operator. The library address step enters its adder as the carry.
+Outside the copies the register read picks the word by the low six address bits,
+each upset counter bypasses its adder on a clear instead of zeroing its input, and
+each schedule slot keeps its start stamp instead of counting its age.
+
 =============================  ======  ======  ======  ================================
-Module, ``-noflatten``         LUT4    CCU2C   FF      Before
+Module, ``-noflatten``         LUT4    CCU2C   FF      Before the third rework
 =============================  ======  ======  ======  ================================
-``start_accept``, each copy    802     96      790     1,753 LUT4, 105 CCU2C, 780 FF
-``register_bank``, each copy   134     10      92      591 LUT4, 112 CCU2C, 349 FF
-voters                         882     0       0       1,129 LUT4
-``control_tmr`` decoders       515     0       0       515 LUT4
-``schedule``                   347     160     1,086   336 LUT4, 230 CCU2C, 1,086 FF
-``control_unit`` own logic     1,144   102     279     698 LUT4, 0 CCU2C, 94 FF
-``control_unit``               6,085   625     5,498   10,099 LUT4, 926 CCU2C, 6,054 FF
+``start_accept``, each copy    798     49      790     802 LUT4, 96 CCU2C, 790 FF
+``register_bank``, each copy   115     10      92      134 LUT4, 10 CCU2C, 92 FF
+voters                         882     0       0       882 LUT4
+``control_tmr`` decoders       403     0       0       533 LUT4
+``schedule``                   347     48      990     347 LUT4, 160 CCU2C, 1,086 FF
+``control_unit`` own logic     943     102     288     1,145 LUT4, 102 CCU2C, 288 FF
+``control_unit``               5,703   372     5,411   6,104 LUT4, 625 CCU2C, 5,507 FF
 =============================  ======  ======  ======  ================================
 
-The three copies and their voters now take 3,690 LUT4 and 318 CCU2C, inside the
+The three copies and their voters now take 3,621 LUT4 and 177 CCU2C, inside the
 5,400 of the specification's unit table. The own logic of ``control_unit`` grew by the
 six single counters, the byte multiplexer of the header feeder (eight lanes of ten
 bytes) and the stamp multiplexer. The rest outside the copies is the SPI port, the

@@ -84,14 +84,30 @@ package control_pkg;
     logic                       read_uncorrectable;
   } host_status_t;
 
-  // register read from the voted bank state
+  // Value at least a constant, taken bit by bit from the bottom. Synthesis turns a
+  // relational operator into a carry chain, whereas this folds into a few LUTs once
+  // the limit is a constant.
+  function automatic logic at_least(input logic [31:0] value, input logic [31:0] limit);
+    logic result;
+    result = 1'b1;
+    for (int position = 0; position < 32; position++)
+      result = (value[position] & ~limit[position]) | (~(value[position] ^ limit[position]) & result);
+    return result;
+  endfunction
+
+  // Register read from the voted bank state. Every register sits below 0x40, so the
+  // word comes from a table of 64 picked by the low six address bits, in groups of
+  // sixteen. That maps to a smaller multiplexer than a compare of the whole address
+  // for every register.
   /* verilator lint_off UNUSEDSIGNAL */
   function automatic logic [31:0] read_register(input bank_state_t bank, input host_status_t host,
                                                 input logic [15:0] address,
                                                 input logic [1:0] side_lost, input logic [7:0][1:0] training,
                                                 input logic golden_image, input logic [19:0] scrub_address,
                                                 input logic [31:0] scrub_passes);
-    logic [31:0] status, library_status;
+    logic [31:0]      status, library_status;
+    logic [64*32-1:0] words;
+    logic [16*32-1:0] group;
     status = '0;
     status[1:0] = side_lost;
     for (int lane = 0; lane < 8; lane++)
@@ -102,27 +118,28 @@ package control_pkg;
     library_status[LIBRARY_DROPPED]       = bank.dropped;
     library_status[LIBRARY_SYNDROME +: 8] = host.read_syndrome;
 
-    case (address)
-      REG_IDENTIFICATION:     return IDENTIFICATION;
-      REG_VERSION:            return VERSION;
-      REG_CONTROL:            return {23'd0, golden_image, 8'd0};
-      REG_STATUS:             return status;
-      REG_SRAM_CORRECTED:     return host.counters[COUNT_SRAM_CORRECTED];
-      REG_SRAM_UNCORRECTABLE: return host.counters[COUNT_SRAM_UNCORRECTABLE];
-      REG_RAM_CORRECTED:      return host.counters[COUNT_RAM_CORRECTED];
-      REG_RAM_UNCORRECTABLE:  return host.counters[COUNT_RAM_UNCORRECTABLE];
-      REG_VOTER_REPAIRS:      return host.counters[COUNT_VOTER_REPAIRS];
-      REG_FLAGGED_LINES:      return host.counters[COUNT_FLAGGED_LINES];
-      REG_LIBRARY_ADDRESS:    return {12'd0, bank.library_address};
-      REG_LIBRARY_DATA_LOW:   return bank.library_low;
-      REG_LIBRARY_DATA_HIGH:  return bank.library_high;
-      REG_LIBRARY_READ_LOW:   return host.read_word[31:0];
-      REG_LIBRARY_READ_HIGH:  return host.read_word[63:32];
-      REG_LIBRARY_STATUS:     return library_status;
-      REG_SCRUB_ADDRESS:      return {12'd0, scrub_address};
-      REG_SCRUB_PASSES:       return scrub_passes;
-      default:                return '0;
-    endcase
+    words = '0;
+    words[32*REG_IDENTIFICATION[5:0] +: 32]     = IDENTIFICATION;
+    words[32*REG_VERSION[5:0] +: 32]            = VERSION;
+    words[32*REG_CONTROL[5:0] +: 32]            = {23'd0, golden_image, 8'd0};
+    words[32*REG_STATUS[5:0] +: 32]             = status;
+    words[32*REG_SRAM_CORRECTED[5:0] +: 32]     = host.counters[COUNT_SRAM_CORRECTED];
+    words[32*REG_SRAM_UNCORRECTABLE[5:0] +: 32] = host.counters[COUNT_SRAM_UNCORRECTABLE];
+    words[32*REG_RAM_CORRECTED[5:0] +: 32]      = host.counters[COUNT_RAM_CORRECTED];
+    words[32*REG_RAM_UNCORRECTABLE[5:0] +: 32]  = host.counters[COUNT_RAM_UNCORRECTABLE];
+    words[32*REG_VOTER_REPAIRS[5:0] +: 32]      = host.counters[COUNT_VOTER_REPAIRS];
+    words[32*REG_FLAGGED_LINES[5:0] +: 32]      = host.counters[COUNT_FLAGGED_LINES];
+    words[32*REG_LIBRARY_ADDRESS[5:0] +: 32]    = {12'd0, bank.library_address};
+    words[32*REG_LIBRARY_DATA_LOW[5:0] +: 32]   = bank.library_low;
+    words[32*REG_LIBRARY_DATA_HIGH[5:0] +: 32]  = bank.library_high;
+    words[32*REG_LIBRARY_READ_LOW[5:0] +: 32]   = host.read_word[31:0];
+    words[32*REG_LIBRARY_READ_HIGH[5:0] +: 32]  = host.read_word[63:32];
+    words[32*REG_LIBRARY_STATUS[5:0] +: 32]     = library_status;
+    words[32*REG_SCRUB_ADDRESS[5:0] +: 32]      = {12'd0, scrub_address};
+    words[32*REG_SCRUB_PASSES[5:0] +: 32]       = scrub_passes;
+
+    group = words[16*32*address[5:4] +: 16*32];
+    return address[15:6] == '0 ? group[32*address[3:0] +: 32] : '0;
   endfunction
   /* verilator lint_on UNUSEDSIGNAL */
 

@@ -251,24 +251,28 @@ module control_unit
   always_ff @(posedge control_clock or posedge control_reset)
     if (control_reset) host_status <= '0;
     else begin
-      // counters, cleared by any write with the same cycle's events counted
+      // Counters, cleared by any write with the same cycle's events counted. The clear
+      // bypasses the adder rather than zeroing its input, which saves a LUT per bit,
+      // because events alone never saturate.
 `ifdef __ICARUS__
       logic [COUNTERS-1:0][31:0] counted_next;
       for (int counter = 0; counter < COUNTERS; counter++) begin
         logic [32:0] sum;
-        logic        clear;
-        clear = write_valid && write_address == REG_SRAM_CORRECTED + 16'(counter);
-        sum   = (clear ? 33'd0 : {1'b0, counts[counter]}) + 33'(events[counter]);
-        counted_next[counter] = sum[32] ? '1 : sum[31:0];
+        sum = {1'b0, counts[counter]} + 33'(events[counter]);
+        if (write_valid && write_address == REG_SRAM_CORRECTED + 16'(counter))
+          counted_next[counter] = 32'(events[counter]);
+        else
+          counted_next[counter] = sum[32] ? '1 : sum[31:0];
       end
       host_status.counters <= counted_next;
 `else
       for (int counter = 0; counter < COUNTERS; counter++) begin
         logic [32:0] sum;
-        logic        clear;
-        clear = write_valid && write_address == REG_SRAM_CORRECTED + 16'(counter);
-        sum   = (clear ? 33'd0 : {1'b0, host_status.counters[counter]}) + 33'(events[counter]);
-        host_status.counters[counter] <= sum[32] ? '1 : sum[31:0];
+        sum = {1'b0, host_status.counters[counter]} + 33'(events[counter]);
+        if (write_valid && write_address == REG_SRAM_CORRECTED + 16'(counter))
+          host_status.counters[counter] <= 32'(events[counter]);
+        else
+          host_status.counters[counter] <= sum[32] ? '1 : sum[31:0];
       end
 `endif
 

@@ -33,13 +33,11 @@ module register_bank
     if (voted.soft_reset_count != '0)
       next.soft_reset_count = voted.soft_reset_count - 4'd1;
 
-    // a request lives for one cycle, taken or dropped
-    if (voted.request) begin
-      if (!host_ready)
-        next.dropped = 1'b1;
-      else if (voted.request_write)
-        next.library_address = voted.library_address + 20'd1;
-    end
+    // A request lives for one cycle, taken or dropped. The address step enters the
+    // adder as its carry, so no multiplexer picks between the sum and the old address.
+    if (voted.request && !host_ready)
+      next.dropped = 1'b1;
+    next.library_address = voted.library_address + 20'(voted.request && host_ready && voted.request_write);
 
     if (write_valid)
       case (write_address)

@@ -94,6 +94,7 @@ module schedule
 
   interval_t             slot_interval [2];
   logic [EVENTS-1:0]     slot_pending  [2];
+  logic [STAMP_BITS-1:0] slot_stamp    [2];
   logic [STAMP_BITS-1:0] slot_age      [2];
   logic [EVENTS-1:0]     slot_due      [2];
   logic [1:0]            slot_fresh, loading;
@@ -101,7 +102,6 @@ module schedule
   logic [1:0]            firing_index;
   logic [1:0]            fire;
   logic [2:0]            fire_event [2];
-  logic [STAMP_BITS-1:0] timebase_ahead;
 
   function automatic logic [STAMP_BITS-1:0] event_time(input int index);
     return (index < PASSES) ? STAMP_BITS'(START_COMPRESS + index * PASS_SPACING)
@@ -119,10 +119,15 @@ module schedule
 
   wire chosen = !fire[0];
 
-  // Each slot keeps its age, timebase minus start stamp, as a counter. The due
+  // Each slot keeps its start stamp, and its age is the timebase minus that stamp.
+  // A slot not yet loaded holds stamp 0, so its age is the timebase itself. The due
   // compares are registered two cycles ahead and the chosen event one cycle ahead,
   // so the wide interval registers load from a registered strobe and the pulses
   // still leave one cycle after the timebase reaches the event.
+  always_comb
+    for (int slot = 0; slot < 2; slot++)
+      slot_age[slot] = timebase - slot_stamp[slot];
+
   always_comb
     for (int slot = 0; slot < 2; slot++) begin
       fire[slot]       = 1'b0;
@@ -139,7 +144,7 @@ module schedule
       for (int slot = 0; slot < 2; slot++) begin
         slot_interval[slot] <= '0;
         slot_pending[slot]  <= '0;
-        slot_age[slot]      <= '0;
+        slot_stamp[slot]    <= '0;
         slot_due[slot]      <= '0;
       end
       slot_fresh      <= '0;
@@ -148,7 +153,6 @@ module schedule
       firing_depart   <= 1'b0;
       firing_slot     <= 1'b0;
       firing_index    <= '0;
-      timebase_ahead  <= STAMP_BITS'(1);
       pass_start      <= 1'b0;
       pass_index      <= '0;
       pass_interval   <= '0;
@@ -157,19 +161,17 @@ module schedule
     end else begin
       pass_start     <= 1'b0;
       depart         <= 1'b0;
-      timebase_ahead <= timebase_ahead + 1'b1;
 
       // Due flags for the next cycle, age minus the event offset not negative. Every
       // offset is below 2^OFFSET_BITS, so an age with any higher bit set is past all
       // of them and only the low bits are compared.
       for (int slot = 0; slot < 2; slot++) begin
-        slot_age[slot]   <= slot_age[slot] + 1'b1;
         slot_fresh[slot] <= 1'b0;
         for (int index = 0; index < EVENTS; index++)
           slot_due[slot][index] <= !slot_age[slot][STAMP_BITS-1]
                                    && (slot_age[slot][STAMP_BITS-2:OFFSET_BITS] != '0
-                                       || slot_age[slot][OFFSET_BITS-1:0]
-                                          >= OFFSET_BITS'(event_time(index) - 2));
+                                       || at_least(32'(slot_age[slot][OFFSET_BITS-1:0]),
+                                                   event_time(index) - 2));
       end
 
       // one event a cycle, slot 0 first, the other slot fires a cycle later
@@ -203,7 +205,7 @@ module schedule
         if (loading[slot]) begin
           slot_interval[slot] <= interval;
           slot_pending[slot]  <= '1;
-          slot_age[slot]      <= timebase_ahead - interval.start_stamp;
+          slot_stamp[slot]    <= interval.start_stamp;
           slot_fresh[slot]    <= 1'b1;
         end
       end

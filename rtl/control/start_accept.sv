@@ -144,36 +144,48 @@ module start_accept
   wire                        walk_member = agree[walk_lane];
   wire [SHORT_STAMP_BITS-1:0] side_start  = walk_side ? voted.right_start : voted.left_start;
 
-  // start, corrected by the side offset when one side is missing
+  // Start, corrected by the side offset when one side is missing. One adder serves
+  // every case: left - right for the earlier stamp when both sides were found, else
+  // the found side's stamp with the offset taken away (left) or added (right).
   localparam int SIGN = SHORT_STAMP_BITS - 1;
 
-  logic [SHORT_STAMP_BITS-1:0] start;
+  logic [SHORT_STAMP_BITS-1:0] start, start_base, start_operand;
+  logic [SHORT_STAMP_BITS:0]   start_sum;
+  logic                        both_found, offset_used;
 
-  always_comb
-    if (voted.found == 2'b11)
-      start = earlier(voted.left_start, voted.right_start) ? voted.left_start : voted.right_start;
-    else if (voted.found[0])
-      start = voted.left_start - ((voted.offset_valid && !voted.offset[SIGN]) ? voted.offset : '0);
+  always_comb begin
+    both_found    = voted.found == 2'b11;
+    offset_used   = voted.offset_valid && (voted.offset[SIGN] != voted.found[0]);
+    start_base    = voted.found[0] ? voted.left_start : voted.right_start;
+    start_operand = both_found ? voted.right_start : (offset_used ? voted.offset : '0);
+    start_sum     = {1'b0, start_base} + {1'b0, start_operand ^ {SHORT_STAMP_BITS{voted.found[0]}}}
+                    + (SHORT_STAMP_BITS + 1)'(voted.found[0]);
+    if (both_found)
+      start = start_sum[SIGN] ? voted.left_start : voted.right_start;
     else
-      start = voted.right_start + ((voted.offset_valid && voted.offset[SIGN]) ? voted.offset : '0);
+      start = start_sum[SIGN:0];
+  end
 
   // the descriptor keeps the last start, so no separate copy is held
   wire [SHORT_STAMP_BITS-1:0] since_last = voted.start - voted.accepted.start_stamp[SIGN:0];
 
   // Full start stamp. The latest epoch was taken within a quarter wrap of the start,
   // so the two bits above the quarter tell whether the start sits in the epoch below,
-  // the same one or the one above.
+  // the same one or the one above. That step of -1, 0 or +1 enters one adder as an
+  // all-ones operand or a carry.
+  localparam int UPPER_BITS = STAMP_BITS - SHORT_STAMP_BITS;
+
   logic [1:0]                       latest_quarter, start_quarter;
+  logic                             epoch_below, epoch_above;
   logic [STAMP_BITS-1:0]            full_start;
 
   always_comb begin
     latest_quarter = voted.epoch[1:0];
     start_quarter  = voted.start[SIGN:SIGN-1];
-    full_start     = {voted.epoch[EPOCH_BITS-1:2], voted.start};
-    if (latest_quarter == 2'd0 && start_quarter == 2'd3)
-      full_start[STAMP_BITS-1:SHORT_STAMP_BITS] = voted.epoch[EPOCH_BITS-1:2] - 1'b1;
-    else if (latest_quarter == 2'd3 && start_quarter == 2'd0)
-      full_start[STAMP_BITS-1:SHORT_STAMP_BITS] = voted.epoch[EPOCH_BITS-1:2] + 1'b1;
+    epoch_below    = latest_quarter == 2'd0 && start_quarter == 2'd3;
+    epoch_above    = latest_quarter == 2'd3 && start_quarter == 2'd0;
+    full_start     = {voted.epoch[EPOCH_BITS-1:2] + {UPPER_BITS{epoch_below}} + UPPER_BITS'(epoch_above),
+                      voted.start};
   end
 
   // decision
@@ -301,7 +313,7 @@ module start_accept
       end
 
       SPACING: begin
-        next.spacing_ok = since_last >= SHORT_STAMP_BITS'(MIN_START_SPACING);
+        next.spacing_ok = at_least(32'(since_last), MIN_START_SPACING);
         next.phase      = DECIDE;
       end
 
@@ -329,14 +341,16 @@ module start_accept
             4'd2: next.accepted.replica    = chosen_byte;
             4'd3: begin
               next.accepted.log2n          = chosen_byte[3:0];
-              next.accepted.header_invalid = chosen_byte < 8'd11 || chosen_byte > 8'(LOG2N_MAX);
+              next.accepted.header_invalid = !at_least(32'(chosen_byte), 11)
+                                             || at_least(32'(chosen_byte), LOG2N_MAX + 1);
             end
             4'd4: next.accepted.window[7:0] = chosen_byte;
             4'd5: begin
               next.accepted.window[12:8]   = chosen_byte[4:0];
               next.accepted.header_invalid = voted.accepted.header_invalid
                                              || {chosen_byte, voted.accepted.window[7:0]} == '0
-                                             || {chosen_byte, voted.accepted.window[7:0]} > 16'(WINDOW_MAX);
+                                             || at_least(32'({chosen_byte, voted.accepted.window[7:0]}),
+                                                         WINDOW_MAX + 1);
             end
             4'd6: next.accepted.pulse_count[7:0]   = chosen_byte;
             4'd7: next.accepted.pulse_count[15:8]  = chosen_byte;
@@ -357,8 +371,9 @@ module start_accept
             next.have_last              = 1'b1;
             next.since_start            = '0;
             next.half                   = !voted.half;
-            if (voted.found == 2'b11) begin
-              next.offset       = voted.left_start - voted.right_start;
+            // With both sides found the start adder forms left - right.
+            if (both_found) begin
+              next.offset       = start_sum[SIGN:0];
               next.offset_valid = 1'b1;
             end
           end

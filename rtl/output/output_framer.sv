@@ -124,6 +124,10 @@ module output_framer
     .clock (clock), .reset (reset), .enable (symbol_take),
     .control (control), .data (byte_odd), .symbol (symbol[1]));
 
+  // A sample slot with no fresh sample owes one. A stale sample pays one back, except
+  // in a slot that owes, where the two cancel. One adder takes both.
+  wire owing = state == FRAME_SAMPLES && symbol_take && !slot[0] && !(head_sample && !stale);
+
   // word consumption, where a stray word between lines is dropped
   always_comb begin
     pop = 1'b0;
@@ -153,8 +157,8 @@ module output_framer
 
       if (pop && word_uncorrectable && state != FRAME_IDLE)
         own_flags[FLAG_LINE_DOUBLE] <= 1'b1;
-      if (pop && stale)
-        owed <= owed - 1'b1;
+      if (stale || owing)
+        owed <= owed + {16{stale && !owing}} + 16'(owing && !stale);
 
       case (state)
         FRAME_IDLE:
@@ -195,7 +199,6 @@ module output_framer
                 current <= word_data[15:0];
               end else begin
                 current                <= '0;
-                owed                   <= owed + 1'b1 - 16'(stale);
                 own_flags[FLAG_COUNT]  <= 1'b1;
                 underrun               <= 1'b1;
               end

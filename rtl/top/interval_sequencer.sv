@@ -68,21 +68,21 @@ module interval_sequencer
 `define PASS_HEAD(field) pass_descriptor[pass_head].field
 `endif
 
+  // An arrival goes to the head when the queue is empty or its only entry leaves.
+  wire queue_push = accepted_valid && queue_count != 2'd2;
+  wire push_head  = queue_push && (queue_count == 2'd0 || (queue_count == 2'd1 && queue_pop));
+
   always_ff @(posedge clock or posedge reset)
     if (reset) begin
       queue_count <= '0;
       queue[0]    <= '0;
       queue[1]    <= '0;
     end else begin
-      if (queue_pop) begin
-        queue[0] <= queue[1];
-      end
-      if (accepted_valid && queue_count != 2'd2) begin
-        if (queue_count == 2'd0 || (queue_count == 2'd1 && queue_pop)) queue[0] <= accepted;
-        else                                                          queue[1] <= accepted;
-      end
-      queue_count <= queue_count + ((accepted_valid && queue_count != 2'd2) ? 2'd1 : 2'd0)
-                                 - (queue_pop ? 2'd1 : 2'd0);
+      if (push_head || queue_pop)
+        queue[0] <= push_head ? accepted : queue[1];
+      if (queue_push && !push_head)
+        queue[1] <= accepted;
+      queue_count <= queue_count + (queue_push ? 2'd1 : 2'd0) - (queue_pop ? 2'd1 : 2'd0);
     end
 
   // WEIGHT_SLACK covers the registers between the schedule's pass start and the
