@@ -20,6 +20,7 @@ rtl/sram/corner_read.sv
 rtl/sram/stager.sv
 rtl/sram/replica_store.sv
 rtl/sram/corner_turn.sv
+rtl/common/split_register.sv
 rtl/lane/lane_delay.sv
 rtl/lane/lane_token.sv
 rtl/lane/lane_product.sv

@@ -3,6 +3,7 @@ rtl/pkg/dbf_pkg.sv
 rtl/pkg/secded_pkg.sv
 rtl/lane/lane_pkg.sv
 rtl/lane/lane_twiddle_pkg.sv
+rtl/common/split_register.sv
 rtl/lane/lane_delay.sv
 rtl/lane/lane_token.sv
 rtl/lane/lane_product.sv

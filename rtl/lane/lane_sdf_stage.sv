@@ -109,13 +109,32 @@ module lane_sdf_stage
   localparam int SIDE_BITS = EXPONENT_BITS + 1 + 2 * STORE_WIDTH + 2 * WIDE;
 
   logic [LANES-1:0][SIDE_BITS-1:0] side_a, side_e;
-  logic combine_e;
 
-  lane_delay #(.WIDTH(1 + LANES * SIDE_BITS), .DEPTH(PIPE - 1)) side_delay (
+  lane_delay #(.WIDTH(LANES * SIDE_BITS), .DEPTH(PIPE - 1)) side_delay (
     .clk, .reset,
-    .data_in({combine_a, side_a}),
-    .data_out({combine_e, side_e})
+    .data_in(side_a),
+    .data_out(side_e)
   );
+
+  // combine_e selects the memory word and the output of both lanes, about two
+  // hundred loads, so its last register has a copy for each lane and select.
+  logic combine_d;
+  logic [LANES-1:0] combine_write_e, combine_out_e;
+
+  if (PIPE > 2) begin : g_combine_delay
+    lane_delay #(.WIDTH(1), .DEPTH(PIPE - 2)) combine_delay (
+      .clk, .reset,
+      .data_in(combine_a),
+      .data_out(combine_d)
+    );
+  end else begin : g_combine_direct
+    assign combine_d = combine_a;
+  end
+
+  for (genvar lane = 0; lane < LANES; lane++) begin : g_combine
+    (* keep_hierarchy *) split_register write_copy (.clk, .d(combine_d), .q(combine_write_e[lane]));
+    (* keep_hierarchy *) split_register out_copy (.clk, .d(combine_d), .q(combine_out_e[lane]));
+  end
 
   // delay memory, the lanes side by side in one word
   logic [LANES-1:0][WORD-1:0] write_word, read_word;
@@ -351,7 +370,7 @@ module lane_sdf_stage
       store_t write_re, write_im;
 
       always_comb
-        if (combine_e) begin
+        if (combine_write_e[lane]) begin
           write_re = STORE_WIDTH'(difference_re_e);
           write_im = STORE_WIDTH'(difference_im_e);
         end else begin
@@ -373,8 +392,8 @@ module lane_sdf_stage
       assign held_im_e = OUT_WIDTH'(memory_im_e);
     end
 
-    assign re_out[lane] = combine_e ? sum_re_e : held_re_e;
-    assign im_out[lane] = combine_e ? sum_im_e : held_im_e;
+    assign re_out[lane] = combine_out_e[lane] ? sum_re_e : held_re_e;
+    assign im_out[lane] = combine_out_e[lane] ? sum_im_e : held_im_e;
     assign exponent_out[lane] = exponent_e;
     assign parity_error[lane] = parity_error_e && ctrl_out.valid;
   end
