@@ -9,11 +9,11 @@ mkdir -p "$out"
 
 # Placement and routing run as two nextpnr processes, so that a placement survives
 # a routing run that does not finish and the router gets settings of its own.
-# Settings of a loaded netlist override the command line, so they go into its JSON.
-# With router2's defaults the overuse of this design turned back up after about ten
-# iterations, so its search box is wider, the present-congestion cost grows more
-# slowly and the history cost weighs more (runs/whole-design).
-route_settings=${ROUTE_SETTINGS:-"router=router2 threads=2 router2/bbMargin/x=8 router2/bbMargin/y=8 router2/currCongWeightMult=1.0 router2/histCongWeight=2.0"}
+# Settings of a loaded netlist override the command line, so they go into its JSON,
+# and the clock targets that the packer derived are set again by flow/clocks.py.
+# The block RAMs and multipliers are fixed in groups by tools/block_floorplan.py
+# before placement; without it no placement of this design routed (runs/whole-design).
+route_settings=${ROUTE_SETTINGS:-"router=router2 threads=4"}
 
 place_and_route() {
   local seed=$1 dir=$out/seed$1
@@ -21,13 +21,14 @@ place_and_route() {
 
   nextpnr-ecp5 $device --json "$netlist" --lpf constraints/dbf.lpf \
     --placer "${PLACER:-static}" --seed "$seed" ${PLACE_EXTRA:-} --no-route \
+    --pre-place tools/block_floorplan.py \
     --write "$dir/placed.json" --report "$dir/placed.json.report" \
     --log "$dir/place.log" --quiet
   python3 tools/placement_png.py "$dir/placed.json" "$dir/placement.png" > "$dir/placement.txt"
 
   python3 tools/route_settings.py "$dir/placed.json" "$dir/route_input.json" $route_settings
   nextpnr-ecp5 $device --json "$dir/route_input.json" --lpf constraints/dbf.lpf \
-    --no-pack --no-place ${ROUTE_EXTRA:-} \
+    --no-pack --no-place --pre-route flow/clocks.py ${ROUTE_EXTRA:-} \
     --textcfg "$dir/dbf_top.config" \
     --report "$dir/report.json" --detailed-timing-report \
     --write "$dir/routed.json" \
