@@ -7,7 +7,7 @@ seeds=${3:-"1 2"}
 out=build/ooc/$top
 mkdir -p "$out"
 
-yosys -q -l "$out/yosys.log" -p "read_slang -f flow/rtl.f --top $top; synth_ecp5 -top $top -nowidelut -json $out/$top.json"
+yosys -q -l "$out/yosys.log" -p "read_slang -f flow/rtl.f --top $top --keep-hierarchy; synth_ecp5 -top $top -nowidelut -json $out/$top.json"
 python3 tools/strip_carry_out.py "$out/$top.json" "$top"
 python3 tools/utilization.py "$out/$top.json" | tee "$out/utilization.txt"
 
