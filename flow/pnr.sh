@@ -9,11 +9,19 @@ mkdir -p "$out"
 
 # Placement and routing run as two nextpnr processes, so that a placement survives
 # a routing run that does not finish and the router gets settings of its own.
-# Settings of a loaded netlist override the command line, so they go into its JSON,
-# and the clock targets that the packer derived are set again by flow/clocks.py.
+# Settings of a loaded netlist override the command line, so they go into its JSON.
 # The block RAMs and multipliers are fixed in groups by tools/block_floorplan.py
 # before placement; without it no placement of this design routed (runs/whole-design).
-route_settings=${ROUTE_SETTINGS:-"router=router2 threads=4"}
+# A netlist loaded with --no-pack has lost the clock targets that the packer derived,
+# so the router times every clock against nextpnr's default of 12 MHz. We leave it
+# so: with the real targets put back, router2 fell to a few hundred overused wires
+# and then rose again on all four seeds, and without timing-driven costs it turned
+# back even earlier. The achieved clocks do not depend on the target, and
+# tools/pnr_report.py checks them against the real ones. With router2's defaults all
+# four floorplanned placements also turned back, at 149 to 734 overused wires, so
+# its search box is wider, the present-congestion cost grows more slowly and the
+# history cost weighs more.
+route_settings=${ROUTE_SETTINGS:-"router=router2 threads=3 router2/bbMargin/x=8 router2/bbMargin/y=8 router2/currCongWeightMult=1.0 router2/histCongWeight=2.0"}
 
 place_and_route() {
   local seed=$1 dir=$out/seed$1
@@ -28,7 +36,7 @@ place_and_route() {
 
   python3 tools/route_settings.py "$dir/placed.json" "$dir/route_input.json" $route_settings
   nextpnr-ecp5 $device --json "$dir/route_input.json" --lpf constraints/dbf.lpf \
-    --no-pack --no-place --pre-route flow/clocks.py ${ROUTE_EXTRA:-} \
+    --no-pack --no-place ${ROUTE_EXTRA:-} \
     --textcfg "$dir/dbf_top.config" \
     --report "$dir/report.json" --detailed-timing-report \
     --write "$dir/routed.json" \

@@ -11,10 +11,27 @@ log = open(log_path).read()
 if "fmax" not in report or not report["fmax"]:
     sys.exit(f"{report_path}: no fmax section")
 
+# Targets that the packer derives from the LPF and the PLLs. A placed netlist routed
+# with --no-pack has lost them, and nextpnr then reports its default, so a clock is
+# judged by this table wherever the design has it.
+TARGETS = {
+    "processing_clock": 100.0,
+    "sram_clock": 150.0,
+    "sram_capture_clock": 150.0,
+    "control_clock": 55.0,
+    "capture_clock[0]": 120.0,
+    "capture_clock[1]": 120.0,
+    "out_word_clock": 100.0,
+    "out_edge_clock": 200.0,
+    "left_clk$TRELLIS_IO_IN": 240.0,
+    "right_clk$TRELLIS_IO_IN": 240.0,
+}
+
 failed = False
 print(f"{'clock':<40}{'achieved MHz':>14}{'target MHz':>12}")
 for clock, figures in sorted(report["fmax"].items()):
-    achieved, target = figures["achieved"], figures["constraint"]
+    achieved = figures["achieved"]
+    target = TARGETS.get(clock.removeprefix("$glbnet$"), figures["constraint"])
     mark = "" if achieved >= target else "  FAIL"
     failed |= achieved < target
     print(f"{clock:<40}{achieved:>14.1f}{target:>12.1f}{mark}")
