@@ -100,7 +100,7 @@ the SRAM port (``formal/murphi``), which were checked before that RTL was writte
        wider IFFT stages 4 per lane).
      - low
      - The count is now about 166 of 208, and the floorplan is made for it.
-     - ``runs/whole-design``: 206 of 208 DP16KD and 82 % of TRELLIS_COMB at the word widths of R8, after the area cuts recorded there.
+     - ``runs/whole-design``: 206 of 208 DP16KD and 70 % of TRELLIS_COMB at the word widths of R8 (169df8f), after the area cuts recorded there.
    * - R11
      - A right-side edge clock can only come from a right-corner PLL or a PCLKT2 or
        PCLKT3 pin, so a left-corner PLL cannot drive the output edge clock.
@@ -109,8 +109,8 @@ the SRAM port (``formal/murphi``), which were checked before that RTL was writte
      - ``tb/control/pin_probe.sh`` places the PLLs at ``EHXPLL_UR`` and
        ``EHXPLL_UL`` and routes both edge clocks on their dedicated paths. Every
        placement of the whole top level in ``runs/whole-design`` puts them there
-       too, and its routing runs take the edge clocks on their dedicated paths, but
-       no run has routed the whole design.
+       too, and the routed whole design of 169df8f (seeds 2, 3 and 4) keeps them
+       there with both edge clocks on their dedicated paths.
    * - R12
      - The last symbol of a 6,600-sample line leaves after 1,100 us on any
        schedule.

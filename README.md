@@ -71,7 +71,7 @@ record in `runs/` gives the detail.
 | Quantization loss at most 0.5 dB below floating point, with 0.2 dB in hand | met in the bit-exact model | worst 0.200 dB over 1,040 cases (all three lengths, replica lengths up to the longest valid, spread of weight phases); per channel 0.185 dB | c7d8cc5, `make quantization`, `runs/quantization` |
 | SRAM port protocol model-checked before its RTL | met | both Murphi models pass; four planted rule faults each caught | 9db9983, `make model`, `make model-faults` |
 | Compression lanes bit-exact against the model | met | both lanes with different data, every bin and exponent at 2,048, 4,096 and 8,192 points and across a mode change; a fault on one lane leaves the other's line clean | 0fc6db5, `tb/lane/run.sh` |
-| Compression lanes out of context, a third above 100 MHz | not met | the merged two-lane unit routed at 125.5 MHz (seed 1, 0cce3d3) and 118.2 MHz (seed 3, fff747f) against 133 MHz, hold met; seeds 2 and 4 were stopped in routing; seed 3 fails on one 202-load control net of an IFFT stage and seed 1 on a net of the same name; one lane before the merge reached 142.1 / 133.3 MHz | 0cce3d3 and fff747f, `flow/ooc.sh compression_lane 133`, `runs/lane-ooc` |
+| Compression lanes out of context, a third above 100 MHz | not met | after the area cuts the unit routed at 104.4 MHz (seed 2, 3ed6d46, 36,457 TRELLIS_COMB) against 133 MHz, hold met, failing on the select of a quarter rotator that drives both lanes; before them 125.5 MHz (seed 1, 0cce3d3) and 118.2 MHz (seed 3, fff747f); one lane before the merge reached 142.1 / 133.3 MHz | 3ed6d46, 0cce3d3 and fff747f, `flow/ooc.sh compression_lane 133`, `runs/lane-ooc` |
 | Beam unit out of context | met | processing 136.6 / 136.5 MHz against 133 MHz | 9aa295c, `flow/ooc.sh beam_unit 133` |
 | Capture side | met at 120 MHz, not with a third in hand | word clock 142.7 / 138.0 MHz against 160 MHz, on the board's pins | 9aa295c, `tb/capture/synth.sh` |
 | SRAM clock domain at 150 MHz with a third in hand | not met | 133.9 / 135.5 MHz against 200 MHz out of context | 383f97d, `runs/sram-ooc` |
@@ -80,8 +80,8 @@ record in `runs/` gives the detail.
 | Three control copies kept apart through synthesis | met | three copies of 882 registers, 882 voted bits, every voter fed by three drivers | e88ed6e, `tools/check_tmr_netlist.py` in CI |
 | A single upset in the triplicated control leaves the outputs bit-identical | met at RTL | 2,685 upsets over every state bit and reset-synchronizer flip-flop of each copy, and during header compares and commits | e88ed6e, `tb/tmr/run.sh` |
 | Copies placed in separate regions | met out of context, one seed | every cell of each copy inside its rectangle, voters in their band or packed with the copy flip-flop they feed (407 LUTs); without the regions the check finds 24 cells outside, as it should; control clock 68.8 MHz with regions against 55 (73.3 with a third in hand, not met) | b4218c7, `tb/tmr/place.sh 1`, `runs/control-ooc` |
-| Whole design fits the LFE5U-85F | met | TRELLIS_COMB 68,730 (82 %), FF 62,652 (75 %), DP16KD 206 (99 %), MULT18X18D 138 (88 %), SIOLOGIC 95 | 1efe388, `make synth pack` in CI, `runs/whole-design` |
-| Every clock met after place and route, on four seeds | not met; placed, not routed | placed thirteen times with two placers; after placement nextpnr estimates the processing clock at 45.1 to 70.6 MHz against 100 (the lowest without timing-driven placement), the SRAM clock at 50.9 to 72.7 against 150, control 45.2 to 59.5 against 55; no routing run came near a legal route (router2 never went below 18,106 overused wires, most runs rose again after about ten iterations and the last three were stopped at 30,000 to 45,000 while still falling slowly; router1 stalled with 197,928 of 316,759 arcs left), so no routed clock, hold or bitstream exists | 8fa8daf, ced31a0 and 929c2f3, `make pnr`, `runs/whole-design` |
+| Whole design fits the LFE5U-85F | met | TRELLIS_COMB 58,283 (70 %), FF 60,168 (72 %), DP16KD 206 (99 %), MULT18X18D 138 (88 %), SIOLOGIC 95 | 169df8f, `make synth`, packed by `make pnr` at 5d4222b, `runs/whole-design` |
+| Every clock met after place and route, on four seeds | not met; routed on three of four seeds | seeds 2, 3 and 4 routed with no overused wire and no hold violation, seed 1 did not route; processing 66.6 / 70.8 / 64.4 MHz against 100, SRAM 72.0 / 74.0 / 75.2 against 150, capture word 63.7 to 76.4 against 120, output word 64.5 to 68.0 against 100, control 60.7 / 60.8 / 56.3 against 55 (met), edge clocks met; the failing paths are four fifths routing; seed 3's configuration packs with `ecppack` | 169df8f netlist, placed by `make pnr` at 5d4222b, routed with the settings of the next commit, `runs/whole-design` |
 | Every beam line bit-exact at the top level | met in simulation, not on a placed netlist | every line of the short cases (three lengths, a mode change, W + L - 1 = N and N + 1, a false start, SRAM upsets, side loss, a weight set change at every interval) and six full-size lines at 6,000 and 6,600 samples; short: 47 checks pass, none listed; full: 14 pass, `sram_peak` listed | 2afa6a3, `tb/top/run.sh short` in CI and `full`, `runs/top-sim` |
 | Departure at constant latency | met in simulation | 950.34 to 950.36 us after the interval start, spread 19.7 ns | a27e4b7, `tb/top/run.sh full`, `runs/top-sim` |
 | SRAM bus load at most 70 % | not met | 48.0 % a 6,000-sample interval, but 84.0 % over the worst 10 us | a27e4b7, `tb/top/run.sh full`, `runs/top-sim` |
@@ -97,24 +97,20 @@ record in `runs/` gives the detail.
 
 These are open, each with its cause. A failing test stays in its testbench as a listed miss.
 
-1. The whole design does not route. It fits (TRELLIS_COMB 82 %, DP16KD 206 of 208,
-   commit 929c2f3) after seven cuts, each in its own commit: lane 1 takes lane 0's
-   twiddle tables, the IFFT input is aligned over 1,024-sample blocks so that 9 of the
-   12 aligning IFFT stages went, tokens and multipliers were made cheaper, the two
-   lanes became one unit with one control and shared delay memories, the control,
-   beam, capture and corner turn were cut, the short lane delays moved from LUT RAM
-   to registers, and carry outputs that nothing reads are left unconnected so that
-   nextpnr adds no feed-out cell for them. The lanes still hold about 60 % of the logic, because the
-   quantization target needs 19-bit FFT and 21- to 25-bit IFFT words. The static
-   placer spreads the design over 96 % of the slices. Thirteen placements with two placers,
-   and router2 with four sets of settings and router1, never came near a legal route:
-   router2 bottomed out at 18,000 to 31,000 overused wires after about ten iterations
-   wherever it ran that long, and then rose, and router1 stalled with 197,928 of 316,759 arcs left. The general
-   wires are 70 to 78 % used, the hottest blocks hold the corner turn and the beam unit,
-   and almost a quarter of the wirelength is in nets of 50 tiles or more, about half of it
-   between the lanes and their block RAM and multipliers. We expect the logic to need
-   a cut of about ten percent before the design routes (`runs/whole-design`). No clock
-   of the whole design has a routed figure and no bitstream has been made.
+1. The whole design routes but misses every clock but the control clock. After cuts
+   in every unit (15 % of the logic cells, each in its own commit with the unit and
+   top-level testbenches passing) the design takes 70 % of the logic cells, and
+   `tools/block_floorplan.py` fixes each rotator's multipliers and each memory's block
+   RAMs in a run of neighbouring sites before placement. Without the floorplan the
+   placer had spread one rotator's multipliers over the whole width of the die and no
+   placement routed. With it, three of four seeds of 169df8f routed (router2, search
+   box margin 8), and the processing clock reaches 64 to 71 MHz against 100, the SRAM
+   clock 72 to 75 against 150, the capture word clocks 64 to 76 against 120 and the
+   output word clock 65 to 68 against 100. Seed 1 did not route. The paths are
+   four fifths routing. A placed netlist routed with `--no-pack` has lost its clock
+   targets, so the router works against nextpnr's default of 12 MHz; with the real
+   targets put back router2 did not converge on any seed. The anchors of the floorplan
+   come from a placement without it, and no run has tuned them (`runs/whole-design`).
 2. The SRAM domain reaches 133.9 / 135.5 MHz out of context against the 200 MHz that
    leaves a third in hand over 150 MHz. The capture FIFOs and the replica store read
    block RAM on the SRAM clock without the RAM's output register, which costs 4.1 ns;
@@ -125,12 +121,10 @@ These are open, each with its cause. A failing test stays in its testbench as a 
    one. Their clock-to-pad skew is not yet known, so the write half of the SRAM timing
    budget in `doc/interface.rst` is open.
 3. The compression lanes, now one unit, have not met 133 MHz out of context. At
-   0cce3d3 seed 1 routed at 125.5 MHz and at fff747f seed 3 at 118.2 MHz, and seeds 2
-   and 4 did not finish routing. Seed 3 fails on one long route of a 202-load
-   stage-wide control register into the rounding of both lanes, and seed 1 on a net of
-   the same name in another IFFT stage. Earlier versions
-   failed in the shared twiddle and coefficient logic and in a twiddle table read from
-   block RAM without its output register.
+   3ed6d46 seed 2 routed at 104.4 MHz, failing on the select of FFT stage 9's quarter
+   rotator, which is formed in front of the output registers of both lanes. Before the
+   area cuts seed 1 routed at 125.5 MHz (0cce3d3) and seed 3 at 118.2 MHz (fff747f),
+   failing on a 202-load combine register, which is now copied per lane and select.
    The control copies now pass the region check out of context (one seed), but
    the control clock reaches 68.8 MHz there against the 73.3 MHz that leaves a third
    in hand. The regions are not applied in the whole-design flow.

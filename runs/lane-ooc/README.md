@@ -236,3 +236,25 @@ rounding of both lanes. The placer has to stretch it across the stage's block RA
 columns, so the next step is a copy of that register per lane and component rather
 than more pipelining.
 
+
+## After the area cuts, 3ed6d46
+
+With the cuts of ca17abb to f4860ff and the combine register copied per lane and
+select (169df8f), `bash flow/ooc.sh compression_lane 133 "1 2"` at 3ed6d46 packs the
+unit into 36,457 TRELLIS_COMB (47,314 before) and 40,100 flip-flops. Seed 2 routed
+at 104.4 MHz against 133, hold met; seed 1 was still routing when this was written.
+The 202-load net of seed 3 above no longer appears. The new worst path is the
+quarter rotator of FFT stage 9: its `rotate` select, formed from the registered
+position in front of the output registers of both lanes, takes two routes of 3.3 and
+3.6 ns:
+
+```
+clk  104.4 MHz  target 133.0  FAIL
+path 9.58 ns  g_fft[9].g_rotate.rotator.runs ... -> g_fft[9].g_rotate.rotator.im_out
+  routing 3.34  g_fft[9].g_rotate.rotator.runs_..._D
+  routing 3.59  g_fft[9].butterfly.g_lane[0].sum_im_d_..._Z
+```
+
+The fix is the same as for the combine register: register `rotate` and copy it per
+lane and component. The unit figures are the ones that the whole design's 64 to 71 MHz
+processing clock should be read against.

@@ -1,4 +1,4 @@
-# Whole design, first synthesis and placement attempt
+# Whole design: synthesis, placement and routing
 
 The whole design was synthesized by `make synth` (`flow/synth.ys`: `read_slang
 --keep-hierarchy`, `synth_ecp5 -nowidelut`) and packed by `make pack`
@@ -249,3 +249,155 @@ congested address nets of the lanes), and resets left off data path registers (6
 the merged lanes' worst out-of-context paths (the shared twiddle and coefficient
 logic and a block RAM twiddle read), and the SRAM domain's block RAM reads without
 output registers.
+
+## Cutting fifteen percent
+
+The commits from ca17abb to 169df8f cut logic in every unit without changing any
+result at the ports: the lanes' constant butterfly shifts and rounding (ca17abb,
+264fb90), the lanes' delay, twiddle, multiplier and aligner logic (e4f39d8, where
+`no_rw_check` alone took about 2,300 LUT4 of read-before-write emulation out of
+the block RAM delays), the beam weight (39c17d0), the corner turn (64fc8a4) and
+the control, sequencer and framer (f4860ff). Every unit testbench and
+`tb/top/run.sh short` passed after each, and 169df8f copies the combine register of
+every butterfly so that its 200 loads are shared out.
+
+| Netlist | TRELLIS_COMB | TRELLIS_FF | TRELLIS_RAMW | DP16KD | MULT18X18D |
+| --- | --- | --- | --- | --- | --- |
+| 929c2f3 | 68,730 (82 %) | 62,652 | | 206 | 138 |
+| lane, beam and corner turn cuts | 59,350 (71 %) | 60,390 | 842 | 206 | 138 |
+| f4860ff logic, all cuts | 58,313 (70 %) | 60,102 | 842 | 206 | 138 |
+| 169df8f (`make synth`, packed in `make pnr` at 5d4222b) | 58,283 (70 %) | 60,168 | 842 | 206 | 138 |
+
+This was not enough. Three static placements of the f4860ff netlist (wirelength
+765,176 to 848,073) gave router2 at best 33,727 overused wires (seed 3, iteration 6),
+after which the overuse rose again, the same picture as before at 82 %.
+
+## The multipliers were spread over the die
+
+The device has its 156 multipliers in three rows (Y 10, 34 and 58) and its 208 block
+RAMs in four (Y 22, 46, 70 and 82), each row the full width of the die. The static
+placer left the multipliers of one rotator wherever a site was free:
+
+```
+g_ifft[2]   n=12 x  13-115 y 10-58
+g_ifft[8]   n=12 x   4- 96 y 10-58
+g_fft[8]    n= 6 x   9- 97 y 10-58
+replica     n= 6 x  36-106 y 10-58
+```
+
+and the longest nets of the design were the rotators' shared coefficient (`coef`,
+`coef_difference`, `coef_sum`), their products back to the post-adders and the data
+into the multipliers. 29 % of the placed wirelength was in nets of 50 tiles or more.
+
+`tools/block_floorplan.py` now runs before placement (`--pre-place` in
+`flow/pnr.sh`). It gives every group of hard blocks (the multipliers of a rotator, of
+the replica product or of a beam lane, the block RAMs of one memory) a run of
+neighbouring sites in one row, as close as it can to the mean position of the logic
+around the group in an earlier placement, and fixes the cells there with the BEL
+attribute. The anchors come from seed 3 of the placements above and are committed
+in `constraints/block_anchors.json`. Larger groups choose first.
+
+| Placement, f4860ff logic | Wirelength | Processing clock estimate |
+| --- | --- | --- |
+| static, seed 1, no floorplan | 803,520 | 59.8 MHz |
+| static, seed 3, no floorplan | 848,073 | 66.8 MHz |
+| static, seed 1, floorplan | 590,966 | 68.3 MHz |
+| static, seed 2, floorplan | 592,332 | 65.6 MHz |
+
+Both floorplanned placements routed. Seed 1 with router2's defaults reached zero
+overused wires after 70 iterations (403 s), and seed 2 with a search box margin of 8,
+present-cost growth 1.0 and history weight 2.0 after 110 (670 s). nextpnr ended both
+with "Routing complete" and no hold violation. These are the first routed figures
+of the whole design (f4860ff logic, before the LFSR functions moved into `dbf_pkg`
+and before 169df8f):
+
+| Clock | Target | Seed 1 | Seed 2 |
+| --- | --- | --- | --- |
+| processing_clock | 100 | 71.4 | 70.2 |
+| sram_clock | 150 | 86.2 | 82.8 |
+| capture_clock[0] | 120 | 72.6 | 64.9 |
+| capture_clock[1] | 120 | 77.8 | 73.1 |
+| out_word_clock | 100 | 66.0 | 68.3 |
+| control_clock | 55 | 60.1 | 62.7 |
+| left_clk (edge) | 240 | 322.1 | 319.1 |
+| right_clk (edge) | 240 | 318.7 | 299.1 |
+| out_edge_clock | 200 | 1,041.7 | 1,406.5 |
+
+Note that a placed netlist loaded with `--no-pack` has lost the clock targets that
+the packer derives from the LPF and the PLLs, so these routers timed every clock
+against nextpnr's default of 12 MHz, and so did every routing run above this section.
+The achieved figures do not depend on the target. With the real targets put back by
+a pre-route script, router2 fell to 142 to 750 overused wires on the four seeds of
+the next run and then rose again, and with timing-driven costs switched off it
+turned back at about 1,000. `flow/pnr.sh` therefore routes against the default, and
+`tools/pnr_report.py` judges the achieved clocks by the real targets.
+
+## Four seeds of 169df8f, routed
+
+`make pnr SEEDS="1 2 3 4"` at 5d4222b placed the netlist of `make synth` at 169df8f
+with the floorplan (static placer, 24 to 27 minutes a seed, wirelength 599,189 to
+613,343). The routing of those placements was repeated from the placed netlists with
+the settings now in `flow/pnr.sh` (search box margin 8, present-cost growth 1.0,
+history weight 2.0, default clock target), three threads each:
+
+| Seed | Router2 | Overused wires at the end | Routing complete | Hold |
+| --- | --- | --- | --- | --- |
+| 1 | stopped at iteration 52 | 525, lowest 388, rising | no | |
+| 2 | 113 iterations, 974 s | 0 | yes | no violation |
+| 3 | 91 iterations, 798 s | 0 | yes | no violation |
+| 4 | 192 iterations, 1,233 s | 0 | yes | no violation |
+
+Achieved clocks in MHz (`tools/pnr_report.py`, judged by the real targets):
+
+| Clock | Target | Seed 2 | Seed 3 | Seed 4 |
+| --- | --- | --- | --- | --- |
+| processing_clock | 100 | 66.6 | 70.8 | 64.4 |
+| sram_clock | 150 | 72.0 | 74.0 | 75.2 |
+| capture_clock[0] | 120 | 66.3 | 63.7 | 68.5 |
+| capture_clock[1] | 120 | 72.3 | 69.9 | 76.4 |
+| out_word_clock | 100 | 64.5 | 65.5 | 68.0 |
+| control_clock | 55 | 60.7 | 60.8 | 56.3 |
+| left_clk (edge) | 240 | 304.4 | 379.8 | 328.1 |
+| right_clk (edge) | 240 | 286.9 | 294.5 | 310.3 |
+| out_edge_clock | 200 | 1,406.5 | 1,406.5 | 1,282.1 |
+
+Utilization of the routed design (seed 3): TRELLIS_COMB 58,283 of 83,640,
+TRELLIS_FF 60,168, TRELLIS_RAMW 842, DP16KD 206 of 208, MULT18X18D 138 of 156,
+SIOLOGIC 95, IOLOGIC 10, TRELLIS_IO 114 of 365, EHXPLLL 2, DCCA 9, ECLKSYNCB 3,
+CLKDIVF 3. The PLLs sit at `X125/Y4/EHXPLL_UR` (`clocks.main_pll`) and
+`X1/Y4/EHXPLL_UL` (`clocks.control_pll`), and the edge clocks took their dedicated
+paths (no "no route found" line in any log). `ecppack --compress` packed seed 3's
+configuration into a bitstream, which is not committed.
+
+Worst paths of seed 3 inside a domain:
+
+```
+processing_clock  14.12 ns, logic 2.52, routing 11.20, 31 steps
+  compression_unit.replica.replica_data ... -> control.processing_event_crossing.pending
+sram_clock        13.51 ns, logic 1.62, routing 11.49, 21 steps
+  beam.weights.weight_write ... -> corner.arbiter.stage_grant
+control_clock     16.44 ns, logic 1.98, routing 14.07, 25 steps
+  accepted_crossing.destination_side_reset.reset -> control.header_byte
+capture_clock[1]  14.31 ns, 15 steps, ending in capture[0].lanes.lanes[1].capture.frame_state
+```
+
+![routed placement, seed 3](routed-seed3.png)
+
+The picture shows seed 3 by top-level unit, as in the earlier one. The lanes (red) now
+sit in columns along the multiplier and block RAM rows, with the control (blue) and
+the corner turn (orange) in the upper middle and the beam unit (green) to the right.
+
+## What failed and what is open
+
+Only the control clock meets its target, and by little. Every failing path is four
+fifths routing: a path crosses much of the die because the floorplan puts a memory
+or a rotator's multipliers where its anchor was, and the logic between two groups
+follows them. The processing clock reaches 64 to 71 MHz against 100, the SRAM clock
+72 to 75 against 150, the capture word clocks 64 to 76 against 120 and the output
+word clock 65 to 68 against 100. Seed 1 did not route. The router was given
+nextpnr's default target (see above), so it did not weigh the real ones. The copy
+regions of the triplicated control are still not applied in this flow, so the
+placement check of the copies has not been run on the whole design. The next steps
+are anchors taken from a routed placement with the paths above in view, regions for
+the lanes' stage groups along the rows, and pipeline registers on the cross-die
+control nets (the replica-to-event crossing path, the arbiter's grant inputs).
