@@ -39,12 +39,11 @@ module lane_rotator
   localparam int LONE_STAGE = INVERSE ? 12 : 2;
 
   // position in the pass and mode, with no adder between the input and its use
-  logic [POSITION_BITS-1:0] position_next, position;
+  logic [POSITION_BITS-1:0] position_next;
   logic runs_reg, runs;
   logic lone_reg, lone;
 
   always_comb begin
-    position = ctrl_in.first ? '0 : position_next;
     runs = ctrl_in.first ? stage_runs(INVERSE, STAGE, ctrl_in.log2n) : runs_reg;
     lone = ctrl_in.first ? (STAGE == LONE_STAGE && ctrl_in.log2n == 4'd12) : lone_reg;
   end
@@ -66,9 +65,26 @@ module lane_rotator
   assign error_tag = ctrl_out.tag;
 
   if (QUARTER) begin : g_quarter
-    logic rotate;
+    // The select drives the output multiplexers of both lanes, so it is formed a
+    // cycle ahead from the next position and mode, in a register per lane and
+    // component. A first sample is never rotated, because its position is 0.
+    logic [POSITION_BITS-1:0] position_after;
+    logic rotate_ahead;
+    logic [LANES-1:0] rotate_re, rotate_im;
 
-    assign rotate = runs && position[LOG2SPAN] && position[LOG2SPAN - 1];
+    assign position_after = ctrl_in.first ? POSITION_BITS'(1)
+                          : (position_next != '1) ? position_next + 1'b1 : position_next;
+    assign rotate_ahead = runs && position_after[LOG2SPAN] && position_after[LOG2SPAN - 1];
+
+    for (genvar lane = 0; lane < LANES; lane++) begin : g_select
+      logic ahead_re, ahead_im;
+
+      (* keep_hierarchy *) split_register re_copy (.clk, .d(rotate_ahead), .q(ahead_re));
+      (* keep_hierarchy *) split_register im_copy (.clk, .d(rotate_ahead), .q(ahead_im));
+
+      assign rotate_re[lane] = ahead_re && !ctrl_in.first;
+      assign rotate_im[lane] = ahead_im && !ctrl_in.first;
+    end
 
     // The negated output is an inverted selection with a carry in, so its
     // multiplexer and its adder are one LUT and one carry cell per bit.
@@ -82,11 +98,11 @@ module lane_rotator
       for (int lane = 0; lane < LANES; lane++) begin
         exponent_out[lane] <= exponent_in[lane];
         if (INVERSE) begin
-          re_out[lane] <= negated_if(rotate, out_t'(im_in[lane]), out_t'(re_in[lane]));
-          im_out[lane] <= rotate ? out_t'(re_in[lane]) : out_t'(im_in[lane]);
+          re_out[lane] <= negated_if(rotate_re[lane], out_t'(im_in[lane]), out_t'(re_in[lane]));
+          im_out[lane] <= rotate_im[lane] ? out_t'(re_in[lane]) : out_t'(im_in[lane]);
         end else begin
-          re_out[lane] <= rotate ? out_t'(im_in[lane]) : out_t'(re_in[lane]);
-          im_out[lane] <= negated_if(rotate, out_t'(re_in[lane]), out_t'(im_in[lane]));
+          re_out[lane] <= rotate_re[lane] ? out_t'(im_in[lane]) : out_t'(re_in[lane]);
+          im_out[lane] <= negated_if(rotate_im[lane], out_t'(re_in[lane]), out_t'(im_in[lane]));
         end
       end
 
@@ -97,11 +113,13 @@ module lane_rotator
     localparam int DELAY = 2 + TWIDDLE_LATENCY;
 
     // exponent r k of the pair, or j of the lone stage
-    logic [POSITION_BITS-1:0] position_1;
+    logic [POSITION_BITS-1:0] position, position_1;
     logic runs_1, lone_1;
     logic [1:0] quarter;
     logic [LOG2SPAN-1:0] offset;
     logic [LOG2M-1:0] pair_exponent, lone_exponent;
+
+    assign position = ctrl_in.first ? '0 : position_next;
 
     always_ff @(posedge clk) begin
       position_1 <= position;
