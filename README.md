@@ -82,7 +82,7 @@ record in `runs/` gives the detail.
 | Copies placed in separate regions | met out of context, one seed | every cell of each copy inside its rectangle, voters in their band or packed with the copy flip-flop they feed (407 LUTs); without the regions the check finds 24 cells outside, as it should; control clock 68.8 MHz with regions against 55 (73.3 with a third in hand, not met) | b4218c7, `tb/tmr/place.sh 1`, `runs/control-ooc` |
 | Whole design fits the LFE5U-85F | met | TRELLIS_COMB 58,283 (70 %), FF 60,168 (72 %), DP16KD 206 (99 %), MULT18X18D 138 (88 %), SIOLOGIC 95 | 169df8f, `make synth`, packed by `make pnr` at 5d4222b, `runs/whole-design` |
 | Every clock met after place and route, on four seeds | not met; routed on three of four seeds | seeds 2, 3 and 4 routed with no overused wire and no hold violation, seed 1 did not route; processing 66.6 / 70.8 / 64.4 MHz against 100, SRAM 72.0 / 74.0 / 75.2 against 150, capture word 63.7 to 76.4 against 120, output word 64.5 to 68.0 against 100, control 60.7 / 60.8 / 56.3 against 55 (met), edge clocks met; the failing paths are four fifths routing; seed 3's configuration packs with `ecppack` | 169df8f netlist, placed by `make pnr` at 5d4222b, routed with the settings of the next commit, `runs/whole-design` |
-| Every beam line bit-exact at the top level | met in simulation, not on a placed netlist | every line of the short cases (three lengths, a mode change, W + L - 1 = N and N + 1, a false start, SRAM upsets, side loss, a weight set change at every interval) and six full-size lines at 6,000 and 6,600 samples; short: 47 checks pass, none listed; full: 14 pass, `sram_peak` listed | 2afa6a3, `tb/top/run.sh short` in CI and `full`, `runs/top-sim` |
+| Every beam line bit-exact at the top level | met in simulation, not on a placed netlist | every line of the short cases (three lengths, a mode change, W + L - 1 = N and N + 1, a false start, SRAM upsets, side loss, a weight set change at every interval) and six full-size lines at 6,000 and 6,600 samples; short: 47 checks pass, none listed; full: 14 pass, `sram_peak` listed | 08208bd (and 2afa6a3 before the area cuts), `tb/top/run.sh short` in CI and `full`, `runs/top-sim` |
 | Departure at constant latency | met in simulation | 950.34 to 950.36 us after the interval start, spread 19.7 ns | a27e4b7, `tb/top/run.sh full`, `runs/top-sim` |
 | SRAM bus load at most 70 % | not met | 48.0 % a 6,000-sample interval, but 84.0 % over the worst 10 us | a27e4b7, `tb/top/run.sh full`, `runs/top-sim` |
 | Later change: 6,600-sample window | sized and simulated, not closed | sizes, schedule and model cover 6,600 samples; two 6,600-sample lines bit-exact in the full top-level run | a27e4b7, `runs/top-sim` |
@@ -90,7 +90,7 @@ record in `runs/` gives the detail.
 | Golden image and dual-boot flash | built, not tried on a board | golden image meets its clocks; the boot chain read back by `ecpunpack` | 72ea4cd, `flow/multiboot.sh` |
 | CI from a clean clone with an empty HOME | passes | 18 checks passed, 0 failed, in 11 m 40 s | 86c406b, `.ci/run` |
 | Planted faults caught by CI | met | 5 of 5 run faults caught (four in the capture, lane, framer and beam RTL, one in the pin constraints); two more shown equivalent and listed | 86c406b, `make mutants` in CI |
-| A short four-state run (Icarus) shows no unknown control output after reset | met over the first 150 us of the smoke case | 0 of 215 outputs and control registers unknown after their domain's reset, through lane training, the first accepted interval and its staging | b438760, `make four-state`, known issue 13 |
+| A short four-state run (Icarus) shows no unknown control output after reset | met over the first 150 us of the smoke case | 0 of 215 outputs and control registers unknown after their domain's reset, through lane training, the first accepted interval and its staging | 169df8f (and b438760 before the area cuts), `make four-state`, known issue 13 |
 | 90 % line coverage, netlist smoke test, clock crossing list with routed delays | not built | | |
 
 ## Known issues
