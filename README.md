@@ -71,7 +71,7 @@ record in `runs/` gives the detail.
 | Quantization loss at most 0.5 dB below floating point, with 0.2 dB in hand | met in the bit-exact model | worst 0.200 dB over 1,040 cases (all three lengths, replica lengths up to the longest valid, spread of weight phases); per channel 0.185 dB | c7d8cc5, `make quantization`, `runs/quantization` |
 | SRAM port protocol model-checked before its RTL | met | both Murphi models pass; four planted rule faults each caught | 9db9983, `make model`, `make model-faults` |
 | Compression lanes bit-exact against the model | met | both lanes with different data, every bin and exponent at 2,048, 4,096 and 8,192 points and across a mode change; a fault on one lane leaves the other's line clean | 0fc6db5, `tb/lane/run.sh` |
-| Compression lanes out of context, a third above 100 MHz | not met | after the area cuts the unit routed at 104.4 MHz (seed 2, 3ed6d46, 36,457 TRELLIS_COMB) against 133 MHz, hold met, failing on the select of a quarter rotator that drives both lanes; before them 125.5 MHz (seed 1, 0cce3d3) and 118.2 MHz (seed 3, fff747f); one lane before the merge reached 142.1 / 133.3 MHz | 3ed6d46, 0cce3d3 and fff747f, `flow/ooc.sh compression_lane 133`, `runs/lane-ooc` |
+| Compression lanes out of context, a third above 100 MHz | met on one seed | 133.7 MHz against 133 on seed 3 at 08208bd, hold met (36,421 TRELLIS_COMB); seed 2 had not finished routing; at 3ed6d46, before the rotator select moved a cycle ahead, seed 2 reached 104.4 MHz | 08208bd and 3ed6d46, `flow/ooc.sh compression_lane 133`, `runs/lane-ooc` |
 | Beam unit out of context | met | processing 136.6 / 136.5 MHz against 133 MHz | 9aa295c, `flow/ooc.sh beam_unit 133` |
 | Capture side | met at 120 MHz, not with a third in hand | word clock 142.7 / 138.0 MHz against 160 MHz, on the board's pins | 9aa295c, `tb/capture/synth.sh` |
 | SRAM clock domain at 150 MHz with a third in hand | not met | 133.9 / 135.5 MHz against 200 MHz out of context | 383f97d, `runs/sram-ooc` |
@@ -120,11 +120,11 @@ These are open, each with its cause. A failing test stays in its testbench as a 
    logic of a data pin has one clock and its capture register takes the phase-shifted
    one. Their clock-to-pad skew is not yet known, so the write half of the SRAM timing
    budget in `doc/interface.rst` is open.
-3. The compression lanes, now one unit, have not met 133 MHz out of context. At
-   3ed6d46 seed 2 routed at 104.4 MHz, failing on the select of FFT stage 9's quarter
-   rotator, which is formed in front of the output registers of both lanes. Before the
-   area cuts seed 1 routed at 125.5 MHz (0cce3d3) and seed 3 at 118.2 MHz (fff747f),
-   failing on a 202-load combine register, which is now copied per lane and select.
+3. The compression lanes, now one unit, met 133 MHz out of context on one seed only
+   (seed 3 at 08208bd, 133.7 MHz); seed 2 had not finished routing. The worst path is
+   now the sub-block scan of the BFP unit after FFT stage 8. In the whole design the
+   processing clock reaches 64 to 71 MHz (169df8f), so the unit's margin is lost to
+   the spread of the die, not to its own logic.
    The control copies now pass the region check out of context (one seed), but
    the control clock reaches 68.8 MHz there against the 73.3 MHz that leaves a third
    in hand. The regions are not applied in the whole-design flow.

@@ -258,3 +258,19 @@ path 9.58 ns  g_fft[9].g_rotate.rotator.runs ... -> g_fft[9].g_rotate.rotator.im
 The fix is the same as for the combine register: register `rotate` and copy it per
 lane and component. The unit figures are the ones that the whole design's 64 to 71 MHz
 processing clock should be read against.
+
+## Quarter rotator select ahead, 08208bd
+
+08208bd forms each quarter rotator's select a cycle ahead into one register per lane
+and component. `bash flow/ooc.sh compression_lane 133 "2 3"` at 08208bd (36,421
+TRELLIS_COMB, 40,148 flip-flops):
+
+```
+seed 3   clk  133.7 MHz  target 133.0, hold violations: 0
+worst path 7.48 ns  g_fft[8].g_bfp.bfp.offset_next ... -> g_fft[8].g_bfp.bfp.g_lane[0].block_exponent
+  routing 1.80, 1.36, 1.38 ns on the sub-block offset, block magnitude and shift
+```
+
+Seed 3 meets the target, a third in hand over 100 MHz. Seed 2 was still in router1's
+end game (401 arcs left after 1,227 s) when this was recorded. The worst path is now in the sub-block scan of the BFP unit after FFT
+stage 8.
