@@ -128,9 +128,7 @@ module lane_align
     logic sticky_re_4, sticky_im_4;
 
     function automatic sample_t rounded(input extended_t value, input logic sticky);
-      logic round_up;
-      round_up = value[0] && (!ROUND_HALF_EVEN || sticky || value[1]);
-      return sample_t'(value >>> 1) + sample_t'(round_up);
+      return sample_t'(value >>> 1) + sample_t'(align_round_up(value[1:0], sticky));
     endfunction
 
     always_ff @(posedge clk) begin

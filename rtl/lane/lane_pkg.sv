@@ -70,23 +70,11 @@ package lane_pkg;
   localparam int ALIGN_DISTANCE_MAX = BFP_LEVELS * (FFT_WIDTH - 1 - BFP_TARGET);
   localparam int DISTANCE_BITS      = $clog2(ALIGN_DISTANCE_MAX + 1);
 
-  // Round-up decision of a right shift by at most ALIGN_DISTANCE_MAX, from
-  // the low bits of the value and the shift as a thermometer code (bit i set
-  // for i < shift). Only AND-OR trees remain once the code is registered.
-  function automatic logic align_round_up(input logic [ALIGN_DISTANCE_MAX:0] low,
-                                          input logic [ALIGN_DISTANCE_MAX-1:0] below);
-    logic [ALIGN_DISTANCE_MAX:0] code;
-    logic half, sticky, lsb;
-    code = {1'b0, below};
-    half = 1'b0;
-    lsb = 1'b0;
-    sticky = 1'b0;
-    for (int bit_index = 0; bit_index < ALIGN_DISTANCE_MAX; bit_index++) begin
-      half = half | (low[bit_index] && code[bit_index] && !code[bit_index + 1]);
-      lsb = lsb | (low[bit_index + 1] && code[bit_index] && !code[bit_index + 1]);
-      sticky = sticky | (low[bit_index] && code[bit_index + 1]);
-    end
-    return half && (!ROUND_HALF_EVEN || sticky || lsb);
+  // Round-up decision of an alignment shift whose shifter keeps one bit below
+  // the result: that bit is the half, the bit above it the result's LSB, and
+  // sticky the OR of every bit shifted out below the half.
+  function automatic logic align_round_up(input logic [1:0] kept_low, input logic sticky);
+    return kept_low[0] && (!ROUND_HALF_EVEN || sticky || kept_low[1]);
   endfunction
 
   // FFT butterfly shifts, used in the 8,192-point mode only

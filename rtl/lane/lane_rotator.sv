@@ -39,9 +39,12 @@ module lane_rotator
   localparam int LONE_STAGE = INVERSE ? 12 : 2;
 
   // position in the pass and mode, with no adder between the input and its use
-  logic [POSITION_BITS-1:0] position_next;
+  logic [POSITION_BITS-1:0] position_next, position_following;
   logic runs_reg, runs;
   logic lone_reg, lone;
+
+  assign position_following = ctrl_in.first ? POSITION_BITS'(1)
+                            : (position_next != '1) ? position_next + 1'b1 : position_next;
 
   always_comb begin
     runs = ctrl_in.first ? stage_runs(INVERSE, STAGE, ctrl_in.log2n) : runs_reg;
@@ -54,8 +57,7 @@ module lane_rotator
       runs_reg <= 1'b0;
       lone_reg <= 1'b0;
     end else begin
-      if (ctrl_in.first) position_next <= POSITION_BITS'(1);
-      else if (position_next != '1) position_next <= position_next + 1'b1;
+      position_next <= position_following;
       runs_reg <= runs;
       lone_reg <= lone;
     end
@@ -68,13 +70,10 @@ module lane_rotator
     // The select drives the output multiplexers of both lanes, so it is formed a
     // cycle ahead from the next position and mode, in a register per lane and
     // component. A first sample is never rotated, because its position is 0.
-    logic [POSITION_BITS-1:0] position_after;
     logic rotate_ahead;
     logic [LANES-1:0] rotate_re, rotate_im;
 
-    assign position_after = ctrl_in.first ? POSITION_BITS'(1)
-                          : (position_next != '1) ? position_next + 1'b1 : position_next;
-    assign rotate_ahead = runs && position_after[LOG2SPAN] && position_after[LOG2SPAN - 1];
+    assign rotate_ahead = runs && position_following[LOG2SPAN] && position_following[LOG2SPAN - 1];
 
     for (genvar lane = 0; lane < LANES; lane++) begin : g_select
       logic ahead_re, ahead_im;

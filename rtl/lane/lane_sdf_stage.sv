@@ -276,10 +276,6 @@ module lane_sdf_stage
       logic sticky_re_2, sticky_im_2;
       wide_t moved_re_3, moved_im_3;
 
-      function automatic logic round_up(input logic [WIDE:0] shifted, input logic sticky);
-        return shifted[0] && (!ROUND_HALF_EVEN || sticky || shifted[1]);
-      endfunction
-
       // Thermometer decode as a shift of a constant, which maps to LUTs
       // rather than to a comparator per bit.
       logic [ALIGN_DISTANCE_MAX-1:0] below_mask, below_1;
@@ -314,8 +310,8 @@ module lane_sdf_stage
         b_im_c <= swap_2 ? kept_im_2 : moved_im_3;
       end
 
-      assign moved_re_3 = shifted_re_2[WIDE:1] + wide_t'(round_up(shifted_re_2, sticky_re_2));
-      assign moved_im_3 = shifted_im_2[WIDE:1] + wide_t'(round_up(shifted_im_2, sticky_im_2));
+      assign moved_re_3 = shifted_re_2[WIDE:1] + wide_t'(align_round_up(shifted_re_2[1:0], sticky_re_2));
+      assign moved_im_3 = shifted_im_2[WIDE:1] + wide_t'(align_round_up(shifted_im_2[1:0], sticky_im_2));
 
     end else begin : g_direct
       assign a_re_c = partner_re_a;
