@@ -17,7 +17,7 @@ mkdir -p "$out"
 # so: with the real targets put back, router2 fell to a few hundred overused wires
 # and then rose again on all four seeds, and without timing-driven costs it turned
 # back even earlier. The achieved clocks do not depend on the target, and
-# tools/pnr_report.py checks them against the real ones. With router2's defaults all
+# tools/pnr_report.py checks them against those of the placement log. With router2's defaults all
 # four floorplanned placements also turned back, at 149 to 734 overused wires, so
 # its search box is wider, the present-congestion cost grows more slowly and the
 # history cost weighs more.
@@ -52,7 +52,7 @@ for job in $(jobs -p); do wait "$job" || status=1; done
 for seed in $seeds; do
   echo "== seed $seed"
   python3 tools/pnr_report.py "$out/seed$seed/report.json" "$out/seed$seed/nextpnr.log" \
-    > "$out/seed$seed/summary.txt" || status=1
+    "$out/seed$seed/place.log" > "$out/seed$seed/summary.txt" || status=1
   cat "$out/seed$seed/summary.txt"
 done
 exit $status

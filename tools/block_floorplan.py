@@ -18,8 +18,6 @@ import os
 import re
 import sys
 
-MULTIPLIER_ROWS = (10, 34, 58)
-RAM_ROWS = (22, 46, 70, 82)
 ROW_WEIGHT = 1.0
 
 MULTIPLIER_GROUP = re.compile(r"^(compression_unit\.g_i?fft\[\d+\]\.g_rotate\.rotator"
@@ -67,13 +65,13 @@ def anchors_from(path):
     return {group: (x / count, y / count) for group, (x, y, count) in totals.items()}
 
 
-def sites(cell_type, rows):
-    by_row = {row: [] for row in rows}
+def sites(cell_type):
+    """Free sites of a cell type, by row and in column order."""
+    by_row = {}
     for bel in ctx.getBels():
-        if str(ctx.getBelType(bel)) == cell_type:
+        if str(ctx.getBelType(bel)) == cell_type and ctx.checkBelAvail(bel):
             location = ctx.getBelLocation(bel)
-            if location.y in by_row and ctx.checkBelAvail(bel):
-                by_row[location.y].append((location.x, bel))
+            by_row.setdefault(location.y, []).append((location.x, bel))
     return {row: sorted(entries) for row, entries in by_row.items()}
 
 
@@ -112,7 +110,7 @@ def assign(groups, free, anchors, centre):
 
 def floorplan(anchor_path):
     anchors = json.load(open(anchor_path))["anchors"]
-    for cell_type, rows in (("MULT18X18D", MULTIPLIER_ROWS), ("DP16KD", RAM_ROWS)):
+    for cell_type in ("MULT18X18D", "DP16KD"):
         groups = {}
         for name, cell in ctx.cells:
             if str(cell.type) == cell_type and not cell.bel:
@@ -121,7 +119,7 @@ def floorplan(anchor_path):
         if not known:
             raise RuntimeError(f"block_floorplan: no {cell_type} group has an anchor in {anchor_path}")
         centre = (sum(x for x, _ in known) / len(known), sum(y for _, y in known) / len(known))
-        placed = assign(groups, sites(cell_type, rows), anchors, centre)
+        placed = assign(groups, sites(cell_type), anchors, centre)
         for name, bel in placed.items():
             ctx.cells[name].setAttr("BEL", bel)
         missing = sum(group not in anchors for group in groups)

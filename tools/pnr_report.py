@@ -1,9 +1,18 @@
 #!/usr/bin/env python3
-"""Summarize a nextpnr-ecp5 run: achieved clocks, hold, utilization and worst paths."""
+"""Summarize a nextpnr-ecp5 run: achieved clocks, hold, utilization and worst paths.
+
+usage: pnr_report.py REPORT.json LOG [PLACE_LOG]
+
+A placed netlist routed with --no-pack has lost the clock targets that the packer
+derived from the LPF and the PLLs, and nextpnr then reports its default target. Given
+the log of the placement run, every clock is judged by the target found there.
+"""
 import json
 import re
 import sys
 
+if len(sys.argv) not in (3, 4):
+    sys.exit(__doc__.splitlines()[2])
 report_path, log_path = sys.argv[1], sys.argv[2]
 report = json.load(open(report_path))
 log = open(log_path).read()
@@ -11,27 +20,33 @@ log = open(log_path).read()
 if "fmax" not in report or not report["fmax"]:
     sys.exit(f"{report_path}: no fmax section")
 
-# Targets that the packer derives from the LPF and the PLLs. A placed netlist routed
-# with --no-pack has lost them, and nextpnr then reports its default, so a clock is
-# judged by this table wherever the design has it.
-TARGETS = {
-    "processing_clock": 100.0,
-    "sram_clock": 150.0,
-    "sram_capture_clock": 150.0,
-    "control_clock": 55.0,
-    "capture_clock[0]": 120.0,
-    "capture_clock[1]": 120.0,
-    "out_word_clock": 100.0,
-    "out_edge_clock": 200.0,
-    "left_clk$TRELLIS_IO_IN": 240.0,
-    "right_clk$TRELLIS_IO_IN": 240.0,
-}
+# The fmax section names a clock by its global copy, and an input clock by its
+# I/O buffer output, so both decorations are taken off before the lookup.
+targets = None
+if len(sys.argv) == 4:
+    place_log = open(sys.argv[3]).read()
+    targets = {name: float(mhz) for mhz, name in
+               re.findall(r"Derived frequency constraint of ([\d.]+) MHz for net (\S+)", place_log)}
+    targets.update({name: float(mhz) for name, mhz in
+                    re.findall(r"constraining clock net '([^']+)' to ([\d.]+) MHz", place_log)})
+    if not targets:
+        sys.exit(f"{sys.argv[3]}: no clock constraints")
+
+
+def target_of(clock, figures):
+    if targets is None:
+        return figures["constraint"]
+    name = clock.removeprefix("$glbnet$").removesuffix("$TRELLIS_IO_IN")
+    if name not in targets:
+        sys.exit(f"{sys.argv[3]}: no target for clock {clock}")
+    return targets[name]
+
 
 failed = False
 print(f"{'clock':<40}{'achieved MHz':>14}{'target MHz':>12}")
 for clock, figures in sorted(report["fmax"].items()):
     achieved = figures["achieved"]
-    target = TARGETS.get(clock.removeprefix("$glbnet$"), figures["constraint"])
+    target = target_of(clock, figures)
     mark = "" if achieved >= target else "  FAIL"
     failed |= achieved < target
     print(f"{clock:<40}{achieved:>14.1f}{target:>12.1f}{mark}")
