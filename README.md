@@ -88,7 +88,7 @@ record in `runs/` gives the detail.
 | Later change: 6,600-sample window | sized and simulated, not closed | sizes, schedule and model cover 6,600 samples; two 6,600-sample lines bit-exact in the full top-level run | a27e4b7, `runs/top-sim` |
 | Every port has its pin and I/O standard | met | 114 port bits on 126 pins, checked against the Trellis database | de300dd, `tools/check_pins.py` in CI |
 | Golden image and dual-boot flash | built, not tried on a board | golden image meets its clocks; the boot chain read back by `ecpunpack` | 72ea4cd, `flow/multiboot.sh` |
-| CI from a clean clone with an empty HOME | passes | 18 checks passed, 0 failed, in 14 m 3 s (11 m 40 s at 86c406b with the machine to itself) | f25708f, `.ci/run` |
+| CI from a clean clone with an empty HOME | passes | 18 checks passed, 0 failed, in 14 m 3 s (11 m 40 s at 86c406b) | f25708f, `.ci/run` |
 | Planted faults caught by CI | met | 5 of 5 run faults caught (four in the capture, lane, framer and beam RTL, one in the pin constraints); two more shown equivalent and listed | f25708f, `make mutants` in CI |
 | A short four-state run (Icarus) shows no unknown control output after reset | met over the first 150 us of the smoke case | 0 of 215 outputs and control registers unknown after their domain's reset, through lane training, the first accepted interval and its staging | 169df8f (and b438760 before the area cuts), `make four-state`, known issue 13 |
 | 90 % line coverage, netlist smoke test, clock crossing list with routed delays | not built | | |
