@@ -7,7 +7,8 @@ DEVICE  := --85k --package CABGA554 --speed 8
 export PYTHONPATH := $(CURDIR)/model
 
 .PHONY: test lint model-test unit-tests top-test synth pack check-pins \
-        model model-faults mutants multiboot quantization pnr bitstream ooc-lane full-sim four-state clean
+        model model-faults mutants multiboot quantization pnr bitstream ooc-lane full-sim four-state \
+        crossings crossing-faults interface-budget clean
 
 # CI entry point: every check side by side, one log each in build/logs; the
 # single-check targets run one entry of the same list
@@ -81,6 +82,30 @@ full-sim:
 
 four-state:
 	bash tb/top/four_state.sh
+
+# checks of a routed run, by default the committed seed
+ROUTED ?= $(BUILD)/pnr/seed1
+
+crossings: crossing-faults
+	mkdir -p $(BUILD)/crossings
+	$(PYTHON) tools/check_crossings.py $(ROUTED)/routed.json $(ROUTED)/report.json \
+	  > $(BUILD)/crossings/table.txt; status=$$?; cat $(BUILD)/crossings/table.txt; exit $$status
+
+# The check must name a register planted without a synchronizer, and a bound cut to
+# a quarter must fail on a skew that passes at full size.
+crossing-faults:
+	mkdir -p $(BUILD)/crossings
+	load=$$($(PYTHON) tests/cases/crossings/plant.py $(ROUTED)/routed.json $(BUILD)/crossings/planted.json) \
+	  && ! $(PYTHON) tools/check_crossings.py $(BUILD)/crossings/planted.json $(ROUTED)/report.json \
+	       > $(BUILD)/crossings/planted.txt \
+	  && grep -F "$$load from" $(BUILD)/crossings/planted.txt | grep "no synchronizer"
+	rm -f $(BUILD)/crossings/planted.json
+	! $(PYTHON) tools/check_crossings.py $(ROUTED)/routed.json $(ROUTED)/report.json --bound-factor 0.25 \
+	  > $(BUILD)/crossings/tight.txt
+	grep "prefetch read pointer: skew .* exceeds the bound" $(BUILD)/crossings/tight.txt
+
+interface-budget:
+	$(PYTHON) tools/interface_budget.py $(ROUTED)/routed.json $(ROUTED)/report.json
 
 clean:
 	rm -rf $(BUILD)/*

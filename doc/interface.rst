@@ -396,8 +396,74 @@ The capture and output edge clocks are placed by the nextpnr packer from the ban
 the I/O cells that use them. The ``BEL`` attribute on an ECLKSYNCB or CLKDIVF does
 not change that choice, which is why the pinout keeps the output pairs in bank 3.
 
-SRAM timing budget
-------------------
+Timing budgets
+--------------
+
+Each budget takes the FPGA's own delays from the routed design and marks every other
+figure as assumed. ``tools/interface_budget.py`` (``make interface-budget``) reads the
+routed netlist and nextpnr's report of a run, prints the routed figures and works out
+the margins below, so the budgets can be redone on every run. Its assumed figures sit
+in one table at the top of the script. nextpnr-ecp5 gives no delay for the path
+between an I/O logic register and its pad, so those delays are assumed as well. The
+routed figures here are from seed 3 of the present whole-design run.
+
+============================================  ========  ====================================
+Assumed figure                                Value     Stands for
+============================================  ========  ====================================
+SRAM clock to output, tCO max                 3.5 ns    a 166 MHz pipelined NoBL/ZBT
+SRAM output hold, tDOH min                    1.5 ns    1M x 36 part with 2.5 V I/O
+SRAM clock to low impedance, tCLZ min         1.5 ns
+SRAM setup, tS, and hold, tH                  1.5, 0.5  address, control and data
+board trace, each way                         1.0 ns    every SRAM signal and its clock
+board skew between two SRAM signals           0.2 ns
+I/O register to output buffer, t_out          0.5 ns    not modelled by nextpnr
+input buffer to I/O register, t_in            0.5 ns    not modelled by nextpnr
+I/O input register setup, hold                0.2, 0.2
+lane data jitter against the forwarded clock  0.35 ns   receiver, peak to peak
+IDDRX2F sampling window                       0.30 ns   setup plus hold
+DELAYF tap and its tolerance                  25 ps,    of one tap
+                                              20 %
+drift of the eye after training               0.10 ns   temperature and supply
+output pair skew, pins and board              0.20 ns
+formatter alignment range of its two pairs    5.0 ns    two bits
+SPI host output delay and MISO setup          10, 10    ns
+reference clock                               50 MHz,   board oscillator
+                                              100 ppm
+============================================  ========  ====================================
+
+Receiver lanes
+~~~~~~~~~~~~~~
+
+Each lane passes a DELAYF and is sampled by an IDDRX2F on its side's 240 MHz edge
+clock, so a bit lasts 2.083 ns. Training finds one edge of the eye and moves 42 taps,
+half a bit, away from it. The static skew between a lane and its clock (receiver,
+board and our own clock insertion) therefore drops out, as long as the 127 taps of
+the delay (3.18 ns) span more than a bit, which leaves 1.09 ns. What remains on each
+side of the sampling point is:
+
+==========================================  =========
+Item                                        ns
+==========================================  =========
+half a bit                                  1.042
+half the data jitter                        -0.175
+half the sampling window                    -0.150
+tap tolerance over 42 taps                  -0.210
+one tap step                                -0.025
+drift after training                        -0.100
+margin                                      0.382
+==========================================  =========
+
+In the routed design every lane's IDDRX2F sits in the bank of its clock and runs on
+that clock's edge clock, and the delay controls arrive within 3.47 ns of the word
+clock. The forwarded clock, however, reaches its ECLKSYNCB over the primary clock
+network (PCLKT, a DCCA, then the edge clock's fabric input) rather than the direct
+path, because the start-up sequence of the side runs fabric registers on it and
+nextpnr gives it a global buffer. Its insertion delay is therefore longer, and it
+drifts further after training than the direct path would. The assumed drift stands
+for that and has not been measured.
+
+SRAM
+~~~~
 
 The SRAM runs at 150 MHz (T = 6.667 ns) on one address and control bus for both
 parts. Address and control leave from I/O output registers on the rising edge of
@@ -407,56 +473,101 @@ runs on the capture clock. ``sram_clk`` leaves from an output DDR register with
 D0 = 0 and D1 = 1 on the same clock, so its rising edge reaches the pins half a
 cycle after the signals it samples and the same kind of output path carries both.
 A clock in phase with the signals would leave a hold margin of -0.7 ns (tH plus the
-board skew) over matched paths, which is why it is inverted.
-Read data are caught in I/O input registers on the phase-shifted capture clock
-(PLL 0 CLKOS3). The part figures are those of a typical 166 MHz pipelined
-NoBL/ZBT 1M x 36 part with 2.5 V I/O.
+board skew) over matched paths, which is why it is inverted. Read data are caught in
+I/O input registers on the phase-shifted capture clock (PLL 0 CLKOS3) and taken onto
+the SRAM clock at its next edge.
 
-=======================================  ==========  ============================
-Figure                                   Value       Source
-=======================================  ==========  ============================
-clock to output, tCO max                 3.5 ns      SRAM data sheet, assumed
-output hold from clock, tDOH min         1.5 ns      SRAM data sheet, assumed
-setup of address, control, data, tS      1.5 ns      SRAM data sheet, assumed
-hold of address, control, data, tH       0.5 ns      SRAM data sheet, assumed
-trace delay, each way                    1.0 ns      board, assumed
-skew between any two SRAM signals        0.2 ns      board, assumed
-output skew, clock pad to signal pad     t_skew      to be taken from the routed design
-clock to pad of an output register       t_out       to be taken from the routed design
-pad to input register                    t_in        to be taken from the routed design
-input register setup plus hold           t_window    to be taken from the routed design
-=======================================  ==========  ============================
+======================================================  ============  ================
+Routed figure                                           ns            Worst pin
+======================================================  ============  ================
+write data, register to pad                             1.09 to 4.37  ``sram_dq[14]``
+drive enable, register to pad, through one LUT per pin  2.01 to 6.00  ``sram_dq[70]``
+read capture register to its SRAM-clock register        1.90          ``sram_dq[41]``
+======================================================  ============  ================
 
-Write (address, control and data into the SRAM):
+Every address, control and clock pin has its I/O register except ``sram_adv_ld_n``,
+which is tied low. Every time below counts from the SRAM clock edge at the internal
+registers, and the SRAM samples a signal launched on that edge at T/2 + t_out later.
 
-==================  ================================================  ==================
-Check               Arithmetic                                        Margin
-==================  ================================================  ==================
-setup               T/2 - tS - board skew = 3.333 - 1.5 - 0.2         1.63 ns - t_skew
-hold                T/2 - tH - board skew = 3.333 - 0.5 - 0.2         2.63 ns - t_skew
-==================  ================================================  ==================
+==========================================  ==================================================  ========
+Check                                       Arithmetic                                          Margin
+==========================================  ==================================================  ========
+address and control setup                   T/2 - tS - skew = 3.333 - 1.5 - 0.2                 1.63
+address and control hold                    T/2 - tH - skew = 3.333 - 0.5 - 0.2                 2.63
+write data setup                            T/2 + t_out - 4.37 - tS - skew                      -2.24
+write data hold                             T/2 - t_out + 1.09 - tH - skew                      3.22
+drive enable on before the write edge       T/2 + t_out - 6.00 - tS - skew                      -3.86
+drive enable off before the SRAM drives     T/2 + t_out + 2 x 1.0 + tCLZ - 6.00                 1.34
+read data setup at the capture register     T + 5.0 - 9.83 - skew - setup                       1.43
+read data hold at the capture register      14.50 - (T + 5.0) - skew - hold                     2.43
+read retiming onto the SRAM clock           T - 5.0 - 1.90                                      -0.23
+==========================================  ==================================================  ========
 
-Read (data into the FPGA). The SRAM clock edge reaches the SRAM at
-``T/2 + t_out + 1.0 ns`` after the internal edge. Data driven on that edge are valid
-at the FPGA pins from ``tCO + 1.0 ns`` after it until ``T + tDOH + 1.0 ns`` after it.
+The read data are valid at the capture registers from T/2 + t_out + 1.0 + tCO +
+1.0 + t_in = 9.83 ns to T/2 + t_out + 1.0 + T + tDOH + 1.0 + t_in = 14.50 ns after
+the edge that launched the command, and the capture edge at T + 5.0 ns falls inside
+that window. The read latency of the part (two cycles) adds whole periods only.
 
-=======================================  ================================================  ====================
-Item                                     Arithmetic                                        Result
-=======================================  ================================================  ====================
-valid window at the pins                 T + tDOH - tCO - 2 x skew = 6.667 + 1.5 - 3.5      4.27 ns
-                                         - 0.4
-margin each side of the capture edge     (4.27 ns - t_window) / 2                          2.13 ns - t_window/2
-window centre after the internal edge    T/2 + t_out + 2 x 1.0 + (T + tDOH + tCO)/2        11.17 ns + t_out
-capture edge after the internal edge     centre + t_in, less one period                    4.50 ns + t_out + t_in
-=======================================  ================================================  ====================
+The other two routed seeds of the run give the same picture:
 
-The capture phase is therefore set from the routed design, in CLKOS3 steps of one
-VCO cycle (1.667 ns, CPHASE) and an eighth of one (208 ps, FPHASE) relative to
-CLKOS2. Without the FPGA terms it is 4.50 ns, 243 degrees. The RTL sets three coarse
-steps (``SRAM_CAPTURE_CPHASE`` = 3 in ``clock_reset``), 5.0 ns or 270 degrees, which
-assumes 0.5 ns for t_out + t_in until the routed figures replace it. The read
-latency of the part (two cycles) adds whole periods only. Bus turnaround from read to
-write is not in this budget and has not been checked.
+====  ==================  ==================  =========  ============  ============  ========
+Seed  Write data to pad   Drive enable to     Retiming   Write setup   Enable on     Retiming
+      (ns)                pad (ns)            (ns)       margin (ns)   margin (ns)   margin
+====  ==================  ==================  =========  ============  ============  ========
+2     1.07 to 4.60        1.96 to 7.43        1.85       -2.46         -5.29         -0.18
+3     1.09 to 4.37        2.01 to 6.00        1.90       -2.24         -3.86         -0.23
+4     1.01 to 4.34        1.97 to 7.01        1.79       -2.21         -4.88         -0.13
+====  ==================  ==================  =========  ============  ============  ========
+
+On seed 2 the drive enable also turns off 0.09 ns too late for a read right after a
+write. Three checks fail on every seed. Nothing places the write data and drive enable
+registers, and they sit up to 4.4 and 6.0 ns from their pads, against 1.09 ns for the
+best data bit. With every data register as close as that bit, write setup would be
++1.05 ns. The drive enable also passes an inverting LUT per pin, which the packer
+adds, and its best pin is 2.01 ns away, which would leave +0.12 ns. The read
+retiming fails because 5.0 ns of phase leaves only 1.67 ns for it. A capture phase
+of 4.58 ns (``SRAM_CAPTURE_CPHASE`` = 2, ``SRAM_CAPTURE_FPHASE`` = 6 in
+``clock_reset``) would give 1.02 ns of read setup, 2.85 ns of hold and 2.08 ns for the
+retiming, enough on all three seeds. The RTL still sets 5.0 ns.
+
+Output pairs
+~~~~~~~~~~~~
+
+Each pair is an ODDRX2F on the 200 MHz edge clock of bank 3, which PLL 0 CLKOP feeds
+through ECLKSYNCB, so a bit lasts 2.5 ns and both pairs leave from one edge clock.
+The word-clock data reach the ODDRX2F within 1.57 ns of its 10 ns period. The
+formatter recovers each pair on its own and aligns the two on K27.7, so the budget is
+the pair skew (0.20 ns, assumed) against its alignment range (5.0 ns, assumed), which
+leaves 4.8 ns. The jitter of PLL 0 against the formatter's tolerance is not budgeted,
+because neither figure is known here.
+
+SPI port
+~~~~~~~~
+
+The port samples SCLK, CS# and MOSI through two-flop synchronizers on the 55 MHz
+control clock (18.18 ns). The routed delays from the pads to the first stages are
+1.55 ns (SCLK), 1.04 ns (CS#) and 3.76 ns (MOSI), and MISO leaves its register 2.53 ns
+before its pad. At 4 MHz a half period of SCLK is 125 ns.
+
+===============================================  ==================================================  ========
+Check                                            Arithmetic                                          Margin
+===============================================  ==================================================  ========
+MOSI setup before the rising SCLK edge           125 - host delay 10 - (3.76 - 1.55)                 112.8
+MOSI hold after it                               125 - 18.18 (the edge that catches SCLK can lag)    106.8
+MISO valid before the host's next rising edge    125 - (1.55 + 3 x 18.18 + 2.53) - 2 x 1.0 - 10      54.4
+===============================================  ==================================================  ========
+
+MISO follows a falling SCLK edge after at most three control cycles, one for the
+first stage to catch the edge, one for the second stage and one for its own register.
+
+Reference clock
+~~~~~~~~~~~~~~~
+
+``clk_ref`` (50 MHz and 100 ppm, both assumed) enters on PCLKT7_0 (N6) and feeds
+both PLLs, at 50 MHz into the phase detector of PLL 0 and at 5 MHz into that of
+PLL 1. In the routed design it reaches both PLLs over general routing, 32 of the 47
+wires of its net, and not over a dedicated clock path. The jitter that fabric
+routing adds is not budgeted against the PLLs' input jitter tolerance.
 
 Concurrent requests
 -------------------

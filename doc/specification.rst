@@ -254,6 +254,116 @@ Output         The framer and serializer restart. A line in progress is cut and 
 Control        See "Resets" in the control unit section.
 =============  ==================================================================
 
+Clock crossings of the whole design
+-----------------------------------
+
+The clocks, their sources and the reset of each domain are listed in the clock and
+reset plan. Every crossing between them is taken from the routed netlist, not from
+this document, by ``tools/check_crossings.py`` (``make crossings``). It follows every
+register, RAM, multiplier and I/O logic input back through the logic to the
+registers, pins and PLL lock outputs that reach it, and a load that is reached from
+a clock other than its own is a crossing. A load passes only when it is the first
+stage of one of the synchronizers below, and each kind has its own bound on the
+routed delay.
+
+The routed delays are the arrival times of nextpnr's timing report, which the flow
+writes with ``--detailed-timing-report``. For each register input the report gives
+the earliest and latest arrival after the launching clock edge, which includes the
+clock-to-output time, the routing and any logic between. Where a load is also
+reached from its own clock, the report does not say which arrival belongs to which
+clock, so we take the latest of them. That can only overstate a crossing, and the
+table of the tool marks such figures.
+
+==============  ==========================================================  ==============================
+Kind            Load                                                        Bound on the routed delay
+==============  ==========================================================  ==============================
+two-flop        first stage of ``sync_bit``, fed straight from a register   one destination period
+                or pin, with a second stage behind it
+two-flop reset  the same, when the source is a reset synchronizer output    two source periods
+gray            first stage of an ``async_fifo`` pointer, fed straight      skew across the pointer bits,
+                from the other side's Gray pointer register                 the shorter of the two periods
+handshake       any load reached only from the held word of a               latest data less earliest
+                ``handshake``, ``event_crossing`` included                  request, stages x destination
+                                                                            period
+reset           asynchronous reset of a reset synchronizer (``reset_sync``  two source periods, none from
+                or a ``sync_bit`` that shifts in a constant)                a pin or a PLL lock
+stopped clock   I/O logic reset of a capture side, changed by the start-up  one forwarded-clock period
+                sequence while its edge clock is stopped
+phase           register of one PLL output that takes data from another     launch edge to the next
+                output of the same PLL at the same frequency                capture edge
+FIFO RAM        memory of an ``async_fifo``                                 none, its pointers order it
+scheduled RAM   replica store and weight banks                              none, the schedule orders it
+==============  ==========================================================  ==============================
+
+The handshake bound follows from its protocol. The held word and the request toggle
+change on the same source edge. The destination cannot act on the word before the
+request has passed both stages of its synchronizer, which is at least two
+destination periods after the first edge that could have caught the request. The
+word may therefore arrive up to that long after the request. The Gray pointer bound
+keeps two successive pointer values from overlapping at the destination, and the
+reset bound makes the far side of a handshake or FIFO flushed before the near side,
+whose reset lasts at least two of its own periods, can leave reset and send again.
+A reset from the board pin or a PLL lock has no clock to be timed against, and the
+table lists its delay without a bound.
+
+Seed 3 of the present whole-design run has 122 crossings, which reach 1,935
+register inputs and 136 RAM cells. Every load is the first stage of a recognized
+synchronizer, and one bound is missed. The handshake figures above 9 ns all come
+from loads that their own clock reaches as well, so they overstate the crossing.
+
+===================  ===================  ============================================  =================
+From                 To                   Synchronizers                                 Worst, bound (ns)
+===================  ===================  ============================================  =================
+pins, PLL lock       every domain         reset synchronizers, three SPI two-flops       SPI 3.76, 18.18
+capture word (each)  SRAM                 4 FIFOs, their pointers, 4 two-flop, reset     two-flop 2.92, 6.67
+capture word (each)  control              4 header handshakes, 9 two-flop, resets        handshake 15.57, 36.36
+capture word (each)  processing           4 start-of-header two-flop                     1.37, 10.00
+capture word (each)  forwarded clock      capture reset, two-flop reset                  11.10, 16.67
+forwarded (each)     capture word         4 I/O logic resets, stopped clock              2.49, 4.17
+control              processing           2 handshakes, 12 two-flop, reset               handshake 11.14, 20.00
+control              SRAM                 2 handshakes, 4 two-flop, reset                handshake 10.16, 13.33
+control              capture word (each)  4 two-flop, resets                             1.79, 8.33
+processing           control              10 handshakes, 13 two-flop, resets             handshake 12.99, 36.36
+processing           SRAM                 handshake, 2 pointers, 4 two-flop, reset       handshake 9.35, 13.33
+processing           output word          FIFO, its pointer, reset                       skew 0.62, 10.00
+SRAM                 processing           2 FIFOs, 2 handshakes, 2 scheduled RAMs        skew 0.61, 6.67
+SRAM                 control              2 handshakes, 4 two-flop, reset                handshake 11.24, 36.36
+SRAM                 capture word (each)  4 FIFO pointers, resets                        reset 7.02, 13.33
+output word          processing           pointer, flag toggle two-flop, reset           1.12, 10.00
+output edge          output word          2 reset synchronizers                          4.38, 10.00
+SRAM read capture    SRAM                 read retiming, phase                           1.90, 1.67 (missed)
+===================  ===================  ============================================  =================
+
+Seeds 2 and 4 of the same run give the same list and miss the same bound, at 1.85
+and 1.79 ns. The missed bound is the retiming of the SRAM read data. The capture registers sit
+in the I/O logic of the data pins on the capture clock, 5.0 ns behind the SRAM clock,
+and ``sram_phy`` takes the word onto the SRAM clock at the next edge, 1.67 ns later.
+The worst bit (``sram_dq[41]``) needs 1.90 ns from the capture register to its fabric
+register. nextpnr treats the two PLL outputs as unrelated clocks and reports no miss
+for this path. The SRAM budget in the interface document gives the capture phase at
+which the retiming and the read window both close.
+
+Two points are outside the check. The scrubbers of the replica store and of the
+weight banks write corrected words back through the SRAM-clock port at any time,
+while the lanes and the beam unit read through the processing-clock port, so a
+write-back can meet a read of the same word. The schedule orders only the staging
+writes. Also, the check relies on the ``src`` attribute that synthesis keeps on
+every register, so a synchronizer written outside ``rtl/common`` is not recognized
+and fails.
+
+``make crossings`` runs two planted faults before the real check:
+
+==========================================================  ==============================
+Run                                                         Result
+==========================================================  ==============================
+seed 3 as routed                                            FAIL, the read retiming above
+``control.timing.epoch`` wired to lane 0's start-of-header  FAIL, "no synchronizer" on that
+toggle without its synchronizer (a copy of the netlist)     load, as it must
+seed 3 with every bound cut to a quarter                    FAIL on 32 more rows, the
+                                                            prefetch read pointer skew
+                                                            among them, as it must
+==========================================================  ==============================
+
 Golden image
 ------------
 
