@@ -21,6 +21,7 @@ rtl/sram/stager.sv
 rtl/sram/replica_store.sv
 rtl/sram/corner_turn.sv
 rtl/common/split_register.sv
+rtl/common/register_slice.sv
 rtl/lane/lane_delay.sv
 rtl/lane/lane_token.sv
 rtl/lane/lane_product.sv

@@ -10,6 +10,7 @@ module clock_reset #(
 ) (
   input  logic clk_ref,
   input  logic reset_n,
+  input  logic soft_reset,
 
   output logic out_edge_clk,
   output logic proc_clk,
@@ -61,13 +62,15 @@ module clock_reset #(
 
   assign pll_locked = main_lock & control_lock;
 
-  logic main_down, control_down;
+  // The soft reset, a voted control register bit, takes every domain but control.
+  logic main_down, data_down, control_down;
   assign main_down    = ~reset_n | ~main_lock;
+  assign data_down    = main_down | soft_reset;
   assign control_down = ~reset_n | ~control_lock;
 
-  reset_sync out_sync     (.clk(out_edge_clk), .reset_in(main_down), .reset(out_reset));
-  reset_sync proc_sync    (.clk(proc_clk),     .reset_in(main_down), .reset(proc_reset));
-  reset_sync sram_sync    (.clk(sram_clk),     .reset_in(main_down), .reset(sram_reset));
+  reset_sync out_sync     (.clk(out_edge_clk), .reset_in(data_down), .reset(out_reset));
+  reset_sync proc_sync    (.clk(proc_clk),     .reset_in(data_down), .reset(proc_reset));
+  reset_sync sram_sync    (.clk(sram_clk),     .reset_in(data_down), .reset(sram_reset));
   reset_sync control_sync (.clk(control_clk),  .reset_in(control_down), .reset(control_reset));
 
   // One synchronizer per control copy, so an upset in one releases or asserts

@@ -47,9 +47,10 @@ module dbf_top
   logic out_domain_reset, processing_reset, sram_reset, control_reset;
   logic [2:0] control_copy_reset;
   logic pll_locked;
+  logic soft_reset;
 
   clock_reset clocks (
-    .clk_ref, .reset_n,
+    .clk_ref, .reset_n, .soft_reset,
     .out_edge_clk (out_edge_clock), .proc_clk (processing_clock), .sram_clk (sram_clock),
     .sram_capture_clk (sram_capture_clock), .control_clk (control_clock),
     .out_reset (out_domain_reset), .proc_reset (processing_reset), .sram_reset (sram_reset),
@@ -76,7 +77,7 @@ module dbf_top
 
   for (genvar side = 0; side < 2; side++) begin : capture
     logic side_down;
-    assign side_down = ~reset_n | ~pll_locked | side_reset_request[side];
+    assign side_down = ~reset_n | ~pll_locked | side_reset_request[side] | soft_reset;
 
     reset_sync side_reset_sync (
       .clk (capture_clock[side]), .reset_in (side_down), .reset (capture_reset[side]));
@@ -125,7 +126,6 @@ module dbf_top
   logic                       host_response_corrected, host_response_double;
   logic [SRAM_CHECK_BITS-1:0] host_response_syndrome;
   logic [1:0]                 side_lost;
-  logic                       soft_reset;
   logic                       sram_corrected, sram_uncorrectable;
   logic                       replica_corrected, replica_error;
   logic                       line_corrected, line_uncorrectable, line_flagged;
@@ -133,6 +133,17 @@ module dbf_top
   logic                       pass_start, depart;
   logic [1:0]                 pass_index;
   interval_t                  pass_interval, depart_interval;
+
+  // Upset reports end in a register here, because the replica store's decode
+  // lies on the far side of the die from the event crossing.
+  logic [2:0] processing_events;
+
+  always_ff @(posedge processing_clock or posedge processing_reset)
+    if (processing_reset)
+      processing_events <= '0;
+    else
+      processing_events <= {line_flagged, replica_error | line_uncorrectable,
+                            replica_corrected | line_corrected};
 
   control_unit control (
     .control_clock, .control_reset, .control_copy_reset,
@@ -149,7 +160,7 @@ module dbf_top
     .header_crc_ok (lane_header_crc_ok), .soh_toggle (lane_soh_toggle), .trained (lane_trained),
     .sram_clock, .sram_reset, .sram_events ({sram_uncorrectable, sram_corrected}),
     .processing_clock, .processing_reset,
-    .processing_events ({line_flagged, replica_error | line_uncorrectable, replica_corrected | line_corrected}),
+    .processing_events,
     .timebase, .pass_start, .pass_index, .pass_interval, .depart, .depart_interval
   );
 
@@ -364,6 +375,9 @@ module dbf_top
   logic        word_valid, word_ready, word_uncorrectable;
   logic [1:0]  word_kind;
   logic [31:0] word_data;
+  logic        line_word_valid, line_word_ready, line_word_uncorrectable;
+  logic [1:0]  line_word_kind;
+  logic [31:0] line_word_data;
   logic [9:0]  symbol [2];
 
   beam_unit #(.HALF_EVEN(ROUND_HALF_EVEN)) beam (
@@ -378,6 +392,19 @@ module dbf_top
     .store_corrected (), .store_uncorrectable (), .scrub_corrected (), .scrub_uncorrectable ()
   );
 
+  // The output FIFO's read and SECDED decode end in a register, apart from the
+  // framer's symbol logic.
+  register_slice #(.WIDTH(35)) line_word_slice (
+    .clock     (out_word_clock),
+    .reset     (out_word_reset),
+    .in_valid  (word_valid),
+    .in_data   ({word_uncorrectable, word_kind, word_data}),
+    .in_ready  (word_ready),
+    .out_valid (line_word_valid),
+    .out_data  ({line_word_uncorrectable, line_word_kind, line_word_data}),
+    .out_ready (line_word_ready)
+  );
+
   // lines sent with a flag, counted at the trailer word and carried back to the
   // processing domain as a toggle, because lines leave hundreds of cycles apart
   logic flagged_toggle, flagged_seen, flagged_last;
@@ -385,7 +412,8 @@ module dbf_top
   always_ff @(posedge out_word_clock or posedge out_word_reset)
     if (out_word_reset)
       flagged_toggle <= 1'b0;
-    else if (word_valid && word_ready && word_kind == 2'd2 && word_data[FLAG_BITS-1:0] != '0)
+    else if (line_word_valid && line_word_ready && line_word_kind == 2'd2
+             && line_word_data[FLAG_BITS-1:0] != '0)
       flagged_toggle <= !flagged_toggle;
 
   sync_bit flagged_sync (
@@ -399,7 +427,8 @@ module dbf_top
 
   output_framer framer (
     .clock (out_word_clock), .reset (out_word_reset),
-    .word_valid, .word_kind, .word_data, .word_uncorrectable, .word_ready,
+    .word_valid (line_word_valid), .word_kind (line_word_kind), .word_data (line_word_data),
+    .word_uncorrectable (line_word_uncorrectable), .word_ready (line_word_ready),
     .symbol_take, .symbol, .line_sending (), .underrun ()
   );
 
