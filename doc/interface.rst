@@ -174,7 +174,7 @@ Address  Register            Access  Content
 0x0011   SRAM_UNCORRECTABLE  R/C     SRAM words with an uncorrectable error
 0x0012   RAM_CORRECTED       R/C     on-chip RAM words corrected
 0x0013   RAM_UNCORRECTABLE   R/C     on-chip RAM words with an uncorrectable error
-0x0014   VOTER_REPAIRS       R/C     control registers repaired by a voter
+0x0014   VOTER_REPAIRS       R/C     upsets in the triplicated control outvoted and repaired
 0x0015   FLAGGED_LINES       R/C     output lines sent with any flag set
 0x0020   LIBRARY_ADDRESS     R/W     SRAM word address, bits 19-0
 0x0021   LIBRARY_DATA_LOW    R/W     bits 31-0 of the word to write
@@ -183,7 +183,8 @@ Address  Register            Access  Content
 0x0024   LIBRARY_READ_LOW    R       bits 31-0 of the word read back
 0x0025   LIBRARY_READ_HIGH   R       bits 63-32 of the word read back
 0x0026   LIBRARY_STATUS      R/W     bit 1 corrected, bit 2 uncorrectable, bits 15-8
-                                     syndrome of the last read-back, bit 3 dropped
+                                     syndrome of the last read-back, bit 3 dropped,
+                                     bit 4 refused, bit 5 read lost
 0x0030   SCRUB_ADDRESS       R       SRAM word that the scrubber reads next
 0x0031   SCRUB_PASSES        R       passes completed over the scrubbed regions
 =======  ==================  ======  ===================================================
@@ -198,9 +199,14 @@ the counters alone.
 The counters (R/C) saturate at 0xFFFFFFFF, and any write clears one. When an event
 and the clear meet in one cycle, the clear goes first and the event is counted, so
 the counter reads 1. The counters and the read-back registers (LIBRARY_READ_LOW,
-LIBRARY_READ_HIGH and LIBRARY_STATUS bits 1, 2 and 15-8) are held once, not in the
-triplicated control, so an upset in one of them changes the value read until the
+LIBRARY_READ_HIGH and LIBRARY_STATUS bits 1, 2, 4, 5 and 15-8) are held once, not in
+the triplicated control, so an upset in one of them changes the value read until the
 next event, clear or read-back. The writable registers are triplicated.
+
+VOTER_REPAIRS counts one for every upset that leaves one control copy different from
+the other two, whether in a state flip-flop or in the copy's reset synchronizer. Two
+upsets in one copy in the same control cycle can cancel and count nothing, and two
+upsets in consecutive cycles count once.
 
 Writing LIBRARY_DATA_HIGH writes ``{LIBRARY_DATA_HIGH, LIBRARY_DATA_LOW}`` to the
 SRAM word at LIBRARY_ADDRESS, with its check bits, and then increments
@@ -212,11 +218,14 @@ is not rewritten by the read. A word with an uncorrectable error is returned as
 stored, with bit 2 set and its syndrome in bits 15-8. The registers hold the result
 less than 1 us after the strobe, so a read of them in the next frame returns it. The
 library window covers 0x10000 to 0xFFFFF. A write or read below it is refused by the
-SRAM side, so it changes no word and leaves the read-back registers as they were. A
-strobe that arrives while the SRAM domain is in reset is dropped and sets the
-dropped bit, which stays set until LIBRARY_STATUS is written. When a library write
-and a scrubber write-back meet on one word, the library data are what the word holds
-afterwards. The library window does not guard a replica or weight set that a header
+SRAM side, so it changes no word, leaves the read-back registers as they were and
+sets bit 4. A strobe that arrives while the SRAM domain is in reset is dropped and
+sets bit 3. A read whose strobe was taken but whose word has not come back when the
+SRAM domain is reset is lost, which leaves the read-back registers as they were and
+sets bit 5. Bits 3, 4 and 5 stay set until LIBRARY_STATUS is written, so a strobe
+followed by a status read with all three clear has returned its word. When a library
+write and a scrubber write-back meet on one word, the library data are what the word
+holds afterwards. The library window does not guard a replica or weight set that a header
 in flight names. The host must rewrite only entries that no interval uses until the
 rewrite is complete.
 
@@ -596,6 +605,13 @@ request is still unacknowledged is dropped and sets the dropped bit. An SPI fram
 lasts 14 us at 4 MHz and a request is acknowledged within a few SRAM cycles, so
 this happens only while the SRAM domain is in reset or held off.
 
+**A library read and an SRAM reset.** A read strobe that arrives while the SRAM
+domain is in reset is dropped (bit 3). A read taken before the reset and not yet
+answered when it starts is lost (bit 5), because the reset empties the host FIFO and
+both crossings. A read whose word reached the control domain first is complete. The
+crossing is ready again two control cycles after the reset ends, and a strobe from
+then on is taken and answered normally.
+
 **An SPI write and a sequencer read of one register.** The sequencer samples every
 register it uses in the control cycle that accepts an interval start, and keeps
 that copy for the whole interval. An SPI write that completes before that cycle
@@ -613,7 +629,9 @@ data path's own decoder, so it returns the same data either way.
 half rule. The accepted interval ``k`` is written into half ``k mod 2`` (the
 ``half`` bit of its descriptor alternates from one accepted interval to the next)
 and read by its own four passes, and the lanes only read the half that capture is
-not writing (O1). Capture moves to a half only once every lane read of it has
+not writing (O1). After a control reset the first accepted interval takes the half
+that no interval in the schedule still holds, so an interval in flight keeps its
+half until it departs. Capture moves to a half only once every lane read of it has
 returned (O2). By the schedule that wait is empty: the last pass starts
 42,500 + 3 x 9,000 = 69,500 cycles after the interval start and has read its
 channels by 78,500 cycles, while interval ``k + 2``, the next to write half

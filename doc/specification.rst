@@ -251,7 +251,13 @@ Processing     The lanes, the beam unit and the schedule restart and the lines i
                domain discards the stamps it holds.
 Output         The framer and serializer restart. A line in progress is cut and the
                link sends idles until the next line starts.
-Control        See "Resets" in the control unit section.
+Control        The register bank, start acceptance and supervisor restart, so
+               every register returns to its reset value and all lanes retrain.
+               The schedule keeps firing the intervals it holds, and the first
+               interval accepted after the reset takes the SRAM half whose
+               schedule slot is idle, so an interval in flight keeps its half,
+               its passes and its departure. See "Resets" in the control unit
+               section.
 =============  ==================================================================
 
 Clock crossings of the whole design
@@ -743,8 +749,9 @@ keep the offset ``left - right`` between their earliest stamps. When only one si
 agrees, its earliest stamp is corrected by that offset wherever the other side was
 the earlier, so the start of an interval does not move when the leading side is
 lost. The descriptor (``interval_t``) then carries the header fields, the start
-stamp, the SRAM half (alternating from one accepted interval to the next), the
-agreeing lanes as ``channel_live`` and these flags:
+stamp, the SRAM half (alternating from one accepted interval to the next, see
+"Resets" for the first one after a control reset), the agreeing lanes as
+``channel_live`` and these flags:
 
 =======================  ==============================================================
 Flag                     Set when
@@ -806,6 +813,14 @@ until it has seen CS# high.
 The register bank holds one library request at a time and raises it for exactly one
 cycle. If the SRAM side is not ready in that cycle, the request is dropped and
 LIBRARY_STATUS bit 3 is set. LIBRARY_ADDRESS steps on when a write request is taken.
+The SRAM side refuses a request below the library region (0x10000) and sends nothing
+back, so ``control_unit`` sets bit 4 by the same rule when it sees such a request
+taken. A read that the SRAM side has taken is pending until its word comes back. If
+the SRAM reset is seen while a read is pending, the read is lost and bit 5 is set.
+The SRAM reset reaches the control domain through a two-flop synchronizer that is
+set asynchronously, as in the request/acknowledge crossings, so the library crossing
+is never ready while it reads high. Bits 3, 4 and 5 stay set until LIBRARY_STATUS is
+written, and a refused or lost read leaves the read-back registers as they were.
 A read request carries the address alone, and the SRAM side answers it with the
 checked word, its syndrome and its corrected and uncorrectable bits, which cross
 back and are loaded together into the read-back registers.
@@ -844,6 +859,8 @@ timebase restart flag           processing           control              two-fl
 interval descriptor             control              processing           request/acknowledge on held data
 SRAM upset counts               SRAM                 control              request/acknowledge on held data
 library read-back word          SRAM                 control              request/acknowledge on held data
+SRAM reset                      SRAM                 control              two-flop, asynchronous assertion
+schedule slot busy (2)          processing           control              two-flop, level
 processing upset counts         processing           control              request/acknowledge on held data
 ``side_reset_request`` (2)      control              side word clock      asynchronous assertion, released by the
                                                                           top level's reset synchronizer
@@ -865,12 +882,31 @@ its side is held in reset.
 
 A reset of the control domain alone drops an SPI frame in progress and returns
 every register to its reset value, which clears the library address, the counters
-and the dropped bit. Start acceptance forgets the lane records, the last start and
-the side offset, and the next half is 0 again. The supervisor calls both sides lost
+and the status bits. Start acceptance forgets the lane records, the last start and
+the side offset, and its half starts at 0 again. The supervisor calls both sides lost
 and holds both capture resets for 100 us of clean clock, so all lanes retrain, and
 the first interval they see whole is the first one accepted. The crossings to other
 domains are flushed on both sides, so a descriptor or library request in flight is
 lost. The schedule keeps firing the intervals it already holds.
+
+Because the schedule outlives a control reset, the copies learn from it which SRAM
+halves are still in use. The schedule marks a slot busy from the load of its
+descriptor to its departure, and the two busy bits reach the copies through two-flop
+synchronizers. An accepted interval takes the copies' half, unless that half's slot
+is busy and the other is idle, in which case it takes the other. In normal operation
+the interval two before has departed at least 4,000 cycles before the next start
+(95,000 against 99,000 cycles), so the rule never changes the alternation. After a
+control reset the copies' half is 0, and if the interval in flight holds half 0, the
+next one takes half 1. A slot stays busy after the lanes have read its half (78,500
+cycles), so the rule errs on the safe side. Both slots can be busy only when starts
+come closer than the spacing rule allows, and the copies then keep their own half.
+
+For example, in the ``resets`` case of the top-level testbench a control reset comes
+200 us into an interval on half 0, and the next interval, 500 us later, takes half
+1 while the first still has two passes and its departure to come. Without the rule
+the next interval took half 0 and its descriptor replaced the interval in flight in
+slot 0 of the schedule, so that interval's line never left and the two lines after
+the reset differed from the model.
 
 A reset of the processing domain's schedule alone restarts the timebase at zero and
 clears both slots, so the pass starts and departures of the intervals in flight are
@@ -887,39 +923,48 @@ Verification
 yosys, and runs ``tb_control_unit`` in Verilator on each scenario twice, once on good
 input, where it must pass, and once with a planted bad input, where it must fail.
 
-==============  ============================================================  ============================================
-Scenario        Good input, must pass                                         Bad input, must fail
-==============  ============================================================  ============================================
-``drift``       six starts 500 us apart, processing clock 20 ppm slow and     starts 494 us apart
-                fast, all accepted, starts 50,000 +- 2 cycles apart, every
-                pass and departure at its offset
-``false_soh``   false starts of header on lane 2 (bad CRC) and on lane 5      four lanes agree on a false header and the
-                (good CRC, 4 us before a start), only the four real starts    real start comes 34 us later
-                accepted, their stamps unchanged
-``wrap``        a start whose lanes straddle a wrap of the 17-bit stamps,     the start on the wrap comes 494 us after
-                500 us after the previous one, and a third 1.61 ms later,     the previous one
-                all accepted with their full start stamps, every pass and
-                departure at its offset
-``side_loss``   right side leading by 400 ns stops 100 ns into a header,      a left lane misses the same header, three
-                the start is accepted with A-D live and the right-lost        agree
-                flag, spacing unchanged, side back within one interval
-``spi``         identification, library address and data read back,           SCLK at 20 MHz
-                a library write with its address step, a frame cut short,
-                a dropped library write, SRAM events counted and cleared
-``library``     LIBRARY_READ of a clean word, of the same word right after    the SRAM side answers from the next
-                a write to it, of a data bit, a check bit and a double        address
-                error, with the status bits and the address left alone, and
-                a read strobe while the previous read is pending, dropped
-                with bit 3 until LIBRARY_STATUS is written
-``resets``      control reset in an SPI frame, a frame right after it,        none
-                processing reset in mid-interval, later starts accepted
-==============  ============================================================  ============================================
+====================  ============================================================  ============================================
+Scenario              Good input, must pass                                         Bad input, must fail
+====================  ============================================================  ============================================
+``drift``             six starts 500 us apart, processing clock 20 ppm slow and     starts 494 us apart
+                      fast, all accepted, starts 50,000 +- 2 cycles apart, every
+                      pass and departure at its offset
+``false_soh``         false starts of header on lane 2 (bad CRC) and on lane 5      four lanes agree on a false header and the
+                      (good CRC, 4 us before a start), only the four real starts    real start comes 34 us later
+                      accepted, their stamps unchanged
+``wrap``              a start whose lanes straddle a wrap of the 17-bit stamps,     the start on the wrap comes 494 us after
+                      500 us after the previous one, and a third 1.61 ms later,     the previous one
+                      all accepted with their full start stamps, every pass and
+                      departure at its offset
+``side_loss``         right side leading by 400 ns stops 100 ns into a header,      a left lane misses the same header, three
+                      the start is accepted with A-D live and the right-lost        agree
+                      flag, spacing unchanged, side back within one interval
+``spi``               identification, library address and data read back,           SCLK at 20 MHz
+                      a library write with its address step, a frame cut short,
+                      a dropped library write, SRAM events counted and cleared,
+                      an upset in one copy counted in VOTER_REPAIRS and cleared
+``library``           LIBRARY_READ of a clean word, of the same word right after    the SRAM side answers from the next
+                      a write to it, of a data bit, a check bit and a double        address
+                      error, with the status bits and the address left alone, and
+                      a read strobe while the previous read is pending, dropped
+                      with bit 3 until LIBRARY_STATUS is written
+``library_status``    a read and a write below the library, each refused with       the requests go to 0x10000 and the SRAM
+                      bit 4, a read overtaken by an SRAM reset, lost with bit 5,    reset comes after the word is back
+                      the read-back word kept by both and each bit held until
+                      LIBRARY_STATUS is written
+``reset_half``        a control reset 200 us into an interval on half 0, the next   the copies do not see the schedule's
+                      interval on half 1 and the one after on half 0, every pass    busy slots
+                      and departure of all three at its offset
+``resets``            control reset in an SPI frame, a frame right after it,        none
+                      processing reset in mid-interval, later starts accepted
+====================  ============================================================  ============================================
 
-Not covered yet: a reset of the SRAM domain alone, an access in the very first
-cycle after each reset, the processing-domain event crossing, the schedule against a
-descriptor that arrives late, a window in which all four header slots fill, and a
-lane that leaves the agreeing set between ``SEARCH`` and ``DECIDE``. Triplication is
-checked by the upset injection of the triplicated control.
+Not covered yet: a reset of the SRAM domain alone beyond the library window, an
+access in the very first cycle after each reset, the processing-domain event
+crossing, the schedule against a descriptor that arrives late, a window in which all
+four header slots fill, and a lane that leaves the agreeing set between ``SEARCH``
+and ``DECIDE``. Triplication is checked by the upset injection of the triplicated
+control.
 
 Triplicated control
 -------------------
@@ -967,6 +1012,7 @@ Voter             Bits    Feeds
 ================  ======  ===================================================
 ``bank_voter``    92      ``bank_voted`` into all three copies and the outputs
 ``accept_voter``  790     ``accept_voted`` into all three copies and the outputs
+``parity_voter``  1       only its difference flag, for the repair count
 ================  ======  ===================================================
 
 Every output of the control is a bit of the voted state: ``soft_reset``, the library
@@ -974,7 +1020,7 @@ request with its address and data, ``header_seen``, the accepted interval
 (``accepted_t``, the 110 descriptor bits that start acceptance fills), its two
 valid bits and the two turn counters (``header_rotation`` and ``stamp_turn``) that
 pace the header feeder and the stamp crossings. A copy therefore has no output of
-its own to vote. ``host_response_ready`` is constant. The outputs go straight to their users without another register.
+its own to vote, apart from the parity of its state for the repair count below. ``host_response_ready`` is constant. The outputs go straight to their users without another register.
 ``control_tmr`` widens the accepted interval to ``interval_t`` with the replica and
 weight fields at zero. The descriptor and the library request enter
 request/acknowledge crossings whose source registers load them only while valid is
@@ -984,6 +1030,50 @@ unprotected copy of every output bit, so we left it out. Note that ``soft_reset`
 leaves the domain as an asynchronous reset assertion straight from a voter LUT,
 because the bank registers it beside the count. A single upset does not change that
 LUT's output, but the path has no glitch filter.
+
+Repair count
+~~~~~~~~~~~~
+
+Between upsets the three copies hold the same state, because each loads the same
+voted next state. An upset makes one copy differ only until the next clock edge, so
+the repair count has to look at every copy bit in every cycle. A scan of the voted
+bits a group at a time would see an upset only if it happened to be on that group in
+that cycle, and its multiplexer over the 2,646 copy bits would take about 1,300 LUT4,
+more than a full check. Each copy therefore forms the parity of its own 882 state
+bits (``parity``, an XOR tree of about one LUT4 per three bits), and a one-bit voter,
+``parity_voter``, compares the three parities. A single upset flips the parity of its
+own copy only, so it is always seen. Two upsets in one copy in the same cycle can
+cancel.
+
+We first put the parity trees inside the two state voters. That design passed the
+injection and netlist checks, but out of context with the regions router2 still had
+about 1,800 overused wires after 16 iterations and was stopped, because every copy
+bit then went to two places in the voter band. In the copy the tree reads flip-flops
+of its own region, which has room, and only one bit a copy reaches the voter band.
+The parity output is voted like every other copy output, so the netlist check still
+finds every copy output feeding voters only.
+
+``copies_differ`` from ``control_tmr`` is the OR of ``parity_voter``'s flag and of a
+compare of the three copy resets, so a copy reset by an upset in its synchronizer is
+seen in the cycle of the reset. Such a copy then differs for a second cycle through
+its cleared state, so ``control_unit`` registers the flag and counts its rising edges
+in VOTER_REPAIRS, one for each upset. ``copies_differ`` is the one output of
+``control_tmr`` that is not a bit of the voted state.
+
+====================================  ===========  ==========  =========  ========
+``synth_ecp5 -nowidelut -noflatten``  LUT4 before  LUT4 after  FF before  FF after
+====================================  ===========  ==========  =========  ========
+``control_copy`` own logic, each      0            316         0          0
+``parity_voter``                      (none)       2           (none)     0
+``control_unit``                      5,703        6,665       5,411      5,424
+====================================  ===========  ==========  =========  ========
+
+The count thus costs 950 LUT4 in the copies and the parity voter and 12 more
+elsewhere, about 1.1 LUT4 a voted bit, and the CCU2C count stays at 372. The 13 new
+flip-flops are the two flag registers, the schedule's slot busy bits and their
+synchronizers, the SRAM reset synchronizer, the pending read and the two library
+status bits of "SPI port". The copies and voters now take 4,556 LUT4 and 177 CCU2C,
+inside the 5,400 of the specification's unit table.
 
 Synthesis
 ~~~~~~~~~
@@ -1113,9 +1203,11 @@ released just before the next clock edge. The sweep takes every bit of both stat
 vectors in every copy and the three flip-flops of every copy's reset synchronizer,
 2,655 targets in a shuffled order and at least ten cycles apart. Cycles in which a
 header is compared, the acceptance decides or a register is read or written get an
-extra upset of a random target. Every output of the two units is compared twice in each control cycle and once
-in each processing cycle, and six cycles after each upset all three copies of the
-upset unit must equal the golden state.
+extra upset of a random target. Every output of the two units is compared twice in
+each control cycle and once in each processing cycle, and six cycles after each upset
+all three copies of the upset unit must equal the golden state. At the same check
+the upset unit's VOTER_REPAIRS must equal the number of upsets so far and the golden
+unit's must read zero.
 
 ``tools/check_tmr_netlist.py`` reads the ``synth_ecp5`` JSON. It requires three kept
 ``control_copy`` instances with equal, non-zero register counts and distinct reset
@@ -1129,12 +1221,17 @@ Run                                                        Result
 =========================================================  =====================================
 injection, good design                                     PASS, 2,685 upsets (2,655 sweep, 30
                                                            extra), 662,300 output samples,
-                                                           157,339 state checks
+                                                           157,339 state checks, 2,685 repairs
+                                                           counted and none in the golden unit
 injection, copy 0's library address fed back unvoted       FAIL, host_address differs from
                                                            132.7 us on (copy 0 bank_state bit
                                                            80), as it must
-netlist check, good design                                 PASS, 882 FF per copy, 882 voted
-                                                           bits, 882 voted feedback bits
+injection, state parities left out of the repair count     FAIL, 0 repairs counted for 1 upset
+                                                           (copy 0 accept_state bit 743), as it
+                                                           must
+netlist check, good design                                 PASS, 882 FF per copy, 883 voted
+                                                           bits (882 and the parity), 882 voted
+                                                           feedback bits
 netlist check, keep attributes removed                     FAIL, no kept copy, as it must
 netlist check, library address fed back unvoted (1)        FAIL, bank_state[379:360] of copy 0
                                                            bypass the voters, as it must
@@ -1169,7 +1266,16 @@ control_unit out of context, regions           seed  control clock    processing
 header per lane, one-cycle decision            1     26.3 MHz         51 to 67 MHz
 header slots, stepped decision, filing step    1     66.3 MHz         149.0 MHz
 header slots, stepped decision, filing step    2     81.3 MHz         142.4 MHz
+turning slots, heap placer, no repair count    1     65.1 MHz         115.4 MHz
+same, parity trees in the copies               1     60.0 MHz         109.5 MHz
 =============================================  ====  ===============  ==================
+
+The last two rows are ``tb/tmr/place.sh 1`` on the tree before and after the repair
+count. In both the worst control path runs from a copy through the accept voter's
+``stamp_turn`` bits, the stamp crossings and ``stamp_event`` into copy 2 (15.4 and
+16.7 ns), not through a parity tree. Without the regions the same runs reach 84.7
+and 72.7 MHz. One seed does not tell the parity trees' own share of the loss from
+the spread between placements.
 
 ``flow/ooc.sh``, which reads the sources without ``--keep-hierarchy`` and so merges
 the copies, shows whether the logic itself has slack. With turning slots and stamps it
@@ -1188,9 +1294,9 @@ Not covered
 ~~~~~~~~~~~
 
 Double upsets, upsets in the voters' LUTs and routing, and configuration memory upsets
-are outside the protected state. The VOTER_REPAIRS register counts only the
-``voter_repairs`` input of ``control_unit``. Nothing in the unit detects a copy that
-disagrees with the vote yet, which would cost about one LUT4 per voted bit.
+are outside the protected state. VOTER_REPAIRS misses two upsets in one copy within
+one control cycle and counts two upsets in consecutive cycles once. An upset in the
+parity trees or the flag registers counts a repair that did not happen.
 
 SRAM port protocol
 ------------------

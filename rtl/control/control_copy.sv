@@ -2,8 +2,9 @@
 //
 // Every flip-flop of a copy is inside this module, and its next state comes from
 // the voted state, so triplication needs three instances and a majority voter on
-// each state vector. The copy has no other output, because every output of the
-// control is a bit of the voted state. A single copy feeds its state straight back.
+// each state vector. Every output of the control is a bit of the voted state, so
+// the copy's one other output is the parity of its state, which a one-bit voter
+// compares for the repair count. A single copy feeds its state straight back.
 module control_copy
   import dbf_pkg::*;
   import control_pkg::*;
@@ -15,6 +16,7 @@ module control_copy
   output bank_state_t                          bank_state,
   input  accept_state_t                        accept_voted,
   output accept_state_t                        accept_state,
+  output logic                                 parity,
 
   // SPI port writes
   input  logic                                 write_valid,
@@ -35,6 +37,7 @@ module control_copy
   input  logic                                 epoch_event,
   input  logic [EPOCH_BITS-1:0]                epoch,
   input  logic                                 timebase_restart,
+  input  logic [1:0]                           slot_busy,
 
   // accepted interval taken
   input  logic                                 processing_ready,
@@ -51,8 +54,12 @@ module control_copy
     .clock, .reset,
     .voted (accept_voted), .state (accept_state),
     .counted, .header_active, .header_lane, .header_byte, .header_crc_ok,
-    .stamp_event, .stamp, .epoch_event, .epoch, .timebase_restart,
+    .stamp_event, .stamp, .epoch_event, .epoch, .timebase_restart, .slot_busy,
     .processing_ready, .sram_ready
   );
+
+  // A single upset flips the parity of its own copy alone. The tree sits in the copy's
+  // region beside the flip-flops it reads, and only its one bit travels to a voter.
+  assign parity = ^{bank_state, accept_state};
 
 endmodule

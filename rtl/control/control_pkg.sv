@@ -45,6 +45,8 @@ package control_pkg;
   localparam int LIBRARY_CORRECTED     = 1;
   localparam int LIBRARY_UNCORRECTABLE = 2;
   localparam int LIBRARY_DROPPED       = 3;
+  localparam int LIBRARY_REFUSED       = 4;
+  localparam int LIBRARY_LOST          = 5;
   localparam int LIBRARY_SYNDROME      = 8;
 
   // control clock cycles, 55 MHz
@@ -82,6 +84,8 @@ package control_pkg;
     logic [7:0]                 read_syndrome;
     logic                       read_corrected;
     logic                       read_uncorrectable;
+    logic                       read_refused;
+    logic                       read_lost;
   } host_status_t;
 
   // Value at least a constant, taken bit by bit from the bottom. Synthesis turns a
@@ -116,6 +120,8 @@ package control_pkg;
     library_status[LIBRARY_CORRECTED]     = host.read_corrected;
     library_status[LIBRARY_UNCORRECTABLE] = host.read_uncorrectable;
     library_status[LIBRARY_DROPPED]       = bank.dropped;
+    library_status[LIBRARY_REFUSED]       = host.read_refused;
+    library_status[LIBRARY_LOST]          = host.read_lost;
     library_status[LIBRARY_SYNDROME +: 8] = host.read_syndrome;
 
     words = '0;

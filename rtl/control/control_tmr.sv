@@ -3,9 +3,9 @@
 // Every copy computes its next state from the voted state, so an upset in one copy
 // is outvoted at once and overwritten by the majority at the next clock edge. The
 // copies and the voters stay separate hierarchy through synthesis, and each copy
-// has its own reset synchronizer. Every output is a bit of the voted state, or a
-// decode of it, and goes straight to the crossings and ports, because a register
-// behind the voters would be a single unprotected copy.
+// has its own reset synchronizer. Every output but copies_differ is a bit of the
+// voted state, or a decode of it, and goes straight to the crossings and ports,
+// because a register behind the voters would be a single unprotected copy.
 module control_tmr
   import dbf_pkg::*;
   import control_pkg::*;
@@ -50,13 +50,17 @@ module control_tmr
   input  logic [EPOCH_BITS-1:0]                epoch,
   input  logic                                 timebase_restart,
   output logic [7:0]                           header_seen,
+  input  logic [1:0]                           slot_busy,
 
   // descriptor
   output interval_t                            descriptor,
   output logic                                 processing_valid,
   input  logic                                 processing_ready,
   output logic                                 sram_valid,
-  input  logic                                 sram_ready
+  input  logic                                 sram_ready,
+
+  // a copy that differs from the others, for the repair count
+  output logic                                 copies_differ
 );
 
   bank_state_t   bank_voted;
@@ -64,6 +68,7 @@ module control_tmr
 
   (* keep *) bank_state_t   [2:0] bank_state;
   (* keep *) accept_state_t [2:0] accept_state;
+  (* keep *) logic          [2:0] parity;
 
   // copies
   for (genvar index = 0; index < 3; index++) begin : copies
@@ -71,20 +76,31 @@ module control_tmr
     control_copy copy (
       .clock, .reset (reset[index]),
       .bank_voted, .bank_state (bank_state[index]),
-      .accept_voted, .accept_state (accept_state[index]),
+      .accept_voted, .accept_state (accept_state[index]), .parity (parity[index]),
       .write_valid, .write_address, .write_data, .host_ready,
       .counted, .header_active, .header_lane, .header_byte, .header_crc_ok,
-      .stamp_event, .stamp, .epoch_event, .epoch, .timebase_restart,
+      .stamp_event, .stamp, .epoch_event, .epoch, .timebase_restart, .slot_busy,
       .processing_ready, .sram_ready
     );
   end
 
   // state feedback
+  /* verilator lint_off PINCONNECTEMPTY */
   (* keep_hierarchy *)
-  voter #(.WIDTH($bits(bank_state_t))) bank_voter (.copies (bank_state), .voted (bank_voted));
+  voter #(.WIDTH($bits(bank_state_t))) bank_voter (.copies (bank_state), .differ (), .voted (bank_voted));
 
   (* keep_hierarchy *)
-  voter #(.WIDTH($bits(accept_state_t))) accept_voter (.copies (accept_state), .voted (accept_voted));
+  voter #(.WIDTH($bits(accept_state_t))) accept_voter (.copies (accept_state), .differ (), .voted (accept_voted));
+
+  // Repair flag from the copies' state parities. A copy reset by an upset in its own
+  // synchronizer differs through its reset first.
+  logic parity_differ;
+
+  (* keep_hierarchy *)
+  voter #(.WIDTH(1), .COMPARE(1'b1)) parity_voter (.copies (parity), .voted (), .differ (parity_differ));
+  /* verilator lint_on PINCONNECTEMPTY */
+
+  assign copies_differ = parity_differ || reset[0] != reset[1] || reset[1] != reset[2];
 
   // outputs
   assign soft_reset          = bank_voted.soft_reset;

@@ -20,7 +20,6 @@ module control_unit
   input  logic                          golden_image,
   input  logic [19:0]                   scrub_address,
   input  logic [31:0]                   scrub_passes,
-  input  logic [EVENT_BITS-1:0]         voter_repairs,
 
   output logic                          interval_valid,
   output interval_t                     interval,
@@ -235,7 +234,36 @@ module control_unit
   assign events[COUNT_RAM_CORRECTED]      = processing_counts[0];
   assign events[COUNT_RAM_UNCORRECTABLE]  = processing_counts[1];
   assign events[COUNT_FLAGGED_LINES]      = processing_counts[2];
-  assign events[COUNT_VOTER_REPAIRS]      = voter_repairs;
+
+  // One repair a disagreement. A copy reset by an upset differs for two cycles, first
+  // through its reset and then through its state, and counts once.
+  logic copies_differ, differ_seen, differ_last;
+
+  always_ff @(posedge control_clock or posedge control_reset)
+    if (control_reset) begin
+      differ_seen <= 1'b0;
+      differ_last <= 1'b0;
+    end else begin
+      differ_seen <= copies_differ;
+      differ_last <= differ_seen;
+    end
+
+  assign events[COUNT_VOTER_REPAIRS] = EVENT_BITS'(differ_seen && !differ_last);
+
+  // The SRAM reset is seen here as the library crossings see it, asserted at once, so
+  // the crossing is not ready in any cycle in which it reads high.
+  logic sram_resetting;
+
+  sync_bit #(.RESET_VALUE(1'b1)) sram_reset_sync (
+    .clock(control_clock), .reset(sram_reset), .in(1'b0), .out(sram_resetting));
+
+  // The SRAM side refuses a library request below the library region and does not
+  // answer it, so the refusal is flagged here by the same rule. A read that the SRAM
+  // side has taken is lost if that domain is reset before the word comes back.
+  logic read_pending;
+  wire  library_taken = host_valid && host_ready;
+  wire  library_below = !at_least(32'(host_address), SRAM_LIBRARY_BASE);
+  wire  status_write  = write_valid && write_address == REG_LIBRARY_STATUS;
 
   // Upset counters and the library read-back word, held once. They only report to
   // the host, so an upset changes the value read and nothing else.
@@ -282,9 +310,37 @@ module control_unit
         host_status.read_corrected     <= host_response_corrected;
         host_status.read_uncorrectable <= host_response_double;
       end
+
+      // refused and lost requests, held until LIBRARY_STATUS is written
+      if (library_taken && library_below)
+        host_status.read_refused <= 1'b1;
+      else if (status_write)
+        host_status.read_refused <= 1'b0;
+
+      if (read_pending && sram_resetting)
+        host_status.read_lost <= 1'b1;
+      else if (status_write)
+        host_status.read_lost <= 1'b0;
     end
 
+  always_ff @(posedge control_clock or posedge control_reset)
+    if (control_reset)
+      read_pending <= 1'b0;
+    else if (host_response_valid || sram_resetting)
+      read_pending <= 1'b0;
+    else if (library_taken && !host_write && !library_below)
+      read_pending <= 1'b1;
+
   assign host_response_ready = 1'b1;
+
+  // Schedule slots that hold an interval, so that the first interval after a control
+  // reset does not take the SRAM half of one still in flight
+  logic [1:0] slot_busy, slot_busy_control;
+
+  for (genvar slot = 0; slot < 2; slot++) begin : slot_syncs
+    sync_bit busy_sync (.clock(control_clock), .reset(control_reset), .in(slot_busy[slot]),
+                        .out(slot_busy_control[slot]));
+  end
 
   // triplicated control, one reset synchronizer per copy
   logic          processing_valid, processing_ready;
@@ -297,9 +353,10 @@ module control_unit
     .host_valid, .host_write, .host_address, .host_data, .host_ready,
     .counted, .header_rotation, .stamp_turn, .header_active, .header_lane, .header_byte, .header_crc_ok (header_ok),
     .stamp_event, .stamp (stamp_control[stamp_turn]), .epoch_event, .epoch (epoch_control), .timebase_restart,
-    .header_seen,
+    .header_seen, .slot_busy (slot_busy_control),
     .descriptor, .processing_valid, .processing_ready,
-    .sram_valid (interval_valid), .sram_ready (interval_ready)
+    .sram_valid (interval_valid), .sram_ready (interval_ready),
+    .copies_differ
   );
 
   assign interval = descriptor;
@@ -326,7 +383,7 @@ module control_unit
     .timebase, .restarting (timebase_restarting), .soh_toggle, .stamp_valid, .stamp, .stamp_ready,
     .epoch_valid, .epoch, .epoch_ready,
     .interval_valid (schedule_valid), .interval (schedule_interval), .interval_ready (schedule_ready),
-    .pass_start, .pass_index, .pass_interval, .depart, .depart_interval
+    .pass_start, .pass_index, .pass_interval, .depart, .depart_interval, .slot_busy
   );
 
 endmodule

@@ -34,7 +34,8 @@ module schedule
   output logic [1:0]                  pass_index,
   output interval_t                   pass_interval,
   output logic                        depart,
-  output interval_t                   depart_interval
+  output interval_t                   depart_interval,
+  output logic [1:0]                  slot_busy
 );
 
   localparam int PRIME_CYCLES = 3;
@@ -148,6 +149,7 @@ module schedule
         slot_due[slot]      <= '0;
       end
       slot_fresh      <= '0;
+      slot_busy       <= '0;
       loading         <= '0;
       firing_pass     <= 1'b0;
       firing_depart   <= 1'b0;
@@ -161,6 +163,10 @@ module schedule
     end else begin
       pass_start     <= 1'b0;
       depart         <= 1'b0;
+
+      // a slot is busy from its load to its departure
+      for (int slot = 0; slot < 2; slot++)
+        slot_busy[slot] <= slot_pending[slot] != '0;
 
       // Due flags for the next cycle, age minus the event offset not negative. Every
       // offset is below 2^OFFSET_BITS, so an age with any higher bit set is past all

@@ -43,6 +43,7 @@ module start_accept
   input  logic                               epoch_event,
   input  logic [EPOCH_BITS-1:0]              epoch,
   input  logic                               timebase_restart,
+  input  logic [1:0]                         slot_busy,
 
   // accepted interval taken by the processing and SRAM domains
   input  logic                               processing_ready,
@@ -187,6 +188,10 @@ module start_accept
     full_start     = {voted.epoch[EPOCH_BITS-1:2] + {UPPER_BITS{epoch_below}} + UPPER_BITS'(epoch_above),
                       voted.start};
   end
+
+  // The half alternates, but a control reset restarts it at 0, so a half whose
+  // schedule slot still holds an interval is passed over while the other is idle.
+  wire chosen_half = voted.half ^ (slot_busy[voted.half] && !slot_busy[!voted.half]);
 
   // decision
   logic [3:0] agree_count, ok_count;
@@ -362,7 +367,7 @@ module start_accept
         if (last_byte) begin
           if (voted.commit_accept) begin
             next.accepted.channel_live  = voted.searched_mask;
-            next.accepted.half          = voted.half;
+            next.accepted.half          = chosen_half;
             next.accepted.start_stamp   = full_start;
             next.accepted.left_lost     = !voted.found[0];
             next.accepted.right_lost    = !voted.found[1];
@@ -370,7 +375,7 @@ module start_accept
             next.pending                = 2'b11;
             next.have_last              = 1'b1;
             next.since_start            = '0;
-            next.half                   = !voted.half;
+            next.half                   = !chosen_half;
             // With both sides found the start adder forms left - right.
             if (both_found) begin
               next.offset       = start_sum[SIGN:0];

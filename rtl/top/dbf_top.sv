@@ -149,7 +149,7 @@ module dbf_top
     .control_clock, .control_reset, .control_copy_reset,
     .spi_sck, .spi_cs_n, .spi_mosi, .spi_miso,
     .side_lost, .side_reset_request, .soft_reset,
-    .golden_image (1'b0), .scrub_address ('0), .scrub_passes ('0), .voter_repairs ('0),
+    .golden_image (1'b0), .scrub_address ('0), .scrub_passes ('0),
     .interval_valid, .interval, .interval_ready,
     .host_valid, .host_write, .host_address, .host_data, .host_ready,
     .host_response_valid, .host_response_data, .host_response_corrected, .host_response_double,

@@ -39,6 +39,8 @@ run pass +scenario=wrap
 run pass +scenario=side_loss
 run pass +scenario=spi
 run pass +scenario=library
+run pass +scenario=library_status
+run pass +scenario=reset_half
 run pass +scenario=resets
 run fail +scenario=drift +ppm=20 +bad
 run fail +scenario=false_soh +bad
@@ -46,5 +48,7 @@ run fail +scenario=wrap +bad
 run fail +scenario=side_loss +bad
 run fail +scenario=spi +bad
 run fail +scenario=library +bad
+run fail +scenario=library_status +bad
+run fail +scenario=reset_half +bad
 
 exit $status

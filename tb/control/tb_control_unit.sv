@@ -52,7 +52,7 @@ module tb_control_unit;
     .control_clock, .control_reset, .control_copy_reset({3{control_reset}}),
     .spi_sck, .spi_cs_n, .spi_mosi, .spi_miso,
     .side_lost, .side_reset_request, .soft_reset,
-    .golden_image (1'b0), .scrub_address (20'h01234), .scrub_passes (32'd7), .voter_repairs ('0),
+    .golden_image (1'b0), .scrub_address (20'h01234), .scrub_passes (32'd7),
     .interval_valid, .interval, .interval_ready (1'b1),
     .host_valid, .host_write, .host_address, .host_data, .host_ready,
     .host_response_valid, .host_response_data, .host_response_corrected, .host_response_double,
@@ -64,8 +64,10 @@ module tb_control_unit;
     .timebase, .pass_start, .pass_index, .pass_interval, .depart, .depart_interval
   );
 
-  // checks
-  int errors = 0;
+  // checks, and the scenario of this run
+  int    errors = 0;
+  string scenario;
+  bit    bad;
 
   task automatic fail(input string message);
     errors++;
@@ -227,13 +229,15 @@ module tb_control_unit;
   // SRAM side of the library window. It takes a request when ready and stays busy
   // until it has answered, like the crossing, and answers a read after read_delay
   // with the word decoded as the arbiter does. With +bad it answers from the next
-  // address. host_held_off stands for an SRAM domain that takes nothing.
+  // address. host_held_off stands for an SRAM domain that takes nothing. Like the
+  // arbiter it refuses a request below the library without an answer, and like the
+  // crossing it takes nothing in reset and drops an answer that the reset overtakes.
   logic [71:0] library_words [logic [19:0]];
   logic        host_held_off = 0, model_busy = 0;
   int          library_reads = 0;
   real         read_delay = 200.0;
 
-  assign host_ready = !host_held_off && !model_busy;
+  assign host_ready = !host_held_off && !model_busy && !sram_reset;
 
   function automatic logic [71:0] stored_word(input logic [19:0] address);
     return library_words.exists(address) ? library_words[address] : secded_72_64_encode('0);
@@ -244,16 +248,22 @@ module tb_control_unit;
     if (host_valid && host_ready) begin
       automatic logic [19:0] address = host_address;
       model_busy <= 1'b1;
-      if (host_write) begin
+      if (address < 20'h10000) begin
+        #(100);
+      end else if (host_write) begin
         library_words[address] = secded_72_64_encode(host_data);
         #(100);
       end else begin
         automatic secded_72_64_result_t result;
+        automatic bit overtaken = 1'b0;
         library_reads++;
-        #(read_delay);
-        result = secded_72_64_correct(stored_word(bad ? address + 20'd1 : address));
+        for (real waited = 0.0; waited < read_delay; waited += 10.0) begin
+          #(10.0);
+          overtaken |= sram_reset;
+        end
+        result = secded_72_64_correct(stored_word(bad && scenario == "library" ? address + 20'd1 : address));
         @(posedge control_clock);
-        host_response_valid     <= 1'b1;
+        if (!overtaken && !sram_reset) host_response_valid <= 1'b1;
         host_response_data      <= result.data;
         host_response_syndrome  <= result.syndrome;
         host_response_corrected <= result.corrected;
@@ -298,8 +308,6 @@ module tb_control_unit;
   endtask
 
   // scenarios
-  string scenario;
-  bit    bad;
   int    ppm;
   real   skew [8];
   real   period;
@@ -469,6 +477,20 @@ module tb_control_unit;
         expect_register(REG_SRAM_CORRECTED, 32'd5);
         spi_write(REG_SRAM_CORRECTED, 32'h0);
         expect_register(REG_SRAM_CORRECTED, 32'd0);
+        // one upset in one copy is one voter repair, and the count clears like the others
+        expect_register(REG_VOTER_REPAIRS, 32'd0);
+        begin
+          bank_state_t flipped;
+          @(negedge control_clock);
+          flipped = dut.control.copies[1].copy.bank.state ^ bank_state_t'(1 << 40);
+          force dut.control.copies[1].copy.bank.state = flipped;
+          #1 release dut.control.copies[1].copy.bank.state;
+        end
+        #1_000;
+        expect_register(REG_VOTER_REPAIRS, 32'd1);
+        expect_register(REG_LIBRARY_DATA_LOW, 32'hDEAD_BEEF);
+        spi_write(REG_VOTER_REPAIRS, 32'h0);
+        expect_register(REG_VOTER_REPAIRS, 32'd0);
       end
 
       "library": begin
@@ -512,6 +534,81 @@ module tb_control_unit;
         spi_write(REG_LIBRARY_STATUS, 32'h0);
         expect_register(REG_LIBRARY_STATUS, read_status(word, 1'b0));
         library_read_check(20'h10500, 1'b0);
+      end
+
+      "library_status": begin
+        // A request below the library is refused and a read overtaken by an SRAM reset
+        // is lost. Each sets its bit until LIBRARY_STATUS is written, and the read-back
+        // keeps the last word returned. bad: the requests go to the first library word
+        // and the SRAM reset comes after the answer, so neither bit may be set.
+        logic [71:0] kept;
+        logic [19:0] below;
+        below = bad ? 20'h10000 : 20'h0FFFF;
+        library_words[20'h10400] = secded_72_64_encode(64'h0123_4567_89AB_CDEF);
+        library_words[20'h10600] = secded_72_64_encode(64'h1111_2222_3333_4444);
+        kept = stored_word(20'h10400);
+        library_read_check(20'h10400, 1'b0);
+
+        spi_write(REG_LIBRARY_ADDRESS, {12'd0, below});
+        spi_write(REG_LIBRARY_READ, 32'h0);
+        expect_register(REG_LIBRARY_READ_LOW, 32'h89AB_CDEF);
+        expect_register(REG_LIBRARY_READ_HIGH, 32'h0123_4567);
+        expect_register(REG_LIBRARY_STATUS, read_status(kept, 1'b0) | 32'h10);
+        if (library_reads != 1) fail($sformatf("%0d reads reached the SRAM side, expected 1", library_reads));
+        spi_write(REG_LIBRARY_STATUS, 32'h0);
+        expect_register(REG_LIBRARY_STATUS, read_status(kept, 1'b0));
+
+        spi_write(REG_LIBRARY_ADDRESS, {12'd0, below});
+        spi_write(REG_LIBRARY_DATA_HIGH, 32'h5555_AAAA);
+        expect_register(REG_LIBRARY_STATUS, read_status(kept, 1'b0) | 32'h10);
+        spi_write(REG_LIBRARY_STATUS, 32'h0);
+
+        // the SRAM side takes 3 us to answer and is reset 0.5 us after the strobe
+        read_delay = 3_000.0;
+        spi_write(REG_LIBRARY_ADDRESS, 32'h0001_0600);
+        spi_write(REG_LIBRARY_READ, 32'h0);
+        #(bad ? 4_000 : 500);
+        sram_reset = 1;
+        #1_000;
+        sram_reset = 0;
+        #(bad ? 0 : 3_000);
+        read_delay = 200.0;
+        expect_register(REG_LIBRARY_READ_LOW, 32'h89AB_CDEF);
+        expect_register(REG_LIBRARY_READ_HIGH, 32'h0123_4567);
+        expect_register(REG_LIBRARY_STATUS, read_status(kept, 1'b0) | 32'h20);
+
+        // the next read returns its word and leaves the bit set until it is cleared
+        spi_write(REG_LIBRARY_READ, 32'h0);
+        expect_register(REG_LIBRARY_READ_LOW, 32'h3333_4444);
+        expect_register(REG_LIBRARY_STATUS, read_status(stored_word(20'h10600), 1'b0) | 32'h20);
+        spi_write(REG_LIBRARY_STATUS, 32'h0);
+        expect_register(REG_LIBRARY_STATUS, read_status(stored_word(20'h10600), 1'b0));
+      end
+
+      "reset_half": begin
+        // A control reset 200 us into interval 0 restarts the copies' half at 0. The
+        // next interval must take half 1, because interval 0 holds half 0 until it
+        // departs, and interval 0 must keep its passes and departure. bad: the copies
+        // do not see the schedule's busy slots.
+        if (bad) force dut.slot_busy_control = 2'b00;
+        send_interval(0, skew, 8'hFF);
+        #200_000;
+        control_reset = 1;
+        #100;
+        control_reset = 0;
+        #(period - 200_100);
+        for (int count = 1; count < 3; count++) begin
+          send_interval(count, skew, 8'hFF);
+          #(period);
+        end
+        #1_000_000;
+        if (accepted.size() != 3) fail($sformatf("%0d of 3 starts accepted", accepted.size()));
+        foreach (accepted[index])
+          if (accepted[index].half != ((index == 1) ? 1'b1 : 1'b0))
+            fail($sformatf("interval %0d has half %0d", index, accepted[index].half));
+        if (passes_seen != 4 * accepted.size() || departures_seen != accepted.size())
+          fail($sformatf("%0d passes and %0d departures for %0d intervals", passes_seen, departures_seen,
+                         accepted.size()));
       end
 
       "resets": begin

@@ -14,6 +14,7 @@ rtl="$common rtl/control/control_tmr.sv rtl/control/control_unit.sv"
 
 python3 tb/tmr/plant.py voter rtl/control/control_tmr.sv $out/bad_voter/control_tmr.sv
 python3 tb/tmr/plant.py keep rtl/control/control_tmr.sv $out/bad_keep/control_tmr.sv
+python3 tb/tmr/plant.py repairs rtl/control/control_tmr.sv $out/bad_repairs/control_tmr.sv
 
 verilator --lint-only -Wall --top-module control_unit tb/control/lint.vlt $rtl
 yosys -q -p "read_slang $(echo $rtl) --top control_unit; hierarchy -check -top control_unit"
@@ -40,9 +41,11 @@ synth_good=$!
 simulate good rtl/control/control_tmr.sv
 simulate bad_voter $out/bad_voter/control_tmr.sv &
 simulate_bad=$!
+simulate bad_repairs $out/bad_repairs/control_tmr.sv &
+simulate_repairs=$!
 wait $synth_good
 synth bad_keep $out/bad_keep/control_tmr.sv
-wait $simulate_bad
+wait $simulate_bad $simulate_repairs
 
 # A planted fault must be caught by the check itself: a crash, a time-out or a
 # missing verdict counts as a failure of this script, never as the expected FAIL.
@@ -61,8 +64,11 @@ expect() {
 expect pass "injection" "$(grep -E '^(PASS|FAIL)' $out/good/injection.log | tail -1 || true)"
 expect fail "injection, library address fed back unvoted" \
   "$(grep -E '^(PASS|FAIL)' $out/bad_voter/injection.log | tail -1 || true)"
-grep -E '^(injections|compares|traffic):' $out/good/injection.log || status=1
+expect fail "injection, state parities left out of the repair count" \
+  "$(grep -E '^(PASS|FAIL)' $out/bad_repairs/injection.log | tail -1 || true)"
+grep -E '^(injections|compares|traffic|repairs):' $out/good/injection.log || status=1
 grep -m 3 ERROR $out/bad_voter/injection.log | cut -c1-160 || true
+grep -m 1 ERROR $out/bad_repairs/injection.log | cut -c1-160 || true
 
 python3 tools/check_tmr_netlist.py $out/good/control_unit.json > $out/good/netlist.txt 2>&1 || true
 python3 tools/check_tmr_netlist.py $out/bad_keep/control_unit.json > $out/bad_keep/netlist.txt 2>&1 || true

@@ -71,7 +71,7 @@ module tb_tmr_injection;
       .spi_sck, .spi_cs_n, .spi_mosi, .spi_miso (OUT.spi_miso), \
       .side_lost (OUT.side_lost), .side_reset_request (OUT.side_reset_request), \
       .soft_reset (OUT.soft_reset), \
-      .golden_image (1'b0), .scrub_address (20'h0ABCD), .scrub_passes (32'd3), .voter_repairs ('0), \
+      .golden_image (1'b0), .scrub_address (20'h0ABCD), .scrub_passes (32'd3), \
       .interval_valid (OUT.interval_valid), .interval (OUT.interval), .interval_ready, \
       .host_valid (OUT.host_valid), .host_write (OUT.host_write), .host_address (OUT.host_address), \
       .host_data (OUT.host_data), .host_ready, .host_response_valid, .host_response_data, \
@@ -330,6 +330,12 @@ module tb_tmr_injection;
           fail($sformatf("copy %0d not repaired after upset of %s", copy, describe(injected_target)));
       if (upset_copy_reset !== golden_copy_reset)
         fail($sformatf("copy resets differ after upset of %s", describe(injected_target)));
+      // every upset so far counted once as a voter repair, and none in the golden unit
+      if (upset.host_status.counters[COUNT_VOTER_REPAIRS] !== 32'(injections)
+          || golden.host_status.counters[COUNT_VOTER_REPAIRS] !== 32'd0)
+        fail($sformatf("%0d voter repairs counted for %0d upsets (golden unit %0d) after upset of %s",
+                       upset.host_status.counters[COUNT_VOTER_REPAIRS], injections,
+                       golden.host_status.counters[COUNT_VOTER_REPAIRS], describe(injected_target)));
     end
 
     // next upset
@@ -412,6 +418,9 @@ module tb_tmr_injection;
              compares, checked_states, reset_cycles);
     $display("traffic: %0d intervals accepted, %0d pass starts, %0d departures, %0d host requests",
              accepted, pass_starts, departures, host_requests);
+    $display("repairs: %0d counted for %0d upsets, %0d in the golden unit",
+             upset.host_status.counters[COUNT_VOTER_REPAIRS], injections,
+             golden.host_status.counters[COUNT_VOTER_REPAIRS]);
     if (injections - targeted < TARGETS) fail("sweep incomplete");
     if (upsets_seen != injections) fail($sformatf("only %0d of %0d upsets took effect", upsets_seen, injections));
     if (reset_cycles == 0) fail("no reset synchronizer upset ever reset its copy");

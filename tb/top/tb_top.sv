@@ -376,6 +376,17 @@ module tb_top;
     force_reset(timed_domain, 1'b0);
   end
 
+  // a reset armed to start some time after a moment of the next SPI frame
+  string  armed_domain, armed_moment = "";
+  longint armed_delay_ns;
+  event   armed_request;
+
+  initial forever begin
+    @(armed_request);
+    #(armed_delay_ns * 1000);
+    force_reset(armed_domain, 1'b1);
+  end
+
   task automatic release_on(string moment);
     foreach (release_at[domain])
       if (release_at[domain] == moment) begin
@@ -398,6 +409,10 @@ module tb_top;
       #(SPI_HALF_PS);
       spi_sck = 1'b1;
       if (position == 0) release_on("last_edge");
+      if (position == 0 && armed_moment == "last_edge") begin
+        armed_moment = "";
+        -> armed_request;
+      end
       if (position < 32) read[position] = spi_miso;
       #(SPI_HALF_PS);
       spi_sck = 1'b0;
@@ -447,7 +462,11 @@ module tb_top;
         #(value * 1000);
       end else if (kind == "reset") begin
         // without a duration the reset holds until a release command
-        if ($sscanf(line, "reset %s %d", domain, value) == 2) begin
+        if ($sscanf(line, "reset %s %s %d", domain, moment, value) == 3) begin
+          armed_domain   = domain;
+          armed_moment   = moment;
+          armed_delay_ns = value;
+        end else if ($sscanf(line, "reset %s %d", domain, value) == 2) begin
           timed_domain = domain;
           timed_duration_ns = value;
           -> timed_request;
