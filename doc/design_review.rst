@@ -91,10 +91,12 @@ the SRAM port (``formal/murphi``), which were checked before that RTL was writte
        72 % of the bus, and 82 % without prefetch.
      - medium
      - A 2,048-sample prefetch FIFO per lane and passes 9,000 cycles apart bring the
-       peak to 69 %.
-     - ``tb/top/run.sh full`` reports 53.5 % of the bus per interval at 6,000
-       samples but 83.2 % over the worst 10 us, because both prefetch FIFOs fill
-       back to back. Not met, listed in the README.
+       average to 69 %. Because both FIFOs filled back to back (84.0 % over 10 us),
+       the readers now share a credit of 11/16 of the cycles with capture, derived
+       under "Read pacing" in the specification.
+     - ``tb/top/run.sh full`` (``sram_peak``) reports 48.0 % of the bus per interval at
+       6,000 samples, 52.8 % at 6,600 and 69.8 % over the worst 10 us, all lines
+       bit-exact.
    * - R10
      - The block RAM count was about 25 low (replica store 20, line buffers 40,
        wider IFFT stages 4 per lane).
@@ -139,8 +141,11 @@ the SRAM port (``formal/murphi``), which were checked before that RTL was writte
      - Every data-domain pointer, counter and state machine is reinitialized between
        intervals, and a line is flagged (count flag) if a FIFO is not empty or a
        count is wrong at the end of a pass.
-     - ``test_short_window_sets_count``. Injection into a prefetch pointer: not yet
-       built.
+     - ``test_short_window_sets_count``. ``tb/top/run.sh pointers`` flips a capture
+       FIFO write pointer, a prefetch FIFO read pointer and the line buffer reader's
+       address counter in mid-pass, and only the line of each interval hit differs,
+       flagged. ``tb/sram``: a FIFO clear after a read pointer upset, and a frame one
+       sample short of its W.
    * - R16
      - When one side's clock fails during a header, the four good lanes of eight are
        no majority and the interval is lost.

@@ -137,7 +137,11 @@ word 0x0000000000000001 has check byte 0x07. The all-ones data word has check by
 
 Transient buffers keep one even parity bit per mantissa instead. The bit is the XOR
 of the mantissa's bits, so the mantissa and its parity together hold an even number
-of ones. A word that fails its parity check sets ``FLAG_PARITY`` on its line.
+of ones. A word that fails its parity check sets ``FLAG_PARITY`` on its line. So
+does a prefetch sample that falls outside a pass of exactly W samples from a first
+to a last sample. A capture frame whose last sample is not sample W - 1, a pass whose
+bins skip, and a line whose reader addresses disagree with its own count set
+``FLAG_COUNT``.
 
 SPI register port
 -----------------

@@ -52,7 +52,9 @@ Departure starts      95,000                    after the last pass's first bin 
 The passes are 9,000 cycles apart rather than 8,192, so each lane reads its channel
 from SRAM at the rate of one pass per 9,000 cycles. At 6,600 samples that is
 2 x 6,600 x 3/8 words in 90 us, 55 M words/s, while capture of the next interval
-writes 48 M words/s. The peak is therefore 103 M words/s, 69 % of the 150 MHz bus.
+writes 48 M words/s. The peak is therefore 103 M words/s, 69 % of the 150 MHz bus,
+and the readers are paced so that no 10 us exceeds 70 % (see "Read pacing" under
+the SRAM port protocol).
 
 Departure latency
 ~~~~~~~~~~~~~~~~~
@@ -201,12 +203,43 @@ Upsets and error flags
      - even parity per mantissa
      - line flagged
    * - Pointers, counters, state machines of the data domains
-     - re-initialized between intervals and checked at pass end
-     - at most one line spoiled, or both lanes' lines of one pass where the lanes
-       share the counter; the count check flags an input count that goes wrong
+     - re-initialized between intervals and checked against their own counts
+     - at most the line of the interval they serve, flagged (table below)
    * - Data path pipeline registers
      - none
      - can spoil samples of one line without a flag
+
+Every data-domain FIFO starts empty again once per interval, at a moment when it
+holds nothing in normal operation, so a pointer upset cannot outlive the interval it
+hits. A capture FIFO restarts with each first sample, which it keeps (``async_fifo``
+takes the word offered with ``write_clear``). The prefetch FIFOs, the readers' word
+buffers and counts and the stager's word buffer restart when the stage request for
+the next interval arrives, and that request restarts a reader that is still busy,
+because on the fixed schedule a reader has finished 10,700 cycles earlier. The beam
+reader, its staging FIFO and, when empty, the output FIFO restart at the departure.
+The packer's output queue starts over whenever it is empty.
+
+The checks that find a spoiled line are these. The packer compares the place of each
+last sample in its group with the place that the descriptor's W gives. The lane side
+of each prefetch FIFO checks that every pass runs from a first sample to a last one
+exactly W samples later, and hands any sample that breaks this on as a parity error.
+The lanes flag a pass that runs dry. The beam unit checks that the bins of every pass
+count up from 0 without a gap, and counts the reader's line buffer addresses a second
+time and compares the two at every read and at the end of the line.
+
+The top-level testbench (``tb/top/run.sh pointers``) flips one pointer bit of each
+kind below in mid-pass, in intervals of 1,500 samples at 2,048 points and 2 kHz.
+The lines named are the only ones that may differ from the model, each must carry
+the flag, and every other line, before and after, must be bit-identical.
+
+===========================================  ==========================  ===============
+Upset                                        Lines spoiled               Flag
+===========================================  ==========================  ===============
+capture FIFO write pointer, in the window    that interval's line        count
+prefetch FIFO read pointer, in a pass        that interval's line        parity, count
+beam reader's line buffer address counter,   the line being sent         count
+during departure
+===========================================  ==========================  ===============
 
 The line flags are listed in the interface document. Flags known when the header
 leaves go in the header. Every flag, including those found while the line was being
@@ -1422,6 +1455,45 @@ requests meet capture and lane requests in any cycle.
 The scrubber gets at least the 31 % of the bus that capture and the lanes leave at
 their peak, less staging and host writes. Even at 1 % of the cycles (1.5 M words/s)
 a pass over the 983,040 library words takes 0.66 s.
+
+Read pacing
+~~~~~~~~~~~
+
+Capture and the lane reads must stay at or below 70 % of the bus over any 10 us
+(1,500 cycles), not only on average. Capture brings 8 channels of 16 MS/s, 24 bits
+a sample, which is 3.07 Gb/s or 48 M words/s of 64 data bits, 32.0 % of the 150 MHz
+bus while a window lasts. At 6,600 samples each lane reads 6,600 x 3/8 = 2,475 words
+a pass, so the two lanes need 4,950 words every 90 us, 55.0 M words/s or 36.7 %.
+Left alone, the readers filled both 2,048-sample prefetch FIFOs as fast as the bus
+allowed, and the full-size run measured 84.0 % over the worst 10 us.
+
+The readers therefore draw on a credit that they share with capture
+(``corner_read``). Every SRAM cycle adds 11 to it, every capture write or lane read
+that is granted takes 16, and it stops at 16 words (256). A lane read is loaded only
+while the credit was at least one word (16) in the cycle before. Capture is never
+held back, its writes only spend credit that the readers would otherwise use. The two
+together thus get 11/16 of the bus, 68.75 % or 103.1 M words/s, plus a burst of 16
+words after a quiet spell. The credit can fall below zero, because the flag is one
+cycle old and capture writes can be granted while a loaded read waits, but never by
+more than two words (the corner turn testbench checks this, and its lowest is 24).
+Over any window of T cycles the data halves therefore see at most
+
+``11/16 T + 16 + 2`` commands, which is 1,049 of the 1,050 allowed for T = 1,500.
+
+Whether 68.75 % is enough depends on the prefetch FIFOs. At 6,600 samples the
+window ends at 412.8 us and the next interval's capture starts at 500 us, so the
+first pass (425 to 515 us) is read with nearly the whole share, 137 MS/s a lane
+against the lane's 100 MS/s, and the FIFOs are full again when the second pass
+starts. Passes 1 to 3 overlap capture, which leaves the readers 36.75 %, 55.1 M
+words/s. Each lane then still needs 3 x 6,600 samples less the about 2,040 that its
+FIFO holds, 17,760 samples by the last sample of pass 3, 246 us after pass 1 starts.
+That is 72.2 MS/s or 27.1 M words/s a lane, 54.1 M words/s for both, so 1.0 M
+words/s are in hand. At 6,000 samples the window ends 50 us before the first pass
+and the need is a tenth lower.
+
+The full-size run of ``tb/top/run.sh full`` measures 69.8 % over the worst 10 us,
+with every line bit-exact and the departure unchanged. The pacing only withholds
+lane requests, so the rules above and the models below are unchanged.
 
 Models
 ~~~~~~

@@ -6,7 +6,9 @@
 // to 3 read, add and write it back. From the depart pulse a reader sends the
 // header words, follows the last pass through the buffer, rounds each bin to
 // 16-bit I/Q and then sends the trailer words, all through a dual-clock FIFO
-// to the output word clock.
+// to the output word clock. The incoming bins of every pass and the reader's
+// addresses are checked against their own counts, and a line that breaks either
+// carries the count flag. An idle reader empties both FIFOs at each departure.
 module beam_unit
   import dbf_pkg::*;
 #(
@@ -102,6 +104,8 @@ module beam_unit
   logic [15:0]                share_even, share_odd;
   logic                       lanes_active;
   logic                       lanes_disagree;
+  logic [BIN_BITS-1:0]        expected_bin;
+  logic                       bins_skipped;
   logic [FLAG_BITS-1:0]       lane_flag_union;
   logic [EXPONENT_BITS-1:0]   largest_exponent;
 
@@ -175,6 +179,9 @@ module beam_unit
     lanes_active     <= lane_valid != '0;
     lanes_disagree <= lane_valid != '0
                    && (lane_valid != '1 || `LANE(0, bin) != `LANE(LANES-1, bin));
+    // every pass runs up from bin 0 without skipping a bin
+    if (lane_valid != '0) expected_bin <= incoming_bin + 1'b1;
+    bins_skipped <= lane_valid != '0 && incoming_bin != '0 && incoming_bin != expected_bin;
     bin[0]        <= incoming_bin;
     stage_pass[0] <= pass;
     buffer[0]     <= line_start ? !write_buffer : write_buffer;
@@ -358,6 +365,11 @@ module beam_unit
   logic [FLAG_BITS-1:0]     header_flags, reader_flags;
   logic                     reader_owns;
   logic                     reader_stalled, reader_forced;
+  logic [BIN_BITS:0]        reader_sent;
+  logic                     reader_slipped;
+  logic                     restart, output_restart;
+  localparam int OUTPUT_COUNT_BITS = $clog2(OUTPUT_FIFO_DEPTH) + 1;
+  logic [OUTPUT_COUNT_BITS-1:0] output_count;
   logic [$clog2(PASS_SPACING+1)-1:0] stall_cycles;
   logic                     issue;
   logic [READ_LATENCY:1]    issued;
@@ -459,12 +471,21 @@ module beam_unit
     endcase
   end
 
+  // An idle reader restarts the staging FIFO at the departure, because the last
+  // line left it long before, so an upset pointer lasts one line. The output FIFO
+  // may still be sending the last words of that line, so it restarts only when it
+  // is empty or its count is past its depth.
+  assign restart = depart && read_state == READ_IDLE;
+  assign output_restart = restart && (output_count == '0 || output_count > OUTPUT_COUNT_BITS'(OUTPUT_FIFO_DEPTH));
+
   always_ff @(posedge clock or posedge reset)
     if (reset) begin
       read_state    <= READ_IDLE;
       reader_buffer <= 1'b0;
       reader_bin    <= '0;
       reader_next_bin <= '0;
+      reader_sent    <= '0;
+      reader_slipped <= 1'b0;
       word_count    <= '0;
       header_flags  <= '0;
       reader_flags  <= '0;
@@ -478,6 +499,11 @@ module beam_unit
       issued       <= {issued[READ_LATENCY-1:1], issue};
       sample_push  <= issued[READ_LATENCY];
       control_push <= 1'b0;
+
+      // a second count of the reads, against which every read address is checked
+      reader_slipped <= issue && reader_bin != reader_sent;
+      if (issue) reader_sent <= reader_sent + 1'b1;
+      if (reader_slipped) reader_flags[FLAG_COUNT] <= 1'b1;
 
       if (reader_owns)
         reader_flags <= reader_flags | line_flags[reader_buffer] | flag_set[reader_buffer];
@@ -503,6 +529,7 @@ module beam_unit
             reader_owns   <= 1'b1;
             reader_forced <= 1'b0;
             stall_cycles  <= '0;
+            reader_sent   <= '0;
           end
         READ_HEADER:
           if (!control_push && staging_count < ($clog2(STAGING_DEPTH)+1)'(STAGING_DEPTH - 1)) begin
@@ -526,8 +553,11 @@ module beam_unit
             reader_forced            <= 1'b1;
             reader_flags[FLAG_COUNT] <= 1'b1;
           end
-          if (!same_within && issued == '0 && !sample_push)
+          if (!same_within && issued == '0 && !sample_push) begin
             read_state <= READ_TRAILER;
+            if (reader_sent != {1'b0, reader_interval.window})
+              reader_flags[FLAG_COUNT] <= 1'b1;
+          end
         end
         READ_TRAILER:
           if (!control_push && staging_count < ($clog2(STAGING_DEPTH)+1)'(STAGING_DEPTH - 1)) begin
@@ -552,7 +582,7 @@ module beam_unit
       flag_set[line] = '0;
       if (lanes_active && buffer[0] == 1'(line)) begin
         flag_set[line] = flag_set[line] | lane_flag_union;
-        flag_set[line][FLAG_COUNT] = flag_set[line][FLAG_COUNT] | lanes_disagree;
+        flag_set[line][FLAG_COUNT] = flag_set[line][FLAG_COUNT] | lanes_disagree | bins_skipped;
       end
       if (store_double && valid[WEIGHT_LATENCY] && buffer[WEIGHT_LATENCY] == 1'(line))
         flag_set[line][FLAG_STORE_DOUBLE] = 1'b1;
@@ -636,6 +666,10 @@ module beam_unit
       staging_head  <= '0;
       staging_tail  <= '0;
       staging_count <= '0;
+    end else if (restart) begin
+      staging_head  <= '0;
+      staging_tail  <= '0;
+      staging_count <= '0;
     end else begin
       if (staging_push)
         staging_tail <= staging_tail + 1'b1;
@@ -660,11 +694,12 @@ module beam_unit
   async_fifo #(.WIDTH(43), .DEPTH(OUTPUT_FIFO_DEPTH), .FIELDS(1)) output_fifo (
     .write_clock (clock),
     .write_reset (reset),
-    .write_valid (staging_count != '0),
+    .write_clear (output_restart),
+    .write_valid (staging_count != '0 && !restart),
     .write_data  (crossing_code),
     .write_ready (crossing_ready),
+    .write_count (output_count),
     /* verilator lint_off PINCONNECTEMPTY */
-    .write_count (),
     .read_clock  (output_clock),
     .read_reset  (output_reset),
     .read_valid  (word_valid),

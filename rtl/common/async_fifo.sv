@@ -7,6 +7,7 @@
 // even parity bit on write, checked as the word leaves, so a transient upset in the
 // memory is reported with that word. A reset of either side empties the FIFO on both
 // sides, the other side's copy asserted asynchronously and released on its own clock.
+// A write_clear pulse does the same between frames, keeping a word offered with it.
 
 // Icarus cannot declare an automatic variable in a procedural block, so it gets
 // static ones, which act the same here because each is written before it is read.
@@ -25,6 +26,7 @@ module async_fifo #(
 ) (
   input  logic                write_clock,
   input  logic                write_reset,
+  input  logic                write_clear,
   input  logic                write_valid,
   input  logic [WIDTH-1:0]    write_data,
   output logic                write_ready,
@@ -67,11 +69,15 @@ module async_fifo #(
   // cross resets
   logic read_reset_at_write, write_reset_at_read;
   logic write_flush, read_flush;
+  logic clearing;
 
+  // The cycle after a clear empties the read side through the same path as a write
+  // reset. The write side has already restarted by then and may have written the
+  // word offered with the clear, which the read side finds once it is released.
   sync_bit #(.RESET_VALUE(1'b1)) write_side_reset (
     .clock(write_clock), .reset(read_reset), .in(1'b0), .out(read_reset_at_write));
   sync_bit #(.RESET_VALUE(1'b1)) read_side_reset (
-    .clock(read_clock), .reset(write_reset), .in(1'b0), .out(write_reset_at_read));
+    .clock(read_clock), .reset(write_reset | clearing), .in(1'b0), .out(write_reset_at_read));
 
   assign write_flush = write_reset | read_reset_at_write;
   assign read_flush  = read_reset  | write_reset_at_read;
@@ -83,7 +89,7 @@ module async_fifo #(
   logic           write_full;
 
   assign write_count = write_binary - read_binary_at_write;
-  assign write_ready = !write_flush && !write_full;
+  assign write_ready = !write_flush && (!write_full || write_clear);
 
   always_ff @(posedge write_clock or posedge write_flush)
     if (write_flush) begin
@@ -93,24 +99,33 @@ module async_fifo #(
       read_gray_at_write   <= '0;
       read_binary_at_write <= '0;
       write_full           <= 1'b0;
+      clearing             <= 1'b0;
     end else begin
       `AUTOMATIC logic           push;
       `AUTOMATIC logic [ABITS:0] next;
       `AUTOMATIC logic [ABITS:0] used;
       push = write_valid && write_ready;
-      next = write_binary + (ABITS+1)'(push);
+      next = (write_clear ? '0 : write_binary) + (ABITS+1)'(push);
       used = write_binary - read_binary_at_write;
-      read_gray_meta       <= read_gray;
-      read_gray_at_write   <= read_gray_meta;
-      read_binary_at_write <= from_gray(read_gray_at_write);
-      write_binary         <= next;
-      write_gray           <= to_gray(next);
-      write_full           <= push ? used == (ABITS+1)'(DEPTH - 1) : used == (ABITS+1)'(DEPTH);
+      clearing <= write_clear;
+      if (write_clear) begin
+        read_gray_meta       <= '0;
+        read_gray_at_write   <= '0;
+        read_binary_at_write <= '0;
+        write_full           <= 1'b0;
+      end else begin
+        read_gray_meta       <= read_gray;
+        read_gray_at_write   <= read_gray_meta;
+        read_binary_at_write <= from_gray(read_gray_at_write);
+        write_full           <= push ? used == (ABITS+1)'(DEPTH - 1) : used == (ABITS+1)'(DEPTH);
+      end
+      write_binary <= next;
+      write_gray   <= to_gray(next);
     end
 
   always_ff @(posedge write_clock)
     if (write_valid && write_ready)
-      memory[write_binary[ABITS-1:0]] <= {parity(write_data), write_data};
+      memory[write_clear ? '0 : write_binary[ABITS-1:0]] <= {parity(write_data), write_data};
 
   // read side
   (* async_reg = "true" *) logic [ABITS:0] write_gray_meta, write_gray_at_read;

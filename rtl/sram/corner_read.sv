@@ -1,11 +1,12 @@
 // Read side of the corner turn: two lane readers feeding the prefetch FIFOs
 //
 // Pass p reads channel p into lane 0 and channel p + 4 into lane 1, group by group
-// from the interval's SRAM half. A reader asks for a word only when the prefetch
-// FIFO can take every sample still on its way, so the reads follow the lane's own
-// pace through the pass. Reading starts only once capture has issued the last
-// write of the interval on every live channel. Channels that are not live are sent
-// as zeros without touching the SRAM.
+// from the interval's SRAM half, once capture has issued the interval's last write
+// on every live channel. A reader asks for a word only while the prefetch FIFO can
+// take every sample on its way and while a bus credit, shared with capture and
+// grown by 11/16 of a word a cycle, covers it. Every start empties the FIFOs and
+// restarts the readers, and on the lane side each pass must run from a first to a
+// last sample exactly W samples apart, or its samples are handed on as errors.
 
 // Icarus cannot declare an automatic variable in a procedural block, so it gets
 // static ones, which act the same here because each is written before it is read.
@@ -21,7 +22,10 @@ module corner_read
   import dbf_pkg::*;
 #(
   parameter int PREFETCH_DEPTH = 2048,
-  parameter int BUFFER_WORDS   = 8
+  parameter int BUFFER_WORDS   = 8,
+  parameter int PACE_GAIN      = 11,
+  parameter int PACE_COST      = 16,
+  parameter int PACE_BURST     = 16
 ) (
   input  logic                       clock,
   input  logic                       reset,
@@ -39,6 +43,7 @@ module corner_read
   input  logic [CHANNELS-1:0]        channel_open,
   input  logic [1:0]                 channel_interval [CHANNELS],
   input  logic [CHANNELS-1:0]        channel_done,
+  input  logic                       capture_issued,
 
   output logic                       read_request,
   input  logic                       read_grant,
@@ -49,6 +54,8 @@ module corner_read
 
   input  logic                       lane_clock,
   input  logic                       lane_reset,
+  input  logic                       lane_start,
+  input  logic [12:0]                lane_start_window,
   output logic [LANES-1:0]           prefetch_valid,
   output capture_word_t              prefetch_word [LANES],
   output logic [1:0]                 prefetch_error [LANES],
@@ -108,13 +115,36 @@ module corner_read
     end
   end
 
+  // Bus credit, in 1/PACE_COST of a word. Every cycle adds PACE_GAIN, and every
+  // capture write or lane read takes PACE_COST. A read is loaded only while the
+  // credit covers a word. The flag is taken from the credit register and a loaded
+  // read may wait behind capture writes, so the credit can run up to two words below
+  // zero, which the bound in the specification allows for.
+  localparam int CREDIT_LIMIT = PACE_BURST * PACE_COST;
+  localparam int CREDIT_BITS  = $clog2(CREDIT_LIMIT + 1) + 2;
+
+  logic signed [CREDIT_BITS-1:0] credit;
+  logic                          paced;
+
+  always_ff @(posedge clock or posedge reset)
+    if (reset) begin
+      credit <= CREDIT_BITS'(CREDIT_LIMIT);
+      paced  <= 1'b1;
+    end else begin
+      `AUTOMATIC logic signed [CREDIT_BITS-1:0] next;
+      next = credit + CREDIT_BITS'(PACE_GAIN);
+      if (capture_issued || (read_request && read_grant)) next = next - CREDIT_BITS'(PACE_COST);
+      credit <= (next > CREDIT_BITS'(CREDIT_LIMIT)) ? CREDIT_BITS'(CREDIT_LIMIT) : next;
+      paced  <= credit >= CREDIT_BITS'(PACE_COST);
+    end
+
   always_comb
     for (int lane = 0; lane < LANES; lane++) begin
       `AUTOMATIC logic [2:0] channel;
       channel = {1'(lane), pass[lane]};
       lane_channel[lane] = channel;
       ready_to_issue[lane] = active[lane] && lane_live[lane] && !issue_done[lane] && read_allowed
-        && room[lane];
+        && room[lane] && paced;
     end
 
   // Room for every sample on its way plus one more word, registered, so it counts one
@@ -150,6 +180,8 @@ module corner_read
       read_request <= 1'b0;
       read_address <= '0;
       request_lane <= 1'b0;
+    end else if (start) begin
+      read_request <= 1'b0;
     end else if (!read_request || read_grant) begin
       read_request <= |ready_to_issue;
       read_address <= next_address[issue_lane];
@@ -183,6 +215,23 @@ module corner_read
       if (load) last_lane <= issue_lane;
       tag_lane  <= lanes;
       tag_count <= count;
+      if (start) begin
+        tag_lane  <= '0;
+        tag_count <= '0;
+      end
+    end
+
+  // window of the interval being read, taken on the lane clock when its read is requested
+  logic [12:0] window_end;
+  logic        single_sample;
+
+  always_ff @(posedge lane_clock or posedge lane_reset)
+    if (lane_reset) begin
+      window_end    <= '0;
+      single_sample <= 1'b0;
+    end else if (lane_start) begin
+      window_end    <= lane_start_window - 13'd1;
+      single_sample <= lane_start_window == 13'd1;
     end
 
   // word buffers and unpacking
@@ -207,6 +256,10 @@ module corner_read
 
     always_ff @(posedge clock or posedge reset)
       if (reset) begin
+        write_pointer <= '0;
+        read_pointer  <= '0;
+        stored        <= '0;
+      end else if (start) begin
         write_pointer <= '0;
         read_pointer  <= '0;
         stored        <= '0;
@@ -256,8 +309,8 @@ module corner_read
             if (pass[lane] == 2'd3) active[lane] <= 1'b0;
           end
         end
-        in_flight[lane] <= in_flight[lane] + (BUFFER_BITS+1)'(issued)
-                         - (BUFFER_BITS+1)'(buffer_pop[lane]);
+        in_flight[lane] <= start ? '0 : in_flight[lane] + (BUFFER_BITS+1)'(issued)
+                                          - (BUFFER_BITS+1)'(buffer_pop[lane]);
       end
 
     // unpack the group words, two samples from word 0 and three from words 1 and 2
@@ -334,22 +387,58 @@ module corner_read
       if (reset) begin
         outgoing_valid <= 1'b0;
         outgoing_word  <= '0;
+      end else if (start) begin
+        outgoing_valid <= 1'b0;
       end else if (push_ready[lane]) begin
         outgoing_valid <= push[lane];
         outgoing_word  <= push_word[lane];
       end
 
-    // prefetch FIFO to the lane
+    // prefetch FIFO to the lane, emptied at every start
+    logic [1:0] storage_error;
+
     /* verilator lint_off PINCONNECTEMPTY */
     async_fifo #(.WIDTH($bits(capture_word_t)), .DEPTH(PREFETCH_DEPTH), .FIELDS(2)) prefetch (
-      .write_clock(clock), .write_reset(reset),
-      .write_valid(outgoing_valid), .write_data(outgoing_word),
+      .write_clock(clock), .write_reset(reset), .write_clear(start),
+      .write_valid(outgoing_valid && !start), .write_data(outgoing_word),
       .write_ready(fifo_ready), .write_count(fifo_count[lane]),
       .read_clock(lane_clock), .read_reset(lane_reset),
       .read_valid(prefetch_valid[lane]), .read_data(prefetch_word[lane]),
-      .read_error(prefetch_error[lane]), .read_ready(prefetch_ready[lane]),
+      .read_error(storage_error), .read_ready(prefetch_ready[lane]),
       .read_count());
     /* verilator lint_on PINCONNECTEMPTY */
+
+    // Framing of the samples handed to the lane. A pass must open with a first
+    // sample and close with a last one exactly W samples later. A sample that breaks
+    // this is handed on as a parity error, so the lane flags the line it lands in.
+    // A FIFO pointer upset shows up here as a pass that is too short or too long.
+    logic        expect_first, at_end, framing_error;
+    logic [12:0] position;
+    logic        head_first, head_last;
+
+    assign head_first = prefetch_word[lane][$bits(capture_word_t)-1];
+    assign head_last  = prefetch_word[lane][$bits(capture_word_t)-2];
+    assign framing_error = prefetch_valid[lane]
+        && (head_first ? !expect_first || head_last != single_sample
+                       : expect_first || head_last != at_end);
+    assign prefetch_error[lane] = storage_error | {2{framing_error}};
+
+    always_ff @(posedge lane_clock or posedge lane_reset)
+      if (lane_reset) begin
+        expect_first <= 1'b1;
+        position     <= '0;
+        at_end       <= 1'b0;
+      end else if (lane_start) begin
+        expect_first <= 1'b1;
+        position     <= '0;
+        at_end       <= 1'b0;
+      end else if (prefetch_valid[lane] && prefetch_ready[lane]) begin
+        `AUTOMATIC logic [12:0] next;
+        next = (head_first ? 13'd0 : position) + 13'd1;
+        expect_first <= head_last;
+        position     <= next;
+        at_end       <= next == window_end;
+      end
   end
 
   assign busy      = |active;

@@ -148,7 +148,7 @@ module corner_turn
     .capture_clock, .capture_reset, .capture_valid, .capture_word, .capture_ready,
     .clock(sram_clock), .reset(sram_reset),
     .interval_valid(interval_arrived), .interval_number(interval_held.pulse_count[1:0]),
-    .interval_half(interval_held.half),
+    .interval_half(interval_held.half), .interval_window(interval_held.window),
     .read_busy, .read_half, .read_interval,
     .write_request(capture_request), .write_grant(capture_grant),
     .write_address(capture_address), .write_word(capture_word_coded),
@@ -170,7 +170,10 @@ module corner_turn
   logic [12:0] stage_bin;
   logic [31:0] stage_bin_data;
 
-  assign stage_take = !stager_busy && !read_busy;
+  // A stage request restarts the readers even if they are still busy. On the fixed
+  // schedule they finished the previous interval long before, so only a reader that
+  // an upset has stalled is cut short.
+  assign stage_take = !stager_busy;
 
   // The hold is a slow level from a register, so two flops are enough. It reads as
   // high while this domain is in reset.
@@ -196,10 +199,11 @@ module corner_turn
     .start_half(stage_held.half), .start_window(stage_held.window),
     .start_live(stage_held.channel_live), .busy(read_busy), .read_half, .read_interval,
     .double_error(read_double),
-    .channel_open, .channel_interval, .channel_done,
+    .channel_open, .channel_interval, .channel_done, .capture_issued(capture_grant),
     .read_request(lane_request), .read_grant(lane_grant), .read_address(lane_address),
     .response_valid(lane_response), .response_data, .response_double,
     .lane_clock(processing_clock), .lane_reset(processing_reset),
+    .lane_start(stage_valid && stage_ready), .lane_start_window(stage_interval.window),
     .prefetch_valid, .prefetch_word, .prefetch_error, .prefetch_ready);
 
   // reports to the processing domain
@@ -208,6 +212,7 @@ module corner_turn
   logic report_pending, report_source_ready, read_was_busy;
   logic [STAMP_BITS+FLAG_BITS-1:0] report_held;
   logic [CHANNELS-1:0] parity_seen, overflow_seen;
+  logic parity_kept, overflow_kept;
   logic [31:0] read_pulse_count;
   logic [CHANNELS-1:0] read_live;
 
@@ -222,8 +227,9 @@ module corner_turn
       read_live        <= stage_held.channel_live;
     end
 
-  // capture flags of the interval just read, from each live channel's current or
-  // previous interval, since the lanes finish before any channel is two ahead
+  // Capture flags of the interval being read, from each live channel's current or
+  // previous interval. They are kept from the start of the read, because a false
+  // first sample can move a channel on twice before the read ends.
   always_comb
     for (int channel = 0; channel < CHANNELS; channel++) begin
       parity_seen[channel]   = 1'b0;
@@ -244,8 +250,12 @@ module corner_turn
       report_pending <= 1'b0;
       report_held    <= '0;
       read_was_busy  <= 1'b0;
+      parity_kept    <= 1'b0;
+      overflow_kept  <= 1'b0;
     end else begin
       read_was_busy <= read_busy;
+      parity_kept   <= (stage_arrived && stage_take) ? 1'b0 : parity_kept | (|parity_seen);
+      overflow_kept <= (stage_arrived && stage_take) ? 1'b0 : overflow_kept | (|overflow_seen);
       if (staged_pending && staged_source_ready) staged_pending <= 1'b0;
       if (stage_done) begin
         staged_pending <= 1'b1;
@@ -258,8 +268,8 @@ module corner_turn
         `AUTOMATIC logic [FLAG_BITS-1:0] flags;
         flags = '0;
         flags[FLAG_SRAM_DOUBLE] = read_double;
-        flags[FLAG_PARITY]      = |parity_seen;
-        flags[FLAG_COUNT]       = |overflow_seen;
+        flags[FLAG_PARITY]      = parity_kept | (|parity_seen);
+        flags[FLAG_COUNT]       = overflow_kept | (|overflow_seen);
         report_pending <= 1'b1;
         report_held    <= {read_pulse_count, flags};
       end

@@ -5,7 +5,9 @@
 // complete. A window that ends inside a group is padded with zero words to the group
 // end, so every word the read side fetches carries valid check bits. A channel
 // waits at its first sample until its interval's descriptor has arrived and the
-// lanes no longer read an earlier interval from the same half.
+// lanes no longer read an earlier interval from the same half. Every first sample
+// restarts its capture FIFO empty, and a last sample that does not end exactly W
+// samples sets the channel's count flag.
 
 // Icarus cannot declare an automatic variable in a procedural block, so it gets
 // static ones, which act the same here because each is written before it is read.
@@ -36,6 +38,7 @@ module corner_write
   input  logic                       interval_valid,
   input  logic [1:0]                 interval_number,
   input  logic                       interval_half,
+  input  logic [12:0]                interval_window,
 
   input  logic                       read_busy,
   input  logic                       read_half,
@@ -104,6 +107,7 @@ module corner_write
     /* verilator lint_off PINCONNECTEMPTY */
     async_fifo #(.WIDTH($bits(capture_word_t) + 1), .DEPTH(CAPTURE_DEPTH)) fifo (
       .write_clock(capture_clock[SIDE]), .write_reset(capture_reset[SIDE]),
+      .write_clear(capture_valid[channel] && `WRITTEN(first)),
       .write_valid(capture_valid[channel]),
       .write_data({`WRITTEN(first) ^ `WRITTEN(last), capture_word[channel]}),
       .write_ready(capture_ready[channel]), .write_count(),
@@ -155,15 +159,28 @@ module corner_write
   logic [1:0] interval_count;
   logic       latest_half, described;
 
+  // Sample W - 1 sits at place (W - 1) mod 8 of group (W - 1) / 8, after the words
+  // of the groups before it and those of its own group already complete.
+  logic [12:0] window_end;
+  logic [11:0] latest_last_count;
+  logic [2:0]  latest_last_index;
+
+  assign window_end = interval_window - 13'd1;
+
   always_ff @(posedge clock or posedge reset)
     if (reset) begin
-      interval_count <= '0;
-      latest_half    <= 1'b0;
-      described      <= 1'b0;
+      interval_count    <= '0;
+      latest_half       <= 1'b0;
+      described         <= 1'b0;
+      latest_last_count <= '0;
+      latest_last_index <= '0;
     end else if (interval_valid) begin
-      interval_count <= interval_number;
-      latest_half    <= interval_half;
-      described      <= 1'b1;
+      interval_count    <= interval_number;
+      latest_half       <= interval_half;
+      described         <= 1'b1;
+      latest_last_count <= 12'(3 * window_end[12:3]) + 12'(window_end[2:0] >= 3'd3)
+                         + 12'(window_end[2:0] >= 3'd6);
+      latest_last_index <= window_end[2:0];
     end
 
   wire half_free = !(read_busy && read_half == latest_half && read_interval != interval_count);
@@ -174,6 +191,7 @@ module corner_write
   logic [2:0]  sample_index [CHANNELS];
   logic [11:0] word_count [CHANNELS];
   logic [1:0]  flush_word [CHANNELS];
+  logic [14:0] last_place [CHANNELS];
 
   // round robin choice from registered eligibility. A channel is left out for the two
   // cycles after it is taken, because its state and its FIFO head change only then.
@@ -192,6 +210,7 @@ module corner_write
   logic [63:0] placing_partial;
   logic [11:0] placing_count;
   logic [1:0]  placing_flush_word;
+  logic [14:0] placing_last;
   logic        placing_half, placing_open, placing_done;
 
   always_comb
@@ -332,6 +351,7 @@ module corner_write
       placing_partial    <= '0;
       placing_count      <= '0;
       placing_flush_word <= '0;
+      placing_last       <= '0;
       placing_half       <= 1'b0;
       placing_open       <= 1'b0;
       placing_done       <= 1'b0;
@@ -345,6 +365,7 @@ module corner_write
       placing_partial    <= partial[chosen];
       placing_count      <= word_count[chosen];
       placing_flush_word <= flush_word[chosen];
+      placing_last       <= last_place[chosen];
       placing_half       <= half_chosen;
       placing_open       <= open_chosen;
       placing_done       <= done_chosen;
@@ -402,6 +423,7 @@ module corner_write
   logic [2:0]  index_store;
   logic [11:0] count_store;
   logic [1:0]  flush_store;
+  logic [14:0] last_store;
 
   always_ff @(posedge clock)
     if (placing) begin
@@ -409,6 +431,7 @@ module corner_write
       sample_index[placing_channel] <= index_store;
       word_count[placing_channel]   <= count_store;
       flush_word[placing_channel]   <= flush_store;
+      last_place[placing_channel]   <= last_store;
     end
 
   // word of a group not yet written, from the samples placed so far
@@ -424,6 +447,7 @@ module corner_write
   always_comb begin
     count_in    = starting ? 12'd0 : placing_count;
     half_in     = starting ? latest_half : placing_half;
+    last_store  = starting ? {latest_last_count, latest_last_index} : placing_last;
     index_store = placing_index;
     count_store = emit ? count_in + 1'b1 : count_in;
     flush_store = placing_flush_word;
@@ -512,6 +536,8 @@ module corner_write
           if (placing_error
               || word_in.parity != {^word_in.sample.i, ^word_in.sample.q})
             channel_parity[placing_channel] <= 1'b1;
+          if (word_in.last && {count_in, index_in} != last_store)
+            channel_overflow[placing_channel] <= 1'b1;
           if (word_in.last) begin
             if (index_next == 3'd0) channel_done[placing_channel] <= 1'b1;
             else                    flushing[placing_channel]     <= 1'b1;
@@ -550,6 +576,11 @@ module corner_write
       count = queued + 2'(emit_valid) - 2'(pop);
       if (pop)        queue_head <= queue_head + 1'b1;
       if (emit_valid) queue_tail <= queue_tail + 1'b1;
+      // an empty queue starts over, so an upset pointer lasts one burst of words
+      if (count == 2'd0) begin
+        queue_head <= '0;
+        queue_tail <= '0;
+      end
       queued        <= count;
       write_request <= count != 2'd0;
     end

@@ -205,6 +205,10 @@ module stager
         entries_seen   <= '0;
         reported       <= 1'b0;
         elapsed        <= '0;
+        in_flight      <= '0;
+        write_pointer  <= '0;
+        read_pointer   <= '0;
+        stored         <= '0;
       end
 
       if (state == INDEX) begin

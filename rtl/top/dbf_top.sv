@@ -366,7 +366,9 @@ module dbf_top
     beam_lane_exponent <= lane_exponent;
     beam_lane_flags    <= lane_flags;
 `endif
-    if (report_pulse == beam_interval.pulse_count)
+    // The sequencer moves beam_interval on with a line's first bin, so the first bin
+    // of every pass is left out, or one interval's report would flag the next line.
+    if (report_pulse == beam_interval.pulse_count && !lane_first[0])
       beam_lane_flags[0] <= lane_flags[0] | report_flags;
   end
 

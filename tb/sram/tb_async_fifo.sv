@@ -1,4 +1,4 @@
-// Dual-clock FIFO and handshake testbench, random traffic with resets on each side
+// Dual-clock FIFO and handshake testbench, random traffic with resets, clears and upsets
 `timescale 1ns/1ps
 module tb_async_fifo;
 
@@ -7,6 +7,7 @@ module tb_async_fifo;
 
   logic write_clock = 0, read_clock = 0;
   logic write_reset = 1, read_reset = 1;
+  logic write_clear = 0;
   logic write_valid = 0, read_ready = 0;
   logic [WIDTH-1:0] write_data = '0, read_data;
   logic write_ready, read_valid;
@@ -35,9 +36,15 @@ module tb_async_fifo;
   logic [WIDTH-1:0] next_word = '0;
   logic [31:0] next_message = 32'h1000;
   bit inject = 0, injected = 0;
+  bit checking = 1;
+  int clears = 0;
 
-  // writer
+  // writer, a clear keeps only the word offered with it
   always @(posedge write_clock) begin
+    if (write_clear && !write_reset) begin
+      expected.delete();
+      clears++;
+    end
     if (write_valid && write_ready) begin
       expected.push_back(write_data);
       next_word = next_word + 26'h0123457;
@@ -61,12 +68,14 @@ module tb_async_fifo;
         parity_seen++;
         void'(expected.pop_front());
       end else if (expected.size() == 0) begin
-        $display("ERROR fifo word %h with nothing expected", read_data);
-        errors++;
+        if (checking) begin
+          $display("ERROR fifo word %h with nothing expected", read_data);
+          errors++;
+        end
       end else begin
         logic [WIDTH-1:0] want;
         want = expected.pop_front();
-        if (read_data !== want) begin
+        if (read_data !== want && checking) begin
           $display("ERROR fifo word %h expected %h", read_data, want);
           errors++;
         end
@@ -131,6 +140,28 @@ module tb_async_fifo;
     dut.memory[dut.read_binary[3:0] + 4'd1][3] = !dut.memory[dut.read_binary[3:0] + 4'd1][3];
     #20000;
 
+    // clear with the FIFO full, which must still take the word offered with it
+    wait (write_count == DEPTH);
+    @(negedge write_clock) write_clear = 1;
+    @(negedge write_clock) write_clear = 0;
+    #20000;
+
+    // Upset in the read pointer: words are lost or repeated until the next clear,
+    // after which every word must arrive again.
+    @(negedge read_clock);
+    checking = 0;
+    dut.read_binary[2] = !dut.read_binary[2];
+    #5000;
+    @(negedge write_clock) write_clear = 1;
+    @(negedge write_clock) write_clear = 0;
+    #200;
+    checking = 1;
+    #20000;
+
+    if (clears != 2) begin
+      $display("ERROR %0d clears seen, expected 2", clears);
+      errors++;
+    end
     if (parity_seen != 1) begin
       $display("ERROR parity errors seen %0d, expected 1", parity_seen);
       errors++;

@@ -21,6 +21,7 @@ module tb_corner_path;
   capture_word_t capture_word [CHANNELS];
   logic interval_valid = 0, interval_half = 0;
   logic [1:0] interval_number = '0;
+  logic [12:0] interval_window = '0;
   logic read_busy, read_half;
   logic [1:0] read_interval;
   logic write_request, write_grant;
@@ -40,8 +41,10 @@ module tb_corner_path;
   logic [1:0] start_interval = '0;
   logic [12:0] start_window = '0;
   logic [CHANNELS-1:0] start_live = '1;
+  logic lane_start = 0;
+  logic [12:0] lane_start_window = '0;
   logic double_error;
-  logic read_request, read_grant;
+  logic read_request, read_grant, capture_issued;
   logic [19:0] read_address;
   logic response_valid, response_double;
   logic [63:0] response_data;
@@ -58,6 +61,7 @@ module tb_corner_path;
 
   assign write_grant = write_request;
   assign read_grant  = read_request && !write_request;
+  assign capture_issued = write_grant;
 
   always @(posedge clock) begin
     if (write_grant) begin
@@ -89,6 +93,8 @@ module tb_corner_path;
 
   // capture drivers
   int window_length = 0, pulse_number = 0;
+  int upset_sample = -1;
+  bit checking = 1;
   bit capture_go [2];
   initial begin
     capture_go[0] = 0;
@@ -101,6 +107,9 @@ module tb_corner_path;
         wait (capture_go[side]);
         for (int index = 0; index < window_length; index++) begin
           @(negedge capture_clock[side]);
+          // one write pointer bit of channel C's capture FIFO
+          if (side == 0 && index == upset_sample)
+            writer.capture[2].fifo.write_binary[4] = !writer.capture[2].fifo.write_binary[4];
           for (int lane = 0; lane < 4; lane++) begin
             automatic int channel = side * 4 + lane;
             automatic iq12_t value = sample_value(channel, index, pulse_number);
@@ -138,8 +147,8 @@ module tb_corner_path;
         automatic capture_word_t got = prefetch_word[lane];
         if (lane_pass[lane] >= 4)
           fail($sformatf("lane %0d sample beyond the fourth pass", lane));
-        else if (got.sample !== want || got.first !== (index == 0)
-                 || got.last !== (index == window_length - 1) || prefetch_error[lane] != 0)
+        else if (checking && (got.sample !== want || got.first !== (index == 0)
+                 || got.last !== (index == window_length - 1) || prefetch_error[lane] != 0))
           fail($sformatf("lane %0d channel %0d sample %0d: %h first %b last %b, expected %h",
                          lane, channel, index, got.sample, got.first, got.last, want));
         if (index == window_length - 1) begin
@@ -152,8 +161,9 @@ module tb_corner_path;
     end
   end
 
+  // A described window other than the captured one must set every channel's count flag.
   task automatic run_interval(input int pulse, input int window, input logic [7:0] live,
-                              input int stage_delay);
+                              input int stage_delay, input int described = -1);
     pulse_number = pulse;
     window_length = window;
     live_mask = live;
@@ -163,11 +173,17 @@ module tb_corner_path;
     interval_valid = 1;
     interval_number = 2'(pulse);
     interval_half = 1'(pulse);
+    interval_window = 13'(described < 0 ? window : described);
     @(negedge clock);
     interval_valid = 0;
     capture_go[0] = 1;
     capture_go[1] = 1;
     #(stage_delay);
+    @(negedge lane_clock);
+    lane_start = 1;
+    lane_start_window = 13'(window);
+    @(negedge lane_clock);
+    lane_start = 0;
     @(negedge clock);
     start = 1;
     start_interval = 2'(pulse);
@@ -202,6 +218,21 @@ module tb_corner_path;
     run_interval(3, 1, 8'hFF, 0);
     run_interval(4, 3000, 8'hFF, 0);
     run_interval(5, WINDOW_MAX, 8'hFF, 0);
+    run_interval(6, 50, 8'hFF, 0, 51);
+    if (channel_overflow != '1) fail($sformatf("a 50-sample frame of a 51-sample window flagged %b", channel_overflow));
+    run_interval(7, 51, 8'hFF, 0);
+    run_interval(8, 17, 8'hFF, 0);
+
+    // a capture FIFO pointer upset in mid-window spoils and flags that interval alone
+    checking = 0;
+    upset_sample = 900;
+    run_interval(9, 1500, 8'hFF, 0);
+    upset_sample = -1;
+    checking = 1;
+    if (channel_overflow != 8'b0000_0100)
+      fail($sformatf("the pointer upset flagged channels %b, expected C alone", channel_overflow));
+    run_interval(10, 1500, 8'hFF, 0);
+    run_interval(11, 300, 8'hFF, 0);
     if (|channel_parity || |previous_parity) fail("capture parity flagged");
     if (|channel_overflow || |previous_overflow) fail("capture overflow flagged");
     if (errors == 0) $display("PASS tb_corner_path");

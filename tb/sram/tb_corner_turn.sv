@@ -237,6 +237,25 @@ module tb_corner_turn;
       fail($sformatf("capture write %h into the half being read", dut.capture_address));
     end
 
+  // Capture writes and lane reads together at most 70 % of any 1,500 cycles (10 us),
+  // and the readers' credit never more than two words below zero
+  localparam int BUS_WINDOW = 1500;
+  bit bus_used [BUS_WINDOW];
+  int bus_position = 0, bus_sum = 0, bus_peak = 0, credit_low = 0;
+  always @(negedge sram_clock)
+    if (sram_reset) begin
+      bus_sum = 0;
+      foreach (bus_used[k]) bus_used[k] = 1'b0;
+    end else begin
+      bit used;
+      used = dut.capture_grant || dut.lane_grant;
+      bus_sum += int'(used) - int'(bus_used[bus_position]);
+      bus_used[bus_position] = used;
+      bus_position = (bus_position + 1) % BUS_WINDOW;
+      if (bus_sum > bus_peak) bus_peak = bus_sum;
+      if (int'(dut.reader.credit) < credit_low) credit_low = int'(dut.reader.credit);
+    end
+
   // no port offers or takes a transfer while its side is in reset, sampled just
   // before each rising edge
   always @(negedge capture_clock[0]) begin
@@ -297,11 +316,12 @@ module tb_corner_turn;
   end
 
   // sequences
-  task automatic send_interval(input int pulse, input int half);
+  task automatic send_interval(input int pulse, input int half, input int window);
     @(negedge control_clock);
     interval = '0;
     interval.pulse_count = 32'(pulse);
     interval.half = 1'(half);
+    interval.window = 13'(window);
     interval_valid = 1'b1;
     while (!interval_ready) @(negedge control_clock);
     @(negedge control_clock);
@@ -431,7 +451,7 @@ module tb_corner_turn;
     wait (!capture_go[0] && !capture_go[1]);
     pulse_number = pulse;
     window_length = window;
-    send_interval(pulse, pulse % 2);
+    send_interval(pulse, pulse % 2, window);
     capture_go[0] = 1;
     capture_go[1] = 1;
   endtask
@@ -592,7 +612,7 @@ module tb_corner_turn;
     @(negedge capture_clock[0]);
     capture_reset[0] = 0;
     repeat (8) @(negedge sram_clock);
-    send_interval(8, 0);
+    send_interval(8, 0, 200);
     pulse_number = 8;
     window_length = 200;
     capture_go[0] = 1;
@@ -609,7 +629,7 @@ module tb_corner_turn;
     if (host_ready) fail("host port ready while the SRAM domain is in reset");
     wait (!capture_go[0] && !capture_go[1]);
     fork
-      send_interval(10, 0);
+      send_interval(10, 0, 200);
       begin
         #(200);
         @(negedge sram_clock) sram_reset = 0;
@@ -688,6 +708,9 @@ module tb_corner_turn;
                weight_writes - weights_before);
     end
 
+    $display("bus peak %0d of %0d cycles, lowest credit %0d", bus_peak, BUS_WINDOW, credit_low);
+    if (bus_peak > BUS_WINDOW * 7 / 10) fail($sformatf("capture and lanes took %0d of %0d cycles", bus_peak, BUS_WINDOW));
+    if (credit_low < -32) fail($sformatf("the read credit fell to %0d", credit_low));
     if (errors == 0) $display("PASS tb_corner_turn");
     else             $display("FAIL tb_corner_turn: %0d errors", errors);
     $finish;

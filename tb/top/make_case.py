@@ -144,6 +144,12 @@ def build(case, out):
             if reset["domain"] == "sram" and start <= moment + reset["duration_us"] * 48 and moment < depart:
                 optional.add(number)
 
+    # A pointer upset may spoil the lines that the specification names for it, and
+    # each of them must then carry a flag.
+    spoiled = {k + offset for k, item in enumerate(intervals)
+               for offset in item.get("pointer_upset", {}).get("spoils", [])}
+    optional |= spoiled
+
     # lane files: symbol in bits 9-0, and the line number plus one at each agreeing start of header
     marks = [dict() for _ in range(params.CHANNELS)]
     for number, (_, _, result) in enumerate(results):
@@ -178,7 +184,7 @@ def build(case, out):
             counted = [(j, r) for j, r in counted if j >= k]
     corrected = sum(r.corrected for _, r in counted)
     uncorrectable = sum(r.uncorrectable for _, r in counted)
-    flagged = sum(1 for _, r in counted if r.line.flags)
+    flagged = sum(1 for k, r in counted if r.line.flags or k in spoiled)
     script = ["wait_ns 5000",
               f"R {spi.IDENTIFICATION:04x} {spi.IDENTIFICATION_VALUE:08x} ffffffff spi_identification",
               f"R {spi.VERSION:04x} {spi.VERSION_VALUE:08x} ffffffff spi_identification"]
@@ -251,6 +257,10 @@ def build(case, out):
     for number, (k, (address, bits)) in sorted(upsets.items()):
         events.append(f"upset 0 {slots[k]} {address:05x} {bits:018x} {intervals[k]['name']}")
     for k, item in enumerate(intervals):
+        if "pointer_upset" in item:
+            upset = item["pointer_upset"]
+            events.append(f"pointer {upset['target']} 0 {soh[k][0]} {int(upset['after_soh_us'] * 1000)} "
+                          f"{upset['bit']} {item['name']}")
         if "side_loss" in item:
             loss = item["side_loss"]
             lane = SIDES[loss["side"]][0]

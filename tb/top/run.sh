@@ -76,8 +76,9 @@ case $mode in
   short) cases="short resets weights" ;;
   weights) cases="weights" ;;
   full) cases="full" ;;
+  pointers) cases="pointers" ;;
   planted) cases="smoke" ;;
-  *) fail_all "unknown mode $mode (short, weights, full or planted)" run ;;
+  *) fail_all "unknown mode $mode (short, weights, full, pointers or planted)" run ;;
 esac
 
 for tool in python3 verilator timeout; do
@@ -114,7 +115,7 @@ resets="$resets +define+TB_PROBES"
 
 start=$(date +%s)
 timeout 1800 verilator --binary --timing -j 2 --timescale 1ps/1ps -CFLAGS -O2 -Wno-fatal -Wno-lint -Wno-style \
-  -Mdir "$out/obj" --top-module tb_top -o tb_top $resets \
+  -Mdir "$out/obj" --top-module tb_top -o tb_top -Itb/top $resets \
   $design $prims sim/sram/zbt_sram.sv tb/top/tb_top.sv > "$out/build.log" 2>&1 \
   || { grep -m 20 "%Error" "$out/build.log"; fail_all "Verilator build" build; }
 echo "build $(( $(date +%s) - start )) s"

@@ -307,9 +307,10 @@ module tb_top;
       while ($fgets(line, file) != 0) begin
         if (line.len() < 2 || line[0] == "#") continue;
         void'($sscanf(line, "%s", kind));
-        if (kind != "upset" && kind != "stop") $fatal(1, "tb_top: unknown event '%s'", line);
+        if (kind != "upset" && kind != "stop" && kind != "pointer") $fatal(1, "tb_top: unknown event '%s'", line);
         if (kind != wanted) continue;
-        if (kind == "upset") begin
+        if (kind == "pointer") pointer_event(line, pass);
+        else if (kind == "upset") begin
           if ($sscanf(line, "upset %d %d %h %h %s", lane, symbol, address, mask, name) != 5)
             $fatal(1, "tb_top: bad event '%s'", line);
           if (pass == 0) begin
@@ -326,6 +327,8 @@ module tb_top;
       $fclose(file);
     end
   endtask
+
+  `include "pointer_upsets.svh"
 
   // Domain resets are forced on the net or synchronizer that run.sh names, so
   // each release still goes through the domain's own synchronizer.
@@ -817,6 +820,7 @@ module tb_top;
     fork
       run_events("upset");
       run_events("stop");
+      run_events("pointer");
       run_script();
     join_none
 
@@ -877,6 +881,7 @@ module tb_top;
     if (!script_done) note("spi_counters", 1'b0, "SPI script did not finish");
     foreach (pending_upsets[name])
       if (pending_upsets[name] != 0) note(name, 1'b0, "the SRAM upset found no write to land on");
+    report_pointers();
 
     foreach (checks[name])
       $display("CASE %s %s (%0d checks, %0d failed)", name, failures[name] == 0 ? "PASS" : "FAIL", checks[name],
