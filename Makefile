@@ -107,5 +107,13 @@ crossing-faults:
 interface-budget:
 	$(PYTHON) tools/interface_budget.py $(ROUTED)/routed.json $(ROUTED)/report.json
 
+.PHONY: coverage netlist-sim
+
+coverage:
+	bash tb/coverage/run.sh
+
+netlist-sim: $(BUILD)/synth/dbf_top.json
+	bash tb/netlist/run.sh $<
+
 clean:
 	rm -rf $(BUILD)/*
