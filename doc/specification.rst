@@ -245,6 +245,55 @@ The line flags are listed in the interface document. Flags known when the header
 leaves go in the header. Every flag, including those found while the line was being
 sent, goes in the trailer, which the formatter takes as final.
 
+Lane capture
+------------
+
+Each lane passes its serial input through a DELAYF of 128 taps of 25 ps and an
+IDDRX2F, so one word clock brings four bits. Before it decodes anything the lane
+searches the delay for an edge of the eye on the D21.5 training pattern and then
+samples half a bit (42 taps) away from that edge. A word is clean when it reads
+``1010`` or ``0101``, and a tap gives a clean window when four clean, equal words
+follow six settling cycles. The phase of a clean window is its first bit.
+
+The search runs in these steps:
+
+#. Sweep from tap 0 in steps of eight taps until a tap gives a clean window. A tap
+   that gives none within 16 words is passed over, which is what happens to a tap
+   that sits on the edge, because its samples take either bit. The phase there
+   is the reference. A first clean tap above 42 may have no edge above it inside
+   the range, so the sweep then starts again at tap 0.
+#. Climb eight taps at a time from the last clean tap while the probe gives a clean
+   window of the reference phase. When the probe shows the other phase, or stays
+   unclean, the edge lies between the clean tap and the probe, and the climb goes
+   on one tap at a time from the tap above the clean one.
+#. The first single-tap probe with the other phase, or that stays unclean, is the
+   edge. The lane moves 42 taps down from it, or 41 up when it lies below tap 42,
+   and locks.
+
+An unclean probe is ambiguous, because the training pattern may have ended during
+it. The lane therefore goes back to the clean tap and looks again. A clean window
+there within 16 words means the pattern ran through the probe, because the whole
+round trip takes at most 50 word clocks and the shortest stretch between two
+training sequences is 26 symbols (65 word clocks) of idle, header and one sample.
+Without a clean window the pattern has ended, and the lane waits at the clean tap
+for the next training sequence and probes again, so the search keeps its progress
+from one gap to the next.
+
+A probe costs the move (two cycles a tap), six settling cycles and a window of 4 to
+16 words. With the pattern present throughout, the worst of every step together (a
+sweep past an unclean tap 0, eleven coarse and eight single-tap probes with an
+unclean probe in each climb, and the centring move of 85 cycles) adds up to about
+615 word clocks. No skew meets all of these at once, because an unclean tap 0 puts
+the next edge 83 taps up, between two coarse probes. A sweep over the skews in 29 ps
+steps with 12 ps of random edge jitter gave at most 551 word clocks, and the capture
+testbench holds every lane to 600 word clocks (5.0 us, 240 symbols) from its reset. The interface allows training sequences as short as
+64 symbols (160 word clocks). The end of a sequence costs at most one probe and the
+window at the clean tap, about 45 word clocks, so each sequence advances the search
+by at least 115 word clocks and the 515 that need the pattern take at most five
+sequences after the one in which the reset ends. At 64 symbols a gap the capture
+testbench saw every skew of the sweep lock within 1,094 word clocks and deliver its
+first whole frame in the fourth interval after its reset.
+
 Loss of a capture clock
 -----------------------
 
@@ -253,10 +302,11 @@ stops toggling for 64 control cycles (1.16 us). From then on the side's four cha
 every line and every line carries that side's lost flag. When the clock has toggled
 again for 100 us the side's capture domain is released from reset, its lanes train
 on the next gap's training pattern, and the side rejoins at the first interval start
-whose header it receives whole. With the minimum of 64 training symbols a gap, the
-training search can take several gaps; the capture testbench sees the first whole
-frame in the sixth interval, and the worst case of its search is the eighth, inside
-the ten that the specification allows.
+whose header it receives whole. The hold ends within the interval after the return,
+and the search then needs at most five training sequences of the minimum length, so
+the first whole frame comes by the seventh interval start after the return, inside
+the ten that the specification allows. A loss during the hold or during the search
+starts the hold again from the next return.
 
 Reset of one clock domain
 -------------------------
@@ -830,8 +880,12 @@ calls a side lost after 64 control cycles (1.16 us) without a change, and holds 
 side's capture reset while it is lost and until its clock has run without a gap
 for 5,500 cycles (100 us). The side's lanes then train on the next training
 pattern and count from the first header they deliver, which is the first interval
-start they see whole. In the testbench the right side rejoins at the first
-interval after its clock returns, well inside the ten intervals allowed.
+start they see whole. The ``clock_loss`` case of the top-level testbench stops
+the right side's clock for 1,650 us (3.3 intervals), again 100 us in the next
+interval with a second stop 20 us after that return, and then 2 us into the
+following training pattern, while the lanes search. Each return is followed by a
+line that carries all four lanes again within two interval starts, against the
+ten allowed.
 
 SPI port
 ~~~~~~~~

@@ -2,11 +2,12 @@
 // DELAYF and an IDDRX2F, a gearbox cuts the 4-bit words into symbols aligned on
 // K28.5, and the decoded bytes are deframed into a header and samples.
 //
-// While untrained, the lane steps its DELAYF up from tap 0, one tap for every
-// four clean D21.5 words, and takes the first tap at which the sampled phase of
-// the pattern flips as the edge of the eye. It then moves 42 taps (half a bit of
-// 25 ps taps) away from that edge, downward when the range allows, and holds
-// that tap until a reset or eight code violations in one window start again.
+// While untrained, the lane sweeps its DELAYF up from tap 0 in steps of eight
+// taps until one tap gives a clean D21.5 window, then climbs eight taps at a
+// time and one tap at a time to the first tap where the sampled phase flips or
+// the words stay unclean. That tap is an edge of the eye, and the lane locks
+// 42 taps (half a bit of 25 ps taps) away from it until a reset or eight code
+// violations in one window start the search again.
 module lane_capture
   import dbf_pkg::*;
 (
@@ -30,17 +31,27 @@ module lane_capture
 
   // Half a bit at 480 Mb/s is 1,042 ps, which is 42 taps of 25 ps.
   localparam int HALF_BIT_TAPS    = 42;
+  localparam int COARSE_TAPS      = 8;
   localparam int SETTLE_CYCLES    = 6;
   localparam int WINDOW_WORDS     = 4;
+  localparam int TIMEOUT_WORDS    = 16;
   localparam int RETRAIN_ERRORS   = 8;
   localparam logic [6:0] TAP_LAST = 7'd127;
+
+  // A first clean tap above SWEEP_LAST may have no edge above it within the
+  // range, so the sweep starts again from tap 0 instead.
+  localparam logic [6:0] SWEEP_LAST = TAP_LAST - 7'(2 * HALF_BIT_TAPS + 1);
 
   // input delay and deserializer
   logic delay_loadn;
   logic delay_move;
   logic delay_direction;
   logic delayed;
+
+  // every target lies inside the tap range, so the limit flag is not needed
+  /* verilator lint_off UNUSEDSIGNAL */
   logic delay_limit;
+  /* verilator lint_on UNUSEDSIGNAL */
   logic [3:0] iddr_bits;
 
   DELAYF #(
@@ -81,16 +92,20 @@ module lane_capture
     TRAIN_LOAD,
     TRAIN_SETTLE,
     TRAIN_OBSERVE,
-    TRAIN_STEP,
-    TRAIN_CENTRE,
+    TRAIN_MOVE,
     TRAIN_LOCKED
   } train_state_e;
 
   train_state_e train_state;
   logic [6:0] tap;
-  logic [5:0] centre_steps;
+  logic [5:0] move_steps;
+  logic       centring;
+  logic       coarse;
+  logic       verifying;
+  logic       waiting;
   logic [2:0] settle_count;
   logic [1:0] clean_count;
+  logic [3:0] watch_count;
   logic       reference_phase;
   logic       reference_valid;
   logic       word_clean;
@@ -99,14 +114,20 @@ module lane_capture
 
   assign word_clean = (word == 4'b1010 || word == 4'b0101) && (clean_count == 2'd0 || word == word_previous);
 
-  // One adder moves the tap either way. The search steps only upward, and the
-  // direction is low whenever it does, because it is set only on the way to the
-  // centre, which ends in lock.
-  logic [6:0] tap_moved;
-  logic       tap_far;
+  // observation results
+  logic window_done;
+  logic timed_out;
+  logic same_phase;
+  logic coarse_fits;
+  logic centre_below;
 
-  assign tap_moved = tap + {{6{delay_direction}}, 1'b1};
-  assign tap_far   = tap >= 7'(HALF_BIT_TAPS);
+  assign window_done = word_clean && clean_count == 2'(WINDOW_WORDS - 1);
+  assign timed_out   = !waiting && watch_count == 4'(TIMEOUT_WORDS - 1);
+  assign same_phase  = word[3] == reference_phase;
+  assign coarse_fits = tap <= TAP_LAST - 7'(COARSE_TAPS);
+
+  // The edge is the probe, which is this tap or, while verifying, the next.
+  assign centre_below = verifying ? tap >= 7'(HALF_BIT_TAPS - 1) : tap >= 7'(HALF_BIT_TAPS);
 
   always_ff @(posedge word_clock)
     if (reset || retrain) begin
@@ -115,9 +136,14 @@ module lane_capture
       delay_move <= 1'b0;
       delay_direction <= 1'b0;
       tap <= '0;
-      centre_steps <= '0;
+      move_steps <= '0;
+      centring <= 1'b0;
+      coarse <= 1'b1;
+      verifying <= 1'b0;
+      waiting <= 1'b0;
       settle_count <= '0;
       clean_count <= '0;
+      watch_count <= '0;
       reference_phase <= 1'b0;
       reference_valid <= 1'b0;
       word_previous <= '0;
@@ -128,6 +154,9 @@ module lane_capture
       case (train_state)
         TRAIN_LOAD: begin
           tap <= '0;
+          coarse <= 1'b1;
+          verifying <= 1'b0;
+          waiting <= 1'b0;
           reference_valid <= 1'b0;
           settle_count <= '0;
           train_state <= TRAIN_SETTLE;
@@ -135,50 +164,87 @@ module lane_capture
 
         TRAIN_SETTLE: begin
           clean_count <= '0;
+          watch_count <= '0;
           settle_count <= settle_count + 3'd1;
           if (settle_count == 3'(SETTLE_CYCLES - 1))
             train_state <= TRAIN_OBSERVE;
         end
 
-        // Anything but clean training words restarts the window, so the
-        // search pauses through headers and samples and resumes on the next
-        // training sequence.
-        TRAIN_OBSERVE:
+        // Anything but clean training words restarts the window. A probe that
+        // stays unclean for TIMEOUT_WORDS sends the lane back to the clean tap
+        // below it. Clean words there, sooner than the shortest gap between two
+        // training sequences, show that the pattern never stopped, so the probe
+        // sits on the edge. Otherwise the lane waits at the clean tap for the
+        // next training sequence and probes again.
+        TRAIN_OBSERVE: begin
+          watch_count <= watch_count + 4'd1;
           if (!word_clean)
             clean_count <= '0;
-          else if (clean_count != 2'(WINDOW_WORDS - 1))
+          else if (!window_done)
             clean_count <= clean_count + 2'd1;
-          else if (!reference_valid) begin
+
+          if (window_done && !reference_valid && tap > SWEEP_LAST) begin
+            delay_loadn <= 1'b0;
+            train_state <= TRAIN_LOAD;
+          end else if (window_done && (!reference_valid || waiting || (!verifying && same_phase))) begin
+            // a clean tap, probe above it
             reference_phase <= word[3];
             reference_valid <= 1'b1;
-            train_state <= TRAIN_STEP;
-          end else if (word[3] == reference_phase && (tap == TAP_LAST || delay_limit)) begin
-            train_state <= TRAIN_LOAD;
-            delay_loadn <= 1'b0;
-          end else if (word[3] == reference_phase)
-            train_state <= TRAIN_STEP;
-          else begin
-            centre_steps <= tap_far ? 6'(HALF_BIT_TAPS) : 6'(HALF_BIT_TAPS - 1);
-            delay_direction <= tap_far;
-            train_state <= TRAIN_CENTRE;
+            verifying <= 1'b0;
+            waiting <= 1'b0;
+            if (tap == TAP_LAST) begin
+              delay_loadn <= 1'b0;
+              train_state <= TRAIN_LOAD;
+            end else begin
+              coarse <= coarse && coarse_fits;
+              move_steps <= (coarse && coarse_fits) ? 6'(COARSE_TAPS) : 6'd1;
+              delay_direction <= 1'b0;
+              train_state <= TRAIN_MOVE;
+            end
+          end else if (window_done) begin
+            // The edge lies above the clean tap and at most at the probe. A
+            // coarse probe hands over to single taps from the one above the
+            // clean tap, a single-tap probe is the edge.
+            verifying <= 1'b0;
+            coarse <= 1'b0;
+            if (coarse) begin
+              move_steps <= verifying ? 6'd1 : 6'(COARSE_TAPS - 1);
+              delay_direction <= !verifying;
+            end else begin
+              move_steps <= (centre_below == verifying) ? 6'(HALF_BIT_TAPS - 1) : 6'(HALF_BIT_TAPS);
+              delay_direction <= centre_below;
+              centring <= 1'b1;
+            end
+            train_state <= TRAIN_MOVE;
+          end else if (timed_out && !reference_valid) begin
+            if (coarse_fits) begin
+              move_steps <= 6'(COARSE_TAPS);
+              delay_direction <= 1'b0;
+              train_state <= TRAIN_MOVE;
+            end else begin
+              delay_loadn <= 1'b0;
+              train_state <= TRAIN_LOAD;
+            end
+          end else if (timed_out && verifying)
+            waiting <= 1'b1;
+          else if (timed_out) begin
+            verifying <= 1'b1;
+            move_steps <= coarse ? 6'(COARSE_TAPS) : 6'd1;
+            delay_direction <= 1'b1;
+            train_state <= TRAIN_MOVE;
           end
-
-        TRAIN_STEP: begin
-          delay_direction <= 1'b0;
-          delay_move <= 1'b1;
-          tap <= tap_moved;
-          settle_count <= '0;
-          train_state <= TRAIN_SETTLE;
         end
 
         // one tap every second cycle, the step is taken as MOVE falls
-        TRAIN_CENTRE:
-          if (centre_steps == '0)
+        TRAIN_MOVE:
+          if (move_steps == '0 && centring)
             train_state <= TRAIN_LOCKED;
+          else if (move_steps == '0)
+            train_state <= TRAIN_SETTLE;
           else if (!delay_move) begin
             delay_move <= 1'b1;
-            tap <= tap_moved;
-            centre_steps <= centre_steps - 6'd1;
+            tap <= tap + {{6{delay_direction}}, 1'b1};
+            move_steps <= move_steps - 6'd1;
           end
 
         TRAIN_LOCKED: ;

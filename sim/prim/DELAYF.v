@@ -34,10 +34,38 @@ module DELAYF #(
     else if (DEL_MODE == "USER_DEFINED" && !CFLAG)
       tap <= DIRECTION ? tap - 7'd1 : tap + 7'd1;
 
-  // transport delay, so every edge survives a step
-  /* verilator lint_off ZERODLY */
-  always @(A)
-    Z <= #(tap * TAP_NS) A;
-  /* verilator lint_on ZERODLY */
+  // Transport delay, so every edge survives a step. Each edge waits in a small
+  // ring with its due time, because Verilator holds the process in an
+  // intra-assignment delay and would drop the edges that arrive meanwhile,
+  // which folds every tap past one bit back onto the first bit.
+  localparam integer DEPTH = 8;
+
+  reg     pending_value [0:DEPTH-1];
+  real    pending_time [0:DEPTH-1];
+  integer pending_in;
+  integer pending_out;
+
+  initial begin
+    pending_in = 0;
+    pending_out = 0;
+  end
+
+  always @(A) begin
+    if (pending_in - pending_out == DEPTH)
+      $display("%m: more than %0d edges inside the delay", DEPTH);
+    pending_value[pending_in % DEPTH] = A;
+    pending_time[pending_in % DEPTH] = $realtime + tap * TAP_NS;
+    pending_in = pending_in + 1;
+  end
+
+  always begin
+    wait (pending_out != pending_in);
+    /* verilator lint_off ZERODLY */
+    if (pending_time[pending_out % DEPTH] > $realtime)
+      #(pending_time[pending_out % DEPTH] - $realtime);
+    /* verilator lint_on ZERODLY */
+    Z = pending_value[pending_out % DEPTH];
+    pending_out = pending_out + 1;
+  end
 
 endmodule

@@ -35,6 +35,9 @@ class Case:
     broken_header: tuple = ()   # (lane, interval): a control symbol inside the header
     missing_start: tuple = ()   # (lane, interval): K28.5 where K28.2 belongs
     burst: tuple = ()           # (lane, interval, first sample, count): code violations in a row of samples
+    drift_bits: int = 400       # bits a picosecond of phase drift, 0 for none
+    jitter_ps: int = 0          # random jitter of every data edge, either way
+    search_words: int = 0       # word clocks from the reset to lock, when the pattern runs from the reset
 
 
 CASE_LIST = [
@@ -55,6 +58,23 @@ CASE_LIST = [
     # skews that put the first eye edge near the top of the search on every lane.
     Case("min_training", training=[64] * 12, windows=[4] * 12, interval_symbols=130,
          skews=[40, 2123, 4206, 6289], must_train_by=[8, 8, 8, 8]),
+    # The data edge exactly on a sampling edge at taps 0, 8, 43 and 83 (skew
+    # 2083 - 25 tap ps), with neither drift nor jitter, so a tap on the edge
+    # keeps one race outcome. Lane 0's second edge falls between taps 83 and 84,
+    # lane 2's at tap 126.
+    Case("edge_on_tap", training=[64] * 12, windows=[4] * 12, interval_symbols=130,
+         skews=[0, 1883, 1008, 8], must_train_by=[8, 8, 8, 8], drift_bits=0),
+    # Edges 12 ps either way around tap 0 and on taps 1 and 41, so the taps on
+    # an edge give unclean words.
+    Case("edge_jitter", training=[64] * 12, windows=[4] * 12, interval_symbols=130,
+         skews=[0, 2058, 2078, 1058], must_train_by=[8, 8, 8, 8], drift_bits=0, jitter_ps=12),
+    # A long first training against the specification's search limit: the
+    # slowest skews of a sweep in 29 ps steps with 12 ps of jitter, then edges
+    # on taps 21, 60, 100 and 42.
+    Case("search_slowest", training=[1500, 64], windows=[4, 4], interval_symbols=1600,
+         skews=[0, 87, 116, 290], must_train_by=[0, 0, 0, 0], drift_bits=0, jitter_ps=12, search_words=600),
+    Case("search_spread", training=[1500, 64], windows=[4, 4], interval_symbols=1600,
+         skews=[1558, 583, 1666, 1033], must_train_by=[0, 0, 0, 0], drift_bits=0, jitter_ps=12, search_words=600),
 ]
 
 
@@ -188,6 +208,10 @@ def write_case(case, out):
             expected.append(f"frame {lane} {interval} {header.hex()} {int(crc_ok)} {int(required)} {len(i_values)}")
             for i, q, bad in zip(i_values, q_values, poisoned):
                 expected.append(f"sample {i & 0xFFF:03x} {q & 0xFFF:03x} {int(bad)}")
+    if (case.drift_bits, case.jitter_ps) != (400, 0):
+        expected.append(f"edges {case.drift_bits} {case.jitter_ps}")
+    if case.search_words:
+        expected.append(f"search {case.search_words}")
     if case.reset_interval >= 0:
         window = case.windows[case.reset_interval]
         expected.append(f"reset {starts[case.reset_interval] + 14 + 3 * window // 2} 50 {int(case.clock_stop)}")

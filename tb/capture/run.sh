@@ -66,12 +66,13 @@ expect pass prims_verilator "$out/prims_obj/prims_tb"
 verilator --binary --timing -j 2 -Wno-fatal -Wno-WIDTH --timescale 1ps/1ps -Mdir "$out/side_obj" \
   --top-module side_capture_tb -o side_capture_tb \
   rtl/pkg/dbf_pkg.sv tb/capture/side_capture_tb.sv ${rtl#rtl/pkg/dbf_pkg.sv } $prims > "$out/side_build.log" 2>&1
-for case in traffic retrain min_training; do
+for case in traffic retrain min_training edge_on_tap edge_jitter search_slowest search_spread; do
   expect pass "side_$case" "$out/side_obj/side_capture_tb" +cases=tests/cases/capture/$case
 done
 for plant in header sample crc violation framing poison training centre activity soh; do
   expect fail "side_$plant" "$out/side_obj/side_capture_tb" +cases=tests/cases/capture/traffic +plant=$plant
 done
+expect fail side_search "$out/side_obj/side_capture_tb" +cases=tests/cases/capture/search_slowest +plant=search
 
 # Four-state run in Icarus. Icarus cannot read the package's unpacked array
 # constants, which the capture does not use, so a copy without them is read.

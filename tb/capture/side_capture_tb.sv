@@ -13,8 +13,16 @@ module side_capture_tb;
   localparam int CENTRE_LIMIT_PS = 150;
 
   // The case gives each lane a fixed skew. The phase also drifts by one
-  // picosecond every DRIFT_BITS bits, upward on even lanes and downward on odd ones.
-  localparam int DRIFT_BITS      = 400;
+  // picosecond every drift_bits bits, upward on even lanes and downward on odd
+  // ones, unless the case holds it still. A case can add a random jitter of up
+  // to jitter_ps either way to every data edge, which makes a tap on the edge
+  // sample both bits.
+  int drift_bits = 400;
+  int jitter_ps = 0;
+
+  // With the training pattern running from the reset, every lane must lock
+  // within search_words word clocks of its release, when the case gives a limit.
+  int search_words = 0;
 
   string plant;
   string case_path;
@@ -140,6 +148,10 @@ module side_capture_tb;
         sample_total[sample_lane]++;
       end else if (word == "reset")
         status = $fscanf(fd, "%d %d %d", reset_symbol, reset_symbols, reset_stop);
+      else if (word == "edges")
+        status = $fscanf(fd, "%d %d", drift_bits, jitter_ps);
+      else if (word == "search")
+        status = $fscanf(fd, "%d", search_words);
       else if (word == "counts") begin
         status = $fscanf(fd, "%d %d %d %d %d", lane, count, interval, required, poisoned);
         expected_violations[lane] = count;
@@ -170,6 +182,8 @@ module side_capture_tb;
       expected_retrains[0] = 0;
     else if (plant == "poison")
       expected_poisoned[3][frame_offset[3][2] + 10] = 1'b0;
+    else if (plant == "search")
+      search_words = 100;
   endtask
 
   // forwarded clock, edge aligned with the data at the transmitter, held low while stopped
@@ -184,7 +198,7 @@ module side_capture_tb;
   // serial lanes, least significant bit of each symbol first
   function automatic longint bit_time(input int lane, input longint bit_index);
     longint drift;
-    drift = bit_index / DRIFT_BITS;
+    drift = drift_bits > 0 ? bit_index / drift_bits : 0;
     if (lane % 2 == 1)
       drift = -drift;
     if (plant == "centre" && lane == 2 && bit_index >= 60000)
@@ -192,12 +206,21 @@ module side_capture_tb;
     return START_PS + bit_index * BIT_PS + skew_ps[lane] + drift;
   endfunction
 
+  // a fixed pseudo-random jitter a bit, so every run sees the same edges
+  function automatic longint jitter(input int lane, input longint bit_index);
+    longint mixed;
+    if (jitter_ps == 0)
+      return 0;
+    mixed = (bit_index * 64'd2654435761 + lane * 64'd40503) % 64'd1000003;
+    return mixed % (2 * jitter_ps + 1) - jitter_ps;
+  endfunction
+
   for (genvar lane = 0; lane < LANES; lane++) begin : transmitters
     initial begin
       lane_serial[lane] = 1'b0;
       wait (symbol_count[lane] > 0);
       for (longint bit_index = 0; bit_index < 10 * symbol_count[lane]; bit_index++) begin
-        #(bit_time(lane, bit_index) - $time);
+        #(bit_time(lane, bit_index) + jitter(lane, bit_index) - $time);
         lane_serial[lane] = symbols[lane][bit_index / 10][bit_index % 10];
         if (plant == "training" && lane == 0)
           lane_serial[lane] = 1'b0;
@@ -213,6 +236,8 @@ module side_capture_tb;
   capture_word_t received_word [LANES][MAX_RECEIVED][128];
   int          stray_samples [LANES];
   time         trained_time [LANES];
+  int          trained_cycle [LANES];
+  int          released_cycle = 0;
   int          soh_toggles [LANES];
   int          retrains [LANES];
   logic [3:0]  trained_previous = 4'b0000;
@@ -258,8 +283,10 @@ module side_capture_tb;
 
   always @(posedge word_clock)
     for (int lane = 0; lane < LANES; lane++) begin
-      if (trained[lane] && trained_time[lane] == 0)
+      if (trained[lane] && trained_time[lane] == 0) begin
         trained_time[lane] = $time;
+        trained_cycle[lane] = word_cycles;
+      end
       if (header_valid[lane] && received_count[lane] == MAX_RECEIVED)
         miss($sformatf("lane %0d: more headers than the testbench holds", lane));
       else if (header_valid[lane]) begin
@@ -378,6 +405,7 @@ module side_capture_tb;
     reset <= 1'b0;
     @(posedge word_clock);
     started = 1'b1;
+    released_cycle = word_cycles;
     if (plant == "unknown")
       force dut.lanes[1].capture.header_valid = 1'bx;
 
@@ -412,6 +440,12 @@ module side_capture_tb;
           miss($sformatf("lane %0d samples %0d ps from the bit centre at tap %0d", lane,
                          centre_error(lane, 10 * longint'(symbol_count[lane])), delay_tap[lane]));
       end
+      if (search_words > 0) begin
+        checks++;
+        if (!trained[lane] || trained_cycle[lane] - released_cycle > search_words)
+          miss($sformatf("lane %0d locked %0d word clocks after the reset, the limit is %0d", lane,
+                         trained_cycle[lane] - released_cycle, search_words));
+      end
       if (reset_symbol >= 0)
         check_counts("at the end", lane, 0, 0);
       else
@@ -421,8 +455,9 @@ module side_capture_tb;
       if (soh_toggles[lane] != received_count[lane] + expected_broken[lane])
         miss($sformatf("lane %0d: %0d start-of-header toggles for %0d headers and %0d broken ones", lane,
                        soh_toggles[lane], received_count[lane], expected_broken[lane]));
-      $display("lane %0d: trained at %0t, tap %0d, %0d ps from centre, %0d frames", lane, trained_time[lane],
-               delay_tap[lane], centre_error(lane, 10 * longint'(symbol_count[lane])), received_count[lane]);
+      $display("lane %0d: trained at %0t, %0d word clocks after the reset, tap %0d, %0d ps from centre, %0d frames",
+               lane, trained_time[lane], trained_cycle[lane] - released_cycle, delay_tap[lane],
+               centre_error(lane, 10 * longint'(symbol_count[lane])), received_count[lane]);
     end
 
     for (int lane = 0; lane < LANES; lane++) begin

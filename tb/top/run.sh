@@ -73,12 +73,13 @@ fail_all() {
 }
 
 case $mode in
-  short) cases="short resets weights" ;;
+  short) cases="short resets weights clock_loss" ;;
   weights) cases="weights" ;;
+  clock_loss) cases="clock_loss" ;;
   full) cases="full" ;;
   pointers) cases="pointers" ;;
   planted) cases="smoke" ;;
-  *) fail_all "unknown mode $mode (short, weights, full, pointers or planted)" run ;;
+  *) fail_all "unknown mode $mode (short, weights, clock_loss, full, pointers or planted)" run ;;
 esac
 
 for tool in python3 verilator timeout; do
@@ -89,7 +90,9 @@ mkdir -p "$out"
 
 # stimulus and expected lines
 for name in $cases; do
-  python3 tb/top/make_case.py "tests/cases/top/$name.json" --out "$out/$name" > "$out/$name.make.log" 2>&1 \
+  generator=tb/top/make_case.py
+  [ -f "tb/top/$name.py" ] && generator=tb/top/$name.py
+  python3 "$generator" "tests/cases/top/$name.json" --out "$out/$name" > "$out/$name.make.log" 2>&1 \
     || { cat "$out/$name.make.log"; fail_all "stimulus of $name" "$name"; }
   cat "$out/$name.make.log"
 done

@@ -895,4 +895,6 @@ module tb_top;
     monitor_on = 1'b1;
   end
 
+`include "tb/top/clock_loss.svh"
+
 endmodule
