@@ -622,6 +622,80 @@ separate words of 40 bits would take 2 x 5. The block RAM saved in this way hold
 otherwise be LUT RAM. Out of context the pair takes 112 DP16KD, no more than two
 separate lanes that keep those delays in LUT RAM.
 
+Twiddle tables
+~~~~~~~~~~~~~~
+
+Each table stores the first octant of its circle, one 36-bit word of cosine and sine
+a point, and the rotators unfold the rest by symmetry. The tables of FFT stages 2
+and 4 (8,192 and 2,048 points, 1,024 and 256 words) sit in block RAM with the
+(43,36) code, three DP16KD each. The smaller tables are LUT ROM, part of the
+configuration memory. Port 0 of a table serves FFT stage ``s`` and port 1 serves
+IFFT stage ``14 - s``, for both lanes. Every read is corrected on the way out: a
+single error is masked, and a double error sets ``FLAG_STORE_DOUBLE`` on both lanes'
+lines of the pass whose sample used the word. Word 0 holds the unit twiddle
+(65,536, 0), and the table gives it and the middle point of the octant from
+constants, so no sample uses word 0. This matters for a bypassed stage, which
+multiplies by the unit twiddle while its rotator ignores the uncorrectable flag,
+because the stage does not run. Without the constant, a double error in the data
+bits of word 0 of the 8,192-point table would spoil every 2,048-point line without
+a flag.
+
+A scrubber per block RAM table walks it through port 1 in the cycles whose read no
+sample uses, which are the cycles in which the IFFT rotator's input is not valid.
+The valid bit is delayed two cycles to line up with the rotator's exponent, so the
+lanes' reads keep their timing exactly and compression never waits. The scrubber
+holds one word at a time. It reads the word in a free slot, checks it five cycles
+later in port 1's own decoder, and writes back a word with a single error, in a
+data bit or a check bit, in a later free slot. A data bit error leaves the check
+bits right and a check bit error is the syndrome itself, so the repaired word needs
+no second encoder.
+
+The scrubber takes one word every 6 cycles (1/6 word a cycle) while port 1 is free,
+and a write-back costs 2 cycles more. A sweep therefore takes 6,144 cycles (61.4 us
+at 100 MHz) for the 8,192-point table and 1,536 cycles (15.4 us) for the 2,048-point
+table. The slowest case is four 8,192-point passes back to back. The IFFT stage
+then reads for 8,192 of every 9,000 cycles over 3 x 9,000 + 8,192 = 35,192 cycles,
+which leaves three gaps of 808 cycles, enough for 404 words. A sweep of the larger
+table that starts with the first pass ends (1,024 - 404) x 6 = 3,720 cycles after
+the last one, about 38,900 cycles (389 us) after it began. At the shortest start
+spacing of 49,500 cycles the rest of the interval leaves at least 14,308 free
+cycles, so every word is checked at least once an interval (500 us). In the lane
+testbench a sweep of the 8,192-point table that overlapped four such passes took
+30,714 cycles, and one of the 2,048-point table 17,916.
+
+The scrubber is the only writer, so a scrub read and its write-back cannot be
+overtaken by another write. An upset that lands between them is overwritten by the
+repaired word. The ports can still meet on one word in one cycle:
+
+===============================================  =============================================
+In one cycle                                     Outcome
+===============================================  =============================================
+lane read on port 1 for a sample in use          the scrubber does not take the slot and waits
+scrub write on port 1, lane read of the same     the write waits for a later free slot
+word on port 0 for a sample in use
+scrub write on port 1, lane read of the same     the write goes ahead and the read returns
+word on port 0 for no sample                     undefined data, which nothing uses
+scrub write on port 1, lane read of another      both go ahead
+word on port 0
+===============================================  =============================================
+
+A DP16KD read that meets a write to its word on the other port returns undefined
+data, which is why the write waits. The longest run of port 0 reads of one word is
+2,048 cycles (word 0 in the first quarter of FFT stage 2 at 8,192 points, the lone
+stage at 4,096 points, or a bypassed stage 2 at 2,048 points), so a write-back waits
+at most that long beyond the free slots of port 1. Synthesis is told that such a
+collision is undefined, because an old-data read on port 0 would need a second copy
+of the table. In simulation the colliding read returns the word inverted, so a
+sample in use that met a write would fail the lane testbench.
+
+Each write-back counts one event in ``RAM_CORRECTED``. A double error cannot be
+repaired and stays until the device is configured again. The scrubber counts it in
+``RAM_UNCORRECTABLE`` when it finds it at an address other than the last one it
+counted, so a lasting double error is counted once, and two in one table are
+counted at every sweep. The lanes' reads count nothing. The twiddle events share
+the processing domain's event lines with the replica store and the line buffers,
+so two events of one class in the same cycle count once.
+
 Normalizer, weights and beam
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 

@@ -32,7 +32,10 @@ module compression_lane
   output logic [LANES-1:0]        out_last,
   output lane_out_t                  out [LANES],
   output logic [EXPONENT_BITS-1:0]   out_exponent [LANES],
-  output logic [FLAG_BITS-1:0]       out_flags [LANES]
+  output logic [FLAG_BITS-1:0]       out_flags [LANES],
+
+  output logic                       twiddle_corrected,
+  output logic                       twiddle_uncorrectable
 );
 
   localparam int LANE_LATENCY = lane_latency();
@@ -157,6 +160,8 @@ module compression_lane
   logic [STAGES:0][LOG2N_MAX-1:0] fft_twiddle_exponent, ifft_twiddle_exponent;
   logic [STAGES:0][TWIDDLE_WIDTH-1:0] fft_cosine, fft_sine, ifft_cosine, ifft_sine;
   logic [STAGES:0] fft_uncorrectable, ifft_uncorrectable;
+  logic [TWIDDLE_PAIRS-1:0] fft_twiddle_valid, ifft_twiddle_valid;
+  logic [TWIDDLE_PAIRS-1:0] scrub_corrected, scrub_uncorrectable;
 
   for (genvar stage = 1; stage <= 13; stage += 2) begin : g_no_twiddle
     assign fft_cosine[stage] = '0;
@@ -177,15 +182,34 @@ module compression_lane
   for (genvar stage = 2; stage <= 12; stage += 2) begin : g_twiddle
     localparam int LOG2M = STAGES + 2 - stage;
 
+    // The rotators register their exponent two cycles after the sample enters,
+    // so the valid bits wait as long to mark the reads that a sample uses.
+    logic [1:0] in_use_1, in_use_2;
+
+    always_ff @(posedge clk or posedge reset)
+      if (reset) begin
+        in_use_1 <= '0;
+        in_use_2 <= '0;
+      end else begin
+        in_use_1 <= {ifft_twiddle_valid[stage / 2 - 1], fft_twiddle_valid[stage / 2 - 1]};
+        in_use_2 <= in_use_1;
+      end
+
     lane_twiddle_rom #(.LOG2M(LOG2M)) rom (
-      .clk,
+      .clk, .reset,
       .exponent({ifft_twiddle_exponent[STAGES + 1 - stage][LOG2M-1:0],
                  fft_twiddle_exponent[stage][LOG2M-1:0]}),
+      .in_use(in_use_2),
       .cosine({ifft_cosine[STAGES + 1 - stage], fft_cosine[stage]}),
       .sine({ifft_sine[STAGES + 1 - stage], fft_sine[stage]}),
-      .uncorrectable({ifft_uncorrectable[STAGES + 1 - stage], fft_uncorrectable[stage]})
+      .uncorrectable({ifft_uncorrectable[STAGES + 1 - stage], fft_uncorrectable[stage]}),
+      .scrub_corrected(scrub_corrected[stage / 2 - 1]),
+      .scrub_uncorrectable(scrub_uncorrectable[stage / 2 - 1])
     );
   end
+
+  assign twiddle_corrected = |scrub_corrected;
+  assign twiddle_uncorrectable = |scrub_uncorrectable;
 
   assign fft_ctrl[0] = ctrl_input;
 
@@ -250,6 +274,10 @@ module compression_lane
       );
 
       assign fft_twiddle_exponent[stage] = LOG2N_MAX'(twiddle_exponent);
+
+      if (stage % 2 == 0) begin : g_pair
+        assign fft_twiddle_valid[stage / 2 - 1] = butterfly_ctrl.valid;
+      end
     end else begin : g_last
       assign rotator_ctrl = butterfly_ctrl;
       assign rotator_re = butterfly_re;
@@ -402,6 +430,15 @@ module compression_lane
       );
 
       assign ifft_twiddle_exponent[stage] = LOG2N_MAX'(twiddle_exponent);
+
+      if (stage % 2 == 0) begin : g_pair
+        /* verilator lint_off UNUSEDSIGNAL */
+        lane_ctrl_t rotate_in;
+        /* verilator lint_on UNUSEDSIGNAL */
+
+        assign rotate_in = ifft_ctrl[stage - 1];
+        assign ifft_twiddle_valid[(STAGES + 1 - stage) / 2 - 1] = rotate_in.valid;
+      end
     end else begin : g_first
       assign rotator_ctrl = ifft_ctrl[0];
       assign rotator_re = stage_re;

@@ -1,8 +1,11 @@
 // Twiddle table of M = 2^LOG2M points with two read ports, six cycles from
 // exponent to twiddle.
 // Only the first octant is stored and the rest of the circle is unfolded by
-// symmetry. Tables of 2,048 points and more sit in block RAM with a (43,36)
-// SECDED code, corrected at the read. Smaller ones are LUT ROM.
+// symmetry, with the unit twiddle and the middle point of the octant taken
+// from constants. Tables of 2,048 points and more sit in block RAM with a (43,36)
+// SECDED code, corrected at the read, and a scrubber walks them through port 1
+// in the cycles whose read no sample uses, writing back any word with a single
+// error. Smaller tables are LUT ROM.
 
 // Icarus cannot declare an automatic variable in a procedural block, so it gets
 // static ones, which act the same here because each is written before it is read.
@@ -23,10 +26,14 @@ module lane_twiddle_rom
   parameter int LOG2M = 13
 ) (
   input  logic                             clk,
+  input  logic                             reset,
   input  logic [1:0][LOG2M-1:0]            exponent,
+  input  logic [1:0]                       in_use,
   output logic [1:0][TWIDDLE_WIDTH-1:0]    cosine,
   output logic [1:0][TWIDDLE_WIDTH-1:0]    sine,
-  output logic [1:0]                       uncorrectable
+  output logic [1:0]                       uncorrectable,
+  output logic                             scrub_corrected,
+  output logic                             scrub_uncorrectable
 );
 
   localparam int ENTRIES = 1 << (LOG2M - 3);
@@ -36,6 +43,7 @@ module lane_twiddle_rom
   localparam int WORD = 43;
   localparam int DATA = 36;
   localparam logic [DATA-1:0] MIDDLE_WORD = DATA'({17'(MIDDLE), 16'(MIDDLE)});
+  localparam logic [DATA-1:0] UNIT_WORD = DATA'({17'(1 << 16), 16'(0)});
 
   function automatic logic [WORD*ENTRIES-1:0] octant_table();
     case (LOG2M)
@@ -59,7 +67,12 @@ module lane_twiddle_rom
   logic [1:0] negate_cosine_1, negate_cosine_2, negate_cosine_3, negate_cosine_4, negate_cosine_5;
   logic [1:0] negate_sine_1, negate_sine_2, negate_sine_3, negate_sine_4, negate_sine_5;
   logic [1:0] middle_1, middle_2, middle_3, middle_4;
+  logic [1:0] unit_1, unit_2, unit_3, unit_4;
   logic [1:0][INDEX_BITS-1:0] index_1;
+  logic scrub_take;
+
+  // Icarus cannot bind enum names declared inside a generate block
+  typedef enum logic [1:0] {SCRUB_READ, SCRUB_CHECK, SCRUB_WRITE, SCRUB_WRITTEN} scrub_state_e;
 
   // Each port's word is copied out before bits are taken from it, because Icarus
   // cannot select within a packed element picked by a loop index.
@@ -73,6 +86,7 @@ module lane_twiddle_rom
       negate_cosine_1[port] <= angle[LOG2M-1] ^ angle[LOG2M-2];
       negate_sine_1[port] <= angle[LOG2M-1];
       middle_1[port] <= rest == (LOG2M - 2)'(ENTRIES);
+      unit_1[port] <= rest == '0;
       if (rest > (LOG2M - 2)'(ENTRIES)) index_1[port] <= INDEX_BITS'((2 * ENTRIES) - int'(rest));
       else if (rest == (LOG2M - 2)'(ENTRIES)) index_1[port] <= '0;
       else index_1[port] <= INDEX_BITS'(rest);
@@ -93,9 +107,36 @@ module lane_twiddle_rom
       for (int entry = 0; entry < ENTRIES; entry++)
         table_memory[entry] = TABLE[WORD*entry +: WORD];
 
+    // scrub slot and write-back
+    // Port 1 takes the scrubber's address in a cycle whose read no sample uses.
+    // A write-back also waits while port 0 reads the same word for a sample in
+    // use, because that read would be undefined.
+    scrub_state_e scrub_state;
+    logic [INDEX_BITS-1:0] scrub_address, port_address;
+    logic scrub_writes;
+    logic in_use_1;
+    logic write_enable;
+    logic [WORD-1:0] repair_word;
+
+    assign port_address = scrub_take ? scrub_address : index_1[1];
+    assign write_enable = scrub_take && scrub_writes && !(in_use_1 && index_1[0] == scrub_address);
+
+    always_ff @(posedge clk)
+      if (write_enable) table_memory[port_address] <= repair_word;
+
     always_ff @(posedge clk) begin
       word_2[0] <= table_memory[index_1[0]];
-      word_2[1] <= table_memory[index_1[1]];
+      word_2[1] <= table_memory[port_address];
+      // A DP16KD read that meets a write to its word on the other port is
+      // undefined. Synthesis is told so, which spares port 0 an old-data copy of
+      // the table, and simulation returns the word inverted, so that a sample in
+      // use that meets a write fails the testbenches.
+      if (write_enable && index_1[0] == port_address)
+`ifdef SYNTHESIS
+        word_2[0] <= 'x;
+`else
+        word_2[0] <= ~table_memory[index_1[0]];
+`endif
       word_3 <= word_2;
     end
 
@@ -128,8 +169,87 @@ module lane_twiddle_rom
           if (syndrome == code) matched = 1'b1;
         end
         single_check = syndrome != '0 && (syndrome & (syndrome - 1'b1)) == '0;
-        data_5[port] <= middle_4[port] ? MIDDLE_WORD : DATA'(word_4[port]) ^ flip;
-        uncorrectable_5[port] <= syndrome != '0 && !matched && !single_check;
+        // Word 0 and the middle point feed no sample, so an upset in word 0 cannot
+        // reach a bypassed stage, whose rotator ignores the uncorrectable flag.
+        data_5[port] <= middle_4[port] ? MIDDLE_WORD : unit_4[port] ? UNIT_WORD : DATA'(word_4[port]) ^ flip;
+        uncorrectable_5[port] <= !middle_4[port] && !unit_4[port] && syndrome != '0 && !matched && !single_check;
+      end
+
+    // Check bits of the repaired word. A data bit error leaves them right, and a
+    // check bit error is the syndrome itself.
+    logic [6:0] repair_check_5;
+    logic error_5;
+
+    always_ff @(posedge clk) begin
+      `AUTOMATIC logic [6:0] syndrome;
+      syndrome = syndrome_4[1];
+      repair_check_5 <= word_4[1][WORD-1:DATA]
+                        ^ (((syndrome & (syndrome - 1'b1)) == '0) ? syndrome : '0);
+      error_5 <= syndrome != '0;
+    end
+
+    // scrubber
+    // One word at a time: read in a free slot, check it five cycles later as
+    // port 1's own read, and write back a single error in a later free slot. A
+    // lasting double error is counted once, when it is found at an address other
+    // than the last one counted.
+    logic [5:2] read_stage;
+    logic [INDEX_BITS-1:0] counted_address;
+    logic counted;
+
+    always_ff @(posedge clk or posedge reset)
+      if (reset) begin
+        scrub_state <= SCRUB_READ;
+        scrub_address <= '0;
+        scrub_take <= 1'b0;
+        scrub_writes <= 1'b0;
+        in_use_1 <= 1'b0;
+        read_stage <= '0;
+        repair_word <= '0;
+        counted_address <= '0;
+        counted <= 1'b0;
+        scrub_corrected <= 1'b0;
+        scrub_uncorrectable <= 1'b0;
+      end else begin
+        scrub_take <= !in_use[1] && (scrub_state == SCRUB_READ || scrub_state == SCRUB_WRITE);
+        scrub_writes <= scrub_state == SCRUB_WRITE;
+        in_use_1 <= in_use[0];
+        read_stage <= {read_stage[4:2], scrub_take && !scrub_writes};
+        scrub_corrected <= 1'b0;
+        scrub_uncorrectable <= 1'b0;
+
+        unique case (scrub_state)
+          SCRUB_READ:
+            if (!in_use[1]) scrub_state <= SCRUB_CHECK;
+          SCRUB_CHECK:
+            if (read_stage[5]) begin
+              if (!error_5) begin
+                scrub_address <= scrub_address + 1'b1;
+                scrub_state <= SCRUB_READ;
+              end else if (uncorrectable_5[1]) begin
+                scrub_uncorrectable <= !counted || counted_address != scrub_address;
+                counted_address <= scrub_address;
+                counted <= 1'b1;
+                scrub_address <= scrub_address + 1'b1;
+                scrub_state <= SCRUB_READ;
+              end else begin
+                repair_word <= {repair_check_5, data_5[1]};
+                scrub_state <= SCRUB_WRITE;
+              end
+            end
+          SCRUB_WRITE:
+            if (!in_use[1]) scrub_state <= SCRUB_WRITTEN;
+          SCRUB_WRITTEN:
+            if (write_enable) begin
+              scrub_corrected <= 1'b1;
+              scrub_address <= scrub_address + 1'b1;
+              scrub_state <= SCRUB_READ;
+            end else begin
+              scrub_state <= SCRUB_WRITE;
+            end
+          default:
+            scrub_state <= SCRUB_READ;
+        endcase
       end
 
   end else begin : g_logic
@@ -144,10 +264,19 @@ module lane_twiddle_rom
         index_2[port] <= index_1[port];
         index_3[port] <= index_2[port];
         data_4[port] <= TABLE[WORD*index_3[port] +: DATA];
-        data_5[port] <= (ENTRIES > 1 && middle_4[port]) ? MIDDLE_WORD : data_4[port];
+        data_5[port] <= (ENTRIES > 1 && middle_4[port]) ? MIDDLE_WORD : unit_4[port] ? UNIT_WORD : data_4[port];
       end
 
     assign uncorrectable_5 = '0;
+    assign scrub_take = 1'b0;
+    assign scrub_corrected = 1'b0;
+    assign scrub_uncorrectable = 1'b0;
+
+    // a LUT ROM has no scrubber, so reset and in_use go unused
+    /* verilator lint_off UNUSEDSIGNAL */
+    logic unused;
+    assign unused = reset ^ (^in_use);
+    /* verilator lint_on UNUSEDSIGNAL */
   end
 
   always_ff @(posedge clk) begin
@@ -163,9 +292,13 @@ module lane_twiddle_rom
     negate_sine_3 <= negate_sine_2;
     negate_sine_4 <= negate_sine_3;
     negate_sine_5 <= negate_sine_4;
-    middle_2 <= middle_1;
+    // a scrub read passes the check without the constants
+    middle_2 <= {middle_1[1] && !scrub_take, middle_1[0]};
     middle_3 <= middle_2;
     middle_4 <= middle_3;
+    unit_2 <= {unit_1[1] && !scrub_take, unit_1[0]};
+    unit_3 <= unit_2;
+    unit_4 <= unit_3;
   end
 
   // octant and quadrant unfold

@@ -129,6 +129,7 @@ module dbf_top
   logic                       sram_corrected, sram_uncorrectable;
   logic                       replica_corrected, replica_error;
   logic                       line_corrected, line_uncorrectable, line_flagged;
+  logic                       twiddle_corrected, twiddle_uncorrectable;
   logic [STAMP_BITS-1:0]      timebase;
   logic                       pass_start, depart;
   logic [1:0]                 pass_index;
@@ -142,8 +143,8 @@ module dbf_top
     if (processing_reset)
       processing_events <= '0;
     else
-      processing_events <= {line_flagged, replica_error | line_uncorrectable,
-                            replica_corrected | line_corrected};
+      processing_events <= {line_flagged, replica_error | line_uncorrectable | twiddle_uncorrectable,
+                            replica_corrected | line_corrected | twiddle_corrected};
 
   control_unit control (
     .control_clock, .control_reset, .control_copy_reset,
@@ -328,7 +329,8 @@ module dbf_top
     .sample_parity (lane_sample_parity), .sample_empty (lane_sample_empty),
     .replica_address, .replica_read, .replica_data, .replica_error,
     .out_valid (lane_valid), .out_first (lane_first), .out_last (lane_last),
-    .out (lane_data), .out_exponent (lane_exponent), .out_flags (lane_flags)
+    .out (lane_data), .out_exponent (lane_exponent), .out_flags (lane_flags),
+    .twiddle_corrected, .twiddle_uncorrectable
   );
 
   // lane outputs wait one cycle for the sequencer's registered pass and line start

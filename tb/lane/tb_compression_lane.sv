@@ -25,6 +25,7 @@ module tb_compression_lane;
   lane_out_t out [LANES];
   logic [EXPONENT_BITS-1:0] out_exponent [LANES];
   logic [FLAG_BITS-1:0] out_flags [LANES];
+  logic twiddle_corrected, twiddle_uncorrectable;
 
   always #5 clk = !clk;
 
@@ -50,6 +51,10 @@ module tb_compression_lane;
   int replica_error_at [MAX_PASSES];
   int twiddle_flips;
   bit data_checked [MAX_PASSES][LANES];
+  int scrub_table, scrub_word;
+  int scrub_single_at [MAX_PASSES];
+  int scrub_double_at [MAX_PASSES];
+  int scrub_collide_at [MAX_PASSES];
 
   initial begin
     string directory, key;
@@ -57,9 +62,20 @@ module tb_compression_lane;
     if (!$value$plusargs("passes=%d", passes)) passes = 1;
     if (!$value$plusargs("spacing=%d", spacing)) spacing = PASS_SPACING;
     if (!$value$plusargs("twiddle_flips=%d", twiddle_flips)) twiddle_flips = 0;
+    if (!$value$plusargs("scrub_table=%d", scrub_table)) scrub_table = 2;
+    if (!$value$plusargs("scrub_word=%d", scrub_word)) scrub_word = 5;
+    if (scrub_table != 2 && scrub_table != 4) $fatal(1, "+scrub_table=%0d is not a block RAM table", scrub_table);
+    if (scrub_word < 0 || scrub_word >= table_entries(scrub_table))
+      $fatal(1, "+scrub_word=%0d is outside the table", scrub_word);
     for (int pass = 0; pass < passes; pass++) begin
       key = $sformatf("replica_error%0d=%%d", pass);
       if (!$value$plusargs(key, replica_error_at[pass])) replica_error_at[pass] = -1;
+      key = $sformatf("scrub_single%0d=%%d", pass);
+      if (!$value$plusargs(key, scrub_single_at[pass])) scrub_single_at[pass] = -1;
+      key = $sformatf("scrub_double%0d=%%d", pass);
+      if (!$value$plusargs(key, scrub_double_at[pass])) scrub_double_at[pass] = -1;
+      key = $sformatf("scrub_collide%0d=%%d", pass);
+      if (!$value$plusargs(key, scrub_collide_at[pass])) scrub_collide_at[pass] = -1;
       for (int lane = 0; lane < LANES; lane++) begin
         key = $sformatf("case%0d.%0d=%%s", pass, lane);
         if (!$value$plusargs(key, directory)) $fatal(1, "no +case%0d.%0d", pass, lane);
@@ -111,6 +127,16 @@ module tb_compression_lane;
           case_flags[pass][lane][FLAG_STORE_DOUBLE] = 1'b1;
           data_checked[pass][lane] = 1'b0;
         end
+        // A double upset lasts, so every later pass that reads the word is
+        // flagged. The 8,192-point table's odd words are read only at 8,192
+        // points, its even words at 4,096 points too. Word 0 holds the unit
+        // twiddle, which the table gives from a constant, so it flags nothing.
+        for (int earlier = 0; earlier <= pass; earlier++)
+          if (scrub_double_at[earlier] >= 0 && scrub_word != 0
+              && (scrub_table == 4 || case_log2n[pass] == 13 || (case_log2n[pass] == 12 && scrub_word % 2 == 0))) begin
+            case_flags[pass][lane][FLAG_STORE_DOUBLE] = 1'b1;
+            data_checked[pass][lane] = 1'b0;
+          end
         $display("pass %0d lane %0d: %s N=%0d W=%0d exponent=%0d", pass, lane, directory,
                  1 << case_log2n[pass], case_window[pass], case_exponent[pass][lane]);
       end
@@ -209,6 +235,145 @@ module tb_compression_lane;
           !dut.g_twiddle[2].rom.g_block.table_memory[5][3 + 11 * flip];
   end
 
+  // Scrub faults. The word is picked by +scrub_table (the table at FFT stage 2
+  // or 4) and +scrub_word. A single upset must be written back within one
+  // interval of 50,000 cycles and a double one must stay as it is. For a
+  // collision the testbench waits until port 0 reads the table in ascending
+  // order for samples in use, plants a single upset in the word that port 0
+  // will read SCRUB_LEAD cycles later and moves the scrubber to it. The
+  // scrubber's first write slot then meets that read and must wait.
+  localparam int SCRUB_LIMIT = 50_000;
+  localparam int SCRUB_LEAD = 7;        // move to write slot: read, four checks, decision, slot
+
+  int scrub_planned = 0, scrub_singles = 0, scrub_doubles = 0;
+  int corrected_seen = 0, uncorrectable_seen = 0;
+  int blocked_writes = 0;
+  int scrub_pending = 0;
+  int scrub_failures = 0;
+  int double_word = -1;
+  logic [42:0] double_expected;
+
+  function automatic int table_entries(int table_stage);
+    return table_stage == 4 ? 256 : 1024;
+  endfunction
+
+  function automatic logic [42:0] table_word(int word);
+    return scrub_table == 4 ? dut.g_twiddle[4].rom.g_block.table_memory[word]
+                            : dut.g_twiddle[2].rom.g_block.table_memory[word];
+  endfunction
+
+  task automatic flip_word(int word, logic [42:0] bits);
+    if (scrub_table == 4)
+      dut.g_twiddle[4].rom.g_block.table_memory[word] = dut.g_twiddle[4].rom.g_block.table_memory[word] ^ bits;
+    else
+      dut.g_twiddle[2].rom.g_block.table_memory[word] = dut.g_twiddle[2].rom.g_block.table_memory[word] ^ bits;
+  endtask
+
+  function automatic int scrub_address();
+    return scrub_table == 4 ? int'(dut.g_twiddle[4].rom.g_block.scrub_address)
+                            : int'(dut.g_twiddle[2].rom.g_block.scrub_address);
+  endfunction
+
+  function automatic int port0_index();
+    return scrub_table == 4 ? int'(dut.g_twiddle[4].rom.index_1[0]) : int'(dut.g_twiddle[2].rom.index_1[0]);
+  endfunction
+
+  function automatic bit port0_in_use();
+    return scrub_table == 4 ? dut.g_twiddle[4].rom.g_block.in_use_1 : dut.g_twiddle[2].rom.g_block.in_use_1;
+  endfunction
+
+  function automatic bit scrubber_idle();
+    return scrub_table == 4 ? dut.g_twiddle[4].rom.g_block.scrub_state == 2'd0
+                            : dut.g_twiddle[2].rom.g_block.scrub_state == 2'd0;
+  endfunction
+
+  task automatic move_scrubber(int word);
+    if (scrub_table == 4) dut.g_twiddle[4].rom.g_block.scrub_address = 8'(word);
+    else dut.g_twiddle[2].rom.g_block.scrub_address = 10'(word);
+  endtask
+
+  function automatic bit write_blocked();
+    return scrub_table == 4
+        ? dut.g_twiddle[4].rom.scrub_take && dut.g_twiddle[4].rom.g_block.scrub_writes
+          && !dut.g_twiddle[4].rom.g_block.write_enable
+        : dut.g_twiddle[2].rom.scrub_take && dut.g_twiddle[2].rom.g_block.scrub_writes
+          && !dut.g_twiddle[2].rom.g_block.write_enable;
+  endfunction
+
+  always @(posedge clk) begin
+    if (twiddle_corrected) corrected_seen++;
+    if (twiddle_uncorrectable) uncorrectable_seen++;
+    if (write_blocked()) blocked_writes++;
+  end
+
+  task automatic scrub_fault(int pass, int at, bit double, bit collide);
+    logic [42:0] original, bits;
+    longint flipped;
+    int blocked_before, word, previous, run;
+    word = scrub_word;
+    wait (input_pass >= pass);
+    while (cycle < start_time[pass] + at) @(posedge clk);
+    if (collide) begin
+      previous = -1;
+      run = 0;
+      do begin
+        @(negedge clk);
+        run = (port0_in_use() && port0_index() == previous + 1) ? run + 1 : 0;
+        previous = port0_in_use() ? port0_index() : -1;
+        if (cycle > start_time[pass] + at + SCRUB_LIMIT) begin
+          $display("ERROR scrub: port 0 never read the table in ascending order");
+          scrub_failures++;
+          return;
+        end
+      end while (!(run >= 4 && scrubber_idle() && previous > 0
+                   && previous + SCRUB_LEAD + 4 < table_entries(scrub_table)));
+      word = previous + SCRUB_LEAD;
+      move_scrubber(word);
+    end
+    original = table_word(word);
+    bits = double ? 43'h1 << 20 | 43'h1 << 38 : 43'h1 << 17;
+    flip_word(word, bits);
+    flipped = cycle;
+    blocked_before = blocked_writes;
+    $display("pass %0d: %s upset of word %0d in the table of stage %0d, %0d cycles into the pass", pass,
+             double ? "double" : "single", word, scrub_table, flipped - start_time[pass]);
+    if (double) begin
+      scrub_doubles++;
+      double_word = word;
+      double_expected = original ^ bits;
+      return;
+    end
+    scrub_singles++;
+    scrub_pending++;
+    while (table_word(word) != original && cycle < flipped + SCRUB_LIMIT) @(posedge clk);
+    scrub_pending--;
+    if (table_word(word) != original) begin
+      $display("ERROR scrub: word %0d not written back within %0d cycles", word, SCRUB_LIMIT);
+      scrub_failures++;
+    end else begin
+      $display("scrub: word %0d written back %0d cycles after the upset, %0d write slots waited",
+               word, cycle - flipped, blocked_writes - blocked_before);
+      if (collide && blocked_writes == blocked_before) begin
+        $display("ERROR scrub: the write-back of word %0d never waited for port 0", word);
+        scrub_failures++;
+      end
+    end
+  endtask
+
+  initial begin
+    wait (passes > 0 && !reset);
+    for (int pass = 0; pass < passes; pass++) begin
+      scrub_planned += int'(scrub_single_at[pass] >= 0) + int'(scrub_double_at[pass] >= 0)
+                     + int'(scrub_collide_at[pass] >= 0);
+      fork
+        automatic int k = pass;
+        if (scrub_single_at[k] >= 0) scrub_fault(k, scrub_single_at[k], 1'b0, 1'b0);
+        if (scrub_double_at[k] >= 0) scrub_fault(k, scrub_double_at[k], 1'b1, 1'b0);
+        if (scrub_collide_at[k] >= 0) scrub_fault(k, scrub_collide_at[k], 1'b0, 1'b1);
+      join_none
+    end
+  end
+
   // The lanes share the memory word, lane k's bits starting at k FFT_WORD.
   always @(posedge clk)
     for (int pass = 0; pass < passes; pass++)
@@ -288,7 +453,29 @@ module tb_compression_lane;
       total = 0;
       for (int lane = 0; lane < LANES; lane++) total += lines_done[lane];
     end while (total < LANES * passes && cycle < limit);
+    while (scrub_pending > 0) @(posedge clk);
     repeat (10) @(posedge clk);
+    begin
+      int expect_corrected, expect_uncorrectable;
+      expect_corrected = scrub_singles + (twiddle_flips == 1 ? 1 : 0);
+      expect_uncorrectable = scrub_doubles + (twiddle_flips == 2 ? 1 : 0);
+      $display("scrub: %0d corrected and %0d uncorrectable words counted, %0d write slots waited",
+               corrected_seen, uncorrectable_seen, blocked_writes);
+      if (corrected_seen != expect_corrected || uncorrectable_seen != expect_uncorrectable) begin
+        $display("ERROR scrub: counted %0d corrected and %0d uncorrectable, expected %0d and %0d",
+                 corrected_seen, uncorrectable_seen, expect_corrected, expect_uncorrectable);
+        mismatches++;
+      end
+    end
+    if (double_word >= 0 && table_word(double_word) != double_expected) begin
+      $display("ERROR scrub: word %0d with a double upset was rewritten to %h", double_word, table_word(double_word));
+      mismatches++;
+    end
+    if (scrub_singles + scrub_doubles != scrub_planned) begin
+      $display("ERROR scrub: %0d of %0d planted upsets happened", scrub_singles + scrub_doubles, scrub_planned);
+      mismatches++;
+    end
+    mismatches += scrub_failures;
     for (int lane = 0; lane < LANES; lane++)
       if (lines_done[lane] != passes) begin
         $display("FAIL: lane %0d, %0d of %0d lines seen", lane, lines_done[lane], passes);

@@ -73,7 +73,7 @@ fail_all() {
 }
 
 case $mode in
-  short) cases="short resets weights clock_loss" ;;
+  short) cases="short resets weights clock_loss scrub" ;;
   weights) cases="weights" ;;
   clock_loss) cases="clock_loss" ;;
   full) cases="full" ;;
@@ -95,6 +95,7 @@ for name in $cases; do
   python3 "$generator" "tests/cases/top/$name.json" --out "$out/$name" > "$out/$name.make.log" 2>&1 \
     || { cat "$out/$name.make.log"; fail_all "stimulus of $name" "$name"; }
   cat "$out/$name.make.log"
+  [ -f "tests/cases/top/$name.twiddle" ] && cp "tests/cases/top/$name.twiddle" "$out/$name/twiddle.txt"
 done
 
 # Build the design from flow/rtl.f without the synthesis black boxes, or from

@@ -494,6 +494,7 @@ module tb_top;
       end else if (kind == "R") begin
         if ($sscanf(line, "R %h %h %h %s", address, expect_value, mask, name) != 4)
           $fatal(1, "tb_top: bad SPI line '%s'", line);
+        expect_value = twiddle_register(address, expect_value);
         spi_frame(8'h03, address, 32'h0, read);
         note(name, (read & mask) == (expect_value & mask),
              $sformatf("register %04x read %08x, expected %08x under mask %08x", address, read, expect_value, mask));
@@ -896,5 +897,6 @@ module tb_top;
   end
 
 `include "tb/top/clock_loss.svh"
+`include "tb/top/twiddle_upsets.svh"
 
 endmodule

@@ -38,6 +38,29 @@ into lane l only. The other lane's line must then pass every check with no flag.
 | `+memory_flipk.l=t` | lane l's bit 0 of the first FFT delay memory flips t cycles into the pass | `FLAG_PARITY` in lane l |
 | `+replica_errork=i` | `replica_error` with the i-th replica word | `FLAG_STORE_DOUBLE` in both lanes |
 | `+twiddle_flips=n` | n bits of one word of the 8,192-point twiddle table flip before the run | none for one bit, `FLAG_STORE_DOUBLE` in both lanes of 8,192-point lines for two |
+| `+scrub_singlek=t` | one data bit of the scrub word flips t cycles into pass k | none |
+| `+scrub_doublek=t` | a data bit and a check bit of the scrub word flip t cycles into pass k | `FLAG_STORE_DOUBLE` in both lanes of pass k and of every later pass that reads the word |
+| `+scrub_collidek=t` | from t cycles into pass k, a single upset as described below | none |
 
 A flipped delay memory bit or a double twiddle error spoils the line itself, so
 those lines are compared on flags only. Every other line is compared in full.
+
+The scrub word is word `+scrub_word` (5 by default) of the table of FFT stage
+`+scrub_table`, 2 for the 8,192-point table and 4 for the 2,048-point one. Word 0
+is given from a constant and flags nothing. The scrubber runs in every run, so
+each line also shows that it never takes a read that a sample uses. The testbench
+counts the `twiddle_corrected` and `twiddle_uncorrectable` pulses of a run, which
+must equal its single and double upsets (including `+twiddle_flips`), and checks:
+
+| Check | Rule |
+| --- | --- |
+| write-back | a single upset is gone from the RAM within 50,000 cycles, one interval at 2 kHz |
+| double | a word with a double upset still holds it at the end, so it was never written back |
+| collision | the write-back waited at least one slot for port 0 |
+| planted | every upset that a plus-argument asks for happened |
+
+For a collision the testbench waits until port 0 reads the table in ascending
+order for samples in use, flips a bit of the word that port 0 will read seven cycles
+later and moves the scrubber to that word. Its first write slot then meets the read
+and must wait. In simulation a read that meets a write on the other port returns
+the word inverted, so a write that did not wait would spoil the line.
