@@ -68,6 +68,27 @@ disagree, not staged, header invalid) of the descriptor, 12-15 reserved (0).
 Trailer bytes: 0 largest exponent of the line's channels, 1 reserved, 2-3 every flag
 of the line (departure flags and those found later), 4-7 reserved (0).
 
+Both flag fields are 16-bit words, byte 10 (or trailer byte 2) holding bits 15-8.
+Unlisted bits are 0.
+
+===  ==================  =====================================================================
+Bit  Flag                Set when
+===  ==================  =====================================================================
+0    wrap                ``W + L - 1 > N``
+1    left lost           no lane of A-D is in the agreeing set
+2    right lost          no lane of E-H is in the agreeing set
+3    lane disagree       a counted lane delivered a header but is not in the agreeing set
+4    not staged          the replica or weights were not staged in time, or staging was cut
+5    SRAM double         a word of the interval or of its library entries had a double error
+6    parity              a transient buffer word failed its parity check
+7    count               a lane read the wrong number of samples, a FIFO was not empty at
+                         pass end, the line was cut by a reset, or a sample came late
+8    line double         a line buffer or output FIFO word had a double error
+9    store double        a replica store, weight store or twiddle word had a double error
+10   saturated           a weighted sample, the beam sum or an output sample saturated
+11   header invalid      W is 0 or above 6,600, ``W > N``, or log2 N is not 11, 12 or 13
+===  ==================  =====================================================================
+
 SRAM map
 --------
 

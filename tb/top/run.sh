@@ -79,7 +79,8 @@ case $mode in
   full) cases="full" ;;
   pointers) cases="pointers" ;;
   planted) cases="smoke" ;;
-  *) fail_all "unknown mode $mode (short, weights, clock_loss, full, pointers or planted)" run ;;
+  upsets) cases="short weights" ;;
+  *) fail_all "unknown mode $mode (short, weights, clock_loss, full, pointers, planted or upsets)" run ;;
 esac
 
 for tool in python3 verilator timeout; do
@@ -114,7 +115,7 @@ prims=$(ls sim/prim/*.v) || fail_all "sim/prim models not found" build
 # TB_PROBES times the weight store's writes and reads inside the RTL.
 resets="+define+TB_RESET_PROCESSING=dut.clocks.proc_sync.chain +define+TB_RESET_SRAM=dut.clocks.sram_sync.chain"
 resets="$resets +define+TB_RESET_CONTROL=dut.clocks.control_down +define+TB_RESET_OUTPUT=dut.clocks.out_sync.chain"
-resets="$resets +define+TB_PROBES"
+resets="$resets +define+TB_PROBES +define+TB_UPSETS +incdir+tb/top"
 [ -n "${DBF_TOP_FILES:-}" ] && resets=
 
 start=$(date +%s)
@@ -123,6 +124,9 @@ timeout 1800 verilator --binary --timing -j 2 --timescale 1ps/1ps -CFLAGS -O2 -W
   $design $prims sim/sram/zbt_sram.sv tb/top/tb_top.sv > "$out/build.log" 2>&1 \
   || { grep -m 20 "%Error" "$out/build.log"; fail_all "Verilator build" build; }
 echo "build $(( $(date +%s) - start )) s"
+
+# the upset campaign takes the build and the cases from here
+[ "$mode" = upsets ] && exec python3 tools/upset_campaign.py run --top "$out" --jobs "${JOBS:-3}"
 
 # A case passes only on its own PASS line. A case that never reports, a crash
 # or a time-out fails every case of its run.

@@ -8,6 +8,7 @@ module tb_top;
   localparam real OUT_BIT_PS = 2_500.0;
   localparam real SPI_HALF_PS = 125_000.0;
   localparam int MAX_LINES = 64;
+  localparam logic [15:0] RESET_FLAGS = 16'h0090;   // count (bit 7) and not staged (bit 4)
 
   string case_dir;
   real tolerance_ns = 100.0;
@@ -770,14 +771,19 @@ module tb_top;
                            ? "" : ", CRC wrong");
       begin
         string names, name;
+        logic [15:0] cut_flags;
+        // A line that a reset may cut can differ from the model only if its trailer
+        // carries a count or not-staged flag that the model's line does not.
+        cut_flags = {line_data[line_data.size() - 10], line_data[line_data.size() - 9]}
+                    & ~{expected[number][expected[number].size() - 10], expected[number][expected[number].size() - 9]}
+                    & RESET_FLAGS;
         names = {expected_names[number], ","};
         name = "";
         for (int k = 0; k < names.len(); k++)
           if (names[k] == ",") begin
-            // a line that an SRAM reset may spoil must then carry a flag in its trailer
-            note(name, mismatches == 0 || (expected_optional[number] && mismatches != 0
-                                           && {line_data[line_data.size() - 10], line_data[line_data.size() - 9]} != 0),
-                 $sformatf("line %0d differs from the model (%0d bytes)", number, mismatches));
+            note(name, mismatches == 0 || (expected_optional[number] && cut_flags != 0),
+                 $sformatf("line %0d differs from the model (%0d bytes)%s", number, mismatches,
+                           expected_optional[number] ? ", with no reset flag of its own in the trailer" : ""));
             name = "";
           end else
             name = {name, names[k]};
@@ -898,5 +904,8 @@ module tb_top;
 
 `include "tb/top/clock_loss.svh"
 `include "tb/top/twiddle_upsets.svh"
+`ifdef TB_UPSETS
+`include "tb/top/upset_injection.svh"
+`endif
 
 endmodule

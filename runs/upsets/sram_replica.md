@@ -1,0 +1,28 @@
+# Upsets of sram replica
+
+Time is in us after the interval start (for interval -1 after time 0, and for the interval
+halves after the capture write of the word). Reads are those seen by the bench while the word
+held the flipped value.
+
+| Id | Case | Interval | Time (us) | Target | Word | Bit | Single: reads | Single: lines identical | Second bit | Double: reads | Double: lines that read it | Double: flagged | Double: counted |
+| --- | --- | --- | --- | --- | --- | --- | --- | --- | --- | --- | --- | --- | --- |
+| 21 | short | 2 | 342.352 | 0 | 0x11f7f | 20 | 1 | yes | 14 | - | none | n/a | - |
+| 22 | weights | 4 | 174.912 | 0 | 0x11053 | 54 | 1 | yes | 32 | - | none | n/a | - |
+| 23 | short | 1 | 101.354 | 0 | 0x11888 | 43 | 2 | yes | 59 | 1 | 1 | yes | yes |
+| 24 | weights | 1 | 69.521 | 0 | 0x1068b | 15 | 2 | yes | 8 | - | none | n/a | - |
+| 25 | short | 1 | 69.705 | 0 | 0x11aac | 62 | 2 | yes | 34 | 1 | 1 | yes | yes |
+| 26 | weights | 4 | 43.513 | 0 | 0x10a9f | 23 | 1 | yes | 47 | - | none | n/a | - |
+| 27 | short | 4 | 219.878 | 0 | 0x1049d | 19 | 1 | yes | 9 | 1 | 4 | yes | yes |
+| 28 | weights | 3 | 346.557 | 0 | 0x1155a | 26 | 1 | yes | 19 | - | none | n/a | - |
+| 29 | short | 6 | 55.548 | 0 | 0x11541 | 7 | 1 | yes | 28 | - | none | n/a | - |
+| 30 | weights | 4 | 190.136 | 0 | 0x10d6d | 24 | 1 | yes | 59 | - | none | n/a | - |
+| 31 | short | 6 | 151.712 | 0 | 0x11756 | 19 | 1 | yes | 5 | - | none | n/a | - |
+| 32 | weights | 3 | 310.231 | 0 | 0x116e5 | 19 | 1 | yes | 52 | - | none | n/a | - |
+| 33 | short | 2 | 50.346 | 0 | 0x11e66 | 14 | 1 | yes | 69 | - | none | n/a | - |
+| 34 | weights | 0 | 1.159 | 0 | 0x110f1 | 4 | 3 | yes | 43 | - | none | n/a | - |
+| 35 | short | 2 | 35.976 | 0 | 0x11cfa | 71 | 1 | yes | 52 | - | none | n/a | - |
+| 36 | weights | 2 | 196.254 | 0 | 0x11597 | 2 | 2 | yes | 67 | - | none | n/a | - |
+| 37 | short | 1 | 194.889 | 0 | 0x115f5 | 51 | 2 | yes | 7 | 1 | 1 | yes | yes |
+| 38 | weights | 2 | 70.685 | 0 | 0x117db | 20 | 2 | yes | 0 | - | none | n/a | - |
+| 39 | short | 2 | 178.716 | 0 | 0x11c0e | 25 | 1 | yes | 5 | - | none | n/a | - |
+| 40 | weights | 2 | 110.462 | 0 | 0x1144d | 11 | 2 | yes | 34 | - | none | n/a | - |
