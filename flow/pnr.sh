@@ -10,17 +10,14 @@ mkdir -p "$out"
 # Placement and routing run as two nextpnr processes, so that a placement survives
 # a routing run that does not finish and the router gets settings of its own.
 # Settings of a loaded netlist override the command line, so they go into its JSON.
-# The block RAMs and multipliers are fixed in groups by tools/block_floorplan.py
-# before placement; without it no placement of this design routed (runs/whole-design).
-# A netlist loaded with --no-pack has lost the clock targets that the packer derived,
-# so the router times every clock against nextpnr's default of 12 MHz. We leave it
-# so: with the real targets put back, router2 fell to a few hundred overused wires
-# and then rose again on all four seeds, and without timing-driven costs it turned
-# back even earlier. The achieved clocks do not depend on the target, and
-# tools/pnr_report.py checks them against those of the placement log. With router2's defaults all
-# four floorplanned placements also turned back, at 149 to 734 overused wires, so
-# its search box is wider, the present-congestion cost grows more slowly and the
-# history cost weighs more.
+# tools/floorplan.py fixes the block RAMs and multipliers by the plan of
+# doc/floorplan.rst and holds each unit near its rectangle of
+# constraints/floorplan.json by a grid of its own flip-flops fixed inside it; the
+# static placer then spreads the rest. A netlist loaded with --no-pack has lost the
+# clock targets that the packer derived, so before routing the same script moves
+# any control copy or voter cell left outside its rectangle back inside and gives
+# every clock its target from the placement log, so the router works against the
+# real targets.
 route_settings=${ROUTE_SETTINGS:-"router=router2 threads=3 router2/bbMargin/x=8 router2/bbMargin/y=8 router2/currCongWeightMult=1.0 router2/histCongWeight=2.0"}
 
 place_and_route() {
@@ -29,14 +26,14 @@ place_and_route() {
 
   nextpnr-ecp5 $device --json "$netlist" --lpf constraints/dbf.lpf \
     --placer "${PLACER:-static}" --seed "$seed" ${PLACE_EXTRA:-} --no-route \
-    --pre-place tools/block_floorplan.py \
+    --pre-place tools/floorplan.py \
     --write "$dir/placed.json" --report "$dir/placed.json.report" \
     --log "$dir/place.log" --quiet
   python3 tools/placement_png.py "$dir/placed.json" "$dir/placement.png" > "$dir/placement.txt"
 
   python3 tools/route_settings.py "$dir/placed.json" "$dir/route_input.json" $route_settings
-  nextpnr-ecp5 $device --json "$dir/route_input.json" --lpf constraints/dbf.lpf \
-    --no-pack --no-place ${ROUTE_EXTRA:-} \
+  PLACE_LOG="$dir/place.log" nextpnr-ecp5 $device --json "$dir/route_input.json" --lpf constraints/dbf.lpf \
+    --no-pack --no-place ${ROUTE_EXTRA:-} --pre-route tools/floorplan.py \
     --textcfg "$dir/dbf_top.config" \
     --report "$dir/report.json" --detailed-timing-report \
     --write "$dir/routed.json" \

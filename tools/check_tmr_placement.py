@@ -2,7 +2,7 @@
 """Check the placement of the triplicated control in a nextpnr-ecp5 JSON (--write).
 
 Every cell of each copy and every voter cell must be placed inside its own rectangle
-of tools/tmr_regions.py, and the rectangles must be disjoint and MIN_GAP tiles apart.
+of tools/tmr_regions.py (or of the whole-design floorplan given with --plan), and the rectangles must be disjoint and MIN_GAP tiles apart.
 A voter LUT that shares its slice with the copy flip-flop it feeds counts with that
 copy instead.
 """
@@ -105,7 +105,13 @@ def check(routed_path):
 def main():
     parser = argparse.ArgumentParser(description=__doc__.splitlines()[0])
     parser.add_argument("routed", help="JSON written by nextpnr-ecp5 --write")
+    parser.add_argument("--plan", help="whole-design floorplan whose tmr_ rectangles replace "
+                                       "those of tools/tmr_regions.py")
     arguments = parser.parse_args()
+    if arguments.plan:
+        plan = json.load(open(arguments.plan))["regions"]
+        tmr_regions.REGIONS = {name: tuple(region["area"]) for name, region in plan.items()
+                               if name.startswith("tmr_")}
     try:
         errors, figures = check(arguments.routed)
     except (OSError, ValueError, KeyError, TypeError) as error:

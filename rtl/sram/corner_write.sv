@@ -178,7 +178,7 @@ module corner_write
       interval_count    <= interval_number;
       latest_half       <= interval_half;
       described         <= 1'b1;
-      latest_last_count <= 12'(3 * window_end[12:3]) + 12'(window_end[2:0] >= 3'd3)
+      latest_last_count <= 12'({window_end[12:3], 1'b0}) + 12'(window_end[12:3]) + 12'(window_end[2:0] >= 3'd3)
                          + 12'(window_end[2:0] >= 3'd6);
       latest_last_index <= window_end[2:0];
     end
