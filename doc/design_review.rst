@@ -34,8 +34,9 @@ the SRAM port (``formal/murphi``), which were checked before that RTL was writte
        bit-reversed over 11, 12 or 13 bits.
      - Model tests in all three modes (``test_compress_matches_ideal``,
        ``test_fft_structure``, ``test_ifft_structure``). Lane testbench cases m11,
-       m12, m13 bit-exact against the model. Mode changes at the top level: not yet
-       built.
+       m12, m13 bit-exact against the model. At the top level, ``tb/top/run.sh
+       short`` changes length between intervals (8,192, 4,096 and 2,048 points) and
+       ``tb/top/run.sh modes`` runs the mode sequence of R6.
    * - R3
      - An upset found in a line buffer word after the header has left, or one
        sitting in a line for 690 us, could not be flagged.
@@ -56,17 +57,22 @@ the SRAM port (``formal/murphi``), which were checked before that RTL was writte
      - medium
      - Both ports on the processing clock. The framer reads there and the samples
        cross to the output clock through a small dual-clock FIFO.
-     - Clock crossing list with its routed-delay check, top-level run with a drifting
-       output clock: not yet built.
+     - ``make crossings`` lists every crossing of the routed netlist with its
+       synchronizer and bounds its routed delays (``runs/whole-design``). There is no
+       run with a drifting output clock: the output word clock and the processing
+       clock come from the same PLL's VCO (``doc/clocks.rst``), so their ratio is
+       fixed and only their phase is unknown, which the dual-clock FIFO takes at any
+       value.
    * - R6
      - At 2 kHz, 8,192 points then 2,048 points with a new replica left no time to
        stage it, and two short intervals wrote a line buffer still being read.
      - high
      - The fixed schedule of R1 leaves the lanes idle at least 140 us between
        intervals, and interval k+2 first writes buffer X at about 1,600 us.
-     - Top-level sequence 8,192/6,000, 2,048/1,500 with a new replica, 2,048/160
-       twice, 8,192/6,000 at 2 kHz: not yet built. The short top-level cases change
-       mode between intervals.
+     - ``tb/top/run.sh modes`` (also part of ``full``): 8,192/6,000, 2,048/1,500 with
+       a new replica, 2,048/160 twice and 8,192/6,000 at 2 kHz, each line compared
+       with the model; its result is in ``runs/top-sim``. The short top-level cases
+       change mode between intervals as well.
    * - R7
      - A bit error in the gap, or an upset in the earliest lane's deframer, starts
        an interval 200 us early. Losing the earliest side moves every departure.
@@ -119,7 +125,9 @@ the SRAM port (``formal/murphi``), which were checked before that RTL was writte
      - none
      - No fault. "Within two intervals" is met by the start of departure at 950 us,
        kept constant, and the specification records the arithmetic.
-     - The latency measurement of R1: not yet built.
+     - ``tb/top/run.sh full`` measures the departure 950.36 to 950.38 us after the
+       interval start and 330.40 us on the pairs for a 6,600-sample line, so its last
+       symbol leaves about 1,281 us after its interval started (``runs/top-sim``).
    * - R13
      - With the local clock 20 ppm slow, pulses exactly 500 us apart measure 499.99
        us, so a 500 us minimum spacing rejects every second pulse at 2 kHz.

@@ -312,8 +312,12 @@ def upset_line(row):
 
 
 # Counter registers that upsets move. Singles may change only the corrected counts.
-COUNTERS_SINGLE = ("0010", "0012")
-COUNTERS_DOUBLE = ("0010", "0011", "0012", "0013", "0015")
+COUNTERS_SINGLE = ("0010", "0012", "0014")
+COUNTERS_DOUBLE = ("0010", "0011", "0012", "0013", "0014", "0015")
+# LIBRARY_STATUS: the corrected and uncorrectable bits and the syndrome of a host
+# read move when the word read holds an upset, so those bits are not checked
+LIBRARY_STATUS = "0026"
+LIBRARY_STATUS_MOVED = 0xFF06
 
 
 def prepare(top, directory, name, kind, batch):
@@ -331,6 +335,8 @@ def prepare(top, directory, name, kind, batch):
         fields = line.split()
         if len(fields) == 5 and fields[0] == "R" and fields[1] in moved and fields[4] == "spi_counters":
             line = " ".join(fields[:4] + ["upset_counters"])
+        elif len(fields) == 5 and fields[0] == "R" and fields[1] == LIBRARY_STATUS:
+            line = " ".join(fields[:3] + [f"{int(fields[3], 16) & ~LIBRARY_STATUS_MOVED:08x}", fields[4]])
         script.append(line)
     (directory / "spi.txt").write_text("\n".join(script) + "\n")
     arguments = (source / "args.txt").read_text().split()

@@ -29,7 +29,9 @@ cat "$out/make.log"
 # but the last 23 us of their lead training, so the first header comes at about
 # 125 us.
 HEADER_US=125
-WINDOW_AFTER_US=25
+# FOUR_STATE_AFTER_US lengthens the window; at 1,000 us it holds the first pass and
+# the departure of the first beam line, which the run then requires.
+WINDOW_AFTER_US=${FOUR_STATE_AFTER_US:-25}
 first=$(python3 -c 'import sys
 for index, line in enumerate(open(sys.argv[1])):
     if int(line, 16) >> 10:
@@ -57,7 +59,7 @@ echo "build $(( $(date +%s) - start )) s"
 
 start=$(date +%s)
 status=0
-timeout 1500 vvp -n "$out/tb.vvp" $(cat "$out/smoke/args.txt") +skip="$skip" +window_us="$window" \
+timeout "${FOUR_STATE_TIMEOUT:-1500}" vvp -n "$out/tb.vvp" $(cat "$out/smoke/args.txt") +skip="$skip" +window_us="$window" \
   +domain_resets_us=2.5 > "$out/run.log" 2>&1 || status=$?
 echo "simulation $(( $(date +%s) - start )) s"
 
@@ -74,6 +76,9 @@ grep -q "^planted unknown caught$" "$out/run.log" || fail "the planted unknown w
 grep -q "^lanes trained: [0-9]" "$out/run.log" || fail "the lanes did not train in the window"
 grep -q "^first interval accepted: [0-9]" "$out/run.log" || fail "no interval was accepted in the window"
 grep -q "^first staging: [0-9.]* us, done [0-9]" "$out/run.log" || fail "staging did not end in the window"
+if [ "$WINDOW_AFTER_US" -ge 1000 ]; then
+  grep -q "^first beam line: [0-9.]* us, ended [0-9]" "$out/run.log" || fail "the first beam line did not end in the window"
+fi
 grep -q "^SPI frames: [0-9]*, 0 reads differ$" "$out/run.log" || fail "an SPI read differs"
 grep -q "^UNKNOWN " "$out/run.log" && fail "unknown values after reset"
 grep -q "^FOURSTATE PASS$" "$out/run.log" || fail "the bench did not pass"

@@ -73,14 +73,15 @@ fail_all() {
 }
 
 case $mode in
-  short) cases="short resets weights clock_loss scrub" ;;
+  short) cases="short resets weights clock_loss clock_loss_left scrub" ;;
   weights) cases="weights" ;;
-  clock_loss) cases="clock_loss" ;;
-  full) cases="full" ;;
+  clock_loss) cases="clock_loss clock_loss_left" ;;
+  full) cases="full modes" ;;
+  modes) cases="modes" ;;
   pointers) cases="pointers" ;;
   planted) cases="smoke" ;;
   upsets) cases="short weights" ;;
-  *) fail_all "unknown mode $mode (short, weights, clock_loss, full, pointers, planted or upsets)" run ;;
+  *) fail_all "unknown mode $mode (short, weights, clock_loss, full, modes, pointers, planted or upsets)" run ;;
 esac
 
 for tool in python3 verilator timeout; do
@@ -92,7 +93,7 @@ mkdir -p "$out"
 # stimulus and expected lines
 for name in $cases; do
   generator=tb/top/make_case.py
-  [ -f "tb/top/$name.py" ] && generator=tb/top/$name.py
+  case $name in clock_loss*) generator=tb/top/clock_loss.py ;; esac
   python3 "$generator" "tests/cases/top/$name.json" --out "$out/$name" > "$out/$name.make.log" 2>&1 \
     || { cat "$out/$name.make.log"; fail_all "stimulus of $name" "$name"; }
   cat "$out/$name.make.log"
@@ -166,7 +167,7 @@ fi
 
 # the cases of a mode run side by side
 limit=900
-[ "$mode" = full ] && limit=14400
+case $mode in full|modes) limit=14400 ;; esac
 start=$(date +%s)
 for name in $cases; do
   ( status=0; simulate "$out/$name" "$out/$name.log" $limit || status=$?; echo $status > "$out/$name.status" ) &

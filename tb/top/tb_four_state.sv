@@ -453,6 +453,15 @@ module tb_four_state;
   always @(posedge dut.control_clock)
     if (all_trained < 0.0 && dut.lane_trained === 8'hff) all_trained = $realtime;
 
+  // the first beam line on the output pairs, from the framer's sending flag
+  real line_start = -1.0, line_end = -1.0;
+
+  always @(posedge dut.out_word_clock)
+    if (dut.framer.line_sending === 1'b1 && line_start < 0.0)
+      line_start = $realtime;
+    else if (dut.framer.line_sending === 1'b0 && line_start >= 0.0 && line_end < 0.0)
+      line_end = $realtime;
+
   function automatic string moment(input real time_ps);
     if (time_ps < 0.0) return "not reached";
     return $sformatf("%0.3f us", time_ps / 1.0e6);
@@ -510,6 +519,7 @@ module tb_four_state;
     $display("first interval accepted: %s", moment(first_accepted));
     $display("first capture write to SRAM: %s", moment(first_write));
     $display("first staging: %s, done %s", moment(first_stage), moment(staged));
+    $display("first beam line: %s, ended %s", moment(line_start), moment(line_end));
     $display("SPI frames: %0d, %0d reads differ", spi_frames, spi_misses);
     $display("SRAM model: %0d writes, %0d reads", sram.writes, sram.reads);
     $display("checked %0d signals at %0d samples, %0d unknown", checked, samples, unknown_count);

@@ -212,6 +212,10 @@ module tb_top;
         slot_data[slot] += longint'(data_region);
         slot_any[slot] += longint'(active);
         slot_writes[slot] += longint'(data_region && !board_write_enable_n);
+        if (data_region && !board_write_enable_n) begin
+          if (slot_first_write[slot] < 0.0) slot_first_write[slot] = $realtime;
+          slot_last_write[slot] = $realtime;
+        end
       end
     end
   end
@@ -703,6 +707,8 @@ module tb_top;
 
   // line check, both pairs in step
   int received_file;
+  int line_window [MAX_LINES];
+  real line_wire_ps [MAX_LINES];
 
   initial begin
     byte unsigned line_data [$];
@@ -744,6 +750,8 @@ module tb_top;
       lines_done++;
       if (!expected_optional[number]) required_done++;
       departure_offset[number] = departure - start_time[number];
+      line_window[number] = {line_data[4], line_data[5]};
+      line_wire_ps[number] = $realtime - departure;
 
       mismatches = 0;
       if (line_data.size() != expected[number].size())
@@ -790,6 +798,33 @@ module tb_top;
       end
     end
   end
+
+  // Measured rates: each interval's capture writes over their span (three SRAM
+  // words carry eight 24-bit samples), the interval period from the start of header
+  // of one interval to the next, and each line's payload of W 32-bit samples, per
+  // interval period and over its own time on the pairs.
+  real slot_first_write [MAX_LINES] = '{default: -1.0};
+  real slot_last_write [MAX_LINES];
+
+  function automatic void report_rates();
+    real period, samples;
+    for (int slot = 0; slot < MAX_LINES; slot++)
+      if (slot_writes[slot] > 0 && slot_last_write[slot] > slot_first_write[slot]) begin
+        samples = real'(slot_writes[slot]) * 8.0 / 3.0;
+        $display("rate capture interval %0d: %0.0f samples of 8 channels written in %0.2f us, %0.3f MS/s a channel",
+                 slot, samples, (slot_last_write[slot] - slot_first_write[slot]) / 1.0e6,
+                 samples / 8.0 / ((slot_last_write[slot] - slot_first_write[slot]) / 1.0e12) / 1.0e6);
+      end
+    for (int k = 0; k < MAX_LINES; k++)
+      if (expected_present[k] && received[k]) begin
+        period = (k + 1 < MAX_LINES && start_time[k + 1] < 1.0e29) ? start_time[k + 1] - start_time[k] : 0.0;
+        $display("rate line %0d: W %0d, interval period %0.3f us (%0.1f Hz), payload %0d bits, %0.1f Mb/s a period, %0.1f Mb/s over its %0.2f us on the pairs",
+                 k, line_window[k], period / 1.0e6, period > 0.0 ? 1.0e12 / period : 0.0, 32 * line_window[k],
+                 period > 0.0 ? 32.0 * line_window[k] / (period / 1.0e12) / 1.0e6 : 0.0,
+                 line_wire_ps[k] > 0.0 ? 32.0 * line_window[k] / (line_wire_ps[k] / 1.0e12) / 1.0e6 : 0.0,
+                 line_wire_ps[k] / 1.0e6);
+      end
+  endfunction
 
   // run
   initial begin
@@ -879,6 +914,7 @@ module tb_top;
                  100.0 * slot_data[slot] / slot_cycles[slot], slot_writes[slot], slot_data[slot] - slot_writes[slot],
                  100.0 * slot_any[slot] / slot_cycles[slot]);
     $display("SRAM writes changed halves %0d times", half_changes);
+    report_rates();
     report_weights();
     $display("SRAM peak over 10 us: %0.1f %% data halves, %0.1f %% all", 100.0 * peak_data / WINDOW_CYCLES,
              100.0 * peak_any / WINDOW_CYCLES);

@@ -83,3 +83,58 @@ MISS sram_peak: peak 83.8 % over the limit (at 4272.686 us)
 The peak comes from both lane readers filling their 2,048-sample prefetch FIFOs back
 to back when a read starts; the readers need pacing. The full sequence runs outside
 CI.
+
+## Release candidate tree, RTL of commit 11767b7
+
+The RTL of 11767b7 holds the read pacing, the pointer re-initialization, the control
+reset that keeps pending slots, VOTER_REPAIRS, the new training search and the
+twiddle scrubber. The bench of the commit that adds this section also states the
+measured rates; it changes no check.
+
+`make test` (working tree of 42b5d92 plus the pin-plan and floorplan files of
+11767b7, which the simulation does not read) ran `tb/top/run.sh short` with the
+short, resets, weights, clock_loss and scrub cases: 82 passed, 0 failed, departure
+offsets 950.35 to 950.38 us in every case. In the clock_loss case the right side's
+clock stops for three intervals, during training and just after its return, and the
+side was clean again 1, 2, 2 and 1 intervals after each return (limit 10).
+
+`bash tb/top/run.sh full` (four intervals of 6,000 samples, two of 6,600, 8,192
+points, 2 kHz): 16 passed, 0 failed, `sram_peak` no longer listed. 4.36 ms simulated.
+
+```
+departure offset 950.3578 to 950.3778 us, spread 19.9 ns
+SRAM interval 1: 48.0 % data halves (18000 writes, 18000 reads), 63.0 % all
+SRAM interval 5: 52.8 % data halves (19800 writes, 19800 reads), 67.8 % all
+SRAM peak over 10 us: 69.8 % data halves, 100.0 % all
+rate capture interval 1: 48000 samples of 8 channels written in 373.95 us, 16.045 MS/s a channel
+rate capture interval 5: 52800 samples of 8 channels written in 411.43 us, 16.042 MS/s a channel
+rate line 1: W 6000, interval period 499.985 us (2000.1 Hz), payload 192000 bits, 384.0 Mb/s a period, 639.1 Mb/s over its 300.40 us on the pairs
+rate line 4: W 6600, interval period 499.985 us (2000.1 Hz), payload 211200 bits, 422.4 Mb/s a period, 639.2 Mb/s over its 330.40 us on the pairs
+```
+
+| Rate | Required | Measured |
+| --- | --- | --- |
+| Input, per channel | 16 MS/s, eight channels | 16.04 to 16.06 MS/s on all eight, every interval (span of the SRAM writes of an interval) |
+| Pulse repetition | 2 kHz | 2000.1 Hz (start of header to start of header, stimulus 30 and -20 ppm) |
+| Output payload | 384 Mb/s at 6,000 samples | 384.0 Mb/s; 422.4 Mb/s at 6,600 samples |
+| Output pairs while a line leaves | two pairs of 400 Mb/s, 8b10b | 639 Mb/s of payload over the line's time on the pairs, 99.9 % of the 640 Mb/s that the pairs carry after 8b10b |
+| Latency | start of departure within two intervals | 950.36 to 950.38 us; last symbol of a 6,600-sample line 1,280.8 us after its interval start |
+
+`bash tb/top/run.sh pointers`: 17 passed, 0 failed. Upsets in a capture FIFO write
+pointer, a prefetch FIFO read pointer and the line buffer reader's address counter,
+each in mid-pass, spoil only the line of the interval hit, which carries its flag.
+
+`bash tb/top/run.sh clock_loss`: the right-side case passes; the same stops on the
+left side (`clock_loss_left`) pass every check but `departure_offset`, with the
+departures at 950.2082 to 950.3728 us, a spread of 164.7 ns against the 100 ns
+tolerance. It is listed as a known miss.
+
+`FOUR_STATE_AFTER_US=1000 FOUR_STATE_TIMEOUT=10000 bash tb/top/four_state.sh` ran the
+smoke case in Icarus to 1,125 us in 1,989 s: lanes trained at 108.6 us, first
+interval accepted at 127.5 us, first beam line on the pairs from 1,075.3 to 1,078.9
+us, 215 signals checked at every sample after their domain's reset, 0 unknown, and
+the planted unknown caught. `FOURSTATE PASS`.
+
+The `modes` case (mode sequence of the design review's R6) was added with this
+section; its first run did not complete before this record (the run script was edited
+under it), so its result is open.

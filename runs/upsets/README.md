@@ -43,72 +43,76 @@ the scrubber alone, which passes them in the first 30 us, so their upsets come b
 
 ## Results
 
-The figures below come from a partial campaign on commit 13771f2 with this bench, before the
-twiddle scrubber, the read pacing and the control reset changes. The campaign is to be
-run again in full on the release tree, and these tables replaced.
-
-All 10 single runs (5 a case, with 7 to 36 upsets each) and 3 of the 20 double runs
-finished. A run took 6.1 to 8.7 minutes on a loaded machine, about 10 us of simulated
-time a second against 20 without the bench's watchers. The 15 runs with the two
-baselines took 1.8 hours of simulation and about 55 minutes of wall time on three jobs,
-so the whole campaign of 32 runs needs about two hours on three cores, not the 90
-minutes aimed at.
+The whole campaign ran on the RTL of commit 11767b7 (twiddle scrubber, read pacing,
+control reset that keeps pending slots, VOTER_REPAIRS), with the bench and judge of
+the commit that adds this section: `JOBS=8 bash tb/top/run.sh upsets`, 30 runs and
+two baselines, 173 minutes of simulation in about 40 minutes of wall time. The judge
+now also leaves VOTER_REPAIRS (which the control upsets move) and the corrected,
+uncorrectable and syndrome bits of LIBRARY_STATUS (which move when the host reads a
+library word that holds an upset) to the counter tables; before that change every
+run of singles failed on those two reads alone.
 
 | RAM | Singles run | Injected | Lines identical | Read | Doubles run | Read | Counted | Lines that read it flagged |
 | --- | --- | --- | --- | --- | --- | --- | --- | --- |
-| sram_half | 20 | 19 | 19 | 19 | 10 | 9 | 9 of 9 | 9 of 9 |
-| sram_replica | 20 | 20 | 20 | 20 | 4 | 4 | 4 of 4 | 4 of 4 |
-| sram_index | 20 | 20 | 20 | 20 | 3 | 3 | 3 of 3 | 3 of 3 |
-| sram_weights | 20 | 20 | 20 | 20 | 1 | 1 | 1 of 1 | 1 of 1 |
-| sram_modes | 20 | 20 | 20 | 20 | 10 | 10 | 10 of 10 | 0 of 0 |
-| replica_store | 20 | 20 | 20 | 20 | 9 | 9 | 9 of 9 | 9 of 9 |
-| weight_store | 20 | 20 | 20 | 20 | 6 | 6 | 6 of 6 | 6 of 6 |
-| twiddle | 20 | 20 | 20 | 20 | 2 | 2 | 2 of 2 | 2 of 2 |
-| line_buffer | 20 | 20 | 20 | 18 | 10 | 10 | 10 of 10 | 10 of 10 |
-| output_fifo | 20 | 20 | 20 | 19 | 7 | 7 | 7 of 7 | 7 of 7 |
+| sram_half | 20 | 19 | 19 | 19 | 20 | 19 | 19 of 19 | 19 of 19 |
+| sram_replica | 20 | 20 | 20 | 20 | 20 | 20 | 20 of 20 | 20 of 20 |
+| sram_index | 20 | 20 | 20 | 20 | 20 | 20 | 20 of 20 | 19 of 20 |
+| sram_weights | 20 | 20 | 20 | 20 | 20 | 20 | 20 of 20 | 20 of 20 |
+| sram_modes | 20 | 20 | 20 | 20 | 20 | 20 | 20 of 20 | 0 of 0 |
+| replica_store | 20 | 20 | 20 | 20 | 20 | 20 | 20 of 20 | 20 of 20 |
+| weight_store | 20 | 20 | 20 | 20 | 20 | 20 | 20 of 20 | 19 of 20 |
+| twiddle | 20 | 20 | 20 | 12 | 20 | 17 | 17 of 17 | 16 of 17 |
+| line_buffer | 20 | 20 | 20 | 18 | 20 | 18 | 18 of 18 | 18 of 18 |
+| output_fifo | 20 | 20 | 20 | 17 | 20 | 17 | 17 of 17 | 16 of 17 |
 | control | 60 | 60 | 60 | | | | | |
 
-"Read" counts the upsets that some reader (lane, staging, scrubber, beam, framer) took at
-least once while the word was upset. The two line buffer upsets that were never read
-landed on bins that the last pass rewrote, and the output FIFO single that the
-decoders never corrected is upset 197, in the FIFO's own parity bit (bit 43), which the
-code does not cover and nobody checks. Its double is therefore a single to the code: it
-was corrected, and its line carries no line-double flag. All 60 control upsets took, the
-copies agreed with the voted state six cycles later, and every line was bit-identical.
+Every single upset left every line bit-identical, all 200 in the RAMs and all 60 in
+the control copies, whose copies agreed with the voted state six cycles after each.
+"Read" counts the upsets that some reader took while the word was upset; the others
+landed on words rewritten before any read (the single-upset twiddle words that no
+pass read before the scrubber wrote them back, line buffer bins that the last pass
+rewrote, output FIFO words already sent).
 
-Every design correction count equals the bench's count of reads of upset words in every
-run (`counts.md`), for example 23 SRAM corrections against 23 reads in `short_single_00`,
-which the host also read as SRAM_CORRECTED 24 against the model's 1.
+Every double that was read was counted. Four doubles were read and counted, but a line
+that read them left without its flag. These are misses, kept in the tables and in the
+README's known issues:
+
+| Upset | RAM | Case, interval | Line without its flag |
+| --- | --- | --- | --- |
+| 49 | sram_index, word 0x10105 | short, 1 | line 1 lacks bit 5 |
+| 129 | weight_store, bank 1 word 0x302 | short, 1 | line 1 lacks bit 9 |
+| 154 | twiddle, 8,192-point table word 0x1e0 | weights, 2 | line 2 lacks bit 9 (line 1 flagged) |
+| 199 | output_fifo, word 0x17 | short, 1 | line 1 lacks bit 8 |
+
+Their cause has not been found yet. Each may be a read by a path that does not set the
+line flag (a scrub or staging read of the same word counted in the same decoder) or a
+late read after the line's trailer left; the per-RAM tables give the reads and times.
+Upset 197 sits in the output FIFO's own parity bit (bit 43), which the code does not
+cover, so its double is a single to the code and is corrected without a flag.
+
+The design's correction counts equal the bench's reads of upset words in every run and
+group (`counts.md`), except the twiddle tables, where the design counts a few more: the
+scrubber's reads, which the bench does not watch, correct the word too.
 
 Per RAM: `sram_half.md`, `sram_replica.md`, `sram_index.md`, `sram_weights.md`,
 `sram_modes.md`, `replica_store.md`, `weight_store.md`, `twiddle.md`, `line_buffer.md`,
 `output_fifo.md` and `control.md`. `summary.md` and `counts.md` are written by the
 script.
 
-## What failed, and what was not run
+## What was not run, and what is open
 
-Only the first three double runs of the short case were run (62 of the 200 doubles):
-the campaign was stopped there to keep within the time set for this work, and the
-other 17 runs (138 doubles, the rest of the short case and all of the weights case)
-have not been run. Their verdict is open. `python3 tools/upset_campaign.py run --top
-build/top/upsets` runs them from the same build and keeps the finished runs. Of the 62
-that ran, 61 were read by a line or the scrubber, every one was counted by its decoders,
-and every line that read one carried the RAM's flag (all 10 mode table doubles were
-read by the scrubber alone and reached no line).
+All 32 runs finished. Upset 1 (an interval half of lane G in the interval whose right
+clock is stopped) was never placed, because capture never writes that channel in that
+interval; the draw was kept as it is.
 
-Upset 1 (an interval half of lane G in the interval whose right clock is stopped) was
-never placed, because capture never writes that channel in that interval. The draw was
-kept as it is.
+Two faults of the bench were found and fixed before the first runs, neither in the
+design. Verilator shares the arguments of a waiting task between the processes that
+call it, so the first runs placed every upset at one word; each upset now has its own
+process. A single process that placed the upsets in time order stopped at the first
+that could not be placed, which left most of the first full run without upsets.
 
-Two faults of the bench were found and fixed before these runs, neither in the design.
-Verilator shares the arguments of a waiting task between the processes that call it, so
-the first runs placed every upset at one word; each upset now has its own process. A
-single process that placed the upsets in time order stopped at the first that could not
-be placed, which left most of the first full run without upsets.
-
-The twiddle tables are corrected at every read but not scrubbed, so a single stays until
-the end of the case; the campaign draws them and sees them corrected at every read. The
-tables report no corrections of their own, so the bench counts a non-zero syndrome as
-one. RAM_CORRECTED counts only the replica store's lane port and the line buffers, so
-weight store, output FIFO, twiddle and scrubber corrections reach the host nowhere. The
-`resets` case carries no upsets, because its cut lines would hide theirs.
+The twiddle tables are now scrubbed and report their corrections with the
+processing upset events. RAM_CORRECTED still does not count the weight store and
+output FIFO corrections, which reach the host nowhere. The `resets` case carries no
+upsets, because its cut lines would hide theirs. The four unflagged doubles above are
+open.

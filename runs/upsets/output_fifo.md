@@ -7,22 +7,22 @@ held the flipped value.
 | Id | Case | Interval | Time (us) | Target | Word | Bit | Single: reads | Single: lines identical | Second bit | Double: reads | Double: lines that read it | Double: flagged | Double: counted |
 | --- | --- | --- | --- | --- | --- | --- | --- | --- | --- | --- | --- | --- | --- |
 | 181 | short | 5 | 951.257 | 0 | 0x8 | 35 | 1 | yes | 21 | 1 | 5 | yes | yes |
-| 182 | weights | 4 | 1114.319 | 0 | 0x12 | 39 | 1 | yes | 22 | - | none | n/a | - |
-| 183 | short | 2 | 952.843 | 0 | 0x8 | 11 | 0 | yes | 27 | - | none | n/a | - |
-| 184 | weights | 2 | 957.997 | 0 | 0xd | 7 | 1 | yes | 4 | - | none | n/a | - |
+| 182 | weights | 4 | 1114.319 | 0 | 0x12 | 39 | 0 | yes | 22 | 0 | none | n/a | yes |
+| 183 | short | 2 | 952.843 | 0 | 0x8 | 11 | 0 | yes | 27 | 0 | none | n/a | yes |
+| 184 | weights | 2 | 957.997 | 0 | 0xd | 7 | 1 | yes | 4 | 1 | 2 | yes | yes |
 | 185 | short | 2 | 950.947 | 0 | 0x1c | 42 | 1 | yes | 13 | 1 | 2 | yes | yes |
-| 186 | weights | 0 | 1138.288 | 0 | 0x2 | 13 | 1 | yes | 8 | - | none | n/a | - |
+| 186 | weights | 0 | 1138.288 | 0 | 0x2 | 13 | 1 | yes | 8 | 1 | 0 | yes | yes |
 | 187 | short | 0 | 955.927 | 0 | 0xf | 21 | 1 | yes | 1 | 1 | 0 | yes | yes |
-| 188 | weights | 4 | 1235.660 | 0 | 0x1f | 23 | 1 | yes | 9 | - | none | n/a | - |
-| 189 | short | 1 | 957.421 | 0 | 0x10 | 0 | 1 | yes | 29 | 1 | 1 | yes | yes |
-| 190 | weights | 4 | 1029.236 | 0 | 0x1d | 19 | 1 | yes | 33 | - | none | n/a | - |
+| 188 | weights | 4 | 1235.660 | 0 | 0x1f | 23 | 1 | yes | 9 | 1 | 4 | yes | yes |
+| 189 | short | 1 | 957.421 | 0 | 0x10 | 0 | 0 | yes | 29 | 0 | none | n/a | yes |
+| 190 | weights | 4 | 1029.236 | 0 | 0x1d | 19 | 1 | yes | 33 | 1 | 4 | yes | yes |
 | 191 | short | 4 | 956.092 | 0 | 0xe | 23 | 1 | yes | 40 | 1 | 4 | yes | yes |
-| 192 | weights | 0 | 957.508 | 0 | 0xc | 14 | 1 | yes | 36 | - | none | n/a | - |
+| 192 | weights | 0 | 957.508 | 0 | 0xc | 14 | 1 | yes | 36 | 1 | 0 | yes | yes |
 | 193 | short | 4 | 951.316 | 0 | 0x7 | 28 | 1 | yes | 10 | 1 | 4 | yes | yes |
-| 194 | weights | 2 | 1044.989 | 0 | 0x1d | 10 | 1 | yes | 2 | - | none | n/a | - |
-| 195 | short | 0 | 959.015 | 0 | 0x1c | 38 | 1 | yes | 24 | - | none | n/a | - |
-| 196 | weights | 2 | 999.749 | 0 | 0x7 | 13 | 1 | yes | 34 | - | none | n/a | - |
+| 194 | weights | 2 | 1044.989 | 0 | 0x1d | 10 | 1 | yes | 2 | 1 | 2 | yes | yes |
+| 195 | short | 0 | 959.015 | 0 | 0x1c | 38 | 1 | yes | 24 | 1 | 0 | yes | yes |
+| 196 | weights | 2 | 999.749 | 0 | 0x7 | 13 | 1 | yes | 34 | 1 | 2 | yes | yes |
 | 197 | short | 0 | 957.848 | 0 | 0xa | 43 | 1 | yes | 20 | 1 | 0 | single to the code (FIFO parity bit) | yes |
-| 198 | weights | 2 | 1013.623 | 0 | 0x13 | 0 | 1 | yes | 38 | - | none | n/a | - |
-| 199 | short | 1 | 958.824 | 0 | 0x17 | 32 | 1 | yes | 26 | - | none | n/a | - |
-| 200 | weights | 2 | 955.797 | 0 | 0x17 | 7 | 1 | yes | 39 | - | none | n/a | - |
+| 198 | weights | 2 | 1013.623 | 0 | 0x13 | 0 | 1 | yes | 38 | 1 | 2 | yes | yes |
+| 199 | short | 1 | 958.824 | 0 | 0x17 | 32 | 1 | yes | 26 | 1 | 1 | line 1 lacks flag bit 8 | yes |
+| 200 | weights | 2 | 955.797 | 0 | 0x17 | 7 | 1 | yes | 39 | 1 | 2 | yes | yes |
