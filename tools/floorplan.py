@@ -209,13 +209,18 @@ def restore_clocks():
 
 if "ctx" in globals():
     block_floorplan.ctx = ctx
+    # names that nextpnr gives the script alone, for the modules it imports
+    tmr_regions.STRENGTH_WEAK = STRENGTH_WEAK  # noqa: F821
     plan, areas, units = load_plan()
     tmr_regions.REGIONS = {name: area for name, area in areas.items() if name.startswith("tmr_")}
     register_inputs = tmr_regions.copy_register_inputs(ctx)
     placed = constrained_cells(units, register_inputs)
     if placed:
-        tmr_regions.REGIONS = areas
-        tmr_regions.repair(ctx, placed)
+        # FLOORPLAN_REPAIR=0 routes the placement as it is, copies outside their
+        # rectangles included, which tools/check_tmr_placement.py then reports
+        if os.environ.get("FLOORPLAN_REPAIR", "1") != "0":
+            tmr_regions.REGIONS = areas
+            tmr_regions.repair(ctx, placed)
         restore_clocks()
     else:
         count_units(areas, units)

@@ -34,11 +34,15 @@ Other targets, run outside CI:
 | `make model-faults` | shows each planted protocol fault caught by the models |
 | `make quantization` | the full quantization report of the bit-exact model |
 | `make full-sim` | the full-size top-level sequence (6,000 samples, 8,192 points, 2 kHz) |
-| `make four-state` | the four-state run of the top level in Icarus, over the first 150 us of the smoke case |
+| `make four-state` | the four-state run of the top level in Icarus, over the first 150 us of the smoke case (`FOUR_STATE_AFTER_US=1000` to the end of the first beam line) |
 | `make ooc-lane` | out-of-context place and route of one compression lane |
 | `make pnr SEEDS="1 2 3 4"` | place and route of the whole design, the seeds side by side, each placed and then routed from its placed netlist |
 | `make bitstream`, `make multiboot` | the bitstream and the dual-boot flash image with the golden image |
 | `make mutants` | the planted-fault table in `tests/cases/mutants/` |
+| `make coverage` | line coverage of the unit and top-level testbenches |
+| `make netlist-sim` | the smoke case on the synthesized netlist |
+| `make crossings`, `make interface-budget` | the clock crossing check and the interface budgets of a routed run |
+| `JOBS=8 bash tb/top/run.sh upsets` | the upset campaign of `runs/upsets` |
 
 The FPGA tools are those of the machine image (yosys 0.69 with read_slang,
 nextpnr-ecp5 0.11, Verilator 5.046, Icarus Verilog 13); `.ci/run` installs Python,
@@ -70,133 +74,87 @@ record in `runs/` gives the detail.
 | --- | --- | --- | --- |
 | Quantization loss at most 0.5 dB below floating point, with 0.2 dB in hand | met in the bit-exact model | worst 0.200 dB over 1,040 cases (all three lengths, replica lengths up to the longest valid, spread of weight phases); per channel 0.185 dB | c7d8cc5, `make quantization`, `runs/quantization` |
 | SRAM port protocol model-checked before its RTL | met | both Murphi models pass; four planted rule faults each caught | 9db9983, `make model`, `make model-faults` |
-| Compression lanes bit-exact against the model | met | both lanes with different data, every bin and exponent at 2,048, 4,096 and 8,192 points and across a mode change; a fault on one lane leaves the other's line clean | 0fc6db5, `tb/lane/run.sh` |
-| Compression lanes out of context, a third above 100 MHz | met on one seed | 133.7 MHz against 133 on seed 3 at 08208bd, hold met (36,421 TRELLIS_COMB); seed 2 had not finished routing; at 3ed6d46, before the rotator select moved a cycle ahead, seed 2 reached 104.4 MHz | 08208bd and 3ed6d46, `flow/ooc.sh compression_lane 133`, `runs/lane-ooc` |
+| Compression lanes bit-exact against the model | met | both lanes with different data, every bin and exponent at 2,048, 4,096 and 8,192 points and across a mode change; twiddle scrub with single, double and collision upsets; 17 of 17 cases | cf2cb2c, `tb/lane/run.sh` |
+| Compression lanes out of context, a third above 100 MHz | met on one seed | 133.7 MHz against 133 on seed 3 at 08208bd, hold met; seed 2 104.4 MHz at 3ed6d46; not rerun since the twiddle scrubber | 08208bd and 3ed6d46, `flow/ooc.sh compression_lane 133`, `runs/lane-ooc` |
 | Beam unit out of context | met | processing 136.6 / 136.5 MHz against 133 MHz | 9aa295c, `flow/ooc.sh beam_unit 133` |
-| Capture side | met at 120 MHz, not with a third in hand | word clock 142.7 / 138.0 MHz against 160 MHz, on the board's pins | 9aa295c, `tb/capture/synth.sh` |
+| Capture side | met at 120 MHz, not with a third in hand | word clock 142.7 / 138.0 MHz against 160 MHz, on the board's pins; 132.2 MHz on seed 1 after the new training search | 9aa295c, `tb/capture/synth.sh`; a52a9da seed 1 |
 | SRAM clock domain at 150 MHz with a third in hand | not met | 133.9 / 135.5 MHz against 200 MHz out of context | 383f97d, `runs/sram-ooc` |
-| SRAM pins on I/O registers | met for address, control and read data | 22 output and 72 capture registers in SIOLOGIC; write data and drive enable stay in fabric, because an I/O logic cell has one clock | 5ff5bbb, `make pack` |
-| Control clock at 55 MHz with a third in hand | met at 55 MHz, not with a third in hand | with the three copies kept apart, 70.8 MHz without the regions and 68.8 MHz with them against 73.3 MHz (heap placer, seed 1); 101.3 / 95.6 MHz when the copies were merged | b4218c7, `tb/tmr/place.sh 1`, `runs/control-ooc` |
-| Three control copies kept apart through synthesis | met | three copies of 882 registers, 882 voted bits, every voter fed by three drivers | e88ed6e, `tools/check_tmr_netlist.py` in CI |
-| A single upset in the triplicated control leaves the outputs bit-identical | met at RTL | 2,685 upsets over every state bit and reset-synchronizer flip-flop of each copy, and during header compares and commits | e88ed6e, `tb/tmr/run.sh` |
-| Copies placed in separate regions | met out of context, one seed | every cell of each copy inside its rectangle, voters in their band or packed with the copy flip-flop they feed (407 LUTs); without the regions the check finds 24 cells outside, as it should; control clock 68.8 MHz with regions against 55 (73.3 with a third in hand, not met) | b4218c7, `tb/tmr/place.sh 1`, `runs/control-ooc` |
-| Whole design fits the LFE5U-85F | met | TRELLIS_COMB 58,283 (70 %), FF 60,168 (72 %), DP16KD 206 (99 %), MULT18X18D 138 (88 %), SIOLOGIC 95 | 169df8f, `make synth`, packed by `make pnr` at 5d4222b, `runs/whole-design` |
-| Every clock met after place and route, on four seeds | not met; routed on three of four seeds | seeds 2, 3 and 4 routed with no overused wire and no hold violation, seed 1 did not route; processing 66.6 / 70.8 / 64.4 MHz against 100, SRAM 72.0 / 74.0 / 75.2 against 150, capture word 63.7 to 76.4 against 120, output word 64.5 to 68.0 against 100, control 60.7 / 60.8 / 56.3 against 55 (met), edge clocks met; the failing paths are four fifths routing; seed 3's configuration packs with `ecppack` | 169df8f netlist, placed by `make pnr` at 5d4222b, routed with the settings of the next commit, `runs/whole-design` |
-| Every beam line bit-exact at the top level | met in simulation, not on a placed netlist | every line of the short cases (three lengths, a mode change, W + L - 1 = N and N + 1, a false start, SRAM upsets, side loss, a weight set change at every interval) and six full-size lines at 6,000 and 6,600 samples; short: 47 checks pass, none listed; full: 14 pass, `sram_peak` listed | 08208bd (and 2afa6a3 before the area cuts), `tb/top/run.sh short` in CI and `full`, `runs/top-sim` |
-| Departure at constant latency | met in simulation | 950.34 to 950.36 us after the interval start, spread 19.7 ns | a27e4b7, `tb/top/run.sh full`, `runs/top-sim` |
-| SRAM bus load at most 70 % | not met | 48.0 % a 6,000-sample interval, but 84.0 % over the worst 10 us | a27e4b7, `tb/top/run.sh full`, `runs/top-sim` |
-| Later change: 6,600-sample window | sized and simulated, not closed | sizes, schedule and model cover 6,600 samples; two 6,600-sample lines bit-exact in the full top-level run | a27e4b7, `runs/top-sim` |
+| SRAM pins on I/O registers | met for address, control and read data | 22 output and 72 capture registers in SIOLOGIC; write data and drive enable stay in fabric | 5ff5bbb, `make pack` |
+| Control clock at 55 MHz with a third in hand | met at 55 MHz, not with a third in hand | 60.0 MHz with the regions out of context after VOTER_REPAIRS (65.1 before), against 73.3 | 2733beb, `tb/tmr/place.sh 1`, `runs/control-ooc` |
+| Three control copies kept apart through synthesis | met | three copies, every voter fed by three drivers | 42b5d92, `tools/check_tmr_netlist.py` in CI |
+| A single upset in the triplicated control leaves the outputs bit-identical | met at RTL | every state bit and reset-synchronizer flip-flop of each copy; VOTER_REPAIRS counts 2,685 repairs; 60 further control upsets at the top level, every line bit-identical | 2733beb, `tb/tmr/run.sh`; 11767b7, `runs/upsets` |
+| Copies placed in separate regions | met out of context only; not met in the whole design | out of context every cell inside its rectangle; in the whole-design placement of 11767b7 (no region constraint, see known issue 1) the check finds 24 errors, and the voter band of the plan is too small (882 voters for 768 LUTs) | b4218c7, `tb/tmr/place.sh 1`; 11767b7, `tools/check_tmr_placement.py --plan`, `runs/whole-design` |
+| Whole design fits the LFE5U-85F | met | TRELLIS_COMB 60,920 (72 %), FF 60,806 (72 %), DP16KD 206 (99 %), MULT18X18D 138 (88 %) | 11767b7, `make synth`, `make pnr`, `runs/whole-design` |
+| Every clock met after place and route, on four seeds | not met | placed by the planned floorplan on four seeds, estimates before routing: processing 71.6 to 76.0 MHz against 100, SRAM 61.9 to 71.8 against 150, capture word 74.0 to 88.1 (right) and 55.3 to 59.6 (left) against 120, output word 95.4 to 104.2 against 100, control 58.1 to 61.0 against 55; routed figures of the previous run: processing 64.4 to 70.8, SRAM 72 to 75, capture word 63.7 to 76.4, output word 64.5 to 68.0, control 56.3 to 60.8 | 11767b7, `make pnr`, `runs/whole-design`; 169df8f routed |
+| Every beam line bit-exact at the top level | met in simulation | short (short, resets, weights, clock_loss, scrub): 82 passed, 0 failed; full (four 6,000- and two 6,600-sample lines, 8,192 points, 2 kHz): 16 passed, 0 failed; pointers: 17 passed | 42b5d92 and 11767b7, `tb/top/run.sh short`, `full`, `pointers`, `runs/top-sim` |
+| Departure at constant latency | met in simulation | 950.36 to 950.38 us after the interval start, spread 19.9 ns; not met while the left side is lost (164.7 ns spread, known issue 4) | 11767b7, `tb/top/run.sh full`, `clock_loss`, `runs/top-sim` |
+| SRAM bus load at most 70 % | met | 48.0 % an interval at 6,000 samples, 52.8 % at 6,600, 69.8 % over the worst 10 us | 11767b7, `tb/top/run.sh full`, `runs/top-sim` |
+| Rates: eight lanes at 16 MS/s, 2 kHz, 384 Mb/s out | met in simulation | 16.04 to 16.06 MS/s a channel, 2000.1 Hz, 384.0 Mb/s of payload at 6,000 samples (422.4 at 6,600) | e43b3ad bench, `tb/top/run.sh full`, `runs/top-sim` |
+| Later change: 6,600-sample window | simulated, not closed | two 6,600-sample lines bit-exact in the full run | 11767b7, `runs/top-sim` |
+| Single upsets in every protected RAM leave the lines bit-identical | met in simulation | 200 single upsets, 20 in each of ten RAMs, all lines bit-identical | 11767b7, `tb/top/run.sh upsets`, `runs/upsets` |
+| Double upsets counted and their lines flagged | not met | every read double counted; four of them left a line without its flag (known issue 5) | 11767b7, `runs/upsets` |
+| Lane training from any tap, clock loss and return | met for the right side | edge at tap 0 and across the tap range on both sides in `tb/capture`; after a three-interval loss the side is clean again within 1 to 2 intervals (limit 10) | a52a9da, `tb/capture/run.sh`, `tb/top/run.sh clock_loss` |
+| Line coverage at least 90 % | met | 97.7 % of lines (2,975 of 3,044), 35 excluded lines listed with their reasons | 13771f2, `make coverage`, `tb/coverage/README.rst` |
+| Netlist smoke test | met | the synthesized netlist with cell models written here sends the smoke case byte for byte (284 bytes, 8 of 8 checks) | 13771f2, `make netlist-sim` |
+| Clock crossings listed from the routed netlist and bounded | not met | 122 crossings, each on a synchronizer; SRAM read retiming 1.90 ns against a 1.67 ns bound | 169df8f seed 3, `make crossings` |
+| External interface timing budgets | not met | SRAM write setup -2.24 ns, drive enable -3.86 ns, read retiming -0.23 ns (assumed part figures marked in `doc/interface.rst`) | 169df8f seed 3, `make interface-budget` |
 | Every port has its pin and I/O standard | met | 114 port bits on 126 pins, checked against the Trellis database | de300dd, `tools/check_pins.py` in CI |
 | Golden image and dual-boot flash | built, not tried on a board | golden image meets its clocks; the boot chain read back by `ecpunpack` | 72ea4cd, `flow/multiboot.sh` |
-| CI from a clean clone with an empty HOME | passes | 18 checks passed, 0 failed, in 14 m 3 s (11 m 40 s at 86c406b) | f25708f, `.ci/run` |
-| Planted faults caught by CI | met | 5 of 5 run faults caught (four in the capture, lane, framer and beam RTL, one in the pin constraints); two more shown equivalent and listed | f25708f, `make mutants` in CI |
-| A short four-state run (Icarus) shows no unknown control output after reset | met over the first 150 us of the smoke case | 0 of 215 outputs and control registers unknown after their domain's reset, through lane training, the first accepted interval and its staging | 169df8f (and b438760 before the area cuts), `make four-state`, known issue 13 |
-| 90 % line coverage, netlist smoke test, clock crossing list with routed delays | not built | | |
+| CI from a clean clone with an empty HOME | see the closing run | 18 checks passed, 0 failed, in 14 m 3 s at f25708f | f25708f, `.ci/run` |
+| Planted faults caught by CI | met | 5 of 5 run faults caught | f25708f, `make mutants` in CI |
+| Four-state run (Icarus) shows no unknown control output after reset | met to the end of the first beam line | 0 of 215 signals unknown after their domain's reset, to 1,125 us; first beam line 1,075.3 to 1,078.9 us | e43b3ad, `FOUR_STATE_AFTER_US=1000 make four-state`, `runs/top-sim` |
 
 ## Known issues
 
 These are open, each with its cause. A failing test stays in its testbench as a listed miss.
 
-1. The whole design routes but misses every clock but the control clock. After cuts
-   in every unit (15 % of the logic cells, each in its own commit with the unit and
-   top-level testbenches passing) the design takes 70 % of the logic cells, and
-   `tools/block_floorplan.py` fixes each rotator's multipliers and each memory's block
-   RAMs in a run of neighbouring sites before placement. Without the floorplan the
-   placer had spread one rotator's multipliers over the whole width of the die and no
-   placement routed. With it, three of four seeds of 169df8f routed (router2, search
-   box margin 8), and the processing clock reaches 64 to 71 MHz against 100, the SRAM
-   clock 72 to 75 against 150, the capture word clocks 64 to 76 against 120 and the
-   output word clock 65 to 68 against 100. Seed 1 did not route. The paths are
-   four fifths routing. A placed netlist routed with `--no-pack` has lost its clock
-   targets, so the router works against nextpnr's default of 12 MHz; with the real
-   targets put back router2 did not converge on any seed. The anchors of the floorplan
-   come from a placement without it, and no run has tuned them (`runs/whole-design`).
-2. The SRAM domain reaches 133.9 / 135.5 MHz out of context against the 200 MHz that
-   leaves a third in hand over 150 MHz. The capture FIFOs and the replica store read
-   block RAM on the SRAM clock without the RAM's output register, which costs 4.1 ns;
-   the packer's head pop and the arbiter's grant fan-out are the worst paths.
-   The address, control and read capture registers sit in the pins' I/O logic, but the
-   write data and their drive enable leave from fabric registers, because the I/O
-   logic of a data pin has one clock and its capture register takes the phase-shifted
-   one. Their clock-to-pad skew is not yet known, so the write half of the SRAM timing
-   budget in `doc/interface.rst` is open.
-3. The compression lanes, now one unit, met 133 MHz out of context on one seed only
-   (seed 3 at 08208bd, 133.7 MHz); seed 2 had not finished routing. The worst path is
-   now the sub-block scan of the BFP unit after FFT stage 8. In the whole design the
-   processing clock reaches 64 to 71 MHz (169df8f), so the unit's margin is lost to
-   the spread of the die, not to its own logic.
-   The control copies now pass the region check out of context (one seed), but
-   the control clock reaches 68.8 MHz there against the 73.3 MHz that leaves a third
-   in hand. The regions are not applied in the whole-design flow.
-4. The replica store's lane read port closes at read latency 2 only because the lanes
-   register the word at once. That cross-unit path has been timed only in a scratch
-   wrapper (168.6 MHz), not in a placed top level.
-5. The SRAM peak load is 84.0 % over 10 us against 70 %, because both 2,048-sample
-   prefetch FIFOs fill back to back when a read starts. The corner turn's readers
-   need pacing.
-6. Fixed: a library word can now be read back over SPI. A LIBRARY_READ request joins
-   the SRAM arbiter's host queue in order with the library writes, is checked by the
-   same SECDED decoder as staging and scrub reads, and returns to the control domain
-   through its own request/acknowledge crossing with its syndrome and corrected and
-   uncorrectable bits. `spi_library_readback` passes in `tb/top/run.sh short` and
-   `full` and `sram_reset_access` in `short`, and neither is listed any more. The Murphi models still
-   leave host reads out, so the order of a read behind a write rests on `tb/sram` and
-   on the `library` scenario of `tb/control`. A read waits one cycle at the head of
-   the queue, because the queue has no register of its next head address. A read lost
-   to an SRAM reset leaves the old word in the read-back registers without a flag, and
-   a read below 0x10000 is refused without a flag. The corner turn alone grew from
-   4,401 to 4,524 LUT4 and from 4,308 to 4,402 flip-flops.
-7. In the reset cases the lines cut by a reset leave with the count flag and differ
-   from the model, which the testbench allows; whether every such line is flagged has
-   not been checked line by line.
-8. Fixed: the weight store is single-buffered, and staging used to write the next
-   interval's weights right after its replica, under the previous interval's last pass.
-   The sequencer now holds the weight words until that pass has weighted its last
-   possible bin (`WEIGHT_RELEASE`, derived in the specification under "Staging"), and
-   the replica timing is unchanged. The `weights` case of `tb/top/run.sh short`
-   changes weight set at every interval with W = 6,600 at 8,192 points and W = 2,048 at
-   2,048 points. Before the hold two of its five lines differed from the model (4,968
-   and 1,144 bytes), and with it all five match. `tb/sram/run.sh --mutants` checks the
-   hold and the replica-only deadline, with a planted fault for each.
-9. After a control reset the SRAM half restarts at 0; if the interval in flight also
-   used half 0, its slot is overwritten while its passes are pending.
-10. A lane whose data edge falls on its clock edge at delay tap 0 never leaves training
-    in simulation; the training search should start from the first clean tap of a
-    coarse sweep.
-11. The twiddle tables are corrected at every read but not scrubbed, so a single upset
-    stays until reconfiguration. Both lanes read the same tables, so an uncorrectable
-    twiddle word flags both lanes' lines of that pass.
-12. An upset in a data-domain pointer is only partly bounded. The captures return to
-    idle between windows and the lanes re-initialize their counters at every pass and
-    check that they consumed W samples, but the corner turn's FIFO pointers are not
-    re-initialized between intervals, no pointer-upset test exists, and the lane
-    cannot see a prefetch FIFO that is not empty at pass end, because the FIFO may
-    already hold the next channel.
-    Pipeline registers of the data path carry no protection, and an upset there can
-    spoil samples of one line without a flag. The lanes share their counters and
-    tokens, so an upset in one of those can spoil both lines of a pass.
-13. The four-state run (`make four-state`, about 10 minutes, outside CI) covers only
-    the first 150 us of the smoke case: the board reset, each domain's reset alone,
-    lane training, the first header vote and the staging. The first pass starts 425 us
-    after the interval, so the lanes, the beam unit and the framer were checked only
-    while idle, and the full case would take about two hours in Icarus. To fit the
-    window the streams skip most of their lead training and the index entries are put
-    into the SRAM model directly. Icarus 13 cannot read several constructs of the RTL,
-    and where a plain rewrite changed yosys's netlist about ten modules give Icarus its
-    own form under `__ICARUS__`. yosys proved those forms equal to the originals in
-    nine modules; the others hold memories, and for them the evidence is that
-    Verilator with every Icarus form built in sends the same bytes on every line of
-    `tb/top/run.sh short`.
-14. Line coverage has not been measured, the synthesized netlist has not been
-    simulated, and the clock crossings have no routed-delay check yet.
-15. The golden image's fallback has not been tried on a board; no board is available.
-16. The VOTER_REPAIRS counter has no source; detecting a disagreement would cost about
-    one LUT4 per voted bit. The upset counters and the library read-back word are held
-    once, outside the control copies, so an upset there changes what the host reads.
-17. The requirements' unit estimates are not met: the two lanes take about 44,000 LUT4
-    equivalent against 27,000, the control about 6,100 LUT4 and 625 CCU2C against 6,600,
-    the beam unit about 5,600 against 3,000 and the corner turn about 6,500 against
-    4,300, mostly because of the word widths and the pipelining for 133 MHz.
-18. The capture word clock reaches 142.7 / 138.0 MHz against the 160 MHz that leaves a
-    third in hand over 120 MHz.
-
+1. The whole design misses every clock but the control and output word clocks. The
+   planned floorplan (`doc/floorplan.rst`) fixes the hard blocks by plan, and the
+   placement estimates improved for the processing clock (71.6 to 76.0 MHz against
+   64 to 71 routed before) and the output word clock, but the units are not held to
+   their rectangles: holding them by fixed flip-flops crashed nextpnr's static placer
+   at the start of its refinement (assertion `slot == nullptr`) on all four seeds,
+   so the run of 11767b7 placed with the hard blocks alone. Without the control
+   copies inside their regions the pre-route repair found no free bel there, so the
+   routing runs of 11767b7 go without it. The left capture word clock fell to 55 to
+   60 MHz in the estimate. The worst paths are still routing across the die.
+2. The SRAM domain reaches 133.9 / 135.5 MHz out of context against 200 MHz. Write
+   data and drive enable leave from fabric registers; the drive enable is one register
+   fanning out to 72 pads. The write setup misses by 2.24 ns and the drive enable by
+   3.86 ns in the budget of seed 3 of 169df8f, and the read retiming misses its bound
+   by 0.23 ns; a capture phase of 4.58 ns would close the read checks by arithmetic,
+   untried.
+3. The compression lanes met 133 MHz out of context on one seed only. The control
+   clock reaches 60.0 MHz with its regions out of context after VOTER_REPAIRS, against
+   73.3 MHz with a third in hand. The voter band of the floorplan holds 768 LUTs and
+   the voters take 882.
+4. While the left side's clock is lost the departures move by up to 164.7 ns against
+   the 100 ns tolerance (`clock_loss_left departure_offset`, listed miss); the same
+   stops on the right side pass.
+5. Four double upsets of the campaign were read and counted, but a line that read
+   them left without its flag: upsets 49 (SRAM index table), 129 (weight store), 154
+   (twiddle table, second line) and 199 (output FIFO) in `runs/upsets`. The cause is
+   not found. The output FIFO's own parity bit is not covered by its code.
+6. The library read-back has no Murphi model of host reads. A read waits one cycle at
+   the head of the host queue. The upset counters and the library read-back word are
+   held once, outside the control copies. RAM_CORRECTED does not count weight store
+   and output FIFO corrections.
+7. VOTER_REPAIRS: two upsets in the same copy in the same cycle cancel in its parity;
+   the slot-busy synchronizers and the library status bits are single copies.
+8. The scrubber's write-back of a library word and a lane's read of the same word are
+   not ordered (replica and weight stores).
+9. Clock routing differs from the interface document in places: the forwarded clocks
+   reach their ECLKSYNCB through a DCCA, `clk_ref` reaches the PLLs over general
+   routing, whose jitter nothing budgets, and on the right side the ECLKSYNC and
+   CLKDIV pairs are swapped against the plan.
+10. Pipeline registers of the data path carry no protection; an upset there can spoil
+    samples of one line without a flag. The lanes share counters and tokens, so such
+    an upset can spoil both lines of a pass.
+11. The four-state run needs Icarus forms of about ten modules under `__ICARUS__`;
+    yosys proved nine equal, and the rest rest on Verilator runs with those forms.
+12. The golden image's fallback has not been tried on a board; no board is available.
+13. The requirements' unit estimates are not met: the two lanes take about 44,000 LUT4
+    equivalent against 27,000, the beam unit about 5,600 against 3,000 and the corner
+    turn about 6,500 against 4,300, mostly for the word widths and the pipelining.
+14. The `modes` case (mode sequence of review row R6) has not completed a run yet.
+15. Per-unit out-of-context runs on two seeds at the present tree have not been run.

@@ -401,3 +401,54 @@ placement check of the copies has not been run on the whole design. The next ste
 are anchors taken from a routed placement with the paths above in view, regions for
 the lanes' stage groups along the rows, and pipeline registers on the cross-die
 control nets (the replica-to-event crossing path, the arbiter's grant inputs).
+
+## Planned floorplan, netlist of 11767b7
+
+`make synth` of 11767b7 (TRELLIS_COMB 60,920, FF 60,806, DP16KD 206, MULT18X18D 138)
+was placed by `make pnr SEEDS="1 2 3 4"` with `tools/floorplan.py` as the pre-place
+script. The first attempt also fixed one flip-flop of each unit per 4 by 4 tiles of
+its rectangle; all four seeds crashed at the start of the static placer's refinement:
+
+```
+terminate called after throwing an instance of 'nextpnr_ecp5::assertion_failure'
+  what():  Assertion failure: slot == nullptr (/.in/nextpnr/ecp5/arch.h:585)
+```
+
+The second attempt (`FLOORPLAN_ANCHOR_STEP=0`) fixed only the hard blocks by the plan
+(138 multipliers in 15 groups, 206 block RAMs in 42) and placed in about 35 minutes
+a seed. nextpnr's estimates after placement, MHz:
+
+| Clock | Target | Seed 1 | Seed 2 | Seed 3 | Seed 4 |
+| --- | --- | --- | --- | --- | --- |
+| processing_clock | 100 | 75.3 | 71.6 | 76.0 | 74.2 |
+| sram_clock | 150 | 67.6 | 61.9 | 67.9 | 71.8 |
+| capture_clock[0] (right) | 120 | 82.4 | 88.1 | 81.2 | 74.0 |
+| capture_clock[1] (left) | 120 | 55.3 | 59.6 | 56.8 | 57.2 |
+| out_word_clock | 100 | 102.1 | 95.4 | 104.2 | 102.0 |
+| control_clock | 55 | 60.7 | 60.1 | 61.0 | 58.1 |
+| wirelength | | 623,438 | 609,381 | 610,634 | 609,665 |
+
+![placement of seed 3 by unit](placement-plan-seed3.png)
+
+The picture (seed 3) shows why: with only the hard blocks fixed, the placer spreads the
+control (blue) through the middle-left of the die and the corner turn (orange) over
+the upper half, not in their rectangles. `python3 tools/floorplan.py` on the placement:
+
+```
+region                         area  tiles     LUT      FF  LUT fill  FF fill  outside
+corner               (2, 2, 81, 13)    880    4748    3015       67%      43%     7763
+tmr_voters       (101, 19, 124, 23)     96     882       0      115%       0%      882
+capture_left        (2, 47, 11, 81)    330    1889    1474       72%      56%     2527
+beam              (12, 79, 103, 93)   1288    5083    6302       49%      61%     7776
+```
+
+`tools/check_tmr_placement.py --plan constraints/floorplan.json` on seed 3's placement
+reports 24 errors (FAIL). The pre-route repair, which moves copy and voter cells into
+their rectangles, found no free bel inside `tmr_copy2` and stopped the routing run, so
+the routing runs were started again with `FLOORPLAN_REPAIR=0`, against the real
+targets restored from the placement log, with `--timing-allow-fail`. Their results
+are not in this record.
+
+What limits the floorplan is the means to hold a unit in its rectangle: region
+constraints stalled both placers in the earlier runs, and fixed anchor flip-flops
+crash the static placer. The voter band is also too small for the 882 voters.
