@@ -70,8 +70,8 @@ the SRAM port (``formal/murphi``), which were checked before that RTL was writte
      - The fixed schedule of R1 leaves the lanes idle at least 140 us between
        intervals, and interval k+2 first writes buffer X at about 1,600 us.
      - ``tb/top/run.sh modes`` (also part of ``full``): 8,192/6,000, 2,048/1,500 with
-       a new replica, 2,048/160 twice and 8,192/6,000 at 2 kHz, each line compared
-       with the model; its result is in ``runs/top-sim``. The short top-level cases
+       a new replica, 2,048/160 twice and 8,192/6,000 at 2 kHz, all five lines
+       bit-exact against the model (``runs/top-sim``). The short top-level cases
        change mode between intervals as well.
    * - R7
      - A bit error in the gap, or an upset in the earliest lane's deframer, starts

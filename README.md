@@ -156,5 +156,4 @@ These are open, each with its cause. A failing test stays in its testbench as a 
 13. The requirements' unit estimates are not met: the two lanes take about 44,000 LUT4
     equivalent against 27,000, the beam unit about 5,600 against 3,000 and the corner
     turn about 6,500 against 4,300, mostly for the word widths and the pipelining.
-14. The `modes` case (mode sequence of review row R6) has not completed a run yet.
-15. Per-unit out-of-context runs on two seeds at the present tree have not been run.
+14. Per-unit out-of-context runs on two seeds at the present tree have not been run.

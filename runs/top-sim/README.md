@@ -135,6 +135,6 @@ interval accepted at 127.5 us, first beam line on the pairs from 1,075.3 to 1,07
 us, 215 signals checked at every sample after their domain's reset, 0 unknown, and
 the planted unknown caught. `FOURSTATE PASS`.
 
-The `modes` case (mode sequence of the design review's R6) was added with this
-section; its first run did not complete before this record (the run script was edited
-under it), so its result is open.
+`bash tb/top/run.sh modes` (mode sequence of the design review's R6: 8,192/6,000,
+2,048/1,500 with a new replica, 2,048/160 twice, 8,192/6,000 at 2 kHz) on the RTL of
+11767b7: 15 passed, 0 failed, all five lines bit-exact against the model.
