@@ -85,7 +85,7 @@ record in `runs/` gives the detail.
 | A single upset in the triplicated control leaves the outputs bit-identical | met at RTL | every state bit and reset-synchronizer flip-flop of each copy; VOTER_REPAIRS counts 2,685 repairs; 60 further control upsets at the top level, every line bit-identical | 2733beb, `tb/tmr/run.sh`; 11767b7, `runs/upsets` |
 | Copies placed in separate regions | met out of context only; not met in the whole design | out of context every cell inside its rectangle; in the whole-design placement of 11767b7 (no region constraint, see known issue 1) the check finds 24 errors, and the voter band of the plan is too small (882 voters for 768 LUTs) | b4218c7, `tb/tmr/place.sh 1`; 11767b7, `tools/check_tmr_placement.py --plan`, `runs/whole-design` |
 | Whole design fits the LFE5U-85F | met | TRELLIS_COMB 60,920 (72 %), FF 60,806 (72 %), DP16KD 206 (99 %), MULT18X18D 138 (88 %) | 11767b7, `make synth`, `make pnr`, `runs/whole-design` |
-| Every clock met after place and route, on four seeds | not met | placed by the planned floorplan on four seeds, estimates before routing: processing 71.6 to 76.0 MHz against 100, SRAM 61.9 to 71.8 against 150, capture word 74.0 to 88.1 (right) and 55.3 to 59.6 (left) against 120, output word 95.4 to 104.2 against 100, control 58.1 to 61.0 against 55; routed figures of the previous run: processing 64.4 to 70.8, SRAM 72 to 75, capture word 63.7 to 76.4, output word 64.5 to 68.0, control 56.3 to 60.8 | 11767b7, `make pnr`, `runs/whole-design`; 169df8f routed |
+| Every clock met after place and route, on four seeds | not met | planned floorplan, real targets: seeds 2 and 3 routed with no hold violation, seeds 1 and 4 did not converge; processing 61.5 / 69.8 MHz against 100, SRAM 74.1 / 71.0 against 150, capture word 88.0 / 73.4 (right) and 70.5 / 65.0 (left) against 120, output word 58.5 / 68.6 against 100, control 61.0 / 58.3 against 55 (met), right edge clock 233.1 on seed 2 (FAIL) | 11767b7, `make pnr` placement, routed against the restored targets, `runs/whole-design` |
 | Every beam line bit-exact at the top level | met in simulation | short (short, resets, weights, clock_loss, scrub): 82 passed, 0 failed; full (four 6,000- and two 6,600-sample lines, 8,192 points, 2 kHz): 16 passed, 0 failed; pointers: 17 passed | 42b5d92 and 11767b7, `tb/top/run.sh short`, `full`, `pointers`, `runs/top-sim` |
 | Departure at constant latency | met in simulation | 950.36 to 950.38 us after the interval start, spread 19.9 ns; not met while the left side is lost (164.7 ns spread, known issue 4) | 11767b7, `tb/top/run.sh full`, `clock_loss`, `runs/top-sim` |
 | SRAM bus load at most 70 % | met | 48.0 % an interval at 6,000 samples, 52.8 % at 6,600, 69.8 % over the worst 10 us | 11767b7, `tb/top/run.sh full`, `runs/top-sim` |
@@ -96,7 +96,7 @@ record in `runs/` gives the detail.
 | Lane training from any tap, clock loss and return | met for the right side | edge at tap 0 and across the tap range on both sides in `tb/capture`; after a three-interval loss the side is clean again within 1 to 2 intervals (limit 10) | a52a9da, `tb/capture/run.sh`, `tb/top/run.sh clock_loss` |
 | Line coverage at least 90 % | met | 97.7 % of lines (2,975 of 3,044), 35 excluded lines listed with their reasons | 13771f2, `make coverage`, `tb/coverage/README.rst` |
 | Netlist smoke test | met | the synthesized netlist with cell models written here sends the smoke case byte for byte (284 bytes, 8 of 8 checks) | 13771f2, `make netlist-sim` |
-| Clock crossings listed from the routed netlist and bounded | not met | 122 crossings, each on a synchronizer; SRAM read retiming 1.90 ns against a 1.67 ns bound | 169df8f seed 3, `make crossings` |
+| Clock crossings listed from the routed netlist and bounded | not met | 110 loads without a recognized synchronizer, all in the FIFOs restarted at each interval; the tight-bound demonstration of `make crossings` no longer finds its line; at 169df8f: 122 crossings all synchronized, SRAM read retiming 1.90 ns against 1.67 | 11767b7 seed 3 and 169df8f seed 3, `make crossings`, `runs/whole-design` |
 | External interface timing budgets | not met | SRAM write setup -2.24 ns, drive enable -3.86 ns, read retiming -0.23 ns (assumed part figures marked in `doc/interface.rst`) | 169df8f seed 3, `make interface-budget` |
 | Every port has its pin and I/O standard | met | 114 port bits on 126 pins, checked against the Trellis database | de300dd, `tools/check_pins.py` in CI |
 | Golden image and dual-boot flash | built, not tried on a board | golden image meets its clocks; the boot chain read back by `ecpunpack` | 72ea4cd, `flow/multiboot.sh` |
@@ -108,7 +108,8 @@ record in `runs/` gives the detail.
 
 These are open, each with its cause. A failing test stays in its testbench as a listed miss.
 
-1. The whole design misses every clock but the control and output word clocks. The
+1. The whole design misses every clock but the control clock (routed seeds 2 and 3 of
+   11767b7: processing 61.5 / 69.8 MHz, and seeds 1 and 4 did not route). The
    planned floorplan (`doc/floorplan.rst`) fixes the hard blocks by plan, and the
    placement estimates improved for the processing clock (71.6 to 76.0 MHz against
    64 to 71 routed before) and the output word clock, but the units are not held to
@@ -157,3 +158,7 @@ These are open, each with its cause. A failing test stays in its testbench as a 
     equivalent against 27,000, the beam unit about 5,600 against 3,000 and the corner
     turn about 6,500 against 4,300, mostly for the word widths and the pipelining.
 14. Per-unit out-of-context runs on two seeds at the present tree have not been run.
+15. The crossing check of the routed 11767b7 finds 110 loads without a recognized
+    synchronizer in the FIFOs that restart at each interval (capture, prefetch and
+    output FIFOs, since aa497e8), not yet decided real or unknown to the check, and
+    its tight-bound demonstration looks for a line that no longer appears.

@@ -452,3 +452,60 @@ are not in this record.
 What limits the floorplan is the means to hold a unit in its rectangle: region
 constraints stalled both placers in the earlier runs, and fixed anchor flip-flops
 crash the static placer. The voter band is also too small for the 882 voters.
+
+## Routing of the planned-floorplan placements against the real targets
+
+The placements above were routed by hand with the routing command of `flow/pnr.sh`
+(router2, search box margin 8, present-cost growth 1.0, history weight 2.0, three
+threads), `FLOORPLAN_REPAIR=0`, every clock target restored from the placement log
+(the log prints each, for example `floorplan: clock $glbnet$processing_clock at
+100.00 MHz`), and `--timing-allow-fail`. Seeds 2 and 3 routed ("Routing complete",
+no hold violation). Seeds 1 and 4 fell to their lowest overuse and then rose again
+(seed 1 24,210 overused wires at iteration 91, seed 4 17,938 at iteration 286, both
+rising) and were stopped.
+
+| Clock | Target | Seed 2 | Seed 3 | 169df8f best of three seeds |
+| --- | --- | --- | --- | --- |
+| processing_clock | 100 | 61.5 | 69.8 | 70.8 |
+| sram_clock | 150 | 74.1 | 71.0 | 75.2 |
+| capture_clock[0] (right) | 120 | 88.0 | 73.4 | 68.5 |
+| capture_clock[1] (left) | 120 | 70.5 | 65.0 | 76.4 |
+| out_word_clock | 100 | 58.5 | 68.6 | 68.0 |
+| control_clock | 55 | 61.0 | 58.3 | 60.8 |
+| right_clk (edge) | 240 | 233.1 (FAIL) | 335.8 | 310.3 |
+| left_clk (edge) | 240 | 284.2 | 323.1 | 379.8 |
+
+Worst paths of seed 3, each four fifths or more routing:
+
+```
+processing_clock  14.32 ns, routing 12.12, 25 steps
+  accepted_crossing.destination_reset -> beam.output_fifo.write_gray
+sram_clock        14.09 ns, routing 11.54, 27 steps
+  corner.writer.placing -> corner.writer.capture[5].fifo_valid
+capture_clock[1]  15.38 ns, routing 14.63, 7 steps
+  capture[0].lanes.lanes[0].capture.reset -> control.byte_lane ...
+out_word_clock    14.57 ns, routing 11.66, 31 steps
+  beam.output_fifo.write_gray_at_read -> serializer.loaded
+control_clock     17.17 ns, routing 14.61, 27 steps
+  accepted_crossing.destination_side_reset.reset -> control.control.copies[0].copy.accept_state
+```
+
+![routed placement of seed 3 by unit](routed-plan-seed3.png)
+
+Three of the five worst paths start at a reset register that logic also reads (the
+accepted crossing's reset, a lane capture's reset), and one at the output FIFO's
+restart, which the pointer re-initialization added. The next attempt should take
+those resets off the logic cones, hold each unit in its rectangle, and give the voter
+band room for its 882 LUTs.
+
+`tools/check_tmr_placement.py --plan constraints/floorplan.json` on seed 3's routed
+netlist: `FAIL ... 24 errors` (copies not in their rectangles). `make crossings
+ROUTED=build/pnr/seed3`: the planted crossing without a synchronizer is caught, but
+the tight-bound demonstration no longer finds the prefetch read pointer line it
+looks for (36 other crossings exceed the quartered bounds), so the target fails;
+`tools/check_crossings.py` on the routed netlist reports FAIL with 110 loads without
+a recognized synchronizer, all in FIFOs that the pointer re-initialization of
+aa497e8 restarts (80 from the SRAM clock into the capture FIFOs' write sides, 24 from
+the processing clock into the prefetch FIFOs, 6 from the output word clock into the
+output FIFO). Whether each is a real unsynchronized path or a form that the check
+does not know has not been decided.
