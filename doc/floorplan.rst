@@ -83,10 +83,13 @@ How the plan is applied
 nextpnr's static placer spreads cells without regard to region constraints, and with
 the regions given to it its legalizer did not finish in 25 minutes. The heap placer
 took 227 s for its first iteration without regions and did not finish one in 40
-minutes with them. So ``tools/floorplan.py`` fixes one flip-flop of each unit in
-every 4 x 4 tiles of its region (every 3 x 3 for a control copy), chosen evenly over
-the unit's registers, and these hold the unit near its rectangle while the static
-placer spreads it. Only the control copies and their voters must lie exactly inside
-their rectangles, so before routing the same script moves each of their cells that
-lies outside to the nearest free and legal bel inside. ``tools/check_tmr_placement.py
---plan constraints/floorplan.json`` then checks the routed design.
+minutes with them. ``tools/floorplan.py`` can fix one flip-flop of each unit in every
+4 x 4 tiles of its region (``FLOORPLAN_ANCHOR_STEP=4``) to hold the unit near its
+rectangle, but the static placer then stopped on an internal assertion at the start
+of its refinement on every seed. It can also move each control copy and voter cell
+that lies outside its rectangle to a free legal bel inside before routing
+(``FLOORPLAN_REPAIR=1``), which found no free bel while the units were not held. Both
+are off by default, so at present only the hard blocks follow the plan, and the units
+and the control copies lie where the placer puts them. ``tools/check_tmr_placement.py
+--plan constraints/floorplan.json`` checks the routed design and fails on it
+(``runs/whole-design``).

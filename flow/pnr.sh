@@ -11,12 +11,10 @@ mkdir -p "$out"
 # a routing run that does not finish and the router gets settings of its own.
 # Settings of a loaded netlist override the command line, so they go into its JSON.
 # tools/floorplan.py fixes the block RAMs and multipliers by the plan of
-# doc/floorplan.rst and holds each unit near its rectangle of
-# constraints/floorplan.json by a grid of its own flip-flops fixed inside it; the
-# static placer then spreads the rest. A netlist loaded with --no-pack has lost the
-# clock targets that the packer derived, so before routing the same script moves
-# any control copy or voter cell left outside its rectangle back inside and gives
-# every clock its target from the placement log, so the router works against the
+# doc/floorplan.rst, and the static placer spreads the rest; its header says why the
+# units are not yet held to their rectangles. A netlist loaded with --no-pack has lost
+# the clock targets that the packer derived, so before routing the same script gives
+# every clock its target from the placement log, and the router works against the
 # real targets.
 route_settings=${ROUTE_SETTINGS:-"router=router2 threads=3 router2/bbMargin/x=8 router2/bbMargin/y=8 router2/currCongWeightMult=1.0 router2/histCongWeight=2.0"}
 

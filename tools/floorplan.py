@@ -1,21 +1,24 @@
 # Whole-design floorplan, a nextpnr-ecp5 --pre-place and --pre-route script
 #
-# Before placement the script fixes the hard blocks and anchors every unit but the
-# compression stages to its rectangle of constraints/floorplan.json. The compression
-# stages are laid along a serpentine path through the die in pipeline order, each
-# stage taking a length of path in proportion to its cells, and the block RAMs and
-# multipliers of a stage go to the sites nearest the middle of its length, so that
-# the placer brings the stage's logic to them. Other hard-block groups go to the
-# anchors of the plan.
+# Before placement the script fixes the hard blocks by the plan of
+# constraints/floorplan.json. The compression stages are laid along a serpentine path
+# through the die in pipeline order, each stage taking a length of path in proportion
+# to its cells, and the block RAMs and multipliers of a stage go to the sites nearest
+# the middle of its length, so that the placer brings the stage's logic to them. Other
+# hard-block groups go to the anchors of the plan.
 #
 # The static placer does not honour regions while it spreads the cells, and with
 # region constraints its legalizer did not finish in 25 minutes, nor did the heap
-# placer's first iteration. So a unit is held near its rectangle by a grid of its own
-# flip-flops fixed inside it, and only the three control copies and their voters are
-# made exact: before routing the script moves every such cell that lies outside its
-# rectangle to the nearest free and legal bel inside. It also gives every clock net
-# the target that the packer derived in the placement run (PLACE_LOG), because a
-# placed netlist loaded with --no-pack has none.
+# placer's first iteration. FLOORPLAN_ANCHOR_STEP=N also fixes one flip-flop of each
+# unit in every N by N tiles of its rectangle, but the static placer then stopped on
+# an assertion (slot == nullptr) at the start of its refinement on every seed, so the
+# default is 0 and the units are not held to their rectangles (runs/whole-design).
+# FLOORPLAN_REPAIR=1 moves every control copy and voter cell that lies outside its
+# rectangle to a free legal bel inside before routing; with the units not held, no
+# such bel was free, so it is off by default and tools/check_tmr_placement.py reports
+# the copies' placement. Before routing the script also gives every clock net the
+# target that the packer derived in the placement run (PLACE_LOG), because a placed
+# netlist loaded with --no-pack has none.
 import json
 import os
 import re
@@ -28,12 +31,15 @@ import tmr_regions  # noqa: E402
 PLAN = os.environ.get("FLOORPLAN", "constraints/floorplan.json")
 LANE_PREFIX = "compression_unit."
 LOGIC_TYPES = ("TRELLIS_COMB", "TRELLIS_FF", "TRELLIS_RAMW")
-ANCHOR_STEP = int(os.environ.get("FLOORPLAN_ANCHOR_STEP", "4"))
+ANCHOR_STEP = int(os.environ.get("FLOORPLAN_ANCHOR_STEP", "0"))
+REPAIR = os.environ.get("FLOORPLAN_REPAIR", "0") != "0"
+
+
+TWIDDLE = re.compile(r"^compression_unit\.g_twiddle\[(\d+)\]\.")
 
 
 def all_cells():
     return [(item.first, item.second) for item in list(ctx.cells)]
-TWIDDLE = re.compile(r"^compression_unit\.g_twiddle\[(\d+)\]\.")
 
 
 def load_plan():
@@ -216,9 +222,7 @@ if "ctx" in globals():
     register_inputs = tmr_regions.copy_register_inputs(ctx)
     placed = constrained_cells(units, register_inputs)
     if placed:
-        # FLOORPLAN_REPAIR=0 routes the placement as it is, copies outside their
-        # rectangles included, which tools/check_tmr_placement.py then reports
-        if os.environ.get("FLOORPLAN_REPAIR", "1") != "0":
+        if REPAIR:
             tmr_regions.REGIONS = areas
             tmr_regions.repair(ctx, placed)
         restore_clocks()

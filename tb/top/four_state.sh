@@ -32,6 +32,7 @@ HEADER_US=125
 # FOUR_STATE_AFTER_US lengthens the window; at 1,000 us it holds the first pass and
 # the departure of the first beam line, which the run then requires.
 WINDOW_AFTER_US=${FOUR_STATE_AFTER_US:-25}
+[[ $WINDOW_AFTER_US =~ ^[0-9]+$ ]] || fail "FOUR_STATE_AFTER_US=$WINDOW_AFTER_US is not a whole number of us"
 first=$(python3 -c 'import sys
 for index, line in enumerate(open(sys.argv[1])):
     if int(line, 16) >> 10:

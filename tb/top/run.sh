@@ -93,7 +93,10 @@ mkdir -p "$out"
 # stimulus and expected lines
 for name in $cases; do
   generator=tb/top/make_case.py
-  case $name in clock_loss*) generator=tb/top/clock_loss.py ;; esac
+  # a case's own generator, or that of its stem (clock_loss_left uses clock_loss.py)
+  for stem in "$name" "${name%_*}"; do
+    [ -f "tb/top/$stem.py" ] && { generator=tb/top/$stem.py; break; }
+  done
   python3 "$generator" "tests/cases/top/$name.json" --out "$out/$name" > "$out/$name.make.log" 2>&1 \
     || { cat "$out/$name.make.log"; fail_all "stimulus of $name" "$name"; }
   cat "$out/$name.make.log"
