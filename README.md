@@ -100,7 +100,7 @@ record in `runs/` gives the detail.
 | External interface timing budgets | not met | SRAM write setup -2.24 ns, drive enable -3.86 ns, read retiming -0.23 ns (assumed part figures marked in `doc/interface.rst`) | 169df8f seed 3, `make interface-budget` |
 | Every port has its pin and I/O standard | met | 114 port bits on 126 pins, checked against the Trellis database | de300dd, `tools/check_pins.py` in CI |
 | Golden image and dual-boot flash | built, not tried on a board | golden image meets its clocks; the boot chain read back by `ecpunpack` | 72ea4cd, `flow/multiboot.sh` |
-| CI from a clean clone with an empty HOME | passes | 18 checks passed, 0 failed, in 12 m 38 s | e43b3ad, `.ci/run` |
+| CI from a clean clone with an empty HOME | passes | 18 checks passed, 0 failed, in 12 m 34 s | a74bf75, `.ci/run` |
 | Planted faults caught by CI | met | 5 of 5 run faults caught | f25708f, `make mutants` in CI |
 | Four-state run (Icarus) shows no unknown control output after reset | met to the end of the first beam line | 0 of 215 signals unknown after their domain's reset, to 1,125 us; first beam line 1,075.3 to 1,078.9 us | e43b3ad, `FOUR_STATE_AFTER_US=1000 make four-state`, `runs/top-sim` |
 
