@@ -86,7 +86,7 @@ record in `runs/` gives the detail.
 | Copies placed in separate regions | met out of context only; not met in the whole design | out of context every cell inside its rectangle; in the whole-design placement of 11767b7 (no region constraint, see known issue 1) the check finds 24 errors, and the voter band of the plan is too small (882 voters for 768 LUTs) | b4218c7, `tb/tmr/place.sh 1`; 11767b7, `tools/check_tmr_placement.py --plan`, `runs/whole-design` |
 | Whole design fits the LFE5U-85F | met | TRELLIS_COMB 60,920 (72 %), FF 60,806 (72 %), DP16KD 206 (99 %), MULT18X18D 138 (88 %) | 11767b7, `make synth`, `make pnr`, `runs/whole-design` |
 | Every clock met after place and route, on four seeds | not met | planned floorplan, real targets: seeds 2 and 3 routed with no hold violation, seeds 1 and 4 did not converge; processing 61.5 / 69.8 MHz against 100, SRAM 74.1 / 71.0 against 150, capture word 88.0 / 73.4 (right) and 70.5 / 65.0 (left) against 120, output word 58.5 / 68.6 against 100, control 61.0 / 58.3 against 55 (met), right edge clock 233.1 on seed 2 (FAIL) | 11767b7, `make pnr` placement, routed against the restored targets, `runs/whole-design` |
-| Every beam line bit-exact at the top level | met in simulation | short (short, resets, weights, clock_loss, scrub): 82 passed, 0 failed; full (four 6,000- and two 6,600-sample lines, 8,192 points, 2 kHz): 16 passed, 0 failed; pointers: 17 passed | 42b5d92 and 11767b7, `tb/top/run.sh short`, `full`, `pointers`, `runs/top-sim` |
+| Every beam line bit-exact at the top level | met in simulation | short (short, resets, weights, clock_loss, clock_loss_left, scrub): 100 passed, 1 failed, the failure the listed `clock_loss_left departure_offset` (a74bf75, CI); before clock_loss_left, 82 passed, 0 failed (42b5d92); full (four 6,000- and two 6,600-sample lines, 8,192 points, 2 kHz): 16 passed, 0 failed; pointers: 17 passed | 42b5d92 and 11767b7, `tb/top/run.sh short`, `full`, `pointers`, `runs/top-sim` |
 | Departure at constant latency | met in simulation | 950.36 to 950.38 us after the interval start, spread 19.9 ns; not met while the left side is lost (164.7 ns spread, known issue 4) | 11767b7, `tb/top/run.sh full`, `clock_loss`, `runs/top-sim` |
 | SRAM bus load at most 70 % | met | 48.0 % an interval at 6,000 samples, 52.8 % at 6,600, 69.8 % over the worst 10 us | 11767b7, `tb/top/run.sh full`, `runs/top-sim` |
 | Rates: eight lanes at 16 MS/s, 2 kHz, 384 Mb/s out | met in simulation | 16.04 to 16.06 MS/s a channel, 2000.1 Hz, 384.0 Mb/s of payload at 6,000 samples (422.4 at 6,600) | e43b3ad bench, `tb/top/run.sh full`, `runs/top-sim` |
