@@ -16,7 +16,9 @@
 # FLOORPLAN_REPAIR=1 moves every control copy and voter cell that lies outside its
 # rectangle to a free legal bel inside before routing; with the units not held, no
 # such bel was free, so it is off by default and tools/check_tmr_placement.py reports
-# the copies' placement. Before routing the script also gives every clock net the
+# the copies' placement. FLOORPLAN_COPY_REGIONS=1 constrains the control copies and
+# their voters, and nothing else, to their rectangles, which the heap placer honours
+# while it places. Before routing the script also gives every clock net the
 # target that the packer derived in the placement run (PLACE_LOG), because a placed
 # netlist loaded with --no-pack has none.
 import json
@@ -33,6 +35,7 @@ LANE_PREFIX = "compression_unit."
 LOGIC_TYPES = ("TRELLIS_COMB", "TRELLIS_FF", "TRELLIS_RAMW")
 ANCHOR_STEP = int(os.environ.get("FLOORPLAN_ANCHOR_STEP", "0"))
 REPAIR = os.environ.get("FLOORPLAN_REPAIR", "0") != "0"
+COPY_REGIONS = os.environ.get("FLOORPLAN_COPY_REGIONS", "0") != "0"
 
 
 TWIDDLE = re.compile(r"^compression_unit\.g_twiddle\[(\d+)\]\.")
@@ -231,6 +234,8 @@ if "ctx" in globals():
         place_hard_blocks(plan)
         if ANCHOR_STEP > 0:
             anchor_units(areas, register_inputs, units)
+        if COPY_REGIONS:
+            tmr_regions.constrain(ctx, register_inputs)
 
 
 def table(placed_path):

@@ -74,6 +74,9 @@ module async_fifo #(
   // The cycle after a clear empties the read side through the same path as a write
   // reset. The write side has already restarted by then and may have written the
   // word offered with the clear, which the read side finds once it is released.
+  // The first synchronizer stage keeps taking the far pointer during a clear, so that
+  // nothing but a flip-flop sits in front of it. For the three cycles in which it
+  // may still hold the pointer from before the clear, the stages behind it read zero.
   sync_bit #(.RESET_VALUE(1'b1)) write_side_reset (
     .clock(write_clock), .reset(read_reset), .in(1'b0), .out(read_reset_at_write));
   sync_bit #(.RESET_VALUE(1'b1)) read_side_reset (
@@ -86,10 +89,12 @@ module async_fifo #(
   logic [ABITS:0] write_binary, write_gray, read_binary, read_gray;
   (* async_reg = "true" *) logic [ABITS:0] read_gray_meta, read_gray_at_write;
   logic [ABITS:0] read_binary_at_write;
-  logic           write_full;
+  logic           write_full, write_open;
+  logic [2:0]     clear_hold;
 
+  // A reset holds write_open low, so that no reset net enters the ready logic.
   assign write_count = write_binary - read_binary_at_write;
-  assign write_ready = !write_flush && (!write_full || write_clear);
+  assign write_ready = write_open && (!write_full || write_clear);
 
   always_ff @(posedge write_clock or posedge write_flush)
     if (write_flush) begin
@@ -99,6 +104,8 @@ module async_fifo #(
       read_gray_at_write   <= '0;
       read_binary_at_write <= '0;
       write_full           <= 1'b0;
+      write_open           <= 1'b0;
+      clear_hold           <= '0;
       clearing             <= 1'b0;
     end else begin
       `AUTOMATIC logic           push;
@@ -107,18 +114,19 @@ module async_fifo #(
       push = write_valid && write_ready;
       next = (write_clear ? '0 : write_binary) + (ABITS+1)'(push);
       used = write_binary - read_binary_at_write;
-      clearing <= write_clear;
-      if (write_clear) begin
-        read_gray_meta       <= '0;
+      write_open     <= 1'b1;
+      clearing       <= write_clear;
+      clear_hold     <= {clear_hold[1:0], write_clear};
+      read_gray_meta <= read_gray;
+      if (write_clear || clear_hold != '0) begin
         read_gray_at_write   <= '0;
         read_binary_at_write <= '0;
-        write_full           <= 1'b0;
       end else begin
-        read_gray_meta       <= read_gray;
         read_gray_at_write   <= read_gray_meta;
         read_binary_at_write <= from_gray(read_gray_at_write);
-        write_full           <= push ? used == (ABITS+1)'(DEPTH - 1) : used == (ABITS+1)'(DEPTH);
       end
+      if (write_clear) write_full <= 1'b0;
+      else             write_full <= push ? used == (ABITS+1)'(DEPTH - 1) : used == (ABITS+1)'(DEPTH);
       write_binary <= next;
       write_gray   <= to_gray(next);
     end
@@ -133,7 +141,9 @@ module async_fifo #(
   logic [STORED-1:0] head;
   logic head_valid, fetch, stored_words;
 
-  assign fetch = !read_flush && stored_words && (!head_valid || read_ready);
+  // stored_words and head_valid are held low in a flush, which keeps the flush out of
+  // the fetch and valid logic
+  assign fetch = stored_words && (!head_valid || read_ready);
 
   always_ff @(posedge read_clock or posedge read_flush)
     if (read_flush) begin
@@ -162,7 +172,7 @@ module async_fifo #(
   always_ff @(posedge read_clock)
     if (fetch) head <= memory[read_binary[ABITS-1:0]];
 
-  assign read_valid = head_valid && !read_flush;
+  assign read_valid = head_valid;
   assign read_data  = head[WIDTH-1:0];
   assign read_error = read_valid ? (head[STORED-1:WIDTH] ^ parity(head[WIDTH-1:0])) : '0;
   assign read_count = write_binary_at_read - read_binary + (ABITS+1)'(head_valid);

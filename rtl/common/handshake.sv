@@ -26,7 +26,9 @@ module handshake #(
   logic destination_reset_at_source, source_reset_at_destination;
   logic request, request_at_destination;
   logic acknowledge, acknowledge_at_source;
-  logic [WIDTH-1:0] held;
+  /* verilator lint_off PROCASSINIT */
+  logic [WIDTH-1:0] held = '0;
+  /* verilator lint_on PROCASSINIT */
 
   // cross resets
   sync_bit #(.RESET_VALUE(1'b1)) source_side_reset (
@@ -44,23 +46,31 @@ module handshake #(
     .clock(source_clock), .reset(source_flush), .in(acknowledge),
     .out(acknowledge_at_source));
 
-  assign source_ready = !source_flush && (acknowledge_at_source == request);
+  // A flush holds source_open low, so that no reset net enters the ready logic.
+  logic source_open;
+
+  assign source_ready = source_open && (acknowledge_at_source == request);
 
   always_ff @(posedge source_clock or posedge source_flush)
-    if (source_flush) begin
-      request <= 1'b0;
-      held    <= '0;
-    end else if (source_valid && source_ready) begin
-      request <= !request;
-      held    <= source_data;
-    end
+    if (source_flush) source_open <= 1'b0;
+    else              source_open <= 1'b1;
+
+  always_ff @(posedge source_clock or posedge source_flush)
+    if (source_flush)                     request <= 1'b0;
+    else if (source_valid && source_ready) request <= !request;
+
+  // The held word has no reset, because the destination reads it only behind a
+  // request, and a reset pin on it would put the other side's reset in its timing.
+  always_ff @(posedge source_clock)
+    if (source_valid && source_ready) held <= source_data;
 
   // destination side
   sync_bit request_sync (
     .clock(destination_clock), .reset(destination_flush), .in(request),
     .out(request_at_destination));
 
-  assign destination_valid = !destination_flush && (request_at_destination != acknowledge);
+  // both toggles are held low in a flush, so the valid needs no flush term
+  assign destination_valid = request_at_destination != acknowledge;
   assign destination_data  = held;
 
   always_ff @(posedge destination_clock or posedge destination_flush)

@@ -116,7 +116,10 @@ module schedule
     $error("schedule offsets must be below 2^OFFSET_BITS with the departure last");
   end
 
-  assign interval_ready = !reset;
+  // registered, so that no reset net enters the acceptance logic
+  always_ff @(posedge clock or posedge reset)
+    if (reset) interval_ready <= 1'b0;
+    else       interval_ready <= 1'b1;
 
   wire chosen = !fire[0];
 

@@ -139,7 +139,8 @@ module output_framer
       pop = (state == FRAME_SAMPLES && head_sample) || (state == FRAME_TRAILER && head_trailer);
   end
 
-  assign word_ready = pop && !reset;
+  // The word slice in front is empty in a reset, so pop needs no reset term.
+  assign word_ready = pop;
 
   always_ff @(posedge clock or posedge reset)
     if (reset) begin
