@@ -72,10 +72,13 @@ that length is the anchor of the stage's block RAMs and multipliers. The twiddle
 tables go with their FFT stage and the replica store with the replica product. The
 groups are fixed largest first, each in the run of neighbouring free sites nearest its
 anchor, so that the placer brings each stage's logic to its blocks and each stage lies
-beside the one it feeds. The prefetch FIFOs sit at the start of pass 1 under the
-corner turn, and the eight capture FIFOs in the RAM row under the corner turn, so
-that their read side stays on the SRAM clock near the writer and only the write side
-crosses the die on the slower capture clock.
+beside the one it feeds. The groups that the plan anchors by name choose before any
+lane stage, because the stages would otherwise take their row. The prefetch FIFOs sit
+at the start of pass 1 under the corner turn, and the eight capture FIFOs in the RAM
+row under the corner turn, side 0 at x = 46 to 55 and side 1 at x = 72 to 81, so that
+their read side stays on the SRAM clock near the writer and only the write side
+crosses the die on the slower capture clock. That write side is registered once more
+in the corner turn, which lets the placer put a register halfway.
 
 How the plan is applied
 ~~~~~~~~~~~~~~~~~~~~~~~
@@ -90,6 +93,9 @@ of its refinement on every seed. It can also move each control copy and voter ce
 that lies outside its rectangle to a free legal bel inside before routing
 (``FLOORPLAN_REPAIR=1``), which found no free bel while the units were not held. Both
 are off by default, so at present only the hard blocks follow the plan, and the units
-and the control copies lie where the placer puts them. ``tools/check_tmr_placement.py
+and the control copies lie where the placer puts them. The heap placer with the copy
+rectangles alone (``FLOORPLAN_COPY_REGIONS=1``) filled them with other logic and
+found no bel for a copy cell, and with every other cell kept outside them it could
+not legalize a carry chain. ``tools/check_tmr_placement.py
 --plan constraints/floorplan.json`` checks the routed design and fails on it
 (``runs/whole-design``).

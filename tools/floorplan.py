@@ -130,7 +130,11 @@ def place_hard_blocks(plan):
                 missing.append(group)
         if missing:
             raise RuntimeError(f"floorplan: no anchor for {missing}")
-        placed = block_floorplan.assign(groups, block_floorplan.sites(cell_type), anchors, (63, 48))
+        # Groups with an anchor of their own in the plan sit beside a pin bank or another
+        # unit, so they choose their sites before the lane stages take the rows.
+        pinned = {group for group in groups
+                  if any(key == group or group.startswith(key + ".") for key in fixed)}
+        placed = block_floorplan.assign(groups, block_floorplan.sites(cell_type), anchors, (63, 48), pinned)
         for name, bel in placed.items():
             ctx.cells[name].setAttr("BEL", bel)
         print(f"floorplan: {len(placed)} {cell_type} cells in {len(groups)} groups")
@@ -187,6 +191,32 @@ def anchor_units(areas, register_inputs, units):
         print(f"floorplan: {region} anchored by {len(chosen)} of {len(cells)} flip-flops")
 
 
+def keep_out_of_copies():
+    """Constrain every other logic cell to the fabric outside the copy and voter
+    rectangles. Without it the heap placer's legalizer fills the rectangles with other
+    logic first, and a copy cell then finds no bel."""
+    areas = tmr_regions.REGIONS.values()
+    left = min(area[0] for area in areas) - 1
+    logic = []
+    for bel in ctx.getBels():
+        if str(ctx.getBelType(bel)) in LOGIC_TYPES:
+            logic.append((bel, ctx.getBelLocation(bel)))
+    ctx.createRectangularRegion("fabric", 0, 0, left, max(location.y for _, location in logic))
+    outside = 0
+    for bel, location in logic:
+        if location.x <= left:
+            outside += 1
+        elif not any(tmr_regions.inside(area, location.x, location.y) for area in areas):
+            ctx.addBelToRegion("fabric", bel)
+            outside += 1
+    kept = 0
+    for name, cell in all_cells():
+        if str(cell.type) in LOGIC_TYPES and not cell.bel and tmr_regions.region_of(str(name)) is None:
+            ctx.constrainCellToRegion(name, "fabric")
+            kept += 1
+    print(f"floorplan: {kept} cells kept to the {outside} logic bels outside the copy rectangles")
+
+
 def constrained_cells(units, register_inputs):
     placed = []
     for name, cell in all_cells():
@@ -236,6 +266,7 @@ if "ctx" in globals():
             anchor_units(areas, register_inputs, units)
         if COPY_REGIONS:
             tmr_regions.constrain(ctx, register_inputs)
+            keep_out_of_copies()
 
 
 def table(placed_path):

@@ -121,11 +121,21 @@ module side_capture
 
   assign activity_toggle = activity_count[4];
 
+  // The lanes reset synchronously from a register of their own, one word clock
+  // behind the side reset, because the side reset also reaches the corner turn and
+  // the control and is placed between them.
+  /* verilator lint_off PROCASSINIT */
+  logic lanes_reset = 1'b1;
+  /* verilator lint_on PROCASSINIT */
+
+  always_ff @(posedge word_clock)
+    lanes_reset <= reset;
+
   for (genvar lane = 0; lane < 4; lane++) begin : lanes
     lane_capture capture (
       .edge_clock      (edge_clock),
       .word_clock      (word_clock),
-      .reset           (reset),
+      .reset           (lanes_reset),
       .iddr_reset      (divider_reset),
       .serial_in       (lane_serial[lane]),
       .sample          (samples[lane]),

@@ -74,9 +74,9 @@ module async_fifo #(
   // The cycle after a clear empties the read side through the same path as a write
   // reset. The write side has already restarted by then and may have written the
   // word offered with the clear, which the read side finds once it is released.
-  // The first synchronizer stage keeps taking the far pointer during a clear, so that
-  // nothing but a flip-flop sits in front of it. For the three cycles in which it
-  // may still hold the pointer from before the clear, the stages behind it read zero.
+  // The synchronizer stages keep taking the far pointer during a clear, so that no
+  // logic sits in front of them or between them. For the three cycles in which they
+  // may still hold the pointer from before the clear, its decoded copy reads zero.
   sync_bit #(.RESET_VALUE(1'b1)) write_side_reset (
     .clock(write_clock), .reset(read_reset), .in(1'b0), .out(read_reset_at_write));
   sync_bit #(.RESET_VALUE(1'b1)) read_side_reset (
@@ -117,14 +117,10 @@ module async_fifo #(
       write_open     <= 1'b1;
       clearing       <= write_clear;
       clear_hold     <= {clear_hold[1:0], write_clear};
-      read_gray_meta <= read_gray;
-      if (write_clear || clear_hold != '0) begin
-        read_gray_at_write   <= '0;
-        read_binary_at_write <= '0;
-      end else begin
-        read_gray_at_write   <= read_gray_meta;
-        read_binary_at_write <= from_gray(read_gray_at_write);
-      end
+      read_gray_meta     <= read_gray;
+      read_gray_at_write <= read_gray_meta;
+      if (write_clear || clear_hold != '0) read_binary_at_write <= '0;
+      else                                 read_binary_at_write <= from_gray(read_gray_at_write);
       if (write_clear) write_full <= 1'b0;
       else             write_full <= push ? used == (ABITS+1)'(DEPTH - 1) : used == (ABITS+1)'(DEPTH);
       write_binary <= next;

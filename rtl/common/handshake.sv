@@ -26,9 +26,7 @@ module handshake #(
   logic destination_reset_at_source, source_reset_at_destination;
   logic request, request_at_destination;
   logic acknowledge, acknowledge_at_source;
-  /* verilator lint_off PROCASSINIT */
-  logic [WIDTH-1:0] held = '0;
-  /* verilator lint_on PROCASSINIT */
+  logic [WIDTH-1:0] held;
 
   // cross resets
   sync_bit #(.RESET_VALUE(1'b1)) source_side_reset (
@@ -56,13 +54,13 @@ module handshake #(
     else              source_open <= 1'b1;
 
   always_ff @(posedge source_clock or posedge source_flush)
-    if (source_flush)                     request <= 1'b0;
-    else if (source_valid && source_ready) request <= !request;
-
-  // The held word has no reset, because the destination reads it only behind a
-  // request, and a reset pin on it would put the other side's reset in its timing.
-  always_ff @(posedge source_clock)
-    if (source_valid && source_ready) held <= source_data;
+    if (source_flush) begin
+      request <= 1'b0;
+      held    <= '0;
+    end else if (source_valid && source_ready) begin
+      request <= !request;
+      held    <= source_data;
+    end
 
   // destination side
   sync_bit request_sync (

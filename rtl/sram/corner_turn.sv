@@ -41,6 +41,7 @@ module corner_turn
   output logic                       sram_advance_load_n,
   output logic [71:0]                sram_dq_out,
   output logic                       sram_dq_enable,
+  output logic [8:0]                 sram_dq_enable_lanes,
   input  logic [71:0]                sram_dq_in,
 
   // control domain
@@ -330,7 +331,7 @@ module corner_turn
     .command_valid, .command_write, .command_address, .command_data,
     .read_valid(phy_read_valid), .read_data(phy_read_data),
     .sram_address, .sram_chip_enable_n, .sram_write_enable_n, .sram_advance_load_n,
-    .sram_dq_out, .sram_dq_enable, .sram_dq_in);
+    .sram_dq_out, .sram_dq_enable, .sram_dq_enable_lanes, .sram_dq_in);
 
   // replica store
   replica_store #(.READ_LATENCY(REPLICA_LATENCY)) replicas (

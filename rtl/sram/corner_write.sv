@@ -72,6 +72,7 @@ module corner_write
   end
 
   // capture FIFOs
+  logic [CHANNELS-1:0] staged_valid;
   logic [CHANNELS-1:0] head_valid, head_pop, head_error;
   capture_word_t       head [CHANNELS];
 
@@ -89,15 +90,26 @@ module corner_write
     logic          fifo_valid, fifo_ready, fifo_flags;
     capture_word_t fifo_word;
 
+    // One more register on the capture clock, so that the FIFO can sit by the corner
+    // turn, half a die from the side's pins.
+    capture_word_t staged_word;
+
+    always_ff @(posedge capture_clock[SIDE] or posedge capture_reset[SIDE])
+      if (capture_reset[SIDE]) staged_valid[channel] <= 1'b0;
+      else                     staged_valid[channel] <= capture_valid[channel];
+
+    always_ff @(posedge capture_clock[SIDE])
+      staged_word <= capture_word[channel];
+
 `ifdef __ICARUS__
     capture_word_t written, held;
-    assign written             = capture_word[channel];
+    assign written             = staged_word;
     assign held                = head[channel];
     assign head_first[channel] = held.first;
 `define WRITTEN(field) written.field
 `define HELD(field) held.field
 `else
-`define WRITTEN(field) capture_word[channel].field
+`define WRITTEN(field) staged_word.field
 `define HELD(field) head[channel].field
 `endif
 
@@ -107,9 +119,9 @@ module corner_write
     /* verilator lint_off PINCONNECTEMPTY */
     async_fifo #(.WIDTH($bits(capture_word_t) + 1), .DEPTH(CAPTURE_DEPTH)) fifo (
       .write_clock(capture_clock[SIDE]), .write_reset(capture_reset[SIDE]),
-      .write_clear(capture_valid[channel] && `WRITTEN(first)),
-      .write_valid(capture_valid[channel]),
-      .write_data({`WRITTEN(first) ^ `WRITTEN(last), capture_word[channel]}),
+      .write_clear(staged_valid[channel] && `WRITTEN(first)),
+      .write_valid(staged_valid[channel]),
+      .write_data({`WRITTEN(first) ^ `WRITTEN(last), staged_word}),
       .write_ready(capture_ready[channel]), .write_count(),
       .read_clock(clock), .read_reset(reset),
       .read_valid(fifo_valid), .read_data({fifo_flags, fifo_word}),

@@ -24,6 +24,7 @@ module sram_phy (
   output logic        sram_advance_load_n,
   output logic [71:0] sram_dq_out,
   output logic        sram_dq_enable,
+  output logic [8:0]  sram_dq_enable_lanes,
   input  logic [71:0] sram_dq_in
 );
 
@@ -55,13 +56,20 @@ module sram_phy (
   logic [71:0] write_word [2];
 
   always_ff @(posedge clock or posedge reset)
-    if (reset) begin
-      write_pending  <= '0;
-      sram_dq_enable <= 1'b0;
-    end else begin
-      write_pending  <= {write_pending[0], command_valid && command_write};
-      sram_dq_enable <= write_pending[1];
-    end
+    if (reset) write_pending <= '0;
+    else       write_pending <= {write_pending[0], command_valid && command_write};
+
+  // The drive enable leaves from a register of its own for each byte lane of pins.
+  // One register reaching all 72 pads, which span the die's edge, missed the
+  // turn-on budget by 5 ns. The copies sit in modules kept apart in synthesis,
+  // since identical registers would otherwise be merged again.
+  for (genvar lane = 0; lane < 9; lane++) begin : drive_enables
+    (* keep_hierarchy *)
+    sram_drive_enable copy (
+      .clock, .reset, .enable (write_pending[1]), .drive (sram_dq_enable_lanes[lane]));
+  end
+
+  assign sram_dq_enable = sram_dq_enable_lanes[0];
 
   always_ff @(posedge clock) begin
     write_word[0] <= command_data;
@@ -92,3 +100,19 @@ module sram_phy (
     read_data <= captured;
 
 endmodule
+
+// Drive enable register of one byte lane of SRAM data pins
+/* verilator lint_off DECLFILENAME */
+module sram_drive_enable (
+  input  logic clock,
+  input  logic reset,
+  input  logic enable,
+  output logic drive
+);
+
+  always_ff @(posedge clock or posedge reset)
+    if (reset) drive <= 1'b0;
+    else       drive <= enable;
+
+endmodule
+/* verilator lint_on DECLFILENAME */

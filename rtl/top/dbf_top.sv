@@ -191,6 +191,7 @@ module dbf_top
   logic [35:0]            weight_data;
   logic [71:0]            sram_dq_out, sram_dq_in;
   logic                   sram_dq_enable;
+  logic [8:0]             sram_dq_enable_lanes;
   logic                   read_report_valid;
   logic [STAMP_BITS+FLAG_BITS-1:0] read_report;
 
@@ -198,7 +199,7 @@ module dbf_top
     .capture_clock, .capture_reset, .capture_valid, .capture_word, .capture_ready (),
     .sram_clock, .sram_capture_clock, .sram_reset,
     .sram_address (sram_a), .sram_chip_enable_n (sram_ce_n), .sram_write_enable_n (sram_we_n),
-    .sram_advance_load_n (sram_adv_ld_n), .sram_dq_out, .sram_dq_enable, .sram_dq_in,
+    .sram_advance_load_n (sram_adv_ld_n), .sram_dq_out, .sram_dq_enable, .sram_dq_enable_lanes, .sram_dq_in,
     .control_clock, .control_reset,
     .interval_valid, .interval, .interval_ready,
     .host_valid, .host_write, .host_address, .host_data, .host_ready,
@@ -216,7 +217,9 @@ module dbf_top
     .store_corrected (), .store_uncorrectable ()
   );
 
-  assign sram_dq    = sram_dq_enable ? sram_dq_out : 'z;
+  for (genvar lane = 0; lane < 9; lane++) begin : sram_lanes
+    assign sram_dq[8 * lane +: 8] = sram_dq_enable_lanes[lane] ? sram_dq_out[8 * lane +: 8] : 'z;
+  end
   assign sram_dq_in = sram_dq;
 
   // The SRAM clock leaves inverted from an output DDR register, which centres the

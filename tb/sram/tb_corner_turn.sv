@@ -33,6 +33,7 @@ module tb_corner_turn;
   capture_word_t capture_word [CHANNELS];
   logic [19:0] sram_address;
   logic sram_chip_enable_n, sram_write_enable_n, sram_advance_load_n, sram_dq_enable;
+  logic [8:0] sram_dq_enable_lanes;
   logic [71:0] sram_dq_out, sram_dq_in, model_dq_out;
   logic model_dq_drive;
   logic interval_valid = 0, interval_ready;

@@ -63,7 +63,7 @@ module tb_sram_arbiter;
     .command_valid, .command_write, .command_address, .command_data,
     .read_valid, .read_data,
     .sram_address, .sram_chip_enable_n, .sram_write_enable_n, .sram_advance_load_n,
-    .sram_dq_out, .sram_dq_enable, .sram_dq_in);
+    .sram_dq_out, .sram_dq_enable, .sram_dq_enable_lanes (), .sram_dq_in);
 
   zbt_sram sram (
     .clock, .address(sram_address), .chip_enable_n(sram_chip_enable_n),
