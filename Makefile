@@ -8,7 +8,7 @@ export PYTHONPATH := $(CURDIR)/model
 
 .PHONY: test lint model-test unit-tests top-test synth pack check-pins \
         model model-faults mutants multiboot quantization pnr bitstream ooc-lane full-sim four-state \
-        crossings crossing-faults interface-budget clean
+        crossings crossing-faults interface-budget copies release clean
 
 # CI entry point: every check side by side, one log each in build/logs; the
 # single-check targets run one entry of the same list
@@ -106,6 +106,13 @@ crossing-faults:
 
 interface-budget:
 	$(PYTHON) tools/interface_budget.py $(ROUTED)/routed.json $(ROUTED)/report.json
+
+copies:
+	$(PYTHON) tools/check_tmr_placement.py --plan constraints/floorplan.json $(ROUTED)/routed.json
+
+# every figure of the README's status table, about ten hours
+release:
+	PYTHON=$(PYTHON) SEEDS="$(SEEDS)" bash flow/release.sh
 
 .PHONY: coverage netlist-sim
 

@@ -1,0 +1,63 @@
+#!/usr/bin/env bash
+# Every figure of the README's status table, from a clean checkout, one log a step
+#
+# The steps run in order, each to its end, and a failing step does not stop the rest,
+# so that one run gives every figure. The summary in build/release/summary.txt lists
+# each step with its result, and the script fails when any step failed. Expect about
+# ten hours on 15 cores, most of it in place and route and the long simulations.
+set -uo pipefail
+cd "$(dirname "$0")/.."
+out=build/release
+python=${PYTHON:-python3}
+seeds=${SEEDS:-"1 2 3 4"}
+mkdir -p "$out"
+: > "$out/summary.txt"
+
+step() {
+  local name=$1; shift
+  local start=$SECONDS status=0
+  echo "== $name: $*"
+  bash -c "$*" > "$out/$name.log" 2>&1 || status=$?
+  local verdict=PASS
+  [ $status -eq 0 ] || verdict="FAIL (exit $status)"
+  printf '%-22s %-16s %6d s  %s\n' "$name" "$verdict" $((SECONDS - start)) "$*" | tee -a "$out/summary.txt"
+}
+
+# checks of the CI
+step test "make test PYTHON=$python"
+
+# models
+step model "make model"
+step model-faults "make model-faults"
+step quantization "make quantization PYTHON=$python"
+
+# top level, beyond the short cases
+step top-full "bash tb/top/run.sh full"
+step top-pointers "bash tb/top/run.sh pointers"
+step top-modes "bash tb/top/run.sh modes"
+step four-state "FOUR_STATE_AFTER_US=1000 make four-state"
+step coverage "make coverage"
+step netlist-sim "make netlist-sim PYTHON=$python"
+step upsets "JOBS=8 bash tb/top/run.sh upsets"
+
+# units out of context, two seeds each
+step ooc-lanes "bash flow/ooc.sh compression_lane 133 '1 2'"
+step ooc-beam "bash flow/ooc.sh beam_unit 133 '1 2'"
+step ooc-sram "bash tb/sram/synth.sh 2 1 2"
+step ooc-capture "bash tb/capture/synth.sh"
+step ooc-output "bash flow/ooc.sh output_framer 133 '1 2'"
+step ooc-control "bash tb/tmr/place.sh 1 2"
+
+# whole design: every clock on every seed, then the checks of each routed seed
+step pnr "make pnr ALLOW_FAIL= SEEDS='$seeds' PYTHON=$python"
+for seed in $seeds; do
+  routed=build/pnr/seed$seed
+  step "crossings-$seed" "make crossings ROUTED=$routed BUILD=build/release/crossings-$seed PYTHON=$python"
+  step "budget-$seed" "make interface-budget ROUTED=$routed PYTHON=$python"
+  step "copies-$seed" "make copies ROUTED=$routed PYTHON=$python"
+done
+step bitstream "make bitstream && ls -l build/pnr/dbf_top.bit"
+
+failed=$(grep -c FAIL "$out/summary.txt")
+echo "$failed of $(wc -l < "$out/summary.txt") steps failed, see $out/summary.txt"
+[ "$failed" -eq 0 ]

@@ -509,3 +509,94 @@ aa497e8 restarts (80 from the SRAM clock into the capture FIFOs' write sides, 24
 the processing clock into the prefetch FIFOs, 6 from the output word clock into the
 output FIFO). Whether each is a real unsynchronized path or a form that the check
 does not know has not been decided.
+
+## Resets out of the logic cones, netlist of 0275e3e
+
+The worst paths above started at domain resets that logic also read. 0275e3e takes
+them out: the dual-clock FIFO's ready, the handshake's source ready and the
+schedule's interval ready now leave from flip-flops that a reset holds low, and the
+flush terms that the reset state already implies are gone from the FIFO's valid and
+fetch logic and from the handshake's valid. `make synth` gives 53,645 LUT4
+equivalents, 60,932 flip-flops, 206 DP16KD and 138 MULT18X18D; nextpnr packs 60,779
+TRELLIS_COMB. `flow/pnr.sh` placed the netlist on four seeds with the static placer
+and the planned hard blocks (about 20 minutes of annealing a seed) and routed each
+against the real targets, every clock restored in the log (`floorplan: clock
+$glbnet$processing_clock at 100.00 MHz`), with `--timing-allow-fail`. For the first
+time all four seeds routed, in 62 to 85 router2 iterations (690 to 935 s), with no
+hold violation.
+
+| Clock | Target | Seed 1 | Seed 2 | Seed 3 | Seed 4 | 11767b7 best |
+| --- | --- | --- | --- | --- | --- | --- |
+| processing_clock | 100 | 71.3 | 73.2 | 69.5 | 77.2 | 69.8 |
+| sram_clock | 150 | 70.3 | 70.9 | 69.8 | 76.2 | 74.1 |
+| capture word, right (`capture_clock[0]` in the netlist) | 120 | 84.5 | 84.1 | 94.7 | 89.9 | 88.0 |
+| capture word, left (`capture_clock[1]`) | 120 | 67.5 | 54.5 | 60.4 | 61.9 | 70.5 |
+| out_word_clock | 100 | 73.7 | 76.9 | 68.9 | 77.1 | 68.6 |
+| control_clock | 55 | 69.6 | 58.4 | 70.7 | 63.1 | 61.0 |
+| left_clk (edge) | 240 | 302.1 | 298.7 | 255.7 | 360.1 | 284.2 |
+| right_clk (edge) | 240 | 307.3 | 260.3 | 302.6 | 314.6 | 335.8 |
+
+Note that slang names the elements of the unpacked `capture_clock` array from the top,
+so the netlist's `capture_clock[1]` is the left side's word clock. The worst paths of
+seeds 2 and 4 show where the rest is lost:
+
+```
+left word   18.36 ns, routing 16.70  capture[0] lane 1 byte_control X6/Y63 -> X99/Y63 -> X113/Y17 -> sample X104/Y63
+right word  11.88 ns, routing 10.77  capture[1] lane reset register at X45/Y55 -> frame state X116/Y66
+sram        14.10 ns, routing 12.81  corner.writer chosen channel X107/Y48 -> word_out X54/Y33 -> emit_data X52/Y27
+processing  13.67 ns, clock to out 4.26  corner.reader prefetch block RAM X93/Y22 -> lane framing X57/Y61
+out_word    13.00 ns, 31 steps        framer word select, CRC and 8b10b encoders -> serializer.loaded, all within X100-X107
+control     17.13 ns, routing 15.83  copy 2 accept state X22/Y61 -> header byte X119/Y79
+```
+
+The block RAM floorplan did not do what the plan says. `tools/block_floorplan.py` let
+the larger groups choose first, so the lane stages took the block RAM row under the
+corner turn, and the eight capture FIFOs, which the plan puts there, went to the
+nearest free sites at the far right (X109 to X120). The left side's capture logic
+then spread from its pins at X0 to its FIFOs (mean X71, standard deviation 50 tiles),
+and the corner turn's writer, which picks one of the eight FIFO heads each cycle,
+spread with it. The right side's lane reset register sat in the middle of the die,
+pulled there by its loads in the corner turn and the control. The output word clock's
+path is depth, not distance: the framer's word select, CRC and both encoders lie in
+one cycle in front of the serializer's load.
+
+![routed placement of seed 4 by unit](routed-0275e3e-seed4.png)
+
+The checks of the routed seed 4, each run on it:
+
+| Check | Result |
+| --- | --- |
+| `tools/check_tmr_placement.py --plan constraints/floorplan.json` | FAIL, 24 errors, the copies where the placer put them (control mean X37/Y65) |
+| `make interface-budget` | FAIL: write data setup -0.83 ns, drive enable on -5.29 ns (register to the farthest of 72 pads 7.42 ns), drive enable off -0.09 ns; read retiming +0.002 ns |
+| `make crossings` | FAIL, see below |
+
+The crossing check no longer recognizes the handshake's held words, because the
+grouping of `tools/check_crossings.py` matches them with their request flip-flop by
+clock, enable and reset, and 0275e3e had taken the reset off the held words. It also
+saw logic between the two synchronizer stages of the FIFO pointers, where 0275e3e had
+put the clear. Both are undone at the source in the next netlist: the held words keep
+their reset, and the pointer synchronizers take no clear at all, which now zeroes only
+the decoded copy for three cycles.
+
+### Copy regions with the heap placer
+
+The static placer does not honour regions while it spreads, so we placed one seed
+(5) with the heap placer and only the control copies and voters constrained
+(`FLOORPLAN_COPY_REGIONS=1`). Its legalizer put other logic into the copy rectangles
+first and then found no bel for a copy LUT:
+
+```
+ERROR: Unable to find legal placement for cell 'control.control.copies[0].copy.parity_LUT4_Z_D_LUT4_Z_D_LUT4_Z_D_LUT4_Z' of type 'TRELLIS_COMB' after 10001 attempts
+```
+
+With every other logic cell constrained to the fabric outside the four rectangles (a
+region of bels, since the rectangles leave an L-shaped remainder), the legalizer failed
+instead on a carry chain of the FFT's stage 10 block floating point, also with the
+attempt limit raised to 200,000:
+
+```
+ERROR: Unable to find legal placement for cell '$nextpnr_CCU2C_978$CCU2_COMB0' of type 'TRELLIS_COMB' after 10001 attempts
+```
+
+So neither placer holds the copies in their rectangles in the whole design, and the
+routed placement check stays failed.
