@@ -18,7 +18,11 @@ for seed in $seeds; do
     --log "$out/nextpnr$seed.log" --quiet --timing-allow-fail &
 done
 wait
+
+# a missed clock or hold fails the run, after every seed has been reported
+status=0
 for seed in $seeds; do
-  echo "== seed $seed"; python3 tools/pnr_report.py "$out/report$seed.json" "$out/nextpnr$seed.log" || true
+  echo "== seed $seed"; python3 tools/pnr_report.py "$out/report$seed.json" "$out/nextpnr$seed.log" || status=1
   python3 tools/placement_png.py --depth 2 "$out/routed$seed.json" "$out/placement$seed.png" > /dev/null
 done
+exit $status

@@ -1,10 +1,12 @@
 #!/usr/bin/env bash
-# Synthesis of one capture side, then place and route of it on its own pins
+# Synthesis of one capture side, then place and route of it on its own pins, seed 1
+# unless seeds are given
 set -euo pipefail
 cd "$(dirname "$0")/../.."
 
 out=build/capture/synth
 lpf=${LPF:-tb/capture/side_capture_fit.lpf}
+seeds=${*:-1}
 mkdir -p "$out"
 cells=/usr/local/share/yosys/ecp5/cells_bb.v
 rtl="rtl/pkg/dbf_pkg.sv rtl/common/sync_bit.sv rtl/common/dec8b10b.sv rtl/capture/lane_capture.sv rtl/capture/side_capture.sv"
@@ -23,20 +25,19 @@ grep -E "LUT4|TRELLIS_FF|CCU2C|DELAYF|IDDRX2F|ECLKSYNCB|CLKDIVF" "$out/utilizati
 # pad, so the side is placed in a harness on the board plan's left-side pins.
 yosys -q -l "$out/fit_yosys.log" -p "read_slang -v $cells $rtl tb/capture/side_capture_fit.sv --top side_capture_fit; \
   synth_ecp5 -nowidelut -top side_capture_fit -json $out/fit.json" > /dev/null
-nextpnr-ecp5 --85k --package CABGA554 --speed 8 --json "$out/fit.json" --lpf "$lpf" \
-  --freq 120 --seed 1 --report "$out/fit_report.json" --log "$out/fit_nextpnr.log" --quiet
+# nextpnr keeps going on a missed clock so that every seed writes its report, and the
+# check below then fails the run
+for seed in $seeds; do
+  nextpnr-ecp5 --85k --package CABGA554 --speed 8 --json "$out/fit.json" --lpf "$lpf" \
+    --freq 120 --seed "$seed" --report "$out/fit_report$seed.json" --log "$out/fit_nextpnr$seed.log" \
+    --quiet --timing-allow-fail &
+done
+wait
 
-python3 - "$out/fit_report.json" <<'PY'
-import json, sys
-report = json.load(open(sys.argv[1]))
-clocks = report["fmax"]
-if not clocks:
-    sys.exit("FAIL synth: no clock in the nextpnr report")
-for name, clock in clocks.items():
-    print(f"{name}: {clock['achieved']:.1f} MHz against {clock['constraint']:.1f} MHz")
-    if clock["achieved"] < clock["constraint"]:
-        sys.exit(f"FAIL synth: {name} misses its constraint")
-used = {name: cell["used"] for name, cell in report["utilization"].items() if cell["used"]}
-print(" ".join(f"{name} {count}" for name, count in sorted(used.items())))
-PY
+status=0
+for seed in $seeds; do
+  echo "== seed $seed"
+  python3 tools/pnr_report.py "$out/fit_report$seed.json" "$out/fit_nextpnr$seed.log" || status=1
+done
+[ $status -eq 0 ] || { echo "FAIL synth: a clock misses its constraint"; exit 1; }
 echo "PASS synth"

@@ -15,8 +15,11 @@ sources="$root/rtl/pkg/dbf_pkg.sv $root/rtl/pkg/secded_pkg.sv $root/rtl/common/s
   $root/rtl/sram/replica_store.sv $root/rtl/sram/corner_write.sv $root/rtl/sram/corner_read.sv
   $root/rtl/sram/stager.sv $root/rtl/sram/sram_arbiter.sv $root/rtl/sram/corner_turn.sv"
 
+# Out of context there are no I/O registers, so the pin registers that sram_phy asks
+# for with syn_useioff stay in the fabric, or the packer stops.
 yosys -l "$out/yosys.log" -q -p "read_slang $(echo $sources) --top corner_turn -G REPLICA_LATENCY=$latency;
-  synth_ecp5 -top corner_turn -json $out/corner_turn.json; tee -o $out/stat.txt stat"
+  synth_ecp5 -top corner_turn; setattr -unset syn_useioff; write_json $out/corner_turn.json;
+  tee -o $out/stat.txt stat"
 grep -E "LUT4|TRELLIS_FF|DP16KD|DPR16X4|MULT18" "$out/stat.txt"
 
 # seeds side by side; a timing miss is not fatal here, so every seed writes its report
