@@ -44,12 +44,16 @@ step upsets "JOBS=8 bash tb/top/run.sh upsets"
 step ooc-lanes "bash flow/ooc.sh compression_lane 133 '1 2'"
 step ooc-beam "bash flow/ooc.sh beam_unit 133 '1 2'"
 step ooc-sram "bash tb/sram/synth.sh 2 1 2"
-step ooc-capture "bash tb/capture/synth.sh"
+# the capture side in its pin harness with the forwarded clock at 4/3, 320 MHz
+sed 's/"forwarded_clock" 240 MHZ/"forwarded_clock" 320 MHZ/' tb/capture/side_capture_fit.lpf > "$out/capture_fit.lpf"
+step ooc-capture "LPF=$out/capture_fit.lpf bash tb/capture/synth.sh 1 2"
 step ooc-output "bash flow/ooc.sh output_framer 133 '1 2'"
 step ooc-control "bash tb/tmr/place.sh 1 2"
 
-# whole design: every clock on every seed, then the checks of each routed seed
-step pnr "make pnr ALLOW_FAIL= SEEDS='$seeds' PYTHON=$python"
+# Whole design: every clock on every seed, then the checks of each routed seed. The
+# routing keeps going past a missed clock so that every check below has its design,
+# and tools/pnr_report.py fails the step for each miss.
+step pnr "make pnr SEEDS='$seeds' PYTHON=$python"
 for seed in $seeds; do
   routed=build/pnr/seed$seed
   step "crossings-$seed" "make crossings ROUTED=$routed BUILD=build/release/crossings-$seed PYTHON=$python"
