@@ -245,6 +245,16 @@ The line flags are listed in the interface document. Flags known when the header
 leaves go in the header. Every flag, including those found while the line was being
 sent, goes in the trailer, which the formatter takes as final.
 
+A double error in an output FIFO word can also hit the two bits that say whether
+the word is a header, sample or trailer word. The framer therefore takes an
+uncorrectable word as the kind that its place in the line calls for: a header word
+while fewer than four are in hand, then samples, then the trailer (or a late sample
+while samples are still owed). Trusting the kind bits would let a sample read as a
+header end the line early with a count flag, drop its real trailer with every flag
+in it, and put the double's flag on the next line. The second trailer word is taken
+only after the flags have left, so the flags are sent with the line double bit set
+when that word waits uncorrectable at the head of the FIFO.
+
 Lane capture
 ------------
 

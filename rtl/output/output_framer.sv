@@ -60,9 +60,22 @@ module output_framer
   logic [31:0]         line_crc;
   logic                crc_enable;
 
-  assign head_sample  = word_valid && word_kind == KIND_SAMPLE;
-  assign head_trailer = word_valid && word_kind == KIND_TRAILER;
-  assign head_header  = word_valid && word_kind == KIND_HEADER;
+  // An uncorrectable word may have its kind bits hit, so it is taken as the kind
+  // that its place in the line calls for. A sample read as a header would
+  // otherwise end the line early, drop its trailer and flag the next line.
+  logic [1:0] expected_kind, kind;
+
+  always_comb
+    case (state)
+      FRAME_IDLE:    expected_kind = header_count == 3'd4 ? KIND_SAMPLE : KIND_HEADER;
+      FRAME_TRAILER: expected_kind = owed != '0 ? KIND_SAMPLE : KIND_TRAILER;
+      default:       expected_kind = KIND_SAMPLE;
+    endcase
+
+  assign kind         = word_uncorrectable ? expected_kind : word_kind;
+  assign head_sample  = word_valid && kind == KIND_SAMPLE;
+  assign head_trailer = word_valid && kind == KIND_TRAILER;
+  assign head_header  = word_valid && kind == KIND_HEADER;
   assign window       = header[1][31:16];
 
   // the line starts only with the whole header and its first sample in hand
@@ -89,9 +102,13 @@ module output_framer
           {byte_even, byte_odd} = current;
         else if (head_sample && !stale)
           {byte_even, byte_odd} = word_data[31:16];
+      // The second trailer word is taken only after the flags have left, so
+      // the flags look at it while it waits at the head.
       FRAME_TRAILER:
         if (slot[0])
-          {byte_even, byte_odd} = slot[1] ? current : current | 16'(own_flags);
+          {byte_even, byte_odd} = slot[1] ? current
+                                          : current | 16'(own_flags)
+                                            | 16'(head_trailer && word_uncorrectable) << FLAG_LINE_DOUBLE;
         else if (head_trailer)
           {byte_even, byte_odd} = word_data[31:16];
       FRAME_CRC:

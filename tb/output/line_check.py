@@ -15,8 +15,12 @@ FLAG_COUNT, FLAG_LINE_DOUBLE = 7, 8
 COMMAS = ((0, 0, 1, 1, 1, 1, 1), (1, 1, 0, 0, 0, 0, 0))
 
 
-def make_line(rng, window, stall_at=None, error_at=None, reset_at=None):
-    """Words of one line and the bytes it must leave as."""
+def make_line(rng, window, stall_at=None, error_at=None, reset_at=None, damaged=None):
+    """Words of one line and the bytes it must leave as.
+
+    error_at makes a sample uncorrectable. damaged = [word, kind] makes a word of the
+    line (headers first, then samples and trailer) uncorrectable with its kind bits
+    hit as well, so that it shows the given kind."""
     pulse = rng.getrandbits(32)
     flags = rng.getrandbits(16) & ~((1 << FLAG_COUNT) | (1 << FLAG_LINE_DOUBLE))
     header = [pulse,
@@ -35,11 +39,16 @@ def make_line(rng, window, stall_at=None, error_at=None, reset_at=None):
         delay = 40 if index == stall_at else rng.choice((0, 0, 0, 1, 3))
         words.append((KIND_SAMPLE, word, delay, int(index == error_at)))
     words += [(KIND_TRAILER, word, 0, 0) for word in trailer]
+    if damaged is not None:
+        assert reset_at is None, "a damaged word and a reset in one line are not supported"
+        position, shown = damaged
+        _, word, delay, _ = words[position]
+        words[position] = (shown, word, delay, 1)
 
     own = 0
     if stall_at is not None:
         own |= 1 << FLAG_COUNT
-    if error_at is not None:
+    if error_at is not None or damaged is not None:
         own |= 1 << FLAG_LINE_DOUBLE
     trailer_out = [trailer[0] | own, trailer[1]]
     body = b"".join(word.to_bytes(4, "big") for word in header + samples + trailer_out)
