@@ -47,6 +47,18 @@
   // interval in each unit, as a pulse count
   int staging_pulse = -1, pass_pulse = -1;
 
+  // Twiddle reads are put to the pass whose samples take them. The last pass of an
+  // interval is still in the IFFT when the next interval's first pass starts, so
+  // pass_pulse alone would give its reads to the wrong line. Each port of a table
+  // keeps the control words at its rotator input for the three cycles until the
+  // table takes their address, and the pass of the last first sample among them.
+  localparam int TWIDDLE_LAG = 3;
+  int tag_pulse [4] = '{-1, -1, -1, -1};
+  int twiddle_pass [2][2] = '{'{-1, -1}, '{-1, -1}};
+  bit twiddle_first [2][2][TWIDDLE_LAG+1];
+  bit twiddle_valid [2][2][TWIDDLE_LAG+1];
+  int twiddle_tag [2][2][TWIDDLE_LAG+1];
+
   // A flip lands 1.2 ns after a rising edge of the clock that reads the word, which
   // is off the grid of every other edge of the main PLL, so the monitors, which look
   // at the falling edge, see it before the next read.
@@ -253,6 +265,12 @@
       @(negedge dut.processing_clock);
       if (dut.stage_valid && dut.stage_ready) staging_pulse = int'(dut.stage_interval.pulse_count);
       if (dut.pass_start && dut.pass_index == 2'd0) pass_pulse = int'(dut.pass_interval.pulse_count);
+      if (dut.lane_pass_start)
+        tag_pulse[(int'(dut.compression_unit.input_tag) + 1) % 4] = int'(dut.sequencer.pass_interval_held.pulse_count);
+      track_twiddle(0, 0, dut.compression_unit.g_fft[2].butterfly_ctrl);
+      track_twiddle(0, 1, dut.compression_unit.g_ifft[12].g_rotate.g_pair.rotate_in);
+      track_twiddle(1, 0, dut.compression_unit.g_fft[4].butterfly_ctrl);
+      track_twiddle(1, 1, dut.compression_unit.g_ifft[10].g_rotate.g_pair.rotate_in);
 
       if (dut.replica_corrected) reported_corrected[GROUP_REPLICA]++;
       if (dut.replica_error) reported_uncorrectable[GROUP_REPLICA]++;
@@ -282,12 +300,21 @@
                   && flipped(index))
                 note_read(index, "beam", int'(dut.beam_interval.pulse_count));
             GROUP_TWIDDLE:
-              for (int port = 0; port < 2; port++)
-                if ((injection_target[index] == 13
+              for (int port = 0; port < 2; port++) begin
+                int table_index;
+                table_index = injection_target[index] == 13 ? 0 : 1;
+                if ((table_index == 0
                        ? int'(dut.compression_unit.g_twiddle[2].rom.index_1[port])
                        : int'(dut.compression_unit.g_twiddle[4].rom.index_1[port])) == injection_word[index]
-                    && flipped(index))
-                  note_read(index, port == 0 ? "fft" : "ifft", pass_pulse);
+                    && flipped(index)) begin
+                  // A read that no sample takes reaches no line, nor does word 0, whose
+                  // two uses (the unit twiddle and the middle point) are constants.
+                  if (twiddle_valid[table_index][port][TWIDDLE_LAG] && injection_word[index] != 0)
+                    note_read(index, port == 0 ? "fft" : "ifft", twiddle_pass[table_index][port]);
+                  else
+                    note_read(index, port == 0 ? "idle-fft" : "idle-ifft", -1);
+                end
+              end
             GROUP_LINE:
               if (int'(dut.beam.read_address[injection_target[index]]) == injection_word[index]
                   && ((dut.beam.lookup && int'(dut.beam.buffer[dut.beam.LOOKUP_STAGE]) == injection_target[index])
@@ -299,6 +326,21 @@
             default: ;
           endcase
     end
+  endtask
+
+  // Called at each falling edge of the processing clock with the control word at a
+  // rotator input. The pass is taken from the word that reaches the table now.
+  task automatic track_twiddle(int table_index, int port, lane_pkg::lane_ctrl_t control);
+    for (int step = TWIDDLE_LAG; step > 0; step--) begin
+      twiddle_first[table_index][port][step] = twiddle_first[table_index][port][step-1];
+      twiddle_valid[table_index][port][step] = twiddle_valid[table_index][port][step-1];
+      twiddle_tag[table_index][port][step]   = twiddle_tag[table_index][port][step-1];
+    end
+    twiddle_first[table_index][port][0] = control.first && control.valid;
+    twiddle_valid[table_index][port][0] = control.valid;
+    twiddle_tag[table_index][port][0]   = int'(control.tag);
+    if (twiddle_first[table_index][port][TWIDDLE_LAG])
+      twiddle_pass[table_index][port] = tag_pulse[twiddle_tag[table_index][port][TWIDDLE_LAG]];
   endtask
 
   // output FIFO, read on the output word clock into its head register
