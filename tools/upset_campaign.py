@@ -246,16 +246,34 @@ def effective_double(row):
     return row["double"] and not (row["ram"] == "output_fifo" and FIFO_PARITY_BIT in (row["bit"], row["second"]))
 
 
+def reach(row):
+    """Lines that a double can flag. The last pass of the interval before is still in
+    the IFFT when a twiddle double lands, so it can take the word as well."""
+    if row["ram"] == "sram_modes":
+        return set()
+    if row["ram"] == "twiddle":
+        return {row["interval"] - 1, row["interval"]}
+    return {row["interval"]}
+
+
+def clash(one, other):
+    """Two doubles that must not share a run. Each line flag must have one cause, and
+    an output FIFO double can hit the trailer word, which carries every other flag."""
+    if not reach(one) & reach(other):
+        return False
+    return RAMS[one["ram"]][2] == RAMS[other["ram"]][2] or "output_fifo" in (one["ram"], other["ram"])
+
+
 def pack(rows):
     """Runs of each case, singles and doubles apart, none sharing a word.
 
     A single run takes at most three upsets of a RAM, in different intervals
     unless the scrubber alone reads them, so a
     failing line still names its candidates, which are then run one at a time. A
-    double run takes doubles that set the same flag only in different intervals, so a
-    flagged line has exactly one cause. A double in a store that nothing rewrites is
-    put back by the bench once its interval has read it (see RESTORE_US). Control
-    upsets go with the singles, at least 5 us apart."""
+    double run takes no two doubles that clash, so a flagged line has exactly one
+    cause. A double in a store that nothing rewrites is put back by the bench once
+    its interval has read it (see RESTORE_US). Control upsets go with the singles,
+    at least 5 us apart."""
     runs = []
     for name in CASES:
         upsets = [r for r in rows if r["case"] == name and r["ram"] != "control"]
@@ -281,12 +299,8 @@ def pack(rows):
 
         batches = []
         for row in upsets:
-            lines = set() if row["ram"] == "sram_modes" else {row["interval"]}
-            flag = RAMS[row["ram"]][2]
             for batch in batches:
-                if any(same_word(row, r) for r in batch):
-                    continue
-                if any(RAMS[r["ram"]][2] == flag and r["ram"] != "sram_modes" and r["interval"] in lines for r in batch):
+                if any(same_word(row, r) or clash(row, r) for r in batch):
                     continue
                 batch.append(row)
                 break
@@ -516,8 +530,15 @@ def run(arguments):
     # A run that finished before, with the same upset list, is kept.
     work = top / "campaign"
     jobs = [(f"{name}_baseline", name, "baseline", []) for name in CASES]
-    jobs += sorted(((f"{name}_{kind}_{index:02d}", name, kind, batch)
-                    for index, (name, kind, batch) in enumerate(runs)), key=lambda job: job[2] != "single")
+    if arguments.ids:
+        chosen = [row for row in rows if row["id"] in arguments.ids]
+        if len(chosen) != len(set(arguments.ids)) or any(row["ram"] == "control" for row in chosen):
+            raise SystemExit("upset_campaign: --ids takes drawn RAM upsets only")
+        jobs += [(f"{row['case']}_{kind}-alone_{row['id']}", row["case"], kind, [dict(row, double=kind == "double")])
+                 for row in chosen for kind in ("single", "double")]
+    else:
+        jobs += sorted(((f"{name}_{kind}_{index:02d}", name, kind, batch)
+                        for index, (name, kind, batch) in enumerate(runs)), key=lambda job: job[2] != "single")
     started = time.time()
     results = {}
 
@@ -543,6 +564,10 @@ def run(arguments):
         for label, result in pool.map(one, jobs):
             results[label] = result
 
+    # A subset is judged here and leaves the campaign's tables as they are.
+    if arguments.ids:
+        return judge_subset(top, jobs, results)
+
     # singles of a failing run go again one at a time
     retry = []
     for label, name, kind, batch in jobs:
@@ -557,6 +582,35 @@ def run(arguments):
 
     print(f"campaign wall time {elapsed / 60:.1f} min on {arguments.jobs} jobs")
     return report_from(collect(top), top)
+
+
+def judge_subset(top, jobs, results):
+    """Verdicts of upsets run alone, each as a single and as a double."""
+    baseline = {job[1]: results[job[0]]["counts"] for job in jobs if job[2] == "baseline"}
+    failed = False
+    for label, name, kind, batch in jobs:
+        if kind == "baseline":
+            continue
+        result, row = results[label], batch[0]
+        if kind == "single":
+            problems = judge_single_run(result, [row])
+            reads = result["read_count"].get(row["id"], 0)
+            print(f"upset {row['id']} single: {reads} reads, " + ("; ".join(problems) or "lines identical"))
+        else:
+            double = dict(row, double=True)
+            problems, verdicts = judge_double_run(result, [double], expected_trailers(top / "campaign" / label),
+                                                  line_names(top / "campaign" / label))
+            verdict = verdicts[row["id"]]
+            group = RAMS[row["ram"]][0]
+            design = result["counts"].get(group, (0, 0))[1] - baseline[name].get(group, (0, 0))[1]
+            if effective_double(double) and verdict["reads"] and design < verdict["reads"]:
+                problems.append(f"{design} uncorrectable reads counted against {verdict['reads']}")
+            problems += verdict["problems"]
+            lines = ", ".join(str(n) for n in verdict["lines"]) or "none"
+            print(f"upset {row['id']} double: {verdict['reads']} reads, lines {lines}, flagged "
+                  f"{', '.join(str(n) for n in verdict['flagged']) or 'none'}: " + ("; ".join(problems) or "passed"))
+        failed |= bool(problems)
+    return 1 if failed else 0
 
 
 def verdict_text(item):
@@ -720,7 +774,8 @@ def collect(top):
     runs, seconds, missing = [], 0, []
     for label, name, kind, batch in jobs:
         finished = work / label / "status"
-        if not finished.exists():
+        listing = "".join(upset_line(dict(r, double=kind == "double")) + "\n" for r in batch)
+        if not finished.exists() or (work / label / "upsets.txt").read_text() != listing:
             missing.append(label)
             continue
         status, took = finished.read_text().split()
@@ -740,6 +795,7 @@ def main():
     running.add_argument("--top", required=True, help="tb/top/run.sh output folder with obj/ and the cases")
     running.add_argument("--jobs", type=int, default=3)
     running.add_argument("--limit", type=int, default=1500, help="time limit of one simulation in s")
+    running.add_argument("--ids", type=int, nargs="+", help="run only these upsets, each alone, and leave the tables")
     reporting = commands.add_parser("report", help="write runs/upsets from a finished campaign")
     reporting.add_argument("--top", required=True)
     arguments = parser.parse_args()

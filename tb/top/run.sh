@@ -129,8 +129,9 @@ timeout 1800 verilator --binary --timing -j 2 --timescale 1ps/1ps -CFLAGS -O2 -W
   || { grep -m 20 "%Error" "$out/build.log"; fail_all "Verilator build" build; }
 echo "build $(( $(date +%s) - start )) s"
 
-# the upset campaign takes the build and the cases from here
-[ "$mode" = upsets ] && exec python3 tools/upset_campaign.py run --top "$out" --jobs "${JOBS:-3}"
+# The upset campaign takes the build and the cases from here. UPSETS="49 129" runs
+# only those upsets, each alone, and leaves the campaign's tables as they are.
+[ "$mode" = upsets ] && exec python3 tools/upset_campaign.py run --top "$out" --jobs "${JOBS:-3}" ${UPSETS:+--ids $UPSETS}
 
 # A case passes only on its own PASS line. A case that never reports, a crash
 # or a time-out fails every case of its run.
