@@ -92,7 +92,7 @@ record in `runs/` gives the detail.
 | Rates: eight lanes at 16 MS/s, 2 kHz, 384 Mb/s out | met in simulation | 16.04 to 16.06 MS/s a channel, 2000.1 Hz, 384.0 Mb/s of payload at 6,000 samples (422.4 at 6,600) | e43b3ad bench, `tb/top/run.sh full`, `runs/top-sim` |
 | Later change: 6,600-sample window | simulated, not closed | two 6,600-sample lines bit-exact in the full run | 11767b7, `runs/top-sim` |
 | Single upsets in every protected RAM leave the lines bit-identical | met in simulation | 200 single upsets, 20 in each of ten RAMs, all lines bit-identical | 11767b7, `tb/top/run.sh upsets`, `runs/upsets` |
-| Double upsets counted and their lines flagged | not met | every read double counted; four of them left a line without its flag (known issue 5) | 11767b7, `runs/upsets` |
+| Double upsets counted and their lines flagged | met in simulation, campaign not run again | every read double counted; the four that left a line without its flag on 11767b7 (a framer fault, two doubles charged with its loss, and a bench fault) are flagged on the present RTL, alone and in their runs; the whole campaign has not been run again (known issue 5) | 11767b7, 13db9a1 and af5b9bc, `runs/upsets` |
 | Lane training from any tap, clock loss and return | met for the right side | edge at tap 0 and across the tap range on both sides in `tb/capture`; after a three-interval loss the side is clean again within 1 to 2 intervals (limit 10) | a52a9da, `tb/capture/run.sh`, `tb/top/run.sh clock_loss` |
 | Line coverage at least 90 % | met | 97.7 % of lines (2,975 of 3,044), 35 excluded lines listed with their reasons | 13771f2, `make coverage`, `tb/coverage/README.rst` |
 | Netlist smoke test | met | the synthesized netlist with cell models written here sends the smoke case byte for byte (284 bytes, 8 of 8 checks) | 13771f2, `make netlist-sim` |
@@ -132,10 +132,13 @@ These are open, each with its cause. A failing test stays in its testbench as a 
 4. While the left side's clock is lost the departures move by up to 164.7 ns against
    the 100 ns tolerance (`clock_loss_left departure_offset`, listed miss); the same
    stops on the right side pass.
-5. Four double upsets of the campaign were read and counted, but a line that read
-   them left without its flag: upsets 49 (SRAM index table), 129 (weight store), 154
-   (twiddle table, second line) and 199 (output FIFO) in `runs/upsets`. The cause is
-   not found. The output FIFO's own parity bit is not covered by its code.
+5. The upset campaign has not been run whole since the framer began to take an
+   uncorrectable output FIFO word by its place in the line and the double runs were
+   packed again. Only its four misses and the two runs that held them were run again,
+   and they pass (`runs/upsets`). The output FIFO's own parity bit is not covered by
+   its code. By the framer's logic, a stray word between lines that holds a double
+   error would be taken as a header and cost the next line. Strays follow only a cut
+   line, and no test covers this case.
 6. The library read-back has no Murphi model of host reads. A read waits one cycle at
    the head of the host queue. The upset counters and the library read-back word are
    held once, outside the control copies. RAM_CORRECTED does not count weight store

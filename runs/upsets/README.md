@@ -16,9 +16,11 @@ a campaign where it stopped, and `report` rewrites the tables from the finished 
 The bench (`tb/top/upset_injection.svh`) flips each word 1.2 ns after a rising edge of
 the clock that reads it, and from then on logs every read of the word while it still
 holds the flipped value. A write puts a codeword there, which is never within two bits
-of the flipped one, so the end of the upset is seen as well. At the end it prints the
-correction and uncorrectable pulses of every RAM's decoders, and the host reads the
-upset counters over SPI as in every case.
+of the flipped one, so the end of the upset is seen as well. Each read is given to the
+line whose data takes it. A twiddle read goes to the pass of the last first sample at
+its rotator, and a twiddle read that no sample takes reaches no line. At the end the
+bench prints the correction and uncorrectable pulses of every RAM's decoders, and the
+host reads the upset counters over SPI as in every case.
 
 Upsets share a run where they cannot meet. A single run takes at most three upsets of a
 RAM, each in a different interval, and never two in one word. A double run takes doubles
@@ -27,6 +29,11 @@ nothing rewrites (library words, twiddle tables) is put back by the bench at the
 of the next interval's staging or passes, so that each flagged line has one cause.
 Control upsets ride with the singles, at least 5 us apart, and six control cycles after
 each one the bench checks that all three copies equal the voted state.
+
+Since the four misses below, a double run also keeps an output FIFO double away from
+every other double of its line, and counts a twiddle double as reaching the line of
+the interval before as well (28 double runs instead of 20). The tables of this record
+come from the earlier packing.
 
 A single passes when every line is bit-identical and every check of the case passes,
 the upset counter reads excepted, which the upsets move on purpose and which are
@@ -74,21 +81,90 @@ pass read before the scrubber wrote them back, line buffer bins that the last pa
 rewrote, output FIFO words already sent).
 
 Every double that was read was counted. Four doubles were read and counted, but a line
-that read them left without its flag. These are misses, kept in the tables and in the
-README's known issues:
+that read them left without its flag:
 
-| Upset | RAM | Case, interval | Line without its flag |
-| --- | --- | --- | --- |
-| 49 | sram_index, word 0x10105 | short, 1 | line 1 lacks bit 5 |
-| 129 | weight_store, bank 1 word 0x302 | short, 1 | line 1 lacks bit 9 |
-| 154 | twiddle, 8,192-point table word 0x1e0 | weights, 2 | line 2 lacks bit 9 (line 1 flagged) |
-| 199 | output_fifo, word 0x17 | short, 1 | line 1 lacks bit 8 |
+| Upset | RAM | Case, interval | Line without its flag | Cause | Rerun alone after the fix |
+| --- | --- | --- | --- | --- | --- |
+| 49 | sram_index, word 0x10105 | short, 1 | line 1 lacks bit 5 | upset 199 in the same run dropped line 1's trailer | line 1 trailer 0x0020, 1 read, counted |
+| 129 | weight_store, bank 1 word 0x302 | short, 1 | line 1 lacks bit 9 | upset 199 in the same run dropped line 1's trailer | line 1 trailer 0x0200, 66 reads, counted |
+| 154 | twiddle, 8,192-point table word 0x1e0 | weights, 2 | line 2 lacks bit 9 (line 1 flagged) | bench, reads given to the wrong line | line 1 trailer 0x0200, 11 reads by samples, all of line 1 |
+| 199 | output_fifo, word 0x17 | short, 1 | line 1 lacks bit 8 | design, the framer trusted the kind bits of an uncorrectable word | line 1 trailer 0x0100, line 2 clean |
 
-Their cause has not been found yet. Each may be a read by a path that does not set the
-line flag (a scrub or staging read of the same word counted in the same decoder) or a
-late read after the line's trailer left; the per-RAM tables give the reads and times.
 Upset 197 sits in the output FIFO's own parity bit (bit 43), which the code does not
 cover, so its double is a single to the code and is corrected without a flag.
+
+### Upset 199, the framer
+
+Upsets 49, 129 and 199 shared run `short_double_08`, and line 1 of that run left with
+trailer 0x0080, the count flag alone. Upset 199 flipped bits 32 and 26 of a sample word
+of line 1 in the output FIFO. Bit 32 is the low bit of the word's kind, so the word read
+as a header. The framer was in its samples, found no sample at the head and sent zeros
+with the count flag for the rest of the line and for its trailer. It then took the
+damaged word in its idle state as a header of the next line, set the line double flag
+there, and dropped line 1's real trailer words as strays. That trailer held bit 5 of
+upset 49 and bit 9 of upset 129. Line 2 left with bit 8 of upset 199 beside the bits 5
+and 9 of its own doubles:
+
+```
+line 1 pulse 1001: 828 bytes at 1838.505 us, offset 950.363 us, flags 0000, trailer 0080, 478 bytes differ
+line 2 pulse 1002: 284 bytes at 2338.505 us, offset 950.378 us, flags 0000, trailer 0320, 220 bytes differ
+```
+
+Run alone on the RTL of 11767b7, upset 49 gives line 1 trailer 0x0020 and upset 129
+gives 0x0200, while upset 199 alone gives line 1 trailer 0x0080 and line 2 trailer
+0x0100 with line 2 otherwise right. The index read and the weight store read set their
+flags as they should, so 49 and 129 were charged with a loss that 199 caused.
+
+The framer now takes an uncorrectable word as the kind that its place in the line calls
+for (`rtl/output/output_framer.sv`), and the trailer flags also look at the second
+trailer word while it waits at the head of the FIFO, because that word is taken only
+after the flags have left. Seven damaged lines were added to `tb/output`. On the framer
+of 11767b7 its check decodes 13 lines of 16 and five of the new lines are wrong (line 8
+first differs at byte 44, where the damaged sample went out as zero). On the new framer
+all 16 pass. The run's three upsets now all reach line 1, which leaves with trailer 0x0320.
+
+### Upset 154, the bench
+
+The bench gave each twiddle read to the interval whose first pass had started last.
+Interval 1's last pass is still in the IFFT when interval 2's first pass starts, so 21 of
+the 41 reads went to line 2. Line 2 is a 2,048-point line, which never uses the
+8,192-point table, and it left bit-identical with its expected trailer 0x0001. The bench
+now gives a twiddle read to the pass of the last first sample at the rotator input, and
+a read that no sample takes reaches no line. Of the 41 reads, 11 are taken by samples of
+line 1's last pass (3 in the FFT, 8 in the IFFT) and 30 by no sample:
+
+| Reads of upset 154 | FFT, line 1 | IFFT, line 1 | FFT, line 2 | IFFT, line 2 | no sample |
+| --- | --- | --- | --- | --- | --- |
+| Bench of 11767b7 | 11 | 9 | 7 | 14 | not told |
+| Present bench | 3 | 8 | 0 | 0 | 30 |
+
+The design was right here. Run alone on the RTL of 11767b7, line 1 leaves with trailer
+0x0200 and line 2 with 0x0001, bit-identical.
+
+### Reruns
+
+The present RTL and bench were built with the Verilator command and defines of
+`tb/top/run.sh`, and `tools/upset_campaign.py run --jobs 4 --ids 49 129 154 199` ran the
+two baselines and each of the four upsets alone as a single and as a double, and judged
+them as the campaign does (`UPSETS="49 129 154 199" bash tb/top/run.sh upsets` does both
+steps in one):
+
+```
+upset 49 double: 1 reads, lines 1, flagged 1: passed
+upset 129 double: 66 reads, lines 1, flagged 1: passed
+upset 154 double: 41 reads, lines 1, flagged 1: passed
+upset 199 double: 1 reads, lines 1, flagged 1: passed
+```
+
+The four singles left every line identical. The two runs of the campaign that held the
+misses were also run again on the present RTL and bench with their upset lists as they
+were, and judged by the campaign's judge. In both, every double that a line read is
+flagged on that line and every other line is as the model has it:
+
+| Run | Upsets | On 11767b7 | Present RTL and bench |
+| --- | --- | --- | --- |
+| `short_double_08` | 12 | 49, 129 and 199 unflagged on line 1 (trailer 0x0080) | all flagged, line 1 trailer 0x0320 |
+| `weights_double_26` | 6 | 154 unflagged on line 2 | all flagged, 154 reaches line 1 only |
 
 The design's correction counts equal the bench's reads of upset words in every run and
 group (`counts.md`), except the twiddle tables, where the design counts a few more: the
@@ -114,5 +190,17 @@ that could not be placed, which left most of the first full run without upsets.
 The twiddle tables are now scrubbed and report their corrections with the
 processing upset events. RAM_CORRECTED still does not count the weight store and
 output FIFO corrections, which reach the host nowhere. The `resets` case carries no
-upsets, because its cut lines would hide theirs. The four unflagged doubles above are
-open.
+upsets, because its cut lines would hide theirs.
+
+The whole campaign has not been run again on the present RTL and packing, so the tables
+above still hold the four misses as they were found. Only the four upsets and the two
+runs that held them were run again.
+
+Other checks of the framer change: `tb/output/run.sh` passes (16 of 16 lines, 804 code
+checks), planted fault m003 is still caught, `tools/lint.sh` passes, and the framer
+alone reaches 113.8 MHz out of context on seed 1 against 111.4 MHz before (constraint
+133 MHz, clock 100 MHz). The top-level short set gives 100 passed and 1 failed, the
+failure the listed `clock_loss_left departure_offset`. On a shared and loaded machine
+its five longer cases ran at 4.8 to 5.8 us/s and ran past the 900 s limit of
+`tb/top/run.sh`, so they were run again from the same build and arguments with a
+2,400 s limit. No other unit testbench builds the framer, and none was run again.
