@@ -108,7 +108,7 @@ the SRAM port (``formal/murphi``), which were checked before that RTL was writte
        wider IFFT stages 4 per lane).
      - low
      - The count is now about 166 of 208, and the floorplan is made for it.
-     - ``runs/whole-design``: 206 of 208 DP16KD and 70 % of TRELLIS_COMB at the word widths of R8 (169df8f), after the area cuts recorded there.
+     - ``runs/whole-design``: 206 of 208 DP16KD and 60,779 TRELLIS_COMB (73 %) at the word widths of R8, placed and routed on four seeds (netlist of 0275e3e, section "Resets out of the logic cones"); the block RAM groups are fixed by the plan of ``doc/floorplan.rst``.
    * - R11
      - A right-side edge clock can only come from a right-corner PLL or a PCLKT2 or
        PCLKT3 pin, so a left-corner PLL cannot drive the output edge clock.

@@ -72,13 +72,15 @@ that length is the anchor of the stage's block RAMs and multipliers. The twiddle
 tables go with their FFT stage and the replica store with the replica product. The
 groups are fixed largest first, each in the run of neighbouring free sites nearest its
 anchor, so that the placer brings each stage's logic to its blocks and each stage lies
-beside the one it feeds. The groups that the plan anchors by name choose before any
-lane stage, because the stages would otherwise take their row. The prefetch FIFOs sit
-at the start of pass 1 under the corner turn, and the eight capture FIFOs in the RAM
-row under the corner turn, side 0 at x = 46 to 55 and side 1 at x = 72 to 81, so that
-their read side stays on the SRAM clock near the writer and only the write side
-crosses the die on the slower capture clock. That write side is registered once more
-in the corner turn, which lets the placer put a register halfway.
+beside the one it feeds. The prefetch FIFOs and the eight capture FIFOs are anchored
+in the RAM row under the corner turn, so that their read side stays on the SRAM clock
+near the writer and only the write side crosses the die on the slower capture clock,
+which is registered once more in the corner turn for the distance. Because the larger
+groups choose first, the lane stages take most of that row, and the capture FIFOs end
+at the free sites nearest their anchors, at the right end of rows 22 and 46. Two
+other layouts were placed and routed (``runs/whole-design``): all eight capture FIFOs
+under the corner turn made that band too congested to route, and each side's FIFOs
+beside its own pins did not route either, so the size order stands.
 
 How the plan is applied
 ~~~~~~~~~~~~~~~~~~~~~~~

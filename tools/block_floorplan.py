@@ -75,11 +75,10 @@ def sites(cell_type):
     return {row: sorted(entries) for row, entries in by_row.items()}
 
 
-def assign(groups, free, anchors, centre, first=()):
-    """Give each group a run of neighbouring free sites, or the nearest free ones. The
-    groups named in first choose before the others, larger groups before smaller."""
+def assign(groups, free, anchors, centre):
+    """Give each group a run of neighbouring free sites, or the nearest free ones."""
     placed = {}
-    for group in sorted(groups, key=lambda name: (name not in first, -len(groups[name]), name)):
+    for group in sorted(groups, key=lambda name: (-len(groups[name]), name)):
         cells = sorted(groups[group])
         anchor_x, anchor_y = anchors.get(group, centre)
         best = None

@@ -130,11 +130,7 @@ def place_hard_blocks(plan):
                 missing.append(group)
         if missing:
             raise RuntimeError(f"floorplan: no anchor for {missing}")
-        # Groups with an anchor of their own in the plan sit beside a pin bank or another
-        # unit, so they choose their sites before the lane stages take the rows.
-        pinned = {group for group in groups
-                  if any(key == group or group.startswith(key + ".") for key in fixed)}
-        placed = block_floorplan.assign(groups, block_floorplan.sites(cell_type), anchors, (63, 48), pinned)
+        placed = block_floorplan.assign(groups, block_floorplan.sites(cell_type), anchors, (63, 48))
         for name, bel in placed.items():
             ctx.cells[name].setAttr("BEL", bel)
         print(f"floorplan: {len(placed)} {cell_type} cells in {len(groups)} groups")

@@ -43,6 +43,8 @@ Other targets, run outside CI:
 | `make netlist-sim` | the smoke case on the synthesized netlist |
 | `make crossings`, `make interface-budget` | the clock crossing check and the interface budgets of a routed run |
 | `JOBS=8 bash tb/top/run.sh upsets` | the upset campaign of `runs/upsets` |
+| `make copies` | the placement check of the control copies on a routed seed (`ROUTED=build/pnr/seedN`) |
+| `make release` | every step behind the status table below, one log each, with a summary in `build/release/summary.txt` (`flow/release.sh`, about ten hours) |
 
 The FPGA tools are those of the machine image (yosys 0.69 with read_slang,
 nextpnr-ecp5 0.11, Verilator 5.046, Icarus Verilog 13); `.ci/run` installs Python,
@@ -75,12 +77,13 @@ record in `runs/` gives the detail.
 | Quantization loss at most 0.5 dB below floating point, with 0.2 dB in hand | met in the bit-exact model | worst 0.200 dB over 1,040 cases (all three lengths, replica lengths up to the longest valid, spread of weight phases); per channel 0.185 dB | c7d8cc5, `make quantization`, `runs/quantization` |
 | SRAM port protocol model-checked before its RTL | met | both Murphi models pass; four planted rule faults each caught | 9db9983, `make model`, `make model-faults` |
 | Compression lanes bit-exact against the model | met | both lanes with different data, every bin and exponent at 2,048, 4,096 and 8,192 points and across a mode change; twiddle scrub with single, double and collision upsets; 17 of 17 cases | cf2cb2c, `tb/lane/run.sh` |
-| Compression lanes out of context, a third above 100 MHz | met on one seed | 133.7 MHz against 133 on seed 3 at 08208bd, hold met; seed 2 104.4 MHz at 3ed6d46; not rerun since the twiddle scrubber | 08208bd and 3ed6d46, `flow/ooc.sh compression_lane 133`, `runs/lane-ooc` |
-| Beam unit out of context | met | processing 136.6 / 136.5 MHz against 133 MHz | 9aa295c, `flow/ooc.sh beam_unit 133` |
-| Capture side | met at 120 MHz, not with a third in hand | word clock 142.7 / 138.0 MHz against 160 MHz, on the board's pins; 132.2 MHz on seed 1 after the new training search | 9aa295c, `tb/capture/synth.sh`; a52a9da seed 1 |
-| SRAM clock domain at 150 MHz with a third in hand | not met | 133.9 / 135.5 MHz against 200 MHz out of context | 383f97d, `runs/sram-ooc` |
+| Compression lanes out of context, a third above 100 MHz | not met | 124.2 / 132.8 MHz against 133 on seeds 1 and 2, hold met; the best earlier figure was 133.7 MHz on seed 3 at 08208bd | 0275e3e, `flow/ooc.sh compression_lane 133 "1 2"`, `runs/unit-ooc` |
+| Beam unit out of context | processing met on one seed, SRAM clock not met | processing 131.0 / 135.9 MHz against 133.3, SRAM clock (weight scrubber) 154.2 / 157.0 against 200, output word 242.1 / 207.9 against 133.3 | 0275e3e, `flow/ooc.sh beam_unit 133 "1 2"` and `tb/beam/clocks.py`, `runs/unit-ooc` |
+| Capture side | met at 120 MHz, not with a third in hand | word clock 132.2 / 141.2 MHz against 160, edge clock 284.7 / 302.5 against 320, on the board's pins | 0275e3e, `tb/capture/synth.sh 1 2` with the forwarded clock at 320 MHz, `runs/unit-ooc` |
+| SRAM clock domain at 150 MHz with a third in hand | not met | SRAM clock 132.1 / 112.3 MHz against 200, processing 95.8 / 106.6 against 133.3 (prefetch block RAM read without output register), capture 198.7 to 216.7 against 160 (met) out of context | 0275e3e, `tb/sram/synth.sh 2 1 2`, `runs/unit-ooc` |
 | SRAM pins on I/O registers | met for address, control and read data | 22 output and 72 capture registers in SIOLOGIC; write data and drive enable stay in fabric | 5ff5bbb, `make pack` |
-| Control clock at 55 MHz with a third in hand | met at 55 MHz, not with a third in hand | 60.0 MHz with the regions out of context after VOTER_REPAIRS (65.1 before), against 73.3 | 2733beb, `tb/tmr/place.sh 1`, `runs/control-ooc` |
+| Control clock at 55 MHz with a third in hand | met at 55 MHz, not with a third in hand | 63.1 / 66.1 MHz with the regions out of context against 73.3; the control unit's processing-clock schedule 112.2 / 113.7 against 133.3 | 0275e3e, `tb/tmr/place.sh 1 2`, `runs/unit-ooc` |
+| Output word clock with a third in hand | not met out of context | framer alone 93.7 / 95.7 MHz against 133 (byte select, CRC-32 and 8b/10b encoders in one cycle); the serializer needs its pads and was not placed alone | 0275e3e, `flow/ooc.sh output_framer 133 "1 2"`, `runs/unit-ooc` |
 | Three control copies kept apart through synthesis | met | three copies, every voter fed by three drivers | 42b5d92, `tools/check_tmr_netlist.py` in CI |
 | A single upset in the triplicated control leaves the outputs bit-identical | met at RTL | every state bit and reset-synchronizer flip-flop of each copy; VOTER_REPAIRS counts 2,685 repairs; 60 further control upsets at the top level, every line bit-identical | 2733beb, `tb/tmr/run.sh`; 11767b7, `runs/upsets` |
 | Copies placed in separate regions | met out of context only; not met in the whole design | out of context every cell inside its rectangle; in the whole-design placement of 11767b7 (no region constraint, see known issue 1) the check finds 24 errors, and the voter band of the plan is too small (882 voters for 768 LUTs) | b4218c7, `tb/tmr/place.sh 1`; 11767b7, `tools/check_tmr_placement.py --plan`, `runs/whole-design` |
@@ -91,8 +94,8 @@ record in `runs/` gives the detail.
 | SRAM bus load at most 70 % | met | 48.0 % an interval at 6,000 samples, 52.8 % at 6,600, 69.8 % over the worst 10 us | 11767b7, `tb/top/run.sh full`, `runs/top-sim` |
 | Rates: eight lanes at 16 MS/s, 2 kHz, 384 Mb/s out | met in simulation | 16.04 to 16.06 MS/s a channel, 2000.1 Hz, 384.0 Mb/s of payload at 6,000 samples (422.4 at 6,600) | e43b3ad bench, `tb/top/run.sh full`, `runs/top-sim` |
 | Later change: 6,600-sample window | simulated, not closed | two 6,600-sample lines bit-exact in the full run | 11767b7, `runs/top-sim` |
-| Single upsets in every protected RAM leave the lines bit-identical | met in simulation | 200 single upsets, 20 in each of ten RAMs, all lines bit-identical | 11767b7, `tb/top/run.sh upsets`, `runs/upsets` |
-| Double upsets counted and their lines flagged | met in simulation, campaign not run again | every read double counted; the four that left a line without its flag on 11767b7 (a framer fault, two doubles charged with its loss, and a bench fault) are flagged on the present RTL, alone and in their runs; the whole campaign has not been run again (known issue 5) | 11767b7, 13db9a1 and af5b9bc, `runs/upsets` |
+| Single upsets in every protected RAM leave the lines bit-identical | met in simulation | 200 single upsets, 20 in each of ten RAMs, and 60 in the control copies, all lines bit-identical | bfc80f6, `JOBS=6 bash tb/top/run.sh upsets`, `runs/upsets` |
+| Double upsets counted and their lines flagged | met in simulation | every double that a reader took was counted and flagged every line that read it, in all ten RAMs (191 of the 200 doubles were read); upset 1 is never injected by its draw | bfc80f6, `JOBS=6 bash tb/top/run.sh upsets`, `runs/upsets` |
 | Lane training from any tap, clock loss and return | met for the right side | edge at tap 0 and across the tap range on both sides in `tb/capture`; after a three-interval loss the side is clean again within 1 to 2 intervals (limit 10) | a52a9da, `tb/capture/run.sh`, `tb/top/run.sh clock_loss` |
 | Line coverage at least 90 % | met | 97.7 % of lines (2,975 of 3,044), 35 excluded lines listed with their reasons | 13771f2, `make coverage`, `tb/coverage/README.rst` |
 | Netlist smoke test | met | the synthesized netlist with cell models written here sends the smoke case byte for byte (284 bytes, 8 of 8 checks) | 13771f2, `make netlist-sim` |
@@ -108,37 +111,43 @@ record in `runs/` gives the detail.
 
 These are open, each with its cause. A failing test stays in its testbench as a listed miss.
 
-1. The whole design misses every clock but the control clock (routed seeds 2 and 3 of
-   11767b7: processing 61.5 / 69.8 MHz, and seeds 1 and 4 did not route). The
-   planned floorplan (`doc/floorplan.rst`) fixes the hard blocks by plan, and the
-   placement estimates improved for the processing clock (71.6 to 76.0 MHz against
-   64 to 71 routed before) and the output word clock, but the units are not held to
-   their rectangles: holding them by fixed flip-flops crashed nextpnr's static placer
-   at the start of its refinement (assertion `slot == nullptr`) on all four seeds,
-   so the run of 11767b7 placed with the hard blocks alone. Without the control
-   copies inside their regions the pre-route repair found no free bel there, so the
-   routing runs of 11767b7 go without it. The left capture word clock fell to 55 to
-   60 MHz in the estimate. The worst paths are still routing across the die.
-2. The SRAM domain reaches 133.9 / 135.5 MHz out of context against 200 MHz. Write
-   data and drive enable leave from fabric registers; the drive enable is one register
-   fanning out to 72 pads. The write setup misses by 2.24 ns and the drive enable by
-   3.86 ns in the budget of seed 3 of 169df8f, and the read retiming misses its bound
-   by 0.23 ns; a capture phase of 4.58 ns would close the read checks by arithmetic,
-   untried.
-3. The compression lanes met 133 MHz out of context on one seed only. The control
-   clock reaches 60.0 MHz with its regions out of context after VOTER_REPAIRS, against
-   73.3 MHz with a third in hand. The voter band of the floorplan holds 768 LUTs and
-   the voters take 882.
+1. The whole design misses every clock but the control clock. Three attempts are
+   recorded in `runs/whole-design`, each with its cause. Hard blocks anchored by an
+   earlier placement (169df8f) reached processing 70.8 MHz, SRAM 75.2, capture word
+   76.4 and output word 68.0. The planned floorplan (11767b7) routed two seeds of
+   four. With the domain resets out of the logic cones (0275e3e) all four seeds
+   routed with no hold violation, and the best figures so far came from its seed 4:
+   processing 77.2 MHz against 100, SRAM 76.2 against 150, right capture word 94.7
+   (seed 3) and left 67.5 (seed 1) against 120, output word 77.1 against 100. What
+   limits them is distance on a die that the lanes fill. The units are not held to
+   their rectangles, because neither placer keeps them there (region constraints stall
+   or fail the legalizers, fixed anchor flip-flops crash the static placer), so a unit
+   follows whichever block RAM it touches. The capture FIFOs then pull a capture side
+   across the die, and putting them all under the corner turn (4b8a22a) made that band
+   too congested to route. The output word clock is limited by logic depth (byte
+   select, CRC-32 and 8b/10b encoders in one cycle, 93.7 / 95.7 MHz out of context).
+2. The SRAM domain reaches 132.1 / 112.3 MHz out of context against 200 MHz, so it
+   cannot meet 150 MHz in the whole design either. Its worst paths are the writer's
+   choice among eight FIFO heads and the arbiter's host write loop. In the budget of
+   seed 4 of 0275e3e the write data setup misses by 0.83 ns and the drive enable by
+   5.29 ns (one register to 72 pads). 4b8a22a drives each byte lane from a register of
+   its own, which no routed run has measured yet. Write data and drive enable still
+   leave from fabric registers, because the I/O logic of the data pins has a single
+   clock and captures the reads on the phase-shifted clock.
+3. Out of context at 0275e3e, on two seeds each, every unit misses a target with a
+   third in hand (`runs/unit-ooc`): lanes 124.2 / 132.8 MHz against 133, capture word
+   132.2 / 141.2 against 160, output word 93.7 / 95.7 against 133, control 63.1 / 66.1
+   against 73.3, and the beam unit's processing clock meets on one seed only (131.0 /
+   135.9). The control copies are in their rectangles only out of context. The prefetch
+   FIFO's block RAM is read without an output register (4.26 ns clock to output).
 4. While the left side's clock is lost the departures move by up to 164.7 ns against
    the 100 ns tolerance (`clock_loss_left departure_offset`, listed miss); the same
    stops on the right side pass.
-5. The upset campaign has not been run whole since the framer began to take an
-   uncorrectable output FIFO word by its place in the line and the double runs were
-   packed again. Only its four misses and the two runs that held them were run again,
-   and they pass (`runs/upsets`). The output FIFO's own parity bit is not covered by
-   its code. By the framer's logic, a stray word between lines that holds a double
-   error would be taken as a header and cost the next line. Strays follow only a cut
-   line, and no test covers this case.
+5. The output FIFO's own parity bit is not covered by its code. By the framer's logic,
+   a stray word between lines that holds a double error would be taken as a header and
+   cost the next line. Strays follow only a cut line, and no test covers this case.
+   Upset 1 of the campaign's draw is never injected, because capture never writes its
+   channel in that interval.
 6. The library read-back has no Murphi model of host reads. A read waits one cycle at
    the head of the host queue. The upset counters and the library read-back word are
    held once, outside the control copies. RAM_CORRECTED does not count weight store
@@ -160,7 +169,6 @@ These are open, each with its cause. A failing test stays in its testbench as a 
 13. The requirements' unit estimates are not met: the two lanes take about 44,000 LUT4
     equivalent against 27,000, the beam unit about 5,600 against 3,000 and the corner
     turn about 6,500 against 4,300, mostly for the word widths and the pipelining.
-14. Per-unit out-of-context runs on two seeds at the present tree have not been run.
 15. The crossing check of the routed 11767b7 finds 110 loads without a recognized
     synchronizer in the FIFOs that restart at each interval (capture, prefetch and
     output FIFOs, since aa497e8), not yet decided real or unknown to the check, and

@@ -50,6 +50,34 @@ the scrubber alone, which passes them in the first 30 us, so their upsets come b
 
 ## Results
 
+### Whole campaign on bfc80f6
+
+The whole campaign ran again on the RTL of bfc80f6, with the framer that takes an
+uncorrectable output FIFO word by its place in the line, the twiddle read attribution
+and the packing of the doubles described below: `JOBS=6 bash tb/top/run.sh upsets`,
+38 runs and two baselines, 304 minutes of simulation in 53.4 minutes of wall time.
+
+| RAM | Singles run | Injected | Lines identical | Read | Doubles run | Read | Counted | Lines that read it flagged |
+| --- | --- | --- | --- | --- | --- | --- | --- | --- |
+| sram_half | 20 | 19 | 19 | 19 | 20 | 19 | 19 of 19 | 19 of 19 |
+| sram_replica | 20 | 20 | 20 | 20 | 20 | 20 | 20 of 20 | 20 of 20 |
+| sram_index | 20 | 20 | 20 | 20 | 20 | 20 | 20 of 20 | 20 of 20 |
+| sram_weights | 20 | 20 | 20 | 20 | 20 | 20 | 20 of 20 | 20 of 20 |
+| sram_modes | 20 | 20 | 20 | 20 | 20 | 20 | 20 of 20 | 0 of 0 |
+| replica_store | 20 | 20 | 20 | 20 | 20 | 20 | 20 of 20 | 20 of 20 |
+| weight_store | 20 | 20 | 20 | 20 | 20 | 20 | 20 of 20 | 20 of 20 |
+| twiddle | 20 | 20 | 20 | 12 | 20 | 17 | 17 of 17 | 17 of 17 |
+| line_buffer | 20 | 20 | 20 | 18 | 20 | 18 | 18 of 18 | 18 of 18 |
+| output_fifo | 20 | 20 | 20 | 17 | 20 | 17 | 17 of 17 | 17 of 17 |
+| control | 60 | 60 | 60 | | | | | |
+
+Every single upset left every line bit-identical, and every double that a reader took
+was counted and flagged every line that read it. The script still exits with status 1,
+for one reason only: upset 1 was never injected, as in the first campaign (see "What
+was not run"). The per-RAM tables, `summary.md` and `counts.md` are those of this run.
+
+### First campaign on 11767b7
+
 The whole campaign ran on the RTL of commit 11767b7 (twiddle scrubber, read pacing,
 control reset that keeps pending slots, VOTER_REPAIRS), with the bench and judge of
 the commit that adds this section: `JOBS=8 bash tb/top/run.sh upsets`, 30 runs and

@@ -24,5 +24,5 @@ held the flipped value.
 | 196 | weights | 2 | 999.749 | 0 | 0x7 | 13 | 1 | yes | 34 | 1 | 2 | yes | yes |
 | 197 | short | 0 | 957.848 | 0 | 0xa | 43 | 1 | yes | 20 | 1 | 0 | single to the code (FIFO parity bit) | yes |
 | 198 | weights | 2 | 1013.623 | 0 | 0x13 | 0 | 1 | yes | 38 | 1 | 2 | yes | yes |
-| 199 | short | 1 | 958.824 | 0 | 0x17 | 32 | 1 | yes | 26 | 1 | 1 | line 1 lacks flag bit 8 | yes |
+| 199 | short | 1 | 958.824 | 0 | 0x17 | 32 | 1 | yes | 26 | 1 | 1 | yes | yes |
 | 200 | weights | 2 | 955.797 | 0 | 0x17 | 7 | 1 | yes | 39 | 1 | 2 | yes | yes |

@@ -14,7 +14,7 @@ held the flipped value.
 | 46 | weights | 3 | 306.785 | 0 | 0x10001 | 59 | 1 | yes | 13 | 1 | 3 | yes | yes |
 | 47 | short | 4 | 241.062 | 0 | 0x10000 | 41 | 2 | yes | 50 | 1 | 4 | yes | yes |
 | 48 | weights | 2 | 304.311 | 0 | 0x10001 | 33 | 2 | yes | 16 | 1 | 2 | yes | yes |
-| 49 | short | 1 | 306.149 | 0 | 0x10105 | 10 | 2 | yes | 3 | 1 | 1 | line 1 lacks flag bit 5 | yes |
+| 49 | short | 1 | 306.149 | 0 | 0x10105 | 10 | 2 | yes | 3 | 1 | 1 | yes | yes |
 | 50 | weights | 1 | 360.667 | 0 | 0x10000 | 30 | 3 | yes | 19 | 1 | 1 | yes | yes |
 | 51 | short | 1 | 105.547 | 0 | 0x10001 | 16 | 2 | yes | 42 | 1 | 1 | yes | yes |
 | 52 | weights | 1 | 361.009 | 0 | 0x10101 | 62 | 2 | yes | 68 | 1 | 1 | yes | yes |

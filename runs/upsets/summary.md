@@ -1,19 +1,19 @@
 # Campaign summary
 
-30 runs and 2 baselines finished, 173 min of simulation in all. Not run: none.
+38 runs and 2 baselines finished, 304 min of simulation in all. Not run: none.
 
 | RAM | Singles run | Injected | Lines identical | Read | Doubles run | Read | Counted | Lines that read it flagged |
 | --- | --- | --- | --- | --- | --- | --- | --- | --- |
 | sram_half | 20 | 19 | 19 | 19 | 20 | 19 | 19 of 19 | 19 of 19 |
 | sram_replica | 20 | 20 | 20 | 20 | 20 | 20 | 20 of 20 | 20 of 20 |
-| sram_index | 20 | 20 | 20 | 20 | 20 | 20 | 20 of 20 | 19 of 20 |
+| sram_index | 20 | 20 | 20 | 20 | 20 | 20 | 20 of 20 | 20 of 20 |
 | sram_weights | 20 | 20 | 20 | 20 | 20 | 20 | 20 of 20 | 20 of 20 |
 | sram_modes | 20 | 20 | 20 | 20 | 20 | 20 | 20 of 20 | 0 of 0 |
 | replica_store | 20 | 20 | 20 | 20 | 20 | 20 | 20 of 20 | 20 of 20 |
-| weight_store | 20 | 20 | 20 | 20 | 20 | 20 | 20 of 20 | 19 of 20 |
-| twiddle | 20 | 20 | 20 | 12 | 20 | 17 | 17 of 17 | 16 of 17 |
+| weight_store | 20 | 20 | 20 | 20 | 20 | 20 | 20 of 20 | 20 of 20 |
+| twiddle | 20 | 20 | 20 | 12 | 20 | 17 | 17 of 17 | 17 of 17 |
 | line_buffer | 20 | 20 | 20 | 18 | 20 | 18 | 18 of 18 | 18 of 18 |
-| output_fifo | 20 | 20 | 20 | 17 | 20 | 17 | 17 of 17 | 16 of 17 |
+| output_fifo | 20 | 20 | 20 | 17 | 20 | 17 | 17 of 17 | 17 of 17 |
 | control | 60 | 60 | 60 | | | | | |
 
 No run had a problem.

@@ -14,7 +14,7 @@ held the flipped value.
 | 126 | weights | 4 | 665.704 | 0 | 0x169 | 27 | 33 | yes | 19 | 36 | 4 | yes | yes |
 | 127 | short | 5 | 592.123 | 0 | 0x100 | 10 | 65 | yes | 13 | 66 | 5 | yes | yes |
 | 128 | weights | 0 | 563.658 | 2 | 0x2b | 11 | 33 | yes | 9 | 34 | 0 | yes | yes |
-| 129 | short | 1 | 630.332 | 1 | 0x302 | 33 | 1 | yes | 34 | 66 | 1 | line 1 lacks flag bit 9 | yes |
+| 129 | short | 1 | 630.332 | 1 | 0x302 | 33 | 1 | yes | 34 | 66 | 1 | yes | yes |
 | 130 | weights | 2 | 680.372 | 1 | 0x13e | 40 | 33 | yes | 33 | 33 | 2 | yes | yes |
 | 131 | short | 4 | 518.418 | 1 | 0x3 | 42 | 1 | yes | 30 | 73 | 4 | yes | yes |
 | 132 | weights | 0 | 364.332 | 2 | 0x38c | 14 | 1 | yes | 33 | 37 | 0 | yes | yes |

@@ -600,3 +600,58 @@ ERROR: Unable to find legal placement for cell '$nextpnr_CCU2C_978$CCU2_COMB0' o
 
 So neither placer holds the copies in their rectangles in the whole design, and the
 routed placement check stays failed.
+
+## Capture FIFOs under the corner turn, netlist of 4b8a22a
+
+4b8a22a puts the plan's anchored block RAM groups before the lane stages, so the eight
+capture FIFOs took their planned row under the corner turn (side 0 at X46 to X55,
+side 1 at X72 to X81, Y22), with their write side registered once more on the capture
+clock. The same commit gives each capture side's lanes a reset register of their own
+and the SRAM drive enable one register per byte lane, and keeps the FIFO pointer
+synchronizers free of logic. `make synth` gives 53,529 LUT4 equivalents and 61,174
+flip-flops. The four placements kept the units together as planned (left capture
+mean X16, standard deviation 18 tiles, against X71 and 50 before, writer X53 and
+16), and the estimates moved both ways, MHz:
+
+| Clock | Target | Seed 1 | Seed 2 | Seed 3 | Seed 4 | 0275e3e estimates |
+| --- | --- | --- | --- | --- | --- | --- |
+| processing_clock | 100 | 79.0 | 76.5 | 78.6 | 77.6 | 66.8 to 70.0 |
+| sram_clock | 150 | 51.7 | 62.1 | 64.1 | 62.6 | 68.5 to 71.2 |
+| capture word, right | 120 | 65.1 | 58.7 | 66.9 | 64.8 | 83.6 to 92.2 |
+| capture word, left | 120 | 62.0 | 70.0 | 68.7 | 74.1 | 52.6 to 58.9 |
+| out_word_clock | 100 | 106.7 | 101.5 | 109.7 | 102.7 | 98.4 to 108.4 |
+| control_clock | 55 | 71.0 | 82.9 | 74.6 | 71.0 | 60.1 to 67.3 |
+| wirelength | | 689,669 | 679,126 | 678,907 | 673,364 | 614,080 to 628,551 |
+
+None of the four routed. router2 fell from about 96,000 overused wires to 6,805 to
+8,515 after 17 to 21 iterations (40 minutes), against about 850 at iteration 20 on
+0275e3e, and was stopped. The writer, the two capture sides' staging, both readers and
+the first three FFT stages now share the band under the corner turn, and the
+wirelength rose by a tenth. The right side's capture logic followed its FIFOs 45
+tiles in from its pins (mean X96), which cost its word clock a quarter.
+
+![placement of seed 4 by unit](placement-4b8a22a-seed4.png)
+
+## Capture FIFOs beside their own pins, netlist of 4b8a22a
+
+The same netlist was placed again with each side's four capture FIFOs anchored in RAM
+row 46 beside its own pins (side 0 at X4 to X13, side 1 at X110 to X119), router2 on
+two threads a seed instead of three, everything else as before. The estimates were the
+best so far for the processing and capture clocks (seeds 1 to 3, MHz):
+
+| Clock | Target | Seed 1 | Seed 2 | Seed 3 |
+| --- | --- | --- | --- | --- |
+| processing_clock | 100 | 80.1 | 83.2 | 79.6 |
+| sram_clock | 150 | 64.8 | 68.3 | 66.9 |
+| capture word, right | 120 | 91.9 | 94.5 | 98.5 |
+| capture word, left | 120 | 66.1 | 72.0 | 69.0 |
+| out_word_clock | 100 | 102.7 | 98.4 | 101.4 |
+| control_clock | 55 | 75.9 | 71.5 | 74.5 |
+| wirelength | | 698,890 | 684,228 | 691,811 |
+
+None of the four routed either. router2 reached its lowest overuse after 20 to 30
+iterations (2,756 to 4,817 wires) and then rose again to 6,857 to 8,391, when it was
+stopped. The writer now spans the die between the two groups of FIFOs, and the
+wirelength stayed a tenth above that of 0275e3e. The plan's anchors and the
+size order of 0275e3e, under which the lane stages choose first and the capture
+FIFOs take the free sites at the right end of rows 22 and 46, are restored.
