@@ -14,6 +14,16 @@ The design is described in `doc/specification.rst`, its ports, pins, formats and
 registers in `doc/interface.rst`, and the review of the plan in
 `doc/design_review.rst`.
 
+## Release
+
+This is version 1.0. Every unit is built at full size, the beam lines are bit-exact
+against the model at the top level, and every functional check in the status table
+passes, apart from the listed misses. The whole design is placed and routed on four
+seeds, but it does not meet its fabric clocks: the processing clock reaches 77.2 MHz
+against 100 and the SRAM clock 76.2 MHz against 150, after three recorded attempts
+(known issue 1). `make release` runs every step behind the status table. It has not
+been run as a whole, and each figure comes from the run that its row names.
+
 ## Building and testing
 
 The test command is
@@ -86,9 +96,9 @@ record in `runs/` gives the detail.
 | Output word clock with a third in hand | not met out of context | framer alone 93.7 / 95.7 MHz against 133 (byte select, CRC-32 and 8b/10b encoders in one cycle); the serializer needs its pads and was not placed alone | 0275e3e, `flow/ooc.sh output_framer 133 "1 2"`, `runs/unit-ooc` |
 | Three control copies kept apart through synthesis | met | three copies, every voter fed by three drivers | 42b5d92, `tools/check_tmr_netlist.py` in CI |
 | A single upset in the triplicated control leaves the outputs bit-identical | met at RTL | every state bit and reset-synchronizer flip-flop of each copy; VOTER_REPAIRS counts 2,685 repairs; 60 further control upsets at the top level, every line bit-identical | 2733beb, `tb/tmr/run.sh`; 11767b7, `runs/upsets` |
-| Copies placed in separate regions | met out of context only; not met in the whole design | out of context every cell inside its rectangle; in the whole-design placement of 11767b7 (no region constraint, see known issue 1) the check finds 24 errors, and the voter band of the plan is too small (882 voters for 768 LUTs) | b4218c7, `tb/tmr/place.sh 1`; 11767b7, `tools/check_tmr_placement.py --plan`, `runs/whole-design` |
-| Whole design fits the LFE5U-85F | met | TRELLIS_COMB 60,920 (72 %), FF 60,806 (72 %), DP16KD 206 (99 %), MULT18X18D 138 (88 %) | 11767b7, `make synth`, `make pnr`, `runs/whole-design` |
-| Every clock met after place and route, on four seeds | not met | planned floorplan, real targets: seeds 2 and 3 routed with no hold violation, seeds 1 and 4 did not converge; processing 61.5 / 69.8 MHz against 100, SRAM 74.1 / 71.0 against 150, capture word 88.0 / 73.4 (right) and 70.5 / 65.0 (left) against 120, output word 58.5 / 68.6 against 100, control 61.0 / 58.3 against 55 (met), right edge clock 233.1 on seed 2 (FAIL) | 11767b7, `make pnr` placement, routed against the restored targets, `runs/whole-design` |
+| Copies placed in separate regions | met out of context only; not met in the whole design | out of context every cell inside its rectangle; on the routed seed 4 of 0275e3e the check finds 24 errors (no region holds the copies); the heap placer with the copy regions failed to legalize, with and without the rest of the logic kept out of them | 0275e3e seed 4, `make copies`, `runs/whole-design`; `tb/tmr/place.sh 1 2`, `runs/unit-ooc` |
+| Whole design fits the LFE5U-85F | met | TRELLIS_COMB 60,779 (73 %), FF 60,838 (73 %), DP16KD 206 (99 %), MULT18X18D 138 (88 %), placed and routed on four seeds | 0275e3e, `make synth`, `flow/pnr.sh`, `runs/whole-design` |
+| Every clock met after place and route, on four seeds | not met (known issue 1) | all four seeds routed against the real targets with no hold violation; seeds 1 / 2 / 3 / 4: processing 71.3 / 73.2 / 69.5 / 77.2 MHz against 100, SRAM 70.3 / 70.9 / 69.8 / 76.2 against 150, right capture word 84.5 / 84.1 / 94.7 / 89.9 and left 67.5 / 54.5 / 60.4 / 61.9 against 120, output word 73.7 / 76.9 / 68.9 / 77.1 against 100, control 69.6 / 58.4 / 70.7 / 63.1 against 55 (met), edge clocks 255.7 to 360.1 against 240 (met); two later floorplans of 4b8a22a did not route | 0275e3e, `flow/pnr.sh` with `--timing-allow-fail`, `runs/whole-design` |
 | Every beam line bit-exact at the top level | met in simulation | short (short, resets, weights, clock_loss, clock_loss_left, scrub): 100 passed, 1 failed, the failure the listed `clock_loss_left departure_offset` (a74bf75, CI); before clock_loss_left, 82 passed, 0 failed (42b5d92); full (four 6,000- and two 6,600-sample lines, 8,192 points, 2 kHz): 16 passed, 0 failed; pointers: 17 passed | 42b5d92 and 11767b7, `tb/top/run.sh short`, `full`, `pointers`, `runs/top-sim` |
 | Departure at constant latency | met in simulation | 950.36 to 950.38 us after the interval start, spread 19.9 ns; not met while the left side is lost (164.7 ns spread, known issue 4) | 11767b7, `tb/top/run.sh full`, `clock_loss`, `runs/top-sim` |
 | SRAM bus load at most 70 % | met | 48.0 % an interval at 6,000 samples, 52.8 % at 6,600, 69.8 % over the worst 10 us | 11767b7, `tb/top/run.sh full`, `runs/top-sim` |
@@ -100,7 +110,7 @@ record in `runs/` gives the detail.
 | Line coverage at least 90 % | met | 97.7 % of lines (2,975 of 3,044), 35 excluded lines listed with their reasons | 13771f2, `make coverage`, `tb/coverage/README.rst` |
 | Netlist smoke test | met | the synthesized netlist with cell models written here sends the smoke case byte for byte (284 bytes, 8 of 8 checks) | 13771f2, `make netlist-sim` |
 | Clock crossings listed from the routed netlist and bounded | not met | 110 loads without a recognized synchronizer, all in the FIFOs restarted at each interval; the tight-bound demonstration of `make crossings` no longer finds its line; at 169df8f: 122 crossings all synchronized, SRAM read retiming 1.90 ns against 1.67 | 11767b7 seed 3 and 169df8f seed 3, `make crossings`, `runs/whole-design` |
-| External interface timing budgets | not met | SRAM write setup -2.24 ns, drive enable -3.86 ns, read retiming -0.23 ns (assumed part figures marked in `doc/interface.rst`) | 169df8f seed 3, `make interface-budget` |
+| External interface timing budgets | not met | seed 4 of 0275e3e: SRAM write data setup -0.83 ns, drive enable on -5.29 ns and off -0.09 ns, read retiming +0.002 ns, address and control setup +1.63 ns; output pairs, SPI and lane budgets met (assumed part figures marked in `doc/interface.rst`) | 0275e3e seed 4, `make interface-budget`, `runs/whole-design` |
 | Every port has its pin and I/O standard | met | 114 port bits on 126 pins, checked against the Trellis database | de300dd, `tools/check_pins.py` in CI |
 | Golden image and dual-boot flash | built, not tried on a board | golden image meets its clocks; the boot chain read back by `ecpunpack` | 72ea4cd, `flow/multiboot.sh` |
 | CI from a clean clone with an empty HOME | passes | 18 checks passed, 0 failed, in 12 m 34 s | a74bf75, `.ci/run` |
