@@ -92,7 +92,7 @@ crossings: crossing-faults
 	  > $(BUILD)/crossings/table.txt; status=$$?; cat $(BUILD)/crossings/table.txt; exit $$status
 
 # The check must name a register planted without a synchronizer, and a bound cut to
-# a quarter must fail on a pointer skew, which the full-size run of crossings passes.
+# a quarter must fail on a routed delay, which the full-size run of crossings passes.
 crossing-faults:
 	mkdir -p $(BUILD)/crossings
 	load=$$($(PYTHON) tests/cases/crossings/plant.py $(ROUTED)/routed.json $(BUILD)/crossings/planted.json) \
@@ -102,7 +102,7 @@ crossing-faults:
 	rm -f $(BUILD)/crossings/planted.json
 	! $(PYTHON) tools/check_crossings.py $(ROUTED)/routed.json $(ROUTED)/report.json --bound-factor 0.25 \
 	  > $(BUILD)/crossings/tight.txt
-	grep -E "pointer: skew [0-9.]+ ns exceeds the bound" $(BUILD)/crossings/tight.txt
+	grep -E ": (skew|delay|data - request) [0-9.]+ ns exceeds the bound of" $(BUILD)/crossings/tight.txt
 
 interface-budget:
 	$(PYTHON) tools/interface_budget.py $(ROUTED)/routed.json $(ROUTED)/report.json

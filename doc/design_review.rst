@@ -58,7 +58,9 @@ the SRAM port (``formal/murphi``), which were checked before that RTL was writte
      - Both ports on the processing clock. The framer reads there and the samples
        cross to the output clock through a small dual-clock FIFO.
      - ``make crossings`` lists every crossing of the routed netlist with its
-       synchronizer and bounds its routed delays (``runs/whole-design``). There is no
+       synchronizer and bounds its routed delays. On seed 3 of the bfc80f6 netlist
+       (``runs/whole-design``, section "The present tree") it passes with 136
+       crossings, the output FIFO's pointers among them. There is no
        run with a drifting output clock: the output word clock and the processing
        clock come from the same PLL's VCO (``doc/clocks.rst``), so their ratio is
        fixed and only their phase is unknown, which the dual-clock FIFO takes at any

@@ -19,7 +19,7 @@ registers in `doc/interface.rst`, and the review of the plan in
 This is version 1.0. Every unit is built at full size, the beam lines are bit-exact
 against the model at the top level, and every functional check in the status table
 passes, apart from the listed misses. The whole design is placed and routed on four
-seeds, but it does not meet its fabric clocks: the processing clock reaches 77.2 MHz
+seeds, but it does not meet its fabric clocks: the processing clock reaches 77.9 MHz
 against 100 and the SRAM clock 76.2 MHz against 150, after three recorded attempts
 (known issue 1). `make release` runs every step behind the status table. It has not
 been run as a whole, and each figure comes from the run that its row names.
@@ -96,9 +96,9 @@ record in `runs/` gives the detail.
 | Output word clock with a third in hand | not met out of context | framer alone 93.7 / 95.7 MHz against 133 (byte select, CRC-32 and 8b/10b encoders in one cycle); the serializer needs its pads and was not placed alone | 0275e3e, `flow/ooc.sh output_framer 133 "1 2"`, `runs/unit-ooc` |
 | Three control copies kept apart through synthesis | met | three copies, every voter fed by three drivers | 42b5d92, `tools/check_tmr_netlist.py` in CI |
 | A single upset in the triplicated control leaves the outputs bit-identical | met at RTL | every state bit and reset-synchronizer flip-flop of each copy; VOTER_REPAIRS counts 2,685 repairs; 60 further control upsets at the top level, every line bit-identical | 2733beb, `tb/tmr/run.sh`; 11767b7, `runs/upsets` |
-| Copies placed in separate regions | met out of context only; not met in the whole design | out of context every cell inside its rectangle; on the routed seed 4 of 0275e3e the check finds 24 errors (no region holds the copies); the heap placer with the copy regions failed to legalize, with and without the rest of the logic kept out of them | 0275e3e seed 4, `make copies`, `runs/whole-design`; `tb/tmr/place.sh 1 2`, `runs/unit-ooc` |
-| Whole design fits the LFE5U-85F | met | TRELLIS_COMB 60,779 (73 %), FF 60,838 (73 %), DP16KD 206 (99 %), MULT18X18D 138 (88 %), placed and routed on four seeds | 0275e3e, `make synth`, `flow/pnr.sh`, `runs/whole-design` |
-| Every clock met after place and route, on four seeds | not met (known issue 1) | all four seeds routed against the real targets with no hold violation; seeds 1 / 2 / 3 / 4: processing 71.3 / 73.2 / 69.5 / 77.2 MHz against 100, SRAM 70.3 / 70.9 / 69.8 / 76.2 against 150, right capture word 84.5 / 84.1 / 94.7 / 89.9 and left 67.5 / 54.5 / 60.4 / 61.9 against 120, output word 73.7 / 76.9 / 68.9 / 77.1 against 100, control 69.6 / 58.4 / 70.7 / 63.1 against 55 (met), edge clocks 255.7 to 360.1 against 240 (met); two later floorplans of 4b8a22a did not route | 0275e3e, `flow/pnr.sh` with `--timing-allow-fail`, `runs/whole-design` |
+| Copies placed in separate regions | met out of context only; not met in the whole design | out of context every cell inside its rectangle; on the routed seed 3 of bfc80f6 the check finds 24 errors (no region holds the copies); the heap placer with the copy regions failed to legalize, with and without the rest of the logic kept out of them | bfc80f6 seed 3, `make copies`; 0275e3e, `runs/whole-design`; `tb/tmr/place.sh 1 2`, `runs/unit-ooc` |
+| Whole design fits the LFE5U-85F | met | 53,517 LUT4 equivalents, 61,174 flip-flops, DP16KD 206 (99 %), MULT18X18D 138 (88 %), placed and routed on four seeds | bfc80f6, `make synth`, `flow/pnr.sh`, `runs/whole-design` |
+| Every clock met after place and route, on four seeds | not met (known issue 1) | all four seeds routed against the real targets with no hold violation; seeds 1 / 2 / 3 / 4: processing 77.9 / 73.2 / 77.6 / 75.6 MHz against 100, SRAM 71.1 / 71.8 / 72.0 / 71.4 against 150, right capture word 87.3 / 84.8 / 88.6 / 85.6 and left 64.6 / 70.8 / 65.0 / 64.5 against 120, output word 73.0 / 67.6 / 74.3 / 79.5 against 100, control 63.4 / 68.5 / 68.7 / 63.4 against 55 (met), left edge clock 237.9 on seed 4 (FAIL, 240); best elsewhere SRAM 76.2 and right capture 94.7 (0275e3e) | bfc80f6, `flow/pnr.sh` with `--timing-allow-fail`, `runs/whole-design` |
 | Every beam line bit-exact at the top level | met in simulation | short (short, resets, weights, clock_loss, clock_loss_left, scrub): 100 passed, 1 failed, the failure the listed `clock_loss_left departure_offset` (a74bf75, CI); before clock_loss_left, 82 passed, 0 failed (42b5d92); full (four 6,000- and two 6,600-sample lines, 8,192 points, 2 kHz): 16 passed, 0 failed; pointers: 17 passed | 42b5d92 and 11767b7, `tb/top/run.sh short`, `full`, `pointers`, `runs/top-sim` |
 | Departure at constant latency | met in simulation | 950.36 to 950.38 us after the interval start, spread 19.9 ns; not met while the left side is lost (164.7 ns spread, known issue 4) | 11767b7, `tb/top/run.sh full`, `clock_loss`, `runs/top-sim` |
 | SRAM bus load at most 70 % | met | 48.0 % an interval at 6,000 samples, 52.8 % at 6,600, 69.8 % over the worst 10 us | 11767b7, `tb/top/run.sh full`, `runs/top-sim` |
@@ -109,8 +109,8 @@ record in `runs/` gives the detail.
 | Lane training from any tap, clock loss and return | met for the right side | edge at tap 0 and across the tap range on both sides in `tb/capture`; after a three-interval loss the side is clean again within 1 to 2 intervals (limit 10) | a52a9da, `tb/capture/run.sh`, `tb/top/run.sh clock_loss` |
 | Line coverage at least 90 % | met | 97.7 % of lines (2,975 of 3,044), 35 excluded lines listed with their reasons | 13771f2, `make coverage`, `tb/coverage/README.rst` |
 | Netlist smoke test | met | the synthesized netlist with cell models written here sends the smoke case byte for byte (284 bytes, 8 of 8 checks) | 13771f2, `make netlist-sim` |
-| Clock crossings listed from the routed netlist and bounded | not met | 110 loads without a recognized synchronizer, all in the FIFOs restarted at each interval; the tight-bound demonstration of `make crossings` no longer finds its line; at 169df8f: 122 crossings all synchronized, SRAM read retiming 1.90 ns against 1.67 | 11767b7 seed 3 and 169df8f seed 3, `make crossings`, `runs/whole-design` |
-| External interface timing budgets | not met | seed 4 of 0275e3e: SRAM write data setup -0.83 ns, drive enable on -5.29 ns and off -0.09 ns, read retiming +0.002 ns, address and control setup +1.63 ns; output pairs, SPI and lane budgets met (assumed part figures marked in `doc/interface.rst`) | 0275e3e seed 4, `make interface-budget`, `runs/whole-design` |
+| Clock crossings listed from the routed netlist and bounded | met on three seeds of four | 136 crossings, 2,115 loads, every one synchronized and inside its bound on seeds 1, 2 and 3; seed 4 fails the SRAM read retiming bound by 0.02 ns (1.69 against 1.67); the check names a planted crossing and fails with its bounds quartered | bfc80f6 seeds 1 to 4, `make crossings`, `runs/whole-design` |
+| External interface timing budgets | not met | seed 3: SRAM write data setup -1.77 ns, drive enable on -1.17 ns, drive enable off +4.04 ns, read retiming +0.12 ns, address and control setup +1.63 ns; seed 4 read retiming -0.02 ns; output pairs, SPI and lane budgets met (assumed part figures marked in `doc/interface.rst`) | bfc80f6 seeds 3 and 4, `make interface-budget`, `runs/whole-design` |
 | Every port has its pin and I/O standard | met | 114 port bits on 126 pins, checked against the Trellis database | de300dd, `tools/check_pins.py` in CI |
 | Golden image and dual-boot flash | built, not tried on a board | golden image meets its clocks; the boot chain read back by `ecpunpack` | 72ea4cd, `flow/multiboot.sh` |
 | CI from a clean clone with an empty HOME | passes | 18 checks passed, 0 failed, in 12 m 34 s | a74bf75, `.ci/run` |
@@ -126,9 +126,10 @@ These are open, each with its cause. A failing test stays in its testbench as a 
    earlier placement (169df8f) reached processing 70.8 MHz, SRAM 75.2, capture word
    76.4 and output word 68.0. The planned floorplan (11767b7) routed two seeds of
    four. With the domain resets out of the logic cones (0275e3e) all four seeds
-   routed with no hold violation, and the best figures so far came from its seed 4:
-   processing 77.2 MHz against 100, SRAM 76.2 against 150, right capture word 94.7
-   (seed 3) and left 67.5 (seed 1) against 120, output word 77.1 against 100. What
+   routed with no hold violation, and so did the present tree (bfc80f6). The best
+   figures of those eight seeds: processing 77.9 MHz against 100, SRAM 76.2 against
+   150, right capture word 94.7 and left 70.8 against 120, output word 79.5 against
+   100. What
    limits them is distance on a die that the lanes fill. The units are not held to
    their rectangles, because neither placer keeps them there (region constraints stall
    or fail the legalizers, fixed anchor flip-flops crash the static placer), so a unit
@@ -139,9 +140,9 @@ These are open, each with its cause. A failing test stays in its testbench as a 
 2. The SRAM domain reaches 132.1 / 112.3 MHz out of context against 200 MHz, so it
    cannot meet 150 MHz in the whole design either. Its worst paths are the writer's
    choice among eight FIFO heads and the arbiter's host write loop. In the budget of
-   seed 4 of 0275e3e the write data setup misses by 0.83 ns and the drive enable by
-   5.29 ns (one register to 72 pads). 4b8a22a drives each byte lane from a register of
-   its own, which no routed run has measured yet. Write data and drive enable still
+   seed 3 of bfc80f6 the write data setup misses by 1.77 ns and the drive enable turn-on
+   by 1.17 ns, after one drive enable register per byte lane took the latter from
+   -5.29 ns (0275e3e). Write data and drive enable still
    leave from fabric registers, because the I/O logic of the data pins has a single
    clock and captures the reads on the phase-shifted clock.
 3. Out of context at 0275e3e, on two seeds each, every unit misses a target with a
@@ -179,7 +180,6 @@ These are open, each with its cause. A failing test stays in its testbench as a 
 13. The requirements' unit estimates are not met: the two lanes take about 44,000 LUT4
     equivalent against 27,000, the beam unit about 5,600 against 3,000 and the corner
     turn about 6,500 against 4,300, mostly for the word widths and the pipelining.
-15. The crossing check of the routed 11767b7 finds 110 loads without a recognized
-    synchronizer in the FIFOs that restart at each interval (capture, prefetch and
-    output FIFOs, since aa497e8), not yet decided real or unknown to the check, and
-    its tight-bound demonstration looks for a line that no longer appears.
+14. The SRAM read retiming meets its crossing bound on three routed seeds of four and
+    misses it by 0.02 ns on the fourth (bfc80f6 seed 4); a capture phase of 4.58 ns
+    would widen it by arithmetic, untried.

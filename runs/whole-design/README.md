@@ -655,3 +655,47 @@ stopped. The writer now spans the die between the two groups of FIFOs, and the
 wirelength stayed a tenth above that of 0275e3e. The plan's anchors and the
 size order of 0275e3e, under which the lane stages choose first and the capture
 FIFOs take the free sites at the right end of rows 22 and 46, are restored.
+
+## The present tree, netlist of bfc80f6
+
+With the block RAM order of 0275e3e restored, the netlist of bfc80f6 (the RTL of
+4b8a22a and the output framer's handling of uncorrectable words; 53,517 LUT4
+equivalents, 61,174 flip-flops) was placed and routed by `flow/pnr.sh` as committed,
+four seeds, `--timing-allow-fail`. All four routed in 69 to 84 router2 iterations
+(544 to 753 s) with no hold violation.
+
+| Clock | Target | Seed 1 | Seed 2 | Seed 3 | Seed 4 |
+| --- | --- | --- | --- | --- | --- |
+| processing_clock | 100 | 77.9 | 73.2 | 77.6 | 75.6 |
+| sram_clock | 150 | 71.1 | 71.8 | 72.0 | 71.4 |
+| capture word, right | 120 | 87.3 | 84.8 | 88.6 | 85.6 |
+| capture word, left | 120 | 64.6 | 70.8 | 65.0 | 64.5 |
+| out_word_clock | 100 | 73.0 | 67.6 | 74.3 | 79.5 |
+| control_clock | 55 | 63.4 | 68.5 | 68.7 | 63.4 |
+| left_clk (edge) | 240 | 369.3 | 314.8 | 322.4 | 237.9 (FAIL) |
+| right_clk (edge) | 240 | 267.5 | 241.4 | 355.6 | 282.0 |
+
+The worst paths of seed 3 are those of 0275e3e: the left capture's lane logic reaching
+its FIFOs at the far right (15.38 ns, 13.90 of it routing), the writer's chosen channel
+across 46 columns (13.89 ns), the prefetch block RAM's 4.26 ns clock to output into
+the lane framing (12.89 ns), and the output framer's 33 steps (13.46 ns).
+
+![routed placement of seed 3 by unit](routed-bfc80f6-seed3.png)
+
+Checks of the routed seeds:
+
+| Check | Result |
+| --- | --- |
+| `make crossings ROUTED=build/pnr/seed3` | PASS: 136 crossings, 2,115 loads, every one synchronized and inside its bound; the planted crossing is named, and the quartered bounds fail 26 crossings |
+| `tools/check_crossings.py`, seeds 1, 2 and 4 | seeds 1 and 2 PASS; seed 4 FAIL on the SRAM read retiming, 1.69 ns against 1.67 |
+| `make interface-budget`, seed 3 | FAIL: write data setup -1.77 ns, drive enable on -1.17 ns; drive enable off +4.04 ns and read retiming +0.12 ns met |
+| `make interface-budget`, seed 4 | FAIL: write data setup -1.07 ns, drive enable on -1.14 ns, read retiming -0.02 ns |
+| `make copies ROUTED=build/pnr/seed3` | FAIL, 24 errors, the copies are not held in their rectangles |
+
+The 110 loads that the check could not place on 11767b7 were real: a LUT sat in front
+of the first synchronizer stage of every pointer of the FIFOs that are cleared at each
+interval. The synchronizers now take the far pointer with nothing in between, and the
+check recognizes every one. The drive enable copies took the latest drive enable from
+7.42 ns to 3.30 ns after its register, and the drive enable no longer overlaps the
+SRAM's read data, but the turn-on and the write data still miss their setup by about a
+nanosecond, because both leave from fabric registers.
