@@ -70,6 +70,7 @@ module async_fifo #(
   logic read_reset_at_write, write_reset_at_read;
   logic write_flush, read_flush;
   logic clearing;
+  logic [2:0] clear_hold;
 
   // The cycle after a clear empties the read side through the same path as a write
   // reset. The write side has already restarted by then and may have written the
@@ -82,6 +83,7 @@ module async_fifo #(
   sync_bit #(.RESET_VALUE(1'b1)) read_side_reset (
     .clock(read_clock), .reset(write_reset | clearing), .in(1'b0), .out(write_reset_at_read));
 
+  assign clearing    = clear_hold[0];
   assign write_flush = write_reset | read_reset_at_write;
   assign read_flush  = read_reset  | write_reset_at_read;
 
@@ -90,7 +92,6 @@ module async_fifo #(
   (* async_reg = "true" *) logic [ABITS:0] read_gray_meta, read_gray_at_write;
   logic [ABITS:0] read_binary_at_write;
   logic           write_full, write_open;
-  logic [2:0]     clear_hold;
 
   // A reset holds write_open low, so that no reset net enters the ready logic.
   assign write_count = write_binary - read_binary_at_write;
@@ -106,7 +107,6 @@ module async_fifo #(
       write_full           <= 1'b0;
       write_open           <= 1'b0;
       clear_hold           <= '0;
-      clearing             <= 1'b0;
     end else begin
       `AUTOMATIC logic           push;
       `AUTOMATIC logic [ABITS:0] next;
@@ -115,7 +115,6 @@ module async_fifo #(
       next = (write_clear ? '0 : write_binary) + (ABITS+1)'(push);
       used = write_binary - read_binary_at_write;
       write_open     <= 1'b1;
-      clearing       <= write_clear;
       clear_hold     <= {clear_hold[1:0], write_clear};
       read_gray_meta     <= read_gray;
       read_gray_at_write <= read_gray_meta;

@@ -807,7 +807,7 @@ module tb_top;
   real slot_last_write [MAX_LINES];
 
   function automatic void report_rates();
-    real period, samples;
+    real period, samples, wire_rate;
     for (int slot = 0; slot < MAX_LINES; slot++)
       if (slot_writes[slot] > 0 && slot_last_write[slot] > slot_first_write[slot]) begin
         samples = real'(slot_writes[slot]) * 8.0 / 3.0;
@@ -818,18 +818,15 @@ module tb_top;
     for (int k = 0; k < MAX_LINES; k++)
       if (expected_present[k] && received[k]) begin
         period = (k + 1 < MAX_LINES && start_time[k + 1] < 1.0e29) ? start_time[k + 1] - start_time[k] : 0.0;
+        wire_rate = line_wire_ps[k] > 0.0 ? 32.0 * line_window[k] / (line_wire_ps[k] / 1.0e12) / 1.0e6 : 0.0;
         // the last line of a case has no next interval, so no period
         if (period > 0.0)
           $display("rate line %0d: W %0d, interval period %0.3f us (%0.1f Hz), payload %0d bits, %0.1f Mb/s a period, %0.1f Mb/s over its %0.2f us on the pairs",
                    k, line_window[k], period / 1.0e6, 1.0e12 / period, 32 * line_window[k],
-                   32.0 * line_window[k] / (period / 1.0e12) / 1.0e6,
-                   line_wire_ps[k] > 0.0 ? 32.0 * line_window[k] / (line_wire_ps[k] / 1.0e12) / 1.0e6 : 0.0,
-                   line_wire_ps[k] / 1.0e6);
+                   32.0 * line_window[k] / (period / 1.0e12) / 1.0e6, wire_rate, line_wire_ps[k] / 1.0e6);
         else
           $display("rate line %0d: W %0d, last line, no interval period, payload %0d bits, %0.1f Mb/s over its %0.2f us on the pairs",
-                   k, line_window[k], 32 * line_window[k],
-                   line_wire_ps[k] > 0.0 ? 32.0 * line_window[k] / (line_wire_ps[k] / 1.0e12) / 1.0e6 : 0.0,
-                   line_wire_ps[k] / 1.0e6);
+                   k, line_window[k], 32 * line_window[k], wire_rate, line_wire_ps[k] / 1.0e6);
       end
   endfunction
 
