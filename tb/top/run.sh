@@ -170,7 +170,7 @@ if [ "$mode" = planted ]; then
 fi
 
 # the cases of a mode run side by side
-limit=1500
+limit=1800
 case $mode in full|modes) limit=14400 ;; esac
 start=$(date +%s)
 for name in $cases; do

@@ -99,7 +99,7 @@ record in `runs/` gives the detail.
 | Copies placed in separate regions | met out of context only; not met in the whole design | out of context every cell inside its rectangle; on the routed seed 3 of bfc80f6 the check finds 24 errors (no region holds the copies); the heap placer with the copy regions failed to legalize, with and without the rest of the logic kept out of them | bfc80f6 seed 3, `make copies`; 0275e3e, `runs/whole-design`; `tb/tmr/place.sh 1 2`, `runs/unit-ooc` |
 | Whole design fits the LFE5U-85F | met | 53,517 LUT4 equivalents, 61,174 flip-flops, DP16KD 206 (99 %), MULT18X18D 138 (88 %), placed and routed on four seeds | bfc80f6, `make synth`, `flow/pnr.sh`, `runs/whole-design` |
 | Every clock met after place and route, on four seeds | not met (known issue 1) | all four seeds routed against the real targets with no hold violation; seeds 1 / 2 / 3 / 4: processing 77.9 / 73.2 / 77.6 / 75.6 MHz against 100, SRAM 71.1 / 71.8 / 72.0 / 71.4 against 150, right capture word 87.3 / 84.8 / 88.6 / 85.6 and left 64.6 / 70.8 / 65.0 / 64.5 against 120, output word 73.0 / 67.6 / 74.3 / 79.5 against 100, control 63.4 / 68.5 / 68.7 / 63.4 against 55 (met), left edge clock 237.9 on seed 4 (FAIL, 240); best elsewhere SRAM 76.2 and right capture 94.7 (0275e3e) | bfc80f6, `flow/pnr.sh` with `--timing-allow-fail`, `runs/whole-design` |
-| Every beam line bit-exact at the top level | met in simulation | short (short, resets, weights, clock_loss, clock_loss_left, scrub): 100 passed, 1 failed, the failure the listed `clock_loss_left departure_offset` (c6c1e92, CI); before clock_loss_left, 82 passed, 0 failed (42b5d92); full (four 6,000- and two 6,600-sample lines, 8,192 points, 2 kHz): 16 passed, 0 failed; pointers: 17 passed | 42b5d92 and 11767b7, `tb/top/run.sh short`, `full`, `pointers`, `runs/top-sim` |
+| Every beam line bit-exact at the top level | met in simulation | short (short, resets, weights, clock_loss, clock_loss_left, scrub): 100 passed, 1 failed, the failure the listed `clock_loss_left departure_offset` (8acf54a, CI); before clock_loss_left, 82 passed, 0 failed (42b5d92); full (four 6,000- and two 6,600-sample lines, 8,192 points, 2 kHz): 16 passed, 0 failed; pointers: 17 passed | 42b5d92 and 11767b7, `tb/top/run.sh short`, `full`, `pointers`, `runs/top-sim` |
 | Departure at constant latency | met in simulation | 950.36 to 950.38 us after the interval start, spread 19.9 ns; not met while the left side is lost (164.7 ns spread, known issue 4) | 11767b7, `tb/top/run.sh full`, `clock_loss`, `runs/top-sim` |
 | SRAM bus load at most 70 % | met | 48.0 % an interval at 6,000 samples, 52.8 % at 6,600, 69.8 % over the worst 10 us | 11767b7, `tb/top/run.sh full`, `runs/top-sim` |
 | Rates: eight lanes at 16 MS/s, 2 kHz, 384 Mb/s out | met in simulation | 16.04 to 16.06 MS/s a channel, 2000.1 Hz, 384.0 Mb/s of payload at 6,000 samples (422.4 at 6,600) | e43b3ad bench, `tb/top/run.sh full`, `runs/top-sim` |
@@ -113,7 +113,7 @@ record in `runs/` gives the detail.
 | External interface timing budgets | not met | seed 3: SRAM write data setup -1.77 ns, drive enable on -1.17 ns, drive enable off +4.04 ns, read retiming +0.12 ns, address and control setup +1.63 ns; seed 4 read retiming -0.02 ns; output pairs, SPI and lane budgets met (assumed part figures marked in `doc/interface.rst`) | bfc80f6 seeds 3 and 4, `make interface-budget`, `runs/whole-design` |
 | Every port has its pin and I/O standard | met | 114 port bits on 126 pins, checked against the Trellis database | de300dd, `tools/check_pins.py` in CI |
 | Golden image and dual-boot flash | built, not tried on a board | golden image meets its clocks; the boot chain read back by `ecpunpack` | 72ea4cd, `flow/multiboot.sh` |
-| CI from a clean clone with an empty HOME | passes | 18 checks passed, 0 failed, in 22 m 48 s; top-level short cases 100 passed and the listed clock_loss_left miss, the longest case 1,091 s | c6c1e92, `.ci/run` |
+| CI from a clean clone with an empty HOME | passes | 18 checks passed, 0 failed, in 25 m 41 s; top-level short cases 100 passed and the listed clock_loss_left miss, the longest case 1,322 s | 8acf54a, `.ci/run` |
 | Planted faults caught by CI | met | 5 of 5 run faults caught | f25708f, `make mutants` in CI |
 | Four-state run (Icarus) shows no unknown control output after reset | met to the end of the first beam line | 0 of 215 signals unknown after their domain's reset, to 1,125 us; first beam line 1,075.3 to 1,078.9 us | e43b3ad, `FOUR_STATE_AFTER_US=1000 make four-state`, `runs/top-sim` |
 
