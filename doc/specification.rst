@@ -888,8 +888,12 @@ then. With all eight lanes waiting, lane 0 is compared in the first turn and lan
 is filed 80 cycles (1.5 us) later, well inside the 20 us window.
 
 The lane stamps turn in the same way, one lane a cycle (``stamp_turn``), and a
-lane's stamp crossing is acknowledged only while that lane is at the front. A stamp
-therefore waits at most seven cycles and lands about 12 cycles (0.2 us) after its
+lane's stamp crossing is acknowledged only while that lane is at the front. The
+stamp of the next turn is chosen one cycle ahead, outside the copies, together with
+the turn it was chosen for, and the copies take it only when their voted turn equals
+that turn. The voted turn then reaches a 3-bit compare rather than the eight-way
+choice of stamps. A stamp therefore waits at most eight cycles and lands about 13
+cycles (0.2 us) after its
 start of header, while the earliest its header can be filed is about 27 cycles
 after it, so a stamp is always in place before the header that pairs with it.
 ``SEARCH`` reads ``stamps[0]`` for eight cycles and so sees every lane once,
@@ -946,13 +950,15 @@ its departure at 95,000. From the start stamp it fires the pass starts at
 departure at ``START_DEPART`` (95,000). The ``pass_start`` and ``depart`` pulses
 come one cycle after the timebase reaches the event, and their interval travels
 with them. Each slot keeps its start stamp, takes its age as the timebase minus
-that stamp, and registers the compares of that age against the five offsets two
-cycles ahead. A slot that was never loaded holds stamp 0. Every offset is
+that stamp, and registers that age one cycle ahead and its compares against the
+five offsets two cycles ahead, so the subtraction and the compares each have a cycle
+of their own. A slot that was never loaded holds stamp 0. Every offset is
 below 2\ :sup:`17`, so only the low 17 bits of the age are compared and any higher
 bit counts as past. The chosen event is
 registered one cycle ahead, and only that register enables the 188-bit pass or
 departure interval, so no compare and no wide enable share a cycle at 100 MHz. A slot
-loads one cycle after the descriptor crossing offers it. A descriptor that arrives
+loads one cycle after the descriptor crossing offers it and can fire from the
+third cycle after that. A descriptor that arrives
 after one of its event times therefore fires that event a few cycles after it lands,
 and two due events leave one cycle apart, slot 0 first.
 

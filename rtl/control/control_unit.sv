@@ -171,14 +171,34 @@ module control_unit
 
   // Stamps from the processing domain, the low bits per lane and the upper bits once.
   // A lane's stamp is taken while the copies' stamp turn is at that lane, so it waits
-  // at most seven cycles in its crossing.
+  // at most eight cycles in its crossing.
   logic [7:0]                        stamp_valid, stamp_ready, stamp_pending, stamp_taken;
   logic [7:0][SHORT_STAMP_BITS-1:0]  stamp, stamp_control;
   logic [2:0]                        stamp_turn;
   logic                              stamp_event;
 
-  assign stamp_taken = 8'(1) << stamp_turn;
-  assign stamp_event = stamp_pending[stamp_turn];
+  // The stamp of the copies' next turn is chosen a cycle ahead, so the voted turn
+  // does not reach the eight-way choice in the cycle that the copies take it. The
+  // turn goes with the choice, and the stamp counts only when that turn comes, which
+  // holds it back in the cycle after a control reset.
+  logic [2:0]                        offered_turn;
+  logic                              offered_valid;
+  logic [SHORT_STAMP_BITS-1:0]       offered_stamp;
+  wire  [2:0]                        turn_next = stamp_turn + 3'd1;
+
+  always_ff @(posedge control_clock or posedge control_reset)
+    if (control_reset) begin
+      offered_turn  <= '0;
+      offered_valid <= 1'b0;
+      offered_stamp <= '0;
+    end else begin
+      offered_turn  <= turn_next;
+      offered_valid <= stamp_pending[turn_next];
+      offered_stamp <= stamp_control[turn_next];
+    end
+
+  assign stamp_event = offered_valid && offered_turn == stamp_turn;
+  assign stamp_taken = 8'(stamp_event) << stamp_turn;
 
   for (genvar lane = 0; lane < 8; lane++) begin : stamp_crossings
     handshake #(.WIDTH(SHORT_STAMP_BITS)) crossing (
@@ -352,7 +372,7 @@ module control_unit
     .host_status, .side_lost, .training, .golden_image, .scrub_address, .scrub_passes, .soft_reset,
     .host_valid, .host_write, .host_address, .host_data, .host_ready,
     .counted, .header_rotation, .stamp_turn, .header_active, .header_lane, .header_byte, .header_crc_ok (header_ok),
-    .stamp_event, .stamp (stamp_control[stamp_turn]), .epoch_event, .epoch (epoch_control), .timebase_restart,
+    .stamp_event, .stamp (offered_stamp), .epoch_event, .epoch (epoch_control), .timebase_restart,
     .header_seen, .slot_busy (slot_busy_control),
     .descriptor, .processing_valid, .processing_ready,
     .sram_valid (interval_valid), .sram_ready (interval_ready),

@@ -98,7 +98,7 @@ module schedule
   logic [STAMP_BITS-1:0] slot_stamp    [2];
   logic [STAMP_BITS-1:0] slot_age      [2];
   logic [EVENTS-1:0]     slot_due      [2];
-  logic [1:0]            slot_fresh, loading;
+  logic [1:0]            slot_fresh, slot_settling, loading;
   logic                  firing_pass, firing_depart, firing_slot;
   logic [1:0]            firing_index;
   logic [1:0]            fire;
@@ -124,13 +124,17 @@ module schedule
   wire chosen = !fire[0];
 
   // Each slot keeps its start stamp, and its age is the timebase minus that stamp.
-  // A slot not yet loaded holds stamp 0, so its age is the timebase itself. The due
-  // compares are registered two cycles ahead and the chosen event one cycle ahead,
-  // so the wide interval registers load from a registered strobe and the pulses
-  // still leave one cycle after the timebase reaches the event.
-  always_comb
-    for (int slot = 0; slot < 2; slot++)
-      slot_age[slot] = timebase - slot_stamp[slot];
+  // A slot not yet loaded holds stamp 0, so its age is the timebase itself. The age
+  // is registered as that of the next cycle, the due compares two cycles ahead and
+  // the chosen event one cycle ahead, so the subtraction, the compares and the wide
+  // interval registers each have a cycle of their own, and the pulses still leave
+  // one cycle after the timebase reaches the event.
+  always_ff @(posedge clock or posedge reset)
+    if (reset)
+      for (int slot = 0; slot < 2; slot++) slot_age[slot] <= '0;
+    else
+      for (int slot = 0; slot < 2; slot++)
+        slot_age[slot] <= timebase + 1'b1 - slot_stamp[slot];
 
   always_comb
     for (int slot = 0; slot < 2; slot++) begin
@@ -152,6 +156,7 @@ module schedule
         slot_due[slot]      <= '0;
       end
       slot_fresh      <= '0;
+      slot_settling   <= '0;
       slot_busy       <= '0;
       loading         <= '0;
       firing_pass     <= 1'b0;
@@ -175,7 +180,8 @@ module schedule
       // offset is below 2^OFFSET_BITS, so an age with any higher bit set is past all
       // of them and only the low bits are compared.
       for (int slot = 0; slot < 2; slot++) begin
-        slot_fresh[slot] <= 1'b0;
+        slot_fresh[slot]    <= slot_settling[slot];
+        slot_settling[slot] <= 1'b0;
         for (int index = 0; index < EVENTS; index++)
           slot_due[slot][index] <= !slot_age[slot][STAMP_BITS-1]
                                    && (slot_age[slot][STAMP_BITS-2:OFFSET_BITS] != '0
@@ -207,7 +213,7 @@ module schedule
       // The crossing holds the descriptor for several cycles after it is taken, so
       // we load the slot one cycle later from a registered strobe per slot, which
       // keeps the crossing's valid off the slot registers' enables. A new slot's due
-      // flags are one cycle behind its age, so it fires from the second cycle after
+      // flags are two cycles behind its stamp, so it fires from the third cycle after
       // it is loaded.
       for (int slot = 0; slot < 2; slot++) begin
         loading[slot] <= interval_valid && interval.half == 1'(slot);
@@ -216,6 +222,7 @@ module schedule
           slot_pending[slot]  <= '1;
           slot_stamp[slot]    <= interval.start_stamp;
           slot_fresh[slot]    <= 1'b1;
+          slot_settling[slot] <= 1'b1;
         end
       end
     end
