@@ -1433,9 +1433,10 @@ Timing
 ~~~~~~
 
 The control clock is constrained to 73.3 MHz (55 MHz with a third of margin) and the
-other clocks to 4/3 of their frequency. The processing clock now meets 133.3 MHz on
-both seeds and the control clock meets 73.3 MHz on seed 2. ``runs/control-ooc/README.md``
-records every run.
+other clocks to 4/3 of their frequency. With the stamp chosen a cycle ahead and the
+schedule's age registered, every clock meets its target on both seeds, with the copies
+in their regions (last row). ``runs/control-ooc/README.md`` and
+``runs/unit-ooc/control.md`` record the runs.
 
 =============================================  ====  ===============  ==================
 control_unit out of context, regions           seed  control clock    processing clock
@@ -1445,10 +1446,14 @@ header slots, stepped decision, filing step    1     66.3 MHz         149.0 MHz
 header slots, stepped decision, filing step    2     81.3 MHz         142.4 MHz
 turning slots, heap placer, no repair count    1     65.1 MHz         115.4 MHz
 same, parity trees in the copies               1     60.0 MHz         109.5 MHz
+domain resets out of the logic cones           1     63.1 MHz         112.2 MHz
+same                                           2     66.1 MHz         113.7 MHz
+stamp chosen ahead, slot age registered        1     82.0 MHz         144.3 MHz
+same                                           2     79.8 MHz         134.0 MHz
 =============================================  ====  ===============  ==================
 
-The last two rows are ``tb/tmr/place.sh 1`` on the tree before and after the repair
-count. In both the worst control path runs from a copy through the accept voter's
+The fourth and fifth rows are ``tb/tmr/place.sh 1`` on the tree before and after the
+repair count. In both the worst control path runs from a copy through the accept voter's
 ``stamp_turn`` bits, the stamp crossings and ``stamp_event`` into copy 2 (15.4 and
 16.7 ns), not through a parity tree. Without the regions the same runs reach 84.7
 and 72.7 MHz. One seed does not tell the parity trees' own share of the loss from
@@ -1466,6 +1471,9 @@ the two routes to and from the voter band (15.1 ns, 13.1 ns of it routing). Each
 region spans the whole width of the fabric, and nothing keeps a voter bit in the
 columns of the copy bits it votes, so such a route can cross 60 columns and 40 rows.
 Narrower, taller copy regions, or voters placed by column, should remove that spread.
+Once the stamp is chosen a cycle ahead, the worst control path is a single route from
+a copy to the voter band and back (12.2 ns on seed 1, 10.4 ns of it routing), and the
+worst processing path is the schedule's choice of the firing event.
 
 Not covered
 ~~~~~~~~~~~
