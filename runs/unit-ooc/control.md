@@ -44,6 +44,6 @@ processing path is the schedule's choice of the firing event.
 
 `bash tb/control/run.sh` passes all ten scenarios and fails each on its bad input, and
 `bash tb/tmr/run.sh` passes 2,685 upsets with 2,685 repairs counted and fails both
-planted faults. The top-level cases were run on the merged tree, not here. The
+planted faults. The top-level cases were not run on this commit alone. The
 capture 0 clock of the run without regions has 3.7 MHz in hand, less than
 before, and this run does not show whether that is the placement or the logic.
