@@ -38,27 +38,26 @@ module enc8b10b (
     endcase
   endfunction
 
-  function automatic logic balanced6(input logic [5:0] value);
-    return $countones(value) == 3;
-  endfunction
-
-  function automatic logic balanced4(input logic [3:0] value);
-    return $countones(value) == 2;
-  endfunction
+  // Forms of three ones in six, or two in four, are balanced. Their sets are given as
+  // constants, because counting the ones of the chosen form put an adder in series
+  // with the running disparity. K.28 is the one unbalanced control form of five bits.
+  localparam logic [31:0] SIX_BALANCED  = 32'h167E_7EE8;
+  localparam logic [7:0]  FOUR_BALANCED = 8'h6E;
 
   logic       positive, middle, after;
   logic [4:0] low;
   logic [2:0] high;
   logic [5:0] six_form, six;
   logic [3:0] four_form, four;
-  logic       alternate;
+  logic       alternate, balanced6, balanced4;
 
   assign low  = data[4:0];
   assign high = data[7:5];
 
   always_comb begin
-    six_form = control && low == 5'd28 ? 6'b001111 : six_of(low);
-    if (balanced6(six_form)) begin
+    six_form  = control && low == 5'd28 ? 6'b001111 : six_of(low);
+    balanced6 = SIX_BALANCED[low] && !(control && low == 5'd28);
+    if (balanced6) begin
       six    = positive && six_form == 6'b111000 ? ~six_form : six_form;
       middle = positive;
     end else begin
@@ -71,7 +70,8 @@ module enc8b10b (
              && ((!middle && (low == 5'd17 || low == 5'd18 || low == 5'd20))
               || (middle && (low == 5'd11 || low == 5'd13 || low == 5'd14)));
     four_form = alternate ? 4'b0111 : four_of(high, control);
-    if (balanced4(four_form)) begin
+    balanced4 = FOUR_BALANCED[high];
+    if (balanced4) begin
       four  = middle && (control || four_form == 4'b1100) ? ~four_form : four_form;
       after = middle;
     end else begin

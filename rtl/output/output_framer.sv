@@ -121,25 +121,45 @@ module output_framer
     endcase
   end
 
-  assign crc_enable = symbol_take
-                   && (state == FRAME_HEADER || state == FRAME_SAMPLES || state == FRAME_TRAILER);
+  // The bytes chosen at a take are encoded and added to the CRC in the next cycle,
+  // which keeps the choice and the code apart. That cycle is never a take, so the
+  // symbol is ready for the next one and the line leaves no later.
+  logic [7:0] send_even, send_odd;
+  logic       send_control, encode;
+
+  always_ff @(posedge clock or posedge reset)
+    if (reset) begin
+      encode     <= 1'b0;
+      crc_enable <= 1'b0;
+    end else begin
+      encode     <= symbol_take;
+      crc_enable <= symbol_take
+                 && (state == FRAME_HEADER || state == FRAME_SAMPLES || state == FRAME_TRAILER);
+    end
+
+  always_ff @(posedge clock)
+    if (symbol_take) begin
+      send_even    <= byte_even;
+      send_odd     <= byte_odd;
+      send_control <= control;
+    end
 
   crc32 #(.BYTES(2)) checksum (
     .clock  (clock),
     .reset  (reset),
     .clear  (state == FRAME_IDLE),
     .enable (crc_enable),
-    .data   ({byte_odd, byte_even}),
+    .data   ({send_odd, send_even}),
     .crc    (line_crc)
   );
 
   enc8b10b encoder_even (
-    .clock (clock), .reset (reset), .enable (symbol_take),
-    .control (control), .data (byte_even), .symbol (symbol[0]));
+    .clock (clock), .reset (reset), .enable (encode),
+    .control (send_control), .data (send_even), .symbol (symbol[0]));
 
   enc8b10b encoder_odd (
-    .clock (clock), .reset (reset), .enable (symbol_take),
-    .control (control), .data (byte_odd), .symbol (symbol[1]));
+    .clock (clock), .reset (reset), .enable (encode),
+    .control (send_control), .data (send_odd), .symbol (symbol[1]));
 
   // A sample slot with no fresh sample owes one. A stale sample pays one back, except
   // in a slot that owes, where the two cancel. One adder takes both.

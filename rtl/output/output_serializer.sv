@@ -4,7 +4,8 @@
 // 100 MHz word clock, which also runs the framer. Each word clock cycle sends four
 // bits a pair, so the gearbox takes a new symbol pair on two of every five
 // cycles (symbol_take), whenever fewer than four bits are left, and sends code
-// bit a first.
+// bit a first. A take leaves at least six bits, so two takes never come in
+// consecutive cycles, and the framer relies on that.
 module output_serializer (
   input  logic       edge_clock,
   input  logic       reset,
@@ -40,12 +41,16 @@ module output_serializer (
   );
 
   // gearbox, both pairs in step
-  logic [3:0]  count;
+  logic [3:0]  count, count_next;
+  logic        skip;
   logic [13:0] pending [2];
   logic [13:0] loaded [2];
   logic [3:0]  nibble [2];
 
-  assign symbol_take = count < 4'd4;
+  // The take is decided a cycle ahead, as it enables most of the framer. It is kept
+  // inverted, so that a gearbox of all zeros takes, as it did from the count alone.
+  assign symbol_take = !skip;
+  assign count_next = symbol_take ? count + 4'd6 : count - 4'd4;
 
   always_comb
     for (int pair = 0; pair < 2; pair++)
@@ -53,13 +58,15 @@ module output_serializer (
 
   always_ff @(posedge word_clock or posedge word_reset)
     if (word_reset) begin
-      count <= '0;
+      count       <= '0;
+      skip        <= 1'b0;
       for (int pair = 0; pair < 2; pair++) begin
         pending[pair] <= '0;
         nibble[pair]  <= '0;
       end
     end else begin
-      count <= symbol_take ? count + 4'd6 : count - 4'd4;
+      count       <= count_next;
+      skip        <= count_next >= 4'd4;
       for (int pair = 0; pair < 2; pair++) begin
         nibble[pair]  <= loaded[pair][3:0];
         pending[pair] <= loaded[pair] >> 4;

@@ -43,6 +43,14 @@ module tb_output;
     .underrun           (underrun)
   );
 
+  // The framer encodes in the cycle after a take, so a take must never follow a take.
+  logic take_before = 1'b0;
+  always @(posedge word_clock) begin
+    if (!word_reset && symbol_take && take_before)
+      $fatal(1, "tb_output: symbol_take in two consecutive cycles at %t", $realtime);
+    take_before <= symbol_take && !word_reset;
+  end
+
   // word source: each line of the file is "kind data delay error", where delay
   // is the number of word clock cycles before the word is offered
   int  delay, kind, error;
