@@ -42,33 +42,36 @@ module output_framer
     FRAME_IDLE, FRAME_HEADER, FRAME_SAMPLES, FRAME_TRAILER, FRAME_CRC, FRAME_END
   } frame_state_e;
 
-  frame_state_e        state;
-  logic [31:0]         header [4];
-  logic [2:0]          header_count;
-  logic [2:0]          slot;
-  logic [15:0]         samples_left;
-  logic [15:0]         current;
-  logic [15:0]         owed;
+  frame_state_e         state;
+  logic [127:0]         header;
+  logic [2:0]           header_count;
+  logic                 header_full;
+  logic [2:0]           slot;
+  logic [15:0]          samples_left;
+  logic [15:0]          held, held_next;
+  logic [15:0]          owed;
+  logic                 owed_any, owed_one;
   logic [FLAG_BITS-1:0] own_flags;
-  logic [15:0]         window;
 
-  logic                head_sample, head_trailer, head_header;
-  logic                primed, stale;
-  logic                pop;
-  logic [7:0]          byte_even, byte_odd;
-  logic                control;
-  logic [31:0]         line_crc;
-  logic                crc_enable;
+  logic                 head_sample, head_trailer, head_header;
+  logic                 primed, stale, take_word;
+  logic                 pop;
+  logic [7:0]           byte_even, byte_odd;
+  logic                 control;
+  logic [31:0]          line_crc;
+  logic                 crc_enable;
 
   // An uncorrectable word may have its kind bits hit, so it is taken as the kind
   // that its place in the line calls for. A sample read as a header would
   // otherwise end the line early, drop its trailer and flag the next line.
   logic [1:0] expected_kind, kind;
 
+  assign header_full = header_count[2];
+
   always_comb
     case (state)
-      FRAME_IDLE:    expected_kind = header_count == 3'd4 ? KIND_SAMPLE : KIND_HEADER;
-      FRAME_TRAILER: expected_kind = owed != '0 ? KIND_SAMPLE : KIND_TRAILER;
+      FRAME_IDLE:    expected_kind = header_full ? KIND_SAMPLE : KIND_HEADER;
+      FRAME_TRAILER: expected_kind = owed_any ? KIND_SAMPLE : KIND_TRAILER;
       default:       expected_kind = KIND_SAMPLE;
     endcase
 
@@ -76,50 +79,41 @@ module output_framer
   assign head_sample  = word_valid && kind == KIND_SAMPLE;
   assign head_trailer = word_valid && kind == KIND_TRAILER;
   assign head_header  = word_valid && kind == KIND_HEADER;
-  assign window       = header[1][31:16];
 
   // the line starts only with the whole header and its first sample in hand
-  assign primed = header_count == 3'd4 && head_sample;
+  assign primed = header_full && head_sample;
 
   // samples owed from an underrun are dropped when they turn up late
-  assign stale = head_sample && owed != '0 && (state == FRAME_SAMPLES || state == FRAME_TRAILER);
+  assign stale = head_sample && owed_any && (state == FRAME_SAMPLES || state == FRAME_TRAILER);
 
-  // symbol bytes for the next slot
-  always_comb begin
-    control   = 1'b0;
-    byte_even = 8'h00;
-    byte_odd  = 8'h00;
+  // the head word's upper half goes out in an even slot of samples or trailer
+  assign take_word = !slot[0] && (state == FRAME_SAMPLES ? head_sample && !stale
+                                                         : state == FRAME_TRAILER && head_trailer);
+
+  // Symbol bytes of the next slot. Every source but one is zero in any slot, so
+  // they are merged with an OR, which leaves the head word two LUT levels before
+  // the send register. The second trailer word is taken only after the flags have
+  // left, so the flags look at it while it waits at the head.
+  logic [15:0] idle_bytes, crc_bytes, flag_bytes;
+
+  assign control    = state == FRAME_IDLE || state == FRAME_END;
+  assign idle_bytes = state != FRAME_IDLE ? 16'h0000 : primed ? {SYM_SOH, SYM_SOH} : {SYM_IDLE, SYM_IDLE};
+  assign crc_bytes  = state == FRAME_CRC && !slot[0] ? line_crc[31:16] : 16'h0000;
+  assign flag_bytes = state != FRAME_TRAILER || slot[1:0] != 2'd1 ? 16'h0000
+                    : 16'(own_flags) | 16'(head_trailer && word_uncorrectable) << FLAG_LINE_DOUBLE;
+
+  assign {byte_even, byte_odd} = held | (take_word ? word_data[31:16] : 16'h0000)
+                               | idle_bytes | crc_bytes | flag_bytes;
+
+  // bytes of the slot after a take that need no head word
+  always_comb
     case (state)
-      FRAME_IDLE: begin
-        control   = 1'b1;
-        byte_even = primed ? SYM_SOH : SYM_IDLE;
-        byte_odd  = primed ? SYM_SOH : SYM_IDLE;
-      end
-      FRAME_HEADER:
-        {byte_even, byte_odd} = slot[0] ? header[slot[2:1]][15:0] : header[slot[2:1]][31:16];
-      FRAME_SAMPLES:
-        if (slot[0])
-          {byte_even, byte_odd} = current;
-        else if (head_sample && !stale)
-          {byte_even, byte_odd} = word_data[31:16];
-      // The second trailer word is taken only after the flags have left, so
-      // the flags look at it while it waits at the head.
-      FRAME_TRAILER:
-        if (slot[0])
-          {byte_even, byte_odd} = slot[1] ? current
-                                          : current | 16'(own_flags)
-                                            | 16'(head_trailer && word_uncorrectable) << FLAG_LINE_DOUBLE;
-        else if (head_trailer)
-          {byte_even, byte_odd} = word_data[31:16];
-      FRAME_CRC:
-        {byte_even, byte_odd} = slot[0] ? line_crc[15:0] : line_crc[31:16];
-      default: begin
-        control   = 1'b1;
-        byte_even = SYM_EOF;
-        byte_odd  = SYM_EOF;
-      end
+      FRAME_IDLE:    held_next = primed ? header[127:112] : 16'h0000;
+      FRAME_HEADER:  held_next = slot == 3'd7 ? 16'h0000 : header[111:96];
+      FRAME_CRC:     held_next = slot[0] ? {SYM_EOF, SYM_EOF} : line_crc[15:0];
+      FRAME_END:     held_next = 16'h0000;
+      default:       held_next = take_word ? word_data[15:0] : 16'h0000;
     endcase
-  end
 
   // The bytes chosen at a take are encoded and added to the CRC in the next cycle,
   // which keeps the choice and the code apart. That cycle is never a take, so the
@@ -181,66 +175,67 @@ module output_framer
 
   always_ff @(posedge clock or posedge reset)
     if (reset) begin
-      state        <= FRAME_IDLE;
-      header_count <= '0;
-      slot         <= '0;
-      samples_left <= '0;
-      current      <= '0;
-      owed         <= '0;
-      own_flags    <= '0;
-      underrun     <= 1'b0;
-      for (int word = 0; word < 4; word++) header[word] <= '0;
+      state         <= FRAME_IDLE;
+      header        <= '0;
+      header_count  <= '0;
+      slot          <= '0;
+      samples_left  <= '0;
+      held          <= '0;
+      owed          <= '0;
+      owed_any      <= 1'b0;
+      owed_one      <= 1'b0;
+      own_flags     <= '0;
+      underrun      <= 1'b0;
     end else begin
       underrun <= 1'b0;
 
+      if (symbol_take)
+        held <= held_next;
       if (pop && word_uncorrectable && state != FRAME_IDLE)
         own_flags[FLAG_LINE_DOUBLE] <= 1'b1;
-      if (stale || owing)
-        owed <= owed + {16{stale && !owing}} + 16'(owing && !stale);
+      if (stale != owing) begin
+        owed     <= stale ? owed - 1'b1 : owed + 1'b1;
+        owed_any <= !(stale && owed_one);
+        owed_one <= stale ? owed == 16'd2 : !owed_any;
+      end
 
       case (state)
         FRAME_IDLE:
           if (pop) begin
-            if (head_header && header_count != 3'd4) begin
-              header[header_count[1:0]] <= word_data;
-              header_count              <= header_count + 1'b1;
-            end else if (head_header) begin
-              header[0]    <= word_data;
-              header_count <= 3'd1;
+            if (head_header) begin
+              header        <= {header[95:0], word_data};
+              header_count  <= header_full ? 3'd1 : header_count + 1'b1;
             end else begin
-              header_count <= '0;
+              header_count  <= '0;
             end
             if (head_header && word_uncorrectable)
               own_flags[FLAG_LINE_DOUBLE] <= 1'b1;
           end else if (symbol_take && primed) begin
-            state        <= FRAME_HEADER;
-            slot         <= '0;
-            header_count <= '0;
+            state                       <= FRAME_HEADER;
+            slot                        <= '0;
+            header_count                <= '0;
+            samples_left                <= header[95:80];
           end
 
         FRAME_HEADER:
           if (symbol_take) begin
-            slot <= slot + 1'b1;
+            slot   <= slot + 1'b1;
+            header <= header << 16;
             if (slot == 3'd7) begin
-              slot         <= '0;
-              samples_left <= window;
+              slot  <= '0;
               // Icarus takes a conditional of two states only through a cast
-              state        <= frame_state_e'(window == '0 ? FRAME_TRAILER : FRAME_SAMPLES);
+              state <= frame_state_e'(samples_left == '0 ? FRAME_TRAILER : FRAME_SAMPLES);
             end
           end
 
         FRAME_SAMPLES:
           if (symbol_take) begin
             slot <= {2'b00, !slot[0]};
-            if (!slot[0]) begin
-              if (head_sample && !stale) begin
-                current <= word_data[15:0];
-              end else begin
-                current                <= '0;
-                own_flags[FLAG_COUNT]  <= 1'b1;
-                underrun               <= 1'b1;
-              end
-            end else begin
+            if (!slot[0] && !take_word) begin
+              own_flags[FLAG_COUNT] <= 1'b1;
+              underrun              <= 1'b1;
+            end
+            if (slot[0]) begin
               samples_left <= samples_left - 1'b1;
               if (samples_left == 16'd1)
                 state <= FRAME_TRAILER;
@@ -250,14 +245,9 @@ module output_framer
         FRAME_TRAILER:
           if (symbol_take) begin
             slot <= slot + 1'b1;
-            if (!slot[0]) begin
-              if (head_trailer) begin
-                current <= word_data[15:0];
-              end else begin
-                current               <= '0;
-                own_flags[FLAG_COUNT] <= 1'b1;
-                underrun              <= 1'b1;
-              end
+            if (!slot[0] && !take_word) begin
+              own_flags[FLAG_COUNT] <= 1'b1;
+              underrun              <= 1'b1;
             end
             if (slot == 3'd3) begin
               slot  <= '0;
@@ -279,6 +269,8 @@ module output_framer
             state     <= FRAME_IDLE;
             own_flags <= '0;
             owed      <= '0;
+            owed_any  <= 1'b0;
+            owed_one  <= 1'b0;
           end
       endcase
     end
