@@ -255,6 +255,26 @@ in it, and put the double's flag on the next line. The second trailer word is ta
 only after the flags have left, so the flags are sent with the line double bit set
 when that word waits uncorrectable at the head of the FIFO.
 
+Between lines the framer keeps the last four words that it took as header words,
+and a line starts when a sample word follows them. A sample or trailer word between
+lines empties the four, and a fifth header word pushes the oldest out. A reset of the
+output domain leaves the rest of the line it cut to arrive after it, and those words
+are dropped this way. If one of them is uncorrectable and fewer than four header
+words are in hand, it is taken as a header word by the rule above, so it can sit
+just before the next line's header. The next line's own four header words then push
+it out, and that line leaves whole, with no count flag, and with the line double flag
+only if one of its own words had a double error. For example, a cut line whose last
+trailer word is uncorrectable leaves that word in the four, the next line's header
+words follow, and the line starts on its first sample as if the word had not been
+there. A double error in a word that is dropped between lines is not
+reported, because the line that it belonged to has no trailer left.
+
+The rule fails in one case. If the reset empties the FIFO after the beam unit has
+written the first header word of a line and before the second, the other three
+header words arrive with that line's samples behind them. When the first of those samples is uncorrectable it completes
+four header words, and the next sample starts a false line. Its window comes from
+the weight set and live mask bytes, so it can run long enough to spoil the next line.
+
 Lane capture
 ------------
 

@@ -44,6 +44,7 @@ module output_framer
 
   frame_state_e         state;
   logic [127:0]         header;
+  logic [3:0]           header_double;
   logic [2:0]           header_count;
   logic                 header_full;
   logic [2:0]           slot;
@@ -80,7 +81,8 @@ module output_framer
   assign head_trailer = word_valid && kind == KIND_TRAILER;
   assign head_header  = word_valid && kind == KIND_HEADER;
 
-  // the line starts only with the whole header and its first sample in hand
+  // The header is the last four header words before a sample, so words left over
+  // from a cut line shift out of it however they were read.
   assign primed = header_full && head_sample;
 
   // samples owed from an underrun are dropped when they turn up late
@@ -159,7 +161,8 @@ module output_framer
   // in a slot that owes, where the two cancel. One adder takes both.
   wire owing = state == FRAME_SAMPLES && symbol_take && !slot[0] && !(head_sample && !stale);
 
-  // word consumption, where a stray word between lines is dropped
+  // word consumption, where a word between lines that is not a header word clears
+  // the header
   always_comb begin
     pop = 1'b0;
     if (state == FRAME_IDLE)
@@ -177,6 +180,7 @@ module output_framer
     if (reset) begin
       state         <= FRAME_IDLE;
       header        <= '0;
+      header_double <= '0;
       header_count  <= '0;
       slot          <= '0;
       samples_left  <= '0;
@@ -204,17 +208,17 @@ module output_framer
           if (pop) begin
             if (head_header) begin
               header        <= {header[95:0], word_data};
-              header_count  <= header_full ? 3'd1 : header_count + 1'b1;
+              header_double <= {header_double[2:0], word_uncorrectable};
+              header_count  <= header_full ? header_count : header_count + 1'b1;
             end else begin
               header_count  <= '0;
             end
-            if (head_header && word_uncorrectable)
-              own_flags[FLAG_LINE_DOUBLE] <= 1'b1;
           end else if (symbol_take && primed) begin
             state                       <= FRAME_HEADER;
             slot                        <= '0;
             header_count                <= '0;
             samples_left                <= header[95:80];
+            own_flags[FLAG_LINE_DOUBLE] <= header_double != '0;
           end
 
         FRAME_HEADER:
