@@ -54,7 +54,7 @@ module output_framer
   logic                 owed_any, owed_one;
   logic [FLAG_BITS-1:0] own_flags;
 
-  logic                 head_sample, head_trailer, head_header;
+  logic                 sample_like, trailer_like, header_like;
   logic                 primed, stale, take_word;
   logic                 pop;
   logic [7:0]           byte_even, byte_odd;
@@ -63,34 +63,28 @@ module output_framer
   logic                 crc_enable;
 
   // An uncorrectable word may have its kind bits hit, so it is taken as the kind
-  // that its place in the line calls for. A sample read as a header would
-  // otherwise end the line early, drop its trailer and flag the next line.
-  logic [1:0] expected_kind, kind;
-
-  assign header_full = header_count[2];
-
-  always_comb
-    case (state)
-      FRAME_IDLE:    expected_kind = header_full ? KIND_SAMPLE : KIND_HEADER;
-      FRAME_TRAILER: expected_kind = owed_any ? KIND_SAMPLE : KIND_TRAILER;
-      default:       expected_kind = KIND_SAMPLE;
-    endcase
-
-  assign kind         = word_uncorrectable ? expected_kind : word_kind;
-  assign head_sample  = word_valid && kind == KIND_SAMPLE;
-  assign head_trailer = word_valid && kind == KIND_TRAILER;
-  assign head_header  = word_valid && kind == KIND_HEADER;
+  // that its place in the line calls for: a header word while fewer than four are in
+  // hand between lines, then a sample, and in the trailer a late sample while samples
+  // are owed. A sample read as a header would otherwise end the line early, drop its
+  // trailer and flag the next line. Each test below holds only in the states that
+  // use it, which keeps the state out of the head word's decode.
+  assign header_full  = header_count[2];
+  assign sample_like  = word_uncorrectable || word_kind == KIND_SAMPLE;
+  assign trailer_like = word_uncorrectable ? !owed_any : word_kind == KIND_TRAILER;
+  assign header_like  = word_uncorrectable ? !header_full : word_kind == KIND_HEADER;
 
   // The header is the last four header words before a sample, so words left over
   // from a cut line shift out of it however they were read.
-  assign primed = header_full && head_sample;
+  assign primed = word_valid && header_full && sample_like;
 
   // samples owed from an underrun are dropped when they turn up late
-  assign stale = head_sample && owed_any && (state == FRAME_SAMPLES || state == FRAME_TRAILER);
+  assign stale = word_valid && sample_like && owed_any
+              && (state == FRAME_SAMPLES || state == FRAME_TRAILER);
 
   // the head word's upper half goes out in an even slot of samples or trailer
-  assign take_word = !slot[0] && (state == FRAME_SAMPLES ? head_sample && !stale
-                                                         : state == FRAME_TRAILER && head_trailer);
+  assign take_word = word_valid && !slot[0]
+                  && (state == FRAME_SAMPLES ? sample_like && !owed_any
+                                             : state == FRAME_TRAILER && trailer_like);
 
   // Symbol bytes of the next slot. Every source but one is zero in any slot, so
   // they are merged with an OR, which leaves the head word two LUT levels before
@@ -102,7 +96,7 @@ module output_framer
   assign idle_bytes = state != FRAME_IDLE ? 16'h0000 : primed ? {SYM_SOH, SYM_SOH} : {SYM_IDLE, SYM_IDLE};
   assign crc_bytes  = state == FRAME_CRC && !slot[0] ? line_crc[31:16] : 16'h0000;
   assign flag_bytes = state != FRAME_TRAILER || slot[1:0] != 2'd1 ? 16'h0000
-                    : 16'(own_flags) | 16'(head_trailer && word_uncorrectable) << FLAG_LINE_DOUBLE;
+                    : 16'(own_flags) | 16'(word_valid && word_uncorrectable && !owed_any) << FLAG_LINE_DOUBLE;
 
   assign {byte_even, byte_odd} = held | (take_word ? word_data[31:16] : 16'h0000)
                                | idle_bytes | crc_bytes | flag_bytes;
@@ -159,19 +153,17 @@ module output_framer
 
   // A sample slot with no fresh sample owes one. A stale sample pays one back, except
   // in a slot that owes, where the two cancel. One adder takes both.
-  wire owing = state == FRAME_SAMPLES && symbol_take && !slot[0] && !(head_sample && !stale);
+  wire owing = state == FRAME_SAMPLES && symbol_take && !slot[0] && !take_word;
 
   // word consumption, where a word between lines that is not a header word clears
   // the header
-  always_comb begin
-    pop = 1'b0;
-    if (state == FRAME_IDLE)
-      pop = word_valid && !primed;
-    else if (stale)
-      pop = 1'b1;
-    else if (symbol_take && !slot[0])
-      pop = (state == FRAME_SAMPLES && head_sample) || (state == FRAME_TRAILER && head_trailer);
-  end
+  always_comb
+    case (state)
+      FRAME_IDLE:    pop = word_valid && !(header_full && sample_like);
+      FRAME_SAMPLES: pop = word_valid && sample_like && (owed_any || symbol_take && !slot[0]);
+      FRAME_TRAILER: pop = word_valid && (sample_like && owed_any || trailer_like && symbol_take && !slot[0]);
+      default:       pop = 1'b0;
+    endcase
 
   // The word slice in front is empty in a reset, so pop needs no reset term.
   assign word_ready = pop;
@@ -206,7 +198,7 @@ module output_framer
       case (state)
         FRAME_IDLE:
           if (pop) begin
-            if (head_header) begin
+            if (header_like) begin
               header        <= {header[95:0], word_data};
               header_double <= {header_double[2:0], word_uncorrectable};
               header_count  <= header_full ? header_count : header_count + 1'b1;

@@ -40,38 +40,15 @@ module output_serializer (
     .out   (word_reset)
   );
 
-  // gearbox, both pairs in step
-  logic [3:0]  count, count_next;
-  logic        skip;
-  logic [13:0] pending [2];
-  logic [13:0] loaded [2];
-  logic [3:0]  nibble [2];
+  logic [3:0] nibble [2];
 
-  // The take is decided a cycle ahead, as it enables most of the framer. It is kept
-  // inverted, so that a gearbox of all zeros takes, as it did from the count alone.
-  assign symbol_take = !skip;
-  assign count_next = symbol_take ? count + 4'd6 : count - 4'd4;
-
-  always_comb
-    for (int pair = 0; pair < 2; pair++)
-      loaded[pair] = symbol_take ? pending[pair] | (14'(symbol[pair]) << count) : pending[pair];
-
-  always_ff @(posedge word_clock or posedge word_reset)
-    if (word_reset) begin
-      count       <= '0;
-      skip        <= 1'b0;
-      for (int pair = 0; pair < 2; pair++) begin
-        pending[pair] <= '0;
-        nibble[pair]  <= '0;
-      end
-    end else begin
-      count       <= count_next;
-      skip        <= count_next >= 4'd4;
-      for (int pair = 0; pair < 2; pair++) begin
-        nibble[pair]  <= loaded[pair][3:0];
-        pending[pair] <= loaded[pair] >> 4;
-      end
-    end
+  output_gearbox gearbox (
+    .clock       (word_clock),
+    .reset       (word_reset),
+    .symbol_take (symbol_take),
+    .symbol      (symbol),
+    .nibble      (nibble)
+  );
 
   for (genvar pair = 0; pair < 2; pair++) begin : g_pair
     ODDRX2F ddr (
@@ -85,5 +62,49 @@ module output_serializer (
       .Q    (serial[pair])
     );
   end
+
+endmodule
+
+// Gearbox of both pairs in step, apart from the I/O cells so that it can be placed
+// out of context
+module output_gearbox (
+  input  logic       clock,
+  input  logic       reset,
+  output logic       symbol_take,
+  input  logic [9:0] symbol [2],
+  output logic [3:0] nibble [2]
+);
+
+  logic [3:0]  count, count_next;
+  logic        skip;
+  logic [13:0] pending [2];
+  logic [13:0] loaded [2];
+
+  // The take is decided a cycle ahead, because it enables most of the framer. It is
+  // held inverted, so that flops that start at zero without a reset edge, as in
+  // simulation, agree with the count and take at once.
+  assign symbol_take = !skip;
+  assign count_next  = symbol_take ? count + 4'd6 : count - 4'd4;
+
+  always_comb
+    for (int pair = 0; pair < 2; pair++)
+      loaded[pair] = symbol_take ? pending[pair] | (14'(symbol[pair]) << count) : pending[pair];
+
+  always_ff @(posedge clock or posedge reset)
+    if (reset) begin
+      count <= '0;
+      skip  <= 1'b0;
+      for (int pair = 0; pair < 2; pair++) begin
+        pending[pair] <= '0;
+        nibble[pair]  <= '0;
+      end
+    end else begin
+      count <= count_next;
+      skip  <= count_next >= 4'd4;
+      for (int pair = 0; pair < 2; pair++) begin
+        nibble[pair]  <= loaded[pair][3:0];
+        pending[pair] <= loaded[pair] >> 4;
+      end
+    end
 
 endmodule

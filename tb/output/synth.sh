@@ -1,5 +1,5 @@
 #!/usr/bin/env bash
-# Synthesis of the output side, and out-of-context placement of the framer at 133 MHz
+# Synthesis of the output side, and out-of-context placement of its word clock logic at 133 MHz
 set -euo pipefail
 cd "$(dirname "$0")/../.."
 out=build/beam/output_synth
@@ -9,23 +9,22 @@ yosys -l "$out/serializer.log" -p "read_slang rtl/ecp5/ecp5_cells_bb.sv rtl/comm
   --top output_serializer; synth_ecp5 -top output_serializer; stat" > /dev/null
 grep -E "ODDRX2F|ECLKSYNCB|CLKDIVF" "$out/serializer.log" | tail -3
 
-yosys -l "$out/framer.log" -p "read_slang rtl/pkg/dbf_pkg.sv rtl/common/enc8b10b.sv rtl/common/crc32.sv \
-  rtl/output/output_framer.sv --top output_framer; synth_ecp5 -top output_framer -json $out/framer.json" > /dev/null
+# The I/O cells of the serializer need their pads, so the word side is placed from
+# the output FIFO to the gearbox without them.
+yosys -q -l "$out/word_side.log" -p "read_slang -f flow/rtl.f tb/output/output_word_side.sv --top output_word_side \
+  --keep-hierarchy; synth_ecp5 -top output_word_side -nowidelut -json $out/word_side.json"
+python3 tools/strip_carry_out.py "$out/word_side.json" output_word_side
+python3 tools/utilization.py "$out/word_side.json"
+
+for seed in 1 2; do
+  nextpnr-ecp5 --85k --package CABGA554 --speed 8 --out-of-context \
+    --json "$out/word_side.json" --freq 133 --placer static --seed "$seed" \
+    --report "$out/report$seed.json" --log "$out/nextpnr$seed.log" --quiet --timing-allow-fail &
+done
+wait
 
 status=0
-nextpnr-ecp5 --85k --package CABGA554 --speed 8 --out-of-context --threads 1 \
-  --json "$out/framer.json" --freq 133 --seed 1 \
-  --report "$out/report.json" --log "$out/nextpnr.log" > /dev/null 2>&1 || status=$?
-
-python3 - "$out" <<'PY'
-import json, sys
-report = json.load(open(f"{sys.argv[1]}/report.json"))
-used = {name: value["used"] for name, value in report["utilization"].items()}
-for cell in ("TRELLIS_COMB", "TRELLIS_FF", "DP16KD"):
-    print(f"{cell:14s} {used.get(cell, 0)}")
-if not report["fmax"]:
-    sys.exit("no clock in the timing report")
-for clock, figures in report["fmax"].items():
-    print(f"{clock:14s} {figures['achieved']:.1f} MHz (constraint {figures['constraint']:.1f})")
-PY
+for seed in 1 2; do
+  echo "== seed $seed"; python3 tools/pnr_report.py "$out/report$seed.json" "$out/nextpnr$seed.log" || status=1
+done
 exit $status
