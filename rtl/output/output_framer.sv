@@ -151,8 +151,8 @@ module output_framer
     .clock (clock), .reset (reset), .enable (encode),
     .control (send_control), .data (send_odd), .symbol (symbol[1]));
 
-  // A sample slot with no fresh sample owes one. A stale sample pays one back, except
-  // in a slot that owes, where the two cancel. One adder takes both.
+  // A sample slot with no fresh sample owes one, and a stale sample pays one back.
+  // In a slot that owes, the two cancel.
   wire owing = state == FRAME_SAMPLES && symbol_take && !slot[0] && !take_word;
 
   // word consumption, where a word between lines that is not a header word clears
