@@ -75,13 +75,13 @@ the lane at about 87,870, so the departure at 95,000 comes about 7,100 cycles (7
 after it. The reader then sends one bin every five cycles while the pass writes one a
 cycle, so the reader stays behind the pass to the end of the line.
 
-At the pins the framer adds no cycle of its own. The serializer takes a symbol pair
-on two of every five output word cycles, and a take leaves at least six bits in its
-gearbox, so two takes never come in consecutive cycles. The framer chooses the bytes
-of a slot at the take that starts it, and encodes them and adds them to the CRC in
-the next cycle, which is never a take. The symbol pair is then ready for the next
-take, as it would be if it were encoded at once. The output testbench stops if two
-takes ever come in consecutive cycles.
+The serializer takes a symbol pair on two of every five output word cycles, and a
+take leaves at least six bits in its gearbox, so two takes never come in consecutive
+cycles. At each take the serializer loads the pair held in the encoders' registers
+and the framer chooses the bytes of the following pair. The framer encodes them and
+adds them to the CRC in the next cycle, which is never a take, so a pair chosen at
+one take is loaded at the next. The output testbench stops if two takes ever come in
+consecutive cycles.
 
 Staging
 ~~~~~~~
