@@ -89,8 +89,15 @@ uncorrectable bit (seed 1) and from the held word (seed 2), eight LUT levels.
 
 ## Not run or still open
 
-The whole design was not placed again, so the output word clock's figure there
-(79.5 MHz at best at bfc80f6) is not updated. The gearbox's I/O cells were not
-placed. No third or fourth seed was run. The Icarus four-state run, which watches
-the framer's registers, was not repeated. The output word side had no run before
-these changes to compare against.
+The whole design was synthesized (`make synth`, 53,591 LUT4 equivalents) but not
+placed again, so the output word clock's figure there (79.5 MHz at best at bfc80f6)
+is not updated. The gearbox's I/O cells were not placed. No third or fourth seed was
+run. The output word side had no run before these changes to compare against.
+
+On the RTL of a4947a0, `bash tb/output/run.sh` passes (16 lines, 804 code words),
+`JOBS=2 bash tb/top/run.sh short` gives 100 passed and 1 failed, the failure being
+the listed miss `clock_loss_left departure_offset` at its recorded 950.2082 to
+950.3728 us, and the short case departs at 950.3578 to 950.3778 us as before.
+`FOUR_STATE_AFTER_US=1000 FOUR_STATE_TIMEOUT=10000 bash tb/top/four_state.sh` passes,
+with 0 of 215 signals unknown and the first beam line on the pairs from 1,075.325 to
+1,078.895 us.
