@@ -75,6 +75,14 @@ the lane at about 87,870, so the departure at 95,000 comes about 7,100 cycles (7
 after it. The reader then sends one bin every five cycles while the pass writes one a
 cycle, so the reader stays behind the pass to the end of the line.
 
+The serializer takes a symbol pair on two of every five output word cycles, and a
+take leaves at least six bits in its gearbox, so two takes never come in consecutive
+cycles. At each take the serializer loads the pair held in the encoders' registers
+and the framer chooses the bytes of the following pair. The framer encodes them and
+adds them to the CRC in the next cycle, which is never a take, so a pair chosen at
+one take is loaded at the next. The output testbench stops if two takes ever come in
+consecutive cycles.
+
 Staging
 ~~~~~~~
 
@@ -254,6 +262,26 @@ header end the line early with a count flag, drop its real trailer with every fl
 in it, and put the double's flag on the next line. The second trailer word is taken
 only after the flags have left, so the flags are sent with the line double bit set
 when that word waits uncorrectable at the head of the FIFO.
+
+Between lines the framer keeps the last four words that it took as header words,
+and a line starts when a sample word follows them. A sample or trailer word between
+lines empties the four, and a fifth header word pushes the oldest out. A reset of the
+output domain leaves the rest of the line it cut to arrive after it, and those words
+are dropped this way. If one of them is uncorrectable and fewer than four header
+words are in hand, it is taken as a header word by the rule above, so it can sit
+just before the next line's header. The next line's own four header words then push
+it out, and that line leaves whole, with no count flag, and with the line double flag
+only if one of its own words had a double error. For example, a cut line whose last
+trailer word is uncorrectable leaves that word in the four, the next line's header
+words follow, and the line starts on its first sample as if the word had not been
+there. A double error in a word that is dropped between lines is not
+reported, because the line that it belonged to has no trailer left.
+
+The rule fails in one case. If the reset empties the FIFO after the beam unit has
+written the first header word of a line and before the second, the other three
+header words arrive with that line's samples behind them. When the first of those samples is uncorrectable it completes
+four header words, and the next sample starts a false line. Its window comes from
+the weight set and live mask bytes, so it can run long enough to spoil the next line.
 
 Lane capture
 ------------
