@@ -23,8 +23,9 @@ module corner_write
   import dbf_pkg::*;
   import secded_pkg::*;
 #(
-  parameter int CAPTURE_DEPTH = 512,
-  parameter int STALE_CYCLES  = 4500
+  parameter int CAPTURE_DEPTH  = 512,
+  parameter int CAPTURE_STAGES = 3,
+  parameter int STALE_CYCLES   = 4500
 ) (
   input  logic                       capture_clock [2],
   input  logic                       capture_reset [2],
@@ -90,16 +91,25 @@ module corner_write
     logic          fifo_valid, fifo_ready, fifo_flags;
     capture_word_t fifo_word;
 
-    // One more register on the capture clock, so that the FIFO can sit by the corner
-    // turn, half a die from the side's pins.
-    capture_word_t staged_word;
+    // A chain of registers on the capture clock, so that the FIFO can sit up to a
+    // die's width from the side's pins while the lane logic stays beside them. The
+    // word carries its own first and last flags, so nothing else needs the delay.
+    capture_word_t                   staged_word;
+    capture_word_t                   chain_word  [CAPTURE_STAGES];
+    logic [CAPTURE_STAGES-1:0]       chain_valid;
 
     always_ff @(posedge capture_clock[SIDE] or posedge capture_reset[SIDE])
-      if (capture_reset[SIDE]) staged_valid[channel] <= 1'b0;
-      else                     staged_valid[channel] <= capture_valid[channel];
+      if (capture_reset[SIDE]) chain_valid <= '0;
+      else                     chain_valid <= CAPTURE_STAGES'({chain_valid, capture_valid[channel]});
 
-    always_ff @(posedge capture_clock[SIDE])
-      staged_word <= capture_word[channel];
+    always_ff @(posedge capture_clock[SIDE]) begin
+      chain_word[0] <= capture_word[channel];
+      for (int stage = 1; stage < CAPTURE_STAGES; stage++)
+        chain_word[stage] <= chain_word[stage - 1];
+    end
+
+    assign staged_valid[channel] = chain_valid[CAPTURE_STAGES-1];
+    assign staged_word           = chain_word[CAPTURE_STAGES-1];
 
 `ifdef __ICARUS__
     capture_word_t written, held;
