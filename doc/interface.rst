@@ -561,8 +561,8 @@ best data bit. With every data register as close as that bit, write setup would 
 adds, and its best pin is 2.01 ns away, which would leave +0.12 ns. The read
 retiming fails because 5.0 ns of phase leaves only 1.67 ns for it. A capture phase
 of 4.58 ns (``SRAM_CAPTURE_CPHASE`` = 2, ``SRAM_CAPTURE_FPHASE`` = 6 in
-``clock_reset``) would give 1.02 ns of read setup, 2.85 ns of hold and 2.08 ns for the
-retiming, enough on all three seeds. The RTL still sets 5.0 ns.
+``clock_reset``) gives 1.02 ns of read setup, 2.85 ns of hold and 2.08 ns for the
+retiming, enough on all three seeds, and the RTL now sets it.
 
 Output pairs
 ~~~~~~~~~~~~

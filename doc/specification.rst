@@ -435,7 +435,7 @@ SRAM read capture    SRAM                 read retiming, phase                  
 
 Seeds 2 and 4 of the same run give the same list and miss the same bound, at 1.85
 and 1.79 ns. The missed bound is the retiming of the SRAM read data. The capture registers sit
-in the I/O logic of the data pins on the capture clock, 5.0 ns behind the SRAM clock,
+in the I/O logic of the data pins on the capture clock, which lagged the SRAM clock by 5.0 ns in that run (4.58 ns now),
 and ``sram_phy`` takes the word onto the SRAM clock at the next edge, 1.67 ns later.
 The worst bit (``sram_dq[41]``) needs 1.90 ns from the capture register to its fabric
 register. nextpnr treats the two PLL outputs as unrelated clocks and reports no miss

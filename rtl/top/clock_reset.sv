@@ -2,11 +2,11 @@
 // pairs' edge clock on the right side can only come from a right-corner PLL.
 // Every domain's reset is held while its PLL is unlocked.
 module clock_reset #(
-  // Read capture lags the SRAM clock by three VCO steps (5.0 ns). The read window
-  // is centred 4.50 ns plus t_out and t_in after the launch edge, so this assumes
-  // about 0.5 ns for the two FPGA terms until the routed figures are known.
-  parameter int SRAM_CAPTURE_CPHASE = 3,
-  parameter int SRAM_CAPTURE_FPHASE = 0
+  // Read capture lags the SRAM clock by two VCO steps and six eighths (4.58 ns).
+  // The routed budget leaves 1.02 ns of read setup and 2.85 ns of hold at this
+  // phase, and 2.08 ns for the retiming onto the SRAM clock, where 5.0 ns left 1.67.
+  parameter int SRAM_CAPTURE_CPHASE = 2,
+  parameter int SRAM_CAPTURE_FPHASE = 6
 ) (
   input  logic clk_ref,
   input  logic reset_n,
