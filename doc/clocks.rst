@@ -5,8 +5,9 @@ Two PLLs take the 50 MHz board reference (``clk_ref``). PLL 0, in the upper righ
 corner, makes the processing, SRAM and output clocks from a 600 MHz VCO, and PLL 1,
 in the upper left corner, makes the control clock from 550 MHz. Each capture side
 runs on its own forwarded clock. We treat every domain as asynchronous to every
-other, with two exceptions: the SRAM read capture clock is the SRAM clock shifted by
-a fixed phase, and each edge clock and the word clock divided from it form one pair.
+other, except that each edge clock and the word clock divided from it form one pair.
+The SRAM read data are caught on the SRAM clock itself, in the I/O logic of the data
+pins.
 The PLL settings and the arithmetic behind them are in the interface document under
 "Clocks", and the crossings between the domains are in the specification under
 "Clock crossings of the whole design".
@@ -22,7 +23,6 @@ Net                        MHz        Source                     Buffer, site
 =========================  =========  =========================  =====================================
 ``processing_clock``       100        PLL 0 CLKOS, VCO / 6       DCCA ``X67/Y0/TDCC5``
 ``sram_clock``             150        PLL 0 CLKOS2, VCO / 4      DCCA ``X67/Y0/TDCC2``
-``sram_capture_clock``     150        PLL 0 CLKOS3, 5.0 ns late  DCCA ``X67/Y0/TDCC3``
 ``out_edge_clock``         200        PLL 0 CLKOP, VCO / 3       ECLKSYNCB ``X126/Y47/ECLKSYNC0_BK3``
 ``out_word_clock``         100        output edge clock / 2      CLKDIVF ``X126/Y46/CLKDIV0``, DCCA
                                                                  ``X123/Y46/RDCC4``

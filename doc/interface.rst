@@ -394,7 +394,6 @@ output edge            200 MHz    PLL 0 CLKOP, ECLKSYNCB                  ``X126
 output word            100 MHz    CLKDIVF, divide by 2                    ``X126/Y46/CLKDIV1``
 processing             100 MHz    PLL 0 CLKOS                             primary network
 SRAM                   150 MHz    PLL 0 CLKOS2                            primary network
-SRAM read capture      150 MHz    PLL 0 CLKOS3, phase shifted             primary network
 control                55 MHz     PLL 1 CLKOP                             primary network
 =====================  =========  ======================================  ============================
 
@@ -409,7 +408,6 @@ VCO                             600 MHz                550 MHz
 CLKOP_DIV                       3 (200 MHz)            10 (55 MHz)
 CLKOS_DIV                       6 (100 MHz)            unused
 CLKOS2_DIV                      4 (150 MHz)            unused
-CLKOS3_DIV                      4 (150 MHz, shifted)   unused
 ==============================  =====================  =====================
 
 The VCO is ``f_ref / CLKI_DIV x CLKFB_DIV x CLKOP_DIV`` with feedback from CLKOP,
@@ -500,69 +498,52 @@ SRAM
 ~~~~
 
 The SRAM runs at 150 MHz (T = 6.667 ns) on one address and control bus for both
-parts. Address and control leave from I/O output registers on the rising edge of
-the SRAM clock. Write data and their drive enable leave from fabric registers on the
-same edge, because the I/O logic of a data pin has one clock and its input register
-runs on the capture clock. ``sram_clk`` leaves from an output DDR register with
-D0 = 0 and D1 = 1 on the same clock, so its rising edge reaches the pins half a
-cycle after the signals it samples and the same kind of output path carries both.
-A clock in phase with the signals would leave a hold margin of -0.7 ns (tH plus the
-board skew) over matched paths, which is why it is inverted. Read data are caught in
-I/O input registers on the phase-shifted capture clock (PLL 0 CLKOS3) and taken onto
-the SRAM clock at its next edge.
+parts. Every SRAM signal leaves or enters through a register in the I/O logic of its
+pin, on the SRAM clock. Address and control have their output registers. Each data
+pin has three, its output, tristate and input registers, which share the pin's one
+clock and one set/reset, so all three run on the SRAM clock and take the SRAM reset.
+The data pins' buffers are instantiated (``BB``), so that each tristate register
+drives its pin's buffer directly, and each pin has a tristate register of its own.
+``sram_clk`` leaves from an output DDR register with D0 = 0 and D1 = 1 on the same
+clock, so its rising edge reaches the pins half a cycle after the signals it
+samples and the same kind of output path carries both. A clock in phase with the
+signals would leave a hold margin of -0.7 ns (tH plus the board skew) over matched
+paths, which is why it is inverted.
 
-======================================================  ============  ================
-Routed figure                                           ns            Worst pin
-======================================================  ============  ================
-write data, register to pad                             1.09 to 4.37  ``sram_dq[14]``
-drive enable, register to pad, through one LUT per pin  2.01 to 6.00  ``sram_dq[70]``
-read capture register to its SRAM-clock register        1.90          ``sram_dq[41]``
-======================================================  ============  ================
+Read data are caught by the input registers at the second SRAM clock edge after the
+command left its register, at 2T in the frame of the table below. Earlier trees
+caught them on a phase-shifted copy of the SRAM clock and took them onto the SRAM
+clock at that same edge. That left the write data and drive enable in fabric
+registers, because of the single clock of the I/O logic, and their routes to the
+pads missed the write setup by 1.8 ns and the drive enable turn-on by 1.2 ns (seed 3
+of bfc80f6).
 
-Every address, control and clock pin has its I/O register except ``sram_adv_ld_n``,
-which is tied low. Every time below counts from the SRAM clock edge at the internal
-registers, and the SRAM samples a signal launched on that edge at T/2 + t_out later.
+``tools/interface_budget.py`` checks in the routed design that every address,
+control and clock pin has its output register and that every data pin has all three
+registers, on the clock of the address registers, and fails otherwise. On seed 3 of
+bfc80f6, whose data registers are in the fabric, it reports all 72 data pins. nextpnr
+gives no delay between an I/O logic register and its pad, so the budget assumes
+0.5 ns each way, and every time counts from the SRAM clock edge at the internal
+registers. The SRAM samples a signal launched on that edge at T/2 + t_out later.
 
 ==========================================  ==================================================  ========
 Check                                       Arithmetic                                          Margin
 ==========================================  ==================================================  ========
-address and control setup                   T/2 - tS - skew = 3.333 - 1.5 - 0.2                 1.63
-address and control hold                    T/2 - tH - skew = 3.333 - 0.5 - 0.2                 2.63
-write data setup                            T/2 + t_out - 4.37 - tS - skew                      -2.24
-write data hold                             T/2 - t_out + 1.09 - tH - skew                      3.22
-drive enable on before the write edge       T/2 + t_out - 6.00 - tS - skew                      -3.86
-drive enable off before the SRAM drives     T/2 + t_out + 2 x 1.0 + tCLZ - 6.00                 1.34
-read data setup at the capture register     T + 5.0 - 9.83 - skew - setup                       1.43
-read data hold at the capture register      14.50 - (T + 5.0) - skew - hold                     2.43
-read retiming onto the SRAM clock           T - 5.0 - 1.90                                      -0.23
+address, control and write data setup       T/2 - tS - skew = 3.333 - 1.5 - 0.2                 1.63
+address, control and write data hold        T/2 - tH - skew = 3.333 - 0.5 - 0.2                 2.63
+drive enable on before the write edge       T/2 - tS - skew                                     1.63
+drive enable off before the SRAM drives     T/2 + 2 x 1.0 + tCLZ                                6.83
+read data setup at the input register       2T - 9.83 - skew - setup                            3.10
+read data hold at the input register        14.50 - 2T - skew - hold                            0.77
 ==========================================  ==================================================  ========
 
-The read data are valid at the capture registers from T/2 + t_out + 1.0 + tCO +
+The read data are valid at the input registers from T/2 + t_out + 1.0 + tCO +
 1.0 + t_in = 9.83 ns to T/2 + t_out + 1.0 + T + tDOH + 1.0 + t_in = 14.50 ns after
-the edge that launched the command, and the capture edge at T + 5.0 ns falls inside
-that window. The read latency of the part (two cycles) adds whole periods only.
-
-The other two routed seeds of the run give the same picture:
-
-====  ==================  ==================  =========  ============  ============  ========
-Seed  Write data to pad   Drive enable to     Retiming   Write setup   Enable on     Retiming
-      (ns)                pad (ns)            (ns)       margin (ns)   margin (ns)   margin
-====  ==================  ==================  =========  ============  ============  ========
-2     1.07 to 4.60        1.96 to 7.43        1.85       -2.46         -5.29         -0.18
-3     1.09 to 4.37        2.01 to 6.00        1.90       -2.24         -3.86         -0.23
-4     1.01 to 4.34        1.97 to 7.01        1.79       -2.21         -4.88         -0.13
-====  ==================  ==================  =========  ============  ============  ========
-
-On seed 2 the drive enable also turns off 0.09 ns too late for a read right after a
-write. Three checks fail on every seed. Nothing places the write data and drive enable
-registers, and they sit up to 4.4 and 6.0 ns from their pads, against 1.09 ns for the
-best data bit. With every data register as close as that bit, write setup would be
-+1.05 ns. The drive enable also passes an inverting LUT per pin, which the packer
-adds, and its best pin is 2.01 ns away, which would leave +0.12 ns. The read
-retiming fails because 5.0 ns of phase leaves only 1.67 ns for it. A capture phase
-of 4.58 ns (``SRAM_CAPTURE_CPHASE`` = 2, ``SRAM_CAPTURE_FPHASE`` = 6 in
-``clock_reset``) gives 1.02 ns of read setup, 2.85 ns of hold and 2.08 ns for the
-retiming, enough on all three seeds, and the RTL now sets it.
+the edge that launched the command, and the capture edge at 2T = 13.33 ns falls
+inside that window. The read latency of the part (two cycles) adds whole periods
+only. The hold side is the narrow one. It rests on the assumed traces of 1.0 ns each
+way, so traces shorter by more than 0.38 ns each way, or a part with a tDOH below
+0.73 ns, would close it. The board must keep the SRAM traces at the assumed length.
 
 Output pairs
 ~~~~~~~~~~~~

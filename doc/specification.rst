@@ -430,17 +430,12 @@ SRAM                 control              2 handshakes, 4 two-flop, reset       
 SRAM                 capture word (each)  4 FIFO pointers, resets                        reset 7.02, 13.33
 output word          processing           pointer, flag toggle two-flop, reset           1.12, 10.00
 output edge          output word          2 reset synchronizers                          4.38, 10.00
-SRAM read capture    SRAM                 read retiming, phase                           1.90, 1.67 (missed)
 ===================  ===================  ============================================  =================
 
-Seeds 2 and 4 of the same run give the same list and miss the same bound, at 1.85
-and 1.79 ns. The missed bound is the retiming of the SRAM read data. The capture registers sit
-in the I/O logic of the data pins on the capture clock, which lagged the SRAM clock by 5.0 ns in that run (4.58 ns now),
-and ``sram_phy`` takes the word onto the SRAM clock at the next edge, 1.67 ns later.
-The worst bit (``sram_dq[41]``) needs 1.90 ns from the capture register to its fabric
-register. nextpnr treats the two PLL outputs as unrelated clocks and reports no miss
-for this path. The SRAM budget in the interface document gives the capture phase at
-which the retiming and the read window both close.
+The SRAM read data cross no clock, because the input registers of the data pins
+run on the SRAM clock (interface document, "SRAM"). Earlier trees caught them on a
+phase-shifted copy of that clock, and their retiming onto the SRAM clock was the one
+bound that the check found missed.
 
 Two points are outside the check. The scrubbers of the replica store and of the
 weight banks write corrected words back through the SRAM-clock port at any time,
@@ -455,7 +450,7 @@ and fails.
 ==========================================================  ==============================
 Run                                                         Result
 ==========================================================  ==============================
-seed 3 as routed                                            FAIL, the read retiming above
+seed 3 as routed, bfc80f6                                   PASS
 ``control.timing.epoch`` wired to lane 0's start-of-header  FAIL, "no synchronizer" on that
 toggle without its synchronizer (a copy of the netlist)     load, as it must
 seed 3 with every bound cut to a quarter                    FAIL on 32 more rows, the

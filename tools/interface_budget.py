@@ -78,10 +78,10 @@ class Budget:
 
 def sram(netlist, design, arrivals, budget):
     clocks = {clock.name: clock for clock in design.clocks.values()}
-    sram_clock, capture_clock = clocks.get("sram_clock"), clocks.get("sram_capture_clock")
-    if sram_clock is None or capture_clock is None:
-        raise SystemExit("no sram_clock or sram_capture_clock in the routed design")
-    period, phase = sram_clock.period, capture_clock.phase - sram_clock.phase
+    sram_clock = clocks.get("sram_clock")
+    if sram_clock is None:
+        raise SystemExit("no sram_clock in the routed design")
+    period = sram_clock.period
 
     # I/O logic registers on the SRAM pins
     registered, fabric, tied = [], [], []
@@ -95,69 +95,69 @@ def sram(netlist, design, arrivals, budget):
                 tied.append(pad)
             else:
                 fabric.append(pad)
-    data_pads = pin_cells(netlist, "sram_dq")
-    write, enable, captured, retimed = [], [], [], []
-    for pad in data_pads:
-        for port, store in (("I", write), ("T", enable)):
-            found = arrivals.at(pad, port)
-            if found is None:
-                raise SystemExit(f"no routed delay for {pad}.{port}")
-            store.append((found[0], found[1], pad))
-        logic = pad + "$IOL"
-        if logic not in netlist.cells:
-            raise SystemExit(f"{pad} has no input register in its I/O logic")
-        captured.append(logic)
-        for user, port in netlist.users.get(netlist.bit(logic, "INFF"), []):
-            found = arrivals.at(user, port)
-            if found:
-                retimed.append((found[0], found[1], logic))
     if fabric:
         budget.failed.append("SRAM address or control without an I/O register: " + ", ".join(fabric))
-    if len(retimed) != len(data_pads):
-        raise SystemExit(f"{len(retimed)} retimed read bits found, {len(data_pads)} expected")
 
-    write_low, write_high = min(row[0] for row in write), max(row[1] for row in write)
-    enable_low, enable_high = min(row[0] for row in enable), max(row[1] for row in enable)
-    retime_high = max(row[1] for row in retimed)
-    worst_write = max(write, key=lambda row: row[1])[2].split("$")[0]
-    worst_enable = max(enable, key=lambda row: row[1])[2].split("$")[0]
-    worst_retime = max(retimed, key=lambda row: row[1])[2].split("$")[0]
+    # Every data pin must have its output, tristate and input registers in its I/O
+    # logic, on the SRAM clock, because the budget below assumes their delays.
+    data_pads = pin_cells(netlist, "sram_dq")
+    if len(data_pads) != 72:
+        raise SystemExit(f"{len(data_pads)} SRAM data pads found, 72 expected")
+    missing = {"output": [], "tristate": [], "input": []}
+    for pad in data_pads:
+        logic = pad + "$IOL"
+        if logic not in netlist.cells:
+            for store in missing.values():
+                store.append(pad.split("$")[0])
+            continue
+        for port, kind in (("IOLDO", "output"), ("IOLTO", "tristate")):
+            driver = driver_of(netlist, pad, port)
+            if not driver or driver[0] != logic:
+                missing[kind].append(pad.split("$")[0])
+        if netlist.bit(logic, "INFF") is None or not netlist.users.get(netlist.bit(logic, "INFF")):
+            missing["input"].append(pad.split("$")[0])
+    address_logic = [pad + "$IOL" for pad in pin_cells(netlist, "sram_a") if pad + "$IOL" in netlist.cells]
+    sram_clock_bits = {netlist.bit(logic, "CLK") for logic in address_logic}
+    off_clock = [pad.split("$")[0] for pad in data_pads if pad + "$IOL" in netlist.cells
+                 and netlist.bit(pad + "$IOL", "CLK") not in sram_clock_bits]
+    for kind, pads in missing.items():
+        if pads:
+            budget.failed.append(f"SRAM data pins without their {kind} register in the I/O logic: "
+                                 + ", ".join(pads[:8]) + (" and more" if len(pads) > 8 else ""))
+    if off_clock:
+        budget.failed.append("SRAM data I/O logic not on the address registers' clock: " + ", ".join(off_clock[:8]))
 
+    registered_data = 72 - max(len(pads) for pads in missing.values())
     budget.table("SRAM, routed", [
         ("SRAM clock period", period, "PLL"),
-        ("read capture clock behind the SRAM clock", phase, "PLL"),
         ("address, control and clock pins on I/O registers",
          f"{len(registered)} of {len(registered) + len(fabric) + len(tied)}",
          "routed, " + (", ".join(pad.split("$")[0] for pad in tied) + " tied" if tied else "none tied")),
-        ("write data, register to pad, earliest", write_low, "routed"),
-        ("write data, register to pad, latest", write_high, f"routed ({worst_write})"),
-        ("drive enable, register to pad, earliest", enable_low, "routed"),
-        ("drive enable, register to pad, latest", enable_high, f"routed ({worst_enable})"),
-        ("read retiming, capture register to SRAM clock register", retime_high, f"routed ({worst_retime})"),
+        ("data pins with output, tristate and input I/O registers", f"{registered_data} of 72",
+         "routed, on the SRAM clock" if not off_clock else "routed, not all on the SRAM clock"),
     ])
     budget.table("SRAM, assumed", [(text, value, "assumed") for key, (value, text) in ASSUMED.items()
                                     if key.startswith(("sram_", "trace", "board", "io_"))])
 
+    # Every SRAM output leaves an I/O register, so address, control, write data and
+    # drive enable share one arithmetic, with the register to pad delay assumed.
     half = period / 2
     skew, trace = assumed("board_skew"), assumed("trace")
     io_out, io_in = assumed("io_out"), assumed("io_in")
     print("\nSRAM margins")
-    budget.margin("address and control setup", half - assumed("sram_ts") - skew)
-    budget.margin("address and control hold", half - assumed("sram_th") - skew)
-    budget.margin("write data setup", half + io_out - write_high - assumed("sram_ts") - skew)
-    budget.margin("write data hold", half - io_out + write_low - assumed("sram_th") - skew)
-    budget.margin("drive enable on before the write edge", half + io_out - enable_high - assumed("sram_ts") - skew)
-    budget.margin("drive enable off before the SRAM drives",
-                  half + io_out + 2 * trace + assumed("sram_tclz") - enable_high)
+    budget.margin("address, control and write data setup", half - assumed("sram_ts") - skew)
+    budget.margin("address, control and write data hold", half - assumed("sram_th") - skew)
+    budget.margin("drive enable on before the write edge", half - assumed("sram_ts") - skew)
+    budget.margin("drive enable off before the SRAM drives", half + 2 * trace + assumed("sram_tclz"))
 
-    # read data launched by the SRAM edge that samples the command half a period late
+    # Read data are launched by the SRAM edge that samples the command half a period
+    # late and caught by the input registers at the second SRAM clock edge after
+    # the command left.
     start = half + io_out + trace + assumed("sram_tco") + trace + io_in
     end = half + io_out + trace + period + assumed("sram_tdoh") + trace + io_in
-    capture = period + phase
-    budget.margin("read data setup at the capture register", capture - start - skew - assumed("io_setup"))
-    budget.margin("read data hold at the capture register", end - capture - skew - assumed("io_hold"))
-    window = (sram_clock.phase - capture_clock.phase) % period or period
-    budget.margin("read retiming onto the SRAM clock", window - retime_high)
+    capture = 2 * period
+    budget.margin("read data setup at the input register", capture - start - skew - assumed("io_setup"))
+    budget.margin("read data hold at the input register", end - capture - skew - assumed("io_hold"))
 
 
 def lanes(netlist, design, arrivals, budget):

@@ -97,6 +97,14 @@ module DCCA (
 endmodule
 
 (* blackbox *)
+module BB (
+  input I, T,
+  output O,
+  inout B
+);
+endmodule
+
+(* blackbox *)
 module ODDRX1F #(parameter string GSR = "ENABLED") (
   input SCLK, RST, D0, D1,
   output Q

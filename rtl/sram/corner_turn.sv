@@ -33,15 +33,14 @@ module corner_turn
 
   // SRAM clock domain and pins
   input  logic                       sram_clock,
-  input  logic                       sram_capture_clock,
   input  logic                       sram_reset,
   output logic [19:0]                sram_address,
   output logic                       sram_chip_enable_n,
   output logic                       sram_write_enable_n,
   output logic                       sram_advance_load_n,
   output logic [71:0]                sram_dq_out,
+  output logic [71:0]                sram_dq_tristate,
   output logic                       sram_dq_enable,
-  output logic [8:0]                 sram_dq_enable_lanes,
   input  logic [71:0]                sram_dq_in,
 
   // control domain
@@ -327,11 +326,11 @@ module corner_turn
     .destination_ready(host_response_ready));
 
   sram_phy phy (
-    .clock(sram_clock), .capture_clock(sram_capture_clock), .reset(sram_reset),
+    .clock(sram_clock), .reset(sram_reset),
     .command_valid, .command_write, .command_address, .command_data,
     .read_valid(phy_read_valid), .read_data(phy_read_data),
     .sram_address, .sram_chip_enable_n, .sram_write_enable_n, .sram_advance_load_n,
-    .sram_dq_out, .sram_dq_enable, .sram_dq_enable_lanes, .sram_dq_in);
+    .sram_dq_out, .sram_dq_tristate, .sram_dq_enable, .sram_dq_in);
 
   // replica store
   replica_store #(.READ_LATENCY(REPLICA_LATENCY)) replicas (

@@ -1,13 +1,12 @@
-// ZBT SRAM pin pipeline with I/O registers and phase-shifted read capture
+// ZBT SRAM pin pipeline with every register in the I/O logic of its pin
 //
 // A command presented in cycle t leaves the address and control registers at edge
 // t+1, so the SRAM registers it at edge t+2. Write data leave their own register at
 // edge t+3 for the SRAM to sample at t+4. Read data appear after edge t+3 and are
-// sampled by capture_clock, whose phase the PLL sets inside the data valid window,
-// then retimed on clock at edge t+4, four cycles after the command.
+// caught at edge t+4, four cycles after the command, by the input register of each
+// data pin on the SRAM clock, inside the read window that the interface budget gives.
 module sram_phy (
   input  logic        clock,
-  input  logic        capture_clock,
   input  logic        reset,
 
   input  logic        command_valid,
@@ -23,8 +22,8 @@ module sram_phy (
   output logic        sram_write_enable_n,
   output logic        sram_advance_load_n,
   output logic [71:0] sram_dq_out,
+  output logic [71:0] sram_dq_tristate,
   output logic        sram_dq_enable,
-  output logic [8:0]  sram_dq_enable_lanes,
   input  logic [71:0] sram_dq_in
 );
 
@@ -59,33 +58,40 @@ module sram_phy (
     if (reset) write_pending <= '0;
     else       write_pending <= {write_pending[0], command_valid && command_write};
 
-  // The drive enable leaves from a register of its own for each byte lane of pins.
-  // One register reaching all 72 pads, which span the die's edge, missed the
-  // turn-on budget by 5 ns. The copies sit in modules kept apart in synthesis,
-  // since identical registers would otherwise be merged again.
-  for (genvar lane = 0; lane < 9; lane++) begin : drive_enables
-    (* keep_hierarchy *)
-    sram_drive_enable copy (
-      .clock, .reset, .enable (write_pending[1]), .drive (sram_dq_enable_lanes[lane]));
-  end
-
-  assign sram_dq_enable = sram_dq_enable_lanes[0];
-
   always_ff @(posedge clock) begin
     write_word[0] <= command_data;
     write_word[1] <= write_word[0];
-    sram_dq_out   <= write_word[1];
   end
 
-  // Read capture and retiming. The capture registers sit in the I/O logic of the
-  // data pins. That cell has one clock for its input, output and tristate
-  // registers, so the write data and the drive enable, on the SRAM clock, stay
-  // in fabric registers.
-  (* syn_useioff *) logic [71:0] captured;
-  logic [2:0]  read_pending;
+  // Data pin registers. The I/O logic of a pin has one clock and one set/reset for
+  // its input, output and tristate registers, so all three run on the SRAM clock
+  // and share the SRAM reset. The output and input registers take the reset only
+  // for that reason. Each pin has a tristate register of its own in a module kept
+  // apart in synthesis, since identical registers would otherwise be merged and
+  // could then not sit in the pins' I/O logic.
+  (* syn_useioff *) logic [71:0] data_out;
+  (* syn_useioff *) logic [71:0] data_in;
 
-  always_ff @(posedge capture_clock)
-    captured <= sram_dq_in;
+  always_ff @(posedge clock or posedge reset)
+    if (reset) begin
+      data_out <= '0;
+      data_in  <= '0;
+    end else begin
+      data_out <= write_word[1];
+      data_in  <= sram_dq_in;
+    end
+
+  for (genvar pin = 0; pin < 72; pin++) begin : tristates
+    (* keep_hierarchy *)
+    sram_pin_tristate register (
+      .clock, .reset, .drive (write_pending[1]), .tristate (sram_dq_tristate[pin]));
+  end
+
+  assign sram_dq_out    = data_out;
+  assign sram_dq_enable = !sram_dq_tristate[0];
+  assign read_data      = data_in;
+
+  logic [2:0] read_pending;
 
   always_ff @(posedge clock or posedge reset)
     if (reset) begin
@@ -96,23 +102,24 @@ module sram_phy (
       read_valid   <= read_pending[2];
     end
 
-  always_ff @(posedge clock)
-    read_data <= captured;
-
 endmodule
 
-// Drive enable register of one byte lane of SRAM data pins
+// Tristate register of one SRAM data pin, high while the pin is released
 /* verilator lint_off DECLFILENAME */
-module sram_drive_enable (
+module sram_pin_tristate (
   input  logic clock,
   input  logic reset,
-  input  logic enable,
-  output logic drive
+  input  logic drive,
+  output logic tristate
 );
 
+  (* syn_useioff *) logic released;
+
   always_ff @(posedge clock or posedge reset)
-    if (reset) drive <= 1'b0;
-    else       drive <= enable;
+    if (reset) released <= 1'b1;
+    else       released <= !drive;
+
+  assign tristate = released;
 
 endmodule
 /* verilator lint_on DECLFILENAME */

@@ -1,13 +1,7 @@
 // PLLs and per-domain resets. PLL 0 sits in a right corner because the output
 // pairs' edge clock on the right side can only come from a right-corner PLL.
 // Every domain's reset is held while its PLL is unlocked.
-module clock_reset #(
-  // Read capture lags the SRAM clock by two VCO steps and six eighths (4.58 ns).
-  // The routed budget leaves 1.02 ns of read setup and 2.85 ns of hold at this
-  // phase, and 2.08 ns for the retiming onto the SRAM clock, where 5.0 ns left 1.67.
-  parameter int SRAM_CAPTURE_CPHASE = 2,
-  parameter int SRAM_CAPTURE_FPHASE = 6
-) (
+module clock_reset (
   input  logic clk_ref,
   input  logic reset_n,
   input  logic soft_reset,
@@ -15,7 +9,6 @@ module clock_reset #(
   output logic out_edge_clk,
   output logic proc_clk,
   output logic sram_clk,
-  output logic sram_capture_clk,
   output logic control_clk,
 
   output logic out_reset,
@@ -28,18 +21,16 @@ module clock_reset #(
 
   logic main_lock, control_lock;
 
-  // PLL 0: 600 MHz VCO, 200 / 100 / 150 / 150 shifted
+  // PLL 0: 600 MHz VCO, 200 / 100 / 150
   (* BEL = "X125/Y4/EHXPLL_UR" *)
   EHXPLLL #(
     .CLKI_DIV(1), .CLKFB_DIV(4), .FEEDBK_PATH("CLKOP"),
     .CLKOP_DIV(3), .CLKOP_ENABLE("ENABLED"), .CLKOP_CPHASE(2),
     .CLKOS_DIV(6), .CLKOS_ENABLE("ENABLED"), .CLKOS_CPHASE(5),
-    .CLKOS2_DIV(4), .CLKOS2_ENABLE("ENABLED"), .CLKOS2_CPHASE(3),
-    .CLKOS3_DIV(4), .CLKOS3_ENABLE("ENABLED"),
-    .CLKOS3_CPHASE(3 + SRAM_CAPTURE_CPHASE), .CLKOS3_FPHASE(SRAM_CAPTURE_FPHASE)
+    .CLKOS2_DIV(4), .CLKOS2_ENABLE("ENABLED"), .CLKOS2_CPHASE(3)
   ) main_pll (
     .CLKI(clk_ref), .CLKFB(out_edge_clk),
-    .CLKOP(out_edge_clk), .CLKOS(proc_clk), .CLKOS2(sram_clk), .CLKOS3(sram_capture_clk),
+    .CLKOP(out_edge_clk), .CLKOS(proc_clk), .CLKOS2(sram_clk), .CLKOS3(),
     .LOCK(main_lock), .INTLOCK(), .REFCLK(), .CLKINTFB(),
     .RST(1'b0), .STDBY(1'b0), .PLLWAKESYNC(1'b0),
     .PHASESEL0(1'b0), .PHASESEL1(1'b0), .PHASEDIR(1'b0), .PHASESTEP(1'b0), .PHASELOADREG(1'b0),

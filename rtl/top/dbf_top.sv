@@ -43,7 +43,7 @@ module dbf_top
 );
 
   // clocks and resets
-  logic out_edge_clock, processing_clock, sram_clock, sram_capture_clock, control_clock;
+  logic out_edge_clock, processing_clock, sram_clock, control_clock;
   logic out_domain_reset, processing_reset, sram_reset, control_reset;
   logic [2:0] control_copy_reset;
   logic pll_locked;
@@ -52,7 +52,7 @@ module dbf_top
   clock_reset clocks (
     .clk_ref, .reset_n, .soft_reset,
     .out_edge_clk (out_edge_clock), .proc_clk (processing_clock), .sram_clk (sram_clock),
-    .sram_capture_clk (sram_capture_clock), .control_clk (control_clock),
+    .control_clk (control_clock),
     .out_reset (out_domain_reset), .proc_reset (processing_reset), .sram_reset (sram_reset),
     .control_reset (control_reset), .control_copy_reset (control_copy_reset),
     .pll_locked (pll_locked)
@@ -189,17 +189,16 @@ module dbf_top
   logic                   weight_write;
   logic [11:0]            weight_address;
   logic [35:0]            weight_data;
-  logic [71:0]            sram_dq_out, sram_dq_in;
+  logic [71:0]            sram_dq_out, sram_dq_in, sram_dq_tristate;
   logic                   sram_dq_enable;
-  logic [8:0]             sram_dq_enable_lanes;
   logic                   read_report_valid;
   logic [STAMP_BITS+FLAG_BITS-1:0] read_report;
 
   corner_turn corner (
     .capture_clock, .capture_reset, .capture_valid, .capture_word, .capture_ready (),
-    .sram_clock, .sram_capture_clock, .sram_reset,
+    .sram_clock, .sram_reset,
     .sram_address (sram_a), .sram_chip_enable_n (sram_ce_n), .sram_write_enable_n (sram_we_n),
-    .sram_advance_load_n (sram_adv_ld_n), .sram_dq_out, .sram_dq_enable, .sram_dq_enable_lanes, .sram_dq_in,
+    .sram_advance_load_n (sram_adv_ld_n), .sram_dq_out, .sram_dq_tristate, .sram_dq_enable, .sram_dq_in,
     .control_clock, .control_reset,
     .interval_valid, .interval, .interval_ready,
     .host_valid, .host_write, .host_address, .host_data, .host_ready,
@@ -217,10 +216,12 @@ module dbf_top
     .store_corrected (), .store_uncorrectable ()
   );
 
-  for (genvar lane = 0; lane < 9; lane++) begin : sram_lanes
-    assign sram_dq[8 * lane +: 8] = sram_dq_enable_lanes[lane] ? sram_dq_out[8 * lane +: 8] : 'z;
+  // Each data pin's buffer is instantiated, so that its tristate input comes straight
+  // from its register in the I/O logic. An inferred buffer would pass the enable
+  // through an inverting LUT, and the register would then stay in the fabric.
+  for (genvar pin = 0; pin < 72; pin++) begin : sram_pins
+    BB buffer (.I (sram_dq_out[pin]), .T (sram_dq_tristate[pin]), .O (sram_dq_in[pin]), .B (sram_dq[pin]));
   end
-  assign sram_dq_in = sram_dq;
 
   // The SRAM clock leaves inverted from an output DDR register, which centres the
   // address and data launched on our rising edge in the part's setup and hold window.

@@ -1,4 +1,5 @@
 // Simulation models of the ECP5 primitives, never read by synthesis
+sim/prim/BB.v
 sim/prim/CLKDIVF.v
 sim/prim/DCCA.v
 sim/prim/DELAYF.v

@@ -1,5 +1,5 @@
 # nextpnr pre-pack script for the corner turn alone: every clock at 4/3 of its rate
-targets = {"sram_clock": 200, "sram_capture_clock": 200, "processing_clock": 133.3,
+targets = {"sram_clock": 200, "processing_clock": 133.3,
            "control_clock": 73.3, "capture_clock[0]": 160, "capture_clock[1]": 160}
 for name, mhz in targets.items():
     if name not in ctx.nets:

@@ -6,7 +6,7 @@ module tb_corner_turn;
 
   // clocks, all unrelated except the SRAM capture phase
   logic capture_clock [2];
-  logic sram_clock = 0, sram_capture_clock = 0, processing_clock = 0, control_clock = 0;
+  logic sram_clock = 0, processing_clock = 0, control_clock = 0;
   initial begin
     capture_clock[0] = 0;
     capture_clock[1] = 0;
@@ -14,10 +14,6 @@ module tb_corner_turn;
   always #4.166 capture_clock[0] = !capture_clock[0];
   always #4.171 capture_clock[1] = !capture_clock[1];
   always #3.333 sram_clock = !sram_clock;
-  initial begin
-    #4.5;
-    forever #3.333 sram_capture_clock = !sram_capture_clock;
-  end
   always #5.0   processing_clock = !processing_clock;
   always #9.09  control_clock = !control_clock;
 
@@ -33,7 +29,7 @@ module tb_corner_turn;
   capture_word_t capture_word [CHANNELS];
   logic [19:0] sram_address;
   logic sram_chip_enable_n, sram_write_enable_n, sram_advance_load_n, sram_dq_enable;
-  logic [8:0] sram_dq_enable_lanes;
+  logic [71:0] sram_dq_tristate;
   logic [71:0] sram_dq_out, sram_dq_in, model_dq_out;
   logic model_dq_drive;
   logic interval_valid = 0, interval_ready;

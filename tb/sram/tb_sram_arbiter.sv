@@ -9,12 +9,8 @@ module tb_sram_arbiter;
   localparam logic [63:0] D0 = 64'h0D0D_0000_1111_2222, D1 = 64'hD1D1_3333_4444_5555;
   localparam logic [63:0] E0 = 64'hE0E0_6666_7777_8888, E1 = 64'hE1E1_9999_AAAA_BBBB;
 
-  logic clock = 0, capture_clock = 0, reset = 1;
+  logic clock = 0, reset = 1;
   always #3.333 clock = !clock;
-  initial begin
-    #4.5;
-    forever #3.333 capture_clock = !capture_clock;
-  end
 
   logic capture_request = 0, host_valid = 0, host_write = 1;
   logic capture_grant, lane_grant, stage_grant, host_ready, host_pending, host_refused, host_response;
@@ -59,11 +55,11 @@ module tb_sram_arbiter;
   sram_arbiter #(.SCRUB_FIRST(A), .SCRUB_LAST(20'h10403)) dut (.*);
 
   sram_phy phy (
-    .clock, .capture_clock, .reset,
+    .clock, .reset,
     .command_valid, .command_write, .command_address, .command_data,
     .read_valid, .read_data,
     .sram_address, .sram_chip_enable_n, .sram_write_enable_n, .sram_advance_load_n,
-    .sram_dq_out, .sram_dq_enable, .sram_dq_enable_lanes (), .sram_dq_in);
+    .sram_dq_out, .sram_dq_tristate (), .sram_dq_enable, .sram_dq_in);
 
   zbt_sram sram (
     .clock, .address(sram_address), .chip_enable_n(sram_chip_enable_n),

@@ -2,12 +2,8 @@
 `timescale 1ns/1ps
 module tb_sram_phy;
 
-  logic clock = 0, capture_clock = 0, reset = 1;
+  logic clock = 0, reset = 1;
   always #3.333 clock = !clock;
-  initial begin
-    #4.5;
-    forever #3.333 capture_clock = !capture_clock;
-  end
 
   logic        command_valid = 0, command_write = 0;
   logic [19:0] command_address = '0;
@@ -16,7 +12,7 @@ module tb_sram_phy;
   logic [71:0] read_data;
   logic [19:0] sram_address;
   logic        sram_chip_enable_n, sram_write_enable_n, sram_advance_load_n, sram_dq_enable;
-  logic [8:0]  sram_dq_enable_lanes;
+  logic [71:0] sram_dq_tristate;
   logic [71:0] sram_dq_out, sram_dq_in, model_dq_out;
   logic        model_dq_drive;
 
