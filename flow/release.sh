@@ -1,10 +1,12 @@
 #!/usr/bin/env bash
 # Every figure of the README's status table, from a clean checkout, one log a step
 #
-# The steps run in order, each to its end, and a failing step does not stop the rest,
-# so that one run gives every figure. The summary in build/release/summary.txt lists
-# each step with its result, and the script fails when any step failed. Expect about
-# ten hours on 15 cores, most of it in place and route and the long simulations.
+# The steps run in three streams side by side, simulation, units out of context and
+# the whole design, each stream in order and each step to its end. A failing step
+# does not stop the rest, so that one run gives every figure. The summary in
+# build/release/summary.txt lists each step with its result, and the script fails
+# when any step failed. Expect about five hours on 15 cores, most of it in the
+# whole design's place and route and in the upset campaign.
 set -uo pipefail
 cd "$(dirname "$0")/.."
 out=build/release
@@ -23,44 +25,52 @@ step() {
   printf '%-22s %-16s %6d s  %s\n' "$name" "$verdict" $((SECONDS - start)) "$*" | tee -a "$out/summary.txt"
 }
 
-# checks of the CI
-step test "make test PYTHON=$python"
-
-# models
-step model "make model"
-step model-faults "make model-faults"
-step quantization "make quantization PYTHON=$python"
-
-# top level, beyond the short cases
-step top-full "bash tb/top/run.sh full"
-step top-pointers "bash tb/top/run.sh pointers"
-step top-modes "bash tb/top/run.sh modes"
-step four-state "FOUR_STATE_AFTER_US=1000 make four-state"
-step coverage "make coverage"
-step netlist-sim "make netlist-sim PYTHON=$python"
-step upsets "JOBS=8 bash tb/top/run.sh upsets"
+simulation() {
+  step test "make test PYTHON=$python"
+  step model "make model"
+  step model-faults "make model-faults"
+  step quantization "make quantization PYTHON=$python"
+  step top-full "bash tb/top/run.sh full"
+  step top-pointers "bash tb/top/run.sh pointers"
+  step top-modes "bash tb/top/run.sh modes"
+  step four-state "FOUR_STATE_AFTER_US=1000 make four-state"
+  step coverage "make coverage"
+  step netlist-sim "make netlist-sim PYTHON=$python"
+  step upsets "JOBS=6 bash tb/top/run.sh upsets"
+}
 
 # units out of context, two seeds each
-step ooc-lanes "bash flow/ooc.sh compression_lane 133 '1 2'"
-step ooc-beam "bash flow/ooc.sh beam_unit 133 '1 2'"
-step ooc-sram "bash tb/sram/synth.sh 2 1 2"
-# the capture side in its pin harness with the forwarded clock at 4/3, 320 MHz
-sed 's/"forwarded_clock" 240 MHZ/"forwarded_clock" 320 MHZ/' tb/capture/side_capture_fit.lpf > "$out/capture_fit.lpf"
-step ooc-capture "LPF=$out/capture_fit.lpf bash tb/capture/synth.sh 1 2"
-step ooc-output "bash flow/ooc.sh output_framer 133 '1 2'"
-step ooc-control "bash tb/tmr/place.sh 1 2"
+units() {
+  step ooc-lanes "bash flow/ooc.sh compression_lane 133 '1 2'"
+  step ooc-beam "bash flow/ooc.sh beam_unit 133 '1 2'"
+  step ooc-sram "bash tb/sram/synth.sh 2 1 2"
+  # the capture side in its pin harness with the forwarded clock at 4/3, 320 MHz
+  sed 's/"forwarded_clock" 240 MHZ/"forwarded_clock" 320 MHZ/' tb/capture/side_capture_fit.lpf > "$out/capture_fit.lpf"
+  step ooc-capture "LPF=$out/capture_fit.lpf bash tb/capture/synth.sh 1 2"
+  step ooc-output "bash flow/ooc.sh output_framer 133 '1 2'"
+  step ooc-control "bash tb/tmr/place.sh 1 2"
+}
 
 # Whole design: every clock on every seed, then the checks of each routed seed. The
 # routing keeps going past a missed clock so that every check below has its design,
-# and tools/pnr_report.py fails the step for each miss.
-step pnr "make pnr SEEDS='$seeds' PYTHON=$python"
-for seed in $seeds; do
-  routed=build/pnr/seed$seed
-  step "crossings-$seed" "make crossings ROUTED=$routed BUILD=build/release/crossings-$seed PYTHON=$python"
-  step "budget-$seed" "make interface-budget ROUTED=$routed PYTHON=$python"
-  step "copies-$seed" "make copies ROUTED=$routed PYTHON=$python"
-done
-step bitstream "make bitstream && ls -l build/pnr/dbf_top.bit"
+# and tools/pnr_report.py fails the step for each miss. The synthesis waits for the
+# CI checks, which synthesize the same netlist.
+whole_design() {
+  step pnr "make pnr SEEDS='$seeds' PYTHON=$python"
+  for seed in $seeds; do
+    routed=build/pnr/seed$seed
+    step "crossings-$seed" "make crossings ROUTED=$routed BUILD=build/release/crossings-$seed PYTHON=$python"
+    step "budget-$seed" "make interface-budget ROUTED=$routed PYTHON=$python"
+    step "copies-$seed" "make copies ROUTED=$routed PYTHON=$python"
+  done
+  step bitstream "make bitstream && ls -l build/pnr/dbf_top.bit"
+}
+
+step synth "make synth PYTHON=$python"
+simulation &
+units &
+whole_design &
+wait
 
 failed=$(grep -c FAIL "$out/summary.txt")
 echo "$failed of $(wc -l < "$out/summary.txt") steps failed, see $out/summary.txt"
