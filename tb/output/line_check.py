@@ -15,12 +15,14 @@ FLAG_COUNT, FLAG_LINE_DOUBLE = 7, 8
 COMMAS = ((0, 0, 1, 1, 1, 1, 1), (1, 1, 0, 0, 0, 0, 0))
 
 
-def make_line(rng, window, stall_at=None, error_at=None, reset_at=None, damaged=None):
+def make_line(rng, window, stall_at=None, error_at=None, reset_at=None, damaged=None, strays=()):
     """Words of one line and the bytes it must leave as.
 
     error_at makes a sample uncorrectable. damaged = [word, kind] makes a word of the
     line (headers first, then samples and trailer) uncorrectable with its kind bits
-    hit as well, so that it shows the given kind."""
+    hit as well, so that it shows the given kind. strays = [[word, kind], ...] does the
+    same to the words that arrive after a reset cut the line, counted from the first
+    of them, or from the end when negative."""
     pulse = rng.getrandbits(32)
     flags = rng.getrandbits(16) & ~((1 << FLAG_COUNT) | (1 << FLAG_LINE_DOUBLE))
     header = [pulse,
@@ -44,6 +46,14 @@ def make_line(rng, window, stall_at=None, error_at=None, reset_at=None, damaged=
         position, shown = damaged
         _, word, delay, _ = words[position]
         words[position] = (shown, word, delay, 1)
+    if strays:
+        assert reset_at is not None, "stray words follow a reset"
+        first = next(index for index, entry in enumerate(words) if entry[0] == KIND_RESET) + 1
+        after = list(range(first, len(words)))
+        for offset, shown in strays:
+            position = after[offset]
+            _, word, delay, _ = words[position]
+            words[position] = (shown, word, delay, 1)
 
     own = 0
     if stall_at is not None:
@@ -57,7 +67,7 @@ def make_line(rng, window, stall_at=None, error_at=None, reset_at=None, damaged=
 
 def make(args):
     rng = random.Random(args.seed)
-    plan = json.loads((Path(__file__).resolve().parents[2] / "tests/cases/beam/output_lines.json").read_text())
+    plan = json.loads((Path(__file__).resolve().parents[2] / "tests/cases/beam" / args.plan).read_text())
     out = Path(args.out)
     out.mkdir(parents=True, exist_ok=True)
     lines = []
@@ -195,6 +205,7 @@ def main():
     making = commands.add_parser("make")
     making.add_argument("--seed", type=int, default=1)
     making.add_argument("--out", required=True)
+    making.add_argument("--plan", default="output_lines.json", help="plan in tests/cases/beam")
     checking = commands.add_parser("check")
     checking.add_argument("--bits", required=True)
     checking.add_argument("--expected", required=True)

@@ -16,6 +16,21 @@ python3 tb/output/line_check.py make --seed 1 --out "$out"
 "$out/obj/tb_output" +words="$out/words.txt" +bits="$out/bits.txt" > "$out/sim.log"
 python3 tb/output/line_check.py check --bits "$out/bits.txt" --expected "$out/expected.json"
 
+# Listed miss: five uncorrectable words in a row after a cut line fill the four
+# header words and start a false line, which spoils the next line. The run must
+# fail on the line after the strays, and a pass means the list is out of date.
+miss="$out/strays_miss"
+mkdir -p "$miss"
+python3 tb/output/line_check.py make --seed 2 --out "$miss" --plan output_strays_miss.json
+"$out/obj/tb_output" +words="$miss/words.txt" +bits="$miss/bits.txt" > "$miss/sim.log"
+if python3 tb/output/line_check.py check --bits "$miss/bits.txt" --expected "$miss/expected.json" > "$miss/check.txt"; then
+  cat "$miss/check.txt"
+  echo "FAIL five uncorrectable strays, listed as a known miss, now pass"
+  exit 1
+fi
+grep -q "^line 2: .*FAIL" "$miss/check.txt" || { cat "$miss/check.txt"; echo "FAIL five uncorrectable strays fail other than listed"; exit 1; }
+echo "five uncorrectable strays in a row: FAIL on the next line, known miss"
+
 verilator --binary --timing -Wno-fatal -Wno-lint -Wno-style --top-module tb_enc8b10b \
   -Mdir "$out/obj_code" -o tb_enc8b10b rtl/common/enc8b10b.sv tb/output/tb_enc8b10b.sv > "$out/build_code.log" 2>&1 || { cat "$out/build_code.log"; exit 1; }
 python3 tb/output/code_check.py make "$out/characters.txt"
