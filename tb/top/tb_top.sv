@@ -73,6 +73,7 @@ module tb_top;
   logic [23:0] stream [8][$];
   longint symbol_count [8];
   real start_time [MAX_LINES];
+  real side_start [2][MAX_LINES];
   int lane_skew_ps [8];
   bit streams_ready = 1'b0;
 
@@ -125,6 +126,8 @@ module tb_top;
             symbol_count[lane] = bit_count / 10;
             if (entry[21:10] != 0 && edge_time + lane_skew_ps[lane] < start_time[entry[21:10] - 1])
               start_time[entry[21:10] - 1] = edge_time + lane_skew_ps[lane];
+            if (entry[21:10] != 0 && edge_time + lane_skew_ps[lane] < side_start[side][entry[21:10] - 1])
+              side_start[side][entry[21:10] - 1] = edge_time + lane_skew_ps[lane];
           end
           value = entry[bit_count % 10];
           if (value != (side == 0 ? left_lane[lane % 4] : right_lane[lane % 4])) begin
@@ -520,6 +523,22 @@ module tb_top;
   bit received [MAX_LINES];
   real departure_offset [MAX_LINES];
 
+  // Interval start by the majority rule: the earliest counted start of header. When
+  // one side has none, the other side's earliest is moved by the side offset of the
+  // last line with both sides, but only if the missing side was the earlier one then.
+  function automatic real interval_start(int number);
+    real offset;
+    bit both [MAX_LINES];
+    offset = 0.0;
+    for (int k = 0; k <= number; k++) begin
+      both[k] = side_start[0][k] < 1.0e29 && side_start[1][k] < 1.0e29;
+      if (both[k] && k < number) offset = side_start[0][k] - side_start[1][k];
+    end
+    if (both[number] || start_time[number] > 1.0e29) return start_time[number];
+    if (side_start[0][number] < 1.0e29) return side_start[0][number] - (offset > 0.0 ? offset : 0.0);
+    return side_start[1][number] + (offset < 0.0 ? offset : 0.0);
+  endfunction
+
   task automatic read_expected();
     int file, number, size, value, fields;
     string line, names;
@@ -749,7 +768,10 @@ module tb_top;
       received[number] = 1'b1;
       lines_done++;
       if (!expected_optional[number]) required_done++;
-      departure_offset[number] = departure - start_time[number];
+      departure_offset[number] = departure - interval_start(number);
+      if (interval_start(number) != start_time[number])
+        $display("line %0d: start moved by the side offset, %0.1f ns", number,
+                 (interval_start(number) - start_time[number]) / 1.0e3);
       line_window[number] = {line_data[4], line_data[5]};
       line_wire_ps[number] = $realtime - departure;
 
@@ -847,7 +869,11 @@ module tb_top;
     void'($value$plusargs("drift_period1=%f", drift_period_ps[1]));
     drift_period_ps[0] *= 1000.0;
     drift_period_ps[1] *= 1000.0;
-    for (int k = 0; k < MAX_LINES; k++) start_time[k] = 1.0e30;
+    for (int k = 0; k < MAX_LINES; k++) begin
+      start_time[k] = 1.0e30;
+      side_start[0][k] = 1.0e30;
+      side_start[1][k] = 1.0e30;
+    end
     build_code_table();
     read_expected();
     received_file = $fopen({case_dir, "/received.txt"}, "w");
