@@ -84,7 +84,8 @@ the SRAM port (``formal/murphi``), which were checked before that RTL was writte
        while a side is lost.
      - ``test_false_start_on_one_lane``, ``test_lost_side``,
        ``test_side_offset_holds_the_start_when_one_side_goes_quiet``. Control unit
-       testbench, false_soh and side_loss.
+       testbench, false_soh and side_loss. Top-level ``clock_loss`` and
+       ``clock_loss_left``, ``departure_offset``.
    * - R8
      - One rounding of a 17-bit IFFT mantissa near a 105.6 dB beam peak costs 0.2 to
        2.5 dB, beyond the 0.5 dB target.

@@ -172,7 +172,19 @@ which is enough.
 
 The offset between the two sides' stamps is tracked while both sides are live.
 While one side is lost the other side's stamps are corrected by that offset, so the
-loss does not move the start.
+loss does not move the start. The departure latency is measured from this
+corrected start. A check that measured it from the earliest start of header that
+arrived would see the departures move by the offset whenever the leading side is
+lost. In the top-level testbench the left side leads by 45 to 170 ns and the right
+side trails, so there only a loss of the left side brings the offset into play.
+
+The offset is the one seen at the last start with both sides, so it holds only
+while the two forwarded clocks keep their phase. Clocks of different frequency part
+by their difference times the time since that start, and the start moves by as much
+against the lost side's own timing. The testbench's sides are 50 ppm apart, 25 ns
+an interval, and its loss of the left side over four intervals moved the departures
+by up to 100 ns against the left side's timing (``tb/top/run.sh clock_loss``, commit
+96678c3).
 
 Upsets and error flags
 ----------------------
@@ -969,7 +981,8 @@ the right side's clock for 1,650 us (3.3 intervals), again 100 us in the next
 interval with a second stop 20 us after that return, and then 2 us into the
 following training pattern, while the lanes search. Each return is followed by a
 line that carries all four lanes again within two interval starts, against the
-ten allowed.
+ten allowed. The ``clock_loss_left`` case makes the same stops on the left side,
+which leads, so the starts of its lines without that side come from the side offset.
 
 SPI port
 ~~~~~~~~
