@@ -175,8 +175,9 @@ While one side is lost the other side's stamps are corrected by that offset, so 
 loss does not move the start. The departure latency is measured from this
 corrected start. A check that measured it from the earliest start of header that
 arrived would see the departures move by the offset whenever the leading side is
-lost. In the top-level testbench the left side leads by 45 to 170 ns and the right
-side trails, so there only a loss of the left side brings the offset into play.
+lost. In the top-level testbench the left side runs fast and leads, so there only a
+loss of the left side brings the offset into play (45 ns and 170 ns in the
+``clock_loss_left`` case).
 
 The offset is the one seen at the last start with both sides, so it holds only
 while the two forwarded clocks keep their phase. Clocks of different frequency part
