@@ -60,7 +60,7 @@ start, and how far a stale offset moves it. At 4e55b57, with the miss no longer
 listed, `bash tb/top/run.sh clock_loss` ended `39 passed, 0 failed` in 1,487 s of
 simulation wall time (both cases at 4.1 us/s). `JOBS=2 bash tb/top/run.sh short` on
 the same tree ended `101 passed, 0 failed` in 1,640 s, against 100 passed and the
-listed miss before. Its other cases spread their departures over 19.9 ns (short,
+listed miss in the CI run of 8acf54a. Its other cases spread their departures over 19.9 ns (short,
 resets, weights) and 15.1 ns (scrub). None of their lines lacks the left side, so the
 bench change leaves their starts as they were.
 
