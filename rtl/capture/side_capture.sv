@@ -26,14 +26,6 @@ module side_capture
   // the same edge and each word moves half a word clock before the word clock
   // takes it. The sequence runs on the forwarded clock itself, because it is
   // the only clock that keeps running while the word clock is stopped.
-  typedef enum logic [2:0] {
-    START_IDLE,
-    START_STOP,
-    START_RESET,
-    START_RELEASE,
-    START_RUN
-  } start_state_e;
-
   logic reset_seen;
 
   sync_bit reset_crossing (
@@ -43,52 +35,41 @@ module side_capture
     .out   (reset_seen)
   );
 
+  // One-hot phases of eight forwarded clocks each, from a seen reset through
+  // the stop, the divider reset and its release to the run, which lasts until
+  // the reset is gone. Every next state is a small function of registers, and
+  // no set or reset input of these registers is driven through logic, which
+  // keeps the sequence at the edge clock's rate. An upset that clears every
+  // phase returns to idle, and any extra phase runs out to idle.
   /* verilator lint_off PROCASSINIT */
-  start_state_e start_state = START_IDLE;
-  logic [2:0]   start_count = '0;
-  logic         edge_stop = 1'b0;
-  logic         divider_reset = 1'b0;
+  logic       start_idle = 1'b1;
+  logic       start_stop = 1'b0;
+  logic       start_reset = 1'b0;
+  logic       start_release = 1'b0;
+  logic       start_run = 1'b0;
+  logic [2:0] start_count = '0;
+  logic       start_wrap = 1'b0;
+  logic       edge_stop = 1'b0;
+  logic       divider_reset = 1'b0;
   /* verilator lint_on PROCASSINIT */
 
+  logic start_lost;
+
+  assign start_lost = !(start_idle || start_stop || start_reset || start_release || start_run);
+
   always_ff @(posedge forwarded_clock) begin
-    start_count <= start_count + 3'd1;
-    case (start_state)
-      START_IDLE:
-        if (reset_seen) begin
-          start_state <= START_STOP;
-          start_count <= '0;
-        end
+    start_idle    <= ((start_idle || start_run) && !reset_seen) || start_lost;
+    start_stop    <= (start_idle && reset_seen) || (start_stop && !start_wrap);
+    start_reset   <= (start_stop && start_wrap) || (start_reset && !start_wrap);
+    start_release <= (start_reset && start_wrap) || (start_release && !start_wrap);
+    start_run     <= (start_release && start_wrap) || (start_run && reset_seen);
 
-      START_STOP: begin
-        edge_stop <= 1'b1;
-        if (start_count == 3'd7)
-          start_state <= START_RESET;
-      end
+    // phase timer, held at zero while idle
+    start_count <= start_idle ? '0 : start_count + 3'd1;
+    start_wrap  <= !start_idle && start_count == 3'd6;
 
-      START_RESET: begin
-        divider_reset <= 1'b1;
-        if (start_count == 3'd7)
-          start_state <= START_RELEASE;
-      end
-
-      START_RELEASE: begin
-        divider_reset <= 1'b0;
-        if (start_count == 3'd7)
-          start_state <= START_RUN;
-      end
-
-      START_RUN: begin
-        edge_stop <= 1'b0;
-        if (!reset_seen)
-          start_state <= START_IDLE;
-      end
-
-      default: begin
-        edge_stop <= 1'b0;
-        divider_reset <= 1'b0;
-        start_state <= START_IDLE;
-      end
-    endcase
+    edge_stop     <= start_stop || (edge_stop && !start_run);
+    divider_reset <= start_reset || (divider_reset && !start_release);
   end
 
   // edge clock and word clock
