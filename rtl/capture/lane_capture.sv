@@ -327,7 +327,22 @@ module lane_capture
         fill <= 4'(fill_next);
     end
 
-  // decode
+  // decode, lookups in the first cycle and the disparity check in the second
+  logic       decode_valid;
+  logic       decode_realigned;
+  logic       decode_first_bit;
+
+  always_ff @(posedge word_clock)
+    if (reset || !trained) begin
+      decode_valid <= 1'b0;
+      decode_realigned <= 1'b0;
+      decode_first_bit <= 1'b0;
+    end else begin
+      decode_valid <= symbol_valid;
+      decode_realigned <= symbol_realigned;
+      decode_first_bit <= symbol_code[0];
+    end
+
   logic [7:0] decoded_data;
   logic       decoded_control;
   logic       decoded_code_error;
@@ -337,8 +352,9 @@ module lane_capture
 
   // a comma was sent at the disparity its first bit shows
   dec8b10b decoder (
+    .clock           (word_clock),
     .code            (symbol_code),
-    .disparity_in    (symbol_realigned ? symbol_code[0] : running_disparity),
+    .disparity_in    (decode_realigned ? decode_first_bit : running_disparity),
     .data            (decoded_data),
     .control         (decoded_control),
     .code_error      (decoded_code_error),
@@ -350,6 +366,7 @@ module lane_capture
   logic [7:0] byte_data;
   logic       byte_control;
   logic       byte_bad;
+  logic       soh_decoded;
 
   always_ff @(posedge word_clock)
     if (reset || !trained) begin
@@ -359,14 +376,20 @@ module lane_capture
       byte_control <= 1'b0;
       byte_bad <= 1'b0;
     end else begin
-      byte_valid <= symbol_valid;
-      if (symbol_valid) begin
+      byte_valid <= decode_valid;
+      if (decode_valid) begin
         running_disparity <= disparity_out;
         byte_bad <= decoded_code_error || decoded_disparity_error;
         byte_control <= decoded_control;
         byte_data <= decoded_code_error ? 8'h00 : decoded_data;
       end
     end
+
+  // The start of header is taken from the check cycle, so the toggle below
+  // leaves one cycle ahead of the byte register and keeps the latency that the
+  // interval stamps are built on.
+  assign soh_decoded = decode_valid && decoded_control && decoded_data == SYM_SOH &&
+                       !decoded_code_error && !decoded_disparity_error;
 
   // deframer
   typedef enum logic [1:0] {
@@ -554,7 +577,7 @@ module lane_capture
   /* verilator lint_on PROCASSINIT */
 
   always_ff @(posedge word_clock)
-    if (!reset && trained && soh_seen)
+    if (!reset && trained && soh_decoded)
       soh_state <= !soh_state;
 
   assign soh_toggle = soh_state;

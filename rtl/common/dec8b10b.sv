@@ -1,12 +1,15 @@
-// 8b/10b symbol decoder with running disparity
+// 8b/10b symbol decoder with running disparity, over two cycles
 //
-// The decoder is combinational. A code that no encoder can send gives
-// code_error, and a code that only the other running disparity can send gives
-// disparity_error. The running disparity out follows the received sub-blocks
-// even on errors, so the decoder resynchronizes after one bad symbol.
+// The first cycle looks up each sub-block on its own and registers what it
+// allows at either disparity. The second cycle joins the two with the running
+// disparity before the symbol into code_error (no encoder sends the code) and
+// disparity_error (only the other disparity sends it). The running disparity
+// out follows the received sub-blocks even on errors, so the decoder
+// resynchronizes after one bad symbol.
 module dec8b10b (
+  input  logic       clock,
   input  logic [9:0] code,            // bit 0 is a, first on the line
-  input  logic       disparity_in,    // 1 for positive
+  input  logic       disparity_in,    // 1 for positive, before the registered symbol
   output logic [7:0] data,
   output logic       control,
   output logic       code_error,
@@ -95,38 +98,34 @@ module dec8b10b (
       default:                                              begin six_plus = 1'b0; six_minus = 1'b0; end
     endcase
 
-  // 4b sub-block. K28 after 110000 sends the complement of its form after 001111.
-  logic [3:0] four_decoded;
-  logic [2:0] high;
+  // 4b sub-block, looked up as sent and complemented, because K28 after
+  // 110000 sends the complement of its form after 001111
+  function automatic logic [2:0] four_value(input logic [3:0] bits);
+    case (bits)
+      4'b1001:          return 3'd1;
+      4'b0101:          return 3'd2;
+      4'b1100, 4'b0011: return 3'd3;
+      4'b1101, 4'b0010: return 3'd4;
+      4'b1010:          return 3'd5;
+      4'b0110:          return 3'd6;
+      4'b1110, 4'b0001: return 3'd7;
+      4'b0111, 4'b1000: return 3'd7;
+      default:          return 3'd0;
+    endcase
+  endfunction
+
+  // every 4b form is sent but 0000 and 1111
   logic       four_valid;
   logic       primary7;
   logic       alternate7;
   logic       four_plus;
   logic       four_minus;
 
-  assign four_decoded = (k28 && six[5]) ? ~four : four;
-
-  always_comb begin
-    high = 3'd0;
-    four_valid = 1'b1;
-    primary7 = 1'b0;
-    alternate7 = 1'b0;
-    case (four_decoded)
-      4'b1011, 4'b0100: high = 3'd0;
-      4'b1001:          high = 3'd1;
-      4'b0101:          high = 3'd2;
-      4'b1100, 4'b0011: high = 3'd3;
-      4'b1101, 4'b0010: high = 3'd4;
-      4'b1010:          high = 3'd5;
-      4'b0110:          high = 3'd6;
-      4'b1110, 4'b0001: begin high = 3'd7; primary7 = 1'b1; end
-      4'b0111, 4'b1000: begin high = 3'd7; alternate7 = 1'b1; end
-      default:          four_valid = 1'b0;
-    endcase
-  end
-
-  assign four_plus  = (four == 4'b1110 || four == 4'b1101 || four == 4'b1011 || four == 4'b0111 || four == 4'b1111);
-  assign four_minus = (four == 4'b0001 || four == 4'b0010 || four == 4'b0100 || four == 4'b1000 || four == 4'b0000);
+  assign four_valid    = four != 4'b0000 && four != 4'b1111;
+  assign primary7      = four == 4'b1110 || four == 4'b0001;
+  assign alternate7    = four == 4'b0111 || four == 4'b1000;
+  assign four_plus     = four == 4'b1110 || four == 4'b1101 || four == 4'b1011 || four == 4'b0111 || four == 4'b1111;
+  assign four_minus    = four == 4'b0001 || four == 4'b0010 || four == 4'b0100 || four == 4'b1000 || four == 4'b0000;
 
   // Running disparity. A sub-block that leans ends at its own sign, 000111 and
   // 0011 end positive, 111000 and 1100 end negative, the rest keep it.
@@ -140,54 +139,91 @@ module dec8b10b (
   assign ends_plus4  = four_plus || four == 4'b0011;
   assign ends_minus4 = four_minus || four == 4'b1100;
 
-  logic middle_here;
-  logic middle_other;
-
-  assign middle_here  = ends_plus6 || (disparity_in && !ends_minus6);
-  assign middle_other = ends_plus6 || (!disparity_in && !ends_minus6);
-  assign disparity_out = ends_plus4 || (middle_here && !ends_minus4);
-
   // A sub-block that leans the same way as the running disparity, or the
   // balanced form kept for the other disparity, is never sent.
   logic six_fits_plus;
   logic six_fits_minus;
   logic four_fits_plus;
   logic four_fits_minus;
-  logic structure_plus;
-  logic structure_minus;
 
   assign six_fits_plus   = !(six_plus || six == 6'b111000);
   assign six_fits_minus  = !(six_minus || six == 6'b000111);
   assign four_fits_plus  = !(four_plus || four == 4'b1100);
   assign four_fits_minus = !(four_minus || four == 4'b0011);
 
-  // the alternate x.7 is sent exactly where the primary one would make a run of five
-  always_comb
-    if (k28) begin
-      structure_plus = !primary7;
-      structure_minus = !primary7;
-    end else if (alternate7) begin
-      structure_plus = alternate_low || control_seven;
-      structure_minus = alternate_high || control_seven;
-    end else begin
-      structure_plus = !(primary7 && alternate_low);
-      structure_minus = !(primary7 && alternate_high);
-    end
+  // Lookup register. Every entry depends on one sub-block only, and the
+  // checks that need both wait for the second cycle.
+  logic [4:0] low_held;
+  logic [2:0] high_plain;
+  logic [2:0] high_inverted;
+  logic       six_legal_plus;
+  logic       six_legal_minus;
+  logic       four_legal_plus;
+  logic       four_legal_minus;
+  logic       six_ends_plus;
+  logic       six_ends_minus;
+  logic       four_ends_plus;
+  logic       four_ends_minus;
+  logic       k28_held;
+  logic       k28_inverted;
+  logic       primary_plus;
+  logic       primary_minus;
+  logic       control_seven_held;
+  logic       primary7_held;
+  logic       alternate7_held;
 
+  always_ff @(posedge clock) begin
+    low_held           <= low;
+    high_plain         <= four_value(four);
+    high_inverted      <= four_value(~four);
+    six_legal_plus     <= six_valid && six_fits_plus;
+    six_legal_minus    <= six_valid && six_fits_minus;
+    four_legal_plus    <= four_valid && four_fits_plus;
+    four_legal_minus   <= four_valid && four_fits_minus;
+    six_ends_plus      <= ends_plus6;
+    six_ends_minus     <= ends_minus6;
+    four_ends_plus     <= ends_plus4;
+    four_ends_minus    <= ends_minus4;
+    k28_held           <= k28;
+    k28_inverted       <= k28 && six[5];
+    primary_plus       <= k28 || alternate_low;
+    primary_minus      <= k28 || alternate_high;
+    control_seven_held <= control_seven;
+    primary7_held      <= primary7;
+    alternate7_held    <= alternate7;
+  end
+
+  // The alternate x.7 is sent exactly where the primary one would make a run
+  // of five. After K28 and the x that need the alternate the primary form is
+  // wrong, after x = 23, 27, 29 and 30 both forms are sent, and after the rest
+  // the alternate form is wrong.
+  logic four_sent_plus;
+  logic four_sent_minus;
+
+  assign four_sent_plus  = four_legal_plus &&
+                           (primary_plus ? !primary7_held : control_seven_held || !alternate7_held);
+  assign four_sent_minus = four_legal_minus &&
+                           (primary_minus ? !primary7_held : control_seven_held || !alternate7_held);
+
+  // disparity check
+  logic middle_here;
+  logic middle_other;
   logic sent_here;
   logic sent_other;
 
-  assign sent_here = six_valid && four_valid &&
-                     (disparity_in ? six_fits_plus : six_fits_minus) &&
-                     (middle_here ? four_fits_plus && structure_plus : four_fits_minus && structure_minus);
-  assign sent_other = six_valid && four_valid &&
-                      (disparity_in ? six_fits_minus : six_fits_plus) &&
-                      (middle_other ? four_fits_plus && structure_plus : four_fits_minus && structure_minus);
+  assign middle_here  = six_ends_plus || (disparity_in && !six_ends_minus);
+  assign middle_other = six_ends_plus || (!disparity_in && !six_ends_minus);
+  assign disparity_out = four_ends_plus || (middle_here && !four_ends_minus);
+
+  assign sent_here  = (disparity_in ? six_legal_plus : six_legal_minus) &&
+                      (middle_here ? four_sent_plus : four_sent_minus);
+  assign sent_other = (disparity_in ? six_legal_minus : six_legal_plus) &&
+                      (middle_other ? four_sent_plus : four_sent_minus);
 
   // a code that only the other disparity sends is a disparity error
   assign code_error      = !sent_here && !sent_other;
   assign disparity_error = !sent_here && sent_other;
-  assign control = k28 || (alternate7 && control_seven);
-  assign data = {high, low};
+  assign control = k28_held || (alternate7_held && control_seven_held);
+  assign data = {k28_inverted ? high_inverted : high_plain, low_held};
 
 endmodule

@@ -4,6 +4,7 @@ module dec8b10b_tb;
 
   // {disparity in, code, code error, disparity error, control, data, disparity out, 0}
   logic [23:0] vectors [0:2047];
+  logic        clock = 1'b0;
   logic [9:0]  code;
   logic        disparity_in;
   logic [7:0]  data;
@@ -33,7 +34,11 @@ module dec8b10b_tb;
         misses++;
         continue;
       end
-      {disparity_in, code} = vector[23:13];
+      // the code takes the lookup cycle, the disparity joins in the check cycle
+      code = vector[22:13];
+      #1 clock = 1'b1;
+      #1 clock = 1'b0;
+      disparity_in = vector[23];
       #1;
       checked++;
       if (code_error !== vector[12] || disparity_error !== vector[11] || disparity_out !== vector[1] ||

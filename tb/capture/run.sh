@@ -69,7 +69,7 @@ verilator --binary --timing -j 2 -Wno-fatal -Wno-WIDTH --timescale 1ps/1ps -Mdir
 for case in traffic retrain min_training edge_on_tap edge_jitter search_slowest search_spread; do
   expect pass "side_$case" "$out/side_obj/side_capture_tb" +cases=tests/cases/capture/$case
 done
-for plant in header sample crc violation framing poison training centre activity soh; do
+for plant in header sample crc violation framing poison training centre activity soh latency; do
   expect fail "side_$plant" "$out/side_obj/side_capture_tb" +cases=tests/cases/capture/traffic +plant=$plant
 done
 expect fail side_search "$out/side_obj/side_capture_tb" +cases=tests/cases/capture/search_slowest +plant=search

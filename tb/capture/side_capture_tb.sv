@@ -71,6 +71,21 @@ module side_capture_tb;
   int          reset_stop;
   logic        clock_stopped = 1'b0;
 
+  // K27.7 at either disparity, bit a in bit 0
+  localparam logic [9:0] SOH_NEGATIVE = 10'h05B;
+  localparam logic [9:0] SOH_POSITIVE = 10'h3A4;
+
+  // The span of 6.4 ns comes from the two positions of a symbol end in a
+  // word and from the sampling phase. A header takes one word clock
+  // (8,332 ps) longer than its toggle, for the decoder's lookup cycle.
+  localparam longint SOH_LATENCY_MIN_PS    = 38_000;
+  localparam longint SOH_LATENCY_MAX_PS    = 45_000;
+  localparam longint HEADER_LATENCY_MIN_PS = SOH_LATENCY_MIN_PS + 4 * BIT_PS;
+  localparam longint HEADER_LATENCY_MAX_PS = SOH_LATENCY_MAX_PS + 4 * BIT_PS;
+
+  longint header_latency_min = HEADER_LATENCY_MIN_PS;
+  longint header_latency_max = HEADER_LATENCY_MAX_PS;
+
   int misses;
   int checks;
 
@@ -184,6 +199,10 @@ module side_capture_tb;
       expected_poisoned[3][frame_offset[3][2] + 10] = 1'b0;
     else if (plant == "search")
       search_words = 100;
+    else if (plant == "latency") begin
+      header_latency_min -= 4 * BIT_PS;
+      header_latency_max -= 4 * BIT_PS;
+    end
   endtask
 
   // forwarded clock, edge aligned with the data at the transmitter, held low while stopped
@@ -304,6 +323,61 @@ module side_capture_tb;
         end
       end
     end
+
+  // Latency from the line. A start-of-header toggle is timed from the end of
+  // the last bit of its K27.7 behind the lane's delay, and a header from the
+  // end of its last byte, twelve symbols later.
+  longint soh_latency_low [LANES];
+  longint soh_latency_high [LANES];
+  longint header_latency_low [LANES];
+  longint header_latency_high [LANES];
+
+  function automatic longint symbol_end(input int lane, input int symbol);
+    return bit_time(lane, 10 * longint'(symbol) + 10) + 25 * longint'(delay_tap[lane]);
+  endfunction
+
+  function automatic int last_soh(input int lane, input longint now, input int offset);
+    int found;
+    found = -1;
+    for (int index = 0; index + offset < symbol_count[lane]; index++)
+      if ((symbols[lane][index] == SOH_NEGATIVE || symbols[lane][index] == SOH_POSITIVE) &&
+          symbol_end(lane, index + offset) <= now)
+        found = index;
+    return found;
+  endfunction
+
+  for (genvar lane = 0; lane < LANES; lane++) begin : latency
+    initial begin
+      soh_latency_low[lane] = 64'h7FFF_FFFF_FFFF;
+      soh_latency_high[lane] = 0;
+      header_latency_low[lane] = 64'h7FFF_FFFF_FFFF;
+      header_latency_high[lane] = 0;
+    end
+
+    always @(soh_toggle[lane])
+      if (started) begin
+        int found;
+        longint delay;
+        found = last_soh(lane, $time, 0);
+        if (found >= 0) begin
+          delay = $time - symbol_end(lane, found);
+          if (delay < soh_latency_low[lane]) soh_latency_low[lane] = delay;
+          if (delay > soh_latency_high[lane]) soh_latency_high[lane] = delay;
+        end
+      end
+
+    always @(posedge header_valid[lane])
+      if (started) begin
+        int found;
+        longint delay;
+        found = last_soh(lane, $time, HEADER_BYTES);
+        if (found >= 0) begin
+          delay = $time - symbol_end(lane, found + HEADER_BYTES);
+          if (delay < header_latency_low[lane]) header_latency_low[lane] = delay;
+          if (delay > header_latency_high[lane]) header_latency_high[lane] = delay;
+        end
+      end
+  end
 
   // checks
   task automatic check_counts(input string when, input int lane, input int violations, input int framing);
@@ -455,6 +529,17 @@ module side_capture_tb;
       if (soh_toggles[lane] != received_count[lane] + expected_broken[lane])
         miss($sformatf("lane %0d: %0d start-of-header toggles for %0d headers and %0d broken ones", lane,
                        soh_toggles[lane], received_count[lane], expected_broken[lane]));
+      checks++;
+      if (soh_latency_low[lane] > soh_latency_high[lane] || header_latency_low[lane] > header_latency_high[lane])
+        miss($sformatf("lane %0d: no start of header or header was timed", lane));
+      else if (soh_latency_low[lane] < SOH_LATENCY_MIN_PS || soh_latency_high[lane] > SOH_LATENCY_MAX_PS ||
+               header_latency_low[lane] < header_latency_min || header_latency_high[lane] > header_latency_max)
+        miss($sformatf("lane %0d: start of header %0d to %0d ps and header %0d to %0d ps after the line, limits %0d to %0d and %0d to %0d ps",
+                       lane, soh_latency_low[lane], soh_latency_high[lane], header_latency_low[lane],
+                       header_latency_high[lane], SOH_LATENCY_MIN_PS, SOH_LATENCY_MAX_PS, header_latency_min,
+                       header_latency_max));
+      $display("lane %0d: start of header %0d to %0d ps, header %0d to %0d ps after the line", lane,
+               soh_latency_low[lane], soh_latency_high[lane], header_latency_low[lane], header_latency_high[lane]);
       $display("lane %0d: trained at %0t, %0d word clocks after the reset, tap %0d, %0d ps from centre, %0d frames",
                lane, trained_time[lane], trained_cycle[lane] - released_cycle, delay_tap[lane],
                centre_error(lane, 10 * longint'(symbol_count[lane])), received_count[lane]);
