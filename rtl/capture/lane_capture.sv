@@ -78,14 +78,23 @@ module lane_capture
     .Q3      (iddr_bits[0])
   );
 
-  // word register, oldest bit in bit 3
+  // Word register, oldest bit in bit 3. The checks that the search makes on
+  // each word are made on the way in and registered with it.
   logic [3:0] word;
+  logic       word_alternates;
+  logic       word_repeats;
+  logic       retrain;
 
   always_ff @(posedge word_clock)
-    if (reset)
+    if (reset) begin
       word <= '0;
-    else
+      word_alternates <= 1'b0;
+      word_repeats <= 1'b1;
+    end else begin
       word <= iddr_bits;
+      word_alternates <= iddr_bits == 4'b1010 || iddr_bits == 4'b0101;
+      word_repeats <= iddr_bits == (retrain ? 4'b0000 : word);
+    end
 
   // deskew search
   typedef enum logic [2:0] {
@@ -109,25 +118,37 @@ module lane_capture
   logic       reference_phase;
   logic       reference_valid;
   logic       word_clean;
-  logic [3:0] word_previous;
-  logic       retrain;
 
-  assign word_clean = (word == 4'b1010 || word == 4'b0101) && (clean_count == 2'd0 || word == word_previous);
+  assign word_clean = word_alternates && (clean_count == 2'd0 || word_repeats);
 
   // observation results
   logic window_done;
   logic timed_out;
   logic same_phase;
-  logic coarse_fits;
   logic centre_below;
 
   assign window_done = word_clean && clean_count == 2'(WINDOW_WORDS - 1);
   assign timed_out   = !waiting && watch_count == 4'(TIMEOUT_WORDS - 1);
   assign same_phase  = word[3] == reference_phase;
-  assign coarse_fits = tap <= TAP_LAST - 7'(COARSE_TAPS);
+
+  // The tap compares are registered. Only an observation reads them, and the
+  // tap has not moved in the settling cycles before it.
+  logic tap_past_sweep;
+  logic tap_at_last;
+  logic coarse_fits;
+  logic tap_from_centre;
+  logic tap_from_below_centre;
+
+  always_ff @(posedge word_clock) begin
+    tap_past_sweep <= tap > SWEEP_LAST;
+    tap_at_last <= tap == TAP_LAST;
+    coarse_fits <= tap <= TAP_LAST - 7'(COARSE_TAPS);
+    tap_from_centre <= tap >= 7'(HALF_BIT_TAPS);
+    tap_from_below_centre <= tap >= 7'(HALF_BIT_TAPS - 1);
+  end
 
   // The edge is the probe, which is this tap or, while verifying, the next.
-  assign centre_below = verifying ? tap >= 7'(HALF_BIT_TAPS - 1) : tap >= 7'(HALF_BIT_TAPS);
+  assign centre_below = verifying ? tap_from_below_centre : tap_from_centre;
 
   always_ff @(posedge word_clock)
     if (reset || retrain) begin
@@ -146,11 +167,9 @@ module lane_capture
       watch_count <= '0;
       reference_phase <= 1'b0;
       reference_valid <= 1'b0;
-      word_previous <= '0;
     end else begin
       delay_loadn <= 1'b1;
       delay_move <= 1'b0;
-      word_previous <= word;
       case (train_state)
         TRAIN_LOAD: begin
           tap <= '0;
@@ -183,7 +202,7 @@ module lane_capture
           else if (!window_done)
             clean_count <= clean_count + 2'd1;
 
-          if (window_done && !reference_valid && tap > SWEEP_LAST) begin
+          if (window_done && !reference_valid && tap_past_sweep) begin
             delay_loadn <= 1'b0;
             train_state <= TRAIN_LOAD;
           end else if (window_done && (!reference_valid || waiting || (!verifying && same_phase))) begin
@@ -192,7 +211,7 @@ module lane_capture
             reference_valid <= 1'b1;
             verifying <= 1'b0;
             waiting <= 1'b0;
-            if (tap == TAP_LAST) begin
+            if (tap_at_last) begin
               delay_loadn <= 1'b0;
               train_state <= TRAIN_LOAD;
             end else begin
@@ -264,7 +283,6 @@ module lane_capture
   logic [4:0]  fill_next;
   logic        aligned;
   logic        realign_allowed;
-  logic [3:0]  comma_at;
   logic [9:0]  symbol_code;
   logic        symbol_valid;
   logic        symbol_realigned;
@@ -280,12 +298,33 @@ module lane_capture
     return code;
   endfunction
 
+  // The comma search runs one word ahead, on the history as it will stand in
+  // the next cycle, so that the symbol select starts from registers. A cleared
+  // history holds no comma, so the search is cleared with it.
+  logic [12:0] history_ahead;
+  logic [3:0]  comma_ahead;
+  logic        comma_found;
+  logic [1:0]  comma_position;
+
+  assign history_ahead = {history_next[8:0], iddr_bits};
+
   always_comb
     for (int position = 0; position < 4; position++) begin
       logic [6:0] candidate;
       for (int k = 0; k < 7; k++)
-        candidate[k] = history_next[position + 9 - k];
-      comma_at[position] = (candidate == 7'b1111100) || (candidate == 7'b0000011);
+        candidate[k] = history_ahead[position + 9 - k];
+      comma_ahead[position] = (candidate == 7'b1111100) || (candidate == 7'b0000011);
+    end
+
+  always_ff @(posedge word_clock)
+    if (reset || !trained) begin
+      comma_found <= 1'b0;
+      comma_position <= '0;
+    end else begin
+      comma_found <= comma_ahead != 4'b0000;
+      for (int position = 3; position >= 0; position--)
+        if (comma_ahead[position])
+          comma_position <= 2'(position);
     end
 
   // one symbol select serves both the realignment and the running gearbox
@@ -293,16 +332,9 @@ module lane_capture
   logic       symbol_ready;
   logic [1:0] symbol_at;
 
-  assign realign      = realign_allowed && comma_at != 4'b0000;
+  assign realign      = realign_allowed && comma_found;
   assign symbol_ready = realign || fill_next >= 5'd10;
-
-  always_comb begin
-    symbol_at = 2'(fill_next - 5'd10);
-    if (realign)
-      for (int position = 3; position >= 0; position--)
-        if (comma_at[position])
-          symbol_at = 2'(position);
-  end
+  assign symbol_at    = realign ? comma_position : 2'(fill_next - 5'd10);
 
   always_ff @(posedge word_clock)
     if (reset || !trained) begin
@@ -366,22 +398,28 @@ module lane_capture
   logic [7:0] byte_data;
   logic       byte_control;
   logic       byte_bad;
+  logic       byte_code_error;
+  logic       byte_soh;
   logic       soh_decoded;
 
   always_ff @(posedge word_clock)
     if (reset || !trained) begin
       running_disparity <= 1'b0;
+      byte_soh <= 1'b0;
       byte_valid <= 1'b0;
       byte_data <= '0;
       byte_control <= 1'b0;
       byte_bad <= 1'b0;
+      byte_code_error <= 1'b0;
     end else begin
       byte_valid <= decode_valid;
+      byte_soh <= soh_decoded;
       if (decode_valid) begin
         running_disparity <= disparity_out;
         byte_bad <= decoded_code_error || decoded_disparity_error;
+        byte_code_error <= decoded_code_error;
         byte_control <= decoded_control;
-        byte_data <= decoded_code_error ? 8'h00 : decoded_data;
+        byte_data <= decoded_data;
       end
     end
 
@@ -411,7 +449,7 @@ module lane_capture
   logic         window_poisoned;
   logic         held_valid;
   iq12_t        held_sample;
-  logic         held_poisoned;
+  logic [1:0]   held_parity;
   logic         held_first;
   logic [3:0]   window_violations;
   logic         good_control;
@@ -426,12 +464,13 @@ module lane_capture
 
   assign realign_allowed = (frame_state == FRAME_HUNT) || !aligned;
   assign good_control = byte_valid && byte_control && !byte_bad;
-  assign soh_seen = good_control && byte_data == SYM_SOH;
+  assign soh_seen = byte_soh;
   assign sod_seen = good_control && byte_data == SYM_SOD;
   assign eof_seen = good_control && byte_data == SYM_EOF;
 
-  // a bad control symbol inside the window stands as a zero byte
-  assign data_byte = byte_control ? 8'h00 : byte_data;
+  // A symbol that is no code, or a bad control symbol, stands as a zero byte
+  // inside the window. Everywhere else a bad byte is not read.
+  assign data_byte = (byte_control || byte_code_error) ? 8'h00 : byte_data;
 
   // CRC-16/CCITT-FALSE, one byte a step
   function automatic logic [15:0] crc_step(input logic [15:0] value, input logic [7:0] data);
@@ -441,6 +480,14 @@ module lane_capture
   endfunction
 
   assign crc_next = crc_step(crc, byte_data);
+
+  // A step gives {crc[7:0], 8'h00} ^ T(crc[15:8] ^ byte), and the low half of
+  // T is zero only for a zero argument. The step therefore clears the register
+  // exactly when the byte equals the high half and the low half is zero, which
+  // is a much shallower check than crc_next == 0.
+  logic crc_clears;
+
+  assign crc_clears = byte_data == crc[15:8] && crc[7:0] == 8'h00;
 
   assign new_sample.i = {sample_bytes[15:8], sample_bytes[7:4]};
   assign new_sample.q = {sample_bytes[3:0], data_byte};
@@ -467,13 +514,12 @@ module lane_capture
       window_poisoned <= 1'b0;
       held_valid <= 1'b0;
       held_sample <= '0;
-      held_poisoned <= 1'b0;
+      held_parity <= '0;
       held_first <= 1'b0;
       window_violations <= '0;
       header <= '0;
       header_valid <= 1'b0;
       header_crc_ok <= 1'b0;
-      sample <= '0;
       sample_valid <= 1'b0;
     end else if (!trained) begin
       frame_state <= FRAME_HUNT;
@@ -496,17 +542,13 @@ module lane_capture
       // sample leaves with both parity bits inverted, so the mark travels with
       // it through the clock-crossing FIFO and fails the parity check there.
       if (held_valid && (sample_done || window_end || soh_seen)) begin
-        sample.first <= held_first;
-        sample.last <= window_end || soh_seen;
-        sample.sample <= held_sample;
-        sample.parity <= {^held_sample.i, ^held_sample.q} ^ {2{held_poisoned}};
         sample_valid <= 1'b1;
         held_valid <= 1'b0;
       end
 
       if (sample_done) begin
         held_sample <= new_sample;
-        held_poisoned <= sample_poisoned || byte_bad || window_poisoned;
+        held_parity <= {^new_sample.i, ^new_sample.q} ^ {2{sample_poisoned || byte_bad || window_poisoned}};
         held_first <= (sample_count == '0);
         held_valid <= !window_end;
         sample_count <= sample_count + 13'd1;
@@ -539,8 +581,8 @@ module lane_capture
               if (header_count == 4'(HEADER_BYTES - 1)) begin
                 header <= header_shift;
                 header_valid <= 1'b1;
-                header_crc_ok <= (crc_next == 16'h0000);
-                window_poisoned <= (crc_next != 16'h0000);
+                header_crc_ok <= crc_clears;
+                window_poisoned <= !crc_clears;
                 frame_state <= FRAME_START;
               end
             end
@@ -570,6 +612,19 @@ module lane_capture
         endcase
     end
 
+  // The output word loads in every cycle and only sample_valid marks it, so
+  // the wide register at the FIFO boundary needs no enable and can sit away
+  // from the deframer.
+  always_ff @(posedge word_clock)
+    if (reset)
+      sample <= '0;
+    else begin
+      sample.first <= held_first;
+      sample.last <= window_end || soh_seen;
+      sample.sample <= held_sample;
+      sample.parity <= held_parity;
+    end
+
   // The toggle is never reset, because a reset that cleared it would look
   // like one more start of header to the side that watches it.
   /* verilator lint_off PROCASSINIT */
@@ -583,8 +638,10 @@ module lane_capture
   assign soh_toggle = soh_state;
 
   // Error counts are the only state kept from window to window. They wrap,
-  // and the reader takes differences.
+  // and the reader takes differences. A framing error is counted one cycle
+  // after it is seen, which keeps its wide decision out of the counter's enable.
   logic framing_error;
+  logic framing_error_seen;
 
   assign framing_error = trained && (
       (soh_seen && frame_state != FRAME_HUNT) ||
@@ -596,10 +653,12 @@ module lane_capture
     if (reset) begin
       code_violations <= '0;
       framing_errors <= '0;
+      framing_error_seen <= 1'b0;
     end else begin
+      framing_error_seen <= framing_error;
       if (byte_valid && byte_bad)
         code_violations <= code_violations + 16'd1;
-      if (framing_error)
+      if (framing_error_seen)
         framing_errors <= framing_errors + 16'd1;
     end
 
