@@ -304,6 +304,48 @@ sequences after the one in which the reset ends. At 64 symbols a gap the capture
 testbench saw every skew of the sweep lock within 1,094 word clocks and deliver its
 first whole frame in the fourth interval after its reset.
 
+Word alignment and decode
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+A locked lane cuts its 4-bit words into 10-bit symbols in a gearbox that keeps the
+bits not yet used. While the deframer hunts for a start of header, and before the
+first comma, a comma (the ``0011111`` or ``1100000`` that opens K28.1, K28.5 and
+K28.7) sets the symbol boundary. We run the comma search one word ahead, on the
+deserializer's output, and register its result, so the symbol select starts from
+registers and the search adds no cycle.
+
+The 8b/10b decode takes two word clocks. In the first, each sub-block is looked up
+on its own: its value, whether it may follow a positive or a negative running
+disparity, the disparity it ends at, and for the 6b block the class that decides
+which x.7 form may follow it. The second cycle joins the two halves with the
+running disparity before the symbol into the byte, the code error, the disparity
+error and the running disparity after the symbol. A symbol that no encoder sends
+stands as a zero byte in its sample.
+
+The start-of-header toggle is taken from the second decode cycle, one word clock
+ahead of the byte register that feeds the deframer. Its latency is therefore the
+same as with a one-cycle decode, and the interval stamps and the departure do not
+move. Every other output passes the byte register, so a header, for example, is
+marked one word clock (8.33 ns) later after its last byte than the toggle flips
+after its start of header. Timed from the end of the last bit of the symbol behind
+the lane's delay, the capture testbench holds every lane in every case to these
+limits:
+
+=====================  ===============================  ============
+Output                 Timed from                       Latency (ns)
+=====================  ===============================  ============
+``soh_toggle`` flips   K27.7, start of header           38.0 to 45.0
+``header_valid``       last header byte                 46.3 to 53.3
+=====================  ===============================  ============
+
+The spread comes from the two places in a word where a symbol can end and from the
+sampling phase.
+
+The output word of a lane is loaded in every cycle and marked only by
+``sample_valid``. It is the register at the boundary to the capture FIFO of the
+corner turn and has no enable, so it can be placed towards the FIFO without
+taking the deframer's decisions along.
+
 Loss of a capture clock
 -----------------------
 
