@@ -379,6 +379,28 @@ module side_capture_tb;
       end
   end
 
+  // The lane registers its tap compares every cycle and reads them only while
+  // it observes, which always follows settling cycles at the same tap. Every
+  // observing cycle checks them against the tap.
+  int stale_compares = 0;
+
+  for (genvar lane = 0; lane < LANES; lane++) begin : compares
+    always @(posedge word_clock) begin
+      logic [6:0] tap;
+      logic [4:0] expected;
+      tap = dut.lanes[lane].capture.tap;
+      expected = {tap > dut.lanes[lane].capture.SWEEP_LAST, tap == dut.lanes[lane].capture.TAP_LAST,
+                  int'(tap) <= dut.lanes[lane].capture.TAP_LAST - dut.lanes[lane].capture.COARSE_TAPS,
+                  int'(tap) >= dut.lanes[lane].capture.HALF_BIT_TAPS,
+                  int'(tap) >= dut.lanes[lane].capture.HALF_BIT_TAPS - 1};
+      if (dut.lanes[lane].capture.train_state == dut.lanes[lane].capture.TRAIN_OBSERVE &&
+          {dut.lanes[lane].capture.tap_past_sweep, dut.lanes[lane].capture.tap_at_last,
+           dut.lanes[lane].capture.coarse_fits, dut.lanes[lane].capture.tap_from_centre,
+           dut.lanes[lane].capture.tap_from_below_centre} != expected)
+        stale_compares++;
+    end
+  end
+
   // checks
   task automatic check_counts(input string when, input int lane, input int violations, input int framing);
     checks++;
@@ -551,6 +573,9 @@ module side_capture_tb;
         miss($sformatf("lane %0d lost its training %0d times, expected %0d", lane, retrains[lane],
                        expected_retrains[lane]));
     end
+    checks++;
+    if (stale_compares != 0)
+      miss($sformatf("registered tap compares disagree with the tap in %0d observing cycles", stale_compares));
     checks++;
     if (unknown_cycles != 0)
       miss($sformatf("unknown control outputs in %0d word clocks", unknown_cycles));
