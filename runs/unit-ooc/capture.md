@@ -1,0 +1,147 @@
+# Capture side at 160 / 320 MHz, out of context
+
+One `side_capture` is synthesized and placed on the board plan's left-side pins in
+its harness, with the forwarded clock at 320 MHz, a third above the 240 MHz edge
+clock. nextpnr derives the word clock through the CLKDIVF at 160 MHz. The runs were
+made with `LPF=<copy> bash tb/capture/synth.sh 1 2`, where `<copy>` is
+`tb/capture/side_capture_fit.lpf` with `FREQUENCY PORT "forwarded_clock" 320 MHZ`.
+The tools are those of `runs/unit-ooc/README.md` (Yosys 0.69, nextpnr-ecp5 0.11.1),
+with every placer and router setting the script's own. The decisive run is at
+cda4a06.
+
+## Results
+
+| Commit | Seed | Word clock (MHz) | Edge clock (MHz) | Hold | LUT4 | FF |
+| --- | --- | --- | --- | --- | --- | --- |
+| 0275e3e (`runs/unit-ooc/README.md`) | 1 | 132.2 | 284.7 | met | 1,818 | 1,583 |
+| 0275e3e (`runs/unit-ooc/README.md`) | 2 | 141.2 | 302.5 | met | | |
+| 96678c3 | 1 | 130.5 | 293.8 | met | 1,825 | 1,584 |
+| 96678c3 | 2 | 132.2 | 305.2 | met | | |
+| cda4a06 | 1 | 170.3 | 634.1 | met | 1,765 | 1,735 |
+| cda4a06 | 2 | 165.8 | 551.3 | met | | |
+
+Both clocks now meet their targets of 160 and 320 MHz on both seeds, and the script
+ends with `PASS synth`. The counts are Yosys's for the side without its harness.
+Each lane gained 38 flip-flops, most of them the decoder's lookup register.
+
+## Edge clock
+
+At 96678c3 the edge clock ended in the start-up sequence of the clock divider.
+Yosys had turned the state register's case statement into a synchronous reset, and
+its set/reset input came from the reset crossing through four LUTs:
+
+```
+side.start_count -> side.start_state (LSR): 3.40 ns, 1.40 ns logic, 2.00 ns routing, 11 steps (96678c3, seed 1)
+```
+
+The sequence is now one register for each phase (idle, stop, divider reset,
+release, run), each with a next state of one or two LUTs, and the end of a phase is
+registered a cycle ahead. The only set/reset input left is that of the phase
+timer, which comes straight from the idle register. The edges on which the stop
+and the divider reset change are those of the old sequence, so the capture
+testbench passes without change. A register left without any phase after an upset
+returns to idle. The worst edge clock path at cda4a06 is now 1.58 ns, from
+`start_release` through two LUTs into `start_idle`.
+
+## Word clock
+
+At 96678c3 the word clock ended in the 8b/10b decode, from the symbol register
+through the disparity and control decode into `byte_data`, seven or eight LUT
+levels. We split the decode over two cycles. The decoder's first cycle registers a
+lookup of each sub-block on its own, and the second joins them with the running
+disparity. A first split that registered the legality of both sub-blocks together
+left most of the depth in its first cycle, where Yosys again built a synchronous
+reset from the lookup's default. The checks that need both halves (the x.7 form
+after the 6b class, the K28 complement of the 4b block) therefore moved into the
+second cycle.
+
+That alone did not meet 160 MHz. ABC maps for the deepest cone of the side and then
+lets every other cone grow to the same depth, and the lane still had cones of six
+and seven levels, so the decoder was mapped just as deep. The other deep cones
+were:
+
+- the comma search, the symbol select and the symbol multiplexer of the gearbox,
+- the deskew search's word checks and tap compares in front of its next state,
+- the header CRC check `crc_next == 0`,
+- the framing error decision in the enable of its counter,
+- the enable of the 30-bit output word.
+
+The comma search now runs one word ahead on the deserializer's output. The
+search's word checks are registered with the word and its tap compares are
+registered every cycle, which is exact because an observation only follows
+settling cycles at the same tap. The side testbench checks them against the tap
+in every observing cycle. The CRC check compares the byte with the high
+half and the low half with zero, which is the same condition (the byte step is
+`{crc[7:0], 8'h00} ^ T(crc[15:8] ^ byte)`, and the low half of `T` is zero only at
+zero). A framing error is counted one cycle after it is seen. The output word is
+loaded every cycle and only `sample_valid` marks it, so the register at the
+boundary to the capture FIFO is kept and has no enable. The remaining worst paths
+at cda4a06 are a 6b lookup of the decoder (seed 1) and the sample count into the
+window end and the enable of `sample_bytes` (seed 2):
+
+```
+Info: Max frequency for clock '$glbnet$word_clock': 170.27 MHz (PASS at 160.00 MHz)
+side.lanes[2].capture.symbol_code -> side.lanes[2].capture.decoder.six_legal_minus: 5.87 ns, 1.48 ns logic, 4.40 ns routing (seed 1)
+Info: Max frequency for clock '$glbnet$word_clock': 165.76 MHz (PASS at 160.00 MHz)
+side.lanes[3].capture.sample_count -> side.lanes[3].capture.sample_bytes (CE): 6.03 ns, 1.48 ns logic, 4.56 ns routing (seed 2)
+```
+
+## Latency
+
+The decode adds one word clock to headers, samples and error counts. The
+start-of-header toggle is taken from the decoder's second cycle and keeps its
+latency, so the interval stamps and the departure offset do not move. The capture
+testbench now times every toggle and header from the end of its symbol on the line.
+Over its seven cases at cda4a06 (`bash tb/capture/run.sh`) the toggle came 38.44 to
+44.86 ns after its symbol and the header 46.77 to 53.19 ns after its last byte. The
+same measurement of the traffic, retrain and min_training cases against the RTL of
+96678c3 gave the same toggle figures, and the header then left with its toggle. A
+planted fault that expects the old header latency fails, as it must. The limits are
+given under Word alignment and decode in the Beamformer specification.
+
+`bash tb/capture/run.sh` passes at 9779b42: lint, 12 runs that must pass and 19
+planted faults that must fail, among them the side testbench's seven cases in
+Verilator and two in Icarus. The planted fault m001 of the fault table is caught
+(`python3 tools/mutants.py run --id m001 --skip-baseline`).
+
+## Top-level testbench
+
+`JOBS=2 bash tb/top/run.sh short` at cda4a06 failed. The script runs its six cases
+side by side whatever `JOBS` says, and on the shared machine (load average about
+20) short, resets, clock_loss and clock_loss_left each ran into the 1,800 s limit
+(exit 124), so their 76 checks count as failed. The weights and scrub cases and
+the planted missing expected file passed, 25 checks in all. We then ran the same
+build on the same arguments for the four cases that timed out, with a 3,600 s
+limit and no more than three at a time:
+
+| Case | Checks passed | Departure offset (us) | Simulated |
+| --- | --- | --- | --- |
+| short | 16 of 16 | 950.3578 to 950.3778 | 4,545 us |
+| resets | 22 of 22 | 950.3518 to 950.3716 | 5,600 us |
+| clock_loss | 19 of 19 | 950.3529 to 950.3778 | 6,045 us |
+| clock_loss_left | 18 of 19, `departure_offset` fails (listed miss) | 950.2082 to 950.3728 | 6,045 us |
+| weights (official run) | 13 of 13 | 950.3578 to 950.3778 | 3,860 us |
+| scrub (official run) | 11 of 11 | 950.3626 to 950.3778 | 2,600 us |
+
+Every line matched the model to the byte. The offsets of the short and weights
+cases are those recorded before the split (950.3578 to 950.3778 us, spread
+19.9 ns), so the departure has not moved. In the clock_loss case the right side was
+clean again 1, 2, 2 and 1 intervals after its returns (limit 10), and in
+clock_loss_left the left side too. The one failed check is the listed miss of
+clock_loss_left, whose departures spread by 164.7 ns against the 100 ns tolerance
+exactly as recorded before this change. Of the 76 checks of the hand runs and the
+25 of the official run, 100 of 101 passed.
+
+## What failed or was not run
+
+The top-level check itself failed on its time-outs, as described above, and its
+four timed-out cases passed only when run by hand with a longer limit. The run
+also started six simulations at once on a loaded machine.
+
+Seed 2 has 3.6 % in hand on the word clock, and its worst path is the deframer's
+window end, so a change to the deframer can take it back. Only seeds 1 and 2 were
+run, and only on the left side's pins. The whole design was synthesized and packed
+(`make synth`, `make pack`, and the netlist check of the control copies passed)
+but not placed and routed, so known issue 1, where the left side's lanes spread
+towards their capture FIFOs, was not measured again. The start-up sequence was not
+run with upsets, and the four-state run of the top level was not made.
