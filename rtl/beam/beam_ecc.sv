@@ -67,7 +67,7 @@ endmodule
 
 // Correction from a syndrome: flips the data bit whose column it matches and
 // classifies it. The syndrome is decoded in two halves, so each data bit costs
-// one LUT on top of a shared one-hot decode, and the classes come from a table.
+// one LUT on top of a shared one-hot decode.
 module beam_ecc_correct #(
   parameter int DATA_BITS = 36,
   localparam int CHECK_BITS = beam_ecc_pkg::check_bits(DATA_BITS)
@@ -97,6 +97,7 @@ module beam_ecc_correct #(
 
   logic [(1 << LOW_BITS)-1:0]  low_match;
   logic [(1 << HIGH_BITS)-1:0] high_match;
+  logic [(1 << HIGH_BITS)-1:0] low_correctable;
 
   always_comb begin
     low_match  = '0;
@@ -111,8 +112,17 @@ module beam_ecc_correct #(
                        ^ (low_match[COLUMN[LOW_BITS-1:0]] & high_match[COLUMN[CHECK_BITS-1:LOW_BITS]]);
   end
 
-  assign corrected     = CORRECTABLE[syndrome];
-  assign uncorrectable = syndrome != '0 && !CORRECTABLE[syndrome];
+  // The class is taken from the same two decodes, one LUT per high half and a
+  // select of the high half. A lookup of the whole syndrome in the table would be
+  // turned into a ROM by Yosys, which then pulls the syndrome register of
+  // beam_ecc_check and of the scrubber through it into the flags.
+  for (genvar high = 0; high < (1 << HIGH_BITS); high++) begin : g_high
+    localparam logic [(1 << LOW_BITS)-1:0] LOW_SET = CORRECTABLE[high*(1 << LOW_BITS) +: (1 << LOW_BITS)];
+    assign low_correctable[high] = (low_match & LOW_SET) != '0;
+  end
+
+  assign corrected     = (high_match & low_correctable) != '0;
+  assign uncorrectable = syndrome != '0 && !corrected;
 
 endmodule
 
