@@ -647,19 +647,26 @@ module beam_unit
       store_uncorrectable <= store_double;
     end
 
-  // staging FIFO in front of the clock crossing, sized for the reads in flight
-  logic [33:0]                     staging [STAGING_DEPTH];
+  // Staging FIFO in front of the clock crossing, sized for the reads in flight.
+  // Words are encoded before they are staged, to keep the encoder off the path
+  // from the staging head into the output FIFO.
+  logic [42:0]                     staging [STAGING_DEPTH];
   logic [$clog2(STAGING_DEPTH)-1:0] staging_head, staging_tail;
   logic                            staging_push, staging_pop;
   logic                            crossing_ready;
-  logic [42:0]                     crossing_code;
+  logic [42:0]                     staged_code;
 
   assign staging_push = sample_push || control_push;
   assign staging_pop  = staging_count != '0 && crossing_ready;
 
+  beam_ecc_encode #(.DATA_BITS(36)) crossing_encoder (
+    .data ({2'b00, sample_push ? {KIND_SAMPLE, sample_word} : control_word}),
+    .code (staged_code)
+  );
+
   always_ff @(posedge clock)
     if (staging_push)
-      staging[staging_tail] <= sample_push ? {KIND_SAMPLE, sample_word} : control_word;
+      staging[staging_tail] <= staged_code;
 
   always_ff @(posedge clock or posedge reset)
     if (reset) begin
@@ -679,11 +686,6 @@ module beam_unit
                                      - ($clog2(STAGING_DEPTH)+1)'(staging_pop);
     end
 
-  beam_ecc_encode #(.DATA_BITS(36)) crossing_encoder (
-    .data ({2'b00, staging[staging_head]}),
-    .code (crossing_code)
-  );
-
   // output FIFO, SECDED across the crossing
   logic [42:0] delivered_code;
   /* verilator lint_off UNUSEDSIGNAL */
@@ -696,7 +698,7 @@ module beam_unit
     .write_reset (reset),
     .write_clear (output_restart),
     .write_valid (staging_count != '0 && !restart),
-    .write_data  (crossing_code),
+    .write_data  (staging[staging_head]),
     .write_ready (crossing_ready),
     .write_count (output_count),
     /* verilator lint_off PINCONNECTEMPTY */
