@@ -52,7 +52,10 @@ module beam_weighting
   logic                           normal_saturated;
   logic                           tie_re [3], tie_im [3];
   logic                           sign_re [3], sign_im [3];
-  logic                           overflow_re [3], overflow_im [3];
+  logic [IFFT_OUT_WIDTH:0]        lost_re, lost_im;
+  logic                           top_re, top_im;
+  logic [SHIFT_BITS-1:0]          shift_held;
+  logic                           overflow_re [2], overflow_im [2];
 
   // A tie is a mantissa whose lowest one is the last bit shifted out. Ties
   // round to even when HALF_EVEN is set, which clears the LSB after rounding.
@@ -67,16 +70,19 @@ module beam_weighting
   // We form only the low bits of the shifted value, so overflow is found from
   // the mantissa. It overflows when m << t leaves IFFT_OUT_WIDTH bits, with
   // t = SHIFT_ZERO - shift, or when t is 0 and m is the largest positive
-  // mantissa, which rounds up past the top.
-  function automatic logic overflows(input logic [IFFT_OUT_WIDTH-1:0] mantissa,
-                                     input logic [SHIFT_BITS-1:0] shift);
-    logic [IFFT_OUT_WIDTH:0] lost;
-    lost[0] = 1'b0;
+  // mantissa, which rounds up past the top. The bits that each t would lose are
+  // registered before the shift picks one, to keep the select off the clamp.
+  function automatic logic [IFFT_OUT_WIDTH:0] lost_bits(input logic [IFFT_OUT_WIDTH-1:0] mantissa);
+    lost_bits[0] = 1'b0;
     for (int index = 1; index < IFFT_OUT_WIDTH; index++)
-      lost[index] = lost[index-1] || mantissa[IFFT_OUT_WIDTH-1-index] != mantissa[IFFT_OUT_WIDTH-1];
-    lost[IFFT_OUT_WIDTH] = mantissa != '0;
+      lost_bits[index] = lost_bits[index-1] || mantissa[IFFT_OUT_WIDTH-1-index] != mantissa[IFFT_OUT_WIDTH-1];
+    lost_bits[IFFT_OUT_WIDTH] = mantissa != '0;
+  endfunction
+
+  function automatic logic overflows(input logic [IFFT_OUT_WIDTH:0] lost, input logic top,
+                                     input logic [SHIFT_BITS-1:0] shift);
     if (shift == SHIFT_BITS'(SHIFT_ZERO))
-      return mantissa == {1'b0, {(IFFT_OUT_WIDTH-1){1'b1}}};
+      return top;
     if (shift > SHIFT_BITS'(SHIFT_ZERO))
       return 1'b0;
     return lost[SHIFT_ZERO - int'(shift)];
@@ -126,34 +132,37 @@ module beam_weighting
     shift_2        <= shift_1[2:0];
     sign_re[0]     <= extended_re[SHIFTED_BITS-1];
     sign_im[0]     <= extended_im[SHIFTED_BITS-1];
-    overflow_re[0] <= overflows(extended_re[SHIFTED_BITS-1:SHIFT_ZERO], shift_1);
-    overflow_im[0] <= overflows(extended_im[SHIFTED_BITS-1:SHIFT_ZERO], shift_1);
+    lost_re        <= lost_bits(extended_re[SHIFTED_BITS-1:SHIFT_ZERO]);
+    lost_im        <= lost_bits(extended_im[SHIFTED_BITS-1:SHIFT_ZERO]);
+    top_re         <= extended_re[SHIFTED_BITS-1:SHIFT_ZERO] == {1'b0, {(IFFT_OUT_WIDTH-1){1'b1}}};
+    top_im         <= extended_im[SHIFTED_BITS-1:SHIFT_ZERO] == {1'b0, {(IFFT_OUT_WIDTH-1){1'b1}}};
+    shift_held     <= shift_1;
 
-    fine_re <= coarse_re >>> shift_2[2:0];
-    fine_im <= coarse_im >>> shift_2[2:0];
+    fine_re        <= coarse_re >>> shift_2[2:0];
+    fine_im        <= coarse_im >>> shift_2[2:0];
+    overflow_re[0] <= overflows(lost_re, top_re, shift_held);
+    overflow_im[0] <= overflows(lost_im, top_im, shift_held);
 
     rounded_held_re <= even_re;
     rounded_held_im <= even_im;
 
-    normal_re        <= overflow_re[2] ? {sign_re[2], {(NORM_WIDTH-1){!sign_re[2]}}} : rounded_held_re;
-    normal_im        <= overflow_im[2] ? {sign_im[2], {(NORM_WIDTH-1){!sign_im[2]}}} : rounded_held_im;
-    normal_saturated <= overflow_re[2] || overflow_im[2];
+    normal_re        <= overflow_re[1] ? {sign_re[2], {(NORM_WIDTH-1){!sign_re[2]}}} : rounded_held_re;
+    normal_im        <= overflow_im[1] ? {sign_im[2], {(NORM_WIDTH-1){!sign_im[2]}}} : rounded_held_im;
+    normal_saturated <= overflow_re[1] || overflow_im[1];
   end
 
   always_ff @(posedge clock) begin
 `ifdef __ICARUS__
     for (int step = 1; step < 3; step++) begin
-      sign_re[step]     <= sign_re[step-1];
-      sign_im[step]     <= sign_im[step-1];
-      overflow_re[step] <= overflow_re[step-1];
-      overflow_im[step] <= overflow_im[step-1];
+      sign_re[step] <= sign_re[step-1];
+      sign_im[step] <= sign_im[step-1];
     end
 `else
-    sign_re[1:2]     <= sign_re[0:1];
-    sign_im[1:2]     <= sign_im[0:1];
-    overflow_re[1:2] <= overflow_re[0:1];
-    overflow_im[1:2] <= overflow_im[0:1];
+    sign_re[1:2] <= sign_re[0:1];
+    sign_im[1:2] <= sign_im[0:1];
 `endif
+    overflow_re[1] <= overflow_re[0];
+    overflow_im[1] <= overflow_im[0];
   end
 
   // weight interpolation, w = round(w[i] * 2^P + (w[i+1] - w[i]) * f, P),
