@@ -65,8 +65,9 @@ module weight_store
   assign write_bank_address = {write_lane_pass, write_index[INDEX_BITS-1:1]};
 
   // scrubber state, SRAM clock, walking one bank after the other
-  typedef enum logic [2:0] {
-    SCRUB_READ, SCRUB_WAIT, SCRUB_SELECT, SCRUB_SYNDROME, SCRUB_CHECK, SCRUB_DECIDE, SCRUB_WRITE
+  typedef enum logic [3:0] {
+    SCRUB_READ, SCRUB_ADDRESS, SCRUB_RAM, SCRUB_WAIT, SCRUB_SELECT, SCRUB_SYNDROME, SCRUB_CHECK,
+    SCRUB_DECIDE, SCRUB_WRITE
   } scrub_state_e;
   scrub_state_e                     scrub_state;
   logic [$clog2(BANKS)-1:0]         scrub_bank;
@@ -99,25 +100,43 @@ module weight_store
   logic [WORD_BITS-1:0] corrected_word [BANKS];
   logic [BANKS-1:0]     word_corrected, word_uncorrectable;
 
-  // Staging has the port whenever it writes, and a scrub repair shares its encoder.
-  logic [BANK_ADDRESS-1:0] port_a_address;
+  // Staging has the port whenever it writes, and a scrub repair shares its
+  // encoder. The encoded word and its address are registered before they fan out
+  // to the banks, so every port A access, scrub reads included, lands one
+  // SRAM cycle after it is chosen here. Port A reads through the block RAM's
+  // output register, because its plain clock-to-output delay takes most of an
+  // SRAM cycle.
+  logic [BANK_ADDRESS-1:0] port_a_address, chosen_address;
   logic [WORD_BITS-1:0]    port_a_word;
+  logic [CODE_BITS-1:0]    chosen_code;
+  logic [BANKS-1:0]        port_a_write, chosen_write;
 
-  assign port_a_address = staged_write ? write_bank_address : scrub_address;
+  assign chosen_address = staged_write ? write_bank_address : scrub_address;
   assign port_a_word    = staged_write ? staged_data : scrub_fixed;
 
-  beam_ecc_encode #(.DATA_BITS(WORD_BITS)) write_encoder (.data(port_a_word), .code(write_code));
+  beam_ecc_encode #(.DATA_BITS(WORD_BITS)) write_encoder (.data(port_a_word), .code(chosen_code));
+
+  for (genvar bank = 0; bank < BANKS; bank++) begin : g_write
+    assign chosen_write[bank] = staged_write ? write_bank == bank
+                                             : scrub_state == SCRUB_WRITE && scrub_bank == bank
+                                               && scrub_repair && !scrub_overwritten;
+  end
+
+  always_ff @(posedge sram_clock or posedge sram_reset)
+    if (sram_reset)
+      port_a_write <= '0;
+    else
+      port_a_write <= chosen_write;
+
+  always_ff @(posedge sram_clock) begin
+    port_a_address <= chosen_address;
+    write_code     <= chosen_code;
+  end
 
   for (genvar bank = 0; bank < BANKS; bank++) begin : g_bank
-    logic port_a_write;
-
-    assign port_a_write = staged_write ? write_bank == bank
-                                       : scrub_state == SCRUB_WRITE && scrub_bank == bank
-                                         && scrub_repair && !scrub_overwritten;
-
-    beam_ram #(.WIDTH(CODE_BITS), .DEPTH(BANK_DEPTH)) ram (
+    beam_ram #(.WIDTH(CODE_BITS), .DEPTH(BANK_DEPTH), .REGISTER_A(1'b1)) ram (
       .clock_a      (sram_clock),
-      .write_a      (port_a_write),
+      .write_a      (port_a_write[bank]),
       .address_a    (port_a_address),
       .write_data_a (write_code),
       .read_data_a  (port_a_data[bank]),
@@ -194,8 +213,12 @@ module weight_store
         SCRUB_READ:
           if (!staged_write) begin
             scrub_overwritten <= 1'b0;
-            scrub_state       <= SCRUB_WAIT;
+            scrub_state       <= SCRUB_ADDRESS;
           end
+        SCRUB_ADDRESS:
+          scrub_state <= SCRUB_RAM;
+        SCRUB_RAM:
+          scrub_state <= SCRUB_WAIT;
         SCRUB_WAIT:
           scrub_state <= SCRUB_SELECT;
         SCRUB_SELECT:
