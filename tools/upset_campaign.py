@@ -46,10 +46,6 @@ RAMS = {
     "output_fifo":   ("output_fifo", 44, FLAG_LINE_DOUBLE, False),
 }
 
-# The output FIFO keeps a parity bit of its own above the 43-bit codeword, and its
-# check is not used, so a flip there changes nothing.
-FIFO_PARITY_BIT = 43
-
 # control copy: bank state, accept state and reset synchronizer widths
 CONTROL_FIELDS = (("bank", 92), ("accept", 790), ("reset", 3))
 CONTROL_RESET_SHARE = 0.2
@@ -238,12 +234,6 @@ def nominal_us(row):
 def same_word(one, other):
     return RAMS[one["ram"]][0] == RAMS[other["ram"]][0] and one["target"] == other["target"] \
         and one["word"] == other["word"]
-
-
-def effective_double(row):
-    """The output FIFO's own parity bit is outside the code, so a pair that takes it is
-    a single to the decoder."""
-    return row["double"] and not (row["ram"] == "output_fifo" and FIFO_PARITY_BIT in (row["bit"], row["second"]))
 
 
 def reach(row):
@@ -489,12 +479,9 @@ def judge_double_run(result, batch, trailers, line_names):
             if line is None:
                 verdict["unflagged"].append(number)
                 verdict["problems"].append(f"line {number} never arrived")
-            elif effective_double(row) and not line["trailer"] & flag:
+            elif not line["trailer"] & flag:
                 verdict["unflagged"].append(number)
                 verdict["problems"].append(f"line {number} lacks flag bit {RAMS[row['ram']][2]}")
-            elif not effective_double(row) and line["trailer"] & flag:
-                # other doubles of the run may spoil this line, but not with this flag
-                verdict["problems"].append(f"line {number} flagged after a corrected pair")
             else:
                 verdict["flagged"].append(number)
         verdicts[row["id"]] = verdict
@@ -603,7 +590,7 @@ def judge_subset(top, jobs, results):
             verdict = verdicts[row["id"]]
             group = RAMS[row["ram"]][0]
             design = result["counts"].get(group, (0, 0))[1] - baseline[name].get(group, (0, 0))[1]
-            if effective_double(double) and verdict["reads"] and design < verdict["reads"]:
+            if verdict["reads"] and design < verdict["reads"]:
                 problems.append(f"{design} uncorrectable reads counted against {verdict['reads']}")
             problems += verdict["problems"]
             lines = ", ".join(str(n) for n in verdict["lines"]) or "none"
@@ -659,16 +646,12 @@ def report_from(summary, top):
             by_group = {}
             for row in batch:
                 group = RAMS[row["ram"]][0]
-                by_group.setdefault(group, 0)
-                if effective_double(dict(row, double=True)):
-                    by_group[group] += verdicts[row["id"]]["reads"]
+                by_group[group] = by_group.get(group, 0) + verdicts[row["id"]]["reads"]
             for row in batch:
                 verdict = verdicts[row["id"]]
                 group = RAMS[row["ram"]][0]
                 design = extra.get(group, (0, 0))[1]
                 counted = verdict["reads"] == 0 or design >= by_group[group] > 0
-                if not effective_double(dict(row, double=True)):
-                    counted = True
                 doubles[row["id"]] = {"row": row, "verdict": verdict, "counted": counted, "label": entry["label"],
                                       "run_problems": problems, "design": design, "bench": by_group[group]}
 
@@ -700,8 +683,6 @@ def report_from(summary, top):
                 double = doubles.get(row["id"])
                 verdict = double["verdict"] if double else {"reads": "-", "lines": [], "flagged": [], "problems": ["not run"]}
                 flagged = "n/a" if not verdict["lines"] else ("yes" if not verdict["problems"] else "; ".join(verdict["problems"]))
-                if double and not effective_double(dict(row, double=True)):
-                    flagged = "single to the code (FIFO parity bit)"
                 text.append(f"| {row['id']} | {row['case']} | {row['interval']} | {row['offset'] / 1000:.3f} | "
                             f"{row['target']} | {row['word']:#x} | {row['bit']} | {item['reads']} | "
                             f"{verdict_text(item)} | {row['second']} | {verdict['reads']} | "

@@ -690,8 +690,8 @@ module beam_unit
   logic [42:0] delivered_code;
   /* verilator lint_off UNUSEDSIGNAL */
   logic [35:0] delivered;
-  logic        parity_error;
   /* verilator lint_on UNUSEDSIGNAL */
+  logic        parity_error, code_corrected, code_uncorrectable;
 
   async_fifo #(.WIDTH(43), .DEPTH(OUTPUT_FIFO_DEPTH), .FIELDS(1)) output_fifo (
     .write_clock (clock),
@@ -715,9 +715,16 @@ module beam_unit
   beam_ecc_decode #(.DATA_BITS(36)) crossing_decoder (
     .code          (delivered_code),
     .data          (delivered),
-    .corrected     (word_corrected),
-    .uncorrectable (word_uncorrectable)
+    .corrected     (code_corrected),
+    .uncorrectable (code_uncorrectable)
   );
+
+  // The FIFO's parity bit extends the code to (44,36), because every code word
+  // of odd-weight columns has even parity. A failing parity marks a single error,
+  // in the parity bit itself when the syndrome is zero. A syndrome with good
+  // parity is a double, even one that the syndrome alone would take as a single.
+  assign word_corrected     = parity_error && !code_uncorrectable;
+  assign word_uncorrectable = parity_error ? code_uncorrectable : code_corrected || code_uncorrectable;
 
   assign word_kind = delivered[33:32];
   assign word_data = delivered[31:0];
