@@ -83,7 +83,8 @@ Bit  Flag                Set when
 6    parity              a transient buffer word failed its parity check
 7    count               a lane read the wrong number of samples, a FIFO was not empty at
                          pass end, the line was cut by a reset, or a sample came late
-8    line double         a line buffer or output FIFO word had a double error
+8    line double         a line buffer or output FIFO word had a double error, or a
+                         staging FIFO word of the beam reader was upset
 9    store double        a replica store, weight store or twiddle word had a double error
 10   saturated           a weighted sample, the beam sum or an output sample saturated
 11   header invalid      W is 0 or above 6,600, ``W > N``, or log2 N is not 11, 12 or 13
@@ -147,6 +148,8 @@ Code        k     r      Words
 (39,32)     32    7      replica store, one bin ``{I[15:0], Q[15:0]}``
 (43,36)     36    7      36-bit on-chip words (weight store, twiddle tables)
 (57,50)     50    7      line buffers, two components of ``BEAM_WIDTH`` = 25 bits
+(44,36)     36    8      beam line words in the output FIFO, the (43,36) word with
+                         an even parity bit over all 43 bits as bit 43
 ==========  ====  =====  ========================================================
 
 The line buffer code follows ``BEAM_WIDTH`` in ``rtl/pkg/dbf_pkg.sv``, and the

@@ -133,6 +133,17 @@ own, because the sequencer applies the usual rule: a line whose descriptor has n
 come back staged when its first bin leaves the lanes carries the not-staged flag,
 and weights that are late by that much spoil only their own line.
 
+The weight store takes each staged word through an input register, then registers
+the encoded word, its bank address and its write enables before they fan out to the
+banks, so a word that the stager offers is in its bank at the third SRAM clock edge
+after it. That is 20 ns, far inside the margins above. Between staging writes, the
+scrubber walks the four banks through the same port, one word in nine SRAM cycles:
+the read through the registered address and the block RAM's output register takes
+four, then come the selection, the syndrome, the check and the decision, and the
+last cycle writes a corrected word back, waiting for a cycle that staging leaves
+free. A staging write to the word after its scrub read cancels the write-back. With staging idle a sweep of
+the 4,096 words takes 36,864 SRAM cycles (246 us).
+
 ``weight_hold`` is low while the processing domain is in reset, so a stager that
 holds weights when the sequencer restarts writes them at once, and the lines in
 flight do not leave in any case. It reads as high while the SRAM domain is in reset.
@@ -196,9 +207,15 @@ Upsets and error flags
    * - Upset counters, library read-back word
      - none, held once
      - the value that the host reads changes until the next count, clear or read-back
-   * - Line buffers, output FIFO
+   * - Line buffers
      - SECDED, no scrub (rewritten within about 690 us)
      - single masked, double flags the line in its trailer
+   * - Output FIFO
+     - SECDED (44,36), the line word code with the FIFO's parity bit (see "Line words")
+     - single masked, double flags the line in its trailer
+   * - Staging FIFO of the beam reader
+     - the line word code without the parity bit
+     - samples intact after a single, and any upset flags the line in its trailer
    * - Capture, SRAM and prefetch FIFOs, delay memories, sub-block buffers
      - even parity per mantissa
      - line flagged
@@ -254,6 +271,53 @@ header end the line early with a count flag, drop its real trailer with every fl
 in it, and put the double's flag on the next line. The second trailer word is taken
 only after the flags have left, so the flags are sent with the line double bit set
 when that word waits uncorrectable at the head of the FIFO.
+
+Line words
+~~~~~~~~~~
+
+Every word that the beam unit sends to the framer is a 36-bit data word
+``{2'b00, kind, word}``, where ``kind`` is 0 for a sample, 1 for a header word and 2
+for a trailer word, and ``word`` is the 32-bit line word. It is encoded with the
+(43,36) code of the interface document as it is written into the staging FIFO, so
+the staging FIFO holds 43-bit code words. The output FIFO stores each code word with
+its own even parity bit above it, 44 bits in all (bit 43 is the parity bit). Every
+column of the code has odd weight, so every code word has even parity and the parity
+bit of an undamaged word is 0. The 44 bits therefore form a (44,36) code that
+corrects any single upset and detects any double one, the parity bit included.
+
+The decoder at the head of the output FIFO forms the syndrome ``S`` of the 43 code
+bits and checks the parity of all 44 bits:
+
+==========================  ============  ========================  =========  =============
+``S``                       Parity        Data                      Corrected  Uncorrectable
+==========================  ============  ========================  =========  =============
+zero                        even          as stored                 0          0
+zero                        odd           as stored                 1          0
+column ``j``                odd           bit ``j`` inverted        1          0
+one check bit               odd           as stored                 1          0
+any other value             odd           as stored                 0          1
+nonzero                     even          bit ``j`` inverted when   0          1
+                                          ``S`` is column ``j``
+==========================  ============  ========================  =========  =============
+
+Corrected and uncorrectable are ``word_corrected`` and ``word_uncorrectable`` of the
+beam unit, valid with ``word_valid``. Only the uncorrectable flag reaches the framer,
+and ``RAM_CORRECTED`` does not count the corrections. For a test from the output
+word clock side this means:
+
+* one bit flipped in any of the 44 bits of any stored word, including the parity
+  bit, leaves every line bit-identical with the model, flags included, and
+  ``word_corrected`` is high for that word;
+* two bits flipped in one stored word, whichever they are, give
+  ``word_uncorrectable`` for that word, and the line that holds it carries the line
+  double flag in its trailer. The framer takes the word as described above.
+
+The parity bit is formed as a word enters the output FIFO, over the code word that
+leaves the staging FIFO. An upset in a staged word is therefore covered by the parity
+bit as well and is seen only in the syndrome. A single one leaves the data corrected
+but gives a nonzero syndrome with even parity, so the word is reported uncorrectable
+and the line is flagged although its samples are right. A double one is flagged the
+same way. No upset in either FIFO can spoil a line without the flag.
 
 Lane capture
 ------------
