@@ -95,11 +95,43 @@ The 161 flip-flops are the weight store's port A registers and the normalizers'
 lost-bit registers, and the two LUT RAM cells hold the wider staging words. Of the
 58 DP16KD, the twelve of the weight banks use the output register on port A.
 
+## Whole design and tests
+
+`make synth pack` on the tree of efa7068 synthesized and packed the whole design:
+53,528 LUT4 equivalents, 61,336 flip-flops, 206 DP16KD (99 %) and 138 MULT18X18D.
+`bash tb/beam/run.sh` passed (8 own lines, the full-size model line and 4,872 SECDED
+checks), `tools/lint.sh` passed, and the planted fault m008 in the scrubber is still
+caught (`python3 tools/mutants.py run --id m008 --skip-baseline`).
+
+`JOBS=2 bash tb/top/run.sh short` on efa7068 failed, 12 passed and 89 failed. Five of
+its six cases ran into the limit of 1,800 s each, because the script runs the six
+side by side and the machine was at a load of about 20. Only scrub (11 checks) and
+the planted missing expected file passed, so that run tells nothing about the other
+cases. The simulator of that build was then run on each remaining case with the
+case's own arguments and a limit of 3,600 s, three at a time:
+
+| Case | Checks passed | Departure offsets (us) | Wall time (s) |
+| --- | --- | --- | --- |
+| short | 16 of 16 | 950.358 to 950.378 | 1,223 |
+| resets | 22 of 22 | 950.352 to 950.372 | 1,195 |
+| weights | 13 of 13 | 950.358 to 950.378 | 952 |
+| clock_loss | 19 of 19 | 950.353 to 950.378 | 1,287 |
+| clock_loss_left | 18 of 19 | 950.208 to 950.373 | 1,252 |
+
+With scrub and the planted file from the first run that makes 100 passed and 1
+failed, the failure being the listed miss `clock_loss_left departure_offset` with
+the same spread of 164.7 ns. Every line of every case matches the model. The
+departure offsets lie inside the 950.35 to 950.38 us recorded at 42b5d92, apart from
+that listed miss. The check of the script itself still fails on a loaded machine,
+and a run on an idle one is still owed.
+
 ## Not run or still open
 
 The output word clock has lost some of its margin on seed 1 and is still far above
 its target. These runs are out of context only, so the weight store's port A
 registers and the restart path were not timed in the whole design, and the netlist
-testbench (`make netlist-sim`) was not run on the new DP16KD cells. The intermediate
-runs that found the normalizer and the port A paths were made on trees between the
-commits and are not tabulated.
+testbench (`make netlist-sim`) was not run on the new DP16KD cells. The upset
+campaign was not run again. Its upset 197 pairs the output FIFO's parity bit with
+bit 20, which the last campaign judged a single to the code, and it must now flag
+its line. The intermediate runs that found the normalizer and the port A paths were
+made on trees between the commits and are not tabulated.
