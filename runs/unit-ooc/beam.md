@@ -120,7 +120,9 @@ case's own arguments and a limit of 3,600 s, three at a time:
 
 With scrub and the planted file from the first run that makes 100 passed and 1
 failed, the failure being the listed miss `clock_loss_left departure_offset` with
-the same spread of 164.7 ns. Every line of every case matches the model. The
+the same spread of 164.7 ns. Every line matches the model, except the two lines of
+the resets case that its SRAM reset cuts, which carry the count flag as that case
+requires. The
 departure offsets lie inside the 950.35 to 950.38 us recorded at 42b5d92, apart from
 that listed miss. The check of the script itself still fails on a loaded machine,
 and a run on an idle one is still owed.
