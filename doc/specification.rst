@@ -272,53 +272,6 @@ in it, and put the double's flag on the next line. The second trailer word is ta
 only after the flags have left, so the flags are sent with the line double bit set
 when that word waits uncorrectable at the head of the FIFO.
 
-Line words
-~~~~~~~~~~
-
-Every word that the beam unit sends to the framer is a 36-bit data word
-``{2'b00, kind, word}``, where ``kind`` is 0 for a sample, 1 for a header word and 2
-for a trailer word, and ``word`` is the 32-bit line word. It is encoded with the
-(43,36) code of the interface document as it is written into the staging FIFO, so
-the staging FIFO holds 43-bit code words. The output FIFO stores each code word with
-its own even parity bit above it, 44 bits in all (bit 43 is the parity bit). Every
-column of the code has odd weight, so every code word has even parity and the parity
-bit of an undamaged word is 0. The 44 bits therefore form a (44,36) code that
-corrects any single upset and detects any double one, the parity bit included.
-
-The decoder at the head of the output FIFO forms the syndrome ``S`` of the 43 code
-bits and checks the parity of all 44 bits:
-
-==========================  ============  ========================  =========  =============
-``S``                       Parity        Data                      Corrected  Uncorrectable
-==========================  ============  ========================  =========  =============
-zero                        even          as stored                 0          0
-zero                        odd           as stored                 1          0
-column ``j``                odd           bit ``j`` inverted        1          0
-one check bit               odd           as stored                 1          0
-any other value             odd           as stored                 0          1
-nonzero                     even          bit ``j`` inverted when   0          1
-                                          ``S`` is column ``j``
-==========================  ============  ========================  =========  =============
-
-Corrected and uncorrectable are ``word_corrected`` and ``word_uncorrectable`` of the
-beam unit, valid with ``word_valid``. Only the uncorrectable flag reaches the framer,
-and ``RAM_CORRECTED`` does not count the corrections. For a test from the output
-word clock side this means:
-
-* one bit flipped in any of the 44 bits of any stored word, including the parity
-  bit, leaves every line bit-identical with the model, flags included, and
-  ``word_corrected`` is high for that word;
-* two bits flipped in one stored word, whichever they are, give
-  ``word_uncorrectable`` for that word, and the line that holds it carries the line
-  double flag in its trailer. The framer takes the word as described above.
-
-The parity bit is formed as a word enters the output FIFO, over the code word that
-leaves the staging FIFO. An upset in a staged word is therefore covered by the parity
-bit as well and is seen only in the syndrome. A single one leaves the data corrected
-but gives a nonzero syndrome with even parity, so the word is reported uncorrectable
-and the line is flagged although its samples are right. A double one is flagged the
-same way. No upset in either FIFO can spoil a line without the flag.
-
 Lane capture
 ------------
 
@@ -800,6 +753,54 @@ bits of the shifted mantissa and finds saturation from the mantissa itself. With
 in ``25 - t`` bits, or when ``t = 0`` and ``m = 2^24 - 1``, which rounds up past the
 top. For example, ``E - E_norm = 2`` gives ``t = 3``, so ``m = 2^21`` saturates and
 ``m = 2^21 - 1`` does not.
+
+Line words
+~~~~~~~~~~
+
+Every word that the beam unit sends to the framer is a 36-bit data word
+``{2'b00, kind, word}``, where ``kind`` is 0 for a sample, 1 for a header word and 2
+for a trailer word, and ``word`` is the 32-bit line word. It is encoded with the
+(43,36) code of the interface document as it is written into the staging FIFO, so
+the staging FIFO holds 43-bit code words. The output FIFO stores each code word with
+its own even parity bit above it, 44 bits in all (bit 43 is the parity bit). Every
+column of the code has odd weight, so every code word has even parity and the parity
+bit of an undamaged word is 0. The 44 bits therefore form a (44,36) code that
+corrects any single upset and detects any double one, the parity bit included.
+
+The decoder at the head of the output FIFO forms the syndrome ``S`` of the 43 code
+bits and checks the parity of all 44 bits:
+
+==========================  ============  ========================  =========  =============
+``S``                       Parity        Data                      Corrected  Uncorrectable
+==========================  ============  ========================  =========  =============
+zero                        even          as stored                 0          0
+zero                        odd           as stored                 1          0
+column ``j``                odd           bit ``j`` inverted        1          0
+one check bit               odd           as stored                 1          0
+any other value             odd           as stored                 0          1
+nonzero                     even          bit ``j`` inverted when   0          1
+                                          ``S`` is column ``j``
+==========================  ============  ========================  =========  =============
+
+Corrected and uncorrectable are ``word_corrected`` and ``word_uncorrectable`` of the
+beam unit, valid with ``word_valid``. Only the uncorrectable flag reaches the framer,
+and ``RAM_CORRECTED`` does not count the corrections. For a test from the output
+word clock side this means:
+
+* one bit flipped in any of the 44 bits of any stored word, including the parity
+  bit, leaves every line bit-identical with the model, flags included, and
+  ``word_corrected`` is high for that word;
+* two bits flipped in one stored word, whichever they are, give
+  ``word_uncorrectable`` for that word, and the line that holds it carries the line
+  double flag in its trailer. The framer takes the word as described under
+  "Upsets and error flags".
+
+The parity bit is formed as a word enters the output FIFO, over the code word that
+leaves the staging FIFO. An upset in a staged word is therefore covered by the parity
+bit as well and is seen only in the syndrome. A single one leaves the data corrected
+but gives a nonzero syndrome with even parity, so the word is reported uncorrectable
+and the line is flagged although its samples are right. A double one is flagged the
+same way. No upset in either FIFO can spoil a line without the flag.
 
 Normalization exponent
 ~~~~~~~~~~~~~~~~~~~~~~
