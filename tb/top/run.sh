@@ -73,15 +73,15 @@ fail_all() {
 }
 
 case $mode in
-  short) cases="short resets weights clock_loss clock_loss_left scrub" ;;
+  short) cases="short resets weights clock_loss clock_loss_left scrub smoke" ;;
   weights) cases="weights" ;;
   clock_loss) cases="clock_loss clock_loss_left" ;;
   full) cases="full modes" ;;
   modes) cases="modes" ;;
   pointers) cases="pointers" ;;
-  planted) cases="smoke" ;;
+  smoke|planted) cases="smoke" ;;
   upsets) cases="short weights" ;;
-  *) fail_all "unknown mode $mode (short, weights, clock_loss, full, modes, pointers, planted or upsets)" run ;;
+  *) fail_all "unknown mode $mode (short, weights, clock_loss, full, modes, pointers, smoke, planted or upsets)" run ;;
 esac
 
 for tool in python3 verilator timeout; do
