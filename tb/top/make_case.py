@@ -313,11 +313,17 @@ def build(case, out):
 def plant(path):
     """Flip the low bit of one sample byte of the first expected line."""
     lines = path.read_text().split("\n")
-    row = next(i for i, line in enumerate(lines) if line.startswith("line ")) + 3
+    header = next(i for i, line in enumerate(lines) if line.startswith("line "))
+    row = header + 3
     values = lines[row].split()
-    values[5] = f"{int(values[5], 16) ^ 0x01:02x}"
+    original = int(values[5], 16)
+    values[5] = f"{original ^ 0x01:02x}"
     lines[row] = " ".join(values)
     path.write_text("\n".join(lines))
+
+    # the testbench's report of exactly this byte
+    print(f"  line {lines[header].split()[1]} byte {(row - header - 1) * 16 + 5}: "
+          f"received {original:02x}, expected {values[5]}")
 
 
 def main():

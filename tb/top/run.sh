@@ -166,7 +166,8 @@ fi
 # In planted mode one sample byte of the expected line is changed, and the run
 # must report a difference of exactly that byte.
 if [ "$mode" = planted ]; then
-  python3 tb/top/make_case.py --plant "$out/smoke/expected.txt" || fail_all "planting" planted_corrupt_line
+  python3 tb/top/make_case.py --plant "$out/smoke/expected.txt" > "$out/planted.txt" \
+    || fail_all "planting" planted_corrupt_line
 fi
 
 # the cases of a mode run side by side
@@ -188,9 +189,15 @@ for name in $cases; do
 done
 echo "simulation wall time $wall s"
 
+# The planted byte fails the smoke line on purpose. Its check is replaced by one
+# that wants exactly that byte reported, with the model's own value received.
 if [ "$mode" = planted ]; then
+  for index in "${!names[@]}"; do
+    [ "${names[$index]}" = "smoke smoke_2048_w64" ] && unset "names[$index]" "results[$index]"
+  done
   names+=(planted_corrupt_line)
-  if grep -q "^MISS smoke_2048_w64: line 0 differs from the model (1 bytes)" "$out/smoke.log"; then
+  if grep -q "^MISS smoke_2048_w64: line 0 differs from the model (1 bytes)" "$out/smoke.log" \
+     && grep -qxF -f "$out/planted.txt" "$out/smoke.log"; then
     results+=(PASS)
   else
     results+=(FAIL)
