@@ -138,3 +138,60 @@ the planted unknown caught. `FOURSTATE PASS`.
 `bash tb/top/run.sh modes` (mode sequence of the design review's R6: 8,192/6,000,
 2,048/1,500 with a new replica, 2,048/160 twice, 8,192/6,000 at 2 kHz) on the RTL of
 11767b7: 15 passed, 0 failed, all five lines bit-exact against the model.
+
+## Smoke line and the planted run, commits e341ad7 and 9d8c615
+
+`bash tb/top/run.sh planted` ends with a one-byte miss and exit 1, which reads like
+an RTL difference from the model:
+
+```
+  line 0 byte 37: received ff, expected fe
+MISS smoke_2048_w64: line 0 differs from the model (1 bytes)
+9 passed, 1 failed
+```
+
+Byte 37 is the byte that the planted run itself changes. `make_case.py --plant`
+flips the low bit of byte 37 of the first expected line (the high byte of Q in
+sample 5, after the 16 header bytes), in the expected file only. The model's line
+holds ff there, and that is what the RTL sends. The same run on the tree of 13771f2
+reports the same byte with the same values and also ends 9 passed, 1 failed, exit 1,
+and `make_case.py` writes the same smoke line at 13771f2 and at 8a7d8f3. There is
+no first failing commit to bisect, and neither the RTL nor the model is wrong. Two
+gaps in the bench were behind it. The smoke line was compared unchanged only by
+`make netlist-sim`, never in an RTL run. The planted run counted the smoke line's
+own check, which it fails on purpose, as an unlisted failure, so the mode could
+never pass.
+
+We now run the smoke case unplanted in the short run, which CI runs, and alone as
+`tb/top/run.sh smoke`. In the planted run the smoke line's check is replaced by
+`planted_corrupt_line`, which passes only on the single-byte miss and on the exact
+report of the planted byte with the model's value received
+(`line 0 byte 37: received ff, expected fe`). A second differing byte or a wrong
+received value still fails it.
+
+| Run | Before | After |
+| --- | --- | --- |
+| `tb/top/run.sh planted` | 9 passed, 1 failed, exit 1 (13771f2) | 10 passed, 0 failed, exit 0 (9d8c615) |
+| Smoke line unplanted in RTL | not run | 0 bytes differ, 10 passed, 0 failed (`tb/top/run.sh smoke`, e341ad7) |
+| Short run, CI | 6 cases, 100 passed, 1 failed (8acf54a, CI) | 7 cases, 109 passed, 1 failed (9d8c615) |
+
+`JOBS=2 bash tb/top/run.sh short` on 9d8c615 ended 109 passed, 1 failed, exit 0, the
+failure being the listed `clock_loss_left departure_offset`. Every line matches the
+model except lines 2 and 3 of the resets case, which the SRAM reset cuts and which
+leave with the count flag, as before:
+
+```
+smoke: simulated 1533.286 us, speed 4.198 us/s
+PASS smoke smoke_2048_w64
+simulation wall time 1275 s
+FAIL clock_loss_left departure_offset, known miss: while the left side is lost ...
+109 passed, 1 failed
+```
+
+The smoke case adds 9 checks and about 490 s of one core to the short run (488 s
+here, beside six other cases on a shared machine). The run starts every case at
+once and its wall time is set by the longest case (clock_loss, 1,275 s here), so on
+the four cores of CI we expect about two more minutes, well inside the 40-minute
+limit of the top check. CI itself was not rerun on this branch, so the CI time is an
+estimate. No RTL or model file changed, so the unit testbenches and `make
+netlist-sim` were not rerun, and no bisection was run.
