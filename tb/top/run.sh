@@ -73,15 +73,15 @@ fail_all() {
 }
 
 case $mode in
-  short) cases="short resets weights clock_loss clock_loss_left scrub" ;;
+  short) cases="short resets weights clock_loss clock_loss_left scrub smoke" ;;
   weights) cases="weights" ;;
   clock_loss) cases="clock_loss clock_loss_left" ;;
   full) cases="full modes" ;;
   modes) cases="modes" ;;
   pointers) cases="pointers" ;;
-  planted) cases="smoke" ;;
+  smoke|planted) cases="smoke" ;;
   upsets) cases="short weights" ;;
-  *) fail_all "unknown mode $mode (short, weights, clock_loss, full, modes, pointers, planted or upsets)" run ;;
+  *) fail_all "unknown mode $mode (short, weights, clock_loss, full, modes, pointers, smoke, planted or upsets)" run ;;
 esac
 
 for tool in python3 verilator timeout; do
@@ -166,7 +166,8 @@ fi
 # In planted mode one sample byte of the expected line is changed, and the run
 # must report a difference of exactly that byte.
 if [ "$mode" = planted ]; then
-  python3 tb/top/make_case.py --plant "$out/smoke/expected.txt" || fail_all "planting" planted_corrupt_line
+  python3 tb/top/make_case.py --plant "$out/smoke/expected.txt" > "$out/planted.txt" \
+    || fail_all "planting" planted_corrupt_line
 fi
 
 # the cases of a mode run side by side
@@ -188,9 +189,15 @@ for name in $cases; do
 done
 echo "simulation wall time $wall s"
 
+# The planted byte fails the smoke line on purpose. Its check is replaced by one
+# that wants exactly that byte reported, with the model's own value received.
 if [ "$mode" = planted ]; then
+  for index in "${!names[@]}"; do
+    [ "${names[$index]}" = "smoke smoke_2048_w64" ] && unset "names[$index]" "results[$index]"
+  done
   names+=(planted_corrupt_line)
-  if grep -q "^MISS smoke_2048_w64: line 0 differs from the model (1 bytes)" "$out/smoke.log"; then
+  if grep -q "^MISS smoke_2048_w64: line 0 differs from the model (1 bytes)" "$out/smoke.log" \
+     && grep -qxF -f "$out/planted.txt" "$out/smoke.log"; then
     results+=(PASS)
   else
     results+=(FAIL)
