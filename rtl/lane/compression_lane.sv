@@ -217,6 +217,7 @@ module compression_lane
   // stage's lane arrays to the stage arrays an element at a time.
   for (genvar stage = 1; stage <= STAGES; stage++) begin : g_fft
     lane_ctrl_t butterfly_ctrl, rotator_ctrl;
+    logic butterfly_first_ahead;
     fft_t butterfly_re [LANES], butterfly_im [LANES];
     fft_t rotator_re [LANES], rotator_im [LANES];
     exponent_t butterfly_exponent [LANES], rotator_exponent [LANES];
@@ -249,7 +250,7 @@ module compression_lane
       .ctrl_in(fft_ctrl[stage - 1]),
       .re_in(`STAGE_IN(re)), .im_in(`STAGE_IN(im)),
       .exponent_in(`STAGE_IN(exponent)),
-      .ctrl_out(butterfly_ctrl),
+      .ctrl_out(butterfly_ctrl), .first_ahead(butterfly_first_ahead),
       .re_out(butterfly_re), .im_out(butterfly_im), .exponent_out(butterfly_exponent),
       .parity_error(parity_events[stage - 1]), .error_tag(parity_tags[stage - 1])
     );
@@ -263,7 +264,7 @@ module compression_lane
         .IN_WIDTH(FFT_WIDTH), .OUT_WIDTH(FFT_WIDTH), .LOG2M(LOG2M)
       ) rotator (
         .clk, .reset,
-        .ctrl_in(butterfly_ctrl),
+        .ctrl_in(butterfly_ctrl), .first_ahead(butterfly_first_ahead),
         .re_in(butterfly_re), .im_in(butterfly_im), .exponent_in(butterfly_exponent),
         .ctrl_out(rotator_ctrl),
         .re_out(rotator_re), .im_out(rotator_im), .exponent_out(rotator_exponent),
@@ -365,6 +366,7 @@ module compression_lane
 
   // IFFT
   lane_ctrl_t ifft_ctrl [STAGES + 1];
+  logic [STAGES:1] ifft_first_ahead;
   bus_t ifft_re [STAGES + 1][LANES];
   bus_t ifft_im [STAGES + 1][LANES];
   exponent_t ifft_exponent [STAGES + 1][LANES];
@@ -417,7 +419,7 @@ module compression_lane
         .IN_WIDTH(IN), .OUT_WIDTH(DATA), .LOG2M(LOG2M)
       ) rotator (
         .clk, .reset,
-        .ctrl_in(ifft_ctrl[stage - 1]),
+        .ctrl_in(ifft_ctrl[stage - 1]), .first_ahead(ifft_first_ahead[stage - 1]),
         .re_in(stage_re), .im_in(stage_im),
         .exponent_in(`EXPONENT_IN),
         .ctrl_out(rotator_ctrl),
@@ -457,7 +459,7 @@ module compression_lane
       .clk, .reset,
       .ctrl_in(rotator_ctrl),
       .re_in(rotator_re), .im_in(rotator_im), .exponent_in(rotator_exponent),
-      .ctrl_out(butterfly_ctrl),
+      .ctrl_out(butterfly_ctrl), .first_ahead(ifft_first_ahead[stage]),
       .re_out(butterfly_re), .im_out(butterfly_im), .exponent_out(butterfly_exponent),
       .parity_error(parity_events[STAGES + stage - 1]),
       .error_tag(parity_tags[STAGES + stage - 1])

@@ -37,12 +37,20 @@ module lane_bfp
   // sub-block offset
   logic [LOG2BLOCK-1:0] offset_1;
   logic [LOG2BLOCK-1:0] offset_next;
+  logic last_1;
+  logic block_start;
 
   assign offset_next = ctrl_in.first ? '0 : offset_1 + 1'b1;
+  assign block_start = ctrl_in.first || last_1;
 
   always_ff @(posedge clk or posedge reset)
-    if (reset) offset_1 <= '0;
-    else offset_1 <= offset_next;
+    if (reset) begin
+      offset_1 <= '0;
+      last_1 <= 1'b0;
+    end else begin
+      offset_1 <= offset_next;
+      last_1 <= offset_next == '1;
+    end
 
   // sub-block buffer, the lanes side by side
   logic [LANES-1:0][WORD-1:0] write_word, read_word;
@@ -64,22 +72,30 @@ module lane_bfp
     // input registers
     sample_t re_1, im_1;
     exponent_t exponent_1;
-    logic [MAGNITUDE-1:0] magnitude_1;
+    logic [MAGNITUDE-1:0] magnitude_in;
+
+    assign magnitude_in = MAGNITUDE'(re_in[lane] ^ (re_in[lane] >>> (FFT_WIDTH - 1)))
+                        | MAGNITUDE'(im_in[lane] ^ (im_in[lane] >>> (FFT_WIDTH - 1)));
 
     always_ff @(posedge clk) begin
       re_1 <= re_in[lane];
       im_1 <= im_in[lane];
       exponent_1 <= exponent_in[lane];
-      magnitude_1 <= MAGNITUDE'(re_in[lane] ^ (re_in[lane] >>> (FFT_WIDTH - 1)))
-                   | MAGNITUDE'(im_in[lane] ^ (im_in[lane] >>> (FFT_WIDTH - 1)));
     end
 
     // sub-block scan
-    logic [MAGNITUDE-1:0] accumulated, block_magnitude;
+    // The sample joins the block magnitude on its way into the input
+    // register, so only the search for the highest bit is left between the
+    // last sample and the block shift. The shift is added to the exponent a
+    // cycle later, as the exponent leaves.
+    logic [MAGNITUDE-1:0] block_magnitude;
     logic [SHIFT_BITS-1:0] shift_found, block_shift;
-    exponent_t block_exponent;
+    exponent_t block_base;
 
-    assign block_magnitude = (offset_1 == '0) ? magnitude_1 : accumulated | magnitude_1;
+    always_ff @(posedge clk or posedge reset)
+      if (reset) block_magnitude <= '0;
+      else if (block_start) block_magnitude <= magnitude_in;
+      else block_magnitude <= block_magnitude | magnitude_in;
 
     always_comb begin
       shift_found = '0;
@@ -89,15 +105,11 @@ module lane_bfp
 
     always_ff @(posedge clk or posedge reset)
       if (reset) begin
-        accumulated <= '0;
         block_shift <= '0;
-        block_exponent <= '0;
-      end else begin
-        accumulated <= block_magnitude;
-        if (offset_1 == '1) begin
-          block_shift <= shift_found;
-          block_exponent <= exponent_1 + EXPONENT_BITS'(shift_found);
-        end
+        block_base <= '0;
+      end else if (last_1) begin
+        block_shift <= shift_found;
+        block_base <= exponent_1;
       end
 
     // buffer word
@@ -113,7 +125,7 @@ module lane_bfp
     always_ff @(posedge clk) begin
       re_out[lane] <= round_shift(re_2, block_shift);
       im_out[lane] <= round_shift(im_2, block_shift);
-      exponent_out[lane] <= block_exponent;
+      exponent_out[lane] <= block_base + EXPONENT_BITS'(block_shift);
       parity_error_3 <= parity_error_2;
     end
 

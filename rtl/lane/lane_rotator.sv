@@ -16,6 +16,7 @@ module lane_rotator
   input  logic                            clk,
   input  logic                            reset,
   input  lane_ctrl_t                      ctrl_in,
+  input  logic                            first_ahead,
   input  logic signed [IN_WIDTH-1:0]      re_in [LANES],
   input  logic signed [IN_WIDTH-1:0]      im_in [LANES],
   input  logic [EXPONENT_BITS-1:0]        exponent_in [LANES],
@@ -70,19 +71,17 @@ module lane_rotator
     // The select drives the output multiplexers of both lanes, so it is formed a
     // cycle ahead from the next position and mode, in a register per lane and
     // component. A first sample is never rotated, because its position is 0.
+    // The butterfly before gives its first a cycle early (first_ahead), so the
+    // select needs no gate behind the registers.
     logic rotate_ahead;
     logic [LANES-1:0] rotate_re, rotate_im;
 
-    assign rotate_ahead = runs && position_following[LOG2SPAN] && position_following[LOG2SPAN - 1];
+    assign rotate_ahead = runs && position_following[LOG2SPAN] && position_following[LOG2SPAN - 1]
+                          && !first_ahead;
 
     for (genvar lane = 0; lane < LANES; lane++) begin : g_select
-      logic ahead_re, ahead_im;
-
-      (* keep_hierarchy *) split_register re_copy (.clk, .d(rotate_ahead), .q(ahead_re));
-      (* keep_hierarchy *) split_register im_copy (.clk, .d(rotate_ahead), .q(ahead_im));
-
-      assign rotate_re[lane] = ahead_re && !ctrl_in.first;
-      assign rotate_im[lane] = ahead_im && !ctrl_in.first;
+      (* keep_hierarchy *) split_register re_copy (.clk, .d(rotate_ahead), .q(rotate_re[lane]));
+      (* keep_hierarchy *) split_register im_copy (.clk, .d(rotate_ahead), .q(rotate_im[lane]));
     end
 
     // The negated output is an inverted selection with a carry in, so its

@@ -27,6 +27,7 @@ module lane_sdf_stage
   input  logic signed [DATA_WIDTH-1:0]       im_in [LANES],
   input  logic [EXPONENT_BITS-1:0]           exponent_in [LANES],
   output lane_ctrl_t                         ctrl_out,
+  output logic                               first_ahead,
   output logic signed [OUT_WIDTH-1:0]        re_out [LANES],
   output logic signed [OUT_WIDTH-1:0]        im_out [LANES],
   output logic [EXPONENT_BITS-1:0]           exponent_out [LANES],
@@ -396,7 +397,7 @@ module lane_sdf_stage
 
   // output control
   lane_token #(.LATENCY(SPAN + PIPE)) token (
-    .clk, .reset, .ctrl_in, .ctrl_out
+    .clk, .reset, .ctrl_in, .ctrl_out, .first_ahead
   );
 
   assign error_tag = ctrl_out.tag;

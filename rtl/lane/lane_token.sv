@@ -2,7 +2,8 @@
 // Short delays are a register chain. Longer ones hold the tag and log2n of the
 // pending pass, time its first sample with an LFSR loaded at the input's first,
 // and end valid when bit log2n of a cycle count sets. Passes must start more
-// than LATENCY cycles and more than a pass length apart.
+// than LATENCY cycles and more than a pass length apart. first_ahead is the
+// output's first one cycle early.
 module lane_token
   import dbf_pkg::*;
   import lane_pkg::*;
@@ -12,12 +13,13 @@ module lane_token
   input  logic       clk,
   input  logic       reset,
   input  lane_ctrl_t ctrl_in,
-  output lane_ctrl_t ctrl_out
+  output lane_ctrl_t ctrl_out,
+  output logic       first_ahead
 );
 
   // The LFSR of the timer runs from PRESET, loaded one cycle after the
-  // input's first, and meets TERMINAL LATENCY - 2 steps later. Its period is
-  // at least LATENCY - 1, so it cannot meet TERMINAL early.
+  // input's first, and meets EARLY LATENCY - 3 steps later. Its period is
+  // at least LATENCY - 1, so it cannot meet EARLY before that.
   localparam int LFSR_BITS = ($clog2(LATENCY) < 3) ? 3 : $clog2(LATENCY);
 
   typedef logic [LFSR_BITS-1:0] lfsr_t;
@@ -48,13 +50,13 @@ module lane_token
     return {state[LFSR_BITS-2:0], ^(state & TAPS)};
   endfunction
 
-  function automatic lfsr_t terminal();
+  function automatic lfsr_t early();
     lfsr_t state = PRESET;
-    for (int count = 0; count < LATENCY - 2; count++) state = step(state);
+    for (int count = 0; count < LATENCY - 3; count++) state = step(state);
     return state;
   endfunction
 
-  localparam lfsr_t TERMINAL = terminal();
+  localparam lfsr_t EARLY = early();
 
   if (LATENCY <= 4) begin : g_chain
     lane_ctrl_t chain [LATENCY];
@@ -69,6 +71,12 @@ module lane_token
 
     assign ctrl_out = chain[LATENCY - 1];
 
+    if (LATENCY == 1) begin : g_ahead_input
+      assign first_ahead = ctrl_in.first;
+    end else begin : g_ahead_chain
+      assign first_ahead = chain[LATENCY - 2].first;
+    end
+
   end else begin : g_timer
     localparam int COUNT_BITS = LOG2N_MAX + 2;
     localparam int END_BITS = $clog2(COUNT_BITS);
@@ -81,7 +89,15 @@ module lane_token
     logic [COUNT_BITS-1:0] count;
     logic [END_BITS-1:0] end_bit;
 
-    assign fire = armed && lfsr == TERMINAL;
+    // fire is a register because the quarter rotators read it from afar as
+    // first_ahead. It is decided from the LFSR state a step before the
+    // terminal one, and a first at the input, which reloads the LFSR, holds it
+    // off.
+    always_ff @(posedge clk or posedge reset)
+      if (reset) fire <= 1'b0;
+      else fire <= armed && !ctrl_in.first && lfsr == EARLY;
+
+    assign first_ahead = fire;
 
     // The LFSR and the count need no reset, because armed and valid gate them.
     always_ff @(posedge clk)
