@@ -148,7 +148,7 @@ module lane_align
     assign parity_error[lane] = parity_5 && ctrl_out.valid;
   end
 
-  lane_token #(.LATENCY(ALIGN_LATENCY)) token (.clk, .reset, .ctrl_in, .ctrl_out);
+  lane_token #(.LATENCY(ALIGN_LATENCY)) token (.clk, .reset, .ctrl_in, .ctrl_out, .first_ahead());
 
   assign error_tag = ctrl_out.tag;
 

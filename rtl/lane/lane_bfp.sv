@@ -132,7 +132,7 @@ module lane_bfp
     assign parity_error[lane] = parity_error_3 && ctrl_out.valid;
   end
 
-  lane_token #(.LATENCY(BLOCK + 2)) token (.clk, .reset, .ctrl_in, .ctrl_out);
+  lane_token #(.LATENCY(BLOCK + 2)) token (.clk, .reset, .ctrl_in, .ctrl_out, .first_ahead());
 
   assign error_tag = ctrl_out.tag;
 

@@ -106,7 +106,7 @@ module lane_replica
     always_ff @(posedge clk) exponent_out[lane] <= exponent_waiting[lane];
   end
 
-  lane_token #(.LATENCY(REPLICA_LATENCY)) token (.clk, .reset, .ctrl_in, .ctrl_out);
+  lane_token #(.LATENCY(REPLICA_LATENCY)) token (.clk, .reset, .ctrl_in, .ctrl_out, .first_ahead());
 
   assign store_error = error_delay[TAIL - 1] && ctrl_out.valid;
   assign error_tag = ctrl_out.tag;

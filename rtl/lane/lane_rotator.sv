@@ -63,7 +63,7 @@ module lane_rotator
       lone_reg <= lone;
     end
 
-  lane_token #(.LATENCY(LATENCY)) token (.clk, .reset, .ctrl_in, .ctrl_out);
+  lane_token #(.LATENCY(LATENCY)) token (.clk, .reset, .ctrl_in, .ctrl_out, .first_ahead());
 
   assign error_tag = ctrl_out.tag;
 

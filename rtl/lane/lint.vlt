@@ -21,4 +21,4 @@ lint_off -rule UNUSEDPARAM -file "*rtl/lane/compression_lane.sv" -match "*LANE_L
 // A unit lint uses only part of the shared package
 lint_off -rule UNUSEDPARAM -file "*rtl/pkg/*"
 // Only the quarter rotators read a token's early first
-lint_off -rule PINMISSING -file "*rtl/lane/lane_*.sv" -match "*first_ahead*"
+lint_off -rule PINCONNECTEMPTY -file "*rtl/lane/lane_*.sv" -match "*first_ahead*"
