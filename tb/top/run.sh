@@ -123,7 +123,7 @@ resets="$resets +define+TB_PROBES +define+TB_UPSETS +incdir+tb/top"
 [ -n "${DBF_TOP_FILES:-}" ] && resets=
 
 start=$(date +%s)
-timeout 1800 verilator --binary --timing -j 2 --timescale 1ps/1ps -CFLAGS -O2 -Wno-fatal -Wno-lint -Wno-style \
+timeout 1800 verilator --binary --timing -j "${JOBS:-2}" --timescale 1ps/1ps -CFLAGS -O2 -Wno-fatal -Wno-lint -Wno-style \
   -Mdir "$out/obj" --top-module tb_top -o tb_top -Itb/top $resets \
   $design $prims sim/sram/zbt_sram.sv tb/top/tb_top.sv > "$out/build.log" 2>&1 \
   || { grep -m 20 "%Error" "$out/build.log"; fail_all "Verilator build" build; }
@@ -169,11 +169,12 @@ if [ "$mode" = planted ]; then
   python3 tb/top/make_case.py --plant "$out/smoke/expected.txt" || fail_all "planting" planted_corrupt_line
 fi
 
-# the cases of a mode run side by side
+# The cases of a mode run side by side, at most JOBS at a time when JOBS is set.
 limit=1800
 case $mode in full|modes) limit=14400 ;; esac
 start=$(date +%s)
 for name in $cases; do
+  while [ -n "${JOBS:-}" ] && [ "$(jobs -rp | wc -l)" -ge "$JOBS" ]; do wait -n; done
   ( status=0; simulate "$out/$name" "$out/$name.log" $limit || status=$?; echo $status > "$out/$name.status" ) &
 done
 wait
