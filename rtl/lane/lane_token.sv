@@ -74,7 +74,11 @@ module lane_token
     if (LATENCY == 1) begin : g_ahead_input
       assign first_ahead = ctrl_in.first;
     end else begin : g_ahead_chain
-      assign first_ahead = chain[LATENCY - 2].first;
+      // Icarus cannot select a field of an indexed array element.
+      lane_ctrl_t before_last;
+
+      assign before_last = chain[LATENCY - 2];
+      assign first_ahead = before_last.first;
     end
 
   end else begin : g_timer

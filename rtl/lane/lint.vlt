@@ -4,6 +4,7 @@ lint_off -rule UNUSEDSIGNAL -file "*rtl/lane/lane_sdf_stage.sv"
 lint_off -rule UNUSEDSIGNAL -file "*rtl/lane/lane_rotator.sv" -match "*twiddle_*"
 lint_off -rule UNUSEDSIGNAL -file "*rtl/lane/lane_rotator.sv" -match "*first_ahead*"
 lint_off -rule UNUSEDSIGNAL -file "*rtl/lane/lane_token.sv" -match "*ctrl_in*"
+lint_off -rule UNUSEDSIGNAL -file "*rtl/lane/lane_token.sv" -match "*before_last*"
 lint_off -rule UNUSEDSIGNAL -file "*rtl/lane/lane_delay.sv" -match "*reset*"
 lint_off -rule UNUSEDSIGNAL -file "*rtl/lane/compression_lane.sv" -match "*twiddle_exponent*"
 lint_off -rule UNUSEDSIGNAL -file "*rtl/lane/compression_lane.sv" -match "*_cosine*"
