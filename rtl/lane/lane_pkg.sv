@@ -100,13 +100,8 @@ package lane_pkg;
     return stage >= 4 && stage <= 12 && stage % 2 == 0;
   endfunction
 
-  // Read from a table of the sixteen modes, because the comparison in int
-  // arithmetic becomes a 32-bit carry chain on the path from the token.
   function automatic bit stage_runs(input bit inverse, input int stage, input logic [3:0] log2n);
-    logic [15:0] runs_by_mode;
-    for (int mode = 0; mode < 16; mode++)
-      runs_by_mode[mode] = inverse ? (stage <= mode) : (stage > STAGES - mode);
-    return runs_by_mode[log2n];
+    return inverse ? (stage <= int'(log2n)) : (stage > STAGES - int'(log2n));
   endfunction
 
   // IFFT data widths. Stage s takes ifft_in(s) bits and leaves ifft_out(s) bits.
