@@ -3,9 +3,10 @@
 At 0275e3e the lanes (`compression_lane`, both lanes) missed 133 MHz on both
 seeds of `bash flow/ooc.sh compression_lane 133 "1 2"`, with 124.2 and 132.8 MHz.
 Two changes at 87c00cc close them on both seeds without adding a cycle, so
-`LANE_LATENCY` stays 18,369 cycles and the lines are unchanged. The tools were
-Yosys 0.69+post and nextpnr-ecp5 0.11.1, with every placer and router setting the
-script's own.
+`LANE_LATENCY` stays 18,369 cycles and the lines are unchanged. The branch head
+34405b5 has the same logic and also meets 133 MHz on both seeds, with 133.5 and
+141.5 MHz. The tools were Yosys 0.69+post and nextpnr-ecp5 0.11.1, with every
+placer and router setting the script's own.
 
 ## Cause and fix
 
@@ -48,8 +49,9 @@ itself, so no other routed endpoint failed.
 
 ## Results
 
-`bash flow/ooc.sh compression_lane 133 "1 2"` at 87c00cc, with hold met on both
-seeds:
+`bash flow/ooc.sh compression_lane 133 "1 2"` at 87c00cc and 9a19e1e, and at
+34405b5 the same synthesis with the script's nextpnr command run for one seed at
+a time. Hold is met on every seed:
 
 | Run | Seed | Estimate (MHz) | Router1 (s) | Fmax (MHz) | Met |
 | --- | --- | --- | --- | --- | --- |
@@ -57,15 +59,19 @@ seeds:
 | 0275e3e | 2 | 99.3 | 2,830 | 132.8 | no |
 | 87c00cc | 1 | 98.9 | 961 | 135.0 | yes |
 | 87c00cc | 2 | 110.6 | 1,157 | 142.3 | yes |
+| 9a19e1e | 1 | 102.7 | 2,068 | 129.2 | no |
+| 9a19e1e | 2 | 115.1 | 1,443 | 146.5 | yes |
+| 34405b5 | 1 | 113.4 | 1,141 | 133.5 | yes |
+| 34405b5 | 2 | 110.8 | 526 | 141.5 | yes |
 
-| Cells | 0275e3e | 87c00cc |
-| --- | --- | --- |
-| LUT4 | 16,206 | 16,163 |
-| CCU2C | 7,351 | 7,337 |
-| FF | 40,406 | 40,421 |
-| TRELLIS_COMB packed | 36,700 | 36,627 |
+| Cells | 0275e3e | 87c00cc | 9a19e1e | 34405b5 |
+| --- | --- | --- | --- | --- |
+| LUT4 | 16,206 | 16,163 | 16,140 | 16,168 |
+| CCU2C | 7,351 | 7,337 | 7,179 | 7,337 |
+| FF | 40,406 | 40,421 | 40,421 | 40,421 |
+| TRELLIS_COMB packed | 36,700 | 36,627 | 36,268 | 36,632 |
 
-The worst path of seed 1 is now the quarter rotator of FFT stage 9, from the
+At 87c00cc the worst path of seed 1 is the quarter rotator of FFT stage 9, from the
 token's mode bits through the comparison of `stage_runs`, which yosys builds as
 a 32-bit carry chain, to `runs` and the rotate select copy of the far lane. Seed
 2 ends at the clock-to-output of a block RAM in IFFT stage 13.
@@ -84,12 +90,35 @@ mode. The same command gave 129.2 MHz on seed 1 (FAIL) and 146.5 MHz on seed 2.
 Seed 1 then ended in the quarter rotator of FFT stage 1, on a path that the
 table does not touch: from the token's first through `position_following`
 (three LUTs) and `rotate_ahead` to the select copies, with routes of 2.23, 2.06
-and 1.51 ns. The change was reverted (586c001), so the branch keeps the netlist
+and 1.51 ns. The change was reverted (34405b5), so the branch keeps the logic
 that closed.
 
 ```
 9a19e1e seed 1  Warning: Max frequency for clock 'clk': 129.18 MHz (FAIL at 133.00 MHz)
 g_fft[1].butterfly token first -> g_fft[1].g_rotate.rotator select copy: 7.74 ns, 1.12 ns logic, 6.63 ns routing
+```
+
+## The branch head
+
+The copy for Icarus (f303570) changes no logic, but yosys maps the unit into
+16,168 LUT4 against 16,163 at 87c00cc, so the netlist of 34405b5 was placed and
+routed again with the nextpnr command of `flow/ooc.sh`, one seed at a time.
+Seed 1 meets 133 MHz by 0.03 ns, on the kind of path that ended 87c00cc's seed
+1, here in the quarter rotator of FFT stage 11:
+
+```
+34405b5 seed 1  Info: Max frequency for clock 'clk': 133.53 MHz (PASS at 133.00 MHz)
+g_fft[11].butterfly.token.ctrl_out -> g_fft[11].g_rotate.rotator select copy: 7.49 ns, 2.37 ns logic, 5.12 ns routing, 67 steps
+  routing  2.02  7.49 Net g_fft[11].g_rotate.rotator.g_quarter.rotate_ahead (75,28) -> (66,54)
+```
+
+Seed 2 meets it by 0.45 ns and ends in the parity of a memory word of IFFT
+stage 10, from a copy of `combine_e` through four LUTs to the block RAM's data
+input (7.07 ns, 13 steps). Hold is met on both seeds. Seed 1 was placed with an
+estimate of 113.4 MHz and routed in 1,141 s, seed 2 with 110.8 MHz in 526 s.
+
+```
+34405b5 seed 2  Info: Max frequency for clock 'clk': 141.46 MHz (PASS at 133.00 MHz)
 ```
 
 ## Tests
@@ -109,12 +138,18 @@ unknown), after the copy in `lane_token` that Icarus needed.
 ## What failed or was not run
 
 Both seeds closing at 87c00cc does not make the unit safe. Seed 1 has 0.11 ns in
-hand, and the run of 9a19e1e, whose logic differs only in how one comparison is
-built, missed on seed 1. Every quarter rotator still forms its select from the
-token's first, the position increment and the mode in one cycle, and the placer
-can spread these over 40 columns. The next step is to keep the next position in
-a register loaded from `first_ahead`, so that the select is one LUT of registers.
-That change was not made or run.
+hand at 87c00cc and 0.03 ns at 34405b5, and the run of 9a19e1e, whose logic
+differs only in how one comparison is built, missed on seed 1. Every quarter
+rotator still forms its select from the token's first and mode, the position
+increment and the `stage_runs` comparison in one cycle, and the placer can spread
+these over 40 columns. Every seed 1 run since 87c00cc and seed 2 of 9a19e1e end on
+that select. The next step is to load the next position into a register from
+`first_ahead` and to read `runs_reg` instead of `runs`. In the cycle of a first
+the next sample has position 1, which no quarter rotator turns, so the select is
+0 whatever the mode, and it becomes one LUT of four registers. That change was
+not made or run.
 
-Seeds 3 and 4 were not run. The later commits 8b9c66a and caab6d5 change no logic
-(an empty pin and a copy for Icarus), and their netlist was not placed.
+Seeds 3 and 4 were not run. 8b9c66a (an empty pin) was not placed, and its logic
+is that of 87c00cc. The top-level cases ran at 8b9c66a and not again at 34405b5,
+whose logic is the same. The clock_loss case failed in the script's own run by
+its time-out, as given under Tests.
