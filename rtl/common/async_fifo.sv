@@ -1,9 +1,11 @@
-// Dual-clock FIFO: async_fifo #(.WIDTH, .DEPTH, .FIELDS) u (write_* on write_clock,
-// read_* on read_clock, valid/ready on both sides, read_error per parity field)
+// Dual-clock FIFO: async_fifo #(.WIDTH, .DEPTH, .FIELDS, .OUTPUT_REGISTER) u (write_*
+// on write_clock, read_* on read_clock, valid/ready on both sides, read_error per
+// parity field)
 //
 // Pointers cross in Gray code through two-flop synchronizers, and the read side
 // shows its head word (first word fall through) from a registered memory read, so
-// deep FIFOs map to block RAM. Every one of FIELDS equal slices of a word gets an
+// deep FIFOs map to block RAM. OUTPUT_REGISTER puts one more register behind the
+// memory read, so that a fast reader sees a flip-flop instead of the block RAM. Every one of FIELDS equal slices of a word gets an
 // even parity bit on write, checked as the word leaves, so a transient upset in the
 // memory is reported with that word. A reset of either side empties the FIFO on both
 // sides, the other side's copy asserted asynchronously and released on its own clock.
@@ -22,7 +24,8 @@
 module async_fifo #(
   parameter int WIDTH  = 32,
   parameter int DEPTH  = 16,
-  parameter int FIELDS = 1
+  parameter int FIELDS = 1,
+  parameter bit OUTPUT_REGISTER = 1'b0
 ) (
   input  logic                write_clock,
   input  logic                write_reset,
@@ -134,12 +137,10 @@ module async_fifo #(
   (* async_reg = "true" *) logic [ABITS:0] write_gray_meta, write_gray_at_read;
   logic [ABITS:0] write_binary_at_read;
   logic [STORED-1:0] head;
-  logic head_valid, fetch, stored_words;
+  logic head_valid, fetch, stored_words, fetched_valid;
 
-  // stored_words and head_valid are held low in a flush, which keeps the flush out of
-  // the fetch and valid logic
-  assign fetch = stored_words && (!head_valid || read_ready);
-
+  // stored_words and both valid flags are held low in a flush, which keeps the flush
+  // out of the fetch and valid logic
   always_ff @(posedge read_clock or posedge read_flush)
     if (read_flush) begin
       read_binary          <= '0;
@@ -148,7 +149,6 @@ module async_fifo #(
       write_gray_at_read   <= '0;
       write_binary_at_read <= '0;
       stored_words         <= 1'b0;
-      head_valid           <= 1'b0;
     end else begin
       write_gray_meta      <= write_gray;
       write_gray_at_read   <= write_gray_meta;
@@ -158,18 +158,50 @@ module async_fifo #(
       if (fetch) begin
         read_binary <= read_binary + 1'b1;
         read_gray   <= to_gray(read_binary + 1'b1);
-        head_valid  <= 1'b1;
-      end else if (read_ready) begin
-        head_valid  <= 1'b0;
       end
     end
 
-  always_ff @(posedge read_clock)
-    if (fetch) head <= memory[read_binary[ABITS-1:0]];
+  if (OUTPUT_REGISTER) begin : g_output_register
+    // The block RAM's clock to output fills most of a fast cycle, so its word moves
+    // into a fabric register before any logic or the reader sees it.
+    logic [STORED-1:0] fetched;
+    logic              move;
+
+    assign move  = fetched_valid && (!head_valid || read_ready);
+    assign fetch = stored_words && (!fetched_valid || move);
+
+    always_ff @(posedge read_clock or posedge read_flush)
+      if (read_flush) begin
+        fetched_valid <= 1'b0;
+        head_valid    <= 1'b0;
+      end else begin
+        if (fetch)     fetched_valid <= 1'b1;
+        else if (move) fetched_valid <= 1'b0;
+        if (move)            head_valid <= 1'b1;
+        else if (read_ready) head_valid <= 1'b0;
+      end
+
+    always_ff @(posedge read_clock) begin
+      if (fetch) fetched <= memory[read_binary[ABITS-1:0]];
+      if (move)  head    <= fetched;
+    end
+  end else begin : g_direct
+    assign fetched_valid = 1'b0;
+    assign fetch = stored_words && (!head_valid || read_ready);
+
+    always_ff @(posedge read_clock or posedge read_flush)
+      if (read_flush)      head_valid <= 1'b0;
+      else if (fetch)      head_valid <= 1'b1;
+      else if (read_ready) head_valid <= 1'b0;
+
+    always_ff @(posedge read_clock)
+      if (fetch) head <= memory[read_binary[ABITS-1:0]];
+  end
 
   assign read_valid = head_valid;
   assign read_data  = head[WIDTH-1:0];
   assign read_error = read_valid ? (head[STORED-1:WIDTH] ^ parity(head[WIDTH-1:0])) : '0;
-  assign read_count = write_binary_at_read - read_binary + (ABITS+1)'(head_valid);
+  assign read_count = write_binary_at_read - read_binary + (ABITS+1)'(head_valid)
+                      + (ABITS+1)'(fetched_valid);
 
 endmodule

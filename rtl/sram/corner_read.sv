@@ -398,7 +398,8 @@ module corner_read
     logic [1:0] storage_error;
 
     /* verilator lint_off PINCONNECTEMPTY */
-    async_fifo #(.WIDTH($bits(capture_word_t)), .DEPTH(PREFETCH_DEPTH), .FIELDS(2)) prefetch (
+    async_fifo #(.WIDTH($bits(capture_word_t)), .DEPTH(PREFETCH_DEPTH), .FIELDS(2),
+                 .OUTPUT_REGISTER(1'b1)) prefetch (
       .write_clock(clock), .write_reset(reset), .write_clear(start),
       .write_valid(outgoing_valid && !start), .write_data(outgoing_word),
       .write_ready(fifo_ready), .write_count(fifo_count[lane]),

@@ -67,6 +67,7 @@ bench_arb=("$root/rtl/pkg/dbf_pkg.sv" "$root/rtl/pkg/secded_pkg.sv" "$root/rtl/s
 bench_top=("${common[@]}" "${units[@]}" "$model" "$root/tb/sram/tb_corner_turn.sv")
 
 run_bench fifo tb_async_fifo "${bench_fifo[@]}" || status=1
+run_bench fifo_registered tb_async_fifo "${bench_fifo[@]}" -GOUTPUT_REGISTER=1 || status=1
 run_bench phy tb_sram_phy "${bench_phy[@]}" || status=1
 run_bench store tb_replica_store "${bench_store[@]}" || status=1
 run_bench store3 tb_replica_store "${bench_store[@]}" -GLATENCY=3 || status=1

@@ -1,6 +1,6 @@
 // Dual-clock FIFO and handshake testbench, random traffic with resets, clears and upsets
 `timescale 1ns/1ps
-module tb_async_fifo;
+module tb_async_fifo #(parameter bit OUTPUT_REGISTER = 1'b0);
 
   localparam int WIDTH = 26;
   localparam int DEPTH = 16;
@@ -17,7 +17,7 @@ module tb_async_fifo;
   always #4.17 write_clock = !write_clock;
   always #3.33 read_clock  = !read_clock;
 
-  async_fifo #(.WIDTH(WIDTH), .DEPTH(DEPTH), .FIELDS(2)) dut (.*);
+  async_fifo #(.WIDTH(WIDTH), .DEPTH(DEPTH), .FIELDS(2), .OUTPUT_REGISTER(OUTPUT_REGISTER)) dut (.*);
 
   // handshake under the same clocks
   logic hs_source_valid = 0, hs_source_ready, hs_destination_valid, hs_destination_ready = 0;
