@@ -151,6 +151,8 @@ module corner_turn
     .interval_valid(interval_arrived), .interval_number(interval_held.pulse_count[1:0]),
     .interval_half(interval_held.half), .interval_window(interval_held.window),
     .read_busy, .read_half, .read_interval,
+    .read_start(stage_arrived && stage_take), .read_start_half(stage_held.half),
+    .read_start_interval(stage_held.pulse_count[1:0]),
     .write_request(capture_request), .write_grant(capture_grant),
     .write_address(capture_address), .write_word(capture_word_coded),
     .channel_open, .channel_interval, .channel_done, .channel_parity, .channel_overflow,

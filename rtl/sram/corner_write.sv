@@ -43,6 +43,9 @@ module corner_write
   input  logic                       read_busy,
   input  logic                       read_half,
   input  logic [1:0]                 read_interval,
+  input  logic                       read_start,
+  input  logic                       read_start_half,
+  input  logic [1:0]                 read_start_interval,
 
   output logic                       write_request,
   input  logic                       write_grant,
@@ -195,7 +198,24 @@ module corner_write
       latest_last_index <= window_end[2:0];
     end
 
-  wire half_free = !(read_busy && read_half == latest_half && read_interval != interval_count);
+  // A first sample may take the half only while no read of an earlier interval uses
+  // it. The flag is registered from the next values of the read and the descriptor,
+  // so it is never a cycle late, and a read that has just ended frees the half a
+  // cycle later than it could.
+  logic half_free;
+
+  always_ff @(posedge clock or posedge reset)
+    if (reset) half_free <= 1'b0;
+    else begin
+      `AUTOMATIC logic       half_next, reading_half;
+      `AUTOMATIC logic [1:0] count_next, reading_interval;
+      half_next        = interval_valid ? interval_half : latest_half;
+      count_next       = interval_valid ? interval_number : interval_count;
+      reading_half     = read_start ? read_start_half : read_half;
+      reading_interval = read_start ? read_start_interval : read_interval;
+      half_free <= !((read_busy || read_start) && reading_half == half_next
+                     && reading_interval != count_next);
+    end
 
   // channel state, the packing state in LUT RAM
   logic [CHANNELS-1:0] flushing, channel_half, channel_rejoining;
@@ -223,7 +243,7 @@ module corner_write
   logic [11:0] placing_count;
   logic [1:0]  placing_flush_word;
   logic [14:0] placing_last;
-  logic        placing_half, placing_open, placing_done;
+  logic        placing_half, placing_start, placing_discard, placing_emit;
 
   always_comb
     for (int channel = 0; channel < CHANNELS; channel++)
@@ -287,37 +307,38 @@ module corner_write
           stale_count[channel] <= '0;
         end
 
-  // channels above the last one served come first, then the lowest from the bottom.
+  // Channels above the last one chosen come first, then the lowest from the bottom.
   // The choice is made a cycle ahead and registered, so the FIFO pops see a flop.
-  logic [CHANNELS-1:0] above_last, chosen_onehot;
+  // The channel chosen now and the one being placed are left out whether or not
+  // they advance, which keeps the grant and the queue out of the choice. A stalled
+  // channel is therefore offered every other cycle, which costs nothing because
+  // the packer only stalls while the queue is full.
+  logic [CHANNELS-1:0] chosen_onehot, placing_onehot;
 
-  function automatic logic [CHANNEL_BITS-1:0] lowest(input logic [CHANNELS-1:0] set);
+  function automatic logic [CHANNELS-1:0] lowest(input logic [CHANNELS-1:0] set);
     lowest = '0;
     for (int channel = CHANNELS - 1; channel >= 0; channel--)
-      if (set[channel]) lowest = CHANNEL_BITS'(channel);
+      if (set[channel]) lowest = CHANNELS'(1) << channel;
   endfunction
 
   always_ff @(posedge clock or posedge reset)
     if (reset) begin
-      found         <= 1'b0;
-      chosen        <= '0;
-      chosen_onehot <= '0;
-      above_last    <= '1;
+      found          <= 1'b0;
+      chosen         <= '0;
+      chosen_onehot  <= '0;
+      placing_onehot <= '0;
     end else begin
-      `AUTOMATIC logic [CHANNELS-1:0] taken;
-      `AUTOMATIC logic [CHANNELS-1:0] ready, above, upper;
-      `AUTOMATIC logic [CHANNEL_BITS-1:0] next;
-      taken = '0;
-      if (advance) taken = chosen_onehot;
-      if (placing) taken[placing_channel] = 1'b1;
-      ready = eligible & ~taken;
-      above = advance ? ~((CHANNELS'(2) << chosen) - 1'b1) : above_last;
-      upper = ready & above;
-      next  = (upper != 0) ? lowest(upper) : lowest(ready);
-      found         <= ready != 0;
-      chosen        <= next;
-      chosen_onehot <= CHANNELS'(1) << next;
-      above_last    <= above;
+      `AUTOMATIC logic [CHANNELS-1:0] ready, upper, grant;
+      ready = eligible & ~chosen_onehot & ~placing_onehot;
+      for (int channel = 0; channel < CHANNELS; channel++)
+        upper[channel] = ready[channel] && CHANNEL_BITS'(channel) > chosen;
+      grant = (upper != 0) ? lowest(upper) : lowest(ready);
+      found          <= ready != 0;
+      chosen_onehot  <= grant;
+      placing_onehot <= advance ? chosen_onehot : '0;
+      chosen         <= '0;
+      for (int channel = 0; channel < CHANNELS; channel++)
+        if (grant[channel]) chosen <= CHANNEL_BITS'(channel);
     end
 
   // the packer looks only at its own registers, never at the grant, and stops while
@@ -331,25 +352,44 @@ module corner_write
   // The register-held state is picked with the one-hot copy of the choice, an AND-OR
   // that is a level shorter and smaller than a multiplexer on the channel number.
   // The LUT RAM state is read with the channel number as its address.
+  // A first sample restarts its group, and a sample of a channel that is closed or
+  // already done is dropped. Both are decided per channel ahead of the selection.
   capture_word_t head_chosen;
-  logic          flushing_chosen, error_chosen, half_chosen, open_chosen, done_chosen;
+  logic          flushing_chosen, error_chosen, half_chosen, start_chosen, discard_chosen;
+  logic [CHANNELS-1:0] starting_channel, discarding_channel;
+
+  always_comb
+    for (int channel = 0; channel < CHANNELS; channel++) begin
+      starting_channel[channel]   = `HEAD_FIRST(channel) && !flushing[channel];
+      discarding_channel[channel] = !flushing[channel] && !`HEAD_FIRST(channel)
+                                    && !(channel_open[channel] && !channel_done[channel]);
+    end
 
   always_comb begin
     head_chosen     = '0;
     flushing_chosen = 1'b0;
     error_chosen    = 1'b0;
     half_chosen     = 1'b0;
-    open_chosen     = 1'b0;
-    done_chosen     = 1'b0;
+    start_chosen    = 1'b0;
+    discard_chosen  = 1'b0;
     for (int channel = 0; channel < CHANNELS; channel++)
       if (chosen_onehot[channel]) begin
         head_chosen     = head_chosen | head[channel];
         flushing_chosen = flushing_chosen | flushing[channel];
         error_chosen    = error_chosen | head_error[channel];
         half_chosen     = half_chosen | channel_half[channel];
-        open_chosen     = open_chosen | channel_open[channel];
-        done_chosen     = done_chosen | channel_done[channel];
+        start_chosen    = start_chosen | starting_channel[channel];
+        discard_chosen  = discard_chosen | discarding_channel[channel];
       end
+  end
+
+  // whether the sample completes a word, from the stored index
+  logic [2:0] index_chosen;
+  logic       completes_chosen;
+
+  always_comb begin
+    index_chosen     = sample_index[chosen];
+    completes_chosen = index_chosen == 3'd2 || index_chosen == 3'd5 || index_chosen == 3'd7;
   end
 
   always_ff @(posedge clock or posedge reset)
@@ -365,22 +405,24 @@ module corner_write
       placing_flush_word <= '0;
       placing_last       <= '0;
       placing_half       <= 1'b0;
-      placing_open       <= 1'b0;
-      placing_done       <= 1'b0;
+      placing_start      <= 1'b0;
+      placing_discard    <= 1'b0;
+      placing_emit       <= 1'b0;
     end else begin
       placing         <= advance;
       placing_flush   <= flushing_chosen;
       placing_channel <= chosen;
       placing_word    <= head_chosen;
       placing_error   <= error_chosen;
-      placing_index      <= sample_index[chosen];
+      placing_index      <= index_chosen;
       placing_partial    <= partial[chosen];
       placing_count      <= word_count[chosen];
       placing_flush_word <= flush_word[chosen];
       placing_last       <= last_place[chosen];
       placing_half       <= half_chosen;
-      placing_open       <= open_chosen;
-      placing_done       <= done_chosen;
+      placing_start      <= start_chosen;
+      placing_discard    <= discard_chosen;
+      placing_emit       <= flushing_chosen || (!discard_chosen && !start_chosen && completes_chosen);
     end
 
   // place the sample in its group
@@ -392,37 +434,32 @@ module corner_write
   // samples of a channel that is closed or already done are dropped until its next first
   always_comb begin
     word_in    = placing_word;
-    discard    = !placing_flush && !word_in.first
-                 && !(placing_open && !placing_done);
-    index_in   = (word_in.first && !placing_flush) ? 3'd0 : placing_index;
-    partial_in = (word_in.first && !placing_flush) ? 64'd0 : placing_partial;
+    discard    = placing_discard;
+    index_in   = placing_start ? 3'd0 : placing_index;
+    partial_in = placing_start ? 64'd0 : placing_partial;
     index_next = index_in + 1'b1;
-    emit       = 1'b0;
+    emit       = placing_emit;
     word_out   = partial_in;
     partial_next = partial_in;
 
     if (placing_flush) begin
-      emit         = 1'b1;
       partial_next = '0;
     end else if (!discard) begin
       unique case (index_in)
         3'd0: partial_next[23:0]  = word_in.sample;
         3'd1: partial_next[47:24] = word_in.sample;
         3'd2: begin
-          emit         = 1'b1;
           word_out     = {word_in.sample[15:0], partial_in[47:0]};
           partial_next = {56'd0, word_in.sample[23:16]};
         end
         3'd3: partial_next[31:8]  = word_in.sample;
         3'd4: partial_next[55:32] = word_in.sample;
         3'd5: begin
-          emit         = 1'b1;
           word_out     = {word_in.sample[7:0], partial_in[55:0]};
           partial_next = {48'd0, word_in.sample[23:8]};
         end
         3'd6: partial_next[39:16] = word_in.sample;
         3'd7: begin
-          emit         = 1'b1;
           word_out     = {word_in.sample, partial_in[39:0]};
           partial_next = '0;
         end
@@ -452,7 +489,7 @@ module corner_write
   endfunction
 
   // packing state written back, and the word's place in the half
-  wire         starting = word_in.first && !placing_flush;
+  wire         starting = placing_start;
   logic [11:0] count_in;
   logic        half_in;
 
@@ -491,8 +528,6 @@ module corner_write
       overflow_last    <= '0;
       overflow_settled <= '0;
       emit_valid     <= 1'b0;
-      emit_address   <= '0;
-      emit_data      <= '0;
       for (int channel = 0; channel < CHANNELS; channel++) begin
         channel_interval[channel] <= '0;
         previous_interval[channel] <= '0;
@@ -556,13 +591,15 @@ module corner_write
           end
         end
 
-        if (emit) begin
-          emit_valid    <= 1'b1;
-          emit_data     <= word_out;
-          emit_address  <= {half_in, 3'(placing_channel), count_in};
-        end
+        if (emit) emit_valid <= 1'b1;
       end
     end
+
+  // loaded every cycle, so the emit decision drives no enable
+  always_ff @(posedge clock) begin
+    emit_data    <= word_out;
+    emit_address <= {half_in, 3'(placing_channel), count_in};
+  end
 
   // output queue of three words in LUT RAM, coded on the way in
   logic [15+72:0] waiting [4];

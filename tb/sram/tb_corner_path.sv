@@ -34,8 +34,6 @@ module tb_corner_path;
 
   initial for (int channel = 0; channel < CHANNELS; channel++) capture_word[channel] = '0;
 
-  corner_write writer (.*);
-
   // reader
   logic start = 0, start_half = 0;
   logic [1:0] start_interval = '0;
@@ -52,6 +50,8 @@ module tb_corner_path;
   capture_word_t prefetch_word [LANES];
   logic [1:0] prefetch_error [LANES];
 
+  corner_write writer (.*, .read_start(start), .read_start_half(start_half),
+                       .read_start_interval(start_interval));
   corner_read reader (.*, .busy(read_busy));
 
   // memory, one access a cycle, capture first, reads return five cycles later
