@@ -74,10 +74,6 @@ module sram_arbiter
   output logic                       uncorrectable
 );
 
-  typedef enum logic [2:0] {
-    NONE, CAPTURE, LANE, STAGE, HOST, SCRUB_WRITE, SCRUB_READ
-  } source_e;
-
   // Host queue, two entries in arrival order, coded on entry. The entries are
   // flip-flops picked by the low pointer bit, which costs fewer logic cells than
   // LUT RAM. The stale entry read while the queue is empty is never used.
@@ -123,7 +119,9 @@ module sram_arbiter
     end
 
   // scrubber state
-  typedef enum logic [1:0] {SCRUB_REQUEST, SCRUB_WAIT, SCRUB_DECIDE, SCRUB_HOLD} scrub_state_e;
+  typedef enum logic [2:0] {
+    SCRUB_REQUEST, SCRUB_WAIT, SCRUB_DECIDE, SCRUB_HOLD, SCRUB_WRITTEN
+  } scrub_state_e;
   scrub_state_e              scrub_state;
   logic [SRAM_ADDR_BITS-1:0] scrub_address;
   logic [71:0]               scrub_word;
@@ -141,30 +139,24 @@ module sram_arbiter
   wire scrub_free = scrub_state == SCRUB_REQUEST && scrub_settled && !scrub_held;
   wire scrub_due  = scrub_state == SCRUB_HOLD && !scrub_cancel;
 
-  // priority list
-  source_e choice;
+  // Priority list, one grant per source. Each grant depends only on the requests
+  // above it, so that the early grants are not held up by an encoded choice.
+  wire stage_first = stage_free && stage_promoted;
+  wire host_first  = host_free && host_promoted;
+  wire bus_wanted  = capture_request || lane_request || stage_free || host_free;
 
-  always_comb begin
-    choice = NONE;
-    if (stage_free && stage_promoted)        choice = STAGE;
-    else if (host_free && host_promoted)     choice = HOST;
-    else if (capture_request)                choice = CAPTURE;
-    else if (lane_request)                   choice = LANE;
-    else if (stage_free)                     choice = STAGE;
-    else if (host_free)                      choice = HOST;
-    else if (scrub_due)                      choice = SCRUB_WRITE;
-    else if (scrub_free)                     choice = SCRUB_READ;
-  end
-
-  assign capture_grant = choice == CAPTURE;
-  assign lane_grant    = choice == LANE;
-  assign stage_grant   = choice == STAGE;
-  assign host_issue    = choice == HOST;
+  assign capture_grant = capture_request && !stage_first && !host_first;
+  assign lane_grant    = lane_request && !capture_request && !stage_first && !host_first;
+  assign stage_grant   = stage_free && (stage_promoted
+                                        || (!host_first && !capture_request && !lane_request));
+  assign host_issue    = host_free && !stage_first
+                         && (host_promoted || (!capture_request && !lane_request && !stage_free));
   wire   host_read     = host_issue && host_head_read;
   wire   host_store    = host_issue && !host_head_read;
-  wire   scrub_write   = choice == SCRUB_WRITE;
-  wire   scrub_read    = choice == SCRUB_READ;
+  wire   scrub_write   = scrub_due && !bus_wanted;
+  wire   scrub_read    = scrub_free && !scrub_due && !bus_wanted;
   wire   write_issue   = capture_grant || host_store || scrub_write;
+  wire   any_issue     = bus_wanted || scrub_due || scrub_free;
 
   // a host write to the scrubber's word, from its read to its write-back
   wire host_hits_scrub = host_store && scrub_state != SCRUB_REQUEST
@@ -178,17 +170,16 @@ module sram_arbiter
       command_address <= '0;
       command_data    <= '0;
     end else begin
-      command_valid <= choice != NONE;
+      command_valid <= any_issue;
       command_write <= write_issue;
-      unique case (choice)
-        CAPTURE:     begin command_address <= capture_address;   command_data <= capture_word; end
-        LANE:        command_address <= lane_address;
-        STAGE:       command_address <= stage_address;
-        HOST:        begin command_address <= host_head_address; command_data <= host_head_word; end
-        SCRUB_WRITE: begin command_address <= scrub_address;     command_data <= scrub_word; end
-        SCRUB_READ:  command_address <= scrub_address;
-        default:     ;
-      endcase
+      if (capture_grant)              command_address <= capture_address;
+      if (lane_grant)                 command_address <= lane_address;
+      if (stage_grant)                command_address <= stage_address;
+      if (host_issue)                 command_address <= host_head_address;
+      if (scrub_write || scrub_read)  command_address <= scrub_address;
+      if (capture_grant)              command_data <= capture_word;
+      if (host_issue)                 command_data <= host_head_word;
+      if (scrub_write)                command_data <= scrub_word;
     end
 
   // Read holds for the next cycle. The pending write table then holds the write
@@ -247,14 +238,14 @@ module sram_arbiter
       if (stage_grant || !stage_request) begin
         stage_passed   <= '0;
         stage_promoted <= 1'b0;
-      end else if (choice != NONE && !stage_promoted) begin
+      end else if (any_issue && !stage_promoted) begin
         stage_passed   <= stage_passed + 1'b1;
         stage_promoted <= stage_passed == PASSED_BITS'(PROMOTE_AFTER - 1);
       end
       if (host_issue || !host_pending) begin
         host_passed   <= '0;
         host_promoted <= 1'b0;
-      end else if (choice != NONE && !host_promoted) begin
+      end else if (any_issue && !host_promoted) begin
         host_passed   <= host_passed + 1'b1;
         host_promoted <= host_passed == PASSED_BITS'(PROMOTE_AFTER - 1);
       end
@@ -318,12 +309,15 @@ module sram_arbiter
 
   // Scrubber, whole library in address order. A host write to the word is seen
   // through scrub_cancel a cycle later, so the address compare stays off the move.
-  // The write-back is then dropped from the hold state, never issued.
+  // The write-back is then dropped from the hold state, never issued. The scrubber
+  // moves on in the cycle after its write-back instead of with it, which keeps the
+  // grant off its address register and only lengthens its ownership of the word.
   always_comb begin
     scrub_move = 1'b0;
     unique case (scrub_state)
-      SCRUB_DECIDE: scrub_move = !scrub_needed || scrub_cancel;
-      SCRUB_HOLD:   scrub_move = scrub_write || scrub_cancel;
+      SCRUB_DECIDE:  scrub_move = !scrub_needed || scrub_cancel;
+      SCRUB_HOLD:    scrub_move = scrub_cancel;
+      SCRUB_WRITTEN: scrub_move = 1'b1;
       default:    ;
     endcase
   end
@@ -358,7 +352,9 @@ module sram_arbiter
           end
         SCRUB_DECIDE:
           if (!scrub_move) scrub_state <= SCRUB_HOLD;
-        SCRUB_HOLD: ;
+        SCRUB_HOLD:
+          if (scrub_write) scrub_state <= SCRUB_WRITTEN;
+        SCRUB_WRITTEN: ;
         default: scrub_state <= SCRUB_REQUEST;
       endcase
     end

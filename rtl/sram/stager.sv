@@ -92,15 +92,21 @@ module stager
   logic        want, load;
   logic [19:0] want_address;
 
-  // the address does not wait for want, so it stays shallow for the arbiter's hold flags
+  // The address does not wait for want, and the entry addresses are added up at the
+  // start, so it stays a multiplexer of registers for the arbiter's hold flags.
+  logic [19:0] replica_entry_address, weight_entry_address;
+
+  always_ff @(posedge clock)
+    if (start) begin
+      replica_entry_address <= 20'(SRAM_INDEX_BASE) + 20'(start_interval.replica);
+      weight_entry_address  <= 20'(SRAM_WEIGHT_INDEX) + 20'(start_interval.weight_set);
+    end
+
   always_comb begin
     want = (state == INDEX && entries_issued != 2'd2) || stream_issue;
-    if (state != INDEX)
-      want_address = stream_address;
-    else if (entries_issued == 2'd0)
-      want_address = 20'(SRAM_INDEX_BASE) + 20'(descriptor.replica);
-    else
-      want_address = 20'(SRAM_WEIGHT_INDEX) + 20'(descriptor.weight_set);
+    if (state != INDEX)            want_address = stream_address;
+    else if (entries_issued == 2'd0) want_address = replica_entry_address;
+    else                           want_address = weight_entry_address;
   end
 
   assign load = want && (!read_request || read_grant);

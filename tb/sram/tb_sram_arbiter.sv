@@ -93,13 +93,21 @@ module tb_sram_arbiter;
 
   always @(posedge clock) cycle <= cycle + 1;
 
+  int source;
+
   always @(negedge clock) begin
     #1;
-    // choice codes: 1 capture, 2 lane, 3 stage, 4 host write, 5 scrub write, 6 scrub
+    // source codes: 1 capture, 2 lane, 3 stage, 4 host write, 5 scrub write, 6 scrub
     // read, and 7 for a host read
-    if (int'(dut.choice) != 0) begin
+    source = dut.capture_grant ? 1 : dut.lane_grant ? 2 : dut.stage_grant ? 3
+           : dut.host_issue ? 4 : dut.scrub_write ? 5 : dut.scrub_read ? 6 : 0;
+    if (int'(dut.capture_grant) + int'(dut.lane_grant) + int'(dut.stage_grant)
+        + int'(dut.host_issue) + int'(dut.scrub_write) + int'(dut.scrub_read) > 1) begin
+      $display("ERROR %0t: two grants in one cycle", $time);
+      errors++;
+    end
+    if (source != 0) begin
       automatic logic [19:0] address;
-      automatic int source = int'(dut.choice);
       case (source)
         1:       address = capture_address;
         2:       address = lane_address;

@@ -389,7 +389,13 @@ module tb_four_state;
       end
       `CHECK(dut.corner.arbiter.command_valid);
       `CHECK(dut.corner.arbiter.command_write);
-      `CHECK(dut.corner.arbiter.choice);
+      `CHECK(dut.corner.arbiter.capture_grant);
+      `CHECK(dut.corner.arbiter.lane_grant);
+      `CHECK(dut.corner.arbiter.stage_grant);
+      `CHECK(dut.corner.arbiter.host_issue);
+      `CHECK(dut.corner.arbiter.scrub_write);
+      `CHECK(dut.corner.arbiter.scrub_read);
+      `CHECK(dut.corner.writer.half_free);
       `CHECK(dut.corner.arbiter.scrub_state);
       `CHECK(dut.corner.arbiter.host_count);
       `CHECK(dut.corner.arbiter.host_pending);
