@@ -601,37 +601,51 @@ module corner_write
     emit_address <= {half_in, 3'(placing_channel), count_in};
   end
 
-  // output queue of three words in LUT RAM, coded on the way in
+  // Output queue of three words, coded on the way in. The oldest word waits in a
+  // register at the writer's boundary and the others in LUT RAM behind it, so the
+  // arbiter sees only flip-flops of the packer, however far away it is placed.
   logic [15+72:0] waiting [4];
-  logic [1:0]     queue_head, queue_tail;
+  logic [15+72:0] coded, outgoing;
+  logic [1:0]     queue_head, queue_tail, stored;
   logic [15:0]    head_address;
+  logic           pop, take, store;
+
+  assign coded = {emit_address, secded_72_64_encode(emit_data)};
+  assign pop   = write_grant && write_request;
+  assign take  = !write_request || pop;
+  assign store = emit_valid && !(take && stored == 2'd0);
 
   always_ff @(posedge clock)
-    if (emit_valid) waiting[queue_tail] <= {emit_address, secded_72_64_encode(emit_data)};
+    if (store) waiting[queue_tail] <= coded;
 
-  assign {head_address, write_word} = waiting[queue_head];
+  always_ff @(posedge clock)
+    if (take) outgoing <= (stored != 2'd0) ? waiting[queue_head] : coded;
+
+  assign {head_address, write_word} = outgoing;
   assign write_address = {4'd0, head_address};
 
   always_ff @(posedge clock or posedge reset)
     if (reset) begin
       queued        <= '0;
+      stored        <= '0;
       queue_head    <= '0;
       queue_tail    <= '0;
       write_request <= 1'b0;
     end else begin
-      `AUTOMATIC logic pop;
+      `AUTOMATIC logic       unload;
       `AUTOMATIC logic [1:0] count;
-      pop = write_grant && write_request;
-      count = queued + 2'(emit_valid) - 2'(pop);
-      if (pop)        queue_head <= queue_head + 1'b1;
-      if (emit_valid) queue_tail <= queue_tail + 1'b1;
+      unload = take && stored != 2'd0;
+      count  = stored + 2'(store) - 2'(unload);
+      if (unload) queue_head <= queue_head + 1'b1;
+      if (store)  queue_tail <= queue_tail + 1'b1;
       // an empty queue starts over, so an upset pointer lasts one burst of words
       if (count == 2'd0) begin
         queue_head <= '0;
         queue_tail <= '0;
       end
-      queued        <= count;
-      write_request <= count != 2'd0;
+      stored <= count;
+      queued <= queued + 2'(emit_valid) - 2'(pop);
+      if (take) write_request <= stored != 2'd0 || emit_valid;
     end
 
 endmodule

@@ -191,8 +191,11 @@ module sram_arbiter
   // capture does not write (O1, O2), so a lane read never matches a pending write.
   // A staging read outside the library comes only from a bad index entry, and H1 is
   // not kept for it.
+  // Both host entries are compared and the head's result is picked, so the address
+  // compare does not wait for the entry multiplexer.
   function automatic logic hits(input logic [SRAM_ADDR_BITS-1:0] address);
-    return (host_store && host_head_address == address)
+    return (host_store && (host_head[0] ? host_queue[1][SRAM_ADDR_BITS+71:72] == address
+                                        : host_queue[0][SRAM_ADDR_BITS+71:72] == address))
         || (scrub_write && scrub_address == address)
         || (command_write && command_address == address);
   endfunction
