@@ -205,7 +205,9 @@
       int source;
       logic [19:0] address;
       @(negedge dut.sram_clock);
-      source = int'(dut.corner.arbiter.choice);
+      source = dut.corner.arbiter.capture_grant ? 1 : dut.corner.arbiter.lane_grant ? SOURCE_LANE
+             : dut.corner.arbiter.stage_grant ? SOURCE_STAGE : dut.corner.arbiter.host_issue ? SOURCE_HOST
+             : dut.corner.arbiter.scrub_write ? 5 : dut.corner.arbiter.scrub_read ? SOURCE_SCRUB : 0;
       case (source)
         SOURCE_LANE: address = dut.corner.arbiter.lane_address;
         SOURCE_STAGE: address = dut.corner.arbiter.stage_address;
