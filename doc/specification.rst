@@ -1594,6 +1594,45 @@ The scrubber gets at least the 31 % of the bus that capture and the lanes leave 
 their peak, less staging and host writes. Even at 1 % of the cycles (1.5 M words/s)
 a pass over the 983,040 library words takes 0.66 s.
 
+Corner turn pipeline
+~~~~~~~~~~~~~~~~~~~~
+
+At 200 MHz, the out-of-context target that keeps a third in hand, a path of the
+corner turn has room for only a few logic levels, while the arbiter, the packer, the
+readers and the stager lie far apart on the die. They therefore meet at registers. Every requester holds its request and
+address in registers, the packer's oldest queued word waits in a register at the
+writer's boundary, and each grant is worked out only from the requests above it in
+P1. The registers below add or move cycles against the rules and the models.
+
+==============================  ==================  ==============================================
+Register                        Added cycles        Effect
+==============================  ==================  ==============================================
+Prefetch FIFO output register   1 processing cycle  A word reaches the lane one cycle later, and
+                                                    each FIFO holds one sample more. The lanes
+                                                    start a pass on a FIFO that has filled for
+                                                    thousands of cycles, so the pass timing and
+                                                    the departure do not move.
+Scrubber, after a write-back    1 SRAM cycle        The scrubber moves to the next word in the
+                                                    cycle after its write-back is issued, not with
+                                                    it. The write-back has left by then, so S1 and
+                                                    S3 hold as before and only the scrub rate is
+                                                    lower.
+Packer half guard               none                The guard is registered from the next values of
+                                                    the read state and the descriptor, so a first
+                                                    sample is never taken while an earlier
+                                                    interval is read from its half (O2). A read
+                                                    that ends frees the half a cycle later.
+Packer output register          none                A word that finds the queue empty goes straight
+                                                    into the register, and the queue still holds
+                                                    three words, so the credit bound of the read
+                                                    pacing holds as before.
+==============================  ==================  ==============================================
+
+The packer's round robin leaves out the channel it has chosen and the one it is
+placing whether or not they advance, so a channel that stalls on a full queue is
+offered again two cycles later instead of one. The queue is full only while
+capture writes wait behind promoted requests, so the capture rate is unchanged.
+
 Read pacing
 ~~~~~~~~~~~
 
