@@ -354,15 +354,18 @@ module corner_write
   // The LUT RAM state is read with the channel number as its address.
   // A first sample restarts its group, and a sample of a channel that is closed or
   // already done is dropped. Both are decided per channel ahead of the selection.
+  // The kept flag is selected rather than the discard flag, so that a cycle without
+  // a choice discards, as the placing stage expects.
   capture_word_t head_chosen;
-  logic          flushing_chosen, error_chosen, half_chosen, start_chosen, discard_chosen;
-  logic [CHANNELS-1:0] starting_channel, discarding_channel;
+  logic          flushing_chosen, error_chosen, half_chosen, start_chosen, keep_chosen;
+  logic          discard_chosen;
+  logic [CHANNELS-1:0] starting_channel, keeping_channel;
 
   always_comb
     for (int channel = 0; channel < CHANNELS; channel++) begin
-      starting_channel[channel]   = `HEAD_FIRST(channel) && !flushing[channel];
-      discarding_channel[channel] = !flushing[channel] && !`HEAD_FIRST(channel)
-                                    && !(channel_open[channel] && !channel_done[channel]);
+      starting_channel[channel] = `HEAD_FIRST(channel) && !flushing[channel];
+      keeping_channel[channel]  = flushing[channel] || `HEAD_FIRST(channel)
+                                  || (channel_open[channel] && !channel_done[channel]);
     end
 
   always_comb begin
@@ -371,7 +374,7 @@ module corner_write
     error_chosen    = 1'b0;
     half_chosen     = 1'b0;
     start_chosen    = 1'b0;
-    discard_chosen  = 1'b0;
+    keep_chosen     = 1'b0;
     for (int channel = 0; channel < CHANNELS; channel++)
       if (chosen_onehot[channel]) begin
         head_chosen     = head_chosen | head[channel];
@@ -379,8 +382,9 @@ module corner_write
         error_chosen    = error_chosen | head_error[channel];
         half_chosen     = half_chosen | channel_half[channel];
         start_chosen    = start_chosen | starting_channel[channel];
-        discard_chosen  = discard_chosen | discarding_channel[channel];
+        keep_chosen     = keep_chosen | keeping_channel[channel];
       end
+    discard_chosen = !keep_chosen;
   end
 
   // whether the sample completes a word, from the stored index
