@@ -1,5 +1,9 @@
 # Every unit out of context at 0275e3e
 
+The records of the later runs, one a unit, are `control.md`, `framer.md`,
+`capture.md`, `beam.md`, `lanes.md` and `sram.md` in this folder. The figures below
+are those of 0275e3e, the baseline of those runs.
+
 Every unit was synthesized alone and placed and routed out of context on the tree
 of commit 0275e3e, with only the script fixes given below, on seeds 1 and 2, with each of its clocks at 4/3 of its rate to
 keep a third in hand. The tools were Yosys 0.69+post (git sha1 v0.69) and
@@ -129,9 +133,10 @@ g_fft[8].g_bfp.bfp.offset_next -> g_fft[8].g_bfp.bfp.g_lane[0].block_exponent: 8
   routing  1.75  7.17 Net g_fft[8].g_bfp.bfp.g_lane[0].shift_found[0] (21,41) -> (52,41)
 ```
 
-The slack histogram again lists a few endpoints down to -3.4 ns that are not in
-the Fmax figure, as in the earlier lane runs. Seed 1 placed with an estimate of
-91.2 MHz and took 2,231 s in router1.
+Seed 1 placed with an estimate of 91.2 MHz and took 2,231 s in router1. The slack
+histogram with endpoints down to -3.4 ns, which an earlier version of this record
+read as routed misses outside the Fmax figure, is the placement estimate printed
+before routing. After routing the lowest bin starts at -532 ps, the path above.
 
 Seed 2 misses by 0.01 ns on a different path. A control bit of the token that
 leaves IFFT stage 12 has 70 loads, all in the quarter-rotator select of stage 13,
