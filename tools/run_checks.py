@@ -11,7 +11,8 @@ from mutants import run_command
 # name, command, minutes allowed, earlier checks it needs; the longest start first
 CHECKS = [
     ("synth", "make synth PYTHON={python}", 40, []),
-    ("top", "bash tb/top/run.sh short", 40, []),
+    # every case at once, whatever JOBS a make command line puts in the environment
+    ("top", "JOBS= bash tb/top/run.sh short", 40, []),
     ("mutants", "{python} tools/mutants.py run --timeout 1200 --minimum 3", 60, []),
     ("lint", "tools/lint.sh", 10, []),
     ("model", "{python} -m pytest -q model/tests tools/test_mutants.py", 10, []),
