@@ -546,7 +546,7 @@ the edge that launched the command, and the capture edge at 2T = 13.33 ns falls
 inside that window. The read latency of the part (two cycles) adds whole periods
 only. The hold side is the narrow one. It rests on the assumed traces of 1.0 ns each
 way, so traces shorter by more than 0.38 ns each way, or a part with a tDOH below
-0.73 ns, would close it. The board must keep the SRAM traces at the assumed length.
+0.73 ns, would leave none. The board must keep the SRAM traces at the assumed length.
 
 Output pairs
 ~~~~~~~~~~~~

@@ -87,13 +87,13 @@ record in `runs/` gives the detail.
 | Quantization loss at most 0.5 dB below floating point, with 0.2 dB in hand | met in the bit-exact model | worst 0.200 dB over 1,040 cases (all three lengths, replica lengths up to the longest valid, spread of weight phases); per channel 0.185 dB | c7d8cc5, `make quantization`, `runs/quantization` |
 | SRAM port protocol model-checked before its RTL | met | both Murphi models pass; four planted rule faults each caught | 9db9983, `make model`, `make model-faults` |
 | Compression lanes bit-exact against the model | met | both lanes with different data, every bin and exponent at 2,048, 4,096 and 8,192 points and across a mode change; twiddle scrub with single, double and collision upsets; 17 of 17 cases | cf2cb2c, `tb/lane/run.sh` |
-| Compression lanes out of context, a third above 100 MHz | not met | 124.2 / 132.8 MHz against 133 on seeds 1 and 2, hold met; the best earlier figure was 133.7 MHz on seed 3 at 08208bd | 0275e3e, `flow/ooc.sh compression_lane 133 "1 2"`, `runs/unit-ooc` |
-| Beam unit out of context | processing met on one seed, SRAM clock not met | processing 131.0 / 135.9 MHz against 133.3, SRAM clock (weight scrubber) 154.2 / 157.0 against 200, output word 242.1 / 207.9 against 133.3 | 0275e3e, `flow/ooc.sh beam_unit 133 "1 2"` and `tb/beam/clocks.py`, `runs/unit-ooc` |
-| Capture side | met at 120 MHz, not with a third in hand | word clock 132.2 / 141.2 MHz against 160, edge clock 284.7 / 302.5 against 320, on the board's pins | 0275e3e, `tb/capture/synth.sh 1 2` with the forwarded clock at 320 MHz, `runs/unit-ooc` |
-| SRAM clock domain at 150 MHz with a third in hand | not met | SRAM clock 132.1 / 112.3 MHz against 200, processing 95.8 / 106.6 against 133.3 (prefetch block RAM read without output register), capture 198.7 to 216.7 against 160 (met) out of context | 0275e3e, `tb/sram/synth.sh 2 1 2`, `runs/unit-ooc` |
+| Compression lanes out of context, a third above 100 MHz | met on two seeds | 133.5 / 141.5 MHz against 133 on seeds 1 and 2, hold met; seed 1 has 0.03 ns in hand (124.2 / 132.8 at 0275e3e) | 34405b5, `flow/ooc.sh compression_lane 133 "1 2"`, `runs/unit-ooc/lanes.md` |
+| Beam unit out of context | met on two seeds | processing 139.4 / 142.6 MHz against 133.3, SRAM clock 227.0 / 233.0 against 200, output word 217.6 / 210.0 against 133.3, hold met | efa7068, `flow/ooc.sh beam_unit 133 "1 2"` and `tb/beam/clocks.py`, `runs/unit-ooc/beam.md` |
+| Capture side with a third in hand | met on two seeds | word clock 170.3 / 165.8 MHz against 160, edge clock 634.1 / 551.3 against 320, on the board's pins, hold met | cda4a06, `tb/capture/synth.sh 1 2` with the forwarded clock at 320 MHz, `runs/unit-ooc/capture.md` |
+| SRAM clock domain at 150 MHz with a third in hand | not met (known issue 2) | SRAM clock 129.5 / 128.8 MHz against 200 (114.2 / 114.7 before), processing 150.9 / 147.6 against 133.3 (met), capture 179.2 to 198.9 against 160, control 238.8 / 237.1 against 73.3 | 229271c, `tb/sram/synth.sh 2 1 2`, `runs/unit-ooc/sram.md` |
 | SRAM pins on I/O registers | met for address, control and read data | 22 output and 72 capture registers in SIOLOGIC; write data and drive enable stay in fabric | 5ff5bbb, `make pack` |
-| Control clock at 55 MHz with a third in hand | met at 55 MHz, not with a third in hand | 63.1 / 66.1 MHz with the regions out of context against 73.3; the control unit's processing-clock schedule 112.2 / 113.7 against 133.3 | 0275e3e, `tb/tmr/place.sh 1 2`, `runs/unit-ooc` |
-| Output word clock with a third in hand | not met out of context | framer alone 93.7 / 95.7 MHz against 133 (byte select, CRC-32 and 8b/10b encoders in one cycle); the serializer needs its pads and was not placed alone | 0275e3e, `flow/ooc.sh output_framer 133 "1 2"`, `runs/unit-ooc` |
+| Control clock at 55 MHz with a third in hand | met on two seeds, copies in their regions | control 82.0 / 79.8 MHz against 73.3, processing 144.3 / 134.0 against 133.3, every other clock met, hold met; every copy cell inside its rectangle | 5ba375d, `tb/tmr/place.sh 1 2`, `runs/unit-ooc/control.md` |
+| Output word clock with a third in hand | met out of context | framer 155.6 / 169.4 MHz against 133; the framer with the output FIFO's read side, word slice, flag toggle and gearbox 148.8 / 154.1; the serializer's I/O cells need their pads and were not placed alone | a4947a0 and 36a8a96, `flow/ooc.sh output_framer 133 "1 2"` and `tb/output/synth.sh`, `runs/unit-ooc/framer.md` |
 | Three control copies kept apart through synthesis | met | three copies, every voter fed by three drivers | 42b5d92, `tools/check_tmr_netlist.py` in CI |
 | A single upset in the triplicated control leaves the outputs bit-identical | met at RTL | every state bit and reset-synchronizer flip-flop of each copy; VOTER_REPAIRS counts 2,685 repairs; 60 further control upsets at the top level, every line bit-identical | 2733beb, `tb/tmr/run.sh`; 11767b7, `runs/upsets` |
 | Copies placed in separate regions | met out of context only; not met in the whole design | out of context every cell inside its rectangle; on the routed seed 3 of bfc80f6 the check finds 24 errors (no region holds the copies); the heap placer with the copy regions failed to legalize, with and without the rest of the logic kept out of them | bfc80f6 seed 3, `make copies`; 0275e3e, `runs/whole-design`; `tb/tmr/place.sh 1 2`, `runs/unit-ooc` |
@@ -137,26 +137,36 @@ These are open, each with its cause. A failing test stays in its testbench as a 
    across the die, and putting them all under the corner turn (4b8a22a) made that band
    too congested to route. The output word clock is limited by logic depth (byte
    select, CRC-32 and 8b/10b encoders in one cycle, 93.7 / 95.7 MHz out of context).
-2. The SRAM domain reaches 132.1 / 112.3 MHz out of context against 200 MHz, so it
-   cannot meet 150 MHz in the whole design either. Its worst paths are the writer's
-   choice among eight FIFO heads and the arbiter's host write loop. In the budget of
-   seed 3 of bfc80f6 the write data setup misses by 1.77 ns and the drive enable turn-on
-   by 1.17 ns, after one drive enable register per byte lane took the latter from
-   -5.29 ns (0275e3e). Write data and drive enable still
-   leave from fabric registers, because the I/O logic of the data pins has a single
-   clock and captures the reads on the phase-shifted clock.
-3. Out of context at 0275e3e, on two seeds each, every unit misses a target with a
-   third in hand (`runs/unit-ooc`): lanes 124.2 / 132.8 MHz against 133, capture word
-   132.2 / 141.2 against 160, output word 93.7 / 95.7 against 133, control 63.1 / 66.1
-   against 73.3, and the beam unit's processing clock meets on one seed only (131.0 /
-   135.9). The control copies are in their rectangles only out of context. The prefetch
-   FIFO's block RAM is read without an output register (4.26 ns clock to output).
-4. While the left side's clock is lost the departures move by up to 164.7 ns against
-   the 100 ns tolerance (`clock_loss_left departure_offset`, listed miss); the same
-   stops on the right side pass.
-5. The output FIFO's own parity bit is not covered by its code. By the framer's logic,
-   a stray word between lines that holds a double error would be taken as a header and
-   cost the next line. Strays follow only a cut line, and no test covers this case.
+2. The SRAM domain reaches 129.5 / 128.8 MHz out of context against 200 MHz
+   (229271c), below even its own 150 MHz, so it cannot meet 150 MHz in the whole
+   design either. Its worst paths are the stager's wrap check, an add and a compare in
+   one cycle, and the arbiter's grants, each of which reaches its requester in the
+   cycle it is given (the capture grant crosses about 30 columns into the writer's
+   queue). Registering the grants would need requesters that offer two requests ahead
+   and would change the issue timing that the Murphi models check.
+3. Out of context every unit but the SRAM domain now meets its clocks with a third in
+   hand on two seeds (`runs/unit-ooc`), but the lanes' seed 1 has only 0.03 ns in
+   hand, ending in a quarter rotator's select formed from the token, the position
+   increment and the stage compare across up to 40 columns, and the capture side's
+   seed 2 has 3.6 %. The control copies are in their rectangles only out of context
+   (see the status table). The prefetch FIFO's output register is a fabric register,
+   because yosys does not place the DP16KD's own.
+4. While a side's clock is lost, the interval start follows the other side's stamps
+   corrected by the side offset of the last interval with both sides, and the top-level
+   testbench measures the departure from that corrected start (25.6 ns of spread in
+   `clock_loss_left`, 4e55b57). The offset goes stale while the side is away: at the
+   testbench's 50 ppm between the two forwarded clocks the sides part by 25 ns an
+   interval, so against the lost side's own timing the four-interval loss would
+   spread the departures by about 120 ns, over the 100 ns tolerance. No test checks
+   this, and the design cannot follow the drift of a side that it does not see.
+5. The framer's rule for stray words between lines (a cut line's remaining words) fails
+   in two cases, both written in the specification: five uncorrectable strays in a row
+   fill the four header words and start a false line, which spoils the next line (a
+   listed miss in `tb/output`), and a reset that empties the output FIFO after only
+   the first header word of a line leaves three header words for the line's first
+   sample, so an uncorrectable first sample starts a false line (no test). A double
+   error in a dropped stray word is reported nowhere. FLAGGED_LINES counts only the
+   beam unit's trailer flags, not the framer's own count and line double flags.
    Upset 1 of the campaign's draw is never injected, because capture never writes its
    channel in that interval.
 6. The library read-back has no Murphi model of host reads. A read waits one cycle at
@@ -180,6 +190,7 @@ These are open, each with its cause. A failing test stays in its testbench as a 
 13. The requirements' unit estimates are not met: the two lanes take about 44,000 LUT4
     equivalent against 27,000, the beam unit about 5,600 against 3,000 and the corner
     turn about 6,500 against 4,300, mostly for the word widths and the pipelining.
-14. The SRAM read retiming meets its crossing bound on three routed seeds of four and
-    misses it by 0.02 ns on the fourth (bfc80f6 seed 4); a capture phase of 4.58 ns
-    would widen it by arithmetic, untried.
+14. The SRAM read data are caught on the SRAM clock itself, and the read budget's hold
+    margin (0.77 ns) rests on the assumed board traces of 1.0 ns each way and the
+    part's tDOH of 1.5 ns, and traces shorter by more than 0.38 ns each way leave none
+    (interface document, "SRAM").
