@@ -110,7 +110,7 @@ interface-budget:
 copies:
 	$(PYTHON) tools/check_tmr_placement.py --plan constraints/floorplan.json $(ROUTED)/routed.json
 
-# every figure of the README's status table, about ten hours
+# every figure of the README's status table, in three streams side by side
 release:
 	PYTHON=$(PYTHON) SEEDS="$(SEEDS)" bash flow/release.sh
 

@@ -535,7 +535,7 @@ def memory_crossings(design):
 # the sequencer has released them, and a line that reads them before its staging is
 # done carries the not-staged flag, so the schedule orders the two ports (the
 # specification, "Staging"). Their scrub write-backs are not ordered this way.
-SCHEDULED_RAMS = (r"corner\.replicas", r"beam\.weights\.g_bank\[\d+\]\.ram")
+SCHEDULED_RAMS = (r"corner\.replicas", r"beam\.weights\.g_bank\[\d+\]\.ram(\.g_block\.g_ram\[\d+\]\.ram)?")
 
 
 class Arrivals:

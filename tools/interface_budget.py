@@ -50,6 +50,19 @@ def pin_cells(netlist, port):
                   key=lambda name: int(re.search(r"\[(\d+)\]", name).group(1)) if "[" in name else 0)
 
 
+def port_pads(netlist, port):
+    """Pads of a port by the net on their pin, whether inferred or instantiated."""
+    pattern = re.compile(rf"^{re.escape(port)}\[(\d+)\]$")
+    found = []
+    for name, cell in netlist.cells.items():
+        if cell["type"] != "TRELLIS_IO":
+            continue
+        match = pattern.match(netlist.net_name.get(netlist.bit(name, "B"), ""))
+        if match:
+            found.append((int(match.group(1)), name))
+    return [name for _, name in sorted(found)]
+
+
 def driver_of(netlist, cell, port):
     bit = netlist.bit(cell, port)
     return netlist.driver.get(bit) if bit is not None else None
@@ -100,25 +113,26 @@ def sram(netlist, design, arrivals, budget):
 
     # Every data pin must have its output, tristate and input registers in its I/O
     # logic, on the SRAM clock, because the budget below assumes their delays.
-    data_pads = pin_cells(netlist, "sram_dq")
+    data_pads = port_pads(netlist, "sram_dq")
     if len(data_pads) != 72:
         raise SystemExit(f"{len(data_pads)} SRAM data pads found, 72 expected")
     missing = {"output": [], "tristate": [], "input": []}
+    pin = {pad: netlist.net_name.get(netlist.bit(pad, "B"), pad) for pad in data_pads}
     for pad in data_pads:
         logic = pad + "$IOL"
         if logic not in netlist.cells:
             for store in missing.values():
-                store.append(pad.split("$")[0])
+                store.append(pin[pad])
             continue
         for port, kind in (("IOLDO", "output"), ("IOLTO", "tristate")):
             driver = driver_of(netlist, pad, port)
             if not driver or driver[0] != logic:
-                missing[kind].append(pad.split("$")[0])
+                missing[kind].append(pin[pad])
         if netlist.bit(logic, "INFF") is None or not netlist.users.get(netlist.bit(logic, "INFF")):
-            missing["input"].append(pad.split("$")[0])
+            missing["input"].append(pin[pad])
     address_logic = [pad + "$IOL" for pad in pin_cells(netlist, "sram_a") if pad + "$IOL" in netlist.cells]
     sram_clock_bits = {netlist.bit(logic, "CLK") for logic in address_logic}
-    off_clock = [pad.split("$")[0] for pad in data_pads if pad + "$IOL" in netlist.cells
+    off_clock = [pin[pad] for pad in data_pads if pad + "$IOL" in netlist.cells
                  and netlist.bit(pad + "$IOL", "CLK") not in sram_clock_bits]
     for kind, pads in missing.items():
         if pads:
