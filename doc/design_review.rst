@@ -58,9 +58,10 @@ the SRAM port (``formal/murphi``), which were checked before that RTL was writte
      - Both ports on the processing clock. The framer reads there and the samples
        cross to the output clock through a small dual-clock FIFO.
      - ``make crossings`` lists every crossing of the routed netlist with its
-       synchronizer and bounds its routed delays. On seed 3 of the bfc80f6 netlist
-       (``runs/whole-design``, section "The present tree") it passes with 136
-       crossings, the output FIFO's pointers among them. There is no
+       synchronizer and bounds its routed delays. On all four seeds of the 93b94ba
+       netlist (``runs/whole-design``, section "Pipelined units and SRAM pins in
+       their I/O logic") it passes with 135 crossings, the output FIFO's pointers
+       among them. There is no
        run with a drifting output clock: the output word clock and the processing
        clock come from the same PLL's VCO (``doc/clocks.rst``), so their ratio is
        fixed and only their phase is unknown, which the dual-clock FIFO takes at any
@@ -111,7 +112,7 @@ the SRAM port (``formal/murphi``), which were checked before that RTL was writte
        wider IFFT stages 4 per lane).
      - low
      - The count is now about 166 of 208, and the floorplan is made for it.
-     - ``runs/whole-design``: 206 of 208 DP16KD and 60,779 TRELLIS_COMB (73 %) at the word widths of R8, placed and routed on four seeds (netlist of 0275e3e, section "Resets out of the logic cones"); the block RAM groups are fixed by the plan of ``doc/floorplan.rst``.
+     - ``runs/whole-design``: 206 of 208 DP16KD and 60,761 TRELLIS_COMB (73 %) at the word widths of R8, placed and routed on four seeds (netlist of 93b94ba, section "Pipelined units and SRAM pins in their I/O logic"); the block RAM groups are fixed by the plan of ``doc/floorplan.rst``.
    * - R11
      - A right-side edge clock can only come from a right-corner PLL or a PCLKT2 or
        PCLKT3 pin, so a left-corner PLL cannot drive the output edge clock.

@@ -440,7 +440,9 @@ routed netlist and nextpnr's report of a run, prints the routed figures and work
 the margins below, so the budgets can be redone on every run. Its assumed figures sit
 in one table at the top of the script. nextpnr-ecp5 gives no delay for the path
 between an I/O logic register and its pad, so those delays are assumed as well. The
-routed figures here are from seed 3 of the present whole-design run.
+routed figures here are from seed 3 of the whole-design run of 93b94ba
+(``make interface-budget``, ``runs/whole-design``), and every budget passes on all
+four of its seeds.
 
 ============================================  ========  ====================================
 Assumed figure                                Value     Stands for
@@ -489,7 +491,7 @@ margin                                      0.382
 ==========================================  =========
 
 In the routed design every lane's IDDRX2F sits in the bank of its clock and runs on
-that clock's edge clock, and the delay controls arrive within 3.47 ns of the word
+that clock's edge clock, and the delay controls arrive within 2.22 ns of the word
 clock. The forwarded clock, however, reaches its ECLKSYNCB over the primary clock
 network (PCLKT, a DCCA, then the edge clock's fabric input) rather than the direct
 path, because the start-up sequence of the side runs fabric registers on it and
@@ -553,7 +555,7 @@ Output pairs
 
 Each pair is an ODDRX2F on the 200 MHz edge clock of bank 3, which PLL 0 CLKOP feeds
 through ECLKSYNCB, so a bit lasts 2.5 ns and both pairs leave from one edge clock.
-The word-clock data reach the ODDRX2F within 1.57 ns of its 10 ns period. The
+The word-clock data reach the ODDRX2F within 2.16 ns of its 10 ns period. The
 formatter recovers each pair on its own and aligns the two on K27.7, so the budget is
 the pair skew (0.20 ns, assumed) against its alignment range (5.0 ns, assumed), which
 leaves 4.8 ns. The jitter of PLL 0 against the formatter's tolerance is not budgeted,
@@ -564,15 +566,15 @@ SPI port
 
 The port samples SCLK, CS# and MOSI through two-flop synchronizers on the 55 MHz
 control clock (18.18 ns). The routed delays from the pads to the first stages are
-1.55 ns (SCLK), 1.04 ns (CS#) and 3.76 ns (MOSI), and MISO leaves its register 2.53 ns
+2.95 ns (SCLK), 2.44 ns (CS#) and 3.04 ns (MOSI), and MISO leaves its register 3.66 ns
 before its pad. At 4 MHz a half period of SCLK is 125 ns.
 
 ===============================================  ==================================================  ========
 Check                                            Arithmetic                                          Margin
 ===============================================  ==================================================  ========
-MOSI setup before the rising SCLK edge           125 - host delay 10 - (3.76 - 1.55)                 112.8
+MOSI setup before the rising SCLK edge           125 - host delay 10 - (3.04 - 2.95)                 114.9
 MOSI hold after it                               125 - 18.18 (the edge that catches SCLK can lag)    106.8
-MISO valid before the host's next rising edge    125 - (1.55 + 3 x 18.18 + 2.53) - 2 x 1.0 - 10      54.4
+MISO valid before the host's next rising edge    125 - (2.95 + 3 x 18.18 + 3.66) - 2 x 1.0 - 10      51.8
 ===============================================  ==================================================  ========
 
 MISO follows a falling SCLK edge after at most three control cycles, one for the
@@ -583,7 +585,7 @@ Reference clock
 
 ``clk_ref`` (50 MHz and 100 ppm, both assumed) enters on PCLKT7_0 (N6) and feeds
 both PLLs, at 50 MHz into the phase detector of PLL 0 and at 5 MHz into that of
-PLL 1. In the routed design it reaches both PLLs over general routing, 32 of the 47
+PLL 1. In the routed design it reaches both PLLs over general routing, 33 of the 48
 wires of its net, and not over a dedicated clock path. The jitter that fabric
 routing adds is not budgeted against the PLLs' input jitter tolerance.
 

@@ -505,10 +505,13 @@ whose reset lasts at least two of its own periods, can leave reset and send agai
 A reset from the board pin or a PLL lock has no clock to be timed against, and the
 table lists its delay without a bound.
 
-Seed 3 of the present whole-design run has 122 crossings, which reach 1,935
-register inputs and 136 RAM cells. Every load is the first stage of a recognized
-synchronizer, and one bound is missed. The handshake figures above 9 ns all come
-from loads that their own clock reaches as well, so they overstate the crossing.
+The table gives the worst figure of each pair of domains on seed 3 of an earlier
+whole-design run (169df8f), which had 122 crossings and missed one bound, the SRAM
+read retiming. On seed 3 of 93b94ba the check finds 135 crossings, which reach 2,029
+loads, every one the first stage of a recognized synchronizer and inside its bound,
+and seeds 1, 2 and 4 give the same (``runs/whole-design``). ``make crossings`` prints
+the full table of a routed seed. The handshake figures above 9 ns all come from
+loads that their own clock reaches as well, so they overstate the crossing.
 
 ===================  ===================  ============================================  =================
 From                 To                   Synchronizers                                 Worst, bound (ns)
@@ -550,7 +553,7 @@ and fails.
 ==========================================================  ==============================
 Run                                                         Result
 ==========================================================  ==============================
-seed 3 as routed, bfc80f6                                   PASS
+seed 3 of 93b94ba as routed                                 PASS
 ``control.timing.epoch`` wired to lane 0's start-of-header  FAIL, "no synchronizer" on that
 toggle without its synchronizer (a copy of the netlist)     load, as it must
 seed 3 with every bound cut to a quarter                    FAIL on 32 more rows, the

@@ -18,11 +18,13 @@ registers in `doc/interface.rst`, and the review of the plan in
 
 This is version 1.0. Every unit is built at full size, the beam lines are bit-exact
 against the model at the top level, and every functional check in the status table
-passes, apart from the listed misses. The whole design is placed and routed on four
-seeds, but it does not meet its fabric clocks: the processing clock reaches 77.9 MHz
-against 100 and the SRAM clock 76.2 MHz against 150, after three recorded attempts
-(known issue 1). `make release` runs every step behind the status table. It has not
-been run as a whole, and each figure comes from the run that its row names.
+passes, apart from the listed misses. Every unit but the SRAM domain meets its clocks
+out of context with a third in hand. The whole design is placed and routed on four
+seeds and meets its interface budgets and crossing bounds, but not its fabric clocks:
+the processing clock reaches 83.5 MHz against 100 and the SRAM clock 83.2 MHz
+against 150 (known issue 1). `make release` runs every step behind the status
+table. It has not been run as a whole, and each figure comes from the run that its
+row names.
 
 ## Building and testing
 
@@ -91,26 +93,26 @@ record in `runs/` gives the detail.
 | Beam unit out of context | met on two seeds | processing 139.4 / 142.6 MHz against 133.3, SRAM clock 227.0 / 233.0 against 200, output word 217.6 / 210.0 against 133.3, hold met | efa7068, `flow/ooc.sh beam_unit 133 "1 2"` and `tb/beam/clocks.py`, `runs/unit-ooc/beam.md` |
 | Capture side with a third in hand | met on two seeds | word clock 170.3 / 165.8 MHz against 160, edge clock 634.1 / 551.3 against 320, on the board's pins, hold met | cda4a06, `tb/capture/synth.sh 1 2` with the forwarded clock at 320 MHz, `runs/unit-ooc/capture.md` |
 | SRAM clock domain at 150 MHz with a third in hand | not met (known issue 2) | SRAM clock 129.5 / 128.8 MHz against 200 (114.2 / 114.7 before), processing 150.9 / 147.6 against 133.3 (met), capture 179.2 to 198.9 against 160, control 238.8 / 237.1 against 73.3 | 229271c, `tb/sram/synth.sh 2 1 2`, `runs/unit-ooc/sram.md` |
-| SRAM pins on I/O registers | met for address, control and read data | 22 output and 72 capture registers in SIOLOGIC; write data and drive enable stay in fabric | 5ff5bbb, `make pack` |
+| SRAM pins on I/O registers | met | every address, control and clock pin on its output register (`sram_adv_ld_n` tied) and every data pin with its output, tristate and input registers in its I/O logic on the SRAM clock, 95 registers in SIOLOGIC, on all four routed seeds | 93b94ba, `make pack`, `make interface-budget`, `runs/whole-design` |
 | Control clock at 55 MHz with a third in hand | met on two seeds, copies in their regions | control 82.0 / 79.8 MHz against 73.3, processing 144.3 / 134.0 against 133.3, every other clock met, hold met; every copy cell inside its rectangle | 5ba375d, `tb/tmr/place.sh 1 2`, `runs/unit-ooc/control.md` |
 | Output word clock with a third in hand | met out of context | framer 155.6 / 169.4 MHz against 133; the framer with the output FIFO's read side, word slice, flag toggle and gearbox 148.8 / 154.1; the serializer's I/O cells need their pads and were not placed alone | a4947a0 and 36a8a96, `flow/ooc.sh output_framer 133 "1 2"` and `tb/output/synth.sh`, `runs/unit-ooc/framer.md` |
 | Three control copies kept apart through synthesis | met | three copies, every voter fed by three drivers | 42b5d92, `tools/check_tmr_netlist.py` in CI |
 | A single upset in the triplicated control leaves the outputs bit-identical | met at RTL | every state bit and reset-synchronizer flip-flop of each copy; VOTER_REPAIRS counts 2,685 repairs; 60 further control upsets at the top level, every line bit-identical | 2733beb, `tb/tmr/run.sh`; 11767b7, `runs/upsets` |
-| Copies placed in separate regions | met out of context only; not met in the whole design | out of context every cell inside its rectangle; on the routed seed 3 of bfc80f6 the check finds 24 errors (no region holds the copies); the heap placer with the copy regions failed to legalize, with and without the rest of the logic kept out of them | bfc80f6 seed 3, `make copies`; 0275e3e, `runs/whole-design`; `tb/tmr/place.sh 1 2`, `runs/unit-ooc` |
-| Whole design fits the LFE5U-85F | met | 53,517 LUT4 equivalents, 61,174 flip-flops, DP16KD 206 (99 %), MULT18X18D 138 (88 %), placed and routed on four seeds | bfc80f6, `make synth`, `flow/pnr.sh`, `runs/whole-design` |
-| Every clock met after place and route, on four seeds | not met (known issue 1) | all four seeds routed against the real targets with no hold violation; seeds 1 / 2 / 3 / 4: processing 77.9 / 73.2 / 77.6 / 75.6 MHz against 100, SRAM 71.1 / 71.8 / 72.0 / 71.4 against 150, right capture word 87.3 / 84.8 / 88.6 / 85.6 and left 64.6 / 70.8 / 65.0 / 64.5 against 120, output word 73.0 / 67.6 / 74.3 / 79.5 against 100, control 63.4 / 68.5 / 68.7 / 63.4 against 55 (met), left edge clock 237.9 on seed 4 (FAIL, 240); best elsewhere SRAM 76.2 and right capture 94.7 (0275e3e) | bfc80f6, `flow/pnr.sh` with `--timing-allow-fail`, `runs/whole-design` |
-| Every beam line bit-exact at the top level | met in simulation | short (short, resets, weights, clock_loss, clock_loss_left, scrub): 100 passed, 1 failed, the failure the listed `clock_loss_left departure_offset` (8acf54a, CI); before clock_loss_left, 82 passed, 0 failed (42b5d92); full (four 6,000- and two 6,600-sample lines, 8,192 points, 2 kHz): 16 passed, 0 failed; pointers: 17 passed | 42b5d92 and 11767b7, `tb/top/run.sh short`, `full`, `pointers`, `runs/top-sim` |
-| Departure at constant latency | met in simulation | 950.36 to 950.38 us after the interval start, spread 19.9 ns; not met while the left side is lost (164.7 ns spread, known issue 4) | 11767b7, `tb/top/run.sh full`, `clock_loss`, `runs/top-sim` |
+| Copies placed in separate regions | met out of context only; not met in the whole design | out of context every cell inside its rectangle on both seeds; on the routed seed 3 of 93b94ba the check finds 24 errors (no region holds the copies); the heap placer with the copy regions failed to legalize, with and without the rest of the logic kept out of them | 93b94ba seed 3, `make copies`; 0275e3e, `runs/whole-design`; 5ba375d, `tb/tmr/place.sh 1 2`, `runs/unit-ooc/control.md` |
+| Whole design fits the LFE5U-85F | met | 53,679 LUT4 equivalents, 62,400 flip-flops, DP16KD 206 (99 %), MULT18X18D 138 (88 %), placed and routed on four seeds; bitstream 1,873,766 bytes compressed (seed 3) | 93b94ba, `make synth`, `make pnr`, `runs/whole-design` |
+| Every clock met after place and route, on four seeds | not met (known issue 1) | all four seeds routed against the real targets with no hold violation; seeds 1 / 2 / 3 / 4: processing 83.5 / 75.7 / 80.1 / 83.2 MHz against 100, SRAM 75.1 / 81.3 / 79.8 / 83.2 against 150, right capture word 92.1 / 89.8 / 95.4 / 92.6 and left 77.1 / 83.8 / 82.9 / 88.5 against 120, output word 97.1 / 96.9 / 102.4 / 95.5 against 100 (met on seed 3), control 56.6 / 66.5 / 57.3 / 64.7 against 55 (met), both edge clocks met on every seed | 93b94ba, `make pnr SEEDS="1 2 3 4"` with `--timing-allow-fail`, `runs/whole-design` |
+| Every beam line bit-exact at the top level | met in simulation | short (short, resets, weights, clock_loss, clock_loss_left, scrub, smoke): every one of 109 case checks passed, no listed miss left, on the merged tree (the run itself stopped on the checks' 40-minute limit with the cases bounded to four at a time, since mended); full (four 6,000- and two 6,600-sample lines, 8,192 points, 2 kHz): 16 passed, 0 failed; pointers: 17 passed | 93b94ba, `make test`; 42b5d92 and 11767b7, `tb/top/run.sh full`, `pointers`, `runs/top-sim` |
+| Departure at constant latency | met in simulation | 950.35 to 950.38 us after the interval start, spread at most 25.6 ns in every short case, measured from the start corrected by the side offset while a side is lost; against the lost side's own timing a stale offset would move it by about 25 ns an interval of loss (known issue 4) | 93b94ba, `make test`; 4e55b57, `runs/top-sim/clockloss.md` |
 | SRAM bus load at most 70 % | met | 48.0 % an interval at 6,000 samples, 52.8 % at 6,600, 69.8 % over the worst 10 us | 11767b7, `tb/top/run.sh full`, `runs/top-sim` |
 | Rates: eight lanes at 16 MS/s, 2 kHz, 384 Mb/s out | met in simulation | 16.04 to 16.06 MS/s a channel, 2000.1 Hz, 384.0 Mb/s of payload at 6,000 samples (422.4 at 6,600) | e43b3ad bench, `tb/top/run.sh full`, `runs/top-sim` |
 | Later change: 6,600-sample window | simulated, not closed | two 6,600-sample lines bit-exact in the full run | 11767b7, `runs/top-sim` |
 | Single upsets in every protected RAM leave the lines bit-identical | met in simulation | 200 single upsets, 20 in each of ten RAMs, and 60 in the control copies, all lines bit-identical | bfc80f6, `JOBS=6 bash tb/top/run.sh upsets`, `runs/upsets` |
-| Double upsets counted and their lines flagged | met in simulation | every double that a reader took was counted and flagged every line that read it, in all ten RAMs (191 of the 200 doubles were read); upset 1 is never injected by its draw | bfc80f6, `JOBS=6 bash tb/top/run.sh upsets`, `runs/upsets` |
-| Lane training from any tap, clock loss and return | met for the right side | edge at tap 0 and across the tap range on both sides in `tb/capture`; after a three-interval loss the side is clean again within 1 to 2 intervals (limit 10) | a52a9da, `tb/capture/run.sh`, `tb/top/run.sh clock_loss` |
+| Double upsets counted and their lines flagged | met in simulation | every double that a reader took was counted and flagged every line that read it, in all ten RAMs (191 of the 200 doubles were read); upset 1 is never injected by its draw; with the output FIFO's parity bit now in its code, upset 197 (the parity bit, and with bit 20 as its double) leaves the lines identical as a single and flags its line as a double on the merged tree | bfc80f6, `JOBS=6 bash tb/top/run.sh upsets`, `runs/upsets`; 93b94ba, `UPSETS=197 bash tb/top/run.sh upsets` |
+| Lane training from any tap, clock loss and return | met on both sides | edge at tap 0 and across the tap range on both sides in `tb/capture`; after a three-interval loss of either side the side is clean again within 1 to 2 intervals (limit 10) | cda4a06, `tb/capture/run.sh`; 93b94ba, `make test` (clock_loss, clock_loss_left) |
 | Line coverage at least 90 % | met | 97.7 % of lines (2,975 of 3,044), 35 excluded lines listed with their reasons | 13771f2, `make coverage`, `tb/coverage/README.rst` |
 | Netlist smoke test | met | the synthesized netlist with cell models written here sends the smoke case byte for byte (284 bytes, 8 of 8 checks) | 13771f2, `make netlist-sim` |
-| Clock crossings listed from the routed netlist and bounded | met on three seeds of four | 136 crossings, 2,115 loads, every one synchronized and inside its bound on seeds 1, 2 and 3; seed 4 fails the SRAM read retiming bound by 0.02 ns (1.69 against 1.67); the check names a planted crossing and fails with its bounds quartered | bfc80f6 seeds 1 to 4, `make crossings`, `runs/whole-design` |
-| External interface timing budgets | not met | seed 3: SRAM write data setup -1.77 ns, drive enable on -1.17 ns, drive enable off +4.04 ns, read retiming +0.12 ns, address and control setup +1.63 ns; seed 4 read retiming -0.02 ns; output pairs, SPI and lane budgets met (assumed part figures marked in `doc/interface.rst`) | bfc80f6 seeds 3 and 4, `make interface-budget`, `runs/whole-design` |
+| Clock crossings listed from the routed netlist and bounded | met on four seeds | 135 crossings, 2,029 loads, every one synchronized and inside its bound on seeds 1 to 4; the SRAM read data no longer cross a clock; the check names a planted crossing and fails with its bounds quartered | 93b94ba seeds 1 to 4, `make crossings`, `runs/whole-design` |
+| External interface timing budgets | met on four seeds, on assumed part and board figures | SRAM write data and drive enable on +1.63 ns, drive enable off +6.83 ns, read setup +3.10 ns and hold +0.77 ns (known issue 14), address and control +1.63 ns; lanes +0.38 ns each side, output pairs +4.8 ns, SPI +51.8 ns; the check fails on seed 3 of bfc80f6, whose data registers are in the fabric | 93b94ba seeds 1 to 4, `make interface-budget`, `runs/whole-design` |
 | Every port has its pin and I/O standard | met | 114 port bits on 126 pins, checked against the Trellis database | de300dd, `tools/check_pins.py` in CI |
 | Golden image and dual-boot flash | built, not tried on a board | golden image meets its clocks; the boot chain read back by `ecpunpack` | 72ea4cd, `flow/multiboot.sh` |
 | CI from a clean clone with an empty HOME | passes | 18 checks passed, 0 failed, in 25 m 41 s; top-level short cases 100 passed and the listed clock_loss_left miss, the longest case 1,322 s | 8acf54a, `.ci/run` |
@@ -121,22 +123,21 @@ record in `runs/` gives the detail.
 
 These are open, each with its cause. A failing test stays in its testbench as a listed miss.
 
-1. The whole design misses every clock but the control clock. Three attempts are
-   recorded in `runs/whole-design`, each with its cause. Hard blocks anchored by an
-   earlier placement (169df8f) reached processing 70.8 MHz, SRAM 75.2, capture word
-   76.4 and output word 68.0. The planned floorplan (11767b7) routed two seeds of
-   four. With the domain resets out of the logic cones (0275e3e) all four seeds
-   routed with no hold violation, and so did the present tree (bfc80f6). The best
-   figures of those eight seeds: processing 77.9 MHz against 100, SRAM 76.2 against
-   150, right capture word 94.7 and left 70.8 against 120, output word 79.5 against
-   100. What
-   limits them is distance on a die that the lanes fill. The units are not held to
-   their rectangles, because neither placer keeps them there (region constraints stall
-   or fail the legalizers, fixed anchor flip-flops crash the static placer), so a unit
-   follows whichever block RAM it touches. The capture FIFOs then pull a capture side
-   across the die, and putting them all under the corner turn (4b8a22a) made that band
-   too congested to route. The output word clock is limited by logic depth (byte
-   select, CRC-32 and 8b/10b encoders in one cycle, 93.7 / 95.7 MHz out of context).
+1. The whole design misses every fabric clock but the control clock and, on one seed
+   of four, the output word clock. Four attempts are recorded in `runs/whole-design`,
+   each with its cause: hard blocks anchored by an earlier placement (169df8f), the
+   planned floorplan (11767b7), the domain resets out of the logic cones (0275e3e),
+   and every unit pipelined at the causes its out-of-context run showed, with the
+   SRAM data registers in their I/O logic and three registers in front of each
+   capture FIFO (93b94ba). The best figures of the last four seeds: processing 83.5
+   MHz against 100, SRAM 83.2 against 150, right capture word 95.4 and left 88.5
+   against 120, output word 102.4 against 100 (met on seed 3, 95.5 to 97.1 on the
+   others). What limits them is distance on a die that the lanes fill. The units are
+   not held to their rectangles, because neither placer keeps them there (region
+   constraints stall or fail the legalizers, fixed anchor flip-flops crash the static
+   placer), so a unit follows whichever block RAM it touches. The left capture side's
+   lane logic still follows its FIFOs to the right half of the die, and putting the
+   FIFOs under the corner turn or by their pins (4b8a22a) did not route.
 2. The SRAM domain reaches 129.5 / 128.8 MHz out of context against 200 MHz
    (229271c), below even its own 150 MHz, so it cannot meet 150 MHz in the whole
    design either. Its worst paths are the stager's wrap check, an add and a compare in

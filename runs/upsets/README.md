@@ -232,3 +232,21 @@ failure the listed `clock_loss_left departure_offset`. On a shared and loaded ma
 its five longer cases ran at 4.8 to 5.8 us/s and ran past the 900 s limit of
 `tb/top/run.sh`, so they were run again from the same build and arguments with a
 2,400 s limit. No other unit testbench builds the framer, and none was run again.
+
+## Upset 197 with the parity bit in the code, 93b94ba
+
+The output FIFO's parity bit now completes a (44,36) code with the line word code
+(specification, "Line words"), so the double of upset 197 (bits 43 and 20) must be
+reported. `UPSETS=197 JOBS=2 bash tb/top/run.sh upsets` on the RTL of 93b94ba ran the
+upset alone on its case, once as a single and once as a double:
+
+```
+short_single-alone_197: 1 upsets, status 0, 571 s
+short_double-alone_197: 1 upsets, status 0, 561 s
+upset 197 single: 1 reads, lines identical
+upset 197 double: 1 reads, lines 0, flagged 0: passed
+```
+
+The single in the parity bit leaves every line identical, and the double flags line 0,
+which read the word. The rest of the campaign was not run again on 93b94ba, and the
+tables above stay those of bfc80f6.

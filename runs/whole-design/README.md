@@ -699,3 +699,80 @@ check recognizes every one. The drive enable copies took the latest drive enable
 7.42 ns to 3.30 ns after its register, and the drive enable no longer overlaps the
 SRAM's read data, but the turn-on and the write data still miss their setup by about a
 nanosecond, because both leave from fabric registers.
+
+## Pipelined units and SRAM pins in their I/O logic, netlist of 93b94ba
+
+Between bfc80f6 and 93b94ba every unit was reworked at the causes that its
+out-of-context run showed (`runs/unit-ooc`): the framer chooses its bytes a take
+ahead of the encoders, the capture lanes decode over two word clocks, the lanes'
+block floating point search and token select are shorter, the beam unit encodes on
+entry to its staging FIFO and registers its weight store ports, the corner turn
+reads its prefetch FIFOs through an output register and chooses its next channel
+one-hot, and the control unit picks the copies' next stamp a cycle ahead. Three
+changes aim at the whole design itself. Each capture word reaches its FIFO through
+three capture-clock registers (d7245b1), so that a FIFO can sit a die's width from
+its side's pins. Every SRAM data pin has its output, tristate and input registers in
+its I/O logic on the SRAM clock (fd09275), which takes the write data and drive
+enable out of the fabric and removes the read capture clock. The read capture phase
+was first moved to 4.58 ns (f51f500) and then made unnecessary by that change.
+
+`make synth` gives 53,679 LUT4 equivalents, 62,400 flip-flops, 206 DP16KD and 138
+MULT18X18D; nextpnr packs 60,761 TRELLIS_COMB and puts 95 registers in SIOLOGIC.
+`make pnr SEEDS="1 2 3 4"` placed and routed the netlist as committed, with
+`--timing-allow-fail`, in 43 minutes for all four seeds side by side. Every seed
+routed, in 60 to 75 router2 iterations (706 to 802 s), with no hold violation.
+
+| Clock | Target | Seed 1 | Seed 2 | Seed 3 | Seed 4 | bfc80f6 seeds 1 to 4 |
+| --- | --- | --- | --- | --- | --- | --- |
+| processing_clock | 100 | 83.5 | 75.7 | 80.1 | 83.2 | 73.2 to 77.9 |
+| sram_clock | 150 | 75.1 | 81.3 | 79.8 | 83.2 | 71.1 to 72.0 |
+| capture word, right (`capture_clock[0]`) | 120 | 92.1 | 89.8 | 95.4 | 92.6 | 84.8 to 88.6 |
+| capture word, left (`capture_clock[1]`) | 120 | 77.1 | 83.8 | 82.9 | 88.5 | 64.5 to 70.8 |
+| out_word_clock | 100 | 97.1 | 96.9 | 102.4 | 95.5 | 67.6 to 79.5 |
+| control_clock | 55 | 56.6 | 66.5 | 57.3 | 64.7 | 63.4 to 68.7 |
+| left_clk (edge) | 240 | 280.9 | 392.8 | 416.3 | 479.2 | 237.9 to 369.3 |
+| right_clk (edge) | 240 | 545.6 | 533.3 | 454.8 | 515.2 | 241.4 to 355.6 |
+
+Every clock gained on every seed but the control clock, which still meets its
+target with 1.6 MHz in hand on seed 1. The output word clock meets 100 MHz on seed 3,
+and the left capture word clock, which lost most to distance before, gained a fifth.
+The edge clocks now meet on every seed. The worst paths of seed 3 are still
+distance, apart from the output word clock:
+
+```
+left word   12.07 ns, routing 10.95  capture[0] lane 3 byte_control X22/Y86 -> X103/Y76 -> X115/Y66 -> sample_bytes X104/Y30
+right word  10.48 ns, routing  8.90  capture[1] lane 1 history X123/Y74 -> comma_position reset X85/Y19
+sram        12.53 ns, routing  9.97  corner.reader half X74/Y50 -> writer capture[1] head X116/Y51 -> writer chosen
+processing  12.49 ns, routing 10.30  lanes' line_first X81/Y92 -> sequencer beam interval X70/Y71 -> beam lanes_active
+out_word     9.76 ns, routing  7.03  output FIFO head -> decode -> framer word_uncorrectable
+control     17.44 ns, routing 15.43  copy 1 accept state X40/Y67 -> header byte select X108/Y64 -> X118/Y87
+```
+
+The left side's lane logic still follows its FIFOs to the right half of the die. The
+three registers in front of each FIFO did not keep it by its pins, because the placer
+pulls the lane's sample logic as far as the first of them and the registers spread
+along the way. Without region constraints that the placers honour, the capture FIFOs
+would have to sit by their pins, which the routing of 4b8a22a showed too congested
+with the writer of that tree.
+
+![routed placement of seed 3 by unit](routed-93b94ba-seed3.png)
+
+Checks of the routed seeds:
+
+| Check | Result |
+| --- | --- |
+| `make crossings ROUTED=build/pnr/seed3` | PASS: 135 crossings, 2,029 loads, every one synchronized and inside its bound; the planted crossing is named, and the quartered bounds fail |
+| `tools/check_crossings.py`, seeds 1, 2 and 4 | PASS, the same 135 crossings |
+| `make interface-budget`, seeds 1 to 4 | PASS on every seed: every SRAM pin on its I/O registers (23 of 24, `sram_adv_ld_n` tied; 72 of 72 data pins with all three), write data and drive enable on +1.63 ns, read setup +3.10 ns and hold +0.77 ns on the assumed figures |
+| `tools/interface_budget.py` on seed 3 of bfc80f6 | FAIL, as it must: no data pin has its output or tristate register in its I/O logic |
+| `make copies ROUTED=build/pnr/seed3` | FAIL, 24 errors, the copies are not held in their rectangles |
+| `ecppack --compress`, seed 3 | 1,873,766 bytes |
+
+The first runs of both checks on this netlist failed on the tools, not the design:
+the budget found no data pads, because the instantiated buffers no longer carry the
+port name, and the crossing check did not know the weight store's block RAM cells by
+their new names. Both were fixed in 9563e5d and every figure above is from the fixed
+tools. The SRAM read budget now rests on assumed figures only (the part's tCO and
+tDOH, 1.0 ns of board trace each way, 0.5 ns through each I/O buffer), because
+nextpnr gives no delay between an I/O register and its pad. The copy placement was
+not attempted again, and no seed was run beyond these four.
