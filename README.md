@@ -32,7 +32,7 @@ The test command is
 
     make test
 
-which `.ci/run` calls after installing what it needs. It runs, four at a time and
+which `.ci/run` calls after installing what it needs. It runs, five at a time and
 each with its own log in `build/logs/`: the Verilator and yosys lint of the whole
 design, the model's unit tests, the pin check, every unit testbench, the top-level
 testbench on short frames, synthesis of the whole design and nextpnr's packer. It
@@ -101,8 +101,8 @@ record in `runs/` gives the detail.
 | Copies placed in separate regions | met out of context only; not met in the whole design | out of context every cell inside its rectangle on both seeds; on the routed seed 3 of 93b94ba the check finds 24 errors (no region holds the copies); the heap placer with the copy regions failed to legalize, with and without the rest of the logic kept out of them | 93b94ba seed 3, `make copies`; 0275e3e, `runs/whole-design`; 5ba375d, `tb/tmr/place.sh 1 2`, `runs/unit-ooc/control.md` |
 | Whole design fits the LFE5U-85F | met | 53,679 LUT4 equivalents, 62,400 flip-flops, DP16KD 206 (99 %), MULT18X18D 138 (88 %), placed and routed on four seeds; bitstream 1,873,766 bytes compressed (seed 3) | 93b94ba, `make synth`, `make pnr`, `runs/whole-design` |
 | Every clock met after place and route, on four seeds | not met (known issue 1) | all four seeds routed against the real targets with no hold violation; seeds 1 / 2 / 3 / 4: processing 83.5 / 75.7 / 80.1 / 83.2 MHz against 100, SRAM 75.1 / 81.3 / 79.8 / 83.2 against 150, right capture word 92.1 / 89.8 / 95.4 / 92.6 and left 77.1 / 83.8 / 82.9 / 88.5 against 120, output word 97.1 / 96.9 / 102.4 / 95.5 against 100 (met on seed 3), control 56.6 / 66.5 / 57.3 / 64.7 against 55 (met), both edge clocks met on every seed | 93b94ba, `make pnr SEEDS="1 2 3 4"` with `--timing-allow-fail`, `runs/whole-design` |
-| Every beam line bit-exact at the top level | met in simulation | short (short, resets, weights, clock_loss, clock_loss_left, scrub, smoke): every one of 109 case checks passed, no listed miss left, on the merged tree (the run itself stopped on the checks' 40-minute limit with the cases bounded to four at a time, since mended); full (four 6,000- and two 6,600-sample lines, 8,192 points, 2 kHz): 16 passed, 0 failed; pointers: 17 passed | 93b94ba, `make test`; 42b5d92 and 11767b7, `tb/top/run.sh full`, `pointers`, `runs/top-sim` |
-| Departure at constant latency | met in simulation | 950.35 to 950.38 us after the interval start, spread at most 25.6 ns in every short case, measured from the start corrected by the side offset while a side is lost; against the lost side's own timing a stale offset would move it by about 25 ns an interval of loss (known issue 4) | 93b94ba, `make test`; 4e55b57, `runs/top-sim/clockloss.md` |
+| Every beam line bit-exact at the top level | met in simulation | short (short, resets, weights, clock_loss, clock_loss_left, scrub, smoke): 110 passed, 0 failed, no listed miss left; full (four 6,000- and two 6,600-sample lines, 8,192 points, 2 kHz): 16 passed, 0 failed; pointers: 17 passed | 3a25a4e, `.ci/run`; 42b5d92 and 11767b7, `tb/top/run.sh full`, `pointers`, `runs/top-sim` |
+| Departure at constant latency | met in simulation | 950.35 to 950.38 us after the interval start, spread at most 25.6 ns in every short case, measured from the start corrected by the side offset while a side is lost; against the lost side's own timing a stale offset would move it by about 25 ns an interval of loss (known issue 4) | 3a25a4e, `.ci/run`; 4e55b57, `runs/top-sim/clockloss.md` |
 | SRAM bus load at most 70 % | met | 48.0 % an interval at 6,000 samples, 52.8 % at 6,600, 69.8 % over the worst 10 us | 11767b7, `tb/top/run.sh full`, `runs/top-sim` |
 | Rates: eight lanes at 16 MS/s, 2 kHz, 384 Mb/s out | met in simulation | 16.04 to 16.06 MS/s a channel, 2000.1 Hz, 384.0 Mb/s of payload at 6,000 samples (422.4 at 6,600) | e43b3ad bench, `tb/top/run.sh full`, `runs/top-sim` |
 | Later change: 6,600-sample window | simulated, not closed | two 6,600-sample lines bit-exact in the full run | 11767b7, `runs/top-sim` |
@@ -115,7 +115,7 @@ record in `runs/` gives the detail.
 | External interface timing budgets | met on four seeds, on assumed part and board figures | SRAM write data and drive enable on +1.63 ns, drive enable off +6.83 ns, read setup +3.10 ns and hold +0.77 ns (known issue 14), address and control +1.63 ns; lanes +0.38 ns each side, output pairs +4.8 ns, SPI +51.8 ns; the check fails on seed 3 of bfc80f6, whose data registers are in the fabric | 93b94ba seeds 1 to 4, `make interface-budget`, `runs/whole-design` |
 | Every port has its pin and I/O standard | met | 114 port bits on 126 pins, checked against the Trellis database | de300dd, `tools/check_pins.py` in CI |
 | Golden image and dual-boot flash | built, not tried on a board | golden image meets its clocks; the boot chain read back by `ecpunpack` | 72ea4cd, `flow/multiboot.sh` |
-| CI from a clean clone with an empty HOME | passes | 18 checks passed, 0 failed, in 25 m 41 s; top-level short cases 100 passed and the listed clock_loss_left miss, the longest case 1,322 s | 8acf54a, `.ci/run` |
+| CI from a clean clone with an empty HOME | passes | 18 checks passed, 0 failed, in 23 m 40 s; top-level short cases 110 passed, 0 failed, the longest case about 1,210 s of its 1,800 | 3a25a4e, `.ci/run` |
 | Planted faults caught by CI | met | 5 of 5 run faults caught | f25708f, `make mutants` in CI |
 | Four-state run (Icarus) shows no unknown control output after reset | met to the end of the first beam line | 0 of 215 signals unknown after their domain's reset, to 1,125 us; first beam line 1,075.3 to 1,078.9 us | e43b3ad, `FOUR_STATE_AFTER_US=1000 make four-state`, `runs/top-sim` |
 
