@@ -10,6 +10,9 @@ import sys
 # yosys internal cells that nextpnr absorbs into the pads, modelled in yosys's simcells.v
 INTERNAL = {"$_TBUF_"}
 
+# cells that cells_sim.v models in a form Verilator does not take, and ours replace
+OWN_FIRST = {"TRELLIS_IO"}
+
 
 def modules(path, seen=None):
     """Modules of a Verilog file and its includes, each with whether it is a black box."""
@@ -48,7 +51,12 @@ def main():
 
     files, errors = [], []
     for kind in sorted(used):
-        if kind in INTERNAL:
+        own_models = [path for path in (pathlib.Path(folder) / f"{kind}.v" for folder in args.folders)
+                      if path.is_file()]
+        if kind in OWN_FIRST and own_models:
+            source = str(own_models[0])
+            files.append(source)
+        elif kind in INTERNAL:
             source = "simcells.v"
         elif simulated.get(kind) is False:
             source = "cells_sim.v"

@@ -54,7 +54,7 @@ timeout 3600 verilator --binary --timing -j "${JOBS:-3}" --output-groups 0 --tim
   -Wno-fatal -Wno-lint -Wno-style \
   -Wno-SPECIFYIGN -Mdir "$out/obj" --top-module tb_top -o tb_top \
   "$out/dbf_top.v" $models sim/sram/zbt_sram.sv rtl/pkg/dbf_pkg.sv tb/top/tb_top.sv \
-  -v "$cells/cells_sim.v" -v "$cells/../simcells.v" "+incdir+$cells" +define+NO_INCLUDES > "$out/build.log" 2>&1 \
+  -v "$cells/cells_sim.v" -v "$cells/../simcells.v" "+incdir+$cells" +incdir+tb/top +define+NO_INCLUDES > "$out/build.log" 2>&1 \
   || { grep -m 20 "%Error" "$out/build.log"; fail "Verilator build"; }
 echo "build $(( $(date +%s) - start )) s"
 

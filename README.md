@@ -109,15 +109,15 @@ record in `runs/` gives the detail.
 | Single upsets in every protected RAM leave the lines bit-identical | met in simulation | 200 single upsets, 20 in each of ten RAMs, and 60 in the control copies, all lines bit-identical | bfc80f6, `JOBS=6 bash tb/top/run.sh upsets`, `runs/upsets` |
 | Double upsets counted and their lines flagged | met in simulation | every double that a reader took was counted and flagged every line that read it, in all ten RAMs (191 of the 200 doubles were read); upset 1 is never injected by its draw; with the output FIFO's parity bit now in its code, upset 197 (the parity bit, and with bit 20 as its double) leaves the lines identical as a single and flags its line as a double on the merged tree | bfc80f6, `JOBS=6 bash tb/top/run.sh upsets`, `runs/upsets`; 93b94ba, `UPSETS=197 bash tb/top/run.sh upsets` |
 | Lane training from any tap, clock loss and return | met on both sides | edge at tap 0 and across the tap range on both sides in `tb/capture`; after a three-interval loss of either side the side is clean again within 1 to 2 intervals (limit 10) | cda4a06, `tb/capture/run.sh`; 93b94ba, `make test` (clock_loss, clock_loss_left) |
-| Line coverage at least 90 % | met | 97.7 % of lines (2,975 of 3,044), 35 excluded lines listed with their reasons | 13771f2, `make coverage`, `tb/coverage/README.rst` |
-| Netlist smoke test | met | the synthesized netlist with cell models written here sends the smoke case byte for byte (284 bytes, 8 of 8 checks) | 13771f2, `make netlist-sim` |
+| Line coverage at least 90 % | met | 97.9 % of lines (3,305 of 3,375), 35 excluded lines listed with their reasons | 93b94ba, `make coverage`, `tb/coverage/README.rst` |
+| Netlist smoke test | met | the synthesized netlist with cell models written here sends the smoke case byte for byte, and the planted byte is caught; the run had been broken since aa497e8 (a testbench include) and by the instantiated SRAM buffers, both mended | 93b94ba, `make netlist-sim` |
 | Clock crossings listed from the routed netlist and bounded | met on four seeds | 135 crossings, 2,029 loads, every one synchronized and inside its bound on seeds 1 to 4; the SRAM read data no longer cross a clock; the check names a planted crossing and fails with its bounds quartered | 93b94ba seeds 1 to 4, `make crossings`, `runs/whole-design` |
 | External interface timing budgets | met on four seeds, on assumed part and board figures | SRAM write data and drive enable on +1.63 ns, drive enable off +6.83 ns, read setup +3.10 ns and hold +0.77 ns (known issue 14), address and control +1.63 ns; lanes +0.38 ns each side, output pairs +4.8 ns, SPI +51.8 ns; the check fails on seed 3 of bfc80f6, whose data registers are in the fabric | 93b94ba seeds 1 to 4, `make interface-budget`, `runs/whole-design` |
 | Every port has its pin and I/O standard | met | 114 port bits on 126 pins, checked against the Trellis database | de300dd, `tools/check_pins.py` in CI |
 | Golden image and dual-boot flash | built, not tried on a board | golden image meets its clocks; the boot chain read back by `ecpunpack` | 72ea4cd, `flow/multiboot.sh` |
 | CI from a clean clone with an empty HOME | passes | 18 checks passed, 0 failed, in 23 m 40 s; top-level short cases 110 passed, 0 failed, the longest case about 1,210 s of its 1,800 | 3a25a4e, `.ci/run` |
 | Planted faults caught by CI | met | 5 of 5 run faults caught | f25708f, `make mutants` in CI |
-| Four-state run (Icarus) shows no unknown control output after reset | met to the end of the first beam line | 0 of 215 signals unknown after their domain's reset, to 1,125 us; first beam line 1,075.3 to 1,078.9 us | e43b3ad, `FOUR_STATE_AFTER_US=1000 make four-state`, `runs/top-sim` |
+| Four-state run (Icarus) shows no unknown control output after reset | met to the end of the first beam line at e43b3ad; met over the first 150 us at 93b94ba | 0 of 215 signals unknown after their domain's reset, to 1,125 us; first beam line 1,075.3 to 1,078.9 us (e43b3ad); 0 of 221 signals unknown over 150.1 us, the planted unknown caught (93b94ba) | e43b3ad, `FOUR_STATE_AFTER_US=1000 make four-state`, `runs/top-sim`; 93b94ba, `make four-state` |
 
 ## Known issues
 
