@@ -61,15 +61,13 @@ def main():
         elif simulated.get(kind) is False:
             source = "cells_sim.v"
         else:
-            candidates = [pathlib.Path(folder) / f"{kind}.v" for folder in args.folders]
-            models = [path for path in candidates if path.is_file()]
             if kind not in declared:
                 errors.append(f"{kind} is not an ECP5 cell of cells_sim.v or cells_bb.v")
                 continue
-            if not models:
+            if not own_models:
                 errors.append(f"{kind} has no model in cells_sim.v or in {', '.join(args.folders)}")
                 continue
-            source = str(models[0])
+            source = str(own_models[0])
             files.append(source)
         print(f"{kind:<16} {used[kind]:>7}  {source}", file=sys.stderr)
     for error in errors:
