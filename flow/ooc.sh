@@ -1,10 +1,13 @@
 #!/usr/bin/env bash
-# Out-of-context synthesis and place and route of one unit at a target clock
+# Out-of-context synthesis and place and route of one unit at a target clock; with
+# PRE_PACK set, that nextpnr script sets the unit's clocks instead (tb/beam/clocks.py)
 set -euo pipefail
 top=$1
 mhz=$2
 seeds=${3:-"1 2"}
 out=build/ooc/$top
+pre_pack=()
+[ -z "${PRE_PACK:-}" ] || pre_pack=(--pre-pack "$PRE_PACK")
 mkdir -p "$out"
 
 yosys -q -l "$out/yosys.log" -p "read_slang -f flow/rtl.f --top $top --keep-hierarchy; synth_ecp5 -top $top -nowidelut -json $out/$top.json"
@@ -13,7 +16,7 @@ python3 tools/utilization.py "$out/$top.json" | tee "$out/utilization.txt"
 
 for seed in $seeds; do
   nextpnr-ecp5 --85k --package CABGA554 --speed 8 --out-of-context \
-    --json "$out/$top.json" --freq "$mhz" --placer static --seed "$seed" \
+    --json "$out/$top.json" --freq "$mhz" --placer static --seed "$seed" "${pre_pack[@]}" \
     --report "$out/report$seed.json" --write "$out/routed$seed.json" \
     --log "$out/nextpnr$seed.log" --quiet --timing-allow-fail &
 done

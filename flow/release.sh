@@ -1,12 +1,14 @@
 #!/usr/bin/env bash
 # Every figure of the README's status table, from a clean checkout, one log a step
 #
-# The steps run in three streams side by side, simulation, units out of context and
-# the whole design, each stream in order and each step to its end. A failing step
-# does not stop the rest, so that one run gives every figure. The summary in
-# build/release/summary.txt lists each step with its result, and the script fails
-# when any step failed. Expect about five hours on 15 cores, most of it in the
-# whole design's place and route and in the upset campaign.
+# After the synthesis the steps run in streams side by side: the CI checks, then the
+# simulation runs in two streams; the units out of context; the whole design. Each
+# stream runs in order and each step to its end. A failing step does not stop the
+# rest, so that one run gives every figure. The summary in build/release/summary.txt
+# lists each step with its result, and the script fails when any step failed. Steps
+# that share a build folder are in one stream: the coverage run repeats the unit
+# testbenches and the short top-level cases of the CI checks, and the golden image
+# shares its folder with the golden testbench. Expect about three hours on 15 cores.
 set -uo pipefail
 cd "$(dirname "$0")/.."
 out=build/release
@@ -27,6 +29,12 @@ step() {
 
 simulation() {
   step test "make test PYTHON=$python"
+  top_level &
+  proofs &
+  wait
+}
+
+top_level() {
   step model "make model"
   step model-faults "make model-faults"
   step quantization "make quantization PYTHON=$python"
@@ -34,27 +42,32 @@ simulation() {
   step top-pointers "bash tb/top/run.sh pointers"
   step top-modes "bash tb/top/run.sh modes"
   step four-state "FOUR_STATE_AFTER_US=1000 make four-state"
-  step coverage "make coverage"
   step netlist-sim "make netlist-sim PYTHON=$python"
-  step upsets "JOBS=6 bash tb/top/run.sh upsets"
+}
+
+proofs() {
+  step coverage "make coverage"
+  step upsets "JOBS=5 bash tb/top/run.sh upsets"
 }
 
 # units out of context, two seeds each
 units() {
   step ooc-lanes "bash flow/ooc.sh compression_lane 133 '1 2'"
-  step ooc-beam "bash flow/ooc.sh beam_unit 133 '1 2'"
+  # the beam unit's SRAM clock at 200 MHz, its other clocks at 133.3
+  step ooc-beam "PRE_PACK=tb/beam/clocks.py bash flow/ooc.sh beam_unit 133 '1 2'"
   step ooc-sram "bash tb/sram/synth.sh 2 1 2"
   # the capture side in its pin harness with the forwarded clock at 4/3, 320 MHz
   sed 's/"forwarded_clock" 240 MHZ/"forwarded_clock" 320 MHZ/' tb/capture/side_capture_fit.lpf > "$out/capture_fit.lpf"
   step ooc-capture "LPF=$out/capture_fit.lpf bash tb/capture/synth.sh 1 2"
   step ooc-output "bash flow/ooc.sh output_framer 133 '1 2'"
+  step ooc-output-side "bash tb/output/synth.sh"
   step ooc-control "bash tb/tmr/place.sh 1 2"
 }
 
 # Whole design: every clock on every seed, then the checks of each routed seed. The
 # routing keeps going past a missed clock so that every check below has its design,
-# and tools/pnr_report.py fails the step for each miss. The synthesis waits for the
-# CI checks, which synthesize the same netlist.
+# and tools/pnr_report.py fails the step for each miss. The synthesis runs before every
+# stream, so that the CI checks find the netlist made and do not write it again.
 whole_design() {
   step pnr "make pnr SEEDS='$seeds' PYTHON=$python"
   for seed in $seeds; do
@@ -64,6 +77,9 @@ whole_design() {
     step "copies-$seed" "make copies ROUTED=$routed PYTHON=$python"
   done
   step bitstream "make bitstream && ls -l build/pnr/dbf_top.bit"
+  # the golden image's build shares build/golden with the golden testbench of the CI
+  # checks, which has ended by now: the whole design's routing takes longer
+  step multiboot "make multiboot"
 }
 
 step synth "make synth PYTHON=$python"

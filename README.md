@@ -56,7 +56,7 @@ Other targets, run outside CI:
 | `make crossings`, `make interface-budget` | the clock crossing check and the interface budgets of a routed run |
 | `JOBS=8 bash tb/top/run.sh upsets` | the upset campaign of `runs/upsets` |
 | `make copies` | the placement check of the control copies on a routed seed (`ROUTED=build/pnr/seedN`) |
-| `make release` | every step behind the status table below, in three streams side by side, one log each, with a summary in `build/release/summary.txt` (`flow/release.sh`, about five hours) |
+| `make release` | every step behind the status table below, in four streams side by side, one log each, with a summary in `build/release/summary.txt` (`flow/release.sh`, about three hours on 15 cores) |
 
 The FPGA tools are those of the machine image (yosys 0.69 with read_slang,
 nextpnr-ecp5 0.11, Verilator 5.046, Icarus Verilog 13); `.ci/run` installs Python,
