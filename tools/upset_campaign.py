@@ -514,6 +514,10 @@ def run(arguments):
             raise SystemExit(f"upset_campaign: {path} not found")
     rows = read_draw()
     runs = pack(rows)
+    # the tree of the runs, for the tables' first line
+    tree = subprocess.run(["git", "rev-parse", "--short", "HEAD"], capture_output=True, text=True,
+                          cwd=ROOT).stdout.strip()
+    (top / "tree.txt").write_text((tree or "unknown") + "\n")
     # A run that finished before, with the same upset list, is kept.
     work = top / "campaign"
     jobs = [(f"{name}_baseline", name, "baseline", []) for name in CASES]
@@ -656,10 +660,16 @@ def report_from(summary, top):
                                       "run_problems": problems, "design": design, "bench": by_group[group]}
 
     RESULTS.mkdir(parents=True, exist_ok=True)
+    # the tree that the run wrote down, or else that of the folder's own checkout
+    stamp = top / "tree.txt"
+    tree = stamp.read_text().strip() if stamp.exists() else subprocess.run(
+        ["git", "-C", str(top), "rev-parse", "--short", "HEAD"], capture_output=True, text=True).stdout.strip()
+    tree = tree or "unknown"
+    origin = f"Written by `python3 tools/upset_campaign.py report` from the campaign run on tree `{tree}`."
     summary_rows = []
     for ram in list(RAMS) + ["control"]:
         rows = sorted((v for v in singles.values() if v["row"]["ram"] == ram), key=lambda v: v["row"]["id"])
-        text = [f"# Upsets of {ram.replace('_', ' ')}", ""]
+        text = [f"# Upsets of {ram.replace('_', ' ')}", "", origin, ""]
         if ram == "control":
             text += ["| Id | Case | Interval | Offset (us) | Copy | State | Bit | Run | Lines identical |",
                      "| --- | --- | --- | --- | --- | --- | --- | --- | --- |"]
@@ -718,7 +728,7 @@ def report_from(summary, top):
                         + " | ".join(str(counters[r][0] - counters[r][1]) if r in counters else "0"
                                      for r in ("0010", "0012")) + " |")
     (RESULTS / "counts.md").write_text(
-        "# Corrections reported by the design in each run\n\nPulses of each RAM's decoders, less those of the "
+        f"# Corrections reported by the design in each run\n\n{origin}\n\nPulses of each RAM's decoders, less those of the "
         "case without upsets, against the reads that the bench saw of words still upset.\n\n"
         + "\n".join(counts) + "\n\nThe same runs as the host reads them at the end of the case. RAM_CORRECTED "
         "counts only the replica store's lane port and the line buffers.\n\n" + "\n".join(host) + "\n")
@@ -728,7 +738,7 @@ def report_from(summary, top):
              "| --- | --- | --- | --- | --- | --- | --- | --- | --- |"] + summary_rows
     problems = [f"- {label}: {'; '.join(p)}" for label, p in run_problems]
     (RESULTS / "summary.md").write_text(
-        f"# Campaign summary\n\n{len([r for r in runs if r['kind'] != 'baseline'])} runs and "
+        f"# Campaign summary\n\n{origin}\n\n{len([r for r in runs if r['kind'] != 'baseline'])} runs and "
         f"{len([r for r in runs if r['kind'] == 'baseline'])} baselines finished, "
         f"{summary['cpu_seconds'] / 60:.0f} min of simulation in all. Not run: "
         f"{', '.join(summary['missing']) or 'none'}.\n\n" + "\n".join(table) + "\n\n"
