@@ -367,7 +367,10 @@ x1 master SPI configuration uses MCLK, which is a dedicated ball and not a PIO, 
 the bank 8 pins CSSPIN (AA2), MOSI (AE2) and MISO (AD2). The SRAM gets the other ten.
 During configuration these pins are inputs with weak pull-ups, so CE# and WE# are
 high and the SRAM is deselected until the image starts. The flash must be a 2.5 V
-part, because bank 8 also carries the SRAM.
+part, because bank 8 also carries the SRAM, of at least 128 Mbit, because the flash
+image holds the working image twice and the golden image, each uncompressed, with
+the golden image and the second copy in the upper half (specification, "Golden
+image").
 
 ``tools/pinplan.py`` reads the database and writes ``constraints/dbf.lpf`` and the
 table below. ``tools/check_pins.py`` checks the LPF against the ports of

@@ -567,8 +567,14 @@ Golden image
 A small golden image with the same pinout is packed with the working image into
 one flash image by ``ecpmulti``. It keeps the SRAM deselected, sends K28.5 idles on
 the output pairs and answers SPI status reads with a golden-image flag. The device
-boots it when the working image fails its CRC. No board is available here, so the
-fallback has not been seen on hardware.
+boots it when the working image fails its CRC. The flash image is for a 128 Mbit
+part: the working image at 0x000000, the golden image at 0x800000, a second copy of
+the working image at 0xC00000, which a refresh from the golden image loads, and the
+jump command to the golden image in the last 256 bytes. Each image is written
+uncompressed, the working image with its block RAM contents (2.41 MB), so a 64 Mbit
+part would not hold the golden image and the copy in its upper half, which can be
+write-protected as one block. No board is available here, so the fallback has not
+been seen on hardware.
 
 Compression arithmetic
 ----------------------

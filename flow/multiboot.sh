@@ -37,26 +37,38 @@ if [[ $working == *.config ]]; then
 fi
 [[ -s $working ]] || { echo "FAIL multiboot: no working bitstream at $working"; exit 1; }
 
-# Flash map of a 64 Mbit part with 2 MiB per image, because ecpmulti writes every
-# image uncompressed (1.93 MB for the 85F). ecpmulti 1.4 takes --golden only
-# together with an alternate image, so a second copy of the working image sits at
-# 0x600000, where a refresh from the golden image goes. The upper half holds the
-# golden image and the jump command and can be write-protected as one block.
-golden_address=0x400000
-alternate_address=0x600000
-ecpmulti --flashsize 64 \
+# Flash map of a 128 Mbit part. ecpmulti writes every image uncompressed, with its
+# block RAM contents: 2.41 MB for the working image, 1.93 MB for the golden image,
+# which has none. ecpmulti 1.4 takes --golden only together with an alternate image,
+# placed above the golden one, so a second copy of the working image sits at
+# 0xC00000, where a refresh from the golden image goes. The three images, the copy
+# above the golden one, do not fit a 64 Mbit part with the golden image in its upper
+# half. The lower half is
+# rewritten in the field; the upper half holds the golden image, the second copy and
+# the jump command and can be write-protected as one block.
+flash_mbit=128
+slot_size=0x400000
+golden_address=0x800000
+alternate_address=0xC00000
+ecpmulti --flashsize "$flash_mbit" \
   --input "$working" --input "$working" --address "$alternate_address" \
   --golden "$out/golden_top.bit" --goldenaddr "$golden_address" \
-  --output "$flash" > "$out/ecpmulti.log" 2>&1
+  --output "$flash" > "$out/ecpmulti.log" 2>&1 \
+  || { tail -3 "$out/ecpmulti.log"; echo "FAIL multiboot: ecpmulti did not write the flash image"; exit 1; }
 
-python3 - "$flash" "$golden_address" "$alternate_address" <<'PY'
-import sys
+python3 - "$flash" "$golden_address" "$alternate_address" "$slot_size" "$flash_mbit" <<'PY'
+import os, sys
+golden, alternate, slot_size, mbit = (int(value, 0) for value in sys.argv[2:6])
+flash_size = mbit << 17
+size = os.path.getsize(sys.argv[1])
+# ecpmulti leaves out the erased bytes after the jump command
+if size > flash_size:
+    sys.exit(f"FAIL multiboot: the flash image has {size} bytes, more than the {flash_size} of a {mbit} Mbit part")
 flash = open(sys.argv[1], "rb").read()
-golden, alternate = int(sys.argv[2], 0), int(sys.argv[3], 0)
 preamble = b"\xff\xff\xbd\xb3"
 verify_id = bytes.fromhex("e2000000") + bytes.fromhex("41113043")   # LFE5U-85F
-jump = 0x800000 - 0x100
-for name, start, end in (("working", 0, golden), ("golden", golden, alternate),
+jump = flash_size - 0x100
+for name, start, end in (("working", 0, slot_size), ("golden", golden, golden + slot_size),
                          ("alternate", alternate, jump)):
     slot = flash[start:end]
     if flash[start:start + 0x100] != b"\xff" * 0x100 or preamble not in slot[:0x200]:

@@ -42,27 +42,31 @@ and turns all 72 pads into outputs, which `tb/golden/check_pads.py` reports.
 ## Flash image
 
 `flow/multiboot.sh WORKING.bit` builds the golden image and packs both with
-`ecpmulti` into `build/golden/flash.bin` for a 64 Mbit SPI flash. `ecpmulti` writes
-every image uncompressed (1.93 MB for the LFE5U-85F) behind 256 bytes of 0xFF, so
-each slot is 2 MiB.
+`ecpmulti` into `build/golden/flash.bin` for a 128 Mbit SPI flash. `ecpmulti` writes
+every image uncompressed behind 256 bytes of 0xFF, the working image with its block
+RAM contents (2.41 MB) and the golden image without (1.93 MB), so each slot is 4 MiB.
 
 | Flash offset | Content |
 |--------------|---------|
 | 0x000000 | working image, loaded at power-up |
-| 0x400000 | golden image |
-| 0x600000 | second copy of the working image |
-| 0x7FFF00 | jump command to 0x400000 |
+| 0x800000 | golden image |
+| 0xC00000 | second copy of the working image |
+| 0xFFFF00 | jump command to 0x800000 |
 
 When the working image fails its CRC, the ECP5 reads the jump command in the last
-256 bytes of the flash and loads the golden image from 0x400000. The copy at 0x600000
+256 bytes of the flash and loads the golden image from 0x800000. The copy at 0xC00000
 is there because `ecpmulti` 1.4 accepts `--golden` only together with an alternate
-image. The golden image's boot address points at it, so a refresh issued while the
-golden image runs loads that copy. The upper half of the flash holds the golden
-image and the jump command and can be write-protected as one block, while the lower
-half is rewritten in the field.
+image, which must lie above the golden one. The golden image's boot address points
+at it, so a refresh issued while the golden image runs loads that copy. The upper
+half of the flash holds the golden image, the copy and the jump command and can be
+write-protected as one block, while the lower half is rewritten in the field. A
+64 Mbit part does not hold the three images with the golden one in its upper half:
+the map of 2 MiB slots that this script used before the working image carried its
+block RAM contents ran the copy past the end of the flash, and the check below failed
+on it (no jump command in the last 256 bytes).
 
 The fallback has not been tried on a board. The checks cover the image layout
-(a bitstream preamble at each slot, the jump command reading 0x400000) and the
+(a bitstream preamble at each slot, the jump command reading 0x800000) and the
 golden image itself in simulation and after place and route, but not the
 configuration engine's behaviour on a CRC error.
 
