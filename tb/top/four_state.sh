@@ -42,6 +42,9 @@ for index, line in enumerate(open(sys.argv[1])):
 skip=$(( (first - (HEADER_US - 2) * 48) / 2 * 2 ))
 [ "$skip" -ge 0 ] || fail "the lead training is too short for a header at $HEADER_US us"
 window=$(( HEADER_US + WINDOW_AFTER_US ))
+# Icarus runs this bench at about 0.6 us of simulated time a second on a loaded
+# machine; the limit gives each simulated us 4 s, and at least 1,500 s
+limit=$(( window * 4 > 1500 ? window * 4 : 1500 ))
 echo "first start of header at symbol $first, $skip symbols skipped, window $window us"
 
 # The design from flow/rtl.f without the synthesis black boxes, with our
@@ -60,7 +63,7 @@ echo "build $(( $(date +%s) - start )) s"
 
 start=$(date +%s)
 status=0
-timeout "${FOUR_STATE_TIMEOUT:-1500}" vvp -n "$out/tb.vvp" $(cat "$out/smoke/args.txt") +skip="$skip" +window_us="$window" \
+timeout "${FOUR_STATE_TIMEOUT:-$limit}" vvp -n "$out/tb.vvp" $(cat "$out/smoke/args.txt") +skip="$skip" +window_us="$window" \
   +domain_resets_us=2.5 > "$out/run.log" 2>&1 || status=$?
 echo "simulation $(( $(date +%s) - start )) s"
 
