@@ -195,3 +195,23 @@ the four cores of CI we expect about two more minutes, well inside the 40-minute
 limit of the top check. CI itself was not rerun on this branch, so the CI time is an
 estimate. No RTL or model file changed, so the unit testbenches and `make
 netlist-sim` were not rerun, and no bisection was run.
+
+## Release 1.0, RTL of commit 461990f
+
+Every run below is a step of `make release` in a clean clone of 461990f
+(`runs/release`), run beside the whole design's place and route.
+
+- `make test`: the short cases 110 passed, 0 failed; the longest, clock_loss, took
+  1,185 s of wall time at 5.2 us/s. Departures 950.35 to 950.38 us after the interval
+  start, spread at most 25.6 ns (clock_loss_left). Each side was clean again 1 or 2
+  intervals after its clock came back.
+- `tb/top/run.sh full` (the full and modes sets): 30 passed, 0 failed, in 1,132 s. The
+  six full lines are bit-exact. Capture wrote 16.036 to 16.053 MS/s a channel, the
+  interval period was 499.985 us (2000.1 Hz), the payload 384.0 Mb/s a period at 6,000
+  samples and 422.4 at 6,600. The SRAM data halves were busy 48.0 % of an interval at
+  6,000 samples and 52.8 % at 6,600, and 69.8 % over the worst 10 us. Departures 950.358
+  to 950.378 us, spread 19.9 ns.
+- `tb/top/run.sh pointers`: 17 passed, 0 failed. `tb/top/run.sh modes`: 15 passed,
+  0 failed.
+- `make netlist-sim`: the smoke line byte for byte on the synthesized netlist, the
+  planted byte caught, at 2.1 us/s after a build of 1,405 s.

@@ -50,6 +50,36 @@ the scrubber alone, which passes them in the first 30 us, so their upsets come b
 
 ## Results
 
+### Whole campaign on 461990f, the release
+
+The whole campaign ran again on the RTL of 461990f as a step of `make release`:
+`JOBS=5 bash tb/top/run.sh upsets` in a clean clone, 38 runs and two baselines in 84.4
+minutes of wall time, beside the other simulation steps. The tables beside this note
+are those of this run, written again by `python3 tools/upset_campaign.py report` from
+its campaign folder.
+
+| RAM | Singles run | Injected | Lines identical | Read | Doubles run | Read | Counted | Lines that read it flagged |
+| --- | --- | --- | --- | --- | --- | --- | --- | --- |
+| sram_half | 20 | 19 | 19 | 19 | 20 | 19 | 19 of 19 | 19 of 19 |
+| sram_replica | 20 | 20 | 20 | 20 | 20 | 20 | 20 of 20 | 20 of 20 |
+| sram_index | 20 | 20 | 20 | 20 | 20 | 20 | 20 of 20 | 20 of 20 |
+| sram_weights | 20 | 20 | 20 | 20 | 20 | 20 | 20 of 20 | 20 of 20 |
+| sram_modes | 20 | 20 | 20 | 20 | 20 | 20 | 20 of 20 | 0 of 0 |
+| replica_store | 20 | 20 | 20 | 20 | 20 | 20 | 20 of 20 | 20 of 20 |
+| weight_store | 20 | 20 | 20 | 20 | 20 | 20 | 20 of 20 | 20 of 20 |
+| twiddle | 20 | 20 | 20 | 12 | 20 | 17 | 17 of 17 | 17 of 17 |
+| line_buffer | 20 | 20 | 20 | 18 | 20 | 18 | 18 of 18 | 18 of 18 |
+| output_fifo | 20 | 20 | 20 | 17 | 20 | 17 | 17 of 17 | 17 of 17 |
+| control | 60 | 60 | 60 | | | | | |
+
+The counts per RAM are those of bfc80f6. Every single upset left every line
+bit-identical, and every double that a reader took was counted and flagged every line
+that read it. Upset 197, the output FIFO's parity bit, is now flagged as a double
+within the campaign, since the parity bit completes the FIFO's code. The number of
+reads of some weight store words differs from bfc80f6; the lanes' and beam unit's
+pipelines changed between the two trees, and no difference was traced to its cause. The script exits 1, as before,
+because upset 1 is never injected.
+
 ### Whole campaign on bfc80f6
 
 The whole campaign ran again on the RTL of bfc80f6, with the framer that takes an

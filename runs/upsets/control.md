@@ -1,5 +1,7 @@
 # Upsets of control
 
+Written by `python3 tools/upset_campaign.py report` from the campaign run on tree `461990f`.
+
 | Id | Case | Interval | Offset (us) | Copy | State | Bit | Run | Lines identical |
 | --- | --- | --- | --- | --- | --- | --- | --- | --- |
 | 201 | short | 4 | 0.355 | 0 | accept | 536 | short_single_01 | yes |

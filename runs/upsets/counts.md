@@ -1,5 +1,7 @@
 # Corrections reported by the design in each run
 
+Written by `python3 tools/upset_campaign.py report` from the campaign run on tree `461990f`.
+
 Pulses of each RAM's decoders, less those of the case without upsets, against the reads that the bench saw of words still upset.
 
 | Run | Upsets | Group | Corrected (design, beyond the case) | Uncorrectable | Bench reads |
@@ -21,9 +23,9 @@ Pulses of each RAM's decoders, less those of the case without upsets, against th
 | short_single_02 | 34 | replica_store | 6 | 0 | 6 |
 | short_single_02 | 34 | sram | 23 | 0 | 23 |
 | short_single_02 | 34 | twiddle | 64 | 0 | 60 |
-| short_single_02 | 34 | weight_store | 67 | 0 | 67 |
+| short_single_02 | 34 | weight_store | 3 | 0 | 3 |
 | short_single_03 | 17 | line_buffer | 1 | 0 | 1 |
-| short_single_03 | 17 | output_fifo | 0 | 0 | 1 |
+| short_single_03 | 17 | output_fifo | 1 | 0 | 1 |
 | short_single_03 | 17 | replica_store | 2 | 0 | 2 |
 | short_single_03 | 17 | sram | 9 | 0 | 9 |
 | short_single_03 | 17 | twiddle | 2 | 0 | 0 |
@@ -32,20 +34,20 @@ Pulses of each RAM's decoders, less those of the case without upsets, against th
 | short_double_05 | 28 | line_buffer | 0 | 6 | 6 |
 | short_double_05 | 28 | replica_store | 0 | 27 | 27 |
 | short_double_05 | 28 | sram | 0 | 15 | 15 |
-| short_double_05 | 28 | weight_store | 0 | 66 | 66 |
+| short_double_05 | 28 | weight_store | 0 | 65 | 65 |
 | short_double_06 | 15 | line_buffer | 0 | 4 | 4 |
 | short_double_06 | 15 | replica_store | 0 | 14 | 14 |
 | short_double_06 | 15 | sram | 0 | 6 | 6 |
 | short_double_06 | 15 | weight_store | 0 | 177 | 177 |
 | short_double_07 | 10 | replica_store | 0 | 5 | 5 |
 | short_double_07 | 10 | sram | 0 | 6 | 6 |
-| short_double_07 | 10 | weight_store | 0 | 205 | 205 |
+| short_double_07 | 10 | weight_store | 0 | 202 | 202 |
 | short_double_08 | 9 | replica_store | 0 | 4 | 4 |
 | short_double_08 | 9 | sram | 0 | 5 | 5 |
-| short_double_08 | 9 | weight_store | 0 | 204 | 204 |
+| short_double_08 | 9 | weight_store | 0 | 202 | 202 |
 | short_double_09 | 7 | sram | 0 | 4 | 4 |
 | short_double_09 | 7 | twiddle | 937 | 937 | 893 |
-| short_double_09 | 7 | weight_store | 0 | 48 | 48 |
+| short_double_09 | 7 | weight_store | 0 | 45 | 45 |
 | short_double_10 | 7 | sram | 0 | 5 | 5 |
 | short_double_10 | 7 | twiddle | 801 | 801 | 714 |
 | short_double_11 | 7 | output_fifo | 0 | 2 | 2 |
@@ -57,7 +59,7 @@ Pulses of each RAM's decoders, less those of the case without upsets, against th
 | short_double_13 | 6 | output_fifo | 0 | 3 | 3 |
 | short_double_13 | 6 | sram | 0 | 2 | 2 |
 | short_double_13 | 6 | twiddle | 11 | 11 | 0 |
-| short_double_14 | 4 | output_fifo | 1 | 0 | 1 |
+| short_double_14 | 4 | output_fifo | 0 | 1 | 1 |
 | short_double_14 | 4 | sram | 0 | 2 | 2 |
 | short_double_14 | 4 | twiddle | 354 | 354 | 308 |
 | short_double_16 | 1 | output_fifo | 0 | 1 | 1 |
@@ -72,7 +74,7 @@ Pulses of each RAM's decoders, less those of the case without upsets, against th
 | weights_single_18 | 36 | replica_store | 9 | 0 | 9 |
 | weights_single_18 | 36 | sram | 23 | 0 | 23 |
 | weights_single_18 | 36 | twiddle | 6 | 0 | 0 |
-| weights_single_18 | 36 | weight_store | 67 | 0 | 67 |
+| weights_single_18 | 36 | weight_store | 163 | 0 | 163 |
 | weights_single_19 | 33 | line_buffer | 3 | 0 | 3 |
 | weights_single_19 | 33 | output_fifo | 2 | 0 | 2 |
 | weights_single_19 | 33 | replica_store | 8 | 0 | 8 |
@@ -97,12 +99,12 @@ Pulses of each RAM's decoders, less those of the case without upsets, against th
 | weights_double_24 | 10 | line_buffer | 0 | 1 | 1 |
 | weights_double_24 | 10 | replica_store | 0 | 11 | 11 |
 | weights_double_24 | 10 | sram | 0 | 5 | 5 |
-| weights_double_24 | 10 | weight_store | 0 | 163 | 163 |
+| weights_double_24 | 10 | weight_store | 0 | 162 | 162 |
 | weights_double_25 | 9 | sram | 0 | 6 | 6 |
-| weights_double_25 | 9 | weight_store | 0 | 237 | 237 |
+| weights_double_25 | 9 | weight_store | 0 | 234 | 234 |
 | weights_double_26 | 8 | sram | 0 | 6 | 6 |
 | weights_double_26 | 8 | twiddle | 173 | 173 | 141 |
-| weights_double_26 | 8 | weight_store | 0 | 70 | 70 |
+| weights_double_26 | 8 | weight_store | 0 | 69 | 69 |
 | weights_double_27 | 8 | sram | 0 | 6 | 6 |
 | weights_double_27 | 8 | twiddle | 838 | 838 | 732 |
 | weights_double_28 | 6 | sram | 0 | 5 | 5 |

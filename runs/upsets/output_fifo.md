@@ -1,5 +1,7 @@
 # Upsets of output fifo
 
+Written by `python3 tools/upset_campaign.py report` from the campaign run on tree `461990f`.
+
 Time is in us after the interval start (for interval -1 after time 0, and for the interval
 halves after the capture write of the word). Reads are those seen by the bench while the word
 held the flipped value.
@@ -22,7 +24,7 @@ held the flipped value.
 | 194 | weights | 2 | 1044.989 | 0 | 0x1d | 10 | 1 | yes | 2 | 1 | 2 | yes | yes |
 | 195 | short | 0 | 959.015 | 0 | 0x1c | 38 | 1 | yes | 24 | 1 | 0 | yes | yes |
 | 196 | weights | 2 | 999.749 | 0 | 0x7 | 13 | 1 | yes | 34 | 1 | 2 | yes | yes |
-| 197 | short | 0 | 957.848 | 0 | 0xa | 43 | 1 | yes | 20 | 1 | 0 | single to the code (FIFO parity bit) | yes |
+| 197 | short | 0 | 957.848 | 0 | 0xa | 43 | 1 | yes | 20 | 1 | 0 | yes | yes |
 | 198 | weights | 2 | 1013.623 | 0 | 0x13 | 0 | 1 | yes | 38 | 1 | 2 | yes | yes |
 | 199 | short | 1 | 958.824 | 0 | 0x17 | 32 | 1 | yes | 26 | 1 | 1 | yes | yes |
 | 200 | weights | 2 | 955.797 | 0 | 0x17 | 7 | 1 | yes | 39 | 1 | 2 | yes | yes |

@@ -1,6 +1,8 @@
 # Campaign summary
 
-38 runs and 2 baselines finished, 304 min of simulation in all. Not run: none.
+Written by `python3 tools/upset_campaign.py report` from the campaign run on tree `461990f`.
+
+38 runs and 2 baselines finished, 416 min of simulation in all. Not run: none.
 
 | RAM | Singles run | Injected | Lines identical | Read | Doubles run | Read | Counted | Lines that read it flagged |
 | --- | --- | --- | --- | --- | --- | --- | --- | --- |

@@ -776,3 +776,12 @@ tools. The SRAM read budget now rests on assumed figures only (the part's tCO an
 tDOH, 1.0 ns of board trace each way, 0.5 ns through each I/O buffer), because
 nextpnr gives no delay between an I/O register and its pad. The copy placement was
 not attempted again, and no seed was run beyond these four.
+
+## Release run, netlist of 461990f
+
+`make release` synthesized the tree of 461990f in a clean clone and placed and routed
+it on seeds 1 to 4 (`runs/release`). The netlist and all four routed configurations
+are byte for byte those of 93b94ba above, so every clock, the crossing check (PASS on
+every seed), the interface budgets (PASS on every seed) and the copy check (24 errors
+on every seed) repeat that run to the last digit. Seed 1's bitstream is 1,880,501
+bytes compressed. `runs/release/routed-461990f-seed1.png` is its placement.
