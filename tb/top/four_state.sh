@@ -42,9 +42,10 @@ for index, line in enumerate(open(sys.argv[1])):
 skip=$(( (first - (HEADER_US - 2) * 48) / 2 * 2 ))
 [ "$skip" -ge 0 ] || fail "the lead training is too short for a header at $HEADER_US us"
 window=$(( HEADER_US + WINDOW_AFTER_US ))
-# Icarus runs this bench at about 0.6 us of simulated time a second on a loaded
-# machine; the limit gives each simulated us 4 s, and at least 1,500 s
-limit=$(( window * 4 > 1500 ? window * 4 : 1500 ))
+# Icarus ran this bench at 0.35 us of simulated time a second (1,125 us in 3,245 s
+# at f4cd0ba on an idle machine); the limit gives each simulated us 6 s, so that a
+# release run beside other steps ends, and at least 1,500 s
+limit=$(( window * 6 > 1500 ? window * 6 : 1500 ))
 echo "first start of header at symbol $first, $skip symbols skipped, window $window us"
 
 # The design from flow/rtl.f without the synthesis black boxes, with our

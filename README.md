@@ -127,7 +127,7 @@ record in `runs/` gives the detail.
 | Golden image and dual-boot flash | built, not tried on a board | golden image meets its clocks; the flash image for a 128 Mbit part holds the working image, the golden image at 0x800000, the second copy and the jump command, checked slot by slot; the release run's own step failed on the earlier 64 Mbit map, which the working image with its block RAM contents overran | 461990f, `make release` (failed step); f4cd0ba, `make multiboot` on the release run's seed 1, `runs/release` |
 | CI from a clean clone with an empty HOME | passes | 18 checks passed, 0 failed, in 23 m 40 s; top-level short cases 110 passed, 0 failed, the longest case about 1,210 s of its 1,800 | 3a25a4e, `.ci/run` |
 | Planted faults caught by CI | met | 5 of 5 run faults caught | 461990f, `make release` (`make mutants` in `make test`) |
-| Four-state run (Icarus) shows no unknown control output after reset | met to the end of the first beam line at e43b3ad; met over the first 150 us at 93b94ba | 0 of 215 signals unknown after their domain's reset, to 1,125 us; first beam line 1,075.3 to 1,078.9 us (e43b3ad); 0 of 221 signals unknown over 150.1 us, the planted unknown caught (93b94ba) | e43b3ad, `FOUR_STATE_AFTER_US=1000 make four-state`, `runs/top-sim`; 93b94ba, `make four-state` |
+| Four-state run (Icarus) shows no unknown control output after reset | met to the end of the first beam line | 0 of 221 signals unknown after their domain's reset, to 1,125 us; lanes trained at 108.6 us, first beam line 1,075.3 to 1,078.9 us; the planted unknown caught; the release run's own step was cut by a fixed 1,500 s limit | 461990f, `make release` (failed step); f4cd0ba, `FOUR_STATE_AFTER_US=1000 make four-state` on the RTL of 461990f, `runs/release` |
 
 ## Known issues
 

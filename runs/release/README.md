@@ -134,3 +134,21 @@ Bitstream of seed 1: 1,880,501 bytes compressed. Synthesis: 53,679 LUT4 equivale
 `routed-461990f-seed1.png` is the placement of seed 1, one colour a unit.
 
 ## Four-state run
+
+`FOUR_STATE_AFTER_US=1000 make four-state` at f4cd0ba, whose RTL is that of 461990f,
+in a clean clone after the release run had ended, passed in 3,249 s (1,125 us of
+simulated time in 3,245 s, 0.35 us/s):
+
+```
+lanes trained: 108.566 us
+first interval accepted: 127.457 us
+first staging: 127.537 us, done 142.617 us
+first beam line: 1075.325 us, ended 1078.895 us
+SPI frames: 24, 0 reads differ
+checked 221 signals at 26150580 samples, 0 unknown
+planted unknown caught
+simulated 1125.100 us
+```
+
+That is 1.39 times under the limit of 4 s a simulated us that f4cd0ba set, too close
+for a run beside the other steps, so the next commit gives 6 s a simulated us.

@@ -215,3 +215,7 @@ Every run below is a step of `make release` in a clean clone of 461990f
   0 failed.
 - `make netlist-sim`: the smoke line byte for byte on the synthesized netlist, the
   planted byte caught, at 2.1 us/s after a build of 1,405 s.
+- `FOUR_STATE_AFTER_US=1000 make four-state`, run again at f4cd0ba on the same RTL
+  after the release step had hit its time limit: 0 of 221 signals unknown over
+  1,125 us, the first beam line from 1,075.3 to 1,078.9 us, the planted unknown caught,
+  3,245 s of simulation.
