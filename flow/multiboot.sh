@@ -41,11 +41,10 @@ fi
 # block RAM contents: 2.41 MB for the working image, 1.93 MB for the golden image,
 # which has none. ecpmulti 1.4 takes --golden only together with an alternate image,
 # placed above the golden one, so a second copy of the working image sits at
-# 0xC00000, where a refresh from the golden image goes. The three images, the copy
-# above the golden one, do not fit a 64 Mbit part with the golden image in its upper
-# half. The lower half is
-# rewritten in the field; the upper half holds the golden image, the second copy and
-# the jump command and can be write-protected as one block.
+# 0xC00000, where a refresh from the golden image goes. The three images do not fit
+# a 64 Mbit part with the golden image and the copy in its upper half. The lower half
+# is rewritten in the field; the upper half holds the golden image, the second copy
+# and the jump command and can be write-protected as one block.
 flash_mbit=128
 slot_size=0x400000
 golden_address=0x800000
