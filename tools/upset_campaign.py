@@ -506,6 +506,15 @@ def line_names(directory):
     return names
 
 
+def commit_of(directory):
+    """The short commit of the checkout that holds directory, or an empty string.
+
+    The commit alone, without a dirty mark: the campaign's own report rewrites
+    runs/upsets in the checkout that it runs from."""
+    return subprocess.run(["git", "-C", str(directory), "rev-parse", "--short", "HEAD"], capture_output=True,
+                          text=True).stdout.strip()
+
+
 def run(arguments):
     top = Path(arguments.top).resolve()
     binary = top / "obj" / "tb_top"
@@ -514,10 +523,10 @@ def run(arguments):
             raise SystemExit(f"upset_campaign: {path} not found")
     rows = read_draw()
     runs = pack(rows)
-    # the tree of the runs, for the tables' first line
-    tree = subprocess.run(["git", "rev-parse", "--short", "HEAD"], capture_output=True, text=True,
-                          cwd=ROOT).stdout.strip()
-    (top / "tree.txt").write_text((tree or "unknown") + "\n")
+    # the commit of the runs that this call simulates, kept beside each run's status
+    tree = commit_of(ROOT)
+    if not tree:
+        raise SystemExit(f"upset_campaign: no git commit found at {ROOT}")
     # A run that finished before, with the same upset list, is kept.
     work = top / "campaign"
     jobs = [(f"{name}_baseline", name, "baseline", []) for name in CASES]
@@ -545,6 +554,7 @@ def run(arguments):
                 shutil.rmtree(directory)
             prepare(top, directory, name, kind, batch)
             status, seconds = simulate(binary, directory, arguments.limit)
+            (directory / "tree.txt").write_text(tree + "\n")
             finished.write_text(f"{status} {int(seconds)}\n")
         result = parse(directory, status)
         result["seconds"] = seconds
@@ -660,12 +670,13 @@ def report_from(summary, top):
                                       "run_problems": problems, "design": design, "bench": by_group[group]}
 
     RESULTS.mkdir(parents=True, exist_ok=True)
-    # the tree that the run wrote down, or else that of the folder's own checkout
-    stamp = top / "tree.txt"
-    tree = stamp.read_text().strip() if stamp.exists() else subprocess.run(
-        ["git", "-C", str(top), "rev-parse", "--short", "HEAD"], capture_output=True, text=True).stdout.strip()
-    tree = tree or "unknown"
-    origin = f"Written by `python3 tools/upset_campaign.py report` from the campaign run on tree `{tree}`."
+    # Each run names the commit it was simulated on; a run from before the runs kept
+    # their commit takes that of the campaign folder's own checkout, if it has one.
+    checkout = commit_of(top) or "not recorded"
+    stamps = (top / "campaign" / entry["label"] / "tree.txt" for entry in runs)
+    trees = sorted({stamp.read_text().strip() if stamp.exists() else checkout for stamp in stamps})
+    origin = (f"Written by `python3 tools/upset_campaign.py report` from the campaign runs on tree "
+              + ", ".join(f"`{tree}`" for tree in trees) + ".")
     summary_rows = []
     for ram in list(RAMS) + ["control"]:
         rows = sorted((v for v in singles.values() if v["row"]["ram"] == ram), key=lambda v: v["row"]["id"])

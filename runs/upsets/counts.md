@@ -1,6 +1,6 @@
 # Corrections reported by the design in each run
 
-Written by `python3 tools/upset_campaign.py report` from the campaign run on tree `461990f`.
+Written by `python3 tools/upset_campaign.py report` from the campaign runs on tree `461990f`.
 
 Pulses of each RAM's decoders, less those of the case without upsets, against the reads that the bench saw of words still upset.
 

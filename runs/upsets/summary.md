@@ -1,6 +1,6 @@
 # Campaign summary
 
-Written by `python3 tools/upset_campaign.py report` from the campaign run on tree `461990f`.
+Written by `python3 tools/upset_campaign.py report` from the campaign runs on tree `461990f`.
 
 38 runs and 2 baselines finished, 416 min of simulation in all. Not run: none.
 
