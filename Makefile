@@ -49,8 +49,8 @@ pack: $(BUILD)/synth/dbf_top.json
 	grep -q "Info: Packing" $(BUILD)/pack/nextpnr.log
 
 # full-size runs, outside CI
-# Timing may still fail at this stage, so nextpnr runs on to the end and
-# tools/pnr_report.py marks every miss; a release run leaves ALLOW_FAIL empty.
+# A development run lets nextpnr run on past a missed clock, and tools/pnr_report.py
+# marks every miss. flow/release.sh runs with ALLOW_FAIL empty.
 ALLOW_FAIL ?= --timing-allow-fail
 
 pnr: $(BUILD)/synth/dbf_top.json

@@ -34,15 +34,20 @@ place_and_route() {
   python3 tools/check_regions.py --hold "$FLOORPLAN_HOLD" "$dir/placed.json" > "$dir/regions-placed.txt" || true
 
   python3 tools/route_settings.py "$dir/placed.json" "$dir/route_input.json" $route_settings
+  # Without --timing-allow-fail nextpnr exits 1 on a missed clock after writing every
+  # output, so the checks below still run and the seed fails at the end.
+  local routed=0
   PLACE_LOG="$dir/place.log" nextpnr-ecp5 $device --json "$dir/route_input.json" --lpf constraints/dbf.lpf \
     --no-pack --no-place ${ROUTE_EXTRA:-} --pre-route tools/floorplan.py \
     --textcfg "$dir/dbf_top.config" \
     --report "$dir/report.json" --detailed-timing-report \
     --write "$dir/routed.json" \
     --sdf "$dir/routed.sdf" \
-    --log "$dir/nextpnr.log" --quiet
+    --log "$dir/nextpnr.log" --quiet || routed=$?
+  [ -f "$dir/routed.json" ] || return 1
   python3 tools/endpoint_report.py "$dir/routed.json" "$dir/report.json" "$dir/routed.sdf" --out "$dir/endpoints.txt"
   python3 tools/check_regions.py --hold "$FLOORPLAN_HOLD" "$dir/routed.json" > "$dir/regions.txt"
+  return $routed
 }
 
 for seed in $seeds; do

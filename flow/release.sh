@@ -67,11 +67,12 @@ units() {
 }
 
 # Whole design: every clock on every seed, then the checks of each routed seed. The
-# routing keeps going past a missed clock so that every check below has its design,
-# and tools/pnr_report.py fails the step for each miss. The synthesis runs before every
-# stream, so that the CI checks find the netlist made and do not write it again.
+# release runs nextpnr without --timing-allow-fail, so a missed clock fails the step.
+# nextpnr still writes its routed design and reports, so every check below has its
+# design. The synthesis runs before every stream, so that the CI checks find the
+# netlist made and do not write it again.
 whole_design() {
-  step pnr "make pnr SEEDS='$seeds' PYTHON=$python"
+  step pnr "make pnr ALLOW_FAIL= SEEDS='$seeds' PYTHON=$python"
   for seed in $seeds; do
     routed=build/pnr/seed$seed
     step "crossings-$seed" "make crossings ROUTED=$routed BUILD=build/release/crossings-$seed PYTHON=$python"

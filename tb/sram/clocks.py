@@ -1,6 +1,6 @@
-# nextpnr pre-pack script for the corner turn alone: every clock at 4/3 of its rate. The
-# capture FIFOs moved to the capture sides, so no capture clock reaches the unit.
-targets = {"sram_clock": 200, "processing_clock": 133.3, "control_clock": 73.3}
+# nextpnr pre-pack script for the SRAM domain alone: every clock at 4/3 of its rate
+targets = {"sram_clock": 200, "processing_clock": 133.3, "control_clock": 73.3,
+           "capture_clock[0]": 160, "capture_clock[1]": 160}
 for name, mhz in targets.items():
     if name not in ctx.nets:
         raise RuntimeError("clock net not found: " + name)
