@@ -132,18 +132,29 @@ once and released on the far side's clock.
 ==================  ==========================================  ========================================
 Domain              Synchronizer                                Asserted by
 ==================  ==========================================  ========================================
-processing          ``clocks.proc_sync``, three stages          ``reset_n`` low or PLL 0 unlocked
-SRAM                ``clocks.sram_sync``, three stages          ``reset_n`` low or PLL 0 unlocked
-output edge         ``clocks.out_sync``, three stages           ``reset_n`` low or PLL 0 unlocked
+processing          ``clocks.proc_sync``, three stages          ``reset_n`` low, PLL 0 unlocked or the
+                                                                soft reset
+SRAM                ``clocks.sram_sync``, three stages          ``reset_n`` low, PLL 0 unlocked or the
+                                                                soft reset
+output edge         ``clocks.out_sync``, three stages           ``reset_n`` low, PLL 0 unlocked or the
+                                                                soft reset
 output word         ``serializer.word_reset_sync``, two stages  the output edge reset
 control             ``clocks.control_sync``, three stages       ``reset_n`` low or PLL 1 unlocked
 control copy k      ``clocks.copy_reset[k].sync``, one each     ``reset_n`` low or PLL 1 unlocked
-capture side        ``capture[side].side_reset_sync``, three    ``reset_n`` low, either PLL unlocked, or
+capture side        ``capture[side].side_reset_sync``, three    ``reset_n`` low, either PLL unlocked,
                     stages on the side's word clock             the supervisor's ``side_reset_request``
+                                                                or the soft reset
 ==================  ==========================================  ========================================
 
 The output edge reset also holds the output CLKDIVF in reset, so the word clock
 stops while the output domain is reset and starts again from a known phase.
+
+The output and capture word clocks run only once their domain's reset is released,
+so at power-up their reset synchronizers see no clock edge while their reset is
+asserted. They rely on the configuration, which starts every flip-flop at its reset
+value. A simulation
+that starts flip-flops at random must therefore give ``reset_n`` a falling edge after
+the PLLs lock.
 
 A capture side starts its clocks in a fixed order, because the edge clock, the
 divider and the deserializers must count from the same edge. ``side_capture``
@@ -157,7 +168,7 @@ side's reset while the side's clock is lost and for 100 us after it returns.
 
 Each control copy has its own synchronizer, kept apart through synthesis, so an upset
 in one releases or asserts only its own copy and the voters repair it. The control
-unit also drives a ``soft_reset`` output (CONTROL bit 0), but the top level connects
-it to no domain's reset, so at present that bit resets nothing outside the control
-unit. The crossing check, which works from the netlist, finds no such crossing
-either.
+unit's ``soft_reset`` output (CONTROL bit 0) is a voted register bit. ``clock_reset``
+ORs it into the inputs of the processing, SRAM and output edge synchronizers, and the
+top level ORs it into both capture sides' resets, so it resets every domain but
+control. Each domain releases it through its own synchronizer.

@@ -65,11 +65,14 @@ Idle                K28.5 on both pairs
 Header bytes: 0-3 pulse count, 4-5 W, 6 log2 N, 7 replica, 8 weight set,
 9 channel live mask, 10-11 the departure flags (wrap, left lost, right lost, lane
 disagree, not staged, header invalid) of the descriptor, 12-15 reserved (0).
-Trailer bytes: 0 largest exponent of the line's channels, 1 reserved, 2-3 every flag
-of the line (departure flags and those found later), 4-7 reserved (0).
+Trailer bytes: 0 largest block exponent over all eight channels, where a channel
+that is not live counts as one of zero samples, 1 reserved, 2-3 every flag of the
+line (departure flags and those found later), 4-7 reserved (0). Trailer byte 0
+carries no meaning on a header-invalid line.
 
 Both flag fields are 16-bit words, byte 10 (or trailer byte 2) holding bits 15-8.
-Unlisted bits are 0.
+Unlisted bits are 0. A sample symbol with a code error also stands as a zero byte in
+its sample.
 
 ===  ==================  =====================================================================
 Bit  Flag                Set when
@@ -80,13 +83,15 @@ Bit  Flag                Set when
 3    lane disagree       a counted lane delivered a header but is not in the agreeing set
 4    not staged          the replica or weights were not staged in time, or staging was cut
 5    SRAM double         a word of the interval or of its library entries had a double error
-6    parity              a transient buffer word failed its parity check
+6    parity              a transient buffer word failed its parity check, or a sample symbol
+                         had a code or a disparity error
 7    count               a lane read the wrong number of samples, a FIFO was not empty at
                          pass end, the line was cut by a reset, or a sample came late
 8    line double         a line buffer or output FIFO word had a double error, or a
                          staging FIFO word of the beam reader was upset
 9    store double        a replica store, weight store or twiddle word had a double error
-10   saturated           a weighted sample, the beam sum or an output sample saturated
+10   saturated           the normalized sample (24 bits), the beam sum (25 bits) or an output
+                         sample (16 bits) saturated
 11   header invalid      W is 0 or above 6,600, ``W > N``, or log2 N is not 11, 12 or 13
 ===  ==================  =====================================================================
 
@@ -105,9 +110,23 @@ Words              Content
 0x08000-0x0FFFF    interval half 1, same layout
 0x10000-0x100FF    replica index, one entry a replica
 0x10100-0x101FF    weight set index, one entry a set
-0x10200-0x103FF    mode tables
+0x10200-0x103FF    mode tables, not read by the design
 0x10400-0xFFFFF    library data: replica spectra and weight trajectories
 =================  ============================================================
+
+The index entries have these fields, and their other bits are 0:
+
+=============  ========  ====================================================
+Entry          Bits      Field
+=============  ========  ====================================================
+replica        29-10     word address of the spectrum
+replica        43-30     length ``L``
+replica        51-44     normalization exponent, two's complement
+replica        55-52     log2 N
+weight set     19-0      word address of the trajectory
+weight set     31-20     breakpoints a channel
+weight set     35-32     breakpoint spacing ``P``
+=============  ========  ====================================================
 
 A replica spectrum of ``N`` bins takes ``N/2`` words, bin ``2k`` in bits 31-0 and
 bin ``2k+1`` in bits 63-32 of word ``k``, each bin as ``{I[15:0], Q[15:0]}`` with I
@@ -221,8 +240,9 @@ Address  Register            Access  Content
 
 Lanes A to H are lanes 0 to 7, and channel c of the output header's live mask is the
 same lane. The training state of a lane is 0 when its side has no clock or is in
-reset, 1 while it deskews on the training pattern, 2 when it has found comma
-alignment and 3 once it has accepted a header. The soft reset resets the capture,
+reset, 1 while it deskews on the training pattern, 2 as soon as its delay has locked
+on the training pattern, before any comma is seen, and 3 once it has accepted a
+header. The soft reset resets the capture,
 SRAM, processing and output domains and leaves the control domain, the SPI port and
 the counters alone.
 
@@ -232,6 +252,10 @@ the counter reads 1. The counters and the read-back word (LIBRARY_READ_LOW and
 LIBRARY_READ_HIGH) are held once, not in the triplicated control, so an upset in one
 of them changes the value read until the next event, clear or read-back. The writable
 registers and every LIBRARY_STATUS bit are triplicated.
+
+SRAM_CORRECTED and SRAM_UNCORRECTABLE count every SRAM read that finds a single or a
+double error, whichever requester made it (lane reader, stager, host or scrubber),
+so a word that is read twice counts twice.
 
 RAM_CORRECTED counts single errors and RAM_UNCORRECTABLE double errors of every
 on-chip SECDED memory. Each memory reports at the point in the table, and an error
@@ -327,8 +351,9 @@ the element spacing in wavelengths (``element_spacing``, 0.5 by default), a
 weight of channel c at angle a is ``gain * taper(c) * exp(-j 2 pi d c sin a)``, with
 the taper's largest value at 1.0, because the normalization exponent assumes unit
 weights on every channel. A window of W bins needs ``((W - 1) >> P) + 2``
-breakpoints a channel and the index entry holds at most 4,095, so a long window
-needs a wide spacing.
+breakpoints a channel. The weight store holds at most 512 breakpoints a channel,
+so a long window needs a wide spacing, and a header that names a larger set is
+invalid (specification, "Modes and valid bins").
 
 Data are packed from 0x10400 upwards, replicas first and then weight sets, each in
 ascending number. All 512 index entries are written, those of absent numbers as

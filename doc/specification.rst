@@ -232,7 +232,8 @@ entry. A circular convolution of ``N`` points gives the linear one for bins
 ``0`` to ``N - L`` only, so a header with ``W + L - 1 > N`` sets the wrap flag of its
 line. The line still leaves, with bins ``0`` to ``W - 1``. A window of zero or above
 6,600 samples, or ``W > N``, is a header fault: the interval is accepted for timing,
-its line leaves with every sample zero and the header-invalid flag set.
+its line leaves with every sample zero and the header-invalid flag set. The count
+flag of such a line may be set or clear.
 
 As an example, ``N = 8,192``, ``W = 6,000`` and ``L = 2,193`` give
 ``W + L - 1 = 8,192``, which is valid, while ``L = 2,194`` flags the line.
@@ -369,9 +370,11 @@ lane bit of a link word, the same places     that interval's line        count
 count bit of a link word, the same places    that interval's line        count
 ===========================================  ==========================  ===============
 
-The line flags are listed in the interface document. Flags known when the header
-leaves go in the header. Every flag, including those found while the line was being
-sent, goes in the trailer, which the formatter takes as final.
+The line flags are listed in the interface document. The header carries the
+descriptor's departure flags as the interface document lists them, whether or not
+a later flag is known when the header leaves (an SRAM double found in staging, for
+example, goes in the trailer only). Every flag, including those found while the line
+was being sent, goes in the trailer, which the formatter takes as final.
 
 A double error in an output FIFO word can also hit the two bits that say whether
 the word is a header, sample or trailer word. Inside a line the framer therefore
@@ -526,8 +529,9 @@ on its own: its value, whether it may follow a positive or a negative running
 disparity, the disparity it ends at, and for the 6b block the class that decides
 which x.7 form may follow it. The second cycle joins the two halves with the
 running disparity before the symbol into the byte, the code error, the disparity
-error and the running disparity after the symbol. A symbol that no encoder sends
-stands as a zero byte in its sample.
+error and the running disparity after the symbol. A sample symbol with a code or a
+disparity error sets the parity flag of its line, and a symbol with a code error (one
+that no encoder sends) also stands as a zero byte in its sample.
 
 The start-of-header toggle is taken from the second decode cycle, one word clock
 ahead of the byte register that feeds the deframer. Its latency is therefore the
