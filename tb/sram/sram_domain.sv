@@ -46,6 +46,7 @@ module sram_domain
   input  interval_t                  stage_interval,
   output logic                       stage_ready,
   input  logic                       weight_hold,
+  input  logic                       replica_reading,
   output logic                       staged_valid,
   output interval_t                  staged_interval,
   input  logic                       staged_ready,
