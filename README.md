@@ -135,7 +135,7 @@ record in `runs/` gives the detail.
 | Compression lanes out of context, a third above 100 MHz | met on one seed of two with the check copies (known issue 3) | 136.3 / 131.1 MHz against 133 on seeds 1 and 2, hold met (461990f: 133.5 / 141.5) | 540210e, `flow/ooc.sh compression_lane 133`, `runs/unit-ooc/lanes.md`; 461990f, `make release` |
 | Beam unit out of context | met on two seeds | processing 147.8 / 154.1 MHz against 133.3, SRAM clock 206.1 / 235.3 against 200, output word 221.8 / 237.8 against 133.3, hold met | 461990f, `make release` (`flow/ooc.sh beam_unit` with `tb/beam/clocks.py`), `runs/release` |
 | Capture side with a third in hand | met for the lanes alone; not met with the FIFOs and packer | lanes alone: word clock 170.3 / 165.8 MHz against 160, edge clock 634.1 / 551.3 against 320, hold met (461990f); with FIFOs and packer: word clock 139.9 / 139.7 / 147.1 against 160 (3ac1406), packer SRAM clock 215.3 / 202.1 / 196.2 against 200 with the link check bits (abe7e59), LUT RAM read 3.93 to 4.12 ns against its 10.00 ns bound | 461990f, `make release`; 3ac1406 and abe7e59, `tb/capture/synth.sh`, `runs/unit-ooc/capture.md` |
-| SRAM clock domain at 150 MHz with a third in hand | not met (known issue 2) | with both capture packers and links: SRAM clock 151.1 / 162.0 MHz against 200 (129.2 / 124.7 at 3d8757b, 125.7 / 123.0 at 461990f), processing 160.1 / 158.3 against 133.3, capture 196.3 to 220.4 against 160, control 229.0 / 346.9 against 73.3 | e4b6600, `tb/sram/synth.sh 2 1 2`, `runs/unit-ooc/sram.md`; 461990f, `make release` |
+| SRAM clock domain at 150 MHz with a third in hand | not met (known issue 2) | with both capture packers and links and every clock at its target: SRAM clock 158.7 / 143.1 / 155.6 / 152.8 MHz against 200 on seeds 1 to 4, processing 152.9 to 160.3 against 133.3, capture 183.6 to 222.7 against 160, control 210.0 to 258.4 against 73.3; e4b6600: SRAM 151.1 / 162.0 (129.2 / 124.7 at 3d8757b, 125.7 / 123.0 at 461990f) | 5d6cb6c, `tb/sram/synth.sh 2 1 2 3 4`, `runs/unit-ooc/sram.md`; e4b6600, `tb/sram/synth.sh 2 1 2`; 461990f, `make release` |
 | SRAM pins on I/O registers | met | every address, control and clock pin on its output register (`sram_adv_ld_n` tied) and every data pin with its output, tristate and input registers in its I/O logic on the SRAM clock, 95 registers in SIOLOGIC, on all four routed seeds | 461990f, `make release` (`make interface-budget` on each seed), `runs/release` |
 | Control clock at 55 MHz with a third in hand | met on two seeds of four with the triplicated synchronizers and feeder (known issue 21) | control 71.3 / 76.5 / 70.5 / 77.0 MHz against 73.3 on seeds 1 to 4 (82.0 / 79.8 at 461990f), SRAM 266.7 to 304.1 against 200, processing 148.1 to 151.6 against 133.3, hold met; every copy cell inside its rectangle | e936c25, `tb/tmr/place.sh 1 2 3 4`, `runs/unit-ooc/control-single-copies.md`; 461990f, `make release` |
 | Output word clock with a third in hand | met out of context | framer 164.8 / 165.9 MHz against 133 (155.6 / 169.4 at 461990f); the framer with the output FIFO's read side, word slice and gearbox 154.8 / 156.1 (149.3 / 146.2 at 461990f, with the flag toggle); the serializer's I/O cells need their pads and were not placed alone | ec540ec, `flow/ooc.sh output_framer 133 "1 2"`, `tb/output/synth.sh`; 461990f, `make release`, `runs/release` |
@@ -184,16 +184,15 @@ These are open, each with its cause. A failing test stays in its testbench as a 
    overused wires and had not converged when this state landed
    (`runs/whole-design`, "Netlist of 3d8757b"). With a reference pin for each PLL
    (1323a09), only seed 3 of four routed (`runs/clock`).
-2. The SRAM domain reaches 151.1 / 162.0 MHz out of context against 200 MHz
-   (e4b6600, with both capture sides' packers and links, `tb/sram/synth.sh 2 1 2`;
-   129.2 / 124.7 at 3d8757b, 125.7 / 123.0 at 461990f), so the unit misses its third
-   in hand but meets its own 150 MHz. What limits it: the writer's channel update,
-   five or six LUT levels from the registered decision to about 60 enables, the
-   asynchronous resets of the packers' FIFO read sides and of the handshake
-   crossings' held words (174 failing LSR pins on seed 1), and the readers' buffer pop
-   and the stager's descriptor loads, mostly routing (`runs/unit-ooc/sram.md`). The
-   check bits on the link words and the descriptor age of the frame binding were
-   merged after that run and were not timed together with it.
+2. The SRAM domain reaches 158.7 / 143.1 / 155.6 / 152.8 MHz out of context against
+   200 MHz on seeds 1 to 4, with both capture sides' packers and links and both
+   capture clocks at their 160 MHz (5d6cb6c, `tb/sram/synth.sh 2 1 2 3 4`; 151.1 /
+   162.0 at e4b6600, before the link check bits, the descriptor age and the read
+   windows), so the unit misses its third in hand and on seed 2 its own 150 MHz. What
+   limits it: the writer's channel update, five or six LUT levels from the registered
+   decision to about 60 enables, the weight hold level from its synchronizer into the
+   stager and the replica store's staging writes, the packers' emit register across
+   32 tiles, and the readers' buffer pop, mostly routing (`runs/unit-ooc/sram.md`).
 3. Out of context the beam unit, the capture sides' SRAM clock and the output word
    clock meet their targets with a third in hand on two seeds, but the compression
    lanes with their check copies meet 133 MHz on seed 1 only (136.3 / 131.1 MHz at

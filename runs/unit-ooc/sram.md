@@ -1,5 +1,48 @@
 # SRAM domain out of context
 
+## Capture clocks timed again
+
+The runs of the next section had both capture clocks at 160 MHz, but the merge that
+brought them took the pre-pack script `tb/sram/clocks.py` of d8831d9, which sets the
+SRAM, processing and control clocks only. `sram_domain` holds both capture sides'
+FIFO write sides, packers and links on `capture_clock[0]` and `capture_clock[1]`, so
+those clocks were timed against nextpnr's default, the placer and router gave their
+paths no weight, and the script could neither fail on the capture side nor repeat
+the figures below. It sets both at 160 MHz again. The harness had also lost a port (`replica_reading`, added to the corner turn
+with the read windows of the scrub write-backs) and stopped at elaboration; it is
+connected again.
+
+The run is `BUILD=... bash tb/sram/synth.sh 2 1 2 3 4` on 5d6cb6c (RTL of 67830b3,
+with the link check bits, the descriptor age and the read windows), four seeds side by
+side on a machine that was also placing the whole design (load 8 to 10):
+
+| Clock (target, MHz) | seed 1 | seed 2 | seed 3 | seed 4 |
+| --- | --- | --- | --- | --- |
+| SRAM (200) | 158.7 FAIL | 143.1 FAIL | 155.6 FAIL | 152.8 FAIL |
+| processing (133.3) | 156.1 | 154.9 | 152.9 | 160.3 |
+| capture 0 (160) | 204.1 | 213.7 | 216.4 | 183.6 |
+| capture 1 (160) | 198.2 | 187.4 | 214.8 | 222.7 |
+| control (73.3) | 210.0 | 256.1 | 258.4 | 230.0 |
+
+Synthesis: 7,974 LUT4, 8,421 TRELLIS_FF, 414 TRELLIS_DPR16X4, 26 DP16KD. Both capture
+clocks meet their 160 MHz with 15 to 39 % in hand on every seed, so weighting them
+did not move the SRAM clock's limit, which stays in the corner turn. The SRAM clock
+misses 200 MHz on every seed, 286 to 668 of 16,409 endpoints failing:
+
+```
+seed 2: corner.writer            corner.writer    92  -1.990 ns  77%  rtl/sram/corner_write.sv:77
+seed 2: corner.weight_hold_sync  corner.staging   71  -1.916 ns  73%  rtl/sram/step_counter.sv:17
+seed 2: sides                    sides           239  -1.164 ns  84%  rtl/common/register_slice.sv:23
+seed 4: corner.weight_hold_sync  corner.staging   42  -1.546 ns  71%
+seed 3: corner.writer            corner.reader    50  -1.169 ns  78%
+```
+
+The writer's channel update is still the worst group on three seeds. New beside it
+are the weight hold level from its synchronizer into the stager and the replica
+store's staging writes (the read windows of the scrub write-backs), 40 to 71 failing
+endpoints, and the packers' emit register across 32 tiles. Seed 1's 158.7 MHz is the
+best figure. Hold is not reported by this flow.
+
 ## Merged RTL with the capture packers
 
 From 3d8757b the capture FIFOs and side packers sit beside the pins, and the corner
