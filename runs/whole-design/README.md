@@ -1036,3 +1036,27 @@ iter=2 wires=1534633 overused=98863 overuse=115129
   pipeline registers and the lanes' check copies are where a cut would come from.
 - No routed figure, copy check, crossing check or interface budget exists for the
   redesigned netlist.
+
+## Release place and route without --timing-allow-fail, netlist of 67830b3
+
+`flow/release.sh` now calls `make pnr ALLOW_FAIL=`, and `flow/pnr.sh` runs each
+seed's endpoint and region checks even when routing misses a clock, because nextpnr
+still writes every output then (it exits 1 after them). The run was that step alone,
+`make pnr ALLOW_FAIL= SEEDS='1 2'` on a4848a4 with the netlist of `make synth` on
+67830b3 (the same RTL): 60,639 LUT4 equivalents, 69,503 flip-flops, 176 DP16KD and
+138 MULT18X18D. Seeds 3 and 4 were not run. Both seeds stopped after 43 s in the
+pre-place script, before any placement:
+
+```
+floorplan: region corner LUT 5303 of 7040 (75%), FF 4523 of 7040 (64%)
+floorplan: region schedule LUT 3074 of 4704 (65%), FF 3528 of 4704 (75%)
+floorplan: region capture_right LUT 4994 of 6264 (80%), FF 3192 of 6264 (51%)
+floorplan: region datapath LUT 51508 of 49016 (105%), FF 51324 of 49016 (105%)
+RuntimeError: floorplan: datapath is over capacity
+```
+
+The lane check copies (about 3,500 LUT4 and 4,000 flip-flops) went into the
+datapath region, which held 96 % at 3d8757b. The release's whole-design step
+therefore gives no placement, no timing figure and none of the checks that follow
+it. The region table of `doc/floorplan.rst` has to give the datapath more of the die,
+or the datapath has to lose registers, before a release run can place.
