@@ -146,6 +146,13 @@ class Sram:
     def upset(self, address, mask):
         self.words[address] = self.words.get(address, 0) ^ mask
 
+    def scrub(self, address):
+        """One scrub visit: a single error is written back corrected, a double error stays."""
+        result = self.read(address)
+        if result.corrected:
+            self.words[address] = SRAM_CODE.encode(result.data)
+        return result
+
     def load(self, image):
         for address, data in image.items():
             self.write(address, data)

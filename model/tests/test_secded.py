@@ -9,6 +9,7 @@ import pytest
 from dbf_model import params
 from dbf_model.secded import (CHECK_ERROR, CORRECT, DATA_ERROR, SRAM_CODE, UNCORRECTABLE, Code, columns,
                               line_code, parity)
+from dbf_model.sram_image import Sram
 
 ROOT = Path(__file__).resolve().parents[2]
 sys.path.insert(0, str(ROOT / "tools"))
@@ -53,6 +54,20 @@ def test_every_single_and_sampled_double(code):
             first, second = generator.sample(range(code.width), 2)
             result = code.decode(word ^ (1 << first) ^ (1 << second))
             assert result.status == UNCORRECTABLE
+
+
+def test_scrub_repairs_single_errors_only():
+    sram = Sram()
+    data = 0x04FA1398372EEE76
+    for bit in (0, 63, 64, 71):
+        sram.write(0x100CA, data)
+        sram.upset(0x100CA, 1 << bit)
+        assert sram.scrub(0x100CA).corrected
+        assert sram.words[0x100CA] == SRAM_CODE.encode(data)
+        assert sram.scrub(0x100CA).status == CORRECT
+    sram.upset(0x100CA, 0b11 << 20)
+    assert sram.scrub(0x100CA).uncorrectable
+    assert sram.words[0x100CA] == SRAM_CODE.encode(data) ^ 0b11 << 20
 
 
 def test_parity():
