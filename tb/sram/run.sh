@@ -63,6 +63,51 @@ run_bench() {
   echo "PASS $name"
 }
 
+# Build and run a testbench whose checks each print "CASE check PASS" or "CASE check
+# FAIL". It passes when the failing checks are exactly the listed misses of
+# tests/cases/sram/known_misses.txt for this testbench, "bench check: cause" a line.
+# usage: run_listed name top "run arguments" sources...
+misses="$root/tests/cases/sram/known_misses.txt"
+run_listed() {
+  local name=$1 top=$2 arguments=$3; shift 3
+  local dir="$build/$name" result=0 check verdict entry listed
+  declare -A known=()
+  rm -rf "$dir"; mkdir -p "$dir"
+  if ! timeout 600 verilator --binary --timing --timescale 1ns/1ps -Wno-fatal -Wno-lint -Wno-style \
+       --top-module "$top" -Mdir "$dir/obj" -j "$jobs" "$@" > "$dir/build.log" 2>&1; then
+    echo "FAIL $name: build, see $dir/build.log"; return 1
+  fi
+  timeout 300 "$dir/obj/V$top" $arguments > "$dir/run.log" 2>&1
+  local rc=$?
+  if [ ! -f "$misses" ]; then echo "FAIL $name: $misses not found"; return 1; fi
+  while IFS= read -r entry; do
+    case $entry in ''|'#'*) continue ;; esac
+    listed=${entry%%:*}
+    if [ "$listed" = "$entry" ] || [ -z "${entry#*:}" ]; then
+      echo "FAIL $name: known miss without a cause: $entry"; result=1; continue
+    fi
+    [ "${listed%% *}" = "$name" ] && known[${listed#* }]=${entry#*:}
+  done < "$misses"
+  grep -E '^(MISS|ERROR)' "$dir/run.log" | awk '{ seen[$2]++ } seen[$2] <= 2'
+  if [ $rc -ne 0 ] || ! grep -q '^CASE ' "$dir/run.log"; then
+    echo "FAIL $name (rc $rc), see $dir/run.log"; return 1
+  fi
+  while read -r _ check verdict _; do
+    if [ "$verdict" = PASS ] && [ -n "${known[$check]+set}" ]; then
+      echo "FAIL $name $check passed, listed as a known miss"; result=1
+    elif [ "$verdict" = PASS ]; then
+      echo "PASS $name $check"
+    elif [ -n "${known[$check]+set}" ]; then
+      echo "FAIL $name $check, known miss:${known[$check]}"
+    else
+      echo "FAIL $name $check"; result=1
+    fi
+    unset "known[$check]"
+  done < <(grep '^CASE ' "$dir/run.log")
+  for check in "${!known[@]}"; do echo "FAIL $name: known miss $check did not run"; result=1; done
+  return $result
+}
+
 model="$root/sim/sram/zbt_sram.sv"
 bench_fifo=("${common[@]}" "$root/tb/sram/tb_async_fifo.sv")
 bench_phy=("$root/rtl/sram/sram_phy.sv" "$model" "$root/tb/sram/tb_sram_phy.sv")
@@ -74,6 +119,8 @@ bench_arb=("$root/rtl/pkg/dbf_pkg.sv" "$root/rtl/pkg/secded_pkg.sv" "$root/rtl/s
            "$root/rtl/sram/sram_arbiter.sv"
            "$root/rtl/sram/sram_phy.sv" "$model" "$root/tb/sram/tb_sram_arbiter.sv")
 bench_top=("${common[@]}" "${capture[@]}" "${units[@]}" "$model" "$root/tb/sram/tb_corner_turn.sv")
+bench_issued=("${common[@]}" "${capture[@]}" "${units[@]}" "$root/rtl/top/reset_sync.sv" "$root/rtl/top/clock_reset.sv"
+              "$root/sim/prim/EHXPLLL.v" "$root/sim/prim/ODDRX1F.v" "$model" "$root/tb/sram/tb_issued_writes.sv")
 
 run_bench fifo tb_async_fifo "${bench_fifo[@]}" || status=1
 run_bench fifo_registered tb_async_fifo "${bench_fifo[@]}" -GOUTPUT_REGISTER=1 || status=1
@@ -84,6 +131,16 @@ run_bench store_blocks tb_replica_store "$root/sim/prim/DP16KD.v" "${bench_store
 run_bench path tb_corner_path "${bench_path[@]}" || status=1
 run_bench arb tb_sram_arbiter "${bench_arb[@]}" || status=1
 run_bench top tb_corner_turn "${bench_top[@]}" || status=1
+
+# resets against SRAM writes already issued, with the trials from the model
+mkdir -p "$build/issued_writes_trials"
+if ! PYTHONPATH="$root/model" python3 "$root/tb/sram/issued_writes.py" "$root/tests/cases/sram/issued_writes.json" \
+     --out "$build/issued_writes_trials" > "$build/issued_writes_trials/make.log" 2>&1; then
+  echo "FAIL issued_writes: trials, see $build/issued_writes_trials/make.log"; status=1
+else
+  run_listed issued_writes tb_issued_writes "+trials=$build/issued_writes_trials/trials.txt" \
+    "${bench_issued[@]}" || status=1
+fi
 
 # planted faults: every one must make its testbench fail
 # each line: name, testbench, file, sed expression
