@@ -73,7 +73,7 @@ fail_all() {
 }
 
 case $mode in
-  short) cases="short_upsets short_side_loss resets_sram resets_processing resets_control capture_resets_sides capture_resets_sram weights_short clock_loss_left_short scrub smoke missed_header" ;;
+  short) cases="short_upsets short_side_loss resets_sram resets_processing resets_control capture_resets_sides capture_resets_sram weights_short clock_loss_left_short scrub smoke missed_header scrub_registers" ;;
   long) cases="short resets capture_resets weights clock_loss clock_loss_left" ;;
   resets) cases="resets capture_resets" ;;
   weights) cases="weights" ;;
@@ -84,8 +84,9 @@ case $mode in
   pointers) cases="pointers pointers_lanes pointers_links" ;;
   pointers_planted) cases="pointers_planted" ;;
   smoke|planted) cases="smoke" ;;
+  registers) cases="scrub_registers" ;;
   upsets) cases="short weights" ;;
-  *) fail_all "unknown mode $mode (short, long, resets, weights, clock_loss, full, prefetch, modes, pointers, pointers_planted, smoke, planted or upsets)" run ;;
+  *) fail_all "unknown mode $mode (short, long, resets, weights, clock_loss, full, prefetch, modes, pointers, pointers_planted, smoke, planted, registers or upsets)" run ;;
 esac
 
 for tool in python3 verilator timeout; do

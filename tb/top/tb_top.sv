@@ -611,6 +611,12 @@ module tb_top;
         spi_frame(8'h03, address, 32'h0, read);
         note(name, (read & mask) == (expect_value & mask),
              $sformatf("register %04x read %08x, expected %08x under mask %08x", address, read, expect_value, mask));
+      end else if (kind == "S") begin
+        scrub_read(line);
+      end else if (kind == "scrub_deposit") begin
+        scrub_deposit(line);
+      end else if (kind == "wait_scrub_passes") begin
+        scrub_wait(line);
       end else
         $fatal(1, "tb_top: unknown SPI line '%s'", line);
     end
@@ -1105,6 +1111,7 @@ module tb_top;
 `include "tb/top/capture_fifos.svh"
 `include "tb/top/clock_loss.svh"
 `include "tb/top/twiddle_upsets.svh"
+`include "tb/top/scrub_registers.svh"
 `ifdef TB_UPSETS
 `include "tb/top/upset_injection.svh"
 `endif

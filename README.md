@@ -74,7 +74,8 @@ The top-level cases of `make test` are short forms of at most three intervals
 resets_sram, resets_processing and resets_control take one domain reset each,
 capture_resets_sides and capture_resets_sram split the capture reset case,
 weights_short and clock_loss_left_short shorten their cases, missed_header loses one
-lane's header, and scrub and smoke run whole. The full-length short, resets,
+lane's header, scrub and smoke run whole, and scrub_registers reads the scrubber's
+registers against its reads on the SRAM bus. The full-length short, resets,
 capture_resets, weights, clock_loss and clock_loss_left cases run in `make release`
 (`tb/top/run.sh long`). The limit of each top-level case and its time in CI are in `tb/top/README.rst`. At
 89e5f28 `.ci/run` took 15 min 30 s from a clean clone, with the machine's load
@@ -331,3 +332,7 @@ These are open, each with its cause. A failing test stays in its testbench as a 
     are bit-exact and the capture FIFOs never hold more than 2 samples, so no sample
     is lost, but the cause of the difference (the longer capture path, the writer's
     one word of a side in three cycles, or the measure itself) has not been found.
+25. SCRUB_ADDRESS and SCRUB_PASSES always read zero, because `dbf_top` ties the control
+    unit's scrubber inputs to zero and the corner turn has no outputs for the
+    scrubber's address or its passes. The top-level `scrub_registers` case fails its
+    `spi_scrub_address` and `spi_scrub_passes` checks, which are listed misses.
