@@ -335,4 +335,5 @@ These are open, each with its cause. A failing test stays in its testbench as a 
 25. SCRUB_ADDRESS and SCRUB_PASSES always read zero, because `dbf_top` ties the control
     unit's scrubber inputs to zero and the corner turn has no outputs for the
     scrubber's address or its passes. The top-level `scrub_registers` case fails its
-    `spi_scrub_address` and `spi_scrub_passes` checks, which are listed misses.
+    `spi_scrub_address` and `spi_scrub_passes` checks, which are listed misses
+    (`runs/top-sim/scrub_registers.md`).
