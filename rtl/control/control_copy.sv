@@ -39,6 +39,11 @@ module control_copy
   input  logic                                 host_response_double,
   input  logic [7:0]                           host_response_syndrome,
 
+  // scrubber's progress from the SRAM domain
+  input  logic                                 scrub_valid,
+  input  logic [19:0]                          scrub_address,
+  input  logic [31:0]                          scrub_passes,
+
   // lane events
   input  logic [1:0]                           side_reset,
   input  logic                                 feed_pending,
@@ -77,7 +82,8 @@ module control_copy
     .voted (bank_voted), .state (bank_state),
     .write_valid, .write_address, .write_data, .host_ready,
     .host_response_valid, .host_response_corrected, .host_response_double, .host_response_syndrome,
-    .sram_resetting (synced_voted.sram_resetting)
+    .sram_resetting (synced_voted.sram_resetting),
+    .scrub_valid, .scrub_address, .scrub_passes
   );
 
   start_accept accept (

@@ -68,6 +68,8 @@ package control_pkg;
   // an upset there changes only the value that the host reads. Fields added later go
   // on top, so that the bit numbers of the upset tables keep their fields.
   typedef struct packed {
+    logic [31:0]                scrub_passes;
+    logic [19:0]                scrub_address;
     logic                       read_pending;
     logic [7:0]                 read_syndrome;
     logic                       read_corrected;
@@ -128,8 +130,7 @@ package control_pkg;
   function automatic logic [31:0] read_register(input bank_state_t bank, input host_status_t host,
                                                 input logic [15:0] address,
                                                 input logic [1:0] side_lost, input logic [7:0][1:0] training,
-                                                input logic golden_image, input logic [19:0] scrub_address,
-                                                input logic [31:0] scrub_passes);
+                                                input logic golden_image);
     logic [31:0]      status, library_status;
     logic [64*32-1:0] words;
     logic [16*32-1:0] group;
@@ -162,8 +163,8 @@ package control_pkg;
     words[32*REG_LIBRARY_READ_LOW[5:0] +: 32]   = host.read_word[31:0];
     words[32*REG_LIBRARY_READ_HIGH[5:0] +: 32]  = host.read_word[63:32];
     words[32*REG_LIBRARY_STATUS[5:0] +: 32]     = library_status;
-    words[32*REG_SCRUB_ADDRESS[5:0] +: 32]      = {12'd0, scrub_address};
-    words[32*REG_SCRUB_PASSES[5:0] +: 32]       = scrub_passes;
+    words[32*REG_SCRUB_ADDRESS[5:0] +: 32]      = {12'd0, bank.scrub_address};
+    words[32*REG_SCRUB_PASSES[5:0] +: 32]       = bank.scrub_passes;
 
     group = words[16*32*address[5:4] +: 16*32];
     return address[15:6] == '0 ? group[32*address[3:0] +: 32] : '0;

@@ -34,6 +34,7 @@ module control_tmr
   input  logic [1:0]                           side_lost,
   input  logic [7:0][1:0]                      training,
   input  logic                                 golden_image,
+  input  logic                                 scrub_valid,
   input  logic [19:0]                          scrub_address,
   input  logic [31:0]                          scrub_passes,
   output logic                                 soft_reset,
@@ -113,6 +114,7 @@ module control_tmr
       .synced (synced[index]), .synced_voted,
       .write_valid, .write_address, .write_data, .host_ready,
       .host_response_valid, .host_response_corrected, .host_response_double, .host_response_syndrome,
+      .scrub_valid, .scrub_address, .scrub_passes,
       .side_reset, .feed_pending, .feed_lane, .feed_ok,
       .header_byte (feed_voted.header_byte), .stamp_event, .stamp (feed_voted.offered_stamp),
       .epoch_event, .epoch,
@@ -164,8 +166,7 @@ module control_tmr
 
   // Register reads decode the voted state. The decoder holds no state, so one
   // instance serves all three copies.
-  assign read_data = read_register(bank_voted, host_status, read_address, side_lost, training,
-                                   golden_image, scrub_address, scrub_passes);
+  assign read_data = read_register(bank_voted, host_status, read_address, side_lost, training, golden_image);
 
   // The replica and weight fields stay zero until the staging unit fills them.
   always_comb begin

@@ -18,8 +18,6 @@ module control_unit
   output logic [1:0]                    side_reset_request,
   output logic                          soft_reset,
   input  logic                          golden_image,
-  input  logic [19:0]                   scrub_address,
-  input  logic [31:0]                   scrub_passes,
 
   output logic                          interval_valid,
   output interval_t                     interval,
@@ -47,10 +45,12 @@ module control_unit
   input  logic [7:0]                    soh_toggle,
   input  logic [7:0]                    trained,
 
-  // SRAM domain events: corrected, uncorrectable
+  // SRAM domain events: corrected, uncorrectable, and the scrubber's progress
   input  logic                          sram_clock,
   input  logic                          sram_reset,
   input  logic [1:0]                    sram_events,
+  input  logic [19:0]                   scrub_address,
+  input  logic [31:0]                   scrub_passes,
 
   // processing domain, 100 MHz, events: corrected, uncorrectable
   input  logic                          processing_clock,
@@ -227,6 +227,26 @@ module control_unit
                                           + (EVENT_BITS+1)'(output_counts[0]);
   assign events[COUNT_FLAGGED_LINES]      = (EVENT_BITS+1)'(output_counts[1]);
 
+  // The scrubber's progress crosses whole, sent again whenever the crossing is free,
+  // and the copies load each transfer. A flush on either side therefore only delays
+  // the next value.
+  logic        scrub_arrived, unused_scrub_ready;
+  logic [19:0] scrub_address_control;
+  logic [31:0] scrub_passes_control;
+
+  handshake #(.WIDTH(52)) scrub_crossing (
+    .source_clock      (sram_clock),
+    .source_reset      (sram_reset),
+    .source_valid      (1'b1),
+    .source_data       ({scrub_passes, scrub_address}),
+    .source_ready      (unused_scrub_ready),
+    .destination_clock (control_clock),
+    .destination_reset (control_reset),
+    .destination_valid (scrub_arrived),
+    .destination_data  ({scrub_passes_control, scrub_address_control}),
+    .destination_ready (1'b1)
+  );
+
   // One repair a disagreement. A copy reset by an upset differs for two cycles, first
   // through its reset and then through its state, and counts once.
   logic copies_differ, differ_seen, differ_last;
@@ -301,7 +321,8 @@ module control_unit
     .clock (control_clock), .reset (control_copy_reset),
     .trained, .slot_busy, .timebase_restarting, .sram_reset, .trained_voted (trained_control),
     .write_valid, .write_address, .write_data, .read_address, .read_data,
-    .host_status, .side_lost, .training, .golden_image, .scrub_address, .scrub_passes, .soft_reset,
+    .host_status, .side_lost, .training, .golden_image, .soft_reset,
+    .scrub_valid (scrub_arrived), .scrub_address (scrub_address_control), .scrub_passes (scrub_passes_control),
     .host_valid, .host_write, .host_address, .host_data, .host_ready,
     .host_response_valid, .host_response_corrected, .host_response_double, .host_response_syndrome,
     .side_reset (side_reset_request), .header_rotation, .stamp_turn,

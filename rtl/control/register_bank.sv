@@ -5,7 +5,8 @@
 // upset within one cycle. Reads and the library request are taken from the voted
 // state outside the copies. A library strobe raises a request for one cycle, and the
 // SRAM side either takes it or it is dropped and flagged in LIBRARY_STATUS. The
-// status of the last read-back and the refused and lost flags are kept here too.
+// status of the last read-back, the refused and lost flags and the scrubber's
+// progress are kept here too.
 module register_bank
   import dbf_pkg::*;
   import control_pkg::*;
@@ -27,7 +28,12 @@ module register_bank
   input  logic                               host_response_corrected,
   input  logic                               host_response_double,
   input  logic [7:0]                         host_response_syndrome,
-  input  logic                               sram_resetting
+  input  logic                               sram_resetting,
+
+  // scrubber's progress from the SRAM domain
+  input  logic                               scrub_valid,
+  input  logic [19:0]                        scrub_address,
+  input  logic [31:0]                        scrub_passes
 );
 
   // The SRAM side refuses a request below the library region and does not answer
@@ -98,6 +104,12 @@ module register_bank
       next.read_lost = 1'b1;
     else if (status_write)
       next.read_lost = 1'b0;
+
+    // scrubber's progress, loaded whole from each transfer
+    if (scrub_valid) begin
+      next.scrub_address = scrub_address;
+      next.scrub_passes  = scrub_passes;
+    end
 
     // Registered, so the soft reset leaves the domain from one voter bit and no
     // decoding of the count can glitch it.

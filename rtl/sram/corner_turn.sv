@@ -94,7 +94,11 @@ module corner_turn
   output logic                       sram_uncorrectable,
   output logic                       host_refused,
   output logic                       store_corrected,
-  output logic                       store_uncorrectable
+  output logic                       store_uncorrectable,
+
+  // scrubber's next read and completed passes, SRAM clock
+  output logic [SRAM_ADDR_BITS-1:0]  scrub_address,
+  output logic [31:0]                scrub_passes
 );
 
   // descriptors into the SRAM domain
@@ -356,7 +360,8 @@ module corner_turn
     .host_response, .response_data, .response_double, .response_corrected, .response_syndrome,
     .command_valid, .command_write, .command_address, .command_data,
     .read_valid(phy_read_valid), .read_data(phy_read_data),
-    .corrected(sram_corrected), .uncorrectable(sram_uncorrectable));
+    .corrected(sram_corrected), .uncorrectable(sram_uncorrectable),
+    .scrub_next_read(scrub_address), .scrub_passes);
 
   // Library read-back to the control domain. The checked word is offered for one
   // cycle and is lost if the crossing is still busy, which cannot happen while the

@@ -69,7 +69,11 @@ module sram_arbiter
   input  logic [71:0]                read_data,
 
   output logic                       corrected,
-  output logic                       uncorrectable
+  output logic                       uncorrectable,
+
+  // scrubber progress for the host
+  output logic [SRAM_ADDR_BITS-1:0]  scrub_next_read,
+  output logic [31:0]                scrub_passes
 );
 
   // grants, one-hot or none
@@ -385,6 +389,18 @@ module sram_arbiter
         SCRUB_WRITTEN: ;
         default: scrub_state <= SCRUB_REQUEST;
       endcase
+    end
+
+  // Progress for SCRUB_ADDRESS and SCRUB_PASSES. The next read steps on as each scrub
+  // read issues, and a pass counts with the read of its last word, so both change in
+  // the same cycle. The count wraps to zero after 2^32 passes.
+  always_ff @(posedge clock or posedge reset)
+    if (reset) begin
+      scrub_next_read <= SCRUB_FIRST;
+      scrub_passes    <= '0;
+    end else if (scrub_read_issue) begin
+      scrub_next_read <= scrub_next;
+      if (scrub_address == SCRUB_LAST) scrub_passes <= scrub_passes + 1'b1;
     end
 
 endmodule

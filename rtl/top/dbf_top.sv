@@ -164,6 +164,8 @@ module dbf_top
   logic [SRAM_CHECK_BITS-1:0] host_response_syndrome;
   logic [1:0]                 side_lost;
   logic                       sram_corrected, sram_uncorrectable;
+  logic [19:0]                scrub_address;
+  logic [31:0]                scrub_passes;
   logic                       replica_corrected, replica_error;
   logic                       line_corrected, line_uncorrectable;
   logic                       twiddle_corrected, twiddle_uncorrectable;
@@ -185,11 +187,12 @@ module dbf_top
       processing_events <= {replica_error | line_uncorrectable | twiddle_uncorrectable | store_uncorrectable,
                             replica_corrected | line_corrected | twiddle_corrected | store_corrected};
 
+  // The golden image is built from golden_top, so CONTROL bit 8 reads 0 in this image.
   control_unit control (
     .control_clock, .control_reset, .control_copy_reset,
     .spi_sck, .spi_cs_n, .spi_mosi, .spi_miso,
     .side_lost, .side_reset_request, .soft_reset,
-    .golden_image (1'b0), .scrub_address ('0), .scrub_passes ('0),
+    .golden_image (1'b0),
     .interval_valid, .interval, .interval_ready,
     .host_valid, .host_write, .host_address, .host_data, .host_ready,
     .host_response_valid, .host_response_data, .host_response_corrected, .host_response_double,
@@ -199,6 +202,7 @@ module dbf_top
     .header (lane_headers), .header_valid (lane_header_valid),
     .header_crc_ok (lane_header_crc_ok), .soh_toggle (lane_soh_toggle), .trained (lane_trained),
     .sram_clock, .sram_reset, .sram_events ({sram_uncorrectable, sram_corrected}),
+    .scrub_address, .scrub_passes,
     .processing_clock, .processing_reset,
     .processing_events,
     .timebase, .pass_start, .pass_index, .pass_interval, .depart, .depart_interval,
@@ -255,7 +259,8 @@ module dbf_top
     .replica_read, .replica_address, .replica_data, .replica_error, .replica_corrected,
     .weight_write, .weight_address, .weight_data,
     .sram_corrected, .sram_uncorrectable,
-    .store_corrected (), .store_uncorrectable ()
+    .store_corrected (), .store_uncorrectable (),
+    .scrub_address, .scrub_passes
   );
 
   // Each data pin's buffer is instantiated, so that its tristate input comes straight

@@ -42,6 +42,8 @@ module tb_control_unit;
   logic [2:0]       output_events = '0;
   logic [63:0]      host_response_data = '0;
   logic [7:0]       host_response_syndrome = '0;
+  logic [19:0]      scrub_address = 20'h01234;
+  logic [31:0]      scrub_passes = 32'd7;
   logic [1:0]       activity_toggle;
   header_t [7:0]    header;
   logic [7:0]       header_valid, header_crc_ok, soh_toggle, trained;
@@ -54,14 +56,14 @@ module tb_control_unit;
     .control_clock, .control_reset, .control_copy_reset({3{control_reset}}),
     .spi_sck, .spi_cs_n, .spi_mosi, .spi_miso,
     .side_lost, .side_reset_request, .soft_reset,
-    .golden_image (1'b0), .scrub_address (20'h01234), .scrub_passes (32'd7),
+    .golden_image (1'b0),
     .interval_valid, .interval, .interval_ready (1'b1),
     .host_valid, .host_write, .host_address, .host_data, .host_ready,
     .host_response_valid, .host_response_data, .host_response_corrected, .host_response_double,
     .host_response_syndrome, .host_response_ready,
     .capture_clock, .capture_reset, .activity_toggle,
     .header, .header_valid, .header_crc_ok, .soh_toggle, .trained,
-    .sram_clock, .sram_reset, .sram_events,
+    .sram_clock, .sram_reset, .sram_events, .scrub_address, .scrub_passes,
     .processing_clock, .processing_reset, .processing_events,
     .timebase, .pass_start, .pass_index, .pass_interval, .depart, .depart_interval,
     .output_clock, .output_reset (processing_reset), .output_events
@@ -461,7 +463,18 @@ module tb_control_unit;
           spi_frame(SPI_WRITE, REG_LIBRARY_ADDRESS, 32'h0000_0777, ignored, 40);
         end
         expect_register(REG_LIBRARY_ADDRESS, 32'h0001_2346);
+        // scrubber progress across its crossing, then at the end of the last pass
+        // and as it wraps
+        expect_register(REG_SCRUB_ADDRESS, 32'h0000_1234);
         expect_register(REG_SCRUB_PASSES, 32'd7);
+        @(posedge sram_clock) {scrub_passes, scrub_address} <= {32'hFFFF_FFFF, 20'hFFFFF};
+        #1_000;
+        expect_register(REG_SCRUB_ADDRESS, 32'h000F_FFFF);
+        expect_register(REG_SCRUB_PASSES, 32'hFFFF_FFFF);
+        @(posedge sram_clock) {scrub_passes, scrub_address} <= {32'd0, 20'h10000};
+        #1_000;
+        expect_register(REG_SCRUB_ADDRESS, 32'h0001_0000);
+        expect_register(REG_SCRUB_PASSES, 32'd0);
         expect_register(REG_STATUS, 32'hAAAA_0000);
         // a library write that the SRAM side cannot take is dropped
         host_held_off = 1'b1;

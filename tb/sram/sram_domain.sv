@@ -69,7 +69,9 @@ module sram_domain
   output logic                       sram_uncorrectable,
   output logic                       host_refused,
   output logic                       store_corrected,
-  output logic                       store_uncorrectable
+  output logic                       store_uncorrectable,
+  output logic [SRAM_ADDR_BITS-1:0]  scrub_address,
+  output logic [31:0]                scrub_passes
 );
 
   logic [1:0] side_valid, side_ready, side_held;

@@ -58,6 +58,8 @@ module tb_corner_turn;
   logic [11:0] weight_address;
   logic [35:0] weight_data;
   logic sram_corrected, sram_uncorrectable, store_corrected, store_uncorrectable;
+  logic [19:0] scrub_address;
+  logic [31:0] scrub_passes;
 
   initial for (int channel = 0; channel < CHANNELS; channel++) capture_word[channel] = '0;
 

@@ -55,11 +55,14 @@ module tb_sram_arbiter;
   logic sram_chip_enable_n, sram_write_enable_n, sram_advance_load_n, sram_dq_enable;
   logic [71:0] sram_dq_out, sram_dq_in, model_dq_out;
   logic model_dq_drive;
+  logic [19:0] scrub_next_read;
+  logic [31:0] scrub_passes;
 
   // The scrubber takes the first cycle after a reset, before any offer can be seen,
   // so its walk starts one word below A and it then waits at A.
   localparam logic [19:0] SCRUB_START = A - 1'b1;
-  sram_arbiter #(.SCRUB_FIRST(SCRUB_START), .SCRUB_LAST(20'h10403)) dut (.*);
+  localparam logic [19:0] SCRUB_END = 20'h10403;
+  sram_arbiter #(.SCRUB_FIRST(SCRUB_START), .SCRUB_LAST(SCRUB_END)) dut (.*);
 
   sram_phy phy (
     .clock, .reset,
@@ -130,6 +133,9 @@ module tb_sram_arbiter;
 
   int source;
   int grants_without_offer = 0;
+  int scrub_reads = 0;
+  logic [19:0] expected_next_read;
+  logic [31:0] expected_passes;
   int refusals = 0;
   // cycles in which a requester was granted, for the offer_shift case
   int scrub_grants [$];
@@ -169,6 +175,20 @@ module tb_sram_arbiter;
         default: address = dut.scrub_address;
       endcase
       issues.push_back('{cycle, source, address});
+    end
+    // the progress outputs against the scrub reads on the bus
+    if (reset) begin
+      expected_next_read = SCRUB_START;
+      expected_passes    = 0;
+    end else begin
+      if (scrub_next_read !== expected_next_read || scrub_passes !== expected_passes)
+        fail($sformatf("scrub progress: next read %h after %0d passes, expected %h after %0d",
+                       scrub_next_read, scrub_passes, expected_next_read, expected_passes));
+      if (source == 6) begin
+        expected_passes    += 32'(dut.scrub_address == SCRUB_END);
+        expected_next_read  = dut.scrub_address == SCRUB_END ? SCRUB_START : dut.scrub_address + 1'b1;
+        scrub_reads++;
+      end
     end
     if (corrected) singles++;
     if (uncorrectable) doubles++;
@@ -550,6 +570,20 @@ module tb_sram_arbiter;
       $display("writeback_after_host %0d: scrub read c+0, host write c+%0d, write-back of A c+%0d", variant,
                h - c, find(c, 5, A) - c);
     end
+
+    // scrub_progress: with the bus free the scrubber walks its range several times,
+    // and the outputs follow every read (checked every cycle above)
+    restart(D0, '0);
+    lane_want = 0;
+    last = scrub_reads;
+    c = cycle;
+    while (scrub_passes < 3 && scrub_reads < last + 100) step();
+    when = cycle;
+    repeat (5) step();
+    if (scrub_passes < 3) fail($sformatf("scrub_progress: %0d passes after %0d reads", scrub_passes,
+                                         scrub_reads - last));
+    $display("scrub_progress: %0d passes in %0d reads and %0d cycles, next read %h", scrub_passes,
+             scrub_reads - last, when - c, scrub_next_read);
 
     if (grants_without_offer != 0) fail($sformatf("%0d grants without an offer", grants_without_offer));
     if (errors == 0) $display("PASS tb_sram_arbiter");
