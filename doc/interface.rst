@@ -215,7 +215,7 @@ Address  Register            Access  Content
 0x0026   LIBRARY_STATUS      R/W     bit 1 corrected, bit 2 uncorrectable, bits 15-8
                                      syndrome of the last read-back, bit 3 dropped,
                                      bit 4 refused, bit 5 read lost
-0x0030   SCRUB_ADDRESS       R       SRAM word that the scrubber reads next
+0x0030   SCRUB_ADDRESS       R       SRAM word that the scrubber reads next, bits 19-0
 0x0031   SCRUB_PASSES        R       passes completed over the scrubbed regions
 =======  ==================  ======  ===================================================
 
@@ -231,7 +231,7 @@ and the clear meet in one cycle, the clear goes first and the event is counted, 
 the counter reads 1. The counters and the read-back word (LIBRARY_READ_LOW and
 LIBRARY_READ_HIGH) are held once, not in the triplicated control, so an upset in one
 of them changes the value read until the next event, clear or read-back. The writable
-registers and every LIBRARY_STATUS bit are triplicated.
+registers, every LIBRARY_STATUS bit, SCRUB_ADDRESS and SCRUB_PASSES are triplicated.
 
 RAM_CORRECTED counts single errors and RAM_UNCORRECTABLE double errors of every
 on-chip SECDED memory. Each memory reports at the point in the table, and an error
@@ -299,6 +299,30 @@ write and a scrubber write-back meet on one word, the library data are what the 
 holds afterwards. The library window does not guard a replica or weight set that a header
 in flight names. The host must rewrite only entries that no interval uses until the
 rewrite is complete.
+
+SCRUB_ADDRESS and SCRUB_PASSES follow the SRAM scrubber, which reads the words from
+0x10000 to 0xFFFFF in address order in the SRAM cycles that no other request takes,
+and writes back each word that it corrects. SCRUB_ADDRESS steps on as the scrubber
+issues the read of a word, so it names the word after the one being checked, and it
+returns to 0x10000 as the read of 0xFFFFF issues. SCRUB_PASSES counts one at that
+same read, so a pass counts once its last word has been read. On a bus with no other
+traffic and no word to correct, the scrubber reads one word every 10 SRAM cycles
+(the ``scrub_progress`` case of the arbiter testbench), so a pass takes 65.5 ms.
+SCRUB_PASSES uses all 32 bits and wraps from 0xFFFFFFFF to 0, which takes at least
+8.9 years. Both values cross to the control domain together as one transfer, which
+is sent again as soon as the last one has been taken, so a read returns the
+scrubber's state of less than 0.2 us before. For example, if the last scrub read on
+the bus before a register read was that of 0x103BB, issued 1 us earlier in the first
+pass, SCRUB_ADDRESS reads 0x103BC and SCRUB_PASSES reads 0.
+
+A reset of the SRAM domain restarts the scrubber at 0x10000 with no pass counted.
+While that domain is in reset nothing crosses, so both registers keep the last value
+that arrived, and they read 0x10000 and 0 within 0.2 us after the reset ends. A
+reset of the control domain clears both registers to 0, and they take the
+scrubber's state within 0.2 us after the later of the two domains leaves reset. A
+frame takes its read data when its 24th bit has been sampled, at least 5.75 us after
+its first SCLK edge, so a read in the first frame after a control reset returns the
+scrubber's state whenever the SRAM domain is running.
 
 Library image
 -------------

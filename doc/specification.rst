@@ -1213,7 +1213,9 @@ output word clock to the control domain replaced a flag toggle into the processi
 domain after the routed runs above, so their figures do not cover it. It is the
 ``handshake`` module of the other event counts, which the check recognizes. The
 stores' read windows, five two-flop levels from the processing domain into the SRAM
-domain, also came after those runs.
+domain, also came after those runs, and so did the third handshake from the SRAM
+domain into the control domain, which carries the scrubber's next read and pass
+count.
 
 The SRAM read data cross no clock, because the input registers of the data pins
 run on the SRAM clock (interface document, "SRAM"). Earlier trees caught them on a
@@ -2170,7 +2172,12 @@ when the port loads its shift register. The decoder holds no state, so one insta
 outside the copies serves all three. The six upset counters and the read-back word
 are held once in ``control_unit`` (``host_status_t``), beside the event crossings
 and the response input that feed them. Every LIBRARY_STATUS bit and the pending read
-are part of the register bank's state in the copies.
+are part of the register bank's state in the copies, and so are SCRUB_ADDRESS and
+SCRUB_PASSES. The SRAM scrubber's next read and pass count reach the copies whole
+through a request/acknowledge crossing that sends them again as soon as the last
+transfer has been taken, and every copy loads each transfer as it arrives, as it
+loads a library read-back. A flush of the crossing by either reset therefore only
+delays the next value.
 
 Triplication
 ~~~~~~~~~~~~
@@ -2199,6 +2206,8 @@ stamp epoch                     processing           control              reques
 timebase restart flag           processing           control              two-flop in each copy, voted
 interval descriptor             control              processing           request/acknowledge on held data
 SRAM upset counts               SRAM                 control              request/acknowledge on held data
+scrubber progress (52 bits)     SRAM                 control              request/acknowledge on held data,
+                                                                          loaded into each copy
 library read-back word          SRAM                 control              request/acknowledge on held data
 SRAM reset                      SRAM                 control              two-flop in each copy, voted,
                                                                           asynchronous assertion
@@ -2283,7 +2292,10 @@ Scenario              Good input, must pass                                     
                       flag, spacing unchanged, side back within one interval
 ``spi``               identification, library address and data read back,           SCLK at 20 MHz
                       a library write with its address step, a frame cut short,
-                      a dropped library write, SRAM events counted and cleared,
+                      SCRUB_ADDRESS and SCRUB_PASSES across their crossing, at
+                      0xFFFFF with 0xFFFFFFFF passes and as both wrap to 0x10000
+                      and 0, a dropped library write, SRAM events counted and
+                      cleared,
                       three output FIFO doubles in consecutive output cycles
                       added to a processing one in RAM_UNCORRECTABLE, two
                       output FIFO singles added to a processing one in
@@ -2317,9 +2329,9 @@ Triplicated control
 
 The control state that the specification protects is held three times. Each
 ``control_copy`` holds the register bank and the start acceptance as the packed
-vectors ``bank_state_t`` (105 bits) and ``accept_state_t`` (810 bits), and it
+vectors ``bank_state_t`` (157 bits) and ``accept_state_t`` (810 bits), and it
 synchronizes the level inputs from other clock domains with 12 two-flop
-synchronizers of its own (``synced_t``), so a copy has exactly 939 flip-flops.
+synchronizers of its own (``synced_t``), so a copy has exactly 991 flip-flops.
 ``control_tmr`` instantiates three copies, a voter on each of the three vectors, the
 three feed registers with their voter, and the parity voter of the repair count. Every copy computes its next state from the
 voted vectors, so an upset in one copy is outvoted in the cycle it happens and
@@ -2413,9 +2425,9 @@ specification's unit table, at 5,194 LUT4 equivalents with two for each CCU2C. T
 logic held once lost the registers that moved and gained the pending flags of the
 three event crossings (see "Timing").
 
-What stays single is the following, 626 flip-flops on the control clock in
-``control_unit`` (``synth_ecp5`` of e936c25) and a few in ``corner_turn`` and
-``clock_reset``:
+What stays single is the following, 629 flip-flops on the control clock in
+``control_unit`` (``synth_ecp5`` of 6e422dd in ``tb/tmr/run.sh``) and a few in
+``corner_turn`` and ``clock_reset``:
 
 .. list-table::
    :header-rows: 1
@@ -2443,15 +2455,17 @@ What stays single is the following, 626 flip-flops on the control clock in
      - 46
      - A side is called lost, so its capture is reset and retrains for 100 us, and one
        or two lines lose that side's channels with the side flag.
-   * - crossings on the control clock (header, stamp, epoch and event crossings'
-       destination side, the descriptor crossing's source side with its 110 held
+   * - crossings on the control clock (header, stamp, epoch, event and scrubber
+       crossings' destination side, the descriptor crossing's source side with its 110 held
        bits, and in ``corner_turn`` the source side of the descriptor and library
        request crossings, the read-back crossing's destination side and
        ``host_busy_sync``)
-     - 184, and about 210 in ``corner_turn`` (counted from the RTL)
+     - 187, and about 210 in ``corner_turn`` (counted from the RTL)
      - A header or lane stamp is offered twice or lost, an event count is lost, a
-       library request is dropped (bit 3), or a descriptor bit changes in the few
-       cycles before the schedule loads it, which spoils or moves one line.
+       library request is dropped (bit 3), the scrubber's progress is loaded from a
+       word in change and reads wrong until the next transfer, or a descriptor bit
+       changes in the few cycles before the schedule loads it, which spoils or moves
+       one line.
    * - ``control_reset`` synchronizer in ``clock_reset``
      - 3
      - Every flip-flop above is reset: both sides are called lost and retrain for
@@ -2496,7 +2510,7 @@ A voter is a bitwise majority ``(a & b) | (b & c) | (a & c)``, one LUT4 per bit.
 ================  ======  ===================================================
 Voter             Bits    Feeds
 ================  ======  ===================================================
-``bank_voter``    105     ``bank_voted`` into all three copies and the outputs
+``bank_voter``    157     ``bank_voted`` into all three copies and the outputs
 ``accept_voter``  830     ``accept_voted`` into all three copies and the outputs
 ``sync_voter``    12      ``synced_voted`` into all three copies and the lane
                           status of the STATUS register
@@ -2531,7 +2545,7 @@ voted next state. An upset makes one copy differ only until the next clock edge,
 the repair count has to look at every copy bit in every cycle. A scan of the voted
 bits a group at a time would see an upset only if it happened to be on that group in
 that cycle, and its multiplexer over the 2,646 copy bits would take about 1,300 LUT4,
-more than a full check. Each copy therefore forms the parity of its own 915 state
+more than a full check. Each copy therefore forms the parity of its own 967 state
 bits (``parity``, an XOR tree of about one LUT4 per three bits), and a one-bit voter,
 ``parity_voter``, compares the three parities. A single upset flips the parity of its
 own copy only, so it is always seen. Two upsets in one copy in the same cycle can
@@ -2702,7 +2716,7 @@ events, a soft reset and a processing reset. In the second unit it flips one
 flip-flop at a time, with a force that is released just before the next clock edge.
 The sweep takes every bit of both state vectors and of the feed register of every
 copy, both flip-flops of every synchronizer in every copy and the three flip-flops of
-every copy's reset synchronizer, 2,904 targets in a shuffled order and at least ten
+every copy's reset synchronizer, 3,060 targets in a shuffled order and at least ten
 cycles apart. Cycles
 in which a header is compared, the acceptance decides or a register is read or
 written get an extra upset of a random target. Every output of the two units is
@@ -2734,28 +2748,29 @@ rectangles at least three tiles apart.
 =========================================================  =====================================
 Run                                                        Result
 =========================================================  =====================================
-injection, good design                                     PASS, 2,955 upsets (2,904 sweep, 51
+injection, good design                                     PASS, 3,106 upsets (3,060 sweep, 46
                                                            extra, 73 of all in synchronizers),
-                                                           659,547 output samples, 154,998
-                                                           state checks, 2,882 repairs counted
-                                                           for the 2,882 upsets outside the
+                                                           661,292 output samples, 154,549
+                                                           state checks, 3,033 repairs counted
+                                                           for the 3,033 upsets outside the
                                                            synchronizers and none in the
                                                            golden unit, 3 reads lost
 injection, copy 0's library address fed back unvoted       FAIL, host_address differs from
-                                                           139.1 us on (copy 0 bank_state bit
-                                                           75), as it must
+                                                           200.8 us on (copy 0 bank_state bit
+                                                           80), as it must
 injection, state parities left out of the repair count     FAIL, 0 repairs counted for 1 upset
-                                                           (copy 2 accept_state bit 470), as it
+                                                           (copy 2 accept_state bit 314), as it
                                                            must
 injection, copy 0's synchronizers fed back unvoted         FAIL, registers differ after an upset
                                                            of copy 0's trained synchronizer of
-                                                           lane 2, as it must
-injection, copy 0's feed register taken unvoted            FAIL, the accepted interval differs,
-                                                           as it must
-netlist check, good design                                 PASS, 939 FF per copy, 954 voted
-                                                           bits (915 state, 12 synchronized, 26
+                                                           lane 3, as it must
+injection, copy 0's feed register taken unvoted            FAIL, no copy repaired after an upset
+                                                           of copy 0's feed register bit 18, as
+                                                           it must
+netlist check, good design                                 PASS, 991 FF per copy, 1,006 voted
+                                                           bits (967 state, 12 synchronized, 26
                                                            from the feed registers and the
-                                                           parity), 953 voted feedback bits
+                                                           parity), 1,005 voted feedback bits
 netlist check, keep attributes removed                     FAIL, no kept copy, as it must
 netlist check, copy 0's synchronizers fed back unvoted     FAIL, 36 errors, copy 0's 12
                                                            synchronized bits bypass the voters
@@ -2773,7 +2788,7 @@ placement check, static placer, no repair pass (1)         FAIL, 48 voter cells 
 placement check, placed without regions (1)                FAIL, 18,750 cells outside
 =========================================================  =====================================
 
-The rows without a mark come from ``tb/tmr/run.sh`` on e936c25, and the ``dbf_top``
+The rows without a mark come from ``tb/tmr/run.sh`` on 6e422dd, and the ``dbf_top``
 row from ``make synth`` on the same tree. Rows marked (1) were
 run on the design with a header per lane and have not been repeated since. The placement rows, the voter cell counts under Placement and the
 timing table below come from the design before the stamps were shortened, the output

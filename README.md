@@ -139,10 +139,10 @@ record in `runs/` gives the detail.
 | SRAM pins on I/O registers | met | every address, control and clock pin on its output register (`sram_adv_ld_n` tied) and every data pin with its output, tristate and input registers in its I/O logic on the SRAM clock, 95 registers in SIOLOGIC, on all four routed seeds | 461990f, `make release` (`make interface-budget` on each seed), `runs/release` |
 | Control clock at 55 MHz with a third in hand | met on two seeds of four with the triplicated synchronizers and feeder (known issue 21) | control 71.3 / 76.5 / 70.5 / 77.0 MHz against 73.3 on seeds 1 to 4 (82.0 / 79.8 at 461990f), SRAM 266.7 to 304.1 against 200, processing 148.1 to 151.6 against 133.3, hold met; every copy cell inside its rectangle | e936c25, `tb/tmr/place.sh 1 2 3 4`, `runs/unit-ooc/control-single-copies.md`; 461990f, `make release` |
 | Output word clock with a third in hand | met out of context | framer 164.8 / 165.9 MHz against 133 (155.6 / 169.4 at 461990f); the framer with the output FIFO's read side, word slice and gearbox 154.8 / 156.1 (149.3 / 146.2 at 461990f, with the flag toggle); the serializer's I/O cells need their pads and were not placed alone | ec540ec, `flow/ooc.sh output_framer 133 "1 2"`, `tb/output/synth.sh`; 461990f, `make release`, `runs/release` |
-| Three control copies kept apart through synthesis | met | three copies, every voter fed by three drivers, 953 voted feedback bits a copy and 26 from the feed registers beside them | e5034a2, `tools/check_tmr_netlist.py` in `.ci/run` |
-| A single upset in the triplicated control leaves the outputs bit-identical | met at RTL for the copies, their synchronizers, feeder and library status; not for the control flip-flops still held once (known issue 20) | 2,955 upsets, every state, synchronizer, feed and reset-synchronizer flip-flop of each copy, outputs and host-readable registers compared every cycle; VOTER_REPAIRS counts the 2,882 outside the synchronizers; 60 further control upsets at the top level at 461990f, every line bit-identical | e936c25, `tb/tmr/run.sh`; 461990f, the upset campaign, `runs/upsets` |
+| Three control copies kept apart through synthesis | met | three copies, every voter fed by three drivers, 1,005 voted feedback bits a copy and 26 from the feed registers beside them (e5034a2: 953) | 6e422dd, `tools/check_tmr_netlist.py` on `make synth` and in `tb/tmr/run.sh`; e5034a2, `.ci/run` |
+| A single upset in the triplicated control leaves the outputs bit-identical | met at RTL for the copies, their synchronizers, feeder and library status; not for the control flip-flops still held once (known issue 20) | 3,106 upsets, every state, synchronizer, feed and reset-synchronizer flip-flop of each copy, outputs and host-readable registers compared every cycle; VOTER_REPAIRS counts the 3,033 outside the synchronizers; 60 further control upsets at the top level at 461990f, every line bit-identical | 6e422dd, `tb/tmr/run.sh`; 461990f, the upset campaign, `runs/upsets` |
 | Copies placed in separate regions | met out of context only; not met in the whole design | out of context every cell inside its rectangle on all four seeds; with the partition the copy check passes on every placed seed of 461990f but none of those placements routed, and the redesigned netlist did not legalise with it (known issue 1); the routed release seeds had 24 errors each | e936c25, `tb/tmr/place.sh`; 117e886 and 3d8757b, `runs/whole-design`; 461990f, `make release` |
-| Whole design fits the LFE5U-85F | met, with 83 % of the flip-flop sites used (known issue 23) | 60,639 LUT4 equivalents, 69,503 flip-flops, 1,687 TRELLIS_DPR16X4, DP16KD 176 (85 %, against the plan's 166, known issue 18), MULT18X18D 138 (88 %); 3d8757b, before the lane check copies: 56,392 LUT4 equivalents and 64,665 flip-flops; 461990f: 53,679 LUT4 equivalents, DP16KD 206, bitstream 1,880,501 bytes compressed (seed 1) | e5034a2, `make synth` in `.ci/run`; 3d8757b, `make synth`; 461990f, `make release`, `runs/release` |
+| Whole design fits the LFE5U-85F | met, with 83 % of the flip-flop sites used (known issue 23) | 61,021 LUT4 equivalents, 69,769 flip-flops, 1,687 TRELLIS_DPR16X4, DP16KD 176 (85 %, against the plan's 166, known issue 18), MULT18X18D 138 (88 %); e5034a2, before the scrubber's registers: 60,639 LUT4 equivalents and 69,503 flip-flops; 3d8757b, before the lane check copies: 56,392 LUT4 equivalents and 64,665 flip-flops; 461990f: 53,679 LUT4 equivalents, DP16KD 206, bitstream 1,880,501 bytes compressed (seed 1) | 6e422dd, `make synth`; e5034a2, `make synth` in `.ci/run`; 3d8757b, `make synth`; 461990f, `make release`, `runs/release` |
 | Every clock met after place and route, on four seeds | not met (known issue 1) | the redesigned netlist (3d8757b) did not legalise with the static placer and was placed on one seed by the heap placer without regions, and its routing had not converged when this state landed (`runs/whole-design`); at 461990f all four seeds routed against the real targets with no hold violation; seeds 1 / 2 / 3 / 4: processing 83.5 / 75.7 / 80.1 / 83.2 MHz against 100, SRAM 75.1 / 81.3 / 79.8 / 83.2 against 150, right capture word 92.1 / 89.8 / 95.4 / 92.6 and left 77.1 / 83.8 / 82.9 / 88.5 against 120, output word 97.1 / 96.9 / 102.4 / 95.5 against 100 (met on seed 3), control 56.6 / 66.5 / 57.3 / 64.7 against 55 (met), both edge clocks met on every seed; netlist and routed configurations byte for byte those of 93b94ba | 461990f, `make release` (`make pnr SEEDS="1 2 3 4"` with `--timing-allow-fail`), `runs/release`, `runs/whole-design` |
 | Every beam line bit-exact at the top level | met in simulation | CI cases (`tb/top/run.sh short`, twelve cases of at most three intervals and missed_header of four): 154 passed, 0 failed; the full-length long run (short, resets, capture_resets, weights, clock_loss, clock_loss_left) 114 passed, 0 failed at db87473; pointers (the three pointer upsets of 461990f, five lane register flips and four link word flips, each flagged line and every other line bit-exact): 47 passed, 0 failed at ea18530, and its planted case with a flag left out of the expectation fails as it must; at 461990f, short (short, resets, weights, clock_loss, clock_loss_left, scrub, smoke): 110 passed, 0 failed, no listed miss left, also with the framer's new rule and counts (ec540ec: resets, clock_loss and clock_loss_left ran past the 1,800 s limit on a machine at a load of about 28 and passed when run again from the same build with 4,000 s, about 1,550 s each); full and modes (four 6,000- and two 6,600-sample lines at 8,192 points and 2 kHz, five mode changes): 30 passed, 0 failed; modes alone 15 passed; pointers 17 passed | e5034a2, `.ci/run`; db87473, `JOBS=6 bash tb/top/run.sh long`; ea18530, `JOBS=3 TOP_LIMIT=3600 bash tb/top/run.sh pointers` and `pointers_planted`; 461990f, `make release` (`make test`, `tb/top/run.sh full`, `modes`, `pointers`); 0bac61e, `JOBS=3 bash tb/top/run.sh short`; `runs/release` |
 | Departure at constant latency | met in simulation | 950.35 to 950.38 us after the interval start, spread at most 25.6 ns in every short case and 19.9 ns in the full case, measured from the start corrected by the side offset while a side is lost; against the lost side's own timing a stale offset would move it by about 25 ns an interval of loss (known issue 4) | 461990f, `make release` (`make test`, `tb/top/run.sh full`); 4e55b57, `runs/top-sim/clockloss.md` |
@@ -300,7 +300,7 @@ These are open, each with its cause. A failing test stays in its testbench as a 
     writers and readers"). No test makes that wait.
 20. Some flip-flops on the control clock are held once, and one upset in them can
     change the output: the SPI port (138), the clock supervisor (46), the
-    control-clock side of the crossings (184 in `control_unit`, about 210 in
+    control-clock side of the crossings (187 in `control_unit`, about 210 in
     `corner_turn`) and the `control_reset` synchronizer. A write strobe raised
     outside a frame repeats the last frame as a write, a supervisor upset resets a
     side's capture for 100 us, a crossing upset can lose or move one interval's
@@ -316,14 +316,17 @@ These are open, each with its cause. A failing test stays in its testbench as a 
     at 3d8757b. The worst paths cross the voter band into the exit test of
     `COLLECT` in copy 2 through eight LUTs, with 12 ns of routing. 55 MHz is met with
     28 % in hand; the whole design has not been placed and routed with the change
-    (`runs/unit-ooc/control-single-copies.md`).
+    (`runs/unit-ooc/control-single-copies.md`). With SCRUB_ADDRESS and SCRUB_PASSES
+    in the copies (6e422dd) seed 1 reaches 81.9 MHz, and seeds 2 to 4 were not run
+    (`runs/top-sim/scrub_registers.md`).
 22. The writer applies its decision a cycle after making it, so a dropped word's
     overflow mark is lost if a descriptor binds that channel's already ended
     provisional frame in the very next cycle (e4b6600). No testbench makes that case.
 23. The redesign's additions cost flip-flops and logic: the lanes' check copies about
     3,500 LUT4 and 4,000 flip-flops, the capture FIFOs and packers with their check
-    bits about 3,000 flip-flops, and the triplicated control 313 LUT4 and 174
-    flip-flops. At 3d8757b, before the check copies, 77 % of the flip-flop sites were
+    bits about 3,000 flip-flops, the triplicated control 313 LUT4 and 174
+    flip-flops, and SCRUB_ADDRESS and SCRUB_PASSES with their crossing 382 LUT4
+    equivalents and 266 flip-flops (6e422dd against e5034a2). At 3d8757b, before the check copies, 77 % of the flip-flop sites were
     used and the static placer's legaliser did not finish (known issue 1).
 24. In the full case of cf18a29 the capture writes of a 6,000-sample window span
     376.0 to 376.5 us (15.94 to 15.96 MS/s a channel from the first write to the

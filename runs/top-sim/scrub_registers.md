@@ -1,0 +1,72 @@
+# SCRUB_ADDRESS and SCRUB_PASSES
+
+Up to 67830b3 both registers read zero whatever the SRAM scrubber did. A host that
+read SCRUB_ADDRESS 20 us after the port first answered, while the scrubber was
+reading library words upward from 0x103BB at one word in ten SRAM cycles, got
+0x00000. The decoder in `control_pkg` was there, but `dbf_top` tied the control
+unit's `scrub_address` and `scrub_passes` inputs to zero and the corner turn had no
+outputs for them.
+
+## Fix, 6e422dd
+
+The arbiter keeps the scrubber's next read, which steps on as each scrub read
+issues, and a 32-bit pass count that counts one with the read of 0xFFFFF and wraps
+after 2^32 passes. The corner turn brings both out on the SRAM clock. The control
+unit sends them whole through one `handshake` into the control clock, sent again as
+soon as the last transfer has been taken, and every control copy loads each
+transfer into two new fields at the top of `bank_state_t`, so the registers are
+triplicated like LIBRARY_STATUS and the bit numbers of the drawn upsets keep their
+fields. The interface document's register notes give the timing and the values after
+each reset.
+
+`golden_image` stays tied to 0. The working image is `dbf_top`, and the golden image
+is built from `golden_top`, which answers CONTROL bit 8 itself. No other input of the
+control unit is tied off.
+
+## Runs
+
+```
+scrub_progress: 3 passes in 14 reads and 136 cycles, next read 103ff
+PASS tb_sram_arbiter
+        301201000000 register 0030 = 000fffff
+        315701000000 register 0031 = ffffffff
+        331205000000 register 0030 = 00010000
+        345705000000 register 0031 = 00000000
+PASS tmr injection, 3106 upsets
+control_clock                                     81.9        73.3
+```
+
+| Check | 67830b3 (or as named) | 6e422dd |
+| --- | --- | --- |
+| Scrubber's progress at the control unit | tied to zero in `dbf_top` | next read and pass count through one handshake |
+| `tb_sram_arbiter`, outputs against the scrub reads on the bus every cycle | no such outputs | pass, 10 cycles a read on an idle bus, 3 passes of the 5-word range |
+| `tb_control_unit` spi, both registers across the crossing | SCRUB_PASSES read straight from a constant input | 0x01234 and 7, 0xFFFFF and 0xFFFFFFFF, then 0x10000 and 0, each read back |
+| `tb/control/run.sh` | 10 pass, 8 planted fail | 10 pass, 8 planted fail |
+| `tb/tmr/run.sh` injection | 2,955 upsets, 2,882 repairs (e936c25) | 3,106 upsets, 3,033 repairs for 3,033, every planted fault fails |
+| Netlist check, unit and `make synth` | 939 FF a copy, 953 voted feedback bits (e936c25) | 991 FF a copy, 1,005 voted feedback bits |
+| `make synth` | 60,639 LUT4 equivalents, 69,503 FF (e5034a2, same RTL as 67830b3) | 61,021 LUT4 equivalents, 69,769 FF |
+| `tb/tmr/place.sh 1`, control clock against 73.3 MHz | 71.3 MHz (e936c25) | 81.9 MHz, hold met, every copy cell inside its region |
+| `JOBS=2 bash tb/top/run.sh smoke` | not run | 10 passed, 0 failed, 493 s |
+| `tb/sram/run.sh`, lint, `make crossing-check` | pass (89e5f28, CI) | pass |
+
+Each new check was seen to fail once on a planted fault: the pass counted at the first
+word of the range (`scrub_pass_early`) and the next read left unstepped
+(`scrub_next_stays`), both now in `tb/sram/mutants.txt`, fail `tb_sram_arbiter`
+from the first scrub read, and copies that do not load the pass count fail the spi
+scenario (`register 0031 reads 00000000, expected 00000007`).
+
+The crossing check was run on a scratch harness of the same 52-bit handshake between
+a 150 MHz and a 55 MHz pin clock, loaded into three registers: 11 crossings and 64
+loads, every one recognized and inside its bound, the handshake at 0.46 ns against
+36.36 ns, and a bound cut to a hundredth failed on it as it must. The harness is not
+kept.
+
+## Not checked
+
+The whole design has not been placed and routed with the new crossing, so the check
+of a routed design has not seen it. No top-level case reads the two registers against
+the SRAM bus, and a whole pass of the library window (65.5 ms of scrubbing) has not
+been simulated at the top level. The other seeds of `tb/tmr/place.sh` were not run.
+The upset campaign still draws its control upsets from the first 105 bits of
+`bank_state_t` (`tools/upset_campaign.py`), so the drawn top-level upsets do not
+cover the new fields, which `tb/tmr/run.sh` sweeps.
