@@ -55,6 +55,17 @@ word of the range (`scrub_pass_early`) and the next read left unstepped
 from the first scrub read, and copies that do not load the pass count fail the spi
 scenario (`register 0031 reads 00000000, expected 00000007`).
 
+`bash tb/sram/run.sh --mutants` on 6e422dd caught 44 of its 45 planted faults, the
+two new ones among them. The other, `store_stage_race`, no longer applies to
+`replica_store.sv`, whose line has carried the read window since 9362f24, so the run
+ends `FAIL tb/sram` on `no change made`. That table row is not part of this change
+and was left as it is.
+
+A scratch bench that steps the scrubber's address at random on the SRAM clock and
+compares the voted bank state at every control edge found the value shown at most
+117.5 ns behind the scrubber, and the first value 91 ns after both resets ended and
+84 ns after a control reset alone. During an SRAM reset the last value stayed.
+
 The crossing check was run on a scratch harness of the same 52-bit handshake between
 a 150 MHz and a 55 MHz pin clock, loaded into three registers: 11 crossings and 64
 loads, every one recognized and inside its bound, the handshake at 0.46 ns against
