@@ -140,21 +140,21 @@ class Chain:
         return read.data
 
     def _library(self, header, result):
-        """Replica and weights named by the header, or None when the header is invalid."""
-        size = 1 << header.log2n
-        if header.log2n not in params.LOG2N_MODES or not 1 <= header.window <= min(params.WINDOW_MAX, size):
-            return None
+        """Replica entry named by the header, and the replica and weights or None when the header is invalid."""
         entry = ReplicaEntry.from_word(self._read(INDEX_BASE + header.replica, result))
         weights = WeightEntry.from_word(self._read(WEIGHT_INDEX + header.weight_set, result))
+        size = 1 << header.log2n
+        if header.log2n not in params.LOG2N_MODES or not 1 <= header.window <= min(params.WINDOW_MAX, size):
+            return entry, None
         if not entry.present or entry.log2n != header.log2n or not weights.present:
-            return None
+            return entry, None
         if weights.breakpoints < ((header.window - 1) >> weights.spacing_log2) + 2:
-            return None
+            return entry, None
         re, im = replica_from_words([self._read(entry.address + k, result) for k in range(size // 2)])
         count = params.CHANNELS * weights.breakpoints
         w_re, w_im = weights_from_words([self._read(weights.address + k, result) for k in range(count)],
                                         params.CHANNELS, weights.breakpoints)
-        return entry, re + 1j * im, weights, w_re + 1j * w_im
+        return entry, (entry, re + 1j * im, weights, w_re + 1j * w_im)
 
     def _channel(self, frame, window, result):
         if frame is None:
@@ -174,9 +174,11 @@ class Chain:
         """Line of one accepted start.
 
         The line header carries only the flags known from the header and the vote. A
-        header is invalid, and its line all zeros, when log2 N or W is out of range, the
-        replica entry is absent or of another length, or the weight set is absent or
-        too short for W. A window that is short or lacks its EOF sets FLAG_COUNT.
+        header is invalid, and its line W zero samples, when log2 N or W is out of range
+        (W > N included), the replica entry is absent or of another length, or the weight
+        set is absent or too short for W. A present replica entry sets the wrap flag by
+        its length on an invalid header too. Capture keeps at most WINDOW_MAX samples, and
+        a window that is short or lacks its EOF sets FLAG_COUNT.
         """
         header = start.header
         result = Result(start, None, start.time + cycles_to_bits(START_DEPART))
@@ -190,10 +192,10 @@ class Chain:
                 result.flags.add(flag)
         if start.disagreeing:
             result.flags.add(Flag.LANE_DISAGREE)
-        library = self._library(header, result)
+        entry, library = self._library(header, result)
         if library is None:
             result.flags.add(Flag.HEADER_INVALID)
-        elif header.window + library[0].length - 1 > 1 << header.log2n:
+        if entry.present and header.window + entry.length - 1 > 1 << header.log2n:
             result.flags.add(Flag.WRAP)
 
         # capture into the SRAM half, then read back channel by channel
@@ -216,8 +218,8 @@ class Chain:
         # four passes and the beam
         largest = 0
         if library is None:
-            out_i = np.zeros(window, dtype=np.int64)
-            out_q = np.zeros(window, dtype=np.int64)
+            out_i = np.zeros(header.window, dtype=np.int64)
+            out_q = np.zeros(header.window, dtype=np.int64)
         else:
             entry, bins, weight_entry, weights = library
             lines = [compress.compress_line(samples, bins, header.log2n, self.arithmetic) for samples in channels]
@@ -229,7 +231,7 @@ class Chain:
             out_i, out_q = self._line_buffer(formed, line_upsets, result)
 
         header_flags = {f for f in result.flags if f in DEPARTURE_FLAGS}
-        result.line = Line(pulse_count=header.pulse_count, window=window, log2n=header.log2n,
+        result.line = Line(pulse_count=header.pulse_count, window=header.window, log2n=header.log2n,
                            replica=header.replica, weight_set=header.weight_set,
                            live_mask=sum(1 << c for c in range(params.CHANNELS) if live[c]),
                            header_flags=mask(header_flags), out_i=out_i, out_q=out_q,

@@ -1,3 +1,4 @@
+import json
 import re
 from pathlib import Path
 
@@ -161,6 +162,35 @@ def test_invalid_header(built, image, replica, log2n):
     symbols = chain.transmit(intervals(built, 1, replica=replica, log2n=log2n), PERIOD)
     line = chain.run_symbols(symbols, image)[0].line
     assert line.header_flags == 1 << Flag.HEADER_INVALID
+    assert not line.out_i.any() and not line.out_q.any()
+
+
+@pytest.mark.parametrize("window, log2n, replica, flags", [
+    (3000, 11, 0, 0x0801),      # W > N, and W + L - 1 > N with L = 256
+    (2100, 11, 7, 0x0800),      # W > N, but an absent replica has no length to wrap
+    (100, 10, 0, 0x0800),
+    (0, 11, 0, 0x0800),
+])
+def test_header_fault_leaves_w_zero_samples(image, window, log2n, replica, flags):
+    symbols = chain.transmit([(Header(0, window, log2n, replica, 3), np.zeros((8, window)))], PERIOD)
+    line = chain.run_symbols(symbols, image)[0].line
+    assert line.header_flags == flags and line.flags == flags
+    assert line.window == window and len(line.out_i) == len(line.out_q) == window
+    assert not line.out_i.any() and not line.out_q.any() and line.largest_exponent == 0
+
+
+def test_window_above_the_longest(tmp_path):
+    description = {"replicas": [{"number": 0, "log2n": 13, "chirp": {"length": 1593, "bandwidth": 0.7}}],
+                   "weight_sets": [{"number": 3, "spacing_log2": 6, "window": 6600,
+                                    "steering": {"start_deg": 0.0, "end_deg": 5.0}}]}
+    path = tmp_path / "library.json"
+    path.write_text(json.dumps(description))
+    header = Header(0, 6601, 13, 0, 3)
+    symbols = chain.transmit([(header, np.zeros((8, 6601)))], PERIOD)
+    line = chain.run_symbols(symbols, library.load(path).image())[0].line
+    # capture keeps 6,600 samples, so the count flag joins the departure flags in the trailer
+    assert line.header_flags == 0x0801 and line.flags == 0x0881
+    assert line.window == 6601 and len(line.out_i) == 6601
     assert not line.out_i.any() and not line.out_q.any()
 
 
