@@ -73,10 +73,11 @@ fail_all() {
 }
 
 case $mode in
-  short) cases="short_upsets short_side_loss resets_sram resets_processing resets_control capture_resets_sides capture_resets_sram weights_short clock_loss_left_short scrub smoke missed_header" ;;
+  short) cases="short_upsets short_side_loss resets_sram resets_processing resets_control capture_resets_sides capture_resets_sram weights_short clock_loss_left_short scrub smoke missed_header header_window_above_n header_log2n header_window_max header_absent_replica" ;;
   long) cases="short resets capture_resets weights clock_loss clock_loss_left" ;;
   resets) cases="resets capture_resets" ;;
   weights) cases="weights" ;;
+  header) cases="header_window_above_n header_log2n header_window_max header_absent_replica" ;;
   clock_loss) cases="clock_loss clock_loss_left" ;;
   full) cases="full modes prefetch" ;;
   prefetch) cases="prefetch" ;;
@@ -85,7 +86,7 @@ case $mode in
   pointers_planted) cases="pointers_planted" ;;
   smoke|planted) cases="smoke" ;;
   upsets) cases="short weights" ;;
-  *) fail_all "unknown mode $mode (short, long, resets, weights, clock_loss, full, prefetch, modes, pointers, pointers_planted, smoke, planted or upsets)" run ;;
+  *) fail_all "unknown mode $mode (short, long, resets, weights, header, clock_loss, full, prefetch, modes, pointers, pointers_planted, smoke, planted or upsets)" run ;;
 esac
 
 for tool in python3 verilator timeout; do

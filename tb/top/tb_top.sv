@@ -1089,6 +1089,7 @@ module tb_top;
       if (pending_upsets[name] != 0) note(name, 1'b0, "the SRAM upset found no write to land on");
     report_pointers();
     report_capture_fifos();
+    check_departure_match();
 
     foreach (checks[name])
       $display("CASE %s %s (%0d checks, %0d failed)", name, failures[name] == 0 ? "PASS" : "FAIL", checks[name],
@@ -1105,6 +1106,7 @@ module tb_top;
 `include "tb/top/capture_fifos.svh"
 `include "tb/top/clock_loss.svh"
 `include "tb/top/twiddle_upsets.svh"
+`include "tb/top/departure_match.svh"
 `ifdef TB_UPSETS
 `include "tb/top/upset_injection.svh"
 `endif
