@@ -336,5 +336,5 @@ These are open, each with its cause. A failing test stays in its testbench as a 
     and a header with `W > N` is not found invalid at all, so its line leaves with
     the wrap flag alone in the header and the count flag alone in the trailer. The
     fault lines of the four header cases of `tb/top/run.sh short` fail and are listed
-    misses, and the valid lines after them are bit-exact (`tb/top/run.sh header` at
-    c52f3a8).
+    misses, and the valid lines after them are bit-exact (`JOBS=3 bash tb/top/run.sh
+    short` at 9060106: 194 passed, 4 failed, all four listed).
