@@ -74,8 +74,9 @@ The top-level cases of `make test` are short forms of at most three intervals
 resets_sram, resets_processing and resets_control take one domain reset each,
 capture_resets_sides and capture_resets_sram split the capture reset case,
 weights_short and clock_loss_left_short shorten their cases, missed_header loses one
-lane's header, scrub and smoke run whole, and scrub_registers reads the scrubber's
-registers against its reads on the SRAM bus. The full-length short, resets,
+lane's header, scrub and smoke run whole, scrub_registers reads the scrubber's
+registers against its reads on the SRAM bus, and the four header cases each send
+one header fault followed by a valid interval. The full-length short, resets,
 capture_resets, weights, clock_loss and clock_loss_left cases run in `make release`
 (`tb/top/run.sh long`). The limit of each top-level case and its time in CI are in `tb/top/README.rst`. At
 89e5f28 `.ci/run` took 15 min 30 s from a clean clone, with the machine's load
@@ -338,3 +339,9 @@ These are open, each with its cause. A failing test stays in its testbench as a 
     are bit-exact and the capture FIFOs never hold more than 2 samples, so no sample
     is lost, but the cause of the difference (the longer capture path, the writer's
     one word of a side in three cycles, or the measure itself) has not been found.
+25. A header-invalid line leaves with computed samples instead of W zero samples,
+    and a header with `W > N` is not found invalid at all, so its line leaves with
+    the wrap flag alone in the header and the count flag alone in the trailer. The
+    fault lines of the four header cases of `tb/top/run.sh short` fail and are listed
+    misses, and the valid lines after them are bit-exact (`JOBS=3 bash tb/top/run.sh
+    short` at 9060106: 194 passed, 4 failed, all four listed).
