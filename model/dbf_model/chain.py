@@ -170,13 +170,19 @@ class Chain:
         i_out[:count], q_out[:count] = i_values[:count], q_values[:count]
         return i_out, q_out
 
-    def interval(self, start, sram_upsets=(), line_upsets=()):
+    def interval(self, start, sram_upsets=(), line_upsets=(), dry_channels=(), lost_side=None):
         """Line of one accepted start.
 
         The line header carries only the flags known from the header and the vote. A
         header is invalid, and its line all zeros, when log2 N or W is out of range, the
         replica entry is absent or of another length, or the weight set is absent or
         too short for W. A window that is short or lacks its EOF sets FLAG_COUNT.
+
+        dry_channels are read by a lane that finds its prefetch FIFO empty for the whole
+        window, and lost_side (0 left, 1 right) loses its capture clock after the start
+        is accepted. Either way the channels enter the beam as zeros without an SRAM
+        read and the line carries FLAG_COUNT. A lost side also adds its lost flag to the
+        trailer, while the header keeps the descriptor's live mask and flags.
         """
         header = start.header
         result = Result(start, None, start.time + cycles_to_bits(START_DEPART))
@@ -203,8 +209,17 @@ class Chain:
             self.sram.write_channel(half, channel, i_values, q_values)
         for address, bits in sram_upsets:
             self.sram.upset(address, bits)
+        zeroed = set(dry_channels)
+        if lost_side is not None:
+            zeroed |= set(SIDES[lost_side])
+            result.flags.add((Flag.LEFT_LOST, Flag.RIGHT_LOST)[lost_side])
+        if zeroed and window:
+            result.flags.add(Flag.COUNT)
         channels = []
         for channel in range(params.CHANNELS):
+            if channel in zeroed:
+                channels.append(np.zeros(window, dtype=complex))
+                continue
             i_values, q_values, reads = self.sram.read_channel(half, channel, window)
             for read in reads:
                 result.corrected += read.corrected
@@ -229,6 +244,8 @@ class Chain:
             out_i, out_q = self._line_buffer(formed, line_upsets, result)
 
         header_flags = {f for f in result.flags if f in DEPARTURE_FLAGS}
+        if lost_side is not None and any(lane in start.frames for lane in SIDES[lost_side]):
+            header_flags.discard((Flag.LEFT_LOST, Flag.RIGHT_LOST)[lost_side])
         result.line = Line(pulse_count=header.pulse_count, window=window, log2n=header.log2n,
                            replica=header.replica, weight_set=header.weight_set,
                            live_mask=sum(1 << c for c in range(params.CHANNELS) if live[c]),

@@ -231,3 +231,40 @@ def test_lane_without_a_header_is_left_out_unflagged(built, image):
     line = chain.run_symbols(symbols, image)[0].line
     assert line.live_mask == 0xF7
     assert line.header_flags == 0
+
+
+def starts_of(symbols):
+    frames = [chain.deframe(s, [10 * k for k in range(len(s))]) for s in symbols]
+    return chain.vote(frames, [True] * 8)
+
+
+def test_side_lost_in_the_window_zeroes_its_channels(built, image):
+    sent = intervals(built, 1)
+    symbols = chain.transmit(sent, PERIOD)
+    start = starts_of(symbols)[0]
+    result = chain.Chain(image).interval(start, lost_side=1)
+    line = result.line
+    assert line.live_mask == 0xFF and line.header_flags == 0
+    assert line.flags == 1 << Flag.COUNT | 1 << Flag.RIGHT_LOST
+    out_i, out_q, largest = expected_line(built, *sent[0], live=[c < 4 for c in range(8)])
+    assert np.array_equal(line.out_i, out_i) and np.array_equal(line.out_q, out_q)
+    assert line.largest_exponent == largest
+
+
+def test_dry_passes_enter_as_zeros_with_the_count_flag(built, image):
+    sent = intervals(built, 2)
+    symbols = chain.transmit(sent, PERIOD)
+    starts = starts_of(symbols)
+    model = chain.Chain(image)
+    line = model.interval(starts[0], dry_channels=(0, 1, 4, 5)).line
+    assert line.live_mask == 0xFF and line.header_flags == 0 and line.flags == 1 << Flag.COUNT
+    out_i, out_q, _ = expected_line(built, *sent[0], live=[c % 4 > 1 for c in range(8)])
+    assert np.array_equal(line.out_i, out_i) and np.array_equal(line.out_q, out_q)
+    assert model.interval(starts[1]).line == chain.run_symbols(symbols, image)[1].line
+
+
+def test_a_side_lost_before_the_start_keeps_its_header_flag(built, image):
+    symbols = chain.transmit(intervals(built, 1), PERIOD)
+    start = starts_of([s if lane < 4 else [] for lane, s in enumerate(symbols)])[0]
+    line = chain.Chain(image).interval(start, lost_side=1).line
+    assert line.live_mask == 0x0F and line.header_flags == 1 << Flag.RIGHT_LOST
