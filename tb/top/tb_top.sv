@@ -863,7 +863,8 @@ module tb_top;
         if (k < even.size()) line_data.push_back(even[k]);
         if (k < odd.size()) line_data.push_back(odd[k]);
       end
-      if (line_data.size() < 32 || even.size() != odd.size()) begin
+      // the shortest line (W = 0) is its header, trailer and CRC, 28 bytes
+      if (line_data.size() < 28 || even.size() != odd.size()) begin
         note("line_count", 1'b0, $sformatf("a line of %0d and %0d bytes on the pairs", even.size(), odd.size()));
         continue;
       end
@@ -1105,6 +1106,7 @@ module tb_top;
 `include "tb/top/capture_fifos.svh"
 `include "tb/top/clock_loss.svh"
 `include "tb/top/twiddle_upsets.svh"
+`include "tb/top/reader_hold.svh"
 `ifdef TB_UPSETS
 `include "tb/top/upset_injection.svh"
 `endif
