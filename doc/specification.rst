@@ -1038,8 +1038,9 @@ Testbench                     What it checks
 ``tb/top``                    every line bit-exact or flagged, the FIFO high-water mark of
                               every case, at most 32 samples in the full-length case,
                               each capture side and the SRAM domain reset alone in
-                              mid-window with the FIFO pointers away from zero, and a
-                              code error in one lane's header (``missed_header``)
+                              mid-window with the FIFO pointers away from zero, a
+                              code error in one lane's header (``missed_header``) and a
+                              side's clock lost in mid-window (``carry_side_cut``)
 ============================  ==============================================================
 
 Loss of a capture clock

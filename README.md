@@ -144,7 +144,7 @@ record in `runs/` gives the detail.
 | Copies placed in separate regions | met out of context only; not met in the whole design | out of context every cell inside its rectangle on all four seeds; with the partition the copy check passes on every placed seed of 461990f but none of those placements routed, and the redesigned netlist did not legalise with it (known issue 1); the routed release seeds had 24 errors each | e936c25, `tb/tmr/place.sh`; 117e886 and 3d8757b, `runs/whole-design`; 461990f, `make release` |
 | Whole design fits the LFE5U-85F | met, with 83 % of the flip-flop sites used (known issue 23) | 60,639 LUT4 equivalents, 69,503 flip-flops, 1,687 TRELLIS_DPR16X4, DP16KD 176 (85 %, against the plan's 166, known issue 18), MULT18X18D 138 (88 %); 3d8757b, before the lane check copies: 56,392 LUT4 equivalents and 64,665 flip-flops; 461990f: 53,679 LUT4 equivalents, DP16KD 206, bitstream 1,880,501 bytes compressed (seed 1) | e5034a2, `make synth` in `.ci/run`; 3d8757b, `make synth`; 461990f, `make release`, `runs/release` |
 | Every clock met after place and route, on four seeds | not met (known issue 1) | the redesigned netlist (3d8757b) did not legalise with the static placer and was placed on one seed by the heap placer without regions, and its routing had not converged when this state landed (`runs/whole-design`); at 461990f all four seeds routed against the real targets with no hold violation; seeds 1 / 2 / 3 / 4: processing 83.5 / 75.7 / 80.1 / 83.2 MHz against 100, SRAM 75.1 / 81.3 / 79.8 / 83.2 against 150, right capture word 92.1 / 89.8 / 95.4 / 92.6 and left 77.1 / 83.8 / 82.9 / 88.5 against 120, output word 97.1 / 96.9 / 102.4 / 95.5 against 100 (met on seed 3), control 56.6 / 66.5 / 57.3 / 64.7 against 55 (met), both edge clocks met on every seed; netlist and routed configurations byte for byte those of 93b94ba | 461990f, `make release` (`make pnr SEEDS="1 2 3 4"` with `--timing-allow-fail`), `runs/release`, `runs/whole-design` |
-| Every beam line bit-exact at the top level | met in simulation, apart from the carry cases (known issue 25) | CI cases (`tb/top/run.sh short`, twelve cases of at most three intervals and missed_header of four): 154 passed, 0 failed; the full-length long run (short, resets, capture_resets, weights, clock_loss, clock_loss_left) 114 passed, 0 failed at db87473; pointers (the three pointer upsets of 461990f, five lane register flips and four link word flips, each flagged line and every other line bit-exact): 47 passed, 0 failed at ea18530, and its planted case with a flag left out of the expectation fails as it must; at 461990f, short (short, resets, weights, clock_loss, clock_loss_left, scrub, smoke): 110 passed, 0 failed, no listed miss left, also with the framer's new rule and counts (ec540ec: resets, clock_loss and clock_loss_left ran past the 1,800 s limit on a machine at a load of about 28 and passed when run again from the same build with 4,000 s, about 1,550 s each); full and modes (four 6,000- and two 6,600-sample lines at 8,192 points and 2 kHz, five mode changes): 30 passed, 0 failed; modes alone 15 passed; pointers 17 passed | e5034a2, `.ci/run`; db87473, `JOBS=6 bash tb/top/run.sh long`; ea18530, `JOBS=3 TOP_LIMIT=3600 bash tb/top/run.sh pointers` and `pointers_planted`; 461990f, `make release` (`make test`, `tb/top/run.sh full`, `modes`, `pointers`); 0bac61e, `JOBS=3 bash tb/top/run.sh short`; `runs/release` |
+| Every beam line bit-exact at the top level | met in simulation, apart from the carry cases (known issue 25) | CI cases (`tb/top/run.sh short`, twelve cases of at most three intervals and missed_header of four): 154 passed, 0 failed; the full-length long run (short, resets, capture_resets, weights, clock_loss, clock_loss_left) 114 passed, 0 failed at db87473; pointers (the three pointer upsets of 461990f, five lane register flips and four link word flips, each flagged line and every other line bit-exact): 47 passed, 0 failed at ea18530, and its planted case with a flag left out of the expectation fails as it must; at 461990f, short (short, resets, weights, clock_loss, clock_loss_left, scrub, smoke): 110 passed, 0 failed, no listed miss left, also with the framer's new rule and counts (ec540ec: resets, clock_loss and clock_loss_left ran past the 1,800 s limit on a machine at a load of about 28 and passed when run again from the same build with 4,000 s, about 1,550 s each); full and modes (four 6,000- and two 6,600-sample lines at 8,192 points and 2 kHz, five mode changes): 30 passed, 0 failed; modes alone 15 passed; pointers 17 passed; short with the three carry cases at 01e979e: 178 passed, 11 failed, exactly their listed misses (known issue 25) | e5034a2, `.ci/run`; db87473, `JOBS=6 bash tb/top/run.sh long`; ea18530, `JOBS=3 TOP_LIMIT=3600 bash tb/top/run.sh pointers` and `pointers_planted`; 461990f, `make release` (`make test`, `tb/top/run.sh full`, `modes`, `pointers`); 0bac61e, `JOBS=3 bash tb/top/run.sh short`; `runs/release`; 01e979e, `JOBS=3 bash tb/top/run.sh short` |
 | Departure at constant latency | met in simulation | 950.35 to 950.38 us after the interval start, spread at most 25.6 ns in every short case and 19.9 ns in the full case, measured from the start corrected by the side offset while a side is lost; against the lost side's own timing a stale offset would move it by about 25 ns an interval of loss (known issue 4) | 461990f, `make release` (`make test`, `tb/top/run.sh full`); 4e55b57, `runs/top-sim/clockloss.md` |
 | SRAM bus load at most 70 % | met in simulation | 48.0 % of the data halves an interval at 6,000 samples, 52.8 % at 6,600, 69.6 % over the worst 10 us in the full case and 69.5 % in the prefetch case (W = 3,500 to 6,000, prefetch low-water marks 1,109, 712 and 450 samples, no dry cycle); 461990f: 48.0 %, 52.8 % and 69.8 % | cf18a29, `JOBS=3 bash tb/top/run.sh full` (full, modes, prefetch: 48 passed, 0 failed); 461990f, `make release`, `runs/release` |
 | Rates: eight lanes at 16 MS/s, 2 kHz, 384 Mb/s out | met in simulation | 2000.1 Hz, 384.0 Mb/s of payload at 6,000 samples (422.4 at 6,600); capture writes of a window take 15.94 to 15.97 MS/s a channel from first to last write, against 16.036 to 16.053 measured at 461990f (known issue 24) | cf18a29, `tb/top/run.sh full`; 461990f, `make release`, `runs/release` |
