@@ -345,3 +345,13 @@ These are open, each with its cause. A failing test stays in its testbench as a 
     fault lines of the four header cases of `tb/top/run.sh short` fail and are listed
     misses, and the valid lines after them are bit-exact (`JOBS=3 bash tb/top/run.sh
     short` at 9060106: 194 passed, 4 failed, all four listed).
+26. A lane reader owes a block for every pass that ends without its last sample and
+    keeps the debt until the next interval's pass 0, after the corner turn has begun
+    to fill the prefetch FIFOs with that interval, and the read start waits for a
+    last sample from every live channel, even one that a capture side's reset has
+    cut. A side lost in mid-window, a window of zero samples or a reader held past the
+    next stage request therefore spoils the lines after its own. The top-level cases
+    carry_side_cut, carry_empty_window and carry_held_reader fail on it and stand as
+    listed misses. The header-fault line of carry_empty_window also fails on its own:
+    the lanes report exponent 6 for its all-zero passes at 2,048 points, where the
+    model gives 0, and the specification does not say which is right.
