@@ -335,8 +335,12 @@ hits. A capture FIFO restarts with each first sample, which it keeps (``async_fi
 takes the word offered with ``write_clear``). The prefetch FIFOs, the readers' word
 buffers and counts and the stager's word buffer restart when the stage request for
 the next interval arrives, and that request restarts a reader that is still busy,
-because on the fixed schedule a reader has finished 10,700 cycles earlier. The beam
-reader, its staging FIFO and, when empty, the output FIFO restart at the departure.
+because on the fixed schedule a reader has finished 10,700 cycles earlier. A pass that
+ends without its last sample (the lane starved) leaves the rest of its block to be
+dropped as it arrives, so that the next pass starts on its own first sample. The
+stage request also clears that debt and closes any open pass window on the lane
+side, so no interval inherits it, whatever its W. The beam reader, its staging FIFO
+and, when empty, the output FIFO restart at the departure.
 The side packers' output queues start over whenever they are empty.
 
 The checks that find a spoiled line are these. The writer compares the place of each
@@ -964,7 +968,17 @@ The link keeps the words it holds. The writer drops every word of a side whose
 words of a link and its intake register take to drain. While the level is high the writer closes the side's
 channels that have not finished their frame and lets them follow the latest
 descriptor, so their next first word starts a provisional frame for the next
-interval, and the packer's groups start again at that first sample. A reset of the
+interval, and the packer's groups start again at that first sample. A channel whose
+last finished frame is older than the descriptor at the start of the level is closed
+too, because that frame would otherwise pass as the descriptor's. A live channel
+that a side reset has closed after its interval's descriptor arrived, and that has
+opened no frame since, is cut. The lane readers do not wait for a cut channel: once
+it is seen before the interval's reads start, it leaves the interval's live set, its
+passes read as zeros and the read report sets the count flag. Once started, the
+reads run to their end whatever the writer does next, because every word they read
+is already in the SRAM. For example, a side reset 30 us into a window of 1,500
+samples leaves that line with the other side's channels as captured, the reset
+side's channels zero and the count flag. A reset of the
 SRAM domain alone resets the packers, the links and the writer and holds the write
 sides of all eight FIFOs in the same way.
 
@@ -1031,7 +1045,9 @@ Testbench                     What it checks
                               known, a FIFO pointer upset, a channel that misses one frame
                               and one that misses two in a row
 ``tb/sram``, corner turn      the same with the arbiter and the SRAM model, rule O2 with
-                              the lanes held, the domain resets, and a data, a lane and a
+                              the lanes held, the domain resets, a side reset in
+                              mid-window, between a descriptor and its window and during a
+                              held read of the interval before, and a data, a lane and a
                               count bit flipped in a packer's queue and in the middle link
                               slice: the data flips corrected and counted with the line
                               bit-exact, the others dropped with the count flag
@@ -1056,6 +1072,13 @@ the first whole frame comes by the seventh interval start after the return, insi
 the ten that the specification allows. A loss during the hold or during the search
 starts the hold again from the next return.
 
+The loss resets the side's capture domain, so a clock that stops inside a window
+cuts the side's channels of that interval as a side reset does (see "Reset of a
+capture side and its FIFOs"). That line keeps the other side's channels as captured,
+has the lost side's channels zero and carries the count flag. Its header came with
+both sides, so it has no lost flag. The lost flag starts with the first interval
+whose header the side misses.
+
 Reset of one clock domain
 -------------------------
 
@@ -1072,8 +1095,8 @@ Capture side   The side's lanes return to training and drop the frame in
                progress. The side's capture FIFOs and packer are held in reset with
                them and released in order (see "Capture to SRAM"). Its channels
                follow the latest descriptor and rejoin at the next interval start,
-               so the interval in flight carries the count flag on the channels it
-               lost.
+               so the interval in flight reads the channels it lost as zeros and
+               carries the count flag.
 SRAM           The arbiter, scrubber, staging, readers, writer, side packers and
                links restart, and every capture FIFO is emptied with its write side
                held until its read side is released. Host writes not yet issued are
@@ -2944,8 +2967,9 @@ stated against it, and then the priority list.
        interval's line carries the count flag.
    * - O3
      - The lanes start to read an interval only after capture has issued that
-       interval's last write. If this wait empties a prefetch FIFO, the lane flags
-       the line as for any other underrun.
+       interval's last write on every live channel that a side reset has not cut.
+       If this wait empties a prefetch FIFO, the lane flags the line as for any
+       other underrun.
    * - H1
      - A library read (staging, host or scrub) is not granted in the two cycles
        after a library write (host or scrub write-back) is issued, whatever the two

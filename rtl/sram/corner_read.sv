@@ -2,13 +2,12 @@
 //
 // Pass p reads channel p into lane 0 and channel p + 4 into lane 1, group by group
 // from the interval's SRAM half, once capture has issued the interval's last write
-// on every live channel. Each lane is a requester of its own with two offers, and it
-// loads a read only while its prefetch FIFO can take every sample on its way and
-// while a bus credit, shared with capture and grown by 11/16 of a word a cycle,
-// covers it. Every start empties the
-// FIFOs and restarts the readers, and on the lane side each pass must run from a
-// first to a last sample exactly W samples apart, or its samples are handed on as
-// errors.
+// on every live channel that no side reset has cut. Each lane is a requester of its
+// own with two offers, and it loads a read only while its prefetch FIFO can take every
+// sample on its way and while a bus credit, shared with capture and grown by 11/16 of
+// a word a cycle, covers it. Every start empties the FIFOs and restarts the readers,
+// and on the lane side each pass must run from a first to a last sample exactly W
+// samples apart, or its samples are handed on as errors.
 
 // Icarus cannot declare an automatic variable in a procedural block, so it gets
 // static ones, which act the same here because each is written before it is read.
@@ -42,10 +41,12 @@ module corner_read
   output logic                       read_half,
   output logic [1:0]                 read_interval,
   output logic                       double_error,
+  output logic                       frames_cut,
 
   input  logic [CHANNELS-1:0]        channel_open,
   input  logic [1:0]                 channel_interval [CHANNELS],
   input  logic [CHANNELS-1:0]        channel_done,
+  input  logic [CHANNELS-1:0]        channel_cut,
   input  logic                       capture_issued,
 
   output logic [1:0]                 read_offer [LANES],
@@ -80,14 +81,12 @@ module corner_read
       interval     <= '0;
       half         <= 1'b0;
       penultimate  <= '0;
-      live         <= '0;
       words_needed <= '0;
       last_word    <= '0;
     end else if (start) begin
       interval     <= start_interval;
       half         <= start_half;
       penultimate  <= start_window - 13'd2;
-      live         <= start_live;
       words_needed <= 12'((({2'b0, start_window, 1'b0} + 16'(start_window)) + 16'd7) >> 3);
       last_word    <= 12'((({2'b0, start_window, 1'b0} + 16'(start_window)) + 16'd7) >> 3) - 12'd1;
     end
@@ -105,7 +104,9 @@ module corner_read
   // one. The packer's queue and the writer's offers may still hold the last words then,
   // so the reads wait until the answer has held for SETTLE_CYCLES, by which time every
   // one of them has been issued (O3). Cleared at the start so that the old interval's
-  // answer is never used.
+  // answer is never used. Once given, the answer holds to the next start, because a
+  // side reset or a false first sample can change the writer's state behind a read
+  // whose words are all in the SRAM.
   // The answer is registered before the count, which only delays the reads a cycle.
   localparam int SETTLE_BITS = $clog2(SETTLE_CYCLES);
   logic captured, captured_held, read_allowed;
@@ -120,7 +121,31 @@ module corner_read
       captured_held <= captured && !start;
       if (start || !captured_held)   settle <= '0;
       else if (!settle[SETTLE_BITS]) settle <= settle + 1'b1;
-      read_allowed <= settle[SETTLE_BITS] && captured_held && !start;
+      read_allowed <= !start && (read_allowed || (settle[SETTLE_BITS] && captured_held));
+    end
+
+  // A channel that a side reset closed in this interval or a later one never
+  // finishes this interval's frame, so until the reads are allowed it leaves the
+  // live set. Its passes then read as zeros and the line carries the count flag.
+  logic [CHANNELS-1:0] cut;
+
+  always_comb
+    for (int channel = 0; channel < CHANNELS; channel++) begin
+      `AUTOMATIC logic [1:0] ahead;
+      ahead = channel_interval[channel] - interval;
+      cut[channel] = channel_cut[channel] && ahead != 2'd3;
+    end
+
+  always_ff @(posedge clock or posedge reset)
+    if (reset) begin
+      live       <= '0;
+      frames_cut <= 1'b0;
+    end else if (start) begin
+      live       <= start_live;
+      frames_cut <= 1'b0;
+    end else if (!read_allowed) begin
+      live       <= live & ~cut;
+      frames_cut <= frames_cut || (live & cut) != '0;
     end
 
   always_comb begin
@@ -300,6 +325,8 @@ module corner_read
       end else if (pass_end[lane]) begin
         unpack_dead <= !live[{1'(lane), pass[lane] + 2'd1}];
         if (pass[lane] == 2'd3) unpack_idle <= 1'b1;
+      end else if (!read_allowed && !live[{1'(lane), pass[lane]}]) begin
+        unpack_dead <= 1'b1;
       end
 
     assign unpack_active = !unpack_idle;
@@ -333,6 +360,8 @@ module corner_read
             next_word[lane]  <= '0;
             issue_done[lane] <= words_needed == 0;
             if (pass[lane] == 2'd3) active[lane] <= 1'b0;
+          end else if (!read_allowed && !live[{1'(lane), pass[lane]}]) begin
+            lane_live[lane]  <= 1'b0;
           end
         end
         in_flight[lane] <= start ? '0 : (BUFFER_BITS+1)'(up_down(16'(in_flight[lane]), issued,

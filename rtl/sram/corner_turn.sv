@@ -135,7 +135,7 @@ module corner_turn
     .clock(control_clock), .reset(control_reset), .in(host_pending), .out(host_busy));
 
   // capture writes
-  logic [CHANNELS-1:0] channel_open, channel_done, channel_parity, channel_overflow;
+  logic [CHANNELS-1:0] channel_open, channel_done, channel_parity, channel_overflow, channel_cut;
   logic [CHANNELS-1:0] previous_parity, previous_overflow;
   logic [1:0]  channel_interval [CHANNELS];
   logic [1:0]  previous_interval [CHANNELS];
@@ -167,7 +167,7 @@ module corner_turn
     .write_request(capture_request), .write_grant(capture_grant),
     .write_address(capture_address), .write_word(capture_word_coded),
     .channel_open, .channel_interval, .channel_done, .channel_parity, .channel_overflow,
-    .previous_interval, .previous_parity, .previous_overflow);
+    .channel_cut, .previous_interval, .previous_parity, .previous_overflow);
 
   // The writer's two offers. The writer's grant only moves its boundary word into
   // them, and the arbiter's registered grant issues offer 0.
@@ -191,7 +191,7 @@ module corner_turn
   logic stage_take, stage_response;
   logic [SRAM_ADDR_BITS-1:0] lane_address [LANES];
   logic [SRAM_ADDR_BITS-1:0] stage_address;
-  logic read_double;
+  logic read_double, read_cut;
   logic stage_write;
   logic [12:0] stage_bin;
   logic [31:0] stage_bin_data;
@@ -237,8 +237,8 @@ module corner_turn
     .start(read_start_copy), .start_interval(stage_held.pulse_count[1:0]),
     .start_half(stage_held.half), .start_window(stage_held.window),
     .start_live(stage_held.channel_live), .busy(read_busy), .read_half, .read_interval,
-    .double_error(read_double),
-    .channel_open, .channel_interval, .channel_done, .capture_issued,
+    .double_error(read_double), .frames_cut(read_cut),
+    .channel_open, .channel_interval, .channel_done, .channel_cut, .capture_issued,
     .read_offer(lane_offer), .read_address(lane_address), .read_take(lane_take),
     .response_valid(lane_response), .response_data, .response_double,
     .lane_clock(processing_clock), .lane_reset(processing_reset),
@@ -315,7 +315,7 @@ module corner_turn
         flags = '0;
         flags[FLAG_SRAM_DOUBLE] = read_double;
         flags[FLAG_PARITY]      = parity_kept | parity_any;
-        flags[FLAG_COUNT]       = overflow_kept | overflow_any;
+        flags[FLAG_COUNT]       = overflow_kept | overflow_any | read_cut;
         report_pending <= 1'b1;
         report_held    <= {read_pulse_count, flags};
       end

@@ -57,6 +57,7 @@ module corner_write
   output logic [CHANNELS-1:0]        channel_done,
   output logic [CHANNELS-1:0]        channel_parity,
   output logic [CHANNELS-1:0]        channel_overflow,
+  output logic [CHANNELS-1:0]        channel_cut,
 
   // the same flags of each channel's interval before the current one
   output logic [1:0]                 previous_interval [CHANNELS],
@@ -174,6 +175,7 @@ module corner_write
       assign channel_done[BASE + lane]      = frame_done[lane] && !outstanding[lane];
       assign channel_parity[BASE + lane]    = parity[lane];
       assign channel_overflow[BASE + lane]  = overflow[lane];
+      assign channel_cut[BASE + lane]       = rejoining[lane] && !open[lane];
       assign previous_interval[BASE + lane] = previous_number[lane];
       assign previous_parity[BASE + lane]   = previous_parity_flag[lane];
       assign previous_overflow[BASE + lane] = previous_overflow_flag[lane];
@@ -329,6 +331,13 @@ module corner_write
         end
       end
 
+    // side in reset a cycle before
+    logic held_before;
+
+    always_ff @(posedge clock or posedge reset)
+      if (reset) held_before <= 1'b0;
+      else       held_before <= side_held[side];
+
     // decided word, with the check bits that the packer gave it
     always_ff @(posedge clock)
       if (!decided_valid[side]) begin
@@ -474,13 +483,16 @@ module corner_write
 
           // A side in reset closes its unfinished channels, and they follow the latest
           // descriptor, so that their next frame waits for a new interval instead of
-          // taking the one they missed.
+          // taking the one they missed. A channel whose finished frame is older than
+          // the descriptor at the start of the reset is closed too, or it would pass as
+          // done for that descriptor. Later descriptors leave a finished frame open.
           if (side_held[side]) begin
             now_pending       = 1'b0;
             writing[index]   <= 1'b0;
             rejoining[index] <= described;
             number[index]    <= interval_count;
-            if (!frame_done[index]) open[index] <= 1'b0;
+            if (!frame_done[index] || (!held_before && number[index] != interval_count))
+              open[index] <= 1'b0;
           end
 
           // a last word counts as issued a cycle after its grant

@@ -272,7 +272,6 @@ module dbf_top
 
   // sequencing in the processing domain
   logic        lane_pass_start;
-  logic [1:0]  lane_pass_index;
   logic [3:0]  lane_log2n;
   logic [12:0] lane_window;
   logic [1:0]  beam_pass;
@@ -292,9 +291,15 @@ module dbf_top
     .pass_start, .pass_index, .pass_interval,
     .stage_valid, .stage_interval, .stage_ready, .staged_valid, .staged_interval, .weight_hold,
     .replica_reading, .weights_reading,
-    .lane_pass_start, .lane_pass_index, .lane_log2n, .lane_window, .lane_first (lane_first[0]),
+    .lane_pass_start, .lane_pass_index (), .lane_log2n, .lane_window, .lane_first (lane_first[0]),
     .beam_pass, .beam_line_start, .beam_interval
   );
+
+  // The stage request restarts the readers and empties the prefetch FIFOs, so it
+  // starts every interval's reading on the lane side too.
+  logic interval_read_start;
+
+  assign interval_read_start = stage_valid && stage_ready;
 
   // compression lanes, each with its own FIFO reader
   for (genvar lane = 0; lane < LANES; lane++) begin : compression
@@ -303,14 +308,14 @@ module dbf_top
     // error, so the lane flags its line.
     //
     // A pass whose read window closes before it has taken the last sample of its
-    // block (the lane starved) leaves that block's rest in the FIFO. We drop it up to
-    // its last sample, so that the next pass starts on its own first sample instead of
-    // every later pass reading the wrong channel. Blocks lost to an SRAM reset never
-    // arrive, so the debt is cleared at every interval's first pass, which instead
-    // drops whatever precedes a first sample.
+    // block (the lane starved) leaves that block's rest to arrive later. We drop it up
+    // to its last sample, so that the next pass starts on its own first sample instead
+    // of every later pass reading the wrong channel. The debt and any open window end
+    // at the stage request, because the FIFO is emptied then and the next interval's
+    // samples follow within microseconds, long before its first pass.
     logic [13:0] window_count;
     logic [2:0]  blocks_owed;
-    logic        took_last, seek_first, drop, drop_last, skip;
+    logic        took_last, drop, drop_last;
 
     // Icarus cannot select a field of an indexed array element, so it reads
     // the FIFO word's fields from a copy.
@@ -322,11 +327,10 @@ module dbf_top
 `define PREFETCH(field) prefetch_word[lane].field
 `endif
 
-    assign skip      = blocks_owed != 3'd0 || (seek_first && !`PREFETCH(first));
-    assign drop      = skip && prefetch_valid[lane];
+    assign drop      = blocks_owed != 3'd0 && prefetch_valid[lane];
     assign drop_last = drop && `PREFETCH(last);
 
-    assign lane_sample_empty[lane] = !prefetch_valid[lane] || skip;
+    assign lane_sample_empty[lane] = !prefetch_valid[lane] || blocks_owed != 3'd0;
     assign prefetch_ready[lane]    = lane_sample_read[lane] || drop;
 
     always_ff @(posedge processing_clock or posedge processing_reset)
@@ -334,13 +338,15 @@ module dbf_top
         window_count <= '0;
         took_last    <= 1'b1;
         blocks_owed  <= '0;
-        seek_first   <= 1'b0;
       end else begin
         `AUTOMATIC logic owe;
         owe = 1'b0;
         if (lane_pass_start) begin
           window_count <= 14'(lane_window) + 14'd1;
           took_last    <= 1'b0;
+        end else if (interval_read_start) begin
+          window_count <= '0;
+          took_last    <= 1'b1;
         end else if (window_count != '0) begin
           window_count <= window_count - 14'd1;
           owe = window_count == 14'd1 && !took_last;
@@ -348,14 +354,10 @@ module dbf_top
         if (lane_sample_read[lane] && `PREFETCH(last))
           took_last <= 1'b1;
 
-        if (lane_pass_start && lane_pass_index == 2'd0) begin
+        if (interval_read_start)
           blocks_owed <= '0;
-          seek_first  <= 1'b1;
-        end else begin
-          blocks_owed <= blocks_owed + 3'(owe) - 3'(drop_last && blocks_owed != 3'd0);
-          if (prefetch_valid[lane] && `PREFETCH(first) && blocks_owed == 3'd0)
-            seek_first <= 1'b0;
-        end
+        else
+          blocks_owed <= blocks_owed + 3'(owe) - 3'(drop_last);
       end
 
     always_ff @(posedge processing_clock)

@@ -459,15 +459,12 @@ module tb_corner_turn;
     wait (reset_step);
     overflow_allowed = 1;
 
-    // capture side 0 in mid-window, a sample in the first word clock after its reset,
-    // then the next window as soon as the FIFOs take samples
+    // Capture side 0 in mid-window and a sample in the first word clock after its
+    // reset. The read must not wait for the cut channels, which read as zeros with the
+    // count flag, and the next window follows as soon as the FIFOs take samples.
     start_capture(7, 500);
-    #(10_000);
-    @(negedge capture_clock[0]) capture_reset[0] = 1;
-    wait (!capture_go[0] && !capture_go[1]);
-    @(negedge capture_clock[0]);
-    capture_reset[0] = 0;
-    first_access(0);
+    reset_in_window(0);
+    read_back(7, 500, 8'hFF, 1, 8'h0F);
     send_interval(8, 0, 200);
     pulse_number = 8;
     window_length = 200;
@@ -476,6 +473,38 @@ module tb_corner_turn;
     #(200 * 70);
     read_back(8, 200, 8'hFF, 0);
     $display("reset: capture side 0 alone, next interval bit-exact");
+
+    // Capture side 1 after its descriptor and before its window. Its frames wait for
+    // the next descriptor, so E-H of this interval are cut although their last frames
+    // were whole.
+    send_interval(21, 1, 300);
+    @(negedge capture_clock[1]) capture_reset[1] = 1;
+    #(300);
+    @(negedge capture_clock[1]) capture_reset[1] = 0;
+    first_access(1);
+    pulse_number = 21;
+    window_length = 300;
+    capture_go[0] = 1;
+    capture_go[1] = 1;
+    #(300 * 70);
+    read_back(21, 300, 8'hFF, 1, 8'hF0);
+    run_interval(22, 200, 8'hFF);
+    $display("reset: capture side 1 between descriptor and window, next interval bit-exact");
+
+    // Capture side 1 in the next window while the lanes hold the read of this one.
+    // The read has all its words and must go on whole.
+    start_capture(23, 1000);
+    #(1000 * 70);
+    lanes_hold = 1;
+    fork read_back(23, 1000, 8'hFF, 0); join_none
+    #(20_000);
+    start_capture(24, 500);
+    reset_in_window(1);
+    if (!dut.read_busy) fail("the read was not held through the side reset");
+    lanes_hold = 0;
+    wait fork;
+    read_back(24, 500, 8'hFF, 1, 8'hF0);
+    $display("reset: capture side 1 during a held read, the read whole");
 
     // SRAM domain in mid-window, the next descriptor sent while it is in reset
     start_capture(9, 500);
@@ -594,6 +623,16 @@ module tb_corner_turn;
     if (capture_ready[side * 4 +: 4] != 4'hF) fail($sformatf("side %0d FIFOs not released", side));
   endtask
 
+  // a side reset 10 us into the window, held to its end
+  task automatic reset_in_window(input int side);
+    #(10_000);
+    @(negedge capture_clock[side]) capture_reset[side] = 1;
+    wait (!capture_go[0] && !capture_go[1]);
+    @(negedge capture_clock[side]);
+    capture_reset[side] = 0;
+    first_access(side);
+  endtask
+
   // The descriptor comes before the samples, or late_ns after the first of them,
   // as the control unit sends it.
   task automatic start_capture(input int pulse, input int window, input int late_ns = -1);
@@ -609,13 +648,14 @@ module tb_corner_turn;
     end
   endtask
 
+  // Channels in cut lost their frame to a side reset and must read as zeros.
   task automatic read_back(input int pulse, input int window, input logic [7:0] live,
-                           input bit expect_flags);
+                           input bit expect_flags, input logic [7:0] cut = '0);
     staged_before = staged_count;
     reports_before = report_count;
     check_pulse = pulse;
     check_window = window;
-    live_mask = live;
+    live_mask = live & ~cut;
     lane_samples[0] = 0; lane_samples[1] = 0;
     lane_pass[0] = 0; lane_pass[1] = 0;
     send_stage(pulse, pulse % 2, window, live);
