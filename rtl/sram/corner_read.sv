@@ -109,8 +109,10 @@ module corner_read
   // whose words are all in the SRAM.
   // The answer is registered before the count, which only delays the reads a cycle.
   localparam int SETTLE_BITS = $clog2(SETTLE_CYCLES);
-  logic captured, captured_held, read_allowed;
+  logic captured, captured_held, allow, read_allowed;
   logic [SETTLE_BITS:0] settle;
+
+  assign allow = settle[SETTLE_BITS] && captured_held;
 
   always_ff @(posedge clock or posedge reset)
     if (reset) begin
@@ -121,12 +123,14 @@ module corner_read
       captured_held <= captured && !start;
       if (start || !captured_held)   settle <= '0;
       else if (!settle[SETTLE_BITS]) settle <= settle + 1'b1;
-      read_allowed <= !start && (read_allowed || (settle[SETTLE_BITS] && captured_held));
+      read_allowed <= !start && (read_allowed || allow);
     end
 
-  // A channel that a side reset closed in this interval or a later one never
-  // finishes this interval's frame, so until the reads are allowed it leaves the
-  // live set. Its passes then read as zeros and the line carries the count flag.
+  // A channel that a side reset closed after this interval's descriptor, and that
+  // has opened no frame since, never finishes this interval's frame. Until the reads
+  // are allowed it leaves the live set, so its passes read as zeros and the line
+  // carries the count flag. The set is frozen a cycle before the reads start, so
+  // that the pass flags below follow it in time.
   logic [CHANNELS-1:0] cut;
 
   always_comb
@@ -143,7 +147,7 @@ module corner_read
     end else if (start) begin
       live       <= start_live;
       frames_cut <= 1'b0;
-    end else if (!read_allowed) begin
+    end else if (!read_allowed && !allow) begin
       live       <= live & ~cut;
       frames_cut <= frames_cut || (live & cut) != '0;
     end
