@@ -75,8 +75,10 @@ Unlisted bits are 0.
 Bit  Flag                Set when
 ===  ==================  =====================================================================
 0    wrap                ``W + L - 1 > N``
-1    left lost           no lane of A-D is in the agreeing set
-2    right lost          no lane of E-H is in the agreeing set
+1    left lost           no lane of A-D is in the agreeing set, or (trailer only) a reset
+                         or clock loss of the left side cut the frames of live channels
+2    right lost          no lane of E-H is in the agreeing set, or (trailer only) a reset
+                         or clock loss of the right side cut the frames of live channels
 3    lane disagree       a counted lane delivered a header but is not in the agreeing set
 4    not staged          the replica or weights were not staged in time, or staging was cut
 5    SRAM double         a word of the interval or of its library entries had a double error

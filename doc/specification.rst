@@ -972,13 +972,14 @@ interval, and the packer's groups start again at that first sample. A channel wh
 last finished frame is older than the descriptor at the start of the level is closed
 too, because that frame would otherwise pass as the descriptor's. A live channel
 that a side reset has closed after its interval's descriptor arrived, and that has
-opened no frame since, is cut. The lane readers do not wait for a cut channel: once
+opened no frame since, is cut. The lane readers do not wait for a cut channel. Once
 it is seen before the interval's reads start, it leaves the interval's live set, its
-passes read as zeros and the read report sets the count flag. Once started, the
-reads run to their end whatever the writer does next, because every word they read
-is already in the SRAM. For example, a side reset 30 us into a window of 1,500
-samples leaves that line with the other side's channels as captured, the reset
-side's channels zero and the count flag. A reset of the
+passes read as zeros, and the read report sets the count flag and the side's lost
+flag, which reach the line's trailer. Once started, the reads run to their end
+whatever the writer does next, because every word they read is already in the SRAM.
+For example, a side reset 30 us into a window of 1,500 samples leaves that line with
+the other side's channels as captured, the reset side's channels zero, and the count
+and lost flags in its trailer. A reset of the
 SRAM domain alone resets the packers, the links and the writer and holds the write
 sides of all eight FIFOs in the same way.
 
@@ -1075,9 +1076,10 @@ starts the hold again from the next return.
 The loss resets the side's capture domain, so a clock that stops inside a window
 cuts the side's channels of that interval as a side reset does (see "Reset of a
 capture side and its FIFOs"). That line keeps the other side's channels as captured,
-has the lost side's channels zero and carries the count flag. Its header came with
-both sides, so it has no lost flag. The lost flag starts with the first interval
-whose header the side misses.
+has the lost side's channels zero and carries the count flag and the side's lost flag
+in its trailer. Its header came with both sides, so the header's live mask and flags
+are those of its descriptor, and the header's lost flag starts with the first
+interval whose header the side misses.
 
 Reset of one clock domain
 -------------------------
@@ -1096,7 +1098,7 @@ Capture side   The side's lanes return to training and drop the frame in
                them and released in order (see "Capture to SRAM"). Its channels
                follow the latest descriptor and rejoin at the next interval start,
                so the interval in flight reads the channels it lost as zeros and
-               carries the count flag.
+               carries the count flag and the side's lost flag in its trailer.
 SRAM           The arbiter, scrubber, staging, readers, writer, side packers and
                links restart, and every capture FIFO is emptied with its write side
                held until its read side is released. Host writes not yet issued are

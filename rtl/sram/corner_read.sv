@@ -41,7 +41,7 @@ module corner_read
   output logic                       read_half,
   output logic [1:0]                 read_interval,
   output logic                       double_error,
-  output logic                       frames_cut,
+  output logic [1:0]                 frames_cut,
 
   input  logic [CHANNELS-1:0]        channel_open,
   input  logic [1:0]                 channel_interval [CHANNELS],
@@ -66,8 +66,9 @@ module corner_read
   input  logic [LANES-1:0]           prefetch_ready
 );
 
-  localparam int COUNT_BITS  = $clog2(PREFETCH_DEPTH) + 1;
-  localparam int BUFFER_BITS = $clog2(BUFFER_WORDS);
+  localparam int COUNT_BITS    = $clog2(PREFETCH_DEPTH) + 1;
+  localparam int SIDE_CHANNELS = CHANNELS / 2;
+  localparam int BUFFER_BITS   = $clog2(BUFFER_WORDS);
 
   // interval being read
   logic [1:0]          interval;
@@ -128,9 +129,9 @@ module corner_read
 
   // A channel that a side reset closed after this interval's descriptor, and that
   // has opened no frame since, never finishes this interval's frame. Until the reads
-  // are allowed it leaves the live set, so its passes read as zeros and the line
-  // carries the count flag. The set is frozen a cycle before the reads start, so
-  // that the pass flags below follow it in time.
+  // are allowed it leaves the live set, so its passes read as zeros, and its side is
+  // reported. The set is frozen a cycle before the reads start, so that the pass
+  // flags below follow it in time.
   logic [CHANNELS-1:0] cut;
 
   always_comb
@@ -143,13 +144,15 @@ module corner_read
   always_ff @(posedge clock or posedge reset)
     if (reset) begin
       live       <= '0;
-      frames_cut <= 1'b0;
+      frames_cut <= '0;
     end else if (start) begin
       live       <= start_live;
-      frames_cut <= 1'b0;
+      frames_cut <= '0;
     end else if (!read_allowed && !allow) begin
       live       <= live & ~cut;
-      frames_cut <= frames_cut || (live & cut) != '0;
+      for (int side = 0; side < 2; side++)
+        if ((live[side * SIDE_CHANNELS +: SIDE_CHANNELS] & cut[side * SIDE_CHANNELS +: SIDE_CHANNELS]) != '0)
+          frames_cut[side] <= 1'b1;
     end
 
   always_comb begin

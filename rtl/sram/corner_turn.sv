@@ -191,7 +191,8 @@ module corner_turn
   logic stage_take, stage_response;
   logic [SRAM_ADDR_BITS-1:0] lane_address [LANES];
   logic [SRAM_ADDR_BITS-1:0] stage_address;
-  logic read_double, read_cut;
+  logic       read_double;
+  logic [1:0] read_cut;
   logic stage_write;
   logic [12:0] stage_bin;
   logic [31:0] stage_bin_data;
@@ -315,7 +316,9 @@ module corner_turn
         flags = '0;
         flags[FLAG_SRAM_DOUBLE] = read_double;
         flags[FLAG_PARITY]      = parity_kept | parity_any;
-        flags[FLAG_COUNT]       = overflow_kept | overflow_any | read_cut;
+        flags[FLAG_COUNT]       = overflow_kept | overflow_any | |read_cut;
+        flags[FLAG_LEFT_LOST]   = read_cut[0];
+        flags[FLAG_RIGHT_LOST]  = read_cut[1];
         report_pending <= 1'b1;
         report_held    <= {read_pulse_count, flags};
       end

@@ -648,7 +648,8 @@ module tb_corner_turn;
     end
   endtask
 
-  // Channels in cut lost their frame to a side reset and must read as zeros.
+  // Channels in cut lost their frame to a side reset and must read as zeros, with
+  // their side's lost flag.
   task automatic read_back(input int pulse, input int window, input logic [7:0] live,
                            input bit expect_flags, input logic [7:0] cut = '0);
     staged_before = staged_count;
@@ -677,8 +678,11 @@ module tb_corner_turn;
              || staged_last.norm_exponent != -8'sd3)
       fail($sformatf("staged report %p", staged_last));
     if (!expect_flags && report_flags != 0) fail($sformatf("read report flags %h", report_flags));
-    if (expect_flags && report_flags != (FLAG_BITS'(1) << FLAG_COUNT))
-      fail($sformatf("read report flags %h, expected the count flag alone", report_flags));
+    if (expect_flags && report_flags != ((FLAG_BITS'(1) << FLAG_COUNT)
+                                         | (FLAG_BITS'(cut[3:0] != 0) << FLAG_LEFT_LOST)
+                                         | (FLAG_BITS'(cut[7:4] != 0) << FLAG_RIGHT_LOST)))
+      fail($sformatf("read report flags %h, expected the count flag and the cut sides' lost flags",
+                     report_flags));
     $display("interval %0d: window %0d, live %b, lanes read back", pulse, window, live);
   endtask
 
