@@ -211,15 +211,14 @@ module sram_arbiter
     end
 
   // Issue register. The grants are one-hot, so the words are picked with them and
-  // only the valid bit waits for the offers.
-  always_ff @(posedge clock or posedge reset)
-    if (reset) begin
-      command_valid <= 1'b0;
-      command_write <= 1'b0;
-    end else begin
-      command_valid <= any_issue;
-      command_write <= capture_issue || host_write_issue || scrub_write_issue;
-    end
+  // only the valid bit waits for the offers. The register takes no reset, so that a
+  // command issued before a reset still reaches the pins whole, and the reset only
+  // keeps it from taking a new one. The reset rises on a clock edge, so the grants
+  // and offers that it clears are never half seen here.
+  always_ff @(posedge clock) begin
+    command_valid <= any_issue && !reset;
+    command_write <= (capture_issue || host_write_issue || scrub_write_issue) && !reset;
+  end
 
   always_ff @(posedge clock) begin
     command_address <= ({SRAM_ADDR_BITS{capture_take}} & capture_address)

@@ -5,6 +5,8 @@
 // edge t+3 for the SRAM to sample at t+4. Read data appear after edge t+3 and are
 // caught at edge t+4, four cycles after the command, by the input register of each
 // data pin on the SRAM clock, inside the read window that the interface budget gives.
+// A reset drops the reads in flight at once, but the pins finish every write that
+// was presented before it. The arbiter presents no command while it is in reset.
 module sram_phy (
   input  logic        clock,
   input  logic        reset,
@@ -37,8 +39,22 @@ module sram_phy (
   assign sram_write_enable_n = write_enable_register;
   assign sram_advance_load_n = advance_load_register;
 
-  always_ff @(posedge clock or posedge reset)
-    if (reset) begin
+  // The pin registers take the reset four cycles late, at the edge at which the
+  // last write presented before it releases the bus anyway. A reset that cut the
+  // write earlier would leave the parts with no command or with an undriven bus.
+  // The delay is cleared as soon as the reset ends, so a command presented in the
+  // first cycle after it still reaches the pins.
+  logic [3:0] reset_delay;
+  logic       pin_reset;
+
+  always_ff @(posedge clock or negedge reset)
+    if (!reset) reset_delay <= '0;
+    else        reset_delay <= {reset_delay[2:0], 1'b1};
+
+  assign pin_reset = reset_delay[3];
+
+  always_ff @(posedge clock or posedge pin_reset)
+    if (pin_reset) begin
       chip_enable_register  <= 1'b1;
       write_enable_register <= 1'b1;
       advance_load_register <= 1'b0;
@@ -54,8 +70,8 @@ module sram_phy (
   logic [1:0]  write_pending;
   logic [71:0] write_word [2];
 
-  always_ff @(posedge clock or posedge reset)
-    if (reset) write_pending <= '0;
+  always_ff @(posedge clock or posedge pin_reset)
+    if (pin_reset) write_pending <= '0;
     else       write_pending <= {write_pending[0], command_valid && command_write};
 
   always_ff @(posedge clock) begin
@@ -65,15 +81,15 @@ module sram_phy (
 
   // Data pin registers. The I/O logic of a pin has one clock and one set/reset for
   // its input, output and tristate registers, so all three run on the SRAM clock
-  // and share the SRAM reset. The output and input registers take the reset only
+  // and share the late pin reset. The output and input registers take the reset only
   // for that reason. Each pin has a tristate register of its own in a module kept
   // apart in synthesis, since identical registers would otherwise be merged and
   // could then not sit in the pins' I/O logic.
   (* syn_useioff *) logic [71:0] data_out;
   (* syn_useioff *) logic [71:0] data_in;
 
-  always_ff @(posedge clock or posedge reset)
-    if (reset) begin
+  always_ff @(posedge clock or posedge pin_reset)
+    if (pin_reset) begin
       data_out <= '0;
       data_in  <= '0;
     end else begin
@@ -84,7 +100,7 @@ module sram_phy (
   for (genvar pin = 0; pin < 72; pin++) begin : tristates
     (* keep_hierarchy *)
     sram_pin_tristate register (
-      .clock, .reset, .drive (write_pending[1]), .tristate (sram_dq_tristate[pin]));
+      .clock, .reset (pin_reset), .drive (write_pending[1]), .tristate (sram_dq_tristate[pin]));
   end
 
   assign sram_dq_out    = data_out;

@@ -64,7 +64,12 @@ module clock_reset (
 
   reset_sync out_sync     (.clk(out_edge_clk), .reset_in(data_down), .reset(out_reset));
   reset_sync proc_sync    (.clk(proc_clk),     .reset_in(data_down), .reset(proc_reset));
-  reset_sync sram_sync    (.clk(sram_clk),     .reset_in(data_down), .reset(sram_reset));
+
+  // The SRAM reset rises on an SRAM clock edge. The arbiter's issue register takes
+  // no reset, so that a write already issued reaches the parts, and it must see the
+  // reset in the same cycle in which the reset clears the grants and offers, or it
+  // could take a command that is half cleared.
+  reset_sync #(.CLOCKED_STAGES(2)) sram_sync (.clk(sram_clk), .reset_in(data_down), .reset(sram_reset));
   reset_sync control_sync (.clk(control_clk),  .reset_in(control_down), .reset(control_reset));
 
   // One synchronizer per control copy, so an upset in one releases or asserts

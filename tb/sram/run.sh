@@ -50,7 +50,7 @@ run_bench() {
   local name=$1 top=$2; shift 2
   local dir="$build/$name"
   rm -rf "$dir"; mkdir -p "$dir"
-  if ! timeout 600 verilator --binary --timing --timescale 1ns/1ps -Wno-fatal -Wno-lint -Wno-style \
+  if ! timeout 600 verilator --binary --timing --timescale 1ns/1ps -Wno-fatal -Wno-lint -Wno-style -I"$root/tb/sram" \
        --top-module "$top" -Mdir "$dir/obj" -j "$jobs" "$@" > "$dir/build.log" 2>&1; then
     echo "FAIL $name: build, see $dir/build.log"; return 2
   fi
@@ -74,6 +74,8 @@ bench_arb=("$root/rtl/pkg/dbf_pkg.sv" "$root/rtl/pkg/secded_pkg.sv" "$root/rtl/s
            "$root/rtl/sram/sram_arbiter.sv"
            "$root/rtl/sram/sram_phy.sv" "$model" "$root/tb/sram/tb_sram_arbiter.sv")
 bench_top=("${common[@]}" "${capture[@]}" "${units[@]}" "$model" "$root/tb/sram/tb_corner_turn.sv")
+bench_reset=("${common[@]}" "${units[@]}" "$root/rtl/top/reset_sync.sv" "$root/rtl/top/clock_reset.sv"
+             "$root/sim/prim/EHXPLLL.v" "$model" "$root/tb/sram/tb_sram_reset.sv")
 
 run_bench fifo tb_async_fifo "${bench_fifo[@]}" || status=1
 run_bench fifo_registered tb_async_fifo "${bench_fifo[@]}" -GOUTPUT_REGISTER=1 || status=1
@@ -84,6 +86,7 @@ run_bench store_blocks tb_replica_store "$root/sim/prim/DP16KD.v" "${bench_store
 run_bench path tb_corner_path "${bench_path[@]}" || status=1
 run_bench arb tb_sram_arbiter "${bench_arb[@]}" || status=1
 run_bench top tb_corner_turn "${bench_top[@]}" || status=1
+run_bench reset tb_sram_reset "${bench_reset[@]}" || status=1
 
 # planted faults: every one must make its testbench fail
 # each line: name, testbench, file, sed expression

@@ -28,36 +28,7 @@ module tb_corner_turn;
   // device under test
   logic [CHANNELS-1:0] capture_valid = '0, capture_ready;
   capture_word_t capture_word [CHANNELS];
-  logic [19:0] sram_address;
-  logic sram_chip_enable_n, sram_write_enable_n, sram_advance_load_n, sram_dq_enable;
-  logic [71:0] sram_dq_tristate;
-  logic [71:0] sram_dq_out, sram_dq_in, model_dq_out;
-  logic model_dq_drive;
-  logic interval_valid = 0, interval_ready;
-  interval_t interval = '0;
-  logic host_valid = 0, host_write = 1, host_ready, host_busy, host_refused;
-  logic [19:0] host_address = '0;
-  logic [63:0] host_data = '0;
-  logic host_response_valid, host_response_corrected, host_response_double, host_response_ready = 1;
-  logic [63:0] host_response_data;
-  logic [7:0] host_response_syndrome;
-  logic stage_valid = 0, stage_ready, weight_hold = 0;
-  interval_t stage_interval = '0;
-  logic staged_valid, staged_ready = 1;
-  interval_t staged_interval;
-  logic read_report_valid, read_report_ready = 1;
-  logic [STAMP_BITS+FLAG_BITS-1:0] read_report;
-  logic [LANES-1:0] prefetch_valid, prefetch_ready = '0;
-  capture_word_t prefetch_word [LANES];
-  logic [1:0] prefetch_error [LANES];
-  logic replica_read = 0, replica_reading = 0;
-  logic [12:0] replica_address = '0;
-  logic [31:0] replica_data;
-  logic replica_error, replica_corrected;
-  logic weight_write;
-  logic [11:0] weight_address;
-  logic [35:0] weight_data;
-  logic sram_corrected, sram_uncorrectable, store_corrected, store_uncorrectable;
+  `include "corner_turn_ports.svh"
 
   initial for (int channel = 0; channel < CHANNELS; channel++) capture_word[channel] = '0;
 
