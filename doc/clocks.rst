@@ -125,21 +125,27 @@ Resets
 
 Every domain has its own reset, asserted asynchronously and released on its own
 clock by a synchronizer. ``reset_sync`` has three stages and asserts its output as
-soon as its input rises. The reset of a domain also clears the far side of every
-handshake and dual-clock FIFO it takes part in, through a ``sync_bit`` that is asserted at
-once and released on the far side's clock.
+soon as its input rises. The SRAM domain's synchronizer has two more stages without
+the set (``CLOCKED_STAGES``), so its reset also rises on an SRAM clock edge
+(specification, "Reset of one clock domain"). The reset of a domain also clears the
+far side of every handshake and dual-clock FIFO it takes part in, through a
+``sync_bit`` that is asserted at once and released on the far side's clock.
 
 ==================  ==========================================  ========================================
 Domain              Synchronizer                                Asserted by
 ==================  ==========================================  ========================================
-processing          ``clocks.proc_sync``, three stages          ``reset_n`` low or PLL 0 unlocked
-SRAM                ``clocks.sram_sync``, three stages          ``reset_n`` low or PLL 0 unlocked
-output edge         ``clocks.out_sync``, three stages           ``reset_n`` low or PLL 0 unlocked
+processing          ``clocks.proc_sync``, three stages          ``reset_n`` low, PLL 0 unlocked or the
+                                                                soft reset
+SRAM                ``clocks.sram_sync``, three stages and two  ``reset_n`` low, PLL 0 unlocked or the
+                    clocked                                     soft reset
+output edge         ``clocks.out_sync``, three stages           ``reset_n`` low, PLL 0 unlocked or the
+                                                                soft reset
 output word         ``serializer.word_reset_sync``, two stages  the output edge reset
 control             ``clocks.control_sync``, three stages       ``reset_n`` low or PLL 1 unlocked
 control copy k      ``clocks.copy_reset[k].sync``, one each     ``reset_n`` low or PLL 1 unlocked
-capture side        ``capture[side].side_reset_sync``, three    ``reset_n`` low, either PLL unlocked, or
-                    stages on the side's word clock             the supervisor's ``side_reset_request``
+capture side        ``capture[side].side_reset_sync``, three    ``reset_n`` low, either PLL unlocked, the
+                    stages on the side's word clock             supervisor's ``side_reset_request`` or
+                                                                the soft reset
 ==================  ==========================================  ========================================
 
 The output edge reset also holds the output CLKDIVF in reset, so the word clock
@@ -156,8 +162,6 @@ clock is stopped, and its sequence has no reset of its own. The supervisor holds
 side's reset while the side's clock is lost and for 100 us after it returns.
 
 Each control copy has its own synchronizer, kept apart through synthesis, so an upset
-in one releases or asserts only its own copy and the voters repair it. The control
-unit also drives a ``soft_reset`` output (CONTROL bit 0), but the top level connects
-it to no domain's reset, so at present that bit resets nothing outside the control
-unit. The crossing check, which works from the netlist, finds no such crossing
-either.
+in one releases or asserts only its own copy and the voters repair it. The soft
+reset is the control unit's ``soft_reset`` output (CONTROL bit 0), a voted register
+bit.

@@ -562,7 +562,7 @@ The SRAM runs at 150 MHz (T = 6.667 ns) on one address and control bus for both
 parts. Every SRAM signal leaves or enters through a register in the I/O logic of its
 pin, on the SRAM clock. Address and control have their output registers. Each data
 pin has three, its output, tristate and input registers, which share the pin's one
-clock and one set/reset, so all three run on the SRAM clock and take the SRAM reset.
+clock and one set/reset, so all three run on the SRAM clock and take one reset.
 The data pins' buffers are instantiated (``BB``), so that each tristate register
 drives its pin's buffer directly, and each pin has a tristate register of its own.
 ``sram_clk`` leaves from an output DDR register with D0 = 0 and D1 = 1 on the same
@@ -570,6 +570,16 @@ clock, so its rising edge reaches the pins half a cycle after the signals it
 samples and the same kind of output path carries both. A clock in phase with the
 signals would leave a hold margin of -0.7 ns (tH plus the board skew) over matched
 paths, which is why it is inverted.
+
+The pin registers take the SRAM reset four SRAM cycles after it rises and leave it
+as soon as it ends. By then the last write issued before the reset has had its data
+phase, so the parts take every issued write whole, with its command and its data
+driven. The arbiter issues nothing while the SRAM domain is in reset, and the FPGA
+drives the data pins only in the data phase of a write. The parts still finish a
+read that was in flight when the reset came, onto a bus that the FPGA does not
+drive, and its word is dropped.
+From configuration until the reset first ends, CE# and WE# are high and the data
+pins are released.
 
 Read data are caught by the input registers at the second SRAM clock edge after the
 command left its register, at 2T in the frame of the table below. Earlier trees

@@ -1035,6 +1035,12 @@ Testbench                     What it checks
                               count bit flipped in a packer's queue and in the middle link
                               slice: the data flips corrected and counted with the line
                               bit-exact, the others dropped with the count flag
+``tb/sram``, SRAM resets      the soft reset and the SRAM domain reset alone in each of the
+                              eight cycles after a host write or a scrub write-back is
+                              issued and the six after a host read: each written word
+                              holds its data as the reset ends, the next read of the word
+                              answers, and the data pins are driven exactly in the data
+                              phase of every write the parts take
 ``tb/top``                    every line bit-exact or flagged, the FIFO high-water mark of
                               every case, at most 32 samples in the full-length case,
                               each capture side and the SRAM domain reset alone in
@@ -1060,10 +1066,13 @@ Reset of one clock domain
 -------------------------
 
 Every domain has its own reset, asserted asynchronously and released on its own
-clock, and no port accepts a transfer while the logic behind it is in reset. A reset
-of one domain alone spoils at most the lines in flight through that domain, and
-those lines are flagged or do not leave. The next interval accepted after the reset
-ends is processed normally.
+clock, and no port accepts a transfer while the logic behind it is in reset. The SRAM
+domain's reset is the exception, because it also rises on its own clock, at the
+second or third SRAM edge after its synchronizer's input. The arbiter's issue
+register takes it as data, so it never holds a command that the reset has half
+cleared. A reset of one domain alone spoils at most the lines in flight through that
+domain, and those lines are flagged or do not leave. The next interval accepted after
+the reset ends is processed normally.
 
 =============  ==================================================================
 Domain         A reset of this domain alone
@@ -1077,12 +1086,13 @@ Capture side   The side's lanes return to training and drop the frame in
 SRAM           The arbiter, scrubber, staging, readers, writer, side packers and
                links restart, and every capture FIFO is emptied with its write side
                held until its read side is released. Host writes not yet issued are
-               dropped and reported in the library status. The interval being read
-               loses its remaining samples, so its lines carry the count flag, and
-               an interval whose staging was cut carries the not-staged flag. The
-               interval being written loses the rest of its frames and its line
-               carries the count flag. The next frames start provisionally in the
-               next half, which the reset keeps.
+               dropped and reported in the library status, and every write already
+               issued lands whole (X1). The interval being read loses its remaining
+               samples, so its lines carry the count flag, and an interval whose
+               staging was cut carries the not-staged flag. The interval being
+               written loses the rest of its frames and its line carries the count
+               flag. The next frames start provisionally in the next half, which
+               the reset keeps.
 Processing     The lanes, the beam unit and the schedule restart and the lines in
                flight do not leave. The timebase restarts at zero, and the control
                domain discards the stamps it holds.
@@ -2980,10 +2990,12 @@ stated against it, and then the priority list.
        writes, in order with them, and H1 and D1 apply to it as to a staging read.
        A host read never cancels a scrub write-back.
    * - X1
-     - While the SRAM domain is in reset, no requester is granted and the host FIFO
-       is not ready. A reset empties the host FIFO, whose writes were never reported
-       done, drops the grant, the offers and the reads in flight and the scrubber's
-       word, and restarts the scrubber at 0x10000.
+     - While the SRAM domain is in reset, no requester is granted, no command is
+       issued and the host FIFO is not ready. A reset empties the host FIFO, whose
+       writes were never reported done, drops the grant, the offers and the reads
+       in flight and the scrubber's word, and restarts the scrubber at 0x10000. A
+       write issued before the reset, a host write or a scrub write-back, is not
+       dropped and lands whole.
 
 At 200 MHz, the out-of-context target that keeps a third in hand, the decision has
 room for about three logic levels, and the requesters lie far from the arbiter.
