@@ -125,19 +125,20 @@ Resets
 
 Every domain has its own reset, asserted asynchronously and released on its own
 clock by a synchronizer. ``reset_sync`` has three stages and asserts its output as
-soon as its input rises. The SRAM domain's synchronizer has two more stages without
-the set (``CLOCKED_STAGES``), so its reset also rises on an SRAM clock edge
-(specification, "Reset of one clock domain"). The reset of a domain also clears the
-far side of every handshake and dual-clock FIFO it takes part in, through a
-``sync_bit`` that is asserted at once and released on the far side's clock.
+soon as its input rises. In the SRAM domain's synchronizer the last two stages have
+no set (``CLOCKED_STAGES``), so its reset also rises on an SRAM clock edge
+(specification, "Reset of one clock domain"), and its release still takes three
+edges. The reset of a domain also clears the far side of every handshake and
+dual-clock FIFO it takes part in, through a ``sync_bit`` that is asserted at once and
+released on the far side's clock.
 
 ==================  ==========================================  ========================================
 Domain              Synchronizer                                Asserted by
 ==================  ==========================================  ========================================
 processing          ``clocks.proc_sync``, three stages          ``reset_n`` low, PLL 0 unlocked or the
                                                                 soft reset
-SRAM                ``clocks.sram_sync``, three stages and two  ``reset_n`` low, PLL 0 unlocked or the
-                    clocked                                     soft reset
+SRAM                ``clocks.sram_sync``, three stages, two     ``reset_n`` low, PLL 0 unlocked or the
+                    of them clocked                             soft reset
 output edge         ``clocks.out_sync``, three stages           ``reset_n`` low, PLL 0 unlocked or the
                                                                 soft reset
 output word         ``serializer.word_reset_sync``, two stages  the output edge reset

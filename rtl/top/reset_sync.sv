@@ -9,26 +9,26 @@ module reset_sync #(
   output logic reset
 );
 
-  logic [STAGES-1:0] chain;
+  localparam int SET_STAGES = STAGES - CLOCKED_STAGES;
 
-  always_ff @(posedge clk or posedge reset_in)
-    if (reset_in) chain <= '1;
-    else          chain <= {chain[STAGES-2:0], 1'b0};
+  // The last CLOCKED_STAGES stages have no set, so the output also rises on a clock
+  // edge. It takes two, because the set stages rise at any time. The release still
+  // takes STAGES edges, and the power-up value stands in for the set.
+  /* verilator lint_off PROCASSINIT */
+  logic [STAGES-1:0] chain = '1;
+  /* verilator lint_on PROCASSINIT */
 
-  // Clocked stages without the set make the output rise on a clock edge as well.
-  // There are two, because the chain's output can rise at any time. Their power-up
-  // value stands in for the set.
-  if (CLOCKED_STAGES == 0) begin : direct
-    assign reset = chain[STAGES-1];
-  end else begin : clocked
-    /* verilator lint_off PROCASSINIT */
-    logic [CLOCKED_STAGES-1:0] held = '1;
-    /* verilator lint_on PROCASSINIT */
-
-    always_ff @(posedge clk)
-      held <= CLOCKED_STAGES'({held, chain[STAGES-1]});
-
-    assign reset = held[CLOCKED_STAGES-1];
+  for (genvar stage = 0; stage < STAGES; stage++) begin : stages
+    if (stage < SET_STAGES) begin : set
+      always_ff @(posedge clk or posedge reset_in)
+        if (reset_in) chain[stage] <= 1'b1;
+        else          chain[stage] <= stage == 0 ? 1'b0 : chain[stage-1];
+    end else begin : clocked
+      always_ff @(posedge clk)
+        chain[stage] <= chain[stage-1];
+    end
   end
+
+  assign reset = chain[STAGES-1];
 
 endmodule
