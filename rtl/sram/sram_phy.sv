@@ -30,9 +30,14 @@ module sram_phy (
 );
 
   // Address and control registers. syn_useioff asks the packer to place each
-  // one in the I/O logic of its pin.
-  (* syn_useioff *) logic [19:0] address_register;
-  (* syn_useioff *) logic        chip_enable_register, write_enable_register, advance_load_register;
+  // one in the I/O logic of its pin. Every pin register powers up at its reset
+  // value, as the device configures it, because the pin reset comes only once the
+  // SRAM clock runs.
+  /* verilator lint_off PROCASSINIT */
+  (* syn_useioff *) logic [19:0] address_register = '0;
+  (* syn_useioff *) logic        chip_enable_register = 1'b1, write_enable_register = 1'b1;
+  (* syn_useioff *) logic        advance_load_register = 1'b0;
+  /* verilator lint_on PROCASSINIT */
 
   assign sram_address        = address_register;
   assign sram_chip_enable_n  = chip_enable_register;
@@ -67,7 +72,9 @@ module sram_phy (
     end
 
   // write data, two cycles behind the address
-  logic [1:0]  write_pending;
+  /* verilator lint_off PROCASSINIT */
+  logic [1:0]  write_pending = '0;
+  /* verilator lint_on PROCASSINIT */
   logic [71:0] write_word [2];
 
   always_ff @(posedge clock or posedge pin_reset)
@@ -85,8 +92,10 @@ module sram_phy (
   // for that reason. Each pin has a tristate register of its own in a module kept
   // apart in synthesis, since identical registers would otherwise be merged and
   // could then not sit in the pins' I/O logic.
-  (* syn_useioff *) logic [71:0] data_out;
-  (* syn_useioff *) logic [71:0] data_in;
+  /* verilator lint_off PROCASSINIT */
+  (* syn_useioff *) logic [71:0] data_out = '0;
+  (* syn_useioff *) logic [71:0] data_in = '0;
+  /* verilator lint_on PROCASSINIT */
 
   always_ff @(posedge clock or posedge pin_reset)
     if (pin_reset) begin
@@ -129,7 +138,9 @@ module sram_pin_tristate (
   output logic tristate
 );
 
-  (* syn_useioff *) logic released;
+  /* verilator lint_off PROCASSINIT */
+  (* syn_useioff *) logic released = 1'b1;
+  /* verilator lint_on PROCASSINIT */
 
   always_ff @(posedge clock or posedge reset)
     if (reset) released <= 1'b1;

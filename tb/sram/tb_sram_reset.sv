@@ -59,26 +59,22 @@ module tb_sram_reset;
     errors++;
   endtask
 
-  // Bus rule, checked between edges: the pins drive every data pin exactly while
-  // the parts are due to take write data at the next edge, and from power-up to
-  // the end of the first reset they select no part.
-  int sram_edges = 0;
+  // Bus rule, checked between edges from the first one: the pins drive every data
+  // pin exactly while the parts are due to take write data at the next edge, and
+  // from power-up to the end of the first reset they select no part.
   bit released_once = 0;
 
-  always @(posedge sram_clock) begin
-    sram_edges++;
-    if (sram_edges > 4 && !sram_reset) released_once = 1;
-  end
+  always @(posedge sram_clock)
+    if (!sram_reset) released_once = 1;
 
-  always @(negedge sram_clock)
-    if (sram_edges > 4) begin
-      automatic bit taking = sram.stage_active[1] && sram.stage_write[1];
-      if (sram_dq_tristate != {72{!taking}})
-        fail($sformatf("bus driven on %h while the parts %s", ~sram_dq_tristate,
-                       taking ? "take write data" : "take none"));
-      if (!released_once && !sram_chip_enable_n) fail("a part selected before the first reset ended");
-      if (sram_advance_load_n) fail("ADV/LD# high");
-    end
+  always @(negedge sram_clock) begin
+    automatic bit taking = sram.stage_active[1] && sram.stage_write[1];
+    if (sram_dq_tristate != {72{!taking}})
+      fail($sformatf("bus driven on %h while the parts %s", ~sram_dq_tristate,
+                     taking ? "take write data" : "take none"));
+    if (!released_once && !sram_chip_enable_n) fail("a part selected before the first reset ended");
+    if (sram_advance_load_n) fail("ADV/LD# high");
+  end
 
   // the issue register, seen just after the edge that loads it
   function automatic bit issued(input logic write, input logic [19:0] address);
@@ -243,6 +239,10 @@ module tb_sram_reset;
     foreach (host_words[index])
       if (sram.peek(host_words[index]) !== host_stored[index])
         fail($sformatf("host word %h changed to %h", host_words[index], sram.peek(host_words[index])));
+
+    // every write that the parts took was one of these
+    if (sram.writes != host_words.size() + 16)
+      fail($sformatf("%0d SRAM writes, expected %0d", sram.writes, host_words.size() + 16));
 
     $display("resets: %0d host writes, 16 scrub write-backs and 12 host reads cut, %0d SRAM writes",
              host_words.size(), sram.writes);
