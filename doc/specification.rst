@@ -1039,8 +1039,9 @@ Testbench                     What it checks
                               eight cycles after a host write or a scrub write-back is
                               issued and the six after a host read: each written word
                               holds its data as the reset ends, the next read of the word
-                              answers, and the data pins are driven exactly in the data
-                              phase of every write the parts take
+                              answers, the parts take no write that was not issued, and
+                              from the first SRAM edge the data pins are driven exactly in
+                              the data phase of every write the parts take
 ``tb/top``                    every line bit-exact or flagged, the FIFO high-water mark of
                               every case, at most 32 samples in the full-length case,
                               each capture side and the SRAM domain reset alone in
