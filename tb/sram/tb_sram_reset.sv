@@ -105,7 +105,8 @@ module tb_sram_reset;
 
   // One reset, starting 1.3 ns after an SRAM edge. The domain reset alone is forced
   // on the domain's reset net, so it reaches the domain in that very cycle. The soft
-  // reset enters the reset synchronizer as CONTROL bit 0 does, for 16 control cycles.
+  // reset enters the reset synchronizer where CONTROL bit 0 does, held for 16 control
+  // cycles.
   task automatic pulse_reset(input bit use_soft);
     #(1.3);
     if (use_soft) begin

@@ -83,9 +83,11 @@ failing checks on 67830b3.
 | `tools/lint.sh`, `run_checks.py --only lint crossing` | PASS, PASS |
 | `run_checks.py --only tmr` | PASS, 170 s |
 | `JOBS=2 bash tb/top/run.sh resets` (resets and capture_resets) | 47 passed, 0 failed, the two cases side by side in 15 min |
+| `JOBS=3 bash tb/top/run.sh short` (the twelve CI cases) | 154 passed, 0 failed |
 | `make four-state` (150 us of the smoke case, SRAM reset at 2.5 us) | PASS |
 | `make synth`, then `nextpnr-ecp5 --pack-only` of the whole design | packs; 20 address pins, CE#, WE# and the clock on I/O output registers, ADV/LD# tied low as before, and all 72 data pins with their output, tristate and input registers in the I/O logic, on `corner.phy.pin_reset` and the SRAM clock |
 | `run_checks.py --only pack tmr-netlist` | PASS, PASS |
+| `tb/sram/run.sh --mutants` | 43 planted faults caught, `pin_reset_early` among them; `store_stage_race` fails with "no change made", because its expression has not matched `replica_store.sv` since the read windows (67830b3 as well) |
 
 The SRAM domain out of context, `BUILD=$PWD/build/sram bash tb/sram/synth.sh 2 1 2`
 and the same with seeds 3 and 4 (SRAM clock target 200 MHz):
@@ -112,5 +114,3 @@ writer's half decision (`next_half`, -2.26 ns).
   not compare.
 - The whole design was not placed and routed with the change, so the interface
   budget and the crossing check of a routed netlist were not run on it.
-- `tb/top/run.sh short` was not run. The `resets` mode holds the full-length forms
-  of its reset cases.
