@@ -378,12 +378,18 @@ module start_accept
                                              || at_least(32'(chosen_byte), LOG2N_MAX + 1);
             end
             4'd4: next.accepted.window[7:0] = chosen_byte;
+            // A window too long for the descriptor's 13 bits is kept as 8,191, so
+            // that its line leaves at most that many zero samples.
             4'd5: begin
               next.accepted.window[12:8]   = chosen_byte[4:0];
+              if (chosen_byte[7:5] != '0)
+                next.accepted.window = '1;
               next.accepted.header_invalid = voted.accepted.header_invalid
                                              || {chosen_byte, voted.accepted.window[7:0]} == '0
                                              || at_least(32'({chosen_byte, voted.accepted.window[7:0]}),
-                                                         WINDOW_MAX + 1);
+                                                         WINDOW_MAX + 1)
+                                             || at_least(32'({chosen_byte, voted.accepted.window[7:0]}),
+                                                         (32'd1 << voted.accepted.log2n) + 32'd1);
             end
             4'd6: next.accepted.pulse_count[7:0]   = chosen_byte;
             4'd7: next.accepted.pulse_count[15:8]  = chosen_byte;

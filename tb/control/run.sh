@@ -37,6 +37,7 @@ run pass +scenario=drift +ppm=-20
 run pass +scenario=false_soh
 run pass +scenario=wrap
 run pass +scenario=side_loss
+run pass +scenario=header_faults
 run pass +scenario=spi
 run pass +scenario=library
 run pass +scenario=library_status
@@ -46,6 +47,7 @@ run fail +scenario=drift +ppm=20 +bad
 run fail +scenario=false_soh +bad
 run fail +scenario=wrap +bad
 run fail +scenario=side_loss +bad
+run fail +scenario=header_faults +bad
 run fail +scenario=spi +bad
 run fail +scenario=library +bad
 run fail +scenario=library_status +bad

@@ -442,6 +442,40 @@ module tb_control_unit;
                          accepted.size()));
       end
 
+      "header_faults": begin
+        // window and log2 N of each interval, the header fault expected and the
+        // descriptor's window. bad: the W = 2,049 header is sent as W = 2,048.
+        localparam int CASES = 13;
+        int window [CASES] = '{6000, 3000, 2048, 2049, 4096, 4097, 6600, 6601, 0, 100, 100, 8197, 200};
+        int log2n [CASES]  = '{13, 11, 11, 11, 12, 12, 13, 13, 13, 10, 14, 13, 11};
+        bit invalid [CASES] = '{0, 1, 0, 1, 0, 1, 0, 1, 1, 1, 1, 1, 0};
+        int kept [CASES]   = '{6000, 3000, 2048, 2049, 4096, 4097, 6600, 6601, 0, 100, 100, 8191, 200};
+        if (bad) window[3] = 2048;
+        for (int count = 0; count < CASES; count++) begin
+          header_t contents;
+          contents        = interval_header(count);
+          contents.window = 16'(window[count]);
+          contents.log2n  = 8'(log2n[count]);
+          for (int lane = 0; lane < 8; lane++)
+            fork
+              automatic int index = lane;
+              automatic header_t sent = contents;
+              begin
+                #(skew[index]);
+                send_header(index, sent, 1'b1);
+              end
+            join_none
+          #(period);
+        end
+        #1_000_000;
+        if (accepted.size() != CASES) fail($sformatf("%0d of %0d starts accepted", accepted.size(), CASES));
+        foreach (accepted[index])
+          if (accepted[index].flags[FLAG_HEADER_INVALID] != invalid[index]
+              || accepted[index].window != 13'(kept[index]))
+            fail($sformatf("W = %0d, log2 N = %0d gives header invalid %b and window %0d", window[index],
+                           log2n[index], accepted[index].flags[FLAG_HEADER_INVALID], accepted[index].window));
+      end
+
       "spi": begin
         if (bad) sck_half = 25.0;   // 20 MHz, beyond the port
         expect_register(REG_IDENTIFICATION, IDENTIFICATION);
