@@ -8,7 +8,9 @@
 // 16-bit I/Q and then sends the trailer words, all through a dual-clock FIFO
 // to the output word clock. The incoming bins of every pass and the reader's
 // addresses are checked against their own counts, and a line that breaks either
-// carries the count flag. An idle reader empties both FIFOs at each departure.
+// carries the count flag. A line whose descriptor carries the header-invalid flag
+// takes no bins and leaves as W zero samples on the same timing. An idle reader
+// empties both FIFOs at each departure.
 module beam_unit
   import dbf_pkg::*;
 #(
@@ -90,6 +92,7 @@ module beam_unit
   logic [FLAG_BITS-1:0]       line_flags [2];
   logic [EXPONENT_BITS-1:0]   line_exponent [2];
   logic [BIN_BITS:0]          line_final [2];
+  logic                       line_zero [2];
   logic [FLAG_BITS-1:0]       flag_set [2];
 
   // input stage
@@ -188,13 +191,14 @@ module beam_unit
     buffer[0]     <= line_start ? !write_buffer : write_buffer;
   end
 
-  // A bin at or past the window is dropped here, so it neither reads weights
-  // nor touches the line buffer.
+  // A bin at or past the window, or of a zero line, is dropped here, so it
+  // neither reads weights nor touches the line buffer.
   always_ff @(posedge clock or posedge reset)
     if (reset)
       valid[0] <= 1'b0;
     else
       valid[0] <= lane_valid != '0
+               && !(line_start ? interval.flags[FLAG_HEADER_INVALID] : line_zero[write_buffer])
                && incoming_bin < (line_start ? interval.window : `CURRENT(window));
 
   // pipeline bookkeeping
@@ -370,7 +374,8 @@ module beam_unit
   logic [1:0]               word_count;
   logic [FLAG_BITS-1:0]     header_flags, reader_flags;
   logic                     reader_owns;
-  logic                     reader_stalled, reader_forced;
+  logic                     reader_stalled, reader_forced, reader_zero;
+  logic [2:0]               samples_age;
   logic [BIN_BITS:0]        reader_sent;
   logic                     reader_slipped;
   logic                     restart, output_restart;
@@ -423,8 +428,9 @@ module beam_unit
     reader_behind <= issue ? next_behind : same_behind;
   end
 
-  assign reader_single = issued[READ_LATENCY] && decoded_corrected[reader_buffer];
-  assign reader_double = issued[READ_LATENCY] && decoded_uncorrectable[reader_buffer];
+  // a zero line reads the buffer only to keep the timing of a computed line
+  assign reader_single = issued[READ_LATENCY] && !reader_zero && decoded_corrected[reader_buffer];
+  assign reader_double = issued[READ_LATENCY] && !reader_zero && decoded_uncorrectable[reader_buffer];
 
   // output rounding, round(acc, BEAM_FRAC) saturated to OUTPUT_BITS, where a
   // result fits when every bit above its sign bit repeats it
@@ -455,10 +461,10 @@ module beam_unit
   assign fits_im    = fits_output(rounded_im[ROUNDED_BITS-1:OUTPUT_BITS-1]);
   assign output_re  = fits_re ? rounded_re[15:0] : {rounded_re[ROUNDED_BITS-1], {15{!rounded_re[ROUNDED_BITS-1]}}};
   assign output_im  = fits_im ? rounded_im[15:0] : {rounded_im[ROUNDED_BITS-1], {15{!rounded_im[ROUNDED_BITS-1]}}};
-  assign output_saturated = issued[READ_LATENCY] && !(fits_re && fits_im);
+  assign output_saturated = issued[READ_LATENCY] && !reader_zero && !(fits_re && fits_im);
 
   always_ff @(posedge clock) begin
-    sample_word <= {output_re[15:8], output_im[15:8], output_re[7:0], output_im[7:0]};
+    sample_word <= reader_zero ? 32'd0 : {output_re[15:8], output_im[15:8], output_re[7:0], output_im[7:0]};
     case (read_state)
       READ_HEADER:
         case (word_count)
@@ -497,6 +503,8 @@ module beam_unit
       reader_flags  <= '0;
       reader_owns   <= 1'b0;
       reader_forced <= 1'b0;
+      reader_zero   <= 1'b0;
+      samples_age   <= '0;
       stall_cycles  <= '0;
       issued        <= '0;
       sample_push   <= 1'b0;
@@ -533,7 +541,9 @@ module beam_unit
             header_flags  <= `CURRENT(flags) & DEPARTURE_FLAGS;
             reader_flags  <= line_flags[write_buffer] | flag_set[write_buffer];
             reader_owns   <= 1'b1;
-            reader_forced <= 1'b0;
+            reader_forced <= line_zero[write_buffer];
+            reader_zero   <= line_zero[write_buffer];
+            samples_age   <= '0;
             stall_cycles  <= '0;
             reader_sent   <= '0;
           end
@@ -547,6 +557,8 @@ module beam_unit
             end
           end
         READ_SAMPLES: begin
+          if (samples_age != 3'(READ_LATENCY - 1))
+            samples_age <= samples_age + 1'b1;
           if (issue) begin
             reader_bin      <= reader_next_bin;
             reader_next_bin <= reader_next_bin + 1'b1;
@@ -559,7 +571,10 @@ module beam_unit
             reader_forced            <= 1'b1;
             reader_flags[FLAG_COUNT] <= 1'b1;
           end
-          if (!same_within && issued == '0 && !sample_push) begin
+          // An empty window waits as long as a first sample would, so that its
+          // trailer follows the header on the timing of a first sample and the
+          // line leaves at the same moment as every other line.
+          if (!same_within && issued == '0 && !sample_push && samples_age == 3'(READ_LATENCY - 1)) begin
             read_state <= READ_TRAILER;
             if (reader_sent != {1'b0, reader_interval.window})
               reader_flags[FLAG_COUNT] <= 1'b1;
@@ -612,12 +627,13 @@ module beam_unit
         line_flags[line]    <= '0;
         line_exponent[line] <= '0;
         line_final[line]    <= '0;
+        line_zero[line]     <= 1'b0;
       end
     end else begin
       for (int line = 0; line < 2; line++)
         line_flags[line] <= line_flags[line] | flag_set[line];
 
-      if (lanes_active && largest_exponent > line_exponent[buffer[0]])
+      if (lanes_active && !line_zero[buffer[0]] && largest_exponent > line_exponent[buffer[0]])
         line_exponent[buffer[0]] <= largest_exponent;
 
       if (write_enable && stage_pass[WRITE_STAGE] == 2'(PASSES - 1))
@@ -631,6 +647,7 @@ module beam_unit
             line_flags[line]    <= interval.flags;
             line_exponent[line] <= '0;
             line_final[line]    <= '0;
+            line_zero[line]     <= interval.flags[FLAG_HEADER_INVALID];
           end
       end
     end

@@ -277,7 +277,7 @@ module stager
             descriptor.replica_length  <= replica_entry.length;
             descriptor.norm_exponent   <= replica_entry.norm_exponent;
             replica_words <= 14'd1 << (descriptor.log2n - 1'b1);
-            if (replica_entry.log2n != descriptor.log2n)
+            if (replica_entry.log2n != descriptor.log2n || replica_entry.length == '0)
               descriptor.flags[FLAG_HEADER_INVALID] <= 1'b1;
             if ($signed({4'd0, replica_entry.length}) > length_limit)
               descriptor.flags[FLAG_WRAP] <= 1'b1;
@@ -287,10 +287,11 @@ module stager
             descriptor.weight_address      <= weight_entry.address;
             descriptor.weight_spacing_log2 <= weight_entry.spacing_log2;
             weight_base <= weight_entry.address;
-            if (weights > 15'd4096) begin
+            // an absent set (0 breakpoints) or one too large for the store
+            if (weights == 15'd0 || weights > 15'd4096)
               descriptor.flags[FLAG_HEADER_INVALID] <= 1'b1;
+            if (weights > 15'd4096)
               weights = 15'd4096;
-            end
             total_words    <= replica_words + 14'(weights);
             weight_last    <= weight_entry.breakpoints - 12'd1;
             weight_channel <= '0;

@@ -190,7 +190,10 @@ module interval_sequencer
       replica_reading <= replica_window != '0;
     end
 
-  // lanes run from the schedule's descriptor
+  // Lanes run from the schedule's descriptor. A header fault runs them at the
+  // longest transform, so that they take every sample that the corner turn reads
+  // (W of them, up to 8,191) whatever the header's log2 N. The beam sends that
+  // line as zeros.
   always_ff @(posedge clock or posedge reset)
     if (reset) begin
       lane_pass_start <= 1'b0;
@@ -199,7 +202,7 @@ module interval_sequencer
     end else begin
       lane_pass_start <= pass_start;
       if (pass_start) begin
-        lane_log2n  <= pass_interval.log2n;
+        lane_log2n  <= pass_interval.flags[FLAG_HEADER_INVALID] ? 4'(LOG2N_MAX) : pass_interval.log2n;
         lane_window <= pass_interval.window;
       end
     end

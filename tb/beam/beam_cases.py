@@ -12,7 +12,7 @@ import numpy as np
 from dbf_model import beam, chain, params
 
 KIND_SAMPLE, KIND_HEADER, KIND_TRAILER = 0, 1, 2
-FLAG_SATURATED, FLAG_LINE_DOUBLE = 10, 8
+FLAG_SATURATED, FLAG_LINE_DOUBLE, FLAG_HEADER_INVALID = 10, 8, 11
 DEPARTURE_MASK = chain.mask(chain.DEPARTURE_FLAGS)
 INJECT_NONE, INJECT_SINGLE, INJECT_DOUBLE = 0, 1, 2
 
@@ -36,7 +36,9 @@ def rtl_arithmetic():
 
 
 def make_line(rng, number, window, spacing, spread, shift, bits, inject, reset_during=None, reset_before=None,
-              early_depart=None):
+              early_depart=None, header_invalid=False):
+    """Commands and expected words of one line. A header-invalid line takes the same
+    lane words and leaves as W zero samples with a largest exponent of 0."""
     middle = 30
     exponents = [middle + rng.randint(-spread, spread) for _ in range(params.CHANNELS)]
     norm_exponent = middle + shift
@@ -58,8 +60,10 @@ def make_line(rng, number, window, spacing, spread, shift, bits, inject, reset_d
 
     descriptor = dict(pulse=rng.getrandbits(32), window=window, log2n=rng.choice((11, 12, 13)),
                       replica=rng.getrandbits(8), weight_set=rng.getrandbits(8),
-                      live=rng.getrandbits(8), flags=rng.getrandbits(16) & 0x08FF,
+                      live=rng.getrandbits(8), flags=rng.getrandbits(16) & 0x00FF,
                       norm_exponent=norm_exponent, spacing=spacing)
+    if header_invalid:
+        descriptor["flags"] |= 1 << FLAG_HEADER_INVALID
     lane_flags = (1 << rng.choice((5, 6)), 1 << rng.choice((1, 2)))
 
     commands = []
@@ -112,26 +116,29 @@ def make_line(rng, number, window, spacing, spread, shift, bits, inject, reset_d
         commands.append("G 300")
         commands.append("X O 3")
 
-    trailer_flags = descriptor["flags"] | lane_flags[0] | lane_flags[1]
-    if result["saturation"]["normalizer"] or result["saturation"]["accumulator"]:
-        trailer_flags |= 1 << FLAG_SATURATED
+    trailer_flags = descriptor["flags"] | (lane_flags[0] | lane_flags[1] if bins > 7 else 0)
     header_flags = descriptor["flags"] & DEPARTURE_MASK
-    if result["saturation"]["output"]:
-        trailer_flags |= 1 << FLAG_SATURATED
-    if inject == INJECT_DOUBLE:
-        trailer_flags |= 1 << FLAG_LINE_DOUBLE
     samples = [((int(i) & 0xFFFF) >> 8 << 24) | ((int(q) & 0xFFFF) >> 8 << 16)
                | ((int(i) & 0xFF) << 8) | (int(q) & 0xFF)
                for i, q in zip(result["out_i"], result["out_q"])]
+    largest = max(exponents)
+    if header_invalid:
+        samples, largest = [0] * window, 0
+    else:
+        if any(result["saturation"].values()):
+            trailer_flags |= 1 << FLAG_SATURATED
+        if inject == INJECT_DOUBLE:
+            trailer_flags |= 1 << FLAG_LINE_DOUBLE
     expected = dict(
         number=number,
         header=[descriptor["pulse"],
                 (window << 16) | (descriptor["log2n"] << 8) | descriptor["replica"],
                 (descriptor["weight_set"] << 24) | (descriptor["live"] << 16) | header_flags, 0],
         samples=samples,
-        trailer=[(max(exponents) << 24) | trailer_flags, 0],
-        loose_bin=inject_bin if inject == INJECT_DOUBLE else None,
+        trailer=[(largest << 24) | trailer_flags, 0],
+        loose_bin=inject_bin if inject == INJECT_DOUBLE and not header_invalid else None,
         disturbed=reset_during is not None,
+        same_lead=header_invalid,
         saturation=result["saturation"])
     return commands, expected
 
@@ -222,6 +229,9 @@ def from_vectors(args):
 
 def check(args):
     expected = json.loads(Path(args.expected).read_text())
+    leads = []
+    if args.log:
+        leads = [int(found) for found in re.findall(r"line lead (\d+) cycles", Path(args.log).read_text())]
     words = []
     for number, text in enumerate(Path(args.words).read_text().splitlines()):
         fields = text.split()
@@ -262,6 +272,12 @@ def check(args):
                     value, wanted = value & ~loose, wanted & ~loose
                 if value != wanted and name != f"bin {want['loose_bin']}":
                     problems.append(f"{name}: {value:08x}, expected {wanted:08x}")
+        # a header-invalid line must start on the timing of a computed one
+        if want.get("same_lead"):
+            if len(leads) != len(expected):
+                problems.append(f"{len(leads)} line leads in the log, expected {len(expected)}")
+            elif leads[number] != leads[0]:
+                problems.append(f"lead {leads[number]} cycles, line 0 took {leads[0]}")
         status = "ok" if not problems else "FAIL: " + "; ".join(problems[:4])
         print(f"line {want['number']}: {len(want['samples'])} bins: {status}")
         failures += bool(problems)
@@ -286,6 +302,7 @@ def main():
     checking = commands.add_parser("check")
     checking.add_argument("--words", required=True)
     checking.add_argument("--expected", required=True)
+    checking.add_argument("--log", help="simulation log with the lead of every departure")
     args = parser.parse_args()
     if args.command == "make":
         make(args)

@@ -20,7 +20,8 @@ verilator --binary --timing --timescale 1ns/1ps -Wno-fatal -Wno-lint -Wno-style 
 # own cases: rounding, saturation, spacing, window edges and line buffer upsets
 python3 tb/beam/beam_cases.py make --seed "$seed" --out "$out/cases"
 "$out/obj/tb_beam" +commands="$out/cases/commands.txt" +words="$out/cases/words.txt" > "$out/cases/sim.log"
-python3 tb/beam/beam_cases.py check --words "$out/cases/words.txt" --expected "$out/cases/expected.json"
+python3 tb/beam/beam_cases.py check --words "$out/cases/words.txt" --expected "$out/cases/expected.json" \
+  --log "$out/cases/sim.log"
 
 # a full-size line of the model's vectors
 python3 -m dbf_model.vectors beam --seed "$seed" --out "$out/vectors" > /dev/null

@@ -26,6 +26,26 @@ module tb_beam
     line_doubles <= line_doubles + int'(line_uncorrectable);
   end
 
+  // Cycles from each departure to the staging of the first word after the header,
+  // which sets the moment that the framer starts the line.
+  int lead_cycles = 0, lead_words = 0;
+  bit lead_counting = 1'b0;
+
+  always @(posedge clock)
+    if (depart) begin
+      lead_counting = 1'b1;
+      lead_cycles   = 0;
+      lead_words    = 0;
+    end else if (lead_counting) begin
+      lead_cycles++;
+      if (dut.staging_push && !dut.restart)
+        lead_words++;
+      if (lead_words == 5) begin
+        $display("tb_beam: line lead %0d cycles", lead_cycles);
+        lead_counting = 1'b0;
+      end
+    end
+
   // command player
   string commands_file, words_file, command;
   int    commands, count;
