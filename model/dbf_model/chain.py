@@ -23,6 +23,8 @@ MIN_START_SPACING = 49_500
 START_DEPART = 95_000
 MINIMUM_AGREEING = 4
 COLLECT_BITS = 9_600            # 20 us
+DESCRIPTOR_WINDOW_MAX = (1 << 13) - 1
+WEIGHT_BREAKPOINTS_MAX = 512
 SIDES = ((0, 1, 2, 3), (4, 5, 6, 7))
 
 
@@ -139,14 +141,22 @@ class Chain:
             result.flags.add(Flag.SRAM_DOUBLE)
         return read.data
 
-    def _library(self, header, result):
-        """Replica and weights named by the header, or None when the header is invalid."""
+    def _library(self, header, window, result):
+        """Replica and weights named by the header, or None when the header is invalid.
+
+        Both index entries are read whatever the header holds, and the wrap flag is
+        set from the replica entry's length for every header, valid or not.
+        """
         size = 1 << header.log2n
-        if header.log2n not in params.LOG2N_MODES or not 1 <= header.window <= min(params.WINDOW_MAX, size):
-            return None
         entry = ReplicaEntry.from_word(self._read(INDEX_BASE + header.replica, result))
         weights = WeightEntry.from_word(self._read(WEIGHT_INDEX + header.weight_set, result))
+        if window + entry.length - 1 > size:
+            result.flags.add(Flag.WRAP)
+        if header.log2n not in params.LOG2N_MODES or not 1 <= header.window <= min(params.WINDOW_MAX, size):
+            return None
         if not entry.present or entry.log2n != header.log2n or not weights.present:
+            return None
+        if weights.breakpoints > WEIGHT_BREAKPOINTS_MAX:
             return None
         if weights.breakpoints < ((header.window - 1) >> weights.spacing_log2) + 2:
             return None
@@ -159,7 +169,8 @@ class Chain:
     def _channel(self, frame, window, result):
         if frame is None:
             return np.zeros(window, dtype=np.int64), np.zeros(window, dtype=np.int64)
-        i_values, q_values, poisoned = frame.samples()
+        # capture ends a window after its longest valid length
+        i_values, q_values, poisoned = (values[:params.WINDOW_MAX] for values in frame.samples())
         if len(i_values) != window or not frame.whole:
             result.flags.add(Flag.COUNT)
         if poisoned[:window].any():
@@ -174,13 +185,15 @@ class Chain:
         """Line of one accepted start.
 
         The line header carries only the flags known from the header and the vote. A
-        header is invalid, and its line all zeros, when log2 N or W is out of range, the
-        replica entry is absent or of another length, or the weight set is absent or
-        too short for W. A window that is short or lacks its EOF sets FLAG_COUNT.
+        header is invalid, and its line W zero samples with a largest exponent of 0, when
+        log2 N or W is out of range or W > N, the replica entry is absent or of another
+        length, or the weight set is absent, above 512 breakpoints a channel or too short
+        for W. The descriptor holds W in 13 bits, so a longer window leaves as 8,191 zero
+        samples. A window that is short or lacks its EOF sets FLAG_COUNT.
         """
         header = start.header
         result = Result(start, None, start.time + cycles_to_bits(START_DEPART))
-        window = min(header.window, params.WINDOW_MAX)
+        window = min(header.window, DESCRIPTOR_WINDOW_MAX)
         half = self.intervals % 2
         self.intervals += 1
 
@@ -190,11 +203,9 @@ class Chain:
                 result.flags.add(flag)
         if start.disagreeing:
             result.flags.add(Flag.LANE_DISAGREE)
-        library = self._library(header, result)
+        library = self._library(header, window, result)
         if library is None:
             result.flags.add(Flag.HEADER_INVALID)
-        elif header.window + library[0].length - 1 > 1 << header.log2n:
-            result.flags.add(Flag.WRAP)
 
         # capture into the SRAM half, then read back channel by channel
         live = [lane in start.frames for lane in range(params.CHANNELS)]

@@ -164,6 +164,35 @@ def test_invalid_header(built, image, replica, log2n):
     assert not line.out_i.any() and not line.out_q.any()
 
 
+HEADER_INVALID = 1 << Flag.HEADER_INVALID
+WRAP = 1 << Flag.WRAP
+COUNT = 1 << Flag.COUNT
+
+
+# replica 0 has L = 256 at N = 2048 and replica 1 L = 1000 at N = 4096; replica 5
+# and weight set 1 are absent
+@pytest.mark.parametrize("window, log2n, replica, weight_set, header_flags, flags", [
+    (3000, 11, 0, 3, HEADER_INVALID | WRAP, HEADER_INVALID | WRAP),
+    (100, 10, 0, 3, HEADER_INVALID, HEADER_INVALID),
+    (6601, 12, 1, 3, HEADER_INVALID | WRAP, HEADER_INVALID | WRAP | COUNT),
+    (1500, 11, 5, 3, HEADER_INVALID, HEADER_INVALID),
+    (150, 11, 0, 1, HEADER_INVALID, HEADER_INVALID),
+    (0, 11, 0, 3, HEADER_INVALID, HEADER_INVALID),
+])
+def test_header_fault_then_valid(built, image, window, log2n, replica, weight_set, header_flags, flags):
+    faulty = (Header(0, window, log2n, replica, weight_set), echoes(built, 0, max(window, WINDOW))[:, :window])
+    valid = intervals(built, 2)[1]
+    results = chain.run_symbols(chain.transmit([faulty, valid], PERIOD), image)
+    line = results[0].line
+    assert (line.header_flags, line.flags, line.largest_exponent) == (header_flags, flags, 0)
+    assert line.window == window and len(line.out_i) == window
+    assert not line.out_i.any() and not line.out_q.any()
+    out_i, out_q, largest = expected_line(built, *valid)
+    after = results[1].line
+    assert after.header_flags == 0 and after.flags == 0 and after.largest_exponent == largest
+    assert np.array_equal(after.out_i, out_i) and np.array_equal(after.out_q, out_q)
+
+
 def test_sram_upsets(built, image):
     sent = intervals(built, 2)
     symbols = chain.transmit(sent, PERIOD)
