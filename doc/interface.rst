@@ -87,8 +87,14 @@ Bit  Flag                Set when
                          staging FIFO word of the beam reader was upset
 9    store double        a replica store, weight store or twiddle word had a double error
 10   saturated           a weighted sample, the beam sum or an output sample saturated
-11   header invalid      W is 0 or above 6,600, ``W > N``, or log2 N is not 11, 12 or 13
+11   header invalid      W is 0 or above 6,600, ``W > N``, or log2 N is not 11, 12 or 13, or
+                         the header names an absent replica or weight set (see "Library
+                         image"), a replica of another log2 N, or a weight set of more than
+                         512 breakpoints a channel
 ===  ==================  =====================================================================
+
+A line with the header-invalid flag carries W zero samples and a largest exponent of
+0. Its header holds W = 8,191 when the window received was longer.
 
 SRAM map
 --------

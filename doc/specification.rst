@@ -230,12 +230,36 @@ The header selects the transform length ``N`` (2,048, 4,096 or 8,192 points), th
 window ``W`` and the replica. The replica's length ``L`` comes from its index
 entry. A circular convolution of ``N`` points gives the linear one for bins
 ``0`` to ``N - L`` only, so a header with ``W + L - 1 > N`` sets the wrap flag of its
-line. The line still leaves, with bins ``0`` to ``W - 1``. A window of zero or above
-6,600 samples, or ``W > N``, is a header fault: the interval is accepted for timing,
-its line leaves with every sample zero and the header-invalid flag set.
+line. The line still leaves, with bins ``0`` to ``W - 1``.
 
 As an example, ``N = 8,192``, ``W = 6,000`` and ``L = 2,193`` give
 ``W + L - 1 = 8,192``, which is valid, while ``L = 2,194`` flags the line.
+
+A header that the flag table of the interface document calls invalid is a header
+fault. The interval is accepted for timing and its line leaves at the fixed
+departure like every other line, with the header-invalid flag in its header and
+trailer. The control unit finds the faults of the header itself (the window, ``W >
+N`` and log2 N) and the stager those of the index entries that it names, which
+reach the beam unit with the staged descriptor. The wrap flag is worked out for a
+faulty header as for any other, from its W and N and the named replica's L (0 when
+the entry is absent).
+
+Whichever unit found the fault, the beam unit takes no bin of the line into its
+line buffer and sends the zero line that the interface document gives under its flag
+table. Its reader still reads the buffer on the usual timing and throws the words
+away, and a line of W = 0 holds its trailer back until a first sample would have
+been staged, so the framer gets the word after the header at the same cycle after
+the departure as for a computed line. A W = 0 line would otherwise leave four
+processing cycles early. For a fault that the control unit finds the sequencer also
+runs the lanes at 8,192 points, so that they take exactly the W samples that the
+corner turn reads back whatever log2 N says, and no sample is left in a prefetch
+FIFO. Capture and read-back go on as for a valid header, so a short window, a
+parity error or an SRAM double still flags the line.
+
+For example, W = 3,000 at N = 2,048 with a replica of L = 300 leaves as 3,000 zero
+samples with flags 0x0801 in header and trailer. A window of 6,601 samples leaves
+as 6,601 zero samples with the count flag in its trailer, because capture stops
+after 6,600 samples.
 
 Accepting an interval start
 ---------------------------
@@ -2092,13 +2116,16 @@ Flag                     Set when
 ``FLAG_LEFT_LOST``       no lane of A-D is in the agreeing set
 ``FLAG_RIGHT_LOST``      no lane of E-H is in the agreeing set
 ``FLAG_LANE_DISAGREE``   a counted lane delivered a header but is not in the set
-``FLAG_HEADER_INVALID``  W is 0 or above 6,600, or log2 N is not 11, 12 or 13
+``FLAG_HEADER_INVALID``  W is 0 or above 6,600, ``W > N``, or log2 N is not 11, 12 or 13
 =======================  ==============================================================
 
-``FLAG_HEADER_INVALID`` is worked out while ``COMMIT`` copies bytes 3 and 5. The
-replica and weight fields stay zero, because the staging unit in the SRAM domain
-fills them from the index tables. The descriptor goes to the SRAM domain and, through
-a handshake, to the schedule.
+``FLAG_HEADER_INVALID`` is worked out while ``COMMIT`` is at rotations 3 and 5, which
+copy the log2 N byte and the upper window byte. At rotation 5 the whole window is
+compared with 0, with 6,600 and with the ``N = 2^log2 N`` of rotation 3, and a
+window above 8,191 is kept in the descriptor as 8,191. The stager adds the faults of
+the index entries (see "Modes and valid bins"). The replica and weight fields stay
+zero, because the staging unit in the SRAM domain fills them from the index tables.
+The descriptor goes to the SRAM domain and, through a handshake, to the schedule.
 
 Schedule
 ~~~~~~~~
