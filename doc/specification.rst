@@ -2308,6 +2308,11 @@ Scenario              Good input, must pass                                     
 ``side_loss``         right side leading by 400 ns stops 100 ns into a header,      a left lane misses the same header, three
                       the start is accepted with A-D live and the right-lost        agree
                       flag, spacing unchanged, side back within one interval
+``header_faults``     thirteen headers 500 us apart: W = N and N + 1 at 2,048 and   W = 2,049 at 2,048 points sent as 2,048
+                      4,096 points, 6,600 and 6,601, W = 0, log2 N of 10 and 14
+                      and W = 8,197, with valid ones between, each with the
+                      header-invalid flag and the window (8,191 for 8,197) that
+                      the descriptor must carry
 ``spi``               identification, library address and data read back,           SCLK at 20 MHz
                       a library write with its address step, a frame cut short,
                       a dropped library write, SRAM events counted and cleared,

@@ -111,6 +111,8 @@ module tb_corner_turn;
   // weight sets that no interval selects, placed early in the scrub walk
   localparam int SPARE_SET_1  = 32'h10600;
   localparam int SPARE_SET_2  = 32'h10700;
+  // a replica and a weight set whose index entries are zero, as for an absent number
+  localparam int ABSENT       = 9;
 
   task automatic load_library();
     replica_entry_t replica_entry;
@@ -138,6 +140,8 @@ module tb_corner_turn;
         sram.poke(20'(weight_entry.address + 20'(word)),
                   secded_72_64_encode(64'(weight_value(word + 1000 * set))));
     end
+    sram.poke(20'(SRAM_INDEX_BASE + ABSENT), secded_72_64_encode(64'd0));
+    sram.poke(20'(SRAM_WEIGHT_INDEX + ABSENT), secded_72_64_encode(64'd0));
     for (int word = 0; word < 64; word++) begin
       sram.poke(20'(SINGLE_WORD + word), secded_72_64_encode(64'h1234_5678_0000_0000 + 64'(word)));
       sram.poke(20'(DOUBLE_WORD + word), secded_72_64_encode(64'hCAFE_0000_0000_0000 + 64'(word)));
@@ -334,15 +338,16 @@ module tb_corner_turn;
     interval_valid = 1'b0;
   endtask
 
-  task automatic send_stage(input int pulse, input int half, input int window, input logic [7:0] live);
+  task automatic send_stage(input int pulse, input int half, input int window, input logic [7:0] live,
+                            input int replica = REPLICA, input int weight_set = WEIGHT_SET);
     interval_t request;
     request = '0;
     request.pulse_count = 32'(pulse);
     request.half = 1'(half);
     request.window = 13'(window);
     request.log2n = 4'(LOG2N);
-    request.replica = 8'(REPLICA);
-    request.weight_set = 8'(WEIGHT_SET);
+    request.replica = 8'(replica);
+    request.weight_set = 8'(weight_set);
     request.channel_live = live;
     @(negedge processing_clock);
     stage_interval = request;
@@ -610,7 +615,10 @@ module tb_corner_turn;
   endtask
 
   task automatic read_back(input int pulse, input int window, input logic [7:0] live,
-                           input bit expect_flags);
+                           input bit expect_flags, input int replica = REPLICA,
+                           input int weight_set = WEIGHT_SET);
+    bit absent;
+    absent = replica == ABSENT || weight_set == ABSENT;
     staged_before = staged_count;
     reports_before = report_count;
     check_pulse = pulse;
@@ -618,7 +626,7 @@ module tb_corner_turn;
     live_mask = live;
     lane_samples[0] = 0; lane_samples[1] = 0;
     lane_pass[0] = 0; lane_pass[1] = 0;
-    send_stage(pulse, pulse % 2, window, live);
+    send_stage(pulse, pulse % 2, window, live, replica, weight_set);
     fork
       begin
         wait (lane_pass[0] == 4 && lane_pass[1] == 4 && report_count > reports_before
@@ -632,7 +640,11 @@ module tb_corner_turn;
     join_any
     disable fork;
     if (staged_count != staged_before + 1) fail("no staged report");
-    else if (staged_last.flags != 0 || staged_last.replica_length != 14'd200
+    else if (absent) begin
+      if (staged_last.flags != FLAG_BITS'(1) << FLAG_HEADER_INVALID)
+        fail($sformatf("replica %0d and weight set %0d staged with flags %h, expected header invalid alone",
+                       replica, weight_set, staged_last.flags));
+    end else if (staged_last.flags != 0 || staged_last.replica_length != 14'd200
              || staged_last.replica_address != 20'(REPLICA_BASE)
              || staged_last.norm_exponent != -8'sd3)
       fail($sformatf("staged report %p", staged_last));
@@ -820,6 +832,16 @@ module tb_corner_turn;
     wait (weight_step_done);
 
     link_upsets();
+
+    // An absent weight set and an absent replica each make a header fault, and the
+    // interval's samples still come back. These come last, because the absent
+    // replica stages words that are no replica.
+    for (int step = 0; step < 2; step++) begin
+      start_capture(21 + step, 64);
+      #(64 * 30);
+      read_back(21 + step, 64, 8'hFF, 0, step == 0 ? REPLICA : ABSENT, step == 0 ? ABSENT : WEIGHT_SET);
+    end
+    $display("index faults: absent weight set and absent replica staged");
 
     $display("bus peak %0d of %0d cycles, lowest credit %0d", bus_peak, BUS_WINDOW, credit_low);
     if (bus_peak > BUS_WINDOW * 7 / 10) fail($sformatf("capture and lanes took %0d of %0d cycles", bus_peak, BUS_WINDOW));
