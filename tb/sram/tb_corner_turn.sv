@@ -839,7 +839,8 @@ module tb_corner_turn;
     for (int step = 0; step < 2; step++) begin
       start_capture(21 + step, 64);
       #(64 * 30);
-      read_back(21 + step, 64, 8'hFF, 0, step == 0 ? REPLICA : ABSENT, step == 0 ? ABSENT : WEIGHT_SET);
+      read_back(.pulse(21 + step), .window(64), .live(8'hFF), .expect_flags(0),
+                .replica(step == 0 ? REPLICA : ABSENT), .weight_set(step == 0 ? ABSENT : WEIGHT_SET));
     end
     $display("index faults: absent weight set and absent replica staged");
 
