@@ -1,0 +1,87 @@
+# Header faults
+
+Four headers sent at 2 kHz on all eight lanes, each followed by a valid interval,
+came out wrong on the RTL of 67830b3. The `header_*` cases of the top-level bench
+(9060106, `JOBS=3 bash tb/top/run.sh header` on the model of c52f3a8) gave:
+
+```
+line 0 pulse 1000: 12028 bytes ..., flags 0001, trailer 0080, 3076 bytes differ
+line 0 pulse 1000: 428 bytes ..., flags 0800, trailer 0800, 280 bytes differ
+line 0 pulse 1000: 26432 bytes ..., flags 0801, trailer 0881, 8646 bytes differ
+line 0 pulse 1000: 6028 bytes ..., flags 0800, trailer 0800, 5963 bytes differ
+```
+
+## Cause
+
+`start_accept` had no `W > N` compare, so W = 3,000 at 2,048 points was a valid
+header. Nothing acted on the header-invalid flag once it was set. The sequencer
+handed the header's log2 N and W to the lanes, the beam unit weighted and summed
+every lane output, and the stager's index checks only set the flag. For W > N the
+lanes gave N bins, the beam reader waited a pass spacing for bins 2,048 to 2,999
+and then sent the buffer as it stood. The framer, out of samples by then, sent the
+line's trailer with only its own count flag, which is where the header's wrap flag
+was lost.
+The stager also did not flag an absent weight set (0 breakpoints).
+
+## Fix
+
+- `start_accept` compares the whole window with N + 1 at rotation 5, in every
+  control copy, and keeps a window above 8,191 as 8,191 (a933035).
+- `interval_sequencer` runs the lanes at 8,192 points for a header fault, so they
+  take exactly the W samples that the corner turn reads back. `beam_unit` takes no
+  bin of a header-invalid line, sends W zero samples with exponent 0 and ignores
+  the words its reader reads. A W = 0 line holds its trailer until a first sample
+  would have been staged. The stager flags an absent weight set and a replica entry
+  of length 0 (f45af58).
+- The model keeps the wrap flag of a faulty header, W up to 8,191 and 6,600 captured
+  samples (a0b593d). The specification and interface document say so (5e085b8).
+
+## Runs
+
+The beam bench measures the cycles from each departure to the fifth staged word,
+which the framer's start of line follows:
+
+```
+tb_beam: line lead 14 cycles      (every computed line, and both header-invalid lines)
+line 11: 0 bins: FAIL: trailer 0: 210008cc, expected 000008cc; lead 10 cycles, line 0 took 14
+```
+
+The second line is the beam unit of 67830b3 on the same plan: the W = 0 line starts
+four cycles early and carries the lanes' exponent.
+
+The same four headers, each followed by a valid interval, ran on the build of this
+branch in one case of eight intervals (not kept as a case file, the bench's own are
+the `header_*` cases), 5.42 ms simulated in 1,175 s:
+
+```
+line 0 pulse 1000: 12028 bytes at 1338.530 us, offset 950.373 us, flags 0801, trailer 0801, 0 bytes differ
+line 2 pulse 1002: 428 bytes at 2338.505 us, offset 950.378 us, flags 0800, trailer 0800, 0 bytes differ
+line 4 pulse 1004: 26432 bytes at 3338.455 us, offset 950.358 us, flags 0801, trailer 0881, 0 bytes differ
+line 6 pulse 1006: 6028 bytes at 4338.430 us, offset 950.363 us, flags 0800, trailer 0800, 0 bytes differ
+departure offset 950.3529 to 950.3778 us, spread 24.8 ns
+```
+
+The `header_*` cases of 9060106 merged into this branch (not committed, their four
+misses taken off the list): `JOBS=1 bash tb/top/run.sh header` ended `45 passed, 0
+failed`, every header-invalid line 10.2 ns from the valid line of its case. With the
+lane reader changes of the FIFO debt mend (ef2864c) merged as well, the same header
+run ended `45 passed, 0 failed` with the same departures, and `tb/sram/run.sh`
+passed.
+
+| Line | 67830b3 | This branch |
+| --- | --- | --- |
+| W = 3,000, N = 2,048, L = 300 | flags 0001 / 0080, 3,076 bytes differ | 0801 / 0801, bit-exact |
+| log2 N = 10, W = 100 | 0800 / 0800, 280 bytes differ | 0800 / 0800, bit-exact |
+| W = 6,601, N = 8,192, L = 1,593 | 0801 / 0881, 8,646 bytes differ | 0801 / 0881, bit-exact |
+| W = 1,500, replica 200 absent | 0800 / 0800, 5,963 bytes differ | 0800 / 0800, bit-exact |
+| W = 0 in the beam bench | lead 10 cycles | 14, as every line |
+
+`JOBS=2 bash tb/top/run.sh short` on this branch: 154 passed, 0 failed, departures
+950.35 to 950.38 us, spread at most 15.2 ns, 3,145 s of simulation at a load of 27.
+Synthesis: 60,878 LUT4 equivalents and 69,507 flip-flops (60,639 and 69,503 before),
+`tools/check_tmr_netlist.py` passes with 953 voted feedback bits a copy.
+
+Not run: a W of 8,192 or more at the top level (the control bench checks that its
+descriptor holds 8,191), an absent weight set at the top level (the corner turn
+bench checks its flag), the control clock out of context with the new compare, and
+the long and full runs.
