@@ -66,7 +66,9 @@ misses taken off the list): `JOBS=1 bash tb/top/run.sh header` ended `45 passed,
 failed`, every header-invalid line 10.2 ns from the valid line of its case. With the
 lane reader changes of the FIFO debt mend (ef2864c) merged as well, the same header
 run ended `45 passed, 0 failed` with the same departures, and `tb/sram/run.sh`
-passed.
+passed. `JOBS=3 bash tb/top/run.sh short` on that merge, with the header cases in
+it, ended `198 passed, 0 failed`, departures spread at most 15.2 ns, 2,105 s of
+simulation.
 
 | Line | 67830b3 | This branch |
 | --- | --- | --- |
