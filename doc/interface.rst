@@ -67,8 +67,7 @@ Header bytes: 0-3 pulse count, 4-5 W, 6 log2 N, 7 replica, 8 weight set,
 disagree, not staged, header invalid) of the descriptor, 12-15 reserved (0).
 Trailer bytes: 0 largest block exponent over all eight channels, where a channel
 that is not live counts as one of zero samples, 1 reserved, 2-3 every flag of the
-line (departure flags and those found later), 4-7 reserved (0). Trailer byte 0
-carries no meaning on a header-invalid line.
+line (departure flags and those found later), 4-7 reserved (0).
 
 Both flag fields are 16-bit words, byte 10 (or trailer byte 2) holding bits 15-8.
 Unlisted bits are 0. A sample symbol with a code error also stands as a zero byte in
@@ -94,8 +93,14 @@ Bit  Flag                Set when
 9    store double        a replica store, weight store or twiddle word had a double error
 10   saturated           the normalized sample (24 bits), the beam sum (25 bits) or an output
                          sample (16 bits) saturated
-11   header invalid      W is 0 or above 6,600, ``W > N``, or log2 N is not 11, 12 or 13
+11   header invalid      W is 0 or above 6,600, ``W > N``, or log2 N is not 11, 12 or 13, or
+                         the header names an absent replica or weight set (see "Library
+                         image"), a replica of another log2 N, or a weight set of more than
+                         512 breakpoints a channel
 ===  ==================  =====================================================================
+
+A line with the header-invalid flag carries W zero samples and a largest exponent of
+0. Its header holds W = 8,191 when the window received was longer.
 
 SRAM map
 --------

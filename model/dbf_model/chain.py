@@ -23,6 +23,8 @@ MIN_START_SPACING = 49_500
 START_DEPART = 95_000
 MINIMUM_AGREEING = 4
 COLLECT_BITS = 9_600            # 20 us
+DESCRIPTOR_WINDOW_MAX = (1 << 13) - 1
+WEIGHT_BREAKPOINTS_MAX = 512
 SIDES = ((0, 1, 2, 3), (4, 5, 6, 7))
 
 
@@ -139,27 +141,36 @@ class Chain:
             result.flags.add(Flag.SRAM_DOUBLE)
         return read.data
 
-    def _library(self, header, result):
-        """Replica entry named by the header, and the replica and weights or None when the header is invalid."""
+    def _library(self, header, window, result):
+        """Replica and weights named by the header, or None when the header is invalid.
+
+        Both index entries are read whatever the header holds, and the wrap flag is
+        set from the replica entry's length for every header, valid or not.
+        """
+        size = 1 << header.log2n
         entry = ReplicaEntry.from_word(self._read(INDEX_BASE + header.replica, result))
         weights = WeightEntry.from_word(self._read(WEIGHT_INDEX + header.weight_set, result))
-        size = 1 << header.log2n
+        if window + entry.length - 1 > size:
+            result.flags.add(Flag.WRAP)
         if header.log2n not in params.LOG2N_MODES or not 1 <= header.window <= min(params.WINDOW_MAX, size):
-            return entry, None
+            return None
         if not entry.present or entry.log2n != header.log2n or not weights.present:
-            return entry, None
+            return None
+        if weights.breakpoints > WEIGHT_BREAKPOINTS_MAX:
+            return None
         if weights.breakpoints < ((header.window - 1) >> weights.spacing_log2) + 2:
-            return entry, None
+            return None
         re, im = replica_from_words([self._read(entry.address + k, result) for k in range(size // 2)])
         count = params.CHANNELS * weights.breakpoints
         w_re, w_im = weights_from_words([self._read(weights.address + k, result) for k in range(count)],
                                         params.CHANNELS, weights.breakpoints)
-        return entry, (entry, re + 1j * im, weights, w_re + 1j * w_im)
+        return entry, re + 1j * im, weights, w_re + 1j * w_im
 
     def _channel(self, frame, window, result):
         if frame is None:
             return np.zeros(window, dtype=np.int64), np.zeros(window, dtype=np.int64)
-        i_values, q_values, poisoned = frame.samples()
+        # capture ends a window after its longest valid length
+        i_values, q_values, poisoned = (values[:params.WINDOW_MAX] for values in frame.samples())
         if len(i_values) != window or not frame.whole:
             result.flags.add(Flag.COUNT)
         if poisoned[:window].any():
@@ -174,11 +185,11 @@ class Chain:
         """Line of one accepted start.
 
         The line header carries only the flags known from the header and the vote. A
-        header is invalid, and its line W zero samples, when log2 N or W is out of range
-        (W > N included), the replica entry is absent or of another length, or the weight
-        set is absent or too short for W. A present replica entry sets the wrap flag by
-        its length on an invalid header too. Capture keeps at most WINDOW_MAX samples, and
-        a window that is short or lacks its EOF sets FLAG_COUNT.
+        header is invalid, and its line W zero samples with a largest exponent of 0, when
+        log2 N or W is out of range or W > N, the replica entry is absent or of another
+        length, or the weight set is absent, above 512 breakpoints a channel or too short
+        for W. The descriptor holds W in 13 bits, so a longer window leaves as 8,191 zero
+        samples. A window that is short or lacks its EOF sets FLAG_COUNT.
 
         dry_channels are read by a lane that finds its prefetch FIFO empty for the whole
         window, and lost_side (0 left, 1 right) loses its capture clock after the start
@@ -188,7 +199,7 @@ class Chain:
         """
         header = start.header
         result = Result(start, None, start.time + cycles_to_bits(START_DEPART))
-        window = min(header.window, params.WINDOW_MAX)
+        window = min(header.window, DESCRIPTOR_WINDOW_MAX)
         half = self.intervals % 2
         self.intervals += 1
 
@@ -198,11 +209,9 @@ class Chain:
                 result.flags.add(flag)
         if start.disagreeing:
             result.flags.add(Flag.LANE_DISAGREE)
-        entry, library = self._library(header, result)
+        library = self._library(header, window, result)
         if library is None:
             result.flags.add(Flag.HEADER_INVALID)
-        if entry.present and header.window + entry.length - 1 > 1 << header.log2n:
-            result.flags.add(Flag.WRAP)
 
         # capture into the SRAM half, then read back channel by channel
         live = [lane in start.frames for lane in range(params.CHANNELS)]
@@ -233,8 +242,8 @@ class Chain:
         # four passes and the beam
         largest = 0
         if library is None:
-            out_i = np.zeros(header.window, dtype=np.int64)
-            out_q = np.zeros(header.window, dtype=np.int64)
+            out_i = np.zeros(window, dtype=np.int64)
+            out_q = np.zeros(window, dtype=np.int64)
         else:
             entry, bins, weight_entry, weights = library
             lines = [compress.compress_line(samples, bins, header.log2n, self.arithmetic) for samples in channels]
@@ -248,7 +257,7 @@ class Chain:
         header_flags = {f for f in result.flags if f in DEPARTURE_FLAGS}
         if lost_side is not None and any(lane in start.frames for lane in SIDES[lost_side]):
             header_flags.discard((Flag.LEFT_LOST, Flag.RIGHT_LOST)[lost_side])
-        result.line = Line(pulse_count=header.pulse_count, window=header.window, log2n=header.log2n,
+        result.line = Line(pulse_count=header.pulse_count, window=window, log2n=header.log2n,
                            replica=header.replica, weight_set=header.weight_set,
                            live_mask=sum(1 << c for c in range(params.CHANNELS) if live[c]),
                            header_flags=mask(header_flags), out_i=out_i, out_q=out_q,

@@ -339,9 +339,3 @@ These are open, each with its cause. A failing test stays in its testbench as a 
     are bit-exact and the capture FIFOs never hold more than 2 samples, so no sample
     is lost, but the cause of the difference (the longer capture path, the writer's
     one word of a side in three cycles, or the measure itself) has not been found.
-25. A header-invalid line leaves with computed samples instead of W zero samples,
-    and a header with `W > N` is not found invalid at all, so its line leaves with
-    the wrap flag alone in the header and the count flag alone in the trailer. The
-    fault lines of the four header cases of `tb/top/run.sh short` fail and are listed
-    misses, and the valid lines after them are bit-exact (`JOBS=3 bash tb/top/run.sh
-    short` at 9060106: 194 passed, 4 failed, all four listed).
