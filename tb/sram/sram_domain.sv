@@ -57,7 +57,6 @@ module sram_domain
   output capture_word_t              prefetch_word [LANES],
   output logic [1:0]                 prefetch_error [LANES],
   input  logic [LANES-1:0]           prefetch_ready,
-  input  logic                       replica_reading,
   input  logic                       replica_read,
   input  logic [12:0]                replica_address,
   output logic [31:0]                replica_data,
