@@ -1,9 +1,11 @@
 #!/bin/bash
 # SRAM domain alone (corner turn, capture packers and links): yosys synth_ecp5, then nextpnr out of context with 4/3 clock targets
-# usage: tb/sram/synth.sh [replica read latency, 2 or 3] [seed ...]
+# usage: tb/sram/synth.sh [replica read latency, 2 or 3] [seed ...], or --elaborate alone
 # Fails unless every clock meets its target on at least one seed.
 set -eu
 root=$(cd "$(dirname "$0")/../.." && pwd)
+elaborate=0
+[ "${1:-}" = "--elaborate" ] && { elaborate=1; shift; }
 latency=${1:-2}
 shift || true
 seeds=${*:-1 2}
@@ -18,6 +20,13 @@ sources="$root/rtl/ecp5/ecp5_cells_bb.sv $root/rtl/pkg/dbf_pkg.sv $root/rtl/pkg/
   $root/rtl/sram/stager.sv $root/rtl/sram/sram_arbiter.sv $root/rtl/sram/corner_turn.sv
   $root/rtl/common/register_slice.sv $root/rtl/capture/capture_packer.sv $root/rtl/capture/capture_link.sv
   $root/tb/sram/capture_sides.sv $root/tb/sram/sram_domain.sv"
+
+# the lint check elaborates the harness, which no CI run places
+if [ $elaborate = 1 ]; then
+  yosys -q -l "$out/elaborate.log" -p "read_slang $(echo $sources) --top sram_domain; hierarchy -check -top sram_domain"
+  echo "sram_domain elaborates"
+  exit 0
+fi
 
 # Out of context there are no I/O registers, so the pin registers that sram_phy asks
 # for with syn_useioff stay in the fabric, or the packer stops.
