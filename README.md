@@ -147,7 +147,7 @@ record in `runs/` gives the detail.
 | Capture side with a third in hand | met for the lanes alone; not met with the FIFOs and packer | lanes alone: word clock 170.3 / 165.8 MHz against 160, edge clock 634.1 / 551.3 against 320, hold met (461990f); with FIFOs and packer: word clock 139.9 / 139.7 / 147.1 against 160 (3ac1406), packer SRAM clock 215.3 / 202.1 / 196.2 against 200 with the link check bits (abe7e59), LUT RAM read 3.93 to 4.12 ns against its 10.00 ns bound | 461990f, `make release`; 3ac1406 and abe7e59, `tb/capture/synth.sh`, `runs/unit-ooc/capture.md` |
 | SRAM clock domain at 150 MHz with a third in hand | not met (known issue 2) | with both capture packers and links and every clock at its target: SRAM clock 158.7 / 143.1 / 155.6 / 152.8 MHz against 200 on seeds 1 to 4, processing 152.9 to 160.3 against 133.3, capture 183.6 to 222.7 against 160, control 210.0 to 258.4 against 73.3; e4b6600: SRAM 151.1 / 162.0 (129.2 / 124.7 at 3d8757b, 125.7 / 123.0 at 461990f) | 5d6cb6c, `tb/sram/synth.sh 2 1 2 3 4`, `runs/unit-ooc/sram.md`; e4b6600, `tb/sram/synth.sh 2 1 2`; 461990f, `make release` |
 | SRAM pins on I/O registers | met | every address, control and clock pin on its output register (`sram_adv_ld_n` tied) and every data pin with its output, tristate and input registers in its I/O logic on the SRAM clock, 95 registers in SIOLOGIC, on all four routed seeds | 461990f, `make release` (`make interface-budget` on each seed), `runs/release` |
-| Control clock at 55 MHz with a third in hand | met on two seeds of four with the triplicated synchronizers and feeder (known issue 21) | control 71.3 / 76.5 / 70.5 / 77.0 MHz against 73.3 on seeds 1 to 4 (82.0 / 79.8 at 461990f), SRAM 266.7 to 304.1 against 200, processing 148.1 to 151.6 against 133.3, hold met; every copy cell inside its rectangle | e936c25, `tb/tmr/place.sh 1 2 3 4`, `runs/unit-ooc/control-single-copies.md`; 461990f, `make release` |
+| Control clock at 55 MHz with a third in hand | met on four seeds for the control clock; the unit's processing clock misses on one seed of four (known issue 21) | control 77.0 / 74.0 / 80.1 / 80.5 MHz against 73.3 on seeds 1 to 4 (71.3 / 76.5 / 70.5 / 77.0 at e936c25, 82.0 / 79.8 at 461990f), processing 155.4 / 130.1 / 161.5 / 143.3 against 133.3, SRAM 246.6 to 272.4 against 200, capture 167.9 to 215.3 against 160, hold met; every copy cell inside its rectangle | 3eefdbb, `tb/tmr/place.sh 1 2 3 4`, `runs/unit-ooc/control-single-copies.md`; e936c25; 461990f, `make release` |
 | Output word clock with a third in hand | met out of context | framer 164.8 / 165.9 MHz against 133 (155.6 / 169.4 at 461990f); the framer with the output FIFO's read side, word slice and gearbox 154.8 / 156.1 (149.3 / 146.2 at 461990f, with the flag toggle); the serializer's I/O cells need their pads and were not placed alone | ec540ec, `flow/ooc.sh output_framer 133 "1 2"`, `tb/output/synth.sh`; 461990f, `make release`, `runs/release` |
 | Three control copies kept apart through synthesis | met | three copies of 991 flip-flops, every voter fed by three drivers, 1,005 voted feedback bits a copy and 26 from the feed registers beside them (e5034a2: 953) | 3eefdbb, `tools/check_tmr_netlist.py` in `.ci/run`; e5034a2, `.ci/run` |
 | A single upset in the triplicated control leaves the outputs bit-identical | met at RTL for the copies, their synchronizers, feeder and library status; not for the control flip-flops still held once (known issue 20) | 3,106 upsets, every state, synchronizer, feed and reset-synchronizer flip-flop of each copy, outputs and host-readable registers compared every cycle; VOTER_REPAIRS counts the 3,033 outside the synchronizers; 60 further control upsets at the top level at 461990f, every line bit-identical | 6e422dd, `tb/tmr/run.sh`; 461990f, the upset campaign, `runs/upsets` |
@@ -324,14 +324,14 @@ These are open, each with its cause. A failing test stays in its testbench as a 
     feeder's multiplexers, not in their copies' regions, so an upset of two of them
     in one cycle is not masked.
 21. Since the single copies of the control were triplicated (e936c25), the control
-    clock out of context keeps its third in hand on seeds 2 and 4 only: 71.3 / 76.5 /
-    70.5 / 77.0 MHz against 73.3 on seeds 1 to 4, against 82.0 / 79.8 / 79.1 / 83.2
-    at 3d8757b. The worst paths cross the voter band into the exit test of
-    `COLLECT` in copy 2 through eight LUTs, with 12 ns of routing. 55 MHz is met with
-    28 % in hand; the whole design has not been placed and routed with the change
-    (`runs/unit-ooc/control-single-copies.md`). With SCRUB_ADDRESS and SCRUB_PASSES
-    in the copies (6e422dd) seed 1 reaches 81.9 MHz, and seeds 2 to 4 were not run
-    (`runs/top-sim/scrub_registers.md`).
+    unit out of context does not keep a third in hand on every clock of every seed.
+    At 3eefdbb, with the scrubber's registers and the `W > N` compare, the control
+    clock reaches 77.0 / 74.0 / 80.1 / 80.5 MHz against 73.3 on seeds 1 to 4 (71.3 /
+    76.5 / 70.5 / 77.0 at e936c25), but the schedule's processing clock misses on
+    seed 2, 130.1 MHz against 133.3, from the synchronized slot-busy levels through
+    the firing index (`runs/unit-ooc/control-single-copies.md`). 55 MHz and 100 MHz
+    are met with 35 % and 30 % in hand. The whole design has not been placed and
+    routed with the change.
 22. The writer applies its decision a cycle after making it, so a dropped word's
     overflow mark is lost if a descriptor binds that channel's already ended
     provisional frame in the very next cycle (e4b6600). No testbench makes that case.

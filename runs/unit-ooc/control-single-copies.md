@@ -87,3 +87,24 @@ cases in 40 minutes, the reset, clock loss, upset and library cases among them
 (`resets_control` departure offset 950.3591 to 950.3744 us, spread 15.2 ns). No
 top-level case injects an upset into the new synchronizers, feed registers or
 state bits; the injection bench of `tb/tmr` covers them.
+
+## With the scrubber's registers and the W > N compare, 3eefdbb
+
+`bash tb/tmr/place.sh 1 2 3 4` on 3eefdbb, whose control unit adds SCRUB_ADDRESS and
+SCRUB_PASSES (two bank fields loaded from one handshake) and the `W > N` compare of
+rotation 5 in every copy. It ran beside the top-level long and full runs (load 9 to
+12). Every copy cell is inside its rectangle on all four seeds, hold is met, and the
+run without regions fails the copy check with 24 errors, as it must.
+
+| Clock (target, MHz) | seed 1 | seed 2 | seed 3 | seed 4 |
+| --- | --- | --- | --- | --- |
+| control (73.3) | 77.0 | 74.0 | 80.1 | 80.5 |
+| processing (133.3) | 155.4 | 130.1 FAIL | 161.5 | 143.3 |
+| SRAM (200) | 246.6 | 263.7 | 272.4 | 271.7 |
+| capture 0 / 1 (160) | 186.0 / 192.9 | 183.5 / 215.3 | 201.5 / 205.9 | 207.4 / 167.9 |
+
+The control clock now keeps its third in hand on every seed. The processing clock
+misses on seed 2 in the schedule, from the synchronized slot-busy levels through the
+firing index into `firing_depart`, 6.2 ns of which about 1.1 ns is logic; the other
+seeds meet it with 8 to 21 % in hand. The schedule did not change, so the miss is the
+placement of a larger unit, and the script fails on it.
