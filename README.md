@@ -340,10 +340,39 @@ These are open, each with its cause. A failing test stays in its testbench as a 
     bits about 3,000 flip-flops, the triplicated control 313 LUT4 and 174
     flip-flops, and SCRUB_ADDRESS and SCRUB_PASSES with their crossing 382 LUT4
     equivalents and 266 flip-flops (6e422dd against e5034a2). At 3d8757b, before
-    the check copies, 77 % of the flip-flop sites were used and the static placer's legaliser did not finish (known issue 1).
+    the check copies, 77 % of the flip-flop sites were used and the static placer's
+    legaliser did not finish (known issue 1).
 24. In the full case of cf18a29 the capture writes of a 6,000-sample window span
     376.0 to 376.5 us (15.94 to 15.96 MS/s a channel from the first write to the
     last), where the release run of 461990f reported 16.036 to 16.053 MS/s. The lines
     are bit-exact and the capture FIFOs never hold more than 2 samples, so no sample
     is lost, but the cause of the difference (the longer capture path, the writer's
     one word of a side in three cycles, or the measure itself) has not been found.
+25. The SRAM domain's reset synchronizer asserts its last two stages on an SRAM clock
+    edge, so that a reset never clears the issue register in the middle of a command
+    and every issued write finishes at the pins (`runs/sram-reset`). Its reset
+    therefore rises only while the SRAM clock runs, up to two SRAM cycles after its
+    cause. An upset of its last stage can still raise it at any time, and the issue
+    register is then safe only if the reset's path through the gate beats the path
+    through the grants' asynchronous clear, which no timing report compares.
+26. The header fault mend leaves some cases unmodelled or untested. The stager still
+    stages the library entries that a faulty header names, so for an absent replica it
+    reads from word 0 of the interval data, and an SRAM double there would flag the
+    zero line, which the model does not. A log2 N byte of 16 or more keeps its low four
+    bits in the descriptor and the line header, where the model keeps the byte. The
+    model calls a weight set too short for W invalid, and neither the RTL nor the
+    specification does. No top-level case covers these, an absent weight set or a W of
+    8,192 or more (`runs/top-sim/header_faults.md`).
+27. A side reset without a clock loss sets the same lost flag in the line it cuts as
+    a clock loss, because the SRAM domain sees only the side's reset. An interval whose
+    reads have not started when the next descriptor arrives may zero a channel whose
+    data were complete, and after an SRAM reset the next line is flagged but not
+    zeroed. The normal schedule reaches neither, and no case makes them. The
+    carry_held_reader case holds the lane readers by forcing a corner turn signal from
+    the bench, because no pin can hold them (`runs/top-sim/lane_carry.md`).
+28. SCRUB_ADDRESS and SCRUB_PASSES cross into the control copies through one
+    handshake whose receiving registers are held once, so an upset there shows a wrong
+    value until the next transfer (under 0.2 us). The upset campaign does not draw
+    the new bank fields (the copies' injection bench does), the top-level case reaches
+    the end of the library by depositing the scrubber's address from the bench, and
+    no routed design has checked the new crossing (`runs/top-sim/scrub_registers.md`).
