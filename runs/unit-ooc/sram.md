@@ -43,6 +43,34 @@ store's staging writes (the read windows of the scrub write-backs), 40 to 71 fai
 endpoints, and the packers' emit register across 32 tiles. Seed 1's 158.7 MHz is the
 best figure. Hold is not reported by this flow.
 
+### With the mends of the reset, carry, header and scrubber faults, 099d779
+
+The same run on 099d779 (the RTL of 3eefdbb: the SRAM pin registers that finish an
+issued write across a reset, the lane readers' debt and the cut channels, the
+stager's absent-entry checks and the scrubber's outputs), four seeds side by side
+beside the top-level long and full runs:
+
+| Clock (target, MHz) | seed 1 | seed 2 | seed 3 | seed 4 |
+| --- | --- | --- | --- | --- |
+| SRAM (200) | 156.2 FAIL | 140.8 FAIL | 140.2 FAIL | 140.6 FAIL |
+| processing (133.3) | 171.5 | 162.0 | 160.7 | 149.5 |
+| capture 0 (160) | 202.4 | 206.1 | 212.0 | 212.2 |
+| capture 1 (160) | 214.6 | 203.1 | 209.1 | 222.9 |
+| control (73.3) | 263.3 | 255.4 | 254.5 | 239.5 |
+
+Synthesis: 8,055 LUT4 and 8,485 TRELLIS_FF (81 and 64 more). Fewer SRAM-clock
+endpoints fail (233 to 305 of 16,709), but the worst path is longer on three seeds:
+
+```
+seed 2: corner.weight_hold_sync  corner.staging   94  -2.103 ns  73%  (stager offer want_data carry chain)
+seed 3: corner.writer            corner.writer    40  -2.133 ns  74%  rtl/sram/corner_write.sv:194
+seed 4: corner.writer            corner.writer    44  -2.111 ns  72%  rtl/sram/corner_write.sv:194
+```
+
+The writer's intake word (`look`) now also feeds the cut and stale-frame closing
+of the channel state into its overflow marks, and the weight hold level reaches the
+stager's offer compare through a carry chain. No endpoint of `sram_phy` fails.
+
 ## Merged RTL with the capture packers
 
 From 3d8757b the capture FIFOs and side packers sit beside the pins, and the corner
