@@ -87,3 +87,19 @@ Not run: a W of 8,192 or more at the top level (the control bench checks that it
 descriptor holds 8,191), an absent weight set at the top level (the corner turn
 bench checks its flag), the control clock out of context with the new compare, and
 the long and full runs.
+
+## Merged with the other mends, 3eefdbb
+
+The four mends of this state (SRAM writes across a reset, the lane readers' carry,
+header faults, the scrubber's registers) were merged with their acceptance tests at
+3eefdbb, and every listed miss of those tests was taken out. `.ci/run` in a clean
+clone of 3eefdbb: 19 checks passed, 0 failed, in 15 min 7 s, the top-level short run
+244 passed, 0 failed, every case below half its limit (missed_header 715 s, the
+carry cases 629 to 695 s, the header cases 495 to 580 s, scrub_registers 479 s). On
+the same tree `JOBS=6 bash tb/top/run.sh long` gave 114 passed, 0 failed and
+`JOBS=3 bash tb/top/run.sh full` 48 passed, 0 failed, with the bus load, departure
+spread and prefetch low-water marks of cf18a29. Out of context on 099d779 (the same
+RTL) the SRAM domain reaches 156.2 / 140.8 / 140.2 / 140.6 MHz against 200
+(`runs/unit-ooc/sram.md`) and the control unit's control clock 77.0 to 80.5 MHz
+against 73.3, its processing clock 130.1 MHz against 133.3 on seed 2
+(`runs/unit-ooc/control-single-copies.md`).
