@@ -139,7 +139,7 @@ record in `runs/` gives the detail.
 
 | Requirement or check | State | Figure | Commit, run |
 | --- | --- | --- | --- |
-| Quantization loss at most 0.5 dB below floating point, with 0.2 dB in hand | met in the bit-exact model | worst 0.200 dB over 1,040 cases (all three lengths, replica lengths up to the longest valid, spread of weight phases); per channel 0.185 dB | 461990f, `make release` (`make quantization`), `runs/quantization` |
+| Quantization loss at most 0.5 dB below floating point, with 0.2 dB in hand | met in the bit-exact model | worst 0.200 dB over 1,040 cases (all three lengths, replica lengths up to the longest valid, spread of weight phases); per channel 0.185 dB | 1032df3, `make quantization` (the same figures); 461990f, `make release` (`make quantization`), `runs/quantization` |
 | SRAM port protocol model-checked before its RTL | met on the registered-grant issue timing | both Murphi models pass (sram_port 2,018,633 states in 35 s, sram_pipe 1,288,907 in 231 s, host reads in the cycle model); nine planted rule faults each caught by the expected assertion | 37c8d0c, `make model`, `make model-faults` |
 | Compression lanes bit-exact against the model | met | both lanes with different data, every bin and exponent at 2,048, 4,096 and 8,192 points and across a mode change; twiddle scrub with single, double and collision upsets; one flip of each checked counter and token flags exactly the passes the rule names, every other line bit-exact; 28 of 28 runs | e5034a2, `tb/lane/run.sh` in `.ci/run`; 540210e, `tb/lane/run.sh --mutants` (5 of 5 planted faults caught) |
 | Compression lanes out of context, a third above 100 MHz | met on one seed of two with the check copies (known issue 3) | 136.3 / 131.1 MHz against 133 on seeds 1 and 2, hold met (461990f: 133.5 / 141.5) | 540210e, `flow/ooc.sh compression_lane 133`, `runs/unit-ooc/lanes.md`; 461990f, `make release` |
@@ -301,10 +301,9 @@ These are open, each with its cause. A failing test stays in its testbench as a 
     0 cross the stack. The stack order should follow the copy that holds them.
 18. Block RAM is 176 of 208 against the plan's budget of 166 (specification, block RAM
     table): the steps that remain would cost 4,085 logic cells or weaken the twiddle
-    tables' protection. Not yet run on the merged redesign: coverage, the netlist
-    smoke and four-state runs, the quantization report, the multiboot flash image and
-    `make release`, so every status row of those is still that of 461990f or of the
-    branch it names.
+    tables' protection. Not yet run on the merged redesign: coverage, the multiboot
+    flash image and `make release`, so those status rows are still those of 461990f
+    or of the branch they name.
 19. The lane readers share their credit with capture, so a capture that catches up
     after waiting for its descriptor takes that time from the readers. At 6,600
     samples a prefetch FIFO has 571 SRAM cycles of reads to spare in a pass, which
