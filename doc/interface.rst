@@ -117,7 +117,7 @@ Words              Content
 0x08000-0x0FFFF    interval half 1, same layout
 0x10000-0x100FF    replica index, one entry a replica
 0x10100-0x101FF    weight set index, one entry a set
-0x10200-0x103FF    mode tables, not read by the design
+0x10200-0x103FF    mode tables, read only by the scrubber
 0x10400-0xFFFFF    library data: replica spectra and weight trajectories
 =================  ============================================================
 

@@ -159,8 +159,8 @@ record in `runs/` gives the detail.
 | SRAM bus load at most 70 % | met in simulation | 48.0 % of the data halves an interval at 6,000 samples, 52.8 % at 6,600, 69.6 % over the worst 10 us in the full case and 69.5 % in the prefetch case (W = 3,500 to 6,000, prefetch low-water marks 1,109, 712 and 450 samples, no dry cycle); 461990f: 48.0 %, 52.8 % and 69.8 % | 3eefdbb and cf18a29, `JOBS=3 bash tb/top/run.sh full` (full, modes, prefetch: 48 passed, 0 failed, the same figures); 461990f, `make release`, `runs/release` |
 | Rates: eight lanes at 16 MS/s, 2 kHz, 384 Mb/s out | met in simulation | 2000.1 Hz, 384.0 Mb/s of payload at 6,000 samples (422.4 at 6,600); capture writes of a window take 15.94 to 15.97 MS/s a channel from first to last write, against 16.036 to 16.053 measured at 461990f (known issue 24) | 3eefdbb and cf18a29, `tb/top/run.sh full`; 461990f, `make release`, `runs/release` |
 | Later change: 6,600-sample window | simulated, not closed | two 6,600-sample lines bit-exact in the full run, bus load 52.8 % an interval, prefetch low-water mark 290 samples, no dry cycle | 3eefdbb and cf18a29, `tb/top/run.sh full`; 461990f, `make release` |
-| Single upsets in every protected RAM leave the lines bit-identical | met in simulation | 200 single upsets, 20 in each of ten RAMs, every one injected, and 60 in the control copies, all lines bit-identical | 5d0c2a1, `JOBS=5 bash tb/top/run.sh upsets` (38 runs and 2 baselines, 59 min); 461990f, `make release`; `runs/upsets` |
-| Double upsets counted and their lines flagged | met in simulation | every one of the 200 drawn doubles injected; every double that a reader took was counted and flagged every line that read it, in all ten RAMs (192 of the 200 were read, upset 1 among them), and the campaign exited 0 | 5d0c2a1, `JOBS=5 bash tb/top/run.sh upsets`; 461990f, `make release`; `runs/upsets` |
+| Single upsets in every protected RAM leave the lines bit-identical | met in simulation | 200 single upsets, 20 in each of ten RAMs, every one injected, and 60 in the control copies, all lines bit-identical | 06179bc (RTL of 3eefdbb), `JOBS=5 bash tb/top/run.sh upsets` (57 min, the same tables as at 5d0c2a1); 5d0c2a1, the same (38 runs and 2 baselines, 59 min); 461990f, `make release`; `runs/upsets` |
+| Double upsets counted and their lines flagged | met in simulation | every one of the 200 drawn doubles injected; every double that a reader took was counted and flagged every line that read it, in all ten RAMs (192 of the 200 were read, upset 1 among them), and the campaign exited 0 | 06179bc (RTL of 3eefdbb), `JOBS=5 bash tb/top/run.sh upsets` (57 min, the same tables as at 5d0c2a1); 5d0c2a1, the same; 461990f, `make release`; `runs/upsets` |
 | Lane training from any tap, clock loss and return | met on both sides | edge at tap 0 and across the tap range on both sides in `tb/capture`; after a three-interval loss of either side the side is clean again 1 or 2 intervals after its clock returns (limit 10) | 461990f, `make release` (`tb/capture/run.sh` and clock_loss, clock_loss_left in `make test`) |
 | Line coverage at least 90 % | met | 97.9 % of lines (3,305 of 3,375), 35 excluded lines listed with their reasons | 461990f, `make release` (`make coverage`), `tb/coverage/README.rst` |
 | Netlist smoke test | met | the synthesized netlist (61,195 LUT4 equivalents) with cell models written here sends the smoke case byte for byte, departure 950.373 us, and the planted byte is caught | 06179bc (RTL of 3eefdbb), `make netlist-sim`; 461990f, `make release` |

@@ -1,6 +1,6 @@
 # Upsets of control
 
-Written by `python3 tools/upset_campaign.py report` from the campaign runs on tree `5d0c2a1`.
+Written by `python3 tools/upset_campaign.py report` from the campaign runs on tree `06179bc`.
 
 | Id | Case | Interval | Offset (us) | Copy | State | Bit | Run | Lines identical |
 | --- | --- | --- | --- | --- | --- | --- | --- | --- |
