@@ -47,13 +47,7 @@ module tb_corner_turn;
     .write_enable_n(sram_write_enable_n), .advance_load_n(sram_advance_load_n),
     .dq_in(sram_dq_out), .dq_out(model_dq_out), .dq_drive(model_dq_drive));
 
-  assign sram_dq_in = model_dq_drive ? model_dq_out : 72'h3C_C3C3_3C3C_C3C3_3C3C;
-
-  int errors = 0;
-  task automatic fail(input string message);
-    $display("ERROR %0t: %s", $time, message);
-    errors++;
-  endtask
+  `include "part_response.svh"
 
   // test data
   function automatic iq12_t sample_value(input int channel, input int index, input int pulse);

@@ -51,13 +51,7 @@ module tb_sram_reset;
     .write_enable_n(sram_write_enable_n), .advance_load_n(sram_advance_load_n),
     .dq_in(bus), .dq_out(model_dq_out), .dq_drive(model_dq_drive));
 
-  assign sram_dq_in = model_dq_drive ? model_dq_out : 72'h3C_C3C3_3C3C_C3C3_3C3C;
-
-  int errors = 0;
-  task automatic fail(input string message);
-    $display("ERROR %0t: %s", $time, message);
-    errors++;
-  endtask
+  `include "part_response.svh"
 
   // Bus rule, checked between edges from the first one: the pins drive every data
   // pin exactly while the parts are due to take write data at the next edge, and
