@@ -59,7 +59,8 @@ header fault, and the stager also flags absent index entries. The lane readers'
 debt of a starved pass ends at the next stage request, and a side cut in mid-window
 costs only its own channels, which the line's trailer flags as lost. A reset of the
 SRAM domain lets every write already issued finish at the pins, and SCRUB_ADDRESS
-and SCRUB_PASSES show the scrubber's progress. The status rows name
+and SCRUB_PASSES show the scrubber's progress. The release's place and route runs
+without `--timing-allow-fail`. The status rows name
 the commit and run of each figure. The whole design of the redesign has not been
 routed, and what it has not yet met is in the known issues.
 
