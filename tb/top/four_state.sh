@@ -69,7 +69,7 @@ timeout "${FOUR_STATE_TIMEOUT:-$limit}" vvp -n "$out/tb.vvp" $(cat "$out/smoke/a
 echo "simulation $(( $(date +%s) - start )) s"
 
 # Every line of the log must be one the bench writes.
-unparsed=$(grep -v -E "^(UNKNOWN |MISS |lanes trained|first |SPI frames|SRAM model|checked |planted unknown|simulated |processing reset|SRAM reset|control reset|FOURSTATE (PASS|FAIL)$|tb/top/tb_four_state.sv:[0-9]+: \\\$finish called)" \
+unparsed=$(grep -v -E "^(UNKNOWN |MISS |lanes trained|first |SPI frames|SRAM model|checked |planted unknown|simulated |processing reset|SRAM reset|control reset|output reset|FOURSTATE (PASS|FAIL)$|tb/top/tb_four_state.sv:[0-9]+: \\\$finish called)" \
            "$out/run.log")
 grep -v -e "^tb/top/tb_four_state.sv:[0-9]*: \$finish" "$out/run.log"
 [ "$status" -eq 0 ] || fail "simulation exited with $status"

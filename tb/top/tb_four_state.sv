@@ -257,6 +257,16 @@ module tb_four_state;
     release dut.clocks.copy_reset[0].sync.chain;
     release dut.clocks.copy_reset[1].sync.chain;
     release dut.clocks.copy_reset[2].sync.chain;
+
+    // Icarus sets the output synchronizer's power-up value without an edge, and
+    // the word clock divider is held while that reset is high, so the word reset
+    // synchronizer would never be set and the framer would stay unknown. We pulse
+    // the output reset once to give it an edge.
+    #(250_000);
+    $display("output reset at %0.3f us", $realtime / 1.0e6);
+    force dut.clocks.out_sync.chain = '1;
+    #(500_000);
+    release dut.clocks.out_sync.chain;
   endtask
 
   // Unknown checks. We check every output and the registers that decide what the
@@ -539,7 +549,14 @@ module tb_four_state;
     $display("checked %0d signals at %0d samples, %0d unknown", checked, samples, unknown_count);
     $display("planted unknown %s", planted_caught ? "caught" : "missed");
     $display("simulated %0.3f us", $realtime / 1.0e6);
-    if (unknown_count == 0 && spi_misses == 0 && planted_caught && checked > 0)
+    // a domain whose reset was never seen was never checked
+    if (!control_armed) $display("MISS control domain never armed");
+    if (!processing_armed) $display("MISS processing domain never armed");
+    if (!sram_armed) $display("MISS SRAM domain never armed");
+    if (!output_armed) $display("MISS output word domain never armed");
+    if (capture_armed != 2'b11) $display("MISS capture domain never armed");
+    if (unknown_count == 0 && spi_misses == 0 && planted_caught && checked > 0
+        && control_armed && processing_armed && sram_armed && output_armed && capture_armed == 2'b11)
       $display("FOURSTATE PASS");
     else
       $display("FOURSTATE FAIL");
