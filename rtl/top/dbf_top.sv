@@ -296,7 +296,7 @@ module dbf_top
     .pass_start, .pass_index, .pass_interval,
     .stage_valid, .stage_interval, .stage_ready, .staged_valid, .staged_interval, .weight_hold,
     .replica_reading, .weights_reading,
-    .lane_pass_start, .lane_pass_index (), .lane_log2n, .lane_window, .lane_first (lane_first[0]),
+    .lane_pass_start, .lane_log2n, .lane_window, .lane_first (lane_first[0]),
     .beam_pass, .beam_line_start, .beam_interval
   );
 

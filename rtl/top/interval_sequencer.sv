@@ -44,7 +44,6 @@ module interval_sequencer
 
   // lanes
   output logic                       lane_pass_start,
-  output logic [1:0]                 lane_pass_index,
   output logic [3:0]                 lane_log2n,
   output logic [12:0]                lane_window,
   input  logic                       lane_first,
@@ -207,11 +206,9 @@ module interval_sequencer
       end
     end
 
-  // the pass index and descriptor as the lanes see them
+  // the pass index and descriptor of the lanes' pass
   logic [1:0] pass_index_held;
   interval_t  pass_interval_held;
-
-  assign lane_pass_index = pass_index_held;
 
   always_ff @(posedge clock or posedge reset)
     if (reset) begin

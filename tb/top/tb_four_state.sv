@@ -361,7 +361,7 @@ module tb_four_state;
       `CHECK(dut.sequencer.weight_hold);
       `CHECK(dut.sequencer.staged_seen);
       `CHECK(dut.lane_pass_start);
-      `CHECK(dut.sequencer.lane_pass_index);
+      `CHECK(dut.sequencer.pass_index_held);
       `CHECK(dut.beam_line_start);
       `CHECK(dut.beam_pass);
       `CHECK(dut.lane_valid);
