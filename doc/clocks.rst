@@ -128,7 +128,11 @@ clock by a synchronizer. ``reset_sync`` has three stages and asserts its output 
 soon as its input rises. In the SRAM domain's synchronizer the last two stages have
 no set (``CLOCKED_STAGES``), so its reset also rises on an SRAM clock edge
 (specification, "Reset of one clock domain"), and its release still takes three
-edges. The reset of a domain also clears the far side of every handshake and
+edges. The SRAM clock can stop while PLL 0 is unlocked, and then no edge raises that
+reset. The synchronizer therefore also gives ``sram_down``, the OR of its stages,
+which is high from the rise of any cause until the reset ends, clock or no clock.
+The control copies and the control side of the library and descriptor crossings
+see the SRAM domain as in reset while it is high and hand nothing over. The reset of a domain also clears the far side of every handshake and
 dual-clock FIFO it takes part in, through a ``sync_bit`` that is asserted at once and
 released on the far side's clock.
 

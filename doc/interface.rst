@@ -740,16 +740,27 @@ read after it, and it does not cancel the write-back, because only a write does.
 
 **A library strobe while the previous one is pending.** The register bank holds one
 library request at a time. A write to LIBRARY_DATA_HIGH or LIBRARY_READ while a
-request is still unacknowledged is dropped and sets the dropped bit. An SPI frame
-lasts 14 us at 4 MHz and a request is acknowledged within a few SRAM cycles, so
-this happens only while the SRAM domain is in reset or held off.
+request is still unacknowledged, or while a library write has not yet been issued to
+the SRAM, is dropped and sets the dropped bit. An SPI frame lasts 14 us at 4 MHz and
+a request is acknowledged and a write issued within a few SRAM cycles, so this
+happens only while the SRAM domain is in reset or held off.
 
-**A library read and an SRAM reset.** A read strobe that arrives while the SRAM
-domain is in reset is dropped (bit 3). A read taken before the reset and not yet
-answered when it starts is lost (bit 5), because the reset empties the host FIFO and
-both crossings. A read whose word reached the control domain first is complete. The
-crossing is ready again two control cycles after the reset ends, and a strobe from
-then on is taken and answered normally.
+**A library read and an SRAM reset.** The SRAM domain counts as in reset from the
+moment ``reset_n`` falls, PLL 0 loses its lock or a soft reset starts, until its
+reset ends, whether or not the SRAM clock runs. A read strobe that arrives then is
+dropped (bit 3). A read taken before and not yet answered when the reset starts is
+lost (bit 5), because the reset empties the host FIFO and both crossings, and a word
+that comes back after that is not loaded. A read whose word reached the control
+domain first is complete. The crossing is ready again two control cycles after the
+reset ends, and a strobe from then on is taken and answered normally.
+
+**A library write and an SRAM reset.** A write strobe that arrives while the SRAM
+domain is in reset is dropped (bit 3), and LIBRARY_ADDRESS does not step on. A
+write taken before the reset either reaches the SRAM whole, if the arbiter issued it
+first, or is dropped (bit 3) with LIBRARY_ADDRESS already stepped on past it. Bit 3
+for such a write is set within a few control cycles after the reset ends, so a host
+that reads LIBRARY_STATUS after its strobe and after the reset finds every write
+either done or flagged. The word of a dropped write keeps its old data.
 
 **An SPI write and a sequencer read of one register.** The sequencer samples every
 register it uses in the control cycle that accepts an interval start, and keeps

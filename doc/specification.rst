@@ -2226,10 +2226,24 @@ LIBRARY_STATUS bit 3 is set. LIBRARY_ADDRESS steps on when a write request is ta
 The SRAM side refuses a request below the library region (0x10000) and sends nothing
 back, so the register bank sets bit 4 by the same rule when it sees such a request
 taken. A read that the SRAM side has taken is pending until its word comes back. If
-the SRAM reset is seen while a read is pending, the read is lost and bit 5 is set.
-The SRAM reset reaches each copy through a two-flop synchronizer of its own that is
-set asynchronously, as in the request/acknowledge crossings, so the library crossing
-is never ready while the voted level reads high. Bits 3, 4 and 5 stay set until LIBRARY_STATUS is
+the SRAM domain is seen in reset while a read is pending, the read is lost and bit 5
+is set, and a word that crosses back after that is not loaded.
+
+A write that the SRAM side has taken is pending until the arbiter issues it. The
+arbiter toggles a level with every host write that it issues, and each copy
+synchronizes it. A write still pending when the SRAM domain comes out of reset was
+dropped there, so bit 3 is set, and LIBRARY_ADDRESS has already stepped on past it.
+That reset ends at least one SRAM cycle after the last command that it lets through,
+and the bank decides one control cycle after it sees the end, so a write issued just
+before the reset is never reported as dropped. A strobe of LIBRARY_DATA_HIGH or
+LIBRARY_READ while a write is pending or while the SRAM domain is seen in reset raises
+no request and sets bit 3.
+
+Each copy sees the SRAM domain in reset through a two-flop synchronizer of its own,
+set asynchronously by ``sram_down``, which rises with any cause of the SRAM reset and
+falls when that reset ends, whether or not the SRAM clock runs (Clock and reset
+plan, "Resets"). The library and descriptor crossings gate their control side with a
+synchronizer of the same level. Bits 3, 4 and 5 stay set until LIBRARY_STATUS is
 written, and a refused or lost read leaves the read-back registers as they were.
 A read request carries the address alone, and the SRAM side answers it with the
 checked word, its syndrome and its corrected and uncorrectable bits, which cross

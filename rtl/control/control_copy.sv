@@ -23,7 +23,8 @@ module control_copy
   input  logic [7:0]                           trained,
   input  logic [1:0]                           slot_busy,
   input  logic                                 timebase_restarting,
-  input  logic                                 sram_reset,
+  input  logic                                 sram_down,
+  input  logic                                 host_writes_issued,
   output synced_t                              synced,
   input  synced_t                              synced_voted,
 
@@ -72,17 +73,20 @@ module control_copy
   sync_bit #(.RESET_VALUE(1'b1)) restart_sync (
     .clock, .reset, .in (timebase_restarting), .out (synced.timebase_restart));
 
-  // The SRAM reset is seen here as the library crossings see it, asserted at once, so
-  // the crossing is not ready in any cycle in which it reads high.
+  // The SRAM domain is seen as in reset from the moment a cause of its reset rises
+  // until that reset ends, as the library crossings see it.
   sync_bit #(.RESET_VALUE(1'b1)) sram_reset_sync (
-    .clock, .reset (sram_reset), .in (1'b0), .out (synced.sram_resetting));
+    .clock, .reset (sram_down), .in (1'b0), .out (synced.sram_resetting));
+
+  sync_bit issued_sync (
+    .clock, .reset, .in (host_writes_issued), .out (synced.host_writes_issued));
 
   register_bank bank (
     .clock, .reset,
     .voted (bank_voted), .state (bank_state),
     .write_valid, .write_address, .write_data, .host_ready,
     .host_response_valid, .host_response_corrected, .host_response_double, .host_response_syndrome,
-    .sram_resetting (synced_voted.sram_resetting),
+    .sram_resetting (synced_voted.sram_resetting), .writes_issued (synced_voted.host_writes_issued),
     .scrub_valid, .scrub_address, .scrub_passes
   );
 

@@ -68,6 +68,9 @@ package control_pkg;
   // an upset there changes only the value that the host reads. Fields added later go
   // on top, so that the bit numbers of the upset tables keep their fields.
   typedef struct packed {
+    logic                       write_pending;
+    logic                       write_mark;
+    logic [1:0]                 sram_resetting_seen;
     logic [31:0]                scrub_passes;
     logic [19:0]                scrub_address;
     logic                       read_pending;
@@ -109,6 +112,7 @@ package control_pkg;
     logic [1:0]                 slot_busy;
     logic                       timebase_restart;
     logic                       sram_resetting;
+    logic                       host_writes_issued;
   } synced_t;
 
   // Value at least a constant, taken bit by bit from the bottom. Synthesis turns a

@@ -26,7 +26,8 @@ module control_tmr
   input  logic [7:0]                           trained,
   input  logic [1:0]                           slot_busy,
   input  logic                                 timebase_restarting,
-  input  logic                                 sram_reset,
+  input  logic                                 sram_down,
+  input  logic                                 host_writes_issued,
   output logic [7:0]                           trained_voted,
 
   // status
@@ -41,6 +42,7 @@ module control_tmr
 
   // library window
   output logic                                 host_valid,
+  output logic                                 host_read_pending,
   output logic                                 host_write,
   output logic [19:0]                          host_address,
   output logic [63:0]                          host_data,
@@ -110,7 +112,7 @@ module control_tmr
       .clock, .reset (reset[index]),
       .bank_voted, .bank_state (bank_state[index]),
       .accept_voted, .accept_state (accept_state[index]), .parity (parity[index]),
-      .trained, .slot_busy, .timebase_restarting, .sram_reset,
+      .trained, .slot_busy, .timebase_restarting, .sram_down, .host_writes_issued,
       .synced (synced[index]), .synced_voted,
       .write_valid, .write_address, .write_data, .host_ready,
       .host_response_valid, .host_response_corrected, .host_response_double, .host_response_syndrome,
@@ -154,6 +156,7 @@ module control_tmr
   assign host_write          = bank_voted.request_write;
   assign host_address        = bank_voted.library_address;
   assign host_data           = {bank_voted.library_high, bank_voted.library_low};
+  assign host_read_pending   = bank_voted.read_pending;
   assign trained_voted       = synced_voted.trained;
   assign header_seen         = accept_voted.seen;
   assign header_rotation     = accept_voted.rotation;

@@ -48,6 +48,8 @@ module control_unit
   // SRAM domain events: corrected, uncorrectable, and the scrubber's progress
   input  logic                          sram_clock,
   input  logic                          sram_reset,
+  input  logic                          sram_down,
+  input  logic                          host_writes_issued,
   input  logic [1:0]                    sram_events,
   input  logic [19:0]                   scrub_address,
   input  logic [31:0]                   scrub_passes,
@@ -266,6 +268,7 @@ module control_unit
   // the host, so an upset changes the value read and nothing else. The LIBRARY_STATUS
   // bits are in the copies.
   host_status_t host_status;
+  logic         host_read_pending;
 
   // Icarus cannot index a struct field with a variable, so it counts in an array
   // of its own and writes the counters back whole.
@@ -302,7 +305,7 @@ module control_unit
       end
 `endif
 
-      if (host_response_valid)
+      if (host_response_valid && host_read_pending)
         host_status.read_word <= host_response_data;
     end
 
@@ -319,11 +322,11 @@ module control_unit
 
   control_tmr control (
     .clock (control_clock), .reset (control_copy_reset),
-    .trained, .slot_busy, .timebase_restarting, .sram_reset, .trained_voted (trained_control),
+    .trained, .slot_busy, .timebase_restarting, .sram_down, .host_writes_issued, .trained_voted (trained_control),
     .write_valid, .write_address, .write_data, .read_address, .read_data,
     .host_status, .side_lost, .training, .golden_image, .soft_reset,
     .scrub_valid (scrub_arrived), .scrub_address (scrub_address_control), .scrub_passes (scrub_passes_control),
-    .host_valid, .host_write, .host_address, .host_data, .host_ready,
+    .host_valid, .host_read_pending, .host_write, .host_address, .host_data, .host_ready,
     .host_response_valid, .host_response_corrected, .host_response_double, .host_response_syndrome,
     .side_reset (side_reset_request), .header_rotation, .stamp_turn,
     .feed_pending (header_pending != '0), .feed_lane (header_next), .feed_ok (header_ok_control[header_next]),

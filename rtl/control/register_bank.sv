@@ -4,9 +4,10 @@
 // the voted state, so three copies with a majority voter on their state repair an
 // upset within one cycle. Reads and the library request are taken from the voted
 // state outside the copies. A library strobe raises a request for one cycle, and the
-// SRAM side either takes it or it is dropped and flagged in LIBRARY_STATUS. The
-// status of the last read-back, the refused and lost flags and the scrubber's
-// progress are kept here too.
+// SRAM side either takes it or it is dropped and flagged in LIBRARY_STATUS. A write
+// that was taken is held as pending until the SRAM side reports it issued, and it is
+// flagged as dropped if the SRAM reset ends first. The status of the last read-back,
+// the refused and lost flags and the scrubber's progress are kept here too.
 module register_bank
   import dbf_pkg::*;
   import control_pkg::*;
@@ -29,6 +30,7 @@ module register_bank
   input  logic                               host_response_double,
   input  logic [7:0]                         host_response_syndrome,
   input  logic                               sram_resetting,
+  input  logic                               writes_issued,
 
   // scrubber's progress from the SRAM domain
   input  logic                               scrub_valid,
@@ -41,6 +43,10 @@ module register_bank
   wire library_taken = voted.request && host_ready;
   wire library_below = !at_least(32'(voted.library_address), SRAM_LIBRARY_BASE);
   wire status_write  = write_valid && write_address == REG_LIBRARY_STATUS;
+  wire write_taken   = library_taken && voted.request_write && !library_below;
+
+  // A strobe is not raised while a write is pending or the SRAM domain is in reset.
+  wire strobe_refused = voted.write_pending || sram_resetting;
 
   bank_state_t next;
 
@@ -68,20 +74,38 @@ module register_bank
           next.library_low = write_data;
         REG_LIBRARY_DATA_HIGH: begin
           next.library_high  = write_data;
-          next.request       = 1'b1;
+          next.request       = !strobe_refused;
           next.request_write = 1'b1;
+          if (strobe_refused) next.dropped = 1'b1;
         end
         REG_LIBRARY_READ: begin
-          next.request       = 1'b1;
+          next.request       = !strobe_refused;
           next.request_write = 1'b0;
+          if (strobe_refused) next.dropped = 1'b1;
         end
         REG_LIBRARY_STATUS:
           next.dropped = 1'b0;
         default: ;
       endcase
 
-    // read-back status, loaded with the word
-    if (host_response_valid) begin
+    // The SRAM side toggles writes_issued with every host write that it issues. A
+    // write still pending when the SRAM reset has ended was dropped there. That
+    // reset ends at least one SRAM cycle after the last issue, and the decision waits
+    // one more control cycle, so that the toggle has crossed whichever synchronizer
+    // resolves late.
+    next.sram_resetting_seen = {voted.sram_resetting_seen[0], sram_resetting};
+    if (write_taken) begin
+      next.write_pending = 1'b1;
+      next.write_mark    = writes_issued;
+    end else if (writes_issued != voted.write_mark) begin
+      next.write_pending = 1'b0;
+    end else if (voted.write_pending && voted.sram_resetting_seen == 2'b10) begin
+      next.write_pending = 1'b0;
+      next.dropped       = 1'b1;
+    end
+
+    // read-back status, loaded with the word of a read still pending
+    if (host_response_valid && voted.read_pending) begin
       next.read_syndrome      = host_response_syndrome;
       next.read_corrected     = host_response_corrected;
       next.read_uncorrectable = host_response_double;
@@ -100,7 +124,7 @@ module register_bank
     else if (status_write)
       next.read_refused = 1'b0;
 
-    if (voted.read_pending && sram_resetting)
+    if (voted.read_pending && sram_resetting && !host_response_valid)
       next.read_lost = 1'b1;
     else if (status_write)
       next.read_lost = 1'b0;

@@ -34,6 +34,7 @@ module corner_turn
   // SRAM clock domain and pins
   input  logic                       sram_clock,
   input  logic                       sram_reset,
+  input  logic                       sram_down,
   output logic [19:0]                sram_address,
   output logic                       sram_chip_enable_n,
   output logic                       sram_write_enable_n,
@@ -93,6 +94,7 @@ module corner_turn
   output logic                       sram_corrected,
   output logic                       sram_uncorrectable,
   output logic                       host_refused,
+  output logic                       host_writes_issued,
   output logic                       store_corrected,
   output logic                       store_uncorrectable,
 
@@ -108,9 +110,22 @@ module corner_turn
   interval_t interval_held;
   /* verilator lint_on UNUSEDSIGNAL */
 
+  // The SRAM reset rises on an SRAM clock edge, and PLL 0 stops that clock while it
+  // is unlocked. The control side therefore takes nothing into the domain from the
+  // moment a cause of that reset rises, and the crossings' own flush follows once
+  // the reset has risen.
+  logic sram_down_control, interval_crossing_ready, host_crossing_ready;
+
+  sync_bit #(.RESET_VALUE(1'b1)) sram_down_sync (
+    .clock(control_clock), .reset(sram_down), .in(1'b0), .out(sram_down_control));
+
+  assign interval_ready = interval_crossing_ready && !sram_down_control;
+  assign host_ready     = host_crossing_ready && !sram_down_control;
+
   handshake #(.WIDTH($bits(interval_t))) interval_crossing (
     .source_clock(control_clock), .source_reset(control_reset),
-    .source_valid(interval_valid), .source_data(interval), .source_ready(interval_ready),
+    .source_valid(interval_valid && !sram_down_control), .source_data(interval),
+    .source_ready(interval_crossing_ready),
     .destination_clock(sram_clock), .destination_reset(sram_reset),
     .destination_valid(interval_arrived), .destination_data(interval_held),
     .destination_ready(1'b1));
@@ -129,8 +144,8 @@ module corner_turn
 
   handshake #(.WIDTH(1+SRAM_ADDR_BITS+SRAM_DATA_BITS)) host_crossing (
     .source_clock(control_clock), .source_reset(control_reset),
-    .source_valid(host_valid), .source_data({host_write, host_address, host_data}),
-    .source_ready(host_ready),
+    .source_valid(host_valid && !sram_down_control), .source_data({host_write, host_address, host_data}),
+    .source_ready(host_crossing_ready),
     .destination_clock(sram_clock), .destination_reset(sram_reset),
     .destination_valid(host_arrived), .destination_data({host_held_write, host_held_address, host_held_data}),
     .destination_ready(host_take));
@@ -360,7 +375,7 @@ module corner_turn
     .stage_offer, .stage_address, .stage_take, .stage_response,
     .host_valid(host_arrived), .host_ready(host_take), .host_write(host_held_write),
     .host_address(host_held_address), .host_data(host_held_data), .host_pending, .host_refused,
-    .host_response, .response_data, .response_double, .response_corrected, .response_syndrome,
+    .host_response, .host_writes_issued, .response_data, .response_double, .response_corrected, .response_syndrome,
     .command_valid, .command_write, .command_address, .command_data,
     .read_valid(phy_read_valid), .read_data(phy_read_data),
     .corrected(sram_corrected), .uncorrectable(sram_uncorrectable),

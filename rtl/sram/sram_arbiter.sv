@@ -55,6 +55,7 @@ module sram_arbiter
   output logic                       host_pending,
   output logic                       host_refused,
   output logic                       host_response,
+  output logic                       host_writes_issued,
 
   output logic [SRAM_DATA_BITS-1:0]  response_data,
   output logic                       response_double,
@@ -223,6 +224,18 @@ module sram_arbiter
     command_valid <= any_issue && !reset;
     command_write <= (capture_issue || host_write_issue || scrub_write_issue) && !reset;
   end
+
+  // Toggles with every host write issued. The control domain holds a write it has
+  // handed over until this moves, and reports it dropped if the SRAM reset ends
+  // first. No reset, for the same reason as the issue register.
+  /* verilator lint_off PROCASSINIT */
+  logic writes_issued = 1'b0;
+  /* verilator lint_on PROCASSINIT */
+
+  always_ff @(posedge clock)
+    if (host_write_issue && !reset) writes_issued <= !writes_issued;
+
+  assign host_writes_issued = writes_issued;
 
   always_ff @(posedge clock) begin
     command_address <= ({SRAM_ADDR_BITS{capture_take}} & capture_address)

@@ -17,6 +17,7 @@ module clock_reset (
   output logic out_reset,
   output logic proc_reset,
   output logic sram_reset,
+  output logic sram_down,
   output logic control_reset,
   output logic [2:0] control_copy_reset,
   output logic pll_locked
@@ -62,21 +63,24 @@ module clock_reset (
   assign data_down    = main_down | soft_reset;
   assign control_down = ~reset_n | ~control_lock;
 
-  reset_sync out_sync     (.clk(out_edge_clk), .reset_in(data_down), .reset(out_reset));
-  reset_sync proc_sync    (.clk(proc_clk),     .reset_in(data_down), .reset(proc_reset));
+  reset_sync out_sync     (.clk(out_edge_clk), .reset_in(data_down), .reset(out_reset), .down());
+  reset_sync proc_sync    (.clk(proc_clk),     .reset_in(data_down), .reset(proc_reset), .down());
 
   // The SRAM reset rises on an SRAM clock edge. The arbiter's issue register takes
   // no reset, so that a write already issued reaches the parts, and it must see the
   // reset in the same cycle in which the reset clears the grants and offers, or it
-  // could take a command that is half cleared.
-  reset_sync #(.CLOCKED_STAGES(2)) sram_sync (.clk(sram_clk), .reset_in(data_down), .reset(sram_reset));
-  reset_sync control_sync (.clk(control_clk),  .reset_in(control_down), .reset(control_reset));
+  // could take a command that is half cleared. PLL 0 stops the SRAM clock while it
+  // is unlocked, so the other domains take the domain as down from the moment a
+  // cause rises (sram_down) and take nothing into it until the reset has ended.
+  reset_sync #(.CLOCKED_STAGES(2)) sram_sync (
+    .clk(sram_clk), .reset_in(data_down), .reset(sram_reset), .down(sram_down));
+  reset_sync control_sync (.clk(control_clk),  .reset_in(control_down), .reset(control_reset), .down());
 
   // One synchronizer per control copy, so an upset in one releases or asserts
   // only its own copy and the voters repair it.
   for (genvar copy = 0; copy < 3; copy++) begin : copy_reset
     (* keep_hierarchy *)
-    reset_sync sync (.clk(control_clk), .reset_in(control_down), .reset(control_copy_reset[copy]));
+    reset_sync sync (.clk(control_clk), .reset_in(control_down), .reset(control_copy_reset[copy]), .down());
   end
 
 endmodule

@@ -46,7 +46,7 @@ module dbf_top
 
   // clocks and resets
   logic out_edge_clock, processing_clock, sram_clock, control_clock;
-  logic out_domain_reset, processing_reset, sram_reset, control_reset;
+  logic out_domain_reset, processing_reset, sram_reset, sram_down, control_reset;
   logic [2:0] control_copy_reset;
   logic pll_locked;
   logic soft_reset;
@@ -56,7 +56,7 @@ module dbf_top
     .out_edge_clk (out_edge_clock), .proc_clk (processing_clock), .sram_clk (sram_clock),
     .control_clk (control_clock),
     .out_reset (out_domain_reset), .proc_reset (processing_reset), .sram_reset (sram_reset),
-    .control_reset (control_reset), .control_copy_reset (control_copy_reset),
+    .sram_down (sram_down), .control_reset (control_reset), .control_copy_reset (control_copy_reset),
     .pll_locked (pll_locked)
   );
 
@@ -84,7 +84,7 @@ module dbf_top
     assign side_down = ~reset_n | ~pll_locked | side_reset_request[side] | soft_reset;
 
     reset_sync side_reset_sync (
-      .clk (capture_clock[side]), .reset_in (side_down), .reset (capture_reset[side]));
+      .clk (capture_clock[side]), .reset_in (side_down), .reset (capture_reset[side]), .down ());
 
     side_capture lanes (
       .forwarded_clock (forwarded_clock[side]),
@@ -166,6 +166,7 @@ module dbf_top
   logic                       sram_corrected, sram_uncorrectable;
   logic [19:0]                scrub_address;
   logic [31:0]                scrub_passes;
+  logic                       host_writes_issued;
   logic                       replica_corrected, replica_error;
   logic                       line_corrected, line_uncorrectable;
   logic                       twiddle_corrected, twiddle_uncorrectable;
@@ -201,7 +202,8 @@ module dbf_top
     .activity_toggle,
     .header (lane_headers), .header_valid (lane_header_valid),
     .header_crc_ok (lane_header_crc_ok), .soh_toggle (lane_soh_toggle), .trained (lane_trained),
-    .sram_clock, .sram_reset, .sram_events ({sram_uncorrectable, sram_corrected}),
+    .sram_clock, .sram_reset, .sram_down, .host_writes_issued,
+    .sram_events ({sram_uncorrectable, sram_corrected}),
     .scrub_address, .scrub_passes,
     .processing_clock, .processing_reset,
     .processing_events,
@@ -242,13 +244,13 @@ module dbf_top
 
   corner_turn corner (
     .side_valid (link_valid), .side_word (link_word), .side_ready (link_ready), .side_held (link_held),
-    .sram_clock, .sram_reset,
+    .sram_clock, .sram_reset, .sram_down,
     .sram_address (sram_a), .sram_chip_enable_n (sram_ce_n), .sram_write_enable_n (sram_we_n),
     .sram_advance_load_n (sram_adv_ld_n), .sram_dq_out, .sram_dq_tristate, .sram_dq_enable, .sram_dq_in,
     .control_clock, .control_reset,
     .interval_valid, .interval, .interval_ready,
     .host_valid, .host_write, .host_address, .host_data, .host_ready,
-    .host_busy (), .host_refused (),
+    .host_busy (), .host_refused (), .host_writes_issued,
     .host_response_valid, .host_response_data, .host_response_corrected, .host_response_double,
     .host_response_syndrome, .host_response_ready,
     .processing_clock, .processing_reset,

@@ -6,7 +6,8 @@ module reset_sync #(
 ) (
   input  logic clk,
   input  logic reset_in,
-  output logic reset
+  output logic reset,
+  output logic down
 );
 
   localparam int SET_STAGES = STAGES - CLOCKED_STAGES;
@@ -30,5 +31,10 @@ module reset_sync #(
   end
 
   assign reset = chain[STAGES-1];
+
+  // High from the moment reset_in rises until the reset ends, with or without a
+  // clock. A stage that falls is followed by the next one rising on the same edge,
+  // so a glitch can only reach an asynchronous set, which it cannot release.
+  assign down = |chain;
 
 endmodule

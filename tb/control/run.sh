@@ -41,6 +41,7 @@ run pass +scenario=header_faults
 run pass +scenario=spi
 run pass +scenario=library
 run pass +scenario=library_status
+run pass +scenario=library_writes
 run pass +scenario=reset_half
 run pass +scenario=resets
 run fail +scenario=drift +ppm=20 +bad
@@ -51,6 +52,7 @@ run fail +scenario=header_faults +bad
 run fail +scenario=spi +bad
 run fail +scenario=library +bad
 run fail +scenario=library_status +bad
+run fail +scenario=library_writes +bad
 run fail +scenario=reset_half +bad
 
 exit $status

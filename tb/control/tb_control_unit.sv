@@ -63,7 +63,8 @@ module tb_control_unit;
     .host_response_syndrome, .host_response_ready,
     .capture_clock, .capture_reset, .activity_toggle,
     .header, .header_valid, .header_crc_ok, .soh_toggle, .trained,
-    .sram_clock, .sram_reset, .sram_events, .scrub_address, .scrub_passes,
+    .sram_clock, .sram_reset, .sram_down (sram_reset), .host_writes_issued,
+    .sram_events, .scrub_address, .scrub_passes,
     .processing_clock, .processing_reset, .processing_events,
     .timebase, .pass_start, .pass_index, .pass_interval, .depart, .depart_interval,
     .output_clock, .output_reset (processing_reset), .output_events
@@ -238,9 +239,14 @@ module tb_control_unit;
   // arbiter it refuses a request below the library without an answer, and like the
   // crossing it takes nothing in reset and drops an answer that the reset overtakes.
   logic [71:0] library_words [logic [19:0]];
-  logic        host_held_off = 0, model_busy = 0;
+  logic        host_held_off = 0, model_busy = 0, host_writes_issued = 0;
   int          library_reads = 0;
   real         read_delay = 200.0;
+
+  // A write is issued write_delay after it is taken, and only if no SRAM reset comes
+  // first, which drops it. reset_after_issue resets the SRAM side 5 ns after an issue.
+  real         write_delay = 0.0;
+  bit          reset_after_issue = 0;
 
   assign host_ready = !host_held_off && !model_busy && !sram_reset;
 
@@ -252,11 +258,29 @@ module tb_control_unit;
     @(posedge control_clock);
     if (host_valid && host_ready) begin
       automatic logic [19:0] address = host_address;
+      automatic logic [63:0] data    = host_data;
       model_busy <= 1'b1;
       if (address < 20'h10000) begin
         #(100);
       end else if (host_write) begin
-        library_words[address] = secded_72_64_encode(host_data);
+        automatic bit overtaken = 1'b0;
+        for (real waited = 0.0; waited < write_delay; waited += 10.0) begin
+          #(10.0);
+          overtaken |= sram_reset;
+        end
+        if (!overtaken && !sram_reset) begin
+          library_words[address] = secded_72_64_encode(data);
+          host_writes_issued = !host_writes_issued;
+          if (reset_after_issue)
+            fork
+              begin
+                #(5);
+                sram_reset = 1;
+                #(1_000);
+                sram_reset = 0;
+              end
+            join_none
+        end
         #(100);
       end else begin
         automatic secded_72_64_result_t result;
@@ -604,6 +628,79 @@ module tb_control_unit;
         spi_write(REG_LIBRARY_STATUS, 32'h0);
         expect_register(REG_LIBRARY_STATUS, read_status(word, 1'b0));
         library_read_check(20'h10500, 1'b0);
+      end
+
+      "library_writes": begin
+        // Every library write either lands with bit 3 clear or is dropped with bit 3
+        // set and its word unchanged. bad: the bank never sees a write issued.
+        logic [71:0] old_word;
+        if (bad) force host_writes_issued = 1'b0;
+        old_word = secded_72_64_encode(64'h0000_1111_2222_3333);
+        for (int word = 0; word < 5; word++)
+          library_words[20'h10700 + 20'(word)] = old_word;
+
+        // issued at once
+        spi_write(REG_LIBRARY_ADDRESS, 32'h0001_0700);
+        spi_write(REG_LIBRARY_DATA_LOW, 32'h0000_0001);
+        spi_write(REG_LIBRARY_DATA_HIGH, 32'hAAAA_0000);
+        expect_register(REG_LIBRARY_ADDRESS, 32'h0001_0701);
+        expect_register(REG_LIBRARY_STATUS, 32'h0);
+
+        // strobed while the SRAM side is in reset: dropped, the address stays
+        sram_reset = 1;
+        spi_write(REG_LIBRARY_DATA_LOW, 32'h0000_0002);
+        spi_write(REG_LIBRARY_DATA_HIGH, 32'hAAAA_0000);
+        sram_reset = 0;
+        #2_000;
+        expect_register(REG_LIBRARY_ADDRESS, 32'h0001_0701);
+        expect_register(REG_LIBRARY_STATUS, 32'h8);
+        spi_write(REG_LIBRARY_STATUS, 32'h0);
+
+        // taken, then overtaken by an SRAM reset before its issue: dropped
+        write_delay = 3_000.0;
+        spi_write(REG_LIBRARY_DATA_LOW, 32'h0000_0003);
+        spi_write(REG_LIBRARY_DATA_HIGH, 32'hAAAA_0000);
+        #500;
+        sram_reset = 1;
+        #1_000;
+        sram_reset = 0;
+        #3_000;
+        expect_register(REG_LIBRARY_ADDRESS, 32'h0001_0702);
+        expect_register(REG_LIBRARY_STATUS, 32'h8);
+        spi_write(REG_LIBRARY_STATUS, 32'h0);
+
+        // issued 5 ns before an SRAM reset: lands, bit 3 stays clear
+        write_delay = 300.0;
+        reset_after_issue = 1;
+        spi_write(REG_LIBRARY_DATA_LOW, 32'h0000_0004);
+        spi_write(REG_LIBRARY_DATA_HIGH, 32'hAAAA_0000);
+        #3_000;
+        reset_after_issue = 0;
+        expect_register(REG_LIBRARY_ADDRESS, 32'h0001_0703);
+        expect_register(REG_LIBRARY_STATUS, 32'h0);
+
+        // a strobe while a write waits for its issue is dropped, the first lands
+        write_delay = 40_000.0;
+        spi_write(REG_LIBRARY_DATA_LOW, 32'h0000_0005);
+        spi_write(REG_LIBRARY_DATA_HIGH, 32'hAAAA_0000);
+        spi_write(REG_LIBRARY_DATA_LOW, 32'h0000_0006);
+        spi_write(REG_LIBRARY_DATA_HIGH, 32'hAAAA_0000);
+        #45_000;
+        write_delay = 0.0;
+        expect_register(REG_LIBRARY_ADDRESS, 32'h0001_0704);
+        expect_register(REG_LIBRARY_STATUS, 32'h8);
+        spi_write(REG_LIBRARY_STATUS, 32'h0);
+
+        if (stored_word(20'h10700) !== secded_72_64_encode(64'hAAAA_0000_0000_0001))
+          fail("the write issued at once did not land");
+        if (stored_word(20'h10701) !== old_word)
+          fail("a dropped write reached 0x10701");
+        if (stored_word(20'h10702) !== secded_72_64_encode(64'hAAAA_0000_0000_0004))
+          fail("the write issued before the reset did not land");
+        if (stored_word(20'h10703) !== secded_72_64_encode(64'hAAAA_0000_0000_0005))
+          fail("the write that waited did not land");
+        if (stored_word(20'h10704) !== old_word)
+          fail("the strobe dropped while a write waited reached 0x10704");
       end
 
       "library_status": begin

@@ -28,6 +28,6 @@ logic replica_error, replica_corrected;
 logic weight_write;
 logic [11:0] weight_address;
 logic [35:0] weight_data;
-logic sram_corrected, sram_uncorrectable, store_corrected, store_uncorrectable;
+logic sram_corrected, sram_uncorrectable, store_corrected, store_uncorrectable, host_writes_issued;
 logic [19:0] scrub_address;
 logic [31:0] scrub_passes;

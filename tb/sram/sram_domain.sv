@@ -13,6 +13,7 @@ module sram_domain
 
   input  logic                       sram_clock,
   input  logic                       sram_reset,
+  input  logic                       sram_down,
   output logic [19:0]                sram_address,
   output logic                       sram_chip_enable_n,
   output logic                       sram_write_enable_n,
@@ -69,6 +70,7 @@ module sram_domain
   output logic                       sram_corrected,
   output logic                       sram_uncorrectable,
   output logic                       host_refused,
+  output logic                       host_writes_issued,
   output logic                       store_corrected,
   output logic                       store_uncorrectable,
   output logic [SRAM_ADDR_BITS-1:0]  scrub_address,

@@ -29,6 +29,7 @@ module tb_corner_turn;
   logic [CHANNELS-1:0] capture_valid = '0, capture_ready;
   capture_word_t capture_word [CHANNELS];
   `include "corner_turn_ports.svh"
+  wire sram_down = sram_reset;
 
   initial for (int channel = 0; channel < CHANNELS; channel++) capture_word[channel] = '0;
 

@@ -20,13 +20,13 @@ module tb_issued_writes;
 
   logic reset_n = 0, soft_reset = 0;
   logic out_edge_clock, processing_clock, sram_clock, control_clock;
-  logic out_reset, processing_reset, sram_reset, control_reset, pll_locked;
+  logic out_reset, processing_reset, sram_reset, sram_down, control_reset, pll_locked;
   logic [2:0] control_copy_reset;
 
   clock_reset clocks (
     .clk_ref(reference), .clk_ref_control(reference), .reset_n, .soft_reset,
     .out_edge_clk(out_edge_clock), .proc_clk(processing_clock), .sram_clk(sram_clock),
-    .control_clk(control_clock), .out_reset, .proc_reset(processing_reset), .sram_reset,
+    .control_clk(control_clock), .out_reset, .proc_reset(processing_reset), .sram_reset, .sram_down,
     .control_reset, .control_copy_reset, .pll_locked);
 
   // capture sides idle, with the top level's side resets
@@ -62,7 +62,7 @@ module tb_issued_writes;
 
   corner_turn dut (
     .side_valid, .side_word, .side_ready, .side_held,
-    .sram_clock, .sram_reset, .sram_address, .sram_chip_enable_n, .sram_write_enable_n,
+    .sram_clock, .sram_reset, .sram_down, .sram_address, .sram_chip_enable_n, .sram_write_enable_n,
     .sram_advance_load_n, .sram_dq_out, .sram_dq_tristate, .sram_dq_enable(), .sram_dq_in,
     .control_clock, .control_reset, .interval_valid(1'b0), .interval('0), .interval_ready(),
     .host_valid, .host_write(1'b1), .host_address, .host_data, .host_ready, .host_busy(),
@@ -74,7 +74,7 @@ module tb_issued_writes;
     .prefetch_ready('0), .replica_reading(1'b0), .replica_read(1'b0), .replica_address('0),
     .replica_data(), .replica_error(), .replica_corrected(),
     .weight_write(), .weight_address(), .weight_data(), .sram_corrected(), .sram_uncorrectable(),
-    .host_refused(), .store_corrected(), .store_uncorrectable());
+    .host_refused(), .host_writes_issued(), .store_corrected(), .store_uncorrectable());
 
   // SRAM clock pin, inverted from an output DDR register as at the top level
   logic pin_clock;

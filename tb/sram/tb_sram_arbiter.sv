@@ -13,7 +13,7 @@ module tb_sram_arbiter;
   always #3.333 clock = !clock;
 
   logic host_valid = 0, host_write = 1;
-  logic host_ready, host_pending, host_refused, host_response;
+  logic host_ready, host_pending, host_refused, host_response, host_writes_issued;
   logic [19:0] host_address = '0;
   logic [63:0] host_data = '0;
 

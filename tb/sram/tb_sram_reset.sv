@@ -10,15 +10,15 @@ module tb_sram_reset;
   always #10 clk_ref = !clk_ref;
 
   logic out_edge_clock, processing_clock, sram_clock, control_clock;
-  logic out_reset, processing_reset, sram_reset, control_reset, pll_locked;
+  logic out_reset, processing_reset, sram_reset, sram_down, control_reset, pll_locked;
   logic [2:0] control_copy_reset;
 
   clock_reset clocks (
     .clk_ref, .clk_ref_control(clk_ref), .reset_n, .soft_reset,
     .out_edge_clk(out_edge_clock), .proc_clk(processing_clock), .sram_clk(sram_clock),
     .control_clk(control_clock),
-    .out_reset, .proc_reset(processing_reset), .sram_reset, .control_reset, .control_copy_reset,
-    .pll_locked);
+    .out_reset, .proc_reset(processing_reset), .sram_reset, .sram_down, .control_reset,
+    .control_copy_reset, .pll_locked);
 
   // corner turn with no capture and no staging, and a scrub walk of four words
   localparam logic [19:0] SCRUB_FIRST = 20'h10000;

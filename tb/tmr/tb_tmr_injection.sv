@@ -29,6 +29,7 @@ module tb_tmr_injection;
   logic [7:0]             host_response_syndrome = '0;
   logic                   interval_ready = 1;
   logic [1:0]             sram_events = '0;
+  logic                   host_writes_issued = 0;
   logic [1:0]             processing_events = '0;
   logic [1:0]             activity_toggle;
   header_t [7:0]          header;
@@ -61,11 +62,11 @@ module tb_tmr_injection;
 
   // one reset synchronizer per copy, as in clock_reset
   for (genvar copy = 0; copy < 3; copy++) begin : golden_resets
-    reset_sync sync (.clk(control_clock), .reset_in(control_reset), .reset(golden_copy_reset[copy]));
+    reset_sync sync (.clk(control_clock), .reset_in(control_reset), .reset(golden_copy_reset[copy]), .down());
   end
 
   for (genvar copy = 0; copy < 3; copy++) begin : upset_resets
-    reset_sync sync (.clk(control_clock), .reset_in(control_reset), .reset(upset_copy_reset[copy]));
+    reset_sync sync (.clk(control_clock), .reset_in(control_reset), .reset(upset_copy_reset[copy]), .down());
   end
 
   // units under test
@@ -83,7 +84,7 @@ module tb_tmr_injection;
       .host_response_ready (OUT.host_response_ready), \
       .capture_clock, .capture_reset, .activity_toggle, \
       .header, .header_valid, .header_crc_ok, .soh_toggle, .trained, \
-      .sram_clock, .sram_reset, .sram_events, \
+      .sram_clock, .sram_reset, .sram_down (sram_reset), .host_writes_issued, .sram_events, \
       .processing_clock, .processing_reset, .processing_events, \
       .output_clock (processing_clock), .output_reset (processing_reset), .output_events (3'b000), \
       .timebase (OUT.timebase), .pass_start (OUT.pass_start), .pass_index (OUT.pass_index), \
@@ -188,6 +189,7 @@ module tb_tmr_injection;
   // taken, and every fourth read is overtaken by an SRAM reset instead, so that the
   // lost flag and the SRAM reset synchronizers see traffic.
   int reads_taken = 0, reads_lost = 0, answer_wait = 0;
+  logic [2:0] write_wait = '0;
 
   always @(posedge control_clock) begin
     host_response_valid <= 1'b0;
@@ -211,6 +213,10 @@ module tb_tmr_injection;
       host_response_syndrome  <= 8'($urandom);
       host_response_valid     <= 1'b1;
     end
+    // a write taken is issued three cycles later
+    write_wait <= {write_wait[1:0], golden_out.host_valid && golden_out.host_write && host_ready};
+    if (write_wait[2]) host_writes_issued <= !host_writes_issued;
+
     host_ready     <= ($urandom % 8) != 0;
     interval_ready <= ($urandom % 4) != 0;
   end
@@ -351,6 +357,7 @@ module tb_tmr_injection;
     for (genvar lane = 0; lane < 8; lane++) begin : lanes
       `SYNC_UPSET(trained, copy * SYNC_BITS + 4 + lane, upset.control.copies[copy].copy.lanes[lane].trained_sync.chain)
     end
+    `SYNC_UPSET(issued, copy * SYNC_BITS + 12, upset.control.copies[copy].copy.issued_sync.chain)
   end
 
   task automatic inject(input int target);
