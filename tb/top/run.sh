@@ -73,7 +73,7 @@ fail_all() {
 }
 
 case $mode in
-  short) cases="short_upsets short_side_loss resets_sram resets_processing resets_control capture_resets_sides capture_resets_sram weights_short clock_loss_left_short scrub smoke missed_header header_window_above_n header_log2n header_window_max header_absent_replica carry_side_cut carry_empty_window carry_held_reader scrub_registers" ;;
+  short) cases="short_upsets short_side_loss resets_sram resets_processing resets_control capture_resets_sides capture_resets_sram weights_short clock_loss_left_short scrub smoke missed_header header_window_above_n header_log2n header_window_max header_absent_replica carry_side_cut carry_empty_window carry_held_reader scrub_registers reference_stops" ;;
   long) cases="short resets capture_resets weights clock_loss clock_loss_left" ;;
   resets) cases="resets capture_resets" ;;
   weights) cases="weights" ;;
@@ -87,8 +87,9 @@ case $mode in
   pointers_planted) cases="pointers_planted" ;;
   smoke|planted) cases="smoke" ;;
   registers) cases="scrub_registers" ;;
+  reference_stops) cases="reference_stops" ;;
   upsets) cases="short weights" ;;
-  *) fail_all "unknown mode $mode (short, long, resets, weights, header, clock_loss, full, prefetch, modes, carry, pointers, pointers_planted, smoke, planted, registers or upsets)" run ;;
+  *) fail_all "unknown mode $mode (short, long, resets, weights, header, clock_loss, full, prefetch, modes, carry, pointers, pointers_planted, smoke, planted, registers, reference_stops or upsets)" run ;;
 esac
 
 for tool in python3 verilator timeout; do
@@ -196,7 +197,7 @@ wall=$(( $(date +%s) - start ))
 
 for name in $cases; do
   code=$(cat "$out/$name.status")
-  grep -E "^(line|departure|SRAM|weights|prefetch|MISS|upset|side|[a-z]+ reset)" "$out/$name.log"
+  grep -E "^(line|departure|SRAM|weights|prefetch|MISS|upset|side|library|reference|[a-z]+ reset)" "$out/$name.log"
   [ "$code" -eq 0 ] || { echo "FAIL top: simulation of $name exited with $code"; tail -5 "$out/$name.log"; }
   collect "$out/$name" "$out/$name.log" "$code"
   echo "$name: $(grep -h "^simulated" "$out/$name.log"), $(grep -ho "speed [0-9.]* [mu]s/s" "$out/$name.log")"

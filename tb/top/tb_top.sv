@@ -31,10 +31,18 @@ module tb_top;
     end
   endfunction
 
-  // board reference to both reference pins, 50 MHz by assumption
-  logic clk_ref = 1'b0;
+  // board oscillator to both reference pins, 50 MHz by assumption
+  //
+  // clk_ref alone can be stopped from the SPI script, while clk_ref_control keeps
+  // running. It stops and starts in the low phase, so PLL 0 never sees a short pulse.
+  localparam longint REF_PERIOD_PS = 20_000;
+  localparam longint REF_FIRST_RISE_PS = 10_000;
+  logic oscillator = 1'b0;
+  logic reference_on = 1'b1;
   logic reset_n = 1'b0;
-  always #(REF_HALF_PS) clk_ref = ~clk_ref;
+  wire  clk_ref = oscillator & reference_on;
+  wire  clk_ref_control = oscillator;
+  always #(REF_HALF_PS) oscillator = ~oscillator;
   initial #(1_000_000) reset_n = 1'b1;
 
   // pins
@@ -48,7 +56,7 @@ module tb_top;
   wire        spi_miso;
 
   dbf_top dut (
-    .clk_ref, .clk_ref_control (clk_ref), .reset_n,
+    .clk_ref, .clk_ref_control, .reset_n,
     .left_clk, .left_lane, .right_clk, .right_lane,
     .out_lane,
     .sram_dq, .sram_a, .sram_clk, .sram_ce_n, .sram_we_n, .sram_adv_ld_n,
@@ -76,6 +84,7 @@ module tb_top;
   real side_start [2][MAX_LINES];
   int lane_skew_ps [8];
   bit streams_ready = 1'b0;
+  bit lanes_on = 1'b1;
 
   task automatic read_stream(int lane);
     int file;
@@ -99,7 +108,8 @@ module tb_top;
       int order [4];
       logic [23:0] entry;
       logic value;
-      wait (streams_ready);
+      // a case without lane traffic leaves both forwarded clocks still
+      wait (streams_ready && lanes_on);
       half = LANE_HALF_PS / (1.0 + ppm[side] * 1.0e-6);
       for (int k = 0; k < 4; k++) order[k] = 4 * side + k;
       order.sort() with (lane_skew_ps[item]);
@@ -510,6 +520,7 @@ module tb_top;
     logic [55:0] frame;
     frame = {command, address, data};
     read = '0;
+    reference_align();
     spi_cs_n = 1'b0;
     release_on("cs_fall");
     #(SPI_HALF_PS);
@@ -613,6 +624,14 @@ module tb_top;
              $sformatf("register %04x read %08x, expected %08x under mask %08x", address, read, expect_value, mask));
       end else if (kind == "S") begin
         scrub_read(line);
+      end else if (kind == "stop_reference") begin
+        reference_arm(line);
+      end else if (kind == "library_outcome") begin
+        library_outcome(line);
+      end else if (kind == "library_word") begin
+        library_word(line);
+      end else if (kind == "library_final") begin
+        library_final(line);
       end else if (kind == "scrub_deposit") begin
         scrub_deposit(line);
       end else if (kind == "wait_scrub_passes") begin
@@ -680,7 +699,7 @@ module tb_top;
       expected_count++;
     end
     $fclose(file);
-    if (expected_count == 0) $fatal(1, "tb_top: no expected lines");
+    if (expected_count == 0 && lanes_on) $fatal(1, "tb_top: no expected lines");
   endtask
 
   // 8b/10b decode table, built from the code's own rules
@@ -980,6 +999,7 @@ module tb_top;
   // run
   initial begin
     if (!$value$plusargs("case=%s", case_dir)) $fatal(1, "tb_top: no +case");
+    lanes_on = !$test$plusargs("no_lanes");
     void'($value$plusargs("tolerance_ns=%f", tolerance_ns));
     void'($value$plusargs("end_ns=%f", end_ns));
     void'($value$plusargs("sram_peak_limit=%f", sram_peak_limit));
@@ -1004,7 +1024,8 @@ module tb_top;
     read_expected();
     received_file = $fopen({case_dir, "/received.txt"}, "w");
     sram.load_image({case_dir, "/sram_image.hex"});
-    for (int lane = 0; lane < 8; lane++) read_stream(lane);
+    if (lanes_on)
+      for (int lane = 0; lane < 8; lane++) read_stream(lane);
     lane_skew_ps = '{0, 0, 0, 0, 0, 0, 0, 0};
     void'($value$plusargs("skew0=%d", lane_skew_ps[0]));
     void'($value$plusargs("skew1=%d", lane_skew_ps[1]));
@@ -1116,6 +1137,7 @@ module tb_top;
 `include "tb/top/scrub_registers.svh"
 `include "tb/top/departure_match.svh"
 `include "tb/top/reader_hold.svh"
+`include "tb/top/library_stops.svh"
 `ifdef TB_UPSETS
 `include "tb/top/upset_injection.svh"
 `endif
