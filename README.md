@@ -83,9 +83,10 @@ capture_resets_sides and capture_resets_sram split the capture reset case,
 weights_short and clock_loss_left_short shorten their cases, missed_header loses one
 lane's header, scrub and smoke run whole, scrub_registers reads the scrubber's
 registers against its reads on the SRAM bus, the four header cases each send
-one header fault followed by a valid interval, and the three carry cases end passes
+one header fault followed by a valid interval, the three carry cases end passes
 without their last sample (a side lost in mid-window, a window of zero samples, lane
-readers held past the next stage request). The full-length short, resets,
+readers held past the next stage request), and reference_stops stops PLL 0's
+reference around library writes. The full-length short, resets,
 capture_resets, weights, clock_loss and clock_loss_left cases run in `make release`
 (`tb/top/run.sh long`). The limit of each top-level case and its time in CI are in
 `tb/top/README.rst`. At 3eefdbb `.ci/run` took 15 min 7 s from a clean clone on 15
@@ -391,3 +392,12 @@ These are open, each with its cause. A failing test stays in its testbench as a 
     not arm them, since their reset is already high then. Arming on the reset's
     level, or an edge after power-up, remains to be done, and the whole 1,125 us run
     has not been made.
+30. While PLL 0 is unlocked the SRAM domain is not in reset, because its reset waits
+    for an SRAM clock edge (known issue 25) and PLL 0 stops that clock with its lock.
+    A library write strobed then is taken and LIBRARY_ADDRESS steps on, and the reset
+    that follows the relock flushes the request without setting LIBRARY_STATUS bit 3,
+    so the library keeps a stale word that nothing flags. In the top-level case
+    reference_stops every write whose last `clk_ref` edge came from 80 ns before to
+    40 ns after the strobe's last SCLK edge was lost that way, as was a write strobed
+    during the stop. Its 21 failing checks are listed misses
+    (`runs/top-sim/reference_stops.md`).
