@@ -46,6 +46,34 @@ pass. No write went to any other word.
 154 s, 6 min 52 s in all), and `tools/run_checks.py --only model docs lint` passed
 all three.
 
+## Runs on the mended RTL of 363da41
+
+The mend gives the SRAM domain a level (`sram_down`) that is high from the rise of
+any cause of its reset until that reset ends, clock or no clock. The control copies
+and the control side of the library crossing take nothing into the domain while it
+is high, and a write that the SRAM side has taken stays pending in the register bank
+until the arbiter reports it issued. A write still pending when the SRAM reset ends
+is flagged as dropped.
+
+`JOBS=2 bash tb/top/run.sh reference_stops` on the merge of 363da41 and fb023bc, with
+the 21 misses taken out of the list, ended `37 passed, 0 failed` (143 s of simulation,
+22.4 us/s).
+
+| Last `clk_ref` edge against the strobe | LIBRARY_STATUS | LIBRARY_ADDRESS | Word at the part | Writes at the part |
+| --- | --- | --- | --- | --- |
+| -80 to +10 ns, and +20 ns (14 writes) | 0x08 | not stepped on | old | 0 |
+| +15 ns and +25 to +40 ns (5 writes) | 0x08 | stepped on | old | 0 |
+| +45 to +200 ns (12 writes) | 0 | stepped on | new | 1 |
+| 3 us into a 28 us stop, read before it ends | 0x08 | not stepped on | old | 0 |
+| no stop | 0 | stepped on | new | 1 |
+
+Up to +10 ns the strobe reached the register bank after PLL 0 had dropped its lock,
+so no request was raised. From +15 to +40 ns the request was taken first and the
+reset, which rose after the relock, emptied the crossing before the write was issued.
+Which of the two a stop near +15 to +20 ns gives depends on the control clock's phase
+against the SCLK edge, which differs from one write to the next. No word was written
+outside the case's writes.
+
 ## The checks on planted input
 
 The paths that the RTL of a5faaad does not reach were run by hand from the same build,
@@ -69,6 +97,6 @@ strobe when the SRAM domain's reset is high.
 
 ## Not run
 
-The case has not run on a mended design. A mixed word is judged by the same
+A mixed word is judged by the same
 comparison as a lost one and was not planted on its own. The case stops only
 `clk_ref`, never `clk_ref_control`, carries no lane traffic and uses no soft reset.
