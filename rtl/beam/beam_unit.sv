@@ -470,7 +470,7 @@ module beam_unit
         case (word_count)
           2'd0:    control_word <= {KIND_HEADER, reader_interval.pulse_count};
           2'd1:    control_word <= {KIND_HEADER, 16'(reader_interval.window),
-                                    8'(reader_interval.log2n), reader_interval.replica};
+                                    reader_interval.log2n, reader_interval.replica};
           2'd2:    control_word <= {KIND_HEADER, reader_interval.weight_set,
                                     8'(reader_interval.channel_live), 16'(header_flags)};
           default: control_word <= {KIND_HEADER, 32'd0};

@@ -201,8 +201,10 @@ package control_pkg;
   // the same way, one lane a cycle, with lane `stamp_turn` in stamps[0].
   localparam int SLOT_BYTES = $bits(header_t) / 8;
 
-  // Fields added later go on top, as in bank_state_t.
+  // Fields added later go on top, as in bank_state_t, so bits 7-4 of the accepted
+  // log2 N byte sit here and bits 3-0 in accepted.
   typedef struct packed {
+    logic [3:0]                        log2n_upper;
     logic [7:0]                        counted;
     logic                              header_busy;
     logic                              header_active;

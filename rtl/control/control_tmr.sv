@@ -173,7 +173,7 @@ module control_tmr
     descriptor                            = '0;
     descriptor.pulse_count                = accept_voted.accepted.pulse_count;
     descriptor.window                     = accept_voted.accepted.window;
-    descriptor.log2n                      = accept_voted.accepted.log2n;
+    descriptor.log2n                      = {accept_voted.log2n_upper, accept_voted.accepted.log2n};
     descriptor.replica                    = accept_voted.accepted.replica;
     descriptor.weight_set                 = accept_voted.accepted.weight_set;
     descriptor.channel_live               = accept_voted.accepted.channel_live;

@@ -374,12 +374,14 @@ module start_accept
             4'd2: next.accepted.replica    = chosen_byte;
             4'd3: begin
               next.accepted.log2n          = chosen_byte[3:0];
+              next.log2n_upper             = chosen_byte[7:4];
               next.accepted.header_invalid = !at_least(32'(chosen_byte), 11)
                                              || at_least(32'(chosen_byte), LOG2N_MAX + 1);
             end
             4'd4: next.accepted.window[7:0] = chosen_byte;
             // A window too long for the descriptor's 13 bits is kept as 8,191, so
-            // that its line leaves at most that many zero samples.
+            // that its line leaves at most that many zero samples. W > N takes only
+            // the low four bits of log2 N, because a byte above 13 is already a fault.
             4'd5: begin
               next.accepted.window[12:8]   = chosen_byte[4:0];
               if (chosen_byte[7:5] != '0)

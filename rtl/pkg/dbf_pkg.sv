@@ -165,7 +165,7 @@ package dbf_pkg;
   typedef struct packed {
     logic [31:0]             pulse_count;
     logic [12:0]             window;
-    logic [3:0]              log2n;
+    logic [7:0]              log2n;
     logic [7:0]              replica;
     logic [7:0]              weight_set;
     logic [13:0]             replica_length;

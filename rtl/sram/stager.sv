@@ -111,8 +111,11 @@ module stager
     if (start) begin
       replica_entry_address <= 20'(SRAM_INDEX_BASE) + 20'(start_interval.replica);
       weight_entry_address  <= 20'(SRAM_WEIGHT_INDEX) + 20'(start_interval.weight_set);
-      // W + L - 1 > N is L > N + 1 - W, whose right side is ready before the entry
-      length_limit <= 18'(32'd1 << start_interval.log2n) + 18'sd1 - 18'(start_interval.window);
+      // W + L - 1 > N is L > N + 1 - W, whose right side is ready before the entry.
+      // A log2 N byte above 15 counts as 15, because N + 1 - W is then above every
+      // 14-bit L, and the shift stays within the limit's 18 bits.
+      length_limit <= 18'(18'd1 << (start_interval.log2n > 8'd15 ? 4'd15 : start_interval.log2n[3:0]))
+                      + 18'sd1 - 18'(start_interval.window);
     end
 
   logic        want, load;
@@ -277,7 +280,7 @@ module stager
             descriptor.replica_length  <= replica_entry.length;
             descriptor.norm_exponent   <= replica_entry.norm_exponent;
             replica_words <= 14'd1 << (descriptor.log2n - 1'b1);
-            if (replica_entry.log2n != descriptor.log2n || replica_entry.length == '0)
+            if (8'(replica_entry.log2n) != descriptor.log2n || replica_entry.length == '0)
               descriptor.flags[FLAG_HEADER_INVALID] <= 1'b1;
             if ($signed({4'd0, replica_entry.length}) > length_limit)
               descriptor.flags[FLAG_WRAP] <= 1'b1;

@@ -201,7 +201,7 @@ module interval_sequencer
     end else begin
       lane_pass_start <= pass_start;
       if (pass_start) begin
-        lane_log2n  <= pass_interval.flags[FLAG_HEADER_INVALID] ? 4'(LOG2N_MAX) : pass_interval.log2n;
+        lane_log2n  <= pass_interval.flags[FLAG_HEADER_INVALID] ? 4'(LOG2N_MAX) : pass_interval.log2n[3:0];
         lane_window <= pass_interval.window;
       end
     end

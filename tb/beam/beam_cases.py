@@ -36,9 +36,10 @@ def rtl_arithmetic():
 
 
 def make_line(rng, number, window, spacing, spread, shift, bits, inject, reset_during=None, reset_before=None,
-              early_depart=None, header_invalid=False):
+              early_depart=None, header_invalid=False, log2n=None):
     """Commands and expected words of one line. A header-invalid line takes the same
-    lane words and leaves as W zero samples with a largest exponent of 0."""
+    lane words and leaves as W zero samples with a largest exponent of 0. A given
+    log2n is the header's byte, which its line header must carry whole."""
     middle = 30
     exponents = [middle + rng.randint(-spread, spread) for _ in range(params.CHANNELS)]
     norm_exponent = middle + shift
@@ -62,6 +63,8 @@ def make_line(rng, number, window, spacing, spread, shift, bits, inject, reset_d
                       replica=rng.getrandbits(8), weight_set=rng.getrandbits(8),
                       live=rng.getrandbits(8), flags=rng.getrandbits(16) & 0x00FF,
                       norm_exponent=norm_exponent, spacing=spacing)
+    if log2n is not None:
+        descriptor["log2n"] = log2n
     if header_invalid:
         descriptor["flags"] |= 1 << FLAG_HEADER_INVALID
     lane_flags = (1 << rng.choice((5, 6)), 1 << rng.choice((1, 2)))

@@ -134,7 +134,7 @@ module tb_beam
           interval                     = '0;
           interval.pulse_count         = field[0];
           interval.window              = 13'(field[1]);
-          interval.log2n               = 4'(field[2]);
+          interval.log2n               = 8'(field[2]);
           interval.replica             = 8'(field[3]);
           interval.weight_set          = 8'(field[4]);
           interval.channel_live        = 8'(field[5]);

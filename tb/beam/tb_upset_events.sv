@@ -98,7 +98,7 @@ module tb_upset_events;
     @(negedge clock);
     interval.pulse_count         = 32'd77;
     interval.window              = 13'(WINDOW);
-    interval.log2n               = 4'd11;
+    interval.log2n               = 8'd11;
     interval.channel_live        = 8'hFF;
     interval.norm_exponent       = 8'sd30;
     interval.weight_spacing_log2 = 4'(SPACING);

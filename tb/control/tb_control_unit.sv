@@ -446,12 +446,13 @@ module tb_control_unit;
 
       "header_faults": begin
         // window and log2 N of each interval, the header fault expected and the
-        // descriptor's window. bad: the W = 2,049 header is sent as W = 2,048.
-        localparam int CASES = 13;
-        int window [CASES] = '{6000, 3000, 2048, 2049, 4096, 4097, 6600, 6601, 0, 100, 100, 8197, 200};
-        int log2n [CASES]  = '{13, 11, 11, 11, 12, 12, 13, 13, 13, 10, 14, 13, 11};
-        bit invalid [CASES] = '{0, 1, 0, 1, 0, 1, 0, 1, 1, 1, 1, 1, 0};
-        int kept [CASES]   = '{6000, 3000, 2048, 2049, 4096, 4097, 6600, 6601, 0, 100, 100, 8191, 200};
+        // descriptor's window. The descriptor must carry the whole log2 N byte. bad:
+        // the W = 2,049 header is sent as W = 2,048.
+        localparam int CASES = 15;
+        int window [CASES] = '{6000, 3000, 2048, 2049, 4096, 4097, 6600, 6601, 0, 100, 100, 8197, 200, 100, 2500};
+        int log2n [CASES]  = '{13, 11, 11, 11, 12, 12, 13, 13, 13, 10, 14, 13, 11, 16, 27};
+        bit invalid [CASES] = '{0, 1, 0, 1, 0, 1, 0, 1, 1, 1, 1, 1, 0, 1, 1};
+        int kept [CASES]   = '{6000, 3000, 2048, 2049, 4096, 4097, 6600, 6601, 0, 100, 100, 8191, 200, 100, 2500};
         if (bad) window[3] = 2048;
         for (int count = 0; count < CASES; count++) begin
           header_t contents;
@@ -473,9 +474,10 @@ module tb_control_unit;
         if (accepted.size() != CASES) fail($sformatf("%0d of %0d starts accepted", accepted.size(), CASES));
         foreach (accepted[index])
           if (accepted[index].flags[FLAG_HEADER_INVALID] != invalid[index]
-              || accepted[index].window != 13'(kept[index]))
-            fail($sformatf("W = %0d, log2 N = %0d gives header invalid %b and window %0d", window[index],
-                           log2n[index], accepted[index].flags[FLAG_HEADER_INVALID], accepted[index].window));
+              || accepted[index].window != 13'(kept[index]) || accepted[index].log2n != 8'(log2n[index]))
+            fail($sformatf("W = %0d, log2 N = %0d gives header invalid %b, window %0d and log2 N %0d",
+                           window[index], log2n[index], accepted[index].flags[FLAG_HEADER_INVALID],
+                           accepted[index].window, accepted[index].log2n));
       end
 
       "spi": begin

@@ -78,6 +78,9 @@ module tb_corner_turn;
   localparam int SPARE_SET_2  = 32'h10700;
   // a replica and a weight set whose index entries are zero, as for an absent number
   localparam int ABSENT       = 9;
+  // a replica of the longest length that its entry can hold
+  localparam int LONG         = 10;
+  localparam int LONG_LENGTH  = 16383;
 
   task automatic load_library();
     replica_entry_t replica_entry;
@@ -88,6 +91,8 @@ module tb_corner_turn;
     replica_entry.length = 14'd200;
     replica_entry.address = 20'(REPLICA_BASE);
     sram.poke(20'(SRAM_INDEX_BASE + REPLICA), secded_72_64_encode(64'(replica_entry)));
+    replica_entry.length = 14'(LONG_LENGTH);
+    sram.poke(20'(SRAM_INDEX_BASE + LONG), secded_72_64_encode(64'(replica_entry)));
     weight_entry = '0;
     weight_entry.spacing_log2 = 4'd9;
     weight_entry.breakpoints = 12'(BREAKPOINTS);
@@ -304,13 +309,14 @@ module tb_corner_turn;
   endtask
 
   task automatic send_stage(input int pulse, input int half, input int window, input logic [7:0] live,
-                            input int replica = REPLICA, input int weight_set = WEIGHT_SET);
+                            input int replica = REPLICA, input int weight_set = WEIGHT_SET,
+                            input int log2n = LOG2N);
     interval_t request;
     request = '0;
     request.pulse_count = 32'(pulse);
     request.half = 1'(half);
     request.window = 13'(window);
-    request.log2n = 4'(LOG2N);
+    request.log2n = 8'(log2n);
     request.replica = 8'(replica);
     request.weight_set = 8'(weight_set);
     request.channel_live = live;
@@ -618,13 +624,29 @@ module tb_corner_turn;
     end
   endtask
 
+  // Flags that staging must add: a header fault for an absent entry or a replica of
+  // another log2 N, and the wrap flag where W + L - 1 > N, with N = 2^log2 N for
+  // every log2 N byte.
+  function automatic logic [FLAG_BITS-1:0] staging_flags(input int replica, input int weight_set,
+                                                         input int window, input int log2n);
+    longint length;
+    logic [FLAG_BITS-1:0] flags;
+    length = replica == ABSENT ? 0 : replica == LONG ? LONG_LENGTH : 200;
+    flags = '0;
+    flags[FLAG_HEADER_INVALID] = replica == ABSENT || weight_set == ABSENT || log2n != LOG2N;
+    flags[FLAG_WRAP] = longint'(window) + length - 1 > (longint'(1) << log2n);
+    return flags;
+  endfunction
+
   // Channels in cut lost their frame to a side reset and must read as zeros, with
   // their side's lost flag.
   task automatic read_back(input int pulse, input int window, input logic [7:0] live,
                            input bit expect_flags, input logic [7:0] cut = '0, input int replica = REPLICA,
-                           input int weight_set = WEIGHT_SET);
+                           input int weight_set = WEIGHT_SET, input int log2n = LOG2N);
     bit absent;
+    logic [FLAG_BITS-1:0] flags_expected;
     absent = replica == ABSENT || weight_set == ABSENT;
+    flags_expected = staging_flags(replica, weight_set, window, log2n);
     staged_before = staged_count;
     reports_before = report_count;
     check_pulse = pulse;
@@ -632,7 +654,7 @@ module tb_corner_turn;
     live_mask = live & ~cut;
     lane_samples[0] = 0; lane_samples[1] = 0;
     lane_pass[0] = 0; lane_pass[1] = 0;
-    send_stage(pulse, pulse % 2, window, live, replica, weight_set);
+    send_stage(pulse, pulse % 2, window, live, replica, weight_set, log2n);
     fork
       begin
         wait (lane_pass[0] == 4 && lane_pass[1] == 4 && report_count > reports_before
@@ -646,13 +668,12 @@ module tb_corner_turn;
     join_any
     disable fork;
     if (staged_count != staged_before + 1) fail("no staged report");
-    else if (absent) begin
-      if (staged_last.flags != FLAG_BITS'(1) << FLAG_HEADER_INVALID)
-        fail($sformatf("replica %0d and weight set %0d staged with flags %h, expected header invalid alone",
-                       replica, weight_set, staged_last.flags));
-    end else if (staged_last.flags != 0 || staged_last.replica_length != 14'd200
-             || staged_last.replica_address != 20'(REPLICA_BASE)
-             || staged_last.norm_exponent != -8'sd3)
+    else if (staged_last.flags != flags_expected)
+      fail($sformatf("replica %0d, weight set %0d, W = %0d and log2 N = %0d staged with flags %h, expected %h",
+                     replica, weight_set, window, log2n, staged_last.flags, flags_expected));
+    else if (!absent && (staged_last.replica_length != 14'(replica == LONG ? LONG_LENGTH : 200)
+                         || staged_last.replica_address != 20'(REPLICA_BASE)
+                         || staged_last.norm_exponent != -8'sd3))
       fail($sformatf("staged report %p", staged_last));
     if (!expect_flags && report_flags != 0) fail($sformatf("read report flags %h", report_flags));
     if (expect_flags && report_flags != ((FLAG_BITS'(1) << FLAG_COUNT)
@@ -852,6 +873,21 @@ module tb_corner_turn;
                 .replica(step == 0 ? REPLICA : ABSENT), .weight_set(step == 0 ? ABSENT : WEIGHT_SET));
     end
     $display("index faults: absent weight set and absent replica staged");
+
+    // Wrap flags of header faults work N out from the whole log2 N byte: 16 and 27
+    // against the short replica, and 14 and 15 against the longest one.
+    begin
+      int log2n_byte [4] = '{16, 27, 14, 15};
+      int windows [4]    = '{64, 2000, 2000, 2000};
+      int replicas [4]   = '{REPLICA, REPLICA, LONG, LONG};
+      for (int step = 0; step < 4; step++) begin
+        start_capture(25 + step, windows[step]);
+        #(windows[step] * 30);
+        read_back(.pulse(25 + step), .window(windows[step]), .live(8'hFF), .expect_flags(0),
+                  .replica(replicas[step]), .log2n(log2n_byte[step]));
+      end
+    end
+    $display("log2 N faults: wrap and header fault staged for log2 N bytes of 16, 27, 14 and 15");
 
     $display("bus peak %0d of %0d cycles, lowest credit %0d", bus_peak, BUS_WINDOW, credit_low);
     if (bus_peak > BUS_WINDOW * 7 / 10) fail($sformatf("capture and lanes took %0d of %0d cycles", bus_peak, BUS_WINDOW));
