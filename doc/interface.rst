@@ -100,7 +100,8 @@ Bit  Flag                Set when
 ===  ==================  =====================================================================
 
 A line with the header-invalid flag carries W zero samples and a largest exponent of
-0. Its header holds W = 8,191 when the window received was longer.
+0. Its header holds the fields as received, except that W = 8,191 stands for a
+longer window.
 
 SRAM map
 --------

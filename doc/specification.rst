@@ -241,8 +241,8 @@ departure like every other line, with the header-invalid flag in its header and
 trailer. The control unit finds the faults of the header itself (the window, ``W >
 N`` and log2 N) and the stager those of the index entries that it names, which
 reach the beam unit with the staged descriptor. The wrap flag is worked out for a
-faulty header as for any other, from its W and N and the named replica's L (0 when
-the entry is absent).
+faulty header as for any other, from its W, ``N = 2^log2 N`` for whatever log2 N byte
+it holds, and the named replica's L (0 when the entry is absent).
 
 Whichever unit found the fault, the beam unit takes no bin of the line into its
 line buffer and sends the zero line that the interface document gives under its flag
@@ -258,7 +258,9 @@ parity error or an SRAM double still flags the line. The count flag of such a li
 therefore be set or clear.
 
 For example, W = 3,000 at N = 2,048 with a replica of L = 300 leaves as 3,000 zero
-samples with flags 0x0801 in header and trailer. A window of 6,601 samples leaves
+samples with flags 0x0801 in header and trailer. A log2 N of 16 with W = 100 and
+L = 1,593 gives ``W + L - 1 = 1,692``, well below N = 65,536, so its line leaves with
+flags 0x0800 and with 0x10 in header byte 6. A window of 6,601 samples leaves
 as 6,601 zero samples with the count flag in its trailer, because capture stops
 after 6,600 samples.
 
@@ -2187,7 +2189,7 @@ five offsets two cycles ahead, so the subtraction and the compares each have a c
 of their own. A slot that was never loaded holds stamp 0. Every offset is
 below 2\ :sup:`17`, so only the low 17 bits of the age are compared and any higher
 bit counts as past. The chosen event is
-registered one cycle ahead, and only that register enables the 188-bit pass or
+registered one cycle ahead, and only that register enables the 192-bit pass or
 departure interval, so no compare and no wide enable share a cycle at 100 MHz. A slot
 loads one cycle after the descriptor crossing offers it and can fire from the
 third cycle after that. A descriptor that arrives
@@ -2358,11 +2360,11 @@ Scenario              Good input, must pass                                     
 ``side_loss``         right side leading by 400 ns stops 100 ns into a header,      a left lane misses the same header, three
                       the start is accepted with A-D live and the right-lost        agree
                       flag, spacing unchanged, side back within one interval
-``header_faults``     thirteen headers 500 us apart: W = N and N + 1 at 2,048 and   W = 2,049 at 2,048 points sent as 2,048
-                      4,096 points, 6,600 and 6,601, W = 0, log2 N of 10 and 14
-                      and W = 8,197, with valid ones between, each with the
-                      header-invalid flag and the window (8,191 for 8,197) that
-                      the descriptor must carry
+``header_faults``     fifteen headers 500 us apart: W = N and N + 1 at 2,048 and    W = 2,049 at 2,048 points sent as 2,048
+                      4,096 points, 6,600 and 6,601, W = 0, log2 N of 10, 14, 16
+                      and 27 and W = 8,197, with valid ones between, each with
+                      the header-invalid flag, the window (8,191 for 8,197) and
+                      the whole log2 N byte that the descriptor must carry
 ``spi``               identification, library address and data read back,           SCLK at 20 MHz
                       a library write with its address step, a frame cut short,
                       SCRUB_ADDRESS and SCRUB_PASSES across their crossing, at
@@ -2402,9 +2404,9 @@ Triplicated control
 
 The control state that the specification protects is held three times. Each
 ``control_copy`` holds the register bank and the start acceptance as the packed
-vectors ``bank_state_t`` (157 bits) and ``accept_state_t`` (810 bits), and it
+vectors ``bank_state_t`` (157 bits) and ``accept_state_t`` (814 bits), and it
 synchronizes the level inputs from other clock domains with 12 two-flop
-synchronizers of its own (``synced_t``), so a copy has exactly 991 flip-flops.
+synchronizers of its own (``synced_t``), so a copy has exactly 995 flip-flops.
 ``control_tmr`` instantiates three copies, a voter on each of the three vectors, the
 three feed registers with their voter, and the parity voter of the repair count. Every copy computes its next state from the
 voted vectors, so an upset in one copy is outvoted in the cycle it happens and
@@ -2498,8 +2500,8 @@ specification's unit table, at 5,194 LUT4 equivalents with two for each CCU2C. T
 logic held once lost the registers that moved and gained the pending flags of the
 three event crossings (see "Timing").
 
-What stays single is the following, 629 flip-flops on the control clock in
-``control_unit`` (``synth_ecp5`` of 6e422dd in ``tb/tmr/run.sh``) and a few in
+What stays single is the following, 633 flip-flops on the control clock in
+``control_unit`` (``synth_ecp5`` of 3ad0065 in ``tb/tmr/run.sh``) and a few in
 ``corner_turn`` and ``clock_reset``:
 
 .. list-table::
@@ -2529,11 +2531,11 @@ What stays single is the following, 629 flip-flops on the control clock in
      - A side is called lost, so its capture is reset and retrains for 100 us, and one
        or two lines lose that side's channels with the side flag.
    * - crossings on the control clock (header, stamp, epoch, event and scrubber
-       crossings' destination side, the descriptor crossing's source side with its 110 held
+       crossings' destination side, the descriptor crossing's source side with its 114 held
        bits, and in ``corner_turn`` the source side of the descriptor and library
        request crossings, the read-back crossing's destination side and
        ``host_busy_sync``)
-     - 187, and about 210 in ``corner_turn`` (counted from the RTL)
+     - 191, and about 210 in ``corner_turn`` (counted from the RTL)
      - A header or lane stamp is offered twice or lost, an event count is lost, a
        library request is dropped (bit 3), the scrubber's progress is loaded from a
        word in change and reads wrong until the next transfer, or a descriptor bit
@@ -2584,7 +2586,7 @@ A voter is a bitwise majority ``(a & b) | (b & c) | (a & c)``, one LUT4 per bit.
 Voter             Bits    Feeds
 ================  ======  ===================================================
 ``bank_voter``    157     ``bank_voted`` into all three copies and the outputs
-``accept_voter``  830     ``accept_voted`` into all three copies and the outputs
+``accept_voter``  814     ``accept_voted`` into all three copies and the outputs
 ``sync_voter``    12      ``synced_voted`` into all three copies and the lane
                           status of the STATUS register
 ``feed_voter``    26      the header byte and lane stamp into all three copies,
@@ -2594,8 +2596,8 @@ Voter             Bits    Feeds
 
 Every output of the control is a bit of the voted state or of the voted
 synchronizers: ``soft_reset``, the library request with its address and data,
-``header_seen``, the accepted interval (``accepted_t``, the 110 descriptor bits that
-start acceptance fills), its two valid bits, the two turn counters
+``header_seen``, the accepted interval (``accepted_t`` and ``log2n_upper``, the 114
+descriptor bits that start acceptance fills), its two valid bits, the two turn counters
 (``header_rotation`` and ``stamp_turn``) that pace the header feeder and the stamp
 crossings, the header lane and busy bit and the voted stamp valid bit that
 acknowledge the crossings, and the trained bits. A copy therefore has no output of its own to vote,
@@ -2691,7 +2693,7 @@ copy's logic is the hold path. A single copy holds a register with its clock ena
 but a triplicated copy must load the voted value, which costs a LUT per bit. Area
 therefore follows the state, and the first rework cut it in five places. The lanes
 share four header slots instead of holding a header each (640 bits down to 348), the
-descriptor state keeps only the 110 bits that start acceptance fills instead of the
+descriptor state keeps only the bits that start acceptance fills instead of the
 whole ``interval_t``, and the SPI read data register gave way to a decoder on the
 voted state. The copies then kept 17-bit stamps and a 17-bit epoch instead of 32-bit
 stamps, and read the last start from the descriptor, which took 207 bits out of

@@ -359,11 +359,9 @@ These are open, each with its cause. A failing test stays in its testbench as a 
 26. The header fault mend leaves some cases unmodelled or untested. The stager still
     stages the library entries that a faulty header names, so for an absent replica it
     reads from word 0 of the interval data, and an SRAM double there would flag the
-    zero line, which the model does not. A log2 N byte of 16 or more keeps its low four
-    bits in the descriptor and the line header, where the model keeps the byte. The
-    model calls a weight set too short for W invalid, and neither the RTL nor the
-    specification does. No top-level case covers these, an absent weight set or a W of
-    8,192 or more (`runs/top-sim/header_faults.md`).
+    zero line, which the model does not. The model calls a weight set too short for W
+    invalid, and neither the RTL nor the specification does. No top-level case covers
+    these, an absent weight set or a W of 8,192 or more (`runs/top-sim/header_faults.md`).
 27. A side reset without a clock loss sets the same lost flag in the line it cuts as
     a clock loss, because the SRAM domain sees only the side's reset. An interval whose
     reads have not started when the next descriptor arrives may zero a channel whose
@@ -374,9 +372,10 @@ These are open, each with its cause. A failing test stays in its testbench as a 
 28. SCRUB_ADDRESS and SCRUB_PASSES cross into the control copies through one
     handshake whose receiving registers are held once, so an upset there shows a wrong
     value until the next transfer (under 0.2 us). The upset campaign does not draw
-    the new bank fields (the copies' injection bench does), the top-level case reaches
-    the end of the library by depositing the scrubber's address from the bench, and
-    no routed design has checked the new crossing (`runs/top-sim/scrub_registers.md`).
+    the new bank fields or `log2n_upper`, which were added on top of the copies' state
+    (the copies' injection bench does), the top-level case reaches the end of the
+    library by depositing the scrubber's address from the bench, and no routed design
+    has checked the new crossing (`runs/top-sim/scrub_registers.md`).
 29. In the four-state run (Icarus) on 30bb98e the first beam line never left. The
     reset synchronizers start at their set value, which Icarus applies at time 0
     without an edge, and the output word clock is held while the output reset is
