@@ -170,10 +170,13 @@ def test_invalid_header(built, image, replica, log2n):
     (2100, 11, 7, 0x0801),      # W > N, and an absent replica counts as L = 0
     (100, 10, 0, 0x0800),
     (0, 11, 0, 0x0800),
+    (100, 16, 0, 0x0800),       # N = 65,536, where the low four bits alone would give N = 1
+    (2000, 27, 0, 0x0800),      # the low four bits alone would read as N = 2,048 and wrap
 ])
 def test_header_fault_leaves_w_zero_samples(image, window, log2n, replica, flags):
     symbols = chain.transmit([(Header(0, window, log2n, replica, 3), np.zeros((8, window)))], PERIOD)
     line = chain.run_symbols(symbols, image)[0].line
+    assert line.to_bytes()[6] == log2n
     assert line.header_flags == flags and line.flags == flags
     assert line.window == window and len(line.out_i) == len(line.out_q) == window
     assert not line.out_i.any() and not line.out_q.any() and line.largest_exponent == 0
