@@ -73,11 +73,11 @@ fail_all() {
 }
 
 case $mode in
-  short) cases="short_upsets short_side_loss resets_sram resets_processing resets_control capture_resets_sides capture_resets_sram weights_short clock_loss_left_short scrub smoke missed_header header_window_above_n header_log2n header_window_max header_absent_replica carry_side_cut carry_empty_window carry_held_reader scrub_registers" ;;
+  short) cases="short_upsets short_side_loss resets_sram resets_processing resets_control capture_resets_sides capture_resets_sram weights_short clock_loss_left_short scrub smoke missed_header header_window_above_n header_log2n header_log2n_16 header_log2n_27 header_window_max header_absent_replica carry_side_cut carry_empty_window carry_held_reader scrub_registers" ;;
   long) cases="short resets capture_resets weights clock_loss clock_loss_left" ;;
   resets) cases="resets capture_resets" ;;
   weights) cases="weights" ;;
-  header) cases="header_window_above_n header_log2n header_window_max header_absent_replica" ;;
+  header) cases="header_window_above_n header_log2n header_log2n_16 header_log2n_27 header_window_max header_absent_replica" ;;
   clock_loss) cases="clock_loss clock_loss_left" ;;
   full) cases="full modes prefetch" ;;
   prefetch) cases="prefetch" ;;
