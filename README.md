@@ -82,7 +82,7 @@ resets_sram, resets_processing and resets_control take one domain reset each,
 capture_resets_sides and capture_resets_sram split the capture reset case,
 weights_short and clock_loss_left_short shorten their cases, missed_header loses one
 lane's header, scrub and smoke run whole, scrub_registers reads the scrubber's
-registers against its reads on the SRAM bus, the four header cases each send
+registers against its reads on the SRAM bus, the six header cases each send
 one header fault followed by a valid interval, and the three carry cases end passes
 without their last sample (a side lost in mid-window, a window of zero samples, lane
 readers held past the next stage request). The full-length short, resets,
@@ -360,10 +360,12 @@ These are open, each with its cause. A failing test stays in its testbench as a 
     stages the library entries that a faulty header names, so for an absent replica it
     reads from word 0 of the interval data, and an SRAM double there would flag the
     zero line, which the model does not. A log2 N byte of 16 or more keeps its low four
-    bits in the descriptor and the line header, where the model keeps the byte. The
-    model calls a weight set too short for W invalid, and neither the RTL nor the
-    specification does. No top-level case covers these, an absent weight set or a W of
-    8,192 or more (`runs/top-sim/header_faults.md`).
+    bits in the descriptor and the line header, where the model keeps the byte, so the
+    header_log2n_16 and header_log2n_27 cases fail on byte 6 and the wrap flag of the
+    faulty line and stand as listed misses. The model calls a weight set too short
+    for W invalid, and neither the RTL nor the specification does. No top-level case
+    covers the other faults named here, an absent weight set or a W of 8,192 or more
+    (`runs/top-sim/header_faults.md`).
 27. A side reset without a clock loss sets the same lost flag in the line it cuts as
     a clock loss, because the SRAM domain sees only the side's reset. An interval whose
     reads have not started when the next descriptor arrives may zero a channel whose

@@ -103,3 +103,36 @@ RTL) the SRAM domain reaches 156.2 / 140.8 / 140.2 / 140.6 MHz against 200
 (`runs/unit-ooc/sram.md`) and the control unit's control clock 77.0 to 80.5 MHz
 against 73.3, its processing clock 130.1 MHz against 133.3 on seed 2
 (`runs/unit-ooc/control-single-copies.md`).
+
+## Log2 N byte of 16 or more, before its mend
+
+The header_log2n_16 and header_log2n_27 cases send a log2 N byte of 16 (W = 100,
+the 8,192-point replica of L = 1,593) and of 27 (W = 2,000, the 2,048-point replica
+of L = 300), each followed by a valid interval at 4,096 points. The model expects
+byte 6 to hold the byte, and flags 0x0800 because W + L - 1 is far below
+N = 2^16 or 2^27. On the RTL of a5faaad both lines leave on time with W zero
+samples and exponent 0, but with only the low four bits of the byte and the wrap
+flag that N = 1 and N = 2,048 would give (144cec1, `JOBS=4 TOP_LIMIT=3600 bash
+tb/top/run.sh header`):
+
+```
+  line 1 byte 6: received 00, expected 10
+  line 1 byte 11: received 01, expected 00
+  line 1 byte 419: received 01, expected 00
+MISS log2n_16_window_100: line 1 differs from the model (7 bytes)
+  line 0 byte 6: received 0b, expected 1b
+  line 0 byte 11: received 01, expected 00
+  line 0 byte 8019: received 01, expected 00
+MISS log2n_27_window_2000: line 0 differs from the model (7 bytes)
+66 passed, 2 failed
+```
+
+The other four of the seven bytes are the CRC. Every other check of the two cases
+passed, among them the valid lines around the faults and the departure of each
+faulty line within 15.1 ns of the valid ones. The two line checks are listed misses
+of the short and header runs until the RTL keeps the whole byte.
+
+| Line | a5faaad |
+| --- | --- |
+| log2 N byte 16, W = 100, L = 1,593 | byte 6 00, flags 0801 / 0801, 7 bytes differ |
+| log2 N byte 27, W = 2,000, L = 300 | byte 6 0b, flags 0801 / 0801, 7 bytes differ |
