@@ -130,7 +130,10 @@ MISS log2n_27_window_2000: line 0 differs from the model (7 bytes)
 The other four of the seven bytes are the CRC. Every other check of the two cases
 passed, among them the valid lines around the faults and the departure of each
 faulty line within 15.1 ns of the valid ones. The two line checks are listed misses
-of the short and header runs until the RTL keeps the whole byte.
+of the short and header runs until the RTL keeps the whole byte. With them listed,
+`JOBS=4 bash tb/top/run.sh short` at 652fb1f ended `265 passed, 2 failed` and exited
+with 0, the two new cases taking 411 s and 351 s of simulation against 557 s for
+missed_header, the longest.
 
 | Line | a5faaad |
 | --- | --- |
