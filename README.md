@@ -82,7 +82,7 @@ resets_sram, resets_processing and resets_control take one domain reset each,
 capture_resets_sides and capture_resets_sram split the capture reset case,
 weights_short and clock_loss_left_short shorten their cases, missed_header loses one
 lane's header, scrub and smoke run whole, scrub_registers reads the scrubber's
-registers against its reads on the SRAM bus, the four header cases each send
+registers against its reads on the SRAM bus, the six header cases each send
 one header fault followed by a valid interval, the three carry cases end passes
 without their last sample (a side lost in mid-window, a window of zero samples, lane
 readers held past the next stage request), and reference_stops stops PLL 0's
