@@ -135,7 +135,12 @@ of the short and header runs until the RTL keeps the whole byte. With them liste
 with 0, the two new cases taking 411 s and 351 s of simulation against 557 s for
 missed_header, the longest.
 
-| Line | a5faaad |
-| --- | --- |
-| log2 N byte 16, W = 100, L = 1,593 | byte 6 00, flags 0801 / 0801, 7 bytes differ |
-| log2 N byte 27, W = 2,000, L = 300 | byte 6 0b, flags 0801 / 0801, 7 bytes differ |
+The mend (3ad0065) carries the whole byte in the descriptor, puts it in byte 6 and
+works the wrap flag out from N = 2^byte, a byte above 15 counting as 15. On the merge
+of the mend and the cases (b3c77f9), with the two misses taken out of the list,
+`JOBS=6 bash tb/top/run.sh header` ended `68 passed, 0 failed`.
+
+| Line | a5faaad | b3c77f9 |
+| --- | --- | --- |
+| log2 N byte 16, W = 100, L = 1,593 | byte 6 00, flags 0801 / 0801, 7 bytes differ | byte 6 10, flags 0800 / 0800, bit-exact |
+| log2 N byte 27, W = 2,000, L = 300 | byte 6 0b, flags 0801 / 0801, 7 bytes differ | byte 6 1b, flags 0800 / 0800, bit-exact |
