@@ -58,7 +58,10 @@ line leaves as W zero samples with its flags at the fixed departure, `W > N` is 
 header fault, and the stager also flags absent index entries. The lane readers'
 debt of a starved pass ends at the next stage request, and a side cut in mid-window
 costs only its own channels, which the line's trailer flags as lost. A reset of the
-SRAM domain lets every write already issued finish at the pins, and SCRUB_ADDRESS
+SRAM domain lets every write already issued finish at the pins, and the register
+bank reports every library write that such a reset drops, also while PLL 0 is
+unlocked and the SRAM clock stopped. A header-invalid line carries the log2 N byte as
+received. SCRUB_ADDRESS
 and SCRUB_PASSES show the scrubber's progress. The release's place and route runs
 without `--timing-allow-fail`. The status rows name
 the commit and run of each figure. The whole design of the redesign has not been
@@ -356,7 +359,15 @@ These are open, each with its cause. A failing test stays in its testbench as a 
     therefore rises only while the SRAM clock runs, up to two SRAM cycles after its
     cause. An upset of its last stage can still raise it at any time, and the issue
     register is then safe only if the reset's path through the gate beats the path
-    through the grants' asynchronous clear, which no timing report compares.
+    through the grants' asynchronous clear, which no timing report compares. Because
+    PLL 0 can stop the SRAM clock, the other domains take the SRAM domain as in reset
+    from `sram_down`, the OR of the synchronizer's stages, and the register bank holds
+    a library write until the arbiter's issue toggle moves. That toggle is a single
+    flip-flop without reset: an upset of it while a write is pending, followed by a
+    reset that drops the write, would leave the drop unreported. The report of a
+    dropped write also relies on the SRAM reset ending at least one SRAM cycle after
+    the last command it lets through, which the synchronizer gives, and on the bank
+    deciding one control cycle later (`runs/top-sim/reference_stops.md`).
 26. The header fault mend leaves some cases unmodelled or untested. The stager still
     stages the library entries that a faulty header names, so for an absent replica it
     reads from word 0 of the interval data, and an SRAM double there would flag the
@@ -391,12 +402,3 @@ These are open, each with its cause. A failing test stays in its testbench as a 
     not arm them, since their reset is already high then. Arming on the reset's
     level, or an edge after power-up, remains to be done, and the whole 1,125 us run
     has not been made.
-30. While PLL 0 is unlocked the SRAM domain is not in reset, because its reset waits
-    for an SRAM clock edge (known issue 25) and PLL 0 stops that clock with its lock.
-    A library write strobed then is taken and LIBRARY_ADDRESS steps on, and the reset
-    that follows the relock flushes the request without setting LIBRARY_STATUS bit 3,
-    so the library keeps a stale word that nothing flags. In the top-level case
-    reference_stops every write whose last `clk_ref` edge came from 80 ns before to
-    40 ns after the strobe's last SCLK edge was lost that way, as was a write strobed
-    during the stop. Its 21 failing checks are listed misses
-    (`runs/top-sim/reference_stops.md`).
