@@ -163,7 +163,7 @@ module corner_write
     // channel state
     logic [SIDE_LANES-1:0] writing, pending, frame_half, frame_done, outstanding, rejoining;
     logic [SIDE_LANES-1:0] open, parity, overflow, overflow_waiting, previous_parity_flag, previous_overflow_flag;
-    logic [SIDE_LANES-1:0] pending_parity, pending_overflow, pending_ended, place_due;
+    logic [SIDE_LANES-1:0] pending_parity, pending_overflow, pending_ended, place_due, place_wrong;
     logic [1:0]            number [SIDE_LANES];
     logic [1:0]            previous_number [SIDE_LANES];
     logic [14:0]           pending_place [SIDE_LANES];
@@ -207,7 +207,7 @@ module corner_write
     // stale frame, whose changes the delayed decision would otherwise follow instead
     // of precede.
     logic        chosen_opens, chosen_awaiting, chosen_unknown, chosen_provisional;
-    logic        chosen_half, chosen_writable, considered, settling, ending_next;
+    logic        chosen_half, chosen_writable, chosen_misplaced, considered, settling, ending_next;
     logic [1:0]  chosen_interval;
     logic        current, look_held;
     logic [12:0] age;
@@ -224,13 +224,15 @@ module corner_write
       chosen_half        <= opening ? (waiting ? next_half : latest_half) : frame_half[look.lane];
       chosen_interval    <= opening ? interval_count : number[look.lane];
       chosen_writable    <= opening || writing[look.lane];
+      chosen_misplaced   <= number[look.lane] != interval_count || look.count != latest_last_count
+                            || look.index != latest_last_index;
     end
 
     // the decision on the word in the intake register, and its registered copy
     logic [1:0]  lane;
     logic        word_opens, word_awaiting, unknown, word_expired, provisional, word_half, word_writes;
     logic        blocked, decide, store;
-    logic        opens, awaiting, expired, target_half, writes;
+    logic        target_half, misplaced, drops, expires, opens_now, opens_provisional, continues, closes;
     logic [SIDE_LANES-1:0] go;
     logic        go_error;
     logic [1:0]  target_interval;
@@ -303,12 +305,19 @@ module corner_write
         go_error <= decide && look_error;
       end
 
+    // The kind of the word, registered beside the decision, so that the channel update
+    // sees one flag for each kind. A word is dropped, and may expire a provisional
+    // frame, or written, and a written word opens a frame, provisional or not, or
+    // continues one, and may close it.
     always_ff @(posedge clock) begin
-      opens       <= word_opens;
-      awaiting    <= word_awaiting;
-      expired     <= word_expired;
-      target_half <= word_half;
-      writes      <= word_writes;
+      target_half       <= word_half;
+      misplaced         <= chosen_misplaced;
+      drops             <= !word_writes;
+      expires           <= !word_writes && word_expired;
+      opens_now         <= word_writes && word_opens && !word_awaiting;
+      opens_provisional <= word_writes && word_opens && word_awaiting;
+      continues         <= word_writes && !word_opens;
+      closes            <= word_writes && look.last;
     end
 
     always_ff @(posedge clock or posedge reset)
@@ -370,6 +379,7 @@ module corner_write
         pending_overflow       <= '0;
         pending_ended          <= '0;
         place_due              <= '0;
+        place_wrong            <= '0;
         for (int index = 0; index < SIDE_LANES; index++) begin
           number[index]          <= '0;
           previous_number[index] <= '0;
@@ -395,66 +405,65 @@ module corner_write
           end
 
           // the word decided now
-          if (go[index]) begin
-            if (!writes) begin
-              if (look.overflow) overflow_waiting[index] <= 1'b1;
-              if (expired) begin
-                now_pending     = 1'b0;
-                writing[index] <= 1'b0;
-              end
-            end else begin
-              if (opens) begin
-                writing[index] <= 1'b1;
-                now_half        = target_half;
-                opened          = 1'b1;
-                if (awaiting) begin
-                  now_pending  = 1'b1;
-                  now_ended    = 1'b0;
-                  now_parity   = look.parity;
-                  now_overflow = look.overflow;
-                end else begin
-                  now_pending                   = 1'b0;
-                  open[index]                   <= 1'b1;
-                  rejoining[index]              <= 1'b0;
-                  number[index]                 <= interval_count;
-                  frame_done[index]             <= 1'b0;
-                  parity[index]                 <= look.parity;
-                  overflow[index]               <= overflow_waiting[index] || look.overflow;
-                  overflow_waiting[index]       <= 1'b0;
-                  previous_number[index]        <= number[index];
-                  previous_parity_flag[index]   <= parity[index];
-                  previous_overflow_flag[index] <= overflow[index];
-                end
-              end else if (pending[index]) begin
-                now_parity   = now_parity || look.parity;
-                now_overflow = now_overflow || look.overflow;
-              end else begin
-                if (look.parity)   parity[index]   <= 1'b1;
-                if (look.overflow) overflow[index] <= 1'b1;
-              end
+          if (go[index] && drops && look.overflow) overflow_waiting[index] <= 1'b1;
+          if (go[index] && expires) begin
+            now_pending     = 1'b0;
+            writing[index] <= 1'b0;
+          end
 
-              if (look.last) begin
-                writing[index]     <= 1'b0;
-                outstanding[index] <= 1'b1;
-                if (pending[index]) begin
-                  now_ended            = 1'b1;
-                  pending_place[index] <= {look.count, look.index};
-                end else begin
-                  frame_done[index] <= 1'b1;
-                  if (number[index] != interval_count || look.count != latest_last_count
-                      || look.index != latest_last_index)
-                    overflow[index] <= 1'b1;
-                end
-              end
+          if (go[index] && (opens_now || opens_provisional)) begin
+            writing[index] <= 1'b1;
+            now_half        = target_half;
+            opened          = 1'b1;
+          end
+          if (go[index] && opens_provisional) begin
+            now_pending  = 1'b1;
+            now_ended    = 1'b0;
+            now_parity   = look.parity;
+            now_overflow = look.overflow;
+          end
+          if (go[index] && opens_now) begin
+            now_pending                   = 1'b0;
+            open[index]                   <= 1'b1;
+            rejoining[index]              <= 1'b0;
+            number[index]                 <= interval_count;
+            frame_done[index]             <= 1'b0;
+            parity[index]                 <= look.parity;
+            overflow[index]               <= overflow_waiting[index] || look.overflow;
+            overflow_waiting[index]       <= 1'b0;
+            previous_number[index]        <= number[index];
+            previous_parity_flag[index]   <= parity[index];
+            previous_overflow_flag[index] <= overflow[index];
+          end
+          if (go[index] && continues && pending[index]) begin
+            now_parity   = now_parity || look.parity;
+            now_overflow = now_overflow || look.overflow;
+          end
+          if (go[index] && continues && !pending[index]) begin
+            if (look.parity)   parity[index]   <= 1'b1;
+            if (look.overflow) overflow[index] <= 1'b1;
+          end
+
+          if (go[index] && closes) begin
+            writing[index]     <= 1'b0;
+            outstanding[index] <= 1'b1;
+            if (pending[index]) begin
+              now_ended            = 1'b1;
+              pending_place[index] <= {look.count, look.index};
+            end else begin
+              frame_done[index] <= 1'b1;
+              if (misplaced) overflow[index] <= 1'b1;
             end
           end
 
           // A descriptor binds every provisional frame. A frame in the other half has
           // lost its first words, and the place of a frame that has already ended is
-          // checked in the next cycle, against the registered window.
-          place_due[index] <= 1'b0;
-          if (place_due[index] && pending_place[index] != {latest_last_count, latest_last_index})
-            overflow[index] <= 1'b1;
+          // compared in the next cycle with the registered window and flagged in the
+          // cycle after, before the channel's next frame can open.
+          place_due[index]   <= 1'b0;
+          place_wrong[index] <= place_due[index]
+                                && pending_place[index] != {latest_last_count, latest_last_index};
+          if (place_wrong[index]) overflow[index] <= 1'b1;
           if (interval_valid && now_pending) begin
             now_pending                   = 1'b0;
             open[index]                   <= 1'b1;

@@ -106,6 +106,24 @@ module tb_corner_path;
     errors++;
   endtask
 
+  // The place of a frame that its descriptor binds after its last word is flagged
+  // two cycles after the descriptor. No frame of that channel may open in the same
+  // cycle, or the flag would land on the new frame instead of the bound one.
+  int place_checks = 0, place_flags = 0;
+
+  for (genvar side = 0; side < 2; side++) begin : place_timing
+    always @(posedge clock)
+      for (int lane = 0; lane < 4; lane++) begin
+        if (writer.sides[side].place_due[lane]) place_checks++;
+        if (writer.sides[side].place_wrong[lane]) begin
+          place_flags++;
+          if (writer.sides[side].go[lane]
+              && (writer.sides[side].opens_now || writer.sides[side].opens_provisional))
+            fail($sformatf("channel %0d opened a frame as its last frame's place was flagged", side * 4 + lane));
+        end
+      end
+  end
+
   function automatic iq12_t sample_value(input int channel, input int index, input int pulse);
     iq12_t value;
     value.i = 12'(channel * 397 + index * 13 + pulse * 71);
@@ -383,6 +401,8 @@ module tb_corner_path;
     run_interval(26, 300, 8'hFF, 0, -1, 2600, 1);
     run_interval(27, 64, 8'hFF, 0);
     if (|channel_overflow || |previous_overflow) fail("the frames after two missed frames were flagged");
+    $display("place checks: %0d after a descriptor, %0d flagged", place_checks, place_flags);
+    if (place_checks == 0 || place_flags == 0) fail("no frame had its place checked and flagged after its descriptor");
     if (errors == 0) $display("PASS tb_corner_path");
     else             $display("FAIL tb_corner_path: %0d errors", errors);
     $finish;
