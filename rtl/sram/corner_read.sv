@@ -108,9 +108,11 @@ module corner_read
   // answer is never used. Once given, the answer holds to the next start, because a
   // side reset or a false first sample can change the writer's state behind a read
   // whose words are all in the SRAM.
-  // The answer is registered before the count, which only delays the reads a cycle.
+  // The answer is registered per channel and again before the count, which only
+  // delays the reads two cycles.
   localparam int SETTLE_BITS = $clog2(SETTLE_CYCLES);
   logic captured, captured_held, allow, read_allowed;
+  logic [CHANNELS-1:0] channel_captured;
   logic [SETTLE_BITS:0] settle;
 
   assign allow = settle[SETTLE_BITS] && captured_held;
@@ -131,15 +133,23 @@ module corner_read
   // has opened no frame since, never finishes this interval's frame. Until the reads
   // are allowed it leaves the live set, so its passes read as zeros, and its side is
   // reported. The set is frozen a cycle before the reads start, so that the pass
-  // flags below follow it in time.
+  // flags below follow it in time. The cut flags are registered like the answer
+  // above, so a channel leaves the set a cycle after it is cut, and the answer that
+  // it holds back is as late.
   logic [CHANNELS-1:0] cut;
 
-  always_comb
-    for (int channel = 0; channel < CHANNELS; channel++) begin
-      `AUTOMATIC logic [1:0] ahead;
-      ahead = channel_interval[channel] - interval;
-      cut[channel] = channel_cut[channel] && ahead != 2'd3;
-    end
+  always_ff @(posedge clock or posedge reset)
+    if (reset) begin
+      cut              <= '0;
+      channel_captured <= '0;
+    end else
+      for (int channel = 0; channel < CHANNELS; channel++) begin
+        `AUTOMATIC logic [1:0] ahead;
+        ahead = channel_interval[channel] - interval;
+        cut[channel]              <= !start && channel_cut[channel] && ahead != 2'd3;
+        channel_captured[channel] <= !start && (!live[channel] || (channel_open[channel]
+            && ((ahead == 2'd0 && channel_done[channel]) || ahead == 2'd1 || ahead == 2'd2)));
+      end
 
   always_ff @(posedge clock or posedge reset)
     if (reset) begin
@@ -155,16 +165,7 @@ module corner_read
           frames_cut[side] <= 1'b1;
     end
 
-  always_comb begin
-    captured = 1'b1;
-    for (int channel = 0; channel < CHANNELS; channel++) begin
-      `AUTOMATIC logic [1:0] ahead;
-      ahead = channel_interval[channel] - interval;
-      if (live[channel] && !(channel_open[channel]
-          && ((ahead == 2'd0 && channel_done[channel]) || ahead == 2'd1 || ahead == 2'd2)))
-        captured = 1'b0;
-    end
-  end
+  assign captured = &channel_captured;
 
   // Bus credit, in 1/PACE_COST of a word. Every cycle adds PACE_GAIN, and every
   // capture write or lane read issued takes PACE_COST. A read is loaded only while
@@ -271,14 +272,15 @@ module corner_read
 
   for (genvar lane = 0; lane < LANES; lane++) begin : reader
     // Words returned, LUT RAM, and a head register in front of the unpacking, so that
-    // the LUT RAM read and the sample selection do not share a cycle.
+    // the LUT RAM read and the sample selection do not share a cycle. The buffer keeps
+    // a flag of its own for a word stored, so the move waits on no count compare.
     logic [63:0] words [BUFFER_WORDS];
     logic [BUFFER_BITS-1:0] write_pointer, read_pointer;
     logic [BUFFER_BITS:0]   stored;
-    logic                   head_valid;
+    logic                   filled, head_valid;
     logic [63:0]            head_word;
     wire accept = response_valid[lane];
-    wire move   = stored != 0 && (!head_valid || buffer_pop[lane]);
+    wire move   = filled && (!head_valid || buffer_pop[lane]);
 
     always_ff @(posedge clock)
       if (accept) words[write_pointer] <= response_data;
@@ -294,16 +296,19 @@ module corner_read
         write_pointer <= '0;
         read_pointer  <= '0;
         stored        <= '0;
+        filled        <= 1'b0;
         head_valid    <= 1'b0;
       end else if (start) begin
         write_pointer <= '0;
         read_pointer  <= '0;
         stored        <= '0;
+        filled        <= 1'b0;
         head_valid    <= 1'b0;
       end else begin
         if (accept) write_pointer <= write_pointer + 1'b1;
         if (move)   read_pointer  <= read_pointer + 1'b1;
         stored     <= (BUFFER_BITS+1)'(up_down(16'(stored), accept, move));
+        filled     <= accept || stored > (BUFFER_BITS+1)'(1) || (filled && !move);
         head_valid <= move || (head_valid && !buffer_pop[lane]);
       end
 
@@ -319,21 +324,30 @@ module corner_read
 
     // The unpacking keeps copies of the pass flags beside it, because the issue side's
     // own flags sit among the offers. The copies are inverted, so that synthesis does
-    // not merge them with the originals.
-    logic unpack_idle, unpack_dead, unpack_active, unpack_live;
+    // not merge them with the originals, and a third flag holds both, for the pop.
+    logic unpack_idle, unpack_dead, unpack_active, unpack_live, unpack_reading;
 
     always_ff @(posedge clock or posedge reset)
       if (reset) begin
-        unpack_idle <= 1'b1;
-        unpack_dead <= 1'b1;
-      end else if (start) begin
-        unpack_idle <= start_window == 0;
-        unpack_dead <= !start_live[{1'(lane), 2'd0}];
-      end else if (pass_end[lane]) begin
-        unpack_dead <= !live[{1'(lane), pass[lane] + 2'd1}];
-        if (pass[lane] == 2'd3) unpack_idle <= 1'b1;
-      end else if (!read_allowed && !live[{1'(lane), pass[lane]}]) begin
-        unpack_dead <= 1'b1;
+        unpack_idle    <= 1'b1;
+        unpack_dead    <= 1'b1;
+        unpack_reading <= 1'b0;
+      end else begin
+        `AUTOMATIC logic idle, dead;
+        idle = unpack_idle;
+        dead = unpack_dead;
+        if (start) begin
+          idle = start_window == 0;
+          dead = !start_live[{1'(lane), 2'd0}];
+        end else if (pass_end[lane]) begin
+          dead = !live[{1'(lane), pass[lane] + 2'd1}];
+          if (pass[lane] == 2'd3) idle = 1'b1;
+        end else if (!read_allowed && !live[{1'(lane), pass[lane]}]) begin
+          dead = 1'b1;
+        end
+        unpack_idle    <= idle;
+        unpack_dead    <= dead;
+        unpack_reading <= !idle && !dead;
       end
 
     assign unpack_active = !unpack_idle;
@@ -377,7 +391,8 @@ module corner_read
 
     // Unpack the group words, two samples from word 0 and three from words 1 and 2.
     // The parity of every place is formed beside its sample and selected with it, so
-    // that no XOR follows the selection.
+    // that no XOR follows the selection. The place and the flag for the last sample
+    // of a word are registers beside the slot count.
     logic [23:0] places [8];
     logic [1:0]  place_parity [8];
     logic [2:0]  place;
@@ -399,12 +414,6 @@ module corner_read
         place_parity[index] = {^places[index][23:12], ^places[index][11:0]};
 
     always_comb begin
-      unique case (word_phase)
-        2'd0:    place = 3'(slot);
-        2'd1:    place = 3'd2 + 3'(slot);
-        default: place = 3'd5 + 3'(slot);
-      endcase
-      word_used     = slot == (word_phase == 2'd0 ? 2'd1 : 2'd2);
       sample        = unpack_live ? places[place] : '0;
       sample_parity = unpack_live ? place_parity[place] : '0;
     end
@@ -412,7 +421,7 @@ module corner_read
     assign push[lane] = unpack_active && (unpack_live ? buffer_valid[lane] : 1'b1);
     // first, last, parity, sample, by position because Icarus cannot read field names
     assign push_word[lane] = '{pushed == 0, last_sample, sample_parity, sample};
-    assign buffer_pop[lane] = unpack_live && push[lane] && push_ready[lane]
+    assign buffer_pop[lane] = unpack_reading && buffer_valid[lane] && push_ready[lane]
                               && (word_used || last_sample);
 
     always_ff @(posedge clock or posedge reset)
@@ -421,22 +430,31 @@ module corner_read
         last_sample <= 1'b0;
         word_phase  <= '0;
         slot        <= '0;
+        place       <= '0;
+        word_used   <= 1'b0;
         residual    <= '0;
       end else if (start || pass_end[lane]) begin
         pushed      <= '0;
         last_sample <= start ? start_window == 13'd1 : penultimate == 13'h1FFF;
         word_phase  <= '0;
         slot        <= '0;
+        place       <= '0;
+        word_used   <= 1'b0;
       end else if (push[lane] && push_ready[lane]) begin
         pushed      <= pushed + 1'b1;
         last_sample <= pushed == penultimate;
         if (word_used) begin
           slot       <= '0;
+          word_used  <= 1'b0;
           word_phase <= (word_phase == 2'd2) ? 2'd0 : word_phase + 1'b1;
+          // places 0, 2 and 5 open words 0, 1 and 2 of a group
+          place      <= (word_phase == 2'd0) ? 3'd2 : (word_phase == 2'd1) ? 3'd5 : 3'd0;
           residual   <= (word_phase == 2'd0) ? buffer_word[lane][63:48]
                                              : {8'd0, buffer_word[lane][63:56]};
         end else begin
-          slot <= slot + 1'b1;
+          slot      <= slot + 1'b1;
+          place     <= place + 1'b1;
+          word_used <= 2'(slot + 1'b1) == (word_phase == 2'd0 ? 2'd1 : 2'd2);
         end
       end
 

@@ -274,18 +274,24 @@ module corner_turn
   // Capture flags of the interval being read, from each live channel's current or
   // previous interval. They are kept from the start of the read, because a false
   // first sample can move a channel on twice before the read ends.
-  always_comb
-    for (int channel = 0; channel < CHANNELS; channel++) begin
-      parity_seen[channel]   = 1'b0;
-      overflow_seen[channel] = 1'b0;
-      if (read_live[channel] && channel_interval[channel] == read_interval) begin
-        parity_seen[channel]   = channel_parity[channel];
-        overflow_seen[channel] = channel_overflow[channel];
-      end else if (read_live[channel] && previous_interval[channel] == read_interval) begin
-        parity_seen[channel]   = previous_parity[channel];
-        overflow_seen[channel] = previous_overflow[channel];
+  always_ff @(posedge sram_clock or posedge sram_reset)
+    if (sram_reset) begin
+      parity_seen   <= '0;
+      overflow_seen <= '0;
+    end else
+      for (int channel = 0; channel < CHANNELS; channel++) begin
+        parity_seen[channel]   <= 1'b0;
+        overflow_seen[channel] <= 1'b0;
+        if (!stage_start && read_live[channel]) begin
+          if (channel_interval[channel] == read_interval) begin
+            parity_seen[channel]   <= channel_parity[channel];
+            overflow_seen[channel] <= channel_overflow[channel];
+          end else if (previous_interval[channel] == read_interval) begin
+            parity_seen[channel]   <= previous_parity[channel];
+            overflow_seen[channel] <= previous_overflow[channel];
+          end
+        end
       end
-    end
 
   always_ff @(posedge sram_clock or posedge sram_reset)
     if (sram_reset) begin
@@ -300,8 +306,9 @@ module corner_turn
       overflow_any   <= 1'b0;
     end else begin
       // The flags of the interval being read settled when it was captured, so they
-      // pass a register before they are kept, and the report may take them a cycle late.
-      // The register drops what it saw of the previous interval at a start.
+      // pass two registers before they are kept, and the report may take them two
+      // cycles late. The registers drop what they saw of the previous interval at a
+      // start.
       read_was_busy <= read_busy;
       parity_any    <= !stage_start && |parity_seen;
       overflow_any  <= !stage_start && |overflow_seen;
