@@ -89,14 +89,13 @@ module stager
 
   // Issue side: words still to offer and the replica's own part of them, each with
   // a flag for its last word. The address is kept one step ahead.
-  logic        issue_done, replica_issue_last;
+  logic        issue_done, issue_last, replica_issue_last;
   logic [19:0] stream_address;
 
   // The room for a word is registered from the words in flight a cycle before, and
   // one more load may come in that cycle, so the limit is one word lower.
   logic [BUFFER_BITS:0] in_flight;
   logic                 room;
-  wire stream_issue = streaming && !issue_done && room && !(weights_next && weight_hold);
 
   always_ff @(posedge clock or posedge reset)
     if (reset) room <= 1'b0;
@@ -115,11 +114,14 @@ module stager
       length_limit <= 18'(32'd1 << start_interval.log2n) + 18'sd1 - 18'(start_interval.window);
     end
 
-  logic        want, load;
+  // The index and stream parts of the want are flags registered from the next
+  // state, so that a load waits on them, the room and the last offer slot alone. The
+  // weight hold is therefore seen a cycle later, long before the first weight word.
+  logic        want, load, index_wanted, stream_wanted;
   logic [19:0] want_address;
 
   always_comb begin
-    want = (indexing && entries_issued != 2'd2) || stream_issue;
+    want = index_wanted || (stream_wanted && room);
     if (!indexing)                   want_address = stream_address;
     else if (entries_issued == 2'd0) want_address = replica_entry_address;
     else                             want_address = weight_entry_address;
@@ -149,10 +151,16 @@ module stager
   wire stream_load = streaming && load;
   wire stream_pop = streaming && word_pop;
 
+  // the address after the one offered, formed from registers only, so that a load
+  // selects it at the end
+  logic [19:0] stream_following;
+
+  assign stream_following = !weights_next && replica_issue_last ? weight_base : stream_address + 1'b1;
+
   /* verilator lint_off PINCONNECTEMPTY */
   step_counter issue_count (
     .clock, .reset, .load(setup), .value(total_words), .step(stream_load),
-    .last(), .done(issue_done));
+    .last(issue_last), .done(issue_done));
   step_counter replica_issue_count (
     .clock, .reset, .load(setup), .value(replica_words), .step(stream_load),
     .last(replica_issue_last), .done());
@@ -163,6 +171,20 @@ module stager
     .clock, .reset, .load(setup), .value(replica_words), .step(stream_pop),
     .last(), .done(draining_weights));
   /* verilator lint_on PINCONNECTEMPTY */
+
+  always_ff @(posedge clock or posedge reset)
+    if (reset) begin
+      index_wanted  <= 1'b0;
+      stream_wanted <= 1'b0;
+    end else begin
+      `AUTOMATIC logic [1:0] issued_following;
+      `AUTOMATIC logic       done_following, weights_following;
+      issued_following  = indexing && load ? entries_issued + 2'd1 : (start ? 2'd0 : entries_issued);
+      done_following    = setup ? total_words == '0 : issue_done || (stream_load && issue_last);
+      weights_following = setup ? replica_words == '0 : weights_next || (stream_load && replica_issue_last);
+      index_wanted      <= state_next == INDEX && issued_following != 2'd2;
+      stream_wanted     <= state_next == STREAM && !done_following && !(weights_following && weight_hold);
+    end
 
   always_comb begin
     replica_write   = 1'b0;
@@ -183,19 +205,29 @@ module stager
     end
   end
 
-  // index entries pass one register, so their fields do not follow the ECC correction
+  // Index entries pass one register, so their fields do not follow the ECC
+  // correction. The weight count, clipped to the store's 4,096 words, is formed from
+  // the same word into a register beside it, so the word count's adder follows no
+  // compare.
   logic        entry_valid, entry_double;
   logic [63:0] entry_word;
+  logic [13:0] entry_weights;
 
   always_ff @(posedge clock or posedge reset)
     if (reset) begin
-      entry_valid  <= 1'b0;
-      entry_double <= 1'b0;
-      entry_word   <= '0;
+      entry_valid   <= 1'b0;
+      entry_double  <= 1'b0;
+      entry_word    <= '0;
+      entry_weights <= '0;
     end else begin
-      entry_valid  <= response_valid && indexing;
-      entry_double <= response_double;
-      entry_word   <= response_data;
+      /* verilator lint_off UNUSEDSIGNAL */
+      `AUTOMATIC weight_entry_t weight_fields;
+      /* verilator lint_on UNUSEDSIGNAL */
+      weight_fields = weight_entry_t'(response_data);
+      entry_valid   <= response_valid && indexing;
+      entry_double  <= response_double;
+      entry_word    <= response_data;
+      entry_weights <= weight_fields.breakpoints > 12'd512 ? 14'd4096 : 14'({weight_fields.breakpoints, 3'd0});
     end
 
   // A start comes only while the stager is idle (busy holds it off).
@@ -216,6 +248,26 @@ module stager
   /* verilator lint_on UNUSEDSIGNAL */
   assign replica_entry = replica_entry_t'(entry_word);
   assign weight_entry  = weight_entry_t'(entry_word);
+
+  // The entries' checks are registered from the entry register and set their flags
+  // a cycle after the entry, long before the descriptor goes back.
+  logic replica_checked, weights_checked, replica_invalid, replica_wraps, weights_invalid;
+
+  always_ff @(posedge clock or posedge reset)
+    if (reset) begin
+      replica_checked <= 1'b0;
+      weights_checked <= 1'b0;
+      replica_invalid <= 1'b0;
+      replica_wraps   <= 1'b0;
+      weights_invalid <= 1'b0;
+    end else begin
+      replica_checked <= indexing && entry_valid && entries_seen == 2'd0;
+      weights_checked <= indexing && entry_valid && entries_seen != 2'd0;
+      replica_invalid <= replica_entry.log2n != descriptor.log2n || replica_entry.length == '0;
+      replica_wraps   <= $signed({4'd0, replica_entry.length}) > length_limit;
+      // an absent set (0 breakpoints) or one too large for the store
+      weights_invalid <= weight_entry.breakpoints == '0 || weight_entry.breakpoints > 12'd512;
+    end
 
   always_ff @(posedge clock or posedge reset)
     if (reset) begin
@@ -267,7 +319,7 @@ module stager
         stored         <= '0;
       end
 
-      if (state == INDEX) begin
+      if (indexing) begin
         if (load) entries_issued <= entries_issued + 1'b1;
         if (entry_valid) begin
           entries_seen <= entries_seen + 1'b1;
@@ -277,22 +329,11 @@ module stager
             descriptor.replica_length  <= replica_entry.length;
             descriptor.norm_exponent   <= replica_entry.norm_exponent;
             replica_words <= 14'd1 << (descriptor.log2n - 1'b1);
-            if (replica_entry.log2n != descriptor.log2n || replica_entry.length == '0)
-              descriptor.flags[FLAG_HEADER_INVALID] <= 1'b1;
-            if ($signed({4'd0, replica_entry.length}) > length_limit)
-              descriptor.flags[FLAG_WRAP] <= 1'b1;
           end else begin
-            `AUTOMATIC logic [14:0] weights;
-            weights = {weight_entry.breakpoints, 3'd0};
             descriptor.weight_address      <= weight_entry.address;
             descriptor.weight_spacing_log2 <= weight_entry.spacing_log2;
             weight_base <= weight_entry.address;
-            // an absent set (0 breakpoints) or one too large for the store
-            if (weights == 15'd0 || weights > 15'd4096)
-              descriptor.flags[FLAG_HEADER_INVALID] <= 1'b1;
-            if (weights > 15'd4096)
-              weights = 15'd4096;
-            total_words    <= replica_words + 14'(weights);
+            total_words    <= replica_words + entry_weights;
             weight_last    <= weight_entry.breakpoints - 12'd1;
             weight_channel <= '0;
             weight_index   <= '0;
@@ -302,21 +343,22 @@ module stager
         end
       end
 
+      if ((replica_checked && replica_invalid) || (weights_checked && weights_invalid))
+        descriptor.flags[FLAG_HEADER_INVALID] <= 1'b1;
+      if (replica_checked && replica_wraps) descriptor.flags[FLAG_WRAP] <= 1'b1;
+
       // the counters load from the registers set at the weight entry
       if (setup) begin
         weights_next    <= replica_words == 0;
         replica_drained <= '0;
       end
 
-      if (state == STREAM) begin
-        if (load) begin
-          if (!weights_next && replica_issue_last) begin
-            stream_address <= weight_base;
-            weights_next   <= 1'b1;
-          end else begin
-            stream_address <= stream_address + 1'b1;
-          end
-        end
+      if (stream_load) begin
+        stream_address <= stream_following;
+        if (!weights_next && replica_issue_last) weights_next <= 1'b1;
+      end
+
+      if (streaming) begin
         if (stream_response) begin
           write_pointer <= write_pointer + 1'b1;
           if (response_double) descriptor.flags[FLAG_SRAM_DOUBLE] <= 1'b1;
@@ -342,11 +384,11 @@ module stager
       end
 
       // The deadline covers the replica alone, since the weights wait for the hold.
-      if (!reported && !start && late && !(state == STREAM && draining_weights))
+      if (!reported && !start && late && !(streaming && draining_weights))
         descriptor.flags[FLAG_NOT_STAGED] <= 1'b1;
 
       // report once, at the end of staging
-      if (!reported && !start && state == STREAM && drain_done) begin
+      if (!reported && !start && streaming && drain_done) begin
         reported      <= 1'b1;
         done          <= 1'b1;
         done_interval <= descriptor;
