@@ -95,8 +95,8 @@ last pass of interval ``k`` starts, once that pass has read its last replica bin
 The corner turn then reads the two index entries, starts the read-back of the
 interval and writes the replica at once. The weight words wait in the SRAM while
 ``weight_hold`` is high. The sequencer holds it until ``WEIGHT_RELEASE`` cycles
-after the same pass start, and the level reaches the SRAM domain through two flops,
-so the weights land after the release and never before it.
+after the same pass start, and the level reaches the stager through two flops and a
+register of its own, so the weights land after the release and never before it.
 
 The beam reads two breakpoints of each lane's channel for every bin below the
 window, starting as the pass's first bin leaves the lanes one lane latency after
@@ -3206,10 +3206,11 @@ Stage start                     1 SRAM cycle        The start of staging and rea
                                                     registered before it reaches the stager, the
                                                     readers and their FIFOs. The descriptor is
                                                     held in its crossing much longer.
-Read report flags               1 SRAM cycle        The capture flags of the interval being read
-                                                    are registered before they are kept, and the
-                                                    report takes them a cycle late. They settled
-                                                    when the interval was captured.
+Read report flags               2 SRAM cycles       The capture flags of the interval being read
+                                                    are registered per channel and again before
+                                                    they are kept, and the report takes them two
+                                                    cycles late. They settled when the interval
+                                                    was captured.
 Replica store scrub port        2 SRAM cycles       The store's scrubber reads through the block
                                                     RAM's output register, selects the row in
                                                     the next cycle and forms the syndrome in the
@@ -3241,6 +3242,10 @@ Writer decision                 1 SRAM cycle a      The channel's state, the wor
                                                     a last sample's FIFO write to its word's
                                                     request, against 17 to 25. A side in reset
                                                     drops its words without the settling wait.
+                                                    A frame that a descriptor binds after its
+                                                    last word has its place flagged two cycles
+                                                    after the descriptor, before the channel's
+                                                    next frame can open.
 SRAM upset events               1 SRAM cycle        The corrected and uncorrectable events of the
                                                     SRAM port leave a cycle after the response
                                                     that carries their flags, so the flag lookup
@@ -3252,6 +3257,12 @@ Stager room                     none                The stager loads a read whil
                                                     come in that cycle. Staging reads one word
                                                     every two cycles, far below what 7 words in
                                                     flight allow.
+Stager wants                    1 SRAM cycle to     The stager's index and stream wants are
+                                the weight hold     registered from its next state, so a load
+                                                    waits on them, the room and the last offer
+                                                    register alone. The weight hold is seen a
+                                                    cycle later, long before the first weight
+                                                    word.
 Reader output skid              none                Each reader's register in front of its
                                                     prefetch FIFO has a skid register behind it,
                                                     so the unpacking waits on a flip-flop and not
@@ -3261,10 +3272,13 @@ Reader output skid              none                Each reader's register in fr
 Prefetch FIFO count             1 SRAM cycle        The reader compares the FIFO's count a cycle
                                                     after the FIFO forms it, so its room margin
                                                     grows by two words and two samples.
-Read start                      32 SRAM cycles      The lanes start 32 cycles after every live
+Read start                      33 SRAM cycles      The lanes start 33 cycles after every live
                                                     channel has placed its last sample, so that
                                                     the words still in the writer's registers and
-                                                    offers are issued first (O3).
+                                                    offers are issued first (O3). The answer is
+                                                    registered per channel before it is counted,
+                                                    and a channel that a side reset cuts leaves
+                                                    the live set a cycle after the cut.
 Prefetch FIFO output register   1 processing cycle  A word reaches the lane one cycle later, and
                                                     each FIFO holds one sample more. The lanes
                                                     start a pass on a FIFO that has filled for
