@@ -1,5 +1,140 @@
 # SRAM domain out of context
 
+## Cones of the reset, carry, header and scrubber mends cut again
+
+The mends of a5faaad had slowed the SRAM clock from 158.7 / 143.1 / 155.6 / 152.8 MHz
+(5d6cb6c, the section below) to 156.2 / 140.8 / 140.2 / 140.6 MHz on seeds 1 to 4. We
+ran `BUILD=... bash tb/sram/synth.sh 2 1 2 3 4` on a5faaad again and got the same
+figures, then followed the worst endpoints of each group back to their registers in
+the routed netlists and SDF files that the script writes. Every run below is that
+command, four seeds side by side, with yosys 0.69+post and nextpnr-ecp5 0.11.1, on a
+machine shared with other runs (load up to 52).
+
+The writer's worst path on seeds 3 and 4 began at a count bit of the intake word,
+ran through the compare of a last word's place with the latest descriptor (four LUT
+levels) and then through the channel update into an overflow mark (four more). The
+group that the endpoint report names `corner.weight_hold_sync` is the stager's own
+state register, whose cell yosys named after a net of the synchronizer. Its path
+ran from the state through the want, the offer load and the priority chain of the
+stream address, eight levels. The reader's interval register reached the report's
+capture flags through eight channel compares and their OR, and the cut flags and
+the captured answer through the same compares. The readers' pop waited on the word
+buffer's count compare and the slot compare, and the pass end fanned out from there.
+
+```
+seed 3  writer look[71] -> overflow       7.133 ns, 1.84 ns logic, 5.30 ns routing
+seed 2  stager state -> stream_address    7.103 ns, 1.79 ns logic, 5.31 ns routing
+seed 4  reader interval -> overflow_any   6.242 ns, seven LUTs and a mux
+seed 4  unpack_dead -> move -> buffer     6.855 ns, 82 failing endpoints in the group
+```
+
+The fixes are below. Each cycle they add is listed in the specification's "Corner turn
+pipeline".
+
+* The writer forms the place compare of a last word a cycle ahead, with the other
+  chosen parts, and registers the word's kind beside the decision (dropped,
+  expiring, opening, provisional, continuing, closing), so the channel update sees
+  one flag for each kind. The place of a frame that its descriptor binds after its
+  last word is flagged a cycle later than before, two cycles after the descriptor.
+  No word that writes is decided in the cycle of a descriptor or in the one after, so
+  the earliest such decision is applied in the third cycle and the flag always lands
+  on the frame it belongs to. The corner path testbench checks exactly that (no
+  frame of the channel opens in the cycle of the flag) and that the case ran (16
+  place checks, 8 flagged).
+* The reader registers its cut flags and its captured answer per channel, both
+  cleared at a start. A cut channel leaves the live set a cycle after the cut, and
+  while it is in the set it holds the answer back, which is registered as late, so
+  a channel cut before the answer never stays in the set. A cut that comes after
+  the answer leaves the channel live, as before, because every word of the read is
+  in the SRAM by then. The report's capture flags are registered per channel before
+  their OR, so the report takes them two cycles late instead of one, long after
+  they settled. The word buffer keeps a flag for a stored word, the unpacking a flag
+  for an active live pass, and the last slot of a word and its place are registers.
+* The stager registers its index and stream wants from its next state, so a load
+  waits on them, the room and the last offer register alone. It sees the weight
+  hold a cycle later. The hold rises with the stage request itself and reaches the
+  stager in three SRAM cycles, before the request has crossed and long before the
+  index entries return, and `tb_corner_turn` still finds no weight write while the
+  hold is high. The next stream address comes from registers, and the state flags
+  replace the state decode. The entry's weight count is clipped into a register
+  beside the entry register, so the word count's adder follows no compare, and the
+  entry checks set their flags a cycle after the entry, long before the descriptor
+  goes back.
+
+| Tree | seed 1 | seed 2 | seed 3 | seed 4 | LUT4 / FF |
+| --- | --- | --- | --- | --- | --- |
+| 5d6cb6c, before the mends | 158.7 | 143.1 | 155.6 | 152.8 | 7,974 / 8,421 |
+| a5faaad, with them (repeated) | 156.2 | 140.8 | 140.2 | 140.6 | 8,055 / 8,485 |
+| writer place compare ahead, reader flags per channel, buffer and unpacking flags, stream address from registers, stager state flags | 162.7 | 159.4 | 152.2 | 149.0 | 8,037 / 8,535 |
+| stager wants from the next state, entry checks and clip from the response word | 154.8 | 158.8 | 166.0 | 163.8 | 8,040 / 8,547 |
+| entry checks from the entry register a cycle later, reader place register | 156.7 | 164.0 | 159.3 | 168.6 | 7,987 / 8,559 |
+| word's kind per lane behind the decision, not kept | 149.5 | 155.7 | 161.9 | 158.5 | 7,966 / 8,591 |
+| word's kind per side beside the decision | 156.5 | 145.4 | 173.3 | 160.4 | 7,976 / 8,563 |
+| affd782, the same with the reader's two channel loops in one block | 154.3 | 173.4 | 160.4 | 160.5 | 7,978 / 8,563 |
+
+The figures are SRAM clock MHz against 200. The rows between a5faaad and affd782 were
+working trees. The kind per lane put the decision's whole cone in front of six flags
+for each lane, and its worst path ran from the descriptor's wait count through the
+decision into them (-1.690 ns on seed 1), so the kind went beside the decision
+instead. The last two rows differ only in the order of the source, and seeds 1 and
+2 moved by -2.2 and +28.0 MHz between them, which is the spread that placement alone
+gives this unit. Every run has 378 CCU2C, 414 TRELLIS_DPR16X4 and 26 DP16KD.
+
+At affd782 every other clock meets its target on every seed:
+
+| Clock (target, MHz) | seed 1 | seed 2 | seed 3 | seed 4 |
+| --- | --- | --- | --- | --- |
+| SRAM (200) | 154.3 FAIL | 173.4 FAIL | 160.4 FAIL | 160.5 FAIL |
+| processing (133.3) | 164.1 | 156.9 | 149.5 | 167.1 |
+| capture 0 (160) | 193.0 | 212.8 | 209.9 | 191.8 |
+| capture 1 (160) | 190.5 | 208.1 | 209.8 | 200.7 |
+| control (73.3) | 297.4 | 267.9 | 259.5 | 235.2 |
+
+Failing SRAM-clock endpoints fell from 233 to 305 of 16,709 to 67 to 288 of 16,804,
+and the total negative slack from 83 to 118 ns to 20 to 77 ns. Seeds 2, 3 and 4 are
+above their figures before the mends and seed 1 is 4.4 MHz below its own. What
+limits each seed now:
+
+```
+seed 1: corner.arbiter  corner.arbiter   8  -1.480 ns  73%  host_head -> grant decision -> lane1_next, 7 levels
+seed 1: corner.staging  corner.staging  31  -1.371 ns  78%  staging state -> descriptor field, 3.561 ns across 71 tiles
+seed 3: corner.staging  corner.staging  24  -1.234 ns  76%  want -> load -> state_next
+seed 4: corner.staging  corner.staging  33  -1.232 ns  76%  stager state -> drain count (stage_write)
+seed 4: corner.writer   corner.writer   57  -1.185 ns  79%  chosen_unknown -> decision -> intake
+```
+
+Seed 1 ends in the arbiter's grant, which this change does not touch, and in a
+register of the stager's descriptor that the placer put beside the staged
+crossing, far from its load logic. The other seeds end in the stager's load and
+drain and in the writer's decision, with 72 to 80 % of their delay in routes.
+
+### Tests
+
+`bash tb/sram/run.sh` passed on each working tree above. On affd782 `bash
+tb/sram/run.sh --mutants` passed with all 50 planted faults caught, and
+`tools/run_checks.py --only sram lint` passed. Six planted faults follow rewritten
+lines (`early_read`, `no_capture_count`, `no_late_place_check`, `cut_awaited`,
+`deadline_on_weights`, `weight_hold_ignored`). The new check of the corner path
+testbench was seen to fail once, on a scratch copy of the writer whose place flag
+never clears:
+
+```
+ERROR 1211869000: channel 3 opened a frame as its last frame's place was flagged
+```
+
+The top-level cases carry_side_cut, carry_empty_window, carry_held_reader,
+header_absent_replica, capture_resets_sram, resets_sram and smoke ran on affd782 in
+one build of `tb/top/run.sh` (a scratch mode that names those seven cases) and
+ended `90 passed, 0 failed`, every departure between 950.3538 and 950.3778 us.
+
+### What failed or was not run
+
+The SRAM clock misses 200 MHz on every seed, so the script fails, and seed 1 stays
+below its figure before the mends. Hold is not reported by this flow. The whole
+design was not placed and routed, the other top-level cases and modes (`short`,
+`long`, `full`, the four-state run) were not run, and neither were the Murphi models,
+whose rules the change does not touch.
+
 ## Capture clocks timed again
 
 The runs of the next section had both capture clocks at 160 MHz, but the merge that
