@@ -70,6 +70,7 @@ module stager
   logic [2:0]     weight_channel;
   logic [11:0]    weight_index, weight_last;
   logic [13:0]    replica_words, total_words;
+  logic           replica_none, total_none;  // each count is zero, set with it
   logic [19:0]    weight_base;
   logic           reported, consume_odd, weights_next;
   logic [15:0]    elapsed;
@@ -136,6 +137,7 @@ module stager
   logic [63:0] words [BUFFER_WORDS];
   logic [BUFFER_BITS-1:0] write_pointer, read_pointer;
   logic [BUFFER_BITS:0]   stored;
+  logic                   filled;  // a word stored, beside the count
   logic word_pop;
   wire  stream_response = response_valid && streaming;
   wire [63:0] head = words[read_pointer];
@@ -180,8 +182,8 @@ module stager
       `AUTOMATIC logic [1:0] issued_following;
       `AUTOMATIC logic       done_following, weights_following;
       issued_following  = indexing && load ? entries_issued + 2'd1 : (start ? 2'd0 : entries_issued);
-      done_following    = setup ? total_words == '0 : issue_done || (stream_load && issue_last);
-      weights_following = setup ? replica_words == '0 : weights_next || (stream_load && replica_issue_last);
+      done_following    = setup ? total_none : issue_done || (stream_load && issue_last);
+      weights_following = setup ? replica_none : weights_next || (stream_load && replica_issue_last);
       index_wanted      <= state_next == INDEX && issued_following != 2'd2;
       stream_wanted     <= state_next == STREAM && !done_following && !(weights_following && weight_hold);
     end
@@ -194,7 +196,7 @@ module stager
     replica_data    = consume_odd ? head[63:32] : head[31:0];
     weight_address  = {weight_channel, weight_index[8:0]};
     weight_data     = head[35:0];
-    if (streaming && stored != 0) begin
+    if (streaming && filled) begin
       if (!draining_weights) begin
         replica_write = 1'b1;
         word_pop      = consume_odd;
@@ -279,6 +281,8 @@ module stager
       entries_seen       <= '0;
       replica_words      <= '0;
       total_words        <= '0;
+      replica_none       <= 1'b1;
+      total_none         <= 1'b1;
       weight_base        <= '0;
       stream_address     <= '0;
       replica_drained    <= '0;
@@ -288,6 +292,7 @@ module stager
       write_pointer      <= '0;
       read_pointer       <= '0;
       stored             <= '0;
+      filled             <= 1'b0;
       reported           <= 1'b1;
       elapsed            <= '0;
       late               <= 1'b0;
@@ -317,6 +322,7 @@ module stager
         write_pointer  <= '0;
         read_pointer   <= '0;
         stored         <= '0;
+        filled         <= 1'b0;
       end
 
       if (indexing) begin
@@ -329,15 +335,17 @@ module stager
             descriptor.replica_length  <= replica_entry.length;
             descriptor.norm_exponent   <= replica_entry.norm_exponent;
             replica_words <= 14'd1 << (descriptor.log2n - 1'b1);
+            replica_none  <= (14'd1 << (descriptor.log2n - 1'b1)) == '0;
           end else begin
             descriptor.weight_address      <= weight_entry.address;
             descriptor.weight_spacing_log2 <= weight_entry.spacing_log2;
             weight_base <= weight_entry.address;
             total_words    <= replica_words + entry_weights;
+            total_none     <= replica_none && entry_weights == '0;
             weight_last    <= weight_entry.breakpoints - 12'd1;
             weight_channel <= '0;
             weight_index   <= '0;
-            stream_address <= (replica_words == 0) ? weight_entry.address : descriptor.replica_address;
+            stream_address <= replica_none ? weight_entry.address : descriptor.replica_address;
             consume_odd    <= 1'b0;
           end
         end
@@ -349,7 +357,7 @@ module stager
 
       // the counters load from the registers set at the weight entry
       if (setup) begin
-        weights_next    <= replica_words == 0;
+        weights_next    <= replica_none;
         replica_drained <= '0;
       end
 
@@ -380,6 +388,7 @@ module stager
           if (!draining_weights) replica_drained <= replica_drained + 1'b1;
         end
         stored    <= (BUFFER_BITS+1)'(up_down(16'(stored), stream_response, word_pop));
+        filled    <= stream_response || stored > (BUFFER_BITS+1)'(1) || (filled && !word_pop);
         in_flight <= (BUFFER_BITS+1)'(up_down(16'(in_flight), load, word_pop));
       end
 
