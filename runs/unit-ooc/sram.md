@@ -59,7 +59,9 @@ pipeline".
   replace the state decode. The entry's weight count is clipped into a register
   beside the entry register, so the word count's adder follows no compare, and the
   entry checks set their flags a cycle after the entry, long before the descriptor
-  goes back.
+  goes back. The zero compares of the total and replica counts are registers set
+  with the counts, and the returned words keep a flag for a stored word, so neither
+  the next-state want nor the drain waits on a compare.
 
 | Tree | seed 1 | seed 2 | seed 3 | seed 4 | LUT4 / FF |
 | --- | --- | --- | --- | --- | --- |
@@ -71,48 +73,64 @@ pipeline".
 | word's kind per lane behind the decision, not kept | 149.5 | 155.7 | 161.9 | 158.5 | 7,966 / 8,591 |
 | word's kind per side beside the decision | 156.5 | 145.4 | 173.3 | 160.4 | 7,976 / 8,563 |
 | affd782, the same with the reader's two channel loops in one block | 154.3 | 173.4 | 160.4 | 160.5 | 7,978 / 8,563 |
+| 2d08077, stager's zero compares and stored-word flag as registers | 162.6 | 162.9 | 157.8 | 158.0 | 7,968 / 8,566 |
 
-The figures are SRAM clock MHz against 200. The rows between a5faaad and affd782 were
-working trees. The kind per lane put the decision's whole cone in front of six flags
-for each lane, and its worst path ran from the descriptor's wait count through the
-decision into them (-1.690 ns on seed 1), so the kind went beside the decision
-instead. The last two rows differ only in the order of the source, and seeds 1 and
-2 moved by -2.2 and +28.0 MHz between them, which is the spread that placement alone
-gives this unit. Every run has 378 CCU2C, 414 TRELLIS_DPR16X4 and 26 DP16KD.
+The figures are SRAM clock MHz against 200. The rows between a5faaad and affd782
+were working trees, and the last row ran on the tree of 2d08077 before it was
+committed, and again on 2d08077 itself, from `git archive`, with the same figures on
+every clock and seed. The kind per lane put the decision's whole cone in front of six
+flags for each lane, and its worst path ran from the descriptor's wait count through
+the decision into them (-1.690 ns on seed 1), so the kind went beside the decision
+instead. The affd782 row and the one above it differ only in the order of the
+source, and seeds 1 and 2 moved by -2.2 and +28.0 MHz between them, which is the
+spread that placement alone gives this unit. Every run has 378 CCU2C, 414
+TRELLIS_DPR16X4 and 26 DP16KD.
 
-At affd782 every other clock meets its target on every seed:
+At affd782 seed 1 ended in the arbiter's grant (host queue head into the lane
+grant, -1.480 ns), which this change does not touch, and in a register of the
+stager's descriptor that the placer put 71 tiles from its load logic (-1.371 ns),
+and seeds 3 and 4 in the stager's next-state want and its drain (-1.234 and -1.232
+ns). The last step took the compares of those two.
+
+At 2d08077 every seed is above its figure before the mends, and every other clock
+meets its target on every seed:
 
 | Clock (target, MHz) | seed 1 | seed 2 | seed 3 | seed 4 |
 | --- | --- | --- | --- | --- |
-| SRAM (200) | 154.3 FAIL | 173.4 FAIL | 160.4 FAIL | 160.5 FAIL |
-| processing (133.3) | 164.1 | 156.9 | 149.5 | 167.1 |
-| capture 0 (160) | 193.0 | 212.8 | 209.9 | 191.8 |
-| capture 1 (160) | 190.5 | 208.1 | 209.8 | 200.7 |
-| control (73.3) | 297.4 | 267.9 | 259.5 | 235.2 |
+| SRAM (200) | 162.6 FAIL | 162.9 FAIL | 157.8 FAIL | 158.0 FAIL |
+| processing (133.3) | 157.7 | 149.0 | 141.1 | 152.1 |
+| capture 0 (160) | 210.3 | 196.2 | 192.7 | 208.9 |
+| capture 1 (160) | 200.4 | 223.8 | 204.3 | 219.3 |
+| control (73.3) | 277.2 | 247.3 | 233.8 | 250.2 |
 
-Failing SRAM-clock endpoints fell from 233 to 305 of 16,709 to 67 to 288 of 16,804,
-and the total negative slack from 83 to 118 ns to 20 to 77 ns. Seeds 2, 3 and 4 are
-above their figures before the mends and seed 1 is 4.4 MHz below its own. What
-limits each seed now:
+The worst slack went from -1.404 / -2.103 / -2.133 / -2.111 ns at a5faaad to
+-1.151 / -1.138 / -1.336 / -1.330 ns. More endpoints fail than before on seeds 1, 3
+and 4 (673, 213, 599 and 635 of 16,810 on seeds 1 to 4, against 233 to 305 of
+16,709), most of them shallow paths
+across the unit: 229 to 271 from the writer's intake into the capture links, 104 to
+139 inside the packers and links, and up to 115 from the writer's output register
+into its offers. What limits each seed now:
 
 ```
-seed 1: corner.arbiter  corner.arbiter   8  -1.480 ns  73%  host_head -> grant decision -> lane1_next, 7 levels
-seed 1: corner.staging  corner.staging  31  -1.371 ns  78%  staging state -> descriptor field, 3.561 ns across 71 tiles
-seed 3: corner.staging  corner.staging  24  -1.234 ns  76%  want -> load -> state_next
-seed 4: corner.staging  corner.staging  33  -1.232 ns  76%  stager state -> drain count (stage_write)
-seed 4: corner.writer   corner.writer   57  -1.185 ns  79%  chosen_unknown -> decision -> intake
+seed 1: corner.writer   corner.writer   97  -1.151 ns  82%  decided_valid -> chosen[1] (2.145 ns, 37 tiles) -> outgoing_address
+seed 2: corner.writer   corner.writer   35  -1.138 ns  78%  chosen_unknown -> word_writes -> decision -> go_error
+seed 3: corner.writer   sides          235  -1.336 ns  86%  look_valid -> link slice enables (2.409 ns, 44 tiles)
+seed 4: top             top             13  -1.330 ns  72%  weight_index == weight_last -> weight_index, 7 levels
+seed 4: corner.reader   corner.reader   25  -1.241 ns  73%  head word -> sample selection -> push_word (1.647 ns, 22 tiles)
 ```
 
-Seed 1 ends in the arbiter's grant, which this change does not touch, and in a
-register of the stager's descriptor that the placer put beside the staged
-crossing, far from its load logic. The other seeds end in the stager's load and
-drain and in the writer's decision, with 72 to 80 % of their delay in routes.
+The writer's output register chooses between the two sides' decided words, which
+sit near their own capture sides, and the intake's ready reaches the far end of
+each side's link, so both cross the unit. The stager's weight index compares
+itself with the set's last breakpoint behind the write, and the readers select a
+sample from the head word after its parity. Except the weight index, these paths
+have 73 to 86 % of their delay in routes.
 
 ### Tests
 
-`bash tb/sram/run.sh` passed on each working tree above. On affd782 `bash
-tb/sram/run.sh --mutants` passed with all 50 planted faults caught, and
-`tools/run_checks.py --only sram lint` passed. Six planted faults follow rewritten
+`bash tb/sram/run.sh` passed on each working tree above. On affd782 and again on
+2d08077, `bash tb/sram/run.sh --mutants` passed with all 50 planted faults caught,
+and `tools/run_checks.py --only sram lint` passed. Six planted faults follow rewritten
 lines (`early_read`, `no_capture_count`, `no_late_place_check`, `cut_awaited`,
 `deadline_on_weights`, `weight_hold_ignored`). The new check of the corner path
 testbench was seen to fail once, on a scratch copy of the writer whose place flag
@@ -123,14 +141,14 @@ ERROR 1211869000: channel 3 opened a frame as its last frame's place was flagged
 ```
 
 The top-level cases carry_side_cut, carry_empty_window, carry_held_reader,
-header_absent_replica, capture_resets_sram, resets_sram and smoke ran on affd782 in
-one build of `tb/top/run.sh` (a scratch mode that names those seven cases) and
-ended `90 passed, 0 failed`, every departure between 950.3538 and 950.3778 us.
+header_absent_replica, capture_resets_sram, resets_sram and smoke ran on affd782 and
+again on 2d08077, each time in one build of `tb/top/run.sh` with a scratch mode that
+names those seven cases. Both runs ended `90 passed, 0 failed`, every departure
+between 950.3538 and 950.3778 us.
 
 ### What failed or was not run
 
-The SRAM clock misses 200 MHz on every seed, so the script fails, and seed 1 stays
-below its figure before the mends. Hold is not reported by this flow. The whole
+The SRAM clock misses 200 MHz on every seed, so the script fails. Hold is not reported by this flow. The whole
 design was not placed and routed, the other top-level cases and modes (`short`,
 `long`, `full`, the four-state run) were not run, and neither were the Murphi models,
 whose rules the change does not touch.
