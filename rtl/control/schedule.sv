@@ -40,14 +40,19 @@ module schedule
 
   localparam int PRIME_CYCLES = 3;
 
-  // timebase, and a flag that tells the control domain it restarted
+  // Timebase, and a flag that tells the control domain it restarted. The timebase is
+  // the count of a counter one ahead, which the slot ages subtract from.
+  logic [STAMP_BITS-1:0] timebase_ahead;
+
   always_ff @(posedge clock or posedge reset)
     if (reset) begin
-      timebase   <= '0;
-      restarting <= 1'b1;
+      timebase_ahead <= STAMP_BITS'(1);
+      timebase       <= '0;
+      restarting     <= 1'b1;
     end else begin
-      timebase   <= timebase + 1'b1;
-      restarting <= 1'b0;
+      timebase_ahead <= timebase_ahead + 1'b1;
+      timebase       <= timebase_ahead;
+      restarting     <= 1'b0;
     end
 
   // stamps
@@ -98,11 +103,14 @@ module schedule
   logic [STAMP_BITS-1:0] slot_stamp    [2];
   logic [STAMP_BITS-1:0] slot_age      [2];
   logic [EVENTS-1:0]     slot_due      [2];
-  logic [1:0]            slot_fresh, slot_settling, loading;
-  logic                  firing_pass, firing_depart, firing_slot;
+  logic [EVENTS-1:0]     slot_ready    [2];
+  logic [1:0]            slot_settling, loading;
+  logic                  firing_pass, firing_depart;
   logic [1:0]            firing_index;
-  logic [1:0]            fire;
-  logic [2:0]            fire_event [2];
+  logic [EVENTS-1:0]     take [2];
+  logic                  first_ready, pass_taken, depart_taken;
+  logic [PASSES-1:0]     passes_ready, first_pass;
+  logic [1:0]            taken_index;
 
   function automatic logic [STAMP_BITS-1:0] event_time(input int index);
     return (index < PASSES) ? STAMP_BITS'(START_COMPRESS + index * PASS_SPACING)
@@ -121,53 +129,126 @@ module schedule
     if (reset) interval_ready <= 1'b0;
     else       interval_ready <= 1'b1;
 
-  wire chosen = !fire[0];
-
   // Each slot keeps its start stamp, and its age is the timebase minus that stamp.
   // A slot not yet loaded holds stamp 0, so its age is the timebase itself. The age
-  // is registered as that of the next cycle, the due compares two cycles ahead and
-  // the chosen event one cycle ahead, so the subtraction, the compares and the wide
-  // interval registers each have a cycle of their own, and the pulses still leave
-  // one cycle after the timebase reaches the event.
+  // is registered against the stamp the slot holds in the same cycle, so a stamp
+  // that loads is taken from the crossing. The due flags are those of the cycle
+  // after next and the ready events those of the next cycle. The subtraction, the
+  // compares, the choice of event and the wide interval registers each have a cycle
+  // of their own, and the pulses still leave one cycle after the timebase reaches
+  // the event.
   always_ff @(posedge clock or posedge reset)
     if (reset)
       for (int slot = 0; slot < 2; slot++) slot_age[slot] <= '0;
     else
       for (int slot = 0; slot < 2; slot++)
-        slot_age[slot] <= timebase + 1'b1 - slot_stamp[slot];
+        slot_age[slot] <= timebase_ahead - (loading[slot] ? interval.start_stamp : slot_stamp[slot]);
 
-  always_comb
-    for (int slot = 0; slot < 2; slot++) begin
-      fire[slot]       = 1'b0;
-      fire_event[slot] = '0;
-      for (int index = EVENTS - 1; index >= 0; index--)
-        if (slot_pending[slot][index] && slot_due[slot][index] && !slot_fresh[slot]) begin
-          fire[slot]       = 1'b1;
-          fire_event[slot] = 3'(index);
-        end
+  // The event to fire is one-hot, the lowest ready event of slot 0, else that of slot
+  // 1, taken straight from registers, so that the loop through the ready and pending
+  // bits is a few LUTs deep. The passes come before the departure in a slot, so the
+  // kind of event and the pass number follow from the ready bits without the one-hot
+  // choice.
+  always_comb begin
+    first_ready = slot_ready[0] != '0;
+    for (int slot = 0; slot < 2; slot++)
+      for (int index = 0; index < EVENTS; index++)
+        take[slot][index] = slot_ready[slot][index]
+                            && (slot_ready[slot] & EVENTS'((1 << index) - 1)) == '0;
+    if (first_ready)
+      take[1] = '0;
+
+    pass_taken   = slot_ready[0][PASSES-1:0] != '0
+                   || (!slot_ready[0][PASSES] && slot_ready[1][PASSES-1:0] != '0);
+    depart_taken = slot_ready[0][PASSES-1:0] == '0
+                   && (slot_ready[0][PASSES] || (slot_ready[1][PASSES-1:0] == '0 && slot_ready[1][PASSES]));
+
+    passes_ready = slot_ready[0][PASSES-1:0] != '0 ? slot_ready[0][PASSES-1:0] : slot_ready[1][PASSES-1:0];
+    for (int index = 0; index < PASSES; index++)
+      first_pass[index] = passes_ready[index] && (passes_ready & PASSES'((1 << index) - 1)) == '0;
+    for (int position = 0; position < 2; position++) begin
+      taken_index[position] = 1'b0;
+      for (int index = 0; index < PASSES; index++)
+        if (index[position])
+          taken_index[position] = taken_index[position] || first_pass[index];
     end
+  end
+
+  // The slot intervals and the interval outputs load in groups of bits, each group
+  // with its own enables and slot selects. A single register driving all 188 enables
+  // or multiplexers would be routed across much of the unit, so the group registers
+  // are kept apart through synthesis.
+  localparam int INTERVAL_BITS = $bits(interval_t);
+  localparam int LOAD_GROUPS   = 4;
+  localparam int GROUP_BITS    = (INTERVAL_BITS + LOAD_GROUPS - 1) / LOAD_GROUPS;
+
+  for (genvar group = 0; group < LOAD_GROUPS; group++) begin : loads
+    localparam int LOW  = group * GROUP_BITS;
+    localparam int HIGH = (LOW + GROUP_BITS < INTERVAL_BITS ? LOW + GROUP_BITS : INTERVAL_BITS) - 1;
+
+    logic [1:0]         slot_load;
+    logic               pass_load, depart_load, pass_slot, depart_slot;
+    logic [HIGH:LOW]    slot_part [2];
+    logic [HIGH:LOW]    pass_part, depart_part;
+
+    (* keep *)
+    always_ff @(posedge clock or posedge reset)
+      if (reset) begin
+        slot_load   <= '0;
+        pass_load   <= 1'b0;
+        depart_load <= 1'b0;
+        pass_slot   <= 1'b0;
+        depart_slot <= 1'b0;
+      end else begin
+        for (int slot = 0; slot < 2; slot++)
+          slot_load[slot] <= interval_valid && interval.half == 1'(slot);
+        pass_load   <= pass_taken;
+        depart_load <= depart_taken;
+        if (pass_taken)
+          pass_slot <= !first_ready;
+        if (depart_taken)
+          depart_slot <= !first_ready;
+      end
+
+    always_ff @(posedge clock or posedge reset)
+      if (reset) begin
+        slot_part[0] <= '0;
+        slot_part[1] <= '0;
+        pass_part    <= '0;
+        depart_part  <= '0;
+      end else begin
+        for (int slot = 0; slot < 2; slot++)
+          if (slot_load[slot])
+            slot_part[slot] <= interval[HIGH:LOW];
+        if (pass_load)
+          pass_part <= slot_interval[pass_slot][HIGH:LOW];
+        if (depart_load)
+          depart_part <= slot_interval[depart_slot][HIGH:LOW];
+      end
+
+    assign slot_interval[0][HIGH:LOW] = slot_part[0];
+    assign slot_interval[1][HIGH:LOW] = slot_part[1];
+    assign pass_interval[HIGH:LOW]    = pass_part;
+    assign depart_interval[HIGH:LOW]  = depart_part;
+  end
 
   always_ff @(posedge clock or posedge reset)
     if (reset) begin
       for (int slot = 0; slot < 2; slot++) begin
-        slot_interval[slot] <= '0;
         slot_pending[slot]  <= '0;
         slot_stamp[slot]    <= '0;
         slot_due[slot]      <= '0;
+        slot_ready[slot]    <= '0;
       end
-      slot_fresh      <= '0;
       slot_settling   <= '0;
       slot_busy       <= '0;
       loading         <= '0;
       firing_pass     <= 1'b0;
       firing_depart   <= 1'b0;
-      firing_slot     <= 1'b0;
       firing_index    <= '0;
       pass_start      <= 1'b0;
       pass_index      <= '0;
-      pass_interval   <= '0;
       depart          <= 1'b0;
-      depart_interval <= '0;
     end else begin
       pass_start     <= 1'b0;
       depart         <= 1'b0;
@@ -176,52 +257,47 @@ module schedule
       for (int slot = 0; slot < 2; slot++)
         slot_busy[slot] <= slot_pending[slot] != '0;
 
-      // Due flags for the next cycle, age minus the event offset not negative. Every
-      // offset is below 2^OFFSET_BITS, so an age with any higher bit set is past all
-      // of them and only the low bits are compared.
+      // Due flags of the cycle after next: one more than the age, less the event
+      // offset, is not negative, with the age one below 2^(STAMP_BITS-1) counted as
+      // negative like the sum. Every offset is below 2^OFFSET_BITS, so an age with
+      // any higher bit set is past all of them and only the low bits are compared.
       for (int slot = 0; slot < 2; slot++) begin
-        slot_fresh[slot]    <= slot_settling[slot];
         slot_settling[slot] <= 1'b0;
         for (int index = 0; index < EVENTS; index++)
           slot_due[slot][index] <= !slot_age[slot][STAMP_BITS-1]
+                                   && slot_age[slot][STAMP_BITS-2:0] != '1
                                    && (slot_age[slot][STAMP_BITS-2:OFFSET_BITS] != '0
                                        || at_least(32'(slot_age[slot][OFFSET_BITS-1:0]),
-                                                   event_time(index) - 2));
+                                                   event_time(index) - 3));
       end
 
       // one event a cycle, slot 0 first, the other slot fires a cycle later
-      firing_pass   <= 1'b0;
-      firing_depart <= 1'b0;
-      if (fire[0] || fire[1]) begin
-        slot_pending[chosen][fire_event[chosen]] <= 1'b0;
-        firing_slot   <= chosen;
-        firing_index  <= fire_event[chosen][1:0];
-        firing_pass   <= fire_event[chosen] != 3'(PASSES);
-        firing_depart <= fire_event[chosen] == 3'(PASSES);
+      for (int slot = 0; slot < 2; slot++) begin
+        slot_pending[slot] <= slot_pending[slot] & ~take[slot];
+        slot_ready[slot]   <= slot_pending[slot] & ~take[slot] & slot_due[slot]
+                              & {EVENTS{!slot_settling[slot] && !loading[slot]}};
       end
+      firing_index  <= taken_index;
+      firing_pass   <= pass_taken;
+      firing_depart <= depart_taken;
 
-      if (firing_depart) begin
-        depart          <= 1'b1;
-        depart_interval <= slot_interval[firing_slot];
-      end
+      if (firing_depart)
+        depart <= 1'b1;
       if (firing_pass) begin
-        pass_start    <= 1'b1;
-        pass_index    <= firing_index;
-        pass_interval <= slot_interval[firing_slot];
+        pass_start <= 1'b1;
+        pass_index <= firing_index;
       end
 
       // The crossing holds the descriptor for several cycles after it is taken, so
       // we load the slot one cycle later from a registered strobe per slot, which
-      // keeps the crossing's valid off the slot registers' enables. A new slot's due
-      // flags are two cycles behind its stamp, so it fires from the third cycle after
-      // it is loaded.
+      // keeps the crossing's valid off the slot registers' enables. A new slot fires
+      // from the third cycle after it is loaded, the first whose due flags come from
+      // its own stamp.
       for (int slot = 0; slot < 2; slot++) begin
         loading[slot] <= interval_valid && interval.half == 1'(slot);
         if (loading[slot]) begin
-          slot_interval[slot] <= interval;
           slot_pending[slot]  <= '1;
           slot_stamp[slot]    <= interval.start_stamp;
-          slot_fresh[slot]    <= 1'b1;
           slot_settling[slot] <= 1'b1;
         end
       end
