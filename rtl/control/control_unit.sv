@@ -120,19 +120,39 @@ module control_unit
 
   logic                 header_busy;
   logic [7:0]           header_lanes;
-  logic [2:0]           header_lane;
+
+  // The byte fed is byte 0 of the lowest waiting lane at the turn, else the next byte
+  // of the lane being sent, lane 0 standing for no lane in both cases. Lanes and
+  // bytes are chosen by one-hot AND-OR terms rather than a multiplexer on an encoded
+  // lane and index, because the voted rotation and lanes arrive late in the cycle.
+  logic [7:0]                 lane_first, lane_sent;
+  logic [SLOT_BYTES-1:0]      byte_chosen;
+  logic [SLOT_BYTES-1:0][7:0] offered;
+  logic [7:0]                 feed_byte;
 
   always_comb begin
-    header_lane = '0;
-    for (int lane = 0; lane < 8; lane++)
-      if (header_lanes[lane]) header_lane = header_lane | 3'(lane);
-  end
+    for (int lane = 0; lane < 8; lane++) begin
+      lane_first[lane] = header_pending[lane] && (header_pending & 8'((1 << lane) - 1)) == '0;
+      lane_sent[lane]  = header_lanes[lane];
+    end
+    lane_first[0] = header_pending[0] || header_pending[7:1] == '0;
+    lane_sent[0]  = header_lanes[7:1] == '0;
 
-  wire       header_turn     = header_rotation == 4'(SLOT_BYTES - 1);
-  wire [2:0] byte_lane       = header_turn ? header_next : header_lane;
-  wire [3:0] byte_index      = header_turn ? 4'd0 : header_rotation + 4'd1;
-  wire [$bits(header_t)-1:0] byte_source = header_control[byte_lane];
-  wire [7:0] feed_byte       = byte_source[8 * byte_index +: 8];
+    byte_chosen[0] = header_rotation == 4'(SLOT_BYTES - 1);
+    for (int index = 1; index < SLOT_BYTES; index++)
+      byte_chosen[index] = header_rotation == 4'(index - 1);
+
+    offered = '0;
+    for (int lane = 0; lane < 8; lane++)
+      offered = offered | (header_control[lane] & {$bits(header_t){lane_sent[lane]}});
+    offered[0] = '0;
+    for (int lane = 0; lane < 8; lane++)
+      offered[0] = offered[0] | (header_control[lane][7:0] & {8{lane_first[lane]}});
+
+    feed_byte = '0;
+    for (int index = 0; index < SLOT_BYTES; index++)
+      feed_byte = feed_byte | (offered[index] & {8{byte_chosen[index]}});
+  end
 
   assign header_taken = (header_busy && header_rotation == 4'(SLOT_BYTES - 2)) ? header_lanes : '0;
 
