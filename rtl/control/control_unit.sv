@@ -147,7 +147,7 @@ module control_unit
       offered = offered | (header_control[lane] & {$bits(header_t){lane_sent[lane]}});
     offered[0] = '0;
     for (int lane = 0; lane < 8; lane++)
-      offered[0] = offered[0] | (header_control[lane][7:0] & {8{lane_first[lane]}});
+      offered[0] = offered[0] | (8'(header_control[lane]) & {8{lane_first[lane]}});
 
     feed_byte = '0;
     for (int index = 0; index < SLOT_BYTES; index++)
