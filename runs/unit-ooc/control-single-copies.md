@@ -108,3 +108,135 @@ misses on seed 2 in the schedule, from the synchronized slot-busy levels through
 firing index into `firing_depart`, 6.2 ns of which about 1.1 ns is logic; the other
 seeds meet it with 8 to 21 % in hand. The schedule did not change, so the miss is the
 placement of a larger unit, and the script fails on it.
+
+## The schedule's firing loop and the header feed, 4ca8196
+
+`bash tb/tmr/place.sh 1 2 3 4` on a5faaad, and on a detached checkout of 67830b3 with
+its own build folder, gave the figures below for those trees. Both ran side by side,
+two seeds at a time each. At 67830b3 the control clock misses 73.3 MHz on seed 1
+(73.2 MHz).
+
+On every seed of both trees the processing clock's worst path is the schedule's
+firing loop. The lowest due event of each slot was encoded as an index, the slot was
+chosen from slot 0's fire flag, and the index was decoded again to clear one pending
+bit, so the loop from the pending bits back to themselves took eight LUTs. Yosys named
+those LUTs after `slot_busy`, `firing_index`, `chosen` and `firing_depart`, which is
+why the report reads as a path through the slot-busy levels:
+
+```
+a5faaad seed 2  processing_clock 130.1 MHz (FAIL at 133.3 MHz)
+timing.slot_busy -> firing_index -> chosen -> firing_index -> firing_depart -> timing.slot_busy (8 LUTs): 2.02 ns logic, 5.67 ns routing
+67830b3 seed 3  processing_clock 141.6 MHz
+timing.firing_depart -> timing.firing_index -> ... (7 LUTs): 1.66 ns logic, 5.41 ns routing
+```
+
+The loop is the same RTL in both trees, so its delay follows the placement of the
+larger copies. We now register the ready events of each slot (pending, due and not
+settling) a cycle ahead and take the event to fire one-hot from those registers. The
+kind of event and the pass number come straight from the ready bits, because the
+passes come before the departure in a slot. For the due flags to be a cycle earlier,
+the age is registered against the stamp the slot holds in the same cycle, taking a
+stamp that loads from the crossing, and it is subtracted from a timebase counter one
+ahead. The due compare adds one to the age by comparing against the offset less
+three, and counts an age of 2^31 - 1 as negative, as the sum would be.
+
+With the loop shortened, the worst paths became single registers that drive the 188
+enables or multiplexers of an interval register, one LUT and 6.6 to 7.4 ns of routing
+(`firing_pass` into `pass_interval`, `firing_depart` into the enables of
+`depart_interval`, the slot's load strobe into the enables of its interval). The slot
+intervals and both interval outputs now load in four groups of 47 bits, each group
+with its own strobes, enables and slot selects. Yosys merges registers that load the
+same data, so the group registers have `keep` on their process. Outside the copies
+the control unit grows from 1,910 to 2,078 LUT4 and from 2,517 to 2,642 flip-flops,
+and each copy keeps its 991 flip-flops.
+
+Every pulse and interval leaves in the same cycle as before. We checked the schedule
+of 370ab16 against that of a5faaad with yosys (`equiv_make` with the age, the due
+flags and the firing index left unmatched, `equiv_simple -seq 8`, `equiv_induct -seq
+8`), and all 1,100 compared bits were proven, every output among them. A bounded
+check of the two from reset (`miter -equiv`, `sat -seq 12`) found no difference. With
+the settling flag taken out of the ready mask, 11 bits stay unproven. These scripts
+are not in the repository.
+
+The control clock's worst path at a5faaad on seeds 1 to 3, and at 67830b3 on seeds 2
+and 4, runs from a copy's rotation and header lanes through the accept voter into the
+header feed multiplexer and on to a feed register:
+
+```
+a5faaad seed 2  control_clock 74.0 MHz
+control.copies[2].copy.accept_state -> control.accept_voter -> control.feed_byte (8 LUTs) -> control.feeds[1].state: 2.02 ns logic, 11.50 ns routing
+67830b3 seed 2  control_clock 81.1 MHz, the same path: 2.02 ns logic, 10.32 ns routing
+```
+
+The other worst path is the exit test of `COLLECT` in a copy behind the voter, at
+a5faaad on seed 4 and at 67830b3 on seeds 1 and 3. Both were there before the copies
+grew from 939 to 991 flip-flops, and a5faaad is faster than 67830b3 on three seeds of
+four, so the growth moved the placement rather than adding a path. The feed
+multiplexer encoded the lane being sent from its one-hot form and added one to the
+rotation before an 8-way and a 10-way multiplexer, ten LUT levels after the voter in
+synthesis. The lowest waiting lane, the lane being sent and the byte are now one-hot
+and picked by AND-OR terms, seven levels after the voter. A SAT miter of the old and
+new functions (yosys `sat -prove`) found them equal for every rotation from 0 to 9 and
+every one-hot or empty lane set, and it fails on a lowest waiting lane 0 that ignores
+lane 0's own flag. The exit test of `COLLECT` lives in `start_accept.sv`, which was
+not changed.
+
+| Clock (target, MHz) | Tree | seed 1 | seed 2 | seed 3 | seed 4 |
+| --- | --- | --- | --- | --- | --- |
+| control (73.3) | 67830b3 | **73.2** | 81.1 | 75.6 | 74.9 |
+| | a5faaad | 77.0 | 74.0 | 80.1 | 80.5 |
+| | 4ca8196 | 77.3 | 84.5 | 76.5 | 75.9 |
+| processing (133.3) | 67830b3 | 159.1 | 158.1 | 141.6 | 149.5 |
+| | a5faaad | 155.4 | **130.1** | 161.5 | 143.3 |
+| | 4ca8196 | 160.4 | 149.8 | 162.5 | 190.7 |
+| SRAM (200) | 67830b3 | 281.4 | 314.1 | 302.8 | 317.1 |
+| | a5faaad | 246.6 | 263.7 | 272.4 | 271.7 |
+| | 4ca8196 | 300.9 | 234.4 | 232.7 | 246.1 |
+| capture 0 / 1 (160) | 67830b3 | 232.6 / 231.0 | 203.4 / 196.2 | 165.9 / 190.8 | 205.6 / 229.4 |
+| | a5faaad | 186.0 / 192.9 | 183.5 / 215.3 | 201.5 / 205.9 | 207.4 / 167.9 |
+| | 4ca8196 | 191.2 / 201.7 | **156.5** / 209.5 | 215.2 / 170.9 | 200.6 / 198.9 |
+
+Misses are in bold. The same run on 8bc8785, before the size cast that Icarus needed,
+gave the same figures, because the two netlists are identical cell for cell. Hold is
+met in every run, every copy cell is inside its rectangle on every seed, and each run
+without regions fails the copy check with 24 errors, as it must.
+
+At 4ca8196 the control clock is at or above its figure of 67830b3 on all four seeds,
+and the processing clock meets 133.3 MHz on every seed and is above 67830b3 on seeds
+1, 3 and 4. Two figures fall short on seed 2. The processing clock reaches 149.8
+against 158.1 MHz, on the load strobe of slot 0, which yosys merged with that of the
+first interval group, into the stamp multiplexer of the age and the 32-bit
+subtraction. Capture clock 0 misses 160 MHz (156.5 MHz) on the flush of header
+crossing 4 into the reset of a held header register, a reset net placed across the
+unit:
+
+```
+4ca8196 seed 2  processing_clock 149.8 MHz
+timing.loads[0].slot_load -> age multiplexer -> subtraction (30 carry steps) -> slot_age: 2.01 ns logic, 4.67 ns routing, 3.67 ns of it the strobe's route
+4ca8196 seed 2  capture_clock[0] 156.5 MHz (FAIL at 160.0 MHz)
+header_crossings[4].crossing.acknowledge_sync.reset -> source flush -> LSR: 0.86 ns logic, 5.53 ns routing
+```
+
+We also placed five trees between these steps that were not committed, on the same
+seeds. They show how far the placement alone moves the figures:
+
+| Tree | Control, seeds 1 to 4 | Processing, seeds 1 to 4 |
+| --- | --- | --- |
+| ready events registered, one slot select for both outputs | 77.0 / 74.1 / 80.7 / 74.5 | 157.4 / 140.2 / 173.8 / 187.2 |
+| a slot select for each output | 78.3 / 75.2 / 79.5 / 75.6 | 168.9 / 140.8 / 148.5 / 143.2 |
+| with the one-hot feed and the counter one ahead | 84.4 / 82.0 / 73.9 / 78.3 | 144.9 / 144.6 / **125.1** / 137.6 |
+| output groups only, slot intervals loaded as one | 79.8 / 81.8 / 80.4 / 83.4 | 163.0 / 158.6 / 171.8 / 135.1 |
+| the final tree with a load strobe of its own for the age | **60.1** / 77.6 / 81.2 / 85.0 | **120.6** / 146.2 / 191.5 / 154.1 |
+
+The last row was placed and routed by the same nextpnr command without the script's
+run without regions. Its seed 1 needed 132 router iterations and took an 8.7 ns
+route from the accept voter into the feed terms, so that change was left out.
+
+`tools/run_checks.py --only control tmr lint` passed on 4ca8196. The top-level cases
+smoke and resets_control, both of which load `library_short.json`, passed 23 of 23
+checks with `JOBS=2` through a copy of `tb/top/run.sh` that has a mode for the two.
+The `resets_control` departure offset is 950.3591 to 950.3744 us, spread 15.2 ns, as
+at e936c25. The four-state bench, which watches the schedule's settling flags and
+ready events in place of the removed fresh and fire flags, was built with Icarus but
+not run. The other top-level cases, the whole design's synthesis, place and route and
+netlist check, and the upset campaign were not run with these changes.
