@@ -137,12 +137,14 @@ module schedule
   // compares, the choice of event and the wide interval registers each have a cycle
   // of their own, and the pulses still leave one cycle after the timebase reaches
   // the event.
+  wire [STAMP_BITS-1:0] arriving_age = timebase_ahead - interval.start_stamp;
+
   always_ff @(posedge clock or posedge reset)
     if (reset)
       for (int slot = 0; slot < 2; slot++) slot_age[slot] <= '0;
     else
       for (int slot = 0; slot < 2; slot++)
-        slot_age[slot] <= timebase_ahead - (loading[slot] ? interval.start_stamp : slot_stamp[slot]);
+        slot_age[slot] <= loading[slot] ? arriving_age : timebase_ahead - slot_stamp[slot];
 
   // The event to fire is one-hot, the lowest ready event of slot 0, else that of slot
   // 1, taken straight from registers, so that the loop through the ready and pending
