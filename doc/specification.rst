@@ -2896,10 +2896,10 @@ single copies triplicated (e936c25)            1     71.3 MHz         150.8 MHz
 same                                           2     76.5 MHz         148.1 MHz
 same                                           3     70.5 MHz         151.6 MHz
 same                                           4     77.0 MHz         149.6 MHz
-ready events ahead, one-hot feed (4ca8196)     1     77.3 MHz         160.4 MHz
-same                                           2     84.5 MHz         149.8 MHz
-same                                           3     76.5 MHz         162.5 MHz
-same                                           4     75.9 MHz         190.7 MHz
+ready events ahead, one-hot feed (3c85daf)     1     83.8 MHz         165.3 MHz
+same                                           2     77.1 MHz         176.1 MHz
+same                                           3     78.7 MHz         167.3 MHz
+same                                           4     75.8 MHz         168.6 MHz
 =============================================  ====  ===============  ==================
 
 The fourth and fifth rows are ``tb/tmr/place.sh 1`` on the tree before and after the
@@ -2939,8 +2939,7 @@ and the two fixes that the first tries needed.
 The schedule now registers each slot's ready events a cycle ahead and takes the
 event to fire one-hot from them, and the header feed picks its lane and byte by
 one-hot terms (last four rows). Both clocks then meet their targets on every seed.
-The worst processing paths are single routes from the schedule's load strobes, and
-the worst control paths are still the routes from a copy through the accept voter,
+The worst control paths are still the routes from a copy through the accept voter,
 into the header feed or the exit test of ``COLLECT``.
 
 The SRAM clock of the unit is that of the event crossings' source side. On the first

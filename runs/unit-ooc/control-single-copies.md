@@ -109,7 +109,7 @@ firing index into `firing_depart`, 6.2 ns of which about 1.1 ns is logic; the ot
 seeds meet it with 8 to 21 % in hand. The schedule did not change, so the miss is the
 placement of a larger unit, and the script fails on it.
 
-## The schedule's firing loop and the header feed, 4ca8196
+## The schedule's firing loop and the header feed, 3c85daf
 
 `bash tb/tmr/place.sh 1 2 3 4` on a5faaad, and on a detached checkout of 67830b3 with
 its own build folder, gave the figures below for those trees. Both ran side by side,
@@ -146,9 +146,7 @@ enables or multiplexers of an interval register, one LUT and 6.6 to 7.4 ns of ro
 `depart_interval`, the slot's load strobe into the enables of its interval). The slot
 intervals and both interval outputs now load in four groups of 47 bits, each group
 with its own strobes, enables and slot selects. Yosys merges registers that load the
-same data, so the group registers have `keep` on their process. Outside the copies
-the control unit grows from 1,910 to 2,078 LUT4 and from 2,517 to 2,642 flip-flops,
-and each copy keeps its 991 flip-flops.
+same data, so the group registers have `keep` on their process.
 
 Every pulse and interval leaves in the same cycle as before. We checked the schedule
 of 370ab16 against that of a5faaad with yosys (`equiv_make` with the age, the due
@@ -181,34 +179,12 @@ every one-hot or empty lane set, and it fails on a lowest waiting lane 0 that ig
 lane 0's own flag. The exit test of `COLLECT` lives in `start_accept.sv`, which was
 not changed.
 
-| Clock (target, MHz) | Tree | seed 1 | seed 2 | seed 3 | seed 4 |
-| --- | --- | --- | --- | --- | --- |
-| control (73.3) | 67830b3 | **73.2** | 81.1 | 75.6 | 74.9 |
-| | a5faaad | 77.0 | 74.0 | 80.1 | 80.5 |
-| | 4ca8196 | 77.3 | 84.5 | 76.5 | 75.9 |
-| processing (133.3) | 67830b3 | 159.1 | 158.1 | 141.6 | 149.5 |
-| | a5faaad | 155.4 | **130.1** | 161.5 | 143.3 |
-| | 4ca8196 | 160.4 | 149.8 | 162.5 | 190.7 |
-| SRAM (200) | 67830b3 | 281.4 | 314.1 | 302.8 | 317.1 |
-| | a5faaad | 246.6 | 263.7 | 272.4 | 271.7 |
-| | 4ca8196 | 300.9 | 234.4 | 232.7 | 246.1 |
-| capture 0 / 1 (160) | 67830b3 | 232.6 / 231.0 | 203.4 / 196.2 | 165.9 / 190.8 | 205.6 / 229.4 |
-| | a5faaad | 186.0 / 192.9 | 183.5 / 215.3 | 201.5 / 205.9 | 207.4 / 167.9 |
-| | 4ca8196 | 191.2 / 201.7 | **156.5** / 209.5 | 215.2 / 170.9 | 200.6 / 198.9 |
-
-Misses are in bold. The same run on 8bc8785, before the size cast that Icarus needed,
-gave the same figures, because the two netlists are identical cell for cell. Hold is
-met in every run, every copy cell is inside its rectangle on every seed, and each run
-without regions fails the copy check with 24 errors, as it must.
-
-At 4ca8196 the control clock is at or above its figure of 67830b3 on all four seeds,
-and the processing clock meets 133.3 MHz on every seed and is above 67830b3 on seeds
-1, 3 and 4. Two figures fall short on seed 2. The processing clock reaches 149.8
-against 158.1 MHz, on the load strobe of slot 0, which yosys merged with that of the
-first interval group, into the stamp multiplexer of the age and the 32-bit
-subtraction. Capture clock 0 misses 160 MHz (156.5 MHz) on the flush of header
-crossing 4 into the reset of a held header register, a reset net placed across the
-unit:
+With both changes in, at 4ca8196, seed 2 still had two short figures. The processing
+clock reached 149.8 against 158.1 MHz, on the load strobe of slot 0, which yosys had
+merged with that of the first interval group, through the stamp multiplexer in front
+of the age's 32-bit subtraction. Capture clock 0 missed 160 MHz (156.5 MHz) on the
+flush of header crossing 4 into the reset of a held header register, a reset net
+placed across the unit:
 
 ```
 4ca8196 seed 2  processing_clock 149.8 MHz
@@ -217,8 +193,45 @@ timing.loads[0].slot_load -> age multiplexer -> subtraction (30 carry steps) -> 
 header_crossings[4].crossing.acknowledge_sync.reset -> source flush -> LSR: 0.86 ns logic, 5.53 ns routing
 ```
 
-We also placed five trees between these steps that were not committed, on the same
-seeds. They show how far the placement alone moves the figures:
+The age of an arriving stamp is now subtracted on its own, beside the age of the held
+stamp, and the strobe picks between the two results, so no strobe enters a carry
+chain. Both equivalence checks above pass on 3c85daf as well (1,100 bits proven).
+Outside the copies the control unit grows from 1,910 to 2,092 LUT4, from 213 to 229
+CCU2C and from 2,517 to 2,578 flip-flops between a5faaad and 3c85daf, and each copy
+keeps its 991 flip-flops.
+
+| Clock (target, MHz) | Tree | seed 1 | seed 2 | seed 3 | seed 4 |
+| --- | --- | --- | --- | --- | --- |
+| control (73.3) | 67830b3 | **73.2** | 81.1 | 75.6 | 74.9 |
+| | a5faaad | 77.0 | 74.0 | 80.1 | 80.5 |
+| | 3c85daf | 83.8 | 77.1 | 78.7 | 75.8 |
+| processing (133.3) | 67830b3 | 159.1 | 158.1 | 141.6 | 149.5 |
+| | a5faaad | 155.4 | **130.1** | 161.5 | 143.3 |
+| | 3c85daf | 165.3 | 176.1 | 167.3 | 168.6 |
+| SRAM (200) | 67830b3 | 281.4 | 314.1 | 302.8 | 317.1 |
+| | a5faaad | 246.6 | 263.7 | 272.4 | 271.7 |
+| | 3c85daf | 332.4 | 256.2 | 245.9 | 306.7 |
+| capture 0 / 1 (160) | 67830b3 | 232.6 / 231.0 | 203.4 / 196.2 | 165.9 / 190.8 | 205.6 / 229.4 |
+| | a5faaad | 186.0 / 192.9 | 183.5 / 215.3 | 201.5 / 205.9 | 207.4 / 167.9 |
+| | 3c85daf | 184.5 / 190.3 | 219.2 / 231.7 | 188.5 / 192.5 | 183.9 / 201.9 |
+
+Misses are in bold. Hold is met in every run, every copy cell is inside its rectangle
+on every seed, and each run without regions fails the copy check with 24 errors, as it
+must.
+
+At 3c85daf every clock meets its target on every seed, and the processing clock is
+above its figure of 67830b3 on all four seeds, with the smallest margin on seed 1
+(165.3 against 159.1 MHz). The control clock is above 67830b3 on seeds 1, 3 and 4 but
+not on seed 2, 77.1 against 81.1 MHz. Its worst path there is the exit test of
+`COLLECT` in copy 0 behind the voter, in `start_accept.sv`, which we did not change:
+
+```
+3c85daf seed 2  control_clock 77.1 MHz
+control.copies[0].copy.accept_state -> control.accept_voter -> control.copies[0].copy.accept.next (8 LUTs) -> accept_state: 2.02 ns logic, 10.95 ns routing
+```
+
+Along the way we placed these trees on the same seeds, all of them but 4ca8196 left
+uncommitted. They show how far the placement alone moves the figures:
 
 | Tree | Control, seeds 1 to 4 | Processing, seeds 1 to 4 |
 | --- | --- | --- |
@@ -226,13 +239,16 @@ seeds. They show how far the placement alone moves the figures:
 | a slot select for each output | 78.3 / 75.2 / 79.5 / 75.6 | 168.9 / 140.8 / 148.5 / 143.2 |
 | with the one-hot feed and the counter one ahead | 84.4 / 82.0 / 73.9 / 78.3 | 144.9 / 144.6 / **125.1** / 137.6 |
 | output groups only, slot intervals loaded as one | 79.8 / 81.8 / 80.4 / 83.4 | 163.0 / 158.6 / 171.8 / 135.1 |
-| the final tree with a load strobe of its own for the age | **60.1** / 77.6 / 81.2 / 85.0 | **120.6** / 146.2 / 191.5 / 154.1 |
+| 4ca8196, the slot intervals in groups too | 77.3 / 84.5 / 76.5 / 75.9 | 160.4 / 149.8 / 162.5 / 190.7 |
+| 4ca8196 with a load strobe of its own for the age | **60.1** / 77.6 / 81.2 / 85.0 | **120.6** / 146.2 / 191.5 / 154.1 |
 
 The last row was placed and routed by the same nextpnr command without the script's
 run without regions. Its seed 1 needed 132 router iterations and took an 8.7 ns
-route from the accept voter into the feed terms, so that change was left out.
+route from the accept voter into the feed terms, so that change was left out. The
+run of 4ca8196 gave the same figures on 8bc8785, whose netlist is identical cell for
+cell.
 
-`tools/run_checks.py --only control tmr lint` passed on 4ca8196. The top-level cases
+`tools/run_checks.py --only control tmr lint` passed on 3c85daf. The top-level cases
 smoke and resets_control, both of which load `library_short.json`, passed 23 of 23
 checks with `JOBS=2` through a copy of `tb/top/run.sh` that has a mode for the two.
 The `resets_control` departure offset is 950.3591 to 950.3744 us, spread 15.2 ns, as
