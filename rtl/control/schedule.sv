@@ -177,7 +177,7 @@ module schedule
   end
 
   // The slot intervals and the interval outputs load in groups of bits, each group
-  // with its own enables and slot selects. A single register driving all 188 enables
+  // with its own enables and slot selects. A single register driving every enable
   // or multiplexers would be routed across much of the unit, so the group registers
   // are kept apart through synthesis.
   localparam int INTERVAL_BITS = $bits(interval_t);
