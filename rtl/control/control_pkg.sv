@@ -208,6 +208,8 @@ package control_pkg;
   // Fields added later go on top, as in bank_state_t, so bits 7-4 of the accepted
   // log2 N byte sit here and bits 3-0 in accepted.
   typedef struct packed {
+    logic [3:0]                        candidate_count;
+    logic                              collected;
     logic [3:0]                        log2n_upper;
     logic [7:0]                        counted;
     logic                              header_busy;

@@ -113,10 +113,10 @@ module start_accept
   // turn of the header slots
   wire first_byte = voted.rotation == 4'd0;
   wire last_byte  = voted.rotation == 4'(SLOT_BYTES - 1);
-  wire collecting = voted.phase == WAIT_HEADER || voted.phase == COLLECT;
+  wire collecting = voted.phase == WAIT_HEADER || (voted.phase == COLLECT && !voted.collected);
 
   // arriving header against the slots, byte 0 at rotation 0
-  logic [HEADER_SLOTS-1:0] byte_equal, matching;
+  logic [HEADER_SLOTS-1:0] byte_equal, matching, last_matching;
   logic [1:0]              free_slot, fill_slot, matched_slot;
   logic                    any_free, fill_free, starting, filing, found;
 
@@ -137,12 +137,29 @@ module start_accept
     fill_slot = first_byte ? free_slot : voted.fill_slot;
     fill_free = first_byte ? any_free : voted.fill_free;
 
-    found        = matching != '0;
-    matched_slot = '0;
+    // A header is filed at its last byte, never at byte 0.
+    last_matching = voted.matching & byte_equal;
+    found         = last_matching != '0;
+    matched_slot  = '0;
     for (int slot = HEADER_SLOTS - 1; slot >= 0; slot--)
-      if (matching[slot]) matched_slot = 2'(slot);
+      if (last_matching[slot]) matched_slot = 2'(slot);
 
     filing = last_byte && voted.comparing && collecting && voted.header_counted;
+  end
+
+  // Every counted lane holds a header after this cycle. This is the test of the next
+  // header_valid, written out from its causes (a stamp clears, a filing sets) so that
+  // it does not wait for the whole next-state block.
+  wire [7:0] valid_now = voted.header_valid;
+  logic [7:0] kept, filed;
+  logic       all_in;
+
+  always_comb begin
+    for (int lane = 0; lane < 8; lane++) begin
+      kept[lane]  = valid_now[lane] && !(stamp_event && voted.stamp_turn == 3'(lane));
+      filed[lane] = last_byte && voted.comparing && voted.header_counted && header_lanes[lane];
+    end
+    all_in = timebase_restart ? counted == '0 : (~counted | kept | filed) == '1;
   end
 
   // byte of the chosen slot for the descriptor
@@ -152,7 +169,10 @@ module start_accept
   wire [2:0]                  walk_lane   = voted.stamp_turn;
   wire                        walk_side   = walk_lane[2];
   wire                        walk_member = agree[walk_lane];
-  wire [SHORT_STAMP_BITS-1:0] side_start  = walk_side ? voted.right_start : voted.left_start;
+
+  // Both sides are compared at once, and the walking lane's side picks the result.
+  wire walk_earlier = walk_side ? earlier(voted.stamps[0], voted.right_start)
+                                : earlier(voted.stamps[0], voted.left_start);
 
   // Start, corrected by the side offset when one side is missing. One adder serves
   // every case: left - right for the earlier stamp when both sides were found, else
@@ -202,14 +222,16 @@ module start_accept
   // schedule slot still holds an interval is passed over while the other is idle.
   wire chosen_half = voted.half ^ (slot_busy[voted.half] && !slot_busy[!voted.half]);
 
-  // decision
-  logic [3:0] agree_count, ok_count;
+  // Decision. It counts only while the agreeing lanes are the searched ones, which
+  // are eligible, so their count comes from the register. A majority is then five
+  // or more, or four with at most three other eligible lanes, which is not all
+  // eight.
+  logic [3:0] agree_count;
   logic       majority, spaced;
 
   always_comb begin
-    agree_count = count_ones(agree);
-    ok_count    = count_ones(eligible);
-    majority    = agree_count >= 4'd4 && {agree_count, 1'b0} > {1'b0, ok_count};
+    agree_count = count_ones(voted.searched_mask);
+    majority    = agree_count >= 4'd5 || (agree_count == 4'd4 && eligible != '1);
     spaced      = !voted.have_last || voted.since_start == '1 || voted.spacing_ok;
   end
 
@@ -295,31 +317,45 @@ module start_accept
       end
 
     case (voted.phase)
-      WAIT_HEADER:
+      // The weighing starts from an empty best slot, cleared here so that the exit
+      // of COLLECT sets the phase alone.
+      WAIT_HEADER: begin
+        next.candidate  = '0;
+        next.best_mask  = '0;
+        next.best_count = '0;
         if (filing) begin
           next.phase        = COLLECT;
           next.window_count = '0;
         end
-
-      COLLECT: begin
-        next.window_count = voted.window_count + 11'd1;
-        if ((counted & ~`NEXT(header_valid)) == '0 || voted.window_count == 11'(COLLECT_CYCLES - 1)) begin
-          next.phase      = EVALUATE;
-          next.candidate  = '0;
-          next.best_mask  = '0;
-          next.best_count = '0;
-        end
       end
 
-      // The members of slot c are found in step c and weighed in step c + 1.
+      // The end of collection is registered as collected, and the cycle after it
+      // finds the members of slot 0, which is step 0 of EVALUATE. The phase thus moves
+      // on in the same cycle as an exit straight from the test, and that test leaves
+      // the phase logic.
+      COLLECT: begin
+        next.window_count = voted.window_count + 11'd1;
+        if (voted.collected) begin
+          next.collected       = 1'b0;
+          next.candidate_mask  = members;
+          next.candidate_count = count_ones(members);
+          next.candidate       = 3'd1;
+          next.phase           = EVALUATE;
+        end else if (all_in || voted.window_count == 11'(COLLECT_CYCLES - 1))
+          next.collected = 1'b1;
+      end
+
+      // The members of slot c are found in step c and weighed in step c + 1, with
+      // their count registered beside them.
       EVALUATE: begin
-        if (voted.candidate != 3'd0 && count_ones(voted.candidate_mask) > voted.best_count) begin
+        if (voted.candidate != 3'd0 && voted.candidate_count > voted.best_count) begin
           next.best_mask  = voted.candidate_mask;
-          next.best_count = count_ones(voted.candidate_mask);
+          next.best_count = voted.candidate_count;
           next.best_slot  = 2'(voted.candidate - 3'd1);
         end
-        next.candidate_mask = members;
-        next.candidate      = voted.candidate + 3'd1;
+        next.candidate_mask  = members;
+        next.candidate_count = count_ones(members);
+        next.candidate       = voted.candidate + 3'd1;
         if (voted.candidate == 3'(HEADER_SLOTS)) begin
           next.phase         = SEARCH;
           next.candidate     = '0;
@@ -329,7 +365,7 @@ module start_accept
       end
 
       SEARCH: begin
-        if (walk_member && (!`VOTED(found)[walk_side] || earlier(voted.stamps[0], side_start))) begin
+        if (walk_member && (!`VOTED(found)[walk_side] || walk_earlier)) begin
           if (walk_side) next.right_start = voted.stamps[0];
           else           next.left_start  = voted.stamps[0];
           `NEXT(found)[walk_side] = 1'b1;
@@ -350,19 +386,20 @@ module start_accept
         next.phase      = DECIDE;
       end
 
-      // The verdict is kept up to date until the slots turn back to byte 0.
-      DECIDE:
+      // The verdict is kept up to date until the slots turn back to byte 0. It is
+      // taken in every cycle, also one that searches again, because only the one
+      // that moves on to COMMIT is read.
+      DECIDE: begin
+        next.commit_accept   = majority && spaced;
+        next.commit_disagree = (counted & voted.header_valid & ~agree) != '0;
         if (agree != voted.searched_mask) begin
           next.phase         = SEARCH;
           next.candidate     = '0;
           `NEXT(found)         = '0;
           `NEXT(searched_mask) = '0;
-        end else begin
-          next.commit_accept   = majority && spaced;
-          next.commit_disagree = (counted & voted.header_valid & ~agree) != '0;
-          if (last_byte)
-            next.phase = COMMIT;
-        end
+        end else if (last_byte)
+          next.phase = COMMIT;
+      end
 
       // One turn of the slots copies the chosen header into the descriptor, with
       // both valid bits low, and the last byte commits it.
@@ -380,20 +417,24 @@ module start_accept
             end
             4'd4: next.accepted.window[7:0] = chosen_byte;
             // A window too long for the descriptor's 13 bits is kept as 8,191, so
-            // that its line leaves at most that many zero samples. W > N takes only
-            // the low four bits of log2 N, because a byte above 13 is already a fault.
+            // that its line leaves at most that many zero samples.
             4'd5: begin
-              next.accepted.window[12:8]   = chosen_byte[4:0];
+              next.accepted.window[12:8] = chosen_byte[4:0];
               if (chosen_byte[7:5] != '0)
                 next.accepted.window = '1;
-              next.accepted.header_invalid = voted.accepted.header_invalid
-                                             || {chosen_byte, voted.accepted.window[7:0]} == '0
-                                             || at_least(32'({chosen_byte, voted.accepted.window[7:0]}),
-                                                         WINDOW_MAX + 1)
-                                             || at_least(32'({chosen_byte, voted.accepted.window[7:0]}),
-                                                         (32'd1 << voted.accepted.log2n) + 32'd1);
             end
-            4'd6: next.accepted.pulse_count[7:0]   = chosen_byte;
+            // The window is checked a byte later from the registered field, because the
+            // check behind the slot multiplexer did not fit in a cycle. That is safe
+            // because a kept 8,191 is too long anyway and the descriptor is offered
+            // only after the last byte. W > N is tested as W - 1 >= N, with only the
+            // low four bits of log2 N, because a byte above 13 is already a fault.
+            4'd6: begin
+              next.accepted.pulse_count[7:0] = chosen_byte;
+              next.accepted.header_invalid   = voted.accepted.header_invalid
+                                               || voted.accepted.window == '0
+                                               || at_least(32'(voted.accepted.window), WINDOW_MAX + 1)
+                                               || ((voted.accepted.window - 13'd1) >> voted.accepted.log2n) != '0;
+            end
             4'd7: next.accepted.pulse_count[15:8]  = chosen_byte;
             4'd8: next.accepted.pulse_count[23:16] = chosen_byte;
             4'd9: next.accepted.pulse_count[31:24] = chosen_byte;
