@@ -2081,7 +2081,9 @@ one compare or one 17-bit addition:
 =============  =======  ==============================================================
 Phase          Cycles   Work
 =============  =======  ==============================================================
-``EVALUATE``   5        members of slot c found in step c, weighed in step c + 1
+``EVALUATE``   5        members of slot c found in step c, weighed in step c + 1,
+                        step 0 in the cycle after the collection test, which
+                        still reads ``COLLECT``
 ``SEARCH``     8        the lane in ``stamps[0]`` against the earliest stamp of its side
 ``SETTLE``     1        start from the two earliest stamps and the side offset
 ``SPACING``    1        start minus the last start against ``MIN_START_SPACING``
@@ -2164,10 +2166,13 @@ Flag                     Set when
 ``FLAG_HEADER_INVALID``  W is 0 or above 6,600, ``W > N``, or log2 N is not 11, 12 or 13
 =======================  ==============================================================
 
-``FLAG_HEADER_INVALID`` is worked out while ``COMMIT`` is at rotations 3 and 5, which
-copy the log2 N byte and the upper window byte. At rotation 5 the whole window is
-compared with 0, with 6,600 and with the ``N = 2^log2 N`` of rotation 3, and a
-window above 8,191 is kept in the descriptor as 8,191. The stager adds the faults of
+``FLAG_HEADER_INVALID`` is worked out while ``COMMIT`` is at rotations 3 and 6.
+Rotation 3 copies the log2 N byte and checks it, and rotation 5 copies the upper
+window byte and keeps a window above 8,191 as 8,191. At rotation 6 the registered
+window is compared with 0, with 6,600 and with the ``N = 2^log2 N`` of rotation 3
+(as ``(W - 1) >> log2 N``). A window kept as 8,191 fails the 6,600 limit, so the
+flag is the same as for the whole window, and nothing reads the descriptor before
+rotation 9 sets the valid bits. The stager adds the faults of
 the index entries (see "Modes and valid bins"). The replica and weight fields stay
 zero, because the staging unit in the SRAM domain fills them from the index tables.
 The descriptor goes to the SRAM domain and, through a handshake, to the schedule.
@@ -2916,6 +2921,10 @@ ready events ahead, one-hot feed (3c85daf)     1     83.8 MHz         165.3 MHz
 same                                           2     77.1 MHz         176.1 MHz
 same                                           3     78.7 MHz         167.3 MHz
 same                                           4     75.8 MHz         168.6 MHz
+collection end registered (2c60bcb)            1     87.0 MHz         175.6 MHz
+same                                           2     82.4 MHz         163.1 MHz
+same                                           3     84.6 MHz         185.5 MHz
+same                                           4     85.2 MHz         177.5 MHz
 =============================================  ====  ===============  ==================
 
 The fourth and fifth rows are ``tb/tmr/place.sh 1`` on the tree before and after the
@@ -2954,9 +2963,14 @@ and the two fixes that the first tries needed.
 
 The schedule now registers each slot's ready events a cycle ahead and takes the
 event to fire one-hot from them, and the header feed picks its lane and byte by
-one-hot terms (last four rows). Both clocks then meet their targets on every seed.
-The worst control paths are still the routes from a copy through the accept voter,
-into the header feed or the exit test of ``COLLECT``.
+one-hot terms (3c85daf). Both clocks then meet their targets on every seed.
+
+Start acceptance then registers the end of collection, counts each candidate's
+members beside its mask and checks the window from its registered field (last four
+rows). A synthesized copy then has at most seven LUT levels behind the voters, where
+it had nine. The worst control paths still run from a copy through the voter band
+and back, now into the earliest-stamp walk of ``SEARCH``, the filing of a header or
+the start adder.
 
 The SRAM clock of the unit is that of the event crossings' source side. On the first
 tries its worst path, a compare of all 16 count bits before the send decision, missed

@@ -152,7 +152,7 @@ record in `runs/` gives the detail.
 | Capture side with a third in hand | met for the lanes alone; not met with the FIFOs and packer | lanes alone: word clock 170.3 / 165.8 MHz against 160, edge clock 634.1 / 551.3 against 320, hold met (461990f); with FIFOs and packer: word clock 139.9 / 139.7 / 147.1 against 160 (3ac1406), packer SRAM clock 215.3 / 202.1 / 196.2 against 200 with the link check bits (abe7e59), LUT RAM read 3.93 to 4.12 ns against its 10.00 ns bound | 461990f, `make release`; 3ac1406 and abe7e59, `tb/capture/synth.sh`, `runs/unit-ooc/capture.md` |
 | SRAM clock domain at 150 MHz with a third in hand | not met (known issue 2) | with both capture packers and links and every clock at its target: SRAM clock 162.6 / 162.9 / 157.8 / 158.0 MHz against 200 on seeds 1 to 4, processing 141.1 to 157.7 against 133.3, capture 192.7 to 223.8 against 160, control 233.8 to 277.2 against 73.3; a5faaad, with the reset, carry, header and scrubber mends: SRAM 156.2 / 140.8 / 140.2 / 140.6; 5d6cb6c, before them: SRAM 158.7 / 143.1 / 155.6 / 152.8 (125.7 / 123.0 at 461990f) | 2d08077, `tb/sram/synth.sh 2 1 2 3 4`, `runs/unit-ooc/sram.md`; a5faaad and 5d6cb6c, `tb/sram/synth.sh`; 461990f, `make release` |
 | SRAM pins on I/O registers | met | every address, control and clock pin on its output register (`sram_adv_ld_n` tied) and every data pin with its output, tristate and input registers in its I/O logic on the SRAM clock, 95 registers in SIOLOGIC, on all four routed seeds | 461990f, `make release` (`make interface-budget` on each seed), `runs/release` |
-| Control clock at 55 MHz with a third in hand | met on four seeds for every clock of the unit; the control clock stays below its figure of 67830b3 on one seed of four (known issue 21) | control 83.8 / 77.1 / 78.7 / 75.8 MHz against 73.3 on seeds 1 to 4 (77.0 / 74.0 / 80.1 / 80.5 at a5faaad, 73.2 / 81.1 / 75.6 / 74.9 at 67830b3), processing 165.3 / 176.1 / 167.3 / 168.6 against 133.3 (155.4 / 130.1 / 161.5 / 143.3 at a5faaad, 159.1 / 158.1 / 141.6 / 149.5 at 67830b3), SRAM 245.9 to 332.4 against 200, capture 183.9 to 231.7 against 160, hold met; every copy cell inside its rectangle | 3c85daf, `tb/tmr/place.sh 1 2 3 4`, `runs/unit-ooc/control-single-copies.md`; a5faaad and 67830b3, the same |
+| Control clock at 55 MHz with a third in hand | met on four seeds for every clock of the unit, control and processing above their figures of 67830b3 (known issue 21) | control 87.0 / 82.4 / 84.6 / 85.2 MHz against 73.3 on seeds 1 to 4 (77.8 / 76.7 / 82.4 / 82.2 at 323342b, 73.2 / 81.1 / 75.6 / 74.9 at 67830b3), processing 175.6 / 163.1 / 185.5 / 177.5 against 133.3 (175.2 / 160.4 / 135.6 / 148.6 at 323342b, 159.1 / 158.1 / 141.6 / 149.5 at 67830b3), SRAM 234.2 to 263.4 against 200, capture 205.4 to 241.5 against 160, hold met; every copy cell inside its rectangle | 2c60bcb, `tb/tmr/place.sh 1 2 3 4`, `runs/unit-ooc/control-single-copies.md`; 323342b and 67830b3, the same |
 | Output word clock with a third in hand | met out of context | framer 164.8 / 165.9 MHz against 133 (155.6 / 169.4 at 461990f); the framer with the output FIFO's read side, word slice and gearbox 154.8 / 156.1 (149.3 / 146.2 at 461990f, with the flag toggle); the serializer's I/O cells need their pads and were not placed alone | ec540ec, `flow/ooc.sh output_framer 133 "1 2"`, `tb/output/synth.sh`; 461990f, `make release`, `runs/release` |
 | Three control copies kept apart through synthesis | met | three copies of 991 flip-flops, every voter fed by three drivers, 1,005 voted feedback bits a copy and 26 from the feed registers beside them (e5034a2: 953) | 3eefdbb, `tools/check_tmr_netlist.py` in `.ci/run`; e5034a2, `.ci/run` |
 | A single upset in the triplicated control leaves the outputs bit-identical | met at RTL for the copies, their synchronizers, feeder and library status; not for the control flip-flops still held once (known issue 20) | 3,106 upsets, every state, synchronizer, feed and reset-synchronizer flip-flop of each copy, outputs and host-readable registers compared every cycle; VOTER_REPAIRS counts the 3,033 outside the synchronizers; 60 further control upsets at the top level at 461990f, every line bit-identical | 6e422dd, `tb/tmr/run.sh`; 461990f, the upset campaign, `runs/upsets` |
@@ -330,18 +330,19 @@ These are open, each with its cause. A failing test stays in its testbench as a 
     three feed registers of the header byte and lane stamp sit together beside the
     feeder's multiplexers, not in their copies' regions, so an upset of two of them
     in one cycle is not masked.
-21. Out of context every clock of the control unit meets its target on seeds 1 to 4
-    at 3c85daf, but on seed 2 the control clock reaches 77.1 MHz against its 81.1 MHz
-    of 67830b3 (83.8 / 77.1 / 78.7 / 75.8 MHz against 73.3 on seeds 1 to 4, processing
-    165.3 / 176.1 / 167.3 / 168.6 against 133.3). The worst path there is the exit
-    test of `COLLECT` in a copy behind the accept voter, eight LUTs and 11.0 ns of
-    routing. Its best figure on seed 2 among the trees placed since the single copies
-    were triplicated is 84.5 MHz, at 4ca8196, where capture clock 0 missed 160 MHz on
-    the same seed. The control clock's worst paths run from a copy through the accept
-    voter into the header feed or that exit test, mostly routing, and small changes
-    elsewhere in the unit move them by several MHz
-    (`runs/unit-ooc/control-single-copies.md`). 55 MHz and 100 MHz are met with 38 %
-    and 65 % in hand. The whole design has not been placed and routed with the change.
+21. Out of context the control unit's figures move by several MHz with any change to
+    its netlist, because its worst paths are mostly routing through the voter band.
+    At 2c60bcb every clock meets its target on seeds 1 to 4, and the control and
+    processing clocks are above their figures of 67830b3, but seed 2's control clock
+    only just (82.4 against 81.1 MHz). The
+    merged tree of 323342b had fallen below that figure on seed 2 (76.7 MHz) and
+    below the processing figures of seeds 3 and 4 (135.6 and 148.6 against 141.6 and
+    149.5 MHz), the processing paths without a change in their RTL. The control
+    clock's worst paths run from a copy through the accept voter into the
+    earliest-stamp walk of `SEARCH`, the filing of a header or the start adder, seven
+    or eight LUTs behind the voter (`runs/unit-ooc/control-single-copies.md`). 55 MHz
+    and 100 MHz are met with 49 % and 63 % in hand. The whole design has not been
+    placed and routed with the change.
 22. The writer applies its decision a cycle after making it, so a dropped word's
     overflow mark is lost if a descriptor binds that channel's already ended
     provisional frame in the very next cycle (e4b6600). No testbench makes that case.

@@ -256,3 +256,122 @@ at e936c25. The four-state bench, which watches the schedule's settling flags an
 ready events in place of the removed fresh and fire flags, was built with Icarus but
 not run. The other top-level cases, the whole design's synthesis, place and route and
 netlist check, and the upset campaign were not run with these changes.
+
+## Start acceptance's deep cones, 2c60bcb
+
+Two mends were merged after 3c85daf. The register bank holds a library write until
+the SRAM side's issue toggle moves, and start acceptance keeps the whole log2 N byte.
+Together they add ten flip-flops to each copy (1,001) and one synchronizer. `bash
+tb/tmr/place.sh 1 2 3 4` on 323342b, the merged tree, gave the first row of the table
+below. Against 67830b3 the control clock fell short on seed 2 (76.7 against 81.1 MHz)
+and the processing clock on seeds 3 and 4 (135.6 against 141.6 and 148.6 against
+149.5 MHz).
+
+Every control path in the report ran from a copy through the accept voter and back
+into start acceptance, with seven or eight LUTs after the voter:
+
+```
+323342b seed 1  control.copies[2] phase[2] -> accept_voter -> best_mask[3] (8 LUTs): 2.02 ns logic, 10.84 ns routing
+323342b seed 2  control.copies[2] accepted.window[0] -> accept_voter -> accepted.header_invalid (8 LUTs): 2.02 ns logic, 11.02 ns routing
+323342b seed 3  control.copies[2] phase[1] -> accept_voter -> copies[0] best_mask[1] (8 LUTs): 2.02 ns logic, 10.13 ns routing
+323342b seed 4  control.copies[2] best_slot[0] -> accept_voter -> copies[0] accepted.header_invalid (7 LUTs): 1.84 ns logic, 10.32 ns routing
+```
+
+On seeds 1 and 3 this is the exit test of `COLLECT`, which built the whole next
+`header_valid` and then cleared the best slot's mask, count and candidate. On seeds 2
+and 4 it is the `W > N` compare of the window's high byte, taken from the slot
+multiplexer at byte 5 against `2^log2n + 1` bit by bit. The two processing paths that
+fell short did not change in RTL. On seed 3 it was a 5.41 ns route of the descriptor
+crossing's flush to a reset pin, and on seed 4 a 3.81 ns route from `timebase_ahead`
+into a due compare.
+
+To find the deep cones without placing, we synthesized one copy and counted the LUT
+levels behind the voted state and the feed voter's outputs, a carry chain counting as
+one level. The script is not in the repository. It found 41 endpoints at eight or
+nine levels. The changes, all in `start_accept.sv`, are these:
+
+- The exit test is written from its causes (a stamp clears a lane's header, a filing
+  sets one) and sets a registered flag, `collected`. The cycle after it finds the
+  members of slot 0, which was step 0 of `EVALUATE`, and moves to `EVALUATE` with
+  candidate 1. The phase reaches `EVALUATE` step 1 in the same cycle as before.
+- The best slot is cleared in every cycle of `WAIT_HEADER`, not at the exit.
+- Each candidate's member count is registered beside its mask.
+- The window is checked at byte 6 from the registered 13-bit field, with `W > N` as
+  `(W - 1) >> log2n != 0`. A saturated 8,191 is too long in any case, and the
+  descriptor is offered only after byte 9.
+- `DECIDE` counts the searched lanes rather than the agreeing ones, which are the
+  same whenever its verdict counts. A majority is then five lanes or more, or four
+  with not every lane eligible. The verdict is written in every `DECIDE` cycle,
+  because only the one that moves on to `COMMIT` is read.
+- `SEARCH` compares the stamp with both sides' earliest stamps side by side.
+
+In the synthesized copy the deepest cone then has seven levels, and each copy holds
+1,006 flip-flops, 1,372 LUT4 and 75 CCU2C (1,001, 1,400 and 60 before). Across the
+unit the placed design has 8,363 LUT cells and 5,616 flip-flops, where 323342b had
+8,417 and 5,601.
+
+Only the timing of the window check moved. The phase was kept in step by a flag that
+does step 0 of `EVALUATE`, so an equivalence proof by matched registers does not
+apply. Instead a Verilator testbench ran the new `start_accept` beside the one of
+323342b, each as a single copy fed back unvoted, from one random stream. The stream
+covered headers from three templates with windows around `2^log2n` and 6,600, stamps,
+epochs, lane and side changes, processing resets and ready strobes. Every cycle it
+compared the turn, stamp turn, header lanes, busy and seen flags and pending bits, and
+also the descriptor while it was offered. Over 2 million cycles on each of four seeds
+(about 2,800 commits a seed, 370 to 400 of them accepted, about 2,000 `COLLECT` exits with
+every lane in and 800 at the window's end) no output differed. It reported 757, 81,
+33 and 5,252 differences with four planted faults: a majority of four, `W - 2`, the
+limit 6,600 in place of 6,601, and a member count one short. The testbench is not in
+the repository.
+
+| Clock (target, MHz) | Tree | seed 1 | seed 2 | seed 3 | seed 4 |
+| --- | --- | --- | --- | --- | --- |
+| control (73.3) | 67830b3 | 73.2 | 81.1 | 75.6 | 74.9 |
+| | 323342b | 77.8 | **76.7** | 82.4 | 82.2 |
+| | 2c60bcb | 87.0 | 82.4 | 84.6 | 85.2 |
+| processing (133.3) | 67830b3 | 159.1 | 158.1 | 141.6 | 149.5 |
+| | 323342b | 175.2 | 160.4 | **135.6** | **148.6** |
+| | 2c60bcb | 175.6 | 163.1 | 185.5 | 177.5 |
+| SRAM (200) | 323342b | 240.9 | 243.7 | 280.6 | 276.5 |
+| | 2c60bcb | 234.2 | 249.6 | 263.4 | 241.0 |
+| capture 0 / 1 (160) | 323342b | 177.7 / 169.1 | 198.1 / 204.9 | 217.0 / 213.0 | 210.0 / 200.5 |
+| | 2c60bcb | 205.4 / 241.5 | 205.6 / 214.4 | 237.0 / 217.3 | 227.3 / 230.5 |
+
+Figures below those of 67830b3 are in bold, and the rows of 67830b3 are from the
+section above. Both trees were run as two jobs side by side, `OUT=... tb/tmr/place.sh 1
+2` and `... 3 4`, each with its own run without regions. Hold is met in every run,
+the netlist check passes with 1,006 flip-flops a copy, every copy cell is inside its
+rectangle on every seed, and both runs without regions fail the copy check with 24
+errors, as they must. The working tree just before 2c60bcb, which differed only in two
+comments, gave the same figures on all four seeds.
+
+At 2c60bcb every clock meets its target on every seed, and the control and processing
+clocks are above their figures of 67830b3. Seed 2's control clock has the smallest
+margin (82.4 against 81.1 MHz). The SRAM clock (234.2 to 263.4 MHz) stays below the
+281.4 to 317.1 MHz of 67830b3, as it did at 323342b, and capture clock 0 is below
+it on seed 1 (205.4 against 232.6 MHz). Both still have 17 % or more above their
+targets. The
+worst control paths still cross the voter band and return into copy 2, but now into
+other cones, with seven or eight LUTs:
+
+```
+2c60bcb seed 1  accept_voter counted[3] -> SEARCH walk -> left_start[13]: 11.50 ns, 1.65 ns logic
+2c60bcb seed 2  accept_voter counted[1] -> SEARCH walk -> found[1]: 12.14 ns, 1.84 ns logic
+2c60bcb seed 3  feed_voter header byte -> slot compare -> lane_slot[0]: 11.82 ns, 1.65 ns logic
+2c60bcb seed 4  accept_voter offset_valid -> SETTLE start adder -> start[5]: 11.74 ns, 2.44 ns logic
+```
+
+The processing clock's paths are again the schedule's firing loop and a stamp load,
+5.4 to 6.1 ns. The two routes that fell short at 323342b are gone, so that gain comes
+from the placement and not from a change in those paths.
+
+`tools/run_checks.py --only control tmr lint` passed on 2c60bcb. The top-level cases
+smoke, resets_control, header_log2n, header_log2n_16, header_window_above_n and
+header_window_max ran with `JOBS=2` through an uncommitted copy of `tb/top/run.sh`
+that has a mode for them. All 68 checks passed, among them the script's own check of
+a missing expected file, in 20 minutes of simulation. The `resets_control` departure
+offset is 950.3591 to 950.3744 us, spread 15.2 ns, as at 3c85daf, and the header
+cases flag their lines as before (0800 for log2 N of 10 and 16, 0801 for a window of
+3,000 above N of 2,048 and for 6,601). The four-state bench builds under Icarus with
+no new message but was not run. The other top-level cases, the whole design's
+synthesis, place and route and the upset campaign were not run with this change.
