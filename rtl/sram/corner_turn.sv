@@ -130,6 +130,26 @@ module corner_turn
     .destination_valid(interval_arrived), .destination_data(interval_held),
     .destination_ready(1'b1));
 
+  // The interval descriptor lands in registers beside the writer a cycle after its
+  // crossing gives it, so the crossing's valid, which is a compare of two toggles,
+  // does not fan out across the writer. The control side sees the acknowledge two
+  // control cycles later, long after the writer has taken the descriptor. The
+  // registers have no reset, so a descriptor taken in the cycle before an SRAM reset
+  // still reaches the writer's next half, which outlives that reset, as it did when
+  // the writer took it from the crossing.
+  logic        interval_landed, interval_landed_half;
+  logic [1:0]  interval_landed_number;
+  logic [12:0] interval_landed_window;
+
+  always_ff @(posedge sram_clock) begin
+    interval_landed <= interval_arrived;
+    if (interval_arrived) begin
+      interval_landed_number <= interval_held.pulse_count[1:0];
+      interval_landed_half   <= interval_held.half;
+      interval_landed_window <= interval_held.window;
+    end
+  end
+
   handshake #(.WIDTH($bits(interval_t))) stage_crossing (
     .source_clock(processing_clock), .source_reset(processing_reset),
     .source_valid(stage_valid), .source_data(stage_interval), .source_ready(stage_ready),
@@ -178,8 +198,8 @@ module corner_turn
   corner_write writer (
     .clock(sram_clock), .reset(sram_reset), .halves_restart,
     .side_valid, .side_word, .side_ready, .side_held,
-    .interval_valid(interval_arrived), .interval_number(interval_held.pulse_count[1:0]),
-    .interval_half(interval_held.half), .interval_window(interval_held.window),
+    .interval_valid(interval_landed), .interval_number(interval_landed_number),
+    .interval_half(interval_landed_half), .interval_window(interval_landed_window),
     .read_busy, .read_half, .read_interval,
     .read_start(stage_start), .read_start_half(stage_held.half),
     .read_start_interval(stage_held.pulse_count[1:0]),

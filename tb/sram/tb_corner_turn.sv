@@ -218,6 +218,15 @@ module tb_corner_turn;
       fail($sformatf("capture write %h into the half being read", dut.capture_offer_address));
     end
 
+  // every interval descriptor reaches the writer before the control side sees it taken
+  int descriptors_landed = 0;
+  always @(negedge sram_clock)
+    if (dut.interval_landed) begin
+      descriptors_landed++;
+      if (dut.interval_crossing.acknowledge_at_source == dut.interval_crossing.request)
+        fail("interval descriptor seen as taken before the writer took it");
+    end
+
   // Capture writes and lane reads together at most 70 % of any 1,500 cycles (10 us),
   // and the readers' credit never more than five words below zero
   localparam int BUS_WINDOW = 1500;
@@ -890,6 +899,9 @@ module tb_corner_turn;
     end
     $display("log2 N faults: wrap and header fault staged for log2 N bytes of 16, 27, 14 and 15");
 
+    $display("%0d interval descriptors taken by the writer before the control side saw them taken",
+             descriptors_landed);
+    if (descriptors_landed == 0) fail("no interval descriptor reached the writer");
     $display("bus peak %0d of %0d cycles, lowest credit %0d", bus_peak, BUS_WINDOW, credit_low);
     if (bus_peak > BUS_WINDOW * 7 / 10) fail($sformatf("capture and lanes took %0d of %0d cycles", bus_peak, BUS_WINDOW));
     if (credit_low < -80) fail($sformatf("the read credit fell to %0d", credit_low));
