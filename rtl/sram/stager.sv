@@ -106,6 +106,8 @@ module stager
   // multiplexer of registers.
   logic [19:0] replica_entry_address, weight_entry_address;
   logic signed [17:0] length_limit;
+  logic [13:0]        replica_span;
+  logic               replica_span_none;
 
   always_ff @(posedge clock)
     if (start) begin
@@ -116,6 +118,9 @@ module stager
       // 14-bit L, and the shift stays within the limit's 18 bits.
       length_limit <= 18'(18'd1 << (start_interval.log2n > 8'd15 ? 4'd15 : start_interval.log2n[3:0]))
                       + 18'sd1 - 18'(start_interval.window);
+      // replica words, N / 2, which the replica entry loads
+      replica_span      <= 14'd1 << (start_interval.log2n - 1'b1);
+      replica_span_none <= (14'd1 << (start_interval.log2n - 1'b1)) == '0;
     end
 
   // The index and stream parts of the want are flags registered from the next
@@ -214,25 +219,32 @@ module stager
   // correction. The weight count, clipped to the store's 4,096 words, is formed from
   // the same word into a register beside it, so the word count's adder follows no
   // compare.
-  logic        entry_valid, entry_double;
+  logic        entry_valid, entry_double, entry_replica, entry_weight_set;
   logic [63:0] entry_word;
   logic [13:0] entry_weights;
 
+  // Which entry the register holds is a flag of its own, so the descriptor's loads
+  // wait on no count compare. Only two entries are read, and the state leaves INDEX
+  // with the second.
   always_ff @(posedge clock or posedge reset)
     if (reset) begin
-      entry_valid   <= 1'b0;
-      entry_double  <= 1'b0;
-      entry_word    <= '0;
-      entry_weights <= '0;
+      entry_valid      <= 1'b0;
+      entry_double     <= 1'b0;
+      entry_replica    <= 1'b0;
+      entry_weight_set <= 1'b0;
+      entry_word       <= '0;
+      entry_weights    <= '0;
     end else begin
       /* verilator lint_off UNUSEDSIGNAL */
       `AUTOMATIC weight_entry_t weight_fields;
       /* verilator lint_on UNUSEDSIGNAL */
       weight_fields = weight_entry_t'(response_data);
-      entry_valid   <= response_valid && indexing;
-      entry_double  <= response_double;
-      entry_word    <= response_data;
-      entry_weights <= weight_fields.breakpoints > 12'd512 ? 14'd4096 : 14'({weight_fields.breakpoints, 3'd0});
+      entry_valid      <= response_valid && indexing;
+      entry_replica    <= response_valid && indexing && entries_seen == 2'd0 && !entry_valid;
+      entry_weight_set <= response_valid && indexing && (entries_seen != 2'd0 || entry_valid);
+      entry_double     <= response_double;
+      entry_word       <= response_data;
+      entry_weights    <= weight_fields.breakpoints > 12'd512 ? 14'd4096 : 14'({weight_fields.breakpoints, 3'd0});
     end
 
   // A start comes only while the stager is idle (busy holds it off).
@@ -240,7 +252,7 @@ module stager
     state_next = state;
     unique case (state)
       IDLE:    if (start) state_next = INDEX;
-      INDEX:   if (entry_valid && entries_seen != 2'd0) state_next = SETUP;
+      INDEX:   if (entry_weight_set) state_next = SETUP;
       SETUP:   state_next = STREAM;
       default: if (drain_done && !start) state_next = IDLE;
     endcase
@@ -266,8 +278,8 @@ module stager
       replica_wraps   <= 1'b0;
       weights_invalid <= 1'b0;
     end else begin
-      replica_checked <= indexing && entry_valid && entries_seen == 2'd0;
-      weights_checked <= indexing && entry_valid && entries_seen != 2'd0;
+      replica_checked <= entry_replica;
+      weights_checked <= entry_weight_set;
       replica_invalid <= 8'(replica_entry.log2n) != descriptor.log2n || replica_entry.length == '0;
       replica_wraps   <= $signed({4'd0, replica_entry.length}) > length_limit;
       // an absent set (0 breakpoints) or one too large for the store
@@ -333,25 +345,28 @@ module stager
         if (entry_valid) begin
           entries_seen <= entries_seen + 1'b1;
           if (entry_double) descriptor.flags[FLAG_SRAM_DOUBLE] <= 1'b1;
-          if (entries_seen == 2'd0) begin
-            descriptor.replica_address <= replica_entry.address;
-            descriptor.replica_length  <= replica_entry.length;
-            descriptor.norm_exponent   <= replica_entry.norm_exponent;
-            replica_words <= 14'd1 << (descriptor.log2n - 1'b1);
-            replica_none  <= (14'd1 << (descriptor.log2n - 1'b1)) == '0;
-          end else begin
-            descriptor.weight_address      <= weight_entry.address;
-            descriptor.weight_spacing_log2 <= weight_entry.spacing_log2;
-            weight_base <= weight_entry.address;
-            total_words    <= replica_words + entry_weights;
-            total_none     <= replica_none && entry_weights == '0;
-            weight_last    <= weight_entry.breakpoints - 12'd1;
-            weight_channel <= '0;
-            weight_index   <= '0;
-            stream_address <= replica_none ? weight_entry.address : descriptor.replica_address;
-            consume_odd    <= 1'b0;
-          end
         end
+      end
+
+      if (entry_replica) begin
+        descriptor.replica_address <= replica_entry.address;
+        descriptor.replica_length  <= replica_entry.length;
+        descriptor.norm_exponent   <= replica_entry.norm_exponent;
+        replica_words <= replica_span;
+        replica_none  <= replica_span_none;
+      end
+
+      if (entry_weight_set) begin
+        descriptor.weight_address      <= weight_entry.address;
+        descriptor.weight_spacing_log2 <= weight_entry.spacing_log2;
+        weight_base <= weight_entry.address;
+        total_words    <= replica_words + entry_weights;
+        total_none     <= replica_none && entry_weights == '0;
+        weight_last    <= weight_entry.breakpoints - 12'd1;
+        weight_channel <= '0;
+        weight_index   <= '0;
+        stream_address <= replica_none ? weight_entry.address : descriptor.replica_address;
+        consume_odd    <= 1'b0;
       end
 
       if ((replica_checked && replica_invalid) || (weights_checked && weights_invalid))
