@@ -73,23 +73,28 @@ module corner_read
   // interval being read
   logic [1:0]          interval;
   logic                half;
-  logic [12:0]         penultimate;   // W - 2, so the last sample is found without an adder
+  logic [12:0]         antepenultimate;  // W - 3, so the last sample is found without an adder
+  logic                single_sample_window, double_sample_window;
   logic [CHANNELS-1:0] live;
   logic [11:0]         words_needed, last_word;
 
   always_ff @(posedge clock or posedge reset)
     if (reset) begin
-      interval     <= '0;
-      half         <= 1'b0;
-      penultimate  <= '0;
-      words_needed <= '0;
-      last_word    <= '0;
+      interval             <= '0;
+      half                 <= 1'b0;
+      antepenultimate      <= 13'h1FFF;
+      single_sample_window <= 1'b0;
+      double_sample_window <= 1'b1;
+      words_needed         <= '0;
+      last_word            <= '0;
     end else if (start) begin
-      interval     <= start_interval;
-      half         <= start_half;
-      penultimate  <= start_window - 13'd2;
-      words_needed <= 12'((({2'b0, start_window, 1'b0} + 16'(start_window)) + 16'd7) >> 3);
-      last_word    <= 12'((({2'b0, start_window, 1'b0} + 16'(start_window)) + 16'd7) >> 3) - 12'd1;
+      interval             <= start_interval;
+      half                 <= start_half;
+      antepenultimate      <= start_window - 13'd3;
+      single_sample_window <= start_window == 13'd1;
+      double_sample_window <= start_window == 13'd2;
+      words_needed         <= 12'((({2'b0, start_window, 1'b0} + 16'(start_window)) + 16'd7) >> 3);
+      last_word            <= 12'((({2'b0, start_window, 1'b0} + 16'(start_window)) + 16'd7) >> 3) - 12'd1;
     end
 
   // per lane issue state
@@ -100,6 +105,7 @@ module corner_read
   logic [COUNT_BITS-1:0] fifo_count [LANES];
   logic [2:0]  lane_channel [LANES];
   logic [LANES-1:0] pass_end, room;
+  logic [LANES-1:0] live_here, live_following;  // live flags of the pass and the next
 
   // Every live channel has placed the interval's last sample, or is already on a later
   // one. The packer's queue and the writer's offers may still hold the last words then,
@@ -136,7 +142,7 @@ module corner_read
   // flags below follow it in time. The cut flags are registered like the answer
   // above, so a channel leaves the set a cycle after it is cut, and the answer that
   // it holds back is as late.
-  logic [CHANNELS-1:0] cut;
+  logic [CHANNELS-1:0] cut, live_update;
 
   always_ff @(posedge clock or posedge reset)
     if (reset) begin
@@ -151,18 +157,23 @@ module corner_read
             && ((ahead == 2'd0 && channel_done[channel]) || ahead == 2'd1 || ahead == 2'd2)));
       end
 
+  always_comb
+    if (start)                        live_update = start_live;
+    else if (!read_allowed && !allow) live_update = live & ~cut;
+    else                              live_update = live;
+
   always_ff @(posedge clock or posedge reset)
     if (reset) begin
       live       <= '0;
       frames_cut <= '0;
-    end else if (start) begin
-      live       <= start_live;
-      frames_cut <= '0;
-    end else if (!read_allowed && !allow) begin
-      live       <= live & ~cut;
-      for (int side = 0; side < 2; side++)
-        if ((live[side * SIDE_CHANNELS +: SIDE_CHANNELS] & cut[side * SIDE_CHANNELS +: SIDE_CHANNELS]) != '0)
-          frames_cut[side] <= 1'b1;
+    end else begin
+      live <= live_update;
+      if (start)
+        frames_cut <= '0;
+      else if (!read_allowed && !allow)
+        for (int side = 0; side < 2; side++)
+          if ((live[side * SIDE_CHANNELS +: SIDE_CHANNELS] & cut[side * SIDE_CHANNELS +: SIDE_CHANNELS]) != '0)
+            frames_cut[side] <= 1'b1;
     end
 
   assign captured = &channel_captured;
@@ -324,36 +335,58 @@ module corner_read
 
     // The unpacking keeps copies of the pass flags beside it, because the issue side's
     // own flags sit among the offers. The copies are inverted, so that synthesis does
-    // not merge them with the originals, and a third flag holds both, for the pop.
-    logic unpack_idle, unpack_dead, unpack_active, unpack_live, unpack_reading;
+    // not merge them with the originals.
+    logic unpack_idle, unpack_dead, unpack_active, unpack_live;
+
+    logic idle_update, dead_update, last_update, used_update, closing, word_ending;
+
+    always_comb begin
+      idle_update = unpack_idle;
+      dead_update = unpack_dead;
+      if (start) begin
+        idle_update = start_window == 0;
+        dead_update = !start_live[{1'(lane), 2'd0}];
+      end else if (pass_end[lane]) begin
+        dead_update = !live_following[lane];
+        if (pass[lane] == 2'd3) idle_update = 1'b1;
+      end else if (!read_allowed && !live_here[lane]) begin
+        dead_update = 1'b1;
+      end
+    end
 
     always_ff @(posedge clock or posedge reset)
       if (reset) begin
         unpack_idle    <= 1'b1;
         unpack_dead    <= 1'b1;
-        unpack_reading <= 1'b0;
+        closing        <= 1'b0;
+        word_ending    <= 1'b0;
       end else begin
-        `AUTOMATIC logic idle, dead;
-        idle = unpack_idle;
-        dead = unpack_dead;
-        if (start) begin
-          idle = start_window == 0;
-          dead = !start_live[{1'(lane), 2'd0}];
-        end else if (pass_end[lane]) begin
-          dead = !live[{1'(lane), pass[lane] + 2'd1}];
-          if (pass[lane] == 2'd3) idle = 1'b1;
-        end else if (!read_allowed && !live[{1'(lane), pass[lane]}]) begin
-          dead = 1'b1;
-        end
-        unpack_idle    <= idle;
-        unpack_dead    <= dead;
-        unpack_reading <= !idle && !dead;
+        unpack_idle    <= idle_update;
+        unpack_dead    <= dead_update;
+        closing        <= !idle_update && last_update;
+        word_ending    <= !idle_update && !dead_update && (used_update || last_update);
       end
 
     assign unpack_active = !unpack_idle;
     assign unpack_live   = !unpack_dead;
 
-    assign pass_end[lane] = unpack_active && push[lane] && push_ready[lane] && last_sample;
+    // An active unpacking at its last sample is a flag of its own (closing), and so
+    // is a live one at the last sample of a word (word_ending), so the pass end and
+    // the pop are one gate of registers. The lane's live flags of this pass and the
+    // next are registered from the next set and the next pass, because the pass end
+    // moves the pass and the set changes until the reads are allowed.
+    assign pass_end[lane] = closing && (unpack_dead || buffer_valid[lane]) && push_ready[lane];
+
+    always_ff @(posedge clock or posedge reset)
+      if (reset) begin
+        live_here[lane]      <= 1'b0;
+        live_following[lane] <= 1'b0;
+      end else begin
+        `AUTOMATIC logic [1:0] pass_update;
+        pass_update = start ? 2'd0 : pass_end[lane] ? pass[lane] + 2'd1 : pass[lane];
+        live_here[lane]      <= live_update[{1'(lane), pass_update}];
+        live_following[lane] <= live_update[{1'(lane), pass_update + 2'd1}];
+      end
 
     always_ff @(posedge clock or posedge reset)
       if (reset) begin
@@ -377,11 +410,11 @@ module corner_read
           end
           if (pass_end[lane]) begin
             pass[lane]       <= pass[lane] + 1'b1;
-            lane_live[lane]  <= live[{1'(lane), pass[lane] + 2'd1}];
+            lane_live[lane]  <= live_following[lane];
             next_word[lane]  <= '0;
             issue_done[lane] <= words_needed == 0;
             if (pass[lane] == 2'd3) active[lane] <= 1'b0;
-          end else if (!read_allowed && !live[{1'(lane), pass[lane]}]) begin
+          end else if (!read_allowed && !live_here[lane]) begin
             lane_live[lane]  <= 1'b0;
           end
         end
@@ -421,8 +454,28 @@ module corner_read
     assign push[lane] = unpack_active && (unpack_live ? buffer_valid[lane] : 1'b1);
     // first, last, parity, sample, by position because Icarus cannot read field names
     assign push_word[lane] = '{pushed == 0, last_sample, sample_parity, sample};
-    assign buffer_pop[lane] = unpack_reading && buffer_valid[lane] && push_ready[lane]
-                              && (word_used || last_sample);
+    assign buffer_pop[lane] = word_ending && buffer_valid[lane] && push_ready[lane];
+
+    // The compare of the count with W - 2 is a register too (at_penultimate), formed
+    // from the count before its step against W - 3.
+    logic at_penultimate;
+
+    always_comb begin
+      if (start)                               last_update = start_window == 13'd1;
+      else if (pass_end[lane])                 last_update = single_sample_window;
+      else if (push[lane] && push_ready[lane]) last_update = at_penultimate;
+      else                                     last_update = last_sample;
+      if (start || pass_end[lane])             used_update = 1'b0;
+      else if (push[lane] && push_ready[lane]) used_update = !word_used
+                                                   && 2'(slot + 1'b1) == (word_phase == 2'd0 ? 2'd1 : 2'd2);
+      else                                     used_update = word_used;
+    end
+
+    always_ff @(posedge clock or posedge reset)
+      if (reset)                               at_penultimate <= 1'b1;
+      else if (start)                          at_penultimate <= start_window == 13'd2;
+      else if (pass_end[lane])                 at_penultimate <= double_sample_window;
+      else if (push[lane] && push_ready[lane]) at_penultimate <= pushed == antepenultimate;
 
     always_ff @(posedge clock or posedge reset)
       if (reset) begin
@@ -435,17 +488,17 @@ module corner_read
         residual    <= '0;
       end else if (start || pass_end[lane]) begin
         pushed      <= '0;
-        last_sample <= start ? start_window == 13'd1 : penultimate == 13'h1FFF;
+        last_sample <= last_update;
         word_phase  <= '0;
         slot        <= '0;
         place       <= '0;
-        word_used   <= 1'b0;
+        word_used   <= used_update;
       end else if (push[lane] && push_ready[lane]) begin
         pushed      <= pushed + 1'b1;
-        last_sample <= pushed == penultimate;
+        last_sample <= last_update;
         if (word_used) begin
           slot       <= '0;
-          word_used  <= 1'b0;
+          word_used  <= used_update;
           word_phase <= (word_phase == 2'd2) ? 2'd0 : word_phase + 1'b1;
           // places 0, 2 and 5 open words 0, 1 and 2 of a group
           place      <= (word_phase == 2'd0) ? 3'd2 : (word_phase == 2'd1) ? 3'd5 : 3'd0;
@@ -454,7 +507,7 @@ module corner_read
         end else begin
           slot      <= slot + 1'b1;
           place     <= place + 1'b1;
-          word_used <= 2'(slot + 1'b1) == (word_phase == 2'd0 ? 2'd1 : 2'd2);
+          word_used <= used_update;
         end
       end
 

@@ -227,6 +227,26 @@ module tb_corner_turn;
         fail("interval descriptor seen as taken before the writer took it");
     end
 
+  // the readers' registered flags match what they stand for
+  `define READER_FLAGS(lane) \
+    if (dut.reader.reader[lane].closing !== (!dut.reader.reader[lane].unpack_idle \
+                                             && dut.reader.reader[lane].last_sample) \
+        || dut.reader.reader[lane].word_ending !== (!dut.reader.reader[lane].unpack_idle \
+               && !dut.reader.reader[lane].unpack_dead \
+               && (dut.reader.reader[lane].word_used || dut.reader.reader[lane].last_sample)) \
+        || dut.reader.reader[lane].at_penultimate !== (dut.reader.reader[lane].pushed \
+                                                       == 13'(dut.reader.antepenultimate + 13'd1))) \
+      fail($sformatf("lane %0d unpacking flags differ from their counts and flags", lane));
+  always @(negedge sram_clock)
+    if (!sram_reset) begin
+      `READER_FLAGS(0)
+      `READER_FLAGS(1)
+      for (int lane = 0; lane < LANES; lane++)
+        if (dut.reader.live_here[lane] !== dut.reader.live[{1'(lane), dut.reader.pass[lane]}]
+            || dut.reader.live_following[lane] !== dut.reader.live[{1'(lane), 2'(dut.reader.pass[lane] + 2'd1)}])
+          fail($sformatf("lane %0d live flags differ from the live set at its pass", lane));
+    end
+
   // Capture writes and lane reads together at most 70 % of any 1,500 cycles (10 us),
   // and the readers' credit never more than five words below zero
   localparam int BUS_WINDOW = 1500;
