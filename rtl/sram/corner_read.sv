@@ -281,23 +281,40 @@ module corner_read
   capture_word_t    push_word [LANES];
   logic [LANES-1:0] push_ready;
 
+  // parities of the parts of a group word that the eight sample places take
+  function automatic logic [14:0] word_parts(input logic [63:0] word);
+    return {^word[51:40], ^word[63:52], ^word[27:16], ^word[39:28], ^word[3:0],
+            ^word[15:4], ^word[43:32], ^word[55:44], ^word[19:8], ^word[31:20],
+            ^word[7:0], ^word[35:24], ^word[47:36], ^word[11:0], ^word[23:12]};
+  endfunction
+
   for (genvar lane = 0; lane < LANES; lane++) begin : reader
     // Words returned, LUT RAM, and a head register in front of the unpacking, so that
     // the LUT RAM read and the sample selection do not share a cycle. The buffer keeps
     // a flag of its own for a word stored, so the move waits on no count compare.
+    // Beside each word it stores the parities of the word's parts that the places
+    // below are made of, formed as the word arrives.
     logic [63:0] words [BUFFER_WORDS];
+    logic [14:0] part_parities [BUFFER_WORDS];
     logic [BUFFER_BITS-1:0] write_pointer, read_pointer;
     logic [BUFFER_BITS:0]   stored;
     logic                   filled, head_valid;
     logic [63:0]            head_word;
+    logic [14:0]            head_parities;
     wire accept = response_valid[lane];
     wire move   = filled && (!head_valid || buffer_pop[lane]);
 
     always_ff @(posedge clock)
-      if (accept) words[write_pointer] <= response_data;
+      if (accept) begin
+        words[write_pointer]         <= response_data;
+        part_parities[write_pointer] <= word_parts(response_data);
+      end
 
     always_ff @(posedge clock)
-      if (move) head_word <= words[read_pointer];
+      if (move) begin
+        head_word     <= words[read_pointer];
+        head_parities <= part_parities[read_pointer];
+      end
 
     assign buffer_valid[lane] = head_valid;
     assign buffer_word[lane]  = head_word;
@@ -423,15 +440,17 @@ module corner_read
       end
 
     // Unpack the group words, two samples from word 0 and three from words 1 and 2.
-    // The parity of every place is formed beside its sample and selected with it, so
-    // that no XOR follows the selection. The place and the flag for the last sample
-    // of a word are registers beside the slot count.
+    // The parity of every place is put together from the stored parities of its parts
+    // and selected with its sample, so no XOR tree lies between the head word and
+    // the output register. The place and the flag for the last sample of a word are
+    // registers beside the slot count.
     logic [23:0] places [8];
     logic [1:0]  place_parity [8];
     logic [2:0]  place;
     iq12_t       sample;
     logic [1:0]  sample_parity;
     logic        word_used;
+    logic [2:0]  residual_parities;  // bits 15:12, 11:0 and 7:0 of the residual
 
     assign places[0] = buffer_word[lane][23:0];
     assign places[1] = buffer_word[lane][47:24];
@@ -442,9 +461,14 @@ module corner_read
     assign places[6] = buffer_word[lane][39:16];
     assign places[7] = buffer_word[lane][63:40];
 
-    always_comb
-      for (int index = 0; index < 8; index++)
-        place_parity[index] = {^places[index][23:12], ^places[index][11:0]};
+    assign place_parity[0] = {head_parities[0], head_parities[1]};
+    assign place_parity[1] = {head_parities[2], head_parities[3]};
+    assign place_parity[2] = {head_parities[4] ^ residual_parities[2], residual_parities[1]};
+    assign place_parity[3] = {head_parities[5], head_parities[6]};
+    assign place_parity[4] = {head_parities[7], head_parities[8]};
+    assign place_parity[5] = {head_parities[9], head_parities[10] ^ residual_parities[0]};
+    assign place_parity[6] = {head_parities[11], head_parities[12]};
+    assign place_parity[7] = {head_parities[13], head_parities[14]};
 
     always_comb begin
       sample        = unpack_live ? places[place] : '0;
@@ -486,6 +510,7 @@ module corner_read
         place       <= '0;
         word_used   <= 1'b0;
         residual    <= '0;
+        residual_parities <= '0;
       end else if (start || pass_end[lane]) begin
         pushed      <= '0;
         last_sample <= last_update;
@@ -504,6 +529,9 @@ module corner_read
           place      <= (word_phase == 2'd0) ? 3'd2 : (word_phase == 2'd1) ? 3'd5 : 3'd0;
           residual   <= (word_phase == 2'd0) ? buffer_word[lane][63:48]
                                              : {8'd0, buffer_word[lane][63:56]};
+          residual_parities <= (word_phase == 2'd0)
+              ? {^buffer_word[lane][63:60], ^buffer_word[lane][59:48], ^buffer_word[lane][55:48]}
+              : {1'b0, ^buffer_word[lane][63:56], ^buffer_word[lane][63:56]};
         end else begin
           slot      <= slot + 1'b1;
           place     <= place + 1'b1;

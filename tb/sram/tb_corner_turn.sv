@@ -236,7 +236,10 @@ module tb_corner_turn;
                && (dut.reader.reader[lane].word_used || dut.reader.reader[lane].last_sample)) \
         || dut.reader.reader[lane].at_penultimate !== (dut.reader.reader[lane].pushed \
                                                        == 13'(dut.reader.antepenultimate + 13'd1))) \
-      fail($sformatf("lane %0d unpacking flags differ from their counts and flags", lane));
+      fail($sformatf("lane %0d unpacking flags differ from their counts and flags", lane)); \
+    if (dut.reader.reader[lane].sample_parity \
+        !== {^(24'(dut.reader.reader[lane].sample) >> 12), ^(24'(dut.reader.reader[lane].sample) & 24'hFFF)}) \
+      fail($sformatf("lane %0d sample parity differs from its sample", lane));
   always @(negedge sram_clock)
     if (!sram_reset) begin
       `READER_FLAGS(0)
