@@ -198,7 +198,8 @@ module corner_turn
   corner_write writer (
     .clock(sram_clock), .reset(sram_reset), .halves_restart,
     .side_valid, .side_word, .side_ready, .side_held,
-    .interval_valid(interval_landed), .interval_number(interval_landed_number),
+    .interval_arriving(interval_arrived), .interval_valid(interval_landed),
+    .interval_number(interval_landed_number),
     .interval_half(interval_landed_half), .interval_window(interval_landed_window),
     .read_busy, .read_half, .read_interval,
     .read_start(stage_start), .read_start_half(stage_held.half),

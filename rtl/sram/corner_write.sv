@@ -35,6 +35,7 @@ module corner_write
   output logic [1:0]                 side_ready,
   input  logic [1:0]                 side_held,
 
+  input  logic                       interval_arriving,
   input  logic                       interval_valid,
   input  logic [1:0]                 interval_number,
   input  logic                       interval_half,
@@ -205,9 +206,10 @@ module corner_write
     // that state behind those registers, so a side decides no word in the cycle after
     // any of them (settling). Nor does it decide in a cycle with a descriptor or a
     // stale frame, whose changes the delayed decision would otherwise follow instead
-    // of precede.
+    // of precede. Both are known a cycle ahead, the descriptor from its crossing and
+    // the stale frame from its timer, so they join considered in one flag (clear).
     logic        chosen_opens, chosen_awaiting, chosen_unknown, chosen_provisional;
-    logic        chosen_half, chosen_writable, chosen_misplaced, considered, settling, ending_next;
+    logic        chosen_half, chosen_writable, chosen_misplaced, considered, settling, clear;
     logic [1:0]  chosen_interval;
     logic        current, look_held;
     logic [12:0] age;
@@ -241,9 +243,9 @@ module corner_write
 
     always_ff @(posedge clock or posedge reset)
       if (reset) begin
-        considered  <= 1'b0;
-        settling    <= 1'b1;
-        ending_next <= 1'b0;
+        considered <= 1'b0;
+        settling   <= 1'b1;
+        clear      <= 1'b0;
       end else begin
         `AUTOMATIC logic ending, ending_soon;
         ending      = 1'b0;
@@ -252,9 +254,9 @@ module corner_write
           if (pending[index] && stale[index] == STALE_LAST) ending = 1'b1;
           if (pending[index] && stale_step(stale[index]) == STALE_LAST) ending_soon = 1'b1;
         end
-        considered  <= look_valid && !decide;
-        settling    <= interval_valid || side_held[side] || (halves_restart && !restarting) || ending;
-        ending_next <= ending_soon;
+        considered <= look_valid && !decide;
+        settling   <= interval_valid || side_held[side] || (halves_restart && !restarting) || ending;
+        clear      <= look_valid && !decide && !interval_arriving && !ending_soon;
       end
 
     assign lane = look.lane;
@@ -269,7 +271,7 @@ module corner_write
       target_interval = chosen_interval;
       word_writes     = !side_held[side] && chosen_writable && !word_expired && !look_error;
       blocked         = half_busy[word_half] && (provisional || reading_interval != target_interval);
-      decide          = considered && !interval_valid && !ending_next && (side_held[side] || !settling)
+      decide          = clear && (side_held[side] || !settling)
                         && !(word_writes && (blocked || unknown || decided_valid[side]));
       store           = decide && word_writes;
     end

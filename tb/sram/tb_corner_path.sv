@@ -30,7 +30,7 @@ module tb_corner_path;
     .clock(clock), .reset(reset), .side_valid, .side_word, .side_ready, .side_held);
 
   // writer
-  logic interval_valid = 0, interval_half = 0;
+  logic interval_arriving = 0, interval_valid = 0, interval_half = 0;
   logic [1:0] interval_number = '0;
   logic [12:0] interval_window = '0;
   logic read_busy, read_half;
@@ -122,6 +122,18 @@ module tb_corner_path;
             fail($sformatf("channel %0d opened a frame as its last frame's place was flagged", side * 4 + lane));
         end
       end
+  end
+
+  // A side never decides a considered word in the cycle of a descriptor, which it is
+  // told of a cycle ahead
+  int descriptor_waits = 0;
+
+  for (genvar side = 0; side < 2; side++) begin : descriptor_timing
+    always @(posedge clock) begin
+      if (writer.sides[side].considered && interval_valid) descriptor_waits++;
+      if (writer.sides[side].clear && (!writer.sides[side].considered || interval_valid))
+        fail($sformatf("side %0d clear to decide in a descriptor's cycle or without a considered word", side));
+    end
   end
 
   function automatic iq12_t sample_value(input int channel, input int index, input int pulse);
@@ -231,8 +243,12 @@ module tb_corner_path;
     end
   end
 
+  // the writer is told of a descriptor a cycle before it comes, as its crossing does
   task automatic send_descriptor(input int pulse, input int half, input int window);
     @(negedge clock);
+    interval_arriving = 1;
+    @(negedge clock);
+    interval_arriving = 0;
     interval_valid = 1;
     interval_number = 2'(pulse);
     interval_half = 1'(half);
@@ -403,6 +419,8 @@ module tb_corner_path;
     if (|channel_overflow || |previous_overflow) fail("the frames after two missed frames were flagged");
     $display("place checks: %0d after a descriptor, %0d flagged", place_checks, place_flags);
     if (place_checks == 0 || place_flags == 0) fail("no frame had its place checked and flagged after its descriptor");
+    $display("descriptor waits: %0d considered words met a descriptor", descriptor_waits);
+    if (descriptor_waits == 0) fail("no considered word met a descriptor");
     if (errors == 0) $display("PASS tb_corner_path");
     else             $display("FAIL tb_corner_path: %0d errors", errors);
     $finish;
