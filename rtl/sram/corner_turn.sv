@@ -131,12 +131,13 @@ module corner_turn
     .destination_ready(1'b1));
 
   // The interval descriptor lands in registers beside the writer a cycle after its
-  // crossing gives it, so the crossing's valid, which is a compare of two toggles,
-  // does not fan out across the writer. The control side sees the acknowledge two
-  // control cycles later, long after the writer has taken the descriptor. The
-  // registers have no reset, so a descriptor taken in the cycle before an SRAM reset
-  // still reaches the writer's next half, which outlives that reset, as it did when
-  // the writer took it from the crossing.
+  // crossing gives it, so the crossing's valid, a compare of two toggles, reaches
+  // registers alone: these and the writer's decision gate, which learns of the
+  // descriptor a cycle ahead. The control side sees the acknowledge two control
+  // cycles later, long after the writer has taken the descriptor. The registers have
+  // no reset, so a descriptor taken in the cycle before an SRAM reset still reaches
+  // the writer's next half, which outlives that reset, as it did when the writer
+  // took it from the crossing.
   logic        interval_landed, interval_landed_half;
   logic [1:0]  interval_landed_number;
   logic [12:0] interval_landed_window;
