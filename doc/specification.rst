@@ -3232,6 +3232,15 @@ Stage start                     1 SRAM cycle        The start of staging and rea
                                                     registered before it reaches the stager, the
                                                     readers and their FIFOs. The descriptor is
                                                     held in its crossing much longer.
+Interval descriptor             1 SRAM cycle        The interval descriptor and its valid pass a
+                                                    register of the SRAM domain before they reach
+                                                    the writer, so the writer takes each
+                                                    descriptor a cycle later, every field at
+                                                    once. The control side sees the acknowledge
+                                                    two control cycles after it toggles, when the
+                                                    writer already holds the descriptor. The
+                                                    crossing's valid tells the writer of it a
+                                                    cycle ahead, for its decision gate.
 Read report flags               2 SRAM cycles       The capture flags of the interval being read
                                                     are registered per channel and again before
                                                     they are kept, and the report takes them two
@@ -3264,7 +3273,7 @@ Writer decision                 1 SRAM cycle a      The channel's state, the wor
                                                     must follow the decision as they did when it
                                                     was applied at once. A side takes one word in
                                                     three cycles instead of two, and the corner
-                                                    path testbench measures 18 to 28 cycles from
+                                                    path testbench measures 19 to 29 cycles from
                                                     a last sample's FIFO write to its word's
                                                     request, against 17 to 25. A side in reset
                                                     drops its words without the settling wait.

@@ -150,7 +150,7 @@ record in `runs/` gives the detail.
 | Compression lanes out of context, a third above 100 MHz | met on one seed of two with the check copies (known issue 3) | 136.3 / 131.1 MHz against 133 on seeds 1 and 2, hold met (461990f: 133.5 / 141.5) | 540210e, `flow/ooc.sh compression_lane 133`, `runs/unit-ooc/lanes.md`; 461990f, `make release` |
 | Beam unit out of context | met on two seeds | processing 147.8 / 154.1 MHz against 133.3, SRAM clock 206.1 / 235.3 against 200, output word 221.8 / 237.8 against 133.3, hold met | 461990f, `make release` (`flow/ooc.sh beam_unit` with `tb/beam/clocks.py`), `runs/release` |
 | Capture side with a third in hand | met for the lanes alone; not met with the FIFOs and packer | lanes alone: word clock 170.3 / 165.8 MHz against 160, edge clock 634.1 / 551.3 against 320, hold met (461990f); with FIFOs and packer: word clock 139.9 / 139.7 / 147.1 against 160 (3ac1406), packer SRAM clock 215.3 / 202.1 / 196.2 against 200 with the link check bits (abe7e59), LUT RAM read 3.93 to 4.12 ns against its 10.00 ns bound | 461990f, `make release`; 3ac1406 and abe7e59, `tb/capture/synth.sh`, `runs/unit-ooc/capture.md` |
-| SRAM clock domain at 150 MHz with a third in hand | not met (known issue 2) | with both capture packers and links and every clock at its target: SRAM clock 162.6 / 162.9 / 157.8 / 158.0 MHz against 200 on seeds 1 to 4, processing 141.1 to 157.7 against 133.3, capture 192.7 to 223.8 against 160, control 233.8 to 277.2 against 73.3; a5faaad, with the reset, carry, header and scrubber mends: SRAM 156.2 / 140.8 / 140.2 / 140.6; 5d6cb6c, before them: SRAM 158.7 / 143.1 / 155.6 / 152.8 (125.7 / 123.0 at 461990f) | 2d08077, `tb/sram/synth.sh 2 1 2 3 4`, `runs/unit-ooc/sram.md`; a5faaad and 5d6cb6c, `tb/sram/synth.sh`; 461990f, `make release` |
+| SRAM clock domain at 150 MHz with a third in hand | not met (known issue 2) | with both capture packers and links and every clock at its target: SRAM clock 164.0 / 171.6 / 166.6 / 162.3 MHz against 200 on seeds 1 to 4, processing 145.2 to 157.4 against 133.3, capture 194.9 to 221.5 against 160, control 176.6 to 231.2 against 73.3; 323342b, with the library write accounting and the whole log2 N byte: SRAM 160.6 / 152.4 / 153.2 / 146.3; 5d6cb6c, before the reset, carry, header and scrubber mends: SRAM 158.7 / 143.1 / 155.6 / 152.8 (125.7 / 123.0 at 461990f) | 6482af6, `tb/sram/synth.sh 2 1 2 3 4`, `runs/unit-ooc/sram.md`; 323342b and 5d6cb6c, `tb/sram/synth.sh`; 461990f, `make release` |
 | SRAM pins on I/O registers | met | every address, control and clock pin on its output register (`sram_adv_ld_n` tied) and every data pin with its output, tristate and input registers in its I/O logic on the SRAM clock, 95 registers in SIOLOGIC, on all four routed seeds | 461990f, `make release` (`make interface-budget` on each seed), `runs/release` |
 | Control clock at 55 MHz with a third in hand | met on four seeds for every clock of the unit; the control clock stays below its figure of 67830b3 on one seed of four (known issue 21) | control 83.8 / 77.1 / 78.7 / 75.8 MHz against 73.3 on seeds 1 to 4 (77.0 / 74.0 / 80.1 / 80.5 at a5faaad, 73.2 / 81.1 / 75.6 / 74.9 at 67830b3), processing 165.3 / 176.1 / 167.3 / 168.6 against 133.3 (155.4 / 130.1 / 161.5 / 143.3 at a5faaad, 159.1 / 158.1 / 141.6 / 149.5 at 67830b3), SRAM 245.9 to 332.4 against 200, capture 183.9 to 231.7 against 160, hold met; every copy cell inside its rectangle | 3c85daf, `tb/tmr/place.sh 1 2 3 4`, `runs/unit-ooc/control-single-copies.md`; a5faaad and 67830b3, the same |
 | Output word clock with a third in hand | met out of context | framer 164.8 / 165.9 MHz against 133 (155.6 / 169.4 at 461990f); the framer with the output FIFO's read side, word slice and gearbox 154.8 / 156.1 (149.3 / 146.2 at 461990f, with the flag toggle); the serializer's I/O cells need their pads and were not placed alone | ec540ec, `flow/ooc.sh output_framer 133 "1 2"`, `tb/output/synth.sh`; 461990f, `make release`, `runs/release` |
@@ -203,18 +203,18 @@ These are open, each with its cause. A failing test stays in its testbench as a 
    datapath region at 105 % of its LUT and flip-flop sites (`runs/whole-design`,
    "Release place and route without --timing-allow-fail"). With a reference pin for
    each PLL (1323a09), only seed 3 of four routed (`runs/clock`).
-2. The SRAM domain reaches 162.6 / 162.9 / 157.8 / 158.0 MHz out of context against
+2. The SRAM domain reaches 164.0 / 171.6 / 166.6 / 162.3 MHz out of context against
    200 MHz on seeds 1 to 4, with both capture sides' packers and links and both
-   capture clocks at their 160 MHz (2d08077, `tb/sram/synth.sh 2 1 2 3 4`; 158.7 /
+   capture clocks at their 160 MHz (6482af6, `tb/sram/synth.sh 2 1 2 3 4`; 158.7 /
    143.1 / 155.6 / 152.8 at 5d6cb6c before the reset, carry, header and scrubber
-   mends, 156.2 / 140.8 / 140.2 / 140.6 at a5faaad with them). Every seed meets the
-   SRAM clock's own 150 MHz and its figure before the mends, but the unit misses its
-   third in hand on every seed. What limits it: the writer's output register, which
-   chooses between the two sides' decided words across 37 tiles, the intake's ready
-   into each side's link across 44 tiles, the writer's decision from its chosen
-   parts, the stager's weight index compare with its last breakpoint, and the
-   readers' sample selection, all but the weight index with 73 to 86 % of their
-   delay in routes. The seed-to-seed spread of placement alone is up to 28 MHz
+   mends, 160.6 / 152.4 / 153.2 / 146.3 at 323342b with them, the library write
+   accounting and the whole log2 N byte). Every seed meets the SRAM clock's own
+   150 MHz and its figure before the mends, but the unit misses its third in hand
+   on every seed. What limits it: the capture packers' FIFO read reset and their
+   take from the link across 37 to 51 tiles (seeds 1 and 4), the replica store's
+   staging write into its block RAMs across 76 tiles, the writer's decision from
+   its chosen parts and the readers' pass end, with 73 to 85 % of their delay in
+   routes. The seed-to-seed spread of placement alone is up to 28 MHz
    (`runs/unit-ooc/sram.md`).
 3. Out of context the beam unit, the capture sides' SRAM clock and the output word
    clock meet their targets with a third in hand on two seeds, but the compression

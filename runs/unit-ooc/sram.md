@@ -1,5 +1,150 @@
 # SRAM domain out of context
 
+## Descriptor landing, stager entry flags and reader flags on the integrated tree
+
+The integrated tree (323342b) brought two mends into the domain after the section
+below: the corner turn gates the control side of the host and interval crossings
+with a synchronizer of `sram_down` and the arbiter toggles `host_writes_issued` on
+each host write, and the interval descriptor carries the whole log2 N byte, which
+the stager clamps at 15 for its length limit. On that tree
+`BUILD=... bash tb/sram/synth.sh 2 1 2 3 4` gave 160.6 / 152.4 / 153.2 / 146.3 MHz
+on seeds 1 to 4, with every other clock met, below the figures before the reset,
+carry, header and scrubber mends on seeds 3 and 4. Every run below is that command,
+four seeds side by side, with yosys 0.69+post and nextpnr-ecp5 0.11.1, on a
+machine shared with other runs. We followed the worst path of each seed back to its
+source lines in the routed netlists.
+
+```
+seed 4  interval_crossing.acknowledge -> writer decision -> channel enables  264 failing  -1.833 ns  82% routing
+        acknowledge (2.573 ns, 48 tiles) rtl/common/handshake.sv:74
+seed 2  stager descriptor.log2n -> subtract, shift -> replica_none            43 failing  -1.563 ns  79% routing
+seed 3  stager state -> descriptor's entry loads (2.552 ns, 48 tiles)          37 failing  -1.528 ns  82% routing
+seed 1  reader unpacking flags -> pass end -> next pass's live flag -> flags   94 failing  -1.226 ns  78% routing
+```
+
+The interval crossing's valid is a compare of its two toggles, and the writer
+used it in its decision and in the binding of every lane's provisional frame, so
+the acknowledge flip-flop fanned out across the writer. With the whole log2 N byte the stager formed the replica's word count
+(`14'd1 << (log2n - 1)`) and its zero flag at the replica entry through an 8-bit
+subtract and shift. The descriptor's entry loads waited on the compare of the
+entries seen, and the readers' pass end ANDed five flags and then looked up the
+next pass's live flag, with the pop, the buffer's move and the last-sample compare
+behind it.
+
+The fixes, one commit each:
+
+* The interval descriptor and its valid pass a register of the SRAM domain beside
+  the writer (8fea4c5). The writer takes each descriptor a cycle later, every field
+  at once. The control side sees the acknowledge two control cycles after it
+  toggles, so the writer always holds the descriptor before the control side can
+  count it taken or offer the next, which `tb_corner_turn` checks on each of its 31
+  descriptors. The registers have no reset, so a descriptor taken in the cycle
+  before an SRAM reset still reaches the writer's next half, which outlives the
+  reset, as it did before. No other behaviour of the writer depends on the cycle in
+  which a descriptor arrives, since the crossing's own latency already varies by a
+  cycle with the phase of the two clocks.
+* The stager forms the replica's word count and its zero flag from the start
+  descriptor, beside the length limit, and its entry register carries a flag for
+  the replica entry and one for the weight entry (494dbe9). Only two entries are
+  read and the state leaves INDEX with the second, so the flags mark exactly the
+  cycles that the compare did, and nothing moves by a cycle.
+* The readers keep an active unpacking at its last sample (`closing`), a live one
+  at the last sample of a word (`word_ending`), the count's compare with W - 2
+  (`at_penultimate`, formed against W - 3 before the step) and each lane's live
+  flags of its pass and the next as registers formed from their next values
+  (453ac47). The pass end and the pop are then one gate of registers.
+  `tb_corner_turn` checks in every cycle that each flag equals what it replaced.
+* The readers' word buffers store the parities of the fifteen parts of a word that
+  the eight sample places are made of, and the residual keeps those of its parts,
+  so a sample's parity is a stored bit or the XOR of two (ad9c417).
+  `tb_corner_turn` checks in every cycle that each sample's parity is its own.
+* With the descriptor landing a cycle late, the writer is told of it a cycle ahead
+  and folds it, the stale timer's next step and the considered flag into one
+  decision gate (`clear`, 6482af6), which stands for exactly those three.
+  `tb_corner_path` tells the writer of each descriptor a cycle ahead, as the
+  crossing does, and checks that a side is never clear in a descriptor's cycle (7
+  considered words met a descriptor in its run).
+
+The only added cycle is the descriptor's, which the specification's "Corner turn
+pipeline" lists. Because `tb_corner_path` now sends its descriptors a cycle later,
+it measures 19 to 29 SRAM cycles from a last sample's FIFO write to its word's
+request, against 19 to 28 on 323342b.
+
+| Tree | seed 1 | seed 2 | seed 3 | seed 4 | LUT4 / FF |
+| --- | --- | --- | --- | --- | --- |
+| 5d6cb6c, before the reset, carry, header and scrubber mends | 158.7 | 143.1 | 155.6 | 152.8 | 7,974 / 8,421 |
+| 2d08077, the last round on its own tree | 162.6 | 162.9 | 157.8 | 158.0 | 7,968 / 8,566 |
+| 323342b, integrated | 160.6 | 152.4 | 153.2 | 146.3 | 7,957 / 8,589 |
+| descriptor landing, stager span and entry flags (the RTL of 494dbe9) | 153.2 | 168.0 | 166.8 | 157.9 | 7,912 / 8,623 |
+| the same with the readers' pass-end and live flags alone, not kept | 156.7 | 151.6 | 153.9 | 161.2 | 7,953 / 8,629 |
+| with the pop and the last-sample compare as well (453ac47 before its live set was written as one assignment) | 163.1 | 174.3 | 164.0 | 169.8 | 7,897 / 8,633 |
+| 6482af6, with the stored part parities and the decision gate | 164.0 | 171.6 | 166.6 | 162.3 | 7,882 / 8,669 |
+
+The figures are SRAM clock MHz against 200. The 6482af6 row ran on a working tree
+whose `rtl/` and harness were byte for byte those of 6482af6, and again on 6482af6
+itself, from `git archive`, with the same figures on every clock and seed. The
+first two of our
+rows differ by one change to the readers and moved by -16.4 and -12.9 MHz on seeds
+2 and 3, and the last two by two more changes and -7.5 MHz on seed 4, within the
+spread that placement alone gives this unit. The 6482af6 run has 387 CCU2C, 422
+TRELLIS_DPR16X4 (8 more for the stored parities) and 26 DP16KD.
+
+At 6482af6 every seed is above its figure before the mends and above the last
+round's on its own tree, and every other clock meets its target on every seed:
+
+| Clock (target, MHz) | seed 1 | seed 2 | seed 3 | seed 4 |
+| --- | --- | --- | --- | --- |
+| SRAM (200) | 164.0 FAIL | 171.6 FAIL | 166.6 FAIL | 162.3 FAIL |
+| processing (133.3) | 154.3 | 145.2 | 149.7 | 157.4 |
+| capture 0 (160) | 221.5 | 200.3 | 200.4 | 213.4 |
+| capture 1 (160) | 215.0 | 211.2 | 201.9 | 194.9 |
+| control (73.3) | 216.3 | 214.6 | 231.2 | 176.6 |
+
+The worst slack went from -1.226 / -1.563 / -1.528 / -1.833 ns on 323342b to
+-1.098 / -0.828 / -1.002 / -1.161 ns, and the failing endpoints from 283 / 331 /
+463 / 933 of 16,844 to 215 / 120 / 77 / 658 of 17,193. What limits each seed now:
+
+```
+seed 1: sides          sides          114  -1.098 ns  80%  packer FIFO read reset sync -> packer held (LSR), 2.686 ns over 51 tiles
+seed 1: corner.writer  corner.writer   33  -1.013 ns  77%  chosen parts -> decision
+seed 2: replica        replica         22  -0.828 ns  85%  staging write into the block RAMs' WEA, 3.433 ns over 76 tiles
+seed 3: corner.reader  corner.reader   18  -1.002 ns  73%  skid register -> pass end -> next pass -> live flags
+seed 4: sides          sides          185  -1.161 ns  82%  link slice valid -> packer take -> queue tail (CE), 2.297 ns over 37 tiles
+```
+
+Two seeds now end in the capture packers and links, which this change does not
+touch. The writer's decision from its chosen parts, the replica store's staging
+write and the readers' pass end are next, each with 73 to 85 % of its delay in
+routes.
+
+### Tests
+
+On 6482af6, from `git archive`, `bash tb/sram/run.sh --mutants` ran on two copies
+of the tree, each with half of the planted faults. Both passed every bench, and
+all 50 planted faults were caught. `tools/run_checks.py --only sram lint` passed
+on the worktree at 748b1a8, whose RTL differs from 6482af6 in one comment. The
+top-level cases carry_side_cut, carry_empty_window, carry_held_reader,
+header_absent_replica, header_log2n_16, capture_resets_sram, resets_sram,
+reference_stops and smoke ran on 6482af6 in one build of a copy of
+`tb/top/run.sh` with a scratch mode that names them. The run ended `138 passed, 0
+failed`, every departure between 950.3538 and 950.3778 us, as before.
+
+Each new testbench check was seen to fail once on a scratch copy of the RTL: the
+descriptor check on a writer that sees the descriptor eight cycles late, the
+unpacking flag check on a `word_ending` formed from the old last sample, the live
+flag check on a next-pass flag formed from the old pass, the parity check on a
+place 5 that leaves out the residual, and the gate check (`tb_corner_path`) on a
+gate that ignores the descriptor. The same gate check in `tb_corner_turn` passed on
+that last copy, because no word of that bench meets a descriptor, so the check is
+in `tb_corner_path` alone.
+
+### What failed or was not run
+
+The SRAM clock misses 200 MHz on every seed, so the script fails. Hold is not
+reported by this flow. The whole design was not placed and routed, the other
+top-level cases and modes (`short`, `long`, `full`, the four-state run) were not
+run, and neither were the Murphi models, whose rules the change does not touch.
+
 ## Cones of the reset, carry, header and scrubber mends cut again
 
 The mends of a5faaad had slowed the SRAM clock from 158.7 / 143.1 / 155.6 / 152.8 MHz
