@@ -127,7 +127,9 @@ top-level cases carry_side_cut, carry_empty_window, carry_held_reader,
 header_absent_replica, header_log2n_16, capture_resets_sram, resets_sram,
 reference_stops and smoke ran on 6482af6 in one build of a copy of
 `tb/top/run.sh` with a scratch mode that names them. The run ended `138 passed, 0
-failed`, every departure between 950.3538 and 950.3778 us, as before.
+failed`, every departure between 950.3538 and 950.3778 us, as before. The cases
+scrub_registers and scrub, for the scrubber's registers, ran after it in a second
+build of the same copy and ended `24 passed, 0 failed`.
 
 Each new testbench check was seen to fail once on a scratch copy of the RTL: the
 descriptor check on a writer that sees the descriptor eight cycles late, the
