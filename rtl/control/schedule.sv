@@ -178,7 +178,7 @@ module schedule
 
   // The slot intervals and the interval outputs load in groups of bits, each group
   // with its own enables and slot selects. A single register driving every enable
-  // or multiplexers would be routed across much of the unit, so the group registers
+  // or multiplexer would be routed across much of the unit, so the group registers
   // are kept apart through synthesis.
   localparam int INTERVAL_BITS = $bits(interval_t);
   localparam int LOAD_GROUPS   = 4;
