@@ -92,8 +92,8 @@ readers held past the next stage request), and reference_stops stops PLL 0's
 reference around library writes. The full-length short, resets,
 capture_resets, weights, clock_loss and clock_loss_left cases run in `make release`
 (`tb/top/run.sh long`). The limit of each top-level case and its time in CI are in
-`tb/top/README.rst`. At 3eefdbb `.ci/run` took 15 min 7 s from a clean clone on 15
-cores, and the longest top-level case 715 s of its 1,800.
+`tb/top/README.rst`. At 999eb22 `.ci/run` took 16 min 32 s from a clean clone on 15
+cores, and the longest top-level case 804 s of its 1,800.
 
 Other targets, run outside CI:
 
@@ -154,12 +154,12 @@ record in `runs/` gives the detail.
 | SRAM pins on I/O registers | met | every address, control and clock pin on its output register (`sram_adv_ld_n` tied) and every data pin with its output, tristate and input registers in its I/O logic on the SRAM clock, 95 registers in SIOLOGIC, on all four routed seeds | 461990f, `make release` (`make interface-budget` on each seed), `runs/release` |
 | Control clock at 55 MHz with a third in hand | met on four seeds for every clock of the unit, control and processing above their figures of 67830b3 (known issue 21) | control 87.0 / 82.4 / 84.6 / 85.2 MHz against 73.3 on seeds 1 to 4 (77.8 / 76.7 / 82.4 / 82.2 at 323342b, 73.2 / 81.1 / 75.6 / 74.9 at 67830b3), processing 175.6 / 163.1 / 185.5 / 177.5 against 133.3 (175.2 / 160.4 / 135.6 / 148.6 at 323342b, 159.1 / 158.1 / 141.6 / 149.5 at 67830b3), SRAM 234.2 to 263.4 against 200, capture 205.4 to 241.5 against 160, hold met; every copy cell inside its rectangle | 2c60bcb, `tb/tmr/place.sh 1 2 3 4`, `runs/unit-ooc/control-single-copies.md`; 323342b and 67830b3, the same |
 | Output word clock with a third in hand | met out of context | framer 164.8 / 165.9 MHz against 133 (155.6 / 169.4 at 461990f); the framer with the output FIFO's read side, word slice and gearbox 154.8 / 156.1 (149.3 / 146.2 at 461990f, with the flag toggle); the serializer's I/O cells need their pads and were not placed alone | ec540ec, `flow/ooc.sh output_framer 133 "1 2"`, `tb/output/synth.sh`; 461990f, `make release`, `runs/release` |
-| Three control copies kept apart through synthesis | met | three copies of 991 flip-flops, every voter fed by three drivers, 1,005 voted feedback bits a copy and 26 from the feed registers beside them (e5034a2: 953) | 3eefdbb, `tools/check_tmr_netlist.py` in `.ci/run`; e5034a2, `.ci/run` |
+| Three control copies kept apart through synthesis | met | three copies of 1,006 flip-flops, every voter fed by three drivers, 1,019 voted feedback bits a copy and 26 from the feed registers beside them (3eefdbb: 991 and 1,005; e5034a2: 953) | 999eb22, `tools/check_tmr_netlist.py` in `.ci/run`; 3eefdbb and e5034a2, the same |
 | A single upset in the triplicated control leaves the outputs bit-identical | met at RTL for the copies, their synchronizers, feeder and library status; not for the control flip-flops still held once (known issue 20) | 3,106 upsets, every state, synchronizer, feed and reset-synchronizer flip-flop of each copy, outputs and host-readable registers compared every cycle; VOTER_REPAIRS counts the 3,033 outside the synchronizers; 60 further control upsets at the top level at 461990f, every line bit-identical | 6e422dd, `tb/tmr/run.sh`; 461990f, the upset campaign, `runs/upsets` |
 | Copies placed in separate regions | met out of context only; not met in the whole design | out of context every cell inside its rectangle on all four seeds; with the partition the copy check passes on every placed seed of 461990f but none of those placements routed, and the redesigned netlist did not legalise with it (known issue 1); the routed release seeds had 24 errors each | e936c25, `tb/tmr/place.sh`; 117e886 and 3d8757b, `runs/whole-design`; 461990f, `make release` |
-| Whole design fits the LFE5U-85F | met, with 83 % of the flip-flop sites used (known issue 23) | 61,195 LUT4 equivalents, 69,789 flip-flops, 1,687 TRELLIS_DPR16X4, DP16KD 176 (85 %, against the plan's 166, known issue 18), MULT18X18D 138 (88 %); e5034a2, before the scrubber's registers, the header fault mend and the SRAM pin reset: 60,639 LUT4 equivalents and 69,503 flip-flops; 3d8757b, before the lane check copies: 56,392 LUT4 equivalents and 64,665 flip-flops; 461990f: 53,679 LUT4 equivalents, DP16KD 206, bitstream 1,880,501 bytes compressed (seed 1) | 3eefdbb, `make synth` in `.ci/run`; e5034a2, `make synth` in `.ci/run`; 3d8757b, `make synth`; 461990f, `make release`, `runs/release` |
+| Whole design fits the LFE5U-85F | met, with 84 % of the flip-flop sites used (known issue 23) | 61,360 LUT4 equivalents, 70,204 flip-flops, 1,687 TRELLIS_DPR16X4, DP16KD 176 (85 %, against the plan's 166, known issue 18), MULT18X18D 138 (88 %); 3eefdbb, before the library write accounting, the whole log2 N byte and the timing work of 323342b to 6482af6: 61,195 LUT4 equivalents and 69,789 flip-flops; e5034a2, before the scrubber's registers, the header fault mend and the SRAM pin reset: 60,639 LUT4 equivalents and 69,503 flip-flops; 3d8757b, before the lane check copies: 56,392 LUT4 equivalents and 64,665 flip-flops; 461990f: 53,679 LUT4 equivalents, DP16KD 206, bitstream 1,880,501 bytes compressed (seed 1) | 999eb22, `make synth` in `.ci/run`; 3eefdbb and e5034a2, the same; 3d8757b, `make synth`; 461990f, `make release`, `runs/release` |
 | Every clock met after place and route, on four seeds | not met (known issue 1) | the release's place and route without `--timing-allow-fail` stops before placement on the netlist of 67830b3, the datapath region at 105 % of its LUT and flip-flop sites (seeds 1 and 2; 3 and 4 not run); the redesigned netlist (3d8757b) did not legalise with the static placer and was placed on one seed by the heap placer without regions, and its routing had not converged when this state landed (`runs/whole-design`); at 461990f all four seeds routed against the real targets with no hold violation; seeds 1 / 2 / 3 / 4: processing 83.5 / 75.7 / 80.1 / 83.2 MHz against 100, SRAM 75.1 / 81.3 / 79.8 / 83.2 against 150, right capture word 92.1 / 89.8 / 95.4 / 92.6 and left 77.1 / 83.8 / 82.9 / 88.5 against 120, output word 97.1 / 96.9 / 102.4 / 95.5 against 100 (met on seed 3), control 56.6 / 66.5 / 57.3 / 64.7 against 55 (met), both edge clocks met on every seed; netlist and routed configurations byte for byte those of 93b94ba | a4848a4, `make pnr ALLOW_FAIL= SEEDS='1 2'`; 461990f, `make release` (`make pnr SEEDS="1 2 3 4"` with `--timing-allow-fail`), `runs/release`, `runs/whole-design` |
-| Every beam line bit-exact at the top level | met in simulation | CI cases (`tb/top/run.sh short`, twenty cases of at most three intervals, missed_header and carry_side_cut of four, among them the four header fault cases, the three carry cases and scrub_registers): 244 passed, 0 failed, no listed miss; the full-length long run (short, resets, capture_resets, weights, clock_loss, clock_loss_left) 114 passed, 0 failed at 3eefdbb (and at db87473); full, modes and prefetch 48 passed, 0 failed at 3eefdbb; pointers (the three pointer upsets of 461990f, five lane register flips and four link word flips, each flagged line and every other line bit-exact): 47 passed, 0 failed at 3eefdbb and at ea18530, and its planted case with a flag left out of the expectation fails as it must; at 461990f, short (short, resets, weights, clock_loss, clock_loss_left, scrub, smoke): 110 passed, 0 failed, no listed miss left, also with the framer's new rule and counts (ec540ec: resets, clock_loss and clock_loss_left ran past the 1,800 s limit on a machine at a load of about 28 and passed when run again from the same build with 4,000 s, about 1,550 s each); full and modes (four 6,000- and two 6,600-sample lines at 8,192 points and 2 kHz, five mode changes): 30 passed, 0 failed; modes alone 15 passed; pointers 17 passed | 3eefdbb, `.ci/run`, `JOBS=6 bash tb/top/run.sh long` and `JOBS=3 bash tb/top/run.sh full`; db87473, `JOBS=6 bash tb/top/run.sh long`; 3eefdbb, `JOBS=3 TOP_LIMIT=3600 bash tb/top/run.sh pointers`; ea18530, the same and `pointers_planted`; 461990f, `make release` (`make test`, `tb/top/run.sh full`, `modes`, `pointers`); 0bac61e, `JOBS=3 bash tb/top/run.sh short`; `runs/release` |
+| Every beam line bit-exact at the top level | met in simulation | CI cases (`tb/top/run.sh short`, twenty-three cases of at most three intervals, missed_header and carry_side_cut of four, among them the six header fault cases, the three carry cases, scrub_registers and reference_stops, whose 33 library writes meet stops of PLL 0's reference): 303 passed, 0 failed, no listed miss (3eefdbb: 244 of the first twenty); the full-length long run (short, resets, capture_resets, weights, clock_loss, clock_loss_left) 114 passed, 0 failed at 3eefdbb (and at db87473); full, modes and prefetch 48 passed, 0 failed at 3eefdbb; pointers (the three pointer upsets of 461990f, five lane register flips and four link word flips, each flagged line and every other line bit-exact): 47 passed, 0 failed at 3eefdbb and at ea18530, and its planted case with a flag left out of the expectation fails as it must; at 461990f, short (short, resets, weights, clock_loss, clock_loss_left, scrub, smoke): 110 passed, 0 failed, no listed miss left, also with the framer's new rule and counts (ec540ec: resets, clock_loss and clock_loss_left ran past the 1,800 s limit on a machine at a load of about 28 and passed when run again from the same build with 4,000 s, about 1,550 s each); full and modes (four 6,000- and two 6,600-sample lines at 8,192 points and 2 kHz, five mode changes): 30 passed, 0 failed; modes alone 15 passed; pointers 17 passed | 999eb22, `.ci/run`; 3eefdbb, `.ci/run`, `JOBS=6 bash tb/top/run.sh long` and `JOBS=3 bash tb/top/run.sh full`; db87473, `JOBS=6 bash tb/top/run.sh long`; 3eefdbb, `JOBS=3 TOP_LIMIT=3600 bash tb/top/run.sh pointers`; ea18530, the same and `pointers_planted`; 461990f, `make release` (`make test`, `tb/top/run.sh full`, `modes`, `pointers`); 0bac61e, `JOBS=3 bash tb/top/run.sh short`; `runs/release` |
 | Departure at constant latency | met in simulation | 950.35 to 950.38 us after the interval start, spread at most 25.6 ns in every short case and 19.9 ns in the full case (950.3578 to 950.3778 us at 3eefdbb), measured from the start corrected by the side offset while a side is lost; against the lost side's own timing a stale offset would move it by about 25 ns an interval of loss (known issue 4) | 3eefdbb, `tb/top/run.sh full`; 461990f, `make release` (`make test`, `tb/top/run.sh full`); 4e55b57, `runs/top-sim/clockloss.md` |
 | SRAM bus load at most 70 % | met in simulation | 48.0 % of the data halves an interval at 6,000 samples, 52.8 % at 6,600, 69.6 % over the worst 10 us in the full case and 69.5 % in the prefetch case (W = 3,500 to 6,000, prefetch low-water marks 1,109, 712 and 450 samples, no dry cycle); 461990f: 48.0 %, 52.8 % and 69.8 % | 3eefdbb and cf18a29, `JOBS=3 bash tb/top/run.sh full` (full, modes, prefetch: 48 passed, 0 failed, the same figures); 461990f, `make release`, `runs/release` |
 | Rates: eight lanes at 16 MS/s, 2 kHz, 384 Mb/s out | met in simulation | 2000.1 Hz, 384.0 Mb/s of payload at 6,000 samples (422.4 at 6,600); capture writes of a window take 15.94 to 15.97 MS/s a channel from first to last write, against 16.036 to 16.053 measured at 461990f (known issue 24) | 3eefdbb and cf18a29, `tb/top/run.sh full`; 461990f, `make release`, `runs/release` |
@@ -173,7 +173,7 @@ record in `runs/` gives the detail.
 | External interface timing budgets | met on four seeds, on assumed part and board figures | SRAM write data and drive enable on +1.63 ns, drive enable off +6.83 ns, read setup +3.10 ns and hold +0.77 ns (known issue 14), address and control +1.63 ns; lanes +0.38 ns each side, output pairs +4.8 ns; the check fails on seed 3 of bfc80f6, whose data registers are in the fabric | 461990f, `make release` (`make interface-budget` on each seed), `runs/release` |
 | Every port has its pin and I/O standard | met | 114 port bits on 126 pins, checked against the Trellis database | 461990f, `make release` (`tools/check_pins.py` in `make test`) |
 | Golden image and dual-boot flash | built, not tried on a board | golden image meets its clocks; the flash image for a 128 Mbit part holds the working image, the golden image at 0x800000, the second copy and the jump command, checked slot by slot; the release run's own step failed on the earlier 64 Mbit map, which the working image with its block RAM contents overran | 461990f, `make release` (failed step); f4cd0ba, `make multiboot` on the release run's seed 1, `runs/release` |
-| CI from a clean clone with an empty HOME | met | 19 checks passed, 0 failed, in 15 min 7 s on 15 cores; the top-level cases 244 passed, the longest (missed_header) 715 s of its 1,800, every case below half its limit; at 89e5f28 15 min 30 s | 3eefdbb, `.ci/run`; 89e5f28, `.ci/run` |
+| CI from a clean clone with an empty HOME | met | 19 checks passed, 0 failed, in 16 min 32 s on 15 cores; the top-level cases 303 passed, the longest (missed_header) 804 s of its 1,800, every case below half its limit; at 3eefdbb 15 min 7 s, at 89e5f28 15 min 30 s | 999eb22, `.ci/run`; 3eefdbb and 89e5f28, the same |
 | Planted faults caught by CI | met | 5 of 5 run faults caught; the SRAM domain's own table, 50 of 50 caught (17750bb: 45 of 45) | 3eefdbb, `make mutants` in `.ci/run`; 6482af6, `tb/sram/run.sh --mutants`; 17750bb, the same |
 | Four-state run (Icarus) shows no unknown control output after reset | not met on the merged redesign (known issue 29); met to the end of the first beam line at 461990f | 30bb98e: 0 of 179 signals unknown to 1,125 us, lanes trained at 108.6 us, first interval accepted at 127.5 us, but the output domain was never reset in Icarus, so the framer stayed unknown and the first beam line never left; with the bench's output reset pulse (9d8fc6f) an 8 us run resets the framer, but the bench's new check finds the capture domains never armed, so `make four-state` fails over 150 us (be13303), and the whole run has not been made; 461990f: 0 of 221 signals unknown to 1,125 us, first beam line 1,075.3 to 1,078.9 us; the planted unknown caught | 30bb98e, `FOUR_STATE_AFTER_US=1000 make four-state`; 9d8fc6f, a shortened run; be13303, `make four-state`; f4cd0ba, the same on the RTL of 461990f, `runs/release` |
 
