@@ -159,11 +159,11 @@ record in `runs/` gives the detail.
 | Copies placed in separate regions | met out of context only; not met in the whole design | out of context every cell inside its rectangle on all four seeds; with the partition the copy check passes on every placed seed of 461990f but none of those placements routed, and the redesigned netlist did not legalise with it (known issue 1); the routed release seeds had 24 errors each | e936c25, `tb/tmr/place.sh`; 117e886 and 3d8757b, `runs/whole-design`; 461990f, `make release` |
 | Whole design fits the LFE5U-85F | met, with 84 % of the flip-flop sites used (known issue 23) | 61,360 LUT4 equivalents, 70,204 flip-flops, 1,687 TRELLIS_DPR16X4, DP16KD 176 (85 %, against the plan's 166, known issue 18), MULT18X18D 138 (88 %); 3eefdbb, before the library write accounting, the whole log2 N byte and the timing work of 323342b to 6482af6: 61,195 LUT4 equivalents and 69,789 flip-flops; e5034a2, before the scrubber's registers, the header fault mend and the SRAM pin reset: 60,639 LUT4 equivalents and 69,503 flip-flops; 3d8757b, before the lane check copies: 56,392 LUT4 equivalents and 64,665 flip-flops; 461990f: 53,679 LUT4 equivalents, DP16KD 206, bitstream 1,880,501 bytes compressed (seed 1) | 999eb22, `make synth` in `.ci/run`; 3eefdbb and e5034a2, the same; 3d8757b, `make synth`; 461990f, `make release`, `runs/release` |
 | Every clock met after place and route, on four seeds | not met (known issue 1) | the release's place and route without `--timing-allow-fail` stops before placement on the netlist of 67830b3, the datapath region at 105 % of its LUT and flip-flop sites (seeds 1 and 2; 3 and 4 not run); the redesigned netlist (3d8757b) did not legalise with the static placer and was placed on one seed by the heap placer without regions, and its routing had not converged when this state landed (`runs/whole-design`); at 461990f all four seeds routed against the real targets with no hold violation; seeds 1 / 2 / 3 / 4: processing 83.5 / 75.7 / 80.1 / 83.2 MHz against 100, SRAM 75.1 / 81.3 / 79.8 / 83.2 against 150, right capture word 92.1 / 89.8 / 95.4 / 92.6 and left 77.1 / 83.8 / 82.9 / 88.5 against 120, output word 97.1 / 96.9 / 102.4 / 95.5 against 100 (met on seed 3), control 56.6 / 66.5 / 57.3 / 64.7 against 55 (met), both edge clocks met on every seed; netlist and routed configurations byte for byte those of 93b94ba | a4848a4, `make pnr ALLOW_FAIL= SEEDS='1 2'`; 461990f, `make release` (`make pnr SEEDS="1 2 3 4"` with `--timing-allow-fail`), `runs/release`, `runs/whole-design` |
-| Every beam line bit-exact at the top level | met in simulation | CI cases (`tb/top/run.sh short`, twenty-three cases of at most three intervals, missed_header and carry_side_cut of four, among them the six header fault cases, the three carry cases, scrub_registers and reference_stops, whose 33 library writes meet stops of PLL 0's reference): 303 passed, 0 failed, no listed miss (3eefdbb: 244 of the first twenty); the full-length long run (short, resets, capture_resets, weights, clock_loss, clock_loss_left) 114 passed, 0 failed at 3eefdbb (and at db87473); full, modes and prefetch 48 passed, 0 failed at 3eefdbb; pointers (the three pointer upsets of 461990f, five lane register flips and four link word flips, each flagged line and every other line bit-exact): 47 passed, 0 failed at 3eefdbb and at ea18530, and its planted case with a flag left out of the expectation fails as it must; at 461990f, short (short, resets, weights, clock_loss, clock_loss_left, scrub, smoke): 110 passed, 0 failed, no listed miss left, also with the framer's new rule and counts (ec540ec: resets, clock_loss and clock_loss_left ran past the 1,800 s limit on a machine at a load of about 28 and passed when run again from the same build with 4,000 s, about 1,550 s each); full and modes (four 6,000- and two 6,600-sample lines at 8,192 points and 2 kHz, five mode changes): 30 passed, 0 failed; modes alone 15 passed; pointers 17 passed | 999eb22, `.ci/run`; 3eefdbb, `.ci/run`, `JOBS=6 bash tb/top/run.sh long` and `JOBS=3 bash tb/top/run.sh full`; db87473, `JOBS=6 bash tb/top/run.sh long`; 3eefdbb, `JOBS=3 TOP_LIMIT=3600 bash tb/top/run.sh pointers`; ea18530, the same and `pointers_planted`; 461990f, `make release` (`make test`, `tb/top/run.sh full`, `modes`, `pointers`); 0bac61e, `JOBS=3 bash tb/top/run.sh short`; `runs/release` |
-| Departure at constant latency | met in simulation | 950.35 to 950.38 us after the interval start, spread at most 25.6 ns in every short case and 19.9 ns in the full case (950.3578 to 950.3778 us at 3eefdbb), measured from the start corrected by the side offset while a side is lost; against the lost side's own timing a stale offset would move it by about 25 ns an interval of loss (known issue 4) | 3eefdbb, `tb/top/run.sh full`; 461990f, `make release` (`make test`, `tb/top/run.sh full`); 4e55b57, `runs/top-sim/clockloss.md` |
-| SRAM bus load at most 70 % | met in simulation | 48.0 % of the data halves an interval at 6,000 samples, 52.8 % at 6,600, 69.6 % over the worst 10 us in the full case and 69.5 % in the prefetch case (W = 3,500 to 6,000, prefetch low-water marks 1,109, 712 and 450 samples, no dry cycle); 461990f: 48.0 %, 52.8 % and 69.8 % | 3eefdbb and cf18a29, `JOBS=3 bash tb/top/run.sh full` (full, modes, prefetch: 48 passed, 0 failed, the same figures); 461990f, `make release`, `runs/release` |
-| Rates: eight lanes at 16 MS/s, 2 kHz, 384 Mb/s out | met in simulation | 2000.1 Hz, 384.0 Mb/s of payload at 6,000 samples (422.4 at 6,600); capture writes of a window take 15.94 to 15.97 MS/s a channel from first to last write, against 16.036 to 16.053 measured at 461990f (known issue 24) | 3eefdbb and cf18a29, `tb/top/run.sh full`; 461990f, `make release`, `runs/release` |
-| Later change: 6,600-sample window | simulated, not closed | two 6,600-sample lines bit-exact in the full run, bus load 52.8 % an interval, prefetch low-water mark 290 samples, no dry cycle | 3eefdbb and cf18a29, `tb/top/run.sh full`; 461990f, `make release` |
+| Every beam line bit-exact at the top level | met in simulation | CI cases (`tb/top/run.sh short`, twenty-three cases of at most three intervals, missed_header and carry_side_cut of four, among them the six header fault cases, the three carry cases, scrub_registers and reference_stops, whose 33 library writes meet stops of PLL 0's reference): 303 passed, 0 failed, no listed miss (3eefdbb: 244 of the first twenty); the full-length long run (short, resets, capture_resets, weights, clock_loss, clock_loss_left) 114 passed, 0 failed at 36b0fb9 (and at 3eefdbb and db87473); full, modes and prefetch 48 passed, 0 failed at 36b0fb9 and at 3eefdbb; pointers (the three pointer upsets of 461990f, five lane register flips and four link word flips, each flagged line and every other line bit-exact): 47 passed, 0 failed at 36b0fb9, at 3eefdbb and at ea18530, and its planted case with a flag left out of the expectation fails as it must; at 461990f, short (short, resets, weights, clock_loss, clock_loss_left, scrub, smoke): 110 passed, 0 failed, no listed miss left, also with the framer's new rule and counts (ec540ec: resets, clock_loss and clock_loss_left ran past the 1,800 s limit on a machine at a load of about 28 and passed when run again from the same build with 4,000 s, about 1,550 s each); full and modes (four 6,000- and two 6,600-sample lines at 8,192 points and 2 kHz, five mode changes): 30 passed, 0 failed; modes alone 15 passed; pointers 17 passed | 999eb22, `.ci/run`; 36b0fb9, `JOBS=6 bash tb/top/run.sh long`, `JOBS=3 bash tb/top/run.sh full` and `JOBS=3 TOP_LIMIT=3600 bash tb/top/run.sh pointers`; 3eefdbb, `.ci/run`, `JOBS=6 bash tb/top/run.sh long` and `JOBS=3 bash tb/top/run.sh full`; db87473, `JOBS=6 bash tb/top/run.sh long`; 3eefdbb, `JOBS=3 TOP_LIMIT=3600 bash tb/top/run.sh pointers`; ea18530, the same and `pointers_planted`; 461990f, `make release` (`make test`, `tb/top/run.sh full`, `modes`, `pointers`); 0bac61e, `JOBS=3 bash tb/top/run.sh short`; `runs/release` |
+| Departure at constant latency | met in simulation | 950.35 to 950.38 us after the interval start, spread at most 25.6 ns in every short case and 19.9 ns in the full case (950.3578 to 950.3778 us at 36b0fb9 and at 3eefdbb), measured from the start corrected by the side offset while a side is lost; against the lost side's own timing a stale offset would move it by about 25 ns an interval of loss (known issue 4) | 36b0fb9 and 3eefdbb, `tb/top/run.sh full`; 461990f, `make release` (`make test`, `tb/top/run.sh full`); 4e55b57, `runs/top-sim/clockloss.md` |
+| SRAM bus load at most 70 % | met in simulation | 48.0 % of the data halves an interval at 6,000 samples, 52.8 % at 6,600, 69.6 % over the worst 10 us in the full case and 69.5 % in the prefetch case (W = 3,500 to 6,000, prefetch low-water marks 1,109, 712 and 450 samples, no dry cycle); 461990f: 48.0 %, 52.8 % and 69.8 % | 36b0fb9, 3eefdbb and cf18a29, `JOBS=3 bash tb/top/run.sh full` (full, modes, prefetch: 48 passed, 0 failed, the same figures); 461990f, `make release`, `runs/release` |
+| Rates: eight lanes at 16 MS/s, 2 kHz, 384 Mb/s out | met in simulation | 2000.1 Hz, 384.0 Mb/s of payload at 6,000 samples (422.4 at 6,600); capture writes of a window take 15.94 to 15.97 MS/s a channel from first to last write, against 16.036 to 16.053 measured at 461990f (known issue 24) | 36b0fb9, 3eefdbb and cf18a29, `tb/top/run.sh full` (the same rates); 461990f, `make release`, `runs/release` |
+| Later change: 6,600-sample window | simulated, not closed | two 6,600-sample lines bit-exact in the full run, bus load 52.8 % an interval, prefetch low-water mark 290 samples, no dry cycle | 36b0fb9, 3eefdbb and cf18a29, `tb/top/run.sh full`; 461990f, `make release` |
 | Single upsets in every protected RAM leave the lines bit-identical | met in simulation | 200 single upsets, 20 in each of ten RAMs, every one injected, and 60 in the control copies, all lines bit-identical | 06179bc (RTL of 3eefdbb), `JOBS=5 bash tb/top/run.sh upsets` (57 min, the same tables as at 5d0c2a1); 5d0c2a1, the same (38 runs and 2 baselines, 59 min); 461990f, `make release`; `runs/upsets` |
 | Double upsets counted and their lines flagged | met in simulation | every one of the 200 drawn doubles injected; every double that a reader took was counted and flagged every line that read it, in all ten RAMs (192 of the 200 were read, upset 1 among them), and the campaign exited 0 | 06179bc (RTL of 3eefdbb), `JOBS=5 bash tb/top/run.sh upsets` (57 min, the same tables as at 5d0c2a1); 5d0c2a1, the same; 461990f, `make release`; `runs/upsets` |
 | Lane training from any tap, clock loss and return | met on both sides | edge at tap 0 and across the tap range on both sides in `tb/capture`; after a three-interval loss of either side the side is clean again 1 or 2 intervals after its clock returns (limit 10) | 461990f, `make release` (`tb/capture/run.sh` and clock_loss, clock_loss_left in `make test`) |
