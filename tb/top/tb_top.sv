@@ -996,6 +996,17 @@ module tb_top;
       end
   endfunction
 
+  // End of the case's time, counted from the start of the streams. A long initial
+  // block is split into functions by Verilator, which can leave a fork's join in a
+  // part that does not see it, so the run below waits on this flag instead of a fork.
+  bit end_reached = 1'b0;
+
+  initial begin
+    wait (streams_ready);
+    #(end_ns * 1000.0);
+    end_reached = 1'b1;
+  end
+
   // run
   initial begin
     if (!$value$plusargs("case=%s", case_dir)) $fatal(1, "tb_top: no +case");
@@ -1043,10 +1054,7 @@ module tb_top;
       run_script();
     join_none
 
-    fork
-      wait (script_done && required_done == required_count);
-      #(end_ns * 1000.0);
-    join_any
+    wait ((script_done && required_done == required_count) || end_reached);
     #(1_000);
 
     // summary

@@ -168,7 +168,7 @@ record in `runs/` gives the detail.
 | Double upsets counted and their lines flagged | met in simulation | every one of the 200 drawn doubles injected; every double that a reader took was counted and flagged every line that read it, in all ten RAMs (192 of the 200 were read, upset 1 among them), and the campaign exited 0 | 06179bc (RTL of 3eefdbb), `JOBS=5 bash tb/top/run.sh upsets` (57 min, the same tables as at 5d0c2a1); 5d0c2a1, the same; 461990f, `make release`; `runs/upsets` |
 | Lane training from any tap, clock loss and return | met on both sides | edge at tap 0 and across the tap range on both sides in `tb/capture`; after a three-interval loss of either side the side is clean again 1 or 2 intervals after its clock returns (limit 10) | 461990f, `make release` (`tb/capture/run.sh` and clock_loss, clock_loss_left in `make test`) |
 | Line coverage at least 90 % | met | 97.9 % of lines (3,305 of 3,375), 35 excluded lines listed with their reasons | 461990f, `make release` (`make coverage`), `tb/coverage/README.rst` |
-| Netlist smoke test | met | the synthesized netlist (61,195 LUT4 equivalents) with cell models written here sends the smoke case byte for byte, departure 950.373 us, and the planted byte is caught | 06179bc (RTL of 3eefdbb), `make netlist-sim`; 461990f, `make release` |
+| Netlist smoke test | met at 06179bc; not remade on the merged tree | the synthesized netlist (61,195 LUT4 equivalents) with cell models written here sends the smoke case byte for byte, departure 950.373 us, and the planted byte is caught; at 9472c55 the netlist's Verilator build (`--output-groups 0`) failed, because the bench's end-of-run fork was split from its join across two functions, and with the fork replaced by a flag the same Verilator build of the RTL with those options passes, but the netlist build and run were not made again | 06179bc (RTL of 3eefdbb), `make netlist-sim`; 461990f, `make release` |
 | Clock crossings listed from the routed netlist and bounded | met on four seeds | 135 crossings, 2,029 loads, every one synchronized and inside its bound on seeds 1 to 4; the SRAM read data do not cross a clock; the check names a planted crossing and fails with its bounds quartered | 461990f, `make release` (`make crossings` on each seed), `runs/release` |
 | External interface timing budgets | met on four seeds, on assumed part and board figures | SRAM write data and drive enable on +1.63 ns, drive enable off +6.83 ns, read setup +3.10 ns and hold +0.77 ns (known issue 14), address and control +1.63 ns; lanes +0.38 ns each side, output pairs +4.8 ns; the check fails on seed 3 of bfc80f6, whose data registers are in the fabric | 461990f, `make release` (`make interface-budget` on each seed), `runs/release` |
 | Every port has its pin and I/O standard | met | 114 port bits on 126 pins, checked against the Trellis database | 461990f, `make release` (`tools/check_pins.py` in `make test`) |
