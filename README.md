@@ -164,8 +164,8 @@ record in `runs/` gives the detail.
 | SRAM bus load at most 70 % | met in simulation | 48.0 % of the data halves an interval at 6,000 samples, 52.8 % at 6,600, 69.6 % over the worst 10 us in the full case and 69.5 % in the prefetch case (W = 3,500 to 6,000, prefetch low-water marks 1,109, 712 and 450 samples, no dry cycle); 461990f: 48.0 %, 52.8 % and 69.8 % | 36b0fb9, 3eefdbb and cf18a29, `JOBS=3 bash tb/top/run.sh full` (full, modes, prefetch: 48 passed, 0 failed, the same figures); 461990f, `make release`, `runs/release` |
 | Rates: eight lanes at 16 MS/s, 2 kHz, 384 Mb/s out | met in simulation | 2000.1 Hz, 384.0 Mb/s of payload at 6,000 samples (422.4 at 6,600); capture writes of a window take 15.94 to 15.97 MS/s a channel from first to last write, against 16.036 to 16.053 measured at 461990f (known issue 24) | 36b0fb9, 3eefdbb and cf18a29, `tb/top/run.sh full` (the same rates); 461990f, `make release`, `runs/release` |
 | Later change: 6,600-sample window | simulated, not closed | two 6,600-sample lines bit-exact in the full run, bus load 52.8 % an interval, prefetch low-water mark 290 samples, no dry cycle | 36b0fb9, 3eefdbb and cf18a29, `tb/top/run.sh full`; 461990f, `make release` |
-| Single upsets in every protected RAM leave the lines bit-identical | met in simulation | 200 single upsets, 20 in each of ten RAMs, every one injected, and 60 in the control copies, all lines bit-identical | 06179bc (RTL of 3eefdbb), `JOBS=5 bash tb/top/run.sh upsets` (57 min, the same tables as at 5d0c2a1); 5d0c2a1, the same (38 runs and 2 baselines, 59 min); 461990f, `make release`; `runs/upsets` |
-| Double upsets counted and their lines flagged | met in simulation | every one of the 200 drawn doubles injected; every double that a reader took was counted and flagged every line that read it, in all ten RAMs (192 of the 200 were read, upset 1 among them), and the campaign exited 0 | 06179bc (RTL of 3eefdbb), `JOBS=5 bash tb/top/run.sh upsets` (57 min, the same tables as at 5d0c2a1); 5d0c2a1, the same; 461990f, `make release`; `runs/upsets` |
+| Single upsets in every protected RAM leave the lines bit-identical | met in simulation | 200 single upsets, 20 in each of ten RAMs, every one injected, and 60 in the control copies, all lines bit-identical | 9472c55, `JOBS=5 bash tb/top/run.sh upsets` (57 min, the same tables as at 06179bc and 5d0c2a1); 06179bc (RTL of 3eefdbb), the same; 5d0c2a1, the same (38 runs and 2 baselines, 59 min); 461990f, `make release`; `runs/upsets` |
+| Double upsets counted and their lines flagged | met in simulation | every one of the 200 drawn doubles injected; every double that a reader took was counted and flagged every line that read it, in all ten RAMs (192 of the 200 were read, upset 1 among them), and the campaign exited 0 | 9472c55, `JOBS=5 bash tb/top/run.sh upsets` (57 min, the same tables as at 06179bc and 5d0c2a1); 06179bc (RTL of 3eefdbb), the same; 5d0c2a1, the same; 461990f, `make release`; `runs/upsets` |
 | Lane training from any tap, clock loss and return | met on both sides | edge at tap 0 and across the tap range on both sides in `tb/capture`; after a three-interval loss of either side the side is clean again 1 or 2 intervals after its clock returns (limit 10) | 461990f, `make release` (`tb/capture/run.sh` and clock_loss, clock_loss_left in `make test`) |
 | Line coverage at least 90 % | met | 97.9 % of lines (3,305 of 3,375), 35 excluded lines listed with their reasons | 461990f, `make release` (`make coverage`), `tb/coverage/README.rst` |
 | Netlist smoke test | met at 06179bc; not remade on the merged tree | the synthesized netlist (61,195 LUT4 equivalents) with cell models written here sends the smoke case byte for byte, departure 950.373 us, and the planted byte is caught; at 9472c55 the netlist's Verilator build (`--output-groups 0`) failed, because the bench's end-of-run fork was split from its join across two functions, and with the fork replaced by a flag the same Verilator build of the RTL with those options passes, but the netlist build and run were not made again | 06179bc (RTL of 3eefdbb), `make netlist-sim`; 461990f, `make release` |
@@ -173,7 +173,7 @@ record in `runs/` gives the detail.
 | External interface timing budgets | met on four seeds, on assumed part and board figures | SRAM write data and drive enable on +1.63 ns, drive enable off +6.83 ns, read setup +3.10 ns and hold +0.77 ns (known issue 14), address and control +1.63 ns; lanes +0.38 ns each side, output pairs +4.8 ns; the check fails on seed 3 of bfc80f6, whose data registers are in the fabric | 461990f, `make release` (`make interface-budget` on each seed), `runs/release` |
 | Every port has its pin and I/O standard | met | 114 port bits on 126 pins, checked against the Trellis database | 461990f, `make release` (`tools/check_pins.py` in `make test`) |
 | Golden image and dual-boot flash | built, not tried on a board | golden image meets its clocks; the flash image for a 128 Mbit part holds the working image, the golden image at 0x800000, the second copy and the jump command, checked slot by slot; the release run's own step failed on the earlier 64 Mbit map, which the working image with its block RAM contents overran | 461990f, `make release` (failed step); f4cd0ba, `make multiboot` on the release run's seed 1, `runs/release` |
-| CI from a clean clone with an empty HOME | met | 19 checks passed, 0 failed, in 16 min 32 s on 15 cores; the top-level cases 303 passed, the longest (missed_header) 804 s of its 1,800, every case below half its limit; at 3eefdbb 15 min 7 s, at 89e5f28 15 min 30 s | 999eb22, `.ci/run`; 3eefdbb and 89e5f28, the same |
+| CI from a clean clone with an empty HOME | met | 19 checks passed, 0 failed, in 15 min 41 s on 15 cores; the top-level cases 303 passed, the longest (missed_header) 772 s of its 1,800, every case below half its limit; at 999eb22 16 min 32 s (804 s), at 3eefdbb 15 min 7 s, at 89e5f28 15 min 30 s | 097d838, `.ci/run`; 999eb22, 3eefdbb and 89e5f28, the same |
 | Planted faults caught by CI | met | 5 of 5 run faults caught; the SRAM domain's own table, 50 of 50 caught (17750bb: 45 of 45) | 3eefdbb, `make mutants` in `.ci/run`; 6482af6, `tb/sram/run.sh --mutants`; 17750bb, the same |
 | Four-state run (Icarus) shows no unknown control output after reset | not met on the merged redesign (known issue 29); met to the end of the first beam line at 461990f | 30bb98e: 0 of 179 signals unknown to 1,125 us, lanes trained at 108.6 us, first interval accepted at 127.5 us, but the output domain was never reset in Icarus, so the framer stayed unknown and the first beam line never left; with the bench's output reset pulse (9d8fc6f) an 8 us run resets the framer, but the bench's new check finds the capture domains never armed, so `make four-state` fails over 150 us (be13303), and the whole run has not been made; 461990f: 0 of 221 signals unknown to 1,125 us, first beam line 1,075.3 to 1,078.9 us; the planted unknown caught | 30bb98e, `FOUR_STATE_AFTER_US=1000 make four-state`; 9d8fc6f, a shortened run; be13303, `make four-state`; f4cd0ba, the same on the RTL of 461990f, `runs/release` |
 

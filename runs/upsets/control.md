@@ -1,6 +1,6 @@
 # Upsets of control
 
-Written by `python3 tools/upset_campaign.py report` from the campaign runs on tree `06179bc`.
+Written by `python3 tools/upset_campaign.py report` from the campaign runs on tree `9472c55`.
 
 | Id | Case | Interval | Offset (us) | Copy | State | Bit | Run | Lines identical |
 | --- | --- | --- | --- | --- | --- | --- | --- | --- |

@@ -1,6 +1,6 @@
 # Corrections reported by the design in each run
 
-Written by `python3 tools/upset_campaign.py report` from the campaign runs on tree `06179bc`.
+Written by `python3 tools/upset_campaign.py report` from the campaign runs on tree `9472c55`.
 
 Pulses of each RAM's decoders, less those of the case without upsets, against the reads that the bench saw of words still upset.
 

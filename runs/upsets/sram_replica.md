@@ -1,6 +1,6 @@
 # Upsets of sram replica
 
-Written by `python3 tools/upset_campaign.py report` from the campaign runs on tree `06179bc`.
+Written by `python3 tools/upset_campaign.py report` from the campaign runs on tree `9472c55`.
 
 Time is in us after the interval start (for interval -1 after time 0, and for the interval
 halves after the capture write of the word). Reads are those seen by the bench while the word

@@ -1,8 +1,8 @@
 # Campaign summary
 
-Written by `python3 tools/upset_campaign.py report` from the campaign runs on tree `06179bc`.
+Written by `python3 tools/upset_campaign.py report` from the campaign runs on tree `9472c55`.
 
-38 runs and 2 baselines finished, 283 min of simulation in all. Not run: none. Not injectable: none.
+38 runs and 2 baselines finished, 279 min of simulation in all. Not run: none. Not injectable: none.
 
 | RAM | Singles run | Injected | Lines identical | Read | Doubles run | Read | Counted | Lines that read it flagged |
 | --- | --- | --- | --- | --- | --- | --- | --- | --- |
