@@ -342,7 +342,10 @@ These are open, each with its cause. A failing test stays in its testbench as a 
     earliest-stamp walk of `SEARCH`, the filing of a header or the start adder, seven
     or eight LUTs behind the voter (`runs/unit-ooc/control-single-copies.md`). 55 MHz
     and 100 MHz are met with 49 % and 63 % in hand. The whole design has not been
-    placed and routed with the change.
+    placed and routed with the change. The schedule's rework was shown equivalent to
+    the earlier one with yosys `equiv_induct` and start acceptance's by a random
+    side-by-side simulation (four seeds of 2 million cycles), but neither check is
+    committed, so only the unit and top-level benches guard them.
 22. The writer applies its decision a cycle after making it, so a dropped word's
     overflow mark is lost if a descriptor binds that channel's already ended
     provisional frame in the very next cycle (e4b6600). No testbench makes that case.
@@ -391,7 +394,9 @@ These are open, each with its cause. A failing test stays in its testbench as a 
     handshake whose receiving registers are held once, so an upset there shows a wrong
     value until the next transfer (under 0.2 us). The upset campaign does not draw
     the new bank fields or `log2n_upper`, which were added on top of the copies' state
-    (the copies' injection bench does), the top-level case reaches the end of the
+    (the copies' injection bench does), and it draws start acceptance bits below 830
+    while that state now has 814, so a new draw could name a bit that does not exist
+    (no committed row does). The top-level case reaches the end of the
     library by depositing the scrubber's address from the bench, and no routed design
     has checked the new crossing (`runs/top-sim/scrub_registers.md`).
 29. In the four-state run (Icarus) on 30bb98e the first beam line never left. The
