@@ -395,7 +395,7 @@ These are open, each with its cause. A failing test stays in its testbench as a 
     value until the next transfer (under 0.2 us). The upset campaign does not draw
     the new bank fields or `log2n_upper`, which were added on top of the copies' state
     (the copies' injection bench does), and it draws start acceptance bits below 830
-    while that state now has 814, so a new draw could name a bit that does not exist
+    while that state now has 819, so a new draw could name a bit that does not exist
     (no committed row does). The top-level case reaches the end of the
     library by depositing the scrubber's address from the bench, and no routed design
     has checked the new crossing (`runs/top-sim/scrub_registers.md`).
