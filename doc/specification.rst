@@ -1282,7 +1282,12 @@ domain after the routed runs above, so their figures do not cover it. It is the
 stores' read windows, five two-flop levels from the processing domain into the SRAM
 domain, also came after those runs, and so did the third handshake from the SRAM
 domain into the control domain, which carries the scrubber's next read and pass
-count.
+count. So did two more: in each control copy, the two-flop synchronizer of the
+arbiter's host-write issue toggle (SRAM to control), and in the corner turn, the
+two-flop synchronizer of ``sram_down`` on the control clock, which gates the control
+side of the library and descriptor crossings. Each copy's synchronizer of the SRAM
+domain's reset is set by ``sram_down``, where in those runs it was set by the SRAM
+reset.
 
 The SRAM read data cross no clock, because the input registers of the data pins
 run on the SRAM clock (interface document, "SRAM"). Earlier trees caught them on a
@@ -2423,9 +2428,9 @@ Triplicated control
 
 The control state that the specification protects is held three times. Each
 ``control_copy`` holds the register bank and the start acceptance as the packed
-vectors ``bank_state_t`` (157 bits) and ``accept_state_t`` (814 bits), and it
-synchronizes the level inputs from other clock domains with 12 two-flop
-synchronizers of its own (``synced_t``), so a copy has exactly 995 flip-flops.
+vectors ``bank_state_t`` (161 bits) and ``accept_state_t`` (819 bits), and it
+synchronizes the level inputs from other clock domains with 13 two-flop
+synchronizers of its own (``synced_t``), so a copy has exactly 1,006 flip-flops.
 ``control_tmr`` instantiates three copies, a voter on each of the three vectors, the
 three feed registers with their voter, and the parity voter of the repair count. Every copy computes its next state from the
 voted vectors, so an upset in one copy is outvoted in the cycle it happens and
@@ -2604,9 +2609,9 @@ A voter is a bitwise majority ``(a & b) | (b & c) | (a & c)``, one LUT4 per bit.
 ================  ======  ===================================================
 Voter             Bits    Feeds
 ================  ======  ===================================================
-``bank_voter``    157     ``bank_voted`` into all three copies and the outputs
-``accept_voter``  814     ``accept_voted`` into all three copies and the outputs
-``sync_voter``    12      ``synced_voted`` into all three copies and the lane
+``bank_voter``    161     ``bank_voted`` into all three copies and the outputs
+``accept_voter``  819     ``accept_voted`` into all three copies and the outputs
+``sync_voter``    13      ``synced_voted`` into all three copies and the lane
                           status of the STATUS register
 ``feed_voter``    26      the header byte and lane stamp into all three copies,
                           and its difference flag, for the repair count
