@@ -173,7 +173,7 @@ record in `runs/` gives the detail.
 | External interface timing budgets | met on four seeds, on assumed part and board figures | SRAM write data and drive enable on +1.63 ns, drive enable off +6.83 ns, read setup +3.10 ns and hold +0.77 ns (known issue 14), address and control +1.63 ns; lanes +0.38 ns each side, output pairs +4.8 ns; the check fails on seed 3 of bfc80f6, whose data registers are in the fabric | 461990f, `make release` (`make interface-budget` on each seed), `runs/release` |
 | Every port has its pin and I/O standard | met | 114 port bits on 126 pins, checked against the Trellis database | 461990f, `make release` (`tools/check_pins.py` in `make test`) |
 | Golden image and dual-boot flash | built, not tried on a board | golden image meets its clocks; the flash image for a 128 Mbit part holds the working image, the golden image at 0x800000, the second copy and the jump command, checked slot by slot; the release run's own step failed on the earlier 64 Mbit map, which the working image with its block RAM contents overran | 461990f, `make release` (failed step); f4cd0ba, `make multiboot` on the release run's seed 1, `runs/release` |
-| CI from a clean clone with an empty HOME | met | 19 checks passed, 0 failed, in 15 min 41 s on 15 cores; the top-level cases 303 passed, the longest (missed_header) 772 s of its 1,800, every case below half its limit; at 999eb22 16 min 32 s (804 s), at 3eefdbb 15 min 7 s, at 89e5f28 15 min 30 s | 097d838, `.ci/run`; 999eb22, 3eefdbb and 89e5f28, the same |
+| CI from a clean clone with an empty HOME | met | 19 checks passed, 0 failed, in 16 min 16 s on 15 cores; the top-level cases 303 passed, the longest (carry_side_cut) 793 s of its 1,800, every case below half its limit; at 097d838 15 min 41 s (772 s), at 999eb22 16 min 32 s (804 s), at 3eefdbb 15 min 7 s, at 89e5f28 15 min 30 s | 7d58b5e, `.ci/run`; 097d838, 999eb22, 3eefdbb and 89e5f28, the same |
 | Planted faults caught by CI | met | 5 of 5 run faults caught; the SRAM domain's own table, 50 of 50 caught (17750bb: 45 of 45) | 3eefdbb, `make mutants` in `.ci/run`; 6482af6, `tb/sram/run.sh --mutants`; 17750bb, the same |
 | Four-state run (Icarus) shows no unknown control output after reset | not met on the merged redesign (known issue 29); met to the end of the first beam line at 461990f | 30bb98e: 0 of 179 signals unknown to 1,125 us, lanes trained at 108.6 us, first interval accepted at 127.5 us, but the output domain was never reset in Icarus, so the framer stayed unknown and the first beam line never left; with the bench's output reset pulse (9d8fc6f) an 8 us run resets the framer, but the bench's new check finds the capture domains never armed, so `make four-state` fails over 150 us (be13303), and the whole run has not been made; 461990f: 0 of 221 signals unknown to 1,125 us, first beam line 1,075.3 to 1,078.9 us; the planted unknown caught | 30bb98e, `FOUR_STATE_AFTER_US=1000 make four-state`; 9d8fc6f, a shortened run; be13303, `make four-state`; f4cd0ba, the same on the RTL of 461990f, `runs/release` |
 
